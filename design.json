@@ -77,7 +77,8 @@
       "+test=latency",
       "+test=buffer_full",
       "+test=packet_fifo",
-      "+test=buckets"
+      "+test=buckets",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/interface.rst",

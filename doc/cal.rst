@@ -14,7 +14,7 @@ The calendar partition files every merged cell under its timestamp, releases
 the cells in timestamp order once they are old enough, links the released
 cells into packets per context and hands complete packets to the output
 walker, which issues one bank read or free per cycle. It holds nine
-``fakeregfile_128x64`` macros and about 5,250 flip-flops, most of them in the
+``fakeregfile_128x64`` macros and about 5,400 flip-flops, most of them in the
 copy of the context cell counts that the eviction sweep reads, the packet
 FIFO and the bucket bitmap.
 
@@ -62,18 +62,22 @@ in this table.
 =====  ===============  ======================================================
 Cycle  Stage            Work
 =====  ===============  ======================================================
-n+1    edge register    delay = time - timestamp, ahead clamp, TAIL read
+n+1    edge register    ahead clamp, filing time, TAIL read
 n+2    classify         late test against w, bitmap probe, tail bypass,
-                        early bitmap set for an empty bucket
+                        early bitmap set for an empty bucket, delay
+                        against R
 n+3    write            late cell placed at the walk bucket, HT, TAIL and
                         LINK written, walk and prefetch bypasses
 =====  ===============  ======================================================
 
-The delay is taken with ``time_now`` as registered together with the
-insert, one cycle after the merge. The window maxima take the delay one
-cycle later, the larger of the two maxima is registered, and T follows from
-it in the next cycle. The horizon, time less T, is registered once more, so
-a bucket is released one or two cycles later than the exact rule would
+The edge stage files the cell under its timestamp, or under a moved time
+(section 6.2). Each candidate time takes one adder from registers and the
+inputs, and the choice between them follows, so that the TAIL read address
+waits for no chain of adders. The classify stage takes the delay of the
+filing time against the reference time R, less the one cycle by which R has
+moved on since the edge stage, the window maxima take it one cycle later, the larger of the two maxima is registered, and T follows from
+it in the next cycle. The horizon, R less T, is registered once more, so a
+bucket is released one to three cycles later than the exact rule would
 allow.
 
 The classify stage also registers the earliest timestamp of the inserts in
@@ -228,25 +232,86 @@ open packet, sop with eop                       two FIFO pushes, dropped packet 
 6 Limits
 ========
 
-6.1 Walk lag and guard
-----------------------
+6.1 Walk lag, filing limit and clamp
+------------------------------------
 
-``ins_stall`` is set when the lag, ``time_now - w``, exceeds S - 16. The
-last insert that can still arrive was decided two cycles after the stall
-became visible, so its timestamp is at most the lag plus four cycles ahead
-of w when it is written. The guard of 16 therefore keeps every written
-timestamp within S - 12 of w, and an assertion in the walk checks that no
-timestamp aliases an older bucket.
+The sizes of this section are given in this table, for S = 512.
 
-6.2 Long hold
--------------
+==========  =====  ======  ================================================
+Name        Value  Cycles  Use
+==========  =====  ======  ================================================
+GUARD       16     \-      filing limit S - GUARD = 496 after w
+AHEAD       16     \-      cells filed after R, moved cell room AHEAD / 2
+FREEZE      8      \-      stall cycles before R stops
+LAG_LIMIT   \-     472     ``ins_stall`` while R - w exceeds it
+SLACK       40     \-      room between the clamp and the stall
+T limit     \-     432     clamp of T, LAG_LIMIT - SLACK
+==========  =====  ======  ================================================
 
-While the output is held, time runs on and the lag grows without bound, so
-after 2^15 cycles the signed difference would wrap. Once the lag reaches
-3S - 17 (1,519 cycles), every bucket is overdue by at least S + T, and the
-walk time, prefetch time and lookup time move on by S. Bucket numbers do
-not change, and no release decision changes. No insert is in flight then,
-which an assertion checks.
+No cell is filed more than 496 buckets after w, as seen in the edge stage,
+and w only moves forward before the write. The scan stops 496 buckets
+ahead of w (section 3.3), so it never reads a word that reaches the walk
+bucket of the next revolution, and an assertion in the walk checks that no
+written time aliases an older bucket. R never passes the filing limit
+either. ``ins_stall`` is set when R - w exceeds 472, and also when the
+newest filing time is more than 472 after w, which a moved cell can be
+(section 6.2). R runs on for the first 8 cycles of a stall for R - w, and a
+cell may be filed up to 16 after R, which the filing limit bounds in any
+case. The filing limit is taken from a register one cycle old, which only
+files a cell earlier, because w does not move back.
+
+T is clamped at 432, 40 below the stall. A walk that releases buckets at
+age T can fall 40 cells behind before the merge stalls, so bursts of cells
+on one timestamp at the clamp do not stop the merge.
+
+6.2 Reference time
+------------------
+
+R equals ``time_now`` until the merge is stalled for R - w. It then stops
+after FREEZE cycles of the stall and stays while the stall lasts, so the
+cells that wait at the planes keep their delays and are not passed by the
+walk. Outside such a stall R moves on by one a cycle. It moves to the
+filing time of a cell filed after it, taken from the classify stage, up to
+the filing limit, and it never passes ``time_now``.
+
+A cell whose timestamp is more than 496 after w was stamped after a stall
+in which the planes stopped stamping. It is filed under its timestamp less
+an offset. The slice keeps the current offset and the one before it. A
+cell is moved by the current offset if that files it between w and the
+limit, or else by the previous one, so that the cells stamped before a
+later stall keep their own offset. A cell that the current offset leaves
+past the limit sets a new offset, and the current one becomes the previous
+one. The new offset files that cell at R less its delay against
+``time_now``, so that the cells after it line up with R, or ROOM + 1 (9)
+after the later of the newest filing time and w, if that is later, which
+keeps it after the cells stamped before the stall and leaves room for cells
+stamped before it on slower planes. An offset set in the classify stage is
+bypassed to the cell behind it in the edge stage.
+
+While an offset is set, R also catches up with ``time_now`` less the
+offset, by a second step in each cycle in which R - w was below 471 in the
+cycle before, so that the stalls of a loaded slice do not push the moved
+cells past the limit. The merge also stalls while the newest filing time is
+more than 472 after w, and R does not stop for that stall.
+
+Once the calendar has been empty, with no insert in flight and no stall,
+for 16 cycles, R is set to ``time_now`` and both offsets to zero, and the
+walk time and scan time move on by the same amount, so that R - w does not
+change.
+
+R stops for at most 2^14 cycles and then runs on, so that no signed
+difference wraps. Once the lag then reaches 3S - 17 (1,519 cycles), every
+bucket is overdue by at least S + T, and the walk time, prefetch time and
+lookup time move on by S. Bucket numbers do not change, and no release
+decision changes. No insert is in flight then, which an assertion checks.
+
+The order of the cells of one context survives any output hold while the
+planes keep stamping cells. When they stop stamping, cells of one context
+can still leave out of order where a new offset is set close to the one
+before it, or where the current offset files a cell that belongs to the
+previous one between w and the limit. The unit testbench shows this in one
+seed of 30, and the top-level backpressure run after its long output holds
+(section 8).
 
 6.3 Eviction and timeout
 ------------------------
@@ -254,19 +319,26 @@ which an assertion checks.
 The eviction candidate comes from a scan of four contexts per cycle, 64
 cycles per sweep, and is the open context with the most cells at the end of
 the last sweep. The four counts are read from the flip-flop copy into a
-register and compared in the next cycle. A request is made when the free slots are below RESERVE, no
-eviction is pending and a candidate is ready. The pending flag clears when
+register and compared in the next cycle. A request is made when the free
+slots are below RESERVE, no eviction is pending, a candidate is ready, and
+no complete or errored packet is in the packet FIFO, in its push register or
+being read by the output walker. Such a packet frees its slots without an
+eviction once the output runs. The pending flag clears when
 the walker has freed the last cell of the evicted packet, or when the
 request finds the context no longer open.
 
 The timeout sweep visits one context per cycle and starts TIMEOUT cycles
-after the previous sweep ended. An open context is marked on its first
+after the previous sweep ended. The sweep and its cycle count stand still
+in every cycle after one in which the merge was stalled for walk lag or
+the output walker waited for a credit, and while the walk waits for the
+packet FIFO, because the missing cells of an open packet cannot arrive
+then. An open context is marked on its first
 visit and dropped on the next, if its mark still stands. A new packet
 clears the mark. The sweep reads the open flag of the flip-flop copy, which
 can be two cycles old. A mark set on a packet that has just ended does no
 harm, because the second release stage checks the drop against the CTX row
 and the mark again. A packet is therefore dropped after at least TIMEOUT
-cycles and at most 2 x TIMEOUT + 768 cycles, plus one cycle for every drop
+counted cycles and at most 2 x TIMEOUT + 768, plus one cycle for every drop
 that waits for the release slot.
 
 6.4 Decisions within the interface rules
@@ -318,8 +390,9 @@ M-1 was found with time modulo 8: the walk lagged by four cycles, the due
 test read the lag as negative, and the walk moved over a due bucket. M-2 was
 found with four buckets and a guard of three, where a cell decided before
 the stall was written S buckets ahead of the walk. M-3 was an error of the
-model's own CTX read stage. The held-output run of the unit testbench
-covers M-1 and M-2. M-3 is not yet a directed case of the unit testbench.
+model's own CTX read stage. The held-output runs of the unit testbench
+cover M-2. The retime of M-1 is now reached only after the reference time
+has stood still for 2^14 cycles (section 6.2), and no run reaches it. M-3 is not yet a directed case of the unit testbench.
 
 8 Verification
 ==============
@@ -350,7 +423,38 @@ held output           merge stalls, all cells read                         pass
 open packet           TIMEOUT 1 with TIMEOUT = 200                         pass
 free slots below      EVICT at least 1                                     pass
 RESERVE
+output held 1,500     planes with delays of 0, 12, 24 and 36 cycles        pass
+cycles at full load,  stamping one cell a cycle through the hold: LATE 0,
+planes stamping       every packet whole and in order
+output held, 64       as above, with stamping stopped while 64 cells       pass
+cells waiting         wait: LATE 0, every packet whole and in order
+T at the clamp        MARGIN 1,000, four cells on every fourth             pass
+                      timestamp: T 432, 1.003 cells in per cycle, no
+                      walk-lag stall
+output held with      20 packets of 40 cells queued, four of 60 open,      pass
+packets queued        TIMEOUT 1,000, 4,000 cycles held: EVICT 0,
+                      TIMEOUT 0, all 24 packets read
+reset with an open    ``rst_n`` while context 5 holds 20 linked cells,     pass
+context               then a new packet of context 5 at MARGIN 0:
+                      PKTS_DROP 0, no cell freed twice
+insert into the       cell B of a packet inserted 30 to 46 cycles after    pass
+prefetched bucket     cell A, into A's bucket or the one after it: every
+                      packet read whole and in order
 ====================  ===================================================  ========
+
+The last six runs were written for the second review of the specification
+(Design review, DR-15 to DR-18). On the RTL before it, the two held-output
+runs ended with 3,745 and 159 late cells and reordered packets, the clamp
+run took 0.050 cells per cycle with 5,721 stall cycles, and the run with
+packets queued evicted one packet and timed out three. The reset and
+prefetch runs passed there as well. They fail on a design that does not
+hold the walk while the CTX rows are cleared, where an assertion in
+reassembly also fires, or that does not bypass an insert into the
+prefetched bucket. With 30 seeds the run with 64 waiting cells fails in one
+(seed 28), in which an offset is set close to the one before (section 6.2).
+The top-level backpressure run of the Verification plan, on the same RTL,
+passes its parts at the clamp and with packets queued, and still finds
+neighbouring cells of a packet swapped after its long output holds.
 
 9 Timing closure
 ================
@@ -395,6 +499,9 @@ Run                        WNS (ps)     TNS (ps)       Cells       LINK (ps)    
 first RTL                  -1,921.8     -1,937,407     45,489      795.1        714.6
 re-pipelined               -32.1        -31,314        22,873      678.7        672.4
 reset registered           -3.8         -6.6           22,610      680.8        660.0
+reference time, first      -703.2       -42,468        25,436      658.2        628.0
+edge stage in parallel     -171.5       -7,912         25,340      671.1        686.6
+reference time, final      -18.1        -286           25,324      638.1        658.8
 =========================  ===========  =============  ==========  ===========  ===========
 
 In the second run, 2,300 endpoints failed by up to 32 ps, all reached from
@@ -404,7 +511,26 @@ tree of 5,200 flip-flops. In the third run only ``scan_out[0]`` and
 flip-flop of a chain to the port. The worst path inside the partition then
 ends at the walk source register with 53 ps of slack.
 
-Synthesis gives 23,321 cells, of them 5,247 flip-flops and 288 clock gates.
+The first RTL with the reference time of section 6.2 chained about eight
+adders from the insert inputs to the reference time, the flight time, the
+threshold sample and the TAIL read address, and at least 249 endpoints
+failed by up to 703 ps. In the fifth run every filing candidate takes one
+adder in parallel, and the filing limit and restart time come from
+registers. In the last run the threshold sample and the followed time are
+taken from the classify stage, the catch-up decision is registered, and the
+flight time compares each candidate with the classify stage on its own.
+Then 22 endpoints fail by up to 18 ps: the flight time, the TAIL read
+address and one scan output. This meets the placement target of the
+Specification, section 9.4, a worst slack of -57 ps, and the loops keep
+62 ps and 41 ps of their budget. The last run was made before the one-cycle
+correction of the sampled delay (section 3.1), a constant in one
+subtraction.
+
+Synthesis gave 23,321 cells, of them 5,247 flip-flops and 288 clock gates.
+The reference time and the changed eviction and timeout rules of section 6
+raise this to 25,716 cells and 5,398 flip-flops. The new logic lies in the
+insert edge stage, in registers of the walk and in the sweeps, and none of
+it is on the LINK or PLINK loop.
 The loop figures are the placed arrival at the read address plus the setup
 of the macro, against a budget of 700 ps. The AND-OR of each loop is mapped
 as a chain of five cells, so the loops keep about 20 ps and 40 ps of that

@@ -10,17 +10,15 @@ Myeik-RSQ egress slice: design review
 1 Review
 ========
 
-The specification was reviewed before any design work by reviewers who had no
-part in it and were given only the requirements and the specification. They
-worked concrete cases through it in ordinary traffic, at the limits, with
-errors and across resets, and recomputed its area, routing, timing and power
-budgets. Only faults shown with a failing case were reported. Each is fixed in
-the specification, and a later change to the architecture is reviewed in the
-same way.
+The specification was reviewed against the requirements before design
+work. Each finding came with a failing case and is fixed in the
+specification, and the run or model check that covers it is named below.
 
 The re-pipelining of the calendar partition (Calendar partition datasheet,
-section 9) replaced the bitmap search by a scan and moved the
-context state into the CTX macro. It has not been reviewed yet.
+section 9) replaced the bitmap search by a scan and moved the context state
+into the CTX macro. A second review of the specification after it gave
+DR-14 to DR-18. The reference time that DR-15 added to the calendar changes
+its architecture and has not been reviewed yet.
 
 2 Findings
 ==========
@@ -29,7 +27,8 @@ The findings are given in this table. Numbers in parentheses in the fix
 column are sections of the Specification. The last column names the runs and
 model checks that cover each finding, and states whether they passed or why
 the finding is still open. The runs are those of the Verification plan,
-section 2, and all eleven passed on the RTL (section 4 there). The model
+section 2, and all twelve but backpressure passed on the RTL (section 4
+there). The model
 results are in Protocol models, sections 2.4 and 3.5.
 
 =====  ======================================  ========  ======================================  ============================================
@@ -67,7 +66,7 @@ DR-5   A 165-cell packet being sent while 164  high      The packet FIFO has 32 
        164 entries for one pop. A held output            are free, which covers every push       run (two pushes into a FIFO holding more
        pushes up to 1,024, far beyond a                  still in the release pipeline (3.3).    than 16). Pipeline model, configurations 1
        flip-flop FIFO.                                                                           and 2, FIFO bound check. Passed.
-DR-6   The read request sits in the            high      The output walker announces the bank    bank assertion, compiled into all eleven
+DR-6   The read request sits in the            high      The output walker announces the bank    bank assertion, compiled into all twelve
        calendar's edge register in cycle 1,              of each read one cycle ahead, from the  runs, none of which fires it. Pipeline
        when the write bank must already be               PLINK data (3.1).                       model, configuration 2, announce check.
        chosen. One write in four lands on the                                                    Passed.
@@ -87,15 +86,19 @@ DR-9   Four credits against a plane loop of    medium    Six credits and a six-c
        wait and far-bank stages, give a plane            in the Interface datasheet, section     Passed.
        16/19 of full rate.                               5.2 (11.1).
 DR-10  With bank pins spread along the edge    high      West banks R0 and east banks MY, with   top-level global route with the partitions
-       and a pair multiplexer above the                  spine pins packed at the hub end. The   as blocks. Open: not run, because the top is
-       channel, the cut above u_bank1 carries            spine starts at 80 um and is set from   not yet placed. The bank's own route (Bank
-       about 3,400 tracks against 2,448 in a             a top-level global route (7.2).         placement: macro stack and route) does not
-       72 um spine.                                                                              cover the spine.
+       and a pair multiplexer above the                  spine pins packed at the hub end. The   as blocks (Top placement, spine route and
+       channel, the cut above u_bank1 carries            spine starts at 80 um and is set from   clock tree). At 82 um the worst cut had
+       about 3,400 tracks against 2,448 in a             a top-level global route (7.2).         5,457 placed nets on 5,097 tracks, so the
+       72 um spine.                                                                              spine is 120 um. Open: after ten rounds
+                                                                                                 the route there overflows by 45,108, at the
+                                                                                                 hub region's edges over the inner banks'
+                                                                                                 spine pins (133% at the worst cut).
 DR-11  A register stage every 200 um adds a    high      Stages follow the measured reach of     latency run, idle_latency_cycles 21 against
-       stage each way to the far banks and               one cycle at 915 MHz, the output        48, passed. Placed timing of the spine open,
-       takes the dequeue path to ten cycles.             register bypasses an empty FIFO, and a  because the top is not yet placed.
-                                                         far-bank stage uses the ninth cycle
-                                                         (3.4, 9.2).
+       stage each way to the far banks and               one cycle at 915 MHz, the output        48, passed. Placed top (Top placement,
+       takes the dequeue path to ten cycles.             register bypasses an empty FIFO, and a  spine route and clock tree): u_bank3's
+                                                         far-bank stage uses the ninth cycle     rx_valid into the hub's insert registers
+                                                         (3.4, 9.2).                             -51.9 ps, most of it in a buffer chain on
+                                                                                                 the 576-bit select. Open.
 DR-12  The top's ingress stages, hub           medium    Nothing is padded or cut. The first     First synthesis: cell counts and
        registers and output FIFO hold                    synthesis counts each level,            CAL_BUCKETS, sections 1 and 3. The top has
        thousands of flip-flops, and the top              CAL_BUCKETS is set by its rule, and     23,782 cells, the slice 110,915, and
@@ -107,4 +110,46 @@ DR-13  With the counters on clk_axi, a         high      The counters run on clk
        caught only on every second edge, and                                                     threshold run, T4 and T6, and registers run.
        half of the late cells and CRC drops                                                      Every counter equals the bench's count.
        go uncounted.                                                                             Passed.
+DR-14  A packet of three cells loses its       high      The sender numbers the cells of each    errors run, E3 and E6: a lost middle cell,
+       middle cell to a CRC error, and                   context in byte 4 of the header,        and a lost last cell followed by a lost
+       reassembly sends the other two as a               across packets. The output stage        first cell, beside a clean context. Model
+       good packet. A packet that loses its              compares each cell after the first of   tests of these, a late cell out of order and
+       last cell, followed by one of its                 a packet with the one before, and on a  the wrap at 256, and the read unit bench
+       context that loses its first, goes out            gap asserts pkt_err to the end of the   with random gaps and wraps. Passed.
+       as one good packet. Neither header nor            packet (2, 3.3).
+       descriptor numbers the cells.
+DR-15  pkt_ready is held for 1,500 cycles at   high      Ages, delays and the lag are taken      Calendar unit bench, backpressure runs with
+       full load with T under 100. Time runs             against a reference time that stands    the planes stamping through the hold and
+       on while the merge is stalled, and                still during a merge stall, follows     with stamping stopped at 64 waiting cells:
+       after the hold the walk moves to                  cells filed after it and rejoins        LATE 0, all packets whole and in order
+       time_now - T. Every cell that waited              time_now once the calendar is empty.    (3,745 late cells and 4,192 errors before).
+       at the planes is then late and leaves             Cells stamped after a stall in which    Model tests. Open in part: the top-level
+       in merge order, so packets of one                 the planes stopped stamping are moved   backpressure run still finds neighbouring
+       context are reordered.                            back by an offset, and the previous     cells swapped after its holds (P3 and P4, 13
+                                                         offset is kept for the cells stamped    errors), and the unit run with 64 waiting
+                                                         before a later stall (3.2, 11.4).       cells fails in 1 seed of 30.
+DR-16  pkt_ready is held with 20 complete      high      Eviction waits while a complete or      Calendar unit bench, held buffer run: EVICT
+       packets of 40 cells queued and four               errored packet is queued or being       0, TIMEOUT 0, all 24 packets read (EVICT 1,
+       packets of 60 cells open. The free                read. The timeout counts only cycles    TIMEOUT 3 and 244 errors before), and the
+       slots fall below RESERVE and the                  without backpressure on the merge, the  eviction run still evicts. Top-level
+       largest open packet is evicted,                   release or the output walker (3.3).     backpressure run, P2. Model tests. Passed.
+       although the queued packets would free
+       800 slots. A timeout of 1,000 cycles
+       also expires during the hold.
+DR-17  Bucket 20 holds cell A and is           low       The design already updates the          Calendar unit bench, prefetch append run: B
+       prefetched with tail A. Cell B with               prefetched tail, corrects an HT read    inserted 30 to 46 cycles after A, into the
+       the same timestamp is inserted before             in flight and forwards a LINK row       prefetched bucket and the one behind it,
+       the walk takes it. The plan bypasses              written on the edge of its read. The    every cell read in order. With the bypass
+       an insert only into the bucket under              plan now names the bypass (3.2).        removed it fails with 22 errors. Pipeline
+       the walk or into an empty one, so the                                                     model fault 3 reported. Passed.
+       walk would leave after A and lose B.
+DR-18  T is clamped at S - 16 = 496 and the    high      T is clamped at S - 80 = 432 and the    Calendar unit bench, clamp run: T 432, 1.003
+       merge stalls above the same lag. A                merge stalls above a lag of S - 40 =    cells in per cycle, LAG_STALL 0 (0.050 and
+       bucket is due only at age 496, so a               472, so the walk can fall 40 cells      5,721 before). Top-level backpressure run,
+       bucket of four cells puts the walk                behind at the clamp (3.2, 11.4). The    P1: 1.0000 cells in and 0.9984 out per cycle
+       three cycles past the stall point.                tolerated skew falls to 432 cycles.     at the clamp. Passed.
+       With four cells on every fourth
+       timestamp the merge stalls on every
+       bucket and takes 0.05 cells per cycle.
+
 =====  ======================================  ========  ======================================  ============================================

@@ -42,7 +42,7 @@ pkt_valid                  out      1       clk      beat valid
 pkt_ready                  in       1       clk      beat accepted
 pkt_sop                    out      1       clk      first beat of a packet
 pkt_eop                    out      1       clk      last beat of a packet
-pkt_err                    out      1       clk      uncorrectable memory error in this beat
+pkt_err                    out      1       clk      uncorrectable memory error or sequence gap
 pkt_bytes                  out      6       clk      bytes field of the beat's cell header
 ibus_in_valid              in       1       clk      ingress bus word valid
 ibus_in_data               in       640     clk      ingress bus word
@@ -85,7 +85,7 @@ cycles or more after its timestamp has its delay misread as negative.
 =============
 
 A cell is 64 bytes. Byte n of a cell is bits 8n+7 to 8n of the 512-bit cell
-word. Bytes 0 to 3 are the header, bytes 4 to 59 the payload and bytes 60
+word. Bytes 0 to 4 are the header, bytes 5 to 59 the payload and bytes 60
 to 63 the CRC. The header fields are given in this table.
 
 ==========  ======  ======================================================
@@ -97,9 +97,16 @@ priority    23:22   traffic class
 sop         24      first cell of a packet
 eop         25      last cell of a packet
 bytes       31:26   valid bytes in the last cell, passed through unread
+sequence    39:32   cell number within the context, modulo 256
 ==========  ======  ======================================================
 
 A context is {source, priority}, eight bits with source in the upper six.
+The sender numbers the cells of each context in the sequence field. The
+number rises by one, modulo 256, from each cell of a context to the next
+cell that the sender sends on it, across packet boundaries. A cell that is
+lost on the way, for example to a CRC error, still takes its number. The
+numbering need not restart after a reset, because only the cells of one
+packet are compared (section 8.2).
 The CRC is the CRC-32 of IEEE 802.3 (reflected polynomial 0xEDB88320,
 initial value 0xFFFFFFFF, final complement) over bytes 0 to 59, stored with
 its least significant byte in byte 60. A cell is good when the CRC-32 of
@@ -160,44 +167,94 @@ not repair the packet that lost the cell (section 7.3).
 -------------
 
 Every good cell is merged into the buffer, one cell per cycle over all
-planes. At the merge its delay is   taken from ``time_now``. A timestamp
-ahead of ``time_now`` (a negative delay) is counted in AHEAD, and the cell
-is treated as if its timestamp were ``time_now`` with a delay of zero.
+planes. A timestamp ahead of ``time_now`` is counted in AHEAD, and the cell
+is treated as if its timestamp were ``time_now``. At the merge the cell is
+filed under its timestamp, or under a moved time (section 6.3), and its
+delay is the reference time R less that filing time, or zero if that is
+negative. R equals ``time_now`` except after a merge stall (section 6.3).
 
 The slice keeps two window maxima, d0 for the current window and d1 for the
 previous one. A window is WINDOW cycles long. Every merged cell sets d0 to
 the larger of d0 and its delay. At the end of each window d1 takes the
 value of d0 and d0 becomes zero. The release threshold is::
 
-    T = min(MARGIN + max(d0, d1), S - 16)
+    T = min(MARGIN + max(d0, d1), S - 80)
 
-where S is the number of calendar buckets (512). A merged cell for which
-MARGIN + max(d0, d1) exceeds S - 16 is counted in CLAMP. The current T is
+where S is the number of calendar buckets (512), so that T is at most 432.
+A merged cell for which MARGIN + max(d0, d1) exceeds S - 80 is counted in
+CLAMP. The current T is
 readable in the THRESHOLD register.
 
 6.2 Release
 -----------
 
 The calendar releases cells in timestamp order. It keeps a walk time w,
-which only moves forward. Every cell with a timestamp t at or after w is
-held until its age, ``time_now - t``, is at least the current T, and is
-then released. Cells with equal timestamps are released in the order in
+which only moves forward. Every cell with a filing time t at or after w is
+held until its age, R - t, is at least the current T, and is then
+released. Cells with equal timestamps are released in the order in
 which they were merged. Because T is applied at release, a fall of T at a
 window edge releases the oldest cells first and never lets a younger cell
 of one context overtake an older one.
 
-A cell merged with a timestamp older than w is late. It is counted in LATE
+A cell merged with a filing time older than w is late. It is counted in LATE
 and joins the bucket under the walk, behind the cells already in it, and
 leaves with that bucket. A late cell can leave its packet's cells out of
-order, and the slice does not detect that. A cell that raises T is itself
+order, and the packet is then marked at the output (section 8.2). A cell
+that raises T is itself
 late when the walk has already passed its timestamp, because w never moves
 back. A raise of MARGIN likewise makes cells late until the walk has waited
 out the new margin.
 
-When the walk time lags ``time_now`` by more than S - 16 cycles, for
-example because the output is held, the slice stops merging cells and
-counts each stalled cycle in LAG_STALL. The plane credits then stop, and no
-timestamp can alias onto an older bucket.
+When the walk time lags R by more than S - 40 cycles, for example because
+the output is held, or when a cell moved by section 6.3 was filed more than
+S - 40 after the walk time, the slice stops merging cells and counts each
+stalled cycle in LAG_STALL. The plane credits then stop. No cell is filed more than
+S - 16 after w, so no filing time can alias onto an older bucket. T is
+clamped 40 below the stall, so a walk that releases cells at the clamp can
+fall 40 cells behind before the merge stalls. While a held output is
+released, the merge can stall and resume several times until the cells
+held in the calendar have drained.
+
+6.3 Reference time
+------------------
+
+The reference time R follows ``time_now`` by the rules in this table, so
+that the time the merge spends stalled is not counted in the cells' ages
+and delays. The slice sends cells in timestamp order after an output hold
+of any length, because the cells that waited at the planes keep their
+delays. The first row that applies gives R in the next cycle.
+
+=================================================  ===========================================
+Case                                               R in the next cycle
+=================================================  ===========================================
+calendar empty, no merge and no stall for 16       ``time_now``, with w moved on by the same
+cycles                                             amount and the offsets cleared
+merge stalled for R - w for 8 cycles or more       unchanged until the stall ends
+a cell filed after R                               that filing time, at most w + S - 16, if
+                                                   later than the next row gives
+moved cells in the calendar, w less than S - 41    R + 2, until R is ``time_now`` less the
+behind R                                           offset
+any other cycle                                    R + 1
+=================================================  ===========================================
+
+R never passes ``time_now``, and it stands still for at most 2^14 cycles.
+
+A cell whose timestamp is more than S - 16 after w was stamped after a
+stall in which the planes stopped stamping. It is filed under its
+timestamp less an offset. The slice keeps the current offset and the one
+before it, and uses the current one if that files the cell between w and
+w + S - 16, and the previous one otherwise, so that the cells stamped before
+a later stall keep their own offset. A cell that the current offset leaves
+past w + S - 16 sets a new offset, which files it at R less its delay
+against ``time_now``, or 9 after the later of the latest filing time and w
+if that is later. This keeps it after the cells stamped before the stall
+and leaves room for cells stamped before it on slower planes.
+
+The order of the cells of one context is kept across an output hold of any
+length while the planes keep stamping. When the planes stop stamping, cells
+of one context can still leave out of order where a new offset is set close
+to the one before it, or where the current offset files a cell that belongs
+to the previous one. The slice does not detect this.
 
 7 Reassembly
 ============
@@ -234,25 +291,35 @@ three cases:
   discarded and counted in DISCARD. With eop on that cell, the context
   becomes idle instead.
 - Eviction: the free slots of the buffer (1,024 less OCCUPANCY) are fewer
-  than RESERVE. The open context with the most cells is dropped, and EVICT
-  counts it. The counts are compared by a sweep over the contexts that
+  than RESERVE, and no complete or errored packet is waiting to be sent or
+  freed or is being sent. The open context with the most cells is dropped,
+  and EVICT counts it. The counts are compared by a sweep over the contexts that
   takes 64 cycles, so a count may be up to one sweep old, and of two equal
   contexts either may be chosen. The next eviction is decided only after
   the evicted packet's cells have been freed.
-- Timeout: a packet has been open for TIMEOUT cycles since its first cell was
-  released. It is dropped between TIMEOUT and 2 x TIMEOUT + 1,024 cycles
-  after that, and TIMEOUT counts it.
+- Timeout: a packet has been open for TIMEOUT counted cycles since its
+  first cell was released. It is dropped between TIMEOUT and
+  2 x TIMEOUT + 1,024 counted cycles after that, and TIMEOUT counts it. A
+  cycle is not counted while the merge is stalled for walk lag, while the
+  output waits for ``pkt_ready``, or while the release waits for the packet
+  queue, because the missing cells cannot arrive then.
 
 7.3 Lost cells
 --------------
 
 A packet that lost its first cell to a CRC error is discarded cell by cell
 (idle, no sop). One that lost its last cell stays open until a new packet of
-its context, a timeout or an eviction closes it. One that lost a middle cell
-completes without it.
+its context, a timeout or an eviction closes it, and is then dropped. One
+that lost a middle cell completes without it. When a packet loses its last
+cell and the next packet of its context loses its first, reassembly joins
+the two into one packet. Reassembly cannot tell these two cases from good
+packets, and the output marks both (section 8.2).
 
 8 Packet output
 ===============
+
+8.1 Beats
+---------
 
 Complete packets are sent in the order in which they complete. The beats of
 one packet are sent back to back in cell order, without beats of another
@@ -260,7 +327,8 @@ packet between them. Each beat is one whole cell as it was received, header
 and CRC included, after memory error correction. ``pkt_sop`` marks the first
 beat and ``pkt_eop`` the last. ``pkt_bytes`` is the bytes field of the beat's
 header. ``pkt_err`` marks a beat whose memory word had an uncorrectable
-error. Such a beat is sent as read.
+error, or a packet with a sequence gap (section 8.2). Such a beat is sent
+as read.
 
 A beat is transferred in a cycle in which both ``pkt_valid`` and
 ``pkt_ready`` are high. Once ``pkt_valid`` is high, it and the other output
@@ -270,6 +338,39 @@ backpressure.
 
 Packets of one context leave in the order of their cells' timestamps. The
 order between packets of different contexts is free.
+
+8.2 Sequence check
+------------------
+
+Every beat that does not carry ``pkt_sop`` is compared with the beat before
+it. When its sequence field is not exactly one more, modulo 256, than that
+of the beat before, ``pkt_err`` is asserted on that beat and on every later
+beat of the packet, up to and including the beat with ``pkt_eop``. The
+first beat of a packet is not compared, and its ``pkt_err`` shows only a
+memory error. A marked packet is otherwise sent as read and counted in
+PKTS_OUT, and no counter counts the gaps. The faults of section 7.3 and of
+late cells are seen at the output as this table gives.
+
+=====================================  =========================================
+Fault                                  Seen at ``pkt_data``
+=====================================  =========================================
+middle cell lost                       ``pkt_err`` from the cell after the hole
+last cell and next first cell lost     one packet, ``pkt_err`` from the first
+                                       cell after the join
+late cell linked out of order          ``pkt_err`` from the first cell whose
+                                       number is out of step
+first cell lost                        not sent, the other cells discarded
+last cell lost                         not sent, the packet dropped
+=====================================  =========================================
+
+The check has these limits:
+
+- A hole of 256 cells, or of any multiple of 256, leaves a step of one and
+  is not seen.
+- Cells lost between two packets, or a whole packet lost, leave no fault in
+  a sent packet and are not seen.
+- An uncorrectable memory error can change the sequence field, and the
+  beats after it in the packet are then marked as well.
 
 9 Ingress bus
 =============
@@ -343,7 +444,7 @@ Offset  Counter       Counts
 0x110   CELLS_IN      cells merged into the buffer
 0x114   LATE          cells merged behind the walk time
 0x118   AHEAD         cells whose timestamp was ahead of time_now
-0x11C   CLAMP         cells that took the threshold over S - 16
+0x11C   CLAMP         cells that took the threshold over S - 80
 0x120   LAG_STALL     cycles with the merge stalled by walk lag
 0x124   EVICT         packets dropped by eviction
 0x128   LIMIT         packets dropped at the cell limit
@@ -404,6 +505,7 @@ read and write of one buffer bank in one cycle      never issued: the write goes
 CRC drops on several planes in one cycle            each counted on its own plane
 packets of different contexts                       order free
 equal cell counts of two contexts at eviction       either may be dropped
+free slots below RESERVE while a packet waits       no eviction until it has been sent or freed
 ==================================================  =================================================
 
 13 Latency

@@ -190,6 +190,12 @@ model explored 21 million states in five minutes without the liveness check
 and had not finished. MARGIN is 1, so T is never 0 and the walk never
 passes the bucket of ``time_now``.
 
+Ages and the walk lag are taken against ``time_now``, with the stall and
+the clamp both at S - GUARD. The reference time of the Interface
+datasheet, section 6.3, which stands still during a merge stall, the
+cells moved after a stall, and the clamp 40 below the stall are left out.
+The calendar unit testbench and the reference model cover them.
+
 3 Pipeline model
 ================
 
@@ -350,7 +356,7 @@ Configuration      States     Rules fired  State bits  Memory (MB)   Seconds
 2, reassembly      386,384    1,566,744    423         35            59, 58, 65
 =================  =========  ===========  ==========  ============  ===========
 
-``make model-bug`` also runs two faults of this model in configuration 1.
+``make model-bug`` also runs three faults of this model in configuration 1.
 Each must report a counterexample, and each did in two runs, as this table
 gives. With two threads the first error found varies from run to run.
 
@@ -362,6 +368,8 @@ the bucket under the walk
 2, the walk takes the prefetch   18,118, 14,793   release out of calendar order, then in the
 past a nearer insert (DR-7)                       second run timestamp aliases an older
                                                   bucket
+3, no bypass of an insert into   4,321, 4,321     append to the prefetched bucket behind a
+the prefetched bucket (DR-17)                     stale tail
 ===============================  ===============  ==========================================
 
 3.6 What the model leaves out
@@ -374,7 +382,9 @@ and the circuit of the bitmap search and its summary word, replaced by a
 search of the bitmap. Timestamps ahead of ``time_now`` are not modelled.
 The hub honours ``ins_stall`` at once, so its stall slack of three cycles is
 left to the guard derivation of the Calendar partition datasheet, section
-6.1, and to the aliasing assertion in the walk.
+6.1, and to the aliasing assertion in the walk. As in the message model, the
+lag is taken against ``time_now``, and the reference time, the moved cells
+and the separate clamp are left out.
 
 Each cell is merged once, so a slot that is freed and merged again is not
 modelled. The banks, the read and write bank rule and the beats of the

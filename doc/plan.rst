@@ -59,10 +59,14 @@ micro-architecture.
 2 Cell format and identifiers
 =============================
 
-A cell is 64 bytes. Bytes 0 to 3 are the header (timestamp, source, priority,
-sop, eop and bytes), and bytes 60 to 63 hold a CRC-32 over bytes 0 to 59. The
-bit positions are defined in the Interface datasheet, section 4. The slice
-names cells and packets by the identifiers in this table.
+A cell is 64 bytes. Bytes 0 to 4 are the header (timestamp, source, priority,
+sop, eop, bytes and sequence number), and bytes 60 to 63 hold a CRC-32 over
+bytes 0 to 59. The bit positions are defined in the Interface datasheet,
+section 4. The sender numbers the cells of each context modulo 256 across
+packet boundaries, so that the output can mark a packet that lost a middle
+cell or was joined to the next one (section 3.3). The number stays in the
+cell data and is not part of the descriptor. The slice names cells and
+packets by the identifiers in this table.
 
 ===============  ====  ===========================  ======
 Identifier       Bits  Made of                      Values
@@ -103,17 +107,33 @@ The calendar has S buckets (``CAL_BUCKETS``, 512), and a cell is filed in
 bucket timestamp mod S. The threshold T follows the Interface datasheet,
 section 6.1. It is updated from each arriving cell before the cell is filed,
 and it is applied at release. The walk releases a bucket only while the
-bucket's age, ``time_now`` less the bucket's time, is at least the current T.
-A falling T therefore releases the oldest cells first (DR-1).
+bucket's age, the reference time R less the bucket's time, is at least the
+current T. A falling T therefore releases the oldest cells first (DR-1).
 
 A timestamp ahead of ``time_now`` is taken as ``time_now`` and counted. T is
-clamped as one value at S less a guard of 16 buckets. A cell whose timestamp
-is behind the walk joins the bucket under the walk, after the cells already in
-it, and is counted late. When the walk lags ``time_now`` by more than S - 16,
-``ins_stall`` stops the merge, and no timestamp can alias onto an older bucket
-(DR-2). While the output is held the lag keeps growing, and once it reaches
-3S - 17 (1,519 cycles) the walk time moves on by S without a change of bucket
-or of any release decision.
+clamped as one value at S - 80. A cell whose timestamp is behind the walk
+joins the bucket under the walk, after the cells already in it, and is
+counted late. When the walk lags R by more than S - 40, or a moved cell
+(below) was filed more than S - 40 after the walk, ``ins_stall`` stops the
+merge, and no cell is filed more than S - 16 after the walk, so no
+timestamp can alias onto an older bucket (DR-2). The clamp lies 40 below
+the stall, so that a walk that releases cells at the clamp can fall behind
+by a burst of cells without stopping the merge (DR-18).
+
+R equals ``time_now`` until the merge has been stalled for walk lag for 8
+cycles. It then stands still while the stall lasts, so that a long output
+hold adds nothing to the delays of the cells that wait at the planes, and
+none of them is passed by the walk or made late (DR-15). R follows a cell
+filed after it, and once the calendar has been empty for 16 cycles it is
+set to ``time_now`` again, with the walk time moved on by the same amount.
+When the planes stop stamping during the hold, the cells stamped after it
+arrive more than S - 16 ahead of the walk. They are filed under their
+timestamps less a common offset, after the cells stamped before the hold,
+and R catches up with them. The rules are given in the Interface datasheet,
+section 6.3, and the circuit in the Calendar partition datasheet, section
+6.2. Should R stand still for 2^14 cycles, it runs on, and once the lag
+reaches 3S - 17 (1,519 cycles) the walk time moves on by S without a change
+of bucket or of any release decision.
 
 An insert is written three cycles after ``ins_valid`` is visible. The walk
 issues a LINK read in each cycle, and the cell it returns is the next read
@@ -123,7 +143,9 @@ a lookup register holds the occupied bucket after it. The occupancy bitmap has
 one flip-flop per bucket, in 32 words of 16 bits, and a scan reads one word
 per cycle ahead of the walk and fills the lookup. No summary word is kept,
 because the scan passes an empty word in one cycle. An insert into the bucket
-under the walk is bypassed into the walk's tail register. An insert into an
+under the walk is bypassed into the walk's tail register, and an insert into
+the prefetched bucket into the prefetch's tail register, also when the
+lookup becomes the prefetch in that cycle (DR-17). An insert into an
 empty bucket nearer than the prefetch becomes the prefetch, and a bucket
 filled behind the scan is put in time order into the prefetch and lookup
 (DR-7). The circuit is given in the Calendar partition datasheet, section
@@ -145,12 +167,28 @@ through the free-slot count.
 
 The first cell of a packet may arrive last, and admission cannot be decided at
 the merge. Buffer deadlock is avoided by eviction in reassembly instead
-(DR-4). When the free slots fall below RESERVE, the open context that holds
-the most cells is closed as an errored packet. The candidate comes from a
+(DR-4). When the free slots fall below RESERVE, and no complete or errored
+packet waits in the packet FIFO or is being read, the open context that
+holds the most cells is closed as an errored packet. A waiting packet frees
+its slots once the output runs, so output backpressure alone evicts nothing
+(DR-16). The candidate comes from a
 sweep of four contexts per cycle, 64 cycles per sweep. A packet over
-CELL_LIMIT, or open past TIMEOUT, is closed in the same way. Calendar cells
+CELL_LIMIT, or open past TIMEOUT, is closed in the same way. The timeout
+counts only cycles in which neither the merge nor the release nor the
+output walker is held by backpressure. Calendar cells
 become due within S cycles, and the buffer always drains. The output walker
 frees the slots of errored packets without sending them.
+
+Reassembly cannot see a lost middle cell, or a lost last cell followed by a
+lost first cell, because the descriptor carries no cell number. The output
+stage in the top therefore checks the sequence number of every returned
+cell that does not start a packet against the cell before it, and on a gap
+asserts ``pkt_err`` from that cell to the end of the packet (Interface
+datasheet, section 8.2). The cells of a packet return back to back, so one
+8-bit register and a gap flag are enough. The check is placed behind the
+return register rather than in front of it, because the return multiplexer
+already takes most of its cycle with the wires from the banks, while the
+compare from the return register to the FIFO inputs is short.
 
 After ``rst_n`` rises the CTX rows, whose contents are not defined at
 power-up, are cleared two contexts per cycle. For those 128 cycles cells are
@@ -502,10 +540,10 @@ Budget                                         700
 The 915 MHz period less setup uncertainty is 1,060 ps. The 360 ps above the
 budget is held for clock skew, OCV derating and the detours of placement.
 Each loop selects its lane one-hot from a register, through a single AND-OR
-level. Placed at SS with ideal clocks, the re-pipelined calendar measured
-680.8 ps for the LINK loop and 660.0 ps for the PLINK loop, read address
-setup included (Calendar placement: re-pipelined walk, section 4). These
-figures rest on the typical-only macro views and are estimates.
+level. Placed at SS with ideal clocks, the calendar with the reference time
+measured 638.1 ps for the LINK loop and 658.8 ps for the PLINK loop, read
+address setup included (Calendar placement: reference time, section 3).
+These figures rest on the typical-only macro views and are estimates.
 
 9.4 Placement
 -------------
@@ -514,18 +552,19 @@ Placed timing at SS, with scan cells, clock gates, 5% OCV and the
 uncertainties of section 5.1, must come within 5% of the period before routing
 starts, a worst slack of -57 ps at 880 MHz. SLVT cells make up at most 32% of
 the cells of each level. The placed results so far are given in this table,
-at 1.136 ns with ideal clocks (Implementation runs, runs 7 and 10).
+at 1.136 ns with ideal clocks (Implementation runs, runs 7 and 24).
 
 ========  ==========  ==========  ============  ======
 Level     WNS (ps)    TNS (ps)    Placed cells  SLVT
 ========  ==========  ==========  ============  ======
 rsq_bank  -25.6       -45.6       18,097        7.8%
-rsq_cal   -3.8        -6.6        22,610        9.2%
+rsq_cal   -18.1       -286        25,324        6.8%
 rsq_top   \-          \-          \-            \-
 ========  ==========  ==========  ============  ======
 
-Both partitions meet the placement target. Their worst paths end at
-``scan_out`` ports. The top has not yet been placed.
+Both partitions meet the placement target. The bank's worst paths end at
+``scan_out`` ports, and the calendar's at its flight time and TAIL read
+address, in the insert edge stage. The top has not yet been placed.
 
 10 Hazards and rules
 ====================
@@ -614,29 +653,52 @@ cycle to spare. The output register and the output FIFO hold 12 beats
 together, one per credit, and each beat in flight when ``pkt_ready`` falls
 finds a place.
 
-11.4 Buckets and guard
-----------------------
+11.4 Buckets, stall and clamp
+-----------------------------
 
-T is clamped at S - 16, and the walk-lag stall starts at the same value, so a
-walk that keeps pace with T does not trip the stall. The guard must cover the
-merges that a stall can no longer stop. The hub may still deliver the merges
-decided in the two cycles after ``ins_stall`` becomes visible (Partition
-interfaces and cycle rules, section 3). When the last of them is written, its
-timestamp is at most the lag plus four cycles ahead of the walk time, so a
-guard of 16 keeps every written timestamp within S - 12 of the walk, 12
-buckets short of aliasing. An assertion in the walk checks it.
+The calendar limits are derived from S as this table gives, for S = 512.
 
-In a long output hold the lag would wrap after 2^15 cycles. The walk time
-therefore moves on by S once the lag reaches 3S - 17 (1,519 cycles), when
-every bucket is overdue by at least S + T. The merge must still be stalled
-after the move, and every cell inserted before the hold must have left
-before the merge resumes. That needs a lag of at least 2S - 16 plus the
-farthest distance ahead of the walk at which a cell is written (S - 12), or
-1,508 cycles, and 1,519 meets it (Protocol models, section 4).
+=========================================================  =======  =======
+Limit                                                      Rule     Buckets
+=========================================================  =======  =======
+filing limit, latest filing time after the walk            S - 16   496
+reference time may run on at the start of a stall          8        \-
+cells filed after the reference time                       16       \-
+walk-lag stall, R - w above                                S - 40   472
+room between clamp and stall                               40       \-
+clamp of T                                                 S - 80   432
+=========================================================  =======  =======
+
+No cell is filed more than S - 16 after the walk time as seen at the insert,
+and the walk only moves forward before the write, so every filed time stays
+16 buckets short of the walk bucket of the next revolution. The scan stops at
+the same distance. This bound no longer rests on the hub's two cycles of
+merges after ``ins_stall`` (Partition interfaces and cycle rules, section 3),
+because the reference time stands still while the merge is stalled, and a
+cell filed after it moves it no further than the filing limit. The stall
+point leaves 8 buckets for the reference time to run on during the first
+cycles of a stall and 16 for cells filed after it. An assertion in the walk
+checks that no filed time aliases an older bucket.
+
+T is clamped 40 below the stall. At the clamp a bucket becomes due at age
+T, and the walk releases one cell a cycle, so a bucket of k cells leaves
+the walk k - 1 cycles behind. With 40 cycles of room, a run of buckets can
+hold 40 cells more than its length in cycles before the merge stalls. With
+the clamp equal to the stall, as first planned, the merge stalled on every
+bucket of more than one cell at the clamp, and the merge rate fell to 0.05
+cells per cycle (DR-18).
+
+In a long output hold the reference time stands still, so the lag stays
+near the stall point. Only after 2^14 cycles does the reference time run on,
+so that no signed difference wraps, and once the lag then reaches 3S - 17
+(1,519 cycles) the walk time moves on by S, when every bucket is overdue by
+at least S + T. The merge is still stalled after the move, and every cell
+filed before it has left before the merge resumes, because 1,519 is above
+2S - 16 plus the filing limit (1,504 cycles, Protocol models, section 4).
 
 The clamp bounds the delay spread, and with it the plane skew, that the slice
-resequences. With S = 512 the bound is 496 cycles (564 ns at 880 MHz), and with
-S = 256 it is 240 cycles (273 ns).
+resequences. With S = 512 the bound is 432 cycles (491 ns at 880 MHz), and with
+S = 256 it is 176 cycles (200 ns).
 
 11.5 Latency
 ------------
@@ -696,10 +758,11 @@ The models fixed these rules of the specification:
 ---------------------------
 
 The self-checking testbench ``rsq_tb`` drives ``rsq_top`` at its ports
-against the reference model ``model/rsq_model.py``. Its eleven runs are
+against the reference model ``model/rsq_model.py``. Its twelve runs are
 workload, reset_core, reset_axi, threshold, limits, errors, registers,
-latency, buffer_full, packet_fifo and buckets, and all pass on the RTL
-(Verification plan, sections 2 and 4). The workload run measured
+latency, buffer_full, packet_fifo, buckets and backpressure. All but
+backpressure pass on the RTL, which sends packets out of order after long
+output holds at full load (Verification plan, sections 2 and 4). The workload run measured
 1.0000 cells in and 0.9962 cells out per cycle against the required 0.995.
 Sign-off is the installed ``signoff`` command, with one configuration per
 level. The project's own scripts cover flat timing, the scan shift and

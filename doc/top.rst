@@ -158,6 +158,17 @@ holds a beat, and otherwise loads the returned beat directly. A returned beat
 that cannot be loaded is pushed into the FIFO, so beats leave in the order of
 their reads. ``pkt_valid`` and the data hold until the transfer.
 
+The sequence check of the Interface datasheet, section 8.2, is made on the
+returned beat before it is loaded or pushed. A register holds the sequence
+field (bits 39:32) of the last returned cell, and a flag holds whether a
+gap was seen earlier in the packet. Both load on every return. A returned
+cell without sop has its error bit set when its field is not the held one
+plus one or when the flag is set. Otherwise the bit is the bank's
+``rd_err``. The output walker reads each packet whole and frees an errored packet without
+reading it, so the cell before a returned cell without sop is always the
+one before it in its packet. The compare starts at the return register and
+ends at the FIFO entries and the output register.
+
 ``deq_credit`` is the registered transfer (``pkt_valid`` and ``pkt_ready``),
 one cycle after the beat leaves. The same register counts CELLS_OUT, and a
 second one with ``pkt_eop`` counts PKTS_OUT.
@@ -224,6 +235,11 @@ Edge   Clock     Event
                  ``ack_toggle`` equal to ``req_toggle``
 2      both      ``axi_bvalid`` or ``axi_rvalid`` set with the response
 =====  ========  =================================================================
+
+The edges stay aligned at the registers only if the two clock trees arrive
+together. The core tree is balanced against the partitions and arrives about
+560 ps after the small ``clk_axi`` tree, so the layout delays ``clk_axi`` at
+its port to match (Floorplan, section 7.3).
 
 A request issues on the ``clk_axi`` edge after its last handshake, so the
 response is visible two ``clk_axi`` cycles after the address and data have

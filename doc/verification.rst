@@ -45,8 +45,9 @@ Cells come from two sources:
   cycle, with its timestamp a chosen number of cycles before its first beat.
 - A stream generator. It creates one cell per cycle while fewer than a set
   number of cells wait at the senders, with its timestamp equal to
-  ``time_now`` at creation. Streams build packets of 1 to 8 cells on
-  contexts drawn from a range, and never share a context. Each cell goes to
+  ``time_now`` at creation. Up to 48 streams build packets of 1 to 8 cells
+  (16 to 40 in the backpressure run) on contexts drawn from a range, and
+  never share a context. Each cell goes to
   the plane with the lowest backlog for its weight, and the weights change
   every 256 cycles, so every plane stays busy while its delay drifts and
   the cells of one packet arrive out of order.
@@ -55,9 +56,12 @@ The workload run sets MARGIN to 48, so that a short merge stall in the
 design cannot turn the next cells into late ones and reorder their
 packets.
 
-Bytes 4 to 7 of every cell hold a serial number that names the cell in the
-scoreboard. The rest of the payload is a pseudo-random fill, and bytes 60
-to 63 hold the CRC, inverted in one bit for a bad cell.
+Byte 4 of every cell holds its sequence number. The bench numbers the cells
+of each context in the order in which it makes them, which is their
+timestamp order, across packets and resets, and a cell that it then spoils
+or loses keeps its number. Bytes 5 to 8 hold a serial number that names the
+cell in the scoreboard. The rest of the payload is a pseudo-random fill, and
+bytes 60 to 63 hold the CRC, inverted in one bit for a bad cell.
 
 1.3 Checks
 ----------
@@ -73,7 +77,11 @@ all of the following:
   of one context leave in order and no cell is lost, sent twice or sent
   from a dropped packet.
 - Its data equals the cell as sent, header and CRC included, or with data
-  bits 0 and 1 inverted and ``pkt_err`` high after a double error injection.
+  bits 0 and 1 inverted after a double error injection.
+- ``pkt_err`` is high exactly when the cell had a double error injected, or
+  when this beat or an earlier one of the packet carries a sequence number
+  that is not one more than that of the cell before it in the expected
+  packet (interface datasheet, section 8.2).
 - ``pkt_sop`` and ``pkt_eop`` mark the first and last beat of the packet,
   ``pkt_bytes`` equals the header field, and the beats of one packet are not
   interleaved with another.
@@ -93,7 +101,9 @@ The port checks in every run are these:
   ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. While
   ``rst_axi_n`` has been low for a ``clk_axi`` cycle, every ready and valid
   output of the register port is low.
-- A write response or read data without a matching request is an error.
+- A write response or read data without a matching request is an error,
+  and one that waits for a late ``axi_bready`` or ``axi_rready`` must hold
+  its value until it is taken.
 
 At the end of a run the bench drains the slice and reads all 18 counters and
 OCCUPANCY. Each counter must equal the bench's own count. OCCUPANCY must
@@ -110,7 +120,8 @@ compiled with ``--assert`` and fails any run in which it fires.
 datasheet at the level of cells and packets, with time in cycles but no
 pipeline. It covers the threshold with its windows and clamp, release in
 timestamp order, late, ahead and walk-lag cells, the reassembly table,
-the cell limit, eviction, timeouts, ECC injection and the counters.
+the cell limit, eviction, timeouts, ECC injection, the counters and the
+sequence check at the output (``beat_errors``).
 ``make model-test`` runs its tests, which check each rule on small cases and
 replay the directed stages of three runs. The counter vectors of those
 stages are written into the testbench, which compares the design's counters
@@ -119,7 +130,7 @@ with them. The scenarios are listed in this table.
 ==================  ===================  ==========================================
 Model scenario      Bench stage          Counters, in register order
 ==================  ===================  ==========================================
-scenario_errors     errors, whole run    4 2 1 2 24 8 0 0 0 0 0 0 3 1 1 14 19 1
+scenario_errors     errors, E1 to E5     4 2 1 2 24 8 0 0 0 0 0 0 3 1 1 14 19 1
 scenario_threshold  threshold T1 to T5   0 0 0 0 38 5 4 3 0 0 0 0 0 0 0 14 38 0
 scenario_limits     limits L1 to L3      0 0 0 0 159 0 0 0 0 1 2 1 7 0 0 7 93 4
 ==================  ===================  ==========================================
@@ -127,7 +138,7 @@ scenario_limits     limits L1 to L3      0 0 0 0 159 0 0 0 0 1 2 1 7 0 0 7 93 4
 2 Runs
 ======
 
-The bench has eleven runs, built once by ``make bench`` into
+The bench has twelve runs, built once by ``make bench`` into
 ``build/bench/`` and run from the project root. Each prints its own
 checks and ends with BENCH PASS or BENCH FAIL. The runs are given in this
 table.
@@ -149,7 +160,12 @@ reset_core    Random traffic with 2% bad cells, beat gaps and          DR-3
               read must complete. An access starts in the first
               ``clk_axi`` cycle after the reset, MARGIN reads its
               reset value, and the senders restart on the credit
-              grant.
+              grant. R3: a third ``rst_n`` while context 5 holds
+              an open packet of 20 released cells, with a new
+              packet of that context in the first credits after
+              it. No packet from before the reset may be dropped
+              or counted, and 1,000 open cells at a RESERVE of 0
+              then show that no slot is handed out twice.
 reset_axi     Random traffic with a non-default MARGIN, WINDOW and     DR-3
               CELL_LIMIT. Two ``rst_axi_n`` pulses while a write
               waits for its data, which must be abandoned. An
@@ -157,12 +173,12 @@ reset_axi     Random traffic with a non-default MARGIN, WINDOW and     DR-3
               the configuration is kept, and the counters count
               through the reset.
 threshold     T1: a 200-cycle delay raises T, which falls at a         DR-1, DR-2, DR-7,
-              window edge inside a 24-cell packet. T2: an insert       DR-13
+              window edge inside a 24-cell packet. T2: an insert       DR-13, DR-18
               40 cycles nearer than the walk's next occupied
               bucket, in one packet with that bucket's cell. T3:
               four cells ahead of time, after which THRESHOLD must
               equal MARGIN. T4: four late cells in one cycle. T5:
-              three clamped cells, THRESHOLD at 496. T6:
+              three clamped cells, THRESHOLD at 432. T6:
               ``pkt_ready`` held low for 900 cycles in traffic until
               the walk lags, a counter clear in a cycle with an
               event, and LAG_STALL against the stall seen in STATUS.
@@ -176,18 +192,28 @@ limits        L1: cell limit 8 with packets of 10, 8, 9 and 2          DR-4, DR-
               one open cell on each of 254 contexts beside an open
               40-cell packet, with a 60-cell packet released last
               and sent, then a reserve that forces one eviction,
-              which must drop the 40-cell packet.
-errors        Bad cells on all planes in one cycle and on two          DR-13
+              which must drop the 40-cell packet. L8: traffic on
+              all contexts with TIMEOUT at 48, so that packets time
+              out while they are built and every packet is sent
+              whole or not at all.
+errors        Bad cells on all planes in one cycle and on two          DR-13, DR-14
               planes beside good ones, packets that lose their
               first, a middle and their last cell, single and
               double ECC injection, and eight late cells merged
-              back to back.
+              back to back. E6: a four-cell packet that loses a
+              middle cell, and a packet that loses its last cell
+              followed by one of its context that loses its
+              first. Both are sent with ``pkt_err`` from the beat
+              after the hole, and a clean packet between them
+              without it.
 registers     Reset values, field widths, byte strobes, writes to      DR-13
               read-only registers, SLVERR on ten unmapped
               addresses, a write and read ready in one cycle,
               counter clears with any strobes, ECC_INJECT clearing
               when used, THRESHOLD at the clamp, OCCUPANCY and
-              STATUS with the output held.
+              STATUS with the output held, and responses that wait
+              six ``clk_axi`` cycles for a late ``axi_bready`` or
+              ``axi_rready`` and must hold until taken.
 latency       One single-cell packet per plane to an idle slice        DR-11
               with MARGIN at zero. Prints idle_latency_cycles, the
               largest number of cycles from the last beat at the
@@ -205,12 +231,41 @@ packet_fifo   ``pkt_ready`` low while 22 to 32 single-cell packets     DR-5
               open packet and completes the new one in one cycle,
               so two entries enter the packet FIFO together while
               it holds more than 16. Three rounds.
-buckets       MARGIN at 6, 5, 4, 3 and 2. In each stage 150 packets    DR-7
-              of four cells on 32 contexts, one cell per cycle with
-              a fixed delay, fill consecutive buckets a few cycles
-              before each is due, over more than one revolution of
-              the calendar. A bucket that the walk misses reorders
-              its packet.
+buckets       B1: MARGIN at 6, 5, 4, 3 and 2. In each stage 150        DR-7, DR-17
+              packets of four cells on 32 contexts, one cell per
+              cycle with a fixed delay, fill consecutive buckets a
+              few cycles before each is due, over more than one
+              revolution of the calendar. A bucket that the walk
+              misses reorders its packet. B2: a two-cell packet
+              whose cells share a timestamp, the second 1 to 30
+              cycles after the first, while the first waits alone
+              as the walk's next occupied bucket. B3: 120 such
+              pairs eight cycles apart. B4: MARGIN at 0, 1 and 2,
+              so that the second cell reaches the bucket within a
+              few cycles of its release. B5: ten cells of one
+              timestamp, and an eleventh timed from THRESHOLD to
+              arrive while the walk releases them. B6: a
+              three-cell packet whose first cell comes 1 to 24
+              cycles after the other two, into an empty bucket
+              nearer than the prefetch while the lookup is held.
+              B7: the middle cell of such a packet last, timed
+              from THRESHOLD to arrive within 12 cycles of the
+              release of the first, with the last cell stamped 30
+              cycles after the first.
+backpressure  P1: full load on all contexts with MARGIN at 600, so     DR-15, DR-16,
+              that T stays at its clamp. Prints                        DR-18
+              clamp_cells_in_per_cycle and
+              clamp_cells_out_per_cycle over 16,000 cycles, each
+              at least 0.995. P2: packets of 16 to 40 cells on three
+              contexts at a time, TIMEOUT at 300 and a 1,700-cycle
+              output hold that fills the buffer, with no eviction
+              or timeout. P3: full load with the output held for
+              20,000 cycles, past the stand-still of the reference
+              time. P4: the output held for 1,000 and 2,000
+              cycles at full load, with no cell late or clamped.
+              In every phase each packet must leave whole and in
+              order, and the planes stop stamping once 64 cells
+              wait at them.
 ============  =======================================================  ==================
 
 3 Bounds where timing is open
@@ -225,20 +280,32 @@ Outcome                                 Check
 ======================================  ==================================================
 timeout of an open packet (limits L2)   TIMEOUT reads 0 until 200 cycles after the first
                                         beat of the first cell, and 1 by 1,520 cycles after it
-eviction in traffic (limits L4)         every packet is sent whole or not at all, EVICT
-                                        rises, PKTS_DROP equals the reference drops plus
-                                        the packets not sent, EVICT + LIMIT + TIMEOUT lies
-                                        between the closes that must happen and those that
-                                        may, and DISCARD lies between the reference count
-                                        and that count plus the cells of packets not sent
-walk-lag stall (threshold T6)           LAG_STALL after its clear lies within 12 cycles of
-                                        the span in which STATUS bit 0 was read high
+eviction and timeouts in traffic        every packet is sent whole or not at all, EVICT
+(limits L4 and L8)                      (TIMEOUT in L8) rises, PKTS_DROP equals the
+                                        reference drops plus the packets not sent,
+                                        EVICT + LIMIT + TIMEOUT lies between the closes
+                                        that must happen and those that may, and DISCARD
+                                        lies between the reference count and that count
+                                        plus the cells of packets not sent
+walk-lag stall (threshold T6)           LAG_STALL after its clear is at least the cycles
+                                        for which the output was still held, less 12, and
+                                        at most the cycles since the clear, since the merge
+                                        may stall again while the held cells drain. Once
+                                        they have drained it holds for 100 cycles
 clear in a cycle with an event          LAG_STALL written and read in one cycle during a
                                         stall reads 1 to 6
 OCCUPANCY with the output held          between 40 less OUT_CREDITS and 40 for 40 cells,
 (registers)                             since cells in the output FIFO have left the buffer
 late cells at MARGIN zero (latency)     LATE is 0 to 4, because the walk keeps up with
                                         ``time_now`` and the pipeline decides
+late cell at the release of a bucket    LATE rises by 0 to 48 over the 48 pairs of B4, by
+(buckets B4, B5 and B7)                 0 to 13 over the 13 cells of B5, and by 0 to 24
+                                        over the 24 middle cells of B7
+walk-lag stall in a long hold           LAG_STALL is not compared, and STATUS bit 0 must
+(backpressure)                          be seen high in the holds of P3 and P4
+cells that waited through a hold of     LATE rises by at most the cells waiting at the
+20,000 cycles (backpressure P3)         planes when the output is released, and CLAMP by
+                                        at most the cells merged after it
 ======================================  ==================================================
 
 A cell that raises T by more than MARGIN arrives behind the walk and is
@@ -251,19 +318,112 @@ window maximum already holds the delay of its stream.
 4 Results
 =========
 
-Every run passes on the RTL with ``make bench``. The length of each run is
-given in this table, in ``clk`` cycles as the run prints them.
+4.1 Runs
+--------
+
+Eleven runs pass on the RTL with ``make bench``. The backpressure run fails
+in P3 and P4, where packets lose their order after the output holds
+(section 4.2), and the miss is listed in ``signoff/pending``. The length
+of each run is given in this table, in ``clk`` cycles as the run prints
+them.
 
 ============  ========  ============  ========
 Run           Cycles    Run           Cycles
 ============  ========  ============  ========
-workload      5,591     registers     1,883
-reset_core    2,791     latency       1,371
+workload      5,591     registers     1,941
+reset_core    5,765     latency       1,371
 reset_axi     2,753     buffer_full   4,835
-threshold     6,125     packet_fifo   983
-limits        8,039     buckets       3,811
-errors        1,059
+threshold     7,113     packet_fifo   983
+limits        10,399    buckets       24,319
+errors        1,635     backpressure  51,047
 ============  ========  ============  ========
+
+In the backpressure run, P1 printed 1.0000 cells in and 0.9984 cells out
+per cycle with T at its clamp of 432, and LAG_STALL stayed at 0. In P3, 88
+cells were late, exactly the cells that waited at the planes through the
+20,000-cycle hold, 387 were clamped, and two packets left with their beats
+out of order. In P4, four packets left out of order and 111 cells were
+clamped, although the cells that waited keep their delays. Every cell was
+sent.
+
+4.2 Directed cases of DR-14 to DR-18
+------------------------------------
+
+The cases of DR-14 to DR-18, and the reset of section 3.3 of the
+specification with a context left open, were run on the RTL as it stood
+before their changes and on the RTL now, with the same testbench. The
+results are given in this table.
+
+=========  ==================  ==============================================  ==================================
+Finding    Run and stage       RTL before the changes                          RTL now
+=========  ==================  ==============================================  ==================================
+DR-14      errors E3 and E6    fail: ``pkt_err`` low after a hole (beats 16,   pass
+                               19 and 40 to 45), and 24 and 34 such beats in
+                               reset_core and reset_axi
+DR-15      backpressure P3     fail: 242 late and 699 clamped cells, packets   fail: P3 sends two packets out of
+           and P4              reordered, 17 never sent                        order, P4 four, and 111 cells of
+                                                                               P4 are clamped
+DR-16      backpressure P2     fail: EVICT 1, TIMEOUT 4, 5 packets dropped     pass
+DR-17      buckets B2 to B7    pass                                            pass
+DR-18      backpressure P1     fail: no cell taken after the first 463, so     pass: 1.0000 in, 0.9984 out
+                               0.0000 cells per cycle, 36 packets timed out
+reset      reset_core R3       pass, because the walk already waited for the   pass
+                               CTX rows to be cleared
+=========  ==================  ==============================================  ==================================
+
+The DR-15 and DR-16 results before the changes are from the holds of P4
+and from P2, each run alone, because P1 stops that RTL first. Both DR-15
+failures lie where the interface datasheet keeps no order. In P4 the planes
+stop stamping while the output is held, and section 6.3 keeps the order
+only if the offset is set once before the calendar is empty again. In P3
+the reference time runs on after 2^14 cycles, the cells that waited are
+late, and section 6.2 lets a late cell leave out of order. The bench keeps
+the order of DR-15 as its check, so both stay listed. With seeds 2 to 5
+the backpressure run fails as well, with seed 2 already in the hold of P2,
+and the other eleven runs pass.
+
+4.3 Coverage
+------------
+
+Line and branch coverage is measured by the sign-off coverage check, which
+needs every run to pass. It was therefore measured with P3 and P4 of the
+backpressure run left out, on a copy of the tree. The figures are given in
+this table.
+
+=======================================================  ========  ========
+Bench and RTL                                            Lines     Branches
+=======================================================  ========  ========
+eleven runs before section 4.2, RTL before its changes   97.6%     96.5%
+twelve runs without backpressure P3 and P4, RTL now      98.9%     98.3%
+=======================================================  ========  ========
+
+Nine points stay uncovered. The end of the stand-still of the reference
+time after 2^14 cycles and the move of the walk time by S (four points)
+are reached only by the 20,000-cycle hold of P3. The filing of a cell
+under the previous offset (two points) needs a second offset, which only
+a loaded hold sets. A timeout sweep that waits for the release slot, a
+lookup read corrected by the write of an empty bucket and a case default
+were not reached.
+
+4.4 Checks shown to fail
+------------------------
+
+Each new check was seen to fail, on the RTL before its change or on a copy
+of the RTL with the fault put back by hand. The copies are not kept. The
+faults and failures are given in this table.
+
+==========================================  =============================================
+Fault put back                              Failure
+==========================================  =============================================
+prefetch tail not updated by an insert      buckets B2, first pair: the second cell never
+                                            leaves, run ends at the watchdog
+walk free while the CTX rows are cleared    reset_core: packets of a context start
+                                            without their first cell from cycle 357
+``axi_rvalid`` cleared without              registers: read data changed before it was
+``axi_rready``                              taken
+no sequence check at the output (RTL        errors E3 and E6: ``pkt_err`` low after a hole
+before its change)
+==========================================  =============================================
 
 5 Mutants
 =========
@@ -281,7 +441,7 @@ Number  Change                                       Answer
         ``syndrome < 72`` (bank 2, word 0)
 9       bucket 425 (word 26, bit 9) never set by     caught by buckets
         the classify stage of the calendar insert
-28      count copy at index 36 loaded in every     caught by limits L7
+28      count copy at index 36 loaded in every       caught by limits L7
         cycle, not only when its row is written
 91      free-list read taken from the macro even     out of reach, see below
         when it is the row being filled (bank 1)
@@ -312,3 +472,56 @@ interface datasheet (section 7.2) leaves the phase of the sweep open and
 allows a count up to one sweep old, so no outcome that it states depends on
 the phase, and a check that did would test the RTL rather than the
 specification.
+
+6 Four-state reset simulation
+=============================
+
+The four-state simulation runs ``rsq_top`` with the macro models of
+``sim/`` in Icarus Verilog, where every register starts unknown, and checks
+that no control output is unknown after a reset. ``make fourstate`` builds
+and runs ``tb/fourstate/rsq_fourstate_tb.sv``. Both resets are held for 12
+cycles at power-up. The slice then idles for 300 cycles, ID is read, and a
+batch of 24 cells in twelve packets of one to three cells, numbered as the
+Interface datasheet requires, is sent with ``pkt_ready`` low in every fifth
+cycle. ``rst_n`` alone is then asserted for eight cycles in mid-traffic,
+followed by 300 idle cycles and a second batch. Last, ``rst_axi_n`` alone
+is asserted, followed by a write and a read of MARGIN. Each batch must
+leave whole as 24 beats in 12 packets, and the registers must read back.
+
+The outputs are sampled at every falling edge of ``clk`` from the first
+cycle after each reset, as this table gives.
+
+====================================================  ================================
+Outputs                                               Must be known
+====================================================  ================================
+``planeN_credit``, ``pkt_valid``, ``ibus_out_valid``  in every cycle
+``axi_awready``, ``axi_wready``, ``axi_arready``      in every cycle
+``axi_bvalid``, ``axi_rvalid``, ``scan_out``          in every cycle
+``pkt_data``, ``pkt_bytes``                           while ``pkt_valid`` is high
+``pkt_sop``, ``pkt_eop``, ``pkt_err``                 while ``pkt_valid`` is high
+``ibus_out_data``                                     while ``ibus_out_valid`` is high
+``axi_bresp``                                         while ``axi_bvalid`` is high
+``axi_rdata``, ``axi_rresp``                          while ``axi_rvalid`` is high
+====================================================  ================================
+
+``pkt_sop``, ``pkt_eop``, ``pkt_err`` and ``pkt_bytes`` describe the beat,
+so they are judged with ``pkt_data``. ``ibus_out_valid`` has no reset and
+repeats ``ibus_in_valid``, which the simulation drives from time zero.
+
+``make fourstate-bad`` shows that the check can fail. It writes a copy of
+the plane receiver without the reset of its pending-credit count
+(``tests/cases/fourstate_bad.py``) and runs the same simulation on it. The
+target passes only when the simulation exits with an error, reports
+FOURSTATE FAIL and names an unknown ``planeN_credit``.
+
+Icarus 13 reads the RTL with ``-g2012``. It reports every constant
+part-select in an ``always_comb`` block as not fully supported and makes
+the block sensitive to the whole vector, which changes no result. One
+assignment of an enumerated value from a conditional operator in the
+calendar walk is written as an if statement, because Icarus asks for a
+cast there.
+
+On the RTL, 1,469 cycles were checked without an unknown output, and 48
+beats left the slice. On the bad copy, ``plane0_credit`` to
+``plane3_credit`` were unknown from the first checked cycle, and no batch
+left the slice.

@@ -29,6 +29,7 @@ cal-lint:
 	verilator --lint-only -Wall mk/cal.vlt $(CAL_MODELS) $(CAL_RTL) --top-module rsq_cal
 
 $(CAL_BUILD)/rsq_cal_tb: $(CAL_RTL) $(CAL_MODELS) tb/unit/rsq_cal_tb.sv mk/cal.vlt
+	@mkdir -p $(CAL_BUILD)
 	verilator --binary --timing -j $(THREADS) -O2 --assert mk/cal.vlt \
 	  --Mdir $(CAL_BUILD)/obj --top-module rsq_cal_tb -o ../rsq_cal_tb \
 	  $(CAL_MODELS) $(CAL_RTL) tb/unit/rsq_cal_tb.sv

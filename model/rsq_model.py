@@ -11,6 +11,13 @@ from dataclasses import dataclass, field
 
 BUCKETS = 512
 GUARD = 16
+AHEAD = 16
+FREEZE = 8
+SLACK = 40
+FILE_LIMIT = BUCKETS - GUARD
+LAG_LIMIT = FILE_LIMIT - AHEAD - FREEZE
+T_LIMIT = LAG_LIMIT - SLACK
+QUIET = 16
 BUFFER_CELLS = 1024
 PACKET_FIFO = 32
 COUNTER_MAX = 0xFFFF_FFFF
@@ -55,8 +62,8 @@ def header(timestamp, ctx, sop, eop, size=0):
             | (int(sop) << 24) | (int(eop) << 25) | ((size & 0x3F) << 26))
 
 
-def cell_bytes(word, payload=b""):
-    body = word.to_bytes(4, "little") + payload.ljust(56, b"\0")[:56]
+def cell_bytes(word, payload=b"", seq=0):
+    body = word.to_bytes(4, "little") + bytes([seq & 0xFF]) + payload.ljust(55, b"\0")[:55]
     return body + crc32(body).to_bytes(4, "little")
 
 
@@ -67,6 +74,18 @@ def cell_good(data):
 def signed16(value):
     value &= 0xFFFF
     return value - 0x10000 if value & 0x8000 else value
+
+
+def beat_errors(packet):
+    """pkt_err of each beat of a sent packet: an uncorrectable memory error in
+    the beat, or a sequence step other than one at or before it."""
+    errors = []
+    gap = False
+    for k, cell in enumerate(packet):
+        if k > 0 and cell.seq != (packet[k - 1].seq + 1) % 256:
+            gap = True
+        errors.append(gap or cell.ecc == 2)
+    return errors
 
 
 # ============================================================================
@@ -83,6 +102,7 @@ class Cell:
     good: bool = True
     ecc: int = 0
     ident: int = 0
+    seq: int = 0
 
 
 @dataclass
@@ -106,7 +126,8 @@ class Slice:
 
     Time is the unwrapped core cycle. A cell merges at the time given to merge(),
     and advance() moves time on, releasing every cell that is due and sending every
-    complete packet unless the output is held.
+    complete packet unless the output is held. Ages, delays and the walk lag are
+    taken against the reference time of the interface datasheet, section 6.3.
     """
 
     def __init__(self, now=0, config=None):
@@ -116,6 +137,13 @@ class Slice:
         self.d0 = 0
         self.d1 = 0
         self.walk = now
+        self.reference = now
+        self.offset = 0
+        self.previous_offset = 0
+        self.newest = now
+        self.stalled = 0
+        self.quiet = 0
+        self.active = 0
         self.sequence = 0
         self.calendar = []
         self.late = []
@@ -139,10 +167,13 @@ class Slice:
         return self.config.margin + max(self.d0, self.d1)
 
     def threshold(self):
-        return min(self.raw_threshold(), BUCKETS - GUARD)
+        return min(self.raw_threshold(), T_LIMIT)
 
     def lagging(self):
-        return self.now - self.walk > BUCKETS - GUARD
+        return self.reference - self.walk > LAG_LIMIT or self.newest - self.walk > LAG_LIMIT
+
+    def backpressure(self):
+        return self.lagging() or self.walk_holds() or (self.held and bool(self.completed))
 
     # Plane port
 
@@ -156,17 +187,22 @@ class Slice:
         """Merge one good cell now. False while the walk lag stalls the merge."""
         if self.lagging():
             return False
-        delay = signed16(self.now - cell.timestamp)
-        if delay < 0:
+        age = signed16(self.now - cell.timestamp)
+        if age < 0:
             self.count("AHEAD")
-            delay = 0
+            age = 0
+        stamp = self.now - age
+        due = self.file_time(stamp)
+        delay = max(0, self.reference - due)
         self.d0 = max(self.d0, delay)
-        if self.raw_threshold() > BUCKETS - GUARD:
+        if self.raw_threshold() > T_LIMIT:
             self.count("CLAMP")
         cell.ecc, self.inject = self.inject, 0
         self.count("CELLS_IN")
         self.occupancy += 1
-        due = self.now - delay
+        self.newest = max(self.newest, due)
+        if due > self.reference:
+            self.reference = min(due, self.walk + FILE_LIMIT)
         self.sequence += 1
         if due < self.walk:
             self.count("LATE")
@@ -177,7 +213,47 @@ class Slice:
         self.evict()
         return True
 
+    def file_time(self, stamp):
+        """Time under which a cell is filed: its stamp, or for a cell stamped after a
+        stall too far ahead of the walk, the stamp moved back by the current offset if
+        that files it between the walk and the limit, or else by the previous one."""
+        limit = self.walk + FILE_LIMIT
+        if stamp <= limit:
+            return stamp
+        moved = stamp - self.offset
+        if self.walk <= moved <= limit:
+            return moved
+        if stamp - self.previous_offset <= limit:
+            return stamp - self.previous_offset
+        if moved <= limit:
+            return moved
+        room = min(max(self.newest, self.walk) + AHEAD // 2 + 1, limit)
+        due = max(self.reference - (self.now - stamp), room)
+        self.previous_offset = self.offset
+        self.offset = stamp - due
+        return due
+
     # Time
+
+    def step_reference(self):
+        lag = self.reference - self.walk
+        self.stalled = min(FREEZE, self.stalled + 1) if lag > LAG_LIMIT else 0
+        frozen = self.stalled == FREEZE or self.reference >= self.walk + FILE_LIMIT
+        if not frozen:
+            catch_up = (self.offset and self.reference + 1 < self.now - self.offset
+                        and lag < LAG_LIMIT - 1)
+            self.reference += 2 if catch_up else 1
+        self.reference = min(self.reference, self.now)
+
+    def settle(self):
+        empty = not self.calendar and not self.late and not self.lagging()
+        self.quiet = self.quiet + 1 if empty else 0
+        if self.quiet >= QUIET and self.reference != self.now:
+            self.walk += self.now - self.reference
+            self.reference = self.now
+            self.offset = 0
+            self.previous_offset = 0
+            self.newest = self.now
 
     def advance(self, until):
         while self.now < until:
@@ -188,9 +264,13 @@ class Slice:
                 self.window_start = self.now
             if self.lagging():
                 self.count("LAG_STALL")
+            if not self.backpressure():
+                self.active += 1
+            self.step_reference()
             self.release()
             self.expire()
             self.send()
+            self.settle()
 
     def walk_holds(self):
         return self.held and len(self.completed) >= PACKET_FIFO
@@ -200,7 +280,7 @@ class Slice:
             return
         while self.late and not self.walk_holds():
             self.reassemble(self.late.pop(0))
-        limit = self.now - self.threshold()
+        limit = self.reference - self.threshold()
         while self.calendar and self.calendar[0][0] <= limit and not self.walk_holds():
             due, _, cell = self.calendar.pop(0)
             self.walk = max(self.walk, due)
@@ -229,7 +309,7 @@ class Slice:
                 self.drop(context, OPEN)
             context.state = OPEN
             context.cells = [cell]
-            context.opened = self.now
+            context.opened = self.active
             if cell.eop:
                 self.complete(context)
             return
@@ -253,7 +333,7 @@ class Slice:
         self.occupancy -= 1
 
     def evict(self):
-        while BUFFER_CELLS - self.occupancy < self.config.reserve:
+        while BUFFER_CELLS - self.occupancy < self.config.reserve and not self.completed:
             open_contexts = [c for c in self.contexts if c.state == OPEN]
             if not open_contexts:
                 return
@@ -263,7 +343,7 @@ class Slice:
 
     def expire(self):
         for context in self.contexts:
-            if context.state == OPEN and self.now - context.opened >= self.config.timeout:
+            if context.state == OPEN and self.active - context.opened >= self.config.timeout:
                 self.count("TIMEOUT")
                 self.drop(context, DISCARDING)
         self.evict()
@@ -304,6 +384,7 @@ class Bench:
         self.slice = Slice(now=100)
         self.pending = []
         self.ident = 0
+        self.next_seq = [0] * 256
 
     def burst(self, specs, spacing=1, parallel=False, gap=10):
         base = self.slice.now + gap
@@ -314,7 +395,9 @@ class Bench:
             if parallel:
                 start += 4 * (k // 4)
             self.ident += 1
-            cell = Cell(ctx, sop, eop, (start - offset) & 0xFFFF, plane, good, ident=self.ident)
+            seq = self.next_seq[ctx]
+            self.next_seq[ctx] = (seq + 1) % 256
+            cell = Cell(ctx, sop, eop, (start - offset) & 0xFFFF, plane, good, ident=self.ident, seq=seq)
             self.pending.append((start + SENDER_TO_MERGE, self.ident, cell))
             cells.append(cell)
         self.pending.sort(key=lambda entry: entry[:2])

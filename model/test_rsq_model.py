@@ -6,8 +6,9 @@
 import pytest
 
 from rsq_model import (
-    BUCKETS, COUNTER_MAX, GUARD, Cell, Config, Slice, cell_bytes, cell_good, counter_vector,
-    crc32, header, scenario_errors, scenario_limits, scenario_threshold, signed16,
+    BUFFER_CELLS, COUNTER_MAX, LAG_LIMIT, T_LIMIT, Bench, Cell, Config, Slice, beat_errors,
+    cell_bytes, cell_good, counter_vector, crc32, header, packet, scenario_errors,
+    scenario_limits, scenario_threshold, signed16, spec,
 )
 
 # ============================================================================
@@ -34,8 +35,10 @@ def test_crc_check_value():
 
 
 def test_good_cell_residue():
-    data = cell_bytes(header(0x1234, 0x5A, True, False, 17), b"payload")
+    data = cell_bytes(header(0x1234, 0x5A, True, False, 17), b"payload", seq=0xC3)
     assert len(data) == 64
+    assert data[4] == 0xC3
+    assert data[5:12] == b"payload"
     assert cell_good(data)
     assert not cell_good(data[:10] + bytes([data[10] ^ 4]) + data[11:])
 
@@ -83,7 +86,8 @@ def test_clamp_is_counted_once_per_cell():
     for k in range(3):
         merge_at(model, 100 + k, Cell(k, True, True, 100 + k - 30))
     assert model.counters["CLAMP"] == 3
-    assert model.threshold() == BUCKETS - GUARD
+    assert model.threshold() == T_LIMIT
+    assert LAG_LIMIT - T_LIMIT == 40
 
 
 def test_late_cell_released_at_once():
@@ -139,6 +143,47 @@ def test_walk_lag_stalls_merge():
     stalled = model.counters["LAG_STALL"]
     model.advance(800)
     assert model.counters["LAG_STALL"] == stalled
+
+
+@pytest.mark.parametrize("pool", [None, 64])
+@pytest.mark.parametrize("holds", [[(1000, 2500)], [(1000, 2000), (2800, 3800)]])
+def test_output_hold_longer_than_calendar_keeps_order(pool, holds):
+    # Four planes with their own delays, one cell stamped a cycle, packets of
+    # four cells over eight contexts. With a pool, stamping stops while 64
+    # cells wait, as when the planes are backpressured. The second case holds
+    # the output twice before the calendar is empty again.
+    model = Slice(now=0, config=Config(margin=48))
+    delays = [0, 12, 24, 36]
+    queues = [[] for _ in range(4)]
+    expected = {ctx: [] for ctx in range(8)}
+    ident = 0
+    turn = 0
+    for time in range(1, 6000):
+        model.held = any(start <= time < end for start, end in holds)
+        waiting = sum(len(queue) for queue in queues)
+        if (time < 4500 or ident % 32) and (pool is None or waiting < pool):
+            ctx = ident % 8
+            index = (ident // 8) % 4
+            if index == 0:
+                expected[ctx].append([])
+            expected[ctx][-1].append(ident)
+            cell = Cell(ctx, index == 0, index == 3, time & 0xFFFF, ident=ident)
+            queues[ident % 4].append((time + delays[ident % 4], cell))
+            ident += 1
+        model.advance(time)
+        for k in range(4):
+            queue = queues[(turn + k) % 4]
+            if queue and queue[0][0] <= time:
+                if model.merge(queue[0][1]):
+                    queue.pop(0)
+                    turn = (turn + k + 1) % 4
+                break
+    model.advance(8000)
+    assert model.counters["LAG_STALL"] > 0
+    assert model.counters["LATE"] == 0
+    for ctx in range(8):
+        assert sent_ctx(model, ctx) == expected[ctx]
+    assert model.reference == model.now
 
 
 # ============================================================================
@@ -211,6 +256,62 @@ def test_lost_cells():
     assert model.open_cells() == 2
 
 
+# ============================================================================
+# Sequence check at the output
+# ============================================================================
+
+
+def sent_errors(model, ctx):
+    return [beat_errors(packet) for packet in model.sent if packet[0].ctx == ctx]
+
+
+def test_lost_middle_cell_marks_rest_of_packet():
+    bench = Bench()
+    bench.burst(packet(0x70, 4, bad_index=1))
+    bench.quiet()
+    assert [[cell.seq for cell in p] for p in bench.slice.sent] == [[0, 2, 3]]
+    assert sent_errors(bench.slice, 0x70) == [[False, True, True]]
+
+
+def test_lost_eop_and_sop_join_two_packets():
+    bench = Bench()
+    bench.burst([spec(0x71, True, False), spec(0x71, False, False), spec(0x71, False, True, False),
+                 spec(0x71, True, False, False), spec(0x71, False, False), spec(0x71, False, True)])
+    bench.quiet()
+    assert bench.slice.counters["PKTS_OUT"] == 1
+    assert sent_errors(bench.slice, 0x71) == [[False, False, True, True]]
+
+
+def test_lost_first_cell_alone_is_discarded():
+    bench = Bench()
+    bench.burst(packet(0x72, 2) + packet(0x72, 3, bad_index=0) + packet(0x72, 2))
+    bench.quiet()
+    assert bench.slice.counters["DISCARD"] == 2
+    assert sent_errors(bench.slice, 0x72) == [[False, False], [False, False]]
+
+
+def test_late_cell_linked_out_of_order():
+    model = Slice(now=0)
+    merge_at(model, 10, Cell(8, True, False, 10, seq=0))
+    merge_at(model, 12, Cell(8, False, False, 12, seq=2))
+    model.advance(29)
+    merge_at(model, 29, Cell(8, False, False, 11, seq=1))
+    assert model.counters["LATE"] == 1
+    merge_at(model, 30, Cell(8, False, True, 29, seq=3))
+    model.advance(100)
+    assert [[cell.seq for cell in p] for p in model.sent] == [[0, 2, 1, 3]]
+    assert sent_errors(model, 8) == [[False, True, True, True]]
+
+
+def test_sequence_limits():
+    wrapped = [Cell(1, True, False, 0, seq=250), Cell(1, False, True, 0, seq=(250 + 1 + 256) % 256)]
+    assert beat_errors(wrapped) == [False, False]
+    restart = [Cell(1, True, True, 0, seq=9)]
+    assert beat_errors(restart) == [False]
+    memory = [Cell(1, True, False, 0, seq=255, ecc=2), Cell(1, False, True, 0, seq=0)]
+    assert beat_errors(memory) == [True, False]
+
+
 def test_interleaved_long_packets_evict_and_drain():
     model = Slice(now=0)
     time = 10
@@ -239,6 +340,44 @@ def test_eviction_picks_the_fullest_context():
     assert model.counters["EVICT"] == 1
     assert model.contexts[0x56].state == "discarding"
     assert model.occupancy == 116 - 40
+
+
+def test_no_eviction_or_timeout_while_output_held():
+    # Complete packets wait behind the held output and free their slots when
+    # it runs again, so the open packets are neither evicted nor timed out.
+    model = Slice(now=0, config=Config(timeout=1000))
+    model.held = True
+    time = 10
+    for ctx in range(20):
+        for k in range(40):
+            merge_at(model, time, Cell(ctx, k == 0, k == 39, time))
+            time += 1
+    for ctx in range(20, 24):
+        for k in range(59):
+            merge_at(model, time, Cell(ctx, k == 0, False, time))
+            time += 1
+    model.advance(time + 4000)
+    assert BUFFER_CELLS - model.occupancy < model.config.reserve
+    model.held = False
+    model.advance(time + 4100)
+    for ctx in range(20, 24):
+        merge_at(model, time + 4100 + ctx, Cell(ctx, False, True, time + 4100 + ctx))
+    model.advance(time + 4300)
+    assert model.counters["EVICT"] == 0
+    assert model.counters["TIMEOUT"] == 0
+    assert model.counters["PKTS_OUT"] == 24
+
+
+def test_timeout_counts_only_cycles_without_backpressure():
+    model = Slice(now=0, config=Config(timeout=200))
+    model.held = True
+    merge_at(model, 10, Cell(1, True, True, 10))
+    merge_at(model, 11, Cell(2, True, False, 11))
+    model.advance(1000)
+    assert model.counters["TIMEOUT"] == 0
+    model.held = False
+    model.advance(1300)
+    assert model.counters["TIMEOUT"] == 1
 
 
 def test_counters_saturate():
@@ -271,6 +410,8 @@ def test_scenario_errors():
     model = scenario_errors()
     assert counter_vector(model) == [4, 2, 1, 2, 24, 8, 0, 0, 0, 0, 0, 0, 3, 1, 1, 14, 19, 1]
     assert model.occupancy == 0
+    assert sent_errors(model, 0x11) == [[False, True, True]]
+    assert sent_errors(model, 0x21) == [[True, False, False]]
 
 
 def test_scenario_threshold():

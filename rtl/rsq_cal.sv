@@ -159,6 +159,10 @@ module rsq_cal
   logic [22:0]  head_entry;
   logic         pop;
   logic         evict_done;
+  logic         walker_busy;
+  logic         walker_blocked;
+  logic         output_waiting;
+  logic         backpressure;
   logic         plink_wen;
   logic [9:0]   plink_waddr;
   logic [9:0]   plink_wdata;
@@ -170,6 +174,16 @@ module rsq_cal
   logic         timeout;
   logic         discard;
   logic         pkts_drop;
+
+  // Packets that will free slots, and backpressure at the walk or output
+  assign output_waiting = head_valid || walker_busy;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      backpressure <= 1'b0;
+    else
+      backpressure <= lag_high || walker_blocked;
+  end
 
   rsq_reasm u_reasm (
     .clk               (clk),
@@ -191,6 +205,8 @@ module rsq_cal
     .push_second_entry (push_second_entry),
     .fifo_free         (fifo_free),
     .evict_done        (evict_done),
+    .output_waiting    (output_waiting),
+    .backpressure      (backpressure),
     .plink_wen         (plink_wen),
     .plink_waddr       (plink_waddr),
     .plink_wdata       (plink_wdata),
@@ -250,6 +266,8 @@ module rsq_cal
     .plink_rdata   (plink_rdata),
     .credit        (deq_credit_q),
     .evict_done    (evict_done),
+    .busy          (walker_busy),
+    .blocked       (walker_blocked),
     .deq_ann_valid (deq_ann_valid),
     .deq_ann_bank  (deq_ann_bank),
     .deq_valid     (deq_valid),

@@ -16,7 +16,7 @@ module rsq_cal_threshold
   output logic        clamp
 );
 
-  localparam logic [16:0] T_LIMIT = 17'(CAL_BUCKETS - CAL_GUARD);
+  localparam logic [16:0] T_LIMIT = 17'(CAL_T_LIMIT);
 
   // ==========================================================================
   // Sample register

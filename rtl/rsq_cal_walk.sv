@@ -29,7 +29,10 @@ module rsq_cal_walk
   output logic        lag_high
 );
 
-  localparam logic [15:0] LAG_LIMIT  = 16'(CAL_BUCKETS - CAL_GUARD);
+  localparam logic [15:0] LAG_LIMIT  = 16'(CAL_LAG_LIMIT);
+  localparam logic [15:0] FILE_LIMIT = 16'(CAL_BUCKETS - CAL_GUARD);
+  localparam logic [3:0]  FREEZE     = 4'(CAL_FREEZE);
+  localparam logic [15:0] ROOM       = 16'(CAL_AHEAD / 2);
   localparam logic [15:0] RETIME_LAG = 16'(3 * CAL_BUCKETS - CAL_GUARD - 1);
   localparam logic [15:0] REVOLUTION = 16'(CAL_BUCKETS);
 
@@ -103,22 +106,94 @@ module rsq_cal_walk
   logic             flight_valid;
   logic [15:0]      flight_time;
 
+  logic [15:0]      reference;
+  logic [15:0]      offset;
+  logic [15:0]      previous_offset;
+  logic             reference_high;
+
   assign walk_bucket = walk_time[WIDTH-1:0];
 
   // ==========================================================================
   // Insert, input stage
   // ==========================================================================
 
-  logic [15:0] delay;
+  // A cell that would be filed more than S - 16 after the walk was stamped
+  // after a long stall in which the planes stopped stamping. It is moved back
+  // by the current offset if that files it between the walk and the limit,
+  // or else by the previous offset, so that the cells stamped before a later
+  // stall keep their own offset. A cell that the current offset leaves past
+  // the limit starts a new offset. It is filed at the reference time less
+  // its delay against time_now, so that the cells after it line up with the
+  // reference time, or ROOM after the newest cell filed if that is later,
+  // which keeps it after the cells stamped before the stall and leaves room
+  // for cells stamped before it on slower planes. Every candidate time takes
+  // one adder from registers and the inputs. The limit and the restart time
+  // are registered one cycle old, which only files a cell earlier, and an
+  // offset set in the classify stage is bypassed to the cell behind it.
   logic        early;
+  logic [15:0] stamp;
+  logic [15:0] stamp_room;
+  logic        far;
+  logic [15:0] previous_now;
+  logic [15:0] offset_now;
+  logic [15:0] earlier_moved;
+  logic [15:0] earlier_room;
+  logic        earlier_fits;
+  logic [15:0] moved;
+  logic [15:0] moved_room;
+  logic        moved_fits;
+  logic        moved_behind;
+  logic        excess;
+  logic [15:0] file_limit;
+  logic [15:0] restart_time;
+  logic [15:0] room_time;
+  logic [15:0] behind_before;
+  logic [15:0] restart_offset;
   logic [15:0] insert_time;
 
-  assign delay       = time_now - insert_ts;
-  assign early       = delay[15];
-  assign insert_time = early ? time_now : insert_ts;
+  logic        s1_excess;
+  logic [15:0] s1_offset;
 
-  assign sample_valid = insert_valid;
-  assign sample_delay = early ? 15'd0 : delay[14:0];
+  assign previous_now = s1_excess ? offset : previous_offset;
+  assign offset_now   = s1_excess ? s1_offset : offset;
+
+  assign early          = earlier(time_now, insert_ts);
+  assign stamp          = early ? time_now : insert_ts;
+  assign stamp_room     = early ? (time_now - file_limit) : (insert_ts - file_limit);
+  assign far            = !stamp_room[15] && (stamp_room != '0);
+  assign earlier_moved  = early ? (time_now - previous_now) : (insert_ts - previous_now);
+  assign earlier_room   = earlier_moved - file_limit;
+  assign earlier_fits   = earlier_room[15] || (earlier_room == '0);
+  assign moved          = early ? (time_now - offset_now) : (insert_ts - offset_now);
+  assign moved_room     = moved - file_limit;
+  assign moved_fits     = moved_room[15] || (moved_room == '0);
+  assign moved_behind   = earlier(moved_room, 16'd0 - FILE_LIMIT);
+  assign excess         = far && !moved_fits;
+  // The offset that files the cell at the reference time less its delay is
+  // time_now less the reference time, registered one cycle old
+  logic [15:0] real_time;
+  logic        real_later;
+  logic [15:0] room_offset;
+
+  assign real_time      = early ? reference : (insert_ts - behind_before);
+  assign real_later     = earlier(room_time, real_time);
+  assign restart_time   = real_later ? real_time : room_time;
+  assign room_offset    = early ? (time_now - room_time) : (insert_ts - room_time);
+  assign restart_offset = real_later ? behind_before : room_offset;
+
+  always_comb begin
+    if (!far)
+      insert_time = stamp;
+    else if (moved_fits && !moved_behind)
+      insert_time = moved;
+    else if (earlier_fits)
+      insert_time = earlier_moved;
+    else if (moved_fits)
+      insert_time = moved;
+    else
+      insert_time = restart_time;
+  end
+
   assign ahead        = insert_valid && early;
 
   logic [63:0] tail_rdata;
@@ -145,6 +220,15 @@ module rsq_cal_walk
     s1_time <= insert_time;
   end
 
+  // The delay is sampled from the classify stage, one cycle after the
+  // filing time is chosen, to keep the subtraction off the candidate choice.
+  // The reference time has moved on by one since, which is taken off.
+  logic [15:0] s1_delay;
+
+  assign s1_delay     = reference - s1_time - 16'd1;
+  assign sample_valid = s1_valid;
+  assign sample_delay = s1_delay[15] ? 15'd0 : s1_delay[14:0];
+
   // The earliest time of the inserts in the next two stages, registered a
   // cycle ahead, keeps the walk from passing a cell that is still in flight
   always_ff @(posedge clk) begin
@@ -155,8 +239,34 @@ module rsq_cal_walk
     end
   end
 
+  // Each filing candidate is compared with the classify stage on its own,
+  // so that the compare does not wait for the choice of the candidate
+  logic stamp_first;
+  logic earlier_first;
+  logic moved_first;
+  logic restart_first;
+  logic insert_first;
+
+  assign stamp_first   = early ? earlier(time_now, s1_time) : earlier(insert_ts, s1_time);
+  assign earlier_first = earlier(earlier_moved, s1_time);
+  assign moved_first   = earlier(moved, s1_time);
+  assign restart_first = earlier(restart_time, s1_time);
+
+  always_comb begin
+    if (!far)
+      insert_first = stamp_first;
+    else if (moved_fits && !moved_behind)
+      insert_first = moved_first;
+    else if (earlier_fits)
+      insert_first = earlier_first;
+    else if (moved_fits)
+      insert_first = moved_first;
+    else
+      insert_first = restart_first;
+  end
+
   always_ff @(posedge clk) begin
-    if (insert_valid && (!s1_valid || earlier(insert_time, s1_time)))
+    if (insert_valid && (!s1_valid || insert_first))
       flight_time <= insert_time;
     else
       flight_time <= s1_time;
@@ -571,7 +681,10 @@ module rsq_cal_walk
         end
       end
     end else begin
-      item0 = new_behind ? ITEM_NEW : ITEM_NONE;
+      if (new_behind)
+        item0 = ITEM_NEW;
+      else
+        item0 = ITEM_NONE;
       item1 = ITEM_SCAN;
     end
   end
@@ -670,7 +783,7 @@ module rsq_cal_walk
   logic [15:0] target;
   logic [15:0] next_walk_time;
 
-  assign lag   = time_now - walk_time;
+  assign lag   = reference - walk_time;
   assign reach = horizon + 16'd1;
   assign bound = pre_valid ? pre_time : scan_time - 16'd1;
 
@@ -699,11 +812,140 @@ module rsq_cal_walk
   end
 
   // ==========================================================================
+  // Reference time
+  // ==========================================================================
+
+  // The reference time stops once the merge has been stalled for walk lag
+  // for FREEZE cycles, and for at most 2^14 cycles, so that no difference
+  // wraps. It follows a cell filed ahead of it, taken from the classify
+  // stage. With moved cells it also catches up with time_now less the
+  // offset, by one extra cycle in each cycle in which the lag is below its
+  // limit, because the planes that stamp those cells do not stamp while the
+  // merge is stalled. It never passes time_now or the filing limit. Once the
+  // calendar has been empty for 16 cycles it rejoins time_now, and the walk
+  // and scan times move with it.
+  logic [15:0] behind;
+  logic [10:0] held;
+  logic [3:0]  stalled;
+  logic [4:0]  quiet;
+  logic        frozen;
+  logic        settle;
+  logic        follow_cell;
+  logic [15:0] follow_time;
+  logic        catch_up;
+  logic [15:0] reference_next;
+  logic [15:0] newest;
+
+  assign behind = time_now - reference;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held    <= '0;
+      stalled <= '0;
+      quiet   <= '0;
+    end else begin
+      held <= held + 11'(write_valid) - 11'(release_valid);
+      if (!reference_high)
+        stalled <= '0;
+      else if (stalled != FREEZE)
+        stalled <= stalled + 4'd1;
+      if (held != '0 || insert_valid || s1_valid || s2_valid || lag_high)
+        quiet <= '0;
+      else if (!quiet[4])
+        quiet <= quiet + 5'd1;
+    end
+  end
+
+  assign settle = quiet[4] && !walking && !pre_valid && !lookup_valid && (behind != '0) && !retime;
+
+  always_comb begin
+    if (!behind[15] && behind[14])
+      frozen = 1'b0;
+    else if (!earlier(reference, file_limit))
+      frozen = 1'b1;
+    else
+      frozen = (stalled == FREEZE);
+  end
+
+  // The followed time never passes time_now. The catch-up decision is
+  // registered, one cycle old, which at most lets the reference time run one
+  // cycle past time_now less the offset.
+  logic [15:0] time_next;
+  logic [15:0] step_time;
+
+  assign time_next   = time_now + 16'd1;
+  always_comb begin
+    if (earlier(s1_time, file_limit) && !earlier(time_next, s1_time))
+      follow_time = s1_time;
+    else if (earlier(file_limit, time_next))
+      follow_time = file_limit;
+    else
+      follow_time = time_next;
+  end
+  assign step_time   = reference + (catch_up ? 16'd2 : 16'd1);
+  assign follow_cell = s1_valid && earlier(step_time, follow_time);
+
+  always_comb begin
+    if (frozen)
+      reference_next = reference;
+    else if (follow_cell)
+      reference_next = follow_time;
+    else
+      reference_next = step_time;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reference       <= time_now + 16'd1;
+      offset          <= '0;
+      previous_offset <= '0;
+      newest          <= time_now;
+      s1_excess       <= 1'b0;
+      catch_up        <= 1'b0;
+    end else if (settle) begin
+      reference       <= time_now + 16'd1;
+      offset          <= '0;
+      previous_offset <= '0;
+      newest          <= time_now;
+      s1_excess       <= 1'b0;
+      catch_up        <= 1'b0;
+    end else begin
+      reference <= reference_next;
+      catch_up  <= (offset != '0) && earlier(reference + 16'd1, time_now - offset)
+                && (lag < LAG_LIMIT - 16'd1);
+      s1_excess <= insert_valid && excess;
+      if (s1_excess) begin
+        offset          <= s1_offset;
+        previous_offset <= offset;
+      end
+      if (s1_valid && earlier(newest, s1_time))
+        newest <= s1_time;
+    end
+  end
+
+  // Filing limit and restart time, one cycle old
+  always_ff @(posedge clk) begin
+    s1_offset     <= restart_offset;
+    file_limit    <= walk_time + FILE_LIMIT;
+    behind_before <= behind;
+    if (earlier(walk_time + FILE_LIMIT - ROOM - 16'd1, newest))
+      room_time <= walk_time + FILE_LIMIT;
+    else if (earlier(newest, walk_time))
+      room_time <= walk_time + ROOM + 16'd1;
+    else
+      room_time <= newest + ROOM + 16'd1;
+  end
+
+  // ==========================================================================
   // Registers
   // ==========================================================================
 
   // A long hold moves every stored time on by one revolution, in a cycle of
   // its own in which the queue stands still
+  logic [15:0] shift;
+
+  assign shift = retime ? REVOLUTION : behind;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_time    <= time_now;
@@ -716,10 +958,10 @@ module rsq_cal_walk
     end else begin
       walking <= next_walking;
       retime  <= !retime && !lag[15] && (lag >= RETIME_LAG);
-      horizon <= time_now - threshold;
-      if (retime) begin
-        walk_time <= walk_time + REVOLUTION;
-        scan_time <= scan_time + REVOLUTION;
+      horizon <= reference - threshold;
+      if (retime || settle) begin
+        walk_time <= walk_time + shift;
+        scan_time <= scan_time + shift;
       end else begin
         walk_time    <= next_walk_time;
         scan_time    <= next_scan_time;
@@ -751,7 +993,14 @@ module rsq_cal_walk
     end
   end
 
-  assign lag_high = (lag > LAG_LIMIT);
+  // The merge also stalls while the newest filed time is as far after the
+  // walk, because moved cells can be filed after the reference time. The
+  // reference time does not stop for that stall.
+  logic [15:0] span;
+
+  assign span           = newest - walk_time;
+  assign reference_high = (lag > LAG_LIMIT);
+  assign lag_high       = reference_high || (!span[15] && span > LAG_LIMIT);
 
   // ==========================================================================
   // Macros
@@ -808,6 +1057,8 @@ module rsq_cal_walk
         else $error("calendar retimed with an insert in flight");
     end
     if (rst_n) begin
+      assert (!(held == '0 && release_valid))
+        else $error("calendar released more cells than it holds");
       assert (earlier(walk_time, scan_time))
         else $error("calendar scan time %0d not ahead of the walk %0d", scan_time, walk_time);
       assert (!(pre_valid && lookup_valid) || earlier(pre_time, lookup_time))

@@ -47,12 +47,36 @@ module rsq_out_stage
   logic             load;
   logic [WIDTH-1:0] return_beat;
   logic [WIDTH-1:0] fifo_head;
+  logic             return_gap;
 
   assign output_free = !pkt_valid || pkt_ready;
   assign pop         = output_free && fifo_filled;
   assign push        = ret_valid && !(output_free && !fifo_filled);
   assign load        = output_free && (fifo_filled || ret_valid);
-  assign return_beat = {ret_err, ret_eop, ret_sop, ret_data};
+  assign return_beat = {ret_err || return_gap, ret_eop, ret_sop, ret_data};
+
+  // ==========================================================================
+  // Cell sequence check
+  // ==========================================================================
+
+  // The cells of a packet return back to back, so the number held from the
+  // last return belongs to the cell before. A gap marks its own beat and the
+  // rest of the packet, and the eop beat therefore always shows it.
+  logic [7:0] return_sequence;
+  logic [7:0] last_sequence;
+  logic       sequence_gap;
+  logic       gap_in_packet;
+
+  assign return_sequence = ret_data[HDR_SEQ_LSB +: 8];
+  assign sequence_gap    = return_sequence != last_sequence + 8'd1;
+  assign return_gap      = !ret_sop && (gap_in_packet || sequence_gap);
+
+  always_ff @(posedge clk) begin
+    if (ret_valid) begin
+      last_sequence <= return_sequence;
+      gap_in_packet <= return_gap;
+    end
+  end
 
   // ==========================================================================
   // FIFO

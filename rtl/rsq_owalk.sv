@@ -16,6 +16,8 @@ module rsq_owalk
   input  logic [127:0] plink_rdata,
   input  logic         credit,
   output logic         evict_done,
+  output logic         busy,
+  output logic         blocked,
   output logic         deq_ann_valid,
   output logic [1:0]   deq_ann_bank,
   output logic         deq_valid,
@@ -155,6 +157,10 @@ module rsq_owalk
     deq_sop         <= current_first;
     deq_eop         <= !current_more;
   end
+
+  // A packet is being read, and its next request waits for a credit
+  assign busy    = current_valid;
+  assign blocked = current_valid && !current_go;
 
   // ==========================================================================
   // Checks

@@ -22,6 +22,7 @@ package rsq_pkg;
   localparam int HDR_SOP        = 24;
   localparam int HDR_EOP        = 25;
   localparam int HDR_BYTES_LSB  = 26;
+  localparam int HDR_SEQ_LSB    = 32;
 
   // Credit loops
   localparam int PLANE_CREDITS  = 6;
@@ -32,6 +33,11 @@ package rsq_pkg;
   // Calendar
   localparam int CAL_BUCKETS    = 512;
   localparam int CAL_GUARD      = 16;
+  localparam int CAL_AHEAD      = 16;
+  localparam int CAL_FREEZE     = 8;
+  localparam int CAL_SLACK      = 40;
+  localparam int CAL_LAG_LIMIT  = CAL_BUCKETS - CAL_GUARD - CAL_AHEAD - CAL_FREEZE;
+  localparam int CAL_T_LIMIT    = CAL_LAG_LIMIT - CAL_SLACK;
 
   // Ingress bus
   localparam int IBUS_BITS      = 640;

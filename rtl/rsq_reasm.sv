@@ -25,6 +25,8 @@ module rsq_reasm
   output logic [22:0] push_second_entry,
   input  logic [5:0]  fifo_free,
   input  logic        evict_done,
+  input  logic        output_waiting,
+  input  logic        backpressure,
   output logic        plink_wen,
   output logic [9:0]  plink_waddr,
   output logic [9:0]  plink_wdata,
@@ -459,10 +461,17 @@ module rsq_reasm
       low_free <= (free_slots < {1'b0, cfg_reserve});
   end
 
-  assign evict_take    = low_free && !evict_pending && candidate_valid && !request_valid;
+  // Eviction waits while a complete or errored packet can still free slots.
+  // The timeout stands still while backpressure holds the walk, the merge or
+  // the output walker, because the missing cells cannot arrive then.
+  logic sweep_pause;
+
+  assign sweep_pause   = hold || backpressure;
+  assign evict_take    = low_free && !evict_pending && candidate_valid && !request_valid
+                      && !output_waiting && !push_first;
   assign sweep_open    = open_array[sweep_ctx];
   assign sweep_expired = sweep_active && sweep_open && mark[sweep_ctx];
-  assign timeout_take  = sweep_expired && !request_valid && !evict_take;
+  assign timeout_take  = sweep_expired && !request_valid && !evict_take && !sweep_pause;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -497,18 +506,20 @@ module rsq_reasm
       sweep_active <= 1'b0;
       sweep_ctx    <= '0;
       epoch        <= '0;
-    end else if (!sweep_active) begin
-      if (epoch >= cfg_timeout) begin
-        sweep_active <= 1'b1;
-        sweep_ctx    <= '0;
-        epoch        <= '0;
-      end else begin
-        epoch <= epoch + 16'd1;
+    end else if (!sweep_pause) begin
+      if (!sweep_active) begin
+        if (epoch >= cfg_timeout) begin
+          sweep_active <= 1'b1;
+          sweep_ctx    <= '0;
+          epoch        <= '0;
+        end else begin
+          epoch <= epoch + 16'd1;
+        end
+      end else if (!sweep_expired || timeout_take) begin
+        sweep_ctx <= sweep_ctx + 8'd1;
+        if (sweep_ctx == 8'hff)
+          sweep_active <= 1'b0;
       end
-    end else if (!sweep_expired || timeout_take) begin
-      sweep_ctx <= sweep_ctx + 8'd1;
-      if (sweep_ctx == 8'hff)
-        sweep_active <= 1'b0;
     end
   end
 
@@ -519,10 +530,21 @@ module rsq_reasm
     if (!rst_n) begin
       mark <= '0;
     end else begin
-      if (sweep_active && !sweep_expired && !(r1_valid && sweep_ctx == r1_ctx))
+      if (sweep_active && !sweep_expired && !sweep_pause && !(r1_valid && sweep_ctx == r1_ctx))
         mark[sweep_ctx] <= sweep_open;
       if (clear_mark)
         mark[r1_ctx] <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(clearing && r1_valid))
+        else $error("release reached the context stage while CTX was cleared");
     end
   end
 

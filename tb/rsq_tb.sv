@@ -8,7 +8,7 @@ module rsq_tb;
   import rsq_pkg::*;
   import rsq_tb_pkg::*;
 
-  localparam int S_GUARDED    = CAL_BUCKETS - CAL_GUARD;
+  localparam int T_CLAMP      = CAL_BUCKETS - 80;
   localparam int AHEAD_OFFSET = -4000;
 
   // ==========================================================================
@@ -193,12 +193,15 @@ module rsq_tb;
   int skipped_packets  = 0;
   int skipped_cells    = 0;
   int drops_possible   = 0;
+  int drop_cause       = EV_EVICT;
   int opensop_drops    = 0;
 
   Packet out_packet;
   int    out_position = 0;
   bit    out_busy     = 1'b0;
+  bit    out_gap      = 1'b0;
   int    beats_seen   = 0;
+  int    gap_beats    = 0;
 
   function automatic void scoreboard_reset();
     foreach (cells[id])
@@ -313,7 +316,7 @@ module rsq_tb;
     logic [511:0] want;
     int           ctx;
 
-    id = int'(pkt_data[63:32]);
+    id = word_id(pkt_data);
     beats_seen++;
     if (!cells.exists(id)) begin
       fail($sformatf("beat carries unknown cell %0d (header %08h)", id, pkt_data[31:0]));
@@ -330,8 +333,6 @@ module rsq_tb;
       fail($sformatf("cell %0d sent twice", id));
     if (pkt_data !== want)
       fail($sformatf("cell %0d data mismatch, header %08h expected %08h", id, pkt_data[31:0], want[31:0]));
-    if (pkt_err !== c.ecc_double)
-      fail($sformatf("cell %0d pkt_err %0b expected %0b", id, pkt_err, c.ecc_double));
     if (pkt_bytes !== c.bytes)
       fail($sformatf("cell %0d pkt_bytes %0d expected %0d", id, pkt_bytes, c.bytes));
     c.out       = 1'b1;
@@ -355,8 +356,19 @@ module rsq_tb;
       out_packet   = expected[ctx].pop_front();
       out_position = 0;
       out_busy     = 1'b1;
+      out_gap      = 1'b0;
       pending_packets--;
     end
+
+    // Sequence check: pkt_err from the first beat whose cell does not follow
+    // the one before it by exactly one, to the end of the packet
+    if (out_position > 0 && cells[out_packet.ids[out_position - 1]].seq + 8'd1 != c.seq)
+      out_gap = 1'b1;
+    if (out_gap)
+      gap_beats++;
+    if (pkt_err !== (c.ecc_double | out_gap))
+      fail($sformatf("cell %0d pkt_err %0b expected %0b (memory error %0b, sequence gap %0b)",
+                     id, pkt_err, c.ecc_double | out_gap, c.ecc_double, out_gap));
 
     if (out_packet.ids[out_position] != id)
       fail($sformatf("beat %0d of packet should be cell %0d, got %0d", out_position, out_packet.ids[out_position], id));
@@ -376,11 +388,21 @@ module rsq_tb;
   // Stimulus queues
   // ==========================================================================
 
-  Cell plane_queue [PLANES][$];
+  Cell        plane_queue [PLANES][$];
+  logic [7:0] seq_next    [CONTEXTS];
 
+  initial begin
+    for (int x = 0; x < CONTEXTS; x++)
+      seq_next[x] = 8'(x * 37);
+  end
+
+  // The sender numbers every cell of a context, across packets. Cells are made
+  // in timestamp order within their context, so the numbers follow it.
   function automatic Cell make_cell(int plane, int ctx, bit sop, bit eop, bit good, int offset);
     Cell c = new();
     c.id         = next_id++;
+    c.seq        = seq_next[ctx];
+    seq_next[ctx]++;
     c.plane      = plane;
     c.ctx        = 8'(ctx);
     c.sop        = sop;
@@ -400,6 +422,17 @@ module rsq_tb;
     plane_queue[plane].push_back(c);
     if (good)
       ref_feed(c);
+    return c;
+  endfunction
+
+  // A good cell with a given timestamp, for cells that share one bucket
+  function automatic Cell queue_stamped(int plane, int ctx, bit sop, bit eop, logic [15:0] timestamp, int not_before);
+    Cell c = make_cell(plane, ctx, sop, eop, 1'b1, 0);
+    c.timestamp  = timestamp;
+    c.fixed      = 1'b1;
+    c.not_before = not_before;
+    plane_queue[plane].push_back(c);
+    ref_feed(c);
     return c;
   endfunction
 
@@ -423,6 +456,8 @@ module rsq_tb;
   int        gen_ctx_low   = 0;
   int        gen_ctx_high  = 127;
   int        gen_max_len   = 8;
+  int        gen_min_len   = 1;
+  int        gen_streams   = STREAMS;
   int        gen_bad_per_k = 0;
   int        gen_ahead_ctx = 0;
   int        gen_created   = 0;
@@ -490,7 +525,7 @@ module rsq_tb;
       return;
     end
 
-    s = random_range(0, STREAMS - 1);
+    s = random_range(0, gen_streams - 1);
     if (stream_left[s] == 0) begin
       if (gen_mode == GEN_FINISH) begin
         for (int k = 0; k < STREAMS; k++)
@@ -512,7 +547,7 @@ module rsq_tb;
         end
         ctx_in_use[ctx] = 1'b1;
         stream_ctx[s]   = ctx;
-        stream_left[s]  = random_range(1, gen_max_len);
+        stream_left[s]  = random_range(gen_min_len, gen_max_len);
         stream_first[s] = 1'b1;
       end
     end
@@ -578,7 +613,7 @@ module rsq_tb;
     int ts;
     if (!c.fixed)
       c.timestamp = time_of(at_cycle) - 16'(c.offset);
-    c.data        = cell_word(cell_header(c.timestamp, c.ctx, c.sop, c.eop, c.bytes), c.id, c.good);
+    c.data        = cell_word(cell_header(c.timestamp, c.ctx, c.sop, c.eop, c.bytes), c.seq, c.id, c.good);
     c.first_cycle = at_cycle;
     c.started     = 1'b1;
 
@@ -807,6 +842,12 @@ module rsq_tb;
   bit           b_wait       = 1'b0;
   bit           r_wait       = 1'b0;
   int           w_hold       = 0;
+  int           ready_delay  = 0;
+  int           ready_wait   = 0;
+  bit           b_hold       = 1'b0;
+  bit           r_hold       = 1'b0;
+  logic [1:0]   b_last       = '0;
+  logic [33:0]  r_last       = '0;
   bit           axi_before   = 1'b0;
   bit           core_history [4];
 
@@ -826,6 +867,16 @@ module rsq_tb;
       if (axi_awready || axi_wready || axi_arready)
         fail($sformatf("register port ready high during rst_n, %0d cycles after it fell", cycle - reset_fall_cycle));
     axi_before = axi_now;
+
+    // A response that waits for its ready holds its value
+    if (axi_now && b_hold && (axi_bvalid !== 1'b1 || axi_bresp !== b_last))
+      fail("write response changed before it was taken");
+    if (axi_now && r_hold && (axi_rvalid !== 1'b1 || {axi_rresp, axi_rdata} !== r_last))
+      fail("read data changed before it was taken");
+    b_hold = axi_now && axi_bvalid === 1'b1 && !axi_bready;
+    r_hold = axi_now && axi_rvalid === 1'b1 && !axi_rready;
+    b_last = axi_bresp;
+    r_last = {axi_rresp, axi_rdata};
 
     // Handshakes of the ending cycle
     if (axi_busy) begin
@@ -876,8 +927,10 @@ module rsq_tb;
       axi_rready  <= 1'b0;
       return;
     end
-    axi_bready <= 1'b1;
-    axi_rready <= 1'b1;
+    if (ready_wait > 0)
+      ready_wait--;
+    axi_bready <= ready_wait == 0;
+    axi_rready <= ready_wait == 0;
 
     if (axi_busy && w_wait && w_hold > 0) begin
       w_hold--;
@@ -901,6 +954,11 @@ module rsq_tb;
       ar_wait     = axi_current.kind != AXI_WRITE;
       r_wait      = ar_wait;
       w_hold      = axi_current.w_delay;
+      ready_wait  = ready_delay;
+      if (ready_wait > 0) begin
+        axi_bready <= 1'b0;
+        axi_rready <= 1'b0;
+      end
       if (aw_wait) begin
         axi_awvalid <= 1'b1;
         axi_awaddr  <= axi_current.address;
@@ -923,7 +981,7 @@ module rsq_tb;
   int axi_release_cycle = -1;
   int axi_reset_left  = 8;
   bit core_before     = 1'b1;
-  int watchdog_cycles = 40000;
+  int watchdog_cycles = 80000;
   bit finished        = 1'b0;
 
   always @(posedge clk) begin
@@ -1148,8 +1206,9 @@ module rsq_tb;
         fail($sformatf("%s: EVICT+LIMIT+TIMEOUT is %0d, expected %0d to %0d", stage, closed, low, high));
       if (counter_value[EV_LIMIT] > expect_count[EV_LIMIT])
         fail($sformatf("%s: LIMIT reads %0d, at most %0d", stage, counter_value[EV_LIMIT], expect_count[EV_LIMIT]));
-      if (counter_value[EV_EVICT] < expect_count[EV_EVICT] + drops_possible)
-        fail($sformatf("%s: EVICT reads %0d, at least %0d", stage, counter_value[EV_EVICT], expect_count[EV_EVICT] + drops_possible));
+      if (counter_value[drop_cause] < expect_count[drop_cause] + drops_possible)
+        fail($sformatf("%s: %s reads %0d, at least %0d", stage, counter_name[drop_cause], counter_value[drop_cause],
+                       expect_count[drop_cause] + drops_possible));
       if (counter_value[EV_DISCARD] < expect_count[EV_DISCARD] || counter_value[EV_DISCARD] > expect_count[EV_DISCARD] + skipped_cells)
         fail($sformatf("%s: DISCARD reads %0d, expected %0d to %0d", stage, counter_value[EV_DISCARD],
                        expect_count[EV_DISCARD], expect_count[EV_DISCARD] + skipped_cells));
@@ -1184,6 +1243,7 @@ module rsq_tb;
     skipped_cells   = 0;
     skipped_packets = 0;
     drops_possible  = 0;
+    drop_cause      = EV_EVICT;
     for (int x = 0; x < CONTEXTS; x++)
       skippable[x] = 1'b0;
   endfunction
@@ -1334,6 +1394,44 @@ module rsq_tb;
     gen_mode = GEN_FINISH;
     wait_drained();
     check_counters("reset_core");
+
+    // R3: rst_n while context 5 holds an open packet of 20 released cells.
+    // Its sop cell after the reset comes in with the first credits, and must
+    // open a clean packet. A stale open context would drop a packet that
+    // no longer exists and free its 20 slots a second time.
+    ready_mode = READY_HIGH;
+    gap_per_k  = 0;
+    add_packet(8'h05, 20, 1'b0);
+    flush(cycle + 10);
+    wait_sent();
+    wait_cycles(150);
+    expect_register(REG_OCCUPANCY, 32'(open_cells()), "OCCUPANCY with 20 more open cells");
+    core_reset_left = 12;
+    while (rst_n)
+      @(posedge clk);
+    add_packet(8'h05, 3);
+    add_packet(8'h06, 2);
+    flush(cycle + 1);
+    while (!rst_n)
+      @(posedge clk);
+    quiet(20);
+    check_counters("reset_core R3");
+
+    // A slot freed twice would be handed out twice once the buffer is full.
+    write_register(REG_RESERVE, 32'd0);
+    for (int k = 0; k < 100; k++)
+      for (int x = 0; x < 10; x++)
+        add(8'h90 + x, k == 0, 1'b0);
+    flush(cycle + 10);
+    wait_sent();
+    wait_cycles(100);
+    expect_register(REG_OCCUPANCY, 32'd1000, "OCCUPANCY with 1,000 open cells after rst_n");
+    for (int x = 0; x < 10; x++)
+      add(8'h90 + x, 1'b0, 1'b1);
+    flush(cycle + 10);
+    quiet(20);
+    write_register(REG_RESERVE, 32'(RESERVE_DEFAULT));
+    check_counters("reset_core R3 full");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1409,7 +1507,7 @@ module rsq_tb;
     int          hold_start;
     int          clear_cycle;
     int          last_one;
-    int          first_zero;
+    int          output_free;
     int          stall_seen;
     Cell         near;
     Cell         far;
@@ -1481,7 +1579,7 @@ module rsq_tb;
     wait_sent();
     while (!credits_home())
       @(posedge clk);
-    expect_register(REG_THRESHOLD, 32'(S_GUARDED), "THRESHOLD at the clamp");
+    expect_register(REG_THRESHOLD, 32'(T_CLAMP), "THRESHOLD at the clamp");
     write_register(REG_MARGIN, 32'd16);
     quiet(300);
 
@@ -1523,18 +1621,23 @@ module rsq_tb;
     if (result.rdata < 1 || result.rdata > 6)
       fail($sformatf("LAG_STALL reads %0d in the cycle of its clear, expected 1 to 6", result.rdata));
 
+    // The stall lasts while the output is held. Once it is released, the
+    // merge may stall again until the held cells have drained.
     wait_cycles(hold_start + 900 - cycle);
-    ready_mode = READY_HIGH;
-    last_one   = clear_cycle;
-    first_zero = -1;
-    while (first_zero < 0 && cycle - hold_start < 4000) begin
+    ready_mode  = READY_HIGH;
+    output_free = cycle;
+    last_one    = clear_cycle;
+    while (cycle - output_free < 1500) begin
       read_register(REG_STATUS, value);
       if (value[0])
         last_one = cycle;
-      else
-        first_zero = cycle;
     end
-    wait_cycles(100);
+    read_register(counter_address(EV_LAG_STALL), value);
+    if (int'(value) < output_free - clear_cycle - 12 || int'(value) > cycle - clear_cycle)
+      fail($sformatf("LAG_STALL reads %0d, %0d cycles after the clear, with the output held for %0d of them",
+                     value, cycle - clear_cycle, output_free - clear_cycle));
+    $display("walk lag: output held from cycle %0d to %0d, stall last seen at %0d, LAG_STALL %0d since %0d",
+             hold_start, output_free, last_one, value, clear_cycle);
     gen_mode = GEN_OFF;
     quiet(50);
     gen_ctx_low  = 8'h80;
@@ -1544,12 +1647,11 @@ module rsq_tb;
     gen_mode = GEN_FINISH;
     quiet(20);
 
-    expect_count[EV_AHEAD] += ahead_cells_sent();
+    // With the output free and the calendar drained, the merge runs.
     read_register(counter_address(EV_LAG_STALL), value);
-    if (int'(value) < last_one - clear_cycle - 12 || int'(value) > first_zero - clear_cycle + 12)
-      fail($sformatf("LAG_STALL reads %0d, stall seen for %0d to %0d cycles after the clear",
-                     value, last_one - clear_cycle, first_zero - clear_cycle));
-    $display("walk lag: STATUS stall from before cycle %0d to %0d..%0d, LAG_STALL %0d", clear_cycle, last_one, first_zero, value);
+    wait_cycles(100);
+    expect_register(counter_address(EV_LAG_STALL), value, "LAG_STALL with the calendar drained");
+    expect_count[EV_AHEAD] += ahead_cells_sent();
     check_counters("threshold", 1'b0);
   endtask
 
@@ -1705,6 +1807,35 @@ module rsq_tb;
         add(x, 1'b0, 1'b1);
     flush(cycle + 10);
     quiet(20);
+    check_counters("limits L7");
+
+    // L8: timeouts in traffic. With TIMEOUT at 48, most packets of several
+    // cells time out while they are built, so that drops meet the ends of
+    // packets and the release of other cells. Every packet must be sent
+    // whole or not at all.
+    for (int x = 0; x < CONTEXTS; x++)
+      skippable[x] = 1'b1;
+    drops_possible = 1;
+    drop_cause     = EV_TIMEOUT;
+    write_register(REG_TIMEOUT, 32'd48);
+    gen_ctx_low  = 0;
+    gen_ctx_high = 255;
+    gen_max_len  = 8;
+    gen_pool     = 32;
+    gen_mode     = GEN_NORMAL;
+    wait_cycles(1500);
+    gen_mode = GEN_FINISH;
+    while (gen_mode != GEN_OFF)
+      @(posedge clk);
+    wait_sent();
+    wait_cycles(200);
+    wait_occupancy(0);
+    settle_skips();
+    quiet(20);
+    check_counters("limits L8");
+    $display("limits L8: %0d packets timed out", counter_value[EV_TIMEOUT] - expect_count[EV_TIMEOUT]);
+    accept_drops();
+    write_register(REG_TIMEOUT, 32'(TIMEOUT_DEFAULT));
     check_counters("limits");
   endtask
 
@@ -1718,6 +1849,7 @@ module rsq_tb;
   task automatic run_errors();
     logic [31:0] value;
     Cell         target;
+    int          gaps_before;
 
     // E1: a bad cell on every plane in one cycle
     for (int k = 0; k < 4; k++)
@@ -1778,6 +1910,29 @@ module rsq_tb;
 
     check_counters("errors");
     check_model("errors", model_errors);
+
+    // E6: sequence gaps. Context 0x14 loses a middle cell of a four-cell
+    // packet. Context 0x15 loses the eop of one packet and the sop of the
+    // next, so the rest of both is sent as one packet. Both must end in
+    // pkt_err, while context 0x16 in between keeps its numbers and is clean.
+    gaps_before = gap_beats;
+    add(8'h14, 1'b1, 1'b0);
+    add(8'h15, 1'b1, 1'b0);
+    add(8'h16, 1'b1, 1'b0);
+    add(8'h14, 1'b0, 1'b0, 1'b0);
+    add(8'h15, 1'b0, 1'b0);
+    add(8'h16, 1'b0, 1'b1);
+    add(8'h14, 1'b0, 1'b0);
+    add(8'h15, 1'b0, 1'b1, 1'b0);
+    add(8'h14, 1'b0, 1'b1);
+    add(8'h15, 1'b1, 1'b0, 1'b0);
+    add(8'h15, 1'b0, 1'b0);
+    add(8'h15, 1'b0, 1'b1);
+    flush(cycle + 10, 2);
+    quiet(10);
+    if (gap_beats - gaps_before != 4)
+      fail($sformatf("bench: %0d beats after a sequence gap, expected 4", gap_beats - gaps_before));
+    check_counters("errors E6");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1837,7 +1992,7 @@ module rsq_tb;
     write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
     write_register(REG_MARGIN, 32'hFFFF);
     wait_cycles(8);
-    expect_register(REG_THRESHOLD, 32'(S_GUARDED), "THRESHOLD with MARGIN 0xFFFF");
+    expect_register(REG_THRESHOLD, 32'(T_CLAMP), "THRESHOLD with MARGIN 0xFFFF");
     write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
     wait_cycles(8);
     expect_register(REG_THRESHOLD, 32'(MARGIN_DEFAULT), "THRESHOLD with MARGIN restored");
@@ -1871,6 +2026,16 @@ module rsq_tb;
     if (result.rdata !== 32'd77 || result.bresp !== 2'b00 || result.rresp !== 2'b00)
       fail($sformatf("MARGIN written and read in one cycle reads %0d", result.rdata));
     write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+
+    // Responses held by a late ready
+    ready_delay = 6;
+    write_register(REG_RESERVE, 32'd99);
+    expect_register(REG_RESERVE, 32'd99, "RESERVE read with a late ready");
+    axi_read(12'h00C, value, response);
+    if (response !== 2'b10)
+      fail($sformatf("read of unmapped 00C with a late ready answered %0d", response));
+    ready_delay = 0;
+    write_register(REG_RESERVE, 32'(RESERVE_DEFAULT));
 
     // Counters clear on any write, whatever the strobes
     add(8'h01, 1'b1, 1'b1, 1'b0);
@@ -2027,6 +2192,10 @@ module rsq_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_buckets();
+    logic [31:0] value;
+    logic [31:0] late_before;
+    int          base;
+
     // One cell at the default MARGIN sets the window maximum to the delay of
     // the stream, so that lowering MARGIN makes no cell late.
     add(8'h7F, 1'b1, 1'b1, 1'b1, 2);
@@ -2044,8 +2213,266 @@ module rsq_tb;
       flush(cycle + 10);
       quiet(20);
     end
+    check_counters("buckets B1");
 
+    // B2: a second cell into the prefetched bucket. The sop cell waits alone
+    // as the walk's next occupied bucket, and the eop cell of its packet, with
+    // the same timestamp, follows 1 to 30 cycles later on another plane. The
+    // margin keeps it clear of the release, so no cell is late.
+    write_register(REG_MARGIN, 32'd80);
+    wait_cycles(100);
+    for (int d = 1; d <= 30; d++) begin
+      base = cycle + 10;
+      void'(queue_stamped(d % PLANES, 8'hA0 + d, 1'b1, 1'b0, time_of(base), base));
+      void'(queue_stamped((d + 1) % PLANES, 8'hA0 + d, 1'b0, 1'b1, time_of(base), base + d));
+      quiet(10);
+    end
+    check_counters("buckets B2");
+
+    // B3: the same pairs every eight cycles, so that the bucket of a pair is
+    // the lookup or the scan target when its second cell comes
+    base = cycle + 10;
+    for (int k = 0; k < 120; k++) begin
+      void'(queue_stamped((2 * k) % PLANES, 8'hA0 + (k % 32), 1'b1, 1'b0, time_of(base + 8 * k), base + 8 * k));
+      void'(queue_stamped((2 * k + 1) % PLANES, 8'hA0 + (k % 32), 1'b0, 1'b1, time_of(base + 8 * k),
+                          base + 8 * k + 1 + (7 * k) % 30));
+    end
+    quiet(20);
+    check_counters("buckets B3");
+
+    // B4: MARGIN at 0 to 2 and a rising delay of the second cell, so that it
+    // reaches the bucket within a few cycles of the release of the first.
+    // Whether it is then late depends on the pipeline, but it must leave
+    // after the first cell and complete the packet.
+    read_register(counter_address(EV_LATE), late_before);
+    write_register(REG_WINDOW, 32'd64);
+    for (int margin = 0; margin <= 2; margin++) begin
+      write_register(REG_MARGIN, 32'(margin));
+      wait_cycles(150);
+      for (int d = 1; d <= 16; d++) begin
+        base = cycle + 10;
+        void'(queue_stamped(d % PLANES, 8'hA0 + d, 1'b1, 1'b0, time_of(base), base));
+        void'(queue_stamped((d + 1) % PLANES, 8'hA0 + d, 1'b0, 1'b1, time_of(base), base + d));
+        quiet(10);
+      end
+    end
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    read_register(counter_address(EV_LATE), value);
+    if (value < late_before || value > late_before + 48)
+      fail($sformatf("LATE rose from %0d to %0d over 48 pairs", late_before, value));
+    $display("buckets B4: %0d second cells late", value - late_before);
+    expect_count[EV_LATE] = int'(value);
+    check_counters("buckets B4");
+
+    // B5: a cell into the bucket under the walk. Ten single-cell packets
+    // share a timestamp, and an eleventh with that timestamp is timed by the
+    // current THRESHOLD to arrive 0 to 11 cycles after the bucket is due,
+    // while the walk releases the ten. With MARGIN at 0 the cell raises T,
+    // and the walk then waits inside the bucket. The eleventh may be late
+    // when the walk has already left the bucket, and the first cell, whose
+    // delay of 150 cycles sets T, may be late too.
+    write_register(REG_MARGIN, 32'd0);
+    late_before = value;
+    add(8'hC0, 1'b1, 1'b1, 1'b1, 150);
+    flush(cycle + 10);
+    quiet(10);
+    for (int k = 0; k < 12; k++) begin
+      read_register(REG_THRESHOLD, value);
+      base = cycle + 10;
+      for (int j = 0; j < 10; j++)
+        void'(queue_stamped(j % PLANES, 8'hC1 + j, 1'b1, 1'b1, time_of(base), base));
+      void'(queue_stamped(k % PLANES, 8'hCB, 1'b1, 1'b1, time_of(base), base + int'(value) + k - 8));
+      quiet(10);
+    end
+    read_register(counter_address(EV_LATE), value);
+    if (value < late_before || value > late_before + 13)
+      fail($sformatf("LATE rose from %0d to %0d over 13 cells that may be late", late_before, value));
+    $display("buckets B5: %0d cells late", value - late_before);
+    expect_count[EV_LATE] = int'(value);
+    check_counters("buckets B5");
+
+    // B6: an empty bucket filled nearer than the prefetch while the lookup
+    // is held. A three-cell packet sends its two later cells first, and the
+    // first cell, ten cycles older, follows 1 to 24 cycles later.
+    write_register(REG_MARGIN, 32'd100);
+    wait_cycles(150);
+    for (int k = 0; k < 24; k++) begin
+      base = cycle + 10;
+      void'(queue_stamped(2, 8'hD0 + k % 16, 1'b1, 1'b0, time_of(base - 20), base + 1 + k));
+      void'(queue_stamped(0, 8'hD0 + k % 16, 1'b0, 1'b0, time_of(base - 10), base));
+      void'(queue_stamped(1, 8'hD0 + k % 16, 1'b0, 1'b1, time_of(base - 5), base));
+      quiet(10);
+    end
+    check_counters("buckets B6");
+
+    // B7: a three-cell packet with its middle cell last, timed from
+    // THRESHOLD to arrive within 12 cycles of the release of the first, when
+    // the walk takes the prefetch and the lookup moves up. With MARGIN at 0
+    // and T set by a cell with a delay of 60, the middle cell raises T only
+    // once the first is due. That cell and the middle cells may be late, and
+    // the last cell is stamped 30 cycles after the first, so that a late
+    // middle cell still leaves before it.
+    read_register(counter_address(EV_LATE), late_before);
+    write_register(REG_MARGIN, 32'd0);
+    add(8'hDF, 1'b1, 1'b1, 1'b1, 60);
+    flush(cycle + 10);
+    quiet(10);
+    for (int k = 0; k < 24; k++) begin
+      read_register(REG_THRESHOLD, value);
+      base = cycle + 10;
+      void'(queue_stamped(0, 8'hD0 + k % 16, 1'b1, 1'b0, time_of(base - 10), base));
+      void'(queue_stamped(2, 8'hD0 + k % 16, 1'b0, 1'b0, time_of(base - 8), base + int'(value) - 29 + k));
+      void'(queue_stamped(1, 8'hD0 + k % 16, 1'b0, 1'b1, time_of(base + 20), base + 20));
+      quiet(10);
+    end
+    read_register(counter_address(EV_LATE), value);
+    if (value < late_before || value > late_before + 25)
+      fail($sformatf("LATE rose from %0d to %0d over 25 cells that may be late", late_before, value));
+    $display("buckets B7: %0d cells late", value - late_before);
+    expect_count[EV_LATE] = int'(value);
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
     check_counters("buckets");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // backpressure: T at its clamp, and output holds longer than the calendar
+  // --------------------------------------------------------------------------
+
+  // Holds the output for the given cycles and returns how often STATUS
+  // showed the merge stalled by walk lag.
+  task automatic hold_output(int length, output int stalls);
+    logic [31:0] value;
+    int          hold_end = cycle + length;
+    stalls     = 0;
+    ready_mode = READY_LOW;
+    while (cycle < hold_end) begin
+      read_register(REG_STATUS, value);
+      if (value[0])
+        stalls++;
+    end
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic run_backpressure();
+    logic [31:0] value;
+    int          holds [2] = '{1000, 2000};
+    int          measured  = 16000;
+    int          waiting;
+    int          cells_before;
+    int          stalls;
+    real         cells_in;
+    real         cells_out;
+
+    // P1: full load with MARGIN far above the clamp, so that every cell
+    // counts in CLAMP and waits S - 80 cycles in the calendar. The window
+    // is long because the cells held in the slice still rise by about 30
+    // after the warm-up, which would take 0.7% off a 4,000-cycle figure.
+    write_register(REG_MARGIN, 32'd600);
+    wait_cycles(8);
+    cells_before = expect_count[EV_CELLS_IN];
+    gen_ctx_low  = 0;
+    gen_ctx_high = 255;
+    gen_streams  = STREAMS;
+    gen_min_len  = 1;
+    gen_max_len  = 8;
+    gen_pool     = 64;
+    gen_mode     = GEN_NORMAL;
+    ready_mode   = READY_HIGH;
+    wait_cycles(1000);
+    expect_register(REG_THRESHOLD, 32'(T_CLAMP), "THRESHOLD at full load");
+    window_start   = cycle;
+    window_end     = cycle + measured;
+    window_credits = credits_total;
+    wait_cycles(measured);
+    window_credits = credits_total - window_credits;
+    gen_mode = GEN_FINISH;
+    wait_drained();
+    cells_in  = real'(window_credits) / real'(measured);
+    cells_out = real'(window_beats) / real'(window_ready);
+    $display("FIGURE clamp_cells_in_per_cycle %.4f", cells_in);
+    $display("FIGURE clamp_cells_out_per_cycle %.4f", cells_out);
+    if (cells_in < 0.995 || cells_out < 0.995)
+      fail($sformatf("with T at its clamp the slice takes %.4f and sends %.4f cells per cycle, at least 0.995 each",
+                     cells_in, cells_out));
+    expect_count[EV_CLAMP] += expect_count[EV_CELLS_IN] - cells_before;
+    read_register(counter_address(EV_LAG_STALL), value);
+    $display("backpressure P1: LAG_STALL %0d", value);
+    expect_count[EV_LAG_STALL] = int'(value);
+    check_counters("backpressure P1");
+
+    // P2: long packets on three contexts at a time fill the buffer behind a
+    // 1,700-cycle hold, with a TIMEOUT of 300 cycles. Complete packets wait
+    // in the packet FIFO, so waiting frees the buffer and nothing may be
+    // evicted or timed out.
+    write_register(REG_MARGIN, 32'd100);
+    write_register(REG_TIMEOUT, 32'd300);
+    gen_streams = 3;
+    gen_min_len = 16;
+    gen_max_len = 40;
+    gen_mode    = GEN_NORMAL;
+    wait_cycles(600);
+    hold_output(1700, stalls);
+    wait_cycles(800);
+    gen_mode = GEN_FINISH;
+    wait_drained();
+    write_register(REG_TIMEOUT, 32'(TIMEOUT_DEFAULT));
+    read_register(counter_address(EV_LAG_STALL), value);
+    $display("backpressure P2: LAG_STALL %0d", value);
+    expect_count[EV_LAG_STALL] = int'(value);
+    check_counters("backpressure P2");
+
+    // P3: short packets on all contexts at full load, with the output held
+    // for 20,000 cycles. That outlasts the 2^14 cycles for which the
+    // reference time may stand still, so the cells that waited at the
+    // planes may then be late or clamped. Every packet must still leave
+    // whole and in order.
+    write_register(REG_MARGIN, 32'd100);
+    gen_ctx_low  = 0;
+    gen_ctx_high = 255;
+    gen_streams  = STREAMS;
+    gen_min_len  = 1;
+    gen_max_len  = 8;
+    gen_pool     = 64;
+    gen_mode     = GEN_NORMAL;
+    wait_cycles(600);
+    hold_output(20000, stalls);
+    if (stalls == 0)
+      fail("bench: the merge never stalled in a 20,000-cycle hold");
+    waiting = queued_cells() + PLANES * PLANE_CREDITS;
+    cells_before = expect_count[EV_CELLS_IN];
+    wait_cycles(800);
+    gen_mode = GEN_FINISH;
+    wait_drained();
+    read_counters();
+    if (counter_value[EV_LATE] > expect_count[EV_LATE] + waiting)
+      fail($sformatf("LATE reads %0d after a 20,000-cycle hold, at most %0d cells waited at the planes",
+                     counter_value[EV_LATE] - expect_count[EV_LATE], waiting));
+    if (counter_value[EV_CLAMP] > expect_count[EV_CLAMP] + expect_count[EV_CELLS_IN] - cells_before + waiting)
+      fail($sformatf("CLAMP reads %0d after a 20,000-cycle hold", counter_value[EV_CLAMP] - expect_count[EV_CLAMP]));
+    $display("backpressure P3: %0d late and %0d clamped cells, %0d waited at the planes",
+             counter_value[EV_LATE] - expect_count[EV_LATE], counter_value[EV_CLAMP] - expect_count[EV_CLAMP], waiting);
+    expect_count[EV_LATE]      = counter_value[EV_LATE];
+    expect_count[EV_CLAMP]     = counter_value[EV_CLAMP];
+    expect_count[EV_LAG_STALL] = counter_value[EV_LAG_STALL];
+    check_counters("backpressure P3");
+
+    // P4: the output held for 1,000 and then 2,000 cycles, longer than the
+    // calendar span but within the stand-still of the reference time. No
+    // cell may be late, clamped or out of order.
+    wait_cycles(100);
+    gen_mode = GEN_NORMAL;
+    wait_cycles(600);
+    foreach (holds[h]) begin
+      hold_output(holds[h], stalls);
+      if (stalls == 0)
+        fail($sformatf("bench: the merge never stalled in a %0d-cycle hold", holds[h]));
+      wait_cycles(800);
+    end
+    gen_mode = GEN_FINISH;
+    wait_drained();
+    read_register(counter_address(EV_LAG_STALL), value);
+    expect_count[EV_LAG_STALL] = int'(value);
+    check_counters("backpressure");
   endtask
 
   // ==========================================================================
@@ -2078,6 +2505,7 @@ module rsq_tb;
       "buffer_full": run_buffer_full();
       "packet_fifo": run_packet_fifo();
       "buckets":     run_buckets();
+      "backpressure": run_backpressure();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -55,13 +55,15 @@ package rsq_tb_pkg;
     return header;
   endfunction
 
-  // Bytes 4 to 7 carry the cell number, so every beat names its cell.
-  function automatic logic [511:0] cell_word(logic [31:0] header, int id, bit good);
+  // Byte 4 is the sequence number of the cell in its context. Bytes 5 to 8
+  // carry the bench's cell number, so every beat names its cell.
+  localparam int SEQ_LSB = 32;
+  localparam int ID_LSB  = 40;
+
+  function automatic logic [511:0] cell_word(logic [31:0] header, logic [7:0] seq, int id, bit good);
     logic [511:0] data;
     logic [31:0]  fill;
     data         = '0;
-    data[31:0]   = header;
-    data[63:32]  = id;
     fill         = id * 32'h9E37_79B9 + 32'h7F4A_7C15;
     for (int w = 2; w < 15; w++) begin
       fill ^= fill << 13;
@@ -69,7 +71,10 @@ package rsq_tb_pkg;
       fill ^= fill << 5;
       data[32*w +: 32] = fill;
     end
-    data[511:480] = cell_crc(data);
+    data[31:0]          = header;
+    data[SEQ_LSB +: 8]  = seq;
+    data[ID_LSB +: 32]  = id;
+    data[511:480]       = cell_crc(data);
     if (!good)
       data[480 + (id % 32)] = ~data[480 + (id % 32)];
     return data;
@@ -77,6 +82,10 @@ package rsq_tb_pkg;
 
   function automatic logic [7:0] word_ctx(logic [511:0] data);
     return {data[HDR_SRC_LSB +: 6], data[HDR_PRIO_LSB +: 2]};
+  endfunction
+
+  function automatic int word_id(logic [511:0] data);
+    return int'(data[ID_LSB +: 32]);
   endfunction
 
   // ==========================================================================
@@ -91,6 +100,7 @@ package rsq_tb_pkg;
     bit           eop;
     bit           good;
     logic [5:0]   bytes;
+    logic [7:0]   seq;
     int           offset;
     bit           fixed;
     int           not_before;

@@ -11,7 +11,8 @@ const
   -- CONFIG 1 checks the calendar, CONFIG 2 reassembly and the output walker
   CONFIG       : 1;
 
-  -- fault 1 drops the walk tail bypass, fault 2 the nearer-insert block
+  -- fault 1 drops the walk tail bypass, fault 2 the nearer-insert block,
+  -- fault 3 the prefetch tail bypass
   BUG          : 0;
 
   BUCKETS      : CONFIG = 1 ? 8 : 4;
@@ -889,7 +890,7 @@ begin
   if items > 0 then
     if kinds[0] = 0 then
       n_prefetch := prefetch;
-      if append_pre then
+      if append_pre & BUG != 3 then
         n_prefetch.tail := stage2.cell;
       end;
     elsif kinds[0] = 1 then

@@ -118,6 +118,7 @@ module rsq_cal_tb;
   int          next_packet_of_ctx [256];
 
   int          errors;
+  int          section_start;
   int          inserts;
   int          frees;
   int          reads;
@@ -289,25 +290,72 @@ module rsq_cal_tb;
     end
   endtask
 
+  // Plane model: each plane is a queue with its own delay, and the merge
+  // takes the planes round-robin like the hub
+  bit       plane_mode;
+  int       plane_delay [4];
+  pending_t plane_queue [4][$];
+  int       plane_next;
+  int       plane_cells;
+
+  task automatic add_plane_cell(input int packet, input int index, input int ts, input int plane);
+    pending_t entry;
+    entry.packet = packet;
+    entry.index  = index;
+    entry.ts     = ts;
+    entry.arrive = ts + plane_delay[plane];
+    entry.sop    = (index == 0);
+    entry.eop    = (index == packet_length[packet] - 1);
+    plane_queue[plane].push_back(entry);
+    plane_cells++;
+  endtask
+
+  function automatic int new_packet(input int ctx, input int length);
+    int p;
+    p = packet_count++;
+    packet_ctx[p]    = ctx;
+    packet_length[p] = length;
+    packet_sent[p]   = 0;
+    packet_whole[p]  = 1'b1;
+    if (next_packet_of_ctx[ctx] == MAX_PACKETS)
+      next_packet_of_ctx[ctx] = p;
+    return p;
+  endfunction
+
+  task automatic merge_cell(input pending_t entry);
+    int id;
+    id = free_ids.pop_front();
+    cell_used[id]   = 1'b1;
+    cell_packet[id] = entry.packet;
+    cell_index[id]  = entry.index;
+    cell_ts[id]     = entry.ts;
+    ins_valid <= 1'b1;
+    ins_cell  <= 10'(id);
+    ins_ts    <= 16'(entry.ts);
+    ins_ctx   <= 8'(packet_ctx[entry.packet]);
+    ins_sop   <= entry.sop;
+    ins_eop   <= entry.eop;
+    inserts++;
+  endtask
+
   // one merge per cycle, none while the partition stalls
   always @(posedge clk) begin
     ins_valid <= 1'b0;
-    if (rst_n && !ins_stall && free_ids.size() > 0) begin
+    if (rst_n && !ins_stall && free_ids.size() > 0 && plane_mode) begin
+      for (int k = 0; k < 4; k++) begin
+        int p;
+        p = (plane_next + k) % 4;
+        if (plane_queue[p].size() > 0 && plane_queue[p][0].arrive <= now()) begin
+          merge_cell(plane_queue[p].pop_front());
+          plane_cells--;
+          plane_next = (p + 1) % 4;
+          break;
+        end
+      end
+    end else if (rst_n && !ins_stall && free_ids.size() > 0) begin
       for (int i = 0; i < pending.size(); i++) begin
-        if (pending[i].arrive <= int'(time_now) + time_base) begin
-          int id;
-          id = free_ids.pop_front();
-          cell_used[id]   = 1'b1;
-          cell_packet[id] = pending[i].packet;
-          cell_index[id]  = pending[i].index;
-          cell_ts[id]     = pending[i].ts;
-          ins_valid <= 1'b1;
-          ins_cell  <= 10'(id);
-          ins_ts    <= 16'(pending[i].ts);
-          ins_ctx   <= 8'(packet_ctx[pending[i].packet]);
-          ins_sop   <= pending[i].sop;
-          ins_eop   <= pending[i].eop;
-          inserts++;
+        if (pending[i].arrive <= now()) begin
+          merge_cell(pending[i]);
           pending.delete(i);
           break;
         end
@@ -321,9 +369,25 @@ module rsq_cal_tb;
       free_ids.push_back(int'(deq_cell));
   end
 
+  // Errors since the last reset, for the result line of a run
+  function automatic int section_errors();
+    return errors - section_start;
+  endfunction
+
+  task automatic section_end(input string name);
+    $display("RESULT %s errors %0d", name, section_errors());
+  endtask
+
   task automatic reset_all();
+    section_start = errors;
     rst_n = 1'b0;
     pending.delete();
+    for (int p = 0; p < 4; p++)
+      plane_queue[p].delete();
+    plane_cells = 0;
+    plane_next  = 0;
+    plane_mode  = 1'b0;
+    output_hold = 1'b0;
     free_ids.delete();
     credit_queue.delete();
     for (int i = 0; i < 1024; i++) begin
@@ -349,7 +413,7 @@ module rsq_cal_tb;
   task automatic drain(input int limit);
     int waited;
     waited = 0;
-    while ((pending.size() > 0 || free_ids.size() != 1024 || outstanding != 0) && waited < limit) begin
+    while ((pending.size() > 0 || plane_cells > 0 || free_ids.size() != 1024 || outstanding != 0) && waited < limit) begin
       @(posedge clk);
       waited++;
     end
@@ -394,6 +458,69 @@ module rsq_cal_tb;
       @(posedge clk);
     end
   endtask
+
+  // Full load through the plane model, one cell stamped in every cycle, or
+  // a burst of cells of different contexts with one timestamp in every
+  // burst-th cycle. No more than pool cells wait on the planes, so a small
+  // pool stops the stamping while the merge is stalled.
+  task automatic run_planes(input int cycles, input int pool, input int burst,
+                            input int hold_start, input int hold_cycles);
+    int stream_packet [8];
+    int stream_index  [8];
+    int turn;
+    int first;
+    turn = 0;
+    for (int s = 0; s < 8; s++)
+      stream_packet[s] = -1;
+    plane_mode = 1'b1;
+    for (int t = 0; t < cycles; t++) begin
+      output_hold = (t >= hold_start && t < hold_start + hold_cycles);
+      first = $urandom_range(7);
+      for (int b = 0; b < burst && t % burst == 0 && plane_cells < pool; b++) begin
+        int s;
+        s = (first + b) % 8;
+        if (stream_packet[s] < 0) begin
+          stream_packet[s] = new_packet(16 + s, $urandom_range(1, 8));
+          stream_index[s]  = 0;
+        end
+        add_plane_cell(stream_packet[s], stream_index[s], now(), turn);
+        turn = (turn + 1) % 4;
+        stream_index[s]++;
+        if (stream_index[s] == packet_length[stream_packet[s]])
+          stream_packet[s] = -1;
+      end
+      @(posedge clk);
+    end
+    output_hold = 1'b0;
+
+    // close the open packets, one cell a cycle
+    for (int s = 0; s < 8; s++) begin
+      while (stream_packet[s] >= 0) begin
+        add_plane_cell(stream_packet[s], stream_index[s], now(), turn);
+        turn = (turn + 1) % 4;
+        stream_index[s]++;
+        if (stream_index[s] == packet_length[stream_packet[s]])
+          stream_packet[s] = -1;
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // Cell of a directed packet that reaches the merge at a given time
+  task automatic add_cell_at(input int packet, input int index, input int ts, input int arrive);
+    pending_t entry;
+    entry.packet = packet;
+    entry.index  = index;
+    entry.ts     = ts;
+    entry.arrive = arrive;
+    entry.sop    = (index == 0);
+    entry.eop    = (index == packet_length[packet] - 1);
+    pending.push_back(entry);
+  endtask
+
+  function automatic int event_count(input string name);
+    return events.exists(name) ? events[name] : 0;
+  endfunction
 
   initial begin
     int seed_cycles;
@@ -497,6 +624,148 @@ module rsq_cal_tb;
       fail("no eviction below the reserve");
     cfg_reserve = 10'd8;
     cfg_timeout = 16'hffff;
+
+    // output held for longer than the calendar span at full load, with the
+    // planes stamping cells all through the hold, then with the stamping
+    // stopped by a full pool of 64 cells
+    for (int pool = 0; pool < 2; pool++) begin
+      reset_all();
+      cfg_margin     = 16'd48;
+      credit_percent = 100;
+      plane_delay    = '{0, 12, 24, 36};
+      run_planes(5000, (pool == 0) ? 100000 : 64, 1, 1000, 1500);
+      drain(20000);
+      $display("RESULT backpressure pool %0d inserts %0d reads %0d late %0d lag_stall %0d evict %0d timeout %0d errors %0d",
+               (pool == 0) ? 0 : 64, inserts, reads, event_count("late"), event_count("lag_stall"),
+               event_count("evict"), event_count("timeout"), section_errors());
+      if (event_count("lag_stall") == 0)
+        fail("held output never stalled the merge");
+      if (free_only != 0 || reads != inserts)
+        fail("backpressure lost cells");
+      expect_event("late", 0);
+      expect_event("evict", 0);
+      expect_event("timeout", 0);
+      section_end($sformatf("backpressure pool %0d", (pool == 0) ? 0 : 64));
+    end
+    cfg_margin     = MARGIN_DEFAULT;
+    credit_percent = 75;
+
+    // T at its clamp, with four cells of different contexts on every fourth
+    // timestamp, which is one cell a cycle
+    begin
+      int start_inserts;
+      int start_stalls;
+      reset_all();
+      cfg_margin     = 16'd1000;
+      credit_percent = 100;
+      plane_delay    = '{0, 0, 0, 0};
+      repeat (200) @(posedge clk);
+      start_inserts = inserts;
+      start_stalls  = event_count("lag_stall");
+      run_planes(6000, 100000, 4, 0, 0);
+      $display("RESULT clamp threshold %0d cells_in_per_cycle %0.4f lag_stall %0d clamp %0d",
+               stat_threshold, real'(inserts - start_inserts) / 6000.0,
+               event_count("lag_stall") - start_stalls, event_count("clamp"));
+      if (real'(inserts - start_inserts) / 6000.0 < 0.995)
+        fail("merge rate below 0.995 with T at its clamp");
+      if (event_count("lag_stall") != start_stalls)
+        fail("merge stalled for walk lag with T at its clamp");
+      drain(4000);
+      expect_event("late", 0);
+      section_end("clamp");
+      cfg_margin     = MARGIN_DEFAULT;
+      credit_percent = 75;
+    end
+
+    // output held with 20 complete packets of 40 cells queued and four open
+    // packets of 60 cells, until the buffer is full: waiting frees the slots,
+    // so nothing is evicted or timed out
+    begin
+      pending_t last_cells [$];
+      reset_all();
+      cfg_reserve = 10'd64;
+      cfg_timeout = 16'd1000;
+      output_hold = 1'b1;
+      for (int k = 0; k < 20; k++)
+        add_packet(32 + k, 40, now() + 2 + 40 * k, 0, 1'b1);
+      for (int k = 0; k < 4; k++) begin
+        add_packet(60 + k, 60, now() + 802 + 60 * k, 0, 1'b1);
+        last_cells.push_back(pending[pending.size() - 1]);
+        pending.delete(pending.size() - 1);
+      end
+      repeat (4000) @(posedge clk);
+      $display("RESULT held buffer occupancy %0d evict %0d timeout %0d pkts_drop %0d",
+               stat_occupancy, event_count("evict"), event_count("timeout"), event_count("pkts_drop"));
+      output_hold = 1'b0;
+      repeat (200) @(posedge clk);
+      while (last_cells.size() > 0) begin
+        pending_t entry;
+        entry = last_cells.pop_front();
+        entry.arrive = now();
+        pending.push_back(entry);
+      end
+      drain(6000);
+      expect_event("evict", 0);
+      expect_event("timeout", 0);
+      expect_event("pkts_drop", 0);
+      if (free_only != 0)
+        fail("held buffer freed cells without reading them");
+      section_end("held buffer");
+      cfg_reserve = 10'd8;
+      cfg_timeout = 16'hffff;
+    end
+
+    // rst_n alone while context 5 holds 20 linked cells, then a new packet of
+    // context 5 with MARGIN at zero right after the reset
+    reset_all();
+    cfg_margin = 16'd0;
+    add_packet(5, 21, now() + 2, 0, 1'b0);
+    pending.delete(pending.size() - 1);
+    for (int k = 0; k < 6; k++)
+      add_packet(6 + k, 4, now() + 30 + 4 * k, 3, 1'b0);
+    repeat (44) @(posedge clk);
+    if (stat_occupancy < 20)
+      fail($sformatf("only %0d cells held before the reset", stat_occupancy));
+    reset_all();
+    add_packet(5, 3, now(), 0, 1'b1);
+    add_packet(7, 2, now() + 1, 0, 1'b1);
+    drain(3000);
+    expect_event("pkts_drop", 0);
+    expect_event("discard", 0);
+    $display("RESULT reset with open context reads %0d free_only %0d", reads, free_only);
+    section_end("reset with open context");
+    cfg_margin = MARGIN_DEFAULT;
+
+    // a cell inserted into the prefetched bucket, or into the bucket behind
+    // it, around the cycle in which the walk takes that bucket
+    reset_all();
+    cfg_margin = 16'd0;
+    cfg_window = 16'd8192;
+    add_packet(127, 1, now() - 40, 0, 1'b1);
+    repeat (200) @(posedge clk);
+    for (int k = 30; k <= 46; k++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        int p;
+        int base;
+        p    = new_packet(40 + (k % 8), 2 + variant);
+        base = now() + 2;
+        add_cell_at(p, 0, base, base + 1);
+        if (variant == 0) begin
+          add_cell_at(p, 1, base, base + k);
+        end else begin
+          add_cell_at(p, 1, base + 1, base + 2);
+          add_cell_at(p, 2, base + 1, base + 1 + k);
+        end
+        repeat (100) @(posedge clk);
+      end
+    end
+    drain(2000);
+    $display("RESULT prefetch append threshold %0d reads %0d late %0d", stat_threshold, reads, event_count("late"));
+    if (free_only != 0)
+      fail("prefetch append freed cells without reading them");
+    section_end("prefetch append");
+    cfg_margin = MARGIN_DEFAULT;
+    cfg_window = WINDOW_DEFAULT;
 
     if (errors == 0)
       $display("PASS rsq_cal_tb");

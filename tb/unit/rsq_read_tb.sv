@@ -103,11 +103,15 @@ module rsq_read_tb;
   endtask
 
   // Cell contents follow from a serial number, so the bank model and the
-  // expected queue agree without passing data between them.
+  // expected queue agree without passing data between them. The sequence
+  // byte is kept per number, because the bench makes gaps in it.
+  logic [7:0] sequence_of [int];
+
   function automatic logic [CELL_BITS-1:0] cell_of(input int number);
     logic [CELL_BITS-1:0] word;
     for (int w = 0; w < CELL_BITS / 32; w++)
       word[32*w +: 32] = 32'(number) * 32'h9E37_79B9 + 32'(w);
+    word[HDR_SEQ_LSB +: 8] = sequence_of[number];
     return word;
   endfunction
 
@@ -123,6 +127,7 @@ module rsq_read_tb;
     int   number;
     logic sop;
     logic eop;
+    logic err;
     int   issued;
   } beat_t;
 
@@ -132,6 +137,15 @@ module rsq_read_tb;
   int    in_packet = 0;
   int    reads = 0;
   int    frees = 0;
+
+  // In about one read in sixteen the sequence skips 1 to 256 numbers, as a
+  // lost cell would. A skip of 256 wraps to a step of one and is not marked.
+  int         gap_percent = 6;
+  logic [7:0] sequence_next = 8'd0;
+  logic [7:0] sequence_last = 8'd0;
+  logic       gap_open = 1'b0;
+  int         gaps_made = 0;
+  int         wraps_made = 0;
 
   // Serial number of the read in flight at each slot. The slot follows the
   // serial number, so reads in flight never share one.
@@ -164,12 +178,33 @@ module rsq_read_tb;
         deq_sop   <= in_packet == 0;
 
         if (read) begin
+          int skip;
+
           credits--;
           reads++;
+          skip = 0;
+          if (($urandom % 100) < gap_percent) begin
+            skip = (($urandom % 8) == 0) ? 256 : 1 + int'($urandom % 255);
+            if (skip == 256)
+              wraps_made++;
+            else if (in_packet != 0)
+              gaps_made++;
+          end
+          sequence_next += 8'(skip);
+          sequence_of[number_next] = sequence_next;
+
           beat.number = number_next;
           beat.sop      = in_packet == 0;
           beat.eop      = 1'b0;
           beat.issued   = $rtoi($realtime);
+          if (beat.sop)
+            gap_open = 1'b0;
+          else if (sequence_next != sequence_last + 8'd1)
+            gap_open = 1'b1;
+          beat.err = error_of(number_next) || gap_open;
+          sequence_last = sequence_next;
+          sequence_next++;
+
           slot_number[bank][slot] = number_next;
           number_next++;
         end else begin
@@ -232,6 +267,7 @@ module rsq_read_tb;
   int                   credits_back = 0;
   int                   credit_due = 0;
   int                   latency_seen = 0;
+  int                   gap_beats = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -277,8 +313,12 @@ module rsq_read_tb;
           fail("beat without a read");
         end else begin
           beat = expected.pop_front();
-          if (pkt_data != cell_of(beat.number) || pkt_err != error_of(beat.number))
-            fail($sformatf("beat %0d data or error differs", beat.number));
+          if (pkt_data != cell_of(beat.number))
+            fail($sformatf("beat %0d data differs", beat.number));
+          if (pkt_err != beat.err)
+            fail($sformatf("beat %0d pkt_err %0b, expected %0b", beat.number, pkt_err, beat.err));
+          if (pkt_err && !error_of(beat.number))
+            gap_beats++;
           if (pkt_sop != beat.sop || pkt_eop != beat.eop)
             fail($sformatf("beat %0d sop or eop differs", beat.number));
           latency_seen = $rtoi($realtime) - 1 - beat.issued;
@@ -364,6 +404,11 @@ module rsq_read_tb;
 
     $display("FIGURE read_beats %0d", beats);
     $display("FIGURE read_frees %0d", frees);
+    $display("FIGURE read_sequence_gaps %0d", gaps_made);
+    $display("FIGURE read_sequence_wraps %0d", wraps_made);
+    $display("FIGURE read_gap_beats %0d", gap_beats);
+    if (gaps_made == 0 || wraps_made == 0 || gap_beats == 0)
+      fail("no sequence gap or wrap was exercised");
     if (beats == 0 || beats != reads || credits_back != beats)
       fail($sformatf("%0d reads, %0d beats, %0d credits back", reads, beats, credits_back));
 
