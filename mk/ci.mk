@@ -5,9 +5,9 @@
 
 CI_SIGNOFF := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-layout ci-early ci-floorplan check-floorplan-bad
+.PHONY: ci ci-function ci-layout ci-early ci-floorplan ci-checks check-floorplan-bad
 
-ci: ci-function ci-layout
+ci: ci-function ci-layout ci-checks
 
 # ============================================================================
 # Function: testbench, coverage and mutants on the RTL
@@ -40,3 +40,9 @@ check-floorplan-bad:
 	fi
 	@grep -q "Floorplan check of rsq_bank FAILED" $(BUILD)/tests/check_floorplan_bad.log
 	@echo "check_floorplan fails on the bad layout, as it must"
+
+# ============================================================================
+# Own checks: the four-state simulation, and the bad cases of the scripts
+# ============================================================================
+
+ci-checks: fourstate fourstate-bad scan-flush-bad flat-timing-bad outline-bad
