@@ -26,14 +26,15 @@ set partitions    {rsq_bank rsq_cal}
 suppress_message STA 1111
 suppress_message STA 1212
 
-# A partition's timing view is written with its one corner loaded.
+# A partition's timing view is written with its one corner loaded. The
+# typical view serves the top's sign-off, which times macros at TT.
 set corners {slow fast}
-if {[info exists ::env(VIEW)] && $::env(VIEW) in $corners} {
+if {[info exists ::env(VIEW)] && $::env(VIEW) in {slow fast typ}} {
   set corners $::env(VIEW)
 }
 define_corners {*}$corners
 
-foreach {corner process} {slow SS fast FF} {
+foreach {corner process} {slow SS fast FF typ TT} {
   if {$corner ni $corners} {
     continue
   }

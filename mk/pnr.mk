@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # pnr.mk
-# Floorplan, power grid, placement and top global route
+# Place and route stages, partition views and GDS
 # ----------------------------------------------------------------------------
 
 PNR_LEVELS     := rsq_bank rsq_cal rsq_top
@@ -19,10 +19,23 @@ PNR_RUN = set -o pipefail; $(call PNR_ENV,$(1)) $(3) \
 PNR_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -python \
               flow/picture.py $(2) $(3) $(4) > $(BUILD)/$(1)/pnr/picture.log 2>&1
 
-PNR_TOP_VIEWS := $(foreach p,$(PNR_PARTITIONS),$(addprefix $(BUILD)/$(p)/pnr/$(p),.lef _slow.lib _fast.lib))
+# The partition views come from the routed database with its parasitics.
+# ABSTRACT_STAGE=4_cts gives early views from the clock tree stage.
+ABSTRACT_STAGE ?= 6_final
+PNR_VIEW_FILES  = .lef _slow.lib _fast.lib _typ.lib
+
+PNR_TOP_VIEWS := $(foreach p,$(PNR_PARTITIONS),$(addprefix $(BUILD)/$(p)/pnr/$(p),$(PNR_VIEW_FILES)))
+
+# The finish stage takes the routed database through the repair round on
+# extracted parasitics, or with ROUTE_ECO=0 as the detailed route left it.
+ROUTE_ECO  ?= 1
+PNR_ROUTED  = $(if $(filter 1,$(ROUTE_ECO)),5_2_route_eco,5_route)
+
+# KLayout's Python module merges the cell layouts into the GDS.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 .PHONY: place $(foreach l,$(PNR_LEVELS),floorplan-$(l) place-$(l) check-floorplan-$(l)) grt-rsq_top \
-        $(foreach p,$(PNR_PARTITIONS),abstract-$(p))
+        $(foreach p,$(PNR_PARTITIONS),cts-$(p) global-route-$(p) route-$(p) route-eco-$(p) final-$(p) abstract-$(p))
 
 place: $(foreach l,$(PNR_LEVELS),place-$(l))
 
@@ -65,21 +78,84 @@ endef
 $(foreach l,$(PNR_LEVELS),$(eval $(call PNR_LEVEL,$(l))))
 
 # ============================================================================
+# Partition clock tree, route and finish
+# ============================================================================
+
+define PNR_PARTITION
+cts-$(1): $(BUILD)/$(1)/pnr/4_cts.odb $(BUILD)/$(1)/pnr/4_cts.png
+
+global-route-$(1): $(BUILD)/$(1)/pnr/5_1_global_route.odb $(BUILD)/$(1)/pnr/congestion.png
+
+route-$(1): $(BUILD)/$(1)/pnr/5_route.odb
+
+route-eco-$(1): $(BUILD)/$(1)/pnr/5_2_route_eco.odb
+
+final-$(1): $(BUILD)/$(1)/pnr/6_final.odb $(BUILD)/$(1)/pnr/6_final.gds $(BUILD)/$(1)/pnr/6_final.png
+
+$(BUILD)/$(1)/pnr/cts.stamp: $(BUILD)/$(1)/pnr/3_place.odb FORCE
+	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/cts.tcl
+
+$(BUILD)/$(1)/pnr/4_cts.odb $(BUILD)/$(1)/pnr/4_cts.rpt &: $(BUILD)/$(1)/pnr/cts.stamp
+	$(call PNR_RUN,$(1),cts)
+
+$(BUILD)/$(1)/pnr/4_cts.png: $(BUILD)/$(1)/pnr/4_cts.odb flow/picture.py
+	$(call PNR_PICTURE,$(1),layout,$$<,$$@)
+
+$(BUILD)/$(1)/pnr/global_route.stamp: $(BUILD)/$(1)/pnr/4_cts.odb FORCE
+	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/global_route.tcl
+
+$(BUILD)/$(1)/pnr/5_1_global_route.odb $(BUILD)/$(1)/pnr/5_1_global_route.rpt &: $(BUILD)/$(1)/pnr/global_route.stamp
+	$(call PNR_RUN,$(1),global_route)
+
+$(BUILD)/$(1)/pnr/congestion.png: $(BUILD)/$(1)/pnr/5_1_global_route.odb flow/picture.py
+	$(call PNR_PICTURE,$(1),congestion,$$<,$$@)
+
+$(BUILD)/$(1)/pnr/route.stamp: $(BUILD)/$(1)/pnr/5_1_global_route.odb FORCE
+	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/route.tcl
+
+$(BUILD)/$(1)/pnr/5_route.odb $(BUILD)/$(1)/pnr/5_route.rpt &: $(BUILD)/$(1)/pnr/route.stamp
+	$(call PNR_RUN,$(1),route)
+
+$(BUILD)/$(1)/pnr/route_eco.stamp: $(BUILD)/$(1)/pnr/5_route.odb FORCE
+	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/route_eco.tcl
+
+$(BUILD)/$(1)/pnr/5_2_route_eco.odb $(BUILD)/$(1)/pnr/5_2_route_eco.rpt &: $(BUILD)/$(1)/pnr/route_eco.stamp
+	$(call PNR_RUN,$(1),route_eco)
+
+$(BUILD)/$(1)/pnr/finish.stamp: $(BUILD)/$(1)/pnr/$(PNR_ROUTED).odb FORCE
+	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/finish.tcl
+
+$(BUILD)/$(1)/pnr/6_final.odb $(BUILD)/$(1)/pnr/6_final.def $(BUILD)/$(1)/pnr/6_final.v \
+$(BUILD)/$(1)/pnr/6_final.spef $(BUILD)/$(1)/pnr/6_final.rpt &: $(BUILD)/$(1)/pnr/finish.stamp
+	$(call PNR_RUN,$(1),finish,ROUTE_ECO=$(ROUTE_ECO))
+
+$(BUILD)/$(1)/pnr/6_final.gds: $(BUILD)/$(1)/pnr/6_final.def flow/gds.py
+	set -o pipefail; $(GDS_PYTHON) flow/gds.py $(1) $$< $$@ --platform $(PLATFORM_DIR) 2>&1 | tee $(BUILD)/$(1)/pnr/gds.log
+
+$(BUILD)/$(1)/pnr/6_final.png: $(BUILD)/$(1)/pnr/6_final.odb flow/picture.py
+	$(call PNR_PICTURE,$(1),layout,$$<,$$@)
+endef
+
+$(foreach p,$(PNR_PARTITIONS),$(eval $(call PNR_PARTITION,$(p))))
+
+# ============================================================================
 # Partition views for the top
 # ============================================================================
 
 define PNR_ABSTRACT
-abstract-$(1): $(addprefix $(BUILD)/$(1)/pnr/$(1),.lef _slow.lib _fast.lib)
+abstract-$(1): $(addprefix $(BUILD)/$(1)/pnr/$(1),$(PNR_VIEW_FILES))
 
-$(BUILD)/$(1)/pnr/abstract.stamp: $(BUILD)/$(1)/pnr/3_place.odb FORCE
-	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/abstract.tcl
+$(BUILD)/$(1)/pnr/abstract.stamp: $(BUILD)/$(1)/pnr/$(ABSTRACT_STAGE).odb \
+  $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(BUILD)/$(1)/pnr/6_final.spef) FORCE
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^) $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/abstract.tcl
 
 # Each corner's view is written in a session of its own, because with both
 # corners loaded the fast view gets the slow clock-to-output.
-$(BUILD)/$(1)/pnr/$(1).lef $(BUILD)/$(1)/pnr/$(1)_slow.lib $(BUILD)/$(1)/pnr/$(1)_fast.lib &: $(BUILD)/$(1)/pnr/abstract.stamp
-	$(call PNR_RUN,$(1),abstract,VIEW=lef,_lef)
-	$(call PNR_RUN,$(1),abstract,VIEW=slow,_slow)
-	$(call PNR_RUN,$(1),abstract,VIEW=fast,_fast)
+$(addprefix $(BUILD)/$(1)/pnr/$(1),$(PNR_VIEW_FILES)) &: $(BUILD)/$(1)/pnr/abstract.stamp
+	$(call PNR_RUN,$(1),abstract,VIEW=lef ABSTRACT_STAGE=$(ABSTRACT_STAGE),_lef)
+	$(call PNR_RUN,$(1),abstract,VIEW=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE),_slow)
+	$(call PNR_RUN,$(1),abstract,VIEW=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE),_fast)
+	$(call PNR_RUN,$(1),abstract,VIEW=typ ABSTRACT_STAGE=$(ABSTRACT_STAGE),_typ)
 endef
 
 $(foreach p,$(PNR_PARTITIONS),$(eval $(call PNR_ABSTRACT,$(p))))
@@ -98,3 +174,17 @@ $(BUILD)/rsq_top/pnr/4_grt.odb $(BUILD)/rsq_top/pnr/4_grt.rpt &: $(BUILD)/rsq_to
 
 $(BUILD)/rsq_top/pnr/congestion.png: $(BUILD)/rsq_top/pnr/4_grt.odb flow/picture.py
 	$(call PNR_PICTURE,rsq_top,congestion,$<,$@)
+
+# ============================================================================
+# Top clock tree
+# ============================================================================
+
+.PHONY: cts-rsq_top
+
+cts-rsq_top: $(BUILD)/rsq_top/pnr/4_cts.odb
+
+$(BUILD)/rsq_top/pnr/cts.stamp: $(BUILD)/rsq_top/pnr/3_place.odb FORCE
+	@scripts/stamp $@ $< $(call PNR_SDC,rsq_top) $(PNR_COMMON) flow/cts.tcl
+
+$(BUILD)/rsq_top/pnr/4_cts.odb $(BUILD)/rsq_top/pnr/4_cts.rpt &: $(BUILD)/rsq_top/pnr/cts.stamp
+	$(call PNR_RUN,rsq_top,cts)

@@ -42,3 +42,9 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
+
+# The bench holds the whole slice, so the calendar's memory needs its model
+# here too.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]

@@ -38,3 +38,13 @@ reason = "scan chains are stitched after global placement"
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# The bench holds the whole slice, so the banks' memories need their models
+# here too.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]

@@ -1,0 +1,223 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Clock tree and post-tree timing repair of one level
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+load_checkpoint 3_place
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Memory clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder puts memories on a macro tree of their own, which clocks
+# them well ahead of the flops beside them. Their clock pins are taken off
+# the clock nets here and joined to the leaf net of the nearest flop on the
+# same clock after the tree is built.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend memory_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# Flop clock pins on each net that lost a memory pin
+set flops_on_net {}
+foreach net_name [lsort -unique [lmap entry $memory_clocks {lindex $entry 1}]] {
+  set flops {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match {*DFF*} $master] || [string match {SDF*} $master]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $flops] == 0} {
+    utl::error FLW 40 "Clock net $net_name has memory pins but no flop to join them to."
+  }
+  dict set flops_on_net $net_name $flops
+}
+puts "Memory clock pins taken off the tree: [llength $memory_clocks]"
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, and the tree is routed on
+# M5 and M6 at 12 to 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+repair_clock_inverters
+
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Memory clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+proc center_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach entry $memory_clocks {
+  lassign $entry iterm net_name
+  lassign [center_of $iterm] x y
+  set nearest  ""
+  set distance inf
+  foreach flop [dict get $flops_on_net $net_name] {
+    lassign [center_of $flop] flop_x flop_y
+    set span [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$span < $distance} {
+      set nearest  $flop
+      set distance $span
+    }
+  }
+  set leaf [$nearest getNet]
+  $iterm connect $leaf
+  puts [format "%-40s %-5s on %-32s %.1f um from [[$nearest getInst] getName]" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] [expr {double($distance) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# AXI clock brought to the core clock's arrival
+# ----------------------------------------------------------------------------
+
+# At the top, clk_axi has a tree of its own for about 100 registers, and it
+# arrived 560 ps ahead of the core tree, which is balanced to the partitions'
+# insertion delay. Paths between the two clocks are timed as synchronous, so
+# delay cells at the clk_axi port bring its mean arrival to the core's.
+if {$level eq "rsq_top"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set port_box [[lindex [[$block findBTerm clk_axi] getBPins] 0] getBBox]
+  set chain_x  [expr {double([$port_box xMax]) / $dbu + 3.0}]
+  set chain_y  [expr {double([$port_box yMin]) / $dbu}]
+  set chain    0
+  foreach {cell step} {HB4xp67_ASAP7_75t_R 200.0 BUFx4_ASAP7_75t_R 20.0} {
+    while {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_axi slow] > $step / 2.0} {
+      if {[incr chain] > 20} {
+        utl::error FLW 42 "The clk_axi delay chain needs more than 20 cells."
+      }
+      insert_buffer -net clk_axi -buffer_cell $cell -buffer_name clk_axi_delay -location [list $chain_x $chain_y]
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "clk_axi delay chain %d cells, mean arrival clk %.1f ps, clk_axi %.1f ps at the slow corner" \
+    $chain [mean_clock_arrival clk slow] [mean_clock_arrival clk_axi slow]]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints find again once the tree stands.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Setup in the functional mode, hold with scan_en free, as in placement. The
+# hold margin covers the 4 to 6 ps that flat timing reads worse inside a
+# partition than the partition alone. The memory inputs need about 50 ps of
+# hold each, and the bank's 800 of them stopped the repair at its standard
+# limit of buffers (RSZ-0060 after 4,445), so the limit is raised.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 50
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Latency of the rising clock edge at every register clock pin of one
+# corner, in the session's time unit
+proc sink_latencies {scene} {
+  set latencies {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set paths  [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $scene " [$path tag]]} {
+        lappend latencies [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  return $latencies
+}
+
+utl::teeFileBegin $pnr_dir/4_cts.rpt
+
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+report_tns -max
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -min
+report_design_area
+
+set tree_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    incr tree_buffers
+  }
+}
+puts [format "Clock tree buffers  %d" $tree_buffers]
+
+foreach scene $corners {
+  report_clock_latency -scenes $scene
+  report_clock_skew -setup -scenes $scene
+  report_clock_skew -hold -scenes $scene
+  set latencies [lsort -real [sink_latencies $scene]]
+  if {[llength $latencies] == 0} {
+    utl::error FLW 41 "No register clock latency found at the $scene corner."
+  }
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  puts [format "Sinks at %-4s       %d, latency %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+    $scene [llength $latencies] [lindex $latencies 0] [lindex $latencies end] $mean \
+    [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
+}
+
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout}
+unset_case_analysis [get_ports scan_en]
+report_checks -path_delay min -scenes fast -group_path_count 5
+report_checks -path_delay min -scenes slow -group_path_count 1
+
+utl::teeFileEnd
+
+write_checkpoint 4_cts

@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# route_eco.tcl
+# Timing repair on extracted parasitics and incremental route
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+load_checkpoint 5_route
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+
+proc read_extraction {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::pnr_dir/5_route.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::pnr_dir/5_route.spef
+  }
+}
+
+proc report_slack {title} {
+  puts $title
+  set_case_analysis 0 [get_ports scan_en]
+  report_worst_slack -max
+  report_tns -max
+  unset_case_analysis [get_ports scan_en]
+  report_worst_slack -min
+  report_tns -min
+}
+
+read_extraction
+
+utl::teeFileBegin $pnr_dir/5_2_route_eco.rpt
+report_slack "Routed, before repair"
+utl::teeFileEnd
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Connections of every net, to find the ones that the repair changes
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[join [$inst getLocation] ,]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set pins_before [net_pins]
+
+# With both corners loaded, hold repair judged the setup cost of its delay
+# cells at the fast corner only, and at global route it left write-data
+# inputs 65 ps short at the slow one with 106 ps of hold slack to spare. A
+# setup pass after the hold pass takes that back where hold allows.
+# Setup repair inserts no buffers here, since its rebuffering reads the
+# global-route trees of the routed database and stops on them (RSZ-0074).
+global_route -start_incremental
+
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_buffering -skip_gate_cloning
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_buffering -skip_gate_cloning
+unset_case_analysis [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# The detailed router keeps every wire that it finds, so the wires of nets
+# whose pins changed or moved are removed first.
+set pins_after [net_pins]
+set changed 0
+dict for {name names} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $names} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "Nets rerouted       $changed"
+
+global_route -end_incremental -congestion_report_file $pnr_dir/congestion_route_eco.rpt
+
+if {$changed > 0} {
+  detailed_route \
+    -output_drc $pnr_dir/5_2_route_eco_drc.rpt \
+    -output_maze $pnr_dir/5_2_route_eco_maze.log \
+    -verbose 1
+} elseif {[file exists $pnr_dir/5_route_drc.rpt]} {
+  file copy -force $pnr_dir/5_route_drc.rpt $pnr_dir/5_2_route_eco_drc.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+write_checkpoint 5_2_route_eco
+
+set violations 0
+if {[file exists $pnr_dir/5_2_route_eco_drc.rpt]} {
+  set file [open $pnr_dir/5_2_route_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+
+read_extraction
+
+utl::teeFileAppendBegin $pnr_dir/5_2_route_eco.rpt
+puts "Nets rerouted       $changed"
+puts "Router violations   $violations"
+report_slack "Rerouted, after repair"
+report_design_area
+utl::teeFileEnd
