@@ -41,8 +41,13 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
   # The place-and-route flow sets SCAN_EN_FREE, so that hold on the shift
   # paths is repaired there too. scan_en itself only switches between shift
   # and capture, at the shift rate, so its paths get four core cycles.
-  set_multicycle_path -setup 4 -from [get_ports scan_en]
-  set_multicycle_path -hold  3 -from [get_ports scan_en]
+  # The multicycle is given per capture clock with the hold edge on the
+  # capture clock. A single -hold 3 counts launch (clk) cycles, which left
+  # the clk_axi registers a hold requirement of +3.4 ns.
+  set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold  3 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks clk_axi]
+  set_multicycle_path -hold  1 -from [get_ports scan_en] -to [get_clocks clk_axi] -end
 }
 
 # ============================================================================

@@ -76,6 +76,10 @@ analysis is then left out, so the shift paths from each flop's QN to the next
 SI are timed and repaired for hold in placement and after the clock tree. In
 that case ``scan_en`` gets a multicycle path of four core cycles (-setup 4,
 -hold 3), because it changes only between shift and capture at the shift rate.
+At the top the path is given per capture clock, as two ``clk_axi`` cycles
+(-setup 2, -hold 1 -end) for the AXI registers. A single -hold 3 counts
+launch cycles of ``clk`` and asked 3.4 ns of hold at the ``clk_axi``
+registers.
 Sign-off never sets the variable and never sees the multicycle path.
 
 Note that OpenSTA passes no clock edge through an ICG whose SE is held at 1.

@@ -68,9 +68,15 @@ Both partitions came out wider than planned. The calendar netlist holds
 
 The top die is the partition row plus the spine. Its width is four banks, the
 calendar partition, four channels of 8.64 um and the margins, rounded up to
-0.432 um. Its height is the partition height, the spine of 80 um and the
-margins, rounded up to 2.16 um. The channels hold rows for the top's cells,
+0.432 um. Its height is a band of 2.16 um under the partitions, the partition
+height, the spine of 120 um and the margins, rounded up to 2.16 um. Section
+8.1 derives the spine height. The channels hold rows for the top's cells,
 taps and supply straps, and stay under the specification's 12 um.
+
+Every port of the top needs a buffer of its own, and the plane ports join the
+banks' pins straight above them. The band holds those 520 buffers, each under
+the pin that it serves, in eight rows. With the current abstracts the top die
+is 567.6 x 308.9 um, an aspect ratio of 1.84.
 
 3 Macro placement
 =================
@@ -147,8 +153,8 @@ arrangement above was kept. The flow stops with an error if a name pattern
 3.4 Top
 -------
 
-The partitions stand in one row on the top's core edge, from west to east
-u_bank0, u_bank1, u_cal, u_bank2 and u_bank3. The west banks are R0 and the
+The partitions stand in one row on the band above the top's core edge, from
+west to east u_bank0, u_bank1, u_cal, u_bank2 and u_bank3. The west banks are R0 and the
 east banks MY, so that every bank has its spine pins at the end of its north
 edge that faces the hub. A partition placed R0 sits on a multiple of 0.144 um,
 so that its M3 and M5 pins lie on the top's tracks. A mirrored partition is
@@ -156,9 +162,10 @@ shifted so that its M3 pins stay on track, and its M5 pins then sit 6 nm off
 the top's tracks. Both conditions cannot hold at once, because the platform's
 M3 and M5 track offsets differ by 3 nm.
 
-The spine units are guided into regions of the spine by instance name. The
-cells of a region must stay inside it, and other cells may still use the
-room. The regions are given in this table.
+The spine units are guided into regions of the spine by instance name. In
+global placement the cells of a region stay inside it, and other cells may
+still use the room. The regions are removed before legalization (section 6).
+The regions are given in this table.
 
 =========  ==========================================  =================================
 Region     Instances                                   Box
@@ -273,32 +280,48 @@ share.
 
 The place stage runs these steps.
 
-1. The synthesis buffers are removed.
-2. Timing-driven global placement at a target density of 0.55.
-3. Scan chains stitched by location (``flow/scan_stitch.tcl``).
+1. The synthesis buffers are removed, and at the top every port gets a
+   BUFx2 buffer. The buffer of ``scan_en`` is taken out again.
+2. Global placement at a target density of 0.55, timing-driven in the
+   partitions.
+3. Scan chains stitched by location (``flow/scan_stitch.tcl``), and at the
+   top the ``scan_en`` buffer inserted beside its port.
 4. ``check_setup``, which must be clean once the chains are stitched.
 5. ``repair_design``, then ``repair_timing`` for setup on the worst tenth of
    the failing endpoints and for hold with a 10 ps margin, with the slow and
    fast corners loaded.
-6. Detailed placement, ``check_placement`` and ``check_power_grid``.
+6. At the top, the spine regions are removed.
+7. Detailed placement, ``check_placement`` and ``check_power_grid``.
 
 The synthesis buffers go first, because with the calendar's 7,639 of them the
-placer's rebuffering pass made no progress in ten minutes. Setup repair is
-limited to the worst tenth of the failing endpoints, because the calendar's
-first netlist failed at 4,857 endpoints by up to 2.1 ns, and the full list
-kept the top in repair for over half an hour without progress.
+placer's rebuffering pass made no progress in ten minutes. A net that a port
+drives gets no repair, and the top's ports run hundreds of um, so the top's
+ports are buffered. The plane ports' buffers stand in the band under the
+banks (section 2.2). The buffer of ``scan_en`` drives 9,677 pins, and the
+placer's rebuffering stopped on it with RSZ-2008, so it is inserted only after
+global placement and left to ``repair_design``.
+
+The top is placed without the timing-driven mode. Its rebuffering stopped
+with RSZ-2008 on a long spine net that it had buffered itself, and every path
+of the top into a partition starts at a flip-flop, so the top relies on the
+repair that follows. The spine regions guide global placement only. With them kept, the
+legalizer had not finished the top after 15 minutes. Without them it took
+39 s and moved no cell more than 36 um.
 
 The slow corner reads the SS views and the fast corner the FF views of the
 RVT, LVT and SLVT cells. The macros have a typical view only, which both
 corners read, with the 10% derate that the constraints add. The platform bars
 every cell with ``xp`` in its name, which also bars the HB delay cells. The
 flow frees them again, because the fakeram inputs need about 50 ps of hold at
-both corners. Scan enable is left free in the constraints, so that the shift
-paths get their hold repair as well.
+both corners.
 
-Repair buffers join no region, and the legalizer keeps a cell out of a region
-unless it belongs there. Before legalization every cell that the repair placed
-inside a region joins it.
+Scan enable is left free in the constraints, so that the shift paths get
+their hold repair as well. Setup is repaired and reported in the functional
+mode, with ``scan_en`` at 0. With it free, the top's setup repair worked for
+20 minutes on a path from ``scan_en`` into the calendar's view that the
+functional mode does not have. Setup repair is limited to the worst tenth of
+the failing endpoints, because the calendar's first netlist fails at 4,857
+endpoints by up to 2.1 ns.
 
 A stage stops with an error on a constraint that matches nothing, an
 unconstrained endpoint, an illegal cell or macro, or a supply pin left
@@ -345,13 +368,87 @@ and was re-pipelined (runs/cal_timing.rst). Its LINK and PLINK loops keep
 7.2 Top
 -------
 
-The top has not been placed yet. A first placement with the partitions as
-blocks was made with the views of the first calendar netlist, whose own
-timing missed by 1.92 ns. Its timing repair began at a worst slack of
--5.8 ns on 10,947 endpoints, the worst at the calendar's ``scan_en`` pin, and
-did not converge, so it was stopped. The top is to be placed again from the
-re-pipelined calendar's views, and with a timing view at the typical corner
-as well.
+The top is placed with the partitions as blocks, read through their LEF
+abstracts and the timing views of their clock tree stage. The top's clocks
+are ideal at placement, so a partition's arcs count from its clock pin and
+its clock tree path is left out. The results of the flow as it stands, with
+the spine of 120 um, are given in this table (run 18).
+
+===================================  ==============
+Figure                               rsq_top
+===================================  ==============
+Worst setup slack, SS                -51.9 ps
+Total negative slack, SS             -3,122 ps
+Worst hold slack, SS and FF          +10.2 ps
+Placed cells                         35,015
+SLVT share                           5.5%
+Utilization, partitions counted      59.9%
+Buffers from ``repair_design``       10,285 on 3,834 nets
+===================================  ==============
+
+The worst paths run from a bank's ``rx_valid`` through the hub's plane
+choice into the insert descriptor registers (``ins_ts``, ``ins_ctx``). The
+choice also selects the 576-bit write multiplexer, and ``repair_design``
+splits that select net into a chain of about 30 load buffers, which the path
+passes through. Before legalization the setup repair had reached +0.7 ps.
+Legalization then moved cells by up to 20 um, 0.9 um on average, many of
+them off the north edge of the partitions, where the spine pins draw them.
+The figures are estimates, because the partitions are read through views of
+their clock tree stage and the macros have a typical view only.
+
+The runs that led to this flow are given in this table, and
+runs/top_spine.rst gives the tool's lines.
+
+===  ==============================================  ==============================================
+Run  Flow                                            Outcome
+===  ==============================================  ==============================================
+13   views written from placement                    repair from -5.8 ns did not converge
+14   timing-driven global placement                  stopped with RSZ-2008 on a buffer it had added
+15   spine regions kept through legalization         legalizer not finished after 15 minutes
+16   spine of 82 um                                  -64.6 ps, TNS -3,210 ps, hold +10.1 ps
+18   spine of 120 um                                 -51.9 ps, TNS -3,122 ps, hold +10.2 ps
+===  ==============================================  ==============================================
+
+7.3 Top clock tree
+------------------
+
+The top's tree is built by the partitions' clock tree stage
+(``flow/cts.tcl``). Each partition's clock pin is a sink whose insertion
+delay its view gives (273 to 276 ps at SS), and the tree builder balances the
+top's registers against the partitions' registers behind those pins.
+
+``clk_axi`` has a tree of its own for its 97 registers, which reached them at
+about 109 ps at SS, against 672 ps for the core tree. Paths between the two
+clocks are timed as synchronous, and with that lag the crossing missed setup
+by 272 ps and hold by 543 ps (run 20). After the tree is built, the stage
+therefore puts delay cells at the ``clk_axi`` port, HB4xp67 first and BUFx4
+for the rest, until the mean arrival of ``clk_axi`` at its registers is
+within half a cell of that of ``clk``. The means are those of the sign-off's
+``mean_clock_arrival``, at SS. In run 21 seven cells brought ``clk_axi`` to
+626.9 ps against 626.6 ps.
+
+The results of the stage on the placements with the spines of 82 um (run 21)
+and 120 um (run 25) are given in this table.
+
+=====================================  ======================  ======================
+Figure                                 Run 21, 82 um           Run 25, 120 um
+=====================================  ======================  ======================
+Worst setup slack, SS                  -88.6 ps                -132.9 ps
+Total negative slack, SS               -4,545 ps               -10,850 ps
+Worst hold slack, SS and FF            -35.0 ps                -49.0 ps
+Clock tree cells                       2,221                   2,344
+Hold buffers                           3,663                   530
+Delay cells on ``clk_axi``             7                       8
+Latency at SS, partition pins counted  361 to 735 ps           398 to 770 ps
+Mean latency at SS and FF              671 and 408 ps          722 and 441 ps
+=====================================  ======================  ======================
+
+Before repair, about 11,000 endpoints missed hold by up to 145 ps, because
+the top's registers spread over about 140 ps. The worst setup paths after
+repair run from the register request address into the event counters' clock
+gates and clear logic, and from ``scan_in`` ports on the west edge to the
+scan inputs of u_bank3, 500 um away. In run 25 the hold repair added 530
+buffers and left a hold TNS of -861 ps (RSZ-0064).
 
 8 Spine and routing
 ===================
@@ -359,9 +456,52 @@ as well.
 8.1 Spine height
 ----------------
 
-The top-level global route with the partitions as blocks has not been run,
-so the spine keeps its starting height of 80 um. Section 4 derives the worst
-cut from the pin plan, and the route is to confirm it.
+The spine is sized from its worst vertical cut. The top's global route
+(``flow/grt.tcl``) uses M2 to M7 with a quarter of every layer's tracks held
+back, runs ten rounds of rip-up and reroute, and is kept when it overflows.
+Every gcell column is then a cut through the spine, whose demand is the usage
+of the horizontal layers M2, M4 and M6 in the spine, against all their
+tracks. The script also counts, every 5 um, the nets with pins on both sides
+of a cut, which is a lower bound on the demand there. The spines that were
+placed and routed are compared in this table (runs 16 to 19 and 26).
+
+=================================  ===================  ===================  ===================
+Figure                             82.1 um, 2 rounds    121.0 um, 2 rounds   121.0 um, 10 rounds
+=================================  ===================  ===================  ===================
+M2, M4 and M6 tracks               5,097                7,540                7,540
+Most nets across a cut, placed     5,457 at 225 um      5,599 at 345 um      5,599 at 345 um
+Worst routed cut                   7,339 at 343 um      9,551 at 343 um      10,058 at 343 um
+Worst routed cut over tracks       144%                 127%                 133%
+Overflow                           127,523 or more      118,796 or more      45,108
+Gcells over capacity               20,000 or more       20,000 or more       13,426
+=================================  ===================  ===================  ===================
+
+With the spine of 82 um the placed nets alone outnumber the tracks, so the
+spine was raised. At 62 tracks per um, 120 um is the least height at which
+the worst placed cut fits in the three quarters of the tracks that the
+router uses (5,599 nets in 7,465 tracks). The spine height is therefore set
+to 120 um.
+
+The route at that height still overflows, and the spine is not closed. After
+two rounds much of the overflow lies over the north part of the partitions,
+beside their spine pins (runs/rsq_top_congestion_82um.png). After ten rounds
+the wires have left the partitions, and the overflow stands in two columns
+at the edges of the hub region, x = 224 and 344 um, over the spine pins of
+u_bank1 and u_bank2 (runs/rsq_top_congestion_121um.png). The rest of the
+spine uses 50 to 80% of its tracks away from the hub and 80 to 100% beside
+it. At the worst cut the route uses 144% of the M2 tracks and 137% of the M4
+tracks, and its demand is 1.8 times the nets that cross there. Every bus of
+the four banks ends in the hub region, 120 um wide, so the wiring converges
+there. The worst cuts lie at the spine pins of the inner banks, and not
+above u_bank1 as the Specification, section 7.2, expects.
+
+With the hub region twice as wide (runs 33 and 34), the placement lost
+22 ps and the route after two rounds overflowed as much as before, with a
+column at the region's new west edge. Without the hub region (runs 35 and
+36), placed timing came within 5.2 ps, and the worst cut fell to 84% of the
+tracks after two rounds. The columns follow the edges of the hub region,
+where its cells crowd, so the hub region is the next part of the floorplan
+to change. Its ten-round route has not been run.
 
 8.2 Bank global route
 ---------------------

@@ -83,10 +83,14 @@ if {$level ne "rsq_top"} {
   set die_height [expr {$core_height + 2 * $core_margin}]
 }
 
-# The top is the partition row plus the spine above it.
+# The top is the partition row plus the spine above it. A band of eight
+# rows under the partitions holds the plane ports' buffers, right beside
+# the pins that they join. With a spine of 82 um, the worst cut of the
+# placement crossed 5,457 nets against 5,097 horizontal tracks.
 if {$level eq "rsq_top"} {
-  set spine_height 80.0
+  set spine_height 120.0
   set channel      8.64
+  set plane_band   2.16
 
   set bank_master [[ord::get_db] findMaster rsq_bank]
   set cal_master  [[ord::get_db] findMaster rsq_cal]
@@ -96,7 +100,7 @@ if {$level eq "rsq_top"} {
 
   set row_width  [expr {4 * $bank_width + $cal_width + 4 * $channel}]
   set die_width  [snap_up [expr {$row_width + 2 * $core_margin}] 0.432]
-  set die_height [snap_up [expr {$bank_height + $spine_height + 2 * $core_margin}] $macro_step]
+  set die_height [snap_up [expr {$plane_band + $bank_height + $spine_height + 2 * $core_margin}] $macro_step]
 }
 
 initialize_floorplan \
@@ -324,14 +328,14 @@ if {$level eq "rsq_top"} {
     } else {
       set origin [expr {[snap_up [expr {$x + $width - 0.018}] 0.144] + 0.018 - $width}]
     }
-    place_at $inst $origin $core_bottom $orient
+    place_at $inst $origin [expr {$core_bottom + $plane_band}] $orient
     set x [expr {$origin + $width + $channel}]
   }
 
   # Spine units: the ingress stages at a third and two thirds of the width,
   # the hub, read crossbar and output stage above u_cal, and the registers
   # at the west end.
-  set spine_bottom [expr {$core_bottom + $bank_height + $macro_halo}]
+  set spine_bottom [expr {$core_bottom + $plane_band + $bank_height + $macro_halo}]
   set third        [expr {$die_width / 3.0}]
   set cal_box      [[$block findInst u_cal] getBBox]
   set hub_center   [expr {([$cal_box xMin] + [$cal_box xMax]) / 2.0 / $dbu}]

@@ -15,7 +15,9 @@ set tech  [ord::get_db_tech]
 # ----------------------------------------------------------------------------
 
 # The route is kept when it overflows, because its congestion sets the
-# spine height. Ten rounds show where it stays.
+# spine height. Ten rounds of rip-up and reroute took 65 minutes on the
+# spine of 120 um. Two rounds leave many wires over the partitions, beside
+# their spine pins.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route \
   -allow_congestion \
@@ -55,14 +57,14 @@ for {set column 0} {$column < [llength $columns] - 1} {incr column} {
       continue
     }
     foreach layer $layers {
-      incr capacity [$grid getCapacity $layer $column $row]
-      incr demand   [$grid getUsage $layer $column $row]
+      set capacity [expr {$capacity + [$grid getCapacity $layer $column $row]}]
+      set demand   [expr {$demand + [$grid getUsage $layer $column $row]}]
     }
   }
   set x [expr {double([lindex $columns [expr {$column + 1}]]) / $dbu}]
   set ratio [expr {$capacity > 0 ? double($demand) / $capacity : 0.0}]
   if {$column % 10 == 0} {
-    puts [format "%-10.1f %-10d %-10d %-8.2f" $x $capacity $demand $ratio]
+    puts [format "%-10.1f %-10.0f %-10.0f %-8.2f" $x $capacity $demand $ratio]
   }
   if {$ratio > $worst_ratio} {
     set worst_ratio $ratio
@@ -70,7 +72,51 @@ for {set column 0} {$column < [llength $columns] - 1} {incr column} {
   }
 }
 lassign $worst x capacity demand
-puts [format "Worst spine cut at x = %.1f um: demand %d tracks, capacity %d tracks (%.0f%%)" \
+puts [format "Worst spine cut at x = %.1f um: demand %.0f tracks, capacity %.0f tracks (%.0f%%)" \
   $x $demand $capacity [expr {100.0 * $worst_ratio}]]
 puts [format "Spine from y = %.1f to %.1f um" [expr {double($spine_bottom) / $dbu}] [expr {double($spine_top) / $dbu}]]
+
+# Nets across each cut, from the pins alone. Every such net needs a track
+# across the cut, so the count is a lower bound on the demand there.
+set starts {}
+set ends   {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set xs {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  if {[llength $xs] > 1} {
+    lappend starts [tcl::mathfunc::min {*}$xs]
+    lappend ends   [tcl::mathfunc::max {*}$xs]
+  }
+}
+set starts [lsort -integer $starts]
+set ends   [lsort -integer $ends]
+
+set worst_nets {0 0}
+set started 0
+set ended   0
+set step    [expr {5 * $dbu}]
+for {set cut $step} {$cut < [[$block getDieArea] xMax]} {incr cut $step} {
+  while {$started < [llength $starts] && [lindex $starts $started] < $cut} {
+    incr started
+  }
+  while {$ended < [llength $ends] && [lindex $ends $ended] <= $cut} {
+    incr ended
+  }
+  if {$started - $ended > [lindex $worst_nets 1]} {
+    set worst_nets [list [expr {double($cut) / $dbu}] [expr {$started - $ended}]]
+  }
+}
+puts [format "Most nets across a cut: %d at x = %.1f um" [lindex $worst_nets 1] [lindex $worst_nets 0]]
 utl::teeFileEnd

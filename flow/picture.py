@@ -31,9 +31,10 @@ dbu = block.getDbUnitsPerMicron()
 # Layout
 # ============================================================================
 
-# The supply nets are hidden so that the cells show.
+# The supply nets are hidden so that the cells show. Cells narrower than a
+# pixel are not drawn, so a wide die is drawn at 0.2 um a pixel at most.
 if args.kind == "layout":
-    resolution = max(die.dx(), die.dy()) / dbu / PIXELS
+    resolution = min(0.2, max(die.dx(), die.dy()) / dbu / PIXELS)
     design.evalTclString(
         f"save_image -resolution {resolution:.4f} "
         "-display_option {Nets/Power false} -display_option {Nets/Ground false} "

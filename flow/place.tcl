@@ -16,13 +16,43 @@ set dbu   [$block getDbUnitsPerMicron]
 # The synthesis buffers go first. With the calendar's 7,639 of them kept,
 # the placer's rebuffering pass made no progress in ten minutes.
 remove_buffers
-global_placement -timing_driven -density 0.55
+
+# Every top port gets a buffer of its own, because a net that a port drives
+# gets no repair and the top's ports run hundreds of um. Left to choose,
+# buffer_ports took the HB3xp67 delay cell. The scan_en buffer drives 9,677
+# pins and stopped the placer's rebuffering (RSZ-2008), so it goes in only
+# after global placement.
+if {$level eq "rsq_top"} {
+  buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+  set scan_buffer [get_cells -of_objects [get_nets scan_en] -filter "ref_name =~ BUF*"]
+  if {[llength $scan_buffer] != 1} {
+    utl::error FLW 23 "Expected one port buffer on scan_en, found [llength $scan_buffer]."
+  }
+  remove_buffers [get_full_name $scan_buffer]
+}
+
+# The top places without the timing-driven rebuffering, which stopped on a
+# long wire that it had buffered itself (RSZ-2008, wire step options empty).
+# Every top path into a partition starts at a flop, and the repair below
+# buffers the long spine nets.
+if {$level eq "rsq_top"} {
+  global_placement -density 0.55
+} else {
+  global_placement -timing_driven -density 0.55
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
 source $flow_dir/scan_stitch.tcl
+
+# scan_en buffer, beside its port
+if {$level eq "rsq_top"} {
+  set scan_pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port_buffer \
+    -location [list [expr {double([$scan_pin xMax]) / $dbu + 2.0}] [expr {double([$scan_pin yMin]) / $dbu}]]
+}
 
 # ----------------------------------------------------------------------------
 # Constraint checks
@@ -56,22 +86,16 @@ repair_timing -setup -repair_tns 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 
-# Repair buffers join no group, and the legalizer keeps every cell outside
-# a region unless it belongs there. Buffers that the repair placed inside a
-# region join its group first.
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
+# The spine regions guide global placement only. With them kept, the
+# legalizer had not finished the top after 15 minutes, and without them it
+# took 39 s and moved no cell more than 36 um.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
   }
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
 }
 
 detailed_placement

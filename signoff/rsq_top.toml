@@ -90,8 +90,10 @@ reason = "scan chains are stitched after global placement"
 name = "rsq_bank"
 lef  = "build/rsq_bank/pnr/rsq_bank.lef"
 gds  = "build/rsq_bank/pnr/6_final.gds"
+lib  = { slow = "build/rsq_bank/pnr/rsq_bank_slow.lib", typical = "build/rsq_bank/pnr/rsq_bank_typ.lib", fast = "build/rsq_bank/pnr/rsq_bank_fast.lib" }
 
 [[macro]]
 name = "rsq_cal"
 lef  = "build/rsq_cal/pnr/rsq_cal.lef"
 gds  = "build/rsq_cal/pnr/6_final.gds"
+lib  = { slow = "build/rsq_cal/pnr/rsq_cal_slow.lib", typical = "build/rsq_cal/pnr/rsq_cal_typ.lib", fast = "build/rsq_cal/pnr/rsq_cal_fast.lib" }
