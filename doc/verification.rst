@@ -182,6 +182,10 @@ threshold     T1: a 200-cycle delay raises T, which falls at a         DR-1, DR-
               ``pkt_ready`` held low for 900 cycles in traffic until
               the walk lags, a counter clear in a cycle with an
               event, and LAG_STALL against the stall seen in STATUS.
+              T7: one-cell packets 150 cycles old, one every four
+              cycles, before and after a hold that stalls the
+              merge for about 80 cycles, and again once the
+              calendar has drained and stayed empty.
 limits        L1: cell limit 8 with packets of 10, 8, 9 and 2          DR-4, DR-5
               cells. L2: a 200-cycle timeout within its bound. L3:
               eviction of the fullest of four open packets at a
@@ -306,6 +310,11 @@ walk-lag stall in a long hold           LAG_STALL is not compared, and STATUS bi
 cells that waited through a hold of     LATE rises by at most the cells waiting at the
 20,000 cycles (backpressure P3)         planes when the output is released, and CLAMP by
                                         at most the cells merged after it
+THRESHOLD after a short stall           at least T before the stall less the LAG_STALL
+(threshold T7)                          cycles of the stall, and at most 16 above that,
+                                        because R stands still for all but the first 8
+                                        cycles of the stall. Once the calendar has
+                                        drained and stayed empty, equal to T before it
 ======================================  ==================================================
 
 A cell that raises T by more than MARGIN arrives behind the walk and is
@@ -313,7 +322,10 @@ itself late, so the 200-cycle cell of threshold T1 counts once in LATE.
 For the same reason the clamped cells of T5 start 60 cycles after MARGIN
 is raised, when their timestamps are clear of the walk, and the buckets run
 sends one cell at the default MARGIN before it lowers MARGIN, so that the
-window maximum already holds the delay of its stream.
+window maximum already holds the delay of its stream. The two lead cells of
+each T7 stream are late in the same way. They are sent 100 cycles apart, so
+that T stays raised, whatever the window phase, until the walk has waited
+out the new T and the stream starts.
 
 4 Results
 =========
@@ -333,7 +345,7 @@ Run           Cycles    Run           Cycles
 workload      5,591     registers     1,941
 reset_core    5,765     latency       1,371
 reset_axi     2,753     buffer_full   4,835
-threshold     7,113     packet_fifo   983
+threshold     10,919    packet_fifo   983
 limits        10,399    buckets       24,319
 errors        1,635     backpressure  51,047
 ============  ========  ============  ========
@@ -423,6 +435,10 @@ walk free while the CTX rows are cleared    reset_core: packets of a context sta
 ``axi_rready``                              taken
 no sequence check at the output (RTL        errors E3 and E6: ``pkt_err`` low after a hole
 before its change)
+reference time catching up with no offset   threshold T7: THRESHOLD reads 173 after a stall
+set (mutant 2)                              of 83 cycles, expected 90 to 106
+reference time never rejoining              threshold T7: THRESHOLD reads 97 once the
+``time_now`` (mutant 107)                   calendar has drained, expected 173
 ==========================================  =============================================
 
 5 Mutants
@@ -437,6 +453,8 @@ that the check's draw gives them.
 ======  ===========================================  ==========================
 Number  Change                                       Answer
 ======  ===========================================  ==========================
+2       bit 5 of ``offset`` inverted in the          caught by threshold T7
+        catch-up condition ``offset != '0``
 7       ``syndrome[2]`` held at 1 in the decoder's   out of reach, see below
         ``syndrome < 72`` (bank 2, word 0)
 9       bucket 425 (word 26, bit 9) never set by     caught by buckets
@@ -449,7 +467,20 @@ Number  Change                                       Answer
         0
 96      entry 16 of the packet FIFO loaded by every  caught by packet_fifo
         second push except its own
+107     ``quiet[4] && !walking && !pre_valid``       caught by threshold T7
+        held at 0 in the settle condition
 ======  ===========================================  ==========================
+
+Mutants 2 and 107 survived all runs but backpressure on the RTL with the
+reference time of the interface datasheet (section 6.3). With mutant 2 the
+reference time catches up with ``time_now`` after a stall in which no
+offset was set, so the cells merged after the stall keep their full delay
+and T does not fall. With mutant 107 it never rejoins ``time_now`` once the
+calendar has drained, so a later stream gets a smaller delay and T stays
+low. Threshold T7 checks both outcomes. With T7, the mutants check on a
+copy of the tree without the backpressure run caught 29 of 30 mutants over
+all modules and 18 of 20 in control logic, two being set aside by its
+rules, and left mutants 7, 91 and 94.
 
 Mutant 7 does not change the decoder. Forcing bit 2 of a 7-bit syndrome to
 1 moves a value below 72 to at most 71 and leaves a value of 72 or more at

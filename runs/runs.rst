@@ -15,7 +15,9 @@ Timing is placed timing at SS with 5% OCV and the specification's
 uncertainty, at the 1.136 ns clock, before the clock tree (ideal clocks).
 WNS, TNS and hold are in ps. Overflow is the global router's total. A dash
 means the stage did not produce the figure. The record column names the
-file in this folder that gives the cause and the fix.
+file in this folder that gives the cause and the fix. From the clock tree on,
+timing is taken with the built tree, on global-route parasitics at global
+route and on extracted parasitics after detailed route.
 
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  Cells   Area (um2)  Record
@@ -33,7 +35,34 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 11   rsq_bank  placement            -6.8      -16.6       +8.5   \-        \-   18,114  \-          runs.rst, section 2
 12   rsq_cal   placement            -3.8      -6.6        +10.2  \-        \-   22,610  \-          runs.rst, section 2
 13   rsq_top   placement (stopped)  -5,819    \-          \-     \-        \-   \-      \-          runs.rst, section 2
+14   rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+15   rsq_top   placement (stopped)  +0.1      0           +13.6  \-        \-   \-      \-          top_spine.rst
+16   rsq_top   placement            -64.6     -3,210      +10.1  \-        \-   34,586  102,720     top_spine.rst
+17   rsq_top   global route         \-        \-          \-     127,523   \-   \-      \-          top_spine.rst
+18   rsq_top   placement            -51.9     -3,122      +10.2  \-        \-   35,015  102,804     top_spine.rst
+19   rsq_top   global route         \-        \-          \-     118,796   \-   \-      \-          top_spine.rst
+20   rsq_top   CTS (stopped)        -272.2    -21,702     -543   \-        \-   \-      \-          top_spine.rst
+21   rsq_top   clock tree           -88.6     -4,545      -35.0  \-        \-   \-      103,782     top_spine.rst
+22   rsq_cal   placement            -703.2    -42,468     +10.5  \-        \-   25,436  6,589       cal_reference_time.rst
+23   rsq_cal   placement            -171.5    -7,912      +10.7  \-        \-   25,340  6,639       cal_reference_time.rst
+24   rsq_cal   placement            -18.1     -286        +10.8  \-        \-   25,324  6,660       cal_reference_time.rst
+25   rsq_top   clock tree           -132.9    -10,850     -49.0  \-        \-   \-      103,944     top_spine.rst
+26   rsq_top   global route         \-        \-          \-     45,108    \-   \-      \-          top_spine.rst
+27   rsq_cal   clock tree           -14.9     -29.7       +14.1  \-        \-   \-      7,084       partitions_first_pass.rst
+28   rsq_bank  CTS (stopped)        \-        \-          \-     \-        \-   \-      \-          partitions_first_pass.rst
+29   rsq_bank  clock tree           -24.1     -74.7       +10.3  \-        \-   \-      10,724      partitions_first_pass.rst
+30   rsq_cal   global route         -6.9      -7.4        +11.7  0         \-   \-      7,087       partitions_first_pass.rst
+31   rsq_bank  global route         -65.0     -1,408      +3.6   0         \-   \-      10,761      partitions_first_pass.rst
+32   rsq_bank  detailed route, GDS  -96.2     -3,622      +7.9   0         0    \-      10,761      partitions_first_pass.rst
+33   rsq_top   placement            -74.1     -3,348      +11.3  \-        \-   36,009  102,922     top_spine.rst
+34   rsq_top   global route         \-        \-          \-     137,004   \-   \-      \-          top_spine.rst
+35   rsq_top   placement            -5.2      -5.2        +8.5   \-        \-   31,993  102,520     top_spine.rst
+36   rsq_top   global route         \-        \-          \-     122,813   \-   \-      \-          top_spine.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
+
+Clock tree runs are timed with the tree propagated. The top's overflow is
+summed over the gcells that its congestion report lists. The report lists
+20,000 at most, so in runs 17, 19 and 34 the sum is a lower bound. Run 15 gives its timing before legalization.
 
 Cells at synthesis count every mapped cell, buffers included, and the area
 includes the macros. Cells at placement count every placed instance but
@@ -58,4 +87,13 @@ hour, so it was stopped. Those views were of a partition that missed its
 own timing by 1.92 ns, so the run decided nothing about the top itself. The
 top is to be placed again with views of the re-pipelined calendar, and the
 spine global route (DR-10) follows from that placement.
+
+Runs 14 to 21, 25, 26 and 33 to 36 are the top with the partitions' views
+from their clock tree stage. Runs 16 and 18 place it with spines of 82 and
+120 um, runs 17 and 19 route them globally with two rounds of rip-up and
+reroute, and run 26 routes run 18 with ten. Runs 20 and 21 build its clock
+tree on run 16, before and after the ``clk_axi`` delay chain, and run 25
+builds it on run 18. Runs 33 and 34 repeat runs 18 and 19 with the hub
+region twice as wide, and runs 35 and 36 without it. Their record is
+top_spine.rst.
 

@@ -1511,6 +1511,11 @@ module rsq_tb;
     int          stall_seen;
     Cell         near;
     Cell         far;
+    logic [31:0] steady;
+    logic [31:0] lagging;
+    logic [31:0] rejoined;
+    logic [31:0] stall_before;
+    int          stalled;
 
     write_register(REG_WINDOW, 32'd128);
     wait_cycles(300);
@@ -1586,6 +1591,68 @@ module rsq_tb;
     read_counters();
     check_model("threshold", model_threshold);
     check_counters("threshold T1-T5");
+
+    // T7: reference time after a short stall. One-cell packets, all 150
+    // cycles old, arrive one every 4 cycles, so T is MARGIN plus that delay.
+    // R stands still for all but the first 8 cycles of the stall and then runs
+    // one a cycle, so T falls by about the stall while the calendar holds
+    // cells. Once the calendar has drained and stayed empty, R rejoins
+    // time_now and T returns to its first value. Two lead cells raise T and
+    // are themselves late. The second keeps T up, whatever the window phase,
+    // until the walk has waited out the new T and the stream starts.
+    add(8'hC0, 1'b1, 1'b1, 1'b1, 150);
+    add(8'hC0, 1'b1, 1'b1, 1'b1, 150);
+    flush(cycle + 10, 100);
+    expect_count[EV_LATE] += 2;
+    wait_cycles(190);
+    for (int k = 0; k < 480; k++)
+      add(8'hC0 + k % 64, 1'b1, 1'b1, 1'b1, 150);
+    flush(cycle + 10, 4);
+    wait_cycles(600);
+    read_register(REG_THRESHOLD, steady);
+    if (steady < 166 || steady > 182)
+      fail($sformatf("THRESHOLD reads %0d in a stream 150 cycles old, expected 166 to 182", steady));
+
+    read_register(counter_address(EV_LAG_STALL), stall_before);
+    hold_start = cycle;
+    ready_mode = READY_LOW;
+    stall_seen = 0;
+    while (stall_seen == 0 && cycle - hold_start < 2000) begin
+      read_register(REG_STATUS, value);
+      stall_seen = value[0];
+    end
+    if (stall_seen == 0)
+      fail("STATUS never showed the stall with the stream held");
+    wait_cycles(60);
+    ready_mode = READY_HIGH;
+
+    // Three windows after the release, the stall's backlog is out of d1
+    wait_cycles(400);
+    read_register(counter_address(EV_LAG_STALL), value);
+    stalled = int'(value - stall_before);
+    read_register(REG_THRESHOLD, lagging);
+    if (queued_cells() == 0)
+      fail("bench: the stream ended before THRESHOLD was read after the stall");
+    if (int'(lagging) < int'(steady) - stalled || int'(lagging) > int'(steady) - stalled + 16)
+      fail($sformatf("THRESHOLD reads %0d after a stall of %0d cycles, expected %0d to %0d",
+                     lagging, stalled, int'(steady) - stalled, int'(steady) - stalled + 16));
+    $display("reference time: T %0d before and %0d after a stall of %0d cycles", steady, lagging, stalled);
+
+    quiet(300);
+    add(8'hC0, 1'b1, 1'b1, 1'b1, 150);
+    add(8'hC0, 1'b1, 1'b1, 1'b1, 150);
+    flush(cycle + 10, 100);
+    expect_count[EV_LATE] += 2;
+    wait_cycles(190);
+    for (int k = 0; k < 120; k++)
+      add(8'hC0 + k % 64, 1'b1, 1'b1, 1'b1, 150);
+    flush(cycle + 10, 4);
+    wait_cycles(400);
+    read_register(REG_THRESHOLD, rejoined);
+    if (rejoined != steady)
+      fail($sformatf("THRESHOLD reads %0d once the calendar has drained, expected %0d as before the stall",
+                     rejoined, steady));
+    quiet(300);
 
     // T6: walk lag with pkt_ready held low
     gen_ctx_low  = 8'h80;
