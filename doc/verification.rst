@@ -24,7 +24,10 @@ port in every run. One run is chosen with ``+test=NAME``, and
 divides it. ``time_now`` counts ``clk`` cycles from a start value that the
 workload run places 4,096 cycles before the wrap. Both resets are held low
 for the first cycles of every run, and no output is judged before a reset
-has acted on it.
+has acted on it. Power-up counts as a reset that falls in the first cycle,
+so the reset rules of the Interface datasheet hold from its third cycle,
+and the runs pass from random and all-ones register starts as well. The
+RTL's own checks start at the first reset for the same reason.
 
 All ports are driven and sampled in one clocked process on ``clk``. The
 register port acts on the ``clk`` edges that are also ``clk_axi`` edges.

@@ -114,8 +114,17 @@ module rsq_bank_rx_queue
   end
 
   // Protocol checks
+  // The checks start at the first reset, because the registers power up at
+  // any value and the reset can reach this module through a register.
+  logic checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!take || rx_valid)
         else $error("bank %0d: rx_take with an empty receive queue", bank_id);
       assert (!(push && rx_valid && !pop && store_count == 3'(STORE_DEPTH)))

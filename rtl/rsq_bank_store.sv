@@ -122,8 +122,17 @@ module rsq_bank_store
   // Port check
   // ==========================================================================
 
+  // The checks start at the first reset, because the registers power up at
+  // any value and the reset can reach this module through a register.
+  logic checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(read_enable && write_enable))
         else $error("bank %0d: rd_en and wr_en in one cycle", bank_id);
     end

@@ -1046,17 +1046,26 @@ module rsq_cal_walk
   // Checks
   // ==========================================================================
 
+  // The checks start at the first reset, because the registers power up at
+  // any value and the reset can reach this module through a register.
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && write_valid) begin
+    if (rst_n && checking && write_valid) begin
       assert ((write_time - walk_time) < 16'(CAL_BUCKETS))
         else $error("calendar timestamp aliases an older bucket: time %0d walk %0d late %0d",
                     write_time, walk_time, s2_late);
     end
-    if (rst_n && retime) begin
+    if (rst_n && checking && retime) begin
       assert (!s1_valid && !s2_valid)
         else $error("calendar retimed with an insert in flight");
     end
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(held == '0 && release_valid))
         else $error("calendar released more cells than it holds");
       assert (earlier(walk_time, scan_time))

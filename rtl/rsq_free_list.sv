@@ -148,8 +148,17 @@ module rsq_free_list
   // Checks
   // ==========================================================================
 
+  // The checks start at the first reset, because the registers power up at
+  // any value and the reset can reach this module through a register.
+  logic checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(credits == 3'(FS_CREDITS) && credit_return && !issue))
         else $error("bank %0d: fs_credit beyond the %0d granted", bank_id, FS_CREDITS);
       assert (!(free_valid && (write_pointer - read_pointer) == 9'(SLOTS)))

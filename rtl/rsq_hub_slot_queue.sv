@@ -57,8 +57,17 @@ module rsq_hub_slot_queue
   assign head  = entry[read_index];
 
   // Credit bound
+  // The checks start at the first reset, because the registers power up at
+  // any value and the reset can reach this module through a register.
+  logic checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(pop && count == '0)) else $error("slot queue popped while empty");
       assert (!(fs_valid && !pop && count == DEPTH[INDEX_BITS:0])) else $error("slot queue overflow");
     end

@@ -176,8 +176,17 @@ module rsq_out_stage
   end
 
   // Credit bound
+  // The checks start at the first reset, because the registers power up at
+  // any value and the reset can reach this module through a register.
+  logic checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checking)
       assert (!(push && !pop && count == DEPTH[$clog2(DEPTH+1)-1:0])) else $error("output FIFO overflow");
   end
 

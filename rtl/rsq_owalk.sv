@@ -166,8 +166,17 @@ module rsq_owalk
   // Checks
   // ==========================================================================
 
+  // The checks start at the first reset, because the registers power up at
+  // any value and the reset can reach this module through a register.
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (32'(credits) + 32'(credit) <= OUT_CREDITS)
         else $error("output credit returned beyond OUT_CREDITS");
       assert (!current_valid || current_more == (current_left != '0))

@@ -167,8 +167,17 @@ module rsq_plane_rx
     end
   end
 
+  // The checks start at the first reset, because the registers power up at
+  // any value and the reset can reach this module through a register.
+  logic checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(credit_pending == 3'(PLANE_CREDITS) && returned != 2'd0))
         else $error("bank %0d: more plane credits due than were granted", bank_id);
     end

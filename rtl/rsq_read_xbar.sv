@@ -129,8 +129,17 @@ module rsq_read_xbar
   end
 
   // Return timing
+  // The checks start at the first reset, because the registers power up at
+  // any value and the reset can reach this module through a register.
+  logic checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checking)
       assert (rd_valid == return_bank) else $error("bank return out of step with its request");
   end
 

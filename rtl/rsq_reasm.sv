@@ -541,8 +541,17 @@ module rsq_reasm
   // Checks
   // ==========================================================================
 
+  // The checks start at the first reset, because the registers power up at
+  // any value and the reset can reach this module through a register.
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(clearing && r1_valid))
         else $error("release reached the context stage while CTX was cleared");
     end

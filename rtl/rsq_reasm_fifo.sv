@@ -81,8 +81,17 @@ module rsq_reasm_fifo #(
   // Checks
   // ==========================================================================
 
+  // The checks start at the first reset, because the registers power up at
+  // any value and the reset can reach this module through a register.
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!push_second || push_first)
         else $error("packet FIFO second push without a first");
       assert (32'(fill) + 32'(push_first) + 32'(push_second) <= DEPTH)

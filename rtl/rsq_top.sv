@@ -527,8 +527,17 @@ module rsq_top
   // Bank conflict check
   // ==========================================================================
 
+  // The check starts at the first reset, because the registers power up at
+  // any value.
+  logic checking = 1'b0;
+
   always @(posedge clk) begin
-    if (core_rst_n)
+    if (!core_rst_n)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (core_rst_n && checking)
       assert ((wr_en & rd_en) == '0) else $error("bank read and write in one cycle");
   end
 

@@ -103,8 +103,9 @@ the slow corner it takes 212 ps. The setup repair had run before it.
 The bank's detailed route ended clean after 2 h 40 min on four threads, with
 this sequence of violation counts at the end of each iteration: 5,884,
 1,350, 946, 35, 6, 6 and 0. It holds 300,430 um of wire and 265,165 vias.
-The calendar's route was still in its third iteration when this record was
-written, after 1,720 violations at the end of its second.
+The calendar's route ended its iterations with 9,417, 5,440 and 1,720
+violations, and was stopped in its fourth, at 1,319, after 4 h 15 min, when
+the session's runs ended. It left no database.
 
 Most of the time went into the first three iterations. The grid ties the
 M2 rails to the M5 straps every 2.7 um, so M3 and M4 carry a via stack at
@@ -145,8 +146,9 @@ passes insert no buffers. The second run resized 198 cells and added 4 hold
 buffers, which took the bank from -96.2 ps (TNS -3,622 ps) to -47.4 ps
 (TNS -146 ps on 10 endpoints, the worst at ``scan_out[3]``) with hold at
 +10.0 ps. These figures are from the parasitics extracted before the repair,
-and the re-route of the 555 changed nets was still running when this record
-was written.
+and the re-route of the 555 changed nets was stopped in pin access, about
+half an hour in, when the session's runs ended. The bank's sign-off figures
+are therefore those of the first routed pass, without the ECO.
 
 6 Layout
 ========
@@ -238,3 +240,12 @@ both partitions needs are these:
 - The detailed route took 2 h 40 min on four threads. The M2-to-M5 via
   stacks of the grid and the first iteration's 5,884 violations are where
   the time goes.
+
+9 Gate simulation after the fix
+===============================
+
+The checks of the RTL now start at the first reset, so that a register's
+power-up value can't fire them. The testbench also counts power-up as a
+reset that starts in the first cycle, so that the output rules of the
+Interface datasheet hold from its third cycle, as they do for a later
+reset. The bank's gate simulation was not run again on the routed netlist.

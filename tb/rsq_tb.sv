@@ -851,9 +851,11 @@ module rsq_tb;
   bit           axi_before   = 1'b0;
   bit           core_history [4];
 
+  // Power-up counts as a reset that falls in the first cycle, so its rules
+  // also start in the third cycle, whatever the registers start at.
   initial begin
     for (int k = 0; k < 4; k++)
-      core_history[k] = 1'b0;
+      core_history[k] = 1'b1;
   end
 
   function automatic void axi_step(bit axi_now, bit axi_next, bit core_next);
