@@ -410,6 +410,7 @@ Bench and RTL                                            Lines     Branches
 =======================================================  ========  ========
 eleven runs before section 4.2, RTL before its changes   97.6%     96.5%
 twelve runs without backpressure P3 and P4, RTL now      98.9%     98.3%
+eleven runs with T7, no backpressure, commit 8912fc6     98.4%     97.6%
 =======================================================  ========  ========
 
 Nine points stay uncovered. The end of the stand-still of the reference
