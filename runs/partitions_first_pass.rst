@@ -105,7 +105,7 @@ this sequence of violation counts at the end of each iteration: 5,884,
 1,350, 946, 35, 6, 6 and 0. It holds 300,430 um of wire and 265,165 vias.
 The calendar's route ended its iterations with 9,417, 5,440 and 1,720
 violations, and was stopped in its fourth, at 1,319, after 4 h 15 min, when
-the session's runs ended. It left no database.
+all runs were stopped. It left no database.
 
 Most of the time went into the first three iterations. The grid ties the
 M2 rails to the M5 straps every 2.7 um, so M3 and M4 carry a via stack at
@@ -147,7 +147,7 @@ buffers, which took the bank from -96.2 ps (TNS -3,622 ps) to -47.4 ps
 (TNS -146 ps on 10 endpoints, the worst at ``scan_out[3]``) with hold at
 +10.0 ps. These figures are from the parasitics extracted before the repair,
 and the re-route of the 555 changed nets was stopped in pin access, about
-half an hour in, when the session's runs ended. The bank's sign-off figures
+half an hour in, when all runs were stopped. The bank's sign-off figures
 are therefore those of the first routed pass, without the ECO.
 
 6 Layout

@@ -16,12 +16,12 @@ is closed at 880 MHz and is to be raised to 915 MHz by timing ECO.
 
 ## Status
 
-The design is **not signed off**. This session took the levels into their
-first full pass. `rsq_bank` is routed clean, its GDS is merged, and its
+The design is **not signed off**, and its levels are in their first full
+pass. `rsq_bank` is routed clean, its GDS is merged, and its
 first whole `signoff run` fails on setup, slew, port buffers, clock slew,
 IR drop and smaller items, all listed in `signoff/pending`. `rsq_cal` has a clock
-tree and a global route without overflow, and its detailed route did not
-finish within the session. `rsq_top` is placed with the partitions as
+tree and a global route without overflow, and its detailed route was stopped
+unfinished. `rsq_top` is placed with the partitions as
 blocks and has a clock tree, but its global route overflows at the spine,
 so it has no detailed route, GDS or full sign-off run.
 
@@ -37,7 +37,7 @@ lock,design,bench,coverage,mutants` on commit `8912fc6`, which ended
 SIGNOFF PARTIAL with bench, coverage and mutants open, and from the same run
 on a copy of that commit with the backpressure run left out, where the
 table says so. The layout figures are the runs of `runs/runs.rst`. The
-layouts of this session were made from netlists of the RTL before the
+layouts were made from netlists of the RTL before the
 review fixes (commit `07c8d01` for the calendar and the top; the bank's
 netlist has the same 15,967 cells as that of commit `273a153`), and the
 calendar's later RTL has been placed only (run 24).
@@ -89,7 +89,7 @@ Open:
   current RTL. Its first detailed route took over four hours on four
   threads and was stopped unfinished; the grid's via stacks every 2.7 um
   and the memories' dense pin edges are the suspected causes.
-- Every layout of this session came from netlists before the review fixes,
+- Every layout so far came from netlists before the review fixes,
   with some stages run on kept checkpoints (`make -o`). A plain `make` now
   rebuilds every level from the current RTL, which has not been done.
 - `rsq_top`: the spine's global route (DR-10; removing the hub region cut
