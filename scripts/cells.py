@@ -19,25 +19,17 @@ LIBERTY = [
     ("SIMPLE", "211120", True), ("SEQ", "220123", False),
 ]
 
-CLOCK_GATE_MODEL = """
-module {name} (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
+# The clock gate's simulation model, renamed for each threshold flavour
+CLOCK_GATE_MODEL = os.path.join(ROOT, "sim", "ICGx1_ASAP7_75t_R.sv")
 
-  logic enable_latch;
 
-  always_latch begin
-    if (!CLK)
-      enable_latch = ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latch;
-
-endmodule
-"""
+def clock_gate_model(name):
+    with open(CLOCK_GATE_MODEL) as file:
+        text = file.read()
+    model, count = re.subn(r"^module ICGx1_ASAP7_75t_R\b", f"module {name}", text, flags=re.M)
+    if count != 1:
+        raise RuntimeError(f"{CLOCK_GATE_MODEL} does not define ICGx1_ASAP7_75t_R")
+    return model
 
 
 def liberty_models(out):
@@ -78,7 +70,7 @@ def models(modules, out):
             # read_liberty leaves the clock gates out, since their function
             # is a state table.
             if CLOCK_GATE.match(master):
-                text.append(CLOCK_GATE_MODEL.format(name=master))
+                text.append(clock_gate_model(master))
             elif not inst.pins:
                 text.append(f"\nmodule {master};\nendmodule\n")
             else:

@@ -11,8 +11,10 @@ import tomllib
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout import MEMORY_MASTERS, load  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-PLATFORM_DIR = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 
 # ============================================================================
 # Targets
@@ -27,7 +29,6 @@ CHANNEL_MAX_UM = 12.0
 SPINE_MIN_UM = 80.0
 CHAIN_PARAMETER = {"rsq_bank": "BANK_CHAINS", "rsq_cal": "CAL_CHAINS", "rsq_top": "TOP_CHAINS"}
 
-MEMORY_MASTERS = ("fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64")
 PARTITION_ORIENT = {"u_bank0": "R0", "u_bank1": "R0", "u_cal": "R0", "u_bank2": "MY", "u_bank3": "MY"}
 PARTITION_ORDER = ["u_bank0", "u_bank1", "u_cal", "u_bank2", "u_bank3"]
 
@@ -51,23 +52,8 @@ PIN_SIDES = {
 }
 
 # ============================================================================
-# Loading
+# Targets from the sources
 # ============================================================================
-
-
-def load(path):
-    db = odb.dbDatabase.create()
-    if path.endswith(".def"):
-        lef_dir = os.path.join(PLATFORM_DIR, "lef")
-        odb.read_lef(db, os.path.join(lef_dir, "asap7_tech_1x_201209.lef"))
-        for tag in ("R", "L", "SL"):
-            odb.read_lef(db, os.path.join(lef_dir, f"asap7sc7p5t_28_{tag}_1x_220121a.lef"))
-        for master in MEMORY_MASTERS:
-            odb.read_lef(db, os.path.join(lef_dir, f"{master}.lef"))
-        odb.read_def(db.getTech(), path)
-    else:
-        odb.read_db(db, path)
-    return db, db.getChip().getBlock()
 
 
 def chain_count(level):
