@@ -60,10 +60,10 @@ set input_budget  [expr {0.65 * $clk_period}]
 set output_budget [expr {0.80 * $clk_period}]
 
 # Insert
-set_input_delay  {*}$outside -max $input_budget  [get_ports {ins_valid ins_cell* ins_ts* ins_ctx* ins_sop ins_eop}]
-set_input_delay  {*}$outside -min 0              [get_ports {ins_valid ins_cell* ins_ts* ins_ctx* ins_sop ins_eop}]
-set_output_delay {*}$outside -max $output_budget [get_ports ins_stall]
-set_output_delay {*}$outside -min 0              [get_ports ins_stall]
+set_input_delay  {*}$outside -max $input_budget  [get_ports {ins_valid ins_cell* ins_ts* ins_ctx* ins_sop ins_eop ins_far*}]
+set_input_delay  {*}$outside -min 0              [get_ports {ins_valid ins_cell* ins_ts* ins_ctx* ins_sop ins_eop ins_far*}]
+set_output_delay {*}$outside -max $output_budget [get_ports {ins_stall ins_limit* ins_open}]
+set_output_delay {*}$outside -min 0              [get_ports {ins_stall ins_limit* ins_open}]
 
 # Dequeue
 set_input_delay  {*}$outside -max $input_budget  [get_ports deq_credit]

@@ -70,10 +70,12 @@ n+3    write            late cell placed at the walk bucket, HT, TAIL and
                         LINK written, walk and prefetch bypasses
 =====  ===============  ======================================================
 
-The edge stage files the cell under its timestamp, or under a moved time
-(section 6.2). Each candidate time takes one adder from registers and the
-inputs, and the choice between them follows, so that the TAIL read address
-waits for no chain of adders. The classify stage takes the delay of the
+The edge stage files the cell under its timestamp less the offset (section
+6.2), or under ``time_now`` less the offset when the timestamp is ahead.
+Each candidate takes one subtractor from registers and the inputs, and the
+choice between them follows, so that the TAIL read address waits for no
+chain of adders. No limit check is made there, because the hub merges only
+cells that file inside the window. The classify stage takes the delay of the
 filing time against the reference time R, less the one cycle by which R has
 moved on since the edge stage, the window maxima take it one cycle later, the larger of the two maxima is registered, and T follows from
 it in the next cycle. The horizon, R less T, is registered once more, so a
@@ -241,7 +243,7 @@ The sizes of this section are given in this table, for S = 512.
 Name        Value  Cycles  Use
 ==========  =====  ======  ================================================
 GUARD       16     \-      filing limit S - GUARD = 496 after w
-AHEAD       16     \-      cells filed after R, moved cell room AHEAD / 2
+AHEAD       16     \-      cells filed after R
 FREEZE      8      \-      stall cycles before R stops
 LAG_LIMIT   \-     472     ``ins_stall`` while R - w exceeds it
 SLACK       40     \-      room between the clamp and the stall
@@ -257,61 +259,76 @@ either. ``ins_stall`` is set when R - w exceeds 472, and also when the
 newest filing time is more than 472 after w, which a moved cell can be
 (section 6.2). R runs on for the first 8 cycles of a stall for R - w, and a
 cell may be filed up to 16 after R, which the filing limit bounds in any
-case. The filing limit is taken from a register one cycle old, which only
-files a cell earlier, because w does not move back.
+case. The hub merges a cell only when its filing time is at or before the
+limit (section 6.2). The limit that it sees is three cycles old, which only
+holds a cell back, because w does not move back.
 
 T is clamped at 432, 40 below the stall. A walk that releases buckets at
 age T can fall 40 cells behind before the merge stalls, so bursts of cells
 on one timestamp at the clamp do not stop the merge.
 
-6.2 Reference time
-------------------
+6.2 Reference time and merge window
+-----------------------------------
 
 R equals ``time_now`` until the merge is stalled for R - w. It then stops
 after FREEZE cycles of the stall and stays while the stall lasts, so the
 cells that wait at the planes keep their delays and are not passed by the
 walk. Outside such a stall R moves on by one a cycle. It moves to the
 filing time of a cell filed after it, taken from the classify stage, up to
-the filing limit, and it never passes ``time_now``.
+the filing limit, and it never passes ``time_now`` less the offset.
 
-A cell whose timestamp is more than 496 after w was stamped after a stall
-in which the planes stopped stamping. It is filed under its timestamp less
-an offset. The slice keeps the current offset and the one before it. A
-cell is moved by the current offset if that files it between w and the
-limit, or else by the previous one, so that the cells stamped before a
-later stall keep their own offset. A cell that the current offset leaves
-past the limit sets a new offset, and the current one becomes the previous
-one. The new offset files that cell at R less its delay against
-``time_now``, so that the cells after it line up with R, or ROOM + 1 (9)
-after the later of the newest filing time and w, if that is later, which
-keeps it after the cells stamped before the stall and leaves room for cells
-stamped before it on slower planes. An offset set in the classify stage is
-bypassed to the cell behind it in the edge stage.
+Every cell is filed under its timestamp less the offset. The partition
+sends the hub its window in stamp time, as given in this table. Both are
+registered twice, in the walk and at the partition edge.
 
-While an offset is set, R also catches up with ``time_now`` less the
-offset, by a second step in each cycle in which R - w was below 471 in the
-cycle before, so that the stalls of a loaded slice do not push the moved
-cells past the limit. The merge also stalls while the newest filing time is
-more than 472 after w, and R does not stop for that stall.
+===========  ===================================================================
+Output       Value
+===========  ===================================================================
+ins_limit    filing limit plus the offset, from the filing limit register
+ins_open     ``time_now`` + 8 is not after ``ins_limit``, so every stamp fits
+===========  ===================================================================
+
+The eight cycles of ``ins_open`` cover the age of the window at the hub
+and the insert pipeline, because a cell ahead of ``time_now`` is filed at
+``time_now`` of the edge stage. The window never moves back. The walk and
+the offset only move forward, and when R rejoins ``time_now`` the walk
+moves on by ``time_now`` less R, which is at least the offset that is
+cleared.
+
+After a long hold the planes stop stamping, and the first cells stamped
+after it lie far past the window. When every plane shows such a head, the
+hub sends the earliest stamp with ``ins_far``. The switch takes three
+stages, as given in this table.
+
+=====  =================================================================================
+Stage  Work
+=====  =================================================================================
+1      stamp clamped to ``time_now``, and its filing time at R less its delay,
+       taken as the stamp less ``time_now`` - R
+2      new offset, the stamp less the later of that time and the room time, which is
+       one after the newest filing time, w if that is earlier, at most the filing limit
+3      offset loaded if it is larger than the current one
+=====  =================================================================================
+
+A switch is dropped when an insert is in the edge, classify or write stage
+during any of the three stages, when R rejoins ``time_now``, or when the
+walk moves on by S, because the newest filing time would then be stale. The
+hub asks again while its heads still do not fit. Every later cell takes the
+new offset, so the cells merged after the hold keep their timestamp order
+and follow every cell filed before.
 
 Once the calendar has been empty, with no insert in flight and no stall,
-for 16 cycles, R is set to ``time_now`` and both offsets to zero, and the
+for 16 cycles, R is set to ``time_now`` and the offset to zero, and the
 walk time and scan time move on by the same amount, so that R - w does not
 change.
 
-R stops for at most 2^14 cycles and then runs on, so that no signed
-difference wraps. Once the lag then reaches 3S - 17 (1,519 cycles), every
-bucket is overdue by at least S + T, and the walk time, prefetch time and
-lookup time move on by S. Bucket numbers do not change, and no release
-decision changes. No insert is in flight then, which an assertion checks.
-
-The order of the cells of one context survives any output hold while the
-planes keep stamping cells. When they stop stamping, cells of one context
-can still leave out of order where a new offset is set close to the one
-before it, or where the current offset files a cell that belongs to the
-previous one between w and the limit. The unit testbench shows this in one
-seed of 30, and the top-level backpressure run after its long output holds
-(section 8).
+R stands still only while ``time_now`` less the offset lies less than
+2^15 - 1,024 cycles ahead of it (bits 15 to 10 of the difference,
+registered), so that no stamp compared with the window wraps. It then runs
+on, and once the lag reaches 3S - 17 (1,519 cycles), every bucket is
+overdue by at least S + T, and the walk time, prefetch time and lookup
+time move on by S. Bucket numbers do not change, and no release decision
+changes. No insert is in flight then, which an assertion checks.
 
 6.3 Eviction and timeout
 ------------------------
@@ -392,7 +409,8 @@ found with four buckets and a guard of three, where a cell decided before
 the stall was written S buckets ahead of the walk. M-3 was an error of the
 model's own CTX read stage. The held-output runs of the unit testbench
 cover M-2. The retime of M-1 is now reached only after the reference time
-has stood still for 2^14 cycles (section 6.2), and no run reaches it. M-3 is not yet a directed case of the unit testbench.
+has stood still for 2^15 - 1,024 cycles (section 6.2), and no run reaches
+it. M-3 is not yet a directed case of the unit testbench.
 
 8 Verification
 ==============
@@ -440,9 +458,13 @@ context               then a new packet of context 5 at MARGIN 0:
 insert into the       cell B of a packet inserted 30 to 46 cycles after    pass
 prefetched bucket     cell A, into A's bucket or the one after it: every
                       packet read whole and in order
+cells in flight out   MARGIN 0, 40 pairs merged back to back, the second   pass
+of order              filed 7 before the first with a delay equal to T:
+                      LATE 0, all 81 cells read
 ====================  ===================================================  ========
 
-The last six runs were written for the second review of the specification
+The six runs from the output hold at full load to the insert into the
+prefetched bucket were written for the second review of the specification
 (Design review, DR-15 to DR-18). On the RTL before it, the two held-output
 runs ended with 3,745 and 159 late cells and reordered packets, the clamp
 run took 0.050 cells per cycle with 5,721 stall cycles, and the run with
@@ -450,11 +472,12 @@ packets queued evicted one packet and timed out three. The reset and
 prefetch runs passed there as well. They fail on a design that does not
 hold the walk while the CTX rows are cleared, where an assertion in
 reassembly also fires, or that does not bypass an insert into the
-prefetched bucket. With 30 seeds the run with 64 waiting cells fails in one
-(seed 28), in which an offset is set close to the one before (section 6.2).
-The top-level backpressure run of the Verification plan, on the same RTL,
-passes its parts at the clamp and with packets queued, and still finds
-neighbouring cells of a packet swapped after its long output holds.
+prefetched bucket. The plane model of the bench holds a head past the
+window and asks for an offset as the hub does. With the merge window of
+section 6.2 the run with 64 waiting cells passes with all 30 seeds, where
+it failed with seed 28 when the calendar moved cells by itself. The run
+with cells in flight out of order fails when the in-flight time takes the
+later of two inserts, where the aliasing assertion of the walk fires.
 
 9 Timing closure
 ================
@@ -530,7 +553,17 @@ Synthesis gave 23,321 cells, of them 5,247 flip-flops and 288 clock gates.
 The reference time and the changed eviction and timeout rules of section 6
 raise this to 25,716 cells and 5,398 flip-flops. The new logic lies in the
 insert edge stage, in registers of the walk and in the sweeps, and none of
-it is on the LINK or PLINK loop.
+it is on the LINK or PLINK loop. The merge window of section 6.2 replaces
+the choice among four filing candidates by one subtraction and adds the
+three switch stages and the window registers. The same synthesis flow gives
+25,814 cells with 5,398 flip-flops before that change and 25,211 cells with
+5,455 flip-flops after it. The new registers load from the walk time, R,
+the offset and the newest filing time, and feed only the offset, the window
+outputs and the frozen test, so they stay off both loops. Placed at 1.136 ns
+with three threads, the changed partition fails only at four scan outputs,
+by up to 33.3 ps, and the LINK and PLINK loops take 672.9 ps and 627.9 ps.
+The same placement of the RTL before the change failed at two scan outputs
+and at the TAIL read address, by up to 5.3 ps.
 The loop figures are the placed arrival at the read address plus the setup
 of the macro, against a budget of 700 ps. The AND-OR of each loop is mapped
 as a chain of five cells, so the loops keep about 20 ps and 40 ps of that

@@ -17,8 +17,9 @@ specification, and the run or model check that covers it is named below.
 The re-pipelining of the calendar partition (Calendar partition datasheet,
 section 9) replaced the bitmap search by a scan and moved the context state
 into the CTX macro. A second review of the specification after it gave
-DR-14 to DR-18. The reference time that DR-15 added to the calendar changes
-its architecture and has not been reviewed yet.
+DR-14 to DR-18. The reference time and the merge window that DR-15 added
+change the architecture of the calendar and the hub, and have not been
+reviewed yet.
 
 2 Findings
 ==========
@@ -27,7 +28,7 @@ The findings are given in this table. Numbers in parentheses in the fix
 column are sections of the Specification. The last column names the runs and
 model checks that cover each finding, and states whether they passed or why
 the finding is still open. The runs are those of the Verification plan,
-section 2, and all twelve but backpressure passed on the RTL (section 4
+section 2, and all twelve passed on the RTL (section 4
 there). The model
 results are in Protocol models, sections 2.4 and 3.5.
 
@@ -121,13 +122,15 @@ DR-14  A packet of three cells loses its       high      The sender numbers the 
 DR-15  pkt_ready is held for 1,500 cycles at   high      Ages, delays and the lag are taken      Calendar unit bench, backpressure runs with
        full load with T under 100. Time runs             against a reference time that stands    the planes stamping through the hold and
        on while the merge is stalled, and                still during a merge stall, follows     with stamping stopped at 64 waiting cells:
-       after the hold the walk moves to                  cells filed after it and rejoins        LATE 0, all packets whole and in order
-       time_now - T. Every cell that waited              time_now once the calendar is empty.    (3,745 late cells and 4,192 errors before).
-       at the planes is then late and leaves             Cells stamped after a stall in which    Model tests. Open in part: the top-level
-       in merge order, so packets of one                 the planes stopped stamping are moved   backpressure run still finds neighbouring
-       context are reordered.                            back by an offset, and the previous     cells swapped after its holds (P3 and P4, 13
-                                                         offset is kept for the cells stamped    errors), and the unit run with 64 waiting
-                                                         before a later stall (3.2, 11.4).       cells fails in 1 seed of 30.
+       after the hold the walk moves to                  cells filed after it and rejoins        LATE 0, all packets whole and in order, 30
+       time_now - T. Every cell that waited              time_now once the calendar is empty.    of 30 seeds (3,745 late cells and 4,192
+       at the planes is then late and leaves             Every cell is filed under its           errors before). Top-level backpressure run,
+       in merge order, so packets of one                 timestamp less an offset, and the hub   P3 and P4: LATE 0, CLAMP 0, all packets in
+       context are reordered.                            merges only cells that file inside the  order (15 errors before). Hub unit bench,
+                                                         window. When all four planes show a     window run. Model tests. Passed, seeds 1
+                                                         head past it, the offset is set so      to 22.
+                                                         that the earliest head files next
+                                                         (3.1, 3.2, 11.4).
 DR-16  pkt_ready is held with 20 complete      high      Eviction waits while a complete or      Calendar unit bench, held buffer run: EVICT
        packets of 40 cells queued and four               errored packet is queued or being       0, TIMEOUT 0, all 24 packets read (EVICT 1,
        packets of 60 cells open. The free                read. The timeout counts only cycles    TIMEOUT 3 and 244 errors before), and the

@@ -124,6 +124,11 @@ every cycle in which ``planeN_valid`` is high. The sender may leave idle
 cycles between the beats of a cell, and the receiver counts beats, so a
 cell ends with every fourth beat after reset.
 
+The cells of one plane may arrive in any timestamp order, except after a
+long output hold. The order of the cells stamped after such a hold rests on
+each sender sending its plane's cells in timestamp order (section 6.3). The
+slice does not check this.
+
 5.2 Credits
 -----------
 
@@ -169,9 +174,9 @@ not repair the packet that lost the cell (section 7.3).
 Every good cell is merged into the buffer, one cell per cycle over all
 planes. A timestamp ahead of ``time_now`` is counted in AHEAD, and the cell
 is treated as if its timestamp were ``time_now``. At the merge the cell is
-filed under its timestamp, or under a moved time (section 6.3), and its
-delay is the reference time R less that filing time, or zero if that is
-negative. R equals ``time_now`` except after a merge stall (section 6.3).
+filed under its timestamp less the current offset (section 6.3), which is
+zero outside long output holds, and its delay is the reference time R less
+that filing time, or zero if that is negative. R equals ``time_now`` except after a merge stall (section 6.3).
 
 The slice keeps two window maxima, d0 for the current window and d1 for the
 previous one. A window is WINDOW cycles long. Every merged cell sets d0 to
@@ -220,41 +225,46 @@ held in the calendar have drained.
 
 The reference time R follows ``time_now`` by the rules in this table, so
 that the time the merge spends stalled is not counted in the cells' ages
-and delays. The slice sends cells in timestamp order after an output hold
-of any length, because the cells that waited at the planes keep their
-delays. The first row that applies gives R in the next cycle.
+and delays. The first row that applies gives R in the next cycle.
 
 =================================================  ===========================================
 Case                                               R in the next cycle
 =================================================  ===========================================
 calendar empty, no merge and no stall for 16       ``time_now``, with w moved on by the same
-cycles                                             amount and the offsets cleared
+cycles                                             amount and the offset cleared
 merge stalled for R - w for 8 cycles or more       unchanged until the stall ends
-a cell filed after R                               that filing time, at most w + S - 16, if
-                                                   later than the next row gives
-moved cells in the calendar, w less than S - 41    R + 2, until R is ``time_now`` less the
-behind R                                           offset
+a cell filed after R                               that filing time, at most w + S - 16
 any other cycle                                    R + 1
 =================================================  ===========================================
 
-R never passes ``time_now``, and it stands still for at most 2^14 cycles.
+R never passes ``time_now`` less the offset. It stands still only while it
+lies less than 2^15 - 1,024 cycles behind ``time_now`` less the offset, and
+runs on after that.
 
-A cell whose timestamp is more than S - 16 after w was stamped after a
-stall in which the planes stopped stamping. It is filed under its
-timestamp less an offset. The slice keeps the current offset and the one
-before it, and uses the current one if that files the cell between w and
-w + S - 16, and the previous one otherwise, so that the cells stamped before
-a later stall keep their own offset. A cell that the current offset leaves
-past w + S - 16 sets a new offset, which files it at R less its delay
-against ``time_now``, or 9 after the later of the latest filing time and w
-if that is later. This keeps it after the cells stamped before the stall
-and leaves room for cells stamped before it on slower planes.
+A cell is filed under its timestamp less the current offset, which is zero
+after reset. The merge takes a cell only when that filing time is at or
+before w + S - 16. A cell with a later filing time waits at the head of its
+plane's receive queue, with the cells behind it, and its credit is not
+returned. The cells stamped in the cycles after a stall began therefore
+wait until the walk has moved on, and they keep their delays because R
+stood still.
 
-The order of the cells of one context is kept across an output hold of any
-length while the planes keep stamping. When the planes stop stamping, cells
-of one context can still leave out of order where a new offset is set close
-to the one before it, or where the current offset files a cell that belongs
-to the previous one. The slice does not detect this.
+When all four planes show a head and none of them fits, the planes stopped
+stamping during a stall and these heads were stamped after it. The slice
+then sets a new offset, which files the earliest of the four heads at R less
+its delay against ``time_now``. If one after the latest filing time, or w,
+is later, it is filed there instead, but never after w + S - 16. Every later
+cell takes the same offset, so the cells merged after the hold keep their
+timestamp order and follow every cell filed before it. The offset only
+grows.
+
+The order of the cells of one context is kept across an output hold of up to
+2^15 - 1,024 cycles, provided each sender keeps the timestamp order on its
+plane (section 5.1), so that the earliest of the four heads is the earliest
+stamp still to come. After a longer hold R runs on, the cells that waited
+are late, and they can leave out of order (section 6.2). While a plane
+delivers no cell, no offset is set, and the waiting heads merge once the
+calendar has drained and R has rejoined ``time_now``.
 
 7 Reassembly
 ============

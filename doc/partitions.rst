@@ -97,6 +97,10 @@ ins_ctx           in     8      its context {source, priority}
 ins_sop           in     1      first cell of a packet
 ins_eop           in     1      last cell of a packet
 ins_stall         out    1      walk lag: stop merging
+ins_limit         out    16     latest stamp that files inside the window
+ins_open          out    1      every stamp files inside the window
+ins_far           in     1      every plane shows a head past the window
+ins_far_ts        in     16     earliest of those heads' stamps
 deq_ann_valid     out    1      a read request follows in the next cycle
 deq_ann_bank      out    2      the bank of that read
 deq_valid         out    1      read or free request
@@ -131,6 +135,18 @@ The cycle rules are as follows.
   one insert per cycle.
 - Stall. While ``ins_stall`` is visible the hub starts no merge. A merge
   already decided may still arrive in the next two cycles.
+- Window. The hub merges a cell only while ``ins_open`` is high or its
+  timestamp is not after ``ins_limit``, as a signed 16-bit difference. Both
+  are one cycle old when visible. The window never moves back, and
+  ``ins_open`` is set only while ``time_now`` + 8 files inside it, so the
+  hub may use either one more cycle late. A cell past the window waits at
+  the head of its receive queue.
+- Offset request. ``ins_far`` is high in cycle n + 1 when, in cycle n, all
+  four queues showed a head, none of them fitted, no plane was taken in
+  cycles n - 1 or n - 2 and ``ins_stall`` was low. ``ins_far_ts`` then holds
+  the earliest of the four stamps. The partition may refuse the request
+  while an insert is in its pipeline, and the hub repeats it as long as the
+  condition holds.
 - Announce. ``deq_ann_valid`` with ``deq_ann_bank`` = b visible in cycle
   k - 1 if and only if ``deq_valid`` with ``deq_read`` = 1 and
   ``deq_cell[9:8]`` = b is visible in cycle k. Free-only requests are not
@@ -146,7 +162,10 @@ The cycle rules are as follows.
 The hub decides one merge per cycle. In decision cycle n it picks a plane
 round-robin among those with ``rx_valid`` high and not taken in cycles
 n - 1 or n - 2, and a bank with a prefetched free slot that is not the bank
-read in cycle n. It registers ``rx_take`` for that plane, the 576-bit coded
+read in cycle n. A plane is eligible only if its head fits the window of
+section 3. The compare of each head with ``ins_limit`` is registered and
+used in the next cycle while the head stays, and a head that has just
+arrived is eligible at once only if ``ins_open`` was set. It registers ``rx_take`` for that plane, the 576-bit coded
 cell with any injected error, ``wr_en``, ``wr_slot``, ``fs_credit`` and the
 insert descriptor, all visible in cycle n + 1.
 

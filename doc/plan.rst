@@ -96,7 +96,11 @@ and is not read in that SRAM cycle. The output walker announces the bank of
 each read one cycle ahead (``deq_ann_bank``), taken from the PLINK data, and
 the hub knows the read bank before it commits the write (DR-6). The hub keeps
 at least four prefetched free slots per bank, refilled from the bank's free
-list over ``fs_`` with credits. A merge decided in cycle n makes ``wr_en`` and
+list over ``fs_`` with credits. The hub merges a cell only when it files
+inside the calendar's window, which the calendar sends as the latest
+timestamp that fits (``ins_limit``) and a flag that every timestamp fits
+(``ins_open``). A head past the window waits in its receive queue (DR-15).
+A merge decided in cycle n makes ``wr_en`` and
 ``ins_valid`` visible in cycle n + 1, and the SRAM write takes place at the end
 of cycle n + 2 (Partition interfaces and cycle rules, sections 2 and 4).
 
@@ -126,14 +130,21 @@ hold adds nothing to the delays of the cells that wait at the planes, and
 none of them is passed by the walk or made late (DR-15). R follows a cell
 filed after it, and once the calendar has been empty for 16 cycles it is
 set to ``time_now`` again, with the walk time moved on by the same amount.
-When the planes stop stamping during the hold, the cells stamped after it
-arrive more than S - 16 ahead of the walk. They are filed under their
-timestamps less a common offset, after the cells stamped before the hold,
-and R catches up with them. The rules are given in the Interface datasheet,
-section 6.3, and the circuit in the Calendar partition datasheet, section
-6.2. Should R stand still for 2^14 cycles, it runs on, and once the lag
-reaches 3S - 17 (1,519 cycles) the walk time moves on by S without a change
-of bucket or of any release decision.
+
+Every cell is filed under its timestamp less an offset, zero after reset,
+and the hub merges it only when that time is at most S - 16 after the walk.
+The cells stamped while R stands still wait at the heads of the receive
+queues until the walk has moved on. When the planes stop stamping during a
+hold, the cells stamped after it cannot fit. Once every plane shows such a
+head, the hub sends the earliest stamp to the calendar, which sets a new
+offset that files it at R less its delay, or just after the newest filed
+cell. Every later cell takes that offset, so the order of the stamps is kept
+across the hold. The rules are given in the Interface datasheet, section
+6.3, and the circuit in the Calendar partition datasheet, section 6.2, and
+the Top level micro-architecture, section 2.5. Should R stand still for
+2^15 - 1,024 cycles, it runs on, and once the lag reaches 3S - 17 (1,519
+cycles) the walk time moves on by S without a change of bucket or of any
+release decision.
 
 An insert is written three cycles after ``ins_valid`` is visible. The walk
 issues a LINK read in each cycle, and the cell it returns is the next read
@@ -669,9 +680,11 @@ room between clamp and stall                               40       \-
 clamp of T                                                 S - 80   432
 =========================================================  =======  =======
 
-No cell is filed more than S - 16 after the walk time as seen at the insert,
-and the walk only moves forward before the write, so every filed time stays
-16 buckets short of the walk bucket of the next revolution. The scan stops at
+No cell is filed more than S - 16 after the walk time, because the hub
+merges only cells that file inside the window, and the window that it
+uses is at most three cycles old while the walk only moves forward. Every
+filed time therefore stays 16 buckets short of the walk bucket of the next
+revolution. The scan stops at
 the same distance. This bound no longer rests on the hub's two cycles of
 merges after ``ins_stall`` (Partition interfaces and cycle rules, section 3),
 because the reference time stands still while the merge is stalled, and a
@@ -689,8 +702,9 @@ bucket of more than one cell at the clamp, and the merge rate fell to 0.05
 cells per cycle (DR-18).
 
 In a long output hold the reference time stands still, so the lag stays
-near the stall point. Only after 2^14 cycles does the reference time run on,
-so that no signed difference wraps, and once the lag then reaches 3S - 17
+near the stall point. Only once ``time_now`` less the offset lies 2^15 -
+1,024 cycles ahead of it does the reference time run on, so that no stamp
+compared with the window wraps, and once the lag then reaches 3S - 17
 (1,519 cycles) the walk time moves on by S, when every bucket is overdue by
 at least S + T. The merge is still stalled after the move, and every cell
 filed before it has left before the merge resumes, because 1,519 is above
@@ -760,9 +774,10 @@ The models fixed these rules of the specification:
 The self-checking testbench ``rsq_tb`` drives ``rsq_top`` at its ports
 against the reference model ``model/rsq_model.py``. Its twelve runs are
 workload, reset_core, reset_axi, threshold, limits, errors, registers,
-latency, buffer_full, packet_fifo, buckets and backpressure. All but
-backpressure pass on the RTL, which sends packets out of order after long
-output holds at full load (Verification plan, sections 2 and 4). The workload run measured
+latency, buffer_full, packet_fifo, buckets and backpressure. All twelve
+pass on the RTL, the backpressure run with its output holds of 1,000 to
+20,000 cycles at full load included (Verification plan, sections 2 and 4).
+The workload run measured
 1.0000 cells in and 0.9962 cells out per cycle against the required 0.995.
 Sign-off is the installed ``signoff`` command, with one configuration per
 level. The project's own scripts cover flat timing, the scan shift and

@@ -52,7 +52,8 @@ in cycle n + 1. The cycles around one decision are given in this table.
 Cycle  Event
 =====  ==============================================================================
 n - 1  ``deq_ann_valid`` and ``deq_ann_bank`` visible, loaded into the announce register
-n      decision from ``rx_valid``, ``ins_stall``, the queue heads and the announce register
+n      decision from ``rx_valid``, ``ins_stall``, ``head_fit`` (section 2.5), the queue heads
+       and the announce register
 n + 1  ``rx_take``, ``wr_en``, ``wr_slot``, ``wr_data``, ``fs_credit`` and ``ins_*`` visible
 n + 1  ``rd_en`` of the read announced in cycle n - 1 visible at its bank
 n + 2  bank SRAM write at the end of the cycle, receive queue popped
@@ -66,10 +67,10 @@ is eligible and at least one bank is open. ``fs_credit`` is driven by the
 2.2 Plane choice
 ----------------
 
-A plane is eligible when ``rx_valid`` is high and it was not taken in cycle
-n - 1 or n - 2. Its ``rx_take`` register and a second register behind it mark
-those two cycles, because the old head is still shown until the pop is
-visible. Among the eligible planes the hub takes the first after the plane of
+A plane is eligible when ``rx_valid`` is high, it was not taken in cycle
+n - 1 or n - 2, and its head fits the calendar's window (section 2.5). Its
+``rx_take`` register and a second register behind it mark those two
+cycles, because the old head is still shown until the pop is visible. Among the eligible planes the hub takes the first after the plane of
 the last merge, in the order 0, 1, 2, 3. With every plane backlogged the
 planes are therefore taken in strict rotation.
 
@@ -94,7 +95,38 @@ in cycle n + 4. The queue never overflows, because the bank holds only as many
 credits as the queue has entries. An assertion in the queue checks both
 bounds.
 
-2.5 Write crossbar and error injection
+2.5 Calendar window
+-------------------
+
+A head fits when ``ins_open`` is high or its timestamp (bits 15:0 of
+``rx_data``) is not after ``ins_limit``, as a signed 16-bit difference. The
+four compares run from the bank and calendar registers, and their results
+are registered with ``ins_open`` (``head_fit``), so the plane choice reads
+one more flip-flop and no compare. The register holds only while the head
+stays: a plane whose head is popped at the end of the cycle (taken two
+decisions before) or whose queue is empty registers no fit from its
+compare. A new head is therefore eligible in its first cycle only while
+``ins_open`` was high, and otherwise one cycle later. Outside a long output
+hold ``ins_open`` is high, so the merge rate does not change. A head that
+waits at the window keeps its plane's credits, which stops that plane's
+sender.
+
+A synthesis of the hub alone with the flow's settings, timed at SS with an
+ideal clock and every input at time zero, gives a latest register input of
+490 ps before the window and 580 ps with it, against a 1,093 ps period. The
+same hub with the window logic but without ``head_fit`` in the eligibility
+gives 574 ps, so the decision itself grows by about 6 ps, and the rest is
+the mapping of the larger module.
+
+When all four planes show a head, none fits, no plane was taken in the two
+decisions before and ``ins_stall`` is low, the hub sets ``ins_far`` in the
+next cycle, with the earliest of the four stamps in ``ins_far_ts``. The
+earliest stamp comes from two levels of signed compares and is registered,
+so it stays off the decision path. The calendar answers with a new offset
+(Calendar partition datasheet, section 6.2), which moves the window so that
+the earliest head fits.
+
+2.6 Write crossbar and error injection
 --------------------------------------
 
 The coded cell of the chosen plane is selected by an AND-OR multiplexer and
@@ -363,7 +395,9 @@ Testbench       Checks
 rsq_hub_tb      no write to the announced read bank, plane take rules, data and
                 descriptor of every write, slot order and credits per bank,
                 ``ins_stall``, round-robin fairness, spread over banks, merge rate
-                with four planes at full rate, ECC_INJECT against a model
+                with four planes at full rate, ECC_INJECT against a model, no
+                head merged past the window, ``ins_far`` and ``ins_far_ts``
+                against a model, with four planes and with one
 rsq_regs_tb     reset values, byte strobes, WINDOW of zero, SLVERR, read-only
                 writes, one strobe per access, every counter and its source,
                 clear with an event in the same cycle, saturation, ECC_INJECT,
@@ -382,7 +416,7 @@ Figure                                           Required     Measured
 merges per cycle, four planes at full rate       0.995        1.0000
 merges per plane, all backlogged, 398 merges     within one   99 to 100
 dequeue visible to beat at ``pkt_data``          6 cycles     6
-cells flipped by ECC_INJECT writes               model        146
+cells flipped by ECC_INJECT writes               model        155
 ===============================================  ===========  ========
 
 The hub bench models the bank's free-slot answer as two cycles after

@@ -267,9 +267,10 @@ backpressure  P1: full load on all contexts with MARGIN at 600, so     DR-15, DR
               contexts at a time, TIMEOUT at 300 and a 1,700-cycle
               output hold that fills the buffer, with no eviction
               or timeout. P3: full load with the output held for
-              20,000 cycles, past the stand-still of the reference
-              time. P4: the output held for 1,000 and 2,000
-              cycles at full load, with no cell late or clamped.
+              20,000 cycles, longer than the first stand-still of
+              the reference time of 2^14 cycles. P4: the output
+              held for 1,000 and 2,000 cycles at full load, with
+              no cell late or clamped.
               In every phase each packet must leave whole and in
               order, and the planes stop stamping once 64 cells
               wait at them.
@@ -336,11 +337,9 @@ out the new T and the stream starts.
 4.1 Runs
 --------
 
-Eleven runs pass on the RTL with ``make bench``. The backpressure run fails
-in P3 and P4, where packets lose their order after the output holds
-(section 4.2), and the miss is listed in ``signoff/pending``. The length
-of each run is given in this table, in ``clk`` cycles as the run prints
-them.
+All twelve runs pass on the RTL with ``make bench`` and in the sign-off
+bench check. The length of each run is given in this table, in ``clk``
+cycles as the run prints them.
 
 ============  ========  ============  ========
 Run           Cycles    Run           Cycles
@@ -348,18 +347,16 @@ Run           Cycles    Run           Cycles
 workload      5,591     registers     1,941
 reset_core    5,765     latency       1,371
 reset_axi     2,753     buffer_full   4,835
-threshold     10,919    packet_fifo   983
+threshold     10,913    packet_fifo   983
 limits        10,399    buckets       24,319
-errors        1,635     backpressure  51,047
+errors        1,635     backpressure  50,851
 ============  ========  ============  ========
 
 In the backpressure run, P1 printed 1.0000 cells in and 0.9984 cells out
-per cycle with T at its clamp of 432, and LAG_STALL stayed at 0. In P3, 88
-cells were late, exactly the cells that waited at the planes through the
-20,000-cycle hold, 387 were clamped, and two packets left with their beats
-out of order. In P4, four packets left out of order and 111 cells were
-clamped, although the cells that waited keep their delays. Every cell was
-sent.
+per cycle with T at its clamp of 432, and LAG_STALL stayed at 0. In P3 none
+of the 88 cells that waited at the planes through the 20,000-cycle hold was
+late or clamped, and in P3 and P4 every packet left whole and in order.
+Every cell was sent.
 
 4.2 Directed cases of DR-14 to DR-18
 ------------------------------------
@@ -375,9 +372,8 @@ Finding    Run and stage       RTL before the changes                          R
 DR-14      errors E3 and E6    fail: ``pkt_err`` low after a hole (beats 16,   pass
                                19 and 40 to 45), and 24 and 34 such beats in
                                reset_core and reset_axi
-DR-15      backpressure P3     fail: 242 late and 699 clamped cells, packets   fail: P3 sends two packets out of
-           and P4              reordered, 17 never sent                        order, P4 four, and 111 cells of
-                                                                               P4 are clamped
+DR-15      backpressure P3     fail: 242 late and 699 clamped cells, packets   pass: LATE 0 and CLAMP 0 after the
+           and P4              reordered, 17 never sent                        holds, every packet in order
 DR-16      backpressure P2     fail: EVICT 1, TIMEOUT 4, 5 packets dropped     pass
 DR-17      buckets B2 to B7    pass                                            pass
 DR-18      backpressure P1     fail: no cell taken after the first 463, so     pass: 1.0000 in, 0.9984 out
@@ -387,15 +383,22 @@ reset      reset_core R3       pass, because the walk already waited for the   p
 =========  ==================  ==============================================  ==================================
 
 The DR-15 and DR-16 results before the changes are from the holds of P4
-and from P2, each run alone, because P1 stops that RTL first. Both DR-15
-failures lie where the interface datasheet keeps no order. In P4 the planes
-stop stamping while the output is held, and section 6.3 keeps the order
-only if the offset is set once before the calendar is empty again. In P3
-the reference time runs on after 2^14 cycles, the cells that waited are
-late, and section 6.2 lets a late cell leave out of order. The bench keeps
-the order of DR-15 as its check, so both stay listed. With seeds 2 to 5
-the backpressure run fails as well, with seed 2 already in the hold of P2,
-and the other eleven runs pass.
+and from P2, each run alone, because P1 stops that RTL first. With the
+reference time alone, P3 sent two packets and P4 four packets out of order,
+and P4 counted 111 clamped cells. The planes go on stamping for about 76
+cycles after the merge stalls, and the calendar then moved these cells by
+an offset of its own. With the merge window of the interface datasheet,
+section 6.3, they wait at the planes instead, and one offset, set from the
+earliest of four waiting heads, moves every cell stamped after the hold.
+
+The backpressure run passes with seeds 1 to 22. The cells stamped after
+a hold wait at the planes behind the drain of the calendar, and their
+delays come close to the 332 cycles that a MARGIN of 100 leaves below the
+clamp. Two earlier forms of the hub, which applied the window after the
+plane choice, each failed one seed on CLAMP in P4. With seed 2, 81 cells
+were merged within two WINDOW lengths of P3 cells with delays of up to 357
+cycles, and with seed 10, 460 cells followed P4 cells with delays of up to
+336 cycles.
 
 4.3 Coverage
 ------------
@@ -409,17 +412,17 @@ this table.
 Bench and RTL                                            Lines     Branches
 =======================================================  ========  ========
 eleven runs before section 4.2, RTL before its changes   97.6%     96.5%
-twelve runs without backpressure P3 and P4, RTL now      98.9%     98.3%
+twelve runs without backpressure P3 and P4, RTL then     98.9%     98.3%
 eleven runs with T7, no backpressure, commit 8912fc6     98.4%     97.6%
+twelve runs, merge window, sign-off coverage check       99.2%     98.5%
 =======================================================  ========  ========
 
-Nine points stay uncovered. The end of the stand-still of the reference
-time after 2^14 cycles and the move of the walk time by S (four points)
-are reached only by the 20,000-cycle hold of P3. The filing of a cell
-under the previous offset (two points) needs a second offset, which only
-a loaded hold sets. A timeout sweep that waits for the release slot, a
-lookup read corrected by the write of an empty bucket and a case default
-were not reached.
+Eight points stay uncovered. The end of the stand-still of the reference
+time after 2^15 - 1,024 cycles and the move of the walk time by S (four
+points) lie beyond every hold of the bench. A room time capped at the
+filing limit, a timeout sweep that waits for the release slot, a lookup
+read corrected by the write of an empty bucket and a case default were not
+reached.
 
 4.4 Checks shown to fail
 ------------------------
@@ -443,6 +446,16 @@ reference time catching up with no offset   threshold T7: THRESHOLD reads 173 af
 set (mutant 2)                              of 83 cycles, expected 90 to 106
 reference time never rejoining              threshold T7: THRESHOLD reads 97 once the
 ``time_now`` (mutant 107)                   calendar has drained, expected 173
+hub merging a head past the window          hub unit bench, window run: stamps merged
+                                            past ``ins_limit`` from cycle 7,567
+hub sending the first plane's stamp in      hub unit bench, window run: ``ins_far_ts``
+``ins_far_ts``                              differs from the model from cycle 7,584
+in-flight time taken from the later of two  calendar unit bench, in-flight run: the
+inserts (mutant 2)                          aliasing assertion of the walk fires
+model offset switch from the latest head,   model test of the offset switch fails in
+room of 9 after the newest cell, an offset  each case
+that may fall, or no filing at R less its
+delay
 ==========================================  =============================================
 
 5 Mutants
@@ -457,8 +470,9 @@ that the check's draw gives them.
 ======  ===========================================  ==========================
 Number  Change                                       Answer
 ======  ===========================================  ==========================
-2       bit 5 of ``offset`` inverted in the          caught by threshold T7
-        catch-up condition ``offset != '0``
+2       the signed compare of ``earlier`` inverted   caught by the calendar
+        in the in-flight time of the insert          unit bench only, see below
+        (``insert_first``)
 7       ``syndrome[2]`` held at 1 in the decoder's   out of reach, see below
         ``syndrome < 72`` (bank 2, word 0)
 9       bucket 425 (word 26, bit 9) never set by     caught by buckets
@@ -475,16 +489,23 @@ Number  Change                                       Answer
         held at 0 in the settle condition
 ======  ===========================================  ==========================
 
-Mutants 2 and 107 survived all runs but backpressure on the RTL with the
-reference time of the interface datasheet (section 6.3). With mutant 2 the
-reference time catches up with ``time_now`` after a stall in which no
-offset was set, so the cells merged after the stall keep their full delay
-and T does not fall. With mutant 107 it never rejoins ``time_now`` once the
-calendar has drained, so a later stream gets a smaller delay and T stays
-low. Threshold T7 checks both outcomes. With T7, the mutants check on a
-copy of the tree without the backpressure run caught 29 of 30 mutants over
-all modules and 18 of 20 in control logic, two being set aside by its
-rules, and left mutants 7, 91 and 94.
+Mutant 107 survived all runs but backpressure on the RTL with the first
+reference time of the interface datasheet (section 6.3). It never rejoins
+``time_now`` once the calendar has drained, so a later stream gets a
+smaller delay and T stays low, which threshold T7 checks. Before the merge
+window, number 2 of the draw was a bit of the offset in a catch-up rule
+that no longer exists, and T7 caught it as well.
+
+With the merge window and all twelve runs, the mutants check caught 28 of
+30 mutants over all modules and 18 of 20 in control logic, two (90 and 100)
+being set aside by its rules, and left mutants 2, 7, 91 and 94. Mutant 2
+makes the in-flight time the later of the inserts in the edge and classify
+stages, so the walk can move over the bucket of the earlier one. The walk
+needs a cell whose delay equals T, which only a MARGIN of zero brings close
+to the walk, and the top-level bench sends no such pair of cells back to
+back. The in-flight run of the calendar unit bench does, and the aliasing
+assertion in the walk fires there. The sign-off check reads only the
+top-level bench, so mutant 2 stays a survivor there.
 
 Mutant 7 does not change the decoder. Forcing bit 2 of a 7-bit syndrome to
 1 moves a value below 72 to at most 71 and leaves a value of 72 or more at

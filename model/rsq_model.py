@@ -18,6 +18,7 @@ FILE_LIMIT = BUCKETS - GUARD
 LAG_LIMIT = FILE_LIMIT - AHEAD - FREEZE
 T_LIMIT = LAG_LIMIT - SLACK
 QUIET = 16
+STAND_STILL = (1 << 15) - 1024
 BUFFER_CELLS = 1024
 PACKET_FIFO = 32
 COUNTER_MAX = 0xFFFF_FFFF
@@ -139,7 +140,6 @@ class Slice:
         self.walk = now
         self.reference = now
         self.offset = 0
-        self.previous_offset = 0
         self.newest = now
         self.stalled = 0
         self.quiet = 0
@@ -183,16 +183,33 @@ class Slice:
             return False
         return True
 
+    def stamp(self, cell):
+        """Unwrapped timestamp of a cell, taken as now when it is ahead."""
+        return self.now - max(0, signed16(self.now - cell.timestamp))
+
+    def fits(self, cell):
+        """True when the cell files at or before the filing limit, so the hub
+        may merge it. A cell that does not fit waits at the head of its plane."""
+        return self.stamp(cell) - self.offset <= self.walk + FILE_LIMIT
+
+    def switch(self, heads):
+        """New offset, asked for when every plane shows a head and none fits. The
+        earliest head is filed at R less its delay, or just after the newest filed
+        time if that is later, and every later cell takes the same offset."""
+        stamp = min(self.stamp(cell) for cell in heads)
+        limit = self.walk + FILE_LIMIT
+        room = self.walk if self.newest < self.walk else min(self.newest + 1, limit)
+        due = max(self.reference - (self.now - stamp), room)
+        self.offset = max(self.offset, stamp - due)
+
     def merge(self, cell):
-        """Merge one good cell now. False while the walk lag stalls the merge."""
-        if self.lagging():
+        """Merge one good cell now. False while the walk lag stalls the merge, or
+        while the cell files past the limit."""
+        if self.lagging() or not self.fits(cell):
             return False
-        age = signed16(self.now - cell.timestamp)
-        if age < 0:
+        if signed16(self.now - cell.timestamp) < 0:
             self.count("AHEAD")
-            age = 0
-        stamp = self.now - age
-        due = self.file_time(stamp)
+        due = self.stamp(cell) - self.offset
         delay = max(0, self.reference - due)
         self.d0 = max(self.d0, delay)
         if self.raw_threshold() > T_LIMIT:
@@ -213,37 +230,17 @@ class Slice:
         self.evict()
         return True
 
-    def file_time(self, stamp):
-        """Time under which a cell is filed: its stamp, or for a cell stamped after a
-        stall too far ahead of the walk, the stamp moved back by the current offset if
-        that files it between the walk and the limit, or else by the previous one."""
-        limit = self.walk + FILE_LIMIT
-        if stamp <= limit:
-            return stamp
-        moved = stamp - self.offset
-        if self.walk <= moved <= limit:
-            return moved
-        if stamp - self.previous_offset <= limit:
-            return stamp - self.previous_offset
-        if moved <= limit:
-            return moved
-        room = min(max(self.newest, self.walk) + AHEAD // 2 + 1, limit)
-        due = max(self.reference - (self.now - stamp), room)
-        self.previous_offset = self.offset
-        self.offset = stamp - due
-        return due
-
     # Time
 
     def step_reference(self):
         lag = self.reference - self.walk
         self.stalled = min(FREEZE, self.stalled + 1) if lag > LAG_LIMIT else 0
         frozen = self.stalled == FREEZE or self.reference >= self.walk + FILE_LIMIT
+        if self.now - self.offset - self.reference >= STAND_STILL:
+            frozen = False
         if not frozen:
-            catch_up = (self.offset and self.reference + 1 < self.now - self.offset
-                        and lag < LAG_LIMIT - 1)
-            self.reference += 2 if catch_up else 1
-        self.reference = min(self.reference, self.now)
+            self.reference += 1
+        self.reference = min(self.reference, self.now - self.offset)
 
     def settle(self):
         empty = not self.calendar and not self.late and not self.lagging()
@@ -252,7 +249,6 @@ class Slice:
             self.walk += self.now - self.reference
             self.reference = self.now
             self.offset = 0
-            self.previous_offset = 0
             self.newest = self.now
 
     def advance(self, until):

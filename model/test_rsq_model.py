@@ -145,23 +145,67 @@ def test_walk_lag_stalls_merge():
     assert model.counters["LAG_STALL"] == stalled
 
 
+@pytest.mark.parametrize("newest, offset", [(1440, 4990 - 1441), (1100, 4990 - 1390)])
+def test_offset_switch_files_earliest_head_next(newest, offset):
+    # R stands at 1400 with the walk at 1000, and four heads stamped 3,600
+    # cycles later wait past the limit. The earliest is filed just after the
+    # newest filed time, or at R less its delay if that is later.
+    model = Slice(now=5000, config=Config(margin=48))
+    model.walk = 1000
+    model.reference = 1400
+    model.newest = newest
+    heads = [Cell(1, True, False, stamp) for stamp in (4995, 4990, 4998, 4993)]
+    assert not any(model.fits(cell) for cell in heads)
+    model.switch(heads)
+    assert model.offset == offset
+    assert all(model.fits(cell) for cell in heads)
+    model.switch([Cell(1, True, False, 4000)])
+    assert model.offset == offset
+    for cell in heads:
+        assert model.merge(cell)
+    assert [entry[0] for entry in model.calendar] == sorted(stamp - offset for stamp in (4995, 4990, 4998, 4993))
+    assert model.calendar[0][0] == max(newest + 1, 1390)
+
+
+def merge_planes(model, queues, time, turn):
+    """One merge decision of the hub: the first plane from turn whose arrived head
+    fits, or an offset request when every plane shows a head and none fits.
+    Returns the plane that has the turn next."""
+    if model.lagging():
+        return turn
+    for k in range(4):
+        plane = (turn + k) % 4
+        queue = queues[plane]
+        if queue and queue[0][0] <= time and model.merge(queue[0][1]):
+            queue.pop(0)
+            return (plane + 1) % 4
+    heads = [queue[0][1] for queue in queues if queue and queue[0][0] <= time]
+    if len(heads) == 4:
+        model.switch(heads)
+    return turn
+
+
 @pytest.mark.parametrize("pool", [None, 64])
-@pytest.mark.parametrize("holds", [[(1000, 2500)], [(1000, 2000), (2800, 3800)]])
+@pytest.mark.parametrize("holds", [[(1000, 2500)], [(1000, 2000), (2800, 3800)], [(1000, 21000)]])
 def test_output_hold_longer_than_calendar_keeps_order(pool, holds):
     # Four planes with their own delays, one cell stamped a cycle, packets of
     # four cells over eight contexts. With a pool, stamping stops while 64
     # cells wait, as when the planes are backpressured. The second case holds
-    # the output twice before the calendar is empty again.
+    # the output twice before the calendar is empty again, and the third
+    # outlasts 2^14 cycles.
     model = Slice(now=0, config=Config(margin=48))
     delays = [0, 12, 24, 36]
     queues = [[] for _ in range(4)]
     expected = {ctx: [] for ctx in range(8)}
     ident = 0
     turn = 0
-    for time in range(1, 6000):
+    stop = holds[-1][1] + 700
+    for time in range(1, stop + 25000):
+        if time > stop + 1500 and not any(queues):
+            break
         model.held = any(start <= time < end for start, end in holds)
         waiting = sum(len(queue) for queue in queues)
-        if (time < 4500 or ident % 32) and (pool is None or waiting < pool):
+        if (time < stop or ident % 32) and (pool is None or waiting < pool):
             ctx = ident % 8
             index = (ident // 8) % 4
             if index == 0:
@@ -171,14 +215,8 @@ def test_output_hold_longer_than_calendar_keeps_order(pool, holds):
             queues[ident % 4].append((time + delays[ident % 4], cell))
             ident += 1
         model.advance(time)
-        for k in range(4):
-            queue = queues[(turn + k) % 4]
-            if queue and queue[0][0] <= time:
-                if model.merge(queue[0][1]):
-                    queue.pop(0)
-                    turn = (turn + k + 1) % 4
-                break
-    model.advance(8000)
+        turn = merge_planes(model, queues, time, turn)
+    model.advance(model.now + 2000)
     assert model.counters["LAG_STALL"] > 0
     assert model.counters["LATE"] == 0
     for ctx in range(8):

@@ -16,6 +16,10 @@ module rsq_cal
   input  logic        ins_sop,
   input  logic        ins_eop,
   output logic        ins_stall,
+  output logic [15:0] ins_limit,
+  output logic        ins_open,
+  input  logic        ins_far,
+  input  logic [15:0] ins_far_ts,
   output logic        deq_ann_valid,
   output logic [1:0]  deq_ann_bank,
   output logic        deq_valid,
@@ -65,6 +69,8 @@ module rsq_cal
   logic [9:0]  ins_cell_q;
   logic [15:0] ins_ts_q;
   logic [9:0]  ins_desc_q;
+  logic        ins_far_q;
+  logic [15:0] ins_far_ts_q;
   logic        deq_credit_q;
   logic [15:0] cfg_margin_q;
   logic [15:0] cfg_window_q;
@@ -75,9 +81,11 @@ module rsq_cal
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       ins_valid_q  <= 1'b0;
+      ins_far_q    <= 1'b0;
       deq_credit_q <= 1'b0;
     end else begin
       ins_valid_q  <= ins_valid;
+      ins_far_q    <= ins_far;
       deq_credit_q <= deq_credit;
     end
   end
@@ -87,6 +95,7 @@ module rsq_cal
     ins_cell_q       <= ins_cell;
     ins_ts_q         <= ins_ts;
     ins_desc_q       <= {ins_ctx, ins_sop, ins_eop};
+    ins_far_ts_q     <= ins_far_ts;
     cfg_margin_q     <= cfg_margin;
     cfg_window_q     <= cfg_window;
     cfg_reserve_q    <= cfg_reserve;
@@ -110,6 +119,8 @@ module rsq_cal
   logic        ahead;
   logic        late;
   logic        lag_high;
+  logic [15:0] window_limit;
+  logic        window_open;
 
   rsq_cal_threshold u_threshold (
     .clk          (clk),
@@ -128,6 +139,10 @@ module rsq_cal
     .scan_en       (scan_en),
     .time_now      (time_q),
     .threshold     (threshold),
+    .far_valid     (ins_far_q),
+    .far_ts        (ins_far_ts_q),
+    .window_limit  (window_limit),
+    .window_open   (window_open),
     .insert_valid  (ins_valid_q),
     .insert_cell   (ins_cell_q),
     .insert_ts     (ins_ts_q),
@@ -289,8 +304,13 @@ module rsq_cal
   end
 
   always_ff @(posedge clk) begin
+    ins_limit <= window_limit;
+  end
+
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       ins_stall      <= 1'b0;
+      ins_open       <= 1'b0;
       ev_late        <= 1'b0;
       ev_ahead       <= 1'b0;
       ev_clamp       <= 1'b0;
@@ -305,6 +325,7 @@ module rsq_cal
       stat_low_free  <= 1'b0;
     end else begin
       ins_stall      <= lag_high;
+      ins_open       <= window_open;
       ev_late        <= late;
       ev_ahead       <= ahead;
       ev_clamp       <= clamp;

@@ -13,6 +13,10 @@ module rsq_cal_walk
   input  logic        scan_en,
   input  logic [15:0] time_now,
   input  logic [15:0] threshold,
+  input  logic        far_valid,
+  input  logic [15:0] far_ts,
+  output logic [15:0] window_limit,
+  output logic        window_open,
   input  logic        insert_valid,
   input  logic [9:0]  insert_cell,
   input  logic [15:0] insert_ts,
@@ -32,7 +36,7 @@ module rsq_cal_walk
   localparam logic [15:0] LAG_LIMIT  = 16'(CAL_LAG_LIMIT);
   localparam logic [15:0] FILE_LIMIT = 16'(CAL_BUCKETS - CAL_GUARD);
   localparam logic [3:0]  FREEZE     = 4'(CAL_FREEZE);
-  localparam logic [15:0] ROOM       = 16'(CAL_AHEAD / 2);
+  localparam logic [15:0] OPEN_LEAD  = 16'd8;
   localparam logic [15:0] RETIME_LAG = 16'(3 * CAL_BUCKETS - CAL_GUARD - 1);
   localparam logic [15:0] REVOLUTION = 16'(CAL_BUCKETS);
 
@@ -108,7 +112,6 @@ module rsq_cal_walk
 
   logic [15:0]      reference;
   logic [15:0]      offset;
-  logic [15:0]      previous_offset;
   logic             reference_high;
 
   assign walk_bucket = walk_time[WIDTH-1:0];
@@ -117,82 +120,19 @@ module rsq_cal_walk
   // Insert, input stage
   // ==========================================================================
 
-  // A cell that would be filed more than S - 16 after the walk was stamped
-  // after a long stall in which the planes stopped stamping. It is moved back
-  // by the current offset if that files it between the walk and the limit,
-  // or else by the previous offset, so that the cells stamped before a later
-  // stall keep their own offset. A cell that the current offset leaves past
-  // the limit starts a new offset. It is filed at the reference time less
-  // its delay against time_now, so that the cells after it line up with the
-  // reference time, or ROOM after the newest cell filed if that is later,
-  // which keeps it after the cells stamped before the stall and leaves room
-  // for cells stamped before it on slower planes. Every candidate time takes
-  // one adder from registers and the inputs. The limit and the restart time
-  // are registered one cycle old, which only files a cell earlier, and an
-  // offset set in the classify stage is bypassed to the cell behind it.
+  // Every cell is filed under its timestamp less the current offset. The
+  // hub merges a cell only when that time lies at or before the filing
+  // limit (ins_limit and ins_open), so no limit check is made here.
   logic        early;
-  logic [15:0] stamp;
-  logic [15:0] stamp_room;
-  logic        far;
-  logic [15:0] previous_now;
-  logic [15:0] offset_now;
-  logic [15:0] earlier_moved;
-  logic [15:0] earlier_room;
-  logic        earlier_fits;
-  logic [15:0] moved;
-  logic [15:0] moved_room;
-  logic        moved_fits;
-  logic        moved_behind;
-  logic        excess;
+  logic [15:0] moved_now;
+  logic [15:0] moved_ts;
   logic [15:0] file_limit;
-  logic [15:0] restart_time;
-  logic [15:0] room_time;
-  logic [15:0] behind_before;
-  logic [15:0] restart_offset;
   logic [15:0] insert_time;
 
-  logic        s1_excess;
-  logic [15:0] s1_offset;
-
-  assign previous_now = s1_excess ? offset : previous_offset;
-  assign offset_now   = s1_excess ? s1_offset : offset;
-
-  assign early          = earlier(time_now, insert_ts);
-  assign stamp          = early ? time_now : insert_ts;
-  assign stamp_room     = early ? (time_now - file_limit) : (insert_ts - file_limit);
-  assign far            = !stamp_room[15] && (stamp_room != '0);
-  assign earlier_moved  = early ? (time_now - previous_now) : (insert_ts - previous_now);
-  assign earlier_room   = earlier_moved - file_limit;
-  assign earlier_fits   = earlier_room[15] || (earlier_room == '0);
-  assign moved          = early ? (time_now - offset_now) : (insert_ts - offset_now);
-  assign moved_room     = moved - file_limit;
-  assign moved_fits     = moved_room[15] || (moved_room == '0);
-  assign moved_behind   = earlier(moved_room, 16'd0 - FILE_LIMIT);
-  assign excess         = far && !moved_fits;
-  // The offset that files the cell at the reference time less its delay is
-  // time_now less the reference time, registered one cycle old
-  logic [15:0] real_time;
-  logic        real_later;
-  logic [15:0] room_offset;
-
-  assign real_time      = early ? reference : (insert_ts - behind_before);
-  assign real_later     = earlier(room_time, real_time);
-  assign restart_time   = real_later ? real_time : room_time;
-  assign room_offset    = early ? (time_now - room_time) : (insert_ts - room_time);
-  assign restart_offset = real_later ? behind_before : room_offset;
-
-  always_comb begin
-    if (!far)
-      insert_time = stamp;
-    else if (moved_fits && !moved_behind)
-      insert_time = moved;
-    else if (earlier_fits)
-      insert_time = earlier_moved;
-    else if (moved_fits)
-      insert_time = moved;
-    else
-      insert_time = restart_time;
-  end
+  assign early       = earlier(time_now, insert_ts);
+  assign moved_now   = time_now - offset;
+  assign moved_ts    = insert_ts - offset;
+  assign insert_time = early ? moved_now : moved_ts;
 
   assign ahead        = insert_valid && early;
 
@@ -239,31 +179,11 @@ module rsq_cal_walk
     end
   end
 
-  // Each filing candidate is compared with the classify stage on its own,
-  // so that the compare does not wait for the choice of the candidate
-  logic stamp_first;
-  logic earlier_first;
-  logic moved_first;
-  logic restart_first;
+  // Both filing candidates are compared with the classify stage on their
+  // own, so that the compare does not wait for the choice
   logic insert_first;
 
-  assign stamp_first   = early ? earlier(time_now, s1_time) : earlier(insert_ts, s1_time);
-  assign earlier_first = earlier(earlier_moved, s1_time);
-  assign moved_first   = earlier(moved, s1_time);
-  assign restart_first = earlier(restart_time, s1_time);
-
-  always_comb begin
-    if (!far)
-      insert_first = stamp_first;
-    else if (moved_fits && !moved_behind)
-      insert_first = moved_first;
-    else if (earlier_fits)
-      insert_first = earlier_first;
-    else if (moved_fits)
-      insert_first = moved_first;
-    else
-      insert_first = restart_first;
-  end
+  assign insert_first = early ? earlier(moved_now, s1_time) : earlier(moved_ts, s1_time);
 
   always_ff @(posedge clk) begin
     if (insert_valid && (!s1_valid || insert_first))
@@ -816,15 +736,13 @@ module rsq_cal_walk
   // ==========================================================================
 
   // The reference time stops once the merge has been stalled for walk lag
-  // for FREEZE cycles, and for at most 2^14 cycles, so that no difference
-  // wraps. It follows a cell filed ahead of it, taken from the classify
-  // stage. With moved cells it also catches up with time_now less the
-  // offset, by one extra cycle in each cycle in which the lag is below its
-  // limit, because the planes that stamp those cells do not stamp while the
-  // merge is stalled. It never passes time_now or the filing limit. Once the
-  // calendar has been empty for 16 cycles it rejoins time_now, and the walk
-  // and scan times move with it.
+  // for FREEZE cycles. It follows a cell filed ahead of it, taken from the
+  // classify stage, and never passes time_now less the offset or the filing
+  // limit. Once the calendar has been empty for 16 cycles it rejoins
+  // time_now, the offset is cleared, and the walk and scan times move with
+  // it.
   logic [15:0] behind;
+  logic [5:0]  drift;
   logic [10:0] held;
   logic [3:0]  stalled;
   logic [4:0]  quiet;
@@ -832,7 +750,6 @@ module rsq_cal_walk
   logic        settle;
   logic        follow_cell;
   logic [15:0] follow_time;
-  logic        catch_up;
   logic [15:0] reference_next;
   logic [15:0] newest;
 
@@ -858,8 +775,11 @@ module rsq_cal_walk
 
   assign settle = quiet[4] && !walking && !pre_valid && !lookup_valid && (behind != '0) && !retime;
 
+  // The stand-still ends once R lies 2^15 - 1,024 behind time_now less the
+  // offset, so that a stamp taken against the window never wraps. The drift
+  // is registered, one cycle old.
   always_comb begin
-    if (!behind[15] && behind[14])
+    if (drift == 6'b011111)
       frozen = 1'b0;
     else if (!earlier(reference, file_limit))
       frozen = 1'b1;
@@ -867,13 +787,10 @@ module rsq_cal_walk
       frozen = (stalled == FREEZE);
   end
 
-  // The followed time never passes time_now. The catch-up decision is
-  // registered, one cycle old, which at most lets the reference time run one
-  // cycle past time_now less the offset.
   logic [15:0] time_next;
   logic [15:0] step_time;
 
-  assign time_next   = time_now + 16'd1;
+  assign time_next = time_now + 16'd1;
   always_comb begin
     if (earlier(s1_time, file_limit) && !earlier(time_next, s1_time))
       follow_time = s1_time;
@@ -882,7 +799,7 @@ module rsq_cal_walk
     else
       follow_time = time_next;
   end
-  assign step_time   = reference + (catch_up ? 16'd2 : 16'd1);
+  assign step_time   = reference + 16'd1;
   assign follow_cell = s1_valid && earlier(step_time, follow_time);
 
   always_comb begin
@@ -894,46 +811,72 @@ module rsq_cal_walk
       reference_next = step_time;
   end
 
+  // Offset switch
+  // The hub asks for a new offset when every plane shows a head that files
+  // past the limit. Its earliest stamp is filed at R less its delay, or
+  // just after the newest filed time if that is later, and every cell after
+  // it takes the same offset. An insert anywhere in the three stages cancels
+  // the switch, because the newest filed time would be stale, and the hub
+  // asks again.
+  logic        switch_cancel;
+  logic        switch_load;
+  logic [15:0] switch_stamp;
+  logic [15:0] switch_real;
+  logic        switch_ready;
+  logic [15:0] switch_offset;
+  logic [15:0] room_time;
+
+  assign switch_cancel = settle || retime || insert_valid || s1_valid || s2_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reference       <= time_now + 16'd1;
-      offset          <= '0;
-      previous_offset <= '0;
-      newest          <= time_now;
-      s1_excess       <= 1'b0;
-      catch_up        <= 1'b0;
+      switch_load  <= 1'b0;
+      switch_ready <= 1'b0;
+    end else begin
+      switch_load  <= far_valid && !switch_cancel;
+      switch_ready <= switch_load && !switch_cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    switch_stamp  <= earlier(time_now, far_ts) ? time_now : far_ts;
+    switch_real   <= earlier(time_now, far_ts) ? reference : (far_ts - behind);
+    switch_offset <= switch_stamp - (earlier(room_time, switch_real) ? switch_real : room_time);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reference <= time_now + 16'd1;
+      offset    <= '0;
+      newest    <= time_now;
+      drift     <= '0;
     end else if (settle) begin
-      reference       <= time_now + 16'd1;
-      offset          <= '0;
-      previous_offset <= '0;
-      newest          <= time_now;
-      s1_excess       <= 1'b0;
-      catch_up        <= 1'b0;
+      reference <= time_now + 16'd1;
+      offset    <= '0;
+      newest    <= time_now;
+      drift     <= '0;
     end else begin
       reference <= reference_next;
-      catch_up  <= (offset != '0) && earlier(reference + 16'd1, time_now - offset)
-                && (lag < LAG_LIMIT - 16'd1);
-      s1_excess <= insert_valid && excess;
-      if (s1_excess) begin
-        offset          <= s1_offset;
-        previous_offset <= offset;
-      end
+      drift     <= 6'((behind - offset) >> 10);
+      if (switch_ready && !switch_cancel && earlier(offset, switch_offset))
+        offset <= switch_offset;
       if (s1_valid && earlier(newest, s1_time))
         newest <= s1_time;
     end
   end
 
-  // Filing limit and restart time, one cycle old
+  // Filing limit, room after the newest cell and merge window, one cycle old.
+  // The window only moves forward, and the hub may use it two cycles late.
   always_ff @(posedge clk) begin
-    s1_offset     <= restart_offset;
-    file_limit    <= walk_time + FILE_LIMIT;
-    behind_before <= behind;
-    if (earlier(walk_time + FILE_LIMIT - ROOM - 16'd1, newest))
-      room_time <= walk_time + FILE_LIMIT;
-    else if (earlier(newest, walk_time))
-      room_time <= walk_time + ROOM + 16'd1;
+    file_limit <= walk_time + FILE_LIMIT;
+    if (earlier(newest, walk_time))
+      room_time <= walk_time;
+    else if (earlier(newest, walk_time + FILE_LIMIT))
+      room_time <= newest + 16'd1;
     else
-      room_time <= newest + ROOM + 16'd1;
+      room_time <= walk_time + FILE_LIMIT;
+    window_limit <= file_limit + offset;
+    window_open  <= !earlier(window_limit, time_now + OPEN_LEAD);
   end
 
   // ==========================================================================

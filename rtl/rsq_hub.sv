@@ -27,6 +27,10 @@ module rsq_hub
 
   // Calendar
   input  logic                             ins_stall,
+  input  logic [15:0]                      ins_limit,
+  input  logic                             ins_open,
+  output logic                             ins_far,
+  output logic [15:0]                      ins_far_ts,
   input  logic                             deq_ann_valid,
   input  logic [1:0]                       deq_ann_bank,
   output logic                             ins_valid,
@@ -49,14 +53,16 @@ module rsq_hub
   // ==========================================================================
 
   // A plane taken in one of the two decisions before still shows its old
-  // head, so it must sit out until the pop is visible.
+  // head, so it must sit out until the pop is visible. A head must also fit
+  // the calendar's window.
   logic [PLANES-1:0] take_before;
+  logic [PLANES-1:0] head_fit;
   logic [PLANES-1:0] plane_eligible;
   logic [PLANES-1:0] plane_grant;
   logic [1:0]        plane_last;
   logic              plane_found;
 
-  assign plane_eligible = rx_valid & ~rx_take & ~take_before;
+  assign plane_eligible = rx_valid & ~rx_take & ~take_before & head_fit;
 
   always_comb begin
     plane_grant = '0;
@@ -114,6 +120,63 @@ module rsq_hub
         bank_found = 1'b1;
       end
     end
+  end
+
+  // ==========================================================================
+  // Calendar window
+  // ==========================================================================
+
+  // A head fits when its stamp files at or before the calendar's limit, or
+  // when every stamp does. Both tests are registered for each plane and used
+  // in the next cycle, while the head has not changed, so the plane choice
+  // reads only flip-flops. A head that has just arrived waits one cycle for
+  // its compare unless ins_open was set, which costs nothing outside the
+  // holds of the output. The window is then one cycle older, which only
+  // holds a head back, because it never moves back, and ins_open leads the
+  // filing by enough cycles to cover the extra one.
+  logic [PLANES-1:0][15:0] head_ts;
+  logic [PLANES-1:0]       head_below;
+  logic [PLANES-1:0]       head_fits;
+
+  for (genvar p = 0; p < PLANES; p++) begin : g_fit
+    assign head_ts[p]    = rx_data[p][HDR_TS_LSB +: 16];
+    assign head_below[p] = !($signed(ins_limit - head_ts[p]) < 16'sd0);
+    assign head_fits[p]  = ins_open || head_below[p];
+  end
+
+  // A head popped at the end of this cycle is the plane taken two decisions
+  // before, and an empty queue shows no head to compare.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      head_fit <= '0;
+    else
+      head_fit <= (rx_valid & ~take_before & head_below) | {PLANES{ins_open}};
+  end
+
+  // When every plane shows a head and none fits, the calendar is asked for
+  // a new offset that files the earliest of them next. The heads are current
+  // because no plane was taken in the two decisions before.
+  logic [15:0] early_ts [2];
+  logic [15:0] earliest_ts;
+  logic        all_far;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++)
+      early_ts[k] = ($signed(head_ts[2*k+1] - head_ts[2*k]) < 16'sd0) ? head_ts[2*k+1] : head_ts[2*k];
+    earliest_ts = ($signed(early_ts[1] - early_ts[0]) < 16'sd0) ? early_ts[1] : early_ts[0];
+  end
+
+  assign all_far = (&rx_valid) && (rx_take == '0) && (take_before == '0) && (head_fits == '0) && !ins_stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ins_far <= 1'b0;
+    else
+      ins_far <= all_far;
+  end
+
+  always_ff @(posedge clk) begin
+    ins_far_ts <= earliest_ts;
   end
 
   // ==========================================================================

@@ -250,6 +250,10 @@ module rsq_top
   logic                    ins_sop;
   logic                    ins_eop;
   logic                    ins_stall;
+  logic [15:0]             ins_limit;
+  logic                    ins_open;
+  logic                    ins_far;
+  logic [15:0]             ins_far_ts;
   logic                    deq_ann_valid;
   logic [1:0]              deq_ann_bank;
   logic                    deq_valid;
@@ -287,6 +291,10 @@ module rsq_top
     .ins_sop        (ins_sop),
     .ins_eop        (ins_eop),
     .ins_stall      (ins_stall),
+    .ins_limit      (ins_limit),
+    .ins_open       (ins_open),
+    .ins_far        (ins_far),
+    .ins_far_ts     (ins_far_ts),
     .deq_ann_valid  (deq_ann_valid),
     .deq_ann_bank   (deq_ann_bank),
     .deq_valid      (deq_valid),
@@ -341,6 +349,10 @@ module rsq_top
     .fs_slot       (fs_slot),
     .fs_credit     (fs_credit),
     .ins_stall     (ins_stall),
+    .ins_limit     (ins_limit),
+    .ins_open      (ins_open),
+    .ins_far       (ins_far),
+    .ins_far_ts    (ins_far_ts),
     .deq_ann_valid (deq_ann_valid),
     .deq_ann_bank  (deq_ann_bank),
     .ins_valid     (ins_valid),

@@ -72,8 +72,8 @@ from placement only. The endpoint count of run 23 was not taken.
 5 Order after long holds
 ========================
 
-The backpressure run of the testbench still reorders cells after its long
-output holds (DR-15, open in part). A traced run of it gave the cause. In
+The backpressure run of the testbench reordered cells after its long
+output holds (DR-15). A traced run of it gave the cause. In
 the first 1,000-cycle hold the merge stalled at a walk lag of 475, and the
 planes went on stamping for 76 cycles after the stall while their queues
 refilled to 64 cells. When the merge resumed, the oldest waiting stamps lay
@@ -98,3 +98,84 @@ the hub), or the specification bounds how long a plane may stamp after its
 credits stop, and the stall point leaves that much room. Order across a
 hold of 2^16 - S cycles or more needs information beyond the 16-bit stamp
 in either case.
+
+6 Merge window
+==============
+
+The first of those two changes was made. The calendar sends the hub its
+filing limit in stamp time (``ins_limit``, with ``ins_open`` when every
+stamp fits), and the hub merges only a head that files inside it. The
+cells stamped after the stall wait at the heads of their receive queues
+until the walk has moved on. When all four planes show a head past the
+window, the hub sends the earliest stamp (``ins_far``), and the calendar
+sets one new offset that files it at R less its delay, or just after the
+newest filed cell. The current and previous offsets, the offset taken at
+the edge stage and the catch-up of R were removed, and R now stands still
+for up to 2^15 - 1,024 cycles. The results on the same testbench, seed 1,
+are given in this table.
+
+==========================  ============================  ============================
+Run                         Before                        After
+==========================  ============================  ============================
+backpressure P3             88 late, 387 clamped, 2       0 late, 0 clamped, in order
+                            packets out of order
+backpressure P4             4 packets out of order, 111   in order, none clamped
+                            clamped
+backpressure, seeds 1-22    not run                       22 of 22 pass
+calendar unit, 30 seeds     29 pass (as recorded)         30 pass
+rsq_cal synthesis cells     25,814 (5,398 flip-flops)     25,211 (5,455 flip-flops)
+rsq_top synthesis cells     23,842 (9,646 flip-flops)     24,216 (9,667 flip-flops)
+==========================  ============================  ============================
+
+The margin to the clamp is small after a hold. The cells stamped after it
+wait at the planes behind the drain of the calendar, and two earlier forms
+of the hub, which applied the window after the plane choice, failed seed 2
+and seed 10 on CLAMP in P4, with delays of up to 357 and 336 cycles
+against R, where a MARGIN of 100 leaves 332. The testbench lines of seed 1
+before and after were these.
+
+::
+
+    before  backpressure P3: 88 late and 387 clamped cells, 88 waited at the planes
+    before  ERROR cycle 51047: backpressure: CLAMP reads 17649, expected 17538
+    after   backpressure P3: 0 late and 0 clamped cells, 88 waited at the planes
+    after   BENCH PASS
+
+The sign-off run of lock, design, bench, coverage and mutants on the
+changed tree passed every check: all twelve runs, 99.2% of lines and 98.5%
+of branches, and 28 of 30 mutants with 18 of 20 in control logic. Its
+survivors are mutants 2, 7, 91 and 94 (Verification plan, section 5).
+
+The protocol models, which leave the reference time out, were not changed.
+
+The partition was placed before and after the change with the same flow,
+at 1.136 ns, three threads and the constraints of the functional mode, in
+which the new ports take the budgets of the other insert ports. After the
+change only four scan outputs fail, on the wire from the last flip-flop of
+a chain to the port, and the loops keep their budget. Before it, two scan
+outputs and the TAIL read address failed, the last by 2.1 ps. The placed
+figures are given in this table.
+
+====================  ========  ========  =======  =========  ==========  ======
+RTL                   WNS (ps)  TNS (ps)  Hold     LINK (ps)  PLINK (ps)  Cells
+====================  ========  ========  =======  =========  ==========  ======
+before the change     -5.3      -11.8     +9.5     673.9      613.9       25,435
+merge window          -33.3     -56.3     +10.9    672.9      627.9       24,456
+====================  ========  ========  =======  =========  ==========  ======
+
+::
+
+    worst slack max -33.33
+    tns max -56.28
+    LINK  loop 672.9 ps (arrival 622.9 ps, setup 50.0 ps), budget 700 ps
+    PLINK loop 627.9 ps (arrival 577.9 ps, setup 50.0 ps), budget 700 ps
+
+The worst of the four, ``scan_out[6]``, misses by 33.3 ps, within the
+placement target of -57 ps. The top level was not placed. The hub
+registers its head compares, so the plane choice reads one more flip-flop.
+A synthesis of the hub alone, timed at SS with an ideal clock and inputs
+at time zero, gives a latest register input of 490 ps before and 580 ps
+after, and 574 ps with the window logic present but kept out of the plane
+choice, so most of the rise comes from the mapping of the larger module.
+The three switch stages of the calendar load from registers and feed
+neither the LINK nor the PLINK loop.

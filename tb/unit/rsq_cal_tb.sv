@@ -23,6 +23,10 @@ module rsq_cal_tb;
   logic        ins_sop;
   logic        ins_eop;
   logic        ins_stall;
+  logic [15:0] ins_limit;
+  logic        ins_open;
+  logic        ins_far;
+  logic [15:0] ins_far_ts;
   logic        deq_ann_valid;
   logic [1:0]  deq_ann_bank;
   logic        deq_valid;
@@ -61,6 +65,10 @@ module rsq_cal_tb;
     .ins_sop        (ins_sop),
     .ins_eop        (ins_eop),
     .ins_stall      (ins_stall),
+    .ins_limit      (ins_limit),
+    .ins_open       (ins_open),
+    .ins_far        (ins_far),
+    .ins_far_ts     (ins_far_ts),
     .deq_ann_valid  (deq_ann_valid),
     .deq_ann_bank   (deq_ann_bank),
     .deq_valid      (deq_valid),
@@ -338,23 +346,47 @@ module rsq_cal_tb;
     inserts++;
   endtask
 
-  // one merge per cycle, none while the partition stalls
+  // A cell is merged only when it files inside the window, as in the hub
+  function automatic bit fits(input int ts);
+    return ins_open || ($signed(ins_limit - 16'(ts)) >= 16'sd0);
+  endfunction
+
+  // When every plane shows a head and none fits, the earliest head asks for
+  // a new offset, after two cycles without a merge. One merge per cycle, none
+  // while the partition stalls.
+  int merged_before;
+
   always @(posedge clk) begin
+    bit all_far;
+    int earliest;
+    all_far  = rst_n && plane_mode && !ins_stall && merged_before == 0;
+    earliest = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (plane_queue[p].size() == 0 || plane_queue[p][0].arrive > now() || fits(plane_queue[p][0].ts))
+        all_far = 1'b0;
+      else if (p == 0 || $signed(16'(plane_queue[p][0].ts) - 16'(earliest)) < 16'sd0)
+        earliest = plane_queue[p][0].ts;
+    end
+    ins_far    <= all_far;
+    ins_far_ts <= 16'(earliest);
+
     ins_valid <= 1'b0;
+    merged_before = (merged_before > 0) ? merged_before - 1 : 0;
     if (rst_n && !ins_stall && free_ids.size() > 0 && plane_mode) begin
       for (int k = 0; k < 4; k++) begin
         int p;
         p = (plane_next + k) % 4;
-        if (plane_queue[p].size() > 0 && plane_queue[p][0].arrive <= now()) begin
+        if (plane_queue[p].size() > 0 && plane_queue[p][0].arrive <= now() && fits(plane_queue[p][0].ts)) begin
           merge_cell(plane_queue[p].pop_front());
           plane_cells--;
           plane_next = (p + 1) % 4;
+          merged_before = 2;
           break;
         end
       end
     end else if (rst_n && !ins_stall && free_ids.size() > 0) begin
       for (int i = 0; i < pending.size(); i++) begin
-        if (pending[i].arrive <= now()) begin
+        if (pending[i].arrive <= now() && fits(pending[i].ts)) begin
           merge_cell(pending[i]);
           pending.delete(i);
           break;
@@ -524,8 +556,12 @@ module rsq_cal_tb;
 
   initial begin
     int seed_cycles;
+    int late_before;
     errors         = 0;
     ins_valid      = 1'b0;
+    ins_far        = 1'b0;
+    ins_far_ts     = '0;
+    merged_before  = 0;
     deq_credit     = 1'b0;
     output_hold    = 1'b0;
     cfg_margin     = MARGIN_DEFAULT;
@@ -589,6 +625,30 @@ module rsq_cal_tb;
     expect_event("late", 1);
     expect_event("ahead", 1);
     $display("RESULT late and ahead reads %0d", reads);
+
+    // With MARGIN at zero a cell whose delay equals T is kept from the walk
+    // only by the in-flight time. Each pair merges a young cell just ahead of
+    // such a cell, so the in-flight time must be the earlier of the two.
+    reset_all();
+    cfg_margin = 16'd0;
+    repeat (100) @(posedge clk);
+    add_packet(7, 1, now() - 10, 0, 1'b1);
+    pending[0].arrive = now();
+    repeat (20) @(posedge clk);
+    late_before = event_count("late");
+    for (int pair = 0; pair < 40; pair++) begin
+      add_packet(8 + pair % 8, 1, now() + 18, 0, 1'b1);
+      pending[pending.size() - 1].arrive = now() + 20;
+      add_packet(16 + pair % 8, 1, now() + 11, 0, 1'b1);
+      pending[pending.size() - 1].arrive = now() + 21;
+      repeat (24) @(posedge clk);
+    end
+    drain(2000);
+    $display("RESULT in flight reads %0d late %0d", reads, event_count("late") - late_before);
+    expect_event("late", late_before);
+    if (reads != 81)
+      fail($sformatf("in flight run read %0d cells of 81", reads));
+    cfg_margin = MARGIN_DEFAULT;
 
     // output held until the walk lags and the merge stalls
     reset_all();

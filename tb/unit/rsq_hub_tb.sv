@@ -32,6 +32,10 @@ module rsq_hub_tb;
   logic [BANKS-1:0][7:0]            fs_slot;
   logic [BANKS-1:0]                 fs_credit;
   logic                             ins_stall;
+  logic [15:0]                      ins_limit;
+  logic                             ins_open;
+  logic                             ins_far;
+  logic [15:0]                      ins_far_ts;
   logic                             deq_ann_valid;
   logic [1:0]                       deq_ann_bank;
   logic                             ins_valid;
@@ -58,6 +62,10 @@ module rsq_hub_tb;
     .fs_slot       (fs_slot),
     .fs_credit     (fs_credit),
     .ins_stall     (ins_stall),
+    .ins_limit     (ins_limit),
+    .ins_open      (ins_open),
+    .ins_far       (ins_far),
+    .ins_far_ts    (ins_far_ts),
     .deq_ann_valid (deq_ann_valid),
     .deq_ann_bank  (deq_ann_bank),
     .ins_valid     (ins_valid),
@@ -78,7 +86,8 @@ module rsq_hub_tb;
   int  errors = 0;
   int  cycle = 0;
 
-  // Plane feed: 0 idle, 1 queues kept full, 2 one cell every four cycles
+  // Plane feed: 0 idle, 1 queues kept full, 2 one cell every four cycles,
+  // 3 only the queue of plane 0 kept full
   int  feed_mode = 0;
   int  announce_percent = 0;
   int  stall_percent = 0;
@@ -125,7 +134,7 @@ module rsq_hub_tb;
         if (rx_take[p] && pop_next[p])
           fail($sformatf("plane %0d taken in two decisions in a row", p));
 
-        if (feed_mode == 1 && queue[p].size() < RX_QUEUE_DEPTH) begin
+        if ((feed_mode == 1 || (feed_mode == 3 && p == 0)) && queue[p].size() < RX_QUEUE_DEPTH) begin
           queue[p].push_back(random_cell());
           cells_made++;
         end
@@ -197,19 +206,34 @@ module rsq_hub_tb;
   // Calendar model
   // ==========================================================================
 
-  logic [1:0] read_bank_pipe [2];
-  logic       read_valid_pipe [2];
-  logic       stall_seen;
+  logic [1:0]  read_bank_pipe [2];
+  logic        read_valid_pipe [2];
+  logic        stall_seen;
+  logic [15:0] window_limit = '0;
+  logic        window_open = 1'b1;
+  logic [15:0] limit_seen;
+  logic        open_seen;
+  logic        open_before;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       deq_ann_valid      <= 1'b0;
       deq_ann_bank       <= '0;
       ins_stall          <= 1'b0;
+      ins_limit          <= '0;
+      ins_open           <= 1'b1;
       read_valid_pipe[0] <= 1'b0;
       read_valid_pipe[1] <= 1'b0;
       stall_seen         <= 1'b0;
+      limit_seen         <= '0;
+      open_seen          <= 1'b1;
+      open_before        <= 1'b1;
     end else begin
+      ins_limit          <= window_limit;
+      ins_open           <= window_open;
+      limit_seen         <= ins_limit;
+      open_seen          <= ins_open;
+      open_before        <= open_seen;
       deq_ann_valid      <= ($urandom % 100) < announce_percent;
       deq_ann_bank       <= 2'($urandom);
       ins_stall          <= ($urandom % 100) < stall_percent;
@@ -218,6 +242,55 @@ module rsq_hub_tb;
       read_valid_pipe[1] <= read_valid_pipe[0];
       read_bank_pipe[1]  <= read_bank_pipe[0];
       stall_seen         <= ins_stall;
+    end
+  end
+
+  // ==========================================================================
+  // Window and offset request model
+  // ==========================================================================
+
+  // A head fits the window when its stamp is not after the limit. When
+  // every plane shows a head, none fits, no plane was taken in the two
+  // decisions before and the merge is not stalled, the next cycle asks for
+  // an offset with the earliest stamp.
+  function automatic logic after(input logic [15:0] a, input logic [15:0] b);
+    return $signed(16'(b - a)) < 16'sd0;
+  endfunction
+
+  logic [PLANES-1:0] take_seen = '0;
+  logic              far_expect = 1'b0;
+  logic [15:0]       far_ts_expect = '0;
+  int                far_cycles = 0;
+  int                held_cycles = 0;
+
+  always @(posedge clk) begin
+    logic              all_far;
+    logic [15:0]       earliest;
+    logic [PLANES-1:0] fits;
+
+    for (int p = 0; p < PLANES; p++)
+      fits[p] = ins_open || !after(rx_data[p][15:0], ins_limit);
+    earliest = rx_data[0][15:0];
+    for (int p = 1; p < PLANES; p++)
+      if (after(earliest, rx_data[p][15:0]))
+        earliest = rx_data[p][15:0];
+    all_far = (rx_valid == '1) && (rx_take == '0) && (take_seen == '0) && (fits == '0) && !ins_stall;
+
+    if (!rst_n) begin
+      take_seen  <= '0;
+      far_expect <= 1'b0;
+    end else begin
+      if (ins_far !== far_expect)
+        fail($sformatf("ins_far %0b, model %0b", ins_far, far_expect));
+      else if (far_expect && ins_far_ts != far_ts_expect)
+        fail($sformatf("ins_far_ts %0d, model %0d", ins_far_ts, far_ts_expect));
+      if (ins_far)
+        far_cycles++;
+      if ((rx_valid & ~fits) != '0)
+        held_cycles++;
+      take_seen     <= rx_take;
+      far_expect    <= all_far;
+      far_ts_expect <= earliest;
     end
   end
 
@@ -316,6 +389,11 @@ module rsq_hub_tb;
     end
 
     head_cell = queue[plane][0];
+
+    // The hub may use ins_open one cycle late, which the calendar's lead
+    // covers.
+    if (!open_seen && !open_before && after(head_cell[15:0], limit_seen))
+      fail($sformatf("stamp %0d merged past the window limit %0d", head_cell[15:0], limit_seen));
 
     if (wr_data != (head_cell ^ {{(CODE_BITS-2){1'b0}}, expected_flip}))
       fail($sformatf("wr_data from plane %0d differs from its head cell, flip %0d", plane, expected_flip));
@@ -425,6 +503,36 @@ module rsq_hub_tb;
     stall_percent    = 20;
     run(3000);
     drain();
+
+    // Heads past the window wait, and a full set of waiting heads asks for
+    // a new offset. The limit then moves on in steps. Like the calendar's, it
+    // is valid before the window closes and never moves back.
+    window_limit = 16'($urandom);
+    run(4);
+    feed_mode    = 1;
+    window_open  = 1'b0;
+    start_merges = merges;
+    for (int step = 0; step < 40; step++) begin
+      run(50);
+      window_limit = window_limit + 16'd1500;
+    end
+    // One plane alone is taken again as soon as its new head shows, so that
+    // head must wait for its own compare.
+    window_open = 1'b1;
+    drain();
+    window_limit = 16'($urandom);
+    run(4);
+    window_open = 1'b0;
+    feed_mode   = 3;
+    for (int step = 0; step < 10; step++) begin
+      run(50);
+      window_limit = window_limit + 16'd1500;
+    end
+    window_open = 1'b1;
+    drain();
+    $display("FIGURE hub_window merges %0d held_cycles %0d far_cycles %0d", merges - start_merges, held_cycles, far_cycles);
+    if (held_cycles == 0 || far_cycles == 0 || merges == start_merges)
+      fail("window run held no head, asked for no offset or merged nothing");
 
     // Single and double error with an idle merge
     inject(2'b01);
