@@ -109,8 +109,11 @@ C           ``g_macro[6]`` to [8]   MY           the main logic area in the east
 
 Columns B and C stand back to back, 2.16 um apart, so no cells stand between
 them. The stack starts 8.64 um above the core's south edge, and the macros of
-a column are 45.36 um apart, which leaves 3.36 um for rows and horizontal
-wiring between them. The free-list fakeregfile_64x64 stands at the east edge,
+a column are 45.36 um apart, which leaves 3.36 um for horizontal wiring
+between them. The rows are cut across these gaps, since a rail there gets no
+via to the M5 straps. In the first routed bank the gaps held four rows of
+cells, and a VSS rail in them ran 50 um unfed and dropped 13.6 mV (1.94%
+of the supply, against the partition's share of 1.0%). The free-list fakeregfile_64x64 stands at the east edge,
 oriented R0 to face west into the main area, level with the stack top and
 below the east end of the spine pins.
 
@@ -162,22 +165,24 @@ shifted so that its M3 pins stay on track, and its M5 pins then sit 6 nm off
 the top's tracks. Both conditions cannot hold at once, because the platform's
 M3 and M5 track offsets differ by 3 nm.
 
-The spine units are guided into regions of the spine by instance name. In
-global placement the cells of a region stay inside it, and other cells may
-still use the room. The regions are removed before legalization (section 6).
-The regions are given in this table.
+The ingress stages and the control registers are guided into regions of
+the spine by instance name. In global placement the cells of a region stay
+inside it, and other cells may still use the room. The regions are removed
+before legalization (section 6). The regions are given in this table.
 
 =========  ==========================================  =================================
 Region     Instances                                   Box
 =========  ==========================================  =================================
 control    ``u_axi``, ``u_regs``                       west end, 60 um wide
 ibus_west  ``u_ibus_west``                             one third of the width, 40 um wide
-hub        ``u_hub``, ``u_read_xbar``, ``u_out``       above u_cal, 120 um wide
 ibus_east  ``u_ibus_east``                             two thirds of the width, 40 um wide
 =========  ==========================================  =================================
 
 Without the ingress regions the two stages could stand anywhere on the line
-from the west to the east pins at the same wire length.
+from the west to the east pins at the same wire length. The hub, the read
+crossbar and the output stage have no region, because their buses draw them
+above u_cal. A hub region crowded its cells against its edges, where the
+global route overflowed (section 8.1).
 
 4 Pins
 ======
@@ -228,7 +233,7 @@ Layer  Width     Spacing     Pitch     Levels      Use
 =====  ========  ==========  ========  ==========  ==========================================
 M1     0.018 um  \-          0.54 um   all         cell rails
 M2     0.018 um  \-          0.54 um   all         cell rails
-M5     0.120 um  0.072 um    2.7 um    all         straps, joined to the macros' M4 pins
+M5     0.120 um  0.072 um    5.4 um    all         straps, joined to the macros' M4 pins
 M6     0.288 um  0.096 um    5.4 um    all         straps, the partitions' supply pins
 M7     0.544 um  4.496 um    10.08 um  top         straps over the whole die, supply pins
 =====  ========  ==========  ========  ==========  ==========================================
@@ -272,20 +277,26 @@ M5 pitch   M6 pitch   Worst drop  Share used
 =========  =========  ==========  ==========
 
 The drop lay half in the rails between straps and half in the straps, so the
-M5 pitch was halved and the M6 pitch kept. No estimate was made of the top's
-share.
+M5 pitch was first halved and the M6 pitch kept. The first routed bank's
+sign-off run, on the workload's activity, then read at most 0.4 mV away from
+the stack gaps (section 3.2), against 5.2 mV in the estimate, whose activity
+of 0.2 at every input lies far above the workload's. At 2.7 um the M2 to M5
+via stacks stood every 1.35 um along each rail, and the detailed route of
+that bank took 2 h 40 min (section 8.2). The M5 pitch is therefore 5.4 um
+again. No estimate was made of the top's share.
 
 6 Placement
 ===========
 
 The place stage runs these steps.
 
-1. The synthesis buffers are removed, and at the top every port gets a
-   BUFx2 buffer. The buffer of ``scan_en`` is taken out again.
+1. The synthesis buffers are removed, and every port gets a BUFx2 buffer.
+   The buffer of ``scan_en`` is taken out again.
 2. Global placement at a target density of 0.55, timing-driven in the
    partitions.
-3. Scan chains stitched by location (``flow/scan_stitch.tcl``), and at the
-   top the ``scan_en`` buffer inserted beside its port.
+3. Scan chains stitched by location (``flow/scan_stitch.tcl``), with a
+   buffer at each ``scan_out`` port and one beside the chain's last flop,
+   and the ``scan_en`` buffer inserted beside its port.
 4. ``check_setup``, which must be clean once the chains are stitched.
 5. ``repair_design``, then ``repair_timing`` for setup on the worst tenth of
    the failing endpoints and for hold with a 10 ps margin, with the slow and
@@ -295,8 +306,12 @@ The place stage runs these steps.
 
 The synthesis buffers go first, because with the calendar's 7,639 of them the
 placer's rebuffering pass made no progress in ten minutes. A net that a port
-drives gets no repair, and the top's ports run hundreds of um, so the top's
-ports are buffered. The plane ports' buffers stand in the band under the
+drives gets no repair, and the top's ports run hundreds of um, so every port
+is buffered. In the first routed bank 84 ports met logic without a buffer.
+``buffer_ports`` leaves the ``scan_out`` ports alone while a tie drives them,
+so the stitch adds their buffers. Without the one beside the last flop, two
+chains ended on ``rd_data`` flops whose QN drove 70 um of wire to the port,
+and those outputs missed setup by 35 ps after the clock tree. The plane ports' buffers stand in the band under the
 banks (section 2.2). The buffer of ``scan_en`` drives 9,677 pins, and the
 placer's rebuffering stopped on it with RSZ-2008, so it is inserted only after
 global placement and left to ``repair_design``.

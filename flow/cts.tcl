@@ -10,50 +10,17 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Memory clock pins off the tree
-# ----------------------------------------------------------------------------
-
-# The tree builder puts memories on a macro tree of their own, which clocks
-# them well ahead of the flops beside them. Their clock pins are taken off
-# the clock nets here and joined to the leaf net of the nearest flop on the
-# same clock after the tree is built.
-set memory_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lappend memory_clocks [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
-}
-
-# Flop clock pins on each net that lost a memory pin
-set flops_on_net {}
-foreach net_name [lsort -unique [lmap entry $memory_clocks {lindex $entry 1}]] {
-  set flops {}
-  foreach iterm [[$block findNet $net_name] getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match {*DFF*} $master] || [string match {SDF*} $master]} {
-      lappend flops $iterm
-    }
-  }
-  if {[llength $flops] == 0} {
-    utl::error FLW 40 "Clock net $net_name has memory pins but no flop to join them to."
-  }
-  dict set flops_on_net $net_name $flops
-}
-puts "Memory clock pins taken off the tree: [llength $memory_clocks]"
-
-# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
 # The platform estimates clock wires at 51 ohm/um, and the tree is routed on
 # M5 and M6 at 12 to 19 ohm/um.
+#
+# The memories stay on the macro tree that the tree builder gives them. With
+# their clock pins moved onto the register tree, each beside the leaf of its
+# nearest flop, the bank's tree needed 4,709 hold buffers and its global
+# route started at -73.7 ps of setup and -41.0 ps of hold. On the macro tree
+# it needed 392, and the route started at -34.0 ps and -26.7 ps.
 set_wire_rc -clock -layer M5
 
 repair_clock_inverters
@@ -63,34 +30,6 @@ clock_tree_synthesis \
   -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets
-
-# ----------------------------------------------------------------------------
-# Memory clock pins on the register tree
-# ----------------------------------------------------------------------------
-
-proc center_of {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-foreach entry $memory_clocks {
-  lassign $entry iterm net_name
-  lassign [center_of $iterm] x y
-  set nearest  ""
-  set distance inf
-  foreach flop [dict get $flops_on_net $net_name] {
-    lassign [center_of $flop] flop_x flop_y
-    set span [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$span < $distance} {
-      set nearest  $flop
-      set distance $span
-    }
-  }
-  set leaf [$nearest getNet]
-  $iterm connect $leaf
-  puts [format "%-40s %-5s on %-32s %.1f um from [[$nearest getInst] getName]" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] [expr {double($distance) / $dbu}]]
-}
 
 # ----------------------------------------------------------------------------
 # AXI clock brought to the core clock's arrival
@@ -145,6 +84,13 @@ estimate_parasitics -placement
 # limit of buffers (RSZ-0060 after 4,445), so the limit is raised.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 50
+
+# Hold buffers at the partition inputs took 111 ps of setup from the first
+# routed bank, so setup is repaired once more around them.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 50
 

@@ -231,6 +231,7 @@ proc port_registers {pattern} {
 }
 
 set macro_halo 1.08
+set row_halo_y $macro_halo
 
 # Bank: three columns of three cell-store macros and the free-list regfile.
 if {$level eq "rsq_bank"} {
@@ -265,6 +266,12 @@ if {$level eq "rsq_bank"} {
     }
     incr column
   }
+
+  # The 3.4 um gaps between stacked macros left four rows outside the
+  # halos, and their rails got no via to the straps above. In the first
+  # routed bank a VSS rail there ran 50 um unfed and dropped 13.6 mV, so the
+  # rows are cut across the whole gap.
+  set row_halo_y [expr {ceil(($store_pitch - $store_height) / 2.0 / 0.27) * 0.27}]
 
   # The free list sits at the east edge facing west, level with the stack
   # top, below the free-slot pins.
@@ -333,8 +340,10 @@ if {$level eq "rsq_top"} {
   }
 
   # Spine units: the ingress stages at a third and two thirds of the width,
-  # the hub, read crossbar and output stage above u_cal, and the registers
-  # at the west end.
+  # and the registers at the west end. The hub, read crossbar and output
+  # stage are drawn above u_cal by their buses alone. A region for them
+  # crowded its edges, and the global route overflowed in two columns there
+  # (133% of the tracks at the worst cut), against 84% without it.
   set spine_bottom [expr {$core_bottom + $plane_band + $bank_height + $macro_halo}]
   set third        [expr {$die_width / 3.0}]
   set cal_box      [[$block findInst u_cal] getBBox]
@@ -348,9 +357,6 @@ if {$level eq "rsq_top"} {
   guide_region ibus_west \
     [concat [instances_named u_ibus_west.*] [port_registers ibus_in_*]] \
     [list [expr {$third - $stage_reach}] $spine_bottom [expr {$third + $stage_reach}] $core_top]
-  guide_region hub \
-    [instances_named {u_hub.* u_read_xbar.* u_out.*}] \
-    [list [expr {$hub_center - $hub_reach}] $spine_bottom [expr {$hub_center + $hub_reach}] $core_top]
   guide_region ibus_east \
     [concat [instances_named u_ibus_east.*] [port_registers ibus_out_*]] \
     [list [expr {2 * $third - $stage_reach}] $spine_bottom [expr {2 * $third + $stage_reach}] $core_top]
@@ -376,7 +382,7 @@ tapcell \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo \
-  -halo_width_y $macro_halo
+  -halo_width_y $row_halo_y
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -396,9 +402,23 @@ if {$level eq "rsq_bank"} {
     -region top:$spine_left-$spine_right
 }
 
+# The scan ports stand together at the east end. Left to the pin placer,
+# scan_out landed 53 um west of scan_in, while each chain runs out and back
+# to end near its scan input, and three scan outputs missed setup by up to
+# 47 ps after the clock tree.
 if {$level eq "rsq_cal"} {
-  set_io_pin_constraint -pin_names [all_inputs] -region top:*
-  set_io_pin_constraint -pin_names [all_outputs] -region top:*
+  set scan_left [expr {$die_width - $core_margin - 12.0}]
+  set scan_ports  {}
+  set other_ports {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]]} {
+      lappend scan_ports [$bterm getName]
+    } else {
+      lappend other_ports [$bterm getName]
+    }
+  }
+  set_io_pin_constraint -pin_names $scan_ports -region top:$scan_left-[expr {$die_width - $core_margin}]
+  set_io_pin_constraint -pin_names $other_ports -region top:*
 }
 
 # Top: each plane port straight under its bank's own plane pins, on the same

@@ -14,7 +14,8 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 # M2 keeps more of its tracks back, because every cell pin is reached from
-# it and the detailed router needs the room for pin access.
+# it and the detailed router needs the room for pin access. With 0.5 on M2,
+# 0.4 on M3 and 0.3 above, the bank still overflowed after 17 rounds.
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3-M6 0.25
 

@@ -17,19 +17,18 @@ set dbu   [$block getDbUnitsPerMicron]
 # the placer's rebuffering pass made no progress in ten minutes.
 remove_buffers
 
-# Every top port gets a buffer of its own, because a net that a port drives
-# gets no repair and the top's ports run hundreds of um. Left to choose,
-# buffer_ports took the HB3xp67 delay cell. The scan_en buffer drives 9,677
-# pins and stopped the placer's rebuffering (RSZ-2008), so it goes in only
-# after global placement.
-if {$level eq "rsq_top"} {
-  buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
-  set scan_buffer [get_cells -of_objects [get_nets scan_en] -filter "ref_name =~ BUF*"]
-  if {[llength $scan_buffer] != 1} {
-    utl::error FLW 23 "Expected one port buffer on scan_en, found [llength $scan_buffer]."
-  }
-  remove_buffers [get_full_name $scan_buffer]
+# Every port gets a buffer of its own, because a net that a port drives
+# gets no repair, the top's ports run hundreds of um, and sign-off wants a
+# buffer at each partition port. Left to choose, buffer_ports took the
+# HB3xp67 delay cell. The scan_en buffer drives every scan flop and stopped
+# the placer's rebuffering at the top (RSZ-2008), so it goes in only after
+# global placement.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+set scan_buffer [get_cells -of_objects [get_nets scan_en] -filter "ref_name =~ BUF*"]
+if {[llength $scan_buffer] != 1} {
+  utl::error FLW 23 "Expected one port buffer on scan_en, found [llength $scan_buffer]."
 }
+remove_buffers [get_full_name $scan_buffer]
 
 # The top places without the timing-driven rebuffering, which stopped on a
 # long wire that it had buffered itself (RSZ-2008, wire step options empty).
@@ -48,11 +47,11 @@ if {$level eq "rsq_top"} {
 source $flow_dir/scan_stitch.tcl
 
 # scan_en buffer, beside its port
-if {$level eq "rsq_top"} {
-  set scan_pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
-  insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port_buffer \
-    -location [list [expr {double([$scan_pin xMax]) / $dbu + 2.0}] [expr {double([$scan_pin yMin]) / $dbu}]]
-}
+set scan_pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set scan_x   [expr {([$scan_pin xMin] + [$scan_pin xMax]) / 2.0 / $dbu}]
+set scan_y   [expr {([$scan_pin yMin] + [$scan_pin yMax]) / 2.0 / $dbu}]
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port_buffer \
+  -location [list $scan_x $scan_y]
 
 # ----------------------------------------------------------------------------
 # Constraint checks

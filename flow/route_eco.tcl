@@ -69,10 +69,20 @@ set pins_before [net_pins]
 # global-route trees of the routed database and stops on them (RSZ-0074).
 global_route -start_incremental
 
+# The first routed bank had eight pins over the 320 ps slew limit at SS,
+# which only the extracted wires showed.
+repair_design -slew_margin 10
+
+# The hold repair takes the two smaller delay cells only. An HB4xp67 holds
+# about 50 ps at FF for 150 ps at SS, and at the global route a second one
+# on each write-data input took the setup of the path that the first had
+# left (-43.7 ps in the bank).
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_buffering -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+set_dont_use {HB3xp67_ASAP7* HB4xp67_ASAP7*}
+repair_timing -hold -hold_margin 8 -max_buffer_percent 50
+unset_dont_use {HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_buffering -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]

@@ -148,6 +148,23 @@ foreach root [lsort [dict keys $domains]] {
       set members [lreverse $members]
     }
 
+    # The chain runs out over every second flop and back over the others, so
+    # that it also ends near the ports. Chains in the south of the bank ended
+    # 150 um from scan_out, and that wire took the 20% of the cycle that the
+    # partition keeps for the port.
+    set outward {}
+    set inward  {}
+    set index   0
+    foreach member $members {
+      if {$index % 2 == 0} {
+        lappend outward $member
+      } else {
+        set inward [linsert $inward 0 $member]
+      }
+      incr index
+    }
+    set members [concat $outward $inward]
+
     # A chain that ended on a synchronizer's first stage would load it with
     # the scan output, so its last flop is taken from outside any synchronizer.
     if {[string match -nocase *sync* [lindex $members end 2]]} {
@@ -163,6 +180,8 @@ foreach root [lsort [dict keys $domains]] {
     incr port
   }
 }
+
+set scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 foreach chain $chains {
   lassign $chain port root names
@@ -196,6 +215,8 @@ foreach chain $chains {
   # The scan output is tied low in the RTL. Its tie is replaced by the last
   # flop, or the tie feeds an output buffer that now takes the last flop.
   set target [$scan_block findBTerm "scan_out\[$port\]"]
+  set port_box [[lindex [$target getBPins] 0] getBBox]
+  set buffered 0
   set tie_net [$target getNet]
   set driver ""
   foreach iterm [$tie_net getITerms] {
@@ -205,6 +226,7 @@ foreach chain $chains {
   }
   if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
     set target [$driver findITerm A]
+    set buffered 1
     set tie_net [$target getNet]
     set driver ""
     foreach iterm [$tie_net getITerms] {
@@ -217,6 +239,24 @@ foreach chain $chains {
     utl::error FLW 115 "scan_out\[$port\] is not tied low."
   }
   $target disconnect
+
+  # A port that buffer_ports left alone, because a tie drove it, gets its
+  # buffer here, and the last flop gets one beside it for the wire to the
+  # port. In the first bank the last flop of two chains also drove an output
+  # port of its own, and the 70 um of wire to scan_out cost it 35 ps.
+  if {!$buffered} {
+    set last [$scan_block findInst [lindex $names end]]
+    foreach {role x y} [list tail {*}[$last getLocation] \
+                          port [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]] {
+      set buffer [odb::dbInst_create $scan_block $scan_buffer_master scan_out_${role}_buffer_$port]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $scan_block scan_out_${role}_$port]
+      [$buffer findITerm Y] connect $previous
+    }
+  }
+
   $target connect $previous
   if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     odb::dbInst_destroy $driver

@@ -32,7 +32,9 @@ foreach macro $macros {
 # RTL
 # ----------------------------------------------------------------------------
 
-set sources [lsort [glob rtl/*.sv]]
+# The level's own files, from its design description, in name order with
+# the package first
+set sources [lsort $::env(SOURCES)]
 set sources [linsert [lsearch -all -inline -not -exact $sources rtl/rsq_pkg.sv] 0 rtl/rsq_pkg.sv]
 
 # The partitions are hardened on their own, so the top keeps them as black

@@ -48,3 +48,10 @@ model = ["sim/fakeregfile_64x64.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# bank_id only names the bank in the simulation messages of the receive
+# queue, the cell store and the free list. The top ties it for each copy.
+[[allow]]
+what   = "unread_input"
+names  = ["bank_id"]
+reason = "the bank number is read only by simulation messages, and the top ties it"
