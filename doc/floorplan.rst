@@ -200,8 +200,10 @@ Ports                                                      Edge    Layers   Span
 =========================================================  ======  =======  ============================
 
 On M3 and M5 at two-track spacing the edge holds 13.9 and 10.4 pins per um.
-Every port of the calendar partition is on its north edge, on M3 and M5. The
-top's pins are given in this table.
+Every port of the calendar partition is on its north edge, on M3 and M5,
+and its scan ports stand together in the last 12 um at the east end, so
+that each chain, which ends near its scan input, also ends near its scan
+output. The top's pins are given in this table.
 
 =================================================  ======  =======  ======================================
 Ports                                              Edge    Layers   Span
@@ -294,9 +296,11 @@ The place stage runs these steps.
    The buffer of ``scan_en`` is taken out again.
 2. Global placement at a target density of 0.55, timing-driven in the
    partitions.
-3. Scan chains stitched by location (``flow/scan_stitch.tcl``), with a
-   buffer at each ``scan_out`` port and one beside the chain's last flop,
-   and the ``scan_en`` buffer inserted beside its port.
+3. Scan chains stitched by location (``flow/scan_stitch.tcl``). Each
+   chain runs out over every second flop of its bands and back over the
+   others, so that it ends near its scan input, with a buffer at its
+   ``scan_out`` port and one beside its last flop. The ``scan_en`` buffer is
+   inserted beside its port.
 4. ``check_setup``, which must be clean once the chains are stitched.
 5. ``repair_design``, then ``repair_timing`` for setup on the worst tenth of
    the failing endpoints and for hold with a 10 ps margin, with the slow and
@@ -351,34 +355,35 @@ unconnected.
 Placed timing is taken at SS with ideal clocks, the scan cells, the clock
 gates, 5% OCV and the uncertainties, and must come within 5% of the
 1.136 ns period (no worse than -57 ps). The results of the flow as it stands
-are given in this table. The bank was placed with four threads and the
-calendar, after its re-pipelining, with six.
+are given in this table, from the second pass (runs 45 and 54), both with
+four threads. The calendar is that of the merge window.
 
 =============================  ==============  ==============
 Figure                         rsq_bank        rsq_cal
 =============================  ==============  ==============
-Worst setup slack, SS          -6.8 ps         -3.8 ps
-Total negative slack, SS       -16.6 ps        -6.6 ps
-Worst hold slack, SS and FF    +8.5 ps         +10.2 ps
-Utilization at floorplan       49.9%           51.7%
-Utilization placed             51.5%           52.3%
-Placed cells                   18,114          22,610
-SLVT share                     7.6%            9.2%
-LINK loop (budget 700 ps)      \-              680.8 ps
-PLINK loop (budget 700 ps)     \-              660.0 ps
-Scan chains                    8 of 680, 681   8 of 655, 656
+Worst setup slack, SS          -1.8 ps         -24.9 ps
+Total negative slack, SS       -2.3 ps         -53.3 ps
+Worst hold slack, SS and FF    +9.6 ps         +10.4 ps
+Utilization at floorplan       50.0%           51.8%
+Utilization placed             52.2%           52.6%
+Placed cells                   18,630          24,629
+SLVT share                     7.7%            6.6%
+LINK loop (budget 700 ps)      \-              640.5 ps
+PLINK loop (budget 700 ps)     \-              587.5 ps
+Scan chains                    8 of 680, 681   8 of 681, 682
 =============================  ==============  ==============
 
 The figures count every placed cell except taps, and the loops are the read
 clock to read address delay plus the address setup time. Placement times are
 estimates, since the clocks are ideal and the macros have a typical view only.
 
-Both partitions meet the target. In each, the worst paths run from the last
-flop of a scan chain to its ``scan_out`` port, whose output budget leaves
-193 ps inside the partition, because the stitch ends a chain where its flops
-lie and not beside its pin. The calendar's first netlist missed by 1.92 ns
-and was re-pipelined (runs/cal_timing.rst). Its LINK and PLINK loops keep
-20 ps and 40 ps of their budget.
+Both partitions meet the target. The bank's worst paths are ``rd_data``
+outputs, and the calendar's run between its LINK memories, within the loop
+budget. In the first pass the worst paths of both ran from the last flop of
+a scan chain to its ``scan_out`` port, because a chain ended where its flops
+lay and not beside its pin. The chains now run out and back (section 6),
+and the calendar's scan ports stand together. The calendar's first netlist
+missed by 1.92 ns and was re-pipelined (runs/cal_timing.rst).
 
 7.2 Top
 -------

@@ -58,6 +58,27 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 34   rsq_top   global route         \-        \-          \-     137,004   \-   \-      \-          top_spine.rst
 35   rsq_top   placement            -5.2      -5.2        +8.5   \-        \-   31,993  102,520     top_spine.rst
 36   rsq_top   global route         \-        \-          \-     122,813   \-   \-      \-          top_spine.rst
+37   rsq_cal   placement            -3.9      -3.9        +10.1  \-        \-   25,620  \-          partitions_second_pass.rst
+38   rsq_bank  placement (failed)   \-        \-          \-     \-        \-   \-      \-          partitions_second_pass.rst
+39   rsq_bank  placement            -25.5     -50.5       +9.1   \-        \-   18,638  10,146      partitions_second_pass.rst
+40   rsq_cal   clock tree           -31.8     -477        -6.6   \-        \-   \-      \-          partitions_second_pass.rst
+41   rsq_bank  clock tree           -33.2     -84.1       +11.4  \-        \-   \-      10,866      partitions_second_pass.rst
+42   rsq_cal   clock tree           -11.9     -13.5       +14.1  \-        \-   \-      7,406       partitions_second_pass.rst
+43   rsq_bank  clock tree           -35.5     -70.1       +12.8  \-        \-   \-      10,870      partitions_second_pass.rst
+44   rsq_bank  placement            -25.9     -28.5       +9.1   \-        \-   18,648  10,146      partitions_second_pass.rst
+45   rsq_bank  placement            -1.8      -2.3        +9.6   \-        \-   18,630  10,144      partitions_second_pass.rst
+46   rsq_bank  clock tree           -4.5      -12.4       +12.5  \-        \-   \-      \-          partitions_second_pass.rst
+47   rsq_cal   clock tree           -47.0     -124.7      +14.7  \-        \-   \-      7,417       partitions_second_pass.rst
+48   rsq_top   placement            -1.2      -1.4        +10.7  \-        \-   32,383  102,540     top_spine.rst
+49   rsq_bank  global route         \-        \-          \-     \-        \-   \-      \-          partitions_second_pass.rst
+50   rsq_bank  global route         -54.7     -2,792      +5.2   0         \-   \-      10,936      partitions_second_pass.rst
+51   rsq_bank  route (stopped)      \-        \-          \-     \-        \-   \-      \-          partitions_second_pass.rst
+52   rsq_bank  clock tree           -6.6      -13.9       +13.0  \-        \-   \-      10,905      partitions_second_pass.rst
+53   rsq_bank  global route         -43.7     -3,105      +5.0   0         \-   \-      10,949      partitions_second_pass.rst
+54   rsq_cal   placement            -24.9     -53.3       +10.4  \-        \-   24,629  6,595       partitions_second_pass.rst
+55   rsq_cal   clock tree           -9.6      -20.0       +12.8  \-        \-   \-      7,365       partitions_second_pass.rst
+56   rsq_top   global route         \-        \-          \-     30,704    \-   \-      \-          top_spine.rst
+57   rsq_cal   global route         +0.9      0           +15.0  0         \-   \-      7,370       partitions_second_pass.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Clock tree runs are timed with the tree propagated. The top's overflow is

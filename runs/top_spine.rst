@@ -174,6 +174,29 @@ The worst cut fell from 127% to 84% of the tracks. The overflow after two
 rounds, 122,813 in 19,737 gcells, still lies beside the spine pins, and the
 ten-round route and the clock tree of that placement were not run.
 
+Run 48 put the region-free placement into the flow, with the
+partitions' views from the clock tree stage of the first pass (the views
+were kept with ``make -o``, since the partitions were being rebuilt). It
+placed at -1.2 ps with 32,383 cells, and run 56 routed it with ten rounds
+in 75 minutes.
+
+::
+
+    Worst spine cut at x = 337.4 um: demand 6966 tracks, capacity 7540 tracks (92%)
+    Most nets across a cut: 3860 at x = 260.0 um
+
+Its congestion report lists 13,780 gcells with an overflow of 30,704,
+against 45,108 in run 26. Of that overflow, 22,071 lies in the row of
+gcells that straddles the partitions' north edge between x = 200 and
+370 um, mostly as horizontal demand where the partitions leave no
+horizontal track, and 8,981 lies in the first 25 um of the spine above the
+hub, mostly vertical (rsq_top_congestion_no_hub_region.png). The overflow
+is now where the inner banks' and the calendar's pins are reached, not at
+the edges of a region. Aligning the partitions' north edge with the gcell
+grid and keeping the top's cells out of a band along that edge above the
+hub are the next changes to try. The route still overflows, so DR-10
+stays open.
+
 3 Clock tree
 ============
 

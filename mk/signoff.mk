@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# signoff.mk
+# Whole sign-off runs of every level and the project's checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF_LEVELS := rsq_bank rsq_cal rsq_top
+SIGNOFF_OUT    ?= build/signoff
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+# The configurations name their files under build/, so these targets run
+# with the default build folder only.
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+	$(MAKE) checks
+
+signoff-rsq_bank: final-rsq_bank
+	signoff run signoff/rsq_bank.toml --out $(SIGNOFF_OUT)/rsq_bank
+
+signoff-rsq_cal: final-rsq_cal
+	signoff run signoff/rsq_cal.toml --out $(SIGNOFF_OUT)/rsq_cal
+
+# The top reads each partition's own run, so both come first. The top's
+# route and finish stages are not written yet, so this target stops on its
+# missing database.
+signoff-rsq_top: signoff-rsq_bank signoff-rsq_cal $(BUILD)/rsq_top/pnr/6_final.odb $(BUILD)/rsq_top/pnr/6_final.gds
+	signoff run signoff/rsq_top.toml --out $(SIGNOFF_OUT)/rsq_top
