@@ -258,7 +258,16 @@ buckets       B1: MARGIN at 6, 5, 4, 3 and 2. In each stage 150        DR-7, DR-
               B7: the middle cell of such a packet last, timed
               from THRESHOLD to arrive within 12 cycles of the
               release of the first, with the last cell stamped 30
-              cycles after the first.
+              cycles after the first. B8: MARGIN at 0, with T
+              set by one lead cell once THRESHOLD has fallen to
+              MARGIN. 40 pairs of one-cell packets, the second
+              merged one cycle after the first, stamped 1 to 7
+              cycles earlier and with the delay of the lead
+              cell, so that it lands on the bucket that the walk
+              is due to pass while the first is still in
+              flight. No cell may be late, THRESHOLD must not
+              change, and each context is used again within one
+              revolution of the calendar.
 backpressure  P1: full load on all contexts with MARGIN at 600, so     DR-15, DR-16,
               that T stays at its clamp. Prints                        DR-18
               clamp_cells_in_per_cycle and
@@ -347,9 +356,9 @@ Run           Cycles    Run           Cycles
 workload      5,591     registers     1,941
 reset_core    5,765     latency       1,371
 reset_axi     2,753     buffer_full   4,835
-threshold     10,913    packet_fifo   983
-limits        10,399    buckets       24,319
-errors        1,635     backpressure  50,851
+threshold     10,883    packet_fifo   983
+limits        10,399    buckets       25,945
+errors        1,635     backpressure  51,101
 ============  ========  ============  ========
 
 In the backpressure run, P1 printed 1.0000 cells in and 0.9984 cells out
@@ -419,10 +428,10 @@ twelve runs, merge window, sign-off coverage check       99.2%     98.5%
 
 Eight points stay uncovered. The end of the stand-still of the reference
 time after 2^15 - 1,024 cycles and the move of the walk time by S (four
-points) lie beyond every hold of the bench. A room time capped at the
-filing limit, a timeout sweep that waits for the release slot, a lookup
-read corrected by the write of an empty bucket and a case default were not
-reached.
+points) lie beyond every hold of the bench. A room time capped at the filing
+limit, a timeout sweep that waits for the release slot, a lookup read
+corrected by the write of an empty bucket and a case default were not
+reached. Buckets B8 leaves both figures and the eight points unchanged.
 
 4.4 Checks shown to fail
 ------------------------
@@ -452,11 +461,22 @@ hub sending the first plane's stamp in      hub unit bench, window run: ``ins_fa
 ``ins_far_ts``                              differs from the model from cycle 7,584
 in-flight time taken from the later of two  calendar unit bench, in-flight run: the
 inserts (mutant 2)                          aliasing assertion of the walk fires
+the same fault, top-level bench             buckets B8: the aliasing assertion of the
+                                            walk fires in the first pair. Without
+                                            assertions the run passes (section 5)
 model offset switch from the latest head,   model test of the offset switch fails in
 room of 9 after the newest cell, an offset  each case
 that may fall, or no filing at R less its
 delay
 ==========================================  =============================================
+
+The THRESHOLD checks of buckets B8 were seen to fail on a copy of the bench,
+each with one stimulus value changed. With the second cells one cycle older,
+THRESHOLD read 16 during the pairs against 15, and one of them was late.
+With a lead cell 37 cycles older, THRESHOLD read 52 at a MARGIN of 0, above
+the bound of 47, and the lead cell was itself late (LATE 19 against 18).
+With WINDOW at 65,535, THRESHOLD still read 154 after 4,000 cycles where it
+must fall to MARGIN.
 
 5 Mutants
 =========
@@ -470,9 +490,9 @@ that the check's draw gives them.
 ======  ===========================================  ==========================
 Number  Change                                       Answer
 ======  ===========================================  ==========================
-2       the signed compare of ``earlier`` inverted   caught by the calendar
-        in the in-flight time of the insert          unit bench only, see below
-        (``insert_first``)
+2       the signed compare of ``earlier`` inverted   walk assertion in buckets
+        in the in-flight time of the insert          B8 and the calendar unit
+        (``insert_first``)                           bench only, see below
 7       ``syndrome[2]`` held at 1 in the decoder's   out of reach, see below
         ``syndrome < 72`` (bank 2, word 0)
 9       bucket 425 (word 26, bit 9) never set by     caught by buckets
@@ -496,16 +516,40 @@ smaller delay and T stays low, which threshold T7 checks. Before the merge
 window, number 2 of the draw was a bit of the offset in a catch-up rule
 that no longer exists, and T7 caught it as well.
 
-With the merge window and all twelve runs, the mutants check caught 28 of
-30 mutants over all modules and 18 of 20 in control logic, two (90 and 100)
-being set aside by its rules, and left mutants 2, 7, 91 and 94. Mutant 2
-makes the in-flight time the later of the inserts in the edge and classify
-stages, so the walk can move over the bucket of the earlier one. The walk
-needs a cell whose delay equals T, which only a MARGIN of zero brings close
-to the walk, and the top-level bench sends no such pair of cells back to
-back. The in-flight run of the calendar unit bench does, and the aliasing
-assertion in the walk fires there. The sign-off check reads only the
-top-level bench, so mutant 2 stays a survivor there.
+With the merge window and all twelve runs, buckets B8 included, the mutants
+check caught 28 of 30 mutants over all modules and 18 of 20 in control
+logic, two (90 and 100) being set aside by its rules, and left mutants 2, 7,
+91 and 94. Mutant 2 makes the in-flight time the later of the inserts in the
+edge and classify stages, so the walk can move over the bucket of the
+earlier one. This needs a cell whose delay equals T, which only a MARGIN of
+zero brings to the walk, merged one cycle after a cell with a later stamp.
+Buckets B8 sends 40 such pairs. On a copy of the RTL with the compare
+inverted, the aliasing assertion of the walk fires in the first pair, and a
+trace of the walk shows why no port sees it. The second cell of the pair was
+filed at 24,746 and the first at 24,753. While the second was in the
+classify stage, the walk moved from 24,746 to 24,747, one past the horizon,
+which is as far as it may move over empty buckets. In the write stage the
+bucket filled behind the walk entered the prefetch register and was already
+due, so the walk took it, returning to 24,746, and released the cell before
+the one filed at 24,753. Without assertions, as the mutants check simulates,
+the run passes with LATE at 0, THRESHOLD steady at 15 and every packet in
+order. The in-flight run of the calendar unit bench behaves in the same way
+on that copy. Its assertion fires with a cell filed at 132 and the walk at
+133, and without assertions the bench passes with all 81 cells read and LATE
+at 0.
+
+The mutant can reach a port only when the horizon moves on by more than one
+bucket, as when T falls at a window edge or on a MARGIN write, in the one
+cycle in which the two inserts stand in the classify and edge stages. The
+walk can then take a later bucket that is due before the second cell is
+written. A cell whose delay is above the new T is itself late, however,
+whenever the fall comes a cycle before its merge (interface datasheet,
+section 6.2), and it may then leave after a later cell of its context. A
+stage for this case would have to check the order of a pair only where LATE
+did not rise, and the bench has no such stage. Mutant 2 therefore stays a
+survivor of the sign-off check, which reads only the top-level bench and
+simulates without assertions. The walk's assertion catches it in buckets B8
+and in the in-flight run of the calendar unit bench.
 
 Mutant 7 does not change the decoder. Forcing bit 2 of a 7-bit syndrome to
 1 moves a value below 72 to at most 71 and leaves a value of 72 or more at

@@ -2263,6 +2263,7 @@ module rsq_tb;
   task automatic run_buckets();
     logic [31:0] value;
     logic [31:0] late_before;
+    logic [31:0] lead_threshold;
     int          base;
 
     // One cell at the default MARGIN sets the window maximum to the delay of
@@ -2399,6 +2400,43 @@ module rsq_tb;
       fail($sformatf("LATE rose from %0d to %0d over 25 cells that may be late", late_before, value));
     $display("buckets B7: %0d cells late", value - late_before);
     expect_count[EV_LATE] = int'(value);
+    check_counters("buckets B7");
+
+    // B8: two inserts in flight, the later stamp merged first. With MARGIN
+    // at 0 the second cell has the delay of the lead cell, which alone sets
+    // T, so it lands on the bucket that the walk is due to pass. No cell of
+    // these pairs may be late, and each context is used again within one
+    // revolution, so a cell filed behind the walk would leave out of order.
+    write_register(REG_WINDOW, 32'd256);
+    write_register(REG_MARGIN, 32'd48);
+    base = cycle;
+    do begin
+      wait_cycles(50);
+      read_register(REG_THRESHOLD, value);
+    end while (value != 48 && cycle < base + 4000);
+    if (value != 48)
+      fail($sformatf("THRESHOLD reads %0d with no cell for two windows, expected MARGIN, 48", value));
+    void'(queue_cell(1, 8'hEF, 1'b1, 1'b1, 1'b1, 8, cycle + 10));
+    quiet(10);
+    write_register(REG_MARGIN, 32'd0);
+    wait_cycles(4);
+    read_register(REG_THRESHOLD, lead_threshold);
+    if (lead_threshold < 12 || lead_threshold > 47)
+      fail($sformatf("THRESHOLD reads %0d at MARGIN 0, expected the delay of the lead cell, 12 to 47", lead_threshold));
+    for (int k = 0; k < 40; k++) begin
+      base = cycle + 10;
+      void'(queue_cell(0, 8'hE0 + k % 8, 1'b1, 1'b1, 1'b1, k % 7, base));
+      void'(queue_cell(1, 8'hE8 + k % 8, 1'b1, 1'b1, 1'b1, 8, base + 1));
+      read_register(REG_THRESHOLD, value);
+      if (value != lead_threshold)
+        fail($sformatf("THRESHOLD reads %0d during the pairs, expected %0d", value, lead_threshold));
+      while (cycle < base + 14)
+        @(posedge clk);
+    end
+    quiet(10);
+    read_register(counter_address(EV_LATE), value);
+    $display("buckets B8: T %0d, %0d cells late", lead_threshold, int'(value) - expect_count[EV_LATE]);
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
     write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
     check_counters("buckets");
   endtask
