@@ -366,10 +366,13 @@ if {$level eq "rsq_top"} {
 # Halos
 # ----------------------------------------------------------------------------
 
-set halo_dbu [expr {round($macro_halo * $dbu)}]
+# The tap cell pass cuts the rows by each macro's own halo, so the taller
+# halo that closes the bank's stack gaps goes on the instances.
+set halo_dbu   [expr {round($macro_halo * $dbu)}]
+set halo_y_dbu [expr {round($row_halo_y * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+    odb::dbBox_create $inst $halo_dbu $halo_y_dbu $halo_dbu $halo_y_dbu
   }
 }
 

@@ -19,6 +19,12 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3-M6 0.25
 
+# The clock nets stay on M5 and M6, where the tree was estimated. The
+# floorplan's clock layers were not in force in this session, and the
+# second bank's tree was routed 57% on M2 and M3, which put the write edge
+# registers of one memory 133 ps after the earliest flop at SS.
+set_routing_layers -signal M2-M6 -clock M5-M6
+
 global_route \
   -congestion_iterations 50 \
   -congestion_report_file $pnr_dir/congestion.rpt \
