@@ -4,7 +4,7 @@
 .. ---------------------------------------------------------------------------
 
 ===================================
-Partitions: second pass (37 to 57)
+Partitions: second pass (37 to 62)
 ===================================
 
 1 Runs
@@ -16,7 +16,7 @@ four threads, the slow and fast corners and the constraints of the
 functional mode, with ``scan_en`` at 0 for setup and free for hold. The
 bank's RTL is that of commit ``8912fc6``. The calendar was placed once on
 that RTL (runs 37, 40, 42 and 47) and then on the RTL with the merge window
-(runs 54, 55 and 57), which changes its insert ports.
+(runs 54, 55, 57, 61 and 62), which changes its insert ports.
 
 2 Power grid
 ============
@@ -148,3 +148,115 @@ Wire (um)      \-           342,075     \-          238,898
 The calendar's loops after placement were 640.5 ps (LINK) and 587.5 ps
 (PLINK) on the RTL with the merge window (run 54), against a budget of
 700 ps each, with the typical-only memory view (an estimate).
+
+6 Detailed route
+================
+
+The bank routed clean in 1 h 52 min on four threads (run 58), against
+2 h 40 min in the first pass, with these markers after each iteration.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 6665.
+    [INFO DRT-0199]   Number of violations = 983.
+    [INFO DRT-0199]   Number of violations = 660.
+    [INFO DRT-0199]   Number of violations = 33.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The first iteration left 6,665 markers, against 8,653 in the first pass,
+most of them end-of-line keep-outs and spacing on M2 and M3. The route has
+302,542 um of wire and 260,146 vias. The calendar's first iteration left
+9,255 markers (3,288 of them end-of-line keep-outs on M2), and its route was
+stopped in the second iteration to take the change of section 8.
+
+7 Route ECO and finish
+======================
+
+On extracted parasitics the routed bank read -75.7 ps of setup and
+-11.6 ps of hold. The ECO stage's repair brought setup to -20.7 ps by 246
+threshold-voltage swaps and 11 upsizes, and hold to +7.8 ps with 14 delay
+cells, and rerouted 617 nets (run 59). Its detailed route then reported
+392,358 markers at 30% of its first iteration, with warnings on nets far
+from any change, and was stopped. The stage did not lock the unchanged
+cells around its legalization, and why the router saw the kept wiring as
+violations was not found. The bank was finished from the detailed route
+without the ECO (``ROUTE_ECO=0``).
+
+8 Clock routing layers
+======================
+
+The finished bank's tree spread from 255.0 ps to 387.9 ps at SS, against
+58.2 ps of spread after the clock tree stage, and the write edge registers
+of ``g_macro[4]`` were the latest sinks. The routed clock nets lay on these
+layers.
+
+========  =========
+Layer     Wire (um)
+========  =========
+M2        3,569
+M3        6,558
+M4        4,523
+M5        3,008
+M6        119
+========  =========
+
+The tree was built and repaired with M5's resistance, but 57% of its wire
+went to M2 and M3. The clock layers that the floorplan stage sets (M4 to
+M6) were not in force in the global route, which runs in a session of its
+own, so the global route stage now sets the clock layers to M5 and M6
+itself. The calendar's global route was started again with that setting,
+and the bank's route is to be redone from its global route.
+
+9 Sign-off of the bank
+======================
+
+The finished bank (run 60) went through a whole ``signoff run
+signoff/rsq_bank.toml``, which ended SIGNOFF FAIL in 15 minutes. The
+picture is rsq_bank_final.png.
+
+::
+
+    SIGNOFF FAIL rsq_bank (not signed off): 20 passed; failed: gatesim, structure;
+      open: mutants, ir, slack, clocks, electrical, record
+
+The two failures are pending rows from the first pass whose checks now
+pass: the netlist simulation, and the structure check with ``bank_id``
+listed as an unread input. Their rows are removed. The other items are in
+this table, against the first pass.
+
+====================  ==================================  ==================================
+Item                  First pass (run 32)                 Second pass (run 60)
+====================  ==================================  ==================================
+Setup, SS             -111.4 ps, 165 endpoints            -82.1 ps, 249 endpoints
+Output setup, SS      -32.2 ps at ``scan_out[3]``         -14.3 ps at ``rd_data[475]``
+Hold, FF              met                                 -11.6 ps, 3 memory inputs
+Slew over 0.32 ns     8 pins                              4 pins (worst 0.372 ns)
+Ports without buffer  84                                  0
+Clock slew at TT      66.2 ps on 4 pins (limit 60)        met
+Port skew at SS       met                                 58.6 ps on 13 registers (56.8)
+IR drop VSS, VDD      1.94%, under 1%                     1.64%, 1.09%
+Mutants               not judged                          24 of 30 (80%, at least 85%)
+Detailed route        2 h 40 min                          1 h 52 min
+====================  ==================================  ==================================
+
+Routing, DRC (within the stock-block rules), LVS, equivalence, the RTL
+comparison, crossings, grid, macros, power (68.5 mW) and the constraint
+checks pass. The drop on VSS still peaks at y = 55.08 um, in the first stack
+gap (11.5 mV at ``clkbuf_leaf_125_clk_regs``). The taller row halo had not
+cut those rows, because the tap cell pass follows each macro's own halo,
+which stayed at 1.08 um. The floorplan now gives the instances the taller
+halo in y, and a floorplan of the bank from it has no rows across the gaps
+outside the logic channel. It has not been routed. The setup and port skew
+misses follow from the clock wiring of section 8, and the slew misses are
+port buffers whose input wire from the pin is long. The survivors of the
+mutants check are six in the SEC-DED decoder and the free list (7, 13, 17,
+22, 23 and 25) and two in control (94 and 104).
+
+10 Not done
+===========
+
+- The route ECO stage needs a working incremental route (section 7).
+- The bank is to be routed again from its floorplan, with the instance
+  halos and the clock layers, and the calendar from its global route.
+- Neither partition's abstract was written from a routed database, so the
+  top still reads the first pass's views.

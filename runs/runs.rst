@@ -79,6 +79,11 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 55   rsq_cal   clock tree           -9.6      -20.0       +12.8  \-        \-   \-      7,365       partitions_second_pass.rst
 56   rsq_top   global route         \-        \-          \-     30,704    \-   \-      \-          top_spine.rst
 57   rsq_cal   global route         +0.9      0           +15.0  0         \-   \-      7,370       partitions_second_pass.rst
+58   rsq_bank  detailed route       \-        \-          \-     \-        0    \-      10,949      partitions_second_pass.rst
+59   rsq_bank  route ECO (stopped)  -20.7     -3,232      +7.8   \-        \-   \-      \-          partitions_second_pass.rst
+60   rsq_bank  finish, GDS          -82.1     -6,929      -11.6  \-        0    \-      10,949      partitions_second_pass.rst
+61   rsq_cal   route (stopped)      \-        \-          \-     \-        \-   \-      \-          partitions_second_pass.rst
+62   rsq_cal   global route         +0.7      0           +15.0  0         \-   \-      7,369       partitions_second_pass.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Clock tree runs are timed with the tree propagated. The top's overflow is
