@@ -4,7 +4,7 @@
 .. ---------------------------------------------------------------------------
 
 ===================================
-Partitions: second pass (37 to 62)
+Partitions: second pass (37 to 65)
 ===================================
 
 1 Runs
@@ -252,11 +252,37 @@ port buffers whose input wire from the pin is long. The survivors of the
 mutants check are six in the SEC-DED decoder and the free list (7, 13, 17,
 22, 23 and 25) and two in control (94 and 104).
 
-10 Not done
+10 Global route with both fixes
+===============================
+
+Runs 63 to 65 took the bank from its floorplan to global route again with
+the instance halos and the clock on M5 and M6. The figures are in this
+table, against runs 45, 52 and 53.
+
+=================================  ==============  ==============
+Figure                             Runs 45 to 53   Runs 63 to 65
+=================================  ==============  ==============
+Placed WNS, TNS (ps)               -1.8, -2.3      -21.3, -141.0
+Placed hold (ps)                   +9.6            -2.4
+Tree WNS, TNS (ps)                 -6.6, -13.9     -9.7, -85.3
+Tree hold (ps)                     +13.0           +5.1
+Hold buffers at the tree           392             16
+Tree spread, SS and FF (ps)        58.2, 47.8      60.0, 34.2
+Global route before repair (ps)    -34.0, -26.7    -18.5, -24.2
+Global route after repair (ps)     -43.7, +5.0     -25.1, +12.6
+Global route TNS after repair      -3,105 ps       -29.9 ps
+=================================  ==============  ==============
+
+The global route pairs are setup and hold. The clock's spread at FF fell
+from 47.8 ps to 34.2 ps, and the global route's repair no longer stacks a
+second delay cell on the write-data inputs. The detailed route of run 65 has
+not been run.
+
+11 Not done
 ===========
 
 - The route ECO stage needs a working incremental route (section 7).
-- The bank is to be routed again from its floorplan, with the instance
-  halos and the clock layers, and the calendar from its global route.
+- The bank is to be routed in detail from run 65, and the calendar from
+  its global route (run 62).
 - Neither partition's abstract was written from a routed database, so the
   top still reads the first pass's views.

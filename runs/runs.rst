@@ -84,6 +84,9 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 60   rsq_bank  finish, GDS          -82.1     -6,929      -11.6  \-        0    \-      10,949      partitions_second_pass.rst
 61   rsq_cal   route (stopped)      \-        \-          \-     \-        \-   \-      \-          partitions_second_pass.rst
 62   rsq_cal   global route         +0.7      0           +15.0  0         \-   \-      7,369       partitions_second_pass.rst
+63   rsq_bank  placement            -21.3     -141.0      -2.4   \-        \-   18,663  \-          partitions_second_pass.rst
+64   rsq_bank  clock tree           -9.7      -85.3       +5.1   \-        \-   \-      10,896      partitions_second_pass.rst
+65   rsq_bank  global route         -25.1     -29.9       +12.6  0         \-   \-      10,918      partitions_second_pass.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Clock tree runs are timed with the tree propagated. The top's overflow is

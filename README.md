@@ -33,21 +33,23 @@ are routed globally without overflow. `rsq_bank` is routed clean, its GDS
 is merged, and its second whole `signoff run` (run 60) ended SIGNOFF FAIL:
 20 checks pass, among them routing, DRC, LVS, equivalence and the netlist
 simulation, and setup, hold, port skew, slew, IR drop and mutants miss, as
-`signoff/pending` lists. `rsq_cal`'s detailed route was started and
-stopped, to route its clock on M5 and M6, and has not been run to its end.
-`rsq_top` is placed with the partitions as blocks, but its global route
-still overflows above the hub (DR-10), so it has no detailed route, GDS or
-full sign-off run.
+`signoff/pending` lists. Two causes were found after that run and fixed in
+the flow, and a new global route of the bank with both fixes (run 65) ends
+at -25.1 ps of setup, -29.9 ps of TNS and +12.6 ps of hold, against -43.7
+ps, -3,105 ps and +5.0 ps before (run 53); it has not been routed in
+detail. `rsq_cal`'s detailed route was started and stopped, to route its
+clock on M5 and M6, and has not been run to its end. `rsq_top` is placed
+with the partitions as blocks, but its global route still overflows above
+the hub (DR-10), so it has no detailed route, GDS or full sign-off run.
 
 The function figures come from the CI command on commit `b1c789e`. The
 layout figures are the runs of `runs/runs.rst`: the second pass is
-`runs/partitions_second_pass.rst` (runs 37 to 62), the top
+`runs/partitions_second_pass.rst` (runs 37 to 65), the top
 `runs/top_spine.rst`. The bank's RTL is unchanged since commit `8912fc6`,
 and the calendar's and the top's netlists are of commit `720ff62`. The bank
-was routed and finished by the flow of commit `6f76f59`; the two flow fixes
-made after its sign-off run (clock layers and stack-gap halos) have not been
-run on it. The top's placement and route used the partitions' views of the
-first pass, kept with `make -o`.
+was routed and finished by the flow of commit `6f76f59` (runs 58 to 60),
+and runs 63 to 65 are the flow of commit `59344f4`. The top's placement and
+route used the partitions' views of the first pass, kept with `make -o`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -90,8 +92,8 @@ Open:
   the free list). Two causes were found and fixed in the flow after the
   run: the clock was routed on M2 and M3, and the stack-gap rows were not
   cut. The route ECO stage's incremental route reported 392,358 markers
-  and was stopped, so it needs rework. The bank is to be routed again from
-  its floorplan.
+  and was stopped, so it needs rework. The bank is to be routed in detail
+  from its new global route (run 65).
 - `rsq_cal`: detailed route (its first iteration left 9,255 markers), GDS
   and sign-off.
 - The partitions' views for the top from routed databases.
