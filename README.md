@@ -102,8 +102,10 @@ Open:
   aligning that edge with the gcell grid and keeping the top's cells out of
   a band along it are the next changes. Then the tree against the
   partitions' routed views, detailed route, GDS and sign-off.
-- Mutant 2 survives the top-level bench; the calendar's unit bench kills
-  it.
+- Mutant 2 survives the sign-off draw. Only the walk's aliasing assertion
+  shows it, in the calendar's unit bench and in stage B8 of the top-level
+  bench, because the walk takes the bucket back through the prefetch and
+  keeps order at the ports.
 - The calendar's bitmap has no summary word: the walk scans one 16-bucket
   word per cycle, where the statement of work asks for a summary word that
   skips empty buckets.
