@@ -438,6 +438,19 @@ module rsq_hub_tb;
     run(20);
   endtask
 
+  // Feeds in the given mode with the window closed, moving its limit on by
+  // 1,500 every 50 cycles, then opens it and drains
+  task automatic hold_window(input int mode, input int steps);
+    feed_mode   = mode;
+    window_open = 1'b0;
+    for (int step = 0; step < steps; step++) begin
+      run(50);
+      window_limit = window_limit + 16'd1500;
+    end
+    window_open = 1'b1;
+    drain();
+  endtask
+
   int start_merges;
   int start_cycle;
   int low;
@@ -509,27 +522,13 @@ module rsq_hub_tb;
     // is valid before the window closes and never moves back.
     window_limit = 16'($urandom);
     run(4);
-    feed_mode    = 1;
-    window_open  = 1'b0;
     start_merges = merges;
-    for (int step = 0; step < 40; step++) begin
-      run(50);
-      window_limit = window_limit + 16'd1500;
-    end
+    hold_window(1, 40);
     // One plane alone is taken again as soon as its new head shows, so that
     // head must wait for its own compare.
-    window_open = 1'b1;
-    drain();
     window_limit = 16'($urandom);
     run(4);
-    window_open = 1'b0;
-    feed_mode   = 3;
-    for (int step = 0; step < 10; step++) begin
-      run(50);
-      window_limit = window_limit + 16'd1500;
-    end
-    window_open = 1'b1;
-    drain();
+    hold_window(3, 10);
     $display("FIGURE hub_window merges %0d held_cycles %0d far_cycles %0d", merges - start_merges, held_cycles, far_cycles);
     if (held_cycles == 0 || far_cycles == 0 || merges == start_merges)
       fail("window run held no head, asked for no offset or merged nothing");
