@@ -34,7 +34,8 @@ Module                 Function
 rsq_cal                partition top, edge registers, PLINK, occupancy
 rsq_cal_threshold      window maxima, threshold T, clamp event
 rsq_cal_walk           insert stages, HT, TAIL and LINK, scan, prefetch, walk
-rsq_cal_bitmap         512-bit bucket bitmap, probe and word read
+rsq_cal_bitmap         bucket bitmap and summary word, probe, word read,
+                       word search
 rsq_reasm              release pipeline, CTX, count copy, drop requests
 rsq_reasm_fifo         32-entry packet FIFO in gated flip-flops
 rsq_owalk              PLINK walk, announce, output credits, requests
@@ -129,11 +130,24 @@ between the walk and the scan time is the walk bucket, the prefetch, the
 lookup or an insert in flight. In each cycle the scan reads the bitmap word
 of the scan time, masks the buckets before it, and takes the first occupied
 bucket of the rest as the new lookup if the lookup is free. The scan time
-then moves to the next bucket, or to the next word when the word holds no
-further bucket. A word with no bucket is passed over in one cycle even when
-the lookup is full. The scan stops while it is S - 16 buckets or more ahead
-of the walk, because the word could then reach the walk bucket of the next
-revolution, and no timestamp is written that far ahead (section 6.1).
+then moves to the next bucket of the word. When the word holds no further
+bucket, it moves to the first bucket of the next occupied word, in the same
+cycle and also while the lookup is full, so a bucket several empty words
+ahead is in the lookup at the edge of the bucket change that needs it. The
+scan stops while it is S - 16 buckets or more ahead of the walk, because
+the word could then reach the walk bucket of the next revolution, and no
+timestamp is written that far ahead (section 6.1).
+
+The summary word has one flip-flop per bitmap word, 32 for S = 512. It is
+loaded at every edge with the OR of each word's next state, so it changes at
+the same edge as the bitmap. The word search takes the summary bits that
+follow the scan word, circularly, and masks those at or past the limit word,
+the first word that starts S - 16 or more buckets after the walk. Its result
+is the distance to the first remaining occupied word, or to the limit word
+when none remains, where the scan stops as it would have word by word. The
+search starts from the summary, the scan time and the walk time, all
+registers, and ends at the scan time register, so it is on neither the LINK
+loop nor the HT read address.
 
 An empty bucket filled by the write stage behind the scan time, or a late
 cell that fills the empty walk bucket, is put into the queue of prefetch
@@ -219,8 +233,9 @@ empty bucket filled nearer than the prefetch    becomes the prefetch, old prefet
                                                 old lookup found again by the scan
 empty bucket filled behind the scan time        put in order after the prefetch or lookup,
                                                 or the scan time set back to it
-empty bucket filled during the classify stage   bit set one stage early, so the scan sees it
-                                                in the write stage
+empty bucket filled during the classify stage   bit and summary set one stage early, so the
+                                                scan sees the bucket in the write stage, or
+                                                has passed it and queues it there
 insert for time t <= w in flight to the walk    last cell of the walk bucket waits one cycle
 bucket
 insert in flight nearer than the prefetch       the walk does not take the prefetch this cycle
@@ -461,6 +476,19 @@ prefetched bucket     cell A, into A's bucket or the one after it: every
 cells in flight out   MARGIN 0, 40 pairs merged back to back, the second   pass
 of order              filed 7 before the first with a delay equal to T:
                       LATE 0, all 81 cells read
+scan skip             one-cell buckets 0, 4, 8, 78, 148 and 352 buckets    pass
+                      after the first, made due at once by MARGIN 400
+                      to 0, in eight places 64 buckets apart: each in
+                      the lookup at the edge of the bucket change that
+                      needs it (0 cycles), the six cells read in six
+                      cycles
+behind the scan       a late cell raises T to 401 while the scan waits at  pass
+                      its stop, then 12 buckets over 15 words are filled
+                      behind it, one a cycle and out of order: read in
+                      timestamp order, none older than T + 24
+sparse                1,500 one-cell packets 3 to 40 cycles apart, delay   pass
+                      8, MARGIN 64: read in timestamp order, none older
+                      than T + 24
 ====================  ===================================================  ========
 
 The six runs from the output hold at full load to the insert into the
@@ -478,6 +506,18 @@ section 6.2 the run with 64 waiting cells passes with all 30 seeds, where
 it failed with seed 28 when the calendar moved cells by itself. The run
 with cells in flight out of order fails when the in-flight time takes the
 later of two inserts, where the aliasing assertion of the walk fires.
+
+The last three runs cover the summary word. On the RTL before it, the scan
+skip run filled the lookup 0, 4, 7 and 15 cycles after the bucket changes
+and read the six cells over 25 cycles, in every place. The scan skip run
+also fails when the word search masks against a limit index with bit 4
+cleared, where the last cell is read a revolution late in four of the
+eight places. The sparse run fails when the summary is
+loaded from the present bitmap rather than its next state, with 23 cells
+read a revolution late and out of order. The run behind the scan fails when
+a bucket filled behind the scan is queued only for a late cell (a cell read
+at age 922 with T 401), and when such a bucket is never put before the
+prefetch (cells out of order, with the assertions of the walk turned off).
 
 9 Timing closure
 ================
@@ -568,3 +608,32 @@ The loop figures are the placed arrival at the read address plus the setup
 of the macro, against a budget of 700 ps. The AND-OR of each loop is mapped
 as a chain of five cells, so the loops keep about 20 ps and 40 ps of that
 budget.
+
+The summary word and word search of section 3.3 add 32 flip-flops.
+Synthesis gives 26,061 cells with 5,487 flip-flops, against 25,211 cells
+with 5,455 flip-flops before. The floorplan keeps its utilization, so the
+partition grows from 75.168 um to 76.032 um in width. Both netlists were
+placed at 1.136 ns with three threads, and the one before repeats the
+figures of its earlier placement at four threads exactly. The figures are
+given in this table.
+
+=====================  ===========  ===========
+Figure                 Before       After
+=====================  ===========  ===========
+Placed cells           24,629       25,409
+WNS (ps)               -24.9        -39.0
+TNS (ps)               -53.3        -129.5
+Hold (ps)              +10.4        +10.7
+Failing endpoints      3            6
+LINK loop (ps)         640.5        655.1
+PLINK loop (ps)        587.5        684.2
+=====================  ===========  ===========
+
+Every failing endpoint is a scan output, on the wire from the last
+flip-flop of a chain to the port, and the worst slack stays within the
+placement target. The worst path inside the partition has
+44.7 ps of slack, against 6.9 ps before. The path from the summary word
+through the word search to the scan time arrives at 883.7 ps and keeps
+193.5 ps. The PLINK loop logic is unchanged, but its five AND-OR cells were
+placed further apart, so the loop keeps only 15.8 ps of its budget. The
+loop figures rest on the typical-only macro view and are estimates.

@@ -151,10 +151,13 @@ issues a LINK read in each cycle, and the cell it returns is the next read
 address. At the end of a bucket the next address is the prefetched head of the
 next occupied bucket, and a bucket change costs no cycle. Behind the prefetch
 a lookup register holds the occupied bucket after it. The occupancy bitmap has
-one flip-flop per bucket, in 32 words of 16 bits, and a scan reads one word
-per cycle ahead of the walk and fills the lookup. No summary word is kept,
-because the scan passes an empty word in one cycle. An insert into the bucket
-under the walk is bypassed into the walk's tail register, and an insert into
+one flip-flop per bucket, in 32 words of 16 bits, and a summary word with one
+flip-flop per bitmap word, set while that word holds an occupied bucket. A
+scan ahead of the walk reads one bitmap word per cycle and fills the lookup.
+When it leaves a word, the summary takes it in the same cycle to the next
+occupied word, up to its stop S - 16 buckets ahead of the walk, and empty
+buckets cost the scan no cycle. An insert into the bucket under the walk is
+bypassed into the walk's tail register, and an insert into
 the prefetched bucket into the prefetch's tail register, also when the
 lookup becomes the prefetch in that cycle (DR-17). An insert into an
 empty bucket nearer than the prefetch becomes the prefetch, and a bucket

@@ -452,7 +452,13 @@ module rsq_cal_walk
   // Bitmap and scan
   // ==========================================================================
 
-  logic [15:0] scan_bits_raw;
+  localparam int WORDS = CAL_BUCKETS / 16;
+  localparam int INDEX = $clog2(WORDS);
+
+  logic [15:0]      scan_bits_raw;
+  logic [INDEX-1:0] limit_index;
+  logic [INDEX-1:0] next_index;
+  logic             next_wrap;
 
   rsq_cal_bitmap u_bitmap (
     .clk            (clk),
@@ -466,12 +472,19 @@ module rsq_cal_walk
     .probe_bucket   (s1_bucket),
     .probe_occupied (s1_probe),
     .word_index     (scan_time[WIDTH-1:4]),
-    .word_bits      (scan_bits_raw)
+    .word_bits      (scan_bits_raw),
+    .limit_index    (limit_index),
+    .next_index     (next_index),
+    .next_wrap      (next_wrap)
   );
 
-  // The scan looks at one 16-bucket word a cycle, from the scan time on. It
-  // stops S - 16 buckets ahead of the walk, where the word could reach the
-  // walk bucket of the next revolution.
+  // The scan looks at one 16-bucket word a cycle, from the scan time on, and
+  // leaves it for the next occupied word that the summary shows. It stops
+  // S - 16 buckets ahead of the walk, where the word could reach the walk
+  // bucket of the next revolution, so a skip never goes past the first word
+  // that starts there.
+  assign limit_index = walk_time[WIDTH-1:4] - INDEX'(walk_time[3:0] == 4'd0);
+
   logic [15:0] scan_distance;
   logic        scan_stop;
   logic [15:0] scan_bits;
@@ -505,7 +518,7 @@ module rsq_cal_walk
   end
 
   assign scan_found     = |scan_bits && !scan_stop;
-  assign scan_word_next = scan_time[15:4] + 12'd1;
+  assign scan_word_next = {scan_time[15:WIDTH] + (16-WIDTH)'(next_wrap), next_index};
   assign scan_skip      = {scan_word_next, 4'd0};
   assign scan_after     = scan_rest ? {scan_time[15:4], scan_first + 4'd1} : scan_skip;
   assign found_time     = {scan_time[15:4], scan_first};

@@ -138,6 +138,14 @@ module rsq_cal_tb;
   bit          announce_seen;
   logic [1:0]  announce_bank;
 
+  function automatic string int_list(input int values [$]);
+    string text;
+    text = "";
+    foreach (values[i])
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", values[i])};
+    return text;
+  endfunction
+
   task automatic fail(input string message);
     errors++;
     if (errors <= 10)
@@ -166,6 +174,57 @@ module rsq_cal_tb;
       void'(credit_queue.pop_front());
       deq_credit <= 1'b1;
       outstanding--;
+    end
+  end
+
+  // ==========================================================================
+  // Release log and lookup fill
+  // ==========================================================================
+
+  // Timestamp and time of every read request while the log is on
+  bit release_log_on;
+  int release_ts [$];
+  int release_at [$];
+
+  // Largest age of the logged cells from the first one given at their read
+  // requests
+  function automatic int oldest_read(input int first);
+    int oldest;
+    oldest = 0;
+    foreach (release_ts[i])
+      if (i >= first && release_at[i] - release_ts[i] > oldest)
+        oldest = release_at[i] - release_ts[i];
+    return oldest;
+  endfunction
+
+  // For each bucket of a list, the cycles from the bucket change that makes
+  // the bucket before it the prefetch to the edge that loads it into the
+  // lookup. The lookup register has no port, so this reaches into the walk.
+  bit fill_watch;
+  int fill_times [$];
+  int take_at    [$];
+  int lookup_at  [$];
+
+  function automatic int fill_index(input logic [15:0] bucket_time);
+    foreach (fill_times[i])
+      if (16'(fill_times[i]) == bucket_time)
+        return i;
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    int index;
+    if (rst_n && fill_watch) begin
+      if (dut.u_walk.take) begin
+        index = fill_index(dut.u_walk.pre_time);
+        if (index >= 0 && take_at[index] < 0)
+          take_at[index] = now();
+      end
+      if (dut.u_walk.lookup_valid) begin
+        index = fill_index(dut.u_walk.lookup_time);
+        if (index >= 0 && lookup_at[index] < 0)
+          lookup_at[index] = now();
+      end
     end
   end
 
@@ -217,6 +276,10 @@ module rsq_cal_tb;
     end
 
     reads++;
+    if (release_log_on) begin
+      release_ts.push_back(cell_ts[deq_cell]);
+      release_at.push_back(now());
+    end
     outstanding++;
     credit_queue.push_back(1);
     if (outstanding > OUT_CREDITS)
@@ -558,6 +621,8 @@ module rsq_cal_tb;
     int seed_cycles;
     int late_before;
     errors         = 0;
+    release_log_on = 1'b0;
+    fill_watch     = 1'b0;
     ins_valid      = 1'b0;
     ins_far        = 1'b0;
     ins_far_ts     = '0;
@@ -826,6 +891,155 @@ module rsq_cal_tb;
     section_end("prefetch append");
     cfg_margin = MARGIN_DEFAULT;
     cfg_window = WINDOW_DEFAULT;
+
+    // Six one-cell buckets, the last three 70, 70 and 204 buckets apart,
+    // all made due at once by a fall of MARGIN, in eight places 64 buckets
+    // apart around the bitmap. Each bucket must be in the lookup at the edge
+    // of the bucket change that makes the one before it the prefetch, and
+    // the six cells are read in six cycles.
+    begin
+      int worst;
+      int fills [$];
+      int spans [$];
+      int place [6];
+      place = '{0, 4, 8, 78, 148, 352};
+      worst = 0;
+      for (int round = 0; round < 8; round++) begin
+        int base;
+        reset_all();
+        cfg_margin     = 16'd400;
+        credit_percent = 100;
+        repeat (100 + 64 * round) @(posedge clk);
+        base = now() + 2;
+        fill_times.delete();
+        take_at.delete();
+        lookup_at.delete();
+        for (int k = 0; k < 6; k++) begin
+          int p;
+          p = new_packet(48 + k, 1);
+          add_cell_at(p, 0, base + place[k], base + place[k]);
+          fill_times.push_back(base + place[k]);
+          take_at.push_back(-1);
+          lookup_at.push_back(-1);
+        end
+        release_ts.delete();
+        release_at.delete();
+        release_log_on = 1'b1;
+        fill_watch     = 1'b1;
+        while (now() < base + 362)
+          @(posedge clk);
+        cfg_margin = 16'd0;
+        drain(2000);
+        fill_watch     = 1'b0;
+        release_log_on = 1'b0;
+        for (int i = 2; i < 6; i++) begin
+          if (take_at[i - 2] < 0 || lookup_at[i] < 0) begin
+            fail($sformatf("scan skip at bucket %0d never took bucket %0d or never looked up bucket %0d",
+                           base % CAL_BUCKETS, i - 2, i));
+          end else begin
+            fills.push_back(lookup_at[i] - take_at[i - 2] - 1);
+            if (fills[$] > worst)
+              worst = fills[$];
+          end
+        end
+        spans.push_back((release_at.size() == 6) ? release_at[5] - release_at[0] + 1 : -1);
+        if (release_at.size() != 6 || release_at[5] - release_at[0] != 5)
+          fail($sformatf("scan skip at bucket %0d did not read the six cells in six consecutive cycles",
+                         base % CAL_BUCKETS));
+        for (int i = 1; i < release_ts.size(); i++)
+          if (release_ts[i] <= release_ts[i - 1])
+            fail($sformatf("scan skip read stamp %0d after %0d", release_ts[i], release_ts[i - 1]));
+      end
+      $display("RESULT scan skip %0d lookup fills, worst %0d cycles after the bucket change (first place %s), six cells read in %s cycles",
+               fills.size(), worst, int_list(fills[0:3]), int_list(spans));
+      if (worst != 0)
+        fail($sformatf("scan skip filled the lookup %0d cycles after a bucket change", worst));
+      section_end("scan skip");
+      cfg_margin     = MARGIN_DEFAULT;
+      credit_percent = 75;
+    end
+
+    // A late cell raises T to about 400 and holds the walk, while the scan
+    // has gone on to its stop. Twelve cells then fill buckets over 15 words
+    // behind the scan, one a cycle and out of order, and must be read in
+    // timestamp order.
+    begin
+      int base;
+      int order [12];
+      reset_all();
+      cfg_margin = 16'd0;
+      cfg_window = 16'd8192;
+      repeat (100) @(posedge clk);
+      base = now();
+      release_ts.delete();
+      release_at.delete();
+      release_log_on = 1'b1;
+      add_packet(56, 1, base - 400, 0, 1'b1);
+      pending[0].arrive = base;
+      order = '{7, 2, 11, 0, 5, 9, 3, 10, 1, 6, 8, 4};
+      repeat (250) @(posedge clk);
+      for (int k = 0; k < 12; k++) begin
+        int p;
+        p = new_packet(57 + k, 1);
+        add_cell_at(p, 0, base + 20 + 20 * order[k] + order[k] % 3, now() + k);
+      end
+      drain(3000);
+      release_log_on = 1'b0;
+      $display("RESULT behind the scan reads %0d late %0d threshold %0d oldest %0d stamps %s",
+               release_ts.size(), event_count("late"), stat_threshold, oldest_read(1), int_list(release_ts));
+      if (release_ts.size() != 13)
+        fail($sformatf("behind the scan read %0d cells of 13", release_ts.size()));
+      if (oldest_read(1) > int'(stat_threshold) + 24)
+        fail($sformatf("behind the scan read a cell at age %0d with T %0d", oldest_read(1), stat_threshold));
+      for (int i = 1; i < release_ts.size(); i++)
+        if (release_ts[i] <= release_ts[i - 1])
+          fail($sformatf("behind the scan read stamp %0d after %0d", release_ts[i], release_ts[i - 1]));
+      expect_event("late", 1);
+      section_end("behind the scan");
+      cfg_margin = MARGIN_DEFAULT;
+      cfg_window = WINDOW_DEFAULT;
+    end
+
+    // Sparse one-cell packets with a delay of 8 and MARGIN 64, so that new
+    // buckets are filled ahead of the lookup in the cycles in which the scan
+    // leaves a word. Every cell must be read in timestamp order.
+    begin
+      int stamp;
+      int count;
+      reset_all();
+      cfg_margin     = 16'd64;
+      credit_percent = 100;
+      repeat (100) @(posedge clk);
+      release_ts.delete();
+      release_at.delete();
+      release_log_on = 1'b1;
+      stamp = now();
+      count = 0;
+      while (count < 1500) begin
+        int p;
+        stamp += $urandom_range(3, 40);
+        p = new_packet(count % 200, 1);
+        add_cell_at(p, 0, stamp, stamp + 8);
+        count++;
+        while (now() < stamp)
+          @(posedge clk);
+      end
+      drain(3000);
+      release_log_on = 1'b0;
+      $display("RESULT sparse reads %0d late %0d threshold %0d oldest %0d", release_ts.size(),
+               event_count("late"), stat_threshold, oldest_read(0));
+      if (release_ts.size() != count)
+        fail($sformatf("sparse run read %0d cells of %0d", release_ts.size(), count));
+      if (oldest_read(0) > int'(stat_threshold) + 24)
+        fail($sformatf("sparse run read a cell at age %0d with T %0d", oldest_read(0), stat_threshold));
+      for (int i = 1; i < release_ts.size(); i++)
+        if (release_ts[i] <= release_ts[i - 1])
+          fail($sformatf("sparse run read stamp %0d after %0d", release_ts[i], release_ts[i - 1]));
+      expect_event("late", 0);
+      section_end("sparse");
+      cfg_margin     = MARGIN_DEFAULT;
+      credit_percent = 75;
+    end
 
     if (errors == 0)
       $display("PASS rsq_cal_tb");

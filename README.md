@@ -106,9 +106,6 @@ Open:
   shows it, in the calendar's unit bench and in stage B8 of the top-level
   bench, because the walk takes the bucket back through the prefetch and
   keeps order at the ports.
-- The calendar's bitmap has no summary word: the walk scans one 16-bucket
-  word per cycle, where the statement of work asks for a summary word that
-  skips empty buckets.
 - Flat timing, the summed IR drop and the top's scan flush, which need the
   routed levels; RTL freeze with the outline; the 915 MHz timing ECO.
 - The merge window is a change of the architecture that no review has read
