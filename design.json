@@ -72,7 +72,7 @@
       "+test=reset_axi",
       "+test=threshold",
       "+test=limits",
-      "+test=errors",
+      "+test=errors +ram_upsets",
       "+test=registers",
       "+test=latency",
       "+test=buffer_full",

@@ -66,6 +66,19 @@ or loses keeps its number. Bytes 5 to 8 hold a serial number that names the
 cell in the scoreboard. The rest of the payload is a pseudo-random fill, and
 bytes 60 to 63 hold the CRC, inverted in one bit for a bad cell.
 
+The errors run adds ``+ram_upsets``, which turns on soft upsets in the
+simulation model of ``fakeram_256x64``. Each 32-bit half of a word written
+into the model whose top byte is 0xA4, 0xA8 or 0xAC is stored with one, two
+or three bits inverted, at the bit numbers held in bits 5:0 of the bytes
+below that tag, from the highest down. The bench places tags and bit
+numbers only in bytes that it may choose: byte 3 of data words 1 to 7, the
+serial number for word 0, and for the check bytes the check byte of word 3,
+with the bit numbers in the check bytes of words 2 and 1, which it reaches
+by drawing fill bits of those words. In every other cell of the run, and at
+every other place in these cells, the tags are kept out. The model acts
+only on what is written into it, so the bench still drives the slice
+through its ports alone.
+
 1.3 Checks
 ----------
 
@@ -79,12 +92,16 @@ all of the following:
 - It is the next cell of the next expected packet of its context, so packets
   of one context leave in order and no cell is lost, sent twice or sent
   from a dropped packet.
-- Its data equals the cell as sent, header and CRC included, or with data
-  bits 0 and 1 inverted after a double error injection.
-- ``pkt_err`` is high exactly when the cell had a double error injected, or
-  when this beat or an earlier one of the packet carries a sequence number
-  that is not one more than that of the cell before it in the expected
-  packet (interface datasheet, section 8.2).
+- Its data equals the cell as the buffer must return it. The bench codes
+  each 64-bit word with the extended Hamming code of the bank datasheet
+  (section 2.2), applies the ECC_INJECT flips and the model's upsets to the
+  stored words, and decodes them by the correction table of that datasheet
+  (section 3.2). Without errors this is the cell as sent, header and CRC
+  included.
+- ``pkt_err`` is high exactly when a word of the cell is uncorrectable by
+  that table, or when this beat or an earlier one of the packet carries a
+  sequence number that is not one more than that of the cell before it in
+  the expected packet (interface datasheet, section 8.2).
 - ``pkt_sop`` and ``pkt_eop`` mark the first and last beat of the packet,
   ``pkt_bytes`` equals the header field, and the beats of one packet are not
   interleaved with another.
@@ -109,7 +126,9 @@ The port checks in every run are these:
   its value until it is taken.
 
 At the end of a run the bench drains the slice and reads all 18 counters and
-OCCUPANCY. Each counter must equal the bench's own count. OCCUPANCY must
+OCCUPANCY. Each counter must equal the bench's own count, in which every
+beat sent adds to ECC_CORR when the decode corrected one of its words, and
+to ECC_UNCORR when one was uncorrectable. OCCUPANCY must
 equal the cells of packets still open, and CELLS_IN less CELLS_OUT less
 OCCUPANCY must equal the cells discarded or held in dropped packets. Where
 eviction can act, the bounds of section 3 replace the exact counts. The
@@ -168,7 +187,25 @@ reset_core    Random traffic with 2% bad cells, beat gaps and          DR-3
               packet of that context in the first credits after
               it. No packet from before the reset may be dropped
               or counted, and 1,000 open cells at a RESERVE of 0
-              then show that no slot is handed out twice.
+              then show that no slot is handed out twice. R4:
+              ``rst_n`` once the output has been held until the
+              merge stalls and eight more cells wait at each
+              plane, so that every receive queue is full. The
+              credits must stop before it, no cell from before
+              it may be merged or sent, and each receiver grants
+              six credits again. R5: 400 open cells, rising to
+              560, while about 2,400 cells pass, so that each
+              free list takes every pointer value while it holds
+              about 128 slots. Then 1,000 open cells, twice, and
+              980 open cells, twice, each with eight bursts of 36
+              one-cell packets that enter while the output is
+              held. Every cell must leave intact. R6:
+              ``rst_n`` after one, two and three beats of a cell
+              on every plane. The next cell must be framed from
+              beat 0 and arrive whole. R7: a valid beat of random
+              data on every plane from the third cycle of a
+              ``rst_n`` pulse until it rises, which the receivers
+              must discard.
 reset_axi     Random traffic with a non-default MARGIN, WINDOW and     DR-3
               CELL_LIMIT. Two ``rst_axi_n`` pulses while a write
               waits for its data, which must be abandoned. An
@@ -212,7 +249,15 @@ errors        Bad cells on all planes in one cycle and on two          DR-13, DR
               followed by one of its context that loses its
               first. Both are sent with ``pkt_err`` from the beat
               after the hole, and a clean packet between them
-              without it.
+              without it. E7: soft upsets of the cell-store model
+              (``+ram_upsets``) in 600 one-cell packets. Single
+              upsets walk each data bit of each word eight times,
+              and each check bit of each word is upset once.
+              Double upsets in data, check or both, and triple
+              data upsets in words 2 to 7, half of them with a
+              syndrome of 72 or more. Data, ``pkt_err``,
+              ECC_CORR and ECC_UNCORR follow the correction
+              table of the bank datasheet.
 registers     Reset values, field widths, byte strobes, writes to      DR-13
               read-only registers, SLVERR on ten unmapped
               addresses, a write and read ready in one cycle,
@@ -311,8 +356,9 @@ walk-lag stall (threshold T6)           LAG_STALL after its clear is at least th
                                         they have drained it holds for 100 cycles
 clear in a cycle with an event          LAG_STALL written and read in one cycle during a
                                         stall reads 1 to 6
-OCCUPANCY with the output held          between 40 less OUT_CREDITS and 40 for 40 cells,
-(registers)                             since cells in the output FIFO have left the buffer
+OCCUPANCY with the output held          between n less OUT_CREDITS and n for n cells in
+(registers, reset_core R5)              the buffer (40, and 1,016 in R5), since cells in
+                                        the output FIFO have left the buffer
 late cells at MARGIN zero (latency)     LATE is 0 to 4, because the walk keeps up with
                                         ``time_now`` and the pipeline decides
 late cell at the release of a bucket    LATE rises by 0 to 48 over the 48 pairs of B4, by
@@ -346,19 +392,18 @@ out the new T and the stream starts.
 4.1 Runs
 --------
 
-All twelve runs pass on the RTL with ``make bench`` and in the sign-off
-bench check. The length of each run is given in this table, in ``clk``
+All twelve runs pass on the RTL in the sign-off bench check. The length of each run is given in this table, in ``clk``
 cycles as the run prints them.
 
 ============  ========  ============  ========
 Run           Cycles    Run           Cycles
 ============  ========  ============  ========
 workload      5,591     registers     1,941
-reset_core    5,765     latency       1,371
+reset_core    25,379    latency       1,371
 reset_axi     2,753     buffer_full   4,835
 threshold     10,883    packet_fifo   983
 limits        10,399    buckets       25,945
-errors        1,635     backpressure  51,101
+errors        2,795     backpressure  51,101
 ============  ========  ============  ========
 
 In the backpressure run, P1 printed 1.0000 cells in and 0.9984 cells out
@@ -470,6 +515,43 @@ that may fall, or no filing at R less its
 delay
 ==========================================  =============================================
 
+The stages R4 to R7 of reset_core and E7 of errors were seen to fail on
+copies of the bench with one expectation changed, on mutants of the bank
+partition's draw (section 5) and on a copy of the RTL. The bad inputs and
+failures are given in this table.
+
+==========================================  =============================================
+Bad input                                   Failure
+==========================================  =============================================
+errors run without ``+ram_upsets``          E7 fails at once, because it needs the upsets
+upsets of the check bytes left out of the   E7b and E7c: 12 cells differ from the
+bench's read-back                           expected data
+one more upset planned in word 0 of a cell  E7d: the stimulus self-check names the cell
+than its bytes carry
+mutants 13, 22, 23 and 25 of the bank       E7: data mismatch on cells with upsets, the
+partition                                   first in cycle 1,985 (13 and 25), 2,037 (22)
+                                            and 2,032 (23)
+mutant 17 of the bank partition             E7d: ``pkt_err`` low on a cell with a triple
+                                            upset, ECC_UNCORR 53 against 54
+mutant 7 of the bank partition              R5: beats out of order from cycle 8,518, in
+                                            the stream past the half-full lists
+credits expected during the R4 stall        R4: no credit came in 60 cycles of the stall
+a credit expected at each sender before     R4: the self-check names all four planes
+the R4 reset
+OCCUPANCY one above the open cells in R5    R5: OCCUPANCY reads 560, expected 561
+planes 1 to 3 expected one beat further     R6: the self-check names planes 1 to 3 after
+than plane 0 in R6                          each of the three resets
+RTL copy without the reset of the plane     reset_core: packets broken from cycle 1,724,
+receiver's beat register                    after the first ``rst_n`` in traffic. R6 run
+                                            alone: after each of its three resets the
+                                            first cell of every plane is dropped for its
+                                            CRC (CRC_DROP0 to CRC_DROP3 read 1)
+==========================================  =============================================
+
+R7 has not been seen to fail. On that copy of the RTL the run stops at the
+watchdog in R6, before R7, and no mutant of either draw changes what R7
+sees.
+
 The THRESHOLD checks of buckets B8 were seen to fail on a copy of the bench,
 each with one stimulus value changed. With the second cells one cycle older,
 THRESHOLD read 16 during the pairs against 15, and one of them was late.
@@ -572,6 +654,63 @@ interface datasheet (section 7.2) leaves the phase of the sweep open and
 allows a count up to one sweep old, so no outcome that it states depends on
 the phase, and a check that did would test the RTL rather than the
 specification.
+
+The bank partition has a draw of its own, made in the first bank
+(``u_bank0``) and judged by the eight runs that the bank's design file
+lists. Its survivors before the stages R4 to R7 of reset_core and E7 of
+errors were added are given in this table, with the answer to each.
+
+======  ===========================================  ==========================
+Number  Change                                       Answer
+======  ===========================================  ==========================
+7       write pointer bit 7 held at 0 in the free    caught by reset_core R5
+        list's same-row compare
+13      decoder of word 6: one data bit's position   caught by errors E7
+        compare held at 1
+17      decoder of word 2: the uncorrectable flag    caught by errors E7d
+        held at 0 when the word parity fails
+22      decoder of word 1: the word parity inverted  caught by errors E7
+        in the correction of a data bit
+23      decoder of word 3: bit 4 of one data bit's   caught by errors E7
+        position inverted
+25      decoder of word 7: as mutant 13              caught by errors E7
+94      ``beat_valid`` of the plane receiver not     out of reach, see below
+        reset
+104     one lane of the free list's copy of the      survives, see below
+        row being filled written by every free but
+        its own
+======  ===========================================  ==========================
+
+With these stages the bank partition's draw caught 30 of 30 mutants over
+all modules and 18 of 20 in control logic, against bars of 85% and 70%,
+and left mutants 94 and 104. The top level's draw is unchanged by them: 28
+of 30 and 18 of 20, two set aside, with the same survivors 2, 7, 91 and 94.
+The sign-off bench check ran the twelve runs in 10.7 s together, against
+the 40 s that it allows.
+
+Mutant 94 removes the reset of ``beat_valid`` alone. The beat count is
+still reset, and its reset lasts one cycle longer than any beat shown
+while ``rst_n`` is low, so such a beat is still dropped, as reset_core R7
+checks. The top registers ``rst_n`` once, and the receiver's reset
+therefore ends one cycle after ``rst_n`` rises. The mutant counts only a
+beat shown in that first cycle with ``rst_n`` high. No sender can show
+one there, because it starts a cell only on a credit that it holds
+(interface datasheet, section 5.2), and the first credit after a reset
+comes in the cycle after that one (bank datasheet, section 2.4). No port
+can therefore show the mutant.
+
+Mutant 104 gives a wrong slot only when the free list of the first bank
+hands out a slot of that lane from the copy of the row, which happens
+only while the list holds fewer than eight slots, all in the row being
+filled. The wrong slot is then the last one freed into another lane, and a
+cell that is written into it while another still holds it is lost. The
+bursts of reset_core R5 were written to reach this: 36 one-cell packets
+enter a buffer that holds 980 open cells while the output is held, so
+that every list hands out its last few slots back to back. The mutant
+survives them, as it survives the fills to 1,000 cells, and the cause was
+not found. The ports do not show how many slots each list holds or which
+lane is read, so it is not known whether these stages read that lane from
+the copy at all.
 
 6 Four-state reset simulation
 =============================

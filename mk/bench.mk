@@ -24,11 +24,13 @@ $(BENCH_BUILD)/rsq_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 	  --Mdir $(BENCH_BUILD)/obj --top-module rsq_tb -o ../rsq_tb \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
-# One line per run: its name and its last line, as the sign-off tool reads it
+# One line per run: its name and its last line, as the sign-off tool reads it.
+# The errors run turns on the soft upsets of the cell-store model.
 bench: $(BENCH_BUILD)/rsq_tb
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(BENCH_BUILD)/rsq_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
+	  extra=""; [ $$run = errors ] && extra=+ram_upsets; \
+	  $(BENCH_BUILD)/rsq_tb +test=$$run $$extra +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
 	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_BUILD)/$$run.log | tail -n 1); \
 	  printf '%-12s %s\n' "$$run" "$$last"; \
 	  grep '^FIGURE ' $(BENCH_BUILD)/$$run.log | sed 's/^/             /'; \

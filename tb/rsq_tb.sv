@@ -324,7 +324,7 @@ module rsq_tb;
       return;
     end
     c    = cells[id];
-    want = c.ecc_double ? (c.data ^ 512'd3) : c.data;
+    want = c.read_known ? c.read_data : c.data;
     if (!c.sent)
       fail($sformatf("cell %0d left before it was sent", id));
     if (c.lost)
@@ -335,6 +335,10 @@ module rsq_tb;
       fail($sformatf("cell %0d data mismatch, header %08h expected %08h", id, pkt_data[31:0], want[31:0]));
     if (pkt_bytes !== c.bytes)
       fail($sformatf("cell %0d pkt_bytes %0d expected %0d", id, pkt_bytes, c.bytes));
+    if (c.read_known && c.read_corrected)
+      expect_count[EV_ECC_CORR]++;
+    if (c.read_known && c.read_uncorrectable)
+      expect_count[EV_ECC_UNCORR]++;
     c.out       = 1'b1;
     c.out_cycle = cycle;
     ctx         = c.ctx;
@@ -366,9 +370,9 @@ module rsq_tb;
       out_gap = 1'b1;
     if (out_gap)
       gap_beats++;
-    if (pkt_err !== (c.ecc_double | out_gap))
+    if (pkt_err !== (c.read_uncorrectable | out_gap))
       fail($sformatf("cell %0d pkt_err %0b expected %0b (memory error %0b, sequence gap %0b)",
-                     id, pkt_err, c.ecc_double | out_gap, c.ecc_double, out_gap));
+                     id, pkt_err, c.read_uncorrectable | out_gap, c.read_uncorrectable, out_gap));
 
     if (out_packet.ids[out_position] != id)
       fail($sformatf("beat %0d of packet should be cell %0d, got %0d", out_position, out_packet.ids[out_position], id));
@@ -566,6 +570,125 @@ module rsq_tb;
   endfunction
 
   // ==========================================================================
+  // Soft upsets in the cell store
+  // ==========================================================================
+
+  bit ram_upsets   = 1'b0;
+  int upset_serial = 0;
+
+  function automatic bit is_tag(logic [7:0] value);
+    return upset_flips(value) != 0;
+  endfunction
+
+  function automatic int unsigned next_draw(int unsigned draw);
+    draw ^= draw << 13;
+    draw ^= draw >> 17;
+    draw ^= draw << 5;
+    return draw;
+  endfunction
+
+  // Lays out the planned upsets of a cell in bytes that the bench is free to
+  // choose, and keeps every other tag position off the tags. Words 1 to 7
+  // carry their tag in byte 3. Word 0 carries it in the cell number (bytes 5
+  // to 7), which upset_cell chose. The check bytes carry it in the check
+  // byte of word 3, with bit numbers in those of words 2 and 1, which the
+  // upper halves of these words are drawn to give. Bits 23:22 are drawn
+  // with them, because the upper half alone cannot set bit 7 of a check
+  // byte. The upper half of word 5 is drawn again until the CRC and the
+  // check byte of word 7 are clear.
+  function automatic void shape_cell(Cell c);
+    logic [511:0] data;
+    logic [63:0]  word;
+    logic [7:0]   check;
+    logic [63:0]  checks;
+    int unsigned  draw;
+    bit           fits;
+
+    data = c.data;
+    draw = 32'(c.id) * 32'h2545_F491 + 32'h6A09_E667;
+
+    // Data tags
+    for (int w = 1; w < 8; w++) begin
+      word = data[64*w +: 64];
+      if (c.flip_count[w] > 0) begin
+        word[31:24] = upset_tag(c.flip_count[w]);
+        for (int k = 0; k < c.flip_count[w]; k++)
+          word[16 - 8*k +: 8] = 8'(c.flip_bit[w][k]);
+      end else if (is_tag(word[31:24]))
+        word[24] = ~word[24];
+      if (w < 7 && is_tag(word[63:56]))
+        word[56] = ~word[56];
+      data[64*w +: 64] = word;
+    end
+
+    // Check-byte tag and bit numbers
+    for (int w = 3; w >= 1; w--) begin
+      word = data[64*w +: 64];
+      do begin
+        check = check_byte(word);
+        if (w == 3)
+          fits = (c.check_count > 0) ? (check == upset_tag(c.check_count)) : !is_tag(check);
+        else if (w == 2)
+          fits = c.check_count < 1 || check[5:0] == 6'(c.check_bit[0]);
+        else
+          fits = c.check_count < 2 || check[5:0] == 6'(c.check_bit[1]);
+        if (!fits) begin
+          draw        = next_draw(draw);
+          word[63:32] = draw;
+          word[23:22] = draw[1:0];
+          if (is_tag(word[63:56]))
+            word[56] = ~word[56];
+        end
+      end while (!fits);
+      data[64*w +: 64] = word;
+    end
+
+    // CRC and the check byte of word 7
+    do begin
+      data[511:480] = cell_crc(data);
+      fits = !is_tag(data[511:504]) && !is_tag(check_byte(data[511:448]));
+      if (!fits) begin
+        draw                  = next_draw(draw);
+        data[64*5 + 32 +: 32] = draw;
+        if (is_tag(data[64*5 + 56 +: 8]))
+          data[64*5 + 56] = ~data[64*5 + 56];
+      end
+    end while (!fits);
+    c.data = data;
+
+    // Stimulus self-check: exactly the planned bits are upset
+    for (int w = 0; w < 8; w++) begin
+      checks[8*w +: 8] = check_byte(data[64*w +: 64]);
+      if ($countones(upset_mask(data[64*w +: 64])) != c.flip_count[w])
+        fail($sformatf("bench: cell %0d word %0d carries %0d upsets, planned %0d", c.id, w,
+                       $countones(upset_mask(data[64*w +: 64])), c.flip_count[w]));
+    end
+    if ($countones(upset_mask(checks)) != c.check_count)
+      fail($sformatf("bench: cell %0d check bytes carry %0d upsets, planned %0d", c.id,
+                     $countones(upset_mask(checks)), c.check_count));
+  endfunction
+
+  // A one-cell packet for planned upsets. Word 0 is upset through its cell
+  // number, tag in byte 7 and bit number in byte 6, so such a cell takes a
+  // number of its own, above every number the bench counts up to.
+  function automatic Cell upset_cell(int plane, int ctx, int not_before, int word0_bit);
+    Cell c = make_cell(plane, ctx, 1'b1, 1'b1, 1'b1, 1);
+    if (word0_bit >= 0) begin
+      cells.delete(c.id);
+      c.id = int'({8'(1 + upset_serial / 256), upset_tag(1), 8'(word0_bit), 8'(upset_serial % 256)});
+      cells[c.id] = c;
+      c.flip_count[0]  = 1;
+      c.flip_bit[0][0] = word0_bit;
+      upset_serial++;
+    end
+    c.not_before = not_before;
+    c.free_order = 1'b1;
+    plane_queue[plane].push_back(c);
+    ref_feed(c);
+    return c;
+  endfunction
+
+  // ==========================================================================
   // Plane senders
   // ==========================================================================
 
@@ -581,6 +704,7 @@ module rsq_tb;
   int  reset_fall_cycle = 0;
   int  grant_seen     [PLANES];
   int  grant_start    [PLANES];
+  bit  reset_beats    = 1'b0;
 
   initial begin
     for (int p = 0; p < PLANES; p++) begin
@@ -614,6 +738,13 @@ module rsq_tb;
     if (!c.fixed)
       c.timestamp = time_of(at_cycle) - 16'(c.offset);
     c.data        = cell_word(cell_header(c.timestamp, c.ctx, c.sop, c.eop, c.bytes), c.seq, c.id, c.good);
+    if (ram_upsets && c.good)
+      shape_cell(c);
+    if (ram_upsets || c.ecc_single || c.ecc_double) begin
+      c.read_data  = read_back(c.data, {c.ecc_double, c.ecc_double | c.ecc_single}, ram_upsets,
+                               c.read_corrected, c.read_uncorrectable);
+      c.read_known = 1'b1;
+    end
     c.first_cycle = at_cycle;
     c.started     = 1'b1;
 
@@ -653,7 +784,14 @@ module rsq_tb;
       credit_balance[p] = 0;
       credit_due[p].delete();
       grant_seen[p]     = 0;
-      plane_valid[p]   <= 1'b0;
+
+      // Beats that the receiver must discard, from the third cycle of the
+      // reset until it rises
+      plane_valid[p] <= 1'b0;
+      if (reset_beats && !rst_n && !core_before) begin
+        plane_data[p]  <= {random32(), random32(), random32(), random32()};
+        plane_valid[p] <= 1'b1;
+      end
       return;
     end
 
@@ -1342,6 +1480,9 @@ module rsq_tb;
   task automatic run_reset_core();
     axi_result_t result;
     logic [31:0] value;
+    int          hold_start;
+    int          stall_seen;
+    int          credits_before;
 
     gen_ctx_low   = 0;
     gen_ctx_high  = 255;
@@ -1434,6 +1575,183 @@ module rsq_tb;
     quiet(20);
     write_register(REG_RESERVE, 32'(RESERVE_DEFAULT));
     check_counters("reset_core R3 full");
+
+    // R4: rst_n with every receive queue full. The output is held until the
+    // walk lags and the merge stalls, and eight more one-cell packets then
+    // wait at each plane, so that every receiver holds the cells of all six
+    // credits when the reset comes. None of them may be merged or sent after
+    // it, and each receiver grants exactly six credits again.
+    write_register(REG_MARGIN, 32'd24);
+    gen_ctx_high  = 8'hDF;
+    gen_bad_per_k = 0;
+    gap_per_k     = 50;
+    generator_reset();
+    gen_mode = GEN_NORMAL;
+    wait_cycles(300);
+    hold_start = cycle;
+    ready_mode = READY_LOW;
+    stall_seen = 0;
+    while (stall_seen == 0 && cycle - hold_start < 3000) begin
+      read_register(REG_STATUS, value);
+      stall_seen = value[0];
+    end
+    if (stall_seen == 0)
+      fail("STATUS never showed the walk-lag stall with the output held");
+    gen_mode = GEN_OFF;
+    for (int k = 0; k < 8 * PLANES; k++)
+      add(8'hF0 + k % 16, 1'b1, 1'b1);
+    flush(cycle + 1);
+    wait_cycles(100);
+    credits_before = credits_total;
+    wait_cycles(60);
+    if (credits_total != credits_before)
+      fail($sformatf("%0d plane credits returned while the merge stalled", credits_total - credits_before));
+    for (int p = 0; p < PLANES; p++)
+      if (credit_balance[p] != 0 || plane_queue[p].size() == 0)
+        fail($sformatf("bench: plane %0d holds %0d credits and %0d cells before the reset", p, credit_balance[p],
+                       plane_queue[p].size()));
+    core_reset_left = 12;
+    while (rst_n)
+      @(posedge clk);
+    ready_mode  = READY_RANDOM;
+    ready_per_k = 950;
+    while (!rst_n)
+      @(posedge clk);
+    write_register(REG_MARGIN, 32'd24);
+    generator_reset();
+    gen_mode = GEN_NORMAL;
+    wait_cycles(600);
+    gen_mode = GEN_FINISH;
+    quiet(20);
+    check_counters("reset_core R4");
+
+    // R5: free lists at half fill. Eight packets hold 400 cells open while
+    // about 2,400 cells of short packets pass, and 160 more cells join the
+    // open packets on the way, one every 15 cycles. Each bank then holds
+    // between about 100 and 150 cells, so that its list of free slots, with
+    // read and write pointers about 128 apart, passes through every pointer
+    // value. The buffer is then filled to 1,000 open cells twice, which hands
+    // out every slot on the lists again, and every cell must leave intact.
+    ready_mode = READY_HIGH;
+    gap_per_k  = 0;
+    write_register(REG_RESERVE, 32'd0);
+    for (int k = 0; k < 50; k++)
+      for (int x = 0; x < 8; x++)
+        add(8'hE0 + x, k == 0, 1'b0);
+    flush(cycle + 10);
+    wait_sent();
+    gen_max_len = 4;
+    gen_pool    = 32;
+    generator_reset();
+    gen_mode = GEN_NORMAL;
+    for (int k = 0; k < 160; k++) begin
+      void'(queue_cell(k % PLANES, 8'hE0 + k % 8, 1'b0, 1'b0, 1'b1, 1, cycle + 1));
+      wait_cycles(15);
+    end
+    gen_mode = GEN_FINISH;
+    while (gen_mode != GEN_OFF)
+      @(posedge clk);
+    wait_sent();
+    wait_cycles(150);
+    expect_register(REG_OCCUPANCY, 32'(open_cells()), "OCCUPANCY with 560 open cells");
+    for (int x = 0; x < 8; x++)
+      add(8'hE0 + x, 1'b0, 1'b1);
+    flush(cycle + 10);
+    quiet(20);
+
+    // A slot handed out wrongly near the end of one fill is still on the
+    // list, so it shows only when the next fill hands that out as well.
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 100; k++)
+        for (int x = 0; x < 10; x++)
+          add(8'h90 + x, k == 0, 1'b0);
+      flush(cycle + 10);
+      wait_sent();
+      wait_cycles(100);
+      expect_register(REG_OCCUPANCY, 32'd1000, "OCCUPANCY with 1,000 open cells after the half fill");
+      for (int x = 0; x < 10; x++)
+        add(8'h90 + x, 1'b0, 1'b1);
+      flush(cycle + 10);
+      quiet(20);
+    end
+
+    // Bursts into a nearly full buffer. With 980 cells open, each list
+    // holds only a few slots. The output is held while 36 one-cell packets
+    // enter, so the lists hand out their last slots back to back, with few
+    // slots freed between, and a list with fewer than eight takes them from
+    // the copy of the row being filled. Eight bursts in each of two fills
+    // move the pointers on between them.
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 98; k++)
+        for (int x = 0; x < 10; x++)
+          add(8'h90 + x, k == 0, 1'b0);
+      flush(cycle + 10);
+      wait_sent();
+      wait_cycles(100);
+      expect_register(REG_OCCUPANCY, 32'd980, "OCCUPANCY with 980 open cells");
+      for (int burst = 0; burst < 8; burst++) begin
+        ready_mode = READY_LOW;
+        for (int k = 0; k < 36; k++)
+          add(8'hA0 + k % 32, 1'b1, 1'b1);
+        flush(cycle + 10);
+        wait_sent();
+        wait_cycles(100);
+        read_register(REG_OCCUPANCY, value);
+        if (value < 1016 - OUT_CREDITS || value > 1016)
+          fail($sformatf("OCCUPANCY reads %0d with 36 cells held beside 980 open cells, expected %0d to 1016",
+                         value, 1016 - OUT_CREDITS));
+        ready_mode = READY_HIGH;
+        quiet(10);
+      end
+      for (int x = 0; x < 10; x++)
+        add(8'h90 + x, 1'b0, 1'b1);
+      flush(cycle + 10);
+      quiet(20);
+    end
+    write_register(REG_RESERVE, 32'(RESERVE_DEFAULT));
+    check_counters("reset_core R5");
+
+    // R6: rst_n in mid-cell. Every plane starts a cell in one cycle, and the
+    // reset falls after one, two and then three of its beats. The first cell
+    // after each reset must be framed from beat 0, so it must arrive whole
+    // and with a good CRC.
+    for (int beats = 1; beats < BEATS; beats++) begin
+      for (int p = 0; p < PLANES; p++)
+        add(8'hF0 + p, 1'b1, 1'b1);
+      flush(cycle + 2, 1, 1'b1);
+      while (sending[0] == null || beat_next[0] != beats)
+        @(posedge clk);
+      for (int p = 1; p < PLANES; p++)
+        if (sending[p] == null || beat_next[p] != beats)
+          fail($sformatf("bench: plane %0d at beat %0d when the reset falls, plane 0 at %0d", p, beat_next[p], beats));
+      core_reset_left = 12;
+      while (rst_n)
+        @(posedge clk);
+      while (!rst_n)
+        @(posedge clk);
+      for (int p = 0; p < PLANES; p++)
+        add(8'hF4 + p, 1'b1, 1'b1);
+      flush(cycle + 10, 1, 1'b1);
+      quiet(20);
+      check_counters($sformatf("reset_core R6 after %0d beats", beats));
+    end
+
+    // R7: beats during rst_n. From the third cycle of the reset until it
+    // rises, every plane shows a valid beat of random data, which a sender
+    // must never do. The receivers must discard them, so the first cells
+    // after the reset arrive whole and no CRC drop is counted.
+    reset_beats     = 1'b1;
+    core_reset_left = 12;
+    while (rst_n)
+      @(posedge clk);
+    while (!rst_n)
+      @(posedge clk);
+    reset_beats = 1'b0;
+    for (int p = 0; p < PLANES; p++)
+      add(8'hF8 + p, 1'b1, 1'b1);
+    flush(cycle + 10, 1, 1'b1);
+    quiet(20);
+    check_counters("reset_core R7");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1958,7 +2276,7 @@ module rsq_tb;
     wait_cycles(8);
     add(8'h20, 1'b1, 1'b1);
     flush(cycle + 10);
-    expect_count[EV_ECC_CORR]++;
+    burst_cells[0].ecc_single = 1'b1;
     quiet(10);
     expect_register(REG_ECC_INJECT, 32'd0, "ECC_INJECT after use");
     write_register(REG_ECC_INJECT, 32'd2);
@@ -1966,7 +2284,6 @@ module rsq_tb;
     add_packet(8'h21, 3);
     flush(cycle + 10, 8);
     burst_cells[0].ecc_double = 1'b1;
-    expect_count[EV_ECC_UNCORR]++;
     quiet(10);
     expect_register(REG_ECC_INJECT, 32'd0, "ECC_INJECT after use");
 
@@ -2002,6 +2319,116 @@ module rsq_tb;
     if (gap_beats - gaps_before != 4)
       fail($sformatf("bench: %0d beats after a sequence gap, expected 4", gap_beats - gaps_before));
     check_counters("errors E6");
+
+    // E7: soft upsets in the cell store, through the tags of its simulation
+    // model. Every beat must leave as the correction table gives it, and
+    // ECC_CORR and ECC_UNCORR must count its words.
+    if (!ram_upsets)
+      fail("bench: the errors run needs +ram_upsets for E7");
+    run_upsets();
+    check_counters("errors E7");
+  endtask
+
+  // One-cell packets, one a cycle over the four planes. A single upset of
+  // every word in every cell of E7a walks each data bit of each word eight
+  // times. E7b upsets each of
+  // the eight check bits of each word once, two to a cell. E7c gives every
+  // word but word 0 two upsets, in data, check or both. E7d gives words 2 to
+  // 7 three data upsets each, with syndromes of 72 or more in half of the
+  // cells and anywhere in the others.
+  task automatic run_upsets();
+    Cell c;
+    Cell planned [$];
+    int  base = cycle + 10;
+    int  count = 0;
+    int  first;
+    int  second;
+    int  special;
+    int  syndrome;
+    int  corrected = 0;
+    int  uncorrectable = 0;
+
+    // E7a: single upsets
+    for (int round = 0; round < 8; round++)
+      for (int j = 0; j < 64; j++) begin
+        c = upset_cell(count % PLANES, 8'h60 + count % 128, base + count, (j + 3 * round) % 64);
+        for (int w = 1; w < 8; w++) begin
+          c.flip_count[w]  = 1;
+          c.flip_bit[w][0] = (j + 8 * w + 3 * round) % 64;
+        end
+        planned.push_back(c);
+        count++;
+      end
+
+    // E7b: check bits
+    for (int m = 0; m < 32; m++) begin
+      first  = 2 * m;
+      second = 2 * m + 1;
+      c = upset_cell(count % PLANES, 8'h60 + count % 128, base + count, (first % 8 == 0) ? -1 : (7 * m) % 64);
+      c.check_count  = 2;
+      c.check_bit[0] = 8 * (first % 8) + first / 8;
+      c.check_bit[1] = 8 * (second % 8) + second / 8;
+      for (int w = 1; w < 8; w++)
+        if (w != first % 8 && w != second % 8) begin
+          c.flip_count[w]  = 1;
+          c.flip_bit[w][0] = (5 * m + 9 * w) % 64;
+        end
+      planned.push_back(c);
+      count++;
+    end
+
+    // E7c: double upsets. An uncorrectable word is sent as read, so bits 7:0
+    // of word 1, which hold the top byte of the serial number, are kept
+    // clear.
+    for (int m = 0; m < 24; m++) begin
+      c = upset_cell(count % PLANES, 8'h60 + count % 128, base + count, (11 * m) % 64);
+      special = 1 + m % 7;
+      for (int w = 1; w < 8; w++) begin
+        if (w != special) begin
+          c.flip_count[w]  = 2;
+          c.flip_bit[w][0] = (w == 1) ? 8 + (7 * m) % 56 : (7 * m + 5 * w) % 64;
+          c.flip_bit[w][1] = (w == 1) ? 8 + (7 * m + 1 + m % 55) % 56 : (c.flip_bit[w][0] + 1 + (m + w) % 62) % 64;
+        end else if (m % 2 == 0) begin
+          c.flip_count[w]  = 1;
+          c.flip_bit[w][0] = (w == 1) ? 8 + (13 * m) % 56 : (13 * m + w) % 64;
+          c.check_count    = 1;
+          c.check_bit[0]   = 8 * w + m % 8;
+        end else begin
+          c.check_count    = 2;
+          c.check_bit[0]   = 8 * w + m % 8;
+          c.check_bit[1]   = 8 * w + (m + 3) % 8;
+        end
+      end
+      planned.push_back(c);
+      count++;
+    end
+
+    // E7d: triple upsets. The two kinds alternate in groups of four cells,
+    // so that every plane carries both.
+    for (int m = 0; m < 32; m++) begin
+      c = upset_cell(count % PLANES, 8'h60 + count % 128, base + count, (29 * m) % 64);
+      c.flip_count[1]  = 1;
+      c.flip_bit[1][0] = (17 * m) % 64;
+      for (int w = 2; w < 8; w++) begin
+        c.flip_count[w] = 3;
+        do begin
+          for (int k = 0; k < 3; k++)
+            c.flip_bit[w][k] = random_range(0, 63);
+          syndrome = code_position(c.flip_bit[w][0]) ^ code_position(c.flip_bit[w][1]) ^ code_position(c.flip_bit[w][2]);
+        end while (c.flip_bit[w][0] == c.flip_bit[w][1] || c.flip_bit[w][0] == c.flip_bit[w][2]
+                   || c.flip_bit[w][1] == c.flip_bit[w][2] || ((m / 4) % 2 == 0 && syndrome < 72));
+      end
+      planned.push_back(c);
+      count++;
+    end
+
+    quiet(20);
+    foreach (planned[k]) begin
+      corrected     += planned[k].read_corrected;
+      uncorrectable += planned[k].read_uncorrectable;
+    end
+    $display("errors E7: %0d cells with upsets, %0d with a corrected and %0d with an uncorrectable word",
+             count, corrected, uncorrectable);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2130,7 +2557,7 @@ module rsq_tb;
     expect_register(REG_ECC_INJECT, 32'd1, "ECC_INJECT armed");
     add(8'h06, 1'b1, 1'b1);
     flush(cycle + 10);
-    expect_count[EV_ECC_CORR]++;
+    burst_cells[0].ecc_single = 1'b1;
     quiet(10);
     expect_register(REG_ECC_INJECT, 32'd0, "ECC_INJECT after use");
 
@@ -2589,6 +3016,7 @@ module rsq_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    ram_upsets = $test$plusargs("ram_upsets");
     rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     if (test_name == "workload")
       time_base = 16'hF000;

@@ -89,6 +89,132 @@ package rsq_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // SEC-DED code of the cell store
+  // ==========================================================================
+
+  // Data bit i of a word takes the i-th codeword position from 3 to 71 that
+  // is not a power of two. Check bit k, for k from 0 to 6, sits at position
+  // 2^k, and check bit 7 at position 0 holds the parity of the whole word.
+  function automatic int code_position(int index);
+    int found = 0;
+    for (int position = 3; position < 72; position++) begin
+      if ((position & (position - 1)) == 0)
+        continue;
+      if (found == index)
+        return position;
+      found++;
+    end
+    return -1;
+  endfunction
+
+  // Data bit at a position that is not a power of two
+  function automatic int code_index(int position);
+    int index = position - 3;
+    for (int power = 4; power < position; power *= 2)
+      index--;
+    return index;
+  endfunction
+
+  function automatic logic [7:0] check_byte(logic [63:0] word);
+    logic [7:0] check;
+    int         index;
+    check = '0;
+    index = 0;
+    for (int position = 3; position < 72; position++) begin
+      if ((position & (position - 1)) == 0)
+        continue;
+      if (word[index])
+        check[6:0] ^= 7'(position);
+      index++;
+    end
+    check[7] = (^word) ^ (^check[6:0]);
+    return check;
+  endfunction
+
+  // One word as the store returns it, by its syndrome and parity
+  function automatic logic [63:0] decode_word(logic [63:0] word, logic [7:0] check,
+                                              output bit corrected, output bit uncorrectable);
+    logic [7:0] fresh;
+    logic [6:0] syndrome;
+    bit         parity;
+    int         index;
+
+    fresh          = check_byte(word);
+    syndrome       = check[6:0] ^ fresh[6:0];
+    parity         = ^{check, word};
+    corrected      = 1'b0;
+    uncorrectable  = 1'b0;
+    if (!parity)
+      uncorrectable = syndrome != 7'd0;
+    else if (int'(syndrome) >= 72)
+      uncorrectable = 1'b1;
+    else begin
+      corrected = 1'b1;
+      index = code_index(int'(syndrome));
+      if ((syndrome & (syndrome - 7'd1)) != 7'd0)
+        word[index] = ~word[index];
+    end
+    return word;
+  endfunction
+
+  // Soft upsets of the cell-store model under +ram_upsets: each 32-bit half
+  // of a written word whose top byte is a tag is stored with one, two or
+  // three bits inverted, numbered by bits 5:0 of the bytes below the tag.
+  function automatic int upset_flips(logic [7:0] value);
+    case (value)
+      8'hA4:   return 1;
+      8'hA8:   return 2;
+      8'hAC:   return 3;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] upset_tag(int flips);
+    return 8'hA0 + 8'(4 * flips);
+  endfunction
+
+  function automatic logic [63:0] upset_mask(logic [63:0] word);
+    logic [63:0] mask;
+    mask = '0;
+    for (int half = 0; half < 2; half++)
+      for (int k = 0; k < upset_flips(word[32*half + 24 +: 8]); k++)
+        mask[word[32*half + 16 - 8*k +: 6]] ^= 1'b1;
+    return mask;
+  endfunction
+
+  // A cell as the store returns it. The check bytes are made from the cell
+  // as received, ECC_INJECT flips data bits 0 and 1 as the cell is written,
+  // and the model's upsets act on the words as they are stored.
+  function automatic logic [511:0] read_back(logic [511:0] received, logic [1:0] injected, bit upsets,
+                                             output bit corrected, output bit uncorrectable);
+    logic [63:0]  words [8];
+    logic [63:0]  checks;
+    logic [511:0] data;
+    bit           word_corrected;
+    bit           word_uncorrectable;
+
+    for (int w = 0; w < 8; w++) begin
+      words[w]         = received[64*w +: 64];
+      checks[8*w +: 8] = check_byte(words[w]);
+    end
+    words[0][1:0] ^= injected;
+    if (upsets) begin
+      for (int w = 0; w < 8; w++)
+        words[w] ^= upset_mask(words[w]);
+      checks ^= upset_mask(checks);
+    end
+
+    corrected     = 1'b0;
+    uncorrectable = 1'b0;
+    for (int w = 0; w < 8; w++) begin
+      data[64*w +: 64] = decode_word(words[w], checks[8*w +: 8], word_corrected, word_uncorrectable);
+      corrected       |= word_corrected;
+      uncorrectable   |= word_uncorrectable;
+    end
+    return data;
+  endfunction
+
+  // ==========================================================================
   // Scoreboard records
   // ==========================================================================
 
@@ -105,7 +231,16 @@ package rsq_tb_pkg;
     bit           fixed;
     int           not_before;
     bit           free_order;
+    bit           ecc_single;
     bit           ecc_double;
+    int           flip_count [8];
+    int           flip_bit   [8][3];
+    int           check_count;
+    int           check_bit  [2];
+    bit           read_known;
+    logic [511:0] read_data;
+    bit           read_corrected;
+    bit           read_uncorrectable;
     logic [15:0]  timestamp;
     logic [511:0] data;
     int           first_cycle;
