@@ -15,13 +15,12 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-
-proc read_extraction {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::pnr_dir/5_route.spef
+# The routed checkpoint's parasitics come from extract.tcl, in a session of
+# its own, because extraction drops the router's patch wires, and the
+# incremental route then met them as 392,358 markers.
+proc read_extraction {name} {
   foreach corner $::corners {
-    read_spef -corner $corner $::pnr_dir/5_route.spef
+    read_spef -corner $corner $::pnr_dir/$name.spef
   }
 }
 
@@ -35,7 +34,7 @@ proc report_slack {title} {
   report_tns -min
 }
 
-read_extraction
+read_extraction 5_route
 
 utl::teeFileBegin $pnr_dir/5_2_route_eco.rpt
 report_slack "Routed, before repair"
@@ -45,6 +44,21 @@ utl::teeFileEnd
 # Repair
 # ----------------------------------------------------------------------------
 
+# A cell's layout without its threshold flavour, since the flavours of a
+# cell share one pin layout and a swap needs no new wire.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} name
+  return $name/[join [$inst getLocation] ,]
+}
+
+proc cell_footprints {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [footprint $inst]
+  }
+  return $cells
+}
+
 # Connections of every net, to find the ones that the repair changes
 proc net_pins {} {
   set pins {}
@@ -52,14 +66,15 @@ proc net_pins {} {
     set names {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend names [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[join [$inst getLocation] ,]
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]/[footprint $inst]
     }
     dict set pins [$net getName] [lsort $names]
   }
   return $pins
 }
 
-set pins_before [net_pins]
+set cells_before [cell_footprints]
+set pins_before  [net_pins]
 
 # With both corners loaded, hold repair judged the setup cost of its delay
 # cells at the fast corner only, and at global route it left write-data
@@ -87,7 +102,22 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_buffering -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 
+# Only new and resized cells may move: every other cell is locked while
+# the placer legalizes, so that its wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [footprint $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "Cells locked        [llength $locked]"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
@@ -109,11 +139,43 @@ puts "Nets rerouted       $changed"
 
 global_route -end_incremental -congestion_report_file $pnr_dir/congestion_route_eco.rpt
 
+# The router's pin access can stop on a pin of an unchanged net beside a
+# moved cell (DRT-1231). The wires of that pin's net are removed as well and
+# the route is run again, a few times at most.
 if {$changed > 0} {
-  detailed_route \
-    -output_drc $pnr_dir/5_2_route_eco_drc.rpt \
-    -output_maze $pnr_dir/5_2_route_eco_maze.log \
-    -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $pnr_dir/5_2_route_eco_drc.rpt \
+        -output_maze $pnr_dir/5_2_route_eco_maze.log \
+        -verbose 1
+    } error]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+    if {$attempt == 4 || [llength $pins] == 0} {
+      utl::error FLW 60 "Incremental detailed route failed: $error"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set name  [string range $pin 0 [expr {$slash - 1}]]
+      set inst  [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 61 "Pin $pin of DRT-1231 not found."
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "Wires removed       [$net getName], for $pin"
+    }
+  }
 } elseif {[file exists $pnr_dir/5_route_drc.rpt]} {
   file copy -force $pnr_dir/5_route_drc.rpt $pnr_dir/5_2_route_eco_drc.rpt
 }
@@ -131,7 +193,10 @@ if {[file exists $pnr_dir/5_2_route_eco_drc.rpt]} {
   close $file
 }
 
-read_extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $pnr_dir/5_2_route_eco.spef
+read_extraction 5_2_route_eco
 
 utl::teeFileAppendBegin $pnr_dir/5_2_route_eco.rpt
 puts "Nets rerouted       $changed"

@@ -117,9 +117,10 @@ $(BUILD)/$(1)/pnr/5_route.odb $(BUILD)/$(1)/pnr/5_route.rpt &: $(BUILD)/$(1)/pnr
 	$(call PNR_RUN,$(1),route)
 
 $(BUILD)/$(1)/pnr/route_eco.stamp: $(BUILD)/$(1)/pnr/5_route.odb FORCE
-	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/route_eco.tcl
+	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/extract.tcl flow/route_eco.tcl
 
 $(BUILD)/$(1)/pnr/5_2_route_eco.odb $(BUILD)/$(1)/pnr/5_2_route_eco.rpt &: $(BUILD)/$(1)/pnr/route_eco.stamp
+	$(call PNR_RUN,$(1),extract,STAGE=5_route,_5_route)
 	$(call PNR_RUN,$(1),route_eco)
 
 $(BUILD)/$(1)/pnr/finish.stamp: $(BUILD)/$(1)/pnr/$(PNR_ROUTED).odb FORCE
