@@ -22,6 +22,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route \
   -allow_congestion \
   -congestion_iterations 10 \
+  -verbose \
   -congestion_report_file $pnr_dir/congestion.rpt
 
 write_checkpoint 4_grt
@@ -119,4 +120,54 @@ for {set cut $step} {$cut < [[$block getDieArea] xMax]} {incr cut $step} {
   }
 }
 puts [format "Most nets across a cut: %d at x = %.1f um" [lindex $worst_nets 1] [lindex $worst_nets 0]]
+
+# ----------------------------------------------------------------------------
+# Overflow by area
+# ----------------------------------------------------------------------------
+
+# The congestion report gives each overflowing gcell with its box. It lists
+# at most 10,000 gcells in each direction, so a sum over a direction that
+# reaches that count is a lower bound.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend partition_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      {expr {double($value) / $dbu}}]
+  }
+}
+set edge     [expr {double($spine_bottom) / $dbu}]
+set overflow [dict create]
+set listed   [dict create]
+set report   [open $pnr_dir/congestion.rpt]
+while {[gets $report line] >= 0} {
+  if {[regexp {violation type: (\w+)} $line -> direction]} {
+    dict incr listed $direction
+  } elseif {[regexp {overflow:(\d+)} $line -> amount]} {
+    set gcell_overflow $amount
+  } elseif {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+    set area other
+    if {$y0 < $edge && $y1 > $edge} {
+      set area pin_row
+    } elseif {$y0 >= $edge} {
+      set area [expr {$y0 < $edge + 25.0 ? "spine_first_25um" : "spine_above"}]
+    } else {
+      foreach box $partition_boxes {
+        lassign $box left bottom right top
+        if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+          set area partitions
+        }
+      }
+    }
+    dict incr overflow "$area $direction" $gcell_overflow
+  }
+}
+close $report
+dict for {direction count} $listed {
+  puts [format "Congestion report lists %d %s gcells" $count $direction]
+}
+foreach key [lsort [dict keys $overflow]] {
+  puts [format "Overflow %-18s %-10s %8d" {*}$key [dict get $overflow $key]]
+}
+puts [format "Overflow listed in total %d" [tcl::mathop::+ 0 {*}[dict values $overflow]]]
 utl::teeFileEnd

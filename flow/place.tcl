@@ -40,6 +40,162 @@ if {$level eq "rsq_top"} {
   global_placement -timing_driven -density 0.55
 }
 
+# The spine regions guide global placement only. With them kept, the
+# legalizer had not finished the top after 15 minutes, and without them it
+# took 39 s and moved no cell more than 36 um.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Keep-outs beside the partitions' spine pins: the channels up to the halo,
+# and a band of 4.32 um above the pin stretches. Cells there crowded the
+# first rows above the pins, and the global route of run 56 sent its
+# overflow across the blocked partitions instead (17,554 of 30,704). Global
+# placement diverged with the keep-outs in place (GPL-0307), so they are
+# added after it, and the cells are legalized out of them before repair.
+if {$level eq "rsq_top"} {
+  set halo        [expr {round([[odb::dbDoubleProperty_find $block macro_halo] getValue] * $dbu)}]
+  set band_height [expr {round(4.32 * $dbu)}]
+  set pin_margin  [expr {round(2.16 * $dbu)}]
+
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+
+  set previous ""
+  set stretches {}
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    set top [$box yMax]
+    if {$previous ne ""} {
+      set left [[$previous getBBox] xMax]
+      odb::dbBlockage_create $block $left [$box yMin] [$box xMin] [expr {$top + $halo}]
+      puts [format "Channel keep-out x = %.3f to %.3f um" [expr {double($left) / $dbu}] \
+        [expr {double([$box xMin]) / $dbu}]]
+    }
+    set previous $inst
+
+    set pin_left  [$box xMax]
+    set pin_right [$box xMin]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      if {[$pin_box yMax] == $top} {
+        set pin_left  [expr {min($pin_left, [$pin_box xMin])}]
+        set pin_right [expr {max($pin_right, [$pin_box xMax])}]
+      }
+    }
+    lappend stretches [expr {$pin_left - $pin_margin}] [expr {$pin_right + $pin_margin}]
+  }
+
+  # Stretches less than 20 um apart share one band, so that no island of
+  # cells is left over a channel between them.
+  set band_bottom [expr {$top + $halo}]
+  set band_top    [expr {$band_bottom + $band_height}]
+  set merge_gap   [expr {round(20.0 * $dbu)}]
+  set bands {}
+  foreach {left right} $stretches {
+    if {[llength $bands] > 0 && $left - [lindex $bands end] < $merge_gap} {
+      lset bands end $right
+    } else {
+      lappend bands $left $right
+    }
+  }
+  foreach {left right} $bands {
+    odb::dbBlockage_create $block $left $band_bottom $right $band_top
+    puts [format "Pin band keep-out x = %.3f to %.3f um, y = %.3f to %.3f um" \
+      {*}[lmap value [list $left $right $band_bottom $band_top] {expr {double($value) / $dbu}}]]
+  }
+
+  # The rows inside the keep-outs go, with their taps. A tap inside a
+  # blockage fails the legality check, and a row without a tap fails the
+  # tap rule of the sign-off (8.7% of the rows in run 82).
+  set keep_outs [lmap blockage [$block getBlockages] {$blockage getBBox}]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach keep_out $keep_outs {
+      if {[$box xMin] < [$keep_out xMax] && [$box xMax] > [$keep_out xMin] &&
+          [$box yMin] < [$keep_out yMax] && [$box yMax] > [$keep_out yMin]} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "Removed $removed taps inside the keep-outs"
+
+  set cut_rows 0
+  foreach row [$block getRows] {
+    set box    [$row getBBox]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach keep_out $keep_outs {
+      if {[$box yMin] >= [$keep_out yMax] || [$box yMax] <= [$keep_out yMin]} {
+        continue
+      }
+      set remaining {}
+      foreach piece $pieces {
+        lassign $piece left right
+        if {$right <= [$keep_out xMin] || $left >= [$keep_out xMax]} {
+          lappend remaining $piece
+          continue
+        }
+        if {$left < [$keep_out xMin]} {
+          lappend remaining [list $left [$keep_out xMin]]
+        }
+        if {$right > [$keep_out xMax]} {
+          lappend remaining [list [$keep_out xMax] $right]
+        }
+      }
+      set pieces $remaining
+    }
+    if {$pieces eq [list [list [$box xMin] [$box xMax]]]} {
+      continue
+    }
+
+    # Each remaining piece keeps the row's site grid.
+    set name    [$row getName]
+    set site    [$row getSite]
+    set orient  [$row getOrient]
+    set origin  [$row getOrigin]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    incr cut_rows
+    set index 0
+    foreach piece $pieces {
+      lassign $piece left right
+      set first [expr {int(ceil(double($left - [lindex $origin 0]) / $spacing))}]
+      set last  [expr {int(floor(double($right - [lindex $origin 0]) / $spacing))}]
+      if {$last > $first} {
+        odb::dbRow_create $block ${name}_$index $site [expr {[lindex $origin 0] + $first * $spacing}] \
+          [lindex $origin 1] $orient HORIZONTAL [expr {$last - $first}] $spacing
+        incr index
+      }
+    }
+  }
+  puts "Cut $cut_rows rows at the keep-outs"
+
+  # Legalize before the repair, so that it sees the cells out of the
+  # keep-outs. Global placement spreads some plane port buffers up to 41 um
+  # up, over the partitions and into the channels, and the legalizer's
+  # default reach of 27 um does not bring them back to the band below.
+  detailed_placement -max_displacement {60 60}
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -84,18 +240,6 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
-
-# The spine regions guide global placement only. With them kept, the
-# legalizer had not finished the top after 15 minutes, and without them it
-# took 39 s and moved no cell more than 36 um.
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
 
 detailed_placement
 optimize_mirroring

@@ -181,6 +181,55 @@ foreach root [lsort [dict keys $domains]] {
   }
 }
 
+# A chain whose last flop lies more than 20 um from its scan output ends on
+# the flop of its domain nearest that port instead, taken from whichever
+# chain held it. In the calendar with the summary word, chain 0 ended about
+# 100 um from scan_out[0], and that wire took the 20% of the cycle that the
+# partition keeps for the port.
+set centres {}
+dict for {root flops} $domains {
+  foreach flop $flops {
+    dict set centres [lindex $flop 0] [lrange $flop 1 2]
+  }
+}
+set reach [expr {20 * $dbu}]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  lassign [lindex $chains $index] port root names
+  set box   [[lindex [[$scan_block findBTerm "scan_out\[$port\]"] getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [dict get $centres [lindex $names end]] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+    continue
+  }
+
+  set tails [lmap chain $chains {lindex $chain 2 end}]
+  set heads [lmap chain $chains {lindex $chain 2 0}]
+  set nearest ""
+  foreach flop [dict get $domains $root] {
+    lassign $flop name x y
+    if {$name in $tails || $name in $heads || [string match -nocase *sync* $name]} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $name
+      set nearest_distance $distance
+    }
+  }
+
+  for {set other 0} {$other < [llength $chains]} {incr other} {
+    set members [lindex $chains $other 2]
+    set position [lsearch -exact $members $nearest]
+    if {$position >= 0} {
+      lset chains $other 2 [lreplace $members $position $position]
+    }
+  }
+  lset chains $index 2 [concat [lindex $chains $index 2] [list $nearest]]
+  puts [format "Chain %d ends on %s, %.1f um from scan_out\[%d\]" $port $nearest \
+    [expr {double($nearest_distance) / $dbu}] $port]
+}
+
 set scan_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 foreach chain $chains {

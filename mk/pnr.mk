@@ -26,9 +26,11 @@ PNR_VIEW_FILES  = .lef _slow.lib _fast.lib _typ.lib
 
 PNR_TOP_VIEWS := $(foreach p,$(PNR_PARTITIONS),$(addprefix $(BUILD)/$(p)/pnr/$(p),$(PNR_VIEW_FILES)))
 
-# The finish stage takes the routed database through the repair round on
-# extracted parasitics, or with ROUTE_ECO=0 as the detailed route left it.
-ROUTE_ECO  ?= 1
+# The finish stage takes the routed database as the detailed route left it,
+# or with ROUTE_ECO=1 through the repair round on extracted parasitics. The
+# round's reroute of the bank left 223 markers beside the memories' pins and
+# lost 25 ps of setup (run 99), so it is off until it routes clean.
+ROUTE_ECO  ?= 0
 PNR_ROUTED  = $(if $(filter 1,$(ROUTE_ECO)),5_2_route_eco,5_route)
 
 # KLayout's Python module merges the cell layouts into the GDS.

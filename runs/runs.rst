@@ -87,11 +87,39 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 63   rsq_bank  placement            -21.3     -141.0      -2.4   \-        \-   18,663  \-          partitions_second_pass.rst
 64   rsq_bank  clock tree           -9.7      -85.3       +5.1   \-        \-   \-      10,896      partitions_second_pass.rst
 65   rsq_bank  global route         -25.1     -29.9       +12.6  0         \-   \-      10,918      partitions_second_pass.rst
+66   rsq_top   global route         \-        \-          \-     121,661   \-   \-      \-          top_spine.rst
+67   rsq_top   global route         \-        \-          \-     128,267   \-   \-      \-          top_spine.rst
+68   rsq_top   global route         \-        \-          \-     124,976   \-   \-      \-          top_spine.rst
+69   rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+70   rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+71   rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+72   rsq_top   placement            -54.9     -1,295      +13.3  \-        \-   32,383  102,378     top_spine.rst
+73   rsq_top   global route         \-        \-          \-     74,209    \-   \-      \-          top_spine.rst
+74   rsq_top   global route         \-        \-          \-     79,499    \-   \-      \-          top_spine.rst
+75   rsq_top   placement (failed)   \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+76   rsq_top   placement            -30.6     -855        +13.1  \-        \-   32,584  102,412     top_spine.rst
+77   rsq_top   global route         \-        \-          \-     74,796    \-   \-      \-          top_spine.rst
+78   rsq_top   placement            -31.6     -1,272      +14.0  \-        \-   33,911  102,598     top_spine.rst
+79   rsq_top   global route         \-        \-          \-     82,969    \-   \-      \-          top_spine.rst
+80   rsq_top   placement (failed)   \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+81   rsq_top   placement (stopped)  -242.3    \-          \-     \-        \-   \-      \-          top_spine.rst
+82   rsq_top   placement            -30.6     -855        +13.1  \-        \-   32,584  102,412     top_spine.rst
+83   rsq_top   global route         \-        \-          \-     17,904    \-   \-      \-          top_spine.rst
+84   rsq_top   placement            -29.9     -836        +13.1  \-        \-   32,584  102,412     top_spine.rst
+85   rsq_top   global route         \-        \-          \-     73,507    \-   \-      \-          top_spine.rst
+86   rsq_top   route (unfinished)   \-        \-          \-     \-        \-   \-      \-          top_spine.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
+
+Runs 66 to 68, 73, 74, 77, 79 and 85 are global routes with two rounds of
+rip-up and reroute, so their overflow compares only with each other.
 
 Clock tree runs are timed with the tree propagated. The top's overflow is
 summed over the gcells that its congestion report lists. The report lists
-20,000 at most, so in runs 17, 19 and 34 the sum is a lower bound. Run 15 gives its timing before legalization.
+20,000 at most, so in runs 17, 19 and 34 the sum is a lower bound. It lists
+at most 10,000 gcells in one direction, and runs 56, 66 to 79 and 85 reach
+that count in the horizontal direction, so their sums are lower bounds as
+well. Run 15 gives its timing before legalization. Run 81 gives the last
+figure of its setup repair.
 
 Cells at synthesis count every mapped cell, buffers included, and the area
 includes the macros. Cells at placement count every placed instance but
@@ -126,3 +154,21 @@ builds it on run 18. Runs 33 and 34 repeat runs 18 and 19 with the hub
 region twice as wide, and runs 35 and 36 without it. Their record is
 top_spine.rst.
 
+Runs 66 to 86 keep the top's cells away from the partitions' spine pins.
+Runs 66 to 68 route run 48's placement with two rounds, on the router's
+grid and with that grid aligned to the partitions' north edge plus halo and
+to the edge itself. Runs 69 to 79 are trials of the placement blockages and
+of a guide region for the output stage, made outside the flow from the
+floorplan of run 48 (runs 78 and 79 from a floorplan of the current top
+netlist). Runs 80 to 83 are the flow as it stands, placed and routed with
+ten rounds by ``make grt-rsq_top`` with three threads, with the partitions'
+views and the top netlist kept with ``make -o``. Runs 80 and 81 started from
+a new floorplan of the current top netlist. Run 80 stopped in the
+legalization before repair. In run 81, with the legalizer's reach widened,
+global placement doubled its wire length in its last 30 iterations (from
+1.43 to 3.09 million um), before the keep-outs were added. Runs 82
+and 83 therefore start from the floorplan of run 48, also kept with
+``make -o``, and compare directly with runs 48 and 56. Run 84 repeats run 82
+with the rows inside the keep-outs cut out, which the tap rule of the early
+sign-off needs, with the same settings outside ``make``, and runs 85 and 86
+route it with two and ten rounds. Their record is top_spine.rst, section 3.

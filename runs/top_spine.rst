@@ -186,18 +186,229 @@ in 75 minutes.
     Most nets across a cut: 3860 at x = 260.0 um
 
 Its congestion report lists 13,780 gcells with an overflow of 30,704,
-against 45,108 in run 26. Of that overflow, 22,071 lies in the row of
-gcells that straddles the partitions' north edge between x = 200 and
-370 um, mostly as horizontal demand where the partitions leave no
-horizontal track, and 8,981 lies in the first 25 um of the spine above the
-hub, mostly vertical (rsq_top_congestion_no_hub_region.png). The overflow
-is now where the inner banks' and the calendar's pins are reached, not at
-the edges of a region. Aligning the partitions' north edge with the gcell
-grid and keeping the top's cells out of a band along that edge above the
-hub are the next changes to try. The route still overflows, so DR-10
-stays open.
+against 45,108 in run 26, beside the inner banks' and the calendar's pins
+(rsq_top_congestion_no_hub_region.png). The overflow is now where those pins
+are reached, not at the edges of a region. Section 3 gives the cause and the
+keep-outs that followed.
 
-3 Clock tree
+3 Keep-outs beside the spine pins
+=================================
+
+3.1 Cause
+---------
+
+The router derives its capacity from the partitions' obstructions, and that
+capacity differs from what the database's gcell grid holds. The grid keeps
+each layer's full track count, so the row of gcells from 185.25 to 185.82 um,
+which holds the spine pins, shows 280 horizontal tracks per eight gcells
+over the inner banks. The router gives that row no horizontal track, because
+only 0.06 um of it lies outside the partitions, and it gives the gcells
+below it no track in either direction. M7 is blocked above the partitions as
+well, since M6 is their top layer. The overflow of run 56 lies in the areas
+given in this table, sorted as the stage now prints it (section 3.3). The
+report lists 10,000 horizontal gcells, the most that it lists in one
+direction, so the horizontal figures are lower bounds.
+
+=====================================  ==========  ========
+Area                                   Horizontal  Vertical
+=====================================  ==========  ========
+Over the partitions                    15,520      2,034
+Pin row, across the north edge         2,557       0
+First 25 um of the spine               3,183       6,972
+Rest of the spine                      429         9
+=====================================  ==========  ========
+
+Most of the overflow therefore lies where the router has no track at all.
+The guides of the nets that the report names show routes that leave the full
+first rows of the spine through the partitions. One net from a cell in the
+channel west of u_cal, at y = 184.8 um, to a buffer at x = 329.1 um ran down
+that channel, across u_cal on M2 at y = 135 um and up the channel east of
+it.
+
+::
+
+    M3(249.09,135.09,249.66,181.26) M2(249.09,135.09,330.03,135.66) M3(329.46,135.09,330.03,176.7)
+
+Run 48 had 781 top cells in the upper 40 um of the four channels (hub cells
+and repair buffers, 272, 182, 305 and 22 from west to east), and the first
+four rows above the partitions' halo held 1,824 cells, against 1,604, 1,422
+and 1,002 in the next three groups of four. Those cells and their nets take the tracks that
+the pins' own wires need to turn toward the hub.
+
+3.2 Trials
+----------
+
+The pin row is a sliver because the router's grid starts at the die's
+corner with a pitch of 0.57 um. Runs 67 and 68 tested whether that matters,
+each a two-round route of run 48's placement with the die's lower edge
+moved in a copy of the database, so that a gcell boundary fell on the
+partitions' edge plus halo (run 67) or on the edge itself (run 68). The
+router's total overflow rose from 721,987 on the normal grid (run 66) to
+748,229 and 733,810, so the alignment alone gains nothing, and the
+partitions stay where they are.
+
+Global placement with the keep-outs in place diverged twice, once with the
+stock settings and once with ``-max_phi_coef 1.03`` (runs 69 and 70).
+
+::
+
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened.
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The keep-outs are therefore added after global placement. The first such
+run (71) stopped at the legality check on the 5,544 taps that stand in the
+kept-out rows, which serve no cell and are now removed. Run 72 legalized
+only after the repair, which moved cells by up to 32 um and left -54.9 ps.
+Legalizing once before the repair failed while the spine regions were still
+in place (run 75, 265 cells of the control region, DPL-0036), so the regions
+are now removed right after global placement. That order placed at
+-30.6 ps (run 76).
+
+The first placement by the flow (run 80) started from a new floorplan of the
+current top netlist and stopped in the legalization before repair. Global
+placement had spread 20 plane port buffers of u_bank3 32 to 41 um up, over
+u_bank3 and into the channel west of it, beyond the legalizer's default
+reach of 27 um,
+which the legalization before repair now widens to 60 um. In run 81 global
+placement, which runs before the keep-outs exist, doubled its wire length in
+its last 30 iterations, and the setup repair stopped at -242 ps.
+
+::
+
+      330 |   0.3256 |  1.430227e+06 |   +0.07% |  2.93e-06 |
+      361 |   0.0975 |  3.090818e+06 |          |  8.39e-06 |
+
+Runs 82 and 83 therefore start from the floorplan of run 48, with the same
+netlist as runs 48 and 56.
+
+The early sign-off of run 82 failed the tap rule, because the channel rows
+had lost their taps but not their rows.
+
+::
+
+    FAIL  placement    1 of 2 items passed, 23 s
+            fail tapped_rows: 8.6916 % (at most 2), of the rows lie over 30 um from a tap, as a row at (117.288, 4.32)
+
+The rows inside the keep-outs are therefore cut out as well (2,720 rows),
+and run 84 repeats run 82 so. It passed the same check, and placed at
+-29.9 ps against -30.6 ps, since the cut rows move a few cells in
+legalization.
+
+Two further changes were tried on two-round routes and not kept. Giving the
+band its full tracks, with no layer adjustment there and 0.25 elsewhere
+through region adjustments, moved the total from 472,163 to 467,876 (run 74
+on run 72's placement), and the region adjustments raised M7's resources to
+twice its tracks, so the result is not trusted either. The output stage held
+931 of the 2,300 um\ :sup:`2` of cells in the first 29 um above
+x = 200 to 370 um, and a guide region for it in the upper spine (runs 78 and
+79) raised the total to 543,975 and put the worst cut at its east edge
+(101% at x = 342.6 um), as the hub region had done.
+
+3.3 Flow
+--------
+
+The place stage of the top now removes the spine regions after global
+placement and adds two hard placement blockages: the four channels up to the
+partitions' halo, and a band of 4.32 um (16 rows) above the halo over each
+partition's pin stretch, widened by 2.16 um at each end. Stretches less than
+20 um apart share one band, so that the band runs unbroken from u_bank1 over
+u_cal to u_bank2. The rows inside the blockages are cut out with their taps,
+and the cells are legalized out of them, with a reach of 60 um, before scan
+stitching and repair. The blockages and the cut rows stay in the database
+for the later stages. The global route stage reports the router's own total
+(GRT-0096) and sorts the congestion report's overflow by the areas of the
+table above.
+
+3.4 Results
+-----------
+
+Runs 82 and 83 are the flow with the taps removed and the rows kept, and
+run 84 the flow as it stands. All three start from the floorplan and netlist
+of runs 48 and 56, so they show the keep-outs alone. The figures before and
+after are given in this table. Two-round routes of the placements (runs 66,
+77 and 85) stand beside them, because run 56 was made before the stage
+printed the router's own total (GRT-0096).
+
+===============================  ==========  ==========  =========  =========  =========
+Figure                           Run 48, 56  Run 82, 83  Run 66     Run 77     Run 85
+===============================  ==========  ==========  =========  =========  =========
+Placement                        run 48      run 82      run 48     run 76     run 84
+Keep-outs                        no          yes         no         yes        yes
+Rounds of rip-up and reroute     10          10          2          2          2
+Router's total overflow          \-          17,904      721,987    471,680    472,442
+Overflow listed                  30,704      17,904      121,661    74,796     73,507
+Over the partitions              17,554      4,715       63,768     38,891     38,812
+Pin row                          2,557       608         5,616      2,103      2,001
+First 25 um of the spine         10,155      12,431      50,101     23,792     22,768
+Rest of the spine and die        438         150         2,176      10,010     9,926
+Worst spine cut                  92%         95%         84%        88%        88%
+===============================  ==========  ==========  =========  =========  =========
+
+The placed timing of the same runs is given in this table. The worst paths
+are still those of DR-11, from a bank's ``rx_valid`` through the hub's plane
+choice and the chain of load buffers on the 576-bit write select into the
+write data registers (``u_hub.wr_data``). That path passes 13 load and wire
+buffers in runs 82 and 84, against 8 in run 48. In run 48 a tenth of the
+552 registers stood in the channels and half below 188.5 um, and in run 82
+none stands in a channel and half stand below 191.4 um.
+
+===============================  ==========  ==========  ==========
+Figure                           Run 48      Run 82      Run 84
+===============================  ==========  ==========  ==========
+Worst setup slack, SS            -1.2 ps     -30.6 ps    -29.9 ps
+Total negative slack, SS         -1.4 ps     -855 ps     -836 ps
+Worst hold slack, SS and FF      +10.7 ps    +13.1 ps    +13.1 ps
+Placed cells                     32,383      32,584      32,584
+Design area (um2)                102,540     102,412     102,412
+===============================  ==========  ==========  ==========
+
+Run 83's report lists fewer than 10,000 gcells in each direction, so its
+sum is exact and equals the router's own total. Its lines follow.
+
+::
+
+    Total         12165530       4187827           34.42%            36 / 31 / 17904
+    Worst spine cut at x = 337.4 um: demand 7132 tracks, capacity 7540 tracks (95%)
+    Overflow partitions         Horizontal     4266
+    Overflow spine_first_25um   Vertical       8584
+
+Overflow remains, so DR-10 stays open. The keep-outs took the overflow over
+the partitions from at least 17,554 to 4,715 and that of the pin row from
+2,557 to 608. What remains lies mostly in the first 25 um of the spine, as
+vertical demand in two columns from 195 to 210 um, over x = 220 to 250 um and
+290 to 340 um. These stand above the channels beside u_cal and the inner
+ends of the bank pin stretches, just above the band
+(top_congestion_83.png, in which white gcells are over capacity and the
+partitions show red, since their layers are blocked). The worst cut rose
+from 92% to 95% of its tracks and stays below them, so the spine height
+stands.
+
+The data gives no reason to change the partitions. The sliver of the pin
+row is not the cause (runs 67 and 68), and the pins' own row now holds 608
+of the overflow.
+
+Run 86, the ten-round route of run 84, had not finished when this record
+was written, so run 83 stands for the route of the flow. The two-round
+routes of the two placements (runs 77 and 85) differ by 0.2% in the
+router's total.
+
+The top was not routed in detail and has no clock tree on these
+placements. The floorplan check passed run 82 with all 29 items, and the
+early sign-off passed run 84 in every check that it runs.
+
+::
+
+    PASS  placement    2 of 2 items passed, 18 s
+    PASS  exceptions   3 of 3 items passed, 443 s
+    PASS  constrained  19 of 19 items passed, 445 s
+    PASS  sdc          21 of 21 items passed, 450 s
+    SIGNOFF PARTIAL rsq_top (not signed off): 5 passed; not run: design, bench, ...
+
+Global placement on the current top netlist (run 81) doubled its wire
+length before any keep-out was added, so the next top placement on that
+netlist must first settle the placement itself.
+
+4 Clock tree
 ============
 
 Run 20 built the top's tree on run 16 with the partitions' stage as it
@@ -255,7 +466,7 @@ raised the mean latency at SS from 671 to 722 ps, and eight delay cells on
 Its worst setup paths are the same register paths at the west end, now
 133 ps short, and the hold repair left -49.0 ps after 530 buffers.
 
-4 Checks and what was not run
+5 Checks and what was not run
 =============================
 
 The floorplan check (``scripts/check_floorplan.py``) passed on run 18 with
