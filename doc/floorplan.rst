@@ -295,18 +295,22 @@ The place stage runs these steps.
 1. The synthesis buffers are removed, and every port gets a BUFx2 buffer.
    The buffer of ``scan_en`` is taken out again.
 2. Global placement at a target density of 0.55, timing-driven in the
-   partitions.
+   partitions. At the top, the spine regions are then removed, the channels
+   and a 4.32 um band above the partitions' spine pins are blocked, the
+   rows and taps inside them are cut out, and the cells are legalized out
+   of them.
 3. Scan chains stitched by location (``flow/scan_stitch.tcl``). Each
    chain runs out over every second flop of its bands and back over the
    others, so that it ends near its scan input, with a buffer at its
-   ``scan_out`` port and one beside its last flop. The ``scan_en`` buffer is
+   ``scan_out`` port and one beside its last flop. A chain whose last flop
+   is more than 20 um from its ``scan_out`` ends on its domain's flop
+   nearest that port instead. The ``scan_en`` buffer is
    inserted beside its port.
 4. ``check_setup``, which must be clean once the chains are stitched.
 5. ``repair_design``, then ``repair_timing`` for setup on the worst tenth of
    the failing endpoints and for hold with a 10 ps margin, with the slow and
    fast corners loaded.
-6. At the top, the spine regions are removed.
-7. Detailed placement, ``check_placement`` and ``check_power_grid``.
+6. Detailed placement, ``check_placement`` and ``check_power_grid``.
 
 The synthesis buffers go first, because with the calendar's 7,639 of them the
 placer's rebuffering pass made no progress in ten minutes. A net that a port

@@ -182,10 +182,10 @@ foreach root [lsort [dict keys $domains]] {
 }
 
 # A chain whose last flop lies more than 20 um from its scan output ends on
-# the flop of its domain nearest that port instead, taken from whichever
-# chain held it. In the calendar with the summary word, chain 0 ended about
-# 100 um from scan_out[0], and that wire took the 20% of the cycle that the
-# partition keeps for the port.
+# the flop of its domain nearest that port instead. That flop trades places
+# with the old last flop, so the chains keep their lengths. In the calendar
+# with the summary word, chain 0 ended about 100 um from scan_out[0], and
+# that wire took the 20% of the cycle that the partition keeps for the port.
 set centres {}
 dict for {root flops} $domains {
   foreach flop $flops {
@@ -218,14 +218,14 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     }
   }
 
+  set last [lindex $names end]
   for {set other 0} {$other < [llength $chains]} {incr other} {
-    set members [lindex $chains $other 2]
-    set position [lsearch -exact $members $nearest]
+    set position [lsearch -exact [lindex $chains $other 2] $nearest]
     if {$position >= 0} {
-      lset chains $other 2 [lreplace $members $position $position]
+      lset chains $other 2 $position $last
     }
   }
-  lset chains $index 2 [concat [lindex $chains $index 2] [list $nearest]]
+  lset chains $index 2 end $nearest
   puts [format "Chain %d ends on %s, %.1f um from scan_out\[%d\]" $port $nearest \
     [expr {double($nearest_distance) / $dbu}] $port]
 }
