@@ -108,6 +108,15 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 84   rsq_top   placement            -29.9     -836        +13.1  \-        \-   32,584  102,412     top_spine.rst
 85   rsq_top   global route         \-        \-          \-     73,507    \-   \-      \-          top_spine.rst
 86   rsq_top   route (unfinished)   \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+96   rsq_bank  detailed route       \-        \-          \-     \-        0    \-      10,918      partitions_routed.rst
+97   rsq_cal   route (killed)       \-        \-          \-     \-        \-   \-      \-          partitions_routed.rst
+98   rsq_bank  route ECO (stopped)  \-        \-          \-     \-        113  \-      \-          partitions_routed.rst
+99   rsq_bank  route ECO            -75.1     -186.3      +6.2   \-        223  \-      10,920      partitions_routed.rst
+100  rsq_bank  finish, GDS          -44.2     -117.1      met    \-        0    \-      10,918      partitions_routed.rst
+101  rsq_cal   detailed route       \-        \-          \-     \-        0    \-      7,369       partitions_routed.rst
+102  rsq_cal   finish, GDS          -13.3     -13.3       -1.8   \-        0    \-      7,369       partitions_routed.rst
+103  rsq_cal   global route         -40.2     -66.6       +14.3  0         \-   25,409  7,432       partitions_routed.rst
+104  rsq_cal   global route         +0.8      0           +14.3  0         \-   25,419  7,431       partitions_routed.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Runs 66 to 68, 73, 74, 77, 79 and 85 are global routes with two rounds of
@@ -172,3 +181,9 @@ and 83 therefore start from the floorplan of run 48, also kept with
 with the rows inside the keep-outs cut out, which the tap rule of the early
 sign-off needs, with the same settings outside ``make``, and runs 85 and 86
 route it with two and ten rounds. Their record is top_spine.rst, section 3.
+
+Runs 87 to 95 are not used. Runs 96 to 104 are the partitions' detailed
+routes, route ECO and finish, and the calendar with its summary word. Runs
+100 and 102 give sign-off's own timing on extracted parasitics (output
+setup at -13.3 ps is run 102's worst), and the area of runs 103 and 104 is
+after global route. Their record is partitions_routed.rst.

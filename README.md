@@ -12,100 +12,114 @@ bank partitions (`rsq_bank`, 10 macros each), one calendar partition
 640-bit bus pipeline and the AXI4-Lite registers: 49 SRAMs in all. The slice
 is closed at 880 MHz and is to be raised to 915 MHz by timing ECO.
 
-![Routed bank partition, run 60](runs/rsq_bank_final.png)
+![Routed bank partition, run 100](runs/rsq_bank_final.png)
 
 ## Status
 
 The design is **not signed off**. Its function passes every sign-off
-check that the RTL can be given alone: design, bench (16 of 16 items),
-coverage and mutants pass in the command that CI runs (`signoff run
-signoff/rsq_top.toml --only lock,design,bench,coverage,mutants`) on commit
-`b1c789e`, and lock, which CI cannot judge, passed in the same command on
-this machine on commit `720ff62`. Packet order now survives output holds of any
-length up to 2^15 - 1,024 cycles (DR-15): the hub merges only cells that
-file inside the calendar's window, and a far cell waits at the head of its
-plane queue.
+check that the RTL can be given alone: lock, design, bench (16 of 16
+items), coverage and mutants pass in the command that CI runs (`signoff run
+signoff/rsq_top.toml --only lock,design,bench,coverage,mutants`) on the tree
+of commit `d799e6f` with the calendar's summary word (commit `5ef6046`).
+Packet order survives output holds of any length up to 2^15 - 1,024 cycles
+(DR-15).
 
-The partitions are in their second pass from the current RTL, with the
-changes that the first sign-off run of the bank called for (grid, port
-buffers, scan chain ends, the memories' clock). `rsq_bank` and `rsq_cal`
-are routed globally without overflow. `rsq_bank` is routed clean, its GDS
-is merged, and its second whole `signoff run` (run 60) ended SIGNOFF FAIL:
-20 checks pass, among them routing, DRC, LVS, equivalence and the netlist
-simulation, and setup, hold, port skew, slew, IR drop and mutants miss, as
-`signoff/pending` lists. Two causes were found after that run and fixed in
-the flow, and a new global route of the bank with both fixes (run 65) ends
-at -25.1 ps of setup, -29.9 ps of TNS and +12.6 ps of hold, against -43.7
-ps, -3,105 ps and +5.0 ps before (run 53); it has not been routed in
-detail. `rsq_cal`'s detailed route was started and stopped, to route its
-clock on M5 and M6, and has not been run to its end. `rsq_top` is placed
-with the partitions as blocks, but its global route still overflows above
-the hub (DR-10), so it has no detailed route, GDS or full sign-off run.
+Both partitions are routed clean and finished, of the RTL of commit
+`aa07b95`, by the flow of commit `790aff7` without the route ECO round
+(`runs/partitions_routed.rst`). Their whole `signoff run`s
+end SIGNOFF FAIL. The bank's (run 100) passes 23 checks, among them DRC,
+LVS, routing, equivalence, the netlist simulation, hold, port skew, power
+and its own mutants (30 of 30), and leaves setup (-44.2 ps at SS on 9
+write-data inputs, -10.8 ps on 21 `rd_data` outputs), slew (12 pins over
+0.32 ns) and IR drop (1.09% on VDD and 1.02% on VSS at the free list's
+memory, against 1.0%) open; its clocks check failed only on a pending row
+that the run showed to be met, which is now removed. The calendar's (run
+102, checked in a tree of its own commit) misses setup on one output
+(-13.3 ps at `scan_out[2]`), hold on one endpoint at each corner (-1.2 ps
+and -1.8 ps), slew (65 pins at up to 0.327 ns) and a port buffer on two
+scan inputs, and its own mutant draw caught 18 of 30 (60%, against 85%).
+It passes DRC, LVS, routing, IR drop, equivalence and the netlist
+simulation. The route ECO round was
+reworked and runs, but its reroute of the bank left 223 markers beside the
+memories' pins and lost setup (run 99), so the finish takes the detailed
+route as it stands until the round routes clean.
 
-The function figures come from the CI command on commit `b1c789e`. The
-layout figures are the runs of `runs/runs.rst`: the second pass is
-`runs/partitions_second_pass.rst` (runs 37 to 65), the top
-`runs/top_spine.rst`. The bank's RTL is unchanged since commit `8912fc6`,
-and the calendar's and the top's netlists are of commit `720ff62`. The bank
-was routed and finished by the flow of commit `6f76f59` (runs 58 to 60),
-and runs 63 to 65 are the flow of commit `59344f4`. The top's placement and
-route used the partitions' views of the first pass, kept with `make -o`.
+Since those runs the calendar has its summary word (commit `5ef6046`), and
+its chains end beside their scan ports. That calendar is routed globally
+with +0.8 ps of setup, +14.3 ps of hold and no overflow (run 104), and is
+to be routed in detail. The bank is to be placed again with the new chain
+ends (commit `c0d6763` and after). `rsq_top` is placed with the partitions
+as blocks. Keeping its cells out of the channels and of a band above the
+partitions' spine pins cut its global-route overflow from at least 30,704
+to 17,904 (run 83, DR-10), which still blocks its detailed route, GDS and
+sign-off.
+
+The function figures come from the run of commit `d799e6f`'s tree on this
+machine and from CI. The layout figures are the runs of `runs/runs.rst`,
+with their records: `runs/partitions_routed.rst` (runs 96 to 104),
+`runs/partitions_second_pass.rst` (runs 37 to 65) and `runs/top_spine.rst`.
+The top's placements used the partitions' views of the first pass, kept
+with `make -o`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank routed and extracted -82.1 ps at sign-off (249 endpoints, write-data inputs; clock routed 57% on M2 and M3); rsq_cal at global route +0.7 ps; rsq_top placed -1.2 ps | runs 60, 62, 48 |
-| Hold | 8 ps uncertainty, SS and FF | rsq_bank -11.6 ps at FF on 3 memory inputs; rsq_cal at global route +15.0 ps | runs 60, 62 |
-| LINK and PLINK loops | at most 700 ps | 640.5 ps and 587.5 ps on the calendar with the merge window, placed (typical-only macro view: estimate) | run 54 |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank routed and extracted -44.2 ps at sign-off (9 of 11,706 endpoints, write-data inputs, TNS -117 ps); rsq_cal before the summary word -13.3 ps at sign-off on one output (`scan_out[2]`); rsq_cal with the summary word +0.8 ps at global route; rsq_top placed -30.6 ps | runs 100, 102, 104, 82 |
+| Hold | 8 ps uncertainty, SS and FF | rsq_bank met at sign-off; rsq_cal -1.2 ps at SS and -1.8 ps at FF, one endpoint each | runs 100, 102 |
+| LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out | bench, workload and backpressure |
 | Order after output holds | order kept through any hold | kept after holds of 1,000, 2,000 and 20,000 cycles at full load, with no cell late or clamped (bench seeds 1 to 22) | bench, backpressure |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL (`make dequeue-latency-rtl`) | checks |
-| Cells | about 115,000 placed | synthesized: bank 15,976 x 4, cal 25,211, top 24,216 (113,331); placed bank 18,630, cal 24,629, top 32,383 | synthesis, runs 45, 54, 48 |
+| Cells | about 115,000 placed | synthesized: bank 15,976 x 4, cal 26,061, top 24,216 (114,181); placed bank 18,663, cal 25,419, top 32,584 | synthesis, runs 63, 104, 82 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
-| SLVT share | at most 32% of cells | bank 7.7%, cal 6.6%, top 8.6%, placed | runs 45, 54, 48 |
-| Utilization | 50% bank, 52% calendar at floorplan | 50.0% and 51.8% | runs 45, 54 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | CI, commit `b1c789e` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control; survivors 2, 7, 91 and 94 (Verification plan, section 5) | CI, commit `b1c789e` |
-| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank VSS 1.64%, VDD 1.09%, at 68.5 mW (typical-only memory views: estimate); the VSS peak is in rows that the floorplan now removes | run 60, sign-off |
-| DRC and LVS | no class of error beyond a stock block's | rsq_bank passes both | run 60, sign-off |
-| Spine height | set by the top's worst cut (DR-10) | 120 um; after ten rounds the worst cut needs 92% of its tracks, but 30,704 of overflow remain above the hub | run 56 |
+| SLVT share | at most 32% of cells | bank 7.7%, cal 6.6%, top 8.6%, placed | runs 45, 104, 48 |
+| Utilization | 50% bank, 52% calendar at floorplan | 50.0% and 52.3% | runs 45, 104 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.5% of branches | tree of commit `d799e6f` |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 18 of 20 in control (survivors 2, 7, 8, 91 and 94); bank draw 30 of 30, 18 of 20 (Verification plan, section 5) | tree of commit `d799e6f` |
+| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 1.09% VDD and 1.02% VSS at the free list's memory, at 68.4 mW; rsq_cal 0.69% VDD and 0.61% VSS, at 71.2 mW (typical-only memory views: estimates) | runs 100, 102, sign-off |
+| DRC and LVS | no class of error beyond a stock block's | rsq_bank and rsq_cal pass both | runs 100, 102 |
+| Spine height | set by the top's worst cut (DR-10) | 120 um; after ten rounds the worst cut needs 95% of its tracks, and 17,904 of overflow remain beside u_cal | run 83 |
 
 ## Closed and open
 
 Closed: the specification (`doc/`), the message and pipeline models (`make
-model`), the RTL of every level at full size, review cases 1 to 6 (DR-14 to
-DR-18), the testbench with twelve runs, coverage and mutants at their bars,
-constraints per level and mode, synthesis and placement of every level,
-the partitions' clock trees and global routes from the current RTL, and
-the project's own checks (scan flush, flat timing, outline figures,
-dequeue latency and the four-state simulation), each written and seen to
-fail on its bad case. `make signoff` runs the whole sign-off of every level
-and the checks; it stops at the top, whose route and finish stages are not
-written.
+model`), the RTL of every level at full size with the calendar's summary
+word, review cases 1 to 6 (DR-14 to DR-18), the testbench with twelve runs,
+coverage and mutants at their bars (the bank's own draw too), constraints
+per level and mode, synthesis and placement of every level, the
+partitions' clock trees, global routes, detailed routes and GDS, a whole
+`signoff run` of each partition, and the project's own checks (scan flush,
+flat timing, outline figures, dequeue latency and the four-state
+simulation), each written and seen to fail on its bad case. `make signoff`
+runs the whole sign-off of every level and the checks; it stops at the top,
+whose route and finish stages are not written.
 
 Open:
 
-- `rsq_bank`: setup on the write-data inputs and the `rd_data` outputs,
-  hold on three memory inputs, port skew on 13 write edge registers, slew
-  on four port-buffer inputs, IR drop (1.64% VSS, 1.09% VDD against 1%) and
-  the block's mutants (24 of 30, six survivors in the SEC-DED decoder and
-  the free list). Two causes were found and fixed in the flow after the
-  run: the clock was routed on M2 and M3, and the stack-gap rows were not
-  cut. The route ECO stage's incremental route reported 392,358 markers
-  and was stopped, so it needs rework. The bank is to be routed in detail
-  from its new global route (run 65).
-- `rsq_cal`: detailed route (its first iteration left 9,255 markers), GDS
-  and sign-off.
-- The partitions' views for the top from routed databases.
-- `rsq_top`: the spine's global route (DR-10). Most of the remaining
-  overflow lies in the gcells on the partitions' north edge above the hub;
-  aligning that edge with the gcell grid and keeping the top's cells out of
-  a band along it are the next changes. Then the tree against the
-  partitions' routed views, detailed route, GDS and sign-off.
-- Mutant 2 survives the sign-off draw. Only the walk's aliasing assertion
-  shows it, in the calendar's unit bench and in stage B8 of the top-level
-  bench, because the walk takes the bucket back through the prefetch and
-  keeps order at the ports.
+- `rsq_bank` (run 100): setup on 9 write-data inputs and 21 `rd_data`
+  outputs, slew on 12 pins, and IR drop at the free list's memory. It is to
+  be placed again with the new chain ends, and its route ECO mended.
+- `rsq_cal`: the routed calendar (run 102) is of the RTL before the
+  summary word. The current RTL is routed globally (run 104, with chains
+  that moved their last flops, since replaced by a swap) and is to be
+  placed again, routed in detail, finished and signed off. The calendar's
+  own mutants (18 of 30 in run 102) need better tests.
+- The route ECO round: its reroute of the bank left 223 markers (139
+  shorts) beside the memories' pins and read -75.1 ps after it (run 99).
+- The partitions' views for the top from the routed databases, one corner
+  a session.
+- `rsq_top`: 17,904 of global-route overflow after ten rounds (DR-10),
+  most of it vertical in the first 25 um of the spine beside u_cal. A new
+  floorplan of the current top netlist made global placement double its
+  wire length in its last 30 iterations (run 81), so runs 82 to 86 used
+  run 48's floorplan. Then the tree against the partitions' routed views,
+  detailed route, GDS and sign-off.
+- Mutants 2, 7 and 8 survive the top's draw. Only the walk's aliasing
+  assertion shows mutant 2. Mutant 7 changes a constant of the word search
+  that gives the same word and wrap for every input. Mutant 8 forces bit 2
+  of the syndrome in the decoder's compare with 72, which cannot change its
+  result for any of the 128 syndromes. Mutants 94 and 104 of
+  the bank's draw survive (Verification plan, section 5).
 - Flat timing, the summed IR drop and the top's scan flush, which need the
   routed levels; RTL freeze with the outline; the 915 MHz timing ECO.
 - The merge window is a change of the architecture that no review has read
