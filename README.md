@@ -25,9 +25,10 @@ Packet order survives output holds of any length up to 2^15 - 1,024 cycles
 (DR-15).
 
 Both partitions are routed clean and finished, of the RTL of commit
-`aa07b95`, by the flow of commit `790aff7` without the route ECO round
-(`runs/partitions_routed.rst`). Their whole `signoff run`s
-end SIGNOFF FAIL. The bank's (run 100) passes 23 checks, among them DRC,
+`aa07b95`, without the route ECO round (`runs/partitions_routed.rst`). The
+bank was finished by the flow of commit `790aff7`, and the calendar in a
+checkout of commit `aa07b95`, whose route and finish stages are the same.
+Their whole `signoff run`s end SIGNOFF FAIL. The bank's (run 100) passes 23 checks, among them DRC,
 LVS, routing, equivalence, the netlist simulation, hold, port skew, power
 and its own mutants (30 of 30), and leaves setup (-44.2 ps at SS on 9
 write-data inputs, -10.8 ps on 21 `rd_data` outputs), slew (12 pins over
@@ -39,10 +40,10 @@ that the run showed to be met, which is now removed. The calendar's (run
 and -1.8 ps), slew (65 pins at up to 0.327 ns) and a port buffer on two
 scan inputs, and its own mutant draw caught 18 of 30 (60%, against 85%).
 It passes DRC, LVS, routing, IR drop, equivalence and the netlist
-simulation. The route ECO round was
-reworked and runs, but its reroute of the bank left 223 markers beside the
-memories' pins and lost setup (run 99), so the finish takes the detailed
-route as it stands until the round routes clean.
+simulation. The route ECO round was reworked and runs, but its reroute of
+the bank left 223 markers beside the memories' pins and lost setup (run
+99), so the finish takes the detailed route as it stands until the round
+routes clean.
 
 Since those runs the calendar has its summary word (commit `5ef6046`), and
 its chains end beside their scan ports. That calendar is routed globally
@@ -55,7 +56,7 @@ to 17,904 (run 83, DR-10), which still blocks its detailed route, GDS and
 sign-off.
 
 The function figures come from the run of commit `d799e6f`'s tree on this
-machine and from CI. The layout figures are the runs of `runs/runs.rst`,
+machine, and the CI command passed on a clean checkout of commit `0f3febe`. The layout figures are the runs of `runs/runs.rst`,
 with their records: `runs/partitions_routed.rst` (runs 96 to 104),
 `runs/partitions_second_pass.rst` (runs 37 to 65) and `runs/top_spine.rst`.
 The top's placements used the partitions' views of the first pass, kept
