@@ -1407,6 +1407,25 @@ module rsq_tb;
     burst.push_back('{ctx: ctx, sop: sop, eop: eop, good: good, offset: offset});
   endfunction
 
+  // Ten open packets of the given length on contexts 0x90 to 0x99, checked
+  // in OCCUPANCY once they are stored
+  task automatic open_ten(int length, string what);
+    for (int k = 0; k < length; k++)
+      for (int x = 0; x < 10; x++)
+        add(8'h90 + x, k == 0, 1'b0);
+    flush(cycle + 10);
+    wait_sent();
+    wait_cycles(100);
+    expect_register(REG_OCCUPANCY, 32'(10 * length), what);
+  endtask
+
+  task automatic close_ten();
+    for (int x = 0; x < 10; x++)
+      add(8'h90 + x, 1'b0, 1'b1);
+    flush(cycle + 10);
+    quiet(20);
+  endtask
+
   function automatic void add_packet(int ctx, int length, bit with_eop = 1'b1, int bad_index = -1, int offset = 1);
     for (int k = 0; k < length; k++)
       add(ctx, k == 0, with_eop && k == length - 1, k != bad_index, offset);
@@ -1562,17 +1581,8 @@ module rsq_tb;
 
     // A slot freed twice would be handed out twice once the buffer is full.
     write_register(REG_RESERVE, 32'd0);
-    for (int k = 0; k < 100; k++)
-      for (int x = 0; x < 10; x++)
-        add(8'h90 + x, k == 0, 1'b0);
-    flush(cycle + 10);
-    wait_sent();
-    wait_cycles(100);
-    expect_register(REG_OCCUPANCY, 32'd1000, "OCCUPANCY with 1,000 open cells after rst_n");
-    for (int x = 0; x < 10; x++)
-      add(8'h90 + x, 1'b0, 1'b1);
-    flush(cycle + 10);
-    quiet(20);
+    open_ten(100, "OCCUPANCY with 1,000 open cells after rst_n");
+    close_ten();
     write_register(REG_RESERVE, 32'(RESERVE_DEFAULT));
     check_counters("reset_core R3 full");
 
@@ -1662,17 +1672,8 @@ module rsq_tb;
     // A slot handed out wrongly near the end of one fill is still on the
     // list, so it shows only when the next fill hands that out as well.
     for (int round = 0; round < 2; round++) begin
-      for (int k = 0; k < 100; k++)
-        for (int x = 0; x < 10; x++)
-          add(8'h90 + x, k == 0, 1'b0);
-      flush(cycle + 10);
-      wait_sent();
-      wait_cycles(100);
-      expect_register(REG_OCCUPANCY, 32'd1000, "OCCUPANCY with 1,000 open cells after the half fill");
-      for (int x = 0; x < 10; x++)
-        add(8'h90 + x, 1'b0, 1'b1);
-      flush(cycle + 10);
-      quiet(20);
+      open_ten(100, "OCCUPANCY with 1,000 open cells after the half fill");
+      close_ten();
     end
 
     // Bursts into a nearly full buffer. With 980 cells open, each list
@@ -1682,13 +1683,7 @@ module rsq_tb;
     // the copy of the row being filled. Eight bursts in each of two fills
     // move the pointers on between them.
     for (int round = 0; round < 2; round++) begin
-      for (int k = 0; k < 98; k++)
-        for (int x = 0; x < 10; x++)
-          add(8'h90 + x, k == 0, 1'b0);
-      flush(cycle + 10);
-      wait_sent();
-      wait_cycles(100);
-      expect_register(REG_OCCUPANCY, 32'd980, "OCCUPANCY with 980 open cells");
+      open_ten(98, "OCCUPANCY with 980 open cells");
       for (int burst = 0; burst < 8; burst++) begin
         ready_mode = READY_LOW;
         for (int k = 0; k < 36; k++)
@@ -1703,10 +1698,7 @@ module rsq_tb;
         ready_mode = READY_HIGH;
         quiet(10);
       end
-      for (int x = 0; x < 10; x++)
-        add(8'h90 + x, 1'b0, 1'b1);
-      flush(cycle + 10);
-      quiet(20);
+      close_ten();
     end
     write_register(REG_RESERVE, 32'(RESERVE_DEFAULT));
     check_counters("reset_core R5");
@@ -2628,13 +2620,7 @@ module rsq_tb;
 
     for (int round = 0; round < 2; round++) begin
       // Ten open packets of 100 cells
-      for (int k = 0; k < 100; k++)
-        for (int x = 0; x < 10; x++)
-          add(8'h90 + x, k == 0, 1'b0);
-      flush(cycle + 10);
-      wait_sent();
-      wait_cycles(100);
-      expect_register(REG_OCCUPANCY, 32'd1000, "OCCUPANCY with 1,000 open cells");
+      open_ten(100, "OCCUPANCY with 1,000 open cells");
 
       // Close them and refill while they drain. Few packets complete at a
       // time, so the packet FIFO never holds the walk.
