@@ -99,3 +99,23 @@ proc load_checkpoint {name} {
 proc write_checkpoint {name} {
   write_db $::pnr_dir/$name.odb
 }
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The platform has one set of extraction rules, so both corners read the
+# same parasitics, each by its own read_spef. Extraction drops the router's
+# patch wires from the database in memory, so a stage writes its checkpoint
+# before it extracts.
+proc write_extraction {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::pnr_dir/$name.spef
+}
+
+proc read_extraction {name} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::pnr_dir/$name.spef
+  }
+}

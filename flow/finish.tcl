@@ -57,14 +57,8 @@ write_verilog -remove_cells $physical_only $pnr_dir/6_final.v
 # Extraction
 # ----------------------------------------------------------------------------
 
-# The platform has one set of extraction rules, so both corners read the
-# same parasitics, each by its own read_spef.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $pnr_dir/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $pnr_dir/6_final.spef
-}
+write_extraction 6_final
+read_extraction 6_final
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -18,11 +18,6 @@ set block [ord::get_db_block]
 # The routed checkpoint's parasitics come from extract.tcl, in a session of
 # its own, because extraction drops the router's patch wires, and the
 # incremental route then met them as 392,358 markers.
-proc read_extraction {name} {
-  foreach corner $::corners {
-    read_spef -corner $corner $::pnr_dir/$name.spef
-  }
-}
 
 proc report_slack {title} {
   puts $title
@@ -193,9 +188,7 @@ if {[file exists $pnr_dir/5_2_route_eco_drc.rpt]} {
   close $file
 }
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $pnr_dir/5_2_route_eco.spef
+write_extraction 5_2_route_eco
 read_extraction 5_2_route_eco
 
 utl::teeFileAppendBegin $pnr_dir/5_2_route_eco.rpt
