@@ -56,7 +56,7 @@ to 17,904 (run 83, DR-10), which still blocks its detailed route, GDS and
 sign-off.
 
 The function figures come from the run of commit `d799e6f`'s tree on this
-machine, and the CI command passed on a clean checkout of commit `0f3febe`. The layout figures are the runs of `runs/runs.rst`,
+machine, and the CI command passed on a clean checkout of commit `33a87a9`. The layout figures are the runs of `runs/runs.rst`,
 with their records: `runs/partitions_routed.rst` (runs 96 to 104),
 `runs/partitions_second_pass.rst` (runs 37 to 65) and `runs/top_spine.rst`.
 The top's placements used the partitions' views of the first pass, kept
@@ -68,9 +68,9 @@ with `make -o`.
 | Hold | 8 ps uncertainty, SS and FF | rsq_bank met at sign-off; rsq_cal -1.2 ps at SS and -1.8 ps at FF, one endpoint each | runs 100, 102 |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
-| Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out | bench, workload and backpressure |
-| Order after output holds | order kept through any hold | kept after holds of 1,000, 2,000 and 20,000 cycles at full load, with no cell late or clamped (bench seeds 1 to 22) | bench, backpressure |
-| Dequeue to first beat | at most 9 cycles | 9 on the RTL (`make dequeue-latency-rtl`) | checks |
+| Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out | bench, workload and backpressure, tree of commit `d799e6f` |
+| Order after output holds | order kept through any hold | kept after holds of 1,000, 2,000 and 20,000 cycles at full load, with no cell late or clamped (backpressure run with seeds 1 to 22, commit `720ff62`) | bench, backpressure, passing on the tree of commit `d799e6f` |
+| Dequeue to first beat | at most 9 cycles | 9 on the RTL (`make dequeue-latency-rtl`) | checks, RTL of commit `2e9e540` |
 | Cells | about 115,000 placed | synthesized: bank 15,976 x 4, cal 26,061, top 24,216 (114,181); placed bank 18,663, cal 25,419, top 32,584 | synthesis, runs 63, 104, 82 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
 | SLVT share | at most 32% of cells | bank 7.7%, cal 6.6%, top 8.6%, placed | runs 45, 104, 48 |
