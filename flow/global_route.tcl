@@ -45,7 +45,9 @@ utl::teeFileEnd
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-repair_design
+# Slew read up to 0.406 ns at sign-off, against the 0.32 ns limit, on pins
+# that met it here (run 100), so repair keeps a fifth in hand.
+repair_design -slew_margin 20 -cap_margin 20
 
 global_route -start_incremental
 detailed_placement
@@ -53,10 +55,51 @@ global_route -end_incremental -congestion_report_file $pnr_dir/congestion_repair
 
 estimate_parasitics -global_routing
 
+# The bank's setup read 19 ps worse at sign-off than here (run 65 against
+# run 100), so setup is repaired to a margin of 20 ps.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 50
+
+# Hold repair fixes a few picoseconds with whole delay cells: at the bank's
+# write-data inputs an HB4xp67 of 84 ps at FF mended a 3 ps shortfall, drove
+# the wire to the memory's register, and cost 213 ps of setup at SS. Those
+# 9 endpoints were the bank's worst at sign-off (-44.2 ps, run 100). Each
+# hold cell on a path that misses setup is stepped down through smaller
+# delay cells to a buffer, as far as hold keeps its margin.
+proc trim_hold_cells {hold_margin} {
+  set ladder {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+              HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  # Setup in the functional mode, read once for all hold cells
+  set failing {}
+  set_case_analysis 0 [get_ports scan_en]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set step [lsearch -exact [lrange $ladder 0 end-1] [[$inst getMaster] getName]]
+    if {$step >= 0 && [get_property [get_pins [$inst getName]/Y] slack_max] < 0} {
+      lappend failing [$inst getName] $step
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set trimmed 0
+  foreach {name step} $failing {
+    set pin  [get_pins $name/Y]
+    set kept [lindex $ladder $step]
+    foreach smaller [lrange $ladder [expr {$step + 1}] end] {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$smaller] 0]
+      if {[get_property $pin slack_min] < $hold_margin} {
+        break
+      }
+      set kept $smaller
+    }
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$kept] 0]
+    if {$kept ne [lindex $ladder $step]} {
+      incr trimmed
+    }
+  }
+  puts [format "Hold cells on failing setup paths: %d, stepped down: %d" [expr {[llength $failing] / 2}] $trimmed]
+}
+trim_hold_cells 10
 
 global_route -start_incremental
 detailed_placement

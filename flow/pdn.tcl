@@ -64,10 +64,23 @@ foreach inst [$block getInsts] {
     lappend memories $master
   }
 }
+# The free list's memory is 8.36 um wide, so only one or two VDD straps of the
+# core's 5.4 um pitch crossed its 18 supply bars, and it read 7.65 mV of static
+# drop at its supply pins against under 4 mV anywhere else (run 100). Its own
+# grid adds M5 straps at a quarter of the core's pitch over it.
+set narrow_memories [lsearch -all -inline -exact $memories fakeregfile_64x64]
+set memories        [lsearch -all -inline -not -exact $memories fakeregfile_64x64]
 if {[llength $memories] > 0} {
   define_pdn_grid -macro -name memories -cells $memories -voltage_domains CORE \
     -halo {1.08 1.08 1.08 1.08}
   add_pdn_connect -grid memories -layers {M4 M5}
+}
+if {[llength $narrow_memories] > 0} {
+  define_pdn_grid -macro -name narrow_memories -cells $narrow_memories -voltage_domains CORE \
+    -halo {1.08 1.08 1.08 1.08}
+  add_pdn_stripe -grid narrow_memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+  add_pdn_connect -grid narrow_memories -layers {M4 M5}
+  add_pdn_connect -grid narrow_memories -layers {M5 M6}
 }
 
 # Partitions are joined from the top's M7 straps to their M6 pins.
