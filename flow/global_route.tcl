@@ -55,34 +55,27 @@ global_route -end_incremental -congestion_report_file $pnr_dir/congestion_repair
 
 estimate_parasitics -global_routing
 
-# The bank's setup read 19 ps worse at sign-off than here (run 65 against
-# run 100), so setup is repaired to a margin of 20 ps.
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 20
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 50
-
 # Hold repair fixes a few picoseconds with whole delay cells: at the bank's
 # write-data inputs an HB4xp67 of 84 ps at FF mended a 3 ps shortfall, drove
 # the wire to the memory's register, and cost 213 ps of setup at SS. Those
 # 9 endpoints were the bank's worst at sign-off (-44.2 ps, run 100). Each
-# hold cell on a path that misses setup is stepped down through smaller
-# delay cells to a buffer, as far as hold keeps its margin.
-proc trim_hold_cells {hold_margin} {
+# hold cell on a path within the setup margin is stepped down through
+# smaller delay cells to a buffer, as far as hold keeps its margin.
+proc trim_hold_cells {setup_margin hold_margin} {
   set ladder {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
               HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
   # Setup in the functional mode, read once for all hold cells
-  set failing {}
+  set candidates {}
   set_case_analysis 0 [get_ports scan_en]
   foreach inst [[ord::get_db_block] getInsts] {
     set step [lsearch -exact [lrange $ladder 0 end-1] [[$inst getMaster] getName]]
-    if {$step >= 0 && [get_property [get_pins [$inst getName]/Y] slack_max] < 0} {
-      lappend failing [$inst getName] $step
+    if {$step >= 0 && [get_property [get_pins [$inst getName]/Y] slack_max] < $setup_margin} {
+      lappend candidates [$inst getName] $step
     }
   }
   unset_case_analysis [get_ports scan_en]
   set trimmed 0
-  foreach {name step} $failing {
+  foreach {name step} $candidates {
     set pin  [get_pins $name/Y]
     set kept [lindex $ladder $step]
     foreach smaller [lrange $ladder [expr {$step + 1}] end] {
@@ -97,18 +90,29 @@ proc trim_hold_cells {hold_margin} {
       incr trimmed
     }
   }
-  puts [format "Hold cells on failing setup paths: %d, stepped down: %d" [expr {[llength $failing] / 2}] $trimmed]
+  puts [format "Hold cells within the setup margin: %d, stepped down: %d" [expr {[llength $candidates] / 2}] $trimmed]
 }
-trim_hold_cells 10
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $pnr_dir/congestion_repair_timing.rpt
+# The bank's setup read 19 ps worse at sign-off than here (run 65 against
+# run 100), so setup is repaired to a margin of 20 ps. Legalizing and
+# rerouting the first round's buffers cost the bank 24 ps of setup and 17 ps
+# of hold (run 105), so a second round follows on the new routes.
+foreach round {1 2} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 20
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 50
+  trim_hold_cells 20 15
+
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $pnr_dir/congestion_repair_timing_$round.rpt
+
+  estimate_parasitics -global_routing
+}
 
 check_placement -verbose
 global_connect
-
-estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Reports
