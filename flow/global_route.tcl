@@ -96,13 +96,16 @@ proc trim_hold_cells {setup_margin hold_margin} {
 # The bank's setup read 19 ps worse at sign-off than here (run 65 against
 # run 100), so setup is repaired to a margin of 20 ps. Legalizing and
 # rerouting the first round's buffers cost the bank 24 ps of setup and 17 ps
-# of hold (run 105), so a second round follows on the new routes.
+# of hold (run 105), so a second round follows on the new routes. A hold
+# cell that drives the wire from an input port lost up to 40 ps of setup in
+# detailed route (run 107), so hold cells are stepped down on every path
+# with less than 50 ps of setup.
 foreach round {1 2} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 20
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 15 -max_buffer_percent 50
-  trim_hold_cells 20 15
+  trim_hold_cells 50 15
 
   global_route -start_incremental
   detailed_placement

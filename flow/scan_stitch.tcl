@@ -246,6 +246,17 @@ foreach chain $chains {
   }
   if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
     set previous [[[lindex $loads 0] findITerm Y] getNet]
+  } else {
+    # buffer_ports leaves an input with no load alone. In the calendar that
+    # left scan_in[3] wired straight to its first flop, which missed hold by
+    # 11.8 ps at SS after routing with no cell for repair to size (run 108).
+    set in_box [[lindex [$scan_in getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $scan_block $scan_buffer_master scan_in_port_buffer_$port]
+    $buffer setLocation [expr {([$in_box xMin] + [$in_box xMax]) / 2}] [expr {([$in_box yMin] + [$in_box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $scan_block scan_in_$port]
+    [$buffer findITerm Y] connect $previous
   }
 
   # SDFH has only QN, so the chain inverts at every flop.
