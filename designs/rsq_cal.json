@@ -61,9 +61,13 @@
       "+test=reset_axi",
       "+test=threshold",
       "+test=limits",
-      "+test=errors",
+      "+test=errors +ram_upsets",
       "+test=registers",
-      "+test=latency"
+      "+test=latency",
+      "+test=buffer_full",
+      "+test=packet_fifo",
+      "+test=buckets",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/partitions.rst",

@@ -205,7 +205,10 @@ reset_core    Random traffic with 2% bad cells, beat gaps and          DR-3
               beat 0 and arrive whole. R7: a valid beat of random
               data on every plane from the third cycle of a
               ``rst_n`` pulse until it rises, which the receivers
-              must discard.
+              must discard. R8: ``rst_n`` while every context
+              holds an open packet of three cells. Packets of two
+              cells and one cell are then opened, and a reserve
+              of 1,022 must evict the two-cell packet alone.
 reset_axi     Random traffic with a non-default MARGIN, WINDOW and     DR-3
               CELL_LIMIT. Two ``rst_axi_n`` pulses while a write
               waits for its data, which must be abandoned. An
@@ -225,7 +228,14 @@ threshold     T1: a 200-cycle delay raises T, which falls at a         DR-1, DR-
               T7: one-cell packets 150 cycles old, one every four
               cycles, before and after a hold that stalls the
               merge for about 80 cycles, and again once the
-              calendar has drained and stayed empty.
+              calendar has drained and stayed empty. T8: 400
+              one-cell packets merge with the output held until
+              the merge stalls for walk lag. The last cell of an
+              open packet whose first cell is in the calendar is
+              then stamped at least 60 cycles after R stood still,
+              on a stamp of 31 modulo 64, so that it files more
+              than S - 16 after the walk time. It must wait at
+              its plane and leave after the first cell.
 limits        L1: cell limit 8 with packets of 10, 8, 9 and 2          DR-4, DR-5
               cells. L2: a 200-cycle timeout within its bound. L3:
               eviction of the fullest of four open packets at a
@@ -239,7 +249,15 @@ limits        L1: cell limit 8 with packets of 10, 8, 9 and 2          DR-4, DR-
               which must drop the 40-cell packet. L8: traffic on
               all contexts with TIMEOUT at 48, so that packets time
               out while they are built and every packet is sent
-              whole or not at all.
+              whole or not at all. L9: a one-cell packet opened
+              alone on every context, four cycles apart, with
+              TIMEOUT at 200. TIMEOUT must rise by exactly 256,
+              none before 200 cycles and all within the bound.
+              L10: four one-cell packets opened just before an
+              output hold of 2,400 cycles, in which TIMEOUT falls
+              from its default to 2,000 after 2,600 cycles at the
+              default. They close 600 cycles after the hold, and
+              none may time out.
 errors        Bad cells on all planes in one cycle and on two          DR-13, DR-14
               planes beside good ones, packets that lose their
               first, a middle and their last cell, single and
@@ -282,7 +300,10 @@ packet_fifo   ``pkt_ready`` low while 22 to 32 single-cell packets     DR-5
               context that already has one open. That drops the
               open packet and completes the new one in one cycle,
               so two entries enter the packet FIFO together while
-              it holds more than 16. Three rounds.
+              it holds more than 16. Three rounds. Then 40 such
+              pairs with the output free and a single packet
+              before every fifth, so that the second of two
+              pushes lands on each of the 32 entries.
 buckets       B1: MARGIN at 6, 5, 4, 3 and 2. In each stage 150        DR-7, DR-17
               packets of four cells on 32 contexts, one cell per
               cycle with a fixed delay, fill consecutive buckets a
@@ -342,6 +363,14 @@ Outcome                                 Check
 ======================================  ==================================================
 timeout of an open packet (limits L2)   TIMEOUT reads 0 until 200 cycles after the first
                                         beat of the first cell, and 1 by 1,520 cycles after it
+timeouts on every context (limits L9)   TIMEOUT never rises by more than the packets whose
+                                        first beat is 200 cycles old, and has risen by 256
+                                        by 1,520 cycles after the first beat of the last
+timeout through an output hold (limits  the cycles outside the hold, fewer than 1,000,
+L10)                                    stay below TIMEOUT, so TIMEOUT must not rise
+eviction after ``rst_n`` (reset_core    the reserve is raised 400 cycles after the last
+R8)                                     cell was sent, once the CTX rows are cleared and
+                                        two sweeps have read the new counts
 eviction and timeouts in traffic        every packet is sent whole or not at all, EVICT
 (limits L4 and L8)                      (TIMEOUT in L8) rises, PKTS_DROP equals the
                                         reference drops plus the packets not sent,
@@ -399,11 +428,11 @@ cycles as the run prints them.
 Run           Cycles    Run           Cycles
 ============  ========  ============  ========
 workload      5,591     registers     1,941
-reset_core    25,379    latency       1,371
+reset_core    27,345    latency       1,371
 reset_axi     2,753     buffer_full   4,835
-threshold     10,883    packet_fifo   983
-limits        10,399    buckets       25,945
-errors        2,795     backpressure  51,101
+threshold     11,957    packet_fifo   1,179
+limits        18,747    buckets       25,945
+errors        2,795     backpressure  50,845
 ============  ========  ============  ========
 
 In the backpressure run, P1 printed 1.0000 cells in and 0.9984 cells out
@@ -469,6 +498,7 @@ eleven runs before section 4.2, RTL before its changes   97.6%     96.5%
 twelve runs without backpressure P3 and P4, RTL then     98.9%     98.3%
 eleven runs with T7, no backpressure, commit 8912fc6     98.4%     97.6%
 twelve runs, merge window, sign-off coverage check       99.2%     98.5%
+twelve runs, the stages of section 5, coverage check     99.2%     98.7%
 =======================================================  ========  ========
 
 Eight points stay uncovered. The end of the stand-still of the reference
@@ -477,6 +507,10 @@ points) lie beyond every hold of the bench. A room time capped at the filing
 limit, a timeout sweep that waits for the release slot, a lookup read
 corrected by the write of an empty bucket and a case default were not
 reached. Buckets B8 leaves both figures and the eight points unchanged.
+With the stages written for the calendar partition's draw (section 5),
+1,290 of 1,300 lines and 529 of 536 branches are reached. The timeout sweep
+that waits for the release slot is now reached, and the other seven points
+stay uncovered.
 
 4.4 Checks shown to fail
 ------------------------
@@ -559,6 +593,30 @@ With a lead cell 37 cycles older, THRESHOLD read 52 at a MARGIN of 0, above
 the bound of 47, and the lead cell was itself late (LATE 19 against 18).
 With WINDOW at 65,535, THRESHOLD still read 154 after 4,000 cycles where it
 must fall to MARGIN.
+
+The stages T8 of threshold, L9 and L10 of limits and the last stage of
+packet_fifo were seen to fail on mutants of the calendar partition's draw
+(section 5), each run alone on the check's mutated RTL or in the check
+itself. The mutants and failures are given in this table.
+
+==========================================  =============================================
+Bad input                                   Failure
+==========================================  =============================================
+mutant 16: filing limit sent to the hub     T8: the last cell leaves before the first, is
+read up to 32 buckets late                  discarded, and the packet stays open (DISCARD
+                                            1, OCCUPANCY 1, both expected 0)
+mutant 20: count copy of one context not    L9: TIMEOUT rose by 255, 1,522 cycles after
+written with its row                        the first beat of the last packet, against 256
+mutant 29: timeout sweep started while the  L10: all four packets timed out after the
+timeout stands still                        hold (TIMEOUT 274 against 270)
+mutant 102: entry 21 of the packet FIFO     packet_fifo: a one-cell packet is never sent,
+not loaded by a second push                 and the run does not drain in 20,000 cycles
+==========================================  =============================================
+
+R8 of reset_core passes on the mutant that it was written for (section 5).
+It fails on mutant 106 of the same draw, in which no drop request is ever
+made. R1 to R7 then pass, and R8 reads OCCUPANCY 3 after the reserve is
+raised, against 1.
 
 5 Mutants
 =========
@@ -711,6 +769,121 @@ survives them, as it survives the fills to 1,000 cells, and the cause was
 not found. The ports do not show how many slots each list holds or which
 lane is read, so it is not known whether these stages read that lane from
 the copy at all.
+
+The calendar partition has a draw of its own, made in ``u_cal``. Its design
+file first listed eight of the runs, with the errors run lacking
+``+ram_upsets``, so that run failed with no mutant on and the check judged
+none. With the twelve runs of the top level the draw caught 23 of 30
+mutants over all modules and 14 of 20 in control logic. The survivors and
+the answer to each are given in this table.
+
+======  ===========================================  ==========================
+Number  Change                                       Answer
+======  ===========================================  ==========================
+1       next state of the eviction pending flag      survives, see below
+        inverted in every cycle
+16      bit 5 of the filing limit held at 1 where    caught by threshold T8
+        it leaves the walk for the hub
+19      the count copy at index 119 not cleared by   out of reach, see below
+        ``rst_n``
+20      the count copy at index 62 loaded in the     caught by limits L9
+        cycles without a write of its row, and not
+        with one
+23      next state of the eviction candidate flag    survives, see below
+        inverted in every cycle
+24      bit 3 of the walk-lag stall count set at     equivalent, see below
+        every step
+29      start of the timeout sweep not held while    caught by limits L10
+        the timeout stands still
+======  ===========================================  ==========================
+
+With threshold T8, limits L9 and L10, reset_core R8 and the last stage of
+packet_fifo, the draw caught 26 of 30 mutants over all modules and 15 of 20
+in control logic, against bars of 85% and 70%. The last stage of
+packet_fifo caught mutant 102 of the control draw, which kept entry 21 of
+the packet FIFO from taking a second push. The other control survivors are
+given in the second table below.
+
+Mutant 24 sets bit 3 of the stall count whenever it counts up. The count
+starts at 0 when the merge stalls for walk lag and stops at FREEZE, 8, and
+it is read only by the compare with 8. With the mutant it runs 0, 9, 10 and
+so on to 15, and then 8, where it stops. It reaches 8 after the same eight
+steps, and every value before that differs from 8, as in the design. No
+input can therefore tell the two apart. The proof of the check did not
+finish in its time.
+
+Mutant 19 leaves a count from before the reset in the copy of one context.
+The first eviction after ``rst_n`` then names that context, whose row has
+been cleared, so the request finds no open packet and is dropped. The
+context stage writes that row back and the copy with it, so the next sweep
+reads zero and names the fullest open packet. The mutant therefore delays
+the first eviction after a reset by one sweep of 64 cycles. The interface
+datasheet (section 7.2) allows a count one sweep old and leaves the phase
+of the sweep open, so no port can show the delay. Reset_core R8, written
+for this mutant, passes with it.
+
+Mutant 1 inverts the next state of the pending flag in every cycle, so the
+flag alternates while no eviction is in flight and falls in the cycle after
+a request. A second request still needs a candidate, which the first one
+clears until the next sweep ends, and no packet at the output, which holds
+from the cycle in which the evicted packet enters the packet FIFO until its
+last cell is freed. The mutant can therefore add a request only when a
+sweep ends within the three cycles after a request. That request names the
+context just evicted, unless another context has overtaken it within one
+sweep, and its row is already closed, so the request is dropped. Only a new
+packet of that context, opened in those cycles, could be evicted by it, and
+the ports show neither the phase of the sweep nor the cycle of the request.
+
+Mutant 23 inverts the next state of the candidate flag, so the flag
+alternates while the design would hold it. A request for a candidate with
+no open packet is dropped. After an eviction the mutant repeats the request
+for the same context before the next sweep ends, and that request is
+dropped in the same way, unless the context has opened a new packet in the
+cycles between the drop and the freeing of its cells. Either packet may
+then be evicted under the interface datasheet, which allows a count one
+sweep old, and no check from the ports can tell the two apart without the
+phase of the sweep.
+
+The survivors of the control draw are given in this table.
+
+======  ===========================================  ==========================
+Number  Change                                       Answer
+======  ===========================================  ==========================
+91      the ahead test at the insert true also for   out of reach, see below
+        a timestamp equal to ``time_now``
+96      bit 3 of the followed time held at 1 when R  survives, not reached
+        follows a cell filed after it
+99      one bit of the word search result inverted   survives, not reached
+        for one word position
+104     bit 0 of the quiet count set by ``rst_n``    survives, see below
+109     the filing limit test of the frozen          survives, not reached
+        reference time always true
+======  ===========================================  ==========================
+
+Mutant 91 counts a cell in AHEAD, and files it at ``time_now``, when its
+timestamp equals ``time_now`` of the cycle after its merge. It is filed at
+the same time either way. The ports show the cycle of neither the merge nor
+that compare, so a stamp one cycle later than the boundary cannot be placed
+from them. Mutant 104 starts the count of quiet cycles at 1 after
+``rst_n``, so the first settle after a reset comes one cycle earlier. At
+that point R and the offset already hold the values that the settle loads,
+and only the newest filing time is loaded a cycle early. Whether a cell
+merged in that cycle can show the difference was not worked out. Mutants 96
+and 109 need a cell filed within a few buckets of the filing limit while R
+follows it, and mutant 99 a scan whose first occupied word lies at one word
+position. No run was shaped for them.
+
+With every stage of this section in the bench, the top level's draw caught
+27 of 30 mutants over all modules and 18 of 20 in control logic, two set
+aside, and the bank partition's draw 30 of 30 and 18 of 20, with its
+survivors 94 and 104 as above. The top level's survivors are the mutant of
+``insert_first`` (number 2 above), a constant of the word search's limit
+compare in the bitmap, the decoder mutant of ``syndrome < 72`` (number 7
+above) and, in control logic, the free list's same-row compare and the
+reset value of the eviction sweep's group (numbers 91 and 94 above). The
+draw has moved since the table above, because the RTL has changed, and the
+bitmap mutant was not analysed. The sign-off bench check ran the twelve
+runs in 8.5 s together.
 
 6 Four-state reset simulation
 =============================

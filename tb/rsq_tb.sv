@@ -1744,6 +1744,42 @@ module rsq_tb;
     flush(cycle + 10, 1, 1'b1);
     quiet(20);
     check_counters("reset_core R7");
+
+    // R8: rst_n while every context holds an open packet of three cells.
+    // After the reset packets of two cells and one cell are open, and a
+    // reserve of 1,022 must evict the two-cell packet and nothing more. A
+    // count kept from before the reset would outweigh both. The reserve is
+    // raised only after the CTX rows have been cleared, the cells released
+    // and two sweeps have read their counts, because a sweep may compare a
+    // count that is one sweep old.
+    for (int k = 0; k < 3; k++)
+      for (int x = 0; x < CONTEXTS; x++)
+        add(x, k == 0, 1'b0);
+    flush(cycle + 10);
+    wait_sent();
+    wait_cycles(150);
+    expect_register(REG_OCCUPANCY, 32'd768, "OCCUPANCY with a packet open on every context");
+    core_reset_left = 12;
+    while (rst_n)
+      @(posedge clk);
+    while (!rst_n)
+      @(posedge clk);
+    add_packet(8'h30, 2, 1'b0);
+    add(8'h31, 1'b1, 1'b0);
+    flush(cycle + 10);
+    wait_sent();
+    wait_cycles(400);
+    expect_register(REG_OCCUPANCY, 32'd3, "OCCUPANCY with three open cells after rst_n");
+    write_register(REG_RESERVE, 32'd1022);
+    wait_cycles(300);
+    ref_close(8'h30, EV_EVICT);
+    expect_register(REG_OCCUPANCY, 32'd1, "OCCUPANCY after the eviction that follows rst_n");
+    write_register(REG_RESERVE, 32'(RESERVE_DEFAULT));
+    add(8'h30, 1'b0, 1'b1);
+    add(8'h31, 1'b0, 1'b1);
+    flush(cycle + 10);
+    quiet(20);
+    check_counters("reset_core R8");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2030,6 +2066,40 @@ module rsq_tb;
     read_register(counter_address(EV_LAG_STALL), value);
     wait_cycles(100);
     expect_register(counter_address(EV_LAG_STALL), value, "LAG_STALL with the calendar drained");
+
+    // T8: a head past the filing limit. The output is held while 400
+    // one-cell packets merge at one a cycle, so the walk stops and the merge
+    // stalls for walk lag. The last cell of a packet whose first cell waits
+    // in the calendar is then stamped at least 60 cycles after R stood
+    // still, so it files more than S - 16 after the walk time and must wait
+    // at its plane until the walk has moved on. Its stamp is 31 modulo 64,
+    // so that a limit read 32 buckets too late would let it alias onto a
+    // bucket that is already due.
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 400; k++) begin
+      if (k == 300)
+        add(8'h70, 1'b1, 1'b0);
+      add(8'h80 + k % 64, 1'b1, 1'b1);
+    end
+    flush(cycle + 10);
+    hold_start = cycle;
+    stall_seen = 0;
+    while (stall_seen == 0 && cycle - hold_start < 2000) begin
+      read_register(REG_STATUS, value);
+      stall_seen = value[0];
+    end
+    if (stall_seen == 0)
+      fail("STATUS never showed the walk-lag stall behind 400 held packets");
+    base = cycle + 68;
+    while (time_of(base) % 64 != 31)
+      base++;
+    while (cycle < base)
+      @(posedge clk);
+    void'(queue_stamped(1, 8'h70, 1'b0, 1'b1, time_of(base), cycle + 1));
+    wait_cycles(50);
+    ready_mode = READY_HIGH;
+    quiet(20);
+
     expect_count[EV_AHEAD] += ahead_cells_sent();
     check_counters("threshold", 1'b0);
   endtask
@@ -2214,8 +2284,88 @@ module rsq_tb;
     check_counters("limits L8");
     $display("limits L8: %0d packets timed out", counter_value[EV_TIMEOUT] - expect_count[EV_TIMEOUT]);
     accept_drops();
+
+    // L9: a timeout on every context. Each context opens a one-cell packet
+    // on its own, four cycles after the one before, and every one of them
+    // must time out within its bound.
+    write_register(REG_TIMEOUT, 32'd200);
+    for (int x = 0; x < CONTEXTS; x++)
+      add(x, 1'b1, 1'b0);
+    flush(cycle + 10, 4);
+    timeout_all(200);
+    for (int x = 0; x < CONTEXTS; x++)
+      add(x, 1'b0, 1'b1);
+    flush(cycle + 10);
+    quiet(20);
+    check_counters("limits L9");
+
+    // L10: the timeout stands still while the output waits. Four contexts
+    // open one-cell packets just before an output hold of 2,400 cycles, and
+    // TIMEOUT falls from its default to 2,000 in the hold. The wait before
+    // lets the sweep's own count pass 2,000, so a sweep is due as the hold
+    // ends. The packets close 600 cycles after it, well within 2,000 counted
+    // cycles, and none may time out.
+    write_register(REG_TIMEOUT, 32'(TIMEOUT_DEFAULT));
+    wait_cycles(2600);
+    for (int x = 1; x <= 4; x++)
+      add(x, 1'b1, 1'b0);
+    flush(cycle + 10);
+    wait_sent();
+    wait_cycles(60);
+    first      = cycle;
+    ready_mode = READY_LOW;
+    add_packet(8'h20, 40);
+    flush(cycle + 2);
+    wait_sent();
+    wait_cycles(200);
+    write_register(REG_TIMEOUT, 32'd2000);
+    while (cycle < first + 2400)
+      @(posedge clk);
+    ready_mode = READY_HIGH;
+    wait_cycles(600);
+    for (int x = 1; x <= 4; x++)
+      add(x, 1'b0, 1'b1);
+    flush(cycle + 10);
+    quiet(20);
     write_register(REG_TIMEOUT, 32'(TIMEOUT_DEFAULT));
     check_counters("limits");
+  endtask
+
+  // Waits for the timeout of every open packet, none before TIMEOUT cycles
+  // after its first beat and all by the bound of the interface datasheet,
+  // which is taken from the first beat of the last packet.
+  task automatic timeout_all(int timeout);
+    logic [31:0] value;
+    int          base;
+    int          latest;
+    int          due;
+    int          waiting [$];
+
+    wait_sent();
+    base   = expect_count[EV_TIMEOUT];
+    latest = 0;
+    for (int x = 0; x < CONTEXTS; x++)
+      if (ref_state[x] == CTX_OPEN) begin
+        waiting.push_back(x);
+        if (cells[open_packet[x].ids[0]].first_cycle > latest)
+          latest = cells[open_packet[x].ids[0]].first_cycle;
+      end
+
+    do begin
+      read_register(counter_address(EV_TIMEOUT), value);
+      due = 0;
+      foreach (waiting[k])
+        if (cells[open_packet[waiting[k]].ids[0]].first_cycle + timeout <= cycle)
+          due++;
+      if (int'(value) - base > due)
+        fail($sformatf("TIMEOUT rose by %0d, but only %0d packets have been open for %0d cycles",
+                       int'(value) - base, due, timeout));
+    end while (int'(value) - base < waiting.size() && cycle < latest + 64 + 2 * timeout + 1024 + 32);
+    if (int'(value) - base != waiting.size())
+      fail($sformatf("TIMEOUT rose by %0d, %0d cycles after the last first cell, expected %0d",
+                     int'(value) - base, cycle - latest, waiting.size()));
+    foreach (waiting[k])
+      ref_close(waiting[k], EV_TIMEOUT);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2665,6 +2815,20 @@ module rsq_tb;
       ready_mode = READY_HIGH;
       quiet(20);
     end
+
+    // Two pushes on every entry. Forty contexts open a packet each, and then
+    // each takes a one-cell packet, which drops the open one, with a single
+    // packet before every fifth pair. Whatever entry the FIFO starts at, the
+    // second push of some pair lands on each of the 32 entries.
+    for (int k = 0; k < 40; k++)
+      add(8'hD0 + k, 1'b1, 1'b0);
+    for (int k = 0; k < 40; k++) begin
+      if (k % 5 == 0)
+        add(8'hC0 + k / 5, 1'b1, 1'b1);
+      add(8'hD0 + k, 1'b1, 1'b1);
+    end
+    flush(cycle + 10);
+    quiet(20);
 
     check_counters("packet_fifo");
   endtask
