@@ -453,8 +453,32 @@ if {$level eq "rsq_top"} {
     -region left:$spine_bottom-$west_split
   set_io_pin_constraint -pin_names [get_ports ibus_in_*] -region left:$west_split-$core_top
   set_io_pin_constraint -pin_names [get_ports ibus_out_*] -region right:$spine_bottom-$core_top
-  set_io_pin_constraint -pin_names [get_ports {pkt_* clk rst_n time_now*}] \
-    -region top:$north_left-$north_right
+}
+
+# Top: the north pins spread evenly over the hub in name and bit order, on
+# M3 and M5 in turn. Left to the pin placer, which follows the rough
+# placement, the 523 packet pins of the current netlist landed in the east
+# 58 um of the 120 um, and global placement then doubled its wire length in
+# its last 30 iterations (run 81). With the pins spread it converged (runs
+# 116 and 122).
+if {$level eq "rsq_top"} {
+  set north_ports {}
+  foreach bterm [$block getBTerms] {
+    if {[string match pkt_* [$bterm getName]] || [string match time_now* [$bterm getName]] ||
+        [$bterm getName] in {clk rst_n}} {
+      lappend north_ports [$bterm getName]
+    }
+  }
+  set north_ports [lsort -dictionary $north_ports]
+  set north_step  [expr {($north_right - $north_left) / [llength $north_ports]}]
+  set index 0
+  foreach name $north_ports {
+    lassign [lindex {{M3 0.018} {M5 0.024}} [expr {$index % 2}]] layer width
+    set x [expr {$north_left + ($index + 0.5) * $north_step}]
+    place_pin -pin_name $name -layer $layer -location [list $x $die_height] \
+      -pin_size [list $width 0.48] -force_to_die_boundary
+    incr index
+  }
 }
 
 # The pin placer follows the cells, so they get a rough placement first.

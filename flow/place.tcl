@@ -30,34 +30,14 @@ if {[llength $scan_buffer] != 1} {
 }
 remove_buffers [get_full_name $scan_buffer]
 
-# The top places without the timing-driven rebuffering, which stopped on a
-# long wire that it had buffered itself (RSZ-2008, wire step options empty).
-# Every top path into a partition starts at a flop, and the repair below
-# buffers the long spine nets.
-if {$level eq "rsq_top"} {
-  global_placement -density 0.55
-} else {
-  global_placement -timing_driven -density 0.55
-}
+# ----------------------------------------------------------------------------
+# Keep-outs beside the spine pins
+# ----------------------------------------------------------------------------
 
-# The spine regions guide global placement only. With them kept, the
-# legalizer had not finished the top after 15 minutes, and without them it
-# took 39 s and moved no cell more than 36 um.
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
-
-# Keep-outs beside the partitions' spine pins: the channels up to the halo,
-# and a band of 4.32 um above the pin stretches. Cells there crowded the
-# first rows above the pins, and the global route of run 56 sent its
-# overflow across the blocked partitions instead (17,554 of 30,704). Global
-# placement diverged with the keep-outs in place (GPL-0307), so they are
-# added after it, and the cells are legalized out of them before repair.
+# The top keeps its cells out of the channels up to the halo, and out of a
+# band of 4.32 um above each partition's pin stretch. Cells there crowded
+# the first rows above the pins, and the global route of run 56 sent its
+# overflow across the blocked partitions instead (17,554 of 30,704).
 if {$level eq "rsq_top"} {
   set halo        [expr {round([[odb::dbDoubleProperty_find $block macro_halo] getValue] * $dbu)}]
   set band_height [expr {round(4.32 * $dbu)}]
@@ -73,14 +53,12 @@ if {$level eq "rsq_top"} {
 
   set previous ""
   set stretches {}
+  set channels  {}
   foreach inst $partitions {
     set box [$inst getBBox]
     set top [$box yMax]
     if {$previous ne ""} {
-      set left [[$previous getBBox] xMax]
-      odb::dbBlockage_create $block $left [$box yMin] [$box xMin] [expr {$top + $halo}]
-      puts [format "Channel keep-out x = %.3f to %.3f um" [expr {double($left) / $dbu}] \
-        [expr {double([$box xMin]) / $dbu}]]
+      lappend channels [list [[$previous getBBox] xMax] [$box yMin] [$box xMin] [expr {$top + $halo}]]
     }
     set previous $inst
 
@@ -104,18 +82,94 @@ if {$level eq "rsq_top"} {
   set band_bottom [expr {$top + $halo}]
   set band_top    [expr {$band_bottom + $band_height}]
   set merge_gap   [expr {round(20.0 * $dbu)}]
-  set bands {}
+  set spans {}
   foreach {left right} $stretches {
-    if {[llength $bands] > 0 && $left - [lindex $bands end] < $merge_gap} {
-      lset bands end $right
+    if {[llength $spans] > 0 && $left - [lindex $spans end] < $merge_gap} {
+      lset spans end $right
     } else {
-      lappend bands $left $right
+      lappend spans $left $right
     }
   }
-  foreach {left right} $bands {
-    odb::dbBlockage_create $block $left $band_bottom $right $band_top
-    puts [format "Pin band keep-out x = %.3f to %.3f um, y = %.3f to %.3f um" \
-      {*}[lmap value [list $left $right $band_bottom $band_top] {expr {double($value) / $dbu}}]]
+  set bands {}
+  foreach {left right} $spans {
+    lappend bands [list $left $band_bottom $right $band_top]
+  }
+
+  # Added only after global placement, the keep-outs made the legalizer
+  # stack the cells that it had left in them on the first free rows, at 90
+  # to 100% of the sites, where the route of run 83 overflowed. During
+  # global placement the band over u_cal and the upper 40 um of the
+  # channels are therefore soft blockages that take 80% of their sites, and
+  # a zone of 48 rows above that band takes half of its sites, so that the
+  # cells pushed out of the band find room beside it. The placer counts the
+  # blocked area of every blockage against each spine region, and with all
+  # keep-outs blocked that area exceeded the regions' room and placement
+  # diverged (runs 69, 70, 114 and 115), so the soft blockages stay small.
+  # The legalizer ignores them, and they are removed after global
+  # placement.
+  set channel_depth [expr {round(40.0 * $dbu)}]
+  set zone_height   [expr {round(12.96 * $dbu)}]
+  set cal_box       [[$block findInst u_cal] getBBox]
+
+  set soft_boxes {}
+  foreach channel $channels {
+    lassign $channel left bottom right top_edge
+    lappend soft_boxes [list $left [expr {$top_edge - $channel_depth}] $right $top_edge]
+  }
+  foreach band $bands {
+    lassign $band left bottom right top_edge
+    if {$left < [$cal_box xMax] && $right > [$cal_box xMin]} {
+      lappend soft_boxes $band
+      set zone [list $left $top_edge $right [expr {$top_edge + $zone_height}]]
+    }
+  }
+  foreach box $soft_boxes {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+    $blockage setMaxDensity 20
+  }
+  set blockage [odb::dbBlockage_create $block {*}$zone]
+  $blockage setSoft
+  $blockage setMaxDensity 50
+}
+
+# The top places without the timing-driven rebuffering, which stopped on a
+# long wire that it had buffered itself (RSZ-2008, wire step options empty).
+# Every top path into a partition starts at a flop, and the repair below
+# buffers the long spine nets.
+if {$level eq "rsq_top"} {
+  global_placement -density 0.55
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+} else {
+  global_placement -timing_driven -density 0.55
+}
+
+# The spine regions guide global placement only. With them kept, the
+# legalizer had not finished the top after 15 minutes, and without them it
+# took 39 s and moved no cell more than 36 um.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# The keep-outs become hard blockages, and the cells are legalized out of
+# them before repair.
+if {$level eq "rsq_top"} {
+  foreach channel $channels {
+    odb::dbBlockage_create $block {*}$channel
+    puts [format "Channel keep-out x = %.3f to %.3f um" {*}[lmap index {0 2} {
+      expr {double([lindex $channel $index]) / $dbu}}]]
+  }
+  foreach band $bands {
+    odb::dbBlockage_create $block {*}$band
+    puts [format "Pin band keep-out x = %.3f to %.3f um, y = %.3f to %.3f um" {*}[lmap index {0 2 1 3} {
+      expr {double([lindex $band $index]) / $dbu}}]]
   }
 
   # The rows inside the keep-outs go, with their taps. A tap inside a
@@ -240,6 +294,36 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
+
+# Repair buffers on the partitions' pins land in the keep-outs or over the
+# partitions, and the legalizer stacked them on the first free row above
+# the band, at 80 to 100% of its sites (run 117). Such cells are padded by
+# two sites on each side for the legalization, so that they spread over
+# more rows. It cost 15 ps of setup and took 1,694 off the overflow after
+# ten rounds (runs 121 and 129).
+if {$level eq "rsq_top"} {
+  set off_rows $keep_outs
+  foreach inst $partitions {
+    lappend off_rows [$inst getBBox]
+  }
+  set padded 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach area $off_rows {
+      if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax] + $halo} {
+        dpl::set_padding_inst $inst 2 2
+        incr padded
+        break
+      }
+    }
+  }
+  puts "Padded $padded cells off the rows"
+}
 
 detailed_placement
 optimize_mirroring

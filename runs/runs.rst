@@ -117,17 +117,50 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 102  rsq_cal   finish, GDS          -13.3     -13.3       -1.8   \-        0    \-      7,369       partitions_routed.rst
 103  rsq_cal   global route         -40.2     -66.6       +14.3  0         \-   25,409  7,432       partitions_routed.rst
 104  rsq_cal   global route         +0.8      0           +14.3  0         \-   25,419  7,431       partitions_routed.rst
+105  rsq_bank  placement            -17.0     -111.5      -2.4   \-        \-   18,666  10,153      partitions_third_pass.rst
+105  rsq_bank  clock tree           -10.0     -87.0       +5.5   \-        \-   \-      10,895      partitions_third_pass.rst
+105  rsq_bank  global route         -8.7      -8.7        -2.4   0         \-   \-      10,938      partitions_third_pass.rst
+106  rsq_cal   placement            +3.4      0           +10.7  \-        \-   25,425  6,642       partitions_third_pass.rst
+106  rsq_cal   clock tree           -0.1      -0.1        +13.7  \-        \-   \-      7,423       partitions_third_pass.rst
+107  rsq_bank  global route         +16.7     0           +15.0  0         \-   \-      10,939      partitions_third_pass.rst
+108  rsq_cal   global route         +20.0     0           +15.0  0         \-   \-      7,434       partitions_third_pass.rst
+110  rsq_top   legalization         \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+111  rsq_top   legalization         \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+112  rsq_top   legalization         \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+113  rsq_top   global placement     \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+114  rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+115  rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+116  rsq_top   global placement     \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+117  rsq_top   placement            -11.3     -65         +13.7  \-        \-   32,440  102,398     top_spine.rst
+118  rsq_top   placement            -18.0     -94         +11.6  \-        \-   32,444  102,397     top_spine.rst
+119  rsq_top   global route         \-        \-          \-     83,485    \-   \-      \-          top_spine.rst
+120  rsq_top   global route         \-        \-          \-     83,551    \-   \-      \-          top_spine.rst
+121  rsq_top   global route         \-        \-          \-     13,204    \-   \-      \-          top_spine.rst
+122  rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+123  rsq_top   placement            -26.7     -299        +13.7  \-        \-   32,440  102,398     top_spine.rst
+124  rsq_top   placement            -133.4    -1,787      +11.4  \-        \-   32,764  102,420     top_spine.rst
+125  rsq_top   global route         \-        \-          \-     81,058    \-   \-      \-          top_spine.rst
+126  rsq_top   placement            -40.8     -509        +11.1  \-        \-   32,551  102,426     top_spine.rst
+127  rsq_top   global route         \-        \-          \-     79,520    \-   \-      \-          top_spine.rst
+128  rsq_top   placement            -113.5    -1,451      +11.4  \-        \-   32,764  102,420     top_spine.rst
+129  rsq_top   global route         \-        \-          \-     11,510    \-   \-      \-          top_spine.rst
+130  rsq_top   global route         \-        \-          \-     11,589    \-   \-      \-          top_spine.rst
+131  rsq_top   placement            -11.3     -65         +13.7  \-        \-   32,440  102,398     top_spine.rst
+132  rsq_top   placement            -26.7     -299        +13.7  \-        \-   32,440  102,398     top_spine.rst
+133  rsq_top   global route         \-        \-          \-     11,510    \-   \-      \-          top_spine.rst
+134  rsq_top   global route         \-        \-          \-     15,193    \-   \-      \-          top_spine.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
-Runs 66 to 68, 73, 74, 77, 79 and 85 are global routes with two rounds of
-rip-up and reroute, so their overflow compares only with each other.
+Runs 66 to 68, 73, 74, 77, 79, 85, 119, 120, 125 and 127 are global routes
+with two rounds of rip-up and reroute, so their overflow compares only with
+each other.
 
 Clock tree runs are timed with the tree propagated. The top's overflow is
 summed over the gcells that its congestion report lists. The report lists
 20,000 at most, so in runs 17, 19 and 34 the sum is a lower bound. It lists
-at most 10,000 gcells in one direction, and runs 56, 66 to 79 and 85 reach
-that count in the horizontal direction, so their sums are lower bounds as
-well. Run 15 gives its timing before legalization. Run 81 gives the last
+at most 10,000 gcells in one direction, and runs 56, 66 to 79, 85, 119,
+120, 125 and 127 reach that count in the horizontal direction, so their
+sums are lower bounds as well. Run 15 gives its timing before legalization. Run 81 gives the last
 figure of its setup repair.
 
 Cells at synthesis count every mapped cell, buffers included, and the area
@@ -187,3 +220,24 @@ routes, route ECO and finish, and the calendar with its summary word. Runs
 100 and 102 give sign-off's own timing on extracted parasitics (output
 setup at -13.3 ps is run 102's worst), and the area of runs 103 and 104 is
 after global route. Their record is partitions_routed.rst.
+
+Runs 110 to 134 settle the density above the keep-outs and the placement of
+the current top netlist, all with one thread and the partitions' views of
+runs 82 to 86. Runs 110 to 112 place the netlist of run 48 globally and
+legalize it out of the keep-outs, without repair, to compare soft
+blockages and target densities. Run 113 repeats the global placement of
+run 81, runs 114 and 115 are global placements with soft blockages over
+every keep-out that were stopped once they had diverged, and run 116
+places run 81's floorplan with the north pins of run 48. Runs 117, 118,
+123 and 126 are the place stage from the floorplan of run 48 with soft
+blockages in global placement, runs 123 and 126 with padding off the rows.
+Run 123 has the settings that the flow now holds. Runs 122, 124 and 128 are
+the current top netlist from a floorplan of its own, made by ``make`` with
+the north pins placed by the floorplan stage. Run 122 stopped at the end of
+its place stage, because its script was changed while it ran. Runs 119 to
+121, 125, 127, 129 and 130 route those placements with the flow's route
+script and two or ten rounds, and run 134 routes run 124 with ten. Runs
+131 and 132 repeat runs 117 and 123 by ``make``, and run 133 routes run 132
+by ``make grt-rsq_top``. The other runs were made directly with the
+environment that ``make`` gives. Their record is top_spine.rst, sections 6
+and 7.

@@ -486,3 +486,260 @@ The top has not been routed in detail, and has no GDS and no sign-off run.
 The partitions' routed views did not exist yet, and no detailed route can be
 expected to close while the global route overflows at the spine pins. The
 top netlist of these runs predates the latest changes to the output stage.
+
+6 Cells stacked above the keep-outs
+===================================
+
+6.1 Cause
+---------
+
+The vertical overflow that run 83 left beside u_cal stands where the
+placement is densest. From y = 196 to 207 um, over x = 228 to 247 um and
+306 to 333 um, the cells of run 82 fill 90 to 99% of the sites with 18 to
+26 pins per um\ :sup:`2`, against 40 to 60% and about 10 pins per
+um\ :sup:`2` in the rest of the hub's area. The rows from 191 to 200 um
+over x = 210 to 350 um are 95 to 100% full. In these lobes the route uses
+up to 139% of the M3 tracks, 119% of M5 and 124% of M7. Run 48, without
+keep-outs, had the same full rows 4.3 um lower, in the band that is now
+blocked.
+
+The keep-outs are added after global placement. The legalizer then moves
+every cell that global placement left in the band or in a channel to the
+nearest free row, so the band's cells form a full strip right above it,
+and the channels' cells form the two lobes above the channel mouths beside
+u_cal. The nets of the lobes are the four banks' ``rd_data`` and
+``rx_data`` into the return and write multiplexers, the multiplexers' own
+nets and the output FIFO's, so the lobes lie where the buses of all four
+banks turn toward the hub.
+
+Three trials placed the netlist of run 48 globally and legalized it out of
+the keep-outs without repair (runs 110 to 112). Holding a zone of 15 um
+above the band to half its sites left the strip in place, because global
+placement still put its cells in the band (run 110), and so did a target
+density of 0.45 (run 112). With the band and the upper 40 um of the
+channels as soft blockages that take 80% of their sites, the first row
+above the band was about 35% full after legalization, and 75 to 80% at the
+channel mouths (run 111).
+
+6.2 Soft blockages in global placement
+--------------------------------------
+
+The keep-outs diverged in global placement as hard blockages (runs 69 and
+70) and as soft ones over every channel and band (runs 114 and 115). The
+placer counts the blocked area of every blockage against each spine
+region, and with the channels blocked over their full height that area
+exceeded the room of the regions. Run 114 printed these lines for the
+control region, and run 69 gave it -25.9%.
+
+::
+
+    [INFO GPL-0015] Region area:                  7192.800 um^2
+    [INFO GPL-0017] Fixed instances area:         8988.497 um^2
+    [INFO GPL-0019] Utilization:                   -12.166 %
+
+The region's overflow then stayed at 4.83 from the first iteration. The
+place stage therefore makes soft blockages of the band over u_cal and of
+the upper 40 um of the four channels, which take 80% of their sites, and
+of a zone of 12.96 um (48 rows) above that band, which takes half of its
+sites. Together they block 3,526 um\ :sup:`2`, and global placement
+converged as before (1.477 million um at iteration 413, run 117, against
+1.444 million in run 82). The soft blockages are removed after global
+placement, and the keep-outs are then made hard and the cells legalized
+out of them as before. Settings of 10%, 60% and 21.6 um of channel (run
+118) placed at -18.0 ps and routed no better after two rounds.
+
+The repair that follows puts 7,666 buffers on long nets, many of them on
+the Steiner segments that run along the partitions' north edge, and the
+final legalization stacks them above the band again. After repair the
+first 3.24 um above the band over x = 205 to 365 um held 835 wire buffers,
+165 capacitance buffers and 833 other cells, 82% of the sites in run 117
+against 93% in run 82. The place stage now pads every cell that stands in
+a keep-out or over a partition by two sites on each side for the final
+legalization, which spreads them (74%, run 123). This cost 15 ps of setup
+and took the ten-round overflow from 13,204 to 11,510 (runs 121 and 129).
+
+6.3 Results
+-----------
+
+Run 123 is the place stage as it now stands, from the floorplan and
+netlist of run 48 with one thread, and run 129 its ten-round route. Runs
+131 and 132 repeated runs 117 and 123 by ``make`` with the partitions'
+views, the netlist and the floorplan kept with ``make -o``, and their
+placement reports equal those of runs 117 and 123 to the last figure. Run
+133 routed run 132 by ``make grt-rsq_top`` with ten rounds and gave the
+figures of run 129 in every area. Runs 119, 120, 125 and 127 are two-round routes with the flow's
+route script, run outside ``make``. The figures of the placements are given
+in this table.
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Run 82      Run 117     Run 123     Run 126
+=================================  ==========  ==========  ==========  ==========
+Soft blockages in global place     no          yes         yes         no zone
+Padding off the rows               no          no          2 sites     2 sites
+Worst setup slack, SS              -30.6 ps    -11.3 ps    -26.7 ps    -40.8 ps
+Total negative slack, SS           -855 ps     -65 ps      -299 ps     -509 ps
+Worst hold slack, SS and FF        +13.1 ps    +13.7 ps    +13.7 ps    +11.1 ps
+Placed cells                       32,584      32,440      32,440      32,551
+Design area (um2)                  102,412     102,398     102,398     102,426
+First 3.24 um above band, filled   93%         82%         74%         81%
+Bins of 6 x 2.7 um over 85%        76          27          7           22
+=================================  ==========  ==========  ==========  ==========
+
+The bins are counted over x = 186 to 366 um and y = 191.16 to 224.16 um.
+Run 126 keeps the soft blockages of the band and the channels but has no
+zone. The worst paths of runs 117 and 123 are those of DR-11, from
+``rx_valid`` of u_bank3 through the plane choice and the load buffers of
+the write select into ``u_hub.wr_data``. The routes are given in this
+table, with the router's own totals and the areas of section 3.1.
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Run 83      Run 121     Run 129     Run 130
+=================================  ==========  ==========  ==========  ==========
+Placement                          run 82      run 117     run 123     run 126
+Two-round total (runs 85, 120,     472,442     543,157     523,878     513,405
+125 and 127)
+Ten-round total                    17,904      13,204      11,510      11,589
+Over the partitions                4,715       6,870       5,835       2,466
+Pin row                            608         681         660         1,142
+First 25 um of the spine           12,431      5,343       4,706       7,852
+Of which vertical                  8,584       2,850       2,482       4,462
+Rest of the spine and die          150         310         309         129
+Worst spine cut                    95%         94%         94%         94%
+=================================  ==========  ==========  ==========  ==========
+
+The two-round total of run 85 comes from run 84, which differs from run 82
+only in its cut rows. Two rounds of the new placements overflow more than
+those of run 84, with less in the spine above 222 um and more between 204
+and 216 um and over the partitions, while ten rounds overflow up to 36%
+less than run 83. Among the new placements the two orders agree. The
+two-round route therefore misjudges a placement that keeps the cells back
+from the pins, and the ten-round route decides. These are the lines of run
+129.
+
+::
+
+    Total         12165657       4214862           34.65%            39 / 23 / 11510
+    Worst spine cut at x = 267.3 um: demand 7116 tracks, capacity 7540 tracks (94%)
+    Overflow spine_first_25um   Horizontal     2224
+    Overflow spine_first_25um   Vertical       2482
+
+The vertical overflow from y = 191 to 216 um is given in this table for the
+two lobes.
+
+=================================  ==========  ==========  ==========
+Lobe                               Run 83      Run 121     Run 129
+=================================  ==========  ==========  ==========
+West, x = 200 to 270 um            3,667       2,635       2,315
+East, x = 290 to 350 um            4,868       250         182
+=================================  ==========  ==========  ==========
+
+The lobe east of u_cal is gone (top_congestion_129.png, drawn as
+top_congestion_83.png). The lobe west of it keeps 63% of its overflow, over
+the inner end of u_bank1's pins and the channel west of u_cal, and carries
+the ``rd_data`` of u_bank0 and u_bank1 and the ``rx_data`` of all four
+banks into the multiplexers. The router now also sends nets from one
+channel beside u_cal to the other through u_cal, on its blocked horizontal
+layers from y = 140 to 180 um, where 2,800 of the horizontal overflow
+stands against 1,975 in run 83. Without the zone (run 130) the total was
+about the same, but 7,852 of it stayed in the first 25 um of the spine and
+3,523 in the west lobe, and placed timing was 14 ps worse, so the zone
+stays.
+
+6.4 What remains
+----------------
+
+Overflow remains, and DR-10 stays open. The spine height stands, since the
+worst cut needs 94% of its tracks. The partitions are not changed. Each
+bank brings 1,721 pins out over 72 um, about 24 pins per um on M3 and M5,
+while the top has about 48 vertical tracks per um on M3, M5 and M7 after
+the router's reserve, so half of the vertical room over each stretch goes
+to the pins' own wires. A bank stretch of 100 um or more at a wider pin
+pitch would leave the hub's wiring more room where the west lobe stands,
+and is the change that the data points to in the partitions. The top was
+not routed in detail and has no clock tree on these placements. The
+floorplan check passed runs 117, 123 and 128 with all 29 items, and the
+early sign-off passed run 123 in every check that it runs.
+
+::
+
+    PASS  placement    2 of 2 items passed, 17 s
+    PASS  exceptions   3 of 3 items passed, 339 s
+    PASS  constrained  19 of 19 items passed, 340 s
+    PASS  sdc          21 of 21 items passed, 343 s
+    SIGNOFF PARTIAL rsq_top (not signed off): 5 passed; not run: design, bench, ...
+
+7 Placement of the current netlist
+==================================
+
+Global placement of a new floorplan of the current top netlist doubled its
+wire length in its last 30 iterations (run 81). Repeated with one thread
+from the same floorplan (run 113), it followed run 81 to the figure, so
+the run is deterministic and the cause lies in the floorplan or the
+netlist. The two floorplans differ in the netlist by 374 cells and in the
+pins. Their regions, rows and taps are the same, and neither has a
+blockage. The 523 packet pins, which the pin placer puts after a rough
+placement of the cells, span x = 223.9 to 343.8 um in the floorplan of run
+48, but only 285.9 to 343.8 um in that of run 81. With the 541 north pins
+of run 48 put into the floorplan of run 81, global placement converged
+(run 116).
+
+::
+
+      361 |   0.0975 |  3.090818e+06 |          |  8.39e-06 |      
+      404 |   0.0997 |  1.443907e+06 |          |  5.26e-05 |      
+
+The floorplan stage now places the north pins itself (``pkt_*``, ``clk``,
+``rst_n`` and ``time_now``), evenly over the 120 um above the hub, sorted
+by name and bit, on M3 and M5 in turn, so that they no longer follow the
+rough placement. From the floorplan that this gives, global placement of
+the current netlist converged at 1.478 million um (run 122), and the place
+stage reached its end (runs 124 and 128). Run 124 is the flow as it now
+stands. The placed timing misses the target, as this table gives.
+
+=================================  ==========  ==========
+Figure                             Run 124     Run 128
+=================================  ==========  ==========
+Padding off the rows               2 sites     no
+Worst setup slack, SS              -133.4 ps   -113.5 ps
+Total negative slack, SS           -1,787 ps   -1,451 ps
+Worst hold slack, SS and FF        +11.4 ps    +11.4 ps
+Placed cells                       32,764      32,764
+Design area (um2)                  102,420     102,420
+=================================  ==========  ==========
+
+Before repair the current netlist failed at 516 endpoints by up to 709 ps,
+against 259 endpoints and 490 ps in run 82. The worst path runs from
+``rx_data[13]`` of u_bank3, through three wire buffers from the far bank, into
+the merge window's search for the earliest head stamp and ends at
+``ins_far_ts``. Its compares start at the banks' pins and not at a
+register of the hub, so the path carries both the wire from the far bank
+and the two levels of signed compares in one cycle. The repair works on
+the worst tenth of the failing endpoints and ended at -115.0 ps on it in
+both runs, which differ only in the final legalization.
+
+::
+
+       0* | ... | -709.408 |   -25757.6 |  -174728.1 |    516 | u_hub.wr_data\[403\]$_DFF_P_/D
+    final | ... | -115.015 |   -18630.4 |    -1375.3 |     26 | ins_far_ts\[1\]$_DFF_P_/D
+
+Run 134 routed run 124 with ten rounds. Its overflow is given in this
+table by area, beside that of run 129, whose placement differs in netlist
+and floorplan.
+
+=================================  ==========  ==========
+Figure                             Run 129     Run 134
+=================================  ==========  ==========
+Netlist and floorplan              run 48      current
+Ten-round total                    11,510      15,193
+Over the partitions                5,835       7,130
+Pin row                            660         1,627
+First 25 um of the spine           4,706       4,276
+Of which vertical                  2,482       398
+Rest of the spine and die          309         2,160
+Worst spine cut                    94%         95%
+=================================  ==========  ==========
+
+In the current netlist the overflow moves from the lobe beside u_cal to
+the pin row, the partitions and the upper spine, where 2,153 of it is
+horizontal. Run 122 stopped at the end of its place stage, because its
+script was changed while it ran.
