@@ -47,6 +47,7 @@ utl::teeFileEnd
 
 # Slew read up to 0.406 ns at sign-off, against the 0.32 ns limit, on pins
 # that met it here (run 100), so repair keeps a fifth in hand.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 
 global_route -start_incremental

@@ -282,6 +282,10 @@ if {$messages ne ""} {
 
 estimate_parasitics -placement
 
+# Nets of 69 and 70 loads, on one buffer each, met the slew limit on the
+# flow's parasitics and read 0.35 ns at sign-off, on 21 pins of the
+# calendar (run 108). Fanout is held to 32 in the flow, outside the SDC.
+set_max_fanout 32 [current_design]
 repair_design
 
 # Setup is repaired in the functional mode, with scan_en at 0, and hold with

@@ -119,3 +119,44 @@ The step-down now takes every hold cell on a path with less than 50 ps of
 setup at global route, and run 109 repeats the bank from its global route
 so. It stepped down 58 of 66 such cells in the first round and 3 in the
 second.
+
+5 Calendar detailed route and sign-off (run 108)
+================================================
+
+Run 108 routed the calendar clean in 2 h 33 min (9,592 markers after the
+first iteration, then 1,423, 928, 42, 6, 6 and 0), and the finish read
++14.5 ps of setup and -11.8 ps of hold at SS, on one endpoint.
+
+::
+
+      0.00  157.56 v input external delay
+     29.43  186.99 v scan_in[3] (in)
+      0.00  186.99 v u_reasm.mark[87]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)
+
+The scan input met its chain's first flop straight, with no cell between
+them. buffer_ports leaves an input with no load alone, and the chain is
+stitched after it, so the port kept no buffer and the repairs had no cell
+to size. The path had met hold at global route, and the routed clock
+tree moved its capture edge by about 27 ps. The calendar's whole ``signoff
+run`` (cal-so5) passed DRC, LVS, routing, IR drop, clocks, power and the
+rest of the physical checks, and missed hold on that endpoint at every
+corner (-10.8 ps at SS) and slew on 21 pins.
+
+::
+
+    fail hold/func/SS: -0.010787 ns (at least 0), scan_in[3] to u_reasm.mark[87]$_SDFF_PN0_/SI; 1 of 12358 endpoints miss, by 0.01079 ns in all
+    fail slew/func/SS: 21 pins over; worst _41245_/A2 0.3516 ns (at most 0.32), _41251_/B1 0.3514 ns (at most 0.32)
+
+The slew misses all lie on two nets of 69 and 70 loads, each driven by
+one buffer from placement (BUFx8 and BUFx10). They met the limit on the
+flow's parasitics and not on sign-off's extraction, at every corner alike,
+so the wire dominates. The place and global route stages now hold fanout
+to 32 in the flow (not in the SDC), and scan stitching gives every scan
+input with no buffer a BUFx2 at its port. On the calendar's floorplan the
+port buffers left placed timing unchanged (+3.4 ps, +10.7 ps of hold).
+
+The run's bench, coverage and mutant checks failed on the calendar's own
+list of runs, which left out the upsets of the errors run. That list now
+holds all twelve runs of the top bench (Verification plan, section 5). The
+run also showed the pending rows for equivalence, the RTL and the netlist
+simulation to be met, since the routed calendar is now of the current RTL.
