@@ -3,9 +3,9 @@
 .. Third pass of both partitions to GDS and sign-off
 .. ---------------------------------------------------------------------------
 
-==========================================
-Partitions: third pass (runs 105 to 110)
-==========================================
+==============================================
+Partitions: third pass (runs 105 to 109, 135)
+==============================================
 
 1 Runs
 ======
@@ -13,7 +13,8 @@ Partitions: third pass (runs 105 to 110)
 These runs take both partitions of the current RTL from synthesis to GDS
 and a whole ``signoff run``: the bank with the chain ends beside their scan
 ports, and the calendar with its summary word. Each ran with seven threads,
-side by side, from the flow of commits ``e2228f1`` and ``8efb28e``. Runs 105
+side by side, from the flow of commits ``e2228f1`` and ``8efb28e``, and
+run 109 from the global route stage of commit ``350bb0a``. Runs 105
 and 106 were stopped at the start of detailed route and in global route,
 when the first global route of the bank showed what its repair lost in
 legalization (section 3).
@@ -160,3 +161,53 @@ list of runs, which left out the upsets of the errors run. That list now
 holds all twelve runs of the top bench (Verification plan, section 5). The
 run also showed the pending rows for equivalence, the RTL and the netlist
 simulation to be met, since the routed calendar is now of the current RTL.
+
+6 Bank with the wider step-down (run 109)
+=========================================
+
+Run 109 repeated the bank from its global route with the step-down taking
+every hold cell on a path with less than 50 ps of setup. Global route ended
+at the same +16.7 ps and +15.0 ps, and detailed route took 1 h 21 min
+(7,407 markers after the first iteration, then 978, 674, 30, 11, 11 and 0).
+The finish read +3.2 ps of setup and +5.3 ps of hold at FF.
+
+Its whole ``signoff run`` (bank-so6) met setup and hold at every corner in
+both modes, and passed DRC, LVS, routing, IR drop, equivalence, the netlist
+simulation, clocks and power. Its slack and IR checks failed only on the
+pending rows of run 100, which are now removed. Slew stays open on 5 pins.
+Each lies on the one wire from an input's BUFx2 and a BUFx3 from placement
+to a write-data register beside its memory, and the flow's own extraction
+reads the same 0.349 ns, so it is the global route's estimate of that wire
+that falls short, not the extraction.
+
+::
+
+    fail slew/func/SS: 5 pins over; worst u_store.g_macro[0].u_sram.wd_in[34]$_DFF_P_/D 0.3493 ns (at most 0.32), u_store.g_macro[3].u_sram.wd_in[45]$_DFF_P_/D 0.341 ns (at most 0.32)
+
+7 Route ECO on the calendar (run 135)
+=====================================
+
+The route ECO round was tried on run 108 to mend its one hold miss. On the
+extracted parasitics it added one buffer for slew and two hold buffers and
+rerouted 8 nets, but the detailed route of the round reported 552 markers
+at 30% of its first iteration and 846 at 60%, after 23 minutes, and was
+stopped. The bank's round of run 99 had ended the same way, so the round
+stays off, and the next pass of the calendar takes the port buffers and
+the fanout limit from placement on.
+
+8 Partition views
+=================
+
+The LEF and the Liberty views at SS, FF and TT of both partitions were
+written from runs 109 and 108, with the routed parasitics, one corner a
+session. The clock-to-output of ``rd_data[0]`` at the smallest load reads
+420 ps at SS, 255 ps at FF and 315 ps at TT, so the fast view does not
+carry the slow corner's delays. The top has not yet been placed with them.
+
+9 Not run
+=========
+
+The calendar with the port buffers and the fanout limit was placed once on
+its floorplan, as a check of the stitching (-4.9 ps, 25,881 cells), and not
+taken further. Neither partition has a passing ``signoff run`` yet, so
+runs/signoff.csv has no row.

@@ -123,7 +123,14 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 106  rsq_cal   placement            +3.4      0           +10.7  \-        \-   25,425  6,642       partitions_third_pass.rst
 106  rsq_cal   clock tree           -0.1      -0.1        +13.7  \-        \-   \-      7,423       partitions_third_pass.rst
 107  rsq_bank  global route         +16.7     0           +15.0  0         \-   \-      10,939      partitions_third_pass.rst
+107  rsq_bank  detailed route       \-        \-          \-     \-        0    \-      10,939      partitions_third_pass.rst
+107  rsq_bank  finish, GDS          -10.7     -15.7       met    \-        0    \-      10,939      partitions_third_pass.rst
 108  rsq_cal   global route         +20.0     0           +15.0  0         \-   \-      7,434       partitions_third_pass.rst
+108  rsq_cal   detailed route       \-        \-          \-     \-        0    \-      7,434       partitions_third_pass.rst
+108  rsq_cal   finish, GDS          +12.2     0           -10.8  \-        0    \-      7,434       partitions_third_pass.rst
+109  rsq_bank  global route         +16.7     0           +15.0  0         \-   \-      10,937      partitions_third_pass.rst
+109  rsq_bank  detailed route       \-        \-          \-     \-        0    \-      10,937      partitions_third_pass.rst
+109  rsq_bank  finish, GDS          +6.2      0           met    \-        0    \-      10,937      partitions_third_pass.rst
 110  rsq_top   legalization         \-        \-          \-     \-        \-   \-      \-          top_spine.rst
 111  rsq_top   legalization         \-        \-          \-     \-        \-   \-      \-          top_spine.rst
 112  rsq_top   legalization         \-        \-          \-     \-        \-   \-      \-          top_spine.rst
@@ -149,6 +156,7 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 132  rsq_top   placement            -26.7     -299        +13.7  \-        \-   32,440  102,398     top_spine.rst
 133  rsq_top   global route         \-        \-          \-     11,510    \-   \-      \-          top_spine.rst
 134  rsq_top   global route         \-        \-          \-     15,193    \-   \-      \-          top_spine.rst
+135  rsq_cal   route ECO (stopped)  \-        \-          \-     \-        846  \-      \-          partitions_third_pass.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Runs 66 to 68, 73, 74, 77, 79, 85, 119, 120, 125 and 127 are global routes
@@ -241,3 +249,9 @@ script and two or ten rounds, and run 134 routes run 124 with ten. Runs
 by ``make grt-rsq_top``. The other runs were made directly with the
 environment that ``make`` gives. Their record is top_spine.rst, sections 6
 and 7.
+
+Runs 105 to 109 and 135 take both partitions of the current RTL to GDS and
+a whole sign-off run. The finish rows of runs 107 to 109 give sign-off's own
+timing on extracted parasitics, and run 135's marker count is the detailed
+router's at 60% of its first iteration, when it was stopped. Their record
+is partitions_third_pass.rst.
