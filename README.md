@@ -48,7 +48,7 @@ places from its own floorplan, at -133.4 ps on a merge-window compare path
 (run 124).
 
 The function figures come from the run of commit `760fd5d`'s tree on this
-machine, and the CI command passed on a clean checkout of commit `7c5eccd`.
+machine, and the CI command passed on a clean checkout of commit `c9f9f8e`.
 The layout figures are the runs of `runs/runs.rst`, with their records:
 `runs/partitions_third_pass.rst` (runs 105 to 109 and 135),
 `runs/partitions_routed.rst` (runs 96 to 104),
