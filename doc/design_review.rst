@@ -92,12 +92,15 @@ DR-10  With bank pins spread along the edge    high      West banks R0 and east 
        about 3,400 tracks against 2,448 in a             a top-level global route (7.2).         5,457 placed nets on 5,097 tracks, so the
        72 um spine.                                                                              spine is 120 um. Open: with the top's
                                                                                                  cells kept out of the channels and of a
-                                                                                                 4.32 um band above the spine pins, ten
-                                                                                                 rounds leave 17,904 of overflow (at least
-                                                                                                 30,704 before), most of it vertical in
-                                                                                                 the first 25 um of the spine beside
-                                                                                                 u_cal. The worst cut needs 95% of its
-                                                                                                 tracks.
+                                                                                                 4.32 um band above the spine pins, held
+                                                                                                 back from them in global placement and
+                                                                                                 padded off the rows, ten rounds leave
+                                                                                                 11,510 of overflow (17,904 before, at
+                                                                                                 least 30,704 without keep-outs), 4,706 of
+                                                                                                 it in the first 25 um of the spine, most
+                                                                                                 west of u_cal, and 5,835 over the
+                                                                                                 partitions. The worst cut needs 94% of
+                                                                                                 its tracks.
 DR-11  A register stage every 200 um adds a    high      Stages follow the measured reach of     latency run, idle_latency_cycles 21 against
        stage each way to the far banks and               one cycle at 915 MHz, the output        48, passed. Placed top (Top placement,
        takes the dequeue path to ten cycles.             register bypasses an empty FIFO, and a  spine route and clock tree): u_bank3's

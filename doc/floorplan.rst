@@ -209,7 +209,7 @@ output. The top's pins are given in this table.
 Ports                                              Edge    Layers   Span
 =================================================  ======  =======  ======================================
 ``planeN_*``                                       south   bank's   under the plane pins of u_bankN
-``pkt_*``, ``clk``, ``rst_n``, ``time_now``        north   M3, M5   120 um over the hub
+``pkt_*``, ``clk``, ``rst_n``, ``time_now``        north   M3, M5   120 um over the hub, evenly in order
 ``ibus_in_*``                                      west    M4, M6   spine, above the lowest 20 um
 ``axi_*``, ``clk_axi``, ``rst_axi_n``, ``scan_*``  west    M4, M6   lowest 20 um of the spine
 ``ibus_out_*``                                     east    M4, M6   spine
@@ -295,21 +295,24 @@ The place stage runs these steps.
 1. The synthesis buffers are removed, and every port gets a BUFx2 buffer.
    The buffer of ``scan_en`` is taken out again.
 2. Global placement at a target density of 0.55, timing-driven in the
-   partitions. At the top, the spine regions are then removed, the channels
-   and a 4.32 um band above the partitions' spine pins are blocked, the
-   rows and taps inside them are cut out, and the cells are legalized out
-   of them.
+   partitions. At the top, the band over u_cal and the upper 40 um of the
+   channels are soft blockages at a density of 20% during global
+   placement, and 48 rows above that band at 50%. The spine regions and
+   soft blockages are then removed, the channels and a 4.32 um band above
+   the partitions' spine pins are blocked, the rows and taps inside them
+   are cut out, and the cells are legalized out of them with 2 sites of
+   padding on each side.
 3. Scan chains stitched by location (``flow/scan_stitch.tcl``). Each
    chain runs out over every second flop of its bands and back over the
    others, so that it ends near its scan input, with a buffer at its
    ``scan_out`` port and one beside its last flop. A chain whose last flop
    is more than 20 um from its ``scan_out`` ends on its domain's flop
-   nearest that port instead. The ``scan_en`` buffer is
-   inserted beside its port.
+   nearest that port instead. A scan input without a buffer gets one at
+   its port. The ``scan_en`` buffer is inserted beside its port.
 4. ``check_setup``, which must be clean once the chains are stitched.
-5. ``repair_design``, then ``repair_timing`` for setup on the worst tenth of
-   the failing endpoints and for hold with a 10 ps margin, with the slow and
-   fast corners loaded.
+5. ``repair_design`` with fanout held to 32, then ``repair_timing`` for
+   setup on the worst tenth of the failing endpoints and for hold with a
+   10 ps margin, with the slow and fast corners loaded.
 6. Detailed placement, ``check_placement`` and ``check_power_grid``.
 
 The synthesis buffers go first, because with the calendar's 7,639 of them the
