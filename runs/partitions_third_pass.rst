@@ -3,9 +3,9 @@
 .. Third pass of both partitions to GDS and sign-off
 .. ---------------------------------------------------------------------------
 
-==============================================
-Partitions: third pass (runs 105 to 109, 135)
-==============================================
+====================================================
+Partitions: third pass (runs 105 to 109, 135 to 137)
+====================================================
 
 1 Runs
 ======
@@ -204,10 +204,31 @@ session. The clock-to-output of ``rd_data[0]`` at the smallest load reads
 420 ps at SS, 255 ps at FF and 315 ps at TT, so the fast view does not
 carry the slow corner's delays. The top has not yet been placed with them.
 
-9 Not run
-=========
+9 Next pass to global route (runs 136 and 137)
+==============================================
 
-The calendar with the port buffers and the fanout limit was placed once on
-its floorplan, as a check of the stitching (-4.9 ps, 25,881 cells), and not
-taken further. Neither partition has a passing ``signoff run`` yet, so
-runs/signoff.csv has no row.
+Both partitions were taken again to global route with the scan input
+buffers and the fanout limit of commit ``c9f9f8e``, and not routed in
+detail. The calendar reached +20.1 ps of setup and +15.1 ps of hold with
+no overflow. The bank's placement and tree match run 105 within a few
+picoseconds, and its global route ended at -8.5 ps on one output,
+``rd_data[438]``, whose register stands far from its port behind a BUFx12f
+with 117 ps of wire, against +16.7 ps in run 109.
+
+=========================  ==============  ==============
+Figure                     Bank, run 136   Cal, run 137
+=========================  ==============  ==============
+Placed cells               18,769          25,881
+Setup placed, SS           -17.0 ps        -4.9 ps
+Setup after tree, SS       -11.4 ps        +0.1 ps
+Setup at global route      -8.5 ps         +20.1 ps
+Hold at global route       +15.0 ps        +15.1 ps
+Hold cells stepped down    60 and 0        96 and 1
+Overflow                   0               0
+=========================  ==============  ==============
+
+10 Not run
+==========
+
+Neither partition has a passing ``signoff run`` yet, so runs/signoff.csv
+has no row. Runs 136 and 137 are not routed in detail.

@@ -157,6 +157,12 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 133  rsq_top   global route         \-        \-          \-     11,510    \-   \-      \-          top_spine.rst
 134  rsq_top   global route         \-        \-          \-     15,193    \-   \-      \-          top_spine.rst
 135  rsq_cal   route ECO (stopped)  \-        \-          \-     \-        846  \-      \-          partitions_third_pass.rst
+136  rsq_bank  placement            -17.0     -111.5      -2.4   \-        \-   18,769  \-          partitions_third_pass.rst
+136  rsq_bank  clock tree           -11.4     -102.2      +6.6   \-        \-   \-      10,901      partitions_third_pass.rst
+136  rsq_bank  global route         -8.5      -8.5        +15.0  0         \-   \-      10,952      partitions_third_pass.rst
+137  rsq_cal   placement            -4.9      -5.0        +10.7  \-        \-   25,881  \-          partitions_third_pass.rst
+137  rsq_cal   clock tree           +0.1      0           +13.7  \-        \-   \-      7,459       partitions_third_pass.rst
+137  rsq_cal   global route         +20.1     0           +15.1  0         \-   \-      7,498       partitions_third_pass.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Runs 66 to 68, 73, 74, 77, 79, 85, 119, 120, 125 and 127 are global routes
@@ -251,7 +257,8 @@ environment that ``make`` gives. Their record is top_spine.rst, sections 6
 and 7.
 
 Runs 105 to 109 and 135 take both partitions of the current RTL to GDS and
-a whole sign-off run. The finish rows of runs 107 to 109 give sign-off's own
+a whole sign-off run, and runs 136 and 137 repeat them to global route with
+the scan input buffers and the fanout limit. The finish rows of runs 107 to 109 give sign-off's own
 timing on extracted parasitics, and run 135's marker count is the detailed
 router's at 60% of its first iteration, when it was stopped. Their record
 is partitions_third_pass.rst.

@@ -48,9 +48,9 @@ places from its own floorplan, at -133.4 ps on a merge-window compare path
 (run 124).
 
 The function figures come from the run of commit `760fd5d`'s tree on this
-machine, and the CI command passed on a clean checkout of commit `c9f9f8e`.
+machine, and the CI command passed on a clean checkout of commit `92e85b8`.
 The layout figures are the runs of `runs/runs.rst`, with their records:
-`runs/partitions_third_pass.rst` (runs 105 to 109 and 135),
+`runs/partitions_third_pass.rst` (runs 105 to 109 and 135 to 137),
 `runs/partitions_routed.rst` (runs 96 to 104),
 `runs/partitions_second_pass.rst` (runs 37 to 65) and `runs/top_spine.rst`.
 The top's placements used the partitions' views of the first pass, kept
@@ -96,8 +96,10 @@ Open:
   input's buffers to a write-data register beside its memory.
 - `rsq_cal` (run 108): hold on `scan_in[3]`, which met its first flop with
   no port buffer, and slew on 21 pins of two nets of 69 and 70 loads. The
-  flow now gives each scan input a port buffer and holds fanout to 32;
-  the calendar is to be placed and routed again with them.
+  flow now gives each scan input a port buffer and holds fanout to 32,
+  and with them the calendar reaches +20.1 ps and +15.1 ps at global
+  route (run 137); it is to be routed in detail and signed off again. The
+  bank's global route with them ends at -8.5 ps on one output (run 136).
 - The route ECO round: its reroute of the bank left 223 markers (run 99)
   and that of the calendar 846 at 60% of its first iteration (run 135), so
   the finish takes the detailed route as it stands.
