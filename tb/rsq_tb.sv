@@ -1226,6 +1226,18 @@ module rsq_tb;
       fail($sformatf("read of %03h answered %0d", address, response));
   endtask
 
+  // Polls STATUS until it shows the walk-lag stall, for at most limit cycles
+  task automatic wait_lag_stall(int limit, string message);
+    logic [31:0] status;
+    int          start;
+    start = cycle;
+    do
+      read_register(REG_STATUS, status);
+    while (!status[0] && cycle - start < limit);
+    if (!status[0])
+      fail(message);
+  endtask
+
   task automatic expect_register(logic [11:0] address, logic [31:0] want, string name);
     logic [31:0] value;
     read_register(address, value);
@@ -1499,8 +1511,6 @@ module rsq_tb;
   task automatic run_reset_core();
     axi_result_t result;
     logic [31:0] value;
-    int          hold_start;
-    int          stall_seen;
     int          credits_before;
 
     gen_ctx_low   = 0;
@@ -1598,15 +1608,8 @@ module rsq_tb;
     generator_reset();
     gen_mode = GEN_NORMAL;
     wait_cycles(300);
-    hold_start = cycle;
     ready_mode = READY_LOW;
-    stall_seen = 0;
-    while (stall_seen == 0 && cycle - hold_start < 3000) begin
-      read_register(REG_STATUS, value);
-      stall_seen = value[0];
-    end
-    if (stall_seen == 0)
-      fail("STATUS never showed the walk-lag stall with the output held");
+    wait_lag_stall(3000, "STATUS never showed the walk-lag stall with the output held");
     gen_mode = GEN_OFF;
     for (int k = 0; k < 8 * PLANES; k++)
       add(8'hF0 + k % 16, 1'b1, 1'b1);
@@ -1962,15 +1965,8 @@ module rsq_tb;
       fail($sformatf("THRESHOLD reads %0d in a stream 150 cycles old, expected 166 to 182", steady));
 
     read_register(counter_address(EV_LAG_STALL), stall_before);
-    hold_start = cycle;
     ready_mode = READY_LOW;
-    stall_seen = 0;
-    while (stall_seen == 0 && cycle - hold_start < 2000) begin
-      read_register(REG_STATUS, value);
-      stall_seen = value[0];
-    end
-    if (stall_seen == 0)
-      fail("STATUS never showed the stall with the stream held");
+    wait_lag_stall(2000, "STATUS never showed the stall with the stream held");
     wait_cycles(60);
     ready_mode = READY_HIGH;
 
@@ -2082,14 +2078,7 @@ module rsq_tb;
       add(8'h80 + k % 64, 1'b1, 1'b1);
     end
     flush(cycle + 10);
-    hold_start = cycle;
-    stall_seen = 0;
-    while (stall_seen == 0 && cycle - hold_start < 2000) begin
-      read_register(REG_STATUS, value);
-      stall_seen = value[0];
-    end
-    if (stall_seen == 0)
-      fail("STATUS never showed the walk-lag stall behind 400 held packets");
+    wait_lag_stall(2000, "STATUS never showed the walk-lag stall behind 400 held packets");
     base = cycle + 68;
     while (time_of(base) % 64 != 31)
       base++;
