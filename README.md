@@ -48,7 +48,7 @@ places from its own floorplan, at -133.4 ps on a merge-window compare path
 (run 124).
 
 The function figures come from the run of commit `760fd5d`'s tree on this
-machine, and the CI command passed on a clean checkout of commit `92e85b8`.
+machine, and the CI command passed on a clean checkout of commit `b8a707f`.
 The layout figures are the runs of `runs/runs.rst`, with their records:
 `runs/partitions_third_pass.rst` (runs 105 to 109 and 135 to 137),
 `runs/partitions_routed.rst` (runs 96 to 104),
