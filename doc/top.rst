@@ -205,6 +205,14 @@ for a far-bank stage. An assertion checks that ``rd_valid`` arrives exactly
 with the tracked bank. The return register is clock-gated by the tracked
 valid bit.
 
+The last stage of the tracked bank has a copy for each group of 64 bits of
+the return multiplexer, loaded in the same cycle as that stage, so that
+each copy drives 64 multiplexers near them instead of one register driving
+all 512 through a fanout tree, which missed setup by 14.9 ps at the top's
+placement (run 169). The copies carry a ``keep`` attribute, because
+synthesis merges equal registers, and an assertion checks in every cycle
+that each equals the tracked bank.
+
 3.2 Output stage
 ----------------
 
@@ -396,12 +404,12 @@ with the partitions as black boxes. The figures are given in this table.
 =====================  ======
 Item                   Count
 =====================  ======
-cells                  23,782
-flip-flops             9,637
+cells                  24,362
+flip-flops             9,765
 clock gates            35
-buffers                1,593
-SLVT share             5.3%
-cell area, um2         4,222
+buffers                1,582
+SLVT share             6.0%
+cell area, um2         4,286
 =====================  ======
 
 The output FIFO and output register hold 6,180 of the flip-flops, the ingress

@@ -92,6 +92,25 @@ module rsq_read_xbar
   assign return_bank  = track_bank[TRACK-1];
   assign return_valid = |return_bank;
 
+  // The return select drives every bit of the return multiplexer. From one
+  // register per bank it reached the 512 multiplexers through a fanout tree
+  // of five levels and missed setup at the top's placement by 14.9 ps (run
+  // 169). Each group of 64 bits therefore has its own copy of the last
+  // stage, placed by the multiplexers that it drives. The copies are kept
+  // apart in synthesis, which would otherwise merge equal registers.
+  localparam int GROUP_BITS = 64;
+  localparam int GROUPS     = CELL_BITS / GROUP_BITS;
+
+  logic [GROUPS-1:0][BANKS-1:0] return_select;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      return_select <= '0;
+    else
+      return_select <= {GROUPS{track_bank[TRACK-2]}};
+  end
+
   // ==========================================================================
   // Return register
   // ==========================================================================
@@ -102,8 +121,10 @@ module rsq_read_xbar
 
   always_comb begin
     return_data = '0;
-    for (int b = 0; b < BANKS; b++)
-      return_data |= rd_data[b] & {CELL_BITS{return_bank[b]}};
+    for (int g = 0; g < GROUPS; g++)
+      for (int b = 0; b < BANKS; b++)
+        return_data[g*GROUP_BITS +: GROUP_BITS] |=
+          rd_data[b][g*GROUP_BITS +: GROUP_BITS] & {GROUP_BITS{return_select[g][b]}};
   end
 
   assign return_err = |(rd_err & return_bank);
@@ -141,6 +162,13 @@ module rsq_read_xbar
   always @(posedge clk) begin
     if (rst_n && checking)
       assert (rd_valid == return_bank) else $error("bank return out of step with its request");
+  end
+
+  // The copies of the select always equal the last stage of the tracking.
+  always @(posedge clk) begin
+    if (rst_n && checking)
+      for (int g = 0; g < GROUPS; g++)
+        assert (return_select[g] == return_bank) else $error("return select copy %0d differs from the return bank", g);
   end
 
 endmodule
