@@ -311,8 +311,8 @@ The place stage runs these steps.
 
 1. The synthesis buffers are removed, and every port gets a BUFx2 buffer.
    The buffer of ``scan_en`` is taken out again.
-2. Global placement at a target density of 0.55, timing-driven in the
-   partitions. At the top, the band over u_cal and the upper 40 um of the
+2. Global placement at a target density of 0.55, timing-driven, in the
+   partitions, and at 0.35 without timing at the top. At the top, the band over u_cal and the upper 40 um of the
    channels are soft blockages at a density of 20% during global
    placement, and 48 rows above that band at 50%. The spine regions and
    soft blockages are then removed, the channels and a 4.32 um band above
@@ -328,7 +328,8 @@ The place stage runs these steps.
    its port. The ``scan_en`` buffer is inserted beside its port.
 4. ``check_setup``, which must be clean once the chains are stitched.
 5. ``repair_design``, with fanout held to 32 in the calendar and the top,
-   and at the top with a slew limit of 320 ps on every pin, then
+   and at the top with a slew limit of 320 ps on every pin and the HB
+   delay cells barred until hold repair, then
    ``repair_timing`` for setup on the worst tenth of the failing endpoints
    and for hold with a 10 ps margin, with the slow and fast corners
    loaded. At the top, setup is repaired and

@@ -891,7 +891,9 @@ above) and, in control logic, the free list's same-row compare and the
 reset value of the eviction sweep's group (numbers 91 and 94 above). The
 draw has moved since the table above, because the RTL has changed, and the
 bitmap mutant was not analysed. The sign-off bench check ran the twelve
-runs in 8.5 s together.
+runs in 8.5 s together. With the read return's select copies (Top level,
+section 3.1) the draw numbers the mutant of ``insert_first`` 3 instead of
+2, and catches 27 of 30 and 18 of 20 with the same five survivors.
 
 6 Four-state reset simulation
 =============================

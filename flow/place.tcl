@@ -139,9 +139,13 @@ if {$level eq "rsq_top"} {
 # The top places without the timing-driven rebuffering, which stopped on a
 # long wire that it had buffered itself (RSZ-2008, wire step options empty).
 # Every top path into a partition starts at a flop, and the repair below
-# buffers the long spine nets.
+# buffers the long spine nets. The top's cells fill about a tenth of the
+# spine, and at a target density of 0.55 the hub stood in one block at that
+# density; at 0.35 the route overflowed a fifth less (runs 169 and 173). The
+# placer's routability mode diverged at the top at both densities (runs 170
+# and 172).
 if {$level eq "rsq_top"} {
-  global_placement -density 0.55
+  global_placement -density 0.35
   foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
@@ -343,8 +347,13 @@ if {$level ne "rsq_bank"} {
 # The partitions' views give their inputs no slew limit, and a wr_data bit
 # reached u_bank0 over 330 um of unbuffered wire, with a slew of 2.4 ns
 # (run 144). Their inputs take the cells' limit of 320 ps.
+#
+# The delay cells are free for hold repair, and repair_design took an
+# HB3xp67 of 190 ps as a buffer in the read return's select tree, the worst
+# path of run 169. The top bars them until hold repair.
 if {$level eq "rsq_top"} {
   set_max_transition 320 [current_design]
+  set_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 }
 repair_design
 
@@ -360,6 +369,9 @@ if {$level eq "rsq_top"} {
 }
 repair_timing -setup -repair_tns 10
 unset_case_analysis [get_ports scan_en]
+if {$level eq "rsq_top"} {
+  unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+}
 if {$level eq "rsq_top"} {
   set_partition_latency hold
 }

@@ -224,6 +224,22 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 168  rsq_bank  finish, GDS          -12.6     -12.6       +2.5   \-        0    \-      10,869      partitions_rebuilt.rst
 169  rsq_top   placement            -14.9     -23.4       +8.6   \-        \-   34,759  103,365     top_spine.rst
 169  rsq_top   global route         \-        \-          \-     41,154    \-   \-      \-          top_spine.rst
+170  rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+171  rsq_top   placement            -40.7     -67.4       +8.1   \-        \-   32,831  103,022     top_spine.rst
+171  rsq_top   global route         \-        \-          \-     5,399     \-   \-      \-          top_spine.rst
+172  rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+173  rsq_top   placement            -7.7      -7.7        +9.7   \-        \-   34,873  104,197     top_spine.rst
+173  rsq_top   global route         \-        \-          \-     33,084    \-   \-      \-          top_spine.rst
+173  rsq_top   clock tree           -17.1     -60.9       +2.0   \-        \-   \-      105,504     top_spine.rst
+174  rsq_top   global route         \-        \-          \-     22,794    \-   \-      \-          top_spine.rst
+175  rsq_top   placement            -9.3      -13.2       +9.5   \-        \-   34,873  104,197     top_spine.rst
+175  rsq_top   global route         \-        \-          \-     27,858    \-   \-      \-          top_spine.rst
+176  rsq_top   placement            -8.4      -8.4        +10.1  \-        \-   34,873  104,197     top_spine.rst
+176  rsq_top   global route         \-        \-          \-     32,837    \-   \-      \-          top_spine.rst
+177  rsq_top   placement            -65.8     -678.9      +9.9   \-        \-   34,910  104,202     top_spine.rst
+177  rsq_top   global route         \-        \-          \-     172       \-   \-      \-          top_spine.rst
+178  rsq_top   placement            -487.5    -46,750     +9.9   \-        \-   34,900  104,200     top_spine.rst
+178  rsq_top   global route         \-        \-          \-     34        \-   \-      \-          top_spine.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Runs 66 to 68, 73, 74, 77, 79, 85, 119, 120, 125 and 127 are global routes
@@ -369,3 +385,15 @@ partitions' clock tree stage and route it with ten rounds, with a spine of
 140 um in runs 163, 164 and 167, and run 169 places and routes the top on
 the rebuilt partitions' own views. Their records are partitions_rebuilt.rst
 and top_spine.rst, section 10.
+
+Runs 170 to 178 place the top on the rebuilt partitions' views and route
+it with ten rounds, each changing one step of the place stage against run
+169: routability-driven placement (170 and 172, both stopped when the
+placer diverged), no slew limit on the partitions' pins (171), a target
+density of 0.35 with the delay cells barred from repair and the read
+return's select copies (173, whose clock tree row is the first top tree
+on the current flow), six sites of padding (175), the edge cells dealt
+round 24 rows (176), and the repair buffer trees at the spine's edge
+lifted over the lower 60 um and 90 um of the spine (177 and 178). Run 174
+routes run 169's placement with lighter adjustments on M4 to M7. Their
+record is top_spine.rst, section 11.

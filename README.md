@@ -34,22 +34,28 @@ meets its bars. Packet order survives output holds of any length up to
 earliest stamp a cycle after it registers them, which took that path off
 the banks' pins.
 
-The configuration registers now register their write enables a cycle
-after the strobe, which took the one miss of the top's placement (-24.1 ps,
-run 146) off the `clk_axi` address decode. The top places on the rebuilt
-partitions' views at -14.9 ps (run 169), within 5% of the period, on the
-select of the read return, and its ten-round global route overflows by
-41,154, against 17,316 on the same floorplan in run 158, which blocks its
-detailed route, GDS and sign-off (DR-10). On the partitions' clock-tree
-views the route overflowed 36,969 to 72,740 times (runs 163 to 167), and a
-spine of 140 um instead of 120 um did not lower it (runs 164 and 166). The global route, route and finish stages
-now have targets for the top as for the partitions, and have not run on
-it.
+The read return's select now has a copy for each 64-bit group of its
+multiplexer, and the top places on the rebuilt partitions' views at
+-7.7 ps (run 173), within 5% of the period, on the merge path of DR-11.
+Its first clock tree on the current flow left -17.1 ps and +2.0 ps of hold
+(run 173). The top's ten-round global route still overflows, 33,084 times
+with the committed place stage (run 173), which blocks its detailed route,
+GDS and sign-off (DR-10). The cause is found: the repair buffers that meet
+the 320 ps slew limit on the partitions' pins hold the spine nets' trunks
+in the spine's first 12 um (5,399 without the limit, run 171). With those
+buffer trees lifted to heights of their own over the lower 60 um or 90 um
+of the spine, 172 and 34 remained (runs 177 and 178), but placed setup
+fell to -65.8 ps and -487.5 ps because trees off the spine nets were lifted
+too, so the lift is not yet in the flow. The global route, route and
+finish stages have targets for the top as for the partitions, and have
+not run on it.
 
 The partitions' figures come from runs 160 and 161 and their sign-off runs,
 made with the flow of commit `67f51c6`. The function figures come from the
 run of commit `760fd5d`'s tree and the bench of commit `cc65e74`, and the
-bench passes on commit `0efb774` with the register change. The CI command
+bench, coverage and mutants pass on commit `bd0980e` with the read return's
+select copies. The top's runs 170 to 178 were made with the flow of commit
+`bd0980e` and the place-stage change that each names. The CI command
 passed on a clean checkout of commit `f4b990c`. The layout figures are the
 runs of `runs/runs.rst`, with their records:
 `runs/partitions_rebuilt.rst` (runs 160 to 162, 165 and 168),
@@ -57,26 +63,27 @@ runs of `runs/runs.rst`, with their records:
 `runs/partitions_third_pass.rst` (runs 105 to 109 and 135 to 137),
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
 `runs/top_spine.rst` (the top, runs 144 to 146 and 150 to 159 in sections
-8 and 9, and runs 163, 164, 166, 167 and 169 in section 10).
+8 and 9, runs 163, 164, 166, 167 and 169 in section 10, and runs 170 to
+178 in section 11).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +6.7 ps and rsq_cal +29.5 ps at sign-off, routed and extracted, every corner and both modes; rsq_top placed -14.9 ps | runs 160, 161, 169 |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +6.7 ps and rsq_cal +29.5 ps at sign-off, routed and extracted, every corner and both modes; rsq_top placed -7.7 ps, -17.1 ps after its clock tree | runs 160, 161, 173 |
 | Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.8 ps and rsq_cal +2.9 ps at FF, at sign-off | runs 160, 161 |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out | bench, workload and backpressure, sign-off runs of runs 160 and 161 |
 | Order after output holds | order kept through any hold | kept after holds of 1,000, 2,000 and 20,000 cycles at full load, with no cell late or clamped (backpressure run with seeds 1 to 22, commit `720ff62`) | bench, backpressure, passing on the tree of commit `d799e6f` |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL (`make dequeue-latency-rtl`) | checks, RTL of commit `2e9e540` |
-| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,052, top 24,216 (114,132); routed bank 25,287, cal 31,617 without taps and fill; placed top 34,759 | synthesis, runs 160, 161, 169 |
+| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,052, top 24,362 (114,278); routed bank 25,287, cal 31,617 without taps and fill; placed top 34,873 | synthesis, runs 160, 161, 173 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
 | SLVT share | at most 32% of cells | bank 7.8%, cal 6.6%, top 8.6%, placed | runs 141, 106, 48 |
 | Utilization | 50% bank, 52% calendar at floorplan | 52.2% and 52.3% after placement, with taps and macros | runs 141, 106 |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | tree of commit `760fd5d` |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 18 of 20 in control (survivors 2, 7, 8, 91 and 94); bank draw 30 of 30, 18 of 20; calendar draw 26 of 30, 15 of 20 (Verification plan, section 5) | tree of commit `cc65e74`, runs 160 and 161 |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 18 of 20 in control (survivors 3, 7, 8, 91 and 94); bank draw 30 of 30, 18 of 20; calendar draw 26 of 30, 15 of 20 (Verification plan, section 5) | tree of commit `bd0980e`, runs 160 and 161 |
 | Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.55%, at 68.5 mW; rsq_cal 0.79%, at 71.5 mW (typical-only memory views: estimates) | runs 160, 161, sign-off |
 | DRC and LVS | no class of error beyond a stock block's | rsq_bank and rsq_cal pass both | runs 160, 161 |
-| Spine height | set by the top's worst cut (DR-10) | 120 um; after ten rounds the worst cut needs 95% of its tracks, and 41,154 of overflow remain; 140 um gave no less overflow on the clock-tree views (55,261 against 51,073, worst cut 88% against 95%) | runs 169, 164, 166 |
+| Spine height | set by the top's worst cut (DR-10) | 120 um; after ten rounds the worst cut needs 96% of its tracks, and 33,084 of overflow remain with the committed flow, 34 with the repair buffer trees lifted (setup not kept); 140 um gave no less overflow on the clock-tree views | runs 173, 178, 164, 166 |
 
 ## Closed and open
 
@@ -95,15 +102,14 @@ and the checks; it stops at the top's global route, which overflows.
 
 Open:
 
-- `rsq_top`: its global route overflows (DR-10): 41,154 after ten rounds
-  on the rebuilt partitions' views (run 169), against 17,316 in run 158.
-  Most of it lies in the hub's first 70 um above u_cal and in wires that
-  the router sends straight across u_cal's blocked layers. A spine of
-  140 um did not lower it, and a placement density of 0.35 took a third
-  off (runs 163 to 167). The rise from runs 156 and 158 is not explained.
-  The clock pin latency and the 320 ps slew limit of the place stage, which
-  those runs did not have, are the leading candidates. Then the top's
-  clock tree, detailed route, GDS and sign-off.
+- `rsq_top`: its global route overflows (DR-10): 33,084 after ten rounds
+  with the committed place stage (run 173). The slew limit's repair buffers
+  on the partitions' pins are the cause (run 171). Lifting their trees off
+  the spine's edge removes the overflow (172 and 34, runs 177 and 178) but
+  must first be limited to the trees of the spine nets, whose run (179 and
+  180) did not finish in its session; the global route stage must then set
+  the pin limit and lift its own repair buffers too. Then the top's clock
+  tree, detailed route, GDS and sign-off.
 - The banks' spine pins spread over 100 um took 61% off the top's overflow
   (run 156) and met the merge path of DR-11 at the top (runs 164 and 166),
   but are not in the flow: the bank with them reached global route at
