@@ -404,12 +404,12 @@ with the partitions as black boxes. The figures are given in this table.
 =====================  ======
 Item                   Count
 =====================  ======
-cells                  24,362
+cells                  24,329
 flip-flops             9,765
 clock gates            35
-buffers                1,582
-SLVT share             6.0%
-cell area, um2         4,286
+buffers                1,566
+SLVT share             5.7%
+cell area, um2         4,284
 =====================  ======
 
 The output FIFO and output register hold 6,180 of the flip-flops, the ingress

@@ -119,12 +119,19 @@ module rsq_read_xbar
   logic                 return_err;
   logic                 return_clk;
 
+  // Each bit is selected by the copy of its group.
+  logic [BANKS-1:0][CELL_BITS-1:0] return_mask;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_return_group
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign return_mask[b][g*GROUP_BITS +: GROUP_BITS] = {GROUP_BITS{return_select[g][b]}};
+    end
+  end
+
   always_comb begin
     return_data = '0;
-    for (int g = 0; g < GROUPS; g++)
-      for (int b = 0; b < BANKS; b++)
-        return_data[g*GROUP_BITS +: GROUP_BITS] |=
-          rd_data[b][g*GROUP_BITS +: GROUP_BITS] & {GROUP_BITS{return_select[g][b]}};
+    for (int b = 0; b < BANKS; b++)
+      return_data |= rd_data[b] & return_mask[b];
   end
 
   assign return_err = |(rd_err & return_bank);

@@ -75,7 +75,7 @@ runs of `runs/runs.rst`, with their records:
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out | bench, workload and backpressure, sign-off runs of runs 160 and 161 |
 | Order after output holds | order kept through any hold | kept after holds of 1,000, 2,000 and 20,000 cycles at full load, with no cell late or clamped (backpressure run with seeds 1 to 22, commit `720ff62`) | bench, backpressure, passing on the tree of commit `d799e6f` |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL (`make dequeue-latency-rtl`) | checks, RTL of commit `2e9e540` |
-| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,052, top 24,362 (114,278); routed bank 25,287, cal 31,617 without taps and fill; placed top 34,873 | synthesis, runs 160, 161, 173 |
+| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,052, top 24,329 (114,245); routed bank 25,287, cal 31,617 without taps and fill; placed top 34,873 (from 24,362 synthesized at commit `bd0980e`) | synthesis, runs 160, 161, 173 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
 | SLVT share | at most 32% of cells | bank 7.8%, cal 6.6%, top 8.6%, placed | runs 141, 106, 48 |
 | Utilization | 50% bank, 52% calendar at floorplan | 52.2% and 52.3% after placement, with taps and macros | runs 141, 106 |
