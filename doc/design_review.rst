@@ -105,9 +105,11 @@ DR-10  With bank pins spread along the edge    high      West banks R0 and east 
                                                                                                  the spine's first 12 um (5,399 without
                                                                                                  it, run 171). With the buffer trees
                                                                                                  lifted over the lower 60 or 90 um, 172
-                                                                                                 and 34 remain (runs 177 and 178), at a
-                                                                                                 setup cost that the flow must remove
-                                                                                                 first.
+                                                                                                 and 34 remain (runs 177 and 178), 200
+                                                                                                 and 51 with only the trees on a
+                                                                                                 partition's pin lifted (runs 179 and
+                                                                                                 180), at a setup cost that the flow
+                                                                                                 must remove first.
 
 DR-11  A register stage every 200 um adds a    high      Stages follow the measured reach of     latency run, idle_latency_cycles 21
        stage each way to the far banks and               one cycle at 915 MHz, the output        against 48, passed. Placed top (Top

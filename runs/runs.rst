@@ -240,6 +240,10 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 177  rsq_top   global route         \-        \-          \-     172       \-   \-      \-          top_spine.rst
 178  rsq_top   placement            -487.5    -46,750     +9.9   \-        \-   34,900  104,200     top_spine.rst
 178  rsq_top   global route         \-        \-          \-     34        \-   \-      \-          top_spine.rst
+179  rsq_top   placement            -68.5     -136.5      +9.9   \-        \-   34,864  104,195     top_spine.rst
+179  rsq_top   global route         \-        \-          \-     200       \-   \-      \-          top_spine.rst
+180  rsq_top   placement            -329.1    -15,582     +9.9   \-        \-   34,867  104,196     top_spine.rst
+180  rsq_top   global route         \-        \-          \-     51        \-   \-      \-          top_spine.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Runs 66 to 68, 73, 74, 77, 79, 85, 119, 120, 125 and 127 are global routes
@@ -386,7 +390,7 @@ partitions' clock tree stage and route it with ten rounds, with a spine of
 the rebuilt partitions' own views. Their records are partitions_rebuilt.rst
 and top_spine.rst, section 10.
 
-Runs 170 to 178 place the top on the rebuilt partitions' views and route
+Runs 170 to 180 place the top on the rebuilt partitions' views and route
 it with ten rounds, each changing one step of the place stage against run
 169: routability-driven placement (170 and 172, both stopped when the
 placer diverged), no slew limit on the partitions' pins (171), a target
@@ -394,6 +398,7 @@ density of 0.35 with the delay cells barred from repair and the read
 return's select copies (173, whose clock tree row is the first top tree
 on the current flow), six sites of padding (175), the edge cells dealt
 round 24 rows (176), and the repair buffer trees at the spine's edge
-lifted over the lower 60 um and 90 um of the spine (177 and 178). Run 174
+lifted over the lower 60 um and 90 um of the spine (177 and 178), and
+only the trees that reach a partition's pin lifted (179 and 180). Run 174
 routes run 169's placement with lighter adjustments on M4 to M7. Their
 record is top_spine.rst, section 11.

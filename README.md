@@ -37,6 +37,9 @@ the banks' pins.
 The read return's select now has a copy for each 64-bit group of its
 multiplexer, and the top places on the rebuilt partitions' views at
 -7.7 ps (run 173), within 5% of the period, on the merge path of DR-11.
+That run placed the netlist of commit `bd0980e`; the same select written
+for Icarus Verilog (commit `0853d6b`) synthesizes to 24,329 cells instead
+of 24,362 and has not been placed.
 Its first clock tree on the current flow left -17.1 ps and +2.0 ps of hold
 (run 173). The top's ten-round global route still overflows, 33,084 times
 with the committed place stage (run 173), which blocks its detailed route,
@@ -46,17 +49,20 @@ in the spine's first 12 um (5,399 without the limit, run 171). With those
 buffer trees lifted to heights of their own over the lower 60 um or 90 um
 of the spine, 172 and 34 remained (runs 177 and 178), but placed setup
 fell to -65.8 ps and -487.5 ps because trees off the spine nets were lifted
-too, so the lift is not yet in the flow. The global route, route and
+too. Lifting only the trees that reach a partition's pin kept 200 and 51
+(runs 179 and 180), at -68.5 ps on two merge-path endpoints and -329.1 ps
+on the reset's fanout tree, which also reaches the partitions. The lift is
+therefore not yet in the flow. The global route, route and
 finish stages have targets for the top as for the partitions, and have
 not run on it.
 
 The partitions' figures come from runs 160 and 161 and their sign-off runs,
 made with the flow of commit `67f51c6`. The function figures come from the
 run of commit `760fd5d`'s tree and the bench of commit `cc65e74`, and the
-bench, coverage and mutants pass on commit `bd0980e` with the read return's
-select copies. The top's runs 170 to 178 were made with the flow of commit
+bench, coverage and mutants pass on commit `0853d6b` with the read return's
+select copies. The top's runs 170 to 180 were made with the flow of commit
 `bd0980e` and the place-stage change that each names. The CI command
-passed on a clean checkout of commit `f4b990c`. The layout figures are the
+passed on a clean checkout of commit `0853d6b`. The layout figures are the
 runs of `runs/runs.rst`, with their records:
 `runs/partitions_rebuilt.rst` (runs 160 to 162, 165 and 168),
 `runs/partitions_fourth_pass.rst` (runs 138 to 143, 147 and 148),
@@ -64,7 +70,7 @@ runs of `runs/runs.rst`, with their records:
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
 `runs/top_spine.rst` (the top, runs 144 to 146 and 150 to 159 in sections
 8 and 9, runs 163, 164, 166, 167 and 169 in section 10, and runs 170 to
-178 in section 11).
+180 in section 11).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -80,10 +86,10 @@ runs of `runs/runs.rst`, with their records:
 | SLVT share | at most 32% of cells | bank 7.8%, cal 6.6%, top 8.6%, placed | runs 141, 106, 48 |
 | Utilization | 50% bank, 52% calendar at floorplan | 52.2% and 52.3% after placement, with taps and macros | runs 141, 106 |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | tree of commit `760fd5d` |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 18 of 20 in control (survivors 3, 7, 8, 91 and 94); bank draw 30 of 30, 18 of 20; calendar draw 26 of 30, 15 of 20 (Verification plan, section 5) | tree of commit `bd0980e`, runs 160 and 161 |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 18 of 20 in control (survivors 3, 7, 8, 91 and 94); bank draw 30 of 30, 18 of 20; calendar draw 26 of 30, 15 of 20 (Verification plan, section 5) | tree of commit `0853d6b`, runs 160 and 161 |
 | Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.55%, at 68.5 mW; rsq_cal 0.79%, at 71.5 mW (typical-only memory views: estimates) | runs 160, 161, sign-off |
 | DRC and LVS | no class of error beyond a stock block's | rsq_bank and rsq_cal pass both | runs 160, 161 |
-| Spine height | set by the top's worst cut (DR-10) | 120 um; after ten rounds the worst cut needs 96% of its tracks, and 33,084 of overflow remain with the committed flow, 34 with the repair buffer trees lifted (setup not kept); 140 um gave no less overflow on the clock-tree views | runs 173, 178, 164, 166 |
+| Spine height | set by the top's worst cut (DR-10) | 120 um; after ten rounds the worst cut needs 96% of its tracks, and 33,084 of overflow remain with the committed flow, 34 to 200 with the repair buffer trees lifted (setup not kept); 140 um gave no less overflow on the clock-tree views | runs 173, 177 to 180, 164, 166 |
 
 ## Closed and open
 
@@ -105,10 +111,10 @@ Open:
 - `rsq_top`: its global route overflows (DR-10): 33,084 after ten rounds
   with the committed place stage (run 173). The slew limit's repair buffers
   on the partitions' pins are the cause (run 171). Lifting their trees off
-  the spine's edge removes the overflow (172 and 34, runs 177 and 178) but
-  must first be limited to the trees of the spine nets, whose run (179 and
-  180) did not finish in its session; the global route stage must then set
-  the pin limit and lift its own repair buffers too. Then the top's clock
+  the spine's edge removes the overflow (34 to 200, runs 177 to 180) but
+  costs setup: it must leave trees that drive nearby top cells, such as the
+  reset's, and bound the lift on short paths. The global route stage must
+  then set the pin limit and lift its own repair buffers too. Then the top's clock
   tree, detailed route, GDS and sign-off.
 - The banks' spine pins spread over 100 um took 61% off the top's overflow
   (run 156) and met the merge path of DR-11 at the top (runs 164 and 166),
