@@ -244,6 +244,7 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 179  rsq_top   global route         \-        \-          \-     200       \-   \-      \-          top_spine.rst
 180  rsq_top   placement            -329.1    -15,582     +9.9   \-        \-   34,867  104,196     top_spine.rst
 180  rsq_top   global route         \-        \-          \-     51        \-   \-      \-          top_spine.rst
+181  rsq_top   placement            -67.8     -135.4      +9.9   \-        \-   34,865  104,196     top_spine.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Runs 66 to 68, 73, 74, 77, 79, 85, 119, 120, 125 and 127 are global routes
@@ -390,7 +391,7 @@ partitions' clock tree stage and route it with ten rounds, with a spine of
 the rebuilt partitions' own views. Their records are partitions_rebuilt.rst
 and top_spine.rst, section 10.
 
-Runs 170 to 180 place the top on the rebuilt partitions' views and route
+Runs 170 to 181 place the top on the rebuilt partitions' views and route
 it with ten rounds, each changing one step of the place stage against run
 169: routability-driven placement (170 and 172, both stopped when the
 placer diverged), no slew limit on the partitions' pins (171), a target
@@ -399,6 +400,7 @@ return's select copies (173, whose clock tree row is the first top tree
 on the current flow), six sites of padding (175), the edge cells dealt
 round 24 rows (176), and the repair buffer trees at the spine's edge
 lifted over the lower 60 um and 90 um of the spine (177 and 178), and
-only the trees that reach a partition's pin lifted (179 and 180). Run 174
+only the trees that reach a partition's pin lifted (179 and 180, and 181
+without the trees of more than eight loads). Run 174
 routes run 169's placement with lighter adjustments on M4 to M7. Their
 record is top_spine.rst, section 11.

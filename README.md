@@ -51,8 +51,9 @@ of the spine, 172 and 34 remained (runs 177 and 178), but placed setup
 fell to -65.8 ps and -487.5 ps because trees off the spine nets were lifted
 too. Lifting only the trees that reach a partition's pin kept 200 and 51
 (runs 179 and 180), at -68.5 ps on two merge-path endpoints and -329.1 ps
-on the reset's fanout tree, which also reaches the partitions. The lift is
-therefore not yet in the flow. The global route, route and
+on the reset's fanout tree, which also reaches the partitions; leaving
+the trees of more than eight loads in place still placed at -67.8 ps on
+the merge path (run 181). The lift is therefore not yet in the flow. The global route, route and
 finish stages have targets for the top as for the partitions, and have
 not run on it.
 
@@ -60,7 +61,7 @@ The partitions' figures come from runs 160 and 161 and their sign-off runs,
 made with the flow of commit `67f51c6`. The function figures come from the
 run of commit `760fd5d`'s tree and the bench of commit `cc65e74`, and the
 bench, coverage and mutants pass on commit `0853d6b` with the read return's
-select copies. The top's runs 170 to 180 were made with the flow of commit
+select copies. The top's runs 170 to 181 were made with the flow of commit
 `bd0980e` and the place-stage change that each names. The CI command
 passed on a clean checkout of commit `0853d6b`. The layout figures are the
 runs of `runs/runs.rst`, with their records:
@@ -70,7 +71,7 @@ runs of `runs/runs.rst`, with their records:
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
 `runs/top_spine.rst` (the top, runs 144 to 146 and 150 to 159 in sections
 8 and 9, runs 163, 164, 166, 167 and 169 in section 10, and runs 170 to
-180 in section 11).
+181 in section 11).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
