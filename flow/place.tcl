@@ -351,9 +351,10 @@ if {$level ne "rsq_bank"} {
 # The delay cells are free for hold repair, and repair_design took an
 # HB3xp67 of 190 ps as a buffer in the read return's select tree, the worst
 # path of run 169. The top bars them until hold repair.
+set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 if {$level eq "rsq_top"} {
   set_max_transition 320 [current_design]
-  set_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+  set_dont_use $delay_cells
 }
 repair_design
 
@@ -370,9 +371,7 @@ if {$level eq "rsq_top"} {
 repair_timing -setup -repair_tns 10
 unset_case_analysis [get_ports scan_en]
 if {$level eq "rsq_top"} {
-  unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
-}
-if {$level eq "rsq_top"} {
+  unset_dont_use $delay_cells
   set_partition_latency hold
 }
 repair_timing -hold -hold_margin 10
