@@ -63,7 +63,7 @@ run of commit `760fd5d`'s tree and the bench of commit `cc65e74`, and the
 bench, coverage and mutants pass on commit `0853d6b` with the read return's
 select copies. The top's runs 170 to 181 were made with the flow of commit
 `bd0980e` and the place-stage change that each names. The CI command
-passed on a clean checkout of commit `0853d6b`. The layout figures are the
+passed on a clean checkout of commit `f6d0809`. The layout figures are the
 runs of `runs/runs.rst`, with their records:
 `runs/partitions_rebuilt.rst` (runs 160 to 162, 165 and 168),
 `runs/partitions_fourth_pass.rst` (runs 138 to 143, 147 and 148),
