@@ -329,7 +329,15 @@ The place stage runs these steps.
 4. ``check_setup``, which must be clean once the chains are stitched.
 5. ``repair_design``, with fanout held to 32 in the calendar and the top,
    and at the top with a slew limit of 320 ps on every pin and the HB
-   delay cells barred until hold repair, then
+   delay cells barred until hold repair. At the top, the buffers that
+   this repair put at the partitions' edge are then lifted into the spine
+   (``flow/lift.tcl``): the buffers from 10 um below the partitions' top
+   edge to 15 um above the pin band are joined into trees by the nets
+   between them; each tree that reaches a partition's pin and has at most
+   eight loads outside it is moved, whole, to a height of its own, the
+   trees being sorted by their mean x and dealt round the lower 60 um of
+   the spine in steps of two rows; a tree whose setup slack is then below
+   0 ps goes back where repair put it; and the cells are legalized. Then
    ``repair_timing`` for setup on the worst tenth of the failing endpoints
    and for hold with a 10 ps margin, with the slow and fast corners
    loaded. At the top, setup is repaired and
@@ -480,11 +488,18 @@ top's registers against the partitions' registers behind those pins.
 about 109 ps at SS, against 672 ps for the core tree. Paths between the two
 clocks are timed as synchronous, and with that lag the crossing missed setup
 by 272 ps and hold by 543 ps (run 20). After the tree is built, the stage
-therefore puts delay cells at the ``clk_axi`` port, HB4xp67 first and BUFx4
-for the rest, until the mean arrival of ``clk_axi`` at its registers is
-within half a cell of that of ``clk``. The means are those of the sign-off's
-``mean_clock_arrival``, at SS. In run 21 seven cells brought ``clk_axi`` to
-626.9 ps against 626.6 ps.
+therefore puts a chain of BUFx4 LVT buffers, the tree's own kind of cell,
+at the ``clk_axi`` port, one at a time, until the next would take the mean
+arrival of ``clk_axi`` at its registers past that of ``clk`` by more than
+half a cell. The means are those of the sign-off's ``mean_clock_arrival``,
+at SS. Up to run 185 the chain was of HB4xp67 delay cells, which balanced
+SS (seven cells, 626.9 ps against 626.6 ps in run 21) but left ``clk_axi``
+up to 140 ps early at FF, since a delay cell slows down from FF to SS by
+more than twice and the tree's buffers by about one and a half; in run 185
+hold repair could not then mend the AXI read-data registers (-61.3 ps). In
+run 187, 23 buffers brought ``clk_axi`` to 650.8 ps against 646.7 ps at SS
+and to 380.9 ps against 389.9 ps at FF (Top placement, spine route and clock
+tree, section 12.2).
 
 The results of the stage on the placements with the spines of 82 um (run 21)
 and 120 um (run 25) are given in this table.

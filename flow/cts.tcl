@@ -38,7 +38,14 @@ clock_tree_synthesis \
 # At the top, clk_axi has a tree of its own for about 100 registers, and it
 # arrived 560 ps ahead of the core tree, which is balanced to the partitions'
 # insertion delay. Paths between the two clocks are timed as synchronous, so
-# delay cells at the clk_axi port bring its mean arrival to the core's.
+# a chain of cells at the clk_axi port brings its mean arrival to the core's.
+#
+# The chain is made of the tree's own kind of cell, an LVT buffer, so that it
+# follows the core tree from corner to corner. Seven HB4xp67 delay cells
+# balanced the slow corner to 20 ps, but at the fast corner clk_axi then came
+# 140 ps ahead of the core clock at the AXI read-data registers, and hold
+# repair could not add the 61 ps that the paths from the request registers
+# lacked without breaking their setup (run 185).
 if {$level eq "rsq_top"} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -47,17 +54,22 @@ if {$level eq "rsq_top"} {
   set chain_x  [expr {double([$port_box xMax]) / $dbu + 3.0}]
   set chain_y  [expr {double([$port_box yMin]) / $dbu}]
   set chain    0
-  foreach {cell step} {HB4xp67_ASAP7_75t_R 200.0 BUFx4_ASAP7_75t_R 20.0} {
-    while {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_axi slow] > $step / 2.0} {
-      if {[incr chain] > 20} {
-        utl::error FLW 42 "The clk_axi delay chain needs more than 20 cells."
-      }
-      insert_buffer -net clk_axi -buffer_cell $cell -buffer_name clk_axi_delay -location [list $chain_x $chain_y]
-      estimate_parasitics -placement
+  set gap      [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_axi slow]}]
+  set step     0.0
+  while {$gap > $step / 2.0} {
+    if {[incr chain] > 60} {
+      utl::error FLW 42 "The clk_axi delay chain needs more than 60 cells."
     }
+    insert_buffer -net clk_axi -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clk_axi_delay -location [list $chain_x $chain_y]
+    estimate_parasitics -placement
+    set next [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_axi slow]}]
+    set step [expr {$gap - $next}]
+    set gap  $next
   }
-  puts [format "clk_axi delay chain %d cells, mean arrival clk %.1f ps, clk_axi %.1f ps at the slow corner" \
-    $chain [mean_clock_arrival clk slow] [mean_clock_arrival clk_axi slow]]
+  foreach corner {slow fast} {
+    puts [format "clk_axi delay chain %d cells, mean arrival clk %.1f ps, clk_axi %.1f ps at the %s corner" \
+      $chain [mean_clock_arrival clk $corner] [mean_clock_arrival clk_axi $corner] $corner]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -70,6 +82,12 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+
+# The partitions' inputs keep the cells' slew limit of the place stage, so
+# that setup repair removes no buffer in front of them.
+if {$level eq "rsq_top"} {
+  set_max_transition 320 [current_design]
+}
 
 estimate_parasitics -placement
 

@@ -9,6 +9,23 @@ set ::clock_tree_built 1
 load_checkpoint 4_cts
 set_propagated_clock [all_clocks]
 
+# The partitions' inputs keep the cells' slew limit of the place stage, and
+# the delay cells stay out of repair_design, as there.
+set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+if {$level eq "rsq_top"} {
+  set_max_transition 320 [current_design]
+}
+proc repair_design_no_delay_cells {args} {
+  global level delay_cells
+  if {$level eq "rsq_top"} {
+    set_dont_use $delay_cells
+  }
+  repair_design {*}$args
+  if {$level eq "rsq_top"} {
+    unset_dont_use $delay_cells
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -32,10 +49,35 @@ if {$level eq "rsq_top"} {
 # registers of one memory 133 ps after the earliest flop at SS.
 set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
 
-global_route \
-  -congestion_iterations 50 \
-  -congestion_report_file $pnr_dir/congestion.rpt \
-  -verbose
+# At the top each of the router's extra rounds takes four to five minutes
+# at four threads, and run 182 had not settled after seven of its fifty. The
+# ten rounds of the spine study left 34 to 200 overflows (runs 177 to 181),
+# which the detailed router takes, so the top routes ten rounds and stops
+# only on an overflow above a thousand.
+set allow_congestion {}
+if {$level eq "rsq_top"} {
+  set allow_congestion -allow_congestion
+  global_route \
+    -congestion_iterations 10 \
+    -allow_congestion \
+    -congestion_report_file $pnr_dir/congestion.rpt \
+    -verbose
+  set overflow 0
+  set file [open $pnr_dir/congestion.rpt]
+  foreach {match count} [regexp -all -inline -line {overflow:(\d+)} [read $file]] {
+    incr overflow $count
+  }
+  close $file
+  puts "Overflow after ten rounds: $overflow"
+  if {$overflow > 1000} {
+    utl::error FLW 52 "The top's global route left an overflow of $overflow."
+  }
+} else {
+  global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $pnr_dir/congestion.rpt \
+    -verbose
+}
 
 estimate_parasitics -global_routing
 
@@ -58,11 +100,11 @@ utl::teeFileEnd
 if {$level ne "rsq_bank"} {
   set_max_fanout 32 [current_design]
 }
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_no_delay_cells -slew_margin 20 -cap_margin 20
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $pnr_dir/congestion_repair_design.rpt
+global_route -end_incremental {*}$allow_congestion -congestion_report_file $pnr_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 
@@ -123,13 +165,13 @@ foreach round {1 2} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 20
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design_no_delay_cells -slew_margin 20 -cap_margin 20
   repair_timing -hold -hold_margin 15 -max_buffer_percent 50
   trim_hold_cells 50 15
 
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $pnr_dir/congestion_repair_timing_$round.rpt
+  global_route -end_incremental {*}$allow_congestion -congestion_report_file $pnr_dir/congestion_repair_timing_$round.rpt
 
   estimate_parasitics -global_routing
 }

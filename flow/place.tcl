@@ -355,8 +355,22 @@ set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 if {$level eq "rsq_top"} {
   set_max_transition 320 [current_design]
   set_dont_use $delay_cells
+  set unrepaired [dict create]
+  foreach inst [$block getInsts] {
+    dict set unrepaired [$inst getName] 1
+  }
 }
 repair_design
+
+# Dealt over 60 um of the spine, the lifted trees took the overflow from
+# 33,084 to 172 (runs 173 and 177); over 90 um to 34, at the cost of longer
+# nets to the hub.
+if {$level eq "rsq_top"} {
+  set lift_height      60
+  set lift_slack_floor 0
+  source [file dirname [info script]]/lift.tcl
+  lift_spine_buffers $block $unrepaired $top $band_top $lift_height 8 $lift_slack_floor
+}
 
 # Setup is repaired in the functional mode, with scan_en at 0, and hold with
 # scan_en free, so that the shift paths get their hold buffers as well. With

@@ -69,7 +69,8 @@ $(BUILD)/$(1)/pnr/2_floorplan.odb: $(BUILD)/$(1)/pnr/pdn.stamp
 	$(call PNR_RUN,$(1),pdn)
 
 $(BUILD)/$(1)/pnr/place.stamp: $(BUILD)/$(1)/pnr/2_floorplan.odb FORCE
-	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl
+	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+	  $(if $(filter rsq_top,$(1)),flow/lift.tcl)
 
 $(BUILD)/$(1)/pnr/3_place.odb $(BUILD)/$(1)/pnr/3_place.rpt &: $(BUILD)/$(1)/pnr/place.stamp
 	$(call PNR_RUN,$(1),place)
