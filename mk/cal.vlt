@@ -16,3 +16,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rsq_reasm.sv" -match "*ctx_rdata*"
 
 // The scan stop test needs the distance to word resolution only
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rsq_cal_walk.sv" -match "*scan_distance*"
+
+// Each unit's assertion flag starts at 0 in simulation and is set at the
+// first reset; it feeds only the assertions, so synthesis drops it
+lint_off -rule PROCASSINIT -file "*rtl/*.sv" -match "*'checking'*"

@@ -32,7 +32,7 @@ TOP_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -
 
 # The whole tree, partitions included, with the package read once
 top-lint:
-	verilator --lint-only -Wall rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	verilator --lint-only -Wall mk/top.vlt rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	  $(sort $(wildcard sim/*.sv)) --top-module rsq_top
 
 top-sim: top-sim-hub top-sim-regs top-sim-read
