@@ -108,8 +108,14 @@ DR-10  With bank pins spread along the edge    high      West banks R0 and east 
                                                                                                  and 34 remain (runs 177 and 178), 200
                                                                                                  and 51 with only the trees on a
                                                                                                  partition's pin lifted (runs 179 and
-                                                                                                 180), at a setup cost that the flow
-                                                                                                 must remove first.
+                                                                                                 180). The place stage now lifts those
+                                                                                                 trees and puts back any whose slack the
+                                                                                                 lift takes below 0 ps: the top placed at
+                                                                                                 +8.1 ps (run 185), and its global route
+                                                                                                 on the clock tree's database left 655
+                                                                                                 after ten rounds (run 188), which the
+                                                                                                 detailed router is left to take. Open:
+                                                                                                 its detailed route.
 
 DR-11  A register stage every 200 um adds a    high      Stages follow the measured reach of     latency run, idle_latency_cycles 21
        stage each way to the far banks and               one cycle at 915 MHz, the output        against 48, passed. Placed top (Top

@@ -54,8 +54,21 @@ set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
 # ten rounds of the spine study left 34 to 200 overflows (runs 177 to 181),
 # which the detailed router takes, so the top routes ten rounds and stops
 # only on an overflow above a thousand.
+#
+# The tree builder gives its root nets a rule of double spacing. Once ten
+# rounds left overflow at the top, the router took that rule off one clock
+# net at a time and started ten more rounds for each, three sets in 70
+# minutes (run 185), so the top's clock nets are routed without it.
 set allow_congestion {}
 if {$level eq "rsq_top"} {
+  set ndr_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  puts "Non-default rules taken off $ndr_nets nets"
   set allow_congestion -allow_congestion
   global_route \
     -congestion_iterations 10 \
