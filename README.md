@@ -16,73 +16,72 @@ is closed at 880 MHz and is to be raised to 915 MHz by timing ECO.
 
 ## Status
 
-The slice is **not signed off**: its top level is placed but not routed.
-Both partitions are signed off. They were rebuilt in an empty build folder
-with the committed flow, and `rsq_bank` (run 160) repeated run 148 at every
-stage. `rsq_bank` and `rsq_cal` (run 161) each passed a whole `signoff run`
-in both modes at every corner, on their extracted parasitics (`SIGNOFF
-PASS`, 27 checks each, sign-off runs bank-so9 and cal-so7, records in
-`runs/partitions_rebuilt.rst`). Their figures are in `runs/signoff.csv`,
-written by `signoff run --record`.
+The slice is **not signed off**: its top level is placed, has its clock
+tree and has been routed globally, but has no detailed route, GDS or
+sign-off run. Both partitions are signed off. They were rebuilt in an empty
+build folder with the committed flow, and `rsq_bank` (run 160) repeated run
+148 at every stage. `rsq_bank` and `rsq_cal` (run 161) each passed a whole
+`signoff run` in both modes at every corner, on their extracted parasitics
+(`SIGNOFF PASS`), first with sign-off runs bank-so9 and cal-so7, and again
+with `signoff` 1.6d on the same databases (28 checks each, in
+`build/signoff`, which the top's run reads). Their figures are in
+`runs/signoff.csv`, written by `signoff run --record`.
 
 The function passes every sign-off check that the RTL can be given alone:
 lock, design, bench (16 of 16 items), coverage and mutants pass in the
 command that CI runs (`signoff run signoff/rsq_top.toml --only
 lock,design,bench,coverage,mutants`), and each partition's own mutant draw
 meets its bars. Packet order survives output holds of any length up to
-2^15 - 1,024 cycles (DR-15). The hub now searches the far heads for the
-earliest stamp a cycle after it registers them, which took that path off
-the banks' pins.
+2^15 - 1,024 cycles (DR-15). `make top-lint`, `bank-lint` and `cal-lint`
+pass, with each waiver's reason in its `.vlt` file.
 
-The read return's select now has a copy for each 64-bit group of its
-multiplexer, and the top places on the rebuilt partitions' views at
--7.7 ps (run 173), within 5% of the period, on the merge path of DR-11.
-That run placed the netlist of commit `bd0980e`; the same select written
-for Icarus Verilog (commit `0853d6b`) synthesizes to 24,329 cells instead
-of 24,362 and has not been placed.
-Its first clock tree on the current flow left -17.1 ps and +2.0 ps of hold
-(run 173). The top's ten-round global route still overflows, 33,084 times
-with the committed place stage (run 173), which blocks its detailed route,
-GDS and sign-off (DR-10). The cause is found: the repair buffers that meet
-the 320 ps slew limit on the partitions' pins hold the spine nets' trunks
-in the spine's first 12 um (5,399 without the limit, run 171). With those
-buffer trees lifted to heights of their own over the lower 60 um or 90 um
-of the spine, 172 and 34 remained (runs 177 and 178), but placed setup
-fell to -65.8 ps and -487.5 ps because trees off the spine nets were lifted
-too. Lifting only the trees that reach a partition's pin kept 200 and 51
-(runs 179 and 180), at -68.5 ps on two merge-path endpoints and -329.1 ps
-on the reset's fanout tree, which also reaches the partitions; leaving
-the trees of more than eight loads in place still placed at -67.8 ps on
-the merge path (run 181). The lift is therefore not yet in the flow. The global route, route and
-finish stages have targets for the top as for the partitions, and have
-not run on it.
+The top's global route no longer blocks it (DR-10). The repair buffers
+that meet the 320 ps slew limit on the partitions' pins held the spine
+nets' trunks in the spine's first 12 um, and 33,084 of overflow remained
+after ten rounds (run 173). The place stage now lifts those buffer trees
+to heights of their own over the lower 60 um of the spine
+(`flow/lift.tcl`), and puts back a tree whose setup slack the lift takes
+below 0 ps. The top placed the current netlist at +8.1 ps (run 185), and
+its ten-round global route left 655 of overflow (run 188). The clock tree
+stage now balances `clk_axi` with a chain of 23 LVT buffers, which follows
+the core tree at both corners, where the HB4 delay cells left hold at
+-61.3 ps at FF (run 185); after the tree setup was -15.1 ps and hold
++12.1 ps (run 187). On the global route's wires, before repair, setup was
+-450.5 ps and hold -121.1 ps (run 188): the rounds that remove the overflow
+detour the reset's fanout tree and the merge path of DR-11, and the same
+tree routed without rounds read -133.6 ps. The global route stage's repair
+ran for over an hour on the routed wires without finishing its first pass,
+and run 188 was stopped in it. Repair at global route, detailed route, GDS
+and sign-off of the top are open.
 
 The partitions' figures come from runs 160 and 161 and their sign-off runs,
 made with the flow of commit `67f51c6`. The function figures come from the
 run of commit `760fd5d`'s tree and the bench of commit `cc65e74`, and the
 bench, coverage and mutants pass on commit `0853d6b` with the read return's
-select copies. The top's runs 170 to 181 were made with the flow of commit
-`bd0980e` and the place-stage change that each names. The CI command
-passed on a clean checkout of commit `f6d0809`. The layout figures are the
-runs of `runs/runs.rst`, with their records:
+select copies. The top's runs 183 to 188 were made with the flow of commit
+`0ce2170` (runs 183, 184 and 186 with the place stage's variants that they
+name, run 185 with the clk_axi chain of delay cells, run 188 with the clock
+nets' rules taken off, which commit `721b26f` adds). The CI command passed
+on a clean checkout of commit `721b26f`. The layout figures are the runs of
+`runs/runs.rst`, with their records:
 `runs/partitions_rebuilt.rst` (runs 160 to 162, 165 and 168),
 `runs/partitions_fourth_pass.rst` (runs 138 to 143, 147 and 148),
 `runs/partitions_third_pass.rst` (runs 105 to 109 and 135 to 137),
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
 `runs/top_spine.rst` (the top, runs 144 to 146 and 150 to 159 in sections
-8 and 9, runs 163, 164, 166, 167 and 169 in section 10, and runs 170 to
-181 in section 11).
+8 and 9, runs 163, 164, 166, 167 and 169 in section 10, runs 170 to 181 in
+section 11 and runs 182 to 188 in section 12).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +6.7 ps and rsq_cal +29.5 ps at sign-off, routed and extracted, every corner and both modes; rsq_top placed -7.7 ps, -17.1 ps after its clock tree | runs 160, 161, 173 |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +6.7 ps and rsq_cal +29.5 ps at sign-off, routed and extracted, every corner and both modes; rsq_top placed +8.1 ps, -15.1 ps after its clock tree, -450.5 ps on the global route's wires before repair | runs 160, 161, 185, 187, 188 |
 | Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.8 ps and rsq_cal +2.9 ps at FF, at sign-off | runs 160, 161 |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out | bench, workload and backpressure, sign-off runs of runs 160 and 161 |
 | Order after output holds | order kept through any hold | kept after holds of 1,000, 2,000 and 20,000 cycles at full load, with no cell late or clamped (backpressure run with seeds 1 to 22, commit `720ff62`) | bench, backpressure, passing on the tree of commit `d799e6f` |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL (`make dequeue-latency-rtl`) | checks, RTL of commit `2e9e540` |
-| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,052, top 24,329 (114,245); routed bank 25,287, cal 31,617 without taps and fill; placed top 34,873 (from 24,362 synthesized at commit `bd0980e`) | synthesis, runs 160, 161, 173 |
+| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,052, top 24,329 (114,245); routed bank 25,287, cal 31,617 without taps and fill; placed top 34,582 | synthesis, runs 160, 161, 185 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
 | SLVT share | at most 32% of cells | bank 7.8%, cal 6.6%, top 8.6%, placed | runs 141, 106, 48 |
 | Utilization | 50% bank, 52% calendar at floorplan | 52.2% and 52.3% after placement, with taps and macros | runs 141, 106 |
@@ -90,7 +89,7 @@ runs of `runs/runs.rst`, with their records:
 | Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 18 of 20 in control (survivors 3, 7, 8, 91 and 94); bank draw 30 of 30, 18 of 20; calendar draw 26 of 30, 15 of 20 (Verification plan, section 5) | tree of commit `0853d6b`, runs 160 and 161 |
 | Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.55%, at 68.5 mW; rsq_cal 0.79%, at 71.5 mW (typical-only memory views: estimates) | runs 160, 161, sign-off |
 | DRC and LVS | no class of error beyond a stock block's | rsq_bank and rsq_cal pass both | runs 160, 161 |
-| Spine height | set by the top's worst cut (DR-10) | 120 um; after ten rounds the worst cut needs 96% of its tracks, and 33,084 of overflow remain with the committed flow, 34 to 200 with the repair buffer trees lifted (setup not kept); 140 um gave no less overflow on the clock-tree views | runs 173, 177 to 180, 164, 166 |
+| Spine height | set by the top's worst cut (DR-10) | 120 um; with the repair buffer trees lifted in the place stage, 655 of overflow after ten rounds on the clock tree's database, left to the detailed router (33,084 without the lift); 140 um gave no less overflow on the clock-tree views | runs 188, 173, 164, 166 |
 
 ## Closed and open
 
@@ -101,22 +100,23 @@ coverage and mutants at their bars (each partition's own draw too),
 constraints per level and mode, synthesis and placement of every level,
 both partitions through clock tree, global and detailed route, GDS and a
 whole `signoff run` that passes (`SIGNOFF PASS`), the partitions' views
-from their routed databases, the top's placement within 5% of the period,
-and the project's own checks (scan flush, flat timing, outline figures,
+from their routed databases, the top's placement within 5% of the period
+with the repair buffer trees lifted, its clock tree, its global route
+within the overflow that the detailed router takes (DR-10), lint of every
+level, and the project's own checks (scan flush, flat timing, outline figures,
 dequeue latency and the four-state simulation), each written and seen to
 fail on its bad case. `make signoff` runs the whole sign-off of every level
-and the checks; it stops at the top's global route, which overflows.
+and the checks; it has not yet run past the top's global route.
 
 Open:
 
-- `rsq_top`: its global route overflows (DR-10): 33,084 after ten rounds
-  with the committed place stage (run 173). The slew limit's repair buffers
-  on the partitions' pins are the cause (run 171). Lifting their trees off
-  the spine's edge removes the overflow (34 to 200, runs 177 to 180) but
-  costs setup: it must leave trees that drive nearby top cells, such as the
-  reset's, and bound the lift on short paths. The global route stage must
-  then set the pin limit and lift its own repair buffers too. Then the top's clock
-  tree, detailed route, GDS and sign-off.
+- `rsq_top`: timing on the global route's wires, -450.5 ps and -121.1 ps
+  of hold before repair (run 188), where the router's rounds detour the
+  reset's fanout tree and the merge path of DR-11; the stage's repair,
+  then detailed route, GDS and sign-off. The global route stage does not
+  lift the buffers that its own `repair_design` adds, as the place stage
+  does. The top's clock nets are routed without the tree's double-spacing
+  rule.
 - The banks' spine pins spread over 100 um took 61% off the top's overflow
   (run 156) and met the merge path of DR-11 at the top (runs 164 and 166),
   but are not in the flow: the bank with them reached global route at
@@ -139,9 +139,6 @@ Open:
   routed top; RTL freeze with the outline; the 915 MHz timing ECO.
 - The merge window is a change of the architecture that no review has read
   yet (Design review, DR-15).
-- `make top-lint` fails on 16 Verilator warnings: the initial value of the
-  assertion flag in 12 units, the partitions' `scan_in`, which the stitch
-  joins after synthesis, and unused bits of two signals of the calendar.
 
 ## Tools
 
