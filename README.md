@@ -50,7 +50,7 @@ the core tree at both corners, where the HB4 delay cells left hold at
 -450.5 ps and hold -121.1 ps (run 188): the rounds that remove the overflow
 detour the reset's fanout tree and the merge path of DR-11, and the same
 tree routed without rounds read -133.6 ps. The global route stage's repair
-ran for over an hour on the routed wires without finishing its first pass,
+ran for over two hours on the routed wires without finishing its first pass,
 and run 188 was stopped in it. Repair at global route, detailed route, GDS
 and sign-off of the top are open.
 
