@@ -54,7 +54,9 @@ if {$level eq "rsq_top"} {
   set chain_x  [expr {double([$port_box xMax]) / $dbu + 3.0}]
   set chain_y  [expr {double([$port_box yMin]) / $dbu}]
   set chain    0
-  set gap      [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_axi slow]}]
+  # The chain sits on clk_axi alone, so the core clock's mean stays put.
+  set clk_mean [mean_clock_arrival clk slow]
+  set gap      [expr {$clk_mean - [mean_clock_arrival clk_axi slow]}]
   set step     0.0
   while {$gap > $step / 2.0} {
     if {[incr chain] > 60} {
@@ -62,7 +64,7 @@ if {$level eq "rsq_top"} {
     }
     insert_buffer -net clk_axi -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clk_axi_delay -location [list $chain_x $chain_y]
     estimate_parasitics -placement
-    set next [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_axi slow]}]
+    set next [expr {$clk_mean - [mean_clock_arrival clk_axi slow]}]
     set step [expr {$gap - $next}]
     set gap  $next
   }

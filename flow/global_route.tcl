@@ -59,6 +59,7 @@ set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
 # rounds left overflow at the top, the router took that rule off one clock
 # net at a time and started ten more rounds for each, three sets in 70
 # minutes (run 185), so the top's clock nets are routed without it.
+set rounds           50
 set allow_congestion {}
 if {$level eq "rsq_top"} {
   set ndr_nets 0
@@ -69,12 +70,18 @@ if {$level eq "rsq_top"} {
     }
   }
   puts "Non-default rules taken off $ndr_nets nets"
+  set rounds           10
   set allow_congestion -allow_congestion
-  global_route \
-    -congestion_iterations 10 \
-    -allow_congestion \
-    -congestion_report_file $pnr_dir/congestion.rpt \
-    -verbose
+}
+
+global_route \
+  -congestion_iterations $rounds \
+  {*}$allow_congestion \
+  -congestion_report_file $pnr_dir/congestion.rpt \
+  -verbose
+
+# The overflow left is the sum over the report's congested gcells.
+if {$level eq "rsq_top"} {
   set overflow 0
   set file [open $pnr_dir/congestion.rpt]
   foreach {match count} [regexp -all -inline -line {overflow:(\d+)} [read $file]] {
@@ -85,11 +92,6 @@ if {$level eq "rsq_top"} {
   if {$overflow > 1000} {
     utl::error FLW 52 "The top's global route left an overflow of $overflow."
   }
-} else {
-  global_route \
-    -congestion_iterations 50 \
-    -congestion_report_file $pnr_dir/congestion.rpt \
-    -verbose
 }
 
 estimate_parasitics -global_routing
