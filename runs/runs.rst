@@ -246,12 +246,15 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 180  rsq_top   global route         \-        \-          \-     51        \-   \-      \-          top_spine.rst
 181  rsq_top   placement            -67.8     -135.4      +9.9   \-        \-   34,865  104,196     top_spine.rst
 182  rsq_top   clock tree           -38.4     -117.6      +8.2   \-        \-   \-      105,504     top_spine.rst
+182  rsq_top   global route, stop   \-        \-          \-     \-        \-   \-      \-          top_spine.rst
 183  rsq_top   placement            +7.7      0           +9.6   \-        \-   34,588  104,133     top_spine.rst
 184  rsq_top   placement, stopped   \-        \-          \-     \-        \-   \-      \-          top_spine.rst
 185  rsq_top   placement            +8.1      0           +9.6   \-        \-   34,582  104,132     top_spine.rst
 185  rsq_top   clock tree           -7.7      -39.5       -61.3  \-        \-   \-      105,408     top_spine.rst
+185  rsq_top   global route, stop   \-        \-          \-     \-        \-   \-      \-          top_spine.rst
 186  rsq_top   placement            +8.1      0           +9.6   \-        \-   34,582  104,132     top_spine.rst
 187  rsq_top   clock tree           -15.1     -41.3       +12.1  \-        \-   \-      105,412     top_spine.rst
+187  rsq_top   global route, stop   \-        \-          \-     \-        \-   \-      \-          top_spine.rst
 188  rsq_top   global route         -450.5    -73,500     -121   655       \-   \-      \-          top_spine.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
@@ -418,7 +421,9 @@ clock tree on it: run 182 on run 181's placement, runs 183 to 186 placing
 the current netlist with trees set aside by their slack before the lift
 (183, and 184, stopped) or put back by their slack after it (185 and 186),
 and run 187 on run 185's placement with the ``clk_axi`` chain made of
-buffers. Run 188 routes run 187 globally, with timing before repair; it was
-stopped in its repair. Run 182's global route of fifty rounds was stopped after seven,
+buffers. Runs 182, 185 and 187 stopped in their global routes, whose
+rounds ran long (fifty rounds, and the clock nets' spacing rule taken off
+one net at a time). Run 188 routes run 187 globally, with timing before
+repair; it was stopped in its repair. Run 182's global route of fifty rounds was stopped after seven,
 and run 183's clock tree once run 185 placed the same. Their record is
 top_spine.rst, section 12.
