@@ -61,8 +61,9 @@ bench, coverage and mutants pass on commit `0853d6b` with the read return's
 select copies. The top's runs 183 to 188 were made with the flow of commit
 `0ce2170` (runs 183, 184 and 186 with the place stage's variants that they
 name, run 185 with the clk_axi chain of delay cells, run 188 with the clock
-nets' rules taken off, which commit `721b26f` adds). The CI command passed
-on a clean checkout of commit `721b26f`. The layout figures are the runs of
+nets' rules taken off, which commit `721b26f` adds; commit `45f5aa9` then
+rewrites the clock tree and global route scripts with the same commands).
+The CI command passed on a clean checkout of commit `9c0cae5`. The layout figures are the runs of
 `runs/runs.rst`, with their records:
 `runs/partitions_rebuilt.rst` (runs 160 to 162, 165 and 168),
 `runs/partitions_fourth_pass.rst` (runs 138 to 143, 147 and 148),
@@ -116,7 +117,12 @@ Open:
   then detailed route, GDS and sign-off. The global route stage does not
   lift the buffers that its own `repair_design` adds, as the place stage
   does. The top's clock nets are routed without the tree's double-spacing
-  rule.
+  rule. The stage's overflow check sums the congestion report's gcells
+  (471 in run 188), which reads lower than the router's own total (655).
+- The top's 320 ps pin limit and the list of barred delay cells are set in
+  the place, clock tree and global route scripts each, with the list also
+  in `flow/common.tcl`; they belong once in `flow/common.tcl`, whose change
+  would restart every stage of the signed-off partitions.
 - The banks' spine pins spread over 100 um took 61% off the top's overflow
   (run 156) and met the merge path of DR-11 at the top (runs 164 and 166),
   but are not in the flow: the bank with them reached global route at
