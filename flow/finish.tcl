@@ -84,7 +84,20 @@ proc swap_thresholds {setup_margin hold_margin} {
 }
 
 read_extraction $source
-swap_thresholds 10 5
+
+# The swaps mend a shortfall of a few picoseconds. A level that misses
+# setup by more than 50 ps, as the top's first route does before any repair
+# on routed wires, needs repair rather than flavours: there every cell of
+# 500 paths a pass would move towards SLVT and its 32% cap without closing
+# the paths, so such a level is finished unswapped.
+set_case_analysis 0 [get_ports scan_en]
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+unset_case_analysis [get_ports scan_en]
+if {$worst_setup >= -50} {
+  swap_thresholds 10 5
+} else {
+  puts [format "Threshold swaps     none, worst setup slack %.1f ps" $worst_setup]
+}
 
 # ----------------------------------------------------------------------------
 # Fill

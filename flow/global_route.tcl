@@ -109,86 +109,99 @@ utl::teeFileEnd
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Slew read up to 0.406 ns at sign-off, against the 0.32 ns limit, on pins
-# that met it here (run 100), so repair keeps a fifth in hand. The fanout
-# limit is the place stage's.
-if {$level ne "rsq_bank"} {
-  set_max_fanout 32 [current_design]
-}
-repair_design_no_delay_cells -slew_margin 20 -cap_margin 20
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$allow_congestion -congestion_report_file $pnr_dir/congestion_repair_design.rpt
-
-estimate_parasitics -global_routing
-
-# Hold repair fixes a few picoseconds with whole delay cells: at the bank's
-# write-data inputs an HB4xp67 of 84 ps at FF mended a 3 ps shortfall, drove
-# the wire to the memory's register, and cost 213 ps of setup at SS. Those
-# 9 endpoints were the bank's worst at sign-off (-44.2 ps, run 100). Each
-# hold cell on a path within the setup margin is stepped down through
-# smaller delay cells to a buffer, as far as hold keeps its margin.
-proc trim_hold_cells {setup_margin hold_margin} {
-  set ladder {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
-              HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
-  # Setup in the functional mode, read once for all hold cells
-  set candidates {}
-  set_case_analysis 0 [get_ports scan_en]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set step [lsearch -exact [lrange $ladder 0 end-1] [[$inst getMaster] getName]]
-    if {$step >= 0 && [get_property [get_pins [$inst getName]/Y] slack_max] < $setup_margin} {
-      lappend candidates [$inst getName] $step
-    }
+# The top is not repaired on the routed wires yet. On run 188's route its
+# repair_design ran over two hours without finishing one pass, since every
+# buffer it placed was rerouted at once through the hub's congestion. Read
+# back as fixed parasitics with placement estimates for changed nets, the
+# same repairs took setup from -445.7 ps to -84.9 ps in five minutes, but
+# the one reroute of the changed nets at the end brought it to -474.7 ps,
+# and hold to -536.2 ps where the hub registers' moved clock nets took
+# detours of their own (1,313 ps of latency at SS). The top goes to detailed
+# route as routed here until the hub's congestion is lowered.
+if {$level eq "rsq_top"} {
+  puts "Repair on the routed wires is not run at the top."
+} else {
+  # Slew read up to 0.406 ns at sign-off, against the 0.32 ns limit, on pins
+  # that met it here (run 100), so repair keeps a fifth in hand. The fanout
+  # limit is the place stage's.
+  if {$level ne "rsq_bank"} {
+    set_max_fanout 32 [current_design]
   }
-  unset_case_analysis [get_ports scan_en]
-  set trimmed 0
-  foreach {name step} $candidates {
-    set pin  [get_pins $name/Y]
-    set kept [lindex $ladder $step]
-    foreach smaller [lrange $ladder [expr {$step + 1}] end] {
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$smaller] 0]
-      if {[get_property $pin slack_min] < $hold_margin} {
-        break
-      }
-      set kept $smaller
-    }
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$kept] 0]
-    if {$kept ne [lindex $ladder $step]} {
-      incr trimmed
-    }
-  }
-  puts [format "Hold cells within the setup margin: %d, stepped down: %d" [expr {[llength $candidates] / 2}] $trimmed]
-}
-
-# The bank's setup read 19 ps worse at sign-off than here (run 65 against
-# run 100), so setup is repaired to a margin of 20 ps. Legalizing and
-# rerouting the first round's buffers cost the bank 24 ps of setup and 17 ps
-# of hold (run 105), so a second round follows on the new routes. A hold
-# cell that drives the wire from an input port lost up to 40 ps of setup in
-# detailed route (run 107), so hold cells are stepped down on every path
-# with less than 50 ps of setup.
-#
-# Setup repair removes buffers where that gains time (RSZ-0059), and in the
-# bank it removed 5 from long write-data wires. Each joined wire then drove
-# a write-data register at up to 0.349 ns of slew, over the 0.32 ns limit,
-# at global route as at sign-off (run 109). Slew and capacitance are
-# therefore repaired again after setup. After hold repair that step resized
-# a delay cell into a buffer and left the memory's input 27 ps short of hold
-# (run 139), so it comes ahead of the hold cells.
-foreach round {1 2} {
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 20
-  unset_case_analysis [get_ports scan_en]
   repair_design_no_delay_cells -slew_margin 20 -cap_margin 20
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 50
-  trim_hold_cells 50 15
 
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental {*}$allow_congestion -congestion_report_file $pnr_dir/congestion_repair_timing_$round.rpt
+  global_route -end_incremental {*}$allow_congestion -congestion_report_file $pnr_dir/congestion_repair_design.rpt
 
   estimate_parasitics -global_routing
+
+  # Hold repair fixes a few picoseconds with whole delay cells: at the bank's
+  # write-data inputs an HB4xp67 of 84 ps at FF mended a 3 ps shortfall, drove
+  # the wire to the memory's register, and cost 213 ps of setup at SS. Those
+  # 9 endpoints were the bank's worst at sign-off (-44.2 ps, run 100). Each
+  # hold cell on a path within the setup margin is stepped down through
+  # smaller delay cells to a buffer, as far as hold keeps its margin.
+  proc trim_hold_cells {setup_margin hold_margin} {
+    set ladder {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+                HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+    # Setup in the functional mode, read once for all hold cells
+    set candidates {}
+    set_case_analysis 0 [get_ports scan_en]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set step [lsearch -exact [lrange $ladder 0 end-1] [[$inst getMaster] getName]]
+      if {$step >= 0 && [get_property [get_pins [$inst getName]/Y] slack_max] < $setup_margin} {
+        lappend candidates [$inst getName] $step
+      }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set trimmed 0
+    foreach {name step} $candidates {
+      set pin  [get_pins $name/Y]
+      set kept [lindex $ladder $step]
+      foreach smaller [lrange $ladder [expr {$step + 1}] end] {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$smaller] 0]
+        if {[get_property $pin slack_min] < $hold_margin} {
+          break
+        }
+        set kept $smaller
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$kept] 0]
+      if {$kept ne [lindex $ladder $step]} {
+        incr trimmed
+      }
+    }
+    puts [format "Hold cells within the setup margin: %d, stepped down: %d" [expr {[llength $candidates] / 2}] $trimmed]
+  }
+
+  # The bank's setup read 19 ps worse at sign-off than here (run 65 against
+  # run 100), so setup is repaired to a margin of 20 ps. Legalizing and
+  # rerouting the first round's buffers cost the bank 24 ps of setup and 17 ps
+  # of hold (run 105), so a second round follows on the new routes. A hold
+  # cell that drives the wire from an input port lost up to 40 ps of setup in
+  # detailed route (run 107), so hold cells are stepped down on every path
+  # with less than 50 ps of setup.
+  #
+  # Setup repair removes buffers where that gains time (RSZ-0059), and in the
+  # bank it removed 5 from long write-data wires. Each joined wire then drove
+  # a write-data register at up to 0.349 ns of slew, over the 0.32 ns limit,
+  # at global route as at sign-off (run 109). Slew and capacitance are
+  # therefore repaired again after setup. After hold repair that step resized
+  # a delay cell into a buffer and left the memory's input 27 ps short of hold
+  # (run 139), so it comes ahead of the hold cells.
+  foreach round {1 2} {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 20
+    unset_case_analysis [get_ports scan_en]
+    repair_design_no_delay_cells -slew_margin 20 -cap_margin 20
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 50
+    trim_hold_cells 50 15
+
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$allow_congestion -congestion_report_file $pnr_dir/congestion_repair_timing_$round.rpt
+
+    estimate_parasitics -global_routing
+  }
 }
 
 check_placement -verbose
