@@ -68,13 +68,30 @@ if {$level eq "rsq_top"} {
 
 set sdc_files $::env(SDC_FILES)
 
+# The HB delay cells, free for hold repair at every level. The top bars them
+# from repair_design, which took an HB3xp67 of 190 ps as a buffer in the read
+# return's select tree (run 169).
+set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
+# The partitions' views give their inputs no slew limit, and a wr_data bit
+# reached u_bank0 over 330 um of unbuffered wire, with a slew of 2.4 ns
+# (run 144). At the top every net takes the cells' limit of 320 ps, in the
+# place, clock tree and global route stages alike.
+set top_max_transition 320
+
+proc set_top_max_transition {} {
+  if {$::level eq "rsq_top"} {
+    set_max_transition $::top_max_transition [current_design]
+  }
+}
+
 proc read_constraints {} {
   source $::platform/setRC.tcl
 
   # The platform bars every *xp* cell, which also bars the HB delay cells.
   # Free them again, since fakeram inputs need about 50 ps of hold.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-  unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+  unset_dont_use $::delay_cells
 
   # A constraint that matches nothing stops the flow.
   foreach sdc $::sdc_files {

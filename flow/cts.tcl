@@ -87,9 +87,7 @@ set_propagated_clock [all_clocks]
 
 # The partitions' inputs keep the cells' slew limit of the place stage, so
 # that setup repair removes no buffer in front of them.
-if {$level eq "rsq_top"} {
-  set_max_transition 320 [current_design]
-}
+set_top_max_transition
 
 estimate_parasitics -placement
 

@@ -11,10 +11,7 @@ set_propagated_clock [all_clocks]
 
 # The partitions' inputs keep the cells' slew limit of the place stage, and
 # the delay cells stay out of repair_design, as there.
-set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
-if {$level eq "rsq_top"} {
-  set_max_transition 320 [current_design]
-}
+set_top_max_transition
 proc repair_design_no_delay_cells {args} {
   global level delay_cells
   if {$level eq "rsq_top"} {

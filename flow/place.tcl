@@ -344,16 +344,10 @@ if {$level ne "rsq_bank"} {
   set_max_fanout 32 [current_design]
 }
 
-# The partitions' views give their inputs no slew limit, and a wr_data bit
-# reached u_bank0 over 330 um of unbuffered wire, with a slew of 2.4 ns
-# (run 144). Their inputs take the cells' limit of 320 ps.
-#
-# The delay cells are free for hold repair, and repair_design took an
-# HB3xp67 of 190 ps as a buffer in the read return's select tree, the worst
-# path of run 169. The top bars them until hold repair.
-set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+# The top takes the cells' slew limit on the partitions' inputs, and bars
+# the delay cells until hold repair (common.tcl).
+set_top_max_transition
 if {$level eq "rsq_top"} {
-  set_max_transition 320 [current_design]
   set_dont_use $delay_cells
   set unrepaired [dict create]
   foreach inst [$block getInsts] {

@@ -6,6 +6,11 @@
 include = "signoff/rsq_top.limits.toml"
 design  = "design.json"
 
+# The top places about 35,000 cells of its own beside five hardened
+# blocks, and its GDS holds them all, so every tool gets four times its
+# usual time.
+patience = 4
+
 [files]
 synth = "build/rsq_top/synth/rsq_top.v"
 odb   = "build/rsq_top/pnr/6_final.odb"
