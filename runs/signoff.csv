@@ -21,15 +21,15 @@ rsq_cal,bench_clamp_cells_in_per_cycle,1
 rsq_cal,bench_clamp_cells_out_per_cycle,0.9984
 rsq_cal,bench_cycles,5591
 rsq_cal,bench_idle_latency_cycles,21
-rsq_cal,cell_area_um2,4913.15
+rsq_cal,cell_area_um2,4914.17
 rsq_cal,core_area_um2,12701.6
 rsq_cal,die_area_um2,13795.2
 rsq_cal,excepted_endpoints,0
 rsq_cal,exceptions,1
-rsq_cal,hold_slack_ns,0.002878
+rsq_cal,hold_slack_ns,0.003337
 rsq_cal,period_ns,1.136
-rsq_cal,power_mw,71.4642
-rsq_cal,setup_slack_ns,0.029529
+rsq_cal,power_mw,71.4658
+rsq_cal,setup_slack_ns,0.02753
 rsq_cal,synth_cells,26052
 rsq_cal,timed_endpoints,24863
-rsq_cal,wire_length_um,200627
+rsq_cal,wire_length_um,200649
