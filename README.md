@@ -18,13 +18,31 @@ is closed at 880 MHz and is to be raised to 915 MHz by timing ECO.
 
 The slice is **not signed off**: its top level is placed, has its clock
 tree and has been routed globally, but has no detailed route, GDS or
-sign-off run. Both partitions are signed off. They were rebuilt in an empty
+sign-off run. Its first detailed route (run 189) stopped in pin access:
+`[ERROR DRT-0073] No access point for u_bank2/ev_crc_drop (rsq_bank)`. The
+cause is the track grids: the M3 grid (9 nm + 36 nm k) and the M5 grid
+(12 nm + 48 nm k) have no mirror axis in common, so a mirrored (MY) bank
+shifted to keep its M3 pins on the top's tracks has every M5 pin 6 nm off
+track, and a minimum-width wire on the track reaches into the partition's
+obstruction. M5 has no legal width between 24 nm and 120 nm, so the pins
+cannot be widened. With M5 tracks at the 9 nm offset of M3 at every level,
+a probe of pin access on a top floorplan built from partition floorplans
+found an access point for all 127,191 pins (no DRT-0073), but reported 47
+DRT-0085 access-pattern errors, whose instances were not examined. This
+grid change is not in the flow: it needs both partitions rebuilt and signed
+off again, and it is the next step. Both partitions are signed off. They were rebuilt in an empty
 build folder with the committed flow, and `rsq_bank` (run 160) repeated run
 148 at every stage. `rsq_bank` and `rsq_cal` (run 161) each passed a whole
 `signoff run` in both modes at every corner, on their extracted parasitics
 (`SIGNOFF PASS`), first with sign-off runs bank-so9 and cal-so7, and again
 with `signoff` 1.6d on the same databases (28 checks each, in
-`build/signoff`, which the top's run reads). Their figures are in
+`build/signoff`, which the top's run reads). On a new machine with an empty
+build folder they were built again with the flow of commit `43811d5` (runs
+190 and 191, `make final-LEVEL abstract-LEVEL THREADS=7`): the bank repeated
+run 160 at every figure, and the calendar finished at +23.2 ps and +0.4 ps
+of hold at FF. Both passed a whole `signoff run --record` again (bank-so11:
+`SIGNOFF PASS rsq_bank: 26 passed`; cal-so9: `SIGNOFF PASS rsq_cal: 26
+passed`, +27.5 ps setup, +3.3 ps hold at FF, 0.79% static IR drop). Their figures are in
 `runs/signoff.csv`, written by `signoff run --record`.
 
 The function passes every sign-off check that the RTL can be given alone:
@@ -63,7 +81,7 @@ select copies. The top's runs 183 to 188 were made with the flow of commit
 name, run 185 with the clk_axi chain of delay cells, run 188 with the clock
 nets' rules taken off, which commit `721b26f` adds; commit `45f5aa9` then
 rewrites the clock tree and global route scripts with the same commands).
-The CI command passed on a clean checkout of commit `9c0cae5`. The layout figures are the runs of
+The CI command passed on a clean checkout of commit `1bb383b`. The layout figures are the runs of
 `runs/runs.rst`, with their records:
 `runs/partitions_rebuilt.rst` (runs 160 to 162, 165 and 168),
 `runs/partitions_fourth_pass.rst` (runs 138 to 143, 147 and 148),
@@ -71,12 +89,12 @@ The CI command passed on a clean checkout of commit `9c0cae5`. The layout figure
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
 `runs/top_spine.rst` (the top, runs 144 to 146 and 150 to 159 in sections
 8 and 9, runs 163, 164, 166, 167 and 169 in section 10, runs 170 to 181 in
-section 11 and runs 182 to 188 in section 12).
+section 11, runs 182 to 188 in section 12, and the repair probe, run 189 and the pin access probe in section 13; the run table has no rows yet for runs 189 to 191).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +6.7 ps and rsq_cal +29.5 ps at sign-off, routed and extracted, every corner and both modes; rsq_top placed +8.1 ps, -15.1 ps after its clock tree, -450.5 ps on the global route's wires before repair | runs 160, 161, 185, 187, 188 |
-| Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.8 ps and rsq_cal +2.9 ps at FF, at sign-off | runs 160, 161 |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +6.7 ps and rsq_cal +27.5 ps at sign-off, routed and extracted, every corner and both modes; rsq_top placed +8.1 ps, -15.1 ps after its clock tree, -450.5 ps on the global route's wires before repair | runs 190, 191, 185, 187, 188 |
+| Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.8 ps and rsq_cal +3.3 ps at FF, at sign-off | runs 190, 191 |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out | bench, workload and backpressure, sign-off runs of runs 160 and 161 |
@@ -119,10 +137,13 @@ Open:
   does. The top's clock nets are routed without the tree's double-spacing
   rule. The stage's overflow check sums the congestion report's gcells
   (471 in run 188), which reads lower than the router's own total (655).
-- The top's 320 ps pin limit and the list of barred delay cells are set in
-  the place, clock tree and global route scripts each, with the list also
-  in `flow/common.tcl`; they belong once in `flow/common.tcl`, whose change
-  would restart every stage of the signed-off partitions.
+- The top's detailed route: pin access stops on the mirrored banks' M5
+  pins (DRT-0073, run 189). The fix found (M5 tracks at 9 nm at every
+  level) is not in the flow; the probe that tried it reported 47 DRT-0085
+  access-pattern errors, not yet examined. The global route stage now goes
+  to detailed route without repair on the routed wires at the top (commit
+  `5cfeaaf`), since that repair ran for over two hours and, batched, its
+  reroute through the hub left -474.7 ps of setup and -536.2 ps of hold.
 - The banks' spine pins spread over 100 um took 61% off the top's overflow
   (run 156) and met the merge path of DR-11 at the top (runs 164 and 166),
   but are not in the flow: the bank with them reached global route at
