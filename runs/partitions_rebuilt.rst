@@ -181,3 +181,23 @@ and the IR drop are estimates. No views were written from runs 162, 165 or
 168. The read-data register of the spread bank could be placed nearer its
 pin, or the output given a stronger driver after the register, and neither
 was tried.
+
+6 Runs 190 and 191: rebuilt on a new machine
+=============================================
+
+The build folder was lost with its machine again, and both partitions were
+built with ``make final-LEVEL abstract-LEVEL THREADS=7`` from the flow of
+commit ``43811d5``, side by side. The bank (run 190) took 41 minutes to its
+views and finished at +10.02 ps and +5.80 ps of hold at FF, with 0 router
+violations and 10,929 um2, as run 160. The calendar (run 191) took 80
+minutes and finished at +23.16 ps and +0.43 ps, with 0 router violations
+and 7,500 um2, against +22.93 ps and +0.99 ps in run 161. Both passed a
+whole ``signoff run`` with ``--record``::
+
+    SIGNOFF PASS rsq_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS rsq_cal: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+The bank's sign-off figures did not change. The calendar's setup slack is
++27.5 ps, its hold slack at FF +3.3 ps, its power 71.47 mW and its static
+IR drop 0.79%.
+

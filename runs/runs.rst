@@ -256,6 +256,9 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 187  rsq_top   clock tree           -15.1     -41.3       +12.1  \-        \-   \-      105,412     top_spine.rst
 187  rsq_top   global route, stop   \-        \-          \-     \-        \-   \-      \-          top_spine.rst
 188  rsq_top   global route         -450.5    -73,500     -121   655       \-   \-      \-          top_spine.rst
+189  rsq_top   pin access, stop     \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+190  rsq_bank  finish, GDS          +6.7      0           +5.8   \-        0    \-      10,929      partitions_rebuilt.rst
+191  rsq_cal   finish, GDS          +27.5     0           +3.3   \-        0    \-      7,500       partitions_rebuilt.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Runs 66 to 68, 73, 74, 77, 79, 85, 119, 120, 125 and 127 are global routes
@@ -427,3 +430,9 @@ one net at a time). Run 188 routes run 187 globally, with timing before
 repair; it was stopped in its repair. Run 182's global route of fifty rounds was stopped after seven,
 and run 183's clock tree once run 185 placed the same. Their record is
 top_spine.rst, section 12.
+
+Run 189 routes run 187's clock tree globally with ten rounds and stopped in
+the detailed router's pin access, on an M5 pin of a mirrored bank
+(DRT-0073); its global route figures were lost with the machine. Its record
+is top_spine.rst, section 13. Runs 190 and 191 rebuild both partitions on a
+new machine, with the figures of their sign-off runs in the table.

@@ -24,15 +24,17 @@ cause is the track grids: the M3 grid (9 nm + 36 nm k) and the M5 grid
 (12 nm + 48 nm k) have no mirror axis in common, so a mirrored (MY) bank
 shifted to keep its M3 pins on the top's tracks has every M5 pin 6 nm off
 track, and a minimum-width wire on the track reaches into the partition's
-obstruction. M5 has no legal width between 24 nm and 120 nm, so the pins
-cannot be widened. With M5 tracks at the 9 nm offset of M3 at every level,
+obstruction. The kit's width table for M5 has no width between 24 nm and
+120 nm, so the pins cannot be widened. With M5 tracks at the 9 nm offset of M3 at every level,
 a probe of pin access on a top floorplan built from partition floorplans
 found an access point for all 127,191 pins (no DRT-0073), but reported 47
 DRT-0085 access-pattern errors, whose instances were not examined. This
 grid change is not in the flow: it needs both partitions rebuilt and signed
-off again, and it is the next step. Both partitions are signed off. They were rebuilt in an empty
-build folder with the committed flow, and `rsq_bank` (run 160) repeated run
-148 at every stage. `rsq_bank` and `rsq_cal` (run 161) each passed a whole
+off again, and it is the next step.
+
+Both partitions are signed off. They were rebuilt in an empty build folder
+with the committed flow, and `rsq_bank` (run 160) repeated run 148 at every
+stage. `rsq_bank` and `rsq_cal` (run 161) each passed a whole
 `signoff run` in both modes at every corner, on their extracted parasitics
 (`SIGNOFF PASS`), first with sign-off runs bank-so9 and cal-so7, and again
 with `signoff` 1.6d on the same databases (28 checks each, in
@@ -42,8 +44,8 @@ build folder they were built again with the flow of commit `43811d5` (runs
 run 160 at every figure, and the calendar finished at +23.2 ps and +0.4 ps
 of hold at FF. Both passed a whole `signoff run --record` again (bank-so11:
 `SIGNOFF PASS rsq_bank: 26 passed`; cal-so9: `SIGNOFF PASS rsq_cal: 26
-passed`, +27.5 ps setup, +3.3 ps hold at FF, 0.79% static IR drop). Their figures are in
-`runs/signoff.csv`, written by `signoff run --record`.
+passed`, +27.5 ps setup, +3.3 ps hold at FF, 0.79% static IR drop). Their
+figures are in `runs/signoff.csv`, written by `signoff run --record`.
 
 The function passes every sign-off check that the RTL can be given alone:
 lock, design, bench (16 of 16 items), coverage and mutants pass in the
@@ -69,8 +71,8 @@ the core tree at both corners, where the HB4 delay cells left hold at
 detour the reset's fanout tree and the merge path of DR-11, and the same
 tree routed without rounds read -133.6 ps. The global route stage's repair
 ran for over two hours on the routed wires without finishing its first pass,
-and run 188 was stopped in it. Repair at global route, detailed route, GDS
-and sign-off of the top are open.
+and run 188 was stopped in it; the stage now leaves the top unrepaired
+(commit `5cfeaaf`). Detailed route, GDS and sign-off of the top are open.
 
 The partitions' figures come from runs 160 and 161 and their sign-off runs,
 made with the flow of commit `67f51c6`. The function figures come from the
@@ -89,7 +91,8 @@ The CI command passed on a clean checkout of commit `1bb383b`. The layout figure
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
 `runs/top_spine.rst` (the top, runs 144 to 146 and 150 to 159 in sections
 8 and 9, runs 163, 164, 166, 167 and 169 in section 10, runs 170 to 181 in
-section 11, runs 182 to 188 in section 12, and the repair probe, run 189 and the pin access probe in section 13; the run table has no rows yet for runs 189 to 191).
+section 11, runs 182 to 188 in section 12, and the repair probe, run 189
+and the pin access probe in section 13).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
