@@ -110,6 +110,18 @@ initialize_floorplan \
 
 source $platform/openRoad/make_tracks.tcl
 
+# M5 tracks at 9 nm in place of the kit's 12 nm. The M3 tracks (9 nm + 36 nm
+# steps) and the kit's M5 tracks (12 nm + 48 nm) share no mirror axis, so a
+# partition placed MY had every M5 pin 6 nm off the top's tracks, and the
+# router found no access point on them (DRT-0073 on u_bank2): the M5 width
+# table has no width between 24 and 120 nm to widen a wire into the pin. At
+# 9 nm the two grids' offsets differ by a multiple of 6 nm, and one mirror
+# axis serves both. Every level takes the same tracks, so the partitions' M5
+# pins are placed on them.
+set m5_layer [[ord::get_db_tech] findLayer M5]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m5_layer]
+make_tracks M5 -x_offset 0.009 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+
 # Partitions own M1 to M6, and the top adds M7. The database keeps the
 # setting for the later stages.
 if {$level eq "rsq_top"} {
@@ -328,8 +340,9 @@ if {$level eq "rsq_top"} {
     }
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
 
-    # A mirrored partition is shifted so that its M3 pins stay on the top's
-    # tracks. Its M5 pins then sit 6 nm off track, which the router absorbs.
+    # A mirrored partition is shifted so that its right edge, less 18 nm,
+    # falls on a 144 nm step: its mirror axis then takes M3 tracks (9 nm +
+    # 36 nm steps) and M5 tracks (9 nm + 48 nm steps) onto the top's own.
     if {$orient eq "R0"} {
       set origin [snap_up $x 0.144]
     } else {
