@@ -71,9 +71,22 @@ if {$level eq "rsq_top"} {
   set allow_congestion -allow_congestion
 }
 
+# The router assigns layers by resistance as well as by congestion. The
+# bank's read-data outputs run about 100 um from their registers to the
+# north edge, and on the congestion-only assignment rd_data[482] took 122 ps
+# in one wire: the bank read -51.7 ps before repair and -33.7 ps after it
+# (run 193). Resistance-aware, the same clock tree read -20.6 ps before
+# repair and +1.7 ps after it, with no overflow either way. The calendar
+# closed without it (run 194) and has not been routed with it.
+set resistance_aware {}
+if {$level ne "rsq_cal"} {
+  set resistance_aware -resistance_aware
+}
+
 global_route \
   -congestion_iterations $rounds \
   {*}$allow_congestion \
+  {*}$resistance_aware \
   -congestion_report_file $pnr_dir/congestion.rpt \
   -verbose
 

@@ -222,6 +222,49 @@ def check_partition_row(report, block, dbu):
     spine = (block.getCoreArea().yMax() - max(inst.getBBox().yMax() for inst in placed)) / dbu
     report.result("spine height", spine >= SPINE_MIN_UM, f"{spine:.2f} um, at least {SPINE_MIN_UM}")
 
+    for inst in placed:
+        check_partition_pins(report, block, inst)
+
+
+def track_set(block, layer, vertical):
+    grid = block.findTrackGrid(layer)
+    if grid is None:
+        return set()
+    return set(grid.getGridX() if vertical else grid.getGridY())
+
+
+# Every signal pin of a placed partition has its centre line on the top's
+# track of its layer, in the layer's routing direction. The detailed router
+# found no access point on M5 pins 6 nm off track, which a minimum-width
+# wire on the track could not reach past the partition's obstruction.
+def check_partition_pins(report, block, inst):
+    tracks = {}
+    transform = inst.getTransform()
+    total = 0
+    off = []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() != "SIGNAL":
+            continue
+        mterm = iterm.getMTerm()
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is None or layer.getType() != "ROUTING":
+                    continue
+                vertical = layer.getDirection() == "VERTICAL"
+                key = (layer.getName(), vertical)
+                if key not in tracks:
+                    tracks[key] = track_set(block, layer, vertical)
+                shape = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                transform.apply(shape)
+                centre2 = shape.xMin() + shape.xMax() if vertical else shape.yMin() + shape.yMax()
+                total += 1
+                if centre2 % 2 or centre2 // 2 not in tracks[key]:
+                    off.append(f"{mterm.getName()} on {layer.getName()}")
+    report.result("partition pins", total > 0 and not off,
+                  f"{inst.getName()} {inst.getOrient()}: {total - len(off)} of {total} pin shapes on the top's tracks"
+                  + (f", first off track: {off[0]}" if off else ""))
+
 
 def pin_edge(block, bterm):
     die = block.getDieArea()
