@@ -83,6 +83,70 @@ proc swap_thresholds {setup_margin hold_margin} {
   puts "Threshold swaps     $swapped"
 }
 
+# Hold: each cell on a path within the hold margin, the launching register
+# included, is moved one step to a slower flavour (SL to L to R), with the
+# same footprint. A swap that takes functional setup below its margin, or
+# worst hold lower, is undone. The bank's router left one write-data input
+# of a memory at -0.90 ps of hold at FF after the global route stage had
+# repaired it to +15.0 ps (run 195), which only a new cell could mend
+# otherwise, and a new cell needs a reroute.
+proc slower_flavour {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+    return ""
+  }
+  return $stem[dict get {SL L L R} $flavour]
+}
+
+proc worst_setup {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  unset_case_analysis [get_ports scan_en]
+  return $slack
+}
+
+proc swap_thresholds_hold {hold_margin setup_margin} {
+  set swapped 0
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
+      -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+    set cells {}
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+          lappend cells [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+    }
+
+    set changed 0
+    foreach name [lsort -unique $cells] {
+      set cell   [get_cells $name]
+      set master [get_property $cell ref_name]
+      set slower [slower_flavour $master]
+      if {$slower eq ""} {
+        continue
+      }
+      set setup [worst_setup]
+      set hold  [worst_hold]
+      replace_cell $cell [lindex [get_lib_cells */$slower] 0]
+      set setup_after [worst_setup]
+      set hold_after  [worst_hold]
+      if {($setup_after < $setup_margin && $setup_after < $setup) || $hold_after < $hold} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      } else {
+        puts "Swapped $name $master to $slower for hold"
+        incr changed
+      }
+    }
+    incr swapped $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "Hold threshold swaps $swapped"
+}
+
 read_extraction $source
 
 # The swaps mend a shortfall of a few picoseconds. A level that misses
@@ -95,6 +159,7 @@ set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 unset_case_analysis [get_ports scan_en]
 if {$worst_setup >= -50} {
   swap_thresholds 10 5
+  swap_thresholds_hold 5 10
 } else {
   puts [format "Threshold swaps     none, worst setup slack %.1f ps" $worst_setup]
 }
