@@ -10,12 +10,12 @@ CHECKS_STAGE      ?= 6_final
 CHECKS_SIGNOFF    ?= build/signoff
 
 .PHONY: checks checks-bad scan-flush scan-flush-bad flat-timing flat-timing-placed flat-timing-bad \
-        outline outline-bad dequeue-latency dequeue-latency-rtl dequeue-latency-bad \
+        outline outline-bad dequeue-latency dequeue-latency-rtl dequeue-latency-bad partition-pins-bad \
         $(addprefix scan-flush-,$(CHECKS_LEVELS))
 
 checks: scan-flush flat-timing outline dequeue-latency
 
-checks-bad: scan-flush-bad flat-timing-bad outline-bad dequeue-latency-bad
+checks-bad: scan-flush-bad flat-timing-bad outline-bad dequeue-latency-bad partition-pins-bad
 
 # ============================================================================
 # Netlists
@@ -140,3 +140,21 @@ dequeue-latency-bad:
 	fi
 	@grep -Eq '^FAIL +latency .* 1[01] from the commit, at most 9' $(CHECKS_TESTS)/dequeue_latency_bad.log
 	@echo "dequeue_latency fails on the extra stages, as it must"
+
+# ============================================================================
+# Partition pins on the top's tracks
+# ============================================================================
+
+# The floorplan check of the top must fail where a partition's pins leave
+# the top's tracks: u_bank2 moved 6 nm east of the top's floorplan, while
+# the other partitions stay on track.
+partition-pins-bad: $(BUILD)/rsq_top/pnr/2_floorplan.odb
+	@mkdir -p $(CHECKS_TESTS)
+	openroad -exit -no_splash -no_init -python tests/cases/partition_pins_bad.py $< $(CHECKS_TESTS)/partition_pins_bad.odb
+	@if openroad -exit -no_splash -no_init -python scripts/check_floorplan.py rsq_top \
+	    $(CHECKS_TESTS)/partition_pins_bad.odb > $(CHECKS_TESTS)/partition_pins_bad.log 2>&1; then \
+	  echo "check_floorplan passed a partition off the top's tracks"; exit 1; \
+	fi
+	@grep -Eq '^FAIL +partition pins +u_bank2 MY: 0 of [0-9]+ pin shapes' $(CHECKS_TESTS)/partition_pins_bad.log
+	@test $$(grep -Ec '^PASS +partition pins ' $(CHECKS_TESTS)/partition_pins_bad.log) -eq 4
+	@echo "check_floorplan fails on u_bank2 off the top's tracks, as it must"

@@ -21,5 +21,5 @@ signoff-rsq_cal: final-rsq_cal
 
 # The top reads each partition's own run, so both come first. The top's
 # global route stops while it overflows, and this target with it.
-signoff-rsq_top: signoff-rsq_bank signoff-rsq_cal $(BUILD)/rsq_top/pnr/6_final.odb $(BUILD)/rsq_top/pnr/6_final.gds
+signoff-rsq_top: signoff-rsq_bank signoff-rsq_cal check-floorplan-rsq_top $(BUILD)/rsq_top/pnr/6_final.odb $(BUILD)/rsq_top/pnr/6_final.gds
 	signoff run signoff/rsq_top.toml --out $(SIGNOFF_OUT)/rsq_top

@@ -255,9 +255,10 @@ def check_partition_pins(report, block, inst):
                 key = (layer.getName(), vertical)
                 if key not in tracks:
                     tracks[key] = track_set(block, layer, vertical)
-                shape = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                transform.apply(shape)
-                centre2 = shape.xMin() + shape.xMax() if vertical else shape.yMin() + shape.yMax()
+                corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+                for corner in corners:
+                    transform.apply(corner)
+                centre2 = sum(c.x() for c in corners) if vertical else sum(c.y() for c in corners)
                 total += 1
                 if centre2 % 2 or centre2 // 2 not in tracks[key]:
                     off.append(f"{mterm.getName()} on {layer.getName()}")
