@@ -3,33 +3,33 @@ rsq_bank,bench_cells_in_per_cycle,1
 rsq_bank,bench_cells_out_per_cycle,0.9962
 rsq_bank,bench_cycles,5591
 rsq_bank,bench_idle_latency_cycles,21
-rsq_bank,cell_area_um2,4290.76
+rsq_bank,cell_area_um2,4266.2
 rsq_bank,core_area_um2,19435
 rsq_bank,die_area_um2,20692.9
 rsq_bank,excepted_endpoints,0
 rsq_bank,exceptions,1
-rsq_bank,hold_slack_ns,0.005802
+rsq_bank,hold_slack_ns,0.005098
 rsq_bank,period_ns,1.136
-rsq_bank,power_mw,68.5007
-rsq_bank,setup_slack_ns,0.006674
+rsq_bank,power_mw,68.5138
+rsq_bank,setup_slack_ns,0.008083
 rsq_bank,synth_cells,15966
 rsq_bank,timed_endpoints,25625
-rsq_bank,wire_length_um,305430
+rsq_bank,wire_length_um,310482
 rsq_cal,bench_cells_in_per_cycle,1
 rsq_cal,bench_cells_out_per_cycle,0.9962
 rsq_cal,bench_clamp_cells_in_per_cycle,1
 rsq_cal,bench_clamp_cells_out_per_cycle,0.9984
 rsq_cal,bench_cycles,5591
 rsq_cal,bench_idle_latency_cycles,21
-rsq_cal,cell_area_um2,4914.17
+rsq_cal,cell_area_um2,4922.47
 rsq_cal,core_area_um2,12701.6
 rsq_cal,die_area_um2,13795.2
 rsq_cal,excepted_endpoints,0
 rsq_cal,exceptions,1
-rsq_cal,hold_slack_ns,0.003337
+rsq_cal,hold_slack_ns,0.008015
 rsq_cal,period_ns,1.136
-rsq_cal,power_mw,71.4658
-rsq_cal,setup_slack_ns,0.02753
+rsq_cal,power_mw,71.3507
+rsq_cal,setup_slack_ns,0.023671
 rsq_cal,synth_cells,26052
 rsq_cal,timed_endpoints,24863
-rsq_cal,wire_length_um,200649
+rsq_cal,wire_length_um,199541
