@@ -201,3 +201,76 @@ The bank's sign-off figures did not change. The calendar's setup slack is
 +27.5 ps, its hold slack at FF +3.3 ps, its power 71.47 mW and its static
 IR drop 0.79%.
 
+
+7 Runs 193 to 197: the M5 tracks at 9 nm
+========================================
+
+The floorplan stage now lays the M5 tracks at a 9 nm offset at every level
+(commit ``36d9bac``), so that a mirrored bank's M3 and M5 pins both fall on
+the top's tracks (top_spine.rst, section 13). The partitions' M5 pins are
+placed on the new tracks, so both were built again from synthesis on a new
+machine, with an empty build folder, side by side at seven threads each
+(``make final-LEVEL abstract-LEVEL THREADS=7``).
+
+=================================  =========  =========  =========  =========
+Figure (ps)                        Run 193    Run 195    Run 196    Run 194
+=================================  =========  =========  =========  =========
+Level                              rsq_bank   rsq_bank   rsq_bank   rsq_cal
+Placement, worst setup             -15.8      as 193     as 193     -6.0
+Clock tree, worst setup            -0.8       as 193     as 193     -2.1
+Global route, before repair        -51.7      -20.6      as 195     -57.5
+Global route, after repair         -33.7      +1.7       as 195     +20.3
+Router violations                  0          0          0          0
+Finish, worst setup                -24.8      +12.0      +12.0      +23.9
+Finish, worst hold                 +3.2       -0.9       +5.1       +4.3
+=================================  =========  =========  =========  =========
+
+The new tracks changed the bank's placement (-15.8 ps against -17.0 ps in
+run 160) and all that followed. In run 193 the global route left the
+read-data output ``rd_data[482]`` at -33.7 ps after repair and the finish
+at -24.8 ps after sixteen threshold swaps. Its register sits about 100 um
+south of its port on the north edge, and on the congestion-only layer
+assignment the wire between its two buffers took 122 ps at SS. A probe of
+the global route stage on run 193's clock tree with ``global_route
+-resistance_aware`` read -20.6 ps before repair and +1.7 ps after it, with
+no overflow either way, and the stage now routes the bank and the top so
+(commit ``bb2da32``). Run 195 is the bank from that stage on: +12.0 ps at
+the finish, but the detailed route left a memory's write-data input
+(``u_store.g_macro[3].u_sram.wd_in[0]`` to the macro) at -0.90 ps of hold
+at FF, which the global route stage had repaired to +15.0 ps.
+
+The finish stage now also swaps cells on paths within 5 ps of hold one step
+to a slower flavour of the same footprint, and undoes a swap that takes
+setup below 10 ps or worst hold lower (commit ``4960eca``). Run 196 is run
+195 finished so: three write-data registers of that memory went from LVT
+to RVT, and hold closed at +5.1 ps. Run 194 is the calendar on the flow of
+commit ``36d9bac`` (its global route without the resistance-aware
+assignment, which the stage does not give the calendar), and run 197 is run
+194 finished with the hold swaps (one buffer, +6.3 ps of hold at FF). The
+calendar's global route stage was not run again under commit ``bb2da32``,
+whose change leaves the calendar's commands as they were; its make runs
+take ``-o build/rsq_cal/pnr/global_route.stamp``, since the stamp hashes
+the script's text.
+
+Run 194 passed a whole sign-off run before its hold swaps (cal-so10, +23.7
+ps, +6.1 ps). Runs 196 and 197 passed a whole ``signoff run --record``
+(bank-so12 and cal-so11), whose figures are in ``signoff.csv``::
+
+    SIGNOFF PASS rsq_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS rsq_cal: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+=================================  ==========  ==========
+Sign-off figure                    bank-so12   cal-so11
+=================================  ==========  ==========
+Setup slack (ps)                   +8.1        +23.7
+Hold slack (ps)                    +5.1        +8.0
+Power (mW, estimate)               68.51       71.35
+Static IR drop (%, estimate)       0.57        0.64
+Wire length (um)                   310,482     199,541
+=================================  ==========  ==========
+
+Power and IR drop rest on the memories' typical-only views and are
+estimates. The power grid stage of the bank reports 165 ``PDN-0110``
+warnings (no via between M4 and M5 along one strap at x 18.792 um, beside
+a memory); whether the earlier runs gave them was not kept, and sign-off's
+grid and IR checks passed on the result.
