@@ -16,36 +16,33 @@ is closed at 880 MHz and is to be raised to 915 MHz by timing ECO.
 
 ## Status
 
-The slice is **not signed off**: its top level is placed, has its clock
-tree and has been routed globally, but has no detailed route, GDS or
-sign-off run. Its first detailed route (run 189) stopped in pin access:
-`[ERROR DRT-0073] No access point for u_bank2/ev_crc_drop (rsq_bank)`. The
-cause is the track grids: the M3 grid (9 nm + 36 nm k) and the M5 grid
-(12 nm + 48 nm k) have no mirror axis in common, so a mirrored (MY) bank
-shifted to keep its M3 pins on the top's tracks has every M5 pin 6 nm off
-track, and a minimum-width wire on the track reaches into the partition's
-obstruction. The kit's width table for M5 has no width between 24 nm and
-120 nm, so the pins cannot be widened. With M5 tracks at the 9 nm offset of M3 at every level,
-a probe of pin access on a top floorplan built from partition floorplans
-found an access point for all 127,191 pins (no DRT-0073), but reported 47
-DRT-0085 access-pattern errors, whose instances were not examined. This
-grid change is not in the flow: it needs both partitions rebuilt and signed
-off again, and it is the next step.
+The slice is **not signed off**: its top level has no detailed route, GDS
+or sign-off run yet. Its first detailed route (run 189) stopped in pin
+access (`[ERROR DRT-0073] No access point for u_bank2/ev_crc_drop
+(rsq_bank)`): the M3 grid (9 nm + 36 nm k) and the kit's M5 grid (12 nm +
+48 nm k) have no mirror axis in common, so a mirrored (MY) bank had every
+M5 pin 6 nm off the top's tracks, and the kit's M5 width table has no width
+between 24 nm and 120 nm to widen a wire into the pin. The floorplan stage
+now lays the M5 tracks at 9 nm at every level (commit `36d9bac`), and the
+floorplan check of the top finds every pin shape of every partition on the
+top's tracks (1,850 of 1,850 on each bank, 229 of 229 on the calendar).
 
-Both partitions are signed off. They were rebuilt in an empty build folder
-with the committed flow, and `rsq_bank` (run 160) repeated run 148 at every
-stage. `rsq_bank` and `rsq_cal` (run 161) each passed a whole
-`signoff run` in both modes at every corner, on their extracted parasitics
-(`SIGNOFF PASS`), first with sign-off runs bank-so9 and cal-so7, and again
-with `signoff` 1.6d on the same databases (28 checks each, in
-`build/signoff`, which the top's run reads). On a new machine with an empty
-build folder they were built again with the flow of commit `43811d5` (runs
-190 and 191, `make final-LEVEL abstract-LEVEL THREADS=7`): the bank repeated
-run 160 at every figure, and the calendar finished at +23.2 ps and +0.4 ps
-of hold at FF. Both passed a whole `signoff run --record` again (bank-so11:
-`SIGNOFF PASS rsq_bank: 26 passed`; cal-so9: `SIGNOFF PASS rsq_cal: 26
-passed`, +27.5 ps setup, +3.3 ps hold at FF, 0.79% static IR drop). Their
-figures are in `runs/signoff.csv`, written by `signoff run --record`.
+Both partitions are signed off with those tracks. They were rebuilt from
+synthesis in an empty build folder on a new machine (runs 193 to 197,
+`make final-LEVEL abstract-LEVEL THREADS=7`). The new tracks changed the
+bank's placement, and its read-data output `rd_data[482]` missed setup by
+24.8 ps after routing (run 193), on a 100 um wire that the congestion-only
+layer assignment had put on a slow layer. The global route stage now
+assigns layers by resistance as well for the bank and the top (commit
+`bb2da32`), and the finish stage swaps cells one step slower on paths
+within 5 ps of hold (commit `4960eca`). On the flow of commit `4960eca`
+both passed a whole `signoff run --record` in both modes at every corner,
+on their extracted parasitics: bank-so12 (run 196, `SIGNOFF PASS rsq_bank:
+26 passed`, +8.1 ps setup, +5.1 ps hold) and cal-so11 (run 197, `SIGNOFF
+PASS rsq_cal: 26 passed`, +23.7 ps, +8.0 ps). Their figures are in
+`runs/signoff.csv`, written by `signoff run --record`. The calendar's
+global route ran under commit `36d9bac`, whose commands for the calendar
+commit `bb2da32` leaves as they were.
 
 The function passes every sign-off check that the RTL can be given alone:
 lock, design, bench (16 of 16 items), coverage and mutants pass in the
@@ -74,8 +71,8 @@ ran for over two hours on the routed wires without finishing its first pass,
 and run 188 was stopped in it; the stage now leaves the top unrepaired
 (commit `5cfeaaf`). Detailed route, GDS and sign-off of the top are open.
 
-The partitions' figures come from runs 160 and 161 and their sign-off runs,
-made with the flow of commit `67f51c6`. The function figures come from the
+The partitions' figures come from runs 196 and 197 and their sign-off runs,
+made with the flow of commit `4960eca`. The function figures come from the
 run of commit `760fd5d`'s tree and the bench of commit `cc65e74`, and the
 bench, coverage and mutants pass on commit `0853d6b` with the read return's
 select copies. The top's runs 183 to 188 were made with the flow of commit
@@ -85,7 +82,7 @@ nets' rules taken off, which commit `721b26f` adds; commit `45f5aa9` then
 rewrites the clock tree and global route scripts with the same commands).
 The CI command passed on a clean checkout of commit `1bb383b`. The layout figures are the runs of
 `runs/runs.rst`, with their records:
-`runs/partitions_rebuilt.rst` (runs 160 to 162, 165 and 168),
+`runs/partitions_rebuilt.rst` (runs 160 to 162, 165, 168 and 190 to 197),
 `runs/partitions_fourth_pass.rst` (runs 138 to 143, 147 and 148),
 `runs/partitions_third_pass.rst` (runs 105 to 109 and 135 to 137),
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
@@ -96,8 +93,8 @@ and the pin access probe in section 13).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +6.7 ps and rsq_cal +27.5 ps at sign-off, routed and extracted, every corner and both modes; rsq_top placed +8.1 ps, -15.1 ps after its clock tree, -450.5 ps on the global route's wires before repair | runs 190, 191, 185, 187, 188 |
-| Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.8 ps and rsq_cal +3.3 ps at FF, at sign-off | runs 190, 191 |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +23.7 ps at sign-off, routed and extracted, every corner and both modes; rsq_top placed +8.1 ps, -15.1 ps after its clock tree, -450.5 ps on the global route's wires before repair | runs 196, 197, 185, 187, 188 |
+| Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +8.0 ps at FF, at sign-off | runs 196, 197 |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out | bench, workload and backpressure, sign-off runs of runs 160 and 161 |
@@ -109,8 +106,8 @@ and the pin access probe in section 13).
 | Utilization | 50% bank, 52% calendar at floorplan | 52.2% and 52.3% after placement, with taps and macros | runs 141, 106 |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | tree of commit `760fd5d` |
 | Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 18 of 20 in control (survivors 3, 7, 8, 91 and 94); bank draw 30 of 30, 18 of 20; calendar draw 26 of 30, 15 of 20 (Verification plan, section 5) | tree of commit `0853d6b`, runs 160 and 161 |
-| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.55%, at 68.5 mW; rsq_cal 0.79%, at 71.5 mW (typical-only memory views: estimates) | runs 160, 161, sign-off |
-| DRC and LVS | no class of error beyond a stock block's | rsq_bank and rsq_cal pass both | runs 160, 161 |
+| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.57%, at 68.5 mW; rsq_cal 0.64%, at 71.4 mW (typical-only memory views: estimates) | runs 196, 197, sign-off |
+| DRC and LVS | no class of error beyond a stock block's | rsq_bank and rsq_cal pass both | runs 196, 197 |
 | Spine height | set by the top's worst cut (DR-10) | 120 um; with the repair buffer trees lifted in the place stage, 655 of overflow after ten rounds on the clock tree's database, left to the detailed router (33,084 without the lift); 140 um gave no less overflow on the clock-tree views | runs 188, 173, 164, 166 |
 
 ## Closed and open
@@ -140,13 +137,14 @@ Open:
   does. The top's clock nets are routed without the tree's double-spacing
   rule. The stage's overflow check sums the congestion report's gcells
   (471 in run 188), which reads lower than the router's own total (655).
-- The top's detailed route: pin access stops on the mirrored banks' M5
-  pins (DRT-0073, run 189). The fix found (M5 tracks at 9 nm at every
-  level) is not in the flow; the probe that tried it reported 47 DRT-0085
-  access-pattern errors, not yet examined. The global route stage now goes
-  to detailed route without repair on the routed wires at the top (commit
-  `5cfeaaf`), since that repair ran for over two hours and, batched, its
-  reroute through the hub left -474.7 ps of setup and -536.2 ps of hold.
+- The top's detailed route: the M5 tracks at 9 nm that give every pin of
+  the mirrored banks an access point are in the flow (commit `36d9bac`),
+  and the top has not yet been routed in detail with them. A pin access
+  probe before the change reported 47 DRT-0085 access-pattern errors, not
+  examined. The global route stage goes to detailed route without repair
+  on the routed wires at the top (commit `5cfeaaf`), since that repair ran
+  for over two hours and, batched, its reroute through the hub left
+  -474.7 ps of setup and -536.2 ps of hold.
 - The banks' spine pins spread over 100 um took 61% off the top's overflow
   (run 156) and met the merge path of DR-11 at the top (runs 164 and 166),
   but are not in the flow: the bank with them reached global route at
@@ -159,9 +157,10 @@ Open:
   and that of the calendar 846 at 60% of its first iteration (run 135). The
   finish stage mends small setup misses by threshold swaps on the routed
   wires instead.
-- The read-data outputs of the bank are its tightest paths (+6.7 ps at
-  sign-off), because their registers are placed up to 108 um from their
-  ports.
+- The read-data outputs of the bank are its tightest paths (+8.1 ps at
+  sign-off, bank-so12), because their registers are placed up to 108 um
+  from their ports; on the congestion-only layer assignment one missed by
+  24.8 ps (run 193).
 - Mutants 2, 7 and 8 survive the top's draw, 94 and 104 the bank's, and 1,
   19 and 23 (and control 91, 96, 99, 104 and 109) the calendar's, with the
   reasons in the Verification plan, section 5.
