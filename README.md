@@ -80,7 +80,7 @@ select copies. The top's runs 183 to 188 were made with the flow of commit
 name, run 185 with the clk_axi chain of delay cells, run 188 with the clock
 nets' rules taken off, which commit `721b26f` adds; commit `45f5aa9` then
 rewrites the clock tree and global route scripts with the same commands).
-The CI command passed on a clean checkout of commit `1bb383b`. The layout figures are the runs of
+The CI command passed on a clean checkout of commit `407c6ed`. The layout figures are the runs of
 `runs/runs.rst`, with their records:
 `runs/partitions_rebuilt.rst` (runs 160 to 162, 165, 168 and 190 to 197),
 `runs/partitions_fourth_pass.rst` (runs 138 to 143, 147 and 148),
