@@ -340,7 +340,16 @@ if {$level eq "rsq_top"} {
 # The bank met slew at sign-off without the limit (run 109), and with it
 # one read-data register was placed 75 um from its port and missed setup
 # by 8.5 ps at global route (run 136), so the bank goes without.
-if {$level ne "rsq_bank"} {
+# At the top, two of the four worst paths on the routed wires of run 188
+# ran through a buffer at the limit: the core reset's BUFx4 with 32 loads
+# on 110 fF, and the merge grant's BUFx3 with 30 loads on 69 fF, whose
+# slews cost the gates after them 634 ps and 627 ps. The top's limit is
+# half that. On the same partitions' views, the global route read -410.7 ps
+# (TNS -37,165 ps) with it and -457.0 ps (TNS -51,809 ps) without it, with
+# 833 and 926 of overflow (runs 198 and 199), for 884 more placed cells.
+if {$level eq "rsq_top"} {
+  set_max_fanout 16 [current_design]
+} elseif {$level ne "rsq_bank"} {
   set_max_fanout 32 [current_design]
 }
 

@@ -259,6 +259,27 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 189  rsq_top   pin access, stop     \-        \-          \-     \-        \-   \-      \-          top_spine.rst
 190  rsq_bank  finish, GDS          +6.7      0           +5.8   \-        0    \-      10,929      partitions_rebuilt.rst
 191  rsq_cal   finish, GDS          +27.5     0           +3.3   \-        0    \-      7,500       partitions_rebuilt.rst
+193  rsq_bank  placement            -15.8     \-          \-     \-        \-   \-      \-          partitions_rebuilt.rst
+193  rsq_bank  clock tree           -0.8      \-          \-     \-        \-   \-      \-          partitions_rebuilt.rst
+193  rsq_bank  global route         -33.7     -71.2       +15.0  0         \-   \-      10,910      partitions_rebuilt.rst
+193  rsq_bank  finish, GDS          -24.8     -26.4       +3.2   \-        0    \-      10,910      partitions_rebuilt.rst
+194  rsq_cal   global route         +20.3     0           +15.0  \-        \-   \-      \-          partitions_rebuilt.rst
+194  rsq_cal   finish, GDS          +23.7     0           +6.1   \-        0    \-      \-          partitions_rebuilt.rst
+195  rsq_bank  global route         +1.7      0           +15.0  0         \-   \-      10,905      partitions_rebuilt.rst
+195  rsq_bank  finish               +12.0     0           -0.9   \-        0    \-      \-          partitions_rebuilt.rst
+196  rsq_bank  finish, GDS          +8.1      0           +5.1   \-        0    \-      \-          partitions_rebuilt.rst
+197  rsq_cal   finish, GDS          +23.7     0           +8.0   \-        0    \-      \-          partitions_rebuilt.rst
+198  rsq_top   placement            +5.6      0           +10.8  \-        \-   35,398  104,194     top_spine.rst
+198  rsq_top   clock tree           -11.1     -31.0       +12.1  \-        \-   \-      105,467     top_spine.rst
+198  rsq_top   global route         -410.7    -37,165     -103   833       \-   \-      \-          top_spine.rst
+198  rsq_top   detailed, stopped    \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+199  rsq_top   placement            +5.6      0           +10.8  \-        \-   34,514  104,153     top_spine.rst
+199  rsq_top   clock tree           -13.4     -30.9       +12.5  \-        \-   \-      105,436     top_spine.rst
+199  rsq_top   global route         -457.0    -51,809     -87    926       \-   \-      \-          top_spine.rst
+199  rsq_top   detailed, stopped    \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+200  rsq_top   placement            -279.9    -35,714     +10.0  \-        \-   44,898  106,878     top_spine.rst
+200  rsq_top   clock tree           -330.3    -65,119     +12.7  \-        \-   \-      108,159     top_spine.rst
+200  rsq_top   global route, stop   \-        \-          \-     7,340     \-   \-      \-          top_spine.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Runs 66 to 68, 73, 74, 77, 79, 85, 119, 120, 125 and 127 are global routes
@@ -436,3 +457,23 @@ the detailed router's pin access, on an M5 pin of a mirrored bank
 (DRT-0073); its global route figures were lost with the machine. Its record
 is top_spine.rst, section 13. Runs 190 and 191 rebuild both partitions on a
 new machine, with the figures of their sign-off runs in the table.
+
+Runs 193 to 197 rebuild both partitions with the M5 tracks at 9 nm, on
+another new machine: run 193 is the bank from synthesis, run 195 the bank
+from the global route stage on with the resistance-aware layer assignment,
+run 196 that route finished with the hold swaps, run 194 the calendar from
+synthesis and run 197 its route finished with the hold swaps. The finish
+rows of runs 194, 196 and 197 give the figures of their sign-off runs, and
+those of runs 193 and 195 the flow's own. Their record is
+partitions_rebuilt.rst, section 7.
+
+Runs 198 to 200 take the top to global route and beyond on the rebuilt
+partitions' views: run 199 with the committed flow of commit ``4960eca``,
+run 198 with the top's fanout limit at 16, and run 200 with that limit and
+the place and clock tree stages' signal wire estimate at 1.6 times the
+platform's resistance and capacitance per micron. Run 198 was stopped in
+its detailed route to leave run 199 the memory, run 199 was stopped in its
+detailed route when this record was written, and run 200 stopped on its
+overflow. In runs 198 and 200 the partitions' views come from runs 195 and
+196, which differ only in three write-data registers' flavour. Their
+record is top_spine.rst, section 14.
