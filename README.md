@@ -16,8 +16,8 @@ is closed at 880 MHz and is to be raised to 915 MHz by timing ECO.
 
 ## Status
 
-The slice is **not signed off**: its top level has no detailed route, GDS
-or sign-off run yet. Its first detailed route (run 189) stopped in pin
+The slice is **not signed off**: its top level has no finished detailed
+route, GDS or sign-off run yet. Its first detailed route (run 189) stopped in pin
 access (`[ERROR DRT-0073] No access point for u_bank2/ev_crc_drop
 (rsq_bank)`): the M3 grid (9 nm + 36 nm k) and the kit's M5 grid (12 nm +
 48 nm k) have no mirror axis in common, so a mirrored (MY) bank had every
@@ -26,6 +26,17 @@ between 24 nm and 120 nm to widen a wire into the pin. The floorplan stage
 now lays the M5 tracks at 9 nm at every level (commit `36d9bac`), and the
 floorplan check of the top finds every pin shape of every partition on the
 top's tracks (1,850 of 1,850 on each bank, 229 of 229 on the calendar).
+The top's detailed route then completed pin access on all 50,895
+instances with no DRT-0073 and no DRT-0085 (run 199), but its passes left
+50,850, 19,120 and 19,389 markers, mostly end-of-line keep-out, shorts and
+spacing on M2 to M4 in the hub region at the foot of the spine, and the
+run was still in its passes when these figures were written. On that
+run's global route the top read -457.0 ps of setup and -87.0 ps of hold
+before repair, with 926 of overflow; with the top's fanout limit at 16
+(run 198, now in the place stage, commit `f48855c`) -410.7 ps, -102.8 ps
+and 833. A signal wire estimate at 1.6 times the platform's, which the
+routed spine nets' capacitance called for, overflowed the global route
+by 7,340 (run 200) and is not in the flow.
 
 Both partitions are signed off with those tracks. They were rebuilt from
 synthesis in an empty build folder on a new machine (runs 193 to 197,
@@ -69,7 +80,9 @@ detour the reset's fanout tree and the merge path of DR-11, and the same
 tree routed without rounds read -133.6 ps. The global route stage's repair
 ran for over two hours on the routed wires without finishing its first pass,
 and run 188 was stopped in it; the stage now leaves the top unrepaired
-(commit `5cfeaaf`). Detailed route, GDS and sign-off of the top are open.
+(commit `5cfeaaf`). Runs 198 to 200 repeat the top's stages to global
+route on the rebuilt partitions, with the figures above. Detailed route,
+GDS and sign-off of the top are open.
 
 The partitions' figures come from runs 196 and 197 and their sign-off runs,
 made with the flow of commit `4960eca`. The function figures come from the
@@ -80,6 +93,10 @@ select copies. The top's runs 183 to 188 were made with the flow of commit
 name, run 185 with the clk_axi chain of delay cells, run 188 with the clock
 nets' rules taken off, which commit `721b26f` adds; commit `45f5aa9` then
 rewrites the clock tree and global route scripts with the same commands).
+The top's run 199 was made with the flow of commit `4960eca`, run 198 with
+the fanout limit of commit `f48855c` on it, and run 200 with that limit and
+the scaled wire estimate of a probe that is not in the flow; run 199's
+detailed route was in its fourth pass when these figures were taken.
 The CI command passed on a clean checkout of commit `407c6ed`. The layout figures are the runs of
 `runs/runs.rst`, with their records:
 `runs/partitions_rebuilt.rst` (runs 160 to 162, 165, 168 and 190 to 197),
@@ -88,19 +105,20 @@ The CI command passed on a clean checkout of commit `407c6ed`. The layout figure
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
 `runs/top_spine.rst` (the top, runs 144 to 146 and 150 to 159 in sections
 8 and 9, runs 163, 164, 166, 167 and 169 in section 10, runs 170 to 181 in
-section 11, runs 182 to 188 in section 12, and the repair probe, run 189
-and the pin access probe in section 13).
+section 11, runs 182 to 188 in section 12, the repair probe, run 189
+and the pin access probe in section 13, and runs 198 to 200 in section
+14).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +23.7 ps at sign-off, routed and extracted, every corner and both modes; rsq_top placed +8.1 ps, -15.1 ps after its clock tree, -450.5 ps on the global route's wires before repair | runs 196, 197, 185, 187, 188 |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +23.7 ps at sign-off, routed and extracted, every corner and both modes; rsq_top placed +5.6 ps, -13.4 ps after its clock tree, -457.0 ps on the global route's wires before repair (-410.7 ps with the fanout limit of 16) | runs 196, 197, 199, 198 |
 | Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +8.0 ps at FF, at sign-off | runs 196, 197 |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out | bench, workload and backpressure, sign-off runs of runs 160 and 161 |
 | Order after output holds | order kept through any hold | kept after holds of 1,000, 2,000 and 20,000 cycles at full load, with no cell late or clamped (backpressure run with seeds 1 to 22, commit `720ff62`) | bench, backpressure, passing on the tree of commit `d799e6f` |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL (`make dequeue-latency-rtl`) | checks, RTL of commit `2e9e540` |
-| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,052, top 24,329 (114,245); routed bank 25,287, cal 31,617 without taps and fill; placed top 34,582 | synthesis, runs 160, 161, 185 |
+| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,052, top 24,329 (114,245); routed bank 25,287, cal 31,617 without taps and fill; placed top 34,514 (35,398 with the fanout limit of 16) | synthesis, runs 160, 161, 199, 198 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
 | SLVT share | at most 32% of cells | bank 7.8%, cal 6.6%, top 8.6%, placed | runs 141, 106, 48 |
 | Utilization | 50% bank, 52% calendar at floorplan | 52.2% and 52.3% after placement, with taps and macros | runs 141, 106 |
@@ -108,7 +126,7 @@ and the pin access probe in section 13).
 | Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 18 of 20 in control (survivors 3, 7, 8, 91 and 94); bank draw 30 of 30, 18 of 20; calendar draw 26 of 30, 15 of 20 (Verification plan, section 5) | tree of commit `0853d6b`, runs 160 and 161 |
 | Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.57%, at 68.5 mW; rsq_cal 0.64%, at 71.4 mW (typical-only memory views: estimates) | runs 196, 197, sign-off |
 | DRC and LVS | no class of error beyond a stock block's | rsq_bank and rsq_cal pass both | runs 196, 197 |
-| Spine height | set by the top's worst cut (DR-10) | 120 um; with the repair buffer trees lifted in the place stage, 655 of overflow after ten rounds on the clock tree's database, left to the detailed router (33,084 without the lift); 140 um gave no less overflow on the clock-tree views | runs 188, 173, 164, 166 |
+| Spine height | set by the top's worst cut (DR-10) | 120 um; with the repair buffer trees lifted in the place stage, 926 of overflow after ten rounds on the clock tree's database (833 with the fanout limit of 16), left to the detailed router, whose first three passes left 50,850, 19,120 and 19,389 markers in the hub region (33,084 of overflow without the lift); 140 um gave no less overflow on the clock-tree views | runs 199, 198, 173, 164, 166 |
 
 ## Closed and open
 
@@ -129,22 +147,21 @@ and the checks; it has not yet run past the top's global route.
 
 Open:
 
-- `rsq_top`: timing on the global route's wires, -450.5 ps and -121.1 ps
-  of hold before repair (run 188), where the router's rounds detour the
-  reset's fanout tree and the merge path of DR-11; the stage's repair,
-  then detailed route, GDS and sign-off. The global route stage does not
-  lift the buffers that its own `repair_design` adds, as the place stage
-  does. The top's clock nets are routed without the tree's double-spacing
-  rule. The stage's overflow check sums the congestion report's gcells
-  (471 in run 188), which reads lower than the router's own total (655).
-- The top's detailed route: the M5 tracks at 9 nm that give every pin of
-  the mirrored banks an access point are in the flow (commit `36d9bac`),
-  and the top has not yet been routed in detail with them. A pin access
-  probe before the change reported 47 DRT-0085 access-pattern errors, not
-  examined. The global route stage goes to detailed route without repair
-  on the routed wires at the top (commit `5cfeaaf`), since that repair ran
-  for over two hours and, batched, its reroute through the hub left
-  -474.7 ps of setup and -536.2 ps of hold.
+- `rsq_top`: its detailed route had not converged in the hub region
+  after three passes (19,120 and 19,389 markers after the second and
+  third, run 199);
+  GDS and sign-off follow it. Timing on the global route's wires is
+  -457.0 ps and -87.0 ps of hold before repair (run 199), -410.7 ps and
+  -102.8 ps with the fanout limit of 16 (run 198), where the hub region's
+  congestion detours the spine nets and the output stage's clock. The
+  global route stage does not repair at the top (commit `5cfeaaf`), since
+  that repair ran for over two hours and, batched, its reroute through the
+  hub left -474.7 ps of setup and -536.2 ps of hold; it does not lift the
+  buffers that its own `repair_design` would add, as the place stage does.
+  The top's clock nets are routed without the tree's double-spacing rule.
+  The stage's overflow check sums the congestion report's gcells (477 in
+  run 199), which reads lower than the router's own total (926). No run
+  has been made with commit `f48855c`'s place stage itself.
 - The banks' spine pins spread over 100 um took 61% off the top's overflow
   (run 156) and met the merge path of DR-11 at the top (runs 164 and 166),
   but are not in the flow: the bank with them reached global route at
