@@ -178,9 +178,16 @@ west to east u_bank0, u_bank1, u_cal, u_bank2 and u_bank3. The west banks are R0
 east banks MY, so that every bank has its spine pins at the end of its north
 edge that faces the hub. A partition placed R0 sits on a multiple of 0.144 um,
 so that its M3 and M5 pins lie on the top's tracks. A mirrored partition is
-shifted so that its M3 pins stay on track, and its M5 pins then sit 6 nm off
-the top's tracks. Both conditions cannot hold at once, because the platform's
-M3 and M5 track offsets differ by 3 nm.
+placed so that its right edge, less 18 nm, falls on a multiple of 0.144 um;
+its mirror axis then takes the M3 tracks (9 nm + 36 nm steps) and the M5
+tracks onto the top's own. For that, every level lays its M5 tracks at
+9 nm + 48 nm steps, in place of the platform's 12 nm offset: with the
+platform's tracks the M3 and M5 grids have no mirror axis in common, a
+mirrored bank's M5 pins sat 6 nm off the top's tracks, and the detailed
+router found no access point on them, since the M5 width table has no
+width between 24 nm and 120 nm to reach into the pin. The floorplan check
+of the top holds every partition pin shape to the top's track of its
+layer.
 
 The ingress stages and the control registers are guided into regions of
 the spine by instance name. In global placement the cells of a region stay
