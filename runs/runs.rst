@@ -276,7 +276,8 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 199  rsq_top   placement            +5.6      0           +10.8  \-        \-   34,514  104,153     top_spine.rst
 199  rsq_top   clock tree           -13.4     -30.9       +12.5  \-        \-   \-      105,436     top_spine.rst
 199  rsq_top   global route         -457.0    -51,809     -87    926       \-   \-      \-          top_spine.rst
-199  rsq_top   detailed, stopped    \-        \-          \-     \-        \-   \-      \-          top_spine.rst
+199  rsq_top   detailed route       \-        \-          \-     \-        0    \-      105,436     top_spine.rst
+199  rsq_top   finish, GDS          -460.1    -143,136    -140   \-        0    \-      105,436     top_spine.rst
 200  rsq_top   placement            -279.9    -35,714     +10.0  \-        \-   44,898  106,878     top_spine.rst
 200  rsq_top   clock tree           -330.3    -65,119     +12.7  \-        \-   \-      108,159     top_spine.rst
 200  rsq_top   global route, stop   \-        \-          \-     7,340     \-   \-      \-          top_spine.rst
@@ -472,8 +473,8 @@ partitions' views: run 199 with the committed flow of commit ``4960eca``,
 run 198 with the top's fanout limit at 16, and run 200 with that limit and
 the place and clock tree stages' signal wire estimate at 1.6 times the
 platform's resistance and capacitance per micron. Run 198 was stopped in
-its detailed route to leave run 199 the memory, run 199 was stopped in its
-detailed route when this record was written, and run 200 stopped on its
-overflow. In runs 198 and 200 the partitions' views come from runs 195 and
+its detailed route to leave run 199 the memory, run 199 was routed in
+detail with no violation and finished with its GDS, and run 200 stopped on
+its overflow. The finish row of run 199 gives the flow's own figures. In runs 198 and 200 the partitions' views come from runs 195 and
 196, which differ only in three write-data registers' flavour. Their
 record is top_spine.rst, section 14.
