@@ -16,8 +16,9 @@ is closed at 880 MHz and is to be raised to 915 MHz by timing ECO.
 
 ## Status
 
-The slice is **not signed off**: its top level has no finished detailed
-route, GDS or sign-off run yet. Its first detailed route (run 189) stopped in pin
+The slice is **not signed off**: its top level is routed and has a GDS
+(run 199), but misses setup by 460.1 ps and hold by 139.5 ps on the flow's
+own extracted timing. Its first detailed route (run 189) stopped in pin
 access (`[ERROR DRT-0073] No access point for u_bank2/ev_crc_drop
 (rsq_bank)`): the M3 grid (9 nm + 36 nm k) and the kit's M5 grid (12 nm +
 48 nm k) have no mirror axis in common, so a mirrored (MY) bank had every
@@ -27,10 +28,16 @@ now lays the M5 tracks at 9 nm at every level (commit `36d9bac`), and the
 floorplan check of the top finds every pin shape of every partition on the
 top's tracks (1,850 of 1,850 on each bank, 229 of 229 on the calendar).
 The top's detailed route then completed pin access on all 50,895
-instances with no DRT-0073 and no DRT-0085 (run 199), but its passes left
-50,850, 19,120 and 19,389 markers, mostly end-of-line keep-out, shorts and
-spacing on M2 to M4 in the hub region at the foot of the spine, and the
-run was still in its passes when these figures were written. On that
+instances with no DRT-0073 and no DRT-0085 (run 199), and its passes went
+from 50,850 markers, in the hub region at the foot of the spine, to 0 in
+1 h 47 min at seven threads, with no unrouted net. Its finish stage wrote
+the final database, netlist, parasitics and the GDS merged with the
+partitions' layouts. On the extracted wires the top misses setup by
+460.1 ps (TNS -143,136 ps) and hold by 139.5 ps; the hold misses are clock
+skew on the routed clock nets (the output stage's `pkt_data` registers are
+clocked 180 ps after the `ret_data` registers that feed them), and the
+setup misses run through the reset tree, the read crossbar's return mask
+and the hub's queue counts into the calendar's insert port. On that
 run's global route the top read -457.0 ps of setup and -87.0 ps of hold
 before repair, with 926 of overflow; with the top's fanout limit at 16
 (run 198, now in the place stage, commit `f48855c`) -410.7 ps, -102.8 ps
@@ -111,8 +118,8 @@ and the pin access probe in section 13, and runs 198 to 200 in section
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +23.7 ps at sign-off, routed and extracted, every corner and both modes; rsq_top placed +5.6 ps, -13.4 ps after its clock tree, -457.0 ps on the global route's wires before repair (-410.7 ps with the fanout limit of 16) | runs 196, 197, 199, 198 |
-| Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +8.0 ps at FF, at sign-off | runs 196, 197 |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +23.7 ps at sign-off, routed and extracted, every corner and both modes; rsq_top placed +5.6 ps, -13.4 ps after its clock tree, -457.0 ps on the global route's wires before repair (-410.7 ps with the fanout limit of 16), -460.1 ps routed and extracted (flow) | runs 196, 197, 199, 198 |
+| Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +8.0 ps at FF, at sign-off; rsq_top -139.5 ps at SS and -137.9 ps at FF, routed and extracted (flow) | runs 196, 197, 199 |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out | bench, workload and backpressure, sign-off runs of runs 160 and 161 |
@@ -125,7 +132,7 @@ and the pin access probe in section 13, and runs 198 to 200 in section
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | tree of commit `760fd5d` |
 | Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 18 of 20 in control (survivors 3, 7, 8, 91 and 94); bank draw 30 of 30, 18 of 20; calendar draw 26 of 30, 15 of 20 (Verification plan, section 5) | tree of commit `0853d6b`, runs 160 and 161 |
 | Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.57%, at 68.5 mW; rsq_cal 0.64%, at 71.4 mW (typical-only memory views: estimates) | runs 196, 197, sign-off |
-| DRC and LVS | no class of error beyond a stock block's | rsq_bank and rsq_cal pass both | runs 196, 197 |
+| DRC and LVS | no class of error beyond a stock block's | rsq_bank and rsq_cal pass both; rsq_top routed with 0 router violations | runs 196, 197, 199 |
 | Spine height | set by the top's worst cut (DR-10) | 120 um; with the repair buffer trees lifted in the place stage, 926 of overflow after ten rounds on the clock tree's database (833 with the fanout limit of 16), left to the detailed router, whose first three passes left 50,850, 19,120 and 19,389 markers in the hub region (33,084 of overflow without the lift); 140 um gave no less overflow on the clock-tree views | runs 199, 198, 173, 164, 166 |
 
 ## Closed and open
@@ -139,29 +146,27 @@ both partitions through clock tree, global and detailed route, GDS and a
 whole `signoff run` that passes (`SIGNOFF PASS`), the partitions' views
 from their routed databases, the top's placement within 5% of the period
 with the repair buffer trees lifted, its clock tree, its global route
-within the overflow that the detailed router takes (DR-10), lint of every
+within the overflow that the detailed router takes (DR-10), its detailed
+route with no violation and its merged GDS (run 199), lint of every
 level, and the project's own checks (scan flush, flat timing, outline figures,
 dequeue latency and the four-state simulation), each written and seen to
 fail on its bad case. `make signoff` runs the whole sign-off of every level
-and the checks; it has not yet run past the top's global route.
+and the checks; it has not been run as one command, and its stages have
+been run one level at a time (`make final-LEVEL`, `signoff run`).
 
 Open:
 
-- `rsq_top`: its detailed route had not converged in the hub region
-  after three passes (19,120 and 19,389 markers after the second and
-  third, run 199);
-  GDS and sign-off follow it. Timing on the global route's wires is
-  -457.0 ps and -87.0 ps of hold before repair (run 199), -410.7 ps and
-  -102.8 ps with the fanout limit of 16 (run 198), where the hub region's
-  congestion detours the spine nets and the output stage's clock. The
-  global route stage does not repair at the top (commit `5cfeaaf`), since
-  that repair ran for over two hours and, batched, its reroute through the
-  hub left -474.7 ps of setup and -536.2 ps of hold; it does not lift the
-  buffers that its own `repair_design` would add, as the place stage does.
-  The top's clock nets are routed without the tree's double-spacing rule.
-  The stage's overflow check sums the congestion report's gcells (477 in
-  run 199), which reads lower than the router's own total (926). No run
-  has been made with commit `f48855c`'s place stage itself.
+- `rsq_top` timing: -460.1 ps of setup and -139.5 ps of hold on the
+  routed, extracted top (run 199, flow figures). The hold misses are clock
+  skew on the routed clock nets, which the top routes without the tree's
+  double-spacing rule through the hub region's congestion; the setup
+  misses are slews and detours on the spine nets. The global route stage
+  does not repair at the top (commit `5cfeaaf`), since that repair ran for
+  over two hours and, batched, its reroute through the hub left -474.7 ps
+  of setup and -536.2 ps of hold; the route ECO round is not yet run at
+  the top. The stage's overflow check sums the congestion report's gcells
+  (477 in run 199), which reads lower than the router's own total (926).
+  No run has been made with commit `f48855c`'s place stage itself.
 - The banks' spine pins spread over 100 um took 61% off the top's overflow
   (run 156) and met the merge path of DR-11 at the top (runs 164 and 166),
   but are not in the flow: the bank with them reached global route at
