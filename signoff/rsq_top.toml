@@ -24,6 +24,24 @@ sdc  = ["constraints/rsq_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/rsq_top_shift.sdc"]
 
+# The widest writable register field is 16 bits (Interface, register map),
+# so the upper half of the write data and its two byte strobes are not read.
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]",
+          "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+          "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+          "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "register fields are at most 16 bits wide, so bytes 2 and 3 of a write are ignored"
+
+# The responses are OKAY (0) or SLVERR (2) only (Interface, AXI4-Lite
+# port), so bit 0 of each is always 0.
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose codes have bit 0 low"
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]

@@ -37,7 +37,10 @@ partitions' layouts. On the extracted wires the top misses setup by
 skew on the routed clock nets (the output stage's `pkt_data` registers are
 clocked 180 ps after the `ret_data` registers that feed them), and the
 setup misses run through the reset tree, the read crossbar's return mask
-and the hub's queue counts into the calendar's insert port. On that
+and the hub's queue counts into the calendar's insert port. A first whole
+`signoff run` of the top (top-so1) passed or cleared its first 18 checks,
+from lock to macros, but had not reached routing, timing, power, DRC or LVS
+when this commit was made, and no sign-off figure of the top exists. On that
 run's global route the top read -457.0 ps of setup and -87.0 ps of hold
 before repair, with 926 of overflow; with the top's fanout limit at 16
 (run 198, now in the place stage, commit `f48855c`) -410.7 ps, -102.8 ps
