@@ -12,7 +12,7 @@ bank partitions (`rsq_bank`, 10 macros each), one calendar partition
 640-bit bus pipeline and the AXI4-Lite registers: 49 SRAMs in all. The slice
 is closed at 880 MHz and is to be raised to 915 MHz by timing ECO.
 
-![Routed bank partition, run 148, rebuilt as run 160](runs/rsq_bank_final.png)
+![Routed top level, run 199: the spine above the five partitions, drawn as their abstracts](runs/rsq_top_final_199.png)
 
 ## Status
 
@@ -105,8 +105,7 @@ nets' rules taken off, which commit `721b26f` adds; commit `45f5aa9` then
 rewrites the clock tree and global route scripts with the same commands).
 The top's run 199 was made with the flow of commit `4960eca`, run 198 with
 the fanout limit of commit `f48855c` on it, and run 200 with that limit and
-the scaled wire estimate of a probe that is not in the flow; run 199's
-detailed route was in its fourth pass when these figures were taken.
+the scaled wire estimate of a probe that is not in the flow.
 The CI command passed on a clean checkout of commit `407c6ed`. The layout figures are the runs of
 `runs/runs.rst`, with their records:
 `runs/partitions_rebuilt.rst` (runs 160 to 162, 165, 168 and 190 to 197),
