@@ -106,7 +106,7 @@ rewrites the clock tree and global route scripts with the same commands).
 The top's run 199 was made with the flow of commit `4960eca`, run 198 with
 the fanout limit of commit `f48855c` on it, and run 200 with that limit and
 the scaled wire estimate of a probe that is not in the flow.
-The CI command passed on a clean checkout of commit `407c6ed`. The layout figures are the runs of
+The CI command passed on a clean checkout of commit `1942f33`. The layout figures are the runs of
 `runs/runs.rst`, with their records:
 `runs/partitions_rebuilt.rst` (runs 160 to 162, 165, 168 and 190 to 197),
 `runs/partitions_fourth_pass.rst` (runs 138 to 143, 147 and 148),
