@@ -23,45 +23,61 @@ set block [ord::get_db_block]
 # Threshold swaps
 # ----------------------------------------------------------------------------
 
-# Sign-off read the bank's setup 3 ps below the flow's own figure on the
-# routed parasitics, and one read-data output missed by 2.4 ps (run 141).
-# Each cell on a functional path within the setup margin is moved one step
-# to a faster flavour of the same cell (R to L to SL), which has the same
-# footprint and pin shapes, so the routed wires stay valid. A swap that
-# takes hold below its margin at either corner is undone.
-proc faster_flavour {master} {
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+# The next flavour of a master along steps (a dict from flavour to flavour),
+# or "" where the master has no next step.
+proc step_flavour {master steps} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]
+      || ![dict exists $steps $flavour]} {
     return ""
   }
-  return $stem[dict get {R L L SL} $flavour]
+  return $stem[dict get $steps $flavour]
 }
 
 proc worst_hold {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 
+# Functional worst setup slack, with scan_en held low.
+proc worst_setup {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  unset_case_analysis [get_ports scan_en]
+  return $slack
+}
+
+# The cells that drive a pin on the given paths, each once.
+proc path_cells {ends} {
+  set cells {}
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Sign-off read the bank's setup 3 ps below the flow's own figure on the
+# routed parasitics, and one read-data output missed by 2.4 ps (run 141).
+# Each cell on a functional path within the setup margin is moved one step
+# to a faster flavour of the same cell (R to L to SL), which has the same
+# footprint and pin shapes, so the routed wires stay valid. A swap that
+# takes hold below its margin at either corner is undone.
 proc swap_thresholds {setup_margin hold_margin} {
   set swapped 0
   for {set pass 1} {$pass <= 5} {incr pass} {
     set_case_analysis 0 [get_ports scan_en]
-    set ends [find_timing_paths -path_delay max -slack_max $setup_margin \
-      -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
-    set cells {}
-    foreach end $ends {
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-          lappend cells [get_full_name [get_cells -of_objects $pin]]
-        }
-      }
-    }
+    set cells [path_cells [find_timing_paths -path_delay max -slack_max $setup_margin \
+      -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]]
     unset_case_analysis [get_ports scan_en]
 
     set changed 0
-    foreach name [lsort -unique $cells] {
+    foreach name $cells {
       set cell   [get_cells $name]
       set master [get_property $cell ref_name]
-      set faster [faster_flavour $master]
+      set faster [step_flavour $master {R L L SL}]
       if {$faster eq ""} {
         continue
       }
@@ -90,40 +106,17 @@ proc swap_thresholds {setup_margin hold_margin} {
 # of a memory at -0.90 ps of hold at FF after the global route stage had
 # repaired it to +15.0 ps (run 195), which only a new cell could mend
 # otherwise, and a new cell needs a reroute.
-proc slower_flavour {master} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
-    return ""
-  }
-  return $stem[dict get {SL L L R} $flavour]
-}
-
-proc worst_setup {} {
-  set_case_analysis 0 [get_ports scan_en]
-  set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  unset_case_analysis [get_ports scan_en]
-  return $slack
-}
-
 proc swap_thresholds_hold {hold_margin setup_margin} {
   set swapped 0
   for {set pass 1} {$pass <= 5} {incr pass} {
-    set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
-      -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
-    set cells {}
-    foreach end $ends {
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-          lappend cells [get_full_name [get_cells -of_objects $pin]]
-        }
-      }
-    }
+    set cells [path_cells [find_timing_paths -path_delay min -slack_max $hold_margin \
+      -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]]
 
     set changed 0
-    foreach name [lsort -unique $cells] {
+    foreach name $cells {
       set cell   [get_cells $name]
       set master [get_property $cell ref_name]
-      set slower [slower_flavour $master]
+      set slower [step_flavour $master {SL L L R}]
       if {$slower eq ""} {
         continue
       }
@@ -154,14 +147,12 @@ read_extraction $source
 # on routed wires, needs repair rather than flavours: there every cell of
 # 500 paths a pass would move towards SLVT and its 32% cap without closing
 # the paths, so such a level is finished unswapped.
-set_case_analysis 0 [get_ports scan_en]
-set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-unset_case_analysis [get_ports scan_en]
-if {$worst_setup >= -50} {
+set setup_slack [worst_setup]
+if {$setup_slack >= -50} {
   swap_thresholds 10 5
   swap_thresholds_hold 5 10
 } else {
-  puts [format "Threshold swaps     none, worst setup slack %.1f ps" $worst_setup]
+  puts [format "Threshold swaps     none, worst setup slack %.1f ps" $setup_slack]
 }
 
 # ----------------------------------------------------------------------------
