@@ -129,7 +129,7 @@ and the pin access probe in section 13, and runs 198 to 200 in section
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL (`make dequeue-latency-rtl`) | checks, RTL of commit `2e9e540` |
 | Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,052, top 24,329 (114,245); routed bank 25,287, cal 31,617 without taps and fill; placed top 34,514 (35,398 with the fanout limit of 16) | synthesis, runs 160, 161, 199, 198 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
-| SLVT share | at most 32% of cells | bank 7.8%, cal 6.6%, top 8.6%, placed | runs 141, 106, 48 |
+| SLVT share | at most 32% of cells | bank 7.6%, cal 6.7%, top 2.9%, placed (before the finish swaps) | runs 193, 194, 199 |
 | Utilization | 50% bank, 52% calendar at floorplan | 52.2% and 52.3% after placement, with taps and macros | runs 141, 106 |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | tree of commit `760fd5d` |
 | Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 18 of 20 in control (survivors 3, 7, 8, 91 and 94); bank draw 30 of 30, 18 of 20; calendar draw 26 of 30, 15 of 20 (Verification plan, section 5) | tree of commit `0853d6b`, runs 160 and 161 |
