@@ -193,7 +193,7 @@ class Slice:
         return self.stamp(cell) - self.offset <= self.walk + FILE_LIMIT
 
     def switch(self, heads):
-        """New offset, asked for when every plane shows a head and none fits. The
+        """New offset, asked for when the planes show at least one head and none fits. The
         earliest head is filed at R less its delay, or just after the newest filed
         time if that is later, and every later cell takes the same offset."""
         stamp = min(self.stamp(cell) for cell in heads)
@@ -282,8 +282,9 @@ class Slice:
             self.walk = max(self.walk, due)
             self.reassemble(cell)
         if not self.walk_holds():
-            nearest = self.calendar[0][0] if self.calendar else limit + 1
-            self.walk = max(self.walk, min(nearest, limit + 1))
+            edge = self.reference - T_LIMIT
+            nearest = self.calendar[0][0] if self.calendar else edge + 1
+            self.walk = max(self.walk, min(nearest, edge + 1))
 
     # Reassembly
 

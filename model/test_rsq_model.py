@@ -92,11 +92,23 @@ def test_clamp_is_counted_once_per_cell():
 
 def test_late_cell_released_at_once():
     model = Slice(now=1000)
+    merge_at(model, 1000, Cell(1, True, True, 1000, ident=0))
     model.advance(1100)
-    merge_at(model, 1100, Cell(1, True, True, 1100 - 300))
+    assert len(model.sent) == 1
+    merge_at(model, 1100, Cell(1, True, True, 1100 - 300, ident=1))
     assert model.counters["LATE"] == 1
     model.advance(1101)
-    assert len(model.sent) == 1
+    assert len(model.sent) == 2
+
+
+def test_cell_raising_threshold_is_not_late():
+    model = Slice(now=1000)
+    model.advance(1400)
+    merge_at(model, 1400, Cell(1, False, True, 1400 - 200 + 1, ident=1))
+    merge_at(model, 1405, Cell(1, True, False, 1405 - 206, ident=0))
+    assert model.counters["LATE"] == 0
+    model.advance(2000)
+    assert sent_ctx(model, 1) == [[0, 1]]
 
 
 def test_equal_timestamps_leave_in_merge_order():
@@ -454,7 +466,7 @@ def test_scenario_errors():
 
 def test_scenario_threshold():
     model = scenario_threshold()
-    assert counter_vector(model) == [0, 0, 0, 0, 38, 5, 4, 3, 0, 0, 0, 0, 0, 0, 0, 14, 38, 0]
+    assert counter_vector(model) == [0, 0, 0, 0, 38, 4, 4, 3, 0, 0, 0, 0, 0, 0, 0, 14, 38, 0]
     assert sent_ctx(model, 0x41)[0] == sorted(sent_ctx(model, 0x41)[0])
     assert len(sent_ctx(model, 0x42)[0]) == 2
 

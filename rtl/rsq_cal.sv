@@ -20,6 +20,7 @@ module rsq_cal
   output logic        ins_open,
   input  logic        ins_far,
   input  logic [15:0] ins_far_ts,
+  input  logic        ins_hold,
   output logic        deq_ann_valid,
   output logic [1:0]  deq_ann_bank,
   output logic        deq_valid,
@@ -71,6 +72,7 @@ module rsq_cal
   logic [9:0]  ins_desc_q;
   logic        ins_far_q;
   logic [15:0] ins_far_ts_q;
+  logic        ins_hold_q;
   logic        deq_credit_q;
   logic [15:0] cfg_margin_q;
   logic [15:0] cfg_window_q;
@@ -82,10 +84,12 @@ module rsq_cal
     if (!core_rst_n) begin
       ins_valid_q  <= 1'b0;
       ins_far_q    <= 1'b0;
+      ins_hold_q   <= 1'b0;
       deq_credit_q <= 1'b0;
     end else begin
       ins_valid_q  <= ins_valid;
       ins_far_q    <= ins_far;
+      ins_hold_q   <= ins_hold;
       deq_credit_q <= deq_credit;
     end
   end
@@ -141,6 +145,7 @@ module rsq_cal
     .threshold     (threshold),
     .far_valid     (ins_far_q),
     .far_ts        (ins_far_ts_q),
+    .merge_held    (ins_hold_q),
     .window_limit  (window_limit),
     .window_open   (window_open),
     .insert_valid  (ins_valid_q),

@@ -15,6 +15,7 @@ module rsq_cal_walk
   input  logic [15:0] threshold,
   input  logic        far_valid,
   input  logic [15:0] far_ts,
+  input  logic        merge_held,
   output logic [15:0] window_limit,
   output logic        window_open,
   input  logic        insert_valid,
@@ -39,6 +40,7 @@ module rsq_cal_walk
   localparam logic [15:0] OPEN_LEAD  = 16'd8;
   localparam logic [15:0] RETIME_LAG = 16'(3 * CAL_BUCKETS - CAL_GUARD - 1);
   localparam logic [15:0] REVOLUTION = 16'(CAL_BUCKETS);
+  localparam logic [15:0] T_LIMIT    = 16'(CAL_T_LIMIT);
 
   typedef enum logic [1:0] {
     FROM_LINK    = 2'd0,
@@ -105,6 +107,7 @@ module rsq_cal_walk
 
   logic [15:0]      scan_time;
   logic [15:0]      horizon;
+  logic [15:0]      walk_edge;
   logic             retime;
 
   logic             flight_valid;
@@ -113,6 +116,11 @@ module rsq_cal_walk
   logic [15:0]      reference;
   logic [15:0]      offset;
   logic             reference_high;
+
+  logic             switch_load;
+  logic             switch_ready;
+  logic             guard_valid;
+  logic [15:0]      guard_time;
 
   assign walk_bucket = walk_time[WIDTH-1:0];
 
@@ -376,7 +384,8 @@ module rsq_cal_walk
   // land nearer
   assign pre_due      = !earlier(horizon, pre_time);
   assign take_blocked = flight_valid && earlier(flight_time, pre_time);
-  assign take         = (!walking || finished) && pre_valid && pre_due && !take_blocked && !retime;
+  assign take         = (!walking || finished) && pre_valid && pre_due && !take_blocked && !retime
+                     && !(guard_valid && earlier(guard_time, pre_time));
 
   logic       follow;
   logic [9:0] tail_now;
@@ -703,8 +712,12 @@ module rsq_cal_walk
   // ==========================================================================
 
   // When the walk holds no bucket it moves over buckets known to be empty,
-  // up to the horizon, the prefetched bucket or the scan time, and never past
-  // an insert in flight.
+  // up to its edge, the prefetched bucket or the scan time, and never past
+  // an insert in flight or the bucket kept for an offset switch. The edge
+  // lies T_LIMIT behind R rather than T, because the walk never moves back
+  // and a cell whose delay raises T must still find its bucket ahead of it.
+  // The walk stands while an offset switch is under way, since the switch
+  // files the earliest waiting head after the walk time it read.
   logic [15:0] lag;
   logic [15:0] reach;
   logic [15:0] bound;
@@ -712,29 +725,38 @@ module rsq_cal_walk
   logic        reach_first;
   logic        reach_before_flight;
   logic        bound_before_flight;
+  logic        guard_first;
   logic        moves;
   logic [15:0] target;
   logic [15:0] next_walk_time;
+  logic        switching;
 
   assign lag   = reference - walk_time;
-  assign reach = horizon + 16'd1;
+  assign reach = walk_edge + 16'd1;
   assign bound = pre_valid ? pre_time : scan_time - 16'd1;
 
   assign bound_valid         = pre_valid || !lookup_valid;
   assign reach_first         = earlier(reach, bound);
   assign reach_before_flight = !flight_valid || earlier(reach, flight_time);
   assign bound_before_flight = !flight_valid || earlier(bound, flight_time);
+  assign guard_first         = guard_valid && earlier(guard_time, reach) && earlier(guard_time, bound)
+                            && (!flight_valid || earlier(guard_time, flight_time));
 
   always_comb begin
-    if (reach_first)
+    if (guard_first)
+      target = guard_time;
+    else if (reach_first)
       target = reach_before_flight ? reach : flight_time;
     else
       target = bound_before_flight ? bound : flight_time;
   end
 
-  assign moves = !walking && !take && !retime && bound_valid
+  assign switching = far_valid || switch_load || switch_ready;
+
+  assign moves = !walking && !take && !retime && !switching && bound_valid
               && earlier(walk_time, reach) && earlier(walk_time, bound)
-              && (!flight_valid || earlier(walk_time, flight_time));
+              && (!flight_valid || earlier(walk_time, flight_time))
+              && (!guard_valid || earlier(walk_time, guard_time));
 
   always_comb begin
     next_walk_time = walk_time;
@@ -748,8 +770,8 @@ module rsq_cal_walk
   // Reference time
   // ==========================================================================
 
-  // The reference time stops once the merge has been stalled for walk lag
-  // for FREEZE cycles. It follows a cell filed ahead of it, taken from the
+  // The reference time stops once the merge has been stalled for walk lag,
+  // or held by the hub for want of a free slot, for FREEZE cycles. It follows a cell filed ahead of it, taken from the
   // classify stage, and never passes time_now less the offset or the filing
   // limit. Once the calendar has been empty for 16 cycles it rejoins
   // time_now, the offset is cleared, and the walk and scan times move with
@@ -766,7 +788,12 @@ module rsq_cal_walk
   logic [15:0] reference_next;
   logic [15:0] newest;
 
+  // A long hold moves every stored time on by one revolution, in a cycle of
+  // its own in which the queue stands still
+  logic [15:0] shift;
+
   assign behind = time_now - reference;
+  assign shift  = retime ? REVOLUTION : behind;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -775,7 +802,7 @@ module rsq_cal_walk
       quiet   <= '0;
     end else begin
       held <= held + 11'(write_valid) - 11'(release_valid);
-      if (!reference_high)
+      if (!reference_high && !merge_held)
         stalled <= '0;
       else if (stalled != FREEZE)
         stalled <= stalled + 4'd1;
@@ -786,7 +813,10 @@ module rsq_cal_walk
     end
   end
 
-  assign settle = quiet[4] && !walking && !pre_valid && !lookup_valid && (behind != '0) && !retime;
+  // Heads that wait at the planes, held or past the window, keep the
+  // calendar from settling, because the walk would pass their stamps.
+  assign settle = quiet[4] && !walking && !pre_valid && !lookup_valid && (behind != '0) && !retime
+               && !merge_held && !switching && !guard_valid;
 
   // The stand-still ends once R lies 2^15 - 1,024 behind time_now less the
   // offset, so that a stamp taken against the window never wraps. The drift
@@ -825,21 +855,25 @@ module rsq_cal_walk
   end
 
   // Offset switch
-  // The hub asks for a new offset when every plane shows a head that files
-  // past the limit. Its earliest stamp is filed at R less its delay, or
+  // The hub asks for a new offset when no head that a plane shows files
+  // within the limit. The earliest stamp is filed at R less its delay, or
   // just after the newest filed time if that is later, and every cell after
   // it takes the same offset. An insert anywhere in the three stages cancels
   // the switch, because the newest filed time would be stale, and the hub
-  // asks again.
+  // asks again. The chosen time is kept as the guard, which the walk does
+  // not pass until that head or an earlier filing reaches the classify
+  // stage.
   logic        switch_cancel;
-  logic        switch_load;
   logic [15:0] switch_stamp;
   logic [15:0] switch_real;
-  logic        switch_ready;
+  logic [15:0] switch_floor;
   logic [15:0] switch_offset;
   logic [15:0] room_time;
+  logic        switch_take;
+  logic        s1_early;
 
   assign switch_cancel = settle || retime || insert_valid || s1_valid || s2_valid;
+  assign switch_take   = switch_ready && !switch_cancel && earlier(offset, switch_offset);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -854,7 +888,26 @@ module rsq_cal_walk
   always_ff @(posedge clk) begin
     switch_stamp  <= earlier(time_now, far_ts) ? time_now : far_ts;
     switch_real   <= earlier(time_now, far_ts) ? reference : (far_ts - behind);
+    switch_floor  <= earlier(room_time, switch_real) ? switch_real : room_time;
     switch_offset <= switch_stamp - (earlier(room_time, switch_real) ? switch_real : room_time);
+  end
+
+  always_ff @(posedge clk) begin
+    s1_early <= early;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || settle || retime)
+      guard_valid <= 1'b0;
+    else if (switch_take)
+      guard_valid <= 1'b1;
+    else if (s1_valid && (s1_early || !earlier(guard_time, s1_time)))
+      guard_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (switch_take)
+      guard_time <= switch_floor;
   end
 
   always_ff @(posedge clk) begin
@@ -871,17 +924,22 @@ module rsq_cal_walk
     end else begin
       reference <= reference_next;
       drift     <= 6'((behind - offset) >> 10);
-      if (switch_ready && !switch_cancel && earlier(offset, switch_offset))
+      if (switch_take)
         offset <= switch_offset;
       if (s1_valid && earlier(newest, s1_time))
         newest <= s1_time;
+      else if (earlier(newest, walk_time - 16'd1))
+        newest <= walk_time - 16'd1;
     end
   end
 
   // Filing limit, room after the newest cell and merge window, one cycle old.
   // The window only moves forward, and the hub may use it two cycles late.
   always_ff @(posedge clk) begin
-    file_limit <= walk_time + FILE_LIMIT;
+    if (retime || settle)
+      file_limit <= walk_time + shift + FILE_LIMIT;
+    else
+      file_limit <= walk_time + FILE_LIMIT;
     if (earlier(newest, walk_time))
       room_time <= walk_time;
     else if (earlier(newest, walk_time + FILE_LIMIT))
@@ -896,11 +954,6 @@ module rsq_cal_walk
   // Registers
   // ==========================================================================
 
-  // A long hold moves every stored time on by one revolution, in a cycle of
-  // its own in which the queue stands still
-  logic [15:0] shift;
-
-  assign shift = retime ? REVOLUTION : behind;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -911,10 +964,17 @@ module rsq_cal_walk
       lookup_valid <= 1'b0;
       retime       <= 1'b0;
       horizon      <= time_now - threshold;
+      walk_edge    <= time_now - T_LIMIT;
     end else begin
       walking <= next_walking;
       retime  <= !retime && !lag[15] && (lag >= RETIME_LAG);
-      horizon <= reference - threshold;
+      if (settle) begin
+        horizon   <= time_now + 16'd1 - threshold;
+        walk_edge <= time_now + 16'd1 - T_LIMIT;
+      end else begin
+        horizon   <= reference - threshold;
+        walk_edge <= reference - T_LIMIT;
+      end
       if (retime || settle) begin
         walk_time <= walk_time + shift;
         scan_time <= scan_time + shift;

@@ -9,6 +9,7 @@ module rsq_hub
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             scan_en,
+  input  logic [15:0]                      time_now,
 
   // Receive queues
   input  logic [PLANES-1:0]                rx_valid,
@@ -31,6 +32,7 @@ module rsq_hub
   input  logic                             ins_open,
   output logic                             ins_far,
   output logic [15:0]                      ins_far_ts,
+  output logic                             ins_hold,
   input  logic                             deq_ann_valid,
   input  logic [1:0]                       deq_ann_bank,
   output logic                             ins_valid,
@@ -174,13 +176,26 @@ module rsq_hub
   // holds of the output. The window is then one cycle older, which only
   // holds a head back, because it never moves back, and ins_open leads the
   // filing by enough cycles to cover the extra one.
+  //
+  // The calendar files a stamp that reads as ahead of its time_now at that
+  // time_now, and a stamp 2^15 or more cycles old reads so. Such a head is
+  // judged here at time_now plus the cycles until the calendar judges it,
+  // so the filing time that the calendar chooses is never later than the
+  // one judged here.
+  localparam logic [15:0] JUDGE_LEAD = 16'd8;
+
+  logic [15:0]             judge_time;
   logic [PLANES-1:0][15:0] head_ts;
+  logic [PLANES-1:0][15:0] file_ts;
   logic [PLANES-1:0]       head_below;
   logic [PLANES-1:0]       head_fits;
 
+  assign judge_time = time_now + JUDGE_LEAD;
+
   for (genvar p = 0; p < PLANES; p++) begin : g_fit
     assign head_ts[p]    = head_data[p][HDR_TS_LSB +: 16];
-    assign head_below[p] = !($signed(ins_limit - head_ts[p]) < 16'sd0);
+    assign file_ts[p]    = ($signed(judge_time - head_ts[p]) < 16'sd0) ? judge_time : head_ts[p];
+    assign head_below[p] = !($signed(ins_limit - file_ts[p]) < 16'sd0);
     assign head_fits[p]  = ins_open || head_below[p];
   end
 
@@ -193,18 +208,22 @@ module rsq_hub
       head_fit <= (head_valid & ~take_earlier & head_below) | {PLANES{ins_open}};
   end
 
-  // When every plane shows a head and none fits, the calendar is asked for
-  // a new offset that files the earliest of them next. No plane was taken in
-  // the three decisions before, so no copy loads at the end of this cycle,
-  // and the copies are searched in the next one. The wires from the far
-  // banks end at the copies, so the compares stay off them.
+  // When at least one plane shows a head and no head fits, the calendar is
+  // asked for a new offset that files the earliest of them next. A plane
+  // without a head gives no stamp, since every later cell on it files at
+  // R less its own delay under the new offset. No plane was taken in the
+  // three decisions before, so a copy loads at the end of this cycle only
+  // into an empty plane, and the copies are searched in the next one. The
+  // wires from the far banks end at the copies, so the compares stay off
+  // them.
   logic        far_found;
   logic [15:0] early_ts [2];
+  logic [1:0]  early_valid;
   logic [15:0] earliest_ts;
   logic        all_far;
 
-  assign all_far = (&head_valid) && (rx_take == '0) && (take_before == '0) && (take_earlier == '0)
-                   && (head_fits == '0) && !ins_stall;
+  assign all_far = (|head_valid) && (rx_take == '0) && (take_before == '0) && (take_earlier == '0)
+                   && ((head_fits & head_valid) == '0) && !ins_open && !ins_stall;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -214,16 +233,28 @@ module rsq_hub
   end
 
   always_comb begin
-    for (int k = 0; k < 2; k++)
-      early_ts[k] = ($signed(head_ts[2*k+1] - head_ts[2*k]) < 16'sd0) ? head_ts[2*k+1] : head_ts[2*k];
-    earliest_ts = ($signed(early_ts[1] - early_ts[0]) < 16'sd0) ? early_ts[1] : early_ts[0];
+    for (int k = 0; k < 2; k++) begin
+      early_valid[k] = head_valid[2*k] || head_valid[2*k+1];
+      if (!head_valid[2*k])
+        early_ts[k] = file_ts[2*k+1];
+      else if (!head_valid[2*k+1])
+        early_ts[k] = file_ts[2*k];
+      else
+        early_ts[k] = ($signed(file_ts[2*k+1] - file_ts[2*k]) < 16'sd0) ? file_ts[2*k+1] : file_ts[2*k];
+    end
+    if (!early_valid[0])
+      earliest_ts = early_ts[1];
+    else if (!early_valid[1])
+      earliest_ts = early_ts[0];
+    else
+      earliest_ts = ($signed(early_ts[1] - early_ts[0]) < 16'sd0) ? early_ts[1] : early_ts[0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       ins_far <= 1'b0;
     else
-      ins_far <= far_found && !ins_stall;
+      ins_far <= far_found && (|head_valid) && !ins_stall;
   end
 
   always_ff @(posedge clk) begin
@@ -237,6 +268,15 @@ module rsq_hub
   logic merge;
 
   assign merge = plane_found && bank_found && !ins_stall;
+
+  // A head that fits but finds no free slot holds the merge. The calendar
+  // stops R while that lasts, so the waiting cells do not age.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ins_hold <= 1'b0;
+    else
+      ins_hold <= plane_found && !bank_found && !ins_stall;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -254,6 +254,7 @@ module rsq_top
   logic                    ins_open;
   logic                    ins_far;
   logic [15:0]             ins_far_ts;
+  logic                    ins_hold;
   logic                    deq_ann_valid;
   logic [1:0]              deq_ann_bank;
   logic                    deq_valid;
@@ -295,6 +296,7 @@ module rsq_top
     .ins_open       (ins_open),
     .ins_far        (ins_far),
     .ins_far_ts     (ins_far_ts),
+    .ins_hold       (ins_hold),
     .deq_ann_valid  (deq_ann_valid),
     .deq_ann_bank   (deq_ann_bank),
     .deq_valid      (deq_valid),
@@ -339,6 +341,7 @@ module rsq_top
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .time_now      (time_now),
     .rx_valid      (rx_valid),
     .rx_data       (rx_data),
     .rx_take       (rx_take),
@@ -353,6 +356,7 @@ module rsq_top
     .ins_open      (ins_open),
     .ins_far       (ins_far),
     .ins_far_ts    (ins_far_ts),
+    .ins_hold      (ins_hold),
     .deq_ann_valid (deq_ann_valid),
     .deq_ann_bank  (deq_ann_bank),
     .ins_valid     (ins_valid),

@@ -1848,7 +1848,7 @@ module rsq_tb;
   // --------------------------------------------------------------------------
 
   // Model scenario "threshold", stages T1 to T5
-  int model_threshold [COUNTERS] = '{0, 0, 0, 0, 38, 5, 4, 3, 0, 0, 0, 0, 0, 0, 0, 14, 38, 0};
+  int model_threshold [COUNTERS] = '{0, 0, 0, 0, 38, 4, 4, 3, 0, 0, 0, 0, 0, 0, 0, 14, 38, 0};
 
   task automatic run_threshold();
     logic [31:0] value;
@@ -1872,11 +1872,11 @@ module rsq_tb;
     wait_cycles(300);
 
     // T1: T falls at a window edge inside a packet. The cell that raises T
-    // lies behind the walk when it merges, so it is itself a late cell.
+    // merges after 300 idle cycles and still finds its bucket ahead of the
+    // walk, so it is not late.
     base = cycle + 10;
     add(8'h40, 1'b1, 1'b1, 1'b1, 200);
     flush(base);
-    expect_count[EV_LATE]++;
     base = base + 12;
     add_packet(8'h41, 24);
     flush(base, 16);
@@ -1949,12 +1949,11 @@ module rsq_tb;
     // one a cycle, so T falls by about the stall while the calendar holds
     // cells. Once the calendar has drained and stayed empty, R rejoins
     // time_now and T returns to its first value. Two lead cells raise T and
-    // are themselves late. The second keeps T up, whatever the window phase,
-    // until the walk has waited out the new T and the stream starts.
+    // find their buckets ahead of the walk. The second keeps T up, whatever
+    // the window phase, until the stream starts.
     add(8'hC0, 1'b1, 1'b1, 1'b1, 150);
     add(8'hC0, 1'b1, 1'b1, 1'b1, 150);
     flush(cycle + 10, 100);
-    expect_count[EV_LATE] += 2;
     wait_cycles(190);
     for (int k = 0; k < 480; k++)
       add(8'hC0 + k % 64, 1'b1, 1'b1, 1'b1, 150);
@@ -1986,7 +1985,6 @@ module rsq_tb;
     add(8'hC0, 1'b1, 1'b1, 1'b1, 150);
     add(8'hC0, 1'b1, 1'b1, 1'b1, 150);
     flush(cycle + 10, 100);
-    expect_count[EV_LATE] += 2;
     wait_cycles(190);
     for (int k = 0; k < 120; k++)
       add(8'hC0 + k % 64, 1'b1, 1'b1, 1'b1, 150);
