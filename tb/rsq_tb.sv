@@ -8,7 +8,7 @@ module rsq_tb;
   import rsq_pkg::*;
   import rsq_tb_pkg::*;
 
-  localparam int T_CLAMP      = CAL_BUCKETS - 80;
+  localparam int T_CLAMP      = CAL_BUCKETS - 144;
   localparam int AHEAD_OFFSET = -4000;
 
   // ==========================================================================
