@@ -18,10 +18,13 @@ east. The hand-off views are GDS, LEF, Liberty, netlist, SPEF and SDC. The
 ports and their behaviour are specified in the Interface datasheet, and the
 design in the Specification.
 
-The outline derived so far is 586.7 x 267.8 um (Specification, section 7.3).
-It rests on the first calendar netlist and will narrow when the re-pipelined
-calendar is floorplanned. The flow ends at placement, and no hand-off view
-has been built yet.
+The outline frozen with the RTL is 571.104 x 308.880 um (Specification,
+section 7.4), with a spine of 120 um above the partition row. Both partitions
+are routed and signed off, and their LEF and Liberty views are built from
+their routed databases. On the current RTL the top is placed and its clock
+tree built, but its global route stops on overflow (Implementation runs, run
+212), so the top is not yet routed and no hand-off view of rsq_top has been
+built.
 
 2 Clocks
 ========
@@ -161,7 +164,8 @@ chip.
 
 The ports are placed on the edges given in this table, with the share of the
 period that the block leaves outside at each (Constraints, section 5.2). The
-west and east pins lie in the top 80 um of their edges, beside the spine.
+west and east pins lie beside the spine, from its bottom at 186.84 um to the
+top of the core at 306.72 um above the south edge.
 
 ===========================  ======================================  ====================  ==============
 Interface                    Ports                                   Edge                  Outside share

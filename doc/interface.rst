@@ -179,9 +179,11 @@ zero outside long output holds, and its delay is the reference time R less
 that filing time, or zero if that is negative. R equals ``time_now`` except after a merge stall (section 6.3).
 
 The slice keeps two window maxima, d0 for the current window and d1 for the
-previous one. A window is WINDOW cycles long. Every merged cell sets d0 to
-the larger of d0 and its delay. At the end of each window d1 takes the
-value of d0 and d0 becomes zero. The release threshold is::
+previous one. Windows follow each other from the end of ``rst_n``. A window
+ends once it has lasted WINDOW cycles, as WINDOW stands then, so a lowered
+WINDOW can end the running window at once. Every merged cell sets d0 to the
+larger of d0 and its delay. At the end of each window d1 takes the value of
+d0 and d0 becomes zero. The release threshold is::
 
     T = min(MARGIN + max(d0, d1), S - 80)
 
@@ -301,18 +303,18 @@ three cases:
   discarded and counted in DISCARD. With eop on that cell, the context
   becomes idle instead.
 - Eviction: the free slots of the buffer (1,024 less OCCUPANCY) are fewer
-  than RESERVE, and no complete or errored packet is waiting to be sent or
-  freed or is being sent. The open context with the most cells is dropped,
-  and EVICT counts it. The counts are compared by a sweep over the contexts that
-  takes 64 cycles, so a count may be up to one sweep old, and of two equal
-  contexts either may be chosen. The next eviction is decided only after
-  the evicted packet's cells have been freed.
+  than RESERVE, and no complete or errored packet still has cells in the
+  buffer. The open context with the most cells is dropped, and EVICT counts
+  it. The counts are compared by a sweep over the contexts that takes 64
+  cycles, so a count may be up to one sweep old, and of two equal contexts
+  either may be chosen. The next eviction is decided only after the evicted
+  packet's cells have been freed.
 - Timeout: a packet has been open for TIMEOUT counted cycles since its
   first cell was released. It is dropped between TIMEOUT and
   2 x TIMEOUT + 1,024 counted cycles after that, and TIMEOUT counts it. A
-  cycle is not counted while the merge is stalled for walk lag, while the
-  output waits for ``pkt_ready``, or while the release waits for the packet
-  queue, because the missing cells cannot arrive then.
+  cycle is not counted while the merge is stalled for walk lag, while all
+  12 beats held by the output wait for ``pkt_ready``, or while the release
+  waits for the packet queue, because the missing cells cannot arrive then.
 
 7.3 Lost cells
 --------------
@@ -430,6 +432,9 @@ Address  Name          Access  Reset        Description
 0x100+   counters      RO/C    0            18 event counters, one word each, in the order below
 =======  ============  ======  ===========  ====================================================
 
+Bits outside a field read 0 and are not stored. ECC_INJECT is written only
+when the strobe of byte 0 is set.
+
 ECC_INJECT flips data bit 0 (single) or data bits 0 and 1 (double) of the
 first 64-bit word of the next cell to be merged, as it is written into the
 buffer. The register clears when the cell is written. A single error is
@@ -464,7 +469,8 @@ Offset  Counter       Counts
 0x138   ECC_UNCORR    beats with an uncorrectable memory error
 0x13C   PKTS_OUT      packets sent
 0x140   CELLS_OUT     beats sent
-0x144   PKTS_DROP     errored packets dropped, all causes
+0x144   PKTS_DROP     errored packets dropped, all causes, but no
+                      discarded cell, which is counted in DISCARD only
 ======  ============  ==============================================
 
 11 Resets
@@ -481,11 +487,15 @@ be asserted alone, at any time.
   shown on ``pkt_data`` in the first two cycles of the reset is void. A
   transfer that was accepted before the reset, including one whose
   handshake falls on the first ``clk_axi`` edge with ``rst_n`` low, is
-  completed. The ingress bus runs on.
+  completed. Whether a write whose handshake falls on that edge outlasts the
+  reset is free. The ingress bus runs on.
 - ``rst_axi_n`` alone resets the AXI4-Lite slave. A transaction in progress
-  is abandoned without a response. While it is low, the ready and valid
-  outputs of the register port are low. Traffic runs on with the last
-  configuration, and the counters keep counting.
+  is abandoned without a response. A write is performed if ``rst_axi_n`` is
+  still high at the ``clk_axi`` edge that issues it to the core, the first
+  edge after its last handshake at which no other request is in flight.
+  While ``rst_axi_n`` is low, the ready and valid outputs of the register
+  port are low. Traffic runs on with the last configuration, and the
+  counters keep counting.
 
 An access that starts in the first ``clk_axi`` cycle after either reset
 ends is accepted and completed normally.
@@ -501,9 +511,9 @@ in a running slice.
 The outcome is fixed, or the order stated to be free, wherever two
 requests can meet on one resource.
 
-==================================================  =================================================
+==================================================  ===================================================
 Case                                                Outcome
-==================================================  =================================================
+==================================================  ===================================================
 counter event in the cycle its clear is written     counted after the clear: the counter reads 1
 AXI write and read ready in one cycle               write first, the read returns the new value
 write to ECC_INJECT while a cell is being merged    applies to the next cell merged after the write
@@ -515,8 +525,8 @@ read and write of one buffer bank in one cycle      never issued: the write goes
 CRC drops on several planes in one cycle            each counted on its own plane
 packets of different contexts                       order free
 equal cell counts of two contexts at eviction       either may be dropped
-free slots below RESERVE while a packet waits       no eviction until it has been sent or freed
-==================================================  =================================================
+free slots below RESERVE while a packet waits       no eviction until its cells have been read or freed
+==================================================  ===================================================
 
 13 Latency
 ==========

@@ -420,17 +420,16 @@ Total                                              about 2,530
 
 At their pitches M2, M4 and M6 offer about 64 tracks per um, and a spine with
 logic and power straps leaves about 34. The cut needs about 75 um. The spine
-starts at 80 um (2,720 tracks, about 7% in hand), and its height is set from
-the worst cut of a top-level global route with the partitions as blocks
-(DR-10). That route has not been run, because the top has not yet been
-placed, and the spine stays at 80 um until it is. Bank pins spread along the
-edge, or a pair multiplexer above the channel, would raise the cut to about
-3,400 tracks.
+height is set from the worst cut of a top-level global route with the
+partitions as blocks (DR-10), and is 120 um, the least height at which the
+worst placed cut fits in the three quarters of the tracks that the router
+uses (Floorplan, section 8.1). Bank pins spread along the edge, or a pair
+multiplexer above the channel, would raise the cut to about 3,400 tracks.
 
 The top cannot route over u_bank0 either, and its west pins (the ingress bus
 input, AXI4-Lite, scan, ``clk_axi`` and ``rst_axi_n``, about 840) sit in the
-80 um of the west edge that the spine owns. At two-track spacing on M4 and M6
-that edge holds about 1,460 pins.
+120 um of the west edge that the spine owns. At two-track spacing on M4 and
+M6 that edge holds about 2,190 pins.
 
 7.3 Outlines
 ------------
@@ -448,18 +447,12 @@ Region    Cell area  Macro area  Utilization  Core (um)      Die (um)
 ========  =========  ==========  ===========  =============  =============
 rsq_bank  3,154      6,554       50%          109.7 x 177.1  114.0 x 181.4
 rsq_cal   5,480      2,528       52%          87.3 x 177.1   91.6 x 181.4
-Spine     \-         \-          routing      \-             full width x 80
-Die       \-         \-          \-           582.3 x 263.5  586.7 x 267.8
 ========  =========  ==========  ===========  =============  =============
 
-The die width is four banks and the calendar partition (547.8 um), four
-channels of 8.64 um and the margins. Its height is the 181.4 um row, the 80 um
-spine and the margins, rounded up to 2.16 um, for an aspect ratio of 2.19.
-The calendar outline was derived from its first netlist of 42,650 cells. The
-re-pipelined netlist of 23,321 cells has less cell area, so the flow will
-derive a narrower u_cal and die from it, and that outline has not yet been
-recorded. The outline reached at RTL freeze, section 7.4, is the die-area
-goal.
+The calendar outline was derived from its first netlist of 42,650 cells,
+and the re-pipelined netlist of 23,321 cells gave a narrower u_cal. The
+outlines reached at RTL freeze, the top's die among them, are given in
+section 7.4.
 
 In a bank, the nine cell-store macros stand in three columns of three, from
 8.64 um above the core's south edge at a pitch of 45.36 um, and fill about
@@ -506,8 +499,9 @@ rsq_top   571.104 x 308.880  176,403         566.784 x 304.560  \-
 
 Utilization is at floorplan, against targets of 50% and 52%. The top holds
 four banks and the calendar partition in one row, four channels of 8.64 um,
-the band of port buffers under them and the spine of 120 um above them. Of
-its 176,403 um\ :sup:`2` the partitions take 96,567 um\ :sup:`2`.
+the band of port buffers under them and the spine of 120 um above them, for
+an aspect ratio of 1.85. Of its 176,403 um\ :sup:`2` the partitions take
+96,567 um\ :sup:`2`.
 
 8 Power grid
 ============
@@ -605,19 +599,21 @@ Placed timing at SS, with scan cells, clock gates, 5% OCV and the
 uncertainties of section 5.1, must come within 5% of the period before routing
 starts, a worst slack of -57 ps at 880 MHz. SLVT cells make up at most 32% of
 the cells of each level. The placed results so far are given in this table,
-at 1.136 ns with ideal clocks (Implementation runs, runs 7 and 24).
+at 1.136 ns with ideal clocks (Implementation runs, runs 7, 24 and 212).
 
 ========  ==========  ==========  ============  ======
 Level     WNS (ps)    TNS (ps)    Placed cells  SLVT
 ========  ==========  ==========  ============  ======
 rsq_bank  -25.6       -45.6       18,097        7.8%
 rsq_cal   -18.1       -286        25,324        6.8%
-rsq_top   \-          \-          \-            \-
+rsq_top   +8.3        0           38,363        \-
 ========  ==========  ==========  ============  ======
 
 Both partitions meet the placement target. The bank's worst paths end at
 ``scan_out`` ports, and the calendar's at its flight time and TAIL read
-address, in the insert edge stage. The top has not yet been placed.
+address, in the insert edge stage. The top, placed with the partitions as
+blocks, meets the target as well, and its SLVT share was not recorded at
+placement.
 
 10 Hazards and rules
 ====================

@@ -20,8 +20,8 @@ name = "shift"
 sdc  = ["constraints/rsq_bank_shift.sdc"]
 
 # Every partition port starts or ends at an edge register. The top's register,
-# wire and hub logic take the rest of the cycle: 35% ahead of an input and 20%
-# behind an output.
+# wire and hub logic take 65% of the cycle ahead of an input and 80% behind an
+# output, and the partition keeps the other 35% and 20%.
 [[timing.port]]
 name       = ["*"]
 input_pct  = [0, 65]
