@@ -32,6 +32,7 @@ repair     ``flow/repair_route.tcl``  ``5_1_global_route.odb``  top only, from `
 route      ``flow/route.tcl``         ``5_route.odb``           detailed route
 finish     ``flow/finish.tcl``        ``6_final.odb``           threshold swaps, fill, netlist, extraction
 abstract   ``flow/abstract.tcl``      LEF and Liberty           partition views for the top
+abstract   ``flow/abstract_top.tcl``  LEF and Liberty           top views for the chip, from ``6_final.odb``
 grt        ``flow/grt.tcl``           ``4_grt.odb``             top congestion study and spine cuts
 =========  =========================  ========================  ============================================
 

@@ -14,14 +14,12 @@ The slice is delivered as one hard block, rsq_top, routed on M1 to M7 with
 its supply straps on M7. The chip places eight blocks, one per 400G port. Each
 takes cells from four fabric plane links on its south edge, sends packets on
 its north edge, and carries the ingress slice's 640-bit cell bus from west to
-east. The hand-off views are GDS, LEF, Liberty, netlist, SPEF and SDC. The
-ports and their behaviour are specified in the Interface datasheet, and the
-design in the Specification.
+east. The hand-off views are GDS, LEF, Liberty, netlist, SPEF and SDC
+(section 11). The ports and their behaviour are specified in the Interface
+datasheet, and the design in the Specification.
 
-The outline derived so far is 586.7 x 267.8 um (Specification, section 7.3).
-It rests on the first calendar netlist and will narrow when the re-pipelined
-calendar is floorplanned. The flow ends at placement, and no hand-off view
-has been built yet.
+The outline is 571.104 x 308.880 um, the one reached at the RTL freeze
+(Specification, section 7.4).
 
 2 Clocks
 ========
@@ -210,3 +208,49 @@ Ingress neighbours         on ``clk``, registers at the common edge             
 ``scan_en``                0 in functional operation                             7
 Supply                     M7 straps fed at 40 um or closer                      9
 =========================  ====================================================  =======
+
+11 Hand-off views
+=================
+
+``make handoff`` gathers the block's hand-off views in ``build/handoff``, as
+this table gives. Every view but the constraints comes from the routed top.
+The constraints name ports only, so they are written from the synthesized
+netlist and are ready before layout (``make handoff-sdc``).
+
+====================================  ======================================  ============
+File                                  View                                    Stage
+====================================  ======================================  ============
+``rsq_top.gds``                       layout, with the partitions' layouts    finish, GDS
+``rsq_top.lef``                       LEF abstract                            abstract
+``rsq_top_slow.lib``                  timing view at SS                       abstract
+``rsq_top_fast.lib``                  timing view at FF                       abstract
+``rsq_top_typ.lib``                   timing view at TT                       abstract
+``rsq_top.v``                         netlist, the partitions as instances    finish
+``rsq_bank.v``, ``rsq_cal.v``         netlists of the partitions              finish
+``rsq_top.spef``                      parasitics of the top                   finish
+``rsq_bank.spef``, ``rsq_cal.spef``   parasitics of the partitions            finish
+``rsq_top_func.sdc``                  constraints in functional mode          hand-off SDC
+``rsq_top_shift.sdc``                 constraints in scan shift               hand-off SDC
+====================================  ======================================  ============
+
+Each timing view is written in an OpenROAD session with only its own corner
+loaded, because with several corners loaded the fast view takes the slow
+clock-to-output and hides hold misses at chip level. Neither clock port has
+a driving cell in the views, since the model would add the cell's delay to
+every arc. The insertion delay of the block's clock tree is in the views as
+the clock pins' clock_tree_path arcs. Each level has one SPEF for every
+corner, because the platform has one set of extraction rules.
+
+The constraint files hold literal values in ps and fF and use plain SDC
+commands only. OpenSTA writes them from the project's constraints of each
+mode, and a second session reads each file back alone and must find the
+same slack at every endpoint of the synthesized netlist. ``scan_en`` is held
+by case analysis, at 0 in functional mode and at 1 in scan shift. The port
+delays count from the clock edge at the block's clock pin. Sign-off counts
+the same shares from the mean clock arrival at the port registers
+(section 8). That arrival differs by corner and is known only once the block
+is routed, and chip timing takes it from the timing views.
+
+Only the constraints have been built so far. ``make abstract-rsq_top`` and
+``make handoff`` have not run, because the top is not yet routed on the
+current RTL.

@@ -15,7 +15,7 @@ CHECKS_SIGNOFF    ?= build/signoff
 
 checks: scan-flush flat-timing outline dequeue-latency
 
-checks-bad: scan-flush-bad flat-timing-bad outline-bad dequeue-latency-bad partition-pins-bad
+checks-bad: scan-flush-bad flat-timing-bad outline-bad dequeue-latency-bad partition-pins-bad handoff-sdc-bad
 
 # ============================================================================
 # Netlists

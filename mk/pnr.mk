@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # pnr.mk
-# Place and route stages, partition views and GDS
+# Place and route stages, block views and GDS
 # ----------------------------------------------------------------------------
 
 PNR_LEVELS     := rsq_bank rsq_cal rsq_top
@@ -41,7 +41,7 @@ PNR_ROUTED  = $(if $(filter 1,$(ROUTE_ECO)),5_2_route_eco,5_route)
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 .PHONY: place $(foreach l,$(PNR_LEVELS),floorplan-$(l) place-$(l) check-floorplan-$(l)) grt-rsq_top \
-        $(foreach p,$(PNR_PARTITIONS),cts-$(p) abstract-$(p)) \
+        $(foreach p,$(PNR_PARTITIONS),cts-$(p) abstract-$(p)) abstract-rsq_top \
         $(foreach l,$(PNR_LEVELS),global-route-$(l) route-$(l) route-eco-$(l) final-$(l))
 
 place: $(foreach l,$(PNR_LEVELS),place-$(l))
@@ -190,6 +190,25 @@ $(addprefix $(BUILD)/$(1)/pnr/$(1),$(PNR_VIEW_FILES)) &: $(BUILD)/$(1)/pnr/abstr
 endef
 
 $(foreach p,$(PNR_PARTITIONS),$(eval $(call PNR_ABSTRACT,$(p))))
+
+# ============================================================================
+# Top views for the chip
+# ============================================================================
+
+# The top's views are written from its routed database and parasitics
+# only, whatever ABSTRACT_STAGE gives the partitions.
+PNR_TOP_OWN_VIEWS := $(addprefix $(BUILD)/rsq_top/pnr/rsq_top,$(PNR_VIEW_FILES))
+
+abstract-rsq_top: $(PNR_TOP_OWN_VIEWS)
+
+$(BUILD)/rsq_top/pnr/abstract.stamp: $(BUILD)/rsq_top/pnr/6_final.odb $(BUILD)/rsq_top/pnr/6_final.spef FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^) $(call PNR_SDC,rsq_top) $(PNR_COMMON) flow/abstract.tcl flow/abstract_top.tcl
+
+$(PNR_TOP_OWN_VIEWS) &: $(BUILD)/rsq_top/pnr/abstract.stamp
+	$(call PNR_RUN,rsq_top,abstract_top,VIEW=lef ABSTRACT_STAGE=6_final,_lef)
+	$(call PNR_RUN,rsq_top,abstract_top,VIEW=slow ABSTRACT_STAGE=6_final,_slow)
+	$(call PNR_RUN,rsq_top,abstract_top,VIEW=fast ABSTRACT_STAGE=6_final,_fast)
+	$(call PNR_RUN,rsq_top,abstract_top,VIEW=typ ABSTRACT_STAGE=6_final,_typ)
 
 # ============================================================================
 # Top global route with the partitions as blocks

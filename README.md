@@ -156,11 +156,13 @@ GDS on the RTL of the first full pass, a whole `signoff run` of every
 level in both modes at every corner (the partitions pass it, again on the
 current RTL in runs 210 and 211), the partitions' views from their routed
 databases, the top's detailed route with no violation and its merged GDS,
-lint of every level, and the project's own checks run on the final
-netlists of all three levels (scan flush, flat timing, outline figures,
-dequeue latency; the four-state simulation on the RTL), each written and
-seen to fail on its bad case, and coverage and mutants in CI from the
-freeze on. `make signoff` runs the whole sign-off of every level and the
+lint of every level, the top's hand-off constraints of both modes with
+literal values (`make handoff-sdc`, read back alone to the same slack at
+each of 21,788 endpoints in functional mode and 1,020 in scan shift), and
+the project's own checks run on the final netlists of all three levels
+(scan flush, flat timing, outline figures, dequeue latency; the four-state
+simulation on the RTL), each written and seen to fail on its bad case,
+and coverage and mutants in CI from the freeze on. `make signoff` runs the whole sign-off of every level and the
 checks. From an empty build folder it rebuilt both partitions and passed
 their sign-off (runs 210 and 211, 3 h 49 min); its top part was stopped at
 the floorplan on purpose, because the hub's RTL changed during the run, so
@@ -208,6 +210,11 @@ Open:
   94 and 104 the bank's, and 1, 19 and 23 (and control 91, 96, 99, 104 and
   109) the calendar's, with the reasons in the Verification plan, section
   5.
+- The top's hand-off views other than its constraints. `make
+  abstract-rsq_top` writes its LEF and one Liberty view per corner from the
+  routed database, and `make handoff` gathers them with the GDS, netlists,
+  SPEF and constraints, but neither has run, since the top is not yet
+  routed on the current RTL.
 - `make signoff` as one command from a clean checkout, and the 915 MHz
   timing ECO.
 - The merge window is a change of the architecture that no review has read
@@ -230,7 +237,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read where it lies.
 | `make model` | both Murphi models (outside CI) |
 | `make synth-LEVEL`, `make place-LEVEL` | one level through synthesis or placement |
 | `make cts-LEVEL`, `global-route-LEVEL`, `route-LEVEL`, `route-eco-LEVEL`, `final-LEVEL` | the later stages of a level, each from the checkpoint before it (the top's clock tree is `cts-rsq_top`) |
-| `make abstract-LEVEL` | a partition's LEF and its Liberty views at SS, TT and FF, one corner per session (`ABSTRACT_STAGE=4_cts` before routing) |
+| `make abstract-LEVEL` | a level's LEF and its Liberty views at SS, TT and FF, one corner per session (a partition's with `ABSTRACT_STAGE=4_cts` before routing, the top's from its routed database only) |
+| `make handoff-sdc`, `make handoff` | the top's constraints of both modes with literal values, read back in a session of their own; the hand-off views gathered in `build/handoff` (Integration notes, section 11) |
 | `make place-rsq_top`, `cts-rsq_top`, `grt-rsq_top` | the top with the partitions as blocks, its clock tree and its global route with the congestion map |
 | `make fourstate`, `make checks`, `make checks-bad` | the four-state simulation, the project's own checks on the final netlists, and their failing cases |
 | `make signoff`, `make signoff-LEVEL` | every level to GDS and its whole `signoff run`, then the project's checks (outside CI) |
