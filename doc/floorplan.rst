@@ -32,6 +32,7 @@ repair     ``flow/repair_route.tcl``  ``5_1_global_route.odb``  top only, from `
 route      ``flow/route.tcl``         ``5_route.odb``           detailed route
 finish     ``flow/finish.tcl``        ``6_final.odb``           threshold swaps, fill, netlist, extraction
 abstract   ``flow/abstract.tcl``      LEF and Liberty           partition views for the top
+abstract   ``flow/abstract_top.tcl``  LEF and Liberty           top views for the chip, from ``6_final.odb``
 grt        ``flow/grt.tcl``           ``4_grt.odb``             top congestion study and spine cuts
 =========  =========================  ========================  ============================================
 
@@ -103,7 +104,7 @@ taps and supply straps, and stay under the specification's 12 um.
 Every port of the top needs a buffer of its own, and the plane ports join the
 banks' pins straight above them. The band holds those 520 buffers, each under
 the pin that it serves, in eight rows. With the current abstracts the top die
-is 567.6 x 308.9 um, an aspect ratio of 1.84.
+is 571.104 x 308.880 um, an aspect ratio of 1.85.
 
 3 Macro placement
 =================
