@@ -78,7 +78,11 @@
       "+test=buffer_full",
       "+test=packet_fifo",
       "+test=buckets",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=slot_hold",
+      "+test=idle_plane",
+      "+test=delay_rise",
+      "+test=clamp_rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,7 @@
 
 BENCH_BUILD     := $(BUILD)/bench
 BENCH_RUNS      := workload reset_core reset_axi threshold limits errors registers latency buffer_full packet_fifo buckets \
-                   backpressure
+                   backpressure slot_hold idle_plane delay_rise clamp_rate
 BENCH_PERIOD_NS ?= 1.136
 
 BENCH_RTL := rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -3149,6 +3149,342 @@ module rsq_tb;
   endtask
 
   // ==========================================================================
+  // Order across holds, rising delays and rate at the clamp
+  // ==========================================================================
+
+  // Paced senders stamp a cell as they queue it. Under PACE_ROOM each plane
+  // takes a cell whenever its queue has room. Under PACE_BURST a burst of 0
+  // to pace_burst cells is stamped every 16 cycles, round robin over the
+  // planes whose queues have room. A context takes at most one cell a cycle,
+  // so no two cells of one context share a timestamp.
+  typedef enum int {PACE_OFF, PACE_ROOM, PACE_BURST} pace_mode_t;
+
+  pace_mode_t pace_mode    = PACE_OFF;
+  bit         pace_started = 1'b0;
+  bit         pace_finish  = 1'b0;
+  int         pace_planes  = PLANES;
+  int         pace_depth   = 8;
+  int         pace_burst   = 40;
+  int         pace_min_len = 1;
+  int         pace_max_len = 8;
+  int         pace_streams = 1;
+  int         pace_next    = 0;
+  int         pace_turn    = 0;
+  int         pace_ctx   [CONTEXTS];
+  int         pace_left  [CONTEXTS];
+  bit         pace_first [CONTEXTS];
+  int         pace_cycle [CONTEXTS];
+
+  function automatic void pace_setup(int streams, int ctx_base, int min_len, int max_len);
+    pace_streams = streams;
+    pace_min_len = min_len;
+    pace_max_len = max_len;
+    pace_next    = 0;
+    pace_finish  = 1'b0;
+    for (int s = 0; s < streams; s++) begin
+      pace_ctx[s]   = ctx_base + s;
+      pace_left[s]  = 0;
+      pace_first[s] = 1'b0;
+      pace_cycle[s] = -1;
+    end
+  endfunction
+
+  function automatic bit pace_busy();
+    for (int s = 0; s < pace_streams; s++)
+      if (pace_left[s] > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit pace_stamp(int p);
+    int  s;
+    Cell c;
+
+    for (int k = 0; k < pace_streams; k++) begin
+      s = (pace_next + k) % pace_streams;
+      if (pace_cycle[s] == cycle || (pace_finish && pace_left[s] == 0))
+        continue;
+      if (pace_left[s] == 0) begin
+        pace_left[s]  = random_range(pace_min_len, pace_max_len);
+        pace_first[s] = 1'b1;
+      end
+      c = make_cell(p, pace_ctx[s], pace_first[s], pace_left[s] == 1, 1'b1, 0);
+      c.timestamp = time_of(cycle);
+      c.fixed     = 1'b1;
+      plane_queue[p].push_back(c);
+      ref_feed(c);
+      pace_first[s] = 1'b0;
+      pace_left[s]--;
+      pace_cycle[s] = cycle;
+      pace_next     = (s + 1) % pace_streams;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void pace_step();
+    int start;
+    int count;
+    int p;
+    bit found;
+
+    case (pace_mode)
+      PACE_ROOM: begin
+        start     = pace_turn;
+        pace_turn = (pace_turn + 1) % pace_planes;
+        for (int k = 0; k < pace_planes; k++) begin
+          p = (start + k) % pace_planes;
+          if (plane_queue[p].size() < pace_depth)
+            void'(pace_stamp(p));
+        end
+      end
+      PACE_BURST: begin
+        if (cycle % 16 == 0) begin
+          count = random_range(0, pace_burst);
+          for (int n = 0; n < count; n++) begin
+            found = 1'b0;
+            for (int k = 0; k < pace_planes && !found; k++) begin
+              p = (pace_turn + k) % pace_planes;
+              found = plane_queue[p].size() < pace_depth;
+            end
+            if (!found || !pace_stamp(p))
+              break;
+            pace_turn = (p + 1) % pace_planes;
+          end
+        end
+      end
+      default: ;
+    endcase
+    if (pace_finish && !pace_busy())
+      pace_mode = PACE_OFF;
+  endfunction
+
+  task automatic pace_start(pace_mode_t mode);
+    if (!pace_started) begin
+      pace_started = 1'b1;
+      fork
+        forever begin
+          @(posedge clk);
+          pace_step();
+        end
+      join_none
+    end
+    pace_finish = 1'b0;
+    pace_mode   = mode;
+  endtask
+
+  // Lets the open packets complete, then waits for every cell to leave
+  task automatic pace_stop(int limit = 20000);
+    pace_finish = 1'b1;
+    while (pace_mode != PACE_OFF)
+      @(posedge clk);
+    wait_drained(limit);
+  endtask
+
+  // Holds the output and watches STATUS and OCCUPANCY while it is held
+  task automatic hold_watched(int length, inout int stalls, inout int highest);
+    logic [31:0] value;
+    int          hold_end = cycle + length;
+    ready_mode = READY_LOW;
+    while (cycle < hold_end) begin
+      read_register(REG_STATUS, value);
+      if (value[0])
+        stalls++;
+      read_register(REG_OCCUPANCY, value);
+      if (int'(value) > highest)
+        highest = int'(value);
+    end
+    ready_mode = READY_HIGH;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // slot_hold: output holds that fill the buffer before the walk lags
+  // --------------------------------------------------------------------------
+
+  task automatic run_slot_hold();
+    int stalls  = 0;
+    int highest = 0;
+
+    // Long packets keep the packet FIFO far from full, so the merge stops
+    // for want of a free slot while the walk still runs.
+    write_register(REG_MARGIN, 32'd40);
+    write_register(REG_CELL_LIMIT, 32'd1023);
+    write_register(REG_RESERVE, 32'd64);
+    // Senders start 1 to 4 cycles after a credit, so the planes refill out
+    // of step with the merge and their stamps do not follow its order.
+    for (int p = 0; p < PLANES; p++)
+      sender_latency[p] = 1 + p;
+    pace_setup(1, 8'h5A, 55, 65);
+    pace_depth  = 8;
+    pace_planes = PLANES;
+    pace_start(PACE_ROOM);
+    wait_cycles(1000);
+
+    for (int h = 0; h < 4; h++) begin
+      hold_watched(4500, stalls, highest);
+      wait_cycles(1500);
+    end
+    pace_stop();
+    for (int p = 0; p < PLANES; p++)
+      sender_latency[p] = 4;
+    if (highest < 1000)
+      fail($sformatf("bench: OCCUPANCY reached only %0d during the holds", highest));
+
+    read_counters();
+    $display("FIGURE slot_hold_peak_occupancy %0d", highest);
+    $display("FIGURE slot_hold_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE slot_hold_clamped_cells %0d", counter_value[EV_CLAMP]);
+    $display("FIGURE slot_hold_lag_stall_cycles %0d", counter_value[EV_LAG_STALL]);
+    expect_count[EV_CLAMP]     = counter_value[EV_CLAMP];
+    expect_count[EV_LAG_STALL] = counter_value[EV_LAG_STALL];
+    write_register(REG_CELL_LIMIT, 32'(CELL_LIMIT_DEFAULT));
+    check_counters("slot_hold");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // idle_plane: output holds while plane 3 carries no cells
+  // --------------------------------------------------------------------------
+
+  task automatic run_idle_plane();
+    int stalls;
+    int highest = 0;
+
+    write_register(REG_MARGIN, 32'd60);
+    pace_setup(2, 8'h6C, 1, 4);
+    pace_depth  = 8;
+    pace_planes = 3;
+    pace_start(PACE_ROOM);
+    wait_cycles(1000);
+
+    for (int h = 0; h < 3; h++) begin
+      stalls = 0;
+      hold_watched(5000, stalls, highest);
+      if (stalls == 0)
+        fail($sformatf("bench: the merge never stalled in hold %0d", h));
+      wait_cycles(3000);
+    end
+    pace_stop();
+
+    read_counters();
+    $display("FIGURE idle_plane_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE idle_plane_clamped_cells %0d", counter_value[EV_CLAMP]);
+    $display("FIGURE idle_plane_lag_stall_cycles %0d", counter_value[EV_LAG_STALL]);
+    expect_count[EV_LAG_STALL] = counter_value[EV_LAG_STALL];
+    check_counters("idle_plane");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // delay_rise: a rise of T by more than MARGIN
+  // --------------------------------------------------------------------------
+
+  // Each pair meets the order condition of the threshold: the first cell's
+  // delay exceeds the second's by 6, its stamp is one earlier, and 5 is
+  // within MARGIN. The second cell comes first and raises T, so it must
+  // wait long enough for the first to arrive.
+  task automatic run_delay_rise();
+    int  delay;
+    int  start;
+    int  ctx;
+    Cell first;
+    Cell second;
+
+    write_register(REG_MARGIN, 32'd30);
+    write_register(REG_WINDOW, 32'd64);
+
+    for (int k = 0; k < 10; k++) begin
+      wait_cycles(400);
+      expect_register(REG_THRESHOLD, 32'd30, "THRESHOLD after 400 idle cycles");
+      delay  = random_range(100, 250);
+      start  = cycle + 10;
+      ctx    = 8'h30 + k;
+      first  = queue_stamped(1, ctx, 1'b1, 1'b0, time_of(start) - 16'(delay), start + 5);
+      second = queue_stamped(0, ctx, 1'b0, 1'b1, time_of(start) - 16'(delay) + 16'd1, start);
+      while (!(first.out && second.out) && cycle < start + 1000)
+        @(posedge clk);
+      if (!(first.out && second.out))
+        fail($sformatf("pair %0d, delay %0d: packet not sent (first cell out %0b, second out %0b)",
+                       k, delay, first.out, second.out));
+      else
+        $display("pair %0d: delay %0d, first cell out at %0d, second at %0d cycles after its stamp",
+                 k, delay, first.out_cycle - start + delay, second.out_cycle - start + delay - 1);
+    end
+    wait_cycles(400);
+    read_counters();
+    $display("FIGURE delay_rise_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE delay_rise_packets_out %0d", counter_value[EV_PKTS_OUT]);
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("delay_rise");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // clamp_rate: sustained rate with T at its clamp
+  // --------------------------------------------------------------------------
+
+  // Bursts of equal stamps and planes that stamp whenever their queues have
+  // room, each on seeds 1 to 4. A span shorter than 8,000 cycles can miss
+  // 0.995 at the output with no cell lost, because the backlog of due cells
+  // wanders by tens of cells.
+  task automatic rate_span(pace_mode_t mode, int run_seed, int measured, string label, inout real lowest);
+    logic [31:0] stall_before;
+    logic [31:0] stall_after;
+    real         cells_in;
+    real         cells_out;
+
+    rng_state = 32'h9E37_79B9 ^ (32'(run_seed) * 32'h85EB_CA6B);
+    pace_setup(64, 8'h40, 1, 8);
+    pace_depth  = (mode == PACE_BURST) ? 16 : 8;
+    pace_planes = PLANES;
+    pace_start(mode);
+    wait_cycles(1000);
+    expect_register(REG_THRESHOLD, 32'(T_CLAMP), "THRESHOLD at the clamp");
+
+    read_register(counter_address(EV_LAG_STALL), stall_before);
+    window_beats   = 0;
+    window_ready   = 0;
+    window_start   = cycle;
+    window_end     = cycle + measured;
+    window_credits = credits_total;
+    wait_cycles(measured);
+    window_credits = credits_total - window_credits;
+    read_register(counter_address(EV_LAG_STALL), stall_after);
+    pace_stop();
+
+    cells_in  = real'(window_credits) / real'(measured);
+    cells_out = real'(window_beats) / real'(window_ready);
+    $display("%s seed %0d: %.4f cells in and %.4f out per cycle, LAG_STALL %0d over %0d cycles",
+             label, run_seed, cells_in, cells_out, stall_after - stall_before, measured);
+    if (cells_in < 0.995 || cells_out < 0.995)
+      fail($sformatf("%s seed %0d: %.4f cells in and %.4f out per cycle with T at its clamp, at least 0.995 each",
+                     label, run_seed, cells_in, cells_out));
+    if (cells_in < lowest)
+      lowest = cells_in;
+    if (cells_out < lowest)
+      lowest = cells_out;
+  endtask
+
+  task automatic run_clamp_rate();
+    logic [31:0] value;
+    real         lowest_burst = 1.0;
+    real         lowest_room  = 1.0;
+
+    watchdog_cycles = 120000;
+    write_register(REG_MARGIN, 32'd500);
+    for (int s = 1; s <= 4; s++)
+      rate_span(PACE_BURST, s, 8000, "bursts", lowest_burst);
+    for (int s = 1; s <= 4; s++)
+      rate_span(PACE_ROOM, s, 12000, "planes", lowest_room);
+    $display("FIGURE clamp_burst_lowest_per_cycle %.4f", lowest_burst);
+    $display("FIGURE clamp_room_lowest_per_cycle %.4f", lowest_room);
+
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    read_register(counter_address(EV_LAG_STALL), value);
+    expect_count[EV_LAG_STALL] = int'(value);
+    expect_count[EV_CLAMP]     = expect_count[EV_CELLS_IN];
+    check_counters("clamp_rate");
+  endtask
+
+  // ==========================================================================
   // Program
   // ==========================================================================
 
@@ -3180,6 +3516,10 @@ module rsq_tb;
       "packet_fifo": run_packet_fifo();
       "buckets":     run_buckets();
       "backpressure": run_backpressure();
+      "slot_hold":   run_slot_hold();
+      "idle_plane":  run_idle_plane();
+      "delay_rise":  run_delay_rise();
+      "clamp_rate":  run_clamp_rate();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
