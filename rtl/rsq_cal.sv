@@ -112,6 +112,7 @@ module rsq_cal
   // ==========================================================================
 
   logic [15:0] threshold;
+  logic [14:0] delay_max;
   logic        clamp;
   logic        sample_valid;
   logic [14:0] sample_delay;
@@ -134,6 +135,7 @@ module rsq_cal
     .cfg_margin   (cfg_margin_q),
     .cfg_window   (cfg_window_q),
     .threshold    (threshold),
+    .delay_max    (delay_max),
     .clamp        (clamp)
   );
 
@@ -143,6 +145,7 @@ module rsq_cal
     .scan_en       (scan_en),
     .time_now      (time_q),
     .threshold     (threshold),
+    .delay_max     (delay_max),
     .far_valid     (ins_far_q),
     .far_ts        (ins_far_ts_q),
     .merge_held    (ins_hold_q),

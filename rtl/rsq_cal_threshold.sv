@@ -13,6 +13,7 @@ module rsq_cal_threshold
   input  logic [15:0] cfg_margin,
   input  logic [15:0] cfg_window,
   output logic [15:0] threshold,
+  output logic [14:0] delay_max,
   output logic        clamp
 );
 
@@ -93,6 +94,8 @@ module rsq_cal_threshold
       event_valid  <= delay_valid;
     end
   end
+
+  assign delay_max = larger;
 
   logic [16:0] sum;
   logic [16:0] sum_event;

@@ -13,6 +13,7 @@ module rsq_cal_walk
   input  logic        scan_en,
   input  logic [15:0] time_now,
   input  logic [15:0] threshold,
+  input  logic [14:0] delay_max,
   input  logic        far_valid,
   input  logic [15:0] far_ts,
   input  logic        merge_held,
@@ -176,6 +177,23 @@ module rsq_cal_walk
   assign s1_delay     = reference - s1_time - 16'd1;
   assign sample_valid = s1_valid;
   assign sample_delay = s1_delay[15] ? 15'd0 : s1_delay[14:0];
+
+  // A cell whose delay passes the window maxima raises T four cycles later,
+  // once the maxima and the horizon have taken it. No bucket is entered in
+  // between, or the cell could leave at the old T, before the cells that it
+  // must wait for.
+  localparam logic [15:0] RAISE_LEAD = 16'd4;
+
+  logic [2:0] raise_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      raise_wait <= '0;
+    else if (s1_valid && !s1_delay[15] && (threshold != T_LIMIT) && (s1_delay[14:0] > delay_max))
+      raise_wait <= 3'(RAISE_LEAD);
+    else if (raise_wait != '0)
+      raise_wait <= raise_wait - 3'd1;
+  end
 
   // The earliest time of the inserts in the next two stages, registered a
   // cycle ahead, keeps the walk from passing a cell that is still in flight
@@ -385,7 +403,7 @@ module rsq_cal_walk
   assign pre_due      = !earlier(horizon, pre_time);
   assign take_blocked = flight_valid && earlier(flight_time, pre_time);
   assign take         = (!walking || finished) && pre_valid && pre_due && !take_blocked && !retime
-                     && !(guard_valid && earlier(guard_time, pre_time));
+                     && !(guard_valid && earlier(guard_time, pre_time)) && (raise_wait == '0);
 
   logic       follow;
   logic [9:0] tail_now;
