@@ -451,7 +451,12 @@ random, 6,000 cycles  every packet read whole and in order, no free-only   pass
 cell limit of 3       packet of 5 dropped, LIMIT 1, DISCARD 2              pass
 lost first cell,      DISCARD 2, PKTS_DROP 1, new packet read whole        pass
 lost last cell
-late and ahead        LATE 1, AHEAD 1, both cells read                     pass
+late and ahead        a cell read first, then one stamped 60 before it     pass
+                      and one 40 ahead: LATE 1, AHEAD 1, all three read
+merge hold            ``ins_hold`` for 300 cycles, cells stamped 40        pass
+                      before it: delay 48 in T (40 + FREEZE), the same
+                      100 and 280 cycles into the hold, 41 more 40
+                      cycles after it, LATE 0
 held output           merge stalls, all cells read                         pass
 open packet           TIMEOUT 1 with TIMEOUT = 200                         pass
 free slots below      EVICT at least 1                                     pass

@@ -481,9 +481,12 @@ rsq_hub_tb      no write to the announced read bank, plane take rules (three
                 every write, slot order and credits per bank, ``ins_stall``,
                 round-robin fairness, spread over banks, merge rate with four
                 planes at full rate, ECC_INJECT against a model, no head merged
-                past the window, ``ins_far`` and ``ins_far_ts`` against a model,
-                with four planes, with one, with random stalls, and with the
-                window open for one to three cycles at a time
+                past the window at its filing stamp, ``ins_far``,
+                ``ins_far_ts``, ``ins_valid`` and ``ins_hold`` against a model
+                in every cycle, with four planes, with one, with sparse heads,
+                with random stalls, with stamps near ``time_now`` (some after
+                it, some near 2^15 before it), with the window open for one to
+                three cycles at a time, and with banks that offer no slot
 rsq_regs_tb     reset values, byte strobes, WINDOW of zero, SLVERR, read-only
                 writes, one strobe per access, every counter and its source,
                 clear with an event in the same cycle, saturation, ECC_INJECT,
@@ -502,7 +505,7 @@ Figure                                           Required     Measured
 merges per cycle, four planes at full rate       0.995        1.0000
 merges per plane, all backlogged, 397 merges     within one   99 to 100
 dequeue visible to beat at ``pkt_data``          6 cycles     6
-cells flipped by ECC_INJECT writes               model        155
+cells flipped by ECC_INJECT writes               model        135
 ===============================================  ===========  ========
 
 The hub bench models the bank's free-slot answer as two cycles after

@@ -569,6 +569,10 @@ model offset switch from the latest head,   model test of the offset switch fail
 room of 9 after the newest cell, an offset  each case
 that may fall, or no filing at R less its
 delay
+walk's stall count not started by           calendar unit bench, merge hold: delays of
+``ins_hold`` (RTL before its change)        141 and 321 in T, so R moved on by 180
+calendar settling while ``ins_hold`` is     calendar unit bench, merge hold: delays of
+high                                        140 and 320, LATE 2 against 0
 ==========================================  =============================================
 
 The stages R4 to R7 of reset_core and E7 of errors were seen to fail on
@@ -615,6 +619,19 @@ With a lead cell 37 cycles older, THRESHOLD read 52 at a MARGIN of 0, above
 the bound of 47, and the lead cell was itself late (LATE 19 against 18).
 With WINDOW at 65,535, THRESHOLD still read 154 after 4,000 cycles where it
 must fall to MARGIN.
+
+The hub unit bench's checks of ``ins_far``, ``ins_far_ts``, ``ins_valid``
+and ``ins_hold`` were seen to fail on copies of the bench, each with one
+line of its model changed. With an offset request only when all four
+planes show a head, ``ins_far`` differed in cycle 9,779, and with the
+earliest stamp taken over planes without a head, ``ins_far_ts`` differed in
+cycle 9,786. Heads judged at their stamps, or with only stamps up to 1,023
+ahead judged at ``time_now`` + 8, merged past the window from cycle 7,573,
+and a lead of 7 put ``ins_far_ts`` one below the design's. A hold model that
+ignores ``ins_stall``, counts the bank announced for a read as free, ignores
+the fit of the head, or is not registered failed from cycles 24,711, 24,717,
+26,711 and 23,492. Eligibility from the present compare rather than the
+registered fit failed on ``ins_valid`` in cycle 7,572.
 
 The stages T8 of threshold, L9 and L10 of limits and the last stage of
 packet_fifo were seen to fail on mutants of the calendar partition's draw

@@ -27,6 +27,7 @@ module rsq_cal_tb;
   logic        ins_open;
   logic        ins_far;
   logic [15:0] ins_far_ts;
+  logic        ins_hold;
   logic        deq_ann_valid;
   logic [1:0]  deq_ann_bank;
   logic        deq_valid;
@@ -69,6 +70,7 @@ module rsq_cal_tb;
     .ins_open       (ins_open),
     .ins_far        (ins_far),
     .ins_far_ts     (ins_far_ts),
+    .ins_hold       (ins_hold),
     .deq_ann_valid  (deq_ann_valid),
     .deq_ann_bank   (deq_ann_bank),
     .deq_valid      (deq_valid),
@@ -253,6 +255,7 @@ module rsq_cal_tb;
       if (ev_ahead)      events["ahead"]++;
       if (ev_clamp)      events["clamp"]++;
       if (ev_lag_stall)  events["lag_stall"]++;
+      if (ins_hold)      events["hold"]++;
     end else begin
       announce_seen = 1'b0;
     end
@@ -409,34 +412,63 @@ module rsq_cal_tb;
     inserts++;
   endtask
 
-  // A cell is merged only when it files inside the window, as in the hub
-  function automatic bit fits(input int ts);
-    return ins_open || ($signed(ins_limit - 16'(ts)) >= 16'sd0);
+  // A cell is merged only when it files inside the window, as in the hub.
+  // A stamp after time_now + 8 files at time_now + 8.
+  function automatic logic [15:0] filing(input int ts);
+    logic [15:0] judge;
+    judge = time_now + 16'd8;
+    return ($signed(judge - 16'(ts)) < 16'sd0) ? judge : 16'(ts);
   endfunction
 
-  // When every plane shows a head and none fits, the earliest head asks for
-  // a new offset, after two cycles without a merge. The request is visible
-  // two cycles later, unless the cycle between is stalled. One merge per
-  // cycle, none while the partition stalls.
+  function automatic bit fits(input int ts);
+    return ins_open || ($signed(ins_limit - filing(ts)) >= 16'sd0);
+  endfunction
+
+  // When at least one plane shows a head and none fits, the earliest filing
+  // stamp of those heads asks for a new offset, after two cycles without a
+  // merge. The request is visible two cycles later, unless the cycle between
+  // is stalled. One merge per cycle, none while the partition stalls. A
+  // fitting cell that finds no free cell id raises ins_hold in the next
+  // cycle, as the hub does when it finds no free slot, and hold_force raises
+  // it by itself.
   int          merged_before;
   logic        far_found = 1'b0;
   logic [15:0] far_found_ts = '0;
+  bit          hold_force;
 
   always @(posedge clk) begin
-    bit all_far;
-    int earliest;
-    all_far  = rst_n && plane_mode && !ins_stall && merged_before == 0;
-    earliest = 0;
+    bit          all_far;
+    bit          any_head;
+    bit          waiting;
+    logic [15:0] earliest;
+    all_far  = rst_n && plane_mode && !ins_stall && !ins_open && merged_before == 0;
+    any_head = 1'b0;
+    earliest = '0;
     for (int p = 0; p < 4; p++) begin
-      if (plane_queue[p].size() == 0 || plane_queue[p][0].arrive > now() || fits(plane_queue[p][0].ts))
-        all_far = 1'b0;
-      else if (p == 0 || $signed(16'(plane_queue[p][0].ts) - 16'(earliest)) < 16'sd0)
-        earliest = plane_queue[p][0].ts;
+      if (plane_queue[p].size() > 0 && plane_queue[p][0].arrive <= now()) begin
+        if (fits(plane_queue[p][0].ts))
+          all_far = 1'b0;
+        else if (!any_head || $signed(filing(plane_queue[p][0].ts) - earliest) < 16'sd0)
+          earliest = filing(plane_queue[p][0].ts);
+        any_head = 1'b1;
+      end
     end
-    far_found    <= all_far;
-    far_found_ts <= 16'(earliest);
+    far_found    <= all_far && any_head;
+    far_found_ts <= earliest;
     ins_far      <= rst_n && far_found && !ins_stall;
     ins_far_ts   <= far_found_ts;
+
+    waiting = 1'b0;
+    if (plane_mode) begin
+      for (int p = 0; p < 4; p++)
+        if (plane_queue[p].size() > 0 && plane_queue[p][0].arrive <= now() && fits(plane_queue[p][0].ts))
+          waiting = 1'b1;
+    end else begin
+      foreach (pending[i])
+        if (pending[i].arrive <= now() && fits(pending[i].ts))
+          waiting = 1'b1;
+    end
+    ins_hold <= rst_n && !ins_stall && ((waiting && free_ids.size() == 0) || hold_force);
 
     ins_valid <= 1'b0;
     merged_before = (merged_before > 0) ? merged_before - 1 : 0;
@@ -631,6 +663,8 @@ module rsq_cal_tb;
     ins_valid      = 1'b0;
     ins_far        = 1'b0;
     ins_far_ts     = '0;
+    ins_hold       = 1'b0;
+    hold_force     = 1'b0;
     merged_before  = 0;
     deq_credit     = 1'b0;
     output_hold    = 1'b0;
@@ -685,12 +719,16 @@ module rsq_cal_tb;
     expect_event("pkts_drop", 1);
     $display("RESULT discard reads %0d free_only %0d", reads, free_only);
 
-    // late and ahead timestamps
+    // late and ahead timestamps. While the calendar is empty the walk stays
+    // T_LIMIT behind R, so a cell read first takes the walk past the stamp
+    // of the late cell.
     reset_all();
     repeat (100) @(posedge clk);
-    add_packet(5, 1, now() - 60, 0, 1'b1);
+    add_packet(4, 1, now(), 0, 1'b1);
+    repeat (100) @(posedge clk);
+    add_packet(5, 1, now() - 160, 0, 1'b1);
     add_packet(6, 1, now() + 40, 0, 1'b1);
-    pending[1].arrive = now();
+    pending[pending.size() - 1].arrive = now();
     drain(2000);
     expect_event("late", 1);
     expect_event("ahead", 1);
@@ -719,6 +757,50 @@ module rsq_cal_tb;
     if (reads != 81)
       fail($sformatf("in flight run read %0d cells of 81", reads));
     cfg_margin = MARGIN_DEFAULT;
+
+    // ins_hold for 300 cycles, from an empty calendar. Two cells stamped 40
+    // cycles before the hold are merged 100 and 280 cycles into it and a third
+    // 40 cycles after it. T, with MARGIN 64, shows each cell's delay against
+    // R, so the first two show where R stopped and the third that R runs on.
+    begin
+      int start;
+      int first_delay;
+      int second_delay;
+      int after_delay;
+      reset_all();
+      cfg_margin = 16'd64;
+      repeat (100) @(posedge clk);
+      start      = now();
+      hold_force = 1'b1;
+      add_packet(100, 1, start - 40, 0, 1'b1);
+      pending[pending.size() - 1].arrive = start + 100;
+      add_packet(101, 1, start - 40, 0, 1'b1);
+      pending[pending.size() - 1].arrive = start + 280;
+      add_packet(102, 1, start - 40, 0, 1'b1);
+      pending[pending.size() - 1].arrive = start + 340;
+      while (now() < start + 120)
+        @(posedge clk);
+      first_delay = int'(stat_threshold) - 64;
+      while (now() < start + 299)
+        @(posedge clk);
+      second_delay = int'(stat_threshold) - 64;
+      hold_force = 1'b0;
+      while (now() < start + 360)
+        @(posedge clk);
+      after_delay = int'(stat_threshold) - 64;
+      drain(2000);
+      $display("RESULT merge hold delays %0d %0d during, %0d after, late %0d", first_delay, second_delay,
+               after_delay, event_count("late"));
+      if (second_delay != first_delay)
+        fail($sformatf("R moved on by %0d during ins_hold", second_delay - first_delay));
+      if (first_delay < 40 + CAL_FREEZE || first_delay > 40 + CAL_FREEZE + 4)
+        fail($sformatf("delay %0d against R after ins_hold, expected 40 plus FREEZE plus up to 4", first_delay));
+      if (after_delay < second_delay + 40 || after_delay > second_delay + 62)
+        fail($sformatf("delay %0d after ins_hold ended, expected 40 to 62 above %0d", after_delay, second_delay));
+      expect_event("late", 0);
+      section_end("merge hold");
+      cfg_margin = MARGIN_DEFAULT;
+    end
 
     // output held until the walk lags and the merge stalls
     reset_all();
@@ -765,9 +847,9 @@ module rsq_cal_tb;
       plane_delay    = '{0, 12, 24, 36};
       run_planes(5000, (pool == 0) ? 100000 : 64, 1, 1000, 1500);
       drain(20000);
-      $display("RESULT backpressure pool %0d inserts %0d reads %0d late %0d lag_stall %0d evict %0d timeout %0d errors %0d",
+      $display("RESULT backpressure pool %0d inserts %0d reads %0d late %0d lag_stall %0d hold %0d evict %0d timeout %0d errors %0d",
                (pool == 0) ? 0 : 64, inserts, reads, event_count("late"), event_count("lag_stall"),
-               event_count("evict"), event_count("timeout"), section_errors());
+               event_count("hold"), event_count("evict"), event_count("timeout"), section_errors());
       if (event_count("lag_stall") == 0)
         fail("held output never stalled the merge");
       if (free_only != 0 || reads != inserts)
@@ -824,8 +906,9 @@ module rsq_cal_tb;
         pending.delete(pending.size() - 1);
       end
       repeat (4000) @(posedge clk);
-      $display("RESULT held buffer occupancy %0d evict %0d timeout %0d pkts_drop %0d",
-               stat_occupancy, event_count("evict"), event_count("timeout"), event_count("pkts_drop"));
+      $display("RESULT held buffer occupancy %0d evict %0d timeout %0d pkts_drop %0d hold %0d",
+               stat_occupancy, event_count("evict"), event_count("timeout"), event_count("pkts_drop"),
+               event_count("hold"));
       output_hold = 1'b0;
       repeat (200) @(posedge clk);
       while (last_cells.size() > 0) begin

@@ -36,6 +36,8 @@ module rsq_hub_tb;
   logic                             ins_open;
   logic                             ins_far;
   logic [15:0]                      ins_far_ts;
+  logic                             ins_hold;
+  logic [15:0]                      time_now;
   logic                             deq_ann_valid;
   logic [1:0]                       deq_ann_bank;
   logic                             ins_valid;
@@ -52,6 +54,7 @@ module rsq_hub_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
+    .time_now      (time_now),
     .rx_valid      (rx_valid),
     .rx_data       (rx_data),
     .rx_take       (rx_take),
@@ -66,6 +69,7 @@ module rsq_hub_tb;
     .ins_open      (ins_open),
     .ins_far       (ins_far),
     .ins_far_ts    (ins_far_ts),
+    .ins_hold      (ins_hold),
     .deq_ann_valid (deq_ann_valid),
     .deq_ann_bank  (deq_ann_bank),
     .ins_valid     (ins_valid),
@@ -91,6 +95,11 @@ module rsq_hub_tb;
   int  feed_mode = 0;
   int  announce_percent = 0;
   int  stall_percent = 0;
+  int  offer_percent = 100;
+
+  // Stamps: 0 any value, 1 near time_now, some after it and some about 2^15
+  // before it
+  int  stamp_mode = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -108,10 +117,21 @@ module rsq_hub_tb;
   logic [2:0]           take_recent [PLANES];
   int                   cells_made = 0;
 
+  function automatic logic [15:0] near_stamp();
+    case ($urandom % 4)
+      0:       return time_now - 16'($urandom_range(300));
+      1:       return time_now + 16'($urandom_range(24));
+      2:       return time_now + 16'h8000 + 16'($urandom_range(120)) - 16'd60;
+      default: return 16'($urandom);
+    endcase
+  endfunction
+
   function automatic logic [CODE_BITS-1:0] random_cell();
     logic [CODE_BITS-1:0] head_cell;
     for (int w = 0; w < CODE_BITS / 32; w++)
       head_cell[32*w +: 32] = $urandom;
+    if (stamp_mode == 1)
+      head_cell[15:0] = near_stamp();
     return head_cell;
   endfunction
 
@@ -154,9 +174,10 @@ module rsq_hub_tb;
       end
       pop_next <= rx_take;
 
+      // An empty queue shows random data, which the hub must ignore
       for (int p = 0; p < PLANES; p++) begin
         rx_valid[p] <= queue[p].size() != 0;
-        rx_data[p]  <= (queue[p].size() != 0) ? queue[p][0] : '0;
+        rx_data[p]  <= (queue[p].size() != 0) ? queue[p][0] : random_cell();
       end
     end
   end
@@ -194,7 +215,7 @@ module rsq_hub_tb;
             fail($sformatf("bank %0d got more credits than it gave slots", b));
         end
 
-        if (bank_credit[b] > 0) begin
+        if (bank_credit[b] > 0 && ($urandom % 100) < offer_percent) begin
           fs_valid[b]    <= 1'b1;
           fs_slot[b]     <= 8'(next_slot[b]);
           prefetched[b].push_back(8'(next_slot[b]));
@@ -216,9 +237,20 @@ module rsq_hub_tb;
   logic        stall_seen;
   logic [15:0] window_limit = '0;
   logic        window_open = 1'b1;
+  logic        far_answer = 1'b0;
   logic [15:0] limit_seen;
+  logic [15:0] limit_before;
   logic        open_seen;
   logic        open_before;
+  logic [15:0] time_seen;
+  logic [15:0] time_before;
+
+  // time_now runs through reset, from a random start
+  always @(posedge clk) begin
+    time_now    <= time_now + 16'd1;
+    time_seen   <= time_now;
+    time_before <= time_seen;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -231,12 +263,14 @@ module rsq_hub_tb;
       read_valid_pipe[1] <= 1'b0;
       stall_seen         <= 1'b0;
       limit_seen         <= '0;
+      limit_before       <= '0;
       open_seen          <= 1'b1;
       open_before        <= 1'b1;
     end else begin
       ins_limit          <= window_limit;
       ins_open           <= window_open;
       limit_seen         <= ins_limit;
+      limit_before       <= limit_seen;
       open_seen          <= ins_open;
       open_before        <= open_seen;
       deq_ann_valid      <= ($urandom % 100) < announce_percent;
@@ -247,71 +281,159 @@ module rsq_hub_tb;
       read_valid_pipe[1] <= read_valid_pipe[0];
       read_bank_pipe[1]  <= read_bank_pipe[0];
       stall_seen         <= ins_stall;
+
+      // Offset switch, which moves the limit to the requested stamp plus a
+      // lead of up to 15
+      if (far_answer && ins_far && $signed(16'(ins_far_ts - window_limit)) > 16'sd0)
+        window_limit = ins_far_ts + 16'($urandom_range(15));
     end
   end
 
   // ==========================================================================
-  // Window and offset request model
+  // Merge, hold and offset request model
   // ==========================================================================
 
-  // The hub judges the heads that the queues showed one cycle before. A
-  // head fits the window when its stamp is not after the limit. When every
-  // plane shows a head, none fits, no plane was taken in the three decisions
-  // before and the merge is not stalled, the cycle after next asks for an
-  // offset with the earliest stamp, unless the next cycle is stalled.
+  // The hub judges the heads that the queues showed one cycle before. A head
+  // files at its stamp, or at time_now + 8 when the stamp reads as after that,
+  // and fits the window when ins_open is high or its filing stamp is not
+  // after ins_limit. A plane is eligible while it shows a head, sat out the
+  // three decisions before, and its head fitted in the cycle before, unless
+  // its copy loaded at the end of that cycle. Only ins_open then makes it fit.
+  // A bank is open when its queue holds a slot and it is not the bank
+  // announced for a read.
+  localparam logic [15:0] JUDGE_LEAD = 16'd8;
+
   function automatic logic after(input logic [15:0] a, input logic [15:0] b);
     return $signed(16'(b - a)) < 16'sd0;
+  endfunction
+
+  function automatic logic [15:0] filing(input logic [15:0] stamp, input logic [15:0] judge);
+    return after(stamp, judge) ? judge : stamp;
   endfunction
 
   logic [PLANES-1:0]       take_seen = '0;
   logic [PLANES-1:0]       take_older = '0;
   logic [PLANES-1:0]       head_seen = '0;
   logic [PLANES-1:0][15:0] stamp_seen = '0;
+  logic [PLANES-1:0]       fit_seen = '0;
+  logic [BANKS-1:0]        offer_seen = '0;
+  int                      slots_ready [BANKS];
   logic                    found_expect = 1'b0;
-  logic [15:0]             found_ts_expect = '0;
   logic                    far_expect = 1'b0;
   logic [15:0]             far_ts_expect = '0;
-  int                      far_cycles = 0;
-  int                      held_cycles = 0;
+  logic                    merge_expect = 1'b0;
+  logic                    hold_expect = 1'b0;
+
+  // Coverage figures
+  int far_cycles = 0;
+  int far_partial = 0;
+  int far_judged = 0;
+  int held_cycles = 0;
+  int judged_heads = 0;
+  int judge_decided = 0;
+  int hold_cycles = 0;
+  int hold_by_read = 0;
 
   always @(posedge clk) begin
-    logic              all_far;
+    logic [15:0]       judge;
+    logic [15:0]       filed;
     logic [15:0]       earliest;
+    logic              earliest_judged;
+    logic              any_head;
+    logic [PLANES-1:0] below;
     logic [PLANES-1:0] fits;
+    logic [PLANES-1:0] eligible;
+    logic [BANKS-1:0]  bank_open;
+    logic [BANKS-1:0]  bank_filled;
+    logic              request;
+    logic              merge;
+    logic              hold;
 
-    for (int p = 0; p < PLANES; p++)
-      fits[p] = ins_open || !after(stamp_seen[p], ins_limit);
-    earliest = stamp_seen[0];
-    for (int p = 1; p < PLANES; p++)
-      if (after(earliest, stamp_seen[p]))
-        earliest = stamp_seen[p];
-    all_far = (head_seen == '1) && (rx_take == '0) && (take_seen == '0) && (take_older == '0) && (fits == '0)
-              && !ins_stall;
+    // Heads against the window
+    judge           = time_now + JUDGE_LEAD;
+    earliest        = '0;
+    earliest_judged = 1'b0;
+    any_head        = 1'b0;
+    for (int p = 0; p < PLANES; p++) begin
+      filed    = filing(stamp_seen[p], judge);
+      below[p] = !after(filed, ins_limit);
+      fits[p]  = ins_open || below[p];
+      if (head_seen[p] && (!any_head || after(earliest, filed))) begin
+        earliest        = filed;
+        earliest_judged = (filed != stamp_seen[p]);
+      end
+      any_head = any_head || head_seen[p];
+    end
+
+    // Free slots, one cycle after they are offered
+    for (int b = 0; b < BANKS; b++) begin
+      if (rst_n)
+        slots_ready[b] = slots_ready[b] + int'(offer_seen[b]) - int'(wr_en[b]);
+      else
+        slots_ready[b] = 0;
+      bank_filled[b] = slots_ready[b] > 0;
+      bank_open[b]   = bank_filled[b] && !(read_valid_pipe[0] && read_bank_pipe[0] == 2'(b));
+    end
+
+    eligible = head_seen & ~rx_take & ~take_seen & ~take_older & fit_seen;
+    merge    = (eligible != '0) && (bank_open != '0) && !ins_stall;
+    hold     = (eligible != '0) && (bank_open == '0) && !ins_stall;
+    request  = any_head && ((head_seen & fits) == '0) && !ins_open && !ins_stall
+               && (rx_take == '0) && (take_seen == '0) && (take_older == '0);
 
     if (!rst_n) begin
       take_seen    <= '0;
       take_older   <= '0;
       head_seen    <= '0;
+      fit_seen     <= '0;
+      offer_seen   <= '0;
       found_expect <= 1'b0;
       far_expect   <= 1'b0;
+      merge_expect <= 1'b0;
+      hold_expect  <= 1'b0;
     end else begin
       if (ins_far !== far_expect)
         fail($sformatf("ins_far %0b, model %0b", ins_far, far_expect));
       else if (far_expect && ins_far_ts != far_ts_expect)
         fail($sformatf("ins_far_ts %0d, model %0d", ins_far_ts, far_ts_expect));
+      if (ins_valid !== merge_expect)
+        fail($sformatf("ins_valid %0b, model %0b", ins_valid, merge_expect));
+      if (ins_hold !== hold_expect)
+        fail($sformatf("ins_hold %0b, model %0b", ins_hold, hold_expect));
+
+      // Figures
       if (ins_far)
         far_cycles++;
+      if (found_expect && any_head && !ins_stall && head_seen != '1)
+        far_partial++;
+      if (found_expect && any_head && !ins_stall && earliest_judged)
+        far_judged++;
       if ((head_seen & ~fits) != '0)
         held_cycles++;
+      for (int p = 0; p < PLANES; p++) begin
+        if (head_seen[p] && after(stamp_seen[p], judge)) begin
+          judged_heads++;
+          if (!ins_open && below[p] == after(stamp_seen[p], ins_limit))
+            judge_decided++;
+        end
+      end
+      if (ins_hold)
+        hold_cycles++;
+      if (hold && bank_filled != '0)
+        hold_by_read++;
+
       take_seen       <= rx_take;
       take_older      <= take_seen;
       head_seen       <= rx_valid;
       for (int p = 0; p < PLANES; p++)
         stamp_seen[p] <= rx_data[p][15:0];
-      found_expect    <= all_far;
-      found_ts_expect <= earliest;
-      far_expect      <= found_expect && !ins_stall;
-      far_ts_expect   <= found_ts_expect;
+      fit_seen        <= (head_seen & ~take_older & below) | {PLANES{ins_open}};
+      offer_seen      <= fs_valid;
+      found_expect    <= request;
+      far_expect      <= found_expect && any_head && !ins_stall;
+      far_ts_expect   <= earliest;
+      merge_expect    <= merge;
+      hold_expect     <= hold;
     end
   end
 
@@ -388,6 +510,7 @@ module rsq_hub_tb;
     int                   bank = 0;
     logic [CODE_BITS-1:0] head_cell;
     logic [7:0]           slot;
+    logic [15:0]          filed;
 
     for (int p = 0; p < PLANES; p++)
       if (rx_take[p])
@@ -411,10 +534,13 @@ module rsq_hub_tb;
 
     head_cell = queue[plane][0];
 
-    // The hub may use ins_open one cycle late, which the calendar's lead
-    // covers.
-    if (!open_seen && !open_before && after(head_cell[15:0], limit_seen))
-      fail($sformatf("stamp %0d merged past the window limit %0d", head_cell[15:0], limit_seen));
+    // The head was judged two cycles before the write, against the window
+    // of that cycle. A later limit can read a stamp near 2^15 behind it as
+    // ahead.
+    filed = filing(head_cell[15:0], time_before + JUDGE_LEAD);
+    if (!open_before && after(filed, limit_before))
+      fail($sformatf("stamp %0d filed at %0d merged past the window limit %0d", head_cell[15:0], filed,
+                     limit_before));
 
     if (wr_data != (head_cell ^ {{(CODE_BITS-2){1'b0}}, expected_flip}))
       fail($sformatf("wr_data from plane %0d differs from its head cell, flip %0d", plane, expected_flip));
@@ -456,23 +582,26 @@ module rsq_hub_tb;
     feed_mode        = 0;
     announce_percent = 0;
     stall_percent    = 0;
+    offer_percent    = 100;
     run(20);
   endtask
 
   // Feeds in the given mode with the window closed, moving its limit on by
-  // 1,500 every 50 cycles, then opens it and drains
-  task automatic hold_window(input int mode, input int steps);
+  // the given step every 50 cycles, then opens it and drains
+  task automatic hold_window(input int mode, input int steps, input logic [15:0] limit_step);
     feed_mode   = mode;
     window_open = 1'b0;
     for (int step = 0; step < steps; step++) begin
       run(50);
-      window_limit = window_limit + 16'd1500;
+      window_limit = window_limit + limit_step;
     end
     window_open = 1'b1;
     drain();
   endtask
 
   int start_merges;
+  int start_holds;
+  int start_read_holds;
   int start_cycle;
   int low;
   int high;
@@ -481,6 +610,7 @@ module rsq_hub_tb;
   initial begin
     inject_write = 1'b0;
     inject_value = '0;
+    time_now     = 16'($urandom);
     void'($value$plusargs("fs_latency=%d", fs_latency));
     $display("FIGURE hub_fs_latency %0d", fs_latency);
     for (int p = 0; p < PLANES; p++)
@@ -538,24 +668,42 @@ module rsq_hub_tb;
     run(3000);
     drain();
 
-    // Heads past the window wait, and a full set of waiting heads asks for
-    // a new offset. The limit then moves on in steps. Like the calendar's, it
-    // is valid before the window closes and never moves back.
+    // Heads past the window wait, and waiting heads ask for a new offset.
+    // The limit then moves on in steps. Like the calendar's, it is valid
+    // before the window closes and never moves back.
     window_limit = 16'($urandom);
     run(4);
     start_merges = merges;
-    hold_window(1, 40);
+    hold_window(1, 40, 16'd1500);
     // One plane alone is taken again as soon as its new head shows, so that
-    // head must wait for its own compare.
+    // head must wait for its own compare. It asks for an offset alone.
     window_limit = 16'($urandom);
     run(4);
-    hold_window(3, 10);
+    hold_window(3, 10, 16'd1500);
+    // With one cell every four cycles a plane often shows no head, and a head
+    // can arrive in the cycle in which the request is searched.
+    window_limit = 16'($urandom);
+    run(4);
+    hold_window(2, 20, 16'd1500);
     // With random stalls, a request found in one cycle is withheld when the
     // next is stalled.
     window_limit  = 16'($urandom);
     run(4);
     stall_percent = 20;
-    hold_window(1, 20);
+    hold_window(1, 20, 16'd1500);
+    // Stamps near time_now, with the limit moving on as time does and to
+    // each requested stamp
+    stamp_mode = 1;
+    far_answer = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      window_limit     = time_now - 16'($urandom_range(200));
+      run(4);
+      stall_percent    = 20 * (round % 2);
+      announce_percent = 50 * (round % 2);
+      hold_window(1 + round / 2, 20, 16'd50);
+    end
+    stamp_mode = 0;
+    far_answer = 1'b0;
     // The window opens for one to three cycles, so the last plane taken
     // still shows its merged head for three cycles after the merge stops,
     // and it must not join an offset request.
@@ -571,8 +719,43 @@ module rsq_hub_tb;
     window_open = 1'b1;
     drain();
     $display("FIGURE hub_window merges %0d held_cycles %0d far_cycles %0d", merges - start_merges, held_cycles, far_cycles);
+    $display("FIGURE hub_judge judged_heads %0d decided_by_judge %0d far_partial %0d far_judged %0d",
+             judged_heads, judge_decided, far_partial, far_judged);
     if (held_cycles == 0 || far_cycles == 0 || merges == start_merges)
       fail("window run held no head, asked for no offset or merged nothing");
+    if (judge_decided == 0 || far_partial == 0 || far_judged == 0)
+      fail("window run had no head decided by the judge time, or no request with fewer heads or a judged stamp");
+
+    // Fitting heads wait with no free slot. The banks first offer none for
+    // 40 cycles at a time, then offer at random with reads and stalls, and
+    // last with the window closed and stamps near time_now.
+    start_merges     = merges;
+    start_holds      = hold_cycles;
+    start_read_holds = hold_by_read;
+    feed_mode        = 1;
+    for (int i = 0; i < 20; i++) begin
+      offer_percent = 0;
+      run(40);
+      offer_percent = 100;
+      run(20);
+    end
+    offer_percent    = 10;
+    announce_percent = 70;
+    stall_percent    = 20;
+    run(2000);
+    stall_percent = 0;
+    offer_percent = 5;
+    stamp_mode    = 1;
+    far_answer    = 1'b1;
+    window_limit  = time_now;
+    run(4);
+    hold_window(1, 20, 16'd50);
+    stamp_mode = 0;
+    far_answer = 1'b0;
+    $display("FIGURE hub_slots merges %0d hold_cycles %0d hold_by_read %0d", merges - start_merges,
+             hold_cycles - start_holds, hold_by_read - start_read_holds);
+    if (hold_cycles == start_holds || hold_by_read == start_read_holds || merges == start_merges)
+      fail("slot run held no merge for want of a slot or merged nothing");
 
     // Single and double error with an idle merge
     inject(2'b01);
