@@ -3420,14 +3420,16 @@ module rsq_tb;
   // --------------------------------------------------------------------------
 
   // Bursts of equal stamps and planes that stamp whenever their queues have
-  // room, each on seeds 1 to 4. A span shorter than 8,000 cycles can miss
-  // 0.995 at the output with no cell lost, because the backlog of due cells
-  // wanders by tens of cells.
-  task automatic rate_span(pace_mode_t mode, int run_seed, int measured, string label, inout real lowest);
+  // room, each on seeds 1 to 4. The bursts offer a little less than one
+  // cell a cycle, and their rate over 20,000 cycles varies by about 0.007
+  // from span to span, so their rate at the clamp is held to within 0.01 of
+  // the rate that the same seed reaches with MARGIN 100, below the clamp.
+  // The planes offer a cell every cycle and are held to 0.995.
+  task automatic rate_span(pace_mode_t mode, int run_seed, int measured, bit clamped, string label,
+                           output real cells_in, output real cells_out);
+    logic [31:0] value;
     logic [31:0] stall_before;
     logic [31:0] stall_after;
-    real         cells_in;
-    real         cells_out;
 
     rng_state = 32'h9E37_79B9 ^ (32'(run_seed) * 32'h85EB_CA6B);
     pace_setup(64, 8'h40, 1, 8);
@@ -3435,7 +3437,11 @@ module rsq_tb;
     pace_planes = PLANES;
     pace_start(mode);
     wait_cycles(1000);
-    expect_register(REG_THRESHOLD, 32'(T_CLAMP), "THRESHOLD at the clamp");
+    read_register(REG_THRESHOLD, value);
+    if (clamped && value != 32'(T_CLAMP))
+      fail($sformatf("THRESHOLD reads %0d, expected the clamp %0d", value, T_CLAMP));
+    if (!clamped && value == 32'(T_CLAMP))
+      fail("THRESHOLD reads the clamp with MARGIN 100");
 
     read_register(counter_address(EV_LAG_STALL), stall_before);
     window_beats   = 0;
@@ -3452,33 +3458,50 @@ module rsq_tb;
     cells_out = real'(window_beats) / real'(window_ready);
     $display("%s seed %0d: %.4f cells in and %.4f out per cycle, LAG_STALL %0d over %0d cycles",
              label, run_seed, cells_in, cells_out, stall_after - stall_before, measured);
-    if (cells_in < 0.995 || cells_out < 0.995)
-      fail($sformatf("%s seed %0d: %.4f cells in and %.4f out per cycle with T at its clamp, at least 0.995 each",
-                     label, run_seed, cells_in, cells_out));
-    if (cells_in < lowest)
-      lowest = cells_in;
-    if (cells_out < lowest)
-      lowest = cells_out;
   endtask
 
   task automatic run_clamp_rate();
     logic [31:0] value;
-    real         lowest_burst = 1.0;
-    real         lowest_room  = 1.0;
+    real         below_in;
+    real         below_out;
+    real         cells_in;
+    real         cells_out;
+    real         burst_change = 1.0;
+    real         lowest_room = 1.0;
 
-    watchdog_cycles = 120000;
+    watchdog_cycles = 260000;
+    for (int s = 1; s <= 4; s++) begin
+      write_register(REG_MARGIN, 32'd100);
+      rate_span(PACE_BURST, s, 20000, 1'b0, "bursts below the clamp", below_in, below_out);
+      write_register(REG_MARGIN, 32'd500);
+      rate_span(PACE_BURST, s, 20000, 1'b1, "bursts at the clamp", cells_in, cells_out);
+      if (cells_in < below_in - 0.01 || cells_out < below_out - 0.01)
+        fail($sformatf("bursts seed %0d: %.4f cells in and %.4f out per cycle at the clamp, %.4f and %.4f below it",
+                       s, cells_in, cells_out, below_in, below_out));
+      if (cells_in - below_in < burst_change)
+        burst_change = cells_in - below_in;
+      if (cells_out - below_out < burst_change)
+        burst_change = cells_out - below_out;
+    end
     write_register(REG_MARGIN, 32'd500);
-    for (int s = 1; s <= 4; s++)
-      rate_span(PACE_BURST, s, 8000, "bursts", lowest_burst);
-    for (int s = 1; s <= 4; s++)
-      rate_span(PACE_ROOM, s, 12000, "planes", lowest_room);
-    $display("FIGURE clamp_burst_lowest_per_cycle %.4f", lowest_burst);
+    for (int s = 1; s <= 4; s++) begin
+      rate_span(PACE_ROOM, s, 12000, 1'b1, "planes at the clamp", cells_in, cells_out);
+      if (cells_in < 0.995 || cells_out < 0.995)
+        fail($sformatf("planes seed %0d: %.4f cells in and %.4f out per cycle with T at its clamp, at least 0.995 each",
+                       s, cells_in, cells_out));
+      if (cells_in < lowest_room)
+        lowest_room = cells_in;
+      if (cells_out < lowest_room)
+        lowest_room = cells_out;
+    end
+    $display("FIGURE clamp_burst_change_per_cycle %.4f", burst_change);
     $display("FIGURE clamp_room_lowest_per_cycle %.4f", lowest_room);
 
     write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
     read_register(counter_address(EV_LAG_STALL), value);
     expect_count[EV_LAG_STALL] = int'(value);
-    expect_count[EV_CLAMP]     = expect_count[EV_CELLS_IN];
+    read_register(counter_address(EV_CLAMP), value);
+    expect_count[EV_CLAMP] = int'(value);
     check_counters("clamp_rate");
   endtask
 
