@@ -78,7 +78,8 @@
       "+test=buffer_full",
       "+test=packet_fifo",
       "+test=buckets",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=reset_short +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -58,7 +58,8 @@ Port                            Behaviour
                                 until the grant, six pulses in consecutive
                                 cycles starting within r + 4
 ``pkt_valid``                   void in cycles 1 and 2, low from cycle 3
-                                until ``rst_n`` rises
+                                until cells merged after the reset are
+                                released, for a reset of any length
 AXI4-Lite ready signals         low from cycle 3 until ``rst_n`` rises, an
                                 access in the first ``clk_axi`` cycle after
                                 it is accepted

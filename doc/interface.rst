@@ -471,17 +471,21 @@ Offset  Counter       Counts
 =========
 
 The two resets are active low and synchronous to their own clocks. Each can
-be asserted alone, at any time.
+be asserted alone, at any time, and for as little as one cycle.
 
 - ``rst_n`` alone clears the buffer, the calendar, reassembly, the plane
   receivers, the configuration registers and the counters, which return to
-  their reset values. From the third cycle with ``rst_n`` low until it
-  rises, ``planeN_credit`` and ``pkt_valid`` are low, and the AXI4-Lite
-  ready signals stay low, so that no register access is accepted. A beat
-  shown on ``pkt_data`` in the first two cycles of the reset is void. A
-  transfer that was accepted before the reset, including one whose
-  handshake falls on the first ``clk_axi`` edge with ``rst_n`` low, is
-  completed. The ingress bus runs on.
+  their reset values. No cell and no event from before the reset is sent or
+  counted after it. Counted from the first cycle with ``rst_n`` low, and
+  whatever the length of the reset, ``planeN_credit`` is low from the third
+  cycle until the credits of section 5.2 are granted, and ``pkt_valid``
+  from the third cycle until cells merged after the reset are released. A
+  beat shown on ``pkt_data`` in the first two cycles is void, even when
+  ``rst_n`` has already risen. From the third cycle with ``rst_n`` low
+  until it rises, the AXI4-Lite ready signals stay low, so that no register
+  access is accepted. A transfer that was accepted before the reset,
+  including one whose handshake falls on the first ``clk_axi`` edge with
+  ``rst_n`` low, is completed. The ingress bus runs on.
 - ``rst_axi_n`` alone resets the AXI4-Lite slave. A transaction in progress
   is abandoned without a response. While it is low, the ready and valid
   outputs of the register port are low. Traffic runs on with the last
@@ -493,7 +497,8 @@ ends is accepted and completed normally.
 After ``rst_n`` rises, the calendar clears its context table for 128 cycles.
 Cells are merged during that time, but none is released until it ends, so a
 cell merged just after a reset leaves up to 128 cycles later than it would
-in a running slice.
+in a running slice. A reset shorter than three cycles acts inside the slice
+as one of three, and adds up to two cycles more.
 
 12 Where requests meet
 ======================

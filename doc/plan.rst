@@ -319,11 +319,14 @@ configuration registers and counters belong to the ``rst_n`` domain.
 ``rst_n`` is registered once at the top port and reaches every ``clk``
 register of the top and the banks one cycle later. The calendar partition
 registers it again at its edge. The plane credits and ``pkt_valid`` are
-flip-flops behind that stage, so they are low from the third cycle with
-``rst_n`` low, and a credit or beat shown in the first two cycles is void.
-After the release a bank sends the first of its six credits two cycles after
-the first cycle with ``rst_n`` high, inside the four cycles of the Interface
-datasheet, section 5.2. The calendar holds its releases for 128 cycles after reset while the CTX
+flip-flops behind that stage, so they are low from the third cycle of a
+reset, and a credit or beat shown in the first two cycles is void. The top
+register holds the core reset for at least three cycles, because the
+calendar's outputs are cleared only one cycle after the rest of the slice.
+After a reset of three cycles or more a bank sends the first of its six
+credits two cycles after the first cycle with ``rst_n`` high, and after a
+shorter one at most four cycles after it, inside the four cycles of the
+Interface datasheet, section 5.2. The calendar holds its releases for 128 cycles after reset while the CTX
 rows are cleared (section 3.3), so a cell merged just after a reset leaves up
 to 128 cycles later than in a running slice.
 
@@ -816,11 +819,12 @@ The models fixed these rules of the specification:
 ---------------------------
 
 The self-checking testbench ``rsq_tb`` drives ``rsq_top`` at its ports
-against the reference model ``model/rsq_model.py``. Its twelve runs are
+against the reference model ``model/rsq_model.py``. Its thirteen runs are
 workload, reset_core, reset_axi, threshold, limits, errors, registers,
-latency, buffer_full, packet_fifo, buckets and backpressure. All twelve
-pass on the RTL, the backpressure run with its output holds of 1,000 to
-20,000 cycles at full load included (Verification plan, sections 2 and 4).
+latency, buffer_full, packet_fifo, buckets, backpressure and reset_short.
+All thirteen pass on the RTL, the backpressure run with its output holds
+of 1,000 to 20,000 cycles at full load included (Verification plan,
+sections 2 and 4).
 The workload run measured
 1.0000 cells in and 0.9962 cells out per cycle against the required 0.995.
 Sign-off is the installed ``signoff`` command, with one configuration per

@@ -116,11 +116,14 @@ The port checks in every run are these:
   cycle from the third, and ``ibus_out_data`` equals the word of two cycles
   before whenever it is valid. The bus carries random words in every run,
   through both resets.
-- While ``rst_n`` has been low for a whole cycle, ``planeN_credit`` and
-  ``pkt_valid`` are low. While it has been low for three ``clk`` cycles,
-  ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. While
-  ``rst_axi_n`` has been low for a ``clk_axi`` cycle, every ready and valid
-  output of the register port is low.
+- While ``rst_n`` has been low for a whole cycle, ``planeN_credit`` is
+  low. From the third cycle of a reset of any length until 128 cycles after
+  ``rst_n`` rises, ``pkt_valid`` is low. A credit or beat in the second
+  cycle of a reset of one cycle is void, as in the first. While ``rst_n``
+  has been low for three ``clk`` cycles, ``axi_awready``, ``axi_wready``
+  and ``axi_arready`` are low. While ``rst_axi_n`` has been low for a
+  ``clk_axi`` cycle, every ready and valid output of the register port is
+  low.
 - A write response or read data without a matching request is an error,
   and one that waits for a late ``axi_bready`` or ``axi_rready`` must hold
   its value until it is taken.
@@ -160,7 +163,7 @@ scenario_limits     limits L1 to L3      0 0 0 0 159 0 0 0 0 1 2 1 7 0 0 7 93 4
 2 Runs
 ======
 
-The bench has twelve runs, built once by ``make bench`` into
+The bench has thirteen runs, built once by ``make bench`` into
 ``build/bench/`` and run from the project root. Each prints its own
 checks and ends with BENCH PASS or BENCH FAIL. The runs are given in this
 table.
@@ -349,6 +352,18 @@ backpressure  P1: full load on all contexts with MARGIN at 600, so     DR-15, DR
               In every phase each packet must leave whole and in
               order, and the planes stop stamping once 64 cells
               wait at them.
+reset_short   Powers up with ``rst_n`` low for two cycles and every    DR-3
+              register at a random value (``+verilator+rand+reset+2``
+              from seed 10), and every counter must then read 0.
+              Then ``rst_n`` low for one, two and three cycles with
+              four planes at full rate and ``pkt_ready`` high
+              throughout, and 12 one-cell packets queued during
+              each reset. No cell from before the reset may be
+              sent, and the exact counts after each reset must
+              hold. Then one-, two- and three-cycle resets while
+              the output is held and the merge is stalled by walk
+              lag, after which every counter must read 0 and
+              STATUS 0.
 ============  =======================================================  ==================
 
 3 Bounds where timing is open

@@ -5,7 +5,7 @@
 
 BENCH_BUILD     := $(BUILD)/bench
 BENCH_RUNS      := workload reset_core reset_axi threshold limits errors registers latency buffer_full packet_fifo buckets \
-                   backpressure
+                   backpressure reset_short
 BENCH_PERIOD_NS ?= 1.136
 
 BENCH_RTL := rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -25,11 +25,14 @@ $(BENCH_BUILD)/rsq_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
 # One line per run: its name and its last line, as the sign-off tool reads it.
-# The errors run turns on the soft upsets of the cell-store model.
+# The errors run turns on the soft upsets of the cell-store model, and
+# reset_short powers up with every register at a value drawn from a fixed
+# seed.
 bench: $(BENCH_BUILD)/rsq_tb
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
 	  extra=""; [ $$run = errors ] && extra=+ram_upsets; \
+	  [ $$run = reset_short ] && extra="+verilator+rand+reset+2 +verilator+seed+10"; \
 	  $(BENCH_BUILD)/rsq_tb +test=$$run $$extra +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
 	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_BUILD)/$$run.log | tail -n 1); \
 	  printf '%-12s %s\n' "$$run" "$$last"; \

@@ -78,10 +78,16 @@ module rsq_top
 
   // rst_n is registered once at the port and then fans out over the whole
   // die with a full cycle, so the partitions see it one cycle late.
-  logic core_rst_n;
+  //
+  // Once asserted, the core reset is held for at least three cycles. u_cal
+  // registers it once more, so a shorter reset would release the top and the
+  // banks while u_cal still drives its state from before the reset.
+  logic       core_rst_n;
+  logic [1:0] core_rst_history;
 
   always_ff @(posedge clk) begin
-    core_rst_n <= rst_n;
+    core_rst_n       <= rst_n && (core_rst_n || core_rst_history == 2'b00);
+    core_rst_history <= {core_rst_history[0], core_rst_n};
   end
 
   // ==========================================================================

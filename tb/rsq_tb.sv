@@ -10,6 +10,7 @@ module rsq_tb;
 
   localparam int T_CLAMP      = CAL_BUCKETS - 80;
   localparam int AHEAD_OFFSET = -4000;
+  localparam int CLEAR_CYCLES = 128;
 
   // ==========================================================================
   // Clocks, resets and time
@@ -876,16 +877,23 @@ module rsq_tb;
   int           window_credits = 0;
   int           window_beats   = 0;
   int           window_ready   = 0;
+  bit           ready_in_reset = 1'b0;
 
   function automatic void output_step(bit core_now, bit core_next, bit core_before);
     logic [517:0] outputs;
     bit           ready_next;
 
     outputs = {pkt_sop, pkt_eop, pkt_err, pkt_bytes, pkt_data};
-    if (!core_before && !core_now) begin
+
+    // No cell merged after a reset is released within 128 cycles of its end,
+    // so from the third cycle of a reset, whatever its length, the output
+    // stays low at least that long.
+    if (cycle >= reset_fall_cycle + 2 && (release_cycle < 0 || cycle < release_cycle + CLEAR_CYCLES)) begin
       if (pkt_valid !== 1'b0)
-        fail($sformatf("pkt_valid high during rst_n, %0d cycles after it fell", cycle - reset_fall_cycle));
-    end else if (core_now) begin
+        fail($sformatf("pkt_valid high %0d cycles after rst_n fell, before cells merged after the reset can leave",
+                       cycle - reset_fall_cycle));
+    end
+    if (core_now) begin
       if (out_hold && (pkt_valid !== 1'b1 || outputs !== out_last))
         fail("packet output changed before it was taken");
       if (pkt_valid === 1'b1 && pkt_ready)
@@ -906,7 +914,7 @@ module rsq_tb;
       READY_RANDOM: ready_next = int'(random32() % 1000) < ready_per_k;
       default:      ready_next = 1'b0;
     endcase
-    pkt_ready <= ready_next && core_next;
+    pkt_ready <= ready_next && (core_next || ready_in_reset);
   endfunction
 
   // ==========================================================================
@@ -1126,6 +1134,7 @@ module rsq_tb;
 
   always @(posedge clk) begin
     bit axi_edge;
+    bit core_now;
     bit core_next;
     bit axi_next;
 
@@ -1147,10 +1156,12 @@ module rsq_tb;
     ibus_step();
     generator_step(cycle);
     // The reset reaches the credits and the output through two register
-    // stages, so the rules hold from the third cycle of a reset.
+    // stages, so the rules hold from the third cycle of a reset. The second
+    // cycle is void even when a reset of one cycle has already ended.
+    core_now = rst_n && (core_history[0] || !core_history[1]);
     for (int p = 0; p < PLANES; p++)
-      sender_step(p, rst_n, core_next, core_before | core_history[1]);
-    output_step(rst_n, core_next, core_before | core_history[1]);
+      sender_step(p, core_now, core_next, core_before | core_history[1]);
+    output_step(core_now, core_next, core_before | core_history[1]);
     if (axi_edge)
       axi_step(rst_axi_n, axi_next, core_next);
 
@@ -3148,6 +3159,106 @@ module rsq_tb;
     check_counters("backpressure");
   endtask
 
+  // --------------------------------------------------------------------------
+  // reset_short: rst_n of one, two and three cycles
+  // --------------------------------------------------------------------------
+
+  // rst_n low for exactly the given cycles. The first task returns in the
+  // first cycle of the reset, the second once rst_n is high again.
+  task automatic reset_fall(int length);
+    core_reset_left = length + 1;
+    while (rst_n)
+      @(posedge clk);
+  endtask
+
+  task automatic reset_rise(int length);
+    while (!rst_n)
+      @(posedge clk);
+    if (release_cycle - reset_fall_cycle != length)
+      fail($sformatf("bench: rst_n low for %0d cycles, expected %0d", release_cycle - reset_fall_cycle, length));
+  endtask
+
+  task automatic run_reset_short();
+    int  beats_before;
+    int  credits_before;
+    int  first_out;
+    Cell c;
+
+    // The bench powers up with rst_n low for two cycles and the registers
+    // at random values. With no traffic every counter must read zero.
+    check_counters("reset_short power-up");
+    expect_register(REG_STATUS, 32'd0, "STATUS after power-up");
+
+    // Resets of one, two and three cycles with four planes at full rate and
+    // pkt_ready high throughout. No cell from before a reset may leave, and
+    // the output stays low until the one-cell packets queued during the
+    // reset, which go with the first credits, are released.
+    gen_ctx_low    = 0;
+    gen_ctx_high   = 255;
+    gen_max_len    = 8;
+    gen_pool       = 64;
+    ready_mode     = READY_HIGH;
+    ready_in_reset = 1'b1;
+    for (int length = 1; length <= 3; length++) begin
+      write_register(REG_MARGIN, 32'd48);
+      generator_reset();
+      gen_mode = GEN_NORMAL;
+      wait_cycles(800);
+      beats_before   = beats_seen;
+      credits_before = credits_total;
+      wait_cycles(400);
+      if (credits_total - credits_before < 380 || beats_seen - beats_before < 360)
+        fail($sformatf("bench: %0d credits and %0d beats in the 400 cycles before the reset",
+                       credits_total - credits_before, beats_seen - beats_before));
+
+      gen_mode = GEN_OFF;
+      reset_fall(length);
+      for (int k = 0; k < 12; k++)
+        add_packet(8'h40 + k, 1);
+      flush(cycle + 1);
+      reset_rise(length);
+
+      quiet(20);
+      first_out = -1;
+      foreach (burst_cells[k]) begin
+        c = burst_cells[k];
+        if (c.out && (first_out < 0 || c.out_cycle < first_out))
+          first_out = c.out_cycle;
+      end
+      $display("reset of %0d cycles: first beat %0d cycles after rst_n rose", length, first_out - release_cycle);
+      check_counters($sformatf("reset_short %0d-cycle reset at full rate", length));
+    end
+    ready_in_reset = 1'b0;
+
+    // Resets of one, two and three cycles while the merge is stalled by walk
+    // lag, so that LAG_STALL counts in every cycle before the reset. With
+    // no traffic after it every counter must read zero.
+    for (int length = 1; length <= 3; length++) begin
+      write_register(REG_MARGIN, 32'd24);
+      generator_reset();
+      gen_mode = GEN_NORMAL;
+      wait_cycles(300);
+      ready_mode = READY_LOW;
+      wait_lag_stall(3000, "STATUS never showed the walk-lag stall with the output held");
+      gen_mode = GEN_OFF;
+      reset_fall(length);
+      reset_rise(length);
+      ready_mode = READY_HIGH;
+      wait_cycles(200);
+      check_counters($sformatf("reset_short %0d-cycle reset in a merge stall", length));
+      expect_register(REG_STATUS, 32'd0, "STATUS after the reset");
+    end
+
+    // Traffic once more after the last reset
+    write_register(REG_MARGIN, 32'd48);
+    generator_reset();
+    gen_mode = GEN_NORMAL;
+    wait_cycles(1000);
+    gen_mode = GEN_FINISH;
+    wait_drained();
+    check_counters("reset_short");
+  endtask
+
   // ==========================================================================
   // Program
   // ==========================================================================
@@ -3160,6 +3271,11 @@ module rsq_tb;
     if (test_name == "workload")
       time_base = 16'hF000;
     time_now = time_of(0);
+
+    // The short-reset run powers up with rst_n low for two cycles.
+    if (test_name == "reset_short")
+      core_reset_left = 2;
+
     scoreboard_reset();
     generator_reset();
 
@@ -3180,6 +3296,7 @@ module rsq_tb;
       "packet_fifo": run_packet_fifo();
       "buckets":     run_buckets();
       "backpressure": run_backpressure();
+      "reset_short": run_reset_short();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

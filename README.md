@@ -149,7 +149,7 @@ layout figures are the runs of `runs/runs.rst`, with their records:
 Closed: the specification (`doc/`), the message and pipeline models (`make
 model`), the RTL of every level at full size, frozen with its outline
 (Specification, section 7.4), review cases 1 to 6 (DR-14 to DR-18), the
-testbench with twelve runs, coverage and mutants at their bars (each
+testbench with thirteen runs, coverage and mutants at their bars (each
 partition's own draw too), constraints per level and mode, every level
 through synthesis, placement, clock tree, global and detailed route and
 GDS on the RTL of the first full pass, a whole `signoff run` of every
