@@ -82,7 +82,8 @@
       "+test=slot_hold",
       "+test=idle_plane",
       "+test=delay_rise",
-      "+test=clamp_rate"
+      "+test=clamp_rate",
+      "+test=reset_short +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/interface.rst",
