@@ -179,9 +179,9 @@ module rsq_cal_walk
   assign sample_delay = s1_delay[15] ? 15'd0 : s1_delay[14:0];
 
   // A cell whose delay passes the window maxima raises T four cycles later,
-  // once the maxima and the horizon have taken it. No bucket is entered in
-  // between, or the cell could leave at the old T, before the cells that it
-  // must wait for.
+  // once the maxima and the horizon have taken it. When the cell is due
+  // within those cycles at the old T, no bucket is entered in between, or
+  // it could leave before the cells that it must wait for.
   localparam logic [15:0] RAISE_LEAD = 16'd4;
 
   logic [2:0] raise_wait;
@@ -189,7 +189,8 @@ module rsq_cal_walk
   always_ff @(posedge clk) begin
     if (!rst_n)
       raise_wait <= '0;
-    else if (s1_valid && !s1_delay[15] && (threshold != T_LIMIT) && (s1_delay[14:0] > delay_max))
+    else if (s1_valid && !s1_delay[15] && (threshold != T_LIMIT)
+             && (s1_delay[14:0] > delay_max) && (s1_delay + RAISE_LEAD >= threshold))
       raise_wait <= 3'(RAISE_LEAD);
     else if (raise_wait != '0)
       raise_wait <= raise_wait - 3'd1;

@@ -1130,6 +1130,7 @@ module rsq_tb;
   int axi_reset_left  = 8;
   bit core_before     = 1'b1;
   int watchdog_cycles = 80000;
+  int watchdog_base   = 0;
   bit finished        = 1'b0;
 
   always @(posedge clk) begin
@@ -1184,7 +1185,7 @@ module rsq_tb;
     if (axi_edge)
       rst_axi_n    <= axi_next;
 
-    if (cycle == watchdog_cycles && !finished) begin
+    if (cycle - watchdog_base == watchdog_cycles && !finished) begin
       fail($sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));
       $display("BENCH FAIL (%0d errors)", errors);
       $finish;
@@ -3046,7 +3047,7 @@ module rsq_tb;
     real         cells_out;
 
     // P1: full load with MARGIN far above the clamp, so that every cell
-    // counts in CLAMP and waits S - 80 cycles in the calendar. The window
+    // counts in CLAMP and waits S - 144 cycles in the calendar. The window
     // is long because the cells held in the slice still rise by about 30
     // after the warm-up, which would take 0.7% off a 4,000-cycle figure.
     write_register(REG_MARGIN, 32'd600);
@@ -3085,7 +3086,9 @@ module rsq_tb;
     // P2: long packets on three contexts at a time fill the buffer behind a
     // 1,700-cycle hold, with a TIMEOUT of 300 cycles. Complete packets wait
     // in the packet FIFO, so waiting frees the buffer and nothing may be
-    // evicted or timed out.
+    // evicted or timed out. While the calendar drains after the hold, the
+    // merge stalls and resumes, and the cells merged from the hold on can
+    // take T over the clamp.
     write_register(REG_MARGIN, 32'd100);
     write_register(REG_TIMEOUT, 32'd300);
     gen_streams = 3;
@@ -3093,6 +3096,7 @@ module rsq_tb;
     gen_max_len = 40;
     gen_mode    = GEN_NORMAL;
     wait_cycles(600);
+    cells_before = expect_count[EV_CELLS_IN];
     hold_output(1700, stalls);
     wait_cycles(800);
     gen_mode = GEN_FINISH;
@@ -3101,6 +3105,12 @@ module rsq_tb;
     read_register(counter_address(EV_LAG_STALL), value);
     $display("backpressure P2: LAG_STALL %0d", value);
     expect_count[EV_LAG_STALL] = int'(value);
+    read_register(counter_address(EV_CLAMP), value);
+    if (int'(value) > expect_count[EV_CLAMP] + expect_count[EV_CELLS_IN] - cells_before)
+      fail($sformatf("backpressure P2: CLAMP reads %0d, at most %0d cells were merged from the hold on",
+                     int'(value) - expect_count[EV_CLAMP], expect_count[EV_CELLS_IN] - cells_before));
+    $display("backpressure P2: %0d clamped cells", int'(value) - expect_count[EV_CLAMP]);
+    expect_count[EV_CLAMP] = int'(value);
     check_counters("backpressure P2");
 
     // P3: short packets on all contexts at full load, with the output held
@@ -3117,11 +3127,11 @@ module rsq_tb;
     gen_pool     = 64;
     gen_mode     = GEN_NORMAL;
     wait_cycles(600);
+    cells_before = expect_count[EV_CELLS_IN];
     hold_output(20000, stalls);
     if (stalls == 0)
       fail("bench: the merge never stalled in a 20,000-cycle hold");
     waiting = queued_cells() + PLANES * PLANE_CREDITS;
-    cells_before = expect_count[EV_CELLS_IN];
     wait_cycles(800);
     gen_mode = GEN_FINISH;
     wait_drained();
@@ -3620,17 +3630,47 @@ module rsq_tb;
   // Program
   // ==========================================================================
 
+  typedef string string_list_t [$];
+
+  function automatic string_list_t split_tests(string names);
+    string_list_t list;
+    int           start = 0;
+    for (int k = 0; k <= names.len(); k++)
+      if (k == names.len() || names[k] == ",") begin
+        list.push_back(names.substr(start, k - 1));
+        start = k + 1;
+      end
+    return list;
+  endfunction
+
+  // Both resets, once the previous test has drained the slice
+  task automatic restart_slice();
+    gen_mode   = GEN_OFF;
+    ready_mode = READY_HIGH;
+    wait_cycles(20);
+    core_reset_left = 16;
+    axi_reset_left  = 8;
+    @(posedge clk);
+    while (!(rst_n && rst_axi_n))
+      @(posedge clk);
+    wait_cycles(10);
+    watchdog_base = cycle;
+  endtask
+
   initial begin
+    string_list_t steps;
+    string        step_name;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     ram_upsets = $test$plusargs("ram_upsets");
     rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
-    if (test_name == "workload")
+    if (test_name.substr(0, 7) == "workload")
       time_base = 16'hF000;
     time_now = time_of(0);
 
     // The short-reset run powers up with rst_n low for two cycles.
-    if (test_name == "reset_short")
+    if (test_name.substr(0, 10) == "reset_short")
       core_reset_left = 2;
 
     scoreboard_reset();
@@ -3640,26 +3680,34 @@ module rsq_tb;
       @(posedge clk);
     wait_cycles(10);
 
-    case (test_name)
-      "workload":    run_workload();
-      "reset_core":  run_reset_core();
-      "reset_axi":   run_reset_axi();
-      "threshold":   run_threshold();
-      "limits":      run_limits();
-      "errors":      run_errors();
-      "registers":   run_registers();
-      "latency":     run_latency();
-      "buffer_full": run_buffer_full();
-      "packet_fifo": run_packet_fifo();
-      "buckets":     run_buckets();
-      "backpressure": run_backpressure();
-      "slot_hold":   run_slot_hold();
-      "idle_plane":  run_idle_plane();
-      "delay_rise":  run_delay_rise();
-      "clamp_rate":  run_clamp_rate();
-      "reset_short": run_reset_short();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas. Each test after
+    // the first starts on a slice that both resets have cleared.
+    steps = split_tests(test_name);
+    foreach (steps[k]) begin
+      step_name = steps[k];
+      if (k > 0)
+        restart_slice();
+      case (step_name)
+        "workload":    run_workload();
+        "reset_core":  run_reset_core();
+        "reset_axi":   run_reset_axi();
+        "threshold":   run_threshold();
+        "limits":      run_limits();
+        "errors":      run_errors();
+        "registers":   run_registers();
+        "latency":     run_latency();
+        "buffer_full": run_buffer_full();
+        "packet_fifo": run_packet_fifo();
+        "buckets":     run_buckets();
+        "backpressure": run_backpressure();
+        "slot_hold":   run_slot_hold();
+        "idle_plane":  run_idle_plane();
+        "delay_rise":  run_delay_rise();
+        "clamp_rate":  run_clamp_rate();
+        "reset_short": run_reset_short();
+        default:       fail($sformatf("unknown test %s", step_name));
+      endcase
+    end
 
     finished = 1'b1;
     $display("FIGURE cycles %0d", cycle);
