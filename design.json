@@ -78,7 +78,11 @@
       "+test=buffer_full",
       "+test=packet_fifo",
       "+test=buckets",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=idle_time",
+      "+test=hold_total",
+      "+test=stale_stamp",
+      "+test=offset_walk"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,7 @@
 
 BENCH_BUILD     := $(BUILD)/bench
 BENCH_RUNS      := workload reset_core reset_axi threshold limits errors registers latency buffer_full packet_fifo buckets \
-                   backpressure
+                   backpressure idle_time hold_total stale_stamp offset_walk
 BENCH_PERIOD_NS ?= 1.136
 
 BENCH_RTL := rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

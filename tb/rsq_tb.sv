@@ -3149,6 +3149,374 @@ module rsq_tb;
   endtask
 
   // ==========================================================================
+  // Calendar time limits
+  // ==========================================================================
+
+  typedef enum int {FILL_OFF, FILL_ON, FILL_FINISH} fill_mode_t;
+
+  localparam int MERGE_LIMIT = 16;
+  localparam int SINGLE_WAIT = 2000;
+
+  fill_mode_t fill_mode  = FILL_OFF;
+  int         fill_depth = 8;
+  int         fill_lead  = 0;
+  bit         fill_plane [PLANES] = '{1'b1, 1'b1, 1'b1, 1'b1};
+
+  // Plane filler. Each plane stamps a cell whenever fewer than fill_depth
+  // cells wait at its sender, so the stamps stop with the credits. The
+  // packets come from the generator's streams, each of which gives at most
+  // one cell a cycle, so the stamps of every context rise.
+  function automatic void fill_step(int at_cycle);
+    bit  used [STREAMS];
+    int  s;
+    int  ctx;
+    Cell c;
+
+    if (fill_mode == FILL_OFF)
+      return;
+    if (fill_mode == FILL_FINISH && generator_busy() == 0) begin
+      fill_mode = FILL_OFF;
+      return;
+    end
+
+    foreach (used[k])
+      used[k] = 1'b0;
+    for (int p = 0; p < PLANES; p++) begin
+      if (!fill_plane[p] || plane_queue[p].size() >= fill_depth)
+        continue;
+
+      // Stream
+      s = random_range(0, gen_streams - 1);
+      for (int k = 0; k < gen_streams && (used[s] || (fill_mode == FILL_FINISH && stream_left[s] == 0)); k++)
+        s = (s + 1) % gen_streams;
+      if (used[s] || (fill_mode == FILL_FINISH && stream_left[s] == 0))
+        continue;
+      used[s] = 1'b1;
+
+      // New packet on a free context
+      if (stream_left[s] == 0) begin
+        if (stream_ctx[s] >= 0)
+          ctx_in_use[stream_ctx[s]] = 1'b0;
+        ctx = random_range(gen_ctx_low, gen_ctx_high);
+        for (int k = 0; k < CONTEXTS && ctx_in_use[ctx]; k++)
+          ctx = (ctx == gen_ctx_high) ? gen_ctx_low : ctx + 1;
+        if (ctx_in_use[ctx]) begin
+          stream_ctx[s] = -1;
+          continue;
+        end
+        ctx_in_use[ctx] = 1'b1;
+        stream_ctx[s]   = ctx;
+        stream_left[s]  = random_range(gen_min_len, gen_max_len);
+        stream_first[s] = 1'b1;
+      end
+
+      c = make_cell(p, stream_ctx[s], stream_first[s], stream_left[s] == 1, 1'b1, 0);
+      c.timestamp  = time_of(at_cycle);
+      c.fixed      = 1'b1;
+      c.not_before = at_cycle + random_range(0, fill_lead);
+      plane_queue[p].push_back(c);
+      ref_feed(c);
+      stream_first[s] = 1'b0;
+      stream_left[s]--;
+    end
+  endfunction
+
+  task automatic fill_planes();
+    forever begin
+      @(posedge clk);
+      fill_step(cycle);
+    end
+  endtask
+
+  task automatic start_fill(int ctx_low, int contexts, int lead);
+    gen_ctx_low  = ctx_low;
+    gen_ctx_high = ctx_low + contexts - 1;
+    gen_streams  = contexts;
+    gen_min_len  = 1;
+    gen_max_len  = 4;
+    fill_depth   = 8;
+    fill_lead    = lead;
+    fill_mode    = FILL_ON;
+    fork
+      fill_planes();
+    join_none
+  endtask
+
+  task automatic stop_fill();
+    fill_mode = FILL_FINISH;
+    while (fill_mode != FILL_OFF)
+      @(posedge clk);
+  endtask
+
+  // Reads STATUS until the given cycle, and fails at the first read that
+  // shows the walk-lag stall
+  task automatic watch_status(int end_cycle, string stage);
+    logic [31:0] value;
+    int          start = cycle;
+    while (cycle < end_cycle) begin
+      read_register(REG_STATUS, value);
+      if (value[0]) begin
+        fail($sformatf("%s: STATUS reads %0d, %0d cycles into a watch of %0d", stage, value, cycle - start,
+                       end_cycle - start));
+        wait_cycles(end_cycle - cycle);
+        return;
+      end
+    end
+  endtask
+
+  // A single-cell packet stamped at its first beat. Gives the cycles from
+  // its last beat to the return of its credit, which comes when it is
+  // merged, and to its beat at pkt_data, or -1 when either takes longer
+  // than SINGLE_WAIT.
+  task automatic single_cell(int plane, int ctx, output int merge_cycles, output int out_cycles);
+    int  limit = SINGLE_WAIT;
+    Cell c;
+    int  start;
+
+    merge_cycles = -1;
+    out_cycles   = -1;
+    if (credit_balance[plane] != PLANE_CREDITS)
+      fail($sformatf("bench: plane %0d holds %0d credits before a single cell", plane, credit_balance[plane]));
+    c     = queue_cell(plane, ctx, 1'b1, 1'b1, 1'b1, 0, cycle + 1);
+    start = cycle;
+    while (!c.sent && cycle - start < limit)
+      @(posedge clk);
+    while (c.sent && credit_balance[plane] != PLANE_CREDITS && cycle - c.last_cycle < limit)
+      @(posedge clk);
+    if (!c.sent || credit_balance[plane] != PLANE_CREDITS)
+      return;
+    merge_cycles = cycle - c.last_cycle;
+    while (!c.out && cycle - c.last_cycle < limit)
+      @(posedge clk);
+    if (c.out)
+      out_cycles = c.out_cycle - c.last_cycle;
+  endtask
+
+  function automatic void judge_single(string stage, int merge_cycles, int out_cycles, int out_limit);
+    if (merge_cycles < 0)
+      fail($sformatf("%s: no credit within %0d cycles of the cell's last beat", stage, SINGLE_WAIT));
+    else if (merge_cycles > MERGE_LIMIT)
+      fail($sformatf("%s: credit %0d cycles after the cell's last beat, at most %0d", stage, merge_cycles,
+                     MERGE_LIMIT));
+    else if (out_cycles < 0)
+      fail($sformatf("%s: cell not sent within %0d cycles of its last beat", stage, SINGLE_WAIT));
+    else if (out_cycles > out_limit)
+      fail($sformatf("%s: cell sent %0d cycles after its last beat, at most %0d", stage, out_cycles, out_limit));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // idle_time: no cell for 34,000 cycles
+  // --------------------------------------------------------------------------
+
+  // An idle slice must never stall its merge, however long it stays idle.
+  // Three single-cell packets are sent 34,000 cycles apart, so that the
+  // second comes more than 2^15 cycles and the third more than 2^16 cycles
+  // after the first. Each must be merged at once and sent within MARGIN and
+  // the idle latency of the Interface datasheet, section 13.
+  task automatic run_idle_time();
+    int margin      = 30;
+    int gap         = 34000;
+    int worst_merge = 0;
+    int worst_out   = 0;
+    int merge_cycles;
+    int out_cycles;
+
+    watchdog_cycles = 100000;
+    write_register(REG_MARGIN, 32'(margin));
+    wait_cycles(200);
+    for (int k = 0; k < 3; k++) begin
+      if (k > 0)
+        watch_status(cycle + gap, $sformatf("idle_time, gap %0d", k));
+      single_cell(k, 8'h10 + k, merge_cycles, out_cycles);
+      $display("idle_time: cell %0d on plane %0d, credit %0d and beat out %0d cycles after its last beat",
+               k, k, merge_cycles, out_cycles);
+      judge_single($sformatf("idle_time, cell %0d", k), merge_cycles, out_cycles, 48 + margin);
+      if (merge_cycles < 0 || out_cycles < 0) begin
+        worst_merge = -1;
+        worst_out   = -1;
+        break;
+      end
+      worst_merge = (merge_cycles > worst_merge) ? merge_cycles : worst_merge;
+      worst_out   = (out_cycles > worst_out) ? out_cycles : worst_out;
+    end
+    $display("FIGURE idle_merge_cycles %0d", worst_merge);
+    $display("FIGURE idle_out_cycles %0d", worst_out);
+    if (worst_out < 0)
+      return;
+    quiet(10);
+    check_counters("idle_time");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // hold_total: holds that stop R for more than 2^15 cycles in all
+  // --------------------------------------------------------------------------
+
+  // Three output holds of 11,500 cycles, 3,000 cycles apart with traffic
+  // running, so the calendar never empties and R lags time_now by more
+  // than 2^15 cycles when it finally drains. Once drained, the merge must
+  // not stall, and a new cell must be merged at once.
+  task automatic run_hold_total();
+    logic [31:0] value;
+    logic [31:0] stall_count;
+    int          stalls;
+    int          merge_cycles;
+    int          out_cycles;
+
+    watchdog_cycles = 100000;
+    write_register(REG_MARGIN, 32'd60);
+    start_fill(8'h00, 48, 0);
+    wait_cycles(2000);
+    for (int h = 0; h < 3; h++) begin
+      hold_output(11500, stalls);
+      if (stalls == 0)
+        fail($sformatf("bench: the merge never stalled in hold %0d", h));
+      wait_cycles(3000);
+      read_register(REG_OCCUPANCY, value);
+      if (value == 0)
+        fail($sformatf("bench: the buffer emptied after hold %0d", h));
+    end
+    stop_fill();
+    wait_drained();
+    expect_register(REG_OCCUPANCY, 32'd0, "OCCUPANCY once drained");
+
+    read_register(counter_address(EV_LAG_STALL), stall_count);
+    watch_status(cycle + 1500, "hold_total, drained");
+    expect_register(counter_address(EV_LAG_STALL), stall_count, "LAG_STALL once drained");
+    single_cell(0, 8'h80, merge_cycles, out_cycles);
+    $display("hold_total: credit %0d and beat out %0d cycles after the last beat", merge_cycles, out_cycles);
+    $display("FIGURE drained_merge_cycles %0d", merge_cycles);
+    judge_single("hold_total, drained", merge_cycles, out_cycles, 48 + T_CLAMP);
+    if (out_cycles < 0)
+      return;
+    quiet(10);
+    expect_count[EV_LAG_STALL] = int'(stall_count);
+    check_counters("hold_total");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // stale_stamp: cells merged 2^15 cycles after their stamps
+  // --------------------------------------------------------------------------
+
+  // The output is held from cycle 3,500 for 34,000 cycles. Once the merge
+  // stalls, 32 single-cell packets are stamped and wait at the planes
+  // through the hold, so they reach the merge more than 2^15 cycles after
+  // their stamps. They may be late or counted ahead, and they use contexts
+  // of their own, so their order is free. None may be filed more than
+  // S - 16 after the walk, which the calendar's aliasing assertion checks,
+  // and every one must leave.
+  task automatic run_stale_stamp();
+    int hold_start = 3500;
+    int hold_end;
+    int late;
+    int ahead;
+    int clamped;
+
+    watchdog_cycles = 100000;
+    write_register(REG_MARGIN, 32'd60);
+    start_fill(8'h00, 32, 0);
+    wait_cycles(hold_start - cycle);
+    ready_mode = READY_LOW;
+    hold_end   = cycle + 34000;
+    stop_fill();
+    wait_lag_stall(3000, "STATUS never showed the walk-lag stall with the output held");
+    if (!senders_idle() || !credits_home())
+      fail("bench: the traffic was not all merged when the merge stalled");
+
+    // Waiting cells
+    for (int k = 0; k < 8 * PLANES; k++)
+      void'(queue_stamped(k % PLANES, 8'h20 + k, 1'b1, 1'b1, time_of(cycle), cycle + 1));
+    wait_cycles(hold_end - cycle);
+    ready_mode = READY_HIGH;
+    wait_drained();
+
+    read_counters();
+    late    = counter_value[EV_LATE] - expect_count[EV_LATE];
+    ahead   = counter_value[EV_AHEAD] - expect_count[EV_AHEAD];
+    clamped = counter_value[EV_CLAMP] - expect_count[EV_CLAMP];
+    $display("stale_stamp: %0d late, %0d ahead and %0d clamped of the %0d cells that waited", late, ahead, clamped,
+             8 * PLANES);
+    $display("FIGURE stale_late_cells %0d", late);
+    if (late < 0 || late > 8 * PLANES || ahead < 0 || ahead > 8 * PLANES || clamped < 0 || clamped > 8 * PLANES)
+      fail($sformatf("stale_stamp: LATE %0d, AHEAD %0d and CLAMP %0d, each at most the %0d cells that waited",
+                     late, ahead, clamped, 8 * PLANES));
+    expect_count[EV_LATE]      = counter_value[EV_LATE];
+    expect_count[EV_AHEAD]     = counter_value[EV_AHEAD];
+    expect_count[EV_CLAMP]     = counter_value[EV_CLAMP];
+    expect_count[EV_LAG_STALL] = counter_value[EV_LAG_STALL];
+    check_counters("stale_stamp");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // offset_walk: the offset switch with T at its clamp
+  // --------------------------------------------------------------------------
+
+  // Cells among the given ones that have not yet left
+  function automatic int cells_left(int ids [$]);
+    int total = 0;
+    foreach (ids[k])
+      if (!cells[ids[k]].out)
+        total++;
+    return total;
+  endfunction
+
+  // T stands at its clamp. O1 holds the output for 5,849 cycles after 2,000
+  // cycles of full load. In O2 the packets are finished before each hold,
+  // and after it plane 3 stamps nothing until 95 to 125 cells of the backlog
+  // are left to send, most of them already released and waiting in
+  // reassembly. The heads of planes 0 to 2 have then waited longer than T,
+  // so the new offset files the earliest of them just after the newest cell
+  // or at the walk time, while the walk runs on toward R - T + 1. The count
+  // differs from hold to hold, so the switch meets the end of the calendar's
+  // backlog at several distances. The first head must be filed at or after
+  // the walk time, and no cell may be late.
+  task automatic run_offset_walk();
+    logic [31:0] value;
+    int          lead_cells [4] = '{95, 105, 115, 125};
+    int          backlog [$];
+    int          stalls;
+    int          start;
+
+    watchdog_cycles = 100000;
+    write_register(REG_MARGIN, 32'd500);
+
+    // O1
+    start_fill(8'h40, 48, 8);
+    wait_cycles(2000);
+    hold_output(5849, stalls);
+    if (stalls == 0)
+      fail("bench: the merge never stalled in the hold of O1");
+    wait_cycles(3000);
+
+    // O2
+    foreach (lead_cells[round]) begin
+      stop_fill();
+      hold_output(5849, stalls);
+      if (stalls == 0)
+        fail($sformatf("bench: the merge never stalled in hold %0d of O2", round));
+      backlog.delete();
+      foreach (cells[id])
+        if (!cells[id].out && !cells[id].lost)
+          backlog.push_back(id);
+      fill_plane[3] = 1'b0;
+      fill_mode     = FILL_ON;
+      start         = cycle;
+      while (cells_left(backlog) > lead_cells[round] && cycle - start < 4000)
+        @(posedge clk);
+      fill_plane[3] = 1'b1;
+      wait_cycles(1500);
+    end
+    stop_fill();
+    wait_drained();
+
+    read_register(counter_address(EV_LATE), value);
+    $display("FIGURE offset_late_cells %0d", value);
+    read_register(counter_address(EV_LAG_STALL), value);
+    expect_count[EV_LAG_STALL] = int'(value);
+    expect_count[EV_CLAMP]     = expect_count[EV_CELLS_IN];
+    check_counters("offset_walk");
+  endtask
+
+  // ==========================================================================
   // Program
   // ==========================================================================
 
@@ -3180,6 +3548,10 @@ module rsq_tb;
       "packet_fifo": run_packet_fifo();
       "buckets":     run_buckets();
       "backpressure": run_backpressure();
+      "idle_time":   run_idle_time();
+      "hold_total":  run_hold_total();
+      "stale_stamp": run_stale_stamp();
+      "offset_walk": run_offset_walk();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
