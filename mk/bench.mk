@@ -4,8 +4,6 @@
 # ----------------------------------------------------------------------------
 
 BENCH_BUILD     := $(BUILD)/bench
-BENCH_RUNS      := workload reset_core reset_axi threshold limits errors registers latency buffer_full packet_fifo buckets \
-                   backpressure slot_hold idle_plane delay_rise clamp_rate reset_short
 BENCH_PERIOD_NS ?= 1.136
 
 BENCH_RTL := rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -24,21 +22,20 @@ $(BENCH_BUILD)/rsq_tb: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 	  --Mdir $(BENCH_BUILD)/obj --top-module rsq_tb -o ../rsq_tb \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
-# One line per run: its name and its last line, as the sign-off tool reads it.
-# The errors run turns on the soft upsets of the cell-store model, and
-# reset_short powers up with every register at a value drawn from a fixed
-# seed.
+# The runs are the plusargs entries of design.json, which the sign-off tool
+# runs too. One line per run: its plusargs and its last line, as the tool
+# reads it.
 bench: $(BENCH_BUILD)/rsq_tb
-	@status=0; \
-	for run in $(BENCH_RUNS); do \
-	  extra=""; [ $$run = errors ] && extra=+ram_upsets; \
-	  [ $$run = reset_short ] && extra="+verilator+rand+reset+2 +verilator+seed+10"; \
-	  $(BENCH_BUILD)/rsq_tb +test=$$run $$extra +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
-	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_BUILD)/$$run.log | tail -n 1); \
-	  printf '%-12s %s\n' "$$run" "$$last"; \
-	  grep '^FIGURE ' $(BENCH_BUILD)/$$run.log | sed 's/^/             /'; \
+	@status=0; index=0; \
+	while read -r args; do \
+	  index=$$((index + 1)); \
+	  $(BENCH_BUILD)/rsq_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/run_$$index.log 2>&1; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_BUILD)/run_$$index.log | tail -n 1); \
+	  printf '%s\n    %s\n' "$$args" "$$last"; \
+	  grep '^FIGURE ' $(BENCH_BUILD)/run_$$index.log | sed 's/^/    /'; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
-	done; \
+	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	[ $$index -gt 0 ] || { echo "bench: design.json lists no runs"; status=1; }; \
 	exit $$status
 
 model-test:
