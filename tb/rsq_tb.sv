@@ -3150,10 +3150,13 @@ module rsq_tb;
 
     // P4: the output held for 1,000 and then 2,000 cycles, longer than the
     // calendar span but within the stand-still of the reference time. No
-    // cell may be late, clamped or out of order.
+    // cell may be late or out of order. The cells that wait in the senders
+    // through a hold are filed at R less their age, so those merged from
+    // the first hold on may take T over the clamp.
     wait_cycles(100);
     gen_mode = GEN_NORMAL;
     wait_cycles(600);
+    cells_before = expect_count[EV_CELLS_IN];
     foreach (holds[h]) begin
       hold_output(holds[h], stalls);
       if (stalls == 0)
@@ -3164,6 +3167,12 @@ module rsq_tb;
     wait_drained();
     read_register(counter_address(EV_LAG_STALL), value);
     expect_count[EV_LAG_STALL] = int'(value);
+    read_register(counter_address(EV_CLAMP), value);
+    if (int'(value) > expect_count[EV_CLAMP] + expect_count[EV_CELLS_IN] - cells_before)
+      fail($sformatf("backpressure P4: CLAMP reads %0d, at most %0d cells were merged from the first hold on",
+                     int'(value) - expect_count[EV_CLAMP], expect_count[EV_CELLS_IN] - cells_before));
+    $display("backpressure P4: %0d clamped cells", int'(value) - expect_count[EV_CLAMP]);
+    expect_count[EV_CLAMP] = int'(value);
     check_counters("backpressure");
   endtask
 
@@ -3883,13 +3892,14 @@ module rsq_tb;
   // S - 16 after the walk, which the calendar's aliasing assertion checks,
   // and every one must leave.
   task automatic run_stale_stamp();
-    int hold_start = 3500;
+    int hold_start;
     int hold_end;
     int late;
     int ahead;
     int clamped;
 
     watchdog_cycles = 100000;
+    hold_start      = watchdog_base + 3500;
     write_register(REG_MARGIN, 32'd60);
     start_fill(8'h00, 32, 0);
     wait_cycles(hold_start - cycle);
