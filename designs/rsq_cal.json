@@ -58,16 +58,16 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
-      "+test=reset_axi",
-      "+test=threshold",
+      "+test=reset_short,reset_axi +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=threshold,delay_rise",
       "+test=limits",
       "+test=errors +ram_upsets",
-      "+test=registers",
-      "+test=latency",
-      "+test=buffer_full",
-      "+test=packet_fifo",
-      "+test=buckets",
-      "+test=backpressure"
+      "+test=registers,latency",
+      "+test=buffer_full,packet_fifo",
+      "+test=buckets,idle_time",
+      "+test=backpressure,clamp_rate",
+      "+test=slot_hold,idle_plane",
+      "+test=hold_total,stale_stamp,offset_walk"
     ]
   },
   "spec": "doc/partitions.rst",
