@@ -60,8 +60,8 @@ set input_budget  [expr {0.65 * $clk_period}]
 set output_budget [expr {0.80 * $clk_period}]
 
 # Insert
-set_input_delay  {*}$outside -max $input_budget  [get_ports {ins_valid ins_cell* ins_ts* ins_ctx* ins_sop ins_eop ins_far*}]
-set_input_delay  {*}$outside -min 0              [get_ports {ins_valid ins_cell* ins_ts* ins_ctx* ins_sop ins_eop ins_far*}]
+set_input_delay  {*}$outside -max $input_budget  [get_ports {ins_valid ins_cell* ins_ts* ins_ctx* ins_sop ins_eop ins_far* ins_hold}]
+set_input_delay  {*}$outside -min 0              [get_ports {ins_valid ins_cell* ins_ts* ins_ctx* ins_sop ins_eop ins_far* ins_hold}]
 set_output_delay {*}$outside -max $output_budget [get_ports {ins_stall ins_limit* ins_open}]
 set_output_delay {*}$outside -min 0              [get_ports {ins_stall ins_limit* ins_open}]
 
