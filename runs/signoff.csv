@@ -2,19 +2,19 @@ name,figure,value
 rsq_bank,bench_cells_in_per_cycle,1
 rsq_bank,bench_cells_out_per_cycle,0.9962
 rsq_bank,bench_cycles,5591
-rsq_bank,bench_idle_latency_cycles,21
-rsq_bank,cell_area_um2,4266.2
+rsq_bank,bench_idle_latency_cycles,25
+rsq_bank,cell_area_um2,4266.27
 rsq_bank,core_area_um2,19435
 rsq_bank,die_area_um2,20692.9
 rsq_bank,excepted_endpoints,0
 rsq_bank,exceptions,1
-rsq_bank,hold_slack_ns,0.005098
+rsq_bank,hold_slack_ns,0.006158
 rsq_bank,period_ns,1.136
-rsq_bank,power_mw,68.5138
-rsq_bank,setup_slack_ns,0.008083
+rsq_bank,power_mw,68.4701
+rsq_bank,setup_slack_ns,0.009886
 rsq_bank,synth_cells,15966
 rsq_bank,timed_endpoints,25625
-rsq_bank,wire_length_um,310482
+rsq_bank,wire_length_um,309384
 rsq_cal,bench_cells_in_per_cycle,1
 rsq_cal,bench_cells_out_per_cycle,0.9962
 rsq_cal,bench_clamp_cells_in_per_cycle,1
