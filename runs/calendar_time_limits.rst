@@ -1,0 +1,140 @@
+.. ---------------------------------------------------------------------------
+.. calendar_time_limits.rst
+.. Calendar time limits, order and rate repairs (runs 213 to 215)
+.. ---------------------------------------------------------------------------
+
+===============================================================
+Calendar time limits, order and rate repairs (runs 213 to 215)
+===============================================================
+
+1 Faults and repairs
+====================
+
+Nine faults were seen at the ports of rsq_top on the RTL of commit
+``d79eb51``, each against a rule of the Interface datasheet or the
+Specification on legal input. Seven lay in the calendar's time handling,
+one in the hub's judgement of a head, and one in the core reset. Each has a
+bench test of its own that failed on that RTL and passes on the repaired
+one. The repairs and their reasons are described in the Calendar partition
+datasheet, section 6, the Top level micro-architecture, sections 2 and 6,
+and the review rows of the Design review.
+
+The causes were these:
+
+- The newest filing time moved only with a cell, so an idle slice read it
+  as 2^15 ahead of the walk after 32,500 cycles and stalled. It is now kept
+  no earlier than the walk time.
+- The horizon was one cycle stale when R rejoined ``time_now``, and after
+  more than 2^15 cycles of stand-still the walk was moved to the scan bound
+  and the slice stayed stalled. The horizon, walk edge and filing limit now
+  load from the new R and w in that cycle.
+- The hub judged a head by its raw stamp, while the calendar files a stamp
+  2^15 or more cycles old at its own ``time_now``. The hub now judges such a
+  head at ``time_now`` plus 8.
+- R stood still only for the walk-lag stall, so cells held at the planes by
+  a full buffer aged. R now also stops while a fitting head finds no free
+  slot (``ins_hold``).
+- The offset switch needed a head on all four planes, and the calendar
+  could rejoin ``time_now`` past stamps still waiting. The switch now takes
+  the planes that show a head, and the calendar does not settle while heads
+  wait.
+- The walk moved over empty buckets up to R - T + 1, so a cell whose delay
+  raised T was late. It now stops T_LIMIT behind R, and no bucket is taken
+  for four cycles after a cell that raises T and is due within them.
+- At the clamp the walk's backlog of due cells passed the 40 cells of room
+  below the stall. The clamp is now S - 144 = 368, 104 below the stall.
+- The calendar partition left reset a cycle after the top. The core reset
+  is now held for at least three cycles.
+- The offset was chosen for a walk time that the walk could pass before
+  the first head arrived. The walk now stands during the switch and does not
+  pass the chosen filing time until that head is filed.
+
+The bench figures before and after the repairs are given in this table.
+The "before" figures are those of the same stimulus on commit ``d79eb51``.
+
+=======================  ======================================  ===========================
+Run                      Commit ``d79eb51``                      Repaired RTL
+=======================  ======================================  ===========================
+idle_time                STATUS 1 from 32,759 cycles, no credit  STATUS 0, merge in 8
+                         within 2,000 cycles                     cycles, sent in 50
+hold_total               LAG_STALL 35,593 once drained, no       merge 8 cycles after the
+                         credit within 2,000 cycles              drain
+stale_stamp              alias assertion fired                   0 late, 32 ahead, pass
+slot_hold                LATE 224, reordered packets             LATE 0, peak occupancy
+                                                                 1,024, in order
+idle_plane               LATE 126, CLAMP 3,634                   LATE 0, CLAMP 0
+delay_rise               10 packets lost, LATE 20                10 packets out, LATE 0
+clamp_rate, bursts       0.862 to 0.891 in at the clamp          within 0.0065 of the rate
+                         against 0.990 to 0.996 below it         below the clamp
+clamp_rate, planes       0.9895 in (seed 3)                      0.9969 or more
+reset_short              counters at 1 after power-up, a         pass, seeds 1 to 16
+                         pre-reset cell sent
+offset_walk              LATE 157                                LATE 0
+=======================  ======================================  ===========================
+
+The sign-off command's function checks on the repaired RTL (commit
+``20915ae``): bench 16 of 16 items, coverage 99.49% of lines and 98.96% of
+branches, mutants 27 of 30 and 19 of 20 in control (survivors 3, 7, 8 and
+94, as before). The idle latency rose from 22 to 25 cycles, because a lone
+cell now waits for the T that its own delay sets. The backpressure run's P2
+and P4 now count clamped cells (0 and 192), since the cells that wait in
+the senders through a hold are filed at R less their age and can pass the
+lower clamp with MARGIN 100.
+
+2 Runs 213 and 214: partitions on the repaired RTL
+==================================================
+
+The build folder was lost with its machine again. Run 213 rebuilt the bank
+with ``make final-rsq_bank THREADS=6``; its netlist is the same as run
+210's, whose RTL did not change, but its detailed route ran at six threads
+against seven and differs. ``make signoff-rsq_bank`` with ``--record``
+passed (bank-so14)::
+
+    SIGNOFF PASS rsq_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Run 214 is the calendar on the repaired RTL, at eight threads. Its first
+start stopped at placement on ``check_setup``, because the new input
+``ins_hold`` had no input delay; the partition's SDC now gives it the
+insert port's budget. The stage figures are given in this table, in ps.
+
+=============================  ===================  ===================
+Stage                          Run 213 (bank)       Run 214 (calendar)
+=============================  ===================  ===================
+Synthesized cells              15,966               26,584
+Placement, WNS / TNS / hold    -15.82 / -26.19 /    -2.56 / -2.56 /
+                               +9.11                +9.78
+Clock tree, WNS / TNS / hold   -0.75 / -1.18 /      -7.57 / -53.87 /
+                               +11.40               +12.90
+Global route, WNS / hold       +20.11 / +15.02      +20.07 / +15.00
+Finish, WNS / hold             +10.19 / +6.16       not reached
+Sign-off, setup / hold         +9.9 / +6.2          not run
+=============================  ===================  ===================
+
+Run 214's detailed route had not ended when this record was made, so the
+calendar has no routed figure and no sign-off run on the repaired RTL.
+
+3 Probe 215: head copies beside their banks
+===========================================
+
+The top's global route overflowed at the foot of the spine in run 212,
+where the hub's receive head copies sit beside its select. A probe placed
+the top of the repaired RTL (26,761 synthesized cells) on run 213's bank
+views and views of run 214's clock tree, with an uncommitted copy of the
+floorplan stage that guides each bank's 577 copy cells into a box 40 um
+high above that bank's receive pins, clear of the ingress stage regions.
+Global placement diverged (``GPL-0307``) after 300 iterations, with the
+density overflow of the four boxes at 1.33 to 2.16, and a first version
+whose boxes overlapped the ingress stage regions diverged the same way.
+The boxes are too small for the cells that the placer draws into them, or
+the placer cannot spread cells within a region this narrow; the next probe
+is a wider box or a soft blockage in place of a region. The top was not
+placed on the repaired RTL.
+
+4 Not run
+=========
+
+- The calendar's detailed route, finish stage, views and sign-off on the
+  repaired RTL (run 214 was still routing).
+- The top on the repaired RTL beyond the probe, and its sign-off.
+- Gate-level simulation of the repaired calendar: it is part of the
+  calendar's sign-off run.
