@@ -78,10 +78,12 @@ choice between them follows, so that the TAIL read address waits for no
 chain of adders. No limit check is made there, because the hub merges only
 cells that file inside the window. The classify stage takes the delay of the
 filing time against the reference time R, less the one cycle by which R has
-moved on since the edge stage, the window maxima take it one cycle later, the larger of the two maxima is registered, and T follows from
-it in the next cycle. The horizon, R less T, is registered once more, so a
-bucket is released one to three cycles later than the exact rule would
-allow.
+moved on since the edge stage, the window maxima take it one cycle later,
+the larger of the two maxima is registered, and T follows from it in the
+next cycle. The horizon, R less T, is registered once more, so a bucket is
+released one to three cycles later than the exact rule would allow. The
+walk also reads the registered larger maximum, for the raise wait of
+section 3.3.
 
 The classify stage also registers the earliest timestamp of the inserts in
 the edge and classify stages, one cycle ahead of its use. This in-flight
@@ -157,10 +159,23 @@ finds it again. A bucket filled at or after the scan time is left to the
 scan.
 
 The walk enters the prefetched bucket once it is due, unless the in-flight
-time is before it. While the walk holds no bucket, it moves over buckets
-known to be empty: up to one past the horizon, the prefetched bucket, or
-one before the scan time when the queue is empty, and never past the
-in-flight time.
+time or the guard of an offset switch (section 6.2) is before it. While the
+walk holds no bucket, it moves over buckets known to be empty: up to its
+edge, the prefetched bucket, or one before the scan time when the queue is
+empty, and never past the in-flight time or the guard. The edge is one past
+R less T_LIMIT, the clamp of T, and not one past the horizon, because the
+walk never moves back and a cell whose delay raises T must still find its
+bucket at or after the walk. The walk makes no such move while an offset
+request or any of the three switch stages is under way, because the switch
+files the earliest waiting head after the walk time that it read.
+
+When the classify stage holds a cell whose delay exceeds the registered
+larger maximum and comes within 4 cycles of T (delay + 4 >= T), and T is
+below T_LIMIT, the walk enters no bucket for the next 4 cycles. That is the
+time that the window maxima, T and the horizon take to follow the cell, so
+the cell waits for the T that it raises and cannot leave before the cells
+that it must wait for. A cell whose delay lies more than 4 below T is not
+due before T has followed it and needs no wait.
 
 3.4 Reassembly and output
 -------------------------
@@ -239,7 +254,8 @@ empty bucket filled during the classify stage   bit and summary set one stage ea
 insert for time t <= w in flight to the walk    last cell of the walk bucket waits one cycle
 bucket
 insert in flight nearer than the prefetch       the walk does not take the prefetch this cycle
-walk moving over empty buckets                  never past a known cell or an insert in flight
+walk moving over empty buckets                  never past a known cell, an insert in flight or
+                                                the guard of an offset switch
 back-to-back cells of one context               CTX row bypassed from the last CTX write
 sweep reading a count written in this cycle     the count is one or two cycles old
 drop request and a released cell                one release slot, the walk stays for the drop
@@ -261,8 +277,9 @@ GUARD       16     \-      filing limit S - GUARD = 496 after w
 AHEAD       16     \-      cells filed after R
 FREEZE      8      \-      stall cycles before R stops
 LAG_LIMIT   \-     472     ``ins_stall`` while R - w exceeds it
-SLACK       40     \-      room between the clamp and the stall
-T limit     \-     432     clamp of T, LAG_LIMIT - SLACK
+SLACK       104    \-      room between the clamp and the stall
+T limit     \-     368     clamp of T, LAG_LIMIT - SLACK
+RAISE_LEAD  4      \-      cycles with no bucket entered after a raise of T
 ==========  =====  ======  ================================================
 
 No cell is filed more than 496 buckets after w, as seen in the edge stage,
@@ -278,19 +295,25 @@ case. The hub merges a cell only when its filing time is at or before the
 limit (section 6.2). The limit that it sees is three cycles old, which only
 holds a cell back, because w does not move back.
 
-T is clamped at 432, 40 below the stall. A walk that releases buckets at
-age T can fall 40 cells behind before the merge stalls, so bursts of cells
-on one timestamp at the clamp do not stop the merge.
+T is clamped at 368, 104 below the stall. A walk that releases buckets at
+age T can fall 104 cells behind before the merge stalls. At the clamp the
+walk releases one cell a cycle, and its backlog of due cells reaches the
+longest wait of a cell between its stamp and its merge, which stays below
+104 cycles with senders that queue 8 to 16 cells per plane (Specification,
+section 11.4). With the walk idle at its edge, one past R - 368, the filing
+limit lies S - 16 - 368 + 1 = 129 after R.
 
 6.2 Reference time and merge window
 -----------------------------------
 
-R equals ``time_now`` until the merge is stalled for R - w. It then stops
-after FREEZE cycles of the stall and stays while the stall lasts, so the
-cells that wait at the planes keep their delays and are not passed by the
-walk. Outside such a stall R moves on by one a cycle. It moves to the
-filing time of a cell filed after it, taken from the classify stage, up to
-the filing limit, and it never passes ``time_now`` less the offset.
+R equals ``time_now`` until the merge is stalled for R - w, or held by the
+hub with ``ins_hold``. It then stops after FREEZE cycles of either and
+stays while the stall or hold lasts, so the cells that wait at the planes
+keep their delays and are not passed by the walk. ``ins_hold`` is
+registered at the edge like the other inputs. Outside a stall or hold R
+moves on by one a cycle. It moves to the filing time of a cell filed after
+it, taken from the classify stage, up to the filing limit, and it never
+passes ``time_now`` less the offset.
 
 Every cell is filed under its timestamp less the offset. The partition
 sends the hub its window in stamp time, as given in this table. Both are
@@ -305,24 +328,29 @@ ins_open     ``time_now`` + 8 is not after ``ins_limit``, so every stamp fits
 
 The eight cycles of ``ins_open`` cover the age of the window at the hub
 and the insert pipeline, because a cell ahead of ``time_now`` is filed at
-``time_now`` of the edge stage. The window never moves back. The walk and
-the offset only move forward, and when R rejoins ``time_now`` the walk
-moves on by ``time_now`` less R, which is at least the offset that is
-cleared.
+``time_now`` of the edge stage. For the same reason the hub judges a head
+whose stamp reads as after its ``time_now`` + 8, as a stamp 2^15 or more
+cycles old does, at ``time_now`` + 8 (Top level micro-architecture, section
+2.5). The window never moves back. The walk and the offset only move
+forward, and when R rejoins ``time_now`` the walk moves on by ``time_now``
+less R, which is at least the offset that is cleared.
 
 After a long hold the planes stop stamping, and the first cells stamped
-after it lie far past the window. When every plane shows such a head, the
-hub sends the earliest stamp with ``ins_far``. The switch takes three
-stages, as given in this table.
+after it lie far past the window. When at least one plane shows a head and
+no head shown fits, the hub sends the earliest filing stamp of the planes
+that show a head with ``ins_far``. The switch takes three stages, as given
+in this table.
 
 =====  =================================================================================
 Stage  Work
 =====  =================================================================================
 1      stamp clamped to ``time_now``, and its filing time at R less its delay,
        taken as the stamp less ``time_now`` - R
-2      new offset, the stamp less the later of that time and the room time, which is
-       one after the newest filing time, w if that is earlier, at most the filing limit
-3      offset loaded if it is larger than the current one
+2      chosen filing time, the later of that time and the room time, which is one
+       after the newest filing time, w if that is earlier, at most the filing limit,
+       and the new offset, the stamp less the chosen filing time
+3      offset loaded if it is larger than the current one, and the chosen filing
+       time kept as the guard
 =====  =================================================================================
 
 A switch is dropped when an insert is in the edge, classify or write stage
@@ -330,20 +358,37 @@ during any of the three stages, when R rejoins ``time_now``, or when the
 walk moves on by S, because the newest filing time would then be stale. The
 hub asks again while its heads still do not fit. Every later cell takes the
 new offset, so the cells merged after the hold keep their timestamp order
-and follow every cell filed before.
+and follow every cell filed before. While ``ins_far`` is high or a switch
+stage is busy, the walk does not move over empty buckets.
+
+The guard keeps the earliest waiting head from being filed behind the walk.
+The walk does not move past the guard time or enter a bucket after it
+until a cell filed at or before it, or a cell whose stamp reads as ahead,
+reaches the classify stage. The guard is also cleared when R rejoins
+``time_now`` and when the walk moves on by S.
+
+The newest filing time follows each cell filed after it and is kept no
+earlier than w - 1. An idle slice never files a cell, and R steps with
+``time_now``, so without that floor the newest filing time would fall 2^15
+behind the walk and read as ahead of it.
 
 Once the calendar has been empty, with no insert in flight and no stall,
 for 16 cycles, R is set to ``time_now`` and the offset to zero, and the
 walk time and scan time move on by the same amount, so that R - w does not
-change.
+change. The horizon (R - T), the walk's edge and the filing limit are
+loaded from the new R and w in the same cycle. The calendar does not take
+this step while ``ins_hold`` is high, an offset request or switch is under
+way, or the guard is set, because the walk would pass stamps that still
+wait at the planes.
 
 R stands still only while ``time_now`` less the offset lies less than
 2^15 - 1,024 cycles ahead of it (bits 15 to 10 of the difference,
 registered), so that no stamp compared with the window wraps. It then runs
 on, and once the lag reaches 3S - 17 (1,519 cycles), every bucket is
-overdue by at least S + T, and the walk time, prefetch time and lookup
-time move on by S. Bucket numbers do not change, and no release decision
-changes. No insert is in flight then, which an assertion checks.
+overdue by at least S + T, and the walk time, prefetch time, lookup time
+and filing limit move on by S. Bucket numbers do not change, and no
+release decision changes. No insert is in flight then, which an assertion
+checks.
 
 6.3 Eviction and timeout
 ------------------------
@@ -467,7 +512,7 @@ planes stamping       every packet whole and in order
 output held, 64       as above, with stamping stopped while 64 cells       pass
 cells waiting         wait: LATE 0, every packet whole and in order
 T at the clamp        MARGIN 1,000, four cells on every fourth             pass
-                      timestamp: T 432, 1.003 cells in per cycle, no
+                      timestamp: T 368, 1.003 cells in per cycle, no
                       walk-lag stall
 output held with      20 packets of 40 cells queued, four of 60 open,      pass
 packets queued        TIMEOUT 1,000, 4,000 cycles held: EVICT 0,
@@ -487,10 +532,11 @@ scan skip             one-cell buckets 0, 4, 8, 78, 148 and 352 buckets    pass
                       the lookup at the edge of the bucket change that
                       needs it (0 cycles), the six cells read in six
                       cycles
-behind the scan       a late cell raises T to 401 while the scan waits at  pass
-                      its stop, then 12 buckets over 15 words are filled
-                      behind it, one a cycle and out of order: read in
-                      timestamp order, none older than T + 24
+behind the scan       a late cell 400 cycles old takes T to its clamp of   pass
+                      368 while the scan waits at its stop, then 12
+                      buckets over 15 words are filled behind it, one a
+                      cycle and out of order: read in timestamp order,
+                      none older than T + 24
 sparse                1,500 one-cell packets 3 to 40 cycles apart, delay   pass
                       8, MARGIN 64: read in timestamp order, none older
                       than T + 24

@@ -124,12 +124,14 @@ Scan         ``scan_en``, ``scan_in``, ``scan_out``           clk       20%     
 ``rst_axi_n`` comes from the chip's reset controller on ``clk_axi`` and only
 reaches the AXI4-Lite slave, so it takes the share of the AXI4-Lite port.
 ``rst_n`` is registered at its pin before it fans out over the die, so the
-slice needs little of the cycle before that register, and the chip keeps half
-the cycle to bring one reset to eight slices. ``time_now`` runs unregistered from
-its pin to u_cal, and the top keeps 35% of the cycle for that route (section
-5.3). The scan ports are used at the 100 MHz shift rate, where 20% is 2 ns
-for the tester, and the top keeps the rest for the route from its pins to the
-far partitions.
+slice needs little of the cycle before that register, and the chip keeps
+half the cycle to bring one reset to eight slices. ``time_now`` runs
+unregistered from its pin to u_cal, and the top keeps 35% of the cycle for
+that route (section 5.3). It also feeds the hub's window compare in the top
+(Top level micro-architecture, section 2.5), which registers its result. The
+scan ports are used at the 100 MHz shift rate, where 20% is 2 ns for the
+tester, and the top keeps the rest for the route from its pins to the far
+partitions.
 
 5.3 Partitions
 --------------

@@ -19,7 +19,9 @@ section 9) replaced the bitmap search by a scan and moved the context state
 into the CTX macro. A second review of the specification after it gave
 DR-14 to DR-18. The reference time and the merge window that DR-15 added
 change the architecture of the calendar and the hub, and have not been
-reviewed yet.
+reviewed yet. Faults later seen at the ports of rsq_top in the calendar's
+reference time, offset and walk, each with its failing case, and their
+fixes are DR-19 to DR-23.
 
 2 Findings
 ==========
@@ -43,7 +45,7 @@ DR-1   With buckets at (timestamp + T) mod S,  high      Buckets are indexed by 
        cell lands behind the walk, and the
        late count stays at zero.
 DR-2   A timestamp one cycle ahead of          high      Delays are signed. A timestamp ahead    threshold run, T3 (cells ahead of time), T5
-       time_now reads as a delay of 65,535               of time is taken as time_now and        (clamp at 496) and T6 (held output until the
+       time_now reads as a delay of 65,535               of time is taken as time_now and        (clamped cells) and T6 (held output until the
        and holds T at the clamp for two                  counted, T is clamped as one value at   walk lags). Message model, fault 3 (no
        windows. Each clamped cell is filed at            S - 16, and the merge stalls while the  walk-lag stall) reported. Pipeline model
        the walk plus S - 1, in arrival order.            walk lags time by more than S - 16      rsq_pipeline.m, configurations 1 and 2,
@@ -126,7 +128,7 @@ DR-10  With bank pins spread along the edge    high      West banks R0 and east 
                                                                                                  1,000 (run 212), so the case is open
                                                                                                  again.
 
-DR-11  A register stage every 200 um adds a    high      Stages follow the measured reach of     latency run, idle_latency_cycles 22
+DR-11  A register stage every 200 um adds a    high      Stages follow the measured reach of     latency run, idle_latency_cycles 25
        stage each way to the far banks and               one cycle at 915 MHz, the output        against 48, passed. Placed top (Top
        takes the dequeue path to ten cycles.             register bypasses an empty FIFO, and a  placement, spine route and clock tree):
                                                          far-bank stage uses the ninth cycle     u_bank3's rx_valid into the hub's insert
@@ -173,12 +175,12 @@ DR-15  pkt_ready is held for 1,500 cycles at   high      Ages, delays and the la
        after the hold the walk moves to                  cells filed after it and rejoins        LATE 0, all packets whole and in order, 30
        time_now - T. Every cell that waited              time_now once the calendar is empty.    of 30 seeds (3,745 late cells and 4,192
        at the planes is then late and leaves             Every cell is filed under its           errors before). Top-level backpressure run,
-       in merge order, so packets of one                 timestamp less an offset, and the hub   P3 and P4: LATE 0, CLAMP 0, all packets in
-       context are reordered.                            merges only cells that file inside the  order (15 errors before). Hub unit bench,
-                                                         window. When all four planes show a     window run. Model tests. Passed, seeds 1
-                                                         head past it, the offset is set so      to 22.
-                                                         that the earliest head files next
-                                                         (3.1, 3.2, 11.4).
+       in merge order, so packets of one                 timestamp less an offset, and the hub   P3 and P4: LATE 0, all packets in order
+       context are reordered.                            merges only cells that file inside the  (15 errors before). Hub unit bench,
+                                                         window. When the planes show heads and  window run. Model tests. Passed, seeds 1
+                                                         none fits, the offset is set so that    to 22.
+                                                         the earliest head files next (3.1,
+                                                         3.2, 11.4).
 DR-16  pkt_ready is held with 20 complete      high      Eviction waits while a complete or      Calendar unit bench, held buffer run: EVICT
        packets of 40 cells queued and four               errored packet is queued or being       0, TIMEOUT 0, all 24 packets read (EVICT 1,
        packets of 60 cells open. The free                read. The timeout counts only cycles    TIMEOUT 3 and 244 errors before), and the
@@ -194,13 +196,62 @@ DR-17  Bucket 20 holds cell A and is           low       The design already upda
        an insert only into the bucket under              plan now names the bypass (3.2).        removed it fails with 22 errors. Pipeline
        the walk or into an empty one, so the                                                     model fault 3 reported. Passed.
        walk would leave after A and lose B.
-DR-18  T is clamped at S - 16 = 496 and the    high      T is clamped at S - 80 = 432 and the    Calendar unit bench, clamp run: T 432, 1.003
+DR-18  T is clamped at S - 16 = 496 and the    high      T is clamped at S - 144 = 368 and the   Calendar unit bench, clamp run: T 368, 1.003
        merge stalls above the same lag. A                merge stalls above a lag of S - 40 =    cells in per cycle, LAG_STALL 0 (0.050 and
-       bucket is due only at age 496, so a               472, so the walk can fall 40 cells      5,721 before). Top-level backpressure run,
-       bucket of four cells puts the walk                behind at the clamp (3.2, 11.4). The    P1: 1.0000 cells in and 0.9984 out per cycle
-       three cycles past the stall point.                tolerated skew falls to 432 cycles.     at the clamp. Passed.
-       With four cells on every fourth
+       bucket is due only at age 496, so a               472, so the walk can fall 104 cells     5,721 before). Top-level backpressure run,
+       bucket of four cells puts the walk                behind at the clamp (3.2, 11.4, and     P1: 1.0000 cells in and 0.9984 out per cycle
+       three cycles past the stall point.                DR-22). The tolerated skew falls to     at the clamp. Passed.
+       With four cells on every fourth                   368 cycles.
        timestamp the merge stalls on every
        bucket and takes 0.05 cells per cycle.
+DR-19  One context with packets of 55 to 65    high      The hub sets ins_hold when a head fits  slot_hold run: OCCUPANCY 1,024, LATE 0,
+       cells on four planes at full rate,                but no bank has a free slot open. R     CLAMP 0, LAG_STALL 0, every packet in order
+       MARGIN 40, and pkt_ready low for 4,500            stops after 8 cycles of it or of the    (LATE 224 and a packet reordered before).
+       cycles four times. The buffer fills               walk-lag stall and stays while either   Calendar unit bench, merge hold run: delay
+       while the packet FIFO holds a few                 lasts, and the calendar does not        48 in T through a 300-cycle hold. Hub unit
+       packets, so the walk never lags and               rejoin time_now while it is high (3.1,  bench, ins_hold against a model. Passed.
+       the merge stops for want of a free                3.2).
+       slot. R runs on, the waiting cells
+       merge with delays of about 3,500
+       cycles, and sequence 177 leaves after
+       187 (LATE 224).
+DR-20  Planes 0 to 2 at full rate with plane   high      The hub asks for an offset when at      idle_plane run: LATE 0, CLAMP 0, every
+       3 idle, MARGIN 60, and pkt_ready low              least one plane shows a head and no     packet in order (LATE 126 and CLAMP 3,634
+       for 5,000 cycles three times. No                  head shown fits, with the earliest      before). Hub unit bench, ins_far and
+       offset is set, because plane 3 shows              filing stamp of those heads. The        ins_far_ts against a model with sparse
+       no head. Once the calendar drains, R              calendar does not rejoin time_now       heads. Passed.
+       rejoins time_now and the walk moves on            while ins_hold is high, a request or
+       past the stamps that wait at the                  switch is under way or the guard of
+       planes, which then merge late (LATE               DR-23 is set (3.2).
+       126, CLAMP 2,964) and out of order.
+DR-21  MARGIN 30 and WINDOW 64 after 400 idle  high      While it holds no bucket the walk       delay_rise run: LATE 0, ten packets sent
+       cycles, so T is 30. The last cell B of            moves over empty buckets only up to     (all ten lost, LATE 20 and DISCARD 10
+       a packet arrives with a delay of 100              one past R less the clamp of T. After   before). Threshold run, T1 and T7: the cells
+       to 250 cycles, and its first cell A               a cell whose delay passes both window   that raise T are not late. Model test of a
+       follows five cycles later, stamped one            maxima and comes within 4 of T, with T  cell that raises T. Passed.
+       earlier with a delay 6 larger, which              below the clamp, the walk enters no
+       meets the order condition. The walk               bucket for 4 cycles (3.2, 11.4).
+       already stands at one past R - T, so B
+       is filed behind it, counted late and
+       released at once. B is discarded and A
+       opens a packet that never completes.
+DR-22  MARGIN 500, so T is at its clamp of     medium    T is clamped at S - 144 = 368, 104      clamp_rate run: bursts at the clamp within
+       432. Every 16 cycles 0 to 40 cells are            below the stall, which covers the       0.0065 of their rate below it, planes at
+       stamped at once, and the walk releases            longest wait between stamp and merge,   0.9969 or more cells in and out per cycle,
+       one cell a cycle. Its backlog of due              up to about 100 cycles with senders     LAG_STALL 0 (bursts at 0.8576 to 0.9040 and
+       cells passes the 40 cycles of room                that queue 8 to 16 cells per plane.     planes at 0.9895 before). Passed.
+       below the stall, and each stalled                 The tolerated skew falls to 368 cycles
+       merge cycle is lost, because the                  (11.4).
+       planes supply no more than one cell a
+       cycle. The merge takes 0.87 to 0.88
+       cells per cycle.
+DR-23  MARGIN 500 and a hold of 5,849 cycles   high      The walk makes no move over empty       offset_walk run: LATE 0, every packet in
+       at full load. Once the backlog has                buckets while the request and the       order (LATE 157 before). Passed.
+       drained, a new offset files the next              switch stages are under way. The
+       eight cells at 60,076 to 60,083, while            chosen filing time is kept as a guard,
+       the walk, holding no bucket, has moved            which the walk does not pass until a
+       on to 60,085 during the request and               cell filed at or before it, or one
+       the three switch stages. The eight                whose stamp reads as ahead, reaches
+       cells are late.                                   the classify stage (3.2).
 
 =====  ======================================  ========  ======================================  ============================================

@@ -106,7 +106,8 @@ correction of the fabric time must be made while the block's ``rst_n`` is low,
 with the corrected time on ``time_now`` before ``rst_n`` rises. Resilient Cell
 Resequencing in Terabit Routers, section 2, advises incremental adjustments
 for the same reason. ``time_now`` runs unregistered to the calendar
-partition, and the chip keeps 30% of the ``clk`` period for it.
+partition and to the hub's window compare, and the chip keeps 30% of the
+``clk`` period for it.
 
 5 Plane links
 =============

@@ -176,7 +176,8 @@ planes. A timestamp ahead of ``time_now`` is counted in AHEAD, and the cell
 is treated as if its timestamp were ``time_now``. At the merge the cell is
 filed under its timestamp less the current offset (section 6.3), which is
 zero outside long output holds, and its delay is the reference time R less
-that filing time, or zero if that is negative. R equals ``time_now`` except after a merge stall (section 6.3).
+that filing time, or zero if that is negative. R equals ``time_now``
+except after a merge stall or hold (section 6.3).
 
 The slice keeps two window maxima, d0 for the current window and d1 for the
 previous one. Windows follow each other from the end of ``rst_n``. A window
@@ -185,12 +186,11 @@ WINDOW can end the running window at once. Every merged cell sets d0 to the
 larger of d0 and its delay. At the end of each window d1 takes the value of
 d0 and d0 becomes zero. The release threshold is::
 
-    T = min(MARGIN + max(d0, d1), S - 80)
+    T = min(MARGIN + max(d0, d1), S - 144)
 
-where S is the number of calendar buckets (512), so that T is at most 432.
-A merged cell for which MARGIN + max(d0, d1) exceeds S - 80 is counted in
-CLAMP. The current T is
-readable in the THRESHOLD register.
+where S is the number of calendar buckets (512), so that T is at most 368.
+A merged cell for which MARGIN + max(d0, d1) exceeds S - 144 is counted in
+CLAMP. The current T is readable in the THRESHOLD register.
 
 6.2 Release
 -----------
@@ -203,24 +203,32 @@ which they were merged. Because T is applied at release, a fall of T at a
 window edge releases the oldest cells first and never lets a younger cell
 of one context overtake an older one.
 
+w moves to each bucket that the calendar releases. Between them it moves
+over empty buckets only up to R - 367, one after R less the largest T, so
+that a cell whose delay raises T still finds its bucket at or after w. A
+cell whose delay is below the clamp of T is therefore late only when the
+calendar has already released a bucket after its filing time. A cell that
+raises T after a quiet spell is not late, and a raise of MARGIN makes no
+cell late. When the bucket of the cell that raised T comes up, T already
+includes that cell's delay, so the cell waits until its age reaches the
+raised T.
+
 A cell merged with a filing time older than w is late. It is counted in LATE
 and joins the bucket under the walk, behind the cells already in it, and
 leaves with that bucket. A late cell can leave its packet's cells out of
-order, and the packet is then marked at the output (section 8.2). A cell
-that raises T is itself
-late when the walk has already passed its timestamp, because w never moves
-back. A raise of MARGIN likewise makes cells late until the walk has waited
-out the new margin.
+order, and the packet is then marked at the output (section 8.2).
 
 When the walk time lags R by more than S - 40 cycles, for example because
 the output is held, or when a cell moved by section 6.3 was filed more than
 S - 40 after the walk time, the slice stops merging cells and counts each
-stalled cycle in LAG_STALL. The plane credits then stop. No cell is filed more than
-S - 16 after w, so no filing time can alias onto an older bucket. T is
-clamped 40 below the stall, so a walk that releases cells at the clamp can
-fall 40 cells behind before the merge stalls. While a held output is
-released, the merge can stall and resume several times until the cells
-held in the calendar have drained.
+stalled cycle in LAG_STALL. The plane credits then stop. No cell is filed
+more than S - 16 after w, so no filing time can alias onto an older bucket.
+T is clamped 104 below the stall. At the clamp the walk releases one cell a
+cycle, and its backlog of due cells grows to the longest wait of a cell
+between its timestamp and its merge, so the merge does not stall while that
+wait stays below 104 cycles. While a held output is released, the merge can
+stall and resume several times until the cells held in the calendar have
+drained.
 
 6.3 Reference time
 ------------------
@@ -233,8 +241,10 @@ and delays. The first row that applies gives R in the next cycle.
 Case                                               R in the next cycle
 =================================================  ===========================================
 calendar empty, no merge and no stall for 16       ``time_now``, with w moved on by the same
-cycles                                             amount and the offset cleared
-merge stalled for R - w for 8 cycles or more       unchanged until the stall ends
+cycles, and no head waiting at a plane for a       amount and the offset cleared
+free slot or for a new offset
+merge stalled for R - w, or held for want of a     unchanged until the stall or hold ends
+free slot, for 8 cycles or more
 a cell filed after R                               that filing time, at most w + S - 16
 any other cycle                                    R + 1
 =================================================  ===========================================
@@ -251,22 +261,23 @@ returned. The cells stamped in the cycles after a stall began therefore
 wait until the walk has moved on, and they keep their delays because R
 stood still.
 
-When all four planes show a head and none of them fits, the planes stopped
-stamping during a stall and these heads were stamped after it. The slice
-then sets a new offset, which files the earliest of the four heads at R less
+When the planes show at least one head and none of them fits, the planes
+stopped stamping during a stall and these heads were stamped after it. The
+slice then sets a new offset, which files the earliest head shown at R less
 its delay against ``time_now``. If one after the latest filing time, or w,
-is later, it is filed there instead, but never after w + S - 16. Every later
-cell takes the same offset, so the cells merged after the hold keep their
-timestamp order and follow every cell filed before it. The offset only
-grows.
+is later, it is filed there instead, but never after w + S - 16. The walk
+does not pass that filing time before the head is merged, so the head is
+not late. Every later cell takes the same offset, so the cells merged after
+the hold keep their timestamp order and follow every cell filed before it.
+A plane that shows no head gives no stamp, and its later cells are filed at
+R less their own delay under the new offset. The offset only grows.
 
 The order of the cells of one context is kept across an output hold of up to
 2^15 - 1,024 cycles, provided each sender keeps the timestamp order on its
-plane (section 5.1), so that the earliest of the four heads is the earliest
-stamp still to come. After a longer hold R runs on, the cells that waited
-are late, and they can leave out of order (section 6.2). While a plane
-delivers no cell, no offset is set, and the waiting heads merge once the
-calendar has drained and R has rejoined ``time_now``.
+plane (section 5.1), so that the earliest head shown is the earliest stamp
+still to come on the planes that show one. After a longer hold R runs on,
+the cells that waited are late, and they can leave out of order (section
+6.2).
 
 7 Reassembly
 ============
@@ -459,7 +470,7 @@ Offset  Counter       Counts
 0x110   CELLS_IN      cells merged into the buffer
 0x114   LATE          cells merged behind the walk time
 0x118   AHEAD         cells whose timestamp was ahead of time_now
-0x11C   CLAMP         cells that took the threshold over S - 80
+0x11C   CLAMP         cells that took the threshold over S - 144
 0x120   LAG_STALL     cycles with the merge stalled by walk lag
 0x124   EVICT         packets dropped by eviction
 0x128   LIMIT         packets dropped at the cell limit

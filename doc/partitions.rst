@@ -100,8 +100,9 @@ ins_eop           in     1      last cell of a packet
 ins_stall         out    1      walk lag: stop merging
 ins_limit         out    16     latest stamp that files inside the window
 ins_open          out    1      every stamp files inside the window
-ins_far           in     1      every plane shows a head past the window
-ins_far_ts        in     16     earliest of those heads' stamps
+ins_far           in     1      request for a new offset, no head shown fits
+ins_far_ts        in     16     earliest filing stamp of the heads shown
+ins_hold          in     1      a head fits but no bank has a free slot open
 deq_ann_valid     out    1      a read request follows in the next cycle
 deq_ann_bank      out    2      the bank of that read
 deq_valid         out    1      read or free request
@@ -137,19 +138,37 @@ The cycle rules are as follows.
 - Stall. While ``ins_stall`` is visible the hub starts no merge. A merge
   already decided may still arrive in the next two cycles.
 - Window. The hub merges a cell only while ``ins_open`` is high or its
-  timestamp is not after ``ins_limit``, as a signed 16-bit difference. Both
-  are one cycle old when visible. The window never moves back, and
-  ``ins_open`` is set only while ``time_now`` + 8 files inside it, so the
-  hub may use either one more cycle late. A cell past the window waits at
-  the head of its receive queue.
-- Offset request. ``ins_far`` is high in cycle n + 2 when all four queues
-  showed a head in cycle n - 1, none of those heads fitted the window
-  visible in cycle n, no plane was taken in cycles n - 1 to n - 3,
-  ``ins_stall`` was low in cycle n, and ``ins_stall`` was also low in cycle
-  n + 1. ``ins_far_ts`` then holds the earliest of the four stamps of cycle
-  n - 1. The partition may refuse the request
+  filing stamp is not after ``ins_limit``, as a signed 16-bit difference.
+  The filing stamp is the timestamp, or ``time_now`` + 8 of the compare
+  cycle when the timestamp is after that, as a stamp 2^15 or more cycles
+  old reads. Both window outputs are one cycle old when visible. The window
+  never moves back, and ``ins_open`` is set only while ``time_now`` + 8
+  files inside it, so the hub may use either one more cycle late. A cell
+  past the window waits at the head of its receive queue.
+- Offset request. ``ins_far`` is high in cycle n + 2 when each of these
+  holds:
+
+  - At least one queue showed a head in cycle n - 1, and none of those
+    heads fitted the window visible in cycle n at its filing stamp.
+  - ``ins_open`` and ``ins_stall`` were low in cycle n, and no plane was
+    taken in cycles n - 1 to n - 3.
+  - A queue showed a head in cycle n, and ``ins_stall`` was low in cycle
+    n + 1.
+
+  ``ins_far_ts`` then holds the earliest filing stamp of the heads that the
+  queues showed in cycle n, taken at ``time_now`` + 8 of cycle n + 1. A
+  queue without a head gives no stamp. The partition may refuse the request
   while an insert is in its pipeline, and the hub repeats it as long as the
-  condition holds.
+  condition holds. While ``ins_far`` is high and during the three switch
+  stages after it, the walk does not move over empty buckets and R does not
+  rejoin ``time_now``.
+- Hold. ``ins_hold`` is high in cycle n + 1 when in decision cycle n a
+  plane was eligible (section 4), no bank was open and ``ins_stall`` was
+  low. The bank that the announce names for cycle n counts as not open. The
+  partition registers ``ins_hold`` at its edge like its other inputs. Once
+  ``ins_hold`` or the walk-lag stall has lasted FREEZE (8) cycles, R stops
+  and stays while either lasts, and R does not rejoin ``time_now`` while
+  ``ins_hold`` is high.
 - Announce. ``deq_ann_valid`` with ``deq_ann_bank`` = b visible in cycle
   k - 1 if and only if ``deq_valid`` with ``deq_read`` = 1 and
   ``deq_cell[9:8]`` = b is visible in cycle k. Free-only requests are not
@@ -168,12 +187,15 @@ the heads that the banks showed in cycle n - 1. In decision cycle n it picks
 a plane round-robin among those whose copy shows a head and that were not
 taken in cycles n - 1 to n - 3, and a bank with a prefetched free slot that
 is not the bank read in cycle n. A plane is eligible only if its head fits
-the window of section 3. The compare of each head with ``ins_limit`` is
-registered and used in the next cycle while the head stays, and a head that
-has just reached its copy is eligible at once only if ``ins_open`` was set.
-It registers ``rx_take`` for that plane, the 576-bit coded cell with any
+the window of section 3 at its filing stamp, for which the hub takes
+``time_now``. The compare of each head with ``ins_limit`` is registered and
+used in the next cycle while the head stays, and a head that has just
+reached its copy is eligible at once only if ``ins_open`` was set. It
+registers ``rx_take`` for the chosen plane, the 576-bit coded cell with any
 injected error, ``wr_en``, ``wr_slot``, ``fs_credit`` and the insert
-descriptor, all visible in cycle n + 1.
+descriptor, all visible in cycle n + 1. When a plane is eligible but no
+bank is open, and ``ins_stall`` is low, it sets ``ins_hold`` for cycle
+n + 1 instead.
 
 A read request visible at the top in cycle k (``deq_valid``) is registered
 and reaches the bank as ``rd_en`` in cycle k + 1, the same cycle as the

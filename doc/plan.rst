@@ -99,7 +99,13 @@ at least four prefetched free slots per bank, refilled from the bank's free
 list over ``fs_`` with credits. The hub merges a cell only when it files
 inside the calendar's window, which the calendar sends as the latest
 timestamp that fits (``ins_limit``) and a flag that every timestamp fits
-(``ins_open``). A head past the window waits in its receive queue (DR-15).
+(``ins_open``). Each head is judged at its filing stamp, which is its
+timestamp, or ``time_now`` + 8 when the timestamp reads as after that, as a
+stamp 2^15 or more cycles old does. The calendar files such a stamp at its
+own ``time_now`` less the offset a few cycles later, so the hub never judges
+a head earlier than the calendar files it. A head past the window waits in
+its receive queue (DR-15). When a head fits but no bank has a free slot
+open for the write, the hub sets ``ins_hold`` (DR-19).
 The hub registers each bank's receive head at its input, so a decision in
 cycle n judges the heads that the banks showed in cycle n - 1, and a plane
 sits out the three decisions after it is taken. A merge decided in cycle n
@@ -118,36 +124,61 @@ bucket's age, the reference time R less the bucket's time, is at least the
 current T. A falling T therefore releases the oldest cells first (DR-1).
 
 A timestamp ahead of ``time_now`` is taken as ``time_now`` and counted. T is
-clamped as one value at S - 80. A cell whose timestamp is behind the walk
+clamped as one value at S - 144. A cell whose timestamp is behind the walk
 joins the bucket under the walk, after the cells already in it, and is
 counted late. When the walk lags R by more than S - 40, or a moved cell
 (below) was filed more than S - 40 after the walk, ``ins_stall`` stops the
 merge, and no cell is filed more than S - 16 after the walk, so no
-timestamp can alias onto an older bucket (DR-2). The clamp lies 40 below
+timestamp can alias onto an older bucket (DR-2). The clamp lies 104 below
 the stall, so that a walk that releases cells at the clamp can fall behind
-by a burst of cells without stopping the merge (DR-18).
+by its backlog of due cells without stopping the merge (DR-18, DR-22).
 
-R equals ``time_now`` until the merge has been stalled for walk lag for 8
-cycles. It then stands still while the stall lasts, so that a long output
-hold adds nothing to the delays of the cells that wait at the planes, and
-none of them is passed by the walk or made late (DR-15). R follows a cell
-filed after it, and once the calendar has been empty for 16 cycles it is
-set to ``time_now`` again, with the walk time moved on by the same amount.
+The walk enters each bucket once it is due. While it holds no bucket it
+moves over empty buckets only up to one past R less the clamp of T, not R
+less T, because the walk never moves back and a cell whose delay raises T
+must still find its bucket at or after the walk. When a merged cell's delay
+exceeds both window maxima and comes within 4 cycles of T, and T is below
+the clamp, the walk enters no bucket for 4 cycles, the time that the
+maxima and the horizon take to follow the cell. T therefore already holds
+the cell's own delay when its bucket comes up, and a cell that raises T is
+neither late nor released before the cells it must wait for (DR-21).
+
+R equals ``time_now`` until the merge has been stalled for walk lag, or
+held by the hub with ``ins_hold``, for 8 cycles. It then stands still while
+the stall or hold lasts, so that a long output hold adds nothing to the
+delays of the cells that wait at the planes, and none of them is passed by
+the walk or made late (DR-15, DR-19). R follows a cell filed after it. Once
+the calendar has been empty for 16 cycles it is set to ``time_now`` again,
+with the walk time moved on by the same amount, unless ``ins_hold`` is
+high, an offset request or switch is under way or the guard below is set,
+because the walk would then pass stamps still waiting at the planes
+(DR-20). The horizon (R - T), the walk's edge and the filing limit are
+loaded from the new R and walk time in that same cycle. The newest filing
+time is kept no earlier than one before the walk time, so that an idle
+slice, whose R steps with ``time_now``, never reads it as 2^15 ahead of the
+walk.
 
 Every cell is filed under its timestamp less an offset, zero after reset,
 and the hub merges it only when that time is at most S - 16 after the walk.
 The cells stamped while R stands still wait at the heads of the receive
 queues until the walk has moved on. When the planes stop stamping during a
-hold, the cells stamped after it cannot fit. Once every plane shows such a
-head, the hub sends the earliest stamp to the calendar, which sets a new
-offset that files it at R less its delay, or just after the newest filed
-cell. Every later cell takes that offset, so the order of the stamps is kept
-across the hold. The rules are given in the Interface datasheet, section
-6.3, and the circuit in the Calendar partition datasheet, section 6.2, and
-the Top level micro-architecture, section 2.5. Should R stand still for
-2^15 - 1,024 cycles, it runs on, and once the lag reaches 3S - 17 (1,519
-cycles) the walk time moves on by S without a change of bucket or of any
-release decision.
+hold, the cells stamped after it cannot fit. Once at least one plane shows
+a head and no head shown fits, the hub sends the earliest filing stamp of
+those heads to the calendar, which sets a new offset that files it at R
+less its delay, or just after the newest filed cell. A plane without a head
+gives no stamp, because its later cells file at R less their own delay
+under the new offset. Every later cell takes that offset, so the order of
+the stamps is kept across the hold. While the request and the three switch
+stages are under way the walk does not move over empty buckets. Once the
+offset is loaded, the chosen filing time is kept as a guard, which the walk
+does not pass until a cell filed at or before it, or a cell whose stamp
+reads as ahead, reaches the calendar's classify stage, so the earliest head
+is never filed behind the walk (DR-20, DR-23). The rules are given in the
+Interface datasheet, section 6.3, and the circuit in the Calendar partition
+datasheet, section 6.2, and the Top level micro-architecture, section 2.5.
+Should R stand still for 2^15 - 1,024 cycles, it runs on, and once the lag
+reaches 3S - 17 (1,519 cycles) the walk time and the filing limit move on
+by S without a change of bucket or of any release decision.
 
 An insert is written three cycles after ``ins_valid`` is visible. The walk
 issues a LINK read in each cycle, and the cell it returns is the next read
@@ -712,16 +743,18 @@ finds a place.
 
 The calendar limits are derived from S as this table gives, for S = 512.
 
-=========================================================  =======  =======
-Limit                                                      Rule     Buckets
-=========================================================  =======  =======
-filing limit, latest filing time after the walk            S - 16   496
-reference time may run on at the start of a stall          8        \-
-cells filed after the reference time                       16       \-
-walk-lag stall, R - w above                                S - 40   472
-room between clamp and stall                               40       \-
-clamp of T                                                 S - 80   432
-=========================================================  =======  =======
+=========================================================  ===================  =======
+Limit                                                      Rule                 Buckets
+=========================================================  ===================  =======
+filing limit, latest filing time after the walk            S - 16               496
+reference time may run on at the start of a stall          8                    \-
+cells filed after the reference time                       16                   \-
+walk-lag stall, R - w above                                S - 40               472
+room between clamp and stall                               104                  \-
+clamp of T                                                 S - 144              368
+walk's edge over empty buckets, before R                   S - 145              367
+filing limit after R with the walk at its edge             S - 16 - 367         129
+=========================================================  ===================  =======
 
 No cell is filed more than S - 16 after the walk time, because the hub
 merges only cells that file inside the window, and the window that it
@@ -736,13 +769,25 @@ point leaves 8 buckets for the reference time to run on during the first
 cycles of a stall and 16 for cells filed after it. An assertion in the walk
 checks that no filed time aliases an older bucket.
 
-T is clamped 40 below the stall. At the clamp a bucket becomes due at age
+T is clamped 104 below the stall. At the clamp a bucket becomes due at age
 T, and the walk releases one cell a cycle, so a bucket of k cells leaves
-the walk k - 1 cycles behind. With 40 cycles of room, a run of buckets can
-hold 40 cells more than its length in cycles before the merge stalls. With
-the clamp equal to the stall, as first planned, the merge stalled on every
-bucket of more than one cell at the clamp, and the merge rate fell to 0.05
-cells per cycle (DR-18).
+the walk k - 1 cycles behind. Cells that share a timestamp reach the merge
+over the cycles that they wait between stamp and merge, and are all due at
+once, so the walk's backlog of due cells reaches the longest such wait.
+With senders that queue 8 to 16 cells per plane that wait was measured at
+up to about 100 cycles (clamp_rate run of the Verification plan), and the
+room of 104 cycles covers it. Each cycle of a stalled merge is lost,
+because the planes supply no more than one cell a cycle, and with 40 cycles
+of room the rate at the clamp fell to 0.86 to 0.90 cells per cycle on
+bursts of equal stamps (DR-22). With the clamp equal to the stall, as first
+planned, the merge stalled on every bucket of more than one cell at the
+clamp, and the merge rate fell to 0.05 cells per cycle (DR-18).
+
+While it holds no bucket the walk moves over empty buckets up to one past R
+less the clamp, whatever T is, so with the walk at that edge the filing
+limit lies 129 after R. A cell whose delay is below the clamp therefore
+finds its bucket at or after the walk unless a later bucket has been
+released.
 
 In a long output hold the reference time stands still, so the lag stays
 near the stall point. Only once ``time_now`` less the offset lies 2^15 -
@@ -754,8 +799,8 @@ filed before it has left before the merge resumes, because 1,519 is above
 2S - 16 plus the filing limit (1,504 cycles, Protocol models, section 4).
 
 The clamp bounds the delay spread, and with it the plane skew, that the slice
-resequences. With S = 512 the bound is 432 cycles (491 ns at 880 MHz), and with
-S = 256 it is 176 cycles (200 ns).
+resequences. With S = 512 the bound is 368 cycles (418 ns at 880 MHz), and with
+S = 256 it is 112 cycles (127 ns).
 
 11.5 Latency
 ------------
@@ -780,8 +825,10 @@ Total                                                       35
 
 The budgets leave 13 cycles of the bound in hand. As built, the receiver takes
 3 cycles, the head copy and the merge 2, the insert 3 and the read path 8.
-The latency run of the Verification plan measures 22 cycles from the last
-beat to ``pkt_data`` on every plane, one more than before the head copy.
+The latency run of the Verification plan measures 25 cycles from the last
+beat to ``pkt_data`` on every plane. A lone cell raises T to MARGIN plus its
+own delay, so it waits for MARGIN after its merge, and the walk enters no
+bucket in the 4 cycles that T takes to follow it (section 3.2).
 
 12 Verification and sign-off
 ============================
@@ -815,18 +862,17 @@ The models fixed these rules of the specification:
 ---------------------------
 
 The self-checking testbench ``rsq_tb`` drives ``rsq_top`` at its ports
-against the reference model ``model/rsq_model.py``. Its thirteen runs are
-workload, reset_core, reset_axi, threshold, limits, errors, registers,
-latency, buffer_full, packet_fifo, buckets, backpressure and reset_short.
-All thirteen pass on the RTL, the backpressure run with its output holds
-of 1,000 to 20,000 cycles at full load included (Verification plan,
-sections 2 and 4).
-The workload run measured
-1.0000 cells in and 0.9962 cells out per cycle against the required 0.995.
+against the reference model ``model/rsq_model.py``. Its twelve runs, the
+most that the sign-off bench check takes, group 21 tests, and both resets
+clear the slice between the tests of one run. All twelve pass on the RTL,
+the output holds of up to 20,000 cycles at full load and one of 34,000
+cycles included (Verification plan, sections 2 and 4). The workload run
+measured 1.0000 cells in and 0.9962 cells out per cycle against the required
+0.995, and with T at its clamp the planes kept at least 0.9969 in and out.
 Sign-off is the installed ``signoff`` command, with one configuration per
 level. The project's own scripts cover flat timing, the scan shift and
-four-state reset simulations, utilization, channel widths, the SLVT share and
-the sum of the IR drops of section 8. Each check that cannot pass yet is
+four-state reset simulations, utilization, channel widths, the SLVT share
+and the sum of the IR drops of section 8. Each check that cannot pass yet is
 listed with its figure in ``signoff/pending``. Both partitions are routed
 and pass a whole sign-off run; the top is routed with its GDS and misses
 timing, electrical, clock and IR checks at its first sign-off run (First

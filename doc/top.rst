@@ -90,7 +90,13 @@ A bank is open when its prefetch queue holds a slot and it is not the bank in
 the announce register. Among the open banks the hub takes the first after the
 bank of the last merge. The rotation spreads the writes evenly over the banks,
 so each queue has about four cycles to refill and the buffer fills evenly.
-When no bank is open the merge stalls, and the plane credits wait.
+When no bank is open the merge stalls, and the plane credits wait. If a
+plane was eligible in that decision cycle n and ``ins_stall`` was low, the
+hub's ``ins_hold`` register is high in cycle n + 1. The calendar stops R
+once the hold has lasted eight cycles, so the heads that wait for a slot do
+not age, and it does not rejoin ``time_now`` while the hold lasts (Calendar
+partition datasheet, section 6.2). A full buffer therefore holds the merge
+without making the waiting cells late.
 
 2.4 Free-slot prefetch
 ----------------------
@@ -107,16 +113,22 @@ bounds.
 2.5 Calendar window
 -------------------
 
-A head fits when ``ins_open`` is high or its timestamp (bits 15:0 of its
-copy) is not after ``ins_limit``, as a signed 16-bit difference. The four
-compares run from the head copies and the calendar registers, and their
-results are registered with ``ins_open`` (``head_fit``), so the plane
-choice reads one more flip-flop and no compare. The register holds only
-while the head stays: a plane whose copy loads at the end of the cycle
-(taken three decisions before) or whose copy shows no head registers no
-fit from its compare. A new head is therefore eligible in its first cycle
-only while ``ins_open`` was high, and otherwise one cycle later. Outside a
-long output hold ``ins_open`` is high, so the merge rate does not change.
+A head fits when ``ins_open`` is high or its filing stamp is not after
+``ins_limit``, as a signed 16-bit difference. The filing stamp is the
+timestamp (bits 15:0 of its copy), or ``time_now`` + 8 when the timestamp
+reads as after that, which a stamp 2^15 or more cycles old does. The
+calendar files a stamp that reads as ahead of its own ``time_now`` at that
+time less the offset, a few cycles after the hub's compare, so the hub
+never judges a head earlier than the calendar files it. The hub takes
+``time_now`` from the port for this. The four compares run from the head
+copies and the calendar registers, and their results are registered with
+``ins_open`` (``head_fit``), so the plane choice reads one more flip-flop
+and no compare. The register holds only while the head stays: a plane
+whose copy loads at the end of the cycle (taken three decisions before) or
+whose copy shows no head registers no fit from its compare. A new head is
+therefore eligible in its first cycle only while ``ins_open`` was high, and
+otherwise one cycle later. Outside a long output hold ``ins_open`` is high,
+so the merge rate does not change.
 While ``ins_open`` is low, a backlogged plane is taken at most once in five
 cycles, so four planes whose heads fit only by the compare merge at most
 0.8 cells per cycle. A head that waits at the window keeps its plane's
@@ -129,28 +141,33 @@ with it, against a 1,093 ps period. The same hub with the window logic but
 without ``head_fit`` in the eligibility gave 574 ps, so the decision itself
 grows by about 6 ps, and the rest is the mapping of the larger module.
 
-When all four copies show a head in cycle n, none fits, no plane was taken
-in the three decisions before and ``ins_stall`` is low, the hub registers
-that it found a request. No copy loads at the end of cycle n, so in cycle
-n + 1 the copies still hold the four stamps, and two levels of signed
-compares find the earliest of them. The hub sets ``ins_far`` in cycle n + 2
-with that stamp in ``ins_far_ts``, unless ``ins_stall`` is high in cycle
-n + 1. The compares start at the copies, so the wire from a far bank ends
-before them. The calendar answers with a new offset (Calendar partition
-datasheet, section 6.2), which moves the window so that the earliest head
-fits.
+When at least one copy shows a head in cycle n, none of the heads shown
+fits, ``ins_open`` is low, no plane was taken in the three decisions before
+and ``ins_stall`` is low, the hub registers that it found a request. In
+cycle n + 1 the copies still hold those heads, and two levels of signed
+compares find the earliest filing stamp over the copies that show a head.
+A plane without a head gives no stamp, because every later cell on it
+files at R less its own delay under the new offset. The hub sets
+``ins_far`` in cycle n + 2 with that stamp in ``ins_far_ts``, unless
+``ins_stall`` is high or no copy shows a head in cycle n + 1. The compares
+start at the copies, so the wire from a far bank ends before them. The
+calendar answers with a new offset (Calendar partition datasheet, section
+6.2), which moves the window so that the earliest head fits, and keeps the
+walk behind that head until it is merged.
 
 The request describes heads that the banks showed three cycles before it
 is visible, and it is still correct for the following reasons.
 
-- The heads are unchanged. The copies of cycle n hold the heads that the
-  banks showed in cycle n - 1. A head is popped at the end of the second
-  cycle after its decision, and no plane was taken in cycles n - 1 to
-  n - 3, so the banks still show those heads in cycles n to n + 2 and the
-  copies in cycles n to n + 3. A plane taken in cycle n or later is
+- The heads shown are unchanged. The copies of cycle n hold the heads that
+  the banks showed in cycle n - 1. A head is popped at the end of the
+  second cycle after its decision, and no plane was taken in cycles n - 1
+  to n - 3, so the banks still show those heads in cycles n to n + 2 and
+  the copies in cycles n to n + 3. A plane taken in cycle n or later is
   popped only after the request is visible. A plane taken in cycle n - 3
   is popped at the end of cycle n - 1, so its copy would still show the
-  merged head in cycle n.
+  merged head in cycle n. Only a copy that showed no head can load one at
+  the end of cycle n, and its stamp then takes part in the search of cycle
+  n + 1, so the request names the earliest head that the planes show.
 - A merge decided in cycle n or n + 1 makes the request stale, since the
   merged head leaves. Its insert reaches the calendar's edge register no
   later than the request, and the calendar drops a switch while an insert

@@ -156,20 +156,43 @@ with them. The scenarios are listed in this table.
 Model scenario      Bench stage          Counters, in register order
 ==================  ===================  ==========================================
 scenario_errors     errors, E1 to E5     4 2 1 2 24 8 0 0 0 0 0 0 3 1 1 14 19 1
-scenario_threshold  threshold T1 to T5   0 0 0 0 38 5 4 3 0 0 0 0 0 0 0 14 38 0
+scenario_threshold  threshold T1 to T5   0 0 0 0 38 4 4 3 0 0 0 0 0 0 0 14 38 0
 scenario_limits     limits L1 to L3      0 0 0 0 159 0 0 0 0 1 2 1 7 0 0 7 93 4
 ==================  ===================  ==========================================
 
 2 Runs
 ======
 
-The bench has thirteen runs, built once by ``make bench`` into
-``build/bench/`` and run from the project root. Each prints its own
-checks and ends with BENCH PASS or BENCH FAIL. The runs are given in this
-table.
+The bench has twelve runs, the most that the sign-off bench check takes. A
+run names one test or several, separated by commas, and both resets clear
+the slice between the tests of one run. ``make bench`` builds the bench
+once into ``build/bench/`` and runs the same list from the project root.
+Each run prints its own checks and figures and ends with BENCH PASS or
+BENCH FAIL. The runs are given in this table.
+
+===  ====================================  =============================================
+Run  Tests                                 Options
+===  ====================================  =============================================
+1    workload                              \-
+2    reset_core                            \-
+3    reset_short, reset_axi                ``+verilator+rand+reset+2 +verilator+seed+10``
+4    threshold, delay_rise                 \-
+5    limits                                \-
+6    errors                                ``+ram_upsets``
+7    registers, latency                    \-
+8    buffer_full, packet_fifo              \-
+9    buckets, idle_time                    \-
+10   backpressure, clamp_rate              \-
+11   slot_hold, idle_plane                 \-
+12   hold_total, stale_stamp, offset_walk  \-
+===  ====================================  =============================================
+
+The random register start of run 3 applies at power-up, which reset_short
+checks first. The tests, what each drives and checks, and the review items
+that each covers are given in this table.
 
 ============  =======================================================  ==================
-Run           Drives and checks                                        Review items
+Test          Drives and checks                                        Review items
 ============  =======================================================  ==================
 workload      Four planes at full rate for 4,000 measured cycles       DR-6, DR-8, DR-9
               after 1,000 of warm-up, senders at the four-cycle
@@ -212,6 +235,18 @@ reset_core    Random traffic with 2% bad cells, beat gaps and          DR-3
               holds an open packet of three cells. Packets of two
               cells and one cell are then opened, and a reserve
               of 1,022 must evict the two-cell packet alone.
+reset_short   Powers up with ``rst_n`` low for two cycles and every    DR-3
+              register at a random value (``+verilator+rand+reset+2``
+              from seed 10), and every counter must then read 0.
+              Then ``rst_n`` low for one, two and three cycles with
+              four planes at full rate and ``pkt_ready`` high
+              throughout, and 12 one-cell packets queued during
+              each reset. No cell from before the reset may be
+              sent, and the exact counts after each reset must
+              hold. Then one-, two- and three-cycle resets while
+              the output is held and the merge is stalled by walk
+              lag, after which every counter must read 0 and
+              STATUS 0.
 reset_axi     Random traffic with a non-default MARGIN, WINDOW and     DR-3
               CELL_LIMIT. Two ``rst_axi_n`` pulses while a write
               waits for its data, which must be abandoned. An
@@ -219,26 +254,38 @@ reset_axi     Random traffic with a non-default MARGIN, WINDOW and     DR-3
               the configuration is kept, and the counters count
               through the reset.
 threshold     T1: a 200-cycle delay raises T, which falls at a         DR-1, DR-2, DR-7,
-              window edge inside a 24-cell packet. T2: an insert       DR-13, DR-18
-              40 cycles nearer than the walk's next occupied
-              bucket, in one packet with that bucket's cell. T3:
-              four cells ahead of time, after which THRESHOLD must
+              window edge inside a 24-cell packet. The lead cell       DR-13, DR-18,
+              that raises T must not be late. T2: an insert 40         DR-21
+              cycles nearer than the walk's next occupied bucket,
+              in one packet with that bucket's cell. T3: four
+              cells ahead of time, after which THRESHOLD must
               equal MARGIN. T4: four late cells in one cycle. T5:
-              three clamped cells, THRESHOLD at 432. T6:
+              three clamped cells, THRESHOLD at 368. T6:
               ``pkt_ready`` held low for 900 cycles in traffic until
               the walk lags, a counter clear in a cycle with an
               event, and LAG_STALL against the stall seen in STATUS.
               T7: one-cell packets 150 cycles old, one every four
               cycles, before and after a hold that stalls the
               merge for about 80 cycles, and again once the
-              calendar has drained and stayed empty. T8: 400
-              one-cell packets merge with the output held until
-              the merge stalls for walk lag. The last cell of an
-              open packet whose first cell is in the calendar is
-              then stamped at least 60 cycles after R stood still,
-              on a stamp of 31 modulo 64, so that it files more
-              than S - 16 after the walk time. It must wait at
-              its plane and leave after the first cell.
+              calendar has drained and stayed empty. The two lead
+              cells of each stream raise T and must not be late.
+              T8: 400 one-cell packets merge with the output held
+              until the merge stalls for walk lag. The last cell
+              of an open packet whose first cell is in the
+              calendar is then stamped at least 60 cycles after R
+              stood still, on a stamp of 31 modulo 64, so that it
+              files more than S - 16 after the walk time. It must
+              wait at its plane and leave after the first cell.
+delay_rise    MARGIN 30 and WINDOW 64. Ten pairs, 400 idle cycles      DR-21
+              apart, so that THRESHOLD reads 30 before each. The
+              last cell of a two-cell packet starts on plane 0,
+              stamped d - 1 cycles before, with d from 100 to 250.
+              Five cycles later the first cell starts on plane 1,
+              stamped one cycle earlier, so its delay is 6
+              larger, which meets the order condition of the
+              threshold. Every packet must leave whole and in
+              order, with no cell late or discarded. Prints
+              delay_rise_late_cells and delay_rise_packets_out.
 limits        L1: cell limit 8 with packets of 10, 8, 9 and 2          DR-4, DR-5
               cells. L2: a 200-cycle timeout within its bound. L3:
               eviction of the fullest of four open packets at a
@@ -337,6 +384,14 @@ buckets       B1: MARGIN at 6, 5, 4, 3 and 2. In each stage 150        DR-7, DR-
               flight. No cell may be late, THRESHOLD must not
               change, and each context is used again within one
               revolution of the calendar.
+idle_time     MARGIN 30. Three single-cell packets on planes 0, 1      \-
+              and 2, 34,000 cycles apart, so that the second comes
+              more than 2^15 and the third more than 2^16 cycles
+              after the first. STATUS is read through both gaps
+              and must read 0. Each cell's credit must return
+              within 16 cycles of its last beat, and its beat must
+              leave within 48 + MARGIN. Prints idle_merge_cycles
+              and idle_out_cycles, the worst of the three.
 backpressure  P1: full load on all contexts with MARGIN at 600, so     DR-15, DR-16,
               that T stays at its clamp. Prints                        DR-18
               clamp_cells_in_per_cycle and
@@ -347,23 +402,86 @@ backpressure  P1: full load on all contexts with MARGIN at 600, so     DR-15, DR
               or timeout. P3: full load with the output held for
               20,000 cycles, longer than the first stand-still of
               the reference time of 2^14 cycles. P4: the output
-              held for 1,000 and 2,000 cycles at full load, with
-              no cell late or clamped.
-              In every phase each packet must leave whole and in
-              order, and the planes stop stamping once 64 cells
-              wait at them.
-reset_short   Powers up with ``rst_n`` low for two cycles and every    DR-3
-              register at a random value (``+verilator+rand+reset+2``
-              from seed 10), and every counter must then read 0.
-              Then ``rst_n`` low for one, two and three cycles with
-              four planes at full rate and ``pkt_ready`` high
-              throughout, and 12 one-cell packets queued during
-              each reset. No cell from before the reset may be
-              sent, and the exact counts after each reset must
-              hold. Then one-, two- and three-cycle resets while
-              the output is held and the merge is stalled by walk
-              lag, after which every counter must read 0 and
-              STATUS 0.
+              held for 1,000 and 2,000 cycles at full load. In P2
+              and P4 no cell may be late, and CLAMP may count no
+              more than the cells merged from the first hold of
+              the phase on, because the cells that waited in the
+              senders through a hold are filed at R less their
+              age and can take T over the clamp. In every phase each
+              packet must leave whole and in order, and the
+              planes stop stamping once 64 cells wait at them.
+clamp_rate    T at its clamp with MARGIN 500, and senders that start   DR-22
+              each cell four cycles after its credit. Bursts:
+              every 16 cycles 0 to 40 cells are stamped with the
+              current time, round robin over the planes whose
+              queues hold fewer than 16, on 64 contexts with
+              packets of 1 to 8 cells, over 20,000 cycles on
+              seeds 1 to 4. They offer a little less than one
+              cell a cycle, so each seed must come within 0.01,
+              in and out, of its own rate at MARGIN 100, below
+              the clamp. Planes: each plane stamps a cell whenever
+              its queue of eight has room, over 12,000 cycles on
+              seeds 1 to 4, and must reach 0.995 cells in and out
+              per cycle. THRESHOLD must read 368. Prints
+              clamp_burst_change_per_cycle, the least rate of the
+              bursts at the clamp less their rate below it, in or
+              out, and clamp_room_lowest_per_cycle, the least
+              rate of the planes.
+slot_hold     MARGIN 40, CELL_LIMIT 1,023 and RESERVE 64. One          DR-19
+              context with packets of 55 to 65 cells, four planes
+              that stamp a cell whenever their queue of eight has
+              room, and senders 1 to 4 cycles after the credit.
+              The output is held four times for 4,500 cycles,
+              1,500 cycles apart, so that the buffer fills while
+              the packet FIFO holds few packets and the merge
+              stops for want of a free slot before the walk lags.
+              OCCUPANCY must reach 1,000, every packet must leave
+              whole and in order, and no cell may be late. Prints
+              slot_hold_peak_occupancy, slot_hold_late_cells,
+              slot_hold_clamped_cells and
+              slot_hold_lag_stall_cycles.
+idle_plane    MARGIN 60. Planes 0 to 2 stamp a cell whenever their     DR-20
+              queue of eight has room, and plane 3 carries no
+              cell, on two contexts with packets of 1 to 4 cells.
+              The output is held three times for 5,000 cycles,
+              3,000 cycles apart, and the merge must stall in each
+              hold. Every packet must leave whole and in order,
+              with LATE and CLAMP at 0. Prints
+              idle_plane_late_cells, idle_plane_clamped_cells and
+              idle_plane_lag_stall_cycles.
+hold_total    MARGIN 60, four planes that stamp a cell whenever        \-
+              their queue of eight has room, 48 contexts, packets
+              of 1 to 4 cells. Three output holds of 11,500
+              cycles, 3,000 cycles apart with traffic running, so
+              that the calendar never empties and R lags
+              ``time_now`` by more than 2^15 cycles when it
+              drains. Once drained, STATUS must read 0 for 1,500
+              cycles with LAG_STALL unchanged, and a single-cell
+              packet must be merged within 16 cycles of its last
+              beat and sent within 48 + 368. Prints
+              drained_merge_cycles.
+stale_stamp   MARGIN 60, four planes as in hold_total on 32            \-
+              contexts. The output is held from cycle 3,500 for
+              34,000 cycles. Once the merge stalls, 32 single-cell
+              packets on contexts of their own are stamped and
+              wait at the planes through the hold, so that they
+              reach the merge more than 2^15 cycles after their
+              stamps. LATE, AHEAD and CLAMP may each rise by at
+              most those 32 cells, every cell must leave, and the
+              walk's aliasing assertion must not fire. Prints
+              stale_late_cells.
+offset_walk   MARGIN 500, so that T is at its clamp. Four planes as    DR-23
+              in hold_total on 48 contexts, with 0 to 8 cycles
+              from stamp to send. O1: after 2,000 cycles the
+              output is held for 5,849 cycles. O2: four more
+              holds of 5,849 cycles, with the packets finished
+              before each. After each of them plane 3 stamps
+              nothing until 95, 105, 115 and 125 cells of the
+              backlog are left to send, so that the offset switch
+              meets the end of the calendar's backlog at several
+              distances. No cell may be late, every packet must
+              leave in order, and every cell counts in CLAMP.
+              Prints offset_late_cells.
 ============  =======================================================  ==================
 
 3 Bounds where timing is open
@@ -403,8 +521,9 @@ clear in a cycle with an event          LAG_STALL written and read in one cycle 
 OCCUPANCY with the output held          between n less OUT_CREDITS and n for n cells in
 (registers, reset_core R5)              the buffer (40, and 1,016 in R5), since cells in
                                         the output FIFO have left the buffer
-late cells at MARGIN zero (latency)     LATE is 0 to 4, because the walk keeps up with
-                                        ``time_now`` and the pipeline decides
+late cells at MARGIN zero (latency)     LATE is 0 to 4, because with MARGIN at zero a
+                                        cell is due once it is filed, and the pipeline
+                                        decides
 late cell at the release of a bucket    LATE rises by 0 to 48 over the 48 pairs of B4, by
 (buckets B4, B5 and B7)                 0 to 13 over the 13 cells of B5, and by 0 to 24
                                         over the 24 middle cells of B7
@@ -412,7 +531,20 @@ walk-lag stall in a long hold           LAG_STALL is not compared, and STATUS bi
 (backpressure)                          be seen high in the holds of P3 and P4
 cells that waited through a hold of     LATE rises by at most the cells waiting at the
 20,000 cycles (backpressure P3)         planes when the output is released, and CLAMP by
-                                        at most the cells merged after it
+                                        at most the cells merged from the hold on and
+                                        those waiting
+cells that waited in the senders        LATE does not rise, and CLAMP rises by at most
+through a hold (backpressure P2 and     the cells merged from the hold on, in P4 from the
+P4)                                     first hold on
+cells merged 2^15 or more cycles after  LATE, AHEAD and CLAMP each rise by at most the 32
+their stamps (stale_stamp)              cells that waited, and all leave in any order
+rate of bursts at the clamp             at least the rate of the same seed at MARGIN 100
+(clamp_rate)                            less 0.01, in and out, because the bursts offer
+                                        a little less than one cell a cycle
+merge and send of a single cell         credit within 16 cycles of its last beat, beat
+(idle_time, hold_total)                 at ``pkt_data`` within 48 + MARGIN, or within
+                                        48 + 368 once drained after the holds of
+                                        hold_total
 THRESHOLD after a short stall           at least T before the stall less the LAG_STALL
 (threshold T7)                          cycles of the stall, and at most 16 above that,
                                         because R stands still for all but the first 8
@@ -420,15 +552,15 @@ THRESHOLD after a short stall           at least T before the stall less the LAG
                                         drained and stayed empty, equal to T before it
 ======================================  ==================================================
 
-A cell that raises T by more than MARGIN arrives behind the walk and is
-itself late, so the 200-cycle cell of threshold T1 counts once in LATE.
-For the same reason the clamped cells of T5 start 60 cycles after MARGIN
-is raised, when their timestamps are clear of the walk, and the buckets run
-sends one cell at the default MARGIN before it lowers MARGIN, so that the
-window maximum already holds the delay of its stream. The two lead cells of
-each T7 stream are late in the same way. They are sent 100 cycles apart, so
-that T stays raised, whatever the window phase, until the walk has waited
-out the new T and the stream starts.
+While it holds no bucket the walk stays at most one past R less the clamp
+of T (interface datasheet, section 6.2), so a cell that raises T after a
+quiet spell finds its bucket ahead of the walk. The 200-cycle cell of threshold T1 and the two
+lead cells of each T7 stream are therefore not late, and delay_rise checks
+that the cell that raises T also waits for the raised T. The two lead cells
+of T7 are sent 100 cycles apart, so that T stays raised, whatever the window
+phase, until the stream starts. The buckets run sends one cell at the
+default MARGIN before it lowers MARGIN, so that the window maximum already
+holds the delay of its stream and T does not change in its stages.
 
 4 Results
 =========
@@ -436,44 +568,83 @@ out the new T and the stream starts.
 4.1 Runs
 --------
 
-All twelve runs pass on the RTL in the sign-off bench check, with the
-hub's receive head copies (Top level micro-architecture, section 2.7). The
+All twelve runs pass on the RTL with ``make bench`` (Verilator 5.046). The
 length of each run is given in this table, in ``clk`` cycles as the run
 prints them.
 
-============  ========  ============  ========
-Run           Cycles    Run           Cycles
-============  ========  ============  ========
-workload      5,591     registers     1,943
-reset_core    27,353    latency       1,375
-reset_axi     2,753     buffer_full   4,835
-threshold     11,765    packet_fifo   1,179
-limits        18,811    buckets       26,671
-errors        2,799     backpressure  50,919
-============  ========  ============  ========
+===  ====================================  ========
+Run  Tests                                 Cycles
+===  ====================================  ========
+1    workload                              5,591
+2    reset_core                            27,353
+3    reset_short, reset_axi                13,017
+4    threshold, delay_rise                 17,421
+5    limits                                18,811
+6    errors                                2,743
+7    registers, latency                    3,351
+8    buffer_full, packet_fifo              6,035
+9    buckets, idle_time                    95,375
+10   backpressure, clamp_rate              279,991
+11   slot_hold, idle_plane                 52,093
+12   hold_total, stale_stamp, offset_walk  128,771
+===  ====================================  ========
 
-The workload run printed 1.0000 cells in and 0.9962 cells out per cycle,
-as before the head copies, and the latency run 22 cycles from the last
-beat to ``pkt_data`` on every plane, one more than before.
+The figures that the runs print are given in this table, with the bound
+that each run checks.
 
-Before the head copies, only the threshold and backpressure runs raised
-the hub's offset request, in 23 and 32 cycles, as a copy of the bench with
-counters on ``ins_far`` showed. None of those requests met an insert in the
-same cycle. These counts have not been taken again with the head copies.
+============================  ===  ========  ======================
+Figure                        Run  Measured  Bound
+============================  ===  ========  ======================
+cells_in_per_cycle            1    1.0000    at least 0.995
+cells_out_per_cycle           1    0.9962    at least 0.995
+delay_rise_late_cells         4    0         0
+delay_rise_packets_out        4    10        10
+idle_latency_cycles           7    25        at most 48
+idle_merge_cycles             9    8         at most 16
+idle_out_cycles               9    50        at most 78
+clamp_cells_in_per_cycle      10   1.0000    at least 0.995
+clamp_cells_out_per_cycle     10   0.9984    at least 0.995
+clamp_burst_change_per_cycle  10   -0.0065   at least -0.01
+clamp_room_lowest_per_cycle   10   0.9969    at least 0.995
+slot_hold_peak_occupancy      11   1,024     at least 1,000
+slot_hold_late_cells          11   0         0
+slot_hold_clamped_cells       11   0         \-
+slot_hold_lag_stall_cycles    11   0         \-
+idle_plane_late_cells         11   0         0
+idle_plane_clamped_cells      11   0         0
+idle_plane_lag_stall_cycles   11   13,713    \-
+drained_merge_cycles          12   8         at most 16
+stale_late_cells              12   0         at most 32
+offset_late_cells             12   0         0
+============================  ===  ========  ======================
+
+The latency run took 25 cycles from the last beat to ``pkt_data`` on every
+plane. Each cell of idle_time was merged 8 cycles after its last beat and
+sent after 50, and the cell sent once hold_total had drained was merged
+after 8 cycles and sent after 80. In delay_rise each pair left in order,
+163 to 304 cycles after its stamps.
 
 In the backpressure run, P1 printed 1.0000 cells in and 0.9984 cells out
-per cycle with T at its clamp of 432, and LAG_STALL stayed at 0. In P3 none
-of the 88 cells that waited at the planes through the 20,000-cycle hold was
-late or clamped, and in P3 and P4 every packet left whole and in order.
-Every cell was sent.
+per cycle with T at its clamp of 368, and LAG_STALL stayed at 0. None of
+the 88 cells that waited at the planes through the 20,000-cycle hold of P3
+was late, and CLAMP counted 0 cells in P2, 296 in P3 and 192 in P4. Every
+packet left whole and in order, and every cell was sent. In clamp_rate the
+bursts at the clamp took 0.9915 to 0.9942 cells in and 0.9919 to 0.9936 out
+per cycle over the four seeds, against 0.9922 to 0.9965 and 0.9917 to
+0.9984 below it, and the planes took 1.0000 in and 0.9969 to 0.9995 out.
+LAG_STALL stayed at 0 in every span. In stale_stamp the 32 cells that
+waited were all counted in AHEAD, and none was late or clamped.
 
-4.2 Directed cases of DR-14 to DR-18
+4.2 Directed cases of DR-14 to DR-23
 ------------------------------------
 
 The cases of DR-14 to DR-18, and the reset of section 3.3 of the
 specification with a context left open, were run on the RTL as it stood
-before their changes and on the RTL now, with the same testbench. The
-results are given in this table.
+before their changes and on the RTL now, with the same testbench. The tests
+of DR-19 to DR-23 were written on the RTL before their changes and failed
+there. The clamp_rate test then held bursts of 8,000 cycles to 0.995, and
+now holds bursts of 20,000 cycles to the rate of the same seed below the
+clamp. The results are given in this table.
 
 =========  ==================  ==============================================  ==================================
 Finding    Run and stage       RTL before the changes                          RTL now
@@ -481,12 +652,21 @@ Finding    Run and stage       RTL before the changes                          R
 DR-14      errors E3 and E6    fail: ``pkt_err`` low after a hole (beats 16,   pass
                                19 and 40 to 45), and 24 and 34 such beats in
                                reset_core and reset_axi
-DR-15      backpressure P3     fail: 242 late and 699 clamped cells, packets   pass: LATE 0 and CLAMP 0 after the
-           and P4              reordered, 17 never sent                        holds, every packet in order
+DR-15      backpressure P3     fail: 242 late and 699 clamped cells, packets   pass: LATE 0 after the holds, CLAMP
+           and P4              reordered, 17 never sent                        296 and 192, every packet in order
 DR-16      backpressure P2     fail: EVICT 1, TIMEOUT 4, 5 packets dropped     pass
 DR-17      buckets B2 to B7    pass                                            pass
 DR-18      backpressure P1     fail: no cell taken after the first 463, so     pass: 1.0000 in, 0.9984 out
                                0.0000 cells per cycle, 36 packets timed out
+DR-19      slot_hold           fail: LATE 224, cells reordered within a        pass: LATE 0, CLAMP 0, LAG_STALL 0,
+                               packet                                          OCCUPANCY 1,024
+DR-20      idle_plane          fail: LATE 126, CLAMP 3,634                     pass: LATE 0, CLAMP 0
+DR-21      delay_rise          fail: all ten packets lost, LATE 20, DISCARD    pass: LATE 0, ten packets sent
+                               10
+DR-22      clamp_rate          fail: bursts at 0.8576 to 0.9040 cells per      pass: bursts within 0.0065 of the
+                               cycle, planes at 0.9895 in with seed 3          rate below the clamp, planes at
+                                                                               0.9969 or more
+DR-23      offset_walk         fail: LATE 157 in O2, LATE 0 in O1 alone        pass: LATE 0
 reset      reset_core R3       pass, because the walk already waited for the   pass
                                CTX rows to be cleared
 =========  ==================  ==============================================  ==================================
@@ -498,12 +678,14 @@ and P4 counted 111 clamped cells. The planes go on stamping for about 76
 cycles after the merge stalls, and the calendar then moved these cells by
 an offset of its own. With the merge window of the interface datasheet,
 section 6.3, they wait at the planes instead, and one offset, set from the
-earliest of four waiting heads, moves every cell stamped after the hold.
+earliest waiting head, moves every cell stamped after the hold.
 
 The backpressure run passes with seeds 1 to 22. The cells stamped after
 a hold wait at the planes behind the drain of the calendar, and their
-delays come close to the 332 cycles that a MARGIN of 100 leaves below the
-clamp. Two earlier forms of the hub, which applied the window after the
+delays can pass the 268 cycles that a MARGIN of 100 leaves below the
+clamp. With five of the seeds CLAMP counted 296 to 467 cells in P3 and
+171 to 731 in P4, all within their bounds, and no cell was late in P3 with
+any seed. Two earlier forms of the hub, which applied the window after the
 plane choice, each failed one seed on CLAMP in P4. With seed 2, 81 cells
 were merged within two WINDOW lengths of P3 cells with delays of up to 357
 cycles, and with seed 10, 460 cells followed P4 cells with delays of up to
@@ -588,6 +770,15 @@ walk's stall count not started by           calendar unit bench, merge hold: del
 ``ins_hold`` (RTL before its change)        141 and 321 in T, so R moved on by 180
 calendar settling while ``ins_hold`` is     calendar unit bench, merge hold: delays of
 high                                        140 and 320, LATE 2 against 0
+newest filing time not kept within the      idle_time: STATUS reads 1 32,759 cycles after
+walk (RTL before its change)                the first cell left, and the second cell gets
+                                            no credit within 2,000 cycles
+horizon and filing limit one cycle stale    hold_total: STATUS reads 1 ten cycles into the
+when R rejoins ``time_now`` (RTL before     drained watch, LAG_STALL rises by 1,510 in
+its change)                                 1,500 cycles, and the new cell gets no credit
+                                            within 2,000 cycles
+hub judging a stamp 2^15 or more cycles     stale_stamp: the walk's aliasing assertion
+old at the stamp (RTL before its change)    fires (time 37655, walk 5851)
 ==========================================  =============================================
 
 The stages R4 to R7 of reset_core and E7 of errors were seen to fail on
@@ -723,28 +914,29 @@ inverted, the aliasing assertion of the walk fires in the first pair, and a
 trace of the walk shows why no port sees it. The second cell of the pair was
 filed at 24,746 and the first at 24,753. While the second was in the
 classify stage, the walk moved from 24,746 to 24,747, one past the horizon,
-which is as far as it may move over empty buckets. In the write stage the
-bucket filled behind the walk entered the prefetch register and was already
-due, so the walk took it, returning to 24,746, and released the cell before
-the one filed at 24,753. Without assertions, as the mutants check simulates,
-the run passes with LATE at 0, THRESHOLD steady at 15 and every packet in
-order. The in-flight run of the calendar unit bench behaves in the same way
-on that copy. Its assertion fires with a cell filed at 132 and the walk at
-133, and without assertions the bench passes with all 81 cells read and LATE
-at 0.
+which was as far as that RTL let it move over empty buckets. In the write
+stage the bucket filled behind the walk entered the prefetch register and
+was already due, so the walk took it, returning to 24,746, and released the
+cell before the one filed at 24,753. Without assertions, as the mutants
+check simulates, the run passes with LATE at 0, THRESHOLD steady at 15 and
+every packet in order. The in-flight run of the calendar unit bench behaves
+in the same way on that copy. Its assertion fires with a cell filed at 132
+and the walk at 133, and without assertions the bench passes with all 81
+cells read and LATE at 0.
 
 The mutant can reach a port only when the horizon moves on by more than one
 bucket, as when T falls at a window edge or on a MARGIN write, in the one
 cycle in which the two inserts stand in the classify and edge stages. The
 walk can then take a later bucket that is due before the second cell is
-written. A cell whose delay is above the new T is itself late, however,
-whenever the fall comes a cycle before its merge (interface datasheet,
-section 6.2), and it may then leave after a later cell of its context. A
+written, and the cell may then leave after a later cell of its context. A
 stage for this case would have to check the order of a pair only where LATE
 did not rise, and the bench has no such stage. Mutant 2 therefore stays a
 survivor of the sign-off check, which reads only the top-level bench and
 simulates without assertions. The walk's assertion catches it in buckets B8
-and in the in-flight run of the calendar unit bench.
+and in the in-flight run of the calendar unit bench. This account rests on
+the walk's former edge, one past the horizon. The walk now moves over empty
+buckets only up to one past R less the clamp of T, and the trace and the
+catch by the assertion have not been repeated on that walk.
 
 Mutant 7 does not change the decoder. Forcing bit 2 of a 7-bit syndrome to
 1 moves a value below 72 to at most 71 and leaves a value of 72 or more at
