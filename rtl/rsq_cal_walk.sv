@@ -790,11 +790,12 @@ module rsq_cal_walk
   // ==========================================================================
 
   // The reference time stops once the merge has been stalled for walk lag,
-  // or held by the hub for want of a free slot, for FREEZE cycles. It follows a cell filed ahead of it, taken from the
-  // classify stage, and never passes time_now less the offset or the filing
-  // limit. Once the calendar has been empty for 16 cycles it rejoins
-  // time_now, the offset is cleared, and the walk and scan times move with
-  // it.
+  // or held by the hub for want of a free slot, for FREEZE cycles. It
+  // follows a cell filed ahead of it, taken from the classify stage, and
+  // never passes time_now less the offset or the filing limit. Once the
+  // calendar has been empty for 16 cycles, with no head held and no offset
+  // switch under way, it rejoins time_now, the offset is cleared, and the
+  // walk and scan times move with it.
   logic [15:0] behind;
   logic [5:0]  drift;
   logic [10:0] held;

@@ -1936,8 +1936,7 @@ module rsq_tb;
       fail($sformatf("THRESHOLD reads %0d after late cells, expected 316 to 364", value));
     quiet(300);
 
-    // T5: clamp. The walk stays where T = 16 left it, so the cells wait until
-    // their timestamps are clear of it.
+    // T5: clamp. With MARGIN 480 every cell takes T over the clamp.
     write_register(REG_MARGIN, 32'd480);
     wait_cycles(60);
     for (int k = 0; k < 3; k++)
@@ -2751,8 +2750,8 @@ module rsq_tb;
     $display("FIGURE idle_latency_cycles %0d", worst);
     quiet(10);
 
-    // With MARGIN at zero the walk keeps up with time_now, so whether these
-    // cells count as late depends on the pipeline.
+    // With MARGIN at zero a cell that merges after the walk has taken a
+    // younger bucket is late, which depends on the pipeline.
     read_register(counter_address(EV_LATE), value);
     expect_count[EV_LATE] = (int'(value) <= PLANES) ? int'(value) : PLANES;
     check_counters("latency");
@@ -3953,7 +3952,8 @@ module rsq_tb;
   // are left to send, most of them already released and waiting in
   // reassembly. The heads of planes 0 to 2 have then waited longer than T,
   // so the new offset files the earliest of them just after the newest cell
-  // or at the walk time, while the walk runs on toward R - T + 1. The count
+  // or at the walk time, while the walk runs on toward R - T + 1 (T at its
+  // clamp, where the walk's edge lies). The count
   // differs from hold to hold, so the switch meets the end of the calendar's
   // backlog at several distances. The first head must be filed at or after
   // the walk time, and no cell may be late.
