@@ -303,6 +303,10 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 212  rsq_top   placement            +8.3      0           +9.9   \-        \-   38,363  104,930     top_spine.rst
 212  rsq_top   clock tree           -11.4     -57.2       +13.4  \-        \-   \-      106,504     top_spine.rst
 212  rsq_top   global route, stop   -475.0    -167,906    -61    1,019     \-   \-      \-          top_spine.rst
+213  rsq_bank  finish, GDS          +10.2     0           +6.2   \-        0    \-      \-          calendar_time_limits.rst
+214  rsq_cal   placement            -2.6      -2.6        +9.8   \-        \-   26,467  6,797       calendar_time_limits.rst
+214  rsq_cal   global route         +20.1     0           +15.0  0         \-   \-      \-          calendar_time_limits.rst
+215  rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          calendar_time_limits.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Runs 66 to 68, 73, 74, 77, 79, 85, 119, 120, 125 and 127 are global routes
