@@ -125,10 +125,14 @@ high above that bank's receive pins, clear of the ingress stage regions.
 Global placement diverged (``GPL-0307``) after 300 iterations, with the
 density overflow of the four boxes at 1.33 to 2.16, and a first version
 whose boxes overlapped the ingress stage regions diverged the same way.
-The boxes are too small for the cells that the placer draws into them, or
-the placer cannot spread cells within a region this narrow; the next probe
-is a wider box or a soft blockage in place of a region. The top was not
-placed on the repaired RTL.
+The boxes held 1,203 um2 (the first version) and about 1,200 to 2,000
+um2, while the place stage's soft blockages over the pin stretches and
+channels take several thousand um2, and the placer counts that blocked
+area against every region (the place stage's note on runs 69, 70, 114 and
+115). The ingress stage regions, of 4,795 um2 each, converge beside them.
+The next probe therefore needs head boxes of about that size, or the
+copies kept by other means than a region. The top was not placed on the
+repaired RTL.
 
 4 Not run
 =========
