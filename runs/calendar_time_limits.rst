@@ -130,9 +130,13 @@ um2, while the place stage's soft blockages over the pin stretches and
 channels take several thousand um2, and the placer counts that blocked
 area against every region (the place stage's note on runs 69, 70, 114 and
 115). The ingress stage regions, of 4,795 um2 each, converge beside them.
-The next probe therefore needs head boxes of about that size, or the
-copies kept by other means than a region. The top was not placed on the
-repaired RTL.
+A third version with boxes of 5,000 um2 (50 um wide at least, up to 110
+um high) let each head region converge in the floorplan stage's global
+placement by iteration 314, but the placement of the rest of the top then
+diverged at iteration 1,900 (``GPL-0305``, an invalid step length), where
+the stage without the boxes converges. The copies may need to be kept by
+other means than a region, such as placing them by script after global
+placement. The top was not placed on the repaired RTL.
 
 4 Not run
 =========
