@@ -190,7 +190,12 @@ module rsq_hub
   logic [PLANES-1:0]       head_below;
   logic [PLANES-1:0]       head_fits;
 
-  assign judge_time = time_now + JUDGE_LEAD;
+  // time_now steps by one a cycle, so the judge time is registered from the
+  // port one ahead, which keeps the input's budget and the adder off the
+  // window compares and the search for the earliest head.
+  always_ff @(posedge clk) begin
+    judge_time <= time_now + JUDGE_LEAD + 16'd1;
+  end
 
   for (genvar p = 0; p < PLANES; p++) begin : g_fit
     assign head_ts[p]    = head_data[p][HDR_TS_LSB +: 16];

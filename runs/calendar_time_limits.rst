@@ -106,12 +106,13 @@ Placement, WNS / TNS / hold    -15.82 / -26.19 /    -2.56 / -2.56 /
 Clock tree, WNS / TNS / hold   -0.75 / -1.18 /      -7.57 / -53.87 /
                                +11.40               +12.90
 Global route, WNS / hold       +20.11 / +15.02      +20.07 / +15.00
-Finish, WNS / hold             +10.19 / +6.16       not reached
+Detailed route violations      0                    0
+Finish, WNS / hold             +10.19 / +6.16       +24.29 / +6.38
 Sign-off, setup / hold         +9.9 / +6.2          not run
 =============================  ===================  ===================
 
-Run 214's detailed route had not ended when this record was made, so the
-calendar has no routed figure and no sign-off run on the repaired RTL.
+Run 214's detailed route ended with no violation after 1 h 20 min, and
+its finish stage read +24.29 ps of setup and +6.38 ps of hold.
 
 3 Probe 215: head copies beside their banks
 ===========================================

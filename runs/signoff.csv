@@ -17,22 +17,38 @@ rsq_bank,timed_endpoints,25625
 rsq_bank,wire_length_um,309384
 rsq_cal,bench_cells_in_per_cycle,1
 rsq_cal,bench_cells_out_per_cycle,0.9962
+rsq_cal,bench_clamp_burst_change_per_cycle,-0.0065
 rsq_cal,bench_clamp_cells_in_per_cycle,1
 rsq_cal,bench_clamp_cells_out_per_cycle,0.9984
+rsq_cal,bench_clamp_room_lowest_per_cycle,0.9969
 rsq_cal,bench_cycles,5591
-rsq_cal,bench_idle_latency_cycles,21
-rsq_cal,cell_area_um2,4921.81
-rsq_cal,core_area_um2,12701.6
-rsq_cal,die_area_um2,13795.2
+rsq_cal,bench_delay_rise_late_cells,0
+rsq_cal,bench_delay_rise_packets_out,10
+rsq_cal,bench_drained_merge_cycles,8
+rsq_cal,bench_idle_latency_cycles,25
+rsq_cal,bench_idle_merge_cycles,8
+rsq_cal,bench_idle_out_cycles,50
+rsq_cal,bench_idle_plane_clamped_cells,0
+rsq_cal,bench_idle_plane_lag_stall_cycles,13713
+rsq_cal,bench_idle_plane_late_cells,0
+rsq_cal,bench_offset_late_cells,0
+rsq_cal,bench_slot_hold_clamped_cells,0
+rsq_cal,bench_slot_hold_lag_stall_cycles,0
+rsq_cal,bench_slot_hold_late_cells,0
+rsq_cal,bench_slot_hold_peak_occupancy,1024
+rsq_cal,bench_stale_late_cells,0
+rsq_cal,cell_area_um2,5012.88
+rsq_cal,core_area_um2,12854.7
+rsq_cal,die_area_um2,13952
 rsq_cal,excepted_endpoints,0
 rsq_cal,exceptions,1
-rsq_cal,hold_slack_ns,0.007531
+rsq_cal,hold_slack_ns,0.002159
 rsq_cal,period_ns,1.136
-rsq_cal,power_mw,71.3514
-rsq_cal,setup_slack_ns,0.019539
-rsq_cal,synth_cells,26052
-rsq_cal,timed_endpoints,24863
-rsq_cal,wire_length_um,199434
+rsq_cal,power_mw,71.6265
+rsq_cal,setup_slack_ns,0.024547
+rsq_cal,synth_cells,26575
+rsq_cal,timed_endpoints,25079
+rsq_cal,wire_length_um,203072
 rsq_top,bench_cells_in_per_cycle,1
 rsq_top,bench_cells_out_per_cycle,0.9962
 rsq_top,bench_clamp_cells_in_per_cycle,1
