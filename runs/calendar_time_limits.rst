@@ -108,11 +108,26 @@ Clock tree, WNS / TNS / hold   -0.75 / -1.18 /      -7.57 / -53.87 /
 Global route, WNS / hold       +20.11 / +15.02      +20.07 / +15.00
 Detailed route violations      0                    0
 Finish, WNS / hold             +10.19 / +6.16       +24.29 / +6.38
-Sign-off, setup / hold         +9.9 / +6.2          not run
+Sign-off, setup / hold         +9.9 / +6.2          +24.5 / +2.2
 =============================  ===================  ===================
 
 Run 214's detailed route ended with no violation after 1 h 20 min, and
-its finish stage read +24.29 ps of setup and +6.38 ps of hold.
+its finish stage read +24.29 ps of setup and +6.38 ps of hold. ``make
+signoff-rsq_cal`` with ``--record`` passed (cal-so13), with static drop of
+0.76% on VDD and 0.84% on VSS, coverage of 99.16% of lines and 98.18% of
+branches, and the partition's mutant draw at 26 of 30 and 15 of 20 in
+control::
+
+    SIGNOFF PASS rsq_cal: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The worst hold is now +2.2 ps at SS on a scan input (``scan_in[3]`` to
+``u_reasm.count_array[336]``), against +7.5 ps in run 211. Mutant 28 of the
+draw, which inverts the condition that clears the offset switch's guard,
+survives: no run shows a port effect of a guard that clears at once or
+late, and it is listed as a weakness. The other survivors (1, 18, 22, and
+control 91, 96, 99, 104 and 109) change reset values or the walk's
+compares in ways the Verification plan, section 5, discusses for the
+earlier draw.
 
 3 Probe 215: head copies beside their banks
 ===========================================
@@ -142,8 +157,5 @@ placement. The top was not placed on the repaired RTL.
 4 Not run
 =========
 
-- The calendar's detailed route, finish stage, views and sign-off on the
-  repaired RTL (run 214 was still routing).
+- A test that kills mutant 28 of the calendar's draw (the guard's clear).
 - The top on the repaired RTL beyond the probe, and its sign-off.
-- Gate-level simulation of the repaired calendar: it is part of the
-  calendar's sign-off run.

@@ -306,6 +306,7 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 213  rsq_bank  finish, GDS          +10.2     0           +6.2   \-        0    \-      \-          calendar_time_limits.rst
 214  rsq_cal   placement            -2.6      -2.6        +9.8   \-        \-   26,467  6,797       calendar_time_limits.rst
 214  rsq_cal   global route         +20.1     0           +15.0  0         \-   \-      \-          calendar_time_limits.rst
+214  rsq_cal   finish, GDS          +24.5     0           +2.2   \-        0    \-      \-          calendar_time_limits.rst
 215  rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          calendar_time_limits.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 

@@ -23,13 +23,11 @@ the calendar's time handling, the hub's window judgement and the core reset
 - `rsq_bank` (run 213) passes sign-off on the current RTL, whose bank part
   did not change: `SIGNOFF PASS`, 27 checks (bank-so14: +9.9 ps setup,
   +6.2 ps hold at FF, static drop 0.44% on VDD and 0.57% on VSS).
-- `rsq_cal` (run 214) is placed at -2.6 ps and globally routed at +20.1
-  ps with no overflow on the repaired RTL; its detailed route had not ended
-  at this commit, so the calendar has no sign-off run on the current RTL.
-  On the RTL before the repairs it passed (run 211, cal-so12: +19.5 ps,
-  +7.5 ps).
-- `rsq_top` is synthesized on the current RTL (26,761 cells) and not yet
-  placed. On earlier RTL it reached detailed route, GDS and a whole
+- `rsq_cal` (run 214) passes sign-off on the repaired RTL: `SIGNOFF
+  PASS`, 27 checks (cal-so13: +24.5 ps setup, +2.2 ps hold, static drop
+  0.76% on VDD and 0.84% on VSS).
+- `rsq_top` is synthesized on the current RTL (26,953 cells) and not yet
+  laid out past placement. On earlier RTL it reached detailed route, GDS and a whole
   `signoff run` (run 199, top-so2: `SIGNOFF FAIL`, with setup -460.1 ps at
   SS on 1,358 of 22,653 endpoints, hold -137.9 ps at FF on 6,857, 10,202
   pins over the 320 ps slew limit, port skew 111.2 ps against 56.8 ps, and
@@ -61,8 +59,7 @@ lock,design,bench,coverage,mutants`, commit `20915ae`). `make top-lint`,
 file.
 
 The bank's figures come from run 213 and bank-so14 (commit `b3e8137`), the
-calendar's from run 214 (placement and global route) and run 211 (sign-off
-on the RTL before the repairs), and the top's from run 199 (flow of commit
+calendar's from run 214 and cal-so13 (commit `bae248a`), and the top's from run 199 (flow of commit
 `4960eca`) and top-so2, and from runs 202 to 212 (`runs/top_spine.rst`,
 sections 15 and 16). The function figures come from the bench and the
 sign-off function checks on commit `20915ae`. The CI command passed on a
@@ -75,8 +72,8 @@ clean checkout of commit `20915ae`. The layout figures are the runs of
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +9.9 ps at sign-off on the current RTL, every corner and both modes; rsq_cal +20.1 ps at global route on the current RTL, +19.5 ps at sign-off before the repairs; rsq_top -460.1 ps at sign-off (1,358 endpoints), -535.3 ps flat, before the receive head stage | runs 213 (bank-so14), 214, 211, 199 (top-so2) |
-| Hold | 8 ps uncertainty, SS and FF | rsq_bank +6.2 ps at FF at sign-off; rsq_cal +15.0 ps at global route, +7.5 ps at sign-off before the repairs; rsq_top -137.9 ps at FF (6,857 endpoints) and -126.4 ps at SS at sign-off, -139.3 ps at SS flat | runs 213, 214, 211, 199 (top-so2) |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +9.9 ps and rsq_cal +24.5 ps at sign-off on the current RTL, every corner and both modes; rsq_top -460.1 ps at sign-off (1,358 endpoints), -535.3 ps flat, on the RTL before the receive head stage | runs 213 (bank-so14), 214 (cal-so13), 199 (top-so2) |
+| Hold | 8 ps uncertainty, SS and FF | rsq_bank +6.2 ps and rsq_cal +2.2 ps at sign-off on the current RTL; rsq_top -137.9 ps at FF (6,857 endpoints) and -126.4 ps at SS at sign-off, -139.3 ps at SS flat | runs 213, 214, 199 (top-so2) |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.997 out or more with senders that stamp whenever their queue of eight has room; bursts of equal stamps at the clamp within 0.0065 of their rate below it | bench, workload, backpressure and clamp_rate, commit `20915ae` |
@@ -88,9 +85,9 @@ clean checkout of commit `20915ae`. The layout figures are the runs of
 | Utilization | 50% bank, 52% calendar at floorplan | 50.0% and 51.9% | runs 196, 197 |
 | Channel width | at most 12 um | 8.64 um to 8.66 um | run 199 |
 | Coverage | 90% of lines and branches | 99.49% of lines, 98.96% of branches | commit `20915ae` |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 7, 8 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104, bank-so14); calendar draw 26 of 30, 15 of 20 before the repairs (Verification plan, section 5) | top draw on commit `20915ae`, bank-so14, calendar run 161 |
-| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.64% before the repairs, rsq_top 4.09% (VDD) and 4.63% (VSS) (typical-only memory views: estimates) | runs 213, 211, 199 (top-so2) |
-| Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW, rsq_cal 71.4 mW, slice 393.5 mW at TT on the workload (estimate) | runs 210, 211, top-so2 |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 7, 8 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 26 of 30, 15 of 20 (survivors 1, 18, 22 and 28, control 91, 96, 99, 104 and 109) | top draw on commit `20915ae`, bank-so14, cal-so13 |
+| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.76% and 0.84%, rsq_top 4.09% (VDD) and 4.63% (VSS) (typical-only memory views: estimates) | runs 213, 214, 199 (top-so2) |
+| Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the current RTL; slice 393.5 mW at TT on the workload before the repairs (estimates) | runs 213, 214, top-so2 |
 | DRC and LVS | no class of error beyond a stock block's | nothing fails under drc or lvs at any level (rsq_top: 0 router violations, 201,521 markers of stock-broken rules not judged) | runs 196, 197, 199 |
 | Scan | chains stitched by location, flushed | every chain of every level flushes: 8 in rsq_bank, 8 in rsq_cal, 44 at the top ports (37,028 flops) | runs 196, 197, 199 |
 | Spine height | set by the top's worst cut (DR-10) | 120 um; the top routes in detail with 0 violations after ten global route rounds that leave 534 to 926 of overflow; with the receive head stage the foot of the spine leaves 1,019 | runs 199, 202 to 207, 212 |
@@ -107,8 +104,8 @@ the testbench with twelve runs of one or more tests each, coverage and mutants a
 partition's own draw too), constraints per level and mode, every level
 through synthesis, placement, clock tree, global and detailed route and
 GDS on the RTL of the first full pass, a whole `signoff run` of every
-level in both modes at every corner (the bank passes it on the current
-RTL in run 213), the partitions' views from their routed
+level in both modes at every corner (both partitions pass it on the
+current RTL, runs 213 and 214), the partitions' views from their routed
 databases, the top's detailed route with no violation and its merged GDS,
 lint of every level, the top's hand-off constraints of both modes with
 literal values (`make handoff-sdc`, read back alone to the same slack at
@@ -124,14 +121,11 @@ it has not yet run to its end as one command.
 
 Open:
 
-- `rsq_cal` on the current RTL: its detailed route (run 214), views and
-  sign-off. Until they exist the top cannot be laid out on the current
-  RTL.
 - `rsq_top` on the current RTL: placement, route and sign-off. The head
-  copies beside their banks diverged in global placement (probe 215). The
-  new path from the `time_now` port through the hub's window judgement
-  (an adder of 8 and four compares into the registered fit) has not been
-  timed.
+  copies beside their banks diverged in global placement (probe 215).
+- Mutant 28 of the calendar's draw (the condition that clears the offset
+  switch's guard, inverted) survives, and no test yet shows its effect at
+  the ports.
 - `rsq_top` timing: -460.1 ps of setup and -137.9 ps of hold at sign-off
   (run 199), -535.3 ps and -139.3 ps flat. The setup misses are the hub's
   gather and write broadcast over the spine and the read return, on wires
@@ -169,9 +163,9 @@ Open:
   iteration (run 135); the finish stage mends small setup misses by
   threshold swaps on the routed wires instead.
 - Mutants 3, 7 and 8 survive the top's draw and 94 its control draw,
-  94 and 104 the bank's, and 1, 19 and 23 (and control 91, 96, 99, 104 and
-  109) the calendar's on the RTL before the repairs, with the reasons in
-  the Verification plan, section 5. The analysis of mutant 2 there rests on
+  94 and 104 the bank's, and 1, 18, 22 and 28 (and control 91, 96, 99, 104
+  and 109) the calendar's, with the reasons for the earlier draws in the
+  Verification plan, section 5. The analysis of mutant 2 there rests on
   the walk edge before the repairs and has not been redone.
 - The top's hand-off views other than its constraints. `make
   abstract-rsq_top` writes its LEF and one Liberty view per corner from the
