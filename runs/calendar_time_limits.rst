@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
 .. calendar_time_limits.rst
-.. Calendar time limits, order and rate repairs (runs 213 to 215)
+.. Calendar time limits, order and rate repairs (runs 213 to 216)
 .. ---------------------------------------------------------------------------
 
 ===============================================================
-Calendar time limits, order and rate repairs (runs 213 to 215)
+Calendar time limits, order and rate repairs (runs 213 to 216)
 ===============================================================
 
 1 Faults and repairs
@@ -154,8 +154,35 @@ the stage without the boxes converges. The copies may need to be kept by
 other means than a region, such as placing them by script after global
 placement. The top was not placed on the repaired RTL.
 
-4 Not run
+4 Run 216: the top placed on the repaired RTL
+=============================================
+
+On run 213's and run 214's final views, ``make cts-rsq_top THREADS=6``
+placed the top of the repaired RTL. Its first placement read -365.2 ps,
+from the ``time_now`` port through the hub's judge time (``time_now`` + 8)
+and the search for the earliest head into ``ins_far_ts``: the port's
+budget of 340.8 ps and the adder came before four compares in series. The
+judge time is now registered from the port one cycle ahead, with the same
+value in every cycle, and the bench and the hub's unit bench pass
+unchanged. Placed again, the top read:
+
+::
+
+    worst slack max -160.10
+    tns max -2493.16
+    worst slack min 9.71
+    Placed cells        41566
+
+The five worst paths run from the head copies (``u_hub.g_head[0]``)
+through the judge compare of each plane and the three compares of the
+earliest-head search to ``ins_far_ts``, one compare more than in run 212,
+which placed at +8.3 ps. The judged stamps are to be registered per plane
+before the search; that moves the judgement of ``ins_far_ts`` by a cycle,
+so the hub's unit bench model must follow it. The clock tree stage was
+stopped when this record was made.
+
+5 Not run
 =========
 
 - A test that kills mutant 28 of the calendar's draw (the guard's clear).
-- The top on the repaired RTL beyond the probe, and its sign-off.
+- The top on the repaired RTL beyond placement, and its sign-off.

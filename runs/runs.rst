@@ -308,6 +308,7 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 214  rsq_cal   global route         +20.1     0           +15.0  0         \-   \-      \-          calendar_time_limits.rst
 214  rsq_cal   finish, GDS          +24.5     0           +2.2   \-        0    \-      \-          calendar_time_limits.rst
 215  rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          calendar_time_limits.rst
+216  rsq_top   placement            -160.1    -2,493      +9.7   \-        \-   41,566  105,761     calendar_time_limits.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Runs 66 to 68, 73, 74, 77, 79, 85, 119, 120, 125 and 127 are global routes

@@ -26,8 +26,10 @@ the calendar's time handling, the hub's window judgement and the core reset
 - `rsq_cal` (run 214) passes sign-off on the repaired RTL: `SIGNOFF
   PASS`, 27 checks (cal-so13: +24.5 ps setup, +2.2 ps hold, static drop
   0.76% on VDD and 0.84% on VSS).
-- `rsq_top` is synthesized on the current RTL (26,953 cells) and not yet
-  laid out past placement. On earlier RTL it reached detailed route, GDS and a whole
+- `rsq_top` is placed on the current RTL at -160.1 ps (run 216, 41,566
+  cells): the hub's search for the earliest head now judges each stamp
+  first, one compare more than before, and the judged stamps are to be
+  registered. It is not yet laid out past placement. On earlier RTL it reached detailed route, GDS and a whole
   `signoff run` (run 199, top-so2: `SIGNOFF FAIL`, with setup -460.1 ps at
   SS on 1,358 of 22,653 endpoints, hold -137.9 ps at FF on 6,857, 10,202
   pins over the 320 ps slew limit, port skew 111.2 ps against 56.8 ps, and
@@ -65,7 +67,7 @@ sections 15 and 16). The function figures come from the bench and the
 sign-off function checks on commit `20915ae`. The CI command passed on a
 clean checkout of commit `bae248a`. The layout figures are the runs of
 `runs/runs.rst`, with their records: `runs/calendar_time_limits.rst` (runs
-213 to 215), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
+213 to 216), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
 `runs/partitions_fourth_pass.rst`, `runs/partitions_third_pass.rst`,
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
 `runs/top_spine.rst`.
@@ -121,8 +123,10 @@ it has not yet run to its end as one command.
 
 Open:
 
-- `rsq_top` on the current RTL: placement, route and sign-off. The head
-  copies beside their banks diverged in global placement (probe 215).
+- `rsq_top` on the current RTL: placed at -160.1 ps from the head copies
+  through the earliest-head search into `ins_far_ts` (run 216); clock
+  tree, route and sign-off not run. The head copies beside their banks
+  diverged in global placement (probe 215).
 - Mutant 28 of the calendar's draw (the condition that clears the offset
   switch's guard, inverted) survives, and no test yet shows its effect at
   the ports.
