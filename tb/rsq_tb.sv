@@ -3022,6 +3022,18 @@ module rsq_tb;
 
   // Holds the output for the given cycles and returns how often STATUS
   // showed the merge stalled by walk lag.
+  // CLAMP may count only the cells merged since cells_before
+  task automatic check_clamp_since(string stage, int cells_before, string since);
+    logic [31:0] value;
+
+    read_register(counter_address(EV_CLAMP), value);
+    if (int'(value) > expect_count[EV_CLAMP] + expect_count[EV_CELLS_IN] - cells_before)
+      fail($sformatf("%s: CLAMP reads %0d, at most %0d cells were merged %s",
+                     stage, int'(value) - expect_count[EV_CLAMP], expect_count[EV_CELLS_IN] - cells_before, since));
+    $display("%s: %0d clamped cells", stage, int'(value) - expect_count[EV_CLAMP]);
+    expect_count[EV_CLAMP] = int'(value);
+  endtask
+
   task automatic hold_output(int length, output int stalls);
     logic [31:0] value;
     int          hold_end = cycle + length;
@@ -3104,12 +3116,7 @@ module rsq_tb;
     read_register(counter_address(EV_LAG_STALL), value);
     $display("backpressure P2: LAG_STALL %0d", value);
     expect_count[EV_LAG_STALL] = int'(value);
-    read_register(counter_address(EV_CLAMP), value);
-    if (int'(value) > expect_count[EV_CLAMP] + expect_count[EV_CELLS_IN] - cells_before)
-      fail($sformatf("backpressure P2: CLAMP reads %0d, at most %0d cells were merged from the hold on",
-                     int'(value) - expect_count[EV_CLAMP], expect_count[EV_CELLS_IN] - cells_before));
-    $display("backpressure P2: %0d clamped cells", int'(value) - expect_count[EV_CLAMP]);
-    expect_count[EV_CLAMP] = int'(value);
+    check_clamp_since("backpressure P2", cells_before, "from the hold on");
     check_counters("backpressure P2");
 
     // P3: short packets on all contexts at full load, with the output held
@@ -3166,12 +3173,7 @@ module rsq_tb;
     wait_drained();
     read_register(counter_address(EV_LAG_STALL), value);
     expect_count[EV_LAG_STALL] = int'(value);
-    read_register(counter_address(EV_CLAMP), value);
-    if (int'(value) > expect_count[EV_CLAMP] + expect_count[EV_CELLS_IN] - cells_before)
-      fail($sformatf("backpressure P4: CLAMP reads %0d, at most %0d cells were merged from the first hold on",
-                     int'(value) - expect_count[EV_CLAMP], expect_count[EV_CELLS_IN] - cells_before));
-    $display("backpressure P4: %0d clamped cells", int'(value) - expect_count[EV_CLAMP]);
-    expect_count[EV_CLAMP] = int'(value);
+    check_clamp_since("backpressure P4", cells_before, "from the first hold on");
     check_counters("backpressure");
   endtask
 
