@@ -179,7 +179,9 @@ earliest-head search to ``ins_far_ts``, one compare more than in run 212,
 which placed at +8.3 ps. The judged stamps are to be registered per plane
 before the search; that moves the judgement of ``ins_far_ts`` by a cycle,
 so the hub's unit bench model must follow it. The clock tree stage was
-stopped when this record was made.
+stopped when this record was made. The placement is drawn in
+rsq_top_place_216.png, and the calendar's final layout of run 214 in
+rsq_cal_final_214.png.
 
 5 Not run
 =========
