@@ -145,15 +145,15 @@ The cycle rules are as follows.
   never moves back, and ``ins_open`` is set only while ``time_now`` + 8
   files inside it, so the hub may use either one more cycle late. A cell
   past the window waits at the head of its receive queue.
-- Offset request. ``ins_far`` is high in cycle n + 2 when each of these
+- Offset request. ``ins_far`` is high in cycle n + 3 when each of these
   holds:
 
   - At least one queue showed a head in cycle n - 1, and none of those
     heads fitted the window visible in cycle n at its filing stamp.
   - ``ins_open`` and ``ins_stall`` were low in cycle n, and no plane was
     taken in cycles n - 1 to n - 3.
-  - A queue showed a head in cycle n, and ``ins_stall`` was low in cycle
-    n + 1.
+  - A queue showed a head in cycle n, and ``ins_stall`` was low in cycles
+    n + 1 and n + 2.
 
   ``ins_far_ts`` then holds the earliest filing stamp of the heads that the
   queues showed in cycle n, taken at ``time_now`` + 8 of cycle n + 1. A

@@ -144,18 +144,22 @@ grows by about 6 ps, and the rest is the mapping of the larger module.
 When at least one copy shows a head in cycle n, none of the heads shown
 fits, ``ins_open`` is low, no plane was taken in the three decisions before
 and ``ins_stall`` is low, the hub registers that it found a request. In
-cycle n + 1 the copies still hold those heads, and two levels of signed
-compares find the earliest filing stamp over the copies that show a head.
-A plane without a head gives no stamp, because every later cell on it
-files at R less its own delay under the new offset. The hub sets
-``ins_far`` in cycle n + 2 with that stamp in ``ins_far_ts``, unless
-``ins_stall`` is high or no copy shows a head in cycle n + 1. The compares
-start at the copies, so the wire from a far bank ends before them. The
+cycle n + 1 the copies still hold those heads; the hub registers each
+copy's filing stamp, judged at ``time_now`` + 8 of that cycle, with its
+valid bit, and that the request still stands, unless ``ins_stall`` is high
+or no copy shows a head. In cycle n + 2 two levels of signed compares find
+the earliest of the registered stamps that belong to a head. A plane
+without a head gives no stamp, because every later cell on it files at R
+less its own delay under the new offset. The hub sets ``ins_far`` in cycle
+n + 3 with that stamp in ``ins_far_ts``, unless ``ins_stall`` is high in
+cycle n + 2. The judge compare ends at a register and the search starts
+at one, so the wire from a far bank ends before either (run 216 placed the
+judge and the search in one cycle at -160.1 ps). The
 calendar answers with a new offset (Calendar partition datasheet, section
 6.2), which moves the window so that the earliest head fits, and keeps the
 walk behind that head until it is merged.
 
-The request describes heads that the banks showed three cycles before it
+The request describes heads that the banks showed four cycles before it
 is visible, and it is still correct for the following reasons.
 
 - The heads shown are unchanged. The copies of cycle n hold the heads that
@@ -166,25 +170,26 @@ is visible, and it is still correct for the following reasons.
   popped only after the request is visible. A plane taken in cycle n - 3
   is popped at the end of cycle n - 1, so its copy would still show the
   merged head in cycle n. Only a copy that showed no head can load one at
-  the end of cycle n, and its stamp then takes part in the search of cycle
-  n + 1, so the request names the earliest head that the planes show.
-- A merge decided in cycle n or n + 1 makes the request stale, since the
-  merged head leaves. Its insert reaches the calendar's edge register no
+  the end of cycle n, and its stamp is then registered in cycle n + 1 and
+  takes part in the search of cycle n + 2, so the request names the
+  earliest head that the planes show.
+- A merge decided in cycle n, n + 1 or n + 2 makes the request stale,
+  since the merged head leaves. Its insert reaches the calendar's edge register no
   later than the request, and the calendar drops a switch while an insert
   is in its edge, classify or write stage, so the stale request changes
   nothing.
-- A request repeats in every cycle while the condition holds, and now runs
-  one cycle longer after the window has moved. Each repeat computes the
+- A request repeats in every cycle while the condition holds, and runs on
+  for the three cycles of its pipeline after the window has moved. Each repeat computes the
   offset afresh from the current time and the same stamp, and the offset is
   loaded only when it is larger, which moves the window forward and never
   back. A repeat therefore does what a new request in its cycle would do.
-- ``ins_stall`` is low in the cycle that finds the request and in the cycle
-  before it is visible, so no request follows a visible stall, as before
+- ``ins_stall`` is low in the cycle that finds the request and in the two
+  cycles before it is visible, so no request follows a visible stall, as before
   (Partition interfaces and cycle rules, section 3).
 
-After a long hold the window therefore moves one cycle later than it did
-with the request in cycle n + 1, and the head copies add one more cycle
-from the banks' heads to the request.
+After a long hold the window therefore moves two cycles later than it did
+with the request in cycle n + 1: the register of the judged stamps adds
+one, and the head copies one more from the banks' heads to the request.
 
 2.6 Write crossbar and error injection
 --------------------------------------

@@ -218,34 +218,48 @@ module rsq_hub
   // without a head gives no stamp, since every later cell on it files at
   // R less its own delay under the new offset. No plane was taken in the
   // three decisions before, so a copy loads at the end of this cycle only
-  // into an empty plane, and the copies are searched in the next one. The
-  // wires from the far banks end at the copies, so the compares stay off
-  // them.
-  logic        far_found;
-  logic [15:0] early_ts [2];
-  logic [1:0]  early_valid;
-  logic [15:0] earliest_ts;
-  logic        all_far;
+  // into an empty plane. The judged stamps of the copies one cycle later
+  // are registered with their valid bits, and searched in the cycle after
+  // that, so that the judge compare and the search for the earliest head
+  // are in two cycles and the wires from the far banks end at the copies.
+  // A merge in any of these cycles cancels the calendar's switch, which
+  // then asks again.
+  logic                    far_found;
+  logic                    far_judged;
+  logic [PLANES-1:0][15:0] judged_ts;
+  logic [PLANES-1:0]       judged_valid;
+  logic [15:0]             early_ts [2];
+  logic [1:0]              early_valid;
+  logic [15:0]             earliest_ts;
+  logic                    all_far;
 
   assign all_far = (|head_valid) && (rx_take == '0) && (take_before == '0) && (take_earlier == '0)
                    && ((head_fits & head_valid) == '0) && !ins_open && !ins_stall;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      far_found <= 1'b0;
-    else
-      far_found <= all_far;
+    if (!rst_n) begin
+      far_found  <= 1'b0;
+      far_judged <= 1'b0;
+    end else begin
+      far_found  <= all_far;
+      far_judged <= far_found && (|head_valid) && !ins_stall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    judged_ts    <= file_ts;
+    judged_valid <= head_valid;
   end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      early_valid[k] = head_valid[2*k] || head_valid[2*k+1];
-      if (!head_valid[2*k])
-        early_ts[k] = file_ts[2*k+1];
-      else if (!head_valid[2*k+1])
-        early_ts[k] = file_ts[2*k];
+      early_valid[k] = judged_valid[2*k] || judged_valid[2*k+1];
+      if (!judged_valid[2*k])
+        early_ts[k] = judged_ts[2*k+1];
+      else if (!judged_valid[2*k+1])
+        early_ts[k] = judged_ts[2*k];
       else
-        early_ts[k] = ($signed(file_ts[2*k+1] - file_ts[2*k]) < 16'sd0) ? file_ts[2*k+1] : file_ts[2*k];
+        early_ts[k] = ($signed(judged_ts[2*k+1] - judged_ts[2*k]) < 16'sd0) ? judged_ts[2*k+1] : judged_ts[2*k];
     end
     if (!early_valid[0])
       earliest_ts = early_ts[1];
@@ -259,7 +273,7 @@ module rsq_hub
     if (!rst_n)
       ins_far <= 1'b0;
     else
-      ins_far <= far_found && (|head_valid) && !ins_stall;
+      ins_far <= far_judged && !ins_stall;
   end
 
   always_ff @(posedge clk) begin

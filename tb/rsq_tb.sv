@@ -3645,10 +3645,13 @@ module rsq_tb;
   localparam int MERGE_LIMIT = 16;
   localparam int SINGLE_WAIT = 2000;
 
-  fill_mode_t fill_mode  = FILL_OFF;
-  int         fill_depth = 8;
-  int         fill_lead  = 0;
-  bit         fill_plane [PLANES] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  fill_mode_t  fill_mode    = FILL_OFF;
+  bit          fill_started = 1'b0;
+  int          fill_depth   = 8;
+  int          fill_lead    = 0;
+  bit          fill_plane [PLANES] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  bit          fill_stamped [CONTEXTS];
+  logic [15:0] fill_last_ts [CONTEXTS];
 
   // Plane filler. Each plane stamps a cell whenever fewer than fill_depth
   // cells wait at its sender, so the stamps stop with the credits. The
@@ -3701,6 +3704,13 @@ module rsq_tb;
       c = make_cell(p, stream_ctx[s], stream_first[s], stream_left[s] == 1, 1'b1, 0);
       c.timestamp  = time_of(at_cycle);
       c.fixed      = 1'b1;
+
+      // Stimulus self-check: the stamps of each context rise
+      if (fill_stamped[c.ctx] && $signed(16'(c.timestamp - fill_last_ts[c.ctx])) <= 16'sd0)
+        fail($sformatf("bench: context %0d cell %0d stamped %0d, not after the context's last stamp %0d",
+                       c.ctx, c.id, c.timestamp, fill_last_ts[c.ctx]));
+      fill_stamped[c.ctx] = 1'b1;
+      fill_last_ts[c.ctx] = c.timestamp;
       c.not_before = at_cycle + random_range(0, fill_lead);
       plane_queue[p].push_back(c);
       ref_feed(c);
@@ -3709,6 +3719,7 @@ module rsq_tb;
     end
   endfunction
 
+  // One filler process serves every test of a run, as one pacer does.
   task automatic fill_planes();
     forever begin
       @(posedge clk);
@@ -3725,9 +3736,14 @@ module rsq_tb;
     fill_depth   = 8;
     fill_lead    = lead;
     fill_mode    = FILL_ON;
-    fork
-      fill_planes();
-    join_none
+    foreach (fill_stamped[x])
+      fill_stamped[x] = 1'b0;
+    if (!fill_started) begin
+      fill_started = 1'b1;
+      fork
+        fill_planes();
+      join_none
+    end
   endtask
 
   task automatic stop_fill();
