@@ -66,7 +66,7 @@
       "+test=buffer_full,packet_fifo",
       "+test=buckets,idle_time",
       "+test=backpressure,clamp_rate",
-      "+test=slot_hold,idle_plane",
+      "+test=slot_hold,idle_plane,offset_guard",
       "+test=hold_total,stale_stamp,offset_walk"
     ]
   },

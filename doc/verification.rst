@@ -183,7 +183,7 @@ Run  Tests                                 Options
 8    buffer_full, packet_fifo              \-
 9    buckets, idle_time                    \-
 10   backpressure, clamp_rate              \-
-11   slot_hold, idle_plane                 \-
+11   slot_hold, idle_plane, offset_guard   \-
 12   hold_total, stale_stamp, offset_walk  \-
 ===  ====================================  =============================================
 
@@ -482,6 +482,16 @@ offset_walk   MARGIN 500, so that T is at its clamp. Four planes as    DR-23
               distances. No cell may be late, every packet must
               leave in order, and every cell counts in CLAMP.
               Prints offset_late_cells.
+offset_guard  Four rounds at the default MARGIN. 48 one-cell           \-
+              packets merge with the output held until the merge
+              stalls for walk lag. 300 cycles later four one-cell
+              packets are stamped one cycle apart, the earliest
+              on plane r in round r, and wait at the planes for
+              1,200 cycles more. Once the backlog has left, no
+              head fits, and the offset switch files the earliest
+              at the walk time of the empty calendar, while the
+              hub merges a later head first in rounds 1 to 3. No
+              cell may be late. Prints guard_late_cells.
 ============  =======================================================  ==================
 
 3 Bounds where timing is open
@@ -585,8 +595,8 @@ Run  Tests                                 Cycles
 8    buffer_full, packet_fifo              6,035
 9    buckets, idle_time                    95,375
 10   backpressure, clamp_rate              279,991
-11   slot_hold, idle_plane                 52,093
-12   hold_total, stale_stamp, offset_walk  128,771
+11   slot_hold, idle_plane, offset_guard   61,139
+12   hold_total, stale_stamp, offset_walk  128,719
 ===  ====================================  ========
 
 The figures that the runs print are given in this table, with the bound
@@ -612,7 +622,8 @@ slot_hold_clamped_cells       11   0         \-
 slot_hold_lag_stall_cycles    11   0         \-
 idle_plane_late_cells         11   0         0
 idle_plane_clamped_cells      11   0         0
-idle_plane_lag_stall_cycles   11   13,713    \-
+idle_plane_lag_stall_cycles   11   13,721    \-
+guard_late_cells              11   0         0
 drained_merge_cycles          12   8         at most 16
 stale_late_cells              12   0         at most 32
 offset_late_cells             12   0         0
@@ -961,6 +972,18 @@ interface datasheet (section 7.2) leaves the phase of the sweep open and
 allows a count up to one sweep old, so no outcome that it states depends on
 the phase, and a check that did would test the RTL rather than the
 specification.
+
+A mutant that inverts the condition clearing the guard of the offset
+switch, so that ``guard_valid`` falls in every cycle in which the classify
+stage holds no cell stamped ahead or filed at or before the guard time,
+passed all twelve runs as they stood before offset_guard was added. On a
+copy of the RTL with it, offset_guard counts 3, 2 and 1 late cells in
+rounds 1 to 3, and none in round 0, where the earliest head is merged
+first. A trace of the walk in round 1 shows the guard set at 2,396, the
+walk time of the empty calendar, and cleared two cycles later. The walk
+stood still while the switch stages were busy. In the first cycle after
+them, with only the latest head in flight, filed at 2,399, it moved to
+2,399, and the three earlier heads were filed behind it.
 
 The bank partition has a draw of its own, made in the first bank
 (``u_bank0``) and judged by the eight runs that the bank's design file

@@ -4022,6 +4022,69 @@ module rsq_tb;
     check_counters("offset_walk");
   endtask
 
+  // --------------------------------------------------------------------------
+  // offset_guard: an offset switch onto an idle walk
+  // --------------------------------------------------------------------------
+
+  // Four rounds. In each, 48 one-cell packets merge with the output held
+  // until the merge stalls for walk lag and R stands still. 300 cycles
+  // later four one-cell packets are stamped one cycle apart, the earliest
+  // on plane r in round r and the later ones on the planes after it, and
+  // they wait at the planes for 1,200 cycles more. Once the output runs,
+  // the backlog leaves within a few cycles and no head fits. The offset
+  // switch then files the earliest head at the walk time of an empty
+  // calendar, while R has moved on through the switch and the walk could
+  // move over that time at once. The hub takes the planes in turn and in
+  // most rounds merges a later head first. The walk must wait for the
+  // earliest, and no cell may be late.
+  task automatic run_offset_guard();
+    logic [31:0] value;
+    logic [15:0] stamp;
+    int          cells_before;
+    int          late_before;
+    int          late;
+    int          late_total = 0;
+
+    cells_before = expect_count[EV_CELLS_IN];
+    for (int round = 0; round < PLANES; round++) begin
+
+      // Backlog
+      ready_mode = READY_LOW;
+      for (int x = 0; x < 48; x++)
+        add_packet(8'h30 + x, 1);
+      flush(cycle + 10);
+      wait_lag_stall(3000, $sformatf("offset_guard round %0d: the merge never stalled with the output held", round));
+      if (!senders_idle() || !credits_home())
+        fail($sformatf("bench: round %0d, the backlog was not all merged when the merge stalled", round));
+      wait_cycles(300);
+
+      // Waiting heads
+      stamp = time_of(cycle - PLANES);
+      for (int k = 0; k < PLANES; k++)
+        void'(queue_stamped((round + k) % PLANES, 8'hB0 + k, 1'b1, 1'b1, stamp + 16'(k), cycle + 1));
+      wait_cycles(1200);
+
+      // Release
+      read_register(counter_address(EV_LATE), value);
+      late_before = int'(value);
+      ready_mode  = READY_HIGH;
+      wait_drained();
+      read_register(counter_address(EV_LATE), value);
+      late        = int'(value) - late_before;
+      late_total += late;
+      $display("offset_guard: round %0d, earliest head on plane %0d, %0d cells late", round, round, late);
+      if (late != 0)
+        fail($sformatf("offset_guard round %0d: %0d cells late after the offset switch", round, late));
+      wait_cycles(100);
+    end
+    $display("FIGURE guard_late_cells %0d", late_total);
+
+    read_register(counter_address(EV_LAG_STALL), value);
+    expect_count[EV_LAG_STALL] = int'(value);
+    check_clamp_since("offset_guard", cells_before, "in this test");
+    check_counters("offset_guard");
+  endtask
+
   // ==========================================================================
   // Program
   // ==========================================================================
@@ -4105,6 +4168,7 @@ module rsq_tb;
         "hold_total":  run_hold_total();
         "stale_stamp": run_stale_stamp();
         "offset_walk": run_offset_walk();
+        "offset_guard": run_offset_guard();
         default:       fail($sformatf("unknown test %s", step_name));
       endcase
     end
