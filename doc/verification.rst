@@ -179,7 +179,7 @@ Run  Tests                                 Options
 4    threshold, delay_rise                 \-
 5    limits                                \-
 6    errors                                ``+ram_upsets``
-7    registers, latency                    \-
+7    registers, latency, window_edge       \-
 8    buffer_full, packet_fifo              \-
 9    buckets, idle_time                    \-
 10   backpressure, clamp_rate              \-
@@ -492,6 +492,18 @@ offset_guard  Four rounds at the default MARGIN. 48 one-cell           \-
               at the walk time of the empty calendar, while the
               hub merges a later head first in rounds 1 to 3. No
               cell may be late. Prints guard_late_cells.
+window_edge   Four rounds at the default MARGIN. 48 one-cell           \-
+              packets stamped X, 24 stamped Y = X + 32 and the
+              first cells of four two-cell packets stamped Y + 40
+              merge with the output held, so that the walk stops
+              in bucket X and the merge stalls for walk lag. The
+              last cells, stamped Y + S + 5k on plane k, then
+              wait at the planes. Once the output runs, the walk
+              enters Y with 24 cells to send, and the stall ends
+              with those heads 16 to 31 past the window's edge.
+              Y falls on 8, 24, 40 and 56 modulo 64. No cell may
+              be late or discarded, and every packet must leave
+              whole and in order. Prints window_discarded_cells.
 ============  =======================================================  ==================
 
 3 Bounds where timing is open
@@ -591,7 +603,7 @@ Run  Tests                                 Cycles
 4    threshold, delay_rise                 17,421
 5    limits                                18,811
 6    errors                                2,743
-7    registers, latency                    3,351
+7    registers, latency, window_edge       8,287
 8    buffer_full, packet_fifo              6,035
 9    buckets, idle_time                    95,375
 10   backpressure, clamp_rate              279,991
@@ -610,6 +622,7 @@ cells_out_per_cycle           1    0.9962    at least 0.995
 delay_rise_late_cells         4    0         0
 delay_rise_packets_out        4    10        10
 idle_latency_cycles           7    25        at most 48
+window_discarded_cells        7    0         0
 idle_merge_cycles             9    8         at most 16
 idle_out_cycles               9    50        at most 78
 clamp_cells_in_per_cycle      10   1.0000    at least 0.995
@@ -1054,8 +1067,8 @@ Number  Change                                       Answer
 ======  ===========================================  ==========================
 1       next state of the eviction pending flag      survives, see below
         inverted in every cycle
-16      bit 5 of the filing limit held at 1 where    caught by threshold T8
-        it leaves the walk for the hub
+16      bit 5 of the filing limit held at 1 where    caught by window_edge,
+        it leaves the walk for the hub               see below
 19      the count copy at index 119 not cleared by   out of reach, see below
         ``rst_n``
 20      the count copy at index 62 loaded in the     caught by limits L9
@@ -1115,6 +1128,25 @@ cycles between the drop and the freeing of its cells. Either packet may
 then be evicted under the interface datasheet, which allows a count one
 sweep old, and no check from the ports can tell the two apart without the
 phase of the sweep.
+
+Mutant 16 lets the hub merge a head filed up to 32 buckets after
+w + S - 16 whenever bit 5 of the limit is 0. Threshold T8 caught it on
+earlier RTL, but it passed all twelve runs as they stood before
+window_edge was added, with the walk's assertions on. A trace of T8 on a
+copy of the RTL with it shows why. The merge resumed with a limit of
+10,992, whose bit 5 is already set, and the head, stamped 11,039, lay 47
+past it, so the hub asked for an offset and the head was filed inside the
+window. In window_edge the walk stays in bucket Y for its 24 cells while
+the stall ends, so the hub reads the limit Y + S - 16 with the four heads
+16 to 31 past it. On the RTL the calendar takes an offset of 317 with the
+walk at Y in every round. On the mutated copy the hub merges all four
+heads in rounds 1 and 2, where bit 5 of Y + S - 16 is 0, and the aliasing
+assertion of the walk fires at the first (time 1,757, walk 1,240, limit
+read as 1,768, with window_edge run alone). With its stop lifted, the head
+stamped Y + S joins bucket Y under the walk, leaves before the first cell
+of its packet and is discarded. The test then prints
+window_discarded_cells 2, and DISCARD and OCCUPANCY read 2 against 0.
+Rounds 0 and 3, where the bit is already 1, pass.
 
 The survivors of the control draw are given in this table.
 

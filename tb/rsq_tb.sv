@@ -4085,6 +4085,85 @@ module rsq_tb;
     check_counters("offset_guard");
   endtask
 
+  // --------------------------------------------------------------------------
+  // window_edge: heads just past the merge window when a stall ends
+  // --------------------------------------------------------------------------
+
+  // Four rounds at the default MARGIN. In each, the output is held while 48
+  // one-cell packets stamped X, 24 stamped Y = X + 32 and the first cells of
+  // four two-cell packets stamped Y + 40 merge. The walk stops in bucket X
+  // for want of room in the packet FIFO, and the merge stalls for walk lag.
+  // While R stands still, the last cells of the four packets are stamped
+  // Y + S to Y + S + 15 and wait at the planes. Once the output runs, the
+  // walk enters Y and the stall ends with those heads 16 to 31 past the
+  // window edge Y + S - 16, so only the window holds them back. Y falls on
+  // 8, 24, 40 and 56 modulo 64 in the four rounds, so the edge takes all
+  // four values of its bits 5 and 4. Every packet must leave whole and in
+  // order, and no cell may be late or discarded.
+  task automatic run_window_edge();
+    localparam int SPACING = 32;
+    logic [31:0] value;
+    logic [15:0] stamp_x;
+    logic [15:0] stamp_y;
+    int          cells_before;
+    int          discard_before;
+    int          late_before;
+    int          discarded;
+    int          late;
+    int          discarded_total = 0;
+
+    cells_before = expect_count[EV_CELLS_IN];
+    for (int round = 0; round < PLANES; round++) begin
+
+      // Backlog
+      ready_mode = READY_LOW;
+      while (6'(time_of(cycle)) != 6'(8 + 16 * round - SPACING))
+        @(posedge clk);
+      stamp_x = time_of(cycle);
+      stamp_y = stamp_x + 16'(SPACING);
+      for (int x = 0; x < 48; x++)
+        void'(queue_stamped(x % PLANES, 8'h30 + x, 1'b1, 1'b1, stamp_x, cycle + 1));
+      wait_cycles(SPACING);
+      for (int x = 0; x < 24; x++)
+        void'(queue_stamped(x % PLANES, 8'h60 + x, 1'b1, 1'b1, stamp_y, cycle + 1));
+      wait_cycles(40);
+      for (int k = 0; k < PLANES; k++)
+        void'(queue_stamped(k, 8'hA0 + 4 * round + k, 1'b1, 1'b0, stamp_y + 16'd40, cycle + 1));
+      wait_lag_stall(3000, $sformatf("window_edge round %0d: the merge never stalled with the output held", round));
+      if (!senders_idle() || !credits_home())
+        fail($sformatf("bench: round %0d, the backlog was not all merged when the merge stalled", round));
+
+      // Waiting heads
+      while (int'($signed(16'(time_of(cycle) - stamp_y))) < CAL_BUCKETS + 16)
+        @(posedge clk);
+      for (int k = 0; k < PLANES; k++)
+        void'(queue_stamped(k, 8'hA0 + 4 * round + k, 1'b0, 1'b1, stamp_y + 16'(CAL_BUCKETS + 5 * k), cycle + 1));
+      wait_cycles(40);
+
+      // Release
+      read_counters();
+      discard_before = counter_value[EV_DISCARD];
+      late_before    = counter_value[EV_LATE];
+      ready_mode     = READY_HIGH;
+      wait_drained(5000);
+      read_counters();
+      discarded        = counter_value[EV_DISCARD] - discard_before;
+      late             = counter_value[EV_LATE] - late_before;
+      discarded_total += discarded;
+      $display("window_edge: round %0d, Y %0d, %0d cells discarded, %0d late", round, stamp_y, discarded, late);
+      if (discarded != 0 || late != 0)
+        fail($sformatf("window_edge round %0d: %0d cells discarded and %0d late after the stall", round,
+                       discarded, late));
+      wait_cycles(100);
+    end
+    $display("FIGURE window_discarded_cells %0d", discarded_total);
+
+    read_register(counter_address(EV_LAG_STALL), value);
+    expect_count[EV_LAG_STALL] = int'(value);
+    check_clamp_since("window_edge", cells_before, "in this test");
+    check_counters("window_edge");
+  endtask
+
   // ==========================================================================
   // Program
   // ==========================================================================
@@ -4169,6 +4248,7 @@ module rsq_tb;
         "stale_stamp": run_stale_stamp();
         "offset_walk": run_offset_walk();
         "offset_guard": run_offset_guard();
+        "window_edge": run_window_edge();
         default:       fail($sformatf("unknown test %s", step_name));
       endcase
     end
