@@ -1059,8 +1059,12 @@ The calendar partition has a draw of its own, made in ``u_cal``. Its design
 file first listed eight of the runs, with the errors run lacking
 ``+ram_upsets``, so that run failed with no mutant on and the check judged
 none. With the twelve runs of the top level the draw caught 23 of 30
-mutants over all modules and 14 of 20 in control logic. The survivors and
-the answer to each are given in this table.
+mutants over all modules and 14 of 20 in control logic. On the repaired RTL
+of the calendar's time limits the sign-off run cal-so13 caught 26 of 30 and
+15 of 20. With offset_guard and window_edge, a run of the mutant check
+alone on commit ``64b6f6c`` caught 27 of 30 and 15 of 20, with survivors
+1, 18 and 22, and 91, 96, 99, 104 and 109 in control. The survivors of the
+draws and the answer to each are given in this table.
 
 ======  ===========================================  ==========================
 Number  Change                                       Answer

@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
 .. calendar_time_limits.rst
-.. Calendar time limits, order and rate repairs (runs 213 to 216)
+.. Calendar time limits, order and rate repairs (runs 213 to 217)
 .. ---------------------------------------------------------------------------
 
 ===============================================================
-Calendar time limits, order and rate repairs (runs 213 to 216)
+Calendar time limits, order and rate repairs (runs 213 to 217)
 ===============================================================
 
 1 Faults and repairs
@@ -183,8 +183,81 @@ stopped when this record was made. The placement is drawn in
 rsq_top_place_216.png, and the calendar's final layout of run 214 in
 rsq_cal_final_214.png.
 
-5 Not run
+5 Run 217: the top on the registered judged stamps
+==================================================
+
+The hub now registers each head copy's judged filing stamp with its valid
+bit, and searches the registered stamps for the earliest in the next cycle
+(Top level micro-architecture, section 2.5). ``ins_far`` comes a cycle
+later, the hub's unit bench model follows, and the unit bench fails on the
+RTL before the change. The twelve bench runs pass.
+
+The first bench runs on this RTL failed in stale_stamp, with two cells of
+one context swapped at the output. Both carried the same stamp, on planes
+0 and 3. Every test that called ``start_fill`` forked a new filler, so the
+second test of a run had two fillers and the third had three, and two of
+them could give one context a cell each in one cycle. Such a pair breaks
+the order rule of the Interface datasheet, section 6.2, and its order is
+the merge order. One filler now serves the whole run, and a stimulus
+self-check on each context's stamps fails on the doubled filler (in
+stale_stamp, at cycles 47,934 and 51,440 of its run).
+
+Run 217 took the top from synthesis through global route with
+``make global-route-rsq_top THREADS=8`` on the views of runs 213 and 214,
+with these figures, in ps.
+
+=================================  ===================
+Stage                              Run 217
+=================================  ===================
+Synthesized top cells              27,074 (12,100 flops)
+Placed cells, area                 39,870, 105,398 um2
+Placement, WNS / TNS / hold        +5.26 / 0 / +9.70
+Clock tree, WNS / TNS / hold       -6.20 / -10.96 / +2.96
+Clock tree buffers                 2,870
+Global route overflow              951
+Global route, WNS / TNS / hold     -548.79 / -53,803.55 / -83.00
+After two repair rounds            -349.41 / -45,141.20 / -248.96
+Overflow after the repair rounds   2,962
+=================================  ===================
+
+The judge and the search are now off the worst paths. At placement the
+worst path ran from the register request address (``clk_axi``) into an
+event counter's value (``clk``), with +5.26 ps. On the global route the worst setup path is the write
+broadcast, from ``ins_ctx[1]`` to ``u_bank3/wr_data[17]``. Its four wire
+buffers stand about 100 um apart along the foot of the spine, but each
+net carries 70 to 73 fF, about 400 um of wire, and each stage takes 280 ps
+to 458 ps. The global route guides of three of those nets cover 235 um to
+318 um of the vertical layers M3, M5 and M7, for pins that lie within 30 um
+of each other in y.
+Horizontal tracks at the foot of the spine are full over the hub region,
+so the router climbs to find them higher in the spine. The hub's own
+select path into ``wr_data`` reads -408.1 ps, with 352 ps in one buffered
+fanout stage to the write data's multiplexers. The congestion map
+(top_congestion_217.png) shows the demand over the hub region's full
+height, from x = 200 um to 350 um, and the placement
+(rsq_top_place_217.png) shows the hub's cells packed into that region.
+
+The two repair rounds of ``flow/repair_route.tcl`` took setup to
+-349.41 ps, but added 3,611 and 800 cells in the hub region, and the
+global route after them left 2,962 of overflow, so the stage stopped
+(``FLW-0054``). Hold fell to -248.96 ps. The rounds are now off unless
+``TOP_REPAIR_ROUTE=1`` is given, and the first global route goes on to
+detailed route as it is.
+
+6 Tests for two calendar mutants
+================================
+
+Mutant 28 of the calendar's draw (the guard's clear inverted) survived
+cal-so13. The bench test offset_guard now fails on it (6 late cells over
+four rounds) and passes on the RTL. With the single filler, mutant 16 of the
+same draw (bit 5 of the window limit stuck at 1) survived as well, since
+the threshold run's T8, which had caught it, resumes the merge with a
+head 47 past the limit, beyond the mutant's reach of 32. The bench test
+window_edge now fails on it (the alias assertion fires, and with the
+assertion's stop lifted two cells are discarded) and passes on the RTL.
+Both tests are described in the Verification plan, sections 2 and 5.
+
+7 Not run
 =========
 
-- A test that kills mutant 28 of the calendar's draw (the guard's clear).
-- The top on the repaired RTL beyond placement, and its sign-off.
+- The head copies kept beside their banks by other means than a region.

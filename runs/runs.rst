@@ -309,6 +309,10 @@ Run  Level     Stage reached        WNS       TNS         Hold   Overflow  DRC  
 214  rsq_cal   finish, GDS          +24.5     0           +2.2   \-        0    \-      \-          calendar_time_limits.rst
 215  rsq_top   placement (stopped)  \-        \-          \-     \-        \-   \-      \-          calendar_time_limits.rst
 216  rsq_top   placement            -160.1    -2,493      +9.7   \-        \-   41,566  105,761     calendar_time_limits.rst
+217  rsq_top   placement            +5.3      0           +9.7   \-        \-   39,870  105,398     calendar_time_limits.rst
+217  rsq_top   clock tree           -6.2      -11.0       +3.0   \-        \-   \-      107,070     calendar_time_limits.rst
+217  rsq_top   global route         -548.8    -53,804     -83    951       \-   \-      \-          calendar_time_limits.rst
+217  rsq_top   repair rounds, stop  -349.4    -45,141     -249   2,962     \-   \-      \-          calendar_time_limits.rst
 ===  ========  ===================  ========  ==========  =====  ========  ===  ======  ==========  =========================
 
 Runs 66 to 68, 73, 74, 77, 79, 85, 119, 120, 125 and 127 are global routes
@@ -526,3 +530,10 @@ Runs 210 and 211 rebuild both partitions from an empty build folder with
 partitions_rebuilt.rst, section 9. Run 212 takes the top from synthesis
 with the hub's receive head stage, on their views, and stopped on its
 global route's overflow; its record is top_spine.rst, section 16.
+
+Runs 213 and 214 lay out the bank and the calendar on the repaired RTL of
+the calendar's time limits, and probe 215 and run 216 place the top on it.
+Run 217 takes the top from synthesis with the judged stamps registered,
+through two repair rounds at global route that stopped on their overflow,
+and then routes its first global route in detail. Their record is
+calendar_time_limits.rst, sections 2 to 5.

@@ -56,7 +56,7 @@ than the calendar partition's new input `ins_hold`. The function passes
 every sign-off check that the RTL can be given alone: lock, design, bench
 (16 of 16 items, twelve runs), coverage and mutants pass in the command
 that CI runs (`signoff run signoff/rsq_top.toml --only
-lock,design,bench,coverage,mutants`, commit `20915ae`). `make top-lint`,
+lock,design,bench,coverage,mutants`, commit `64b6f6c`). `make top-lint`,
 `bank-lint` and `cal-lint` pass, with each waiver's reason in its `.vlt`
 file.
 
@@ -64,7 +64,7 @@ The bank's figures come from run 213 and bank-so14 (commit `b3e8137`), the
 calendar's from run 214 and cal-so13 (commit `bae248a`), and the top's from run 199 (flow of commit
 `4960eca`) and top-so2, and from runs 202 to 212 (`runs/top_spine.rst`,
 sections 15 and 16). The function figures come from the bench and the
-sign-off function checks on commit `20915ae`. The CI command passed on a
+sign-off function checks on commit `64b6f6c`. The CI command passed on a
 clean checkout of commit `bae248a`. The layout figures are the runs of
 `runs/runs.rst`, with their records: `runs/calendar_time_limits.rst` (runs
 213 to 216), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
@@ -78,16 +78,16 @@ clean checkout of commit `bae248a`. The layout figures are the runs of
 | Hold | 8 ps uncertainty, SS and FF | rsq_bank +6.2 ps and rsq_cal +2.2 ps at sign-off on the current RTL; rsq_top -137.9 ps at FF (6,857 endpoints) and -126.4 ps at SS at sign-off, -139.3 ps at SS flat | runs 213, 214, 199 (top-so2) |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
-| Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.997 out or more with senders that stamp whenever their queue of eight has room; bursts of equal stamps at the clamp within 0.0065 of their rate below it | bench, workload, backpressure and clamp_rate, commit `20915ae` |
-| Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total) and the offset switch after a hold (offset_walk); a cell whose delay raises T is not late (delay_rise) | bench, commit `20915ae` |
+| Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.997 out or more with senders that stamp whenever their queue of eight has room; bursts of equal stamps at the clamp within 0.0065 of their rate below it | bench, workload, backpressure and clamp_rate, commit `64b6f6c` |
+| Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), and heads held at the window's edge (window_edge); a cell whose delay raises T is not late (delay_rise) | bench, commit `64b6f6c` |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL and 9 on the final netlists of all three levels | checks, runs 196, 197, 199 |
 | Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,584, top 26,761 (117,209); routed logic cells before the repairs: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis, runs 210, 211, 199 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
 | SLVT share | at most 32% of cells | bank 7.9%, cal 6.5%, top 3.2%, slice 6.5%, routed | runs 196, 197, 199 |
 | Utilization | 50% bank, 52% calendar at floorplan | 50.0% and 51.9% | runs 196, 197 |
 | Channel width | at most 12 um | 8.64 um to 8.66 um | run 199 |
-| Coverage | 90% of lines and branches | 99.49% of lines, 98.96% of branches | commit `20915ae` |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 7, 8 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 26 of 30, 15 of 20 (survivors 1, 18, 22 and 28, control 91, 96, 99, 104 and 109) | top draw on commit `20915ae`, bank-so14, cal-so13 |
+| Coverage | 90% of lines and branches | 99.64% of lines, 99.30% of branches | commit `64b6f6c` |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 7, 8 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 27 of 30, 15 of 20 (survivors 1, 18 and 22, control 91, 96, 99, 104 and 109) | top draw on commit `64b6f6c`, bank-so14, calendar draw alone on commit `64b6f6c` |
 | Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.76% and 0.84%, rsq_top 4.09% (VDD) and 4.63% (VSS) (typical-only memory views: estimates) | runs 213, 214, 199 (top-so2) |
 | Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the current RTL; slice 393.5 mW at TT on the workload before the repairs (estimates) | runs 213, 214, top-so2 |
 | DRC and LVS | no class of error beyond a stock block's | nothing fails under drc or lvs at any level (rsq_top: 0 router violations, 201,521 markers of stock-broken rules not judged) | runs 196, 197, 199 |
@@ -127,9 +127,6 @@ Open:
   through the earliest-head search into `ins_far_ts` (run 216); clock
   tree, route and sign-off not run. The head copies beside their banks
   diverged in global placement (probe 215).
-- Mutant 28 of the calendar's draw (the condition that clears the offset
-  switch's guard, inverted) survives, and no test yet shows its effect at
-  the ports.
 - `rsq_top` timing: -460.1 ps of setup and -137.9 ps of hold at sign-off
   (run 199), -535.3 ps and -139.3 ps flat. The setup misses are the hub's
   gather and write broadcast over the spine and the read return, on wires
@@ -167,7 +164,7 @@ Open:
   iteration (run 135); the finish stage mends small setup misses by
   threshold swaps on the routed wires instead.
 - Mutants 3, 7 and 8 survive the top's draw and 94 its control draw,
-  94 and 104 the bank's, and 1, 18, 22 and 28 (and control 91, 96, 99, 104
+  94 and 104 the bank's, and 1, 18 and 22 (and control 91, 96, 99, 104
   and 109) the calendar's, with the reasons for the earlier draws in the
   Verification plan, section 5. The analysis of mutant 2 there rests on
   the walk edge before the repairs and has not been redone.
