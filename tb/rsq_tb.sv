@@ -4226,30 +4226,30 @@ module rsq_tb;
       if (k > 0)
         restart_slice();
       case (step_name)
-        "workload":    run_workload();
-        "reset_core":  run_reset_core();
-        "reset_axi":   run_reset_axi();
-        "threshold":   run_threshold();
-        "limits":      run_limits();
-        "errors":      run_errors();
-        "registers":   run_registers();
-        "latency":     run_latency();
-        "buffer_full": run_buffer_full();
-        "packet_fifo": run_packet_fifo();
-        "buckets":     run_buckets();
+        "workload":     run_workload();
+        "reset_core":   run_reset_core();
+        "reset_axi":    run_reset_axi();
+        "threshold":    run_threshold();
+        "limits":       run_limits();
+        "errors":       run_errors();
+        "registers":    run_registers();
+        "latency":      run_latency();
+        "buffer_full":  run_buffer_full();
+        "packet_fifo":  run_packet_fifo();
+        "buckets":      run_buckets();
         "backpressure": run_backpressure();
-        "slot_hold":   run_slot_hold();
-        "idle_plane":  run_idle_plane();
-        "delay_rise":  run_delay_rise();
-        "clamp_rate":  run_clamp_rate();
-        "reset_short": run_reset_short();
-        "idle_time":   run_idle_time();
-        "hold_total":  run_hold_total();
-        "stale_stamp": run_stale_stamp();
-        "offset_walk": run_offset_walk();
+        "slot_hold":    run_slot_hold();
+        "idle_plane":   run_idle_plane();
+        "delay_rise":   run_delay_rise();
+        "clamp_rate":   run_clamp_rate();
+        "reset_short":  run_reset_short();
+        "idle_time":    run_idle_time();
+        "hold_total":   run_hold_total();
+        "stale_stamp":  run_stale_stamp();
+        "offset_walk":  run_offset_walk();
         "offset_guard": run_offset_guard();
-        "window_edge": run_window_edge();
-        default:       fail($sformatf("unknown test %s", step_name));
+        "window_edge":  run_window_edge();
+        default:        fail($sformatf("unknown test %s", step_name));
       endcase
     end
 
