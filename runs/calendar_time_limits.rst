@@ -228,21 +228,90 @@ buffers stand about 100 um apart along the foot of the spine, but each
 net carries 70 to 73 fF, about 400 um of wire, and each stage takes 280 ps
 to 458 ps. The global route guides of three of those nets cover 235 um to
 318 um of the vertical layers M3, M5 and M7, for pins that lie within 30 um
-of each other in y.
-Horizontal tracks at the foot of the spine are full over the hub region,
-so the router climbs to find them higher in the spine. The hub's own
+of each other in y. The horizontal layers are full at the foot of the
+spine over the hub's cells, and the guides suggest that the router
+climbs the spine to find horizontal tracks higher up. The hub's own
 select path into ``wr_data`` reads -408.1 ps, with 352 ps in one buffered
 fanout stage to the write data's multiplexers. The congestion map
-(top_congestion_217.png) shows the demand over the hub region's full
-height, from x = 200 um to 350 um, and the placement
-(rsq_top_place_217.png) shows the hub's cells packed into that region.
+(top_congestion_217.png) shows the demand over the full height of the
+spine from x = 200 um to 350 um, and the placement
+(rsq_top_place_217.png) shows the hub's cells packed above the calendar
+there.
 
 The two repair rounds of ``flow/repair_route.tcl`` took setup to
--349.41 ps, but added 3,611 and 800 cells in the hub region, and the
+-349.41 ps, but changed 3,611 and 800 cells (new or resized), and the
 global route after them left 2,962 of overflow, so the stage stopped
 (``FLW-0054``). Hold fell to -248.96 ps. The rounds are now off unless
 ``TOP_REPAIR_ROUTE=1`` is given, and the first global route goes on to
 detailed route as it is.
+
+``make final-rsq_top THREADS=11`` then routed that global route in detail.
+The router's passes left 57,380, 22,720, 22,520, 1,639 and 279 markers,
+and none after its thirteenth pass, in 1 h 31 min at a peak of 32.4 GB.
+The finish stage read the extracted wires as follows and left the
+threshold swaps out, as it does for a level that misses by more than they
+can mend. The GDS was merged, and the layout is drawn in
+rsq_top_final_217.png.
+
+::
+
+    worst slack max -578.24
+    tns max -105301.41
+    worst slack min -100.72
+    Threshold swaps     none, worst setup slack -578.2 ps
+
+The worst setup paths are those of the global route: the write broadcast
+into u_bank3 and u_bank0, and the hub's select into ``wr_data``. Setup
+lost 29 ps from the global route's parasitics to the extracted ones, and
+hold 18 ps.
+
+The sign-off command then ran on the final database and GDS in two runs
+of ``--only``, side by side: top-so3a with the logic, layout and timing
+checks at ten cores, and top-so3b with drc and lvs at five. The function
+checks had run on the same RTL and bench (commit ``64b6f6c``), and
+gatesim, equiv and rtl were left out for time. The results are given in
+this table.
+
+=============  ======  ===================================================
+Check          Result  Figures
+=============  ======  ===================================================
+size           pass
+structure      pass    2 constant outputs and 18 unread inputs, as listed
+crossings      pass
+power          pass
+grid           pass
+parasitics     pass
+corners        pass
+ir             fail    1.74% on VDD, 1.72% on VSS (12.2 mV and 12.0 mV),
+                       against 2%; failed only on its pending row, which
+                       asked to be removed and is now gone
+lvs            pass    GDS metal and vias traced to the cells' pins
+placement      fail    7 cells in the row of 6.5 um at y = 186.84 um over
+                       the channel between u_bank0 and u_bank1, which has
+                       no tap cell
+electrical     fail    4,613 pins over 320 ps of slew at SS (up to 1.197
+                       ns), 36 head-copy outputs over 46.08 fF
+slack          fail    setup -578.2 ps at SS (966 of 27,328 endpoints),
+                       output setup -206.1 ps, hold -92.5 ps at SS and
+                       -100.7 ps at FF (2,515 endpoints)
+clocks         fail    port skew 117.3 ps at SS against 56.8 ps (75 of
+                       1,849 port registers), clock slew 210.3 ps at TT
+                       against 60 ps on 25 head copies
+macros         pass
+exceptions     pass
+constrained    pass
+sdc            pass
+routing        \-      not ended when the record was made
+levels         \-      not ended when the record was made
+goals          \-      not ended when the record was made
+drc            \-      not ended when the record was made
+=============  ======  ===================================================
+
+The static drop of run 199 was 4.09% and 4.63%; with the grid stage's fix
+of the port-buffer band and the first row above the halos it is under the
+top's limit. The tapless row is new. It sits where the channel between
+the two western banks meets the first row above their halos, and its twin
+over the channel between the eastern banks holds a tap.
 
 6 Tests for two calendar mutants
 ================================
@@ -261,3 +330,8 @@ Both tests are described in the Verification plan, sections 2 and 5.
 =========
 
 - The head copies kept beside their banks by other means than a region.
+- A whole ``signoff run`` of the top on run 217, and its gatesim, equiv
+  and rtl checks.
+- The top's LEF and Liberty views from run 217 (``make abstract-rsq_top``).
+- A repair of the top on its routed wires, and the tap of the row over the
+  channel between u_bank0 and u_bank1.

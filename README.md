@@ -26,26 +26,28 @@ the calendar's time handling, the hub's window judgement and the core reset
 - `rsq_cal` (run 214) passes sign-off on the repaired RTL: `SIGNOFF
   PASS`, 27 checks (cal-so13: +24.5 ps setup, +2.2 ps hold, static drop
   0.76% on VDD and 0.84% on VSS).
-- `rsq_top` is placed on the current RTL at -160.1 ps (run 216, 41,566
-  cells): the hub's search for the earliest head now judges each stamp
-  first, one compare more than before, and the judged stamps are to be
-  registered. It is not yet laid out past placement. On earlier RTL it reached detailed route, GDS and a whole
-  `signoff run` (run 199, top-so2: `SIGNOFF FAIL`, with setup -460.1 ps at
-  SS on 1,358 of 22,653 endpoints, hold -137.9 ps at FF on 6,857, 10,202
-  pins over the 320 ps slew limit, port skew 111.2 ps against 56.8 ps, and
-  static drop of 4.09% on VDD and 4.63% on VSS against 2%). With the hub's
-  receive head stage its global route overflowed 1,019 at the foot of the
-  spine (run 212, `runs/top_spine.rst`, section 16), and a probe that kept
-  the head copies beside their banks diverged in global placement (probe
-  215).
+- `rsq_top` (run 217) is laid out on the current RTL to its GDS, with
+  the hub's judged stamps registered: placed at +5.3 ps, global route at
+  -548.8 ps with 951 of overflow, detailed route with no violation, and
+  -578.2 ps of setup (TNS -105,301 ps) and -100.7 ps of hold at the
+  finish stage. Its sign-off checks on that layout (top-so3, two runs of
+  `--only`) are given under Closed and open. On earlier RTL a whole
+  `signoff run` of the top (run 199, top-so2) failed with setup -460.1 ps
+  at SS, hold -137.9 ps at FF, 10,202 pins over the 320 ps slew limit,
+  port skew 111.2 ps against 56.8 ps, and static drop of 4.09% on VDD and
+  4.63% on VSS against 2%.
 
 The top's setup misses are wires: the hub gathers each bank's receive data
 and broadcasts the write data over up to 450 um of the spine in one cycle
 each. The gather now has a register stage (Top level micro-architecture,
-section 2.7); the write broadcast has none. The IR drop at the top was two
+section 2.7); the write broadcast has none. In run 217 the write
+broadcast's buffers stand about 100 um apart, but each of their nets
+carries about 400 um of wire, where the horizontal tracks over the hub's
+cells are full and the route's guides climb the spine
+(`runs/calendar_time_limits.rst`, section 5). The IR drop at the top was two
 gaps in its grid at the edges of the partition row, which the power grid
-stage now closes (commit `78155ff`); no top with that grid has been
-measured by sign-off. Flat timing across the three final netlists of run
+stage now closes (commit `78155ff`): on run 217 the static drop is 1.74%
+on VDD and 1.72% on VSS, under the top's 2% (top-so3a). Flat timing across the three final netlists of run
 199 read -535.3 ps of setup and -139.3 ps of hold at SS, 75 ps worse than
 on the partitions' views.
 
@@ -61,38 +63,40 @@ lock,design,bench,coverage,mutants`, commit `64b6f6c`). `make top-lint`,
 file.
 
 The bank's figures come from run 213 and bank-so14 (commit `b3e8137`), the
-calendar's from run 214 and cal-so13 (commit `bae248a`), and the top's from run 199 (flow of commit
-`4960eca`) and top-so2, and from runs 202 to 212 (`runs/top_spine.rst`,
-sections 15 and 16). The function figures come from the bench and the
+calendar's from run 214 and cal-so13 (commit `bae248a`), and the top's
+from run 217 (RTL of commit `9d0ee9d`, flow of commit `64b6f6c`) with
+top-so3a and top-so3b, from run 199 (flow of commit `4960eca`) and
+top-so2, and from runs 202 to 212 (`runs/top_spine.rst`, sections 15 and
+16). The function figures come from the bench and the
 sign-off function checks on commit `64b6f6c`. The CI command passed on a
 clean checkout of commit `bae248a`. The layout figures are the runs of
 `runs/runs.rst`, with their records: `runs/calendar_time_limits.rst` (runs
-213 to 216), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
+213 to 217), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
 `runs/partitions_fourth_pass.rst`, `runs/partitions_third_pass.rst`,
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
 `runs/top_spine.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +9.9 ps and rsq_cal +24.5 ps at sign-off on the current RTL, every corner and both modes; rsq_top -460.1 ps at sign-off (1,358 endpoints), -535.3 ps flat, on the RTL before the receive head stage | runs 213 (bank-so14), 214 (cal-so13), 199 (top-so2) |
-| Hold | 8 ps uncertainty, SS and FF | rsq_bank +6.2 ps and rsq_cal +2.2 ps at sign-off on the current RTL; rsq_top -137.9 ps at FF (6,857 endpoints) and -126.4 ps at SS at sign-off, -139.3 ps at SS flat | runs 213, 214, 199 (top-so2) |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +9.9 ps and rsq_cal +24.5 ps at sign-off on the current RTL, every corner and both modes; rsq_top -578.2 ps at sign-off on the current RTL (966 of 27,328 endpoints); -460.1 ps at sign-off and -535.3 ps flat on the RTL before the receive head stage | runs 213 (bank-so14), 214 (cal-so13), 217 (top-so3a), 199 (top-so2) |
+| Hold | 8 ps uncertainty, SS and FF | rsq_bank +6.2 ps and rsq_cal +2.2 ps at sign-off on the current RTL; rsq_top -100.7 ps at FF (2,515 endpoints) and -92.5 ps at SS at sign-off on the current RTL; -137.9 ps at FF on the RTL before the receive head stage | runs 213, 214, 217 (top-so3a), 199 (top-so2) |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.997 out or more with senders that stamp whenever their queue of eight has room; bursts of equal stamps at the clamp within 0.0065 of their rate below it | bench, workload, backpressure and clamp_rate, commit `64b6f6c` |
 | Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), and heads held at the window's edge (window_edge); a cell whose delay raises T is not late (delay_rise) | bench, commit `64b6f6c` |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL and 9 on the final netlists of all three levels | checks, runs 196, 197, 199 |
-| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,584, top 26,761 (117,209); routed logic cells before the repairs: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis, runs 210, 211, 199 |
+| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,584, top 27,074 (117,522); routed logic cells before the repairs: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis, runs 210, 211, 199 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
 | SLVT share | at most 32% of cells | bank 7.9%, cal 6.5%, top 3.2%, slice 6.5%, routed | runs 196, 197, 199 |
 | Utilization | 50% bank, 52% calendar at floorplan | 50.0% and 51.9% | runs 196, 197 |
 | Channel width | at most 12 um | 8.64 um to 8.66 um | run 199 |
 | Coverage | 90% of lines and branches | 99.64% of lines, 99.30% of branches | commit `64b6f6c` |
 | Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 7, 8 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 27 of 30, 15 of 20 (survivors 1, 18 and 22, control 91, 96, 99, 104 and 109) | top draw on commit `64b6f6c`, bank-so14, calendar draw alone on commit `64b6f6c` |
-| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.76% and 0.84%, rsq_top 4.09% (VDD) and 4.63% (VSS) (typical-only memory views: estimates) | runs 213, 214, 199 (top-so2) |
+| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.76% and 0.84%, rsq_top 1.74% (VDD) and 1.72% (VSS) with the grid fix (typical-only memory views: estimates) | runs 213, 214, 217 (top-so3a) |
 | Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the current RTL; slice 393.5 mW at TT on the workload before the repairs (estimates) | runs 213, 214, top-so2 |
 | DRC and LVS | no class of error beyond a stock block's | nothing fails under drc or lvs at any level (rsq_top: 0 router violations, 201,521 markers of stock-broken rules not judged) | runs 196, 197, 199 |
 | Scan | chains stitched by location, flushed | every chain of every level flushes: 8 in rsq_bank, 8 in rsq_cal, 44 at the top ports (37,028 flops) | runs 196, 197, 199 |
-| Spine height | set by the top's worst cut (DR-10) | 120 um; the top routes in detail with 0 violations after ten global route rounds that leave 534 to 926 of overflow; with the receive head stage the foot of the spine leaves 1,019 | runs 199, 202 to 207, 212 |
+| Spine height | set by the top's worst cut (DR-10) | 120 um; the top routes in detail with 0 violations after ten global route rounds that leave 534 to 951 of overflow; with the receive head stage the foot of the spine left 1,019 once, and 951 with the judged stamps registered | runs 199, 202 to 207, 212, 217 |
 
 ## Closed and open
 
@@ -105,10 +109,13 @@ that failed before it (DR-19 to DR-23 and `runs/calendar_time_limits.rst`),
 the testbench with twelve runs of one or more tests each, coverage and mutants at their bars (each
 partition's own draw too), constraints per level and mode, every level
 through synthesis, placement, clock tree, global and detailed route and
-GDS on the RTL of the first full pass, a whole `signoff run` of every
+GDS on the RTL of the first full pass and again on the current RTL (runs
+213, 214 and 217), a whole `signoff run` of every
 level in both modes at every corner (both partitions pass it on the
 current RTL, runs 213 and 214), the partitions' views from their routed
-databases, the top's detailed route with no violation and its merged GDS,
+databases, the top's detailed route with no violation and its merged GDS
+(runs 199 and 217), the top's static drop under 2% with the grid fix
+(top-so3a),
 lint of every level, the top's hand-off constraints of both modes with
 literal values (`make handoff-sdc`, read back alone to the same slack at
 each of 21,788 endpoints in functional mode and 1,020 in scan shift), and
@@ -123,33 +130,41 @@ it has not yet run to its end as one command.
 
 Open:
 
-- `rsq_top` on the current RTL: placed at -160.1 ps from the head copies
-  through the earliest-head search into `ins_far_ts` (run 216); clock
-  tree, route and sign-off not run. The head copies beside their banks
-  diverged in global placement (probe 215).
-- `rsq_top` timing: -460.1 ps of setup and -137.9 ps of hold at sign-off
-  (run 199), -535.3 ps and -139.3 ps flat. The setup misses are the hub's
-  gather and write broadcast over the spine and the read return, on wires
-  that the route leaves at 180 ps to 270 ps a segment; the repair at global
-  route does not survive the route of its changed nets (run 206). The hold
-  misses are skew between the read return's and the output stage's gated
-  clock branches on the routed clock nets. Two rounds of repair, each
-  followed by a whole global route, reach -325.3 ps (TNS -18,062 ps, run
-  209) and no further; the worst paths need a register stage on the hub's
-  gather or write broadcast in the RTL, which the freeze allows with these
-  reports, and the repair with a whole route after it is the next form of
-  the global route stage. The gather's stage is in the RTL, and the repair
-  rounds now follow the top's global route (`flow/repair_route.tcl`, not
-  yet run on a top). With the stage the top's global route overflows
-  1,019 at the foot of the spine above the calendar, above the stage's
-  stop at 1,000 (run 212), so the top is not yet routed on the current RTL;
-  the write broadcast has no stage.
-- `rsq_top` electrical and clocks: 10,202 slew misses (halved by the
-  repair at global route), port skew 111.2 ps against 56.8 ps, and the
-  clock slew of five counter registers at TT.
-- `rsq_top` IR drop: the grid fix of commit `78155ff` is not yet measured
-  by sign-off; no top with it has been routed in detail to its end (run
-  207 was stopped in detailed route, run 212 at global route).
+- `rsq_top` sign-off on the current RTL (run 217). Two runs of `--only`
+  on its final database and GDS, top-so3a (the logic, layout and timing
+  checks) and top-so3b (drc and lvs), gave these results. Size,
+  structure, crossings, power, grid, parasitics, corners and lvs pass.
+  The static drop of 1.74% on VDD and 1.72% on VSS is under the top's 2%,
+  and ir failed only on its pending row, which is now removed.
+  These fail:
+  - slack: setup -578.2 ps at SS (966 of 27,328 endpoints), output setup
+    -206.1 ps on `ibus_out_data`, and hold -100.7 ps at FF (2,515
+    endpoints).
+  - electrical: 4,613 pins over the 320 ps slew limit at SS (up to 1.197
+    ns), and 36 head-copy outputs over the capacitance limit.
+  - placement: 7 cells in a short row without a tap, over the channel
+    between u_bank0 and u_bank1 (`signoff/pending`).
+  - clocks: port skew 117.3 ps at SS against 56.8 ps (75 of 1,849 port
+    registers), and clock slew 210.3 ps at TT against 60 ps on 25 head
+    copies.
+  Macros, exceptions, constrained and sdc pass as well. The routing, levels
+  and goals checks of top-so3a and drc of top-so3b had not ended when the
+  session closed, so they have no result. The whole `signoff run` of the
+  top, and gatesim, equiv and rtl on this layout, were not run.
+- `rsq_top` timing. The setup misses are the write broadcast into the
+  outer banks and the hub's select into `wr_data`. Their buffers stand
+  about 100 um apart, but each net carries about 400 um of wire, because
+  the horizontal tracks over the hub's cells above the calendar are full
+  (run 217). The write broadcast has no register stage, and the hub's
+  cells crowd the foot of the spine, where every bus ends. The two repair
+  rounds at global route reached -349.4 ps but raised the overflow from
+  951 to 2,962 and hold to -249.0 ps (run 217), so they are off
+  (`TOP_REPAIR_ROUTE`). The top has no repair on its routed wires, and
+  hold is repaired only at the clock tree. The hold misses are the head
+  copies' capture of the banks' `rx_data` and skew between the read
+  return's and the output stage's gated clock branches. On earlier RTL,
+  flat timing across the three final netlists read 75 ps worse than the
+  partitions' views (run 199).
 - Flat timing reads setup 75 ps worse than the partitions' views on the
   same wires. On u_bank3's `rx_valid` net the views put the hub's NAND2
   output at 1,046.3 ps and the flat netlists at 1,339.6 ps, with the same
@@ -171,8 +186,9 @@ Open:
 - The top's hand-off views other than its constraints. `make
   abstract-rsq_top` writes its LEF and one Liberty view per corner from the
   routed database, and `make handoff` gathers them with the GDS, netlists,
-  SPEF and constraints, but neither has run, since the top is not yet
-  routed on the current RTL.
+  SPEF and constraints, but neither has run. The top is routed on the
+  current RTL (run 217), but its views wait for a top that passes
+  sign-off.
 - `make signoff` as one command from a clean checkout, and the 915 MHz
   timing ECO.
 - The merge window is a change of the architecture that no review has read
