@@ -301,13 +301,17 @@ macros         pass
 exceptions     pass
 constrained    pass
 sdc            pass
-routing        \-      not ended when the record was made
-levels         \-      not ended when the record was made
-goals          \-      not ended when the record was made
+routing        pass
+levels         fail    bank-so14 and cal-so13 passed, but predate the
+                       changes to ``rtl/rsq_hub.sv`` (and, for the bank's,
+                       ``rtl/rsq_cal_walk.sv``)
+goals          error   the bench figures come from the function checks,
+                       which ran apart
 drc            \-      not ended when the record was made
 =============  ======  ===================================================
 
-The static drop of run 199 was 4.09% and 4.63%; with the grid stage's fix
+Power on the workload is 396 mW at TT. The static drop of run 199 was
+4.09% and 4.63%; with the grid stage's fix
 of the port-buffer band and the first row above the halos it is under the
 top's limit. The tapless row is new. It sits where the channel between
 the two western banks meets the first row above their halos, and its twin

@@ -93,7 +93,7 @@ clean checkout of commit `2e98102`. The layout figures are the runs of
 | Coverage | 90% of lines and branches | 99.64% of lines, 99.30% of branches | commit `64b6f6c` |
 | Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 7, 8 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 27 of 30, 15 of 20 (survivors 1, 18 and 22, control 91, 96, 99, 104 and 109) | top draw on commit `64b6f6c`, bank-so14, calendar draw alone on commit `64b6f6c` |
 | Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.76% and 0.84%, rsq_top 1.74% (VDD) and 1.72% (VSS) with the grid fix (typical-only memory views: estimates) | runs 213, 214, 217 (top-so3a) |
-| Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the current RTL; slice 393.5 mW at TT on the workload before the repairs (estimates) | runs 213, 214, top-so2 |
+| Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the current RTL; slice 396 mW at TT on the workload (estimates) | runs 213, 214, 217 (top-so3a) |
 | DRC and LVS | no class of error beyond a stock block's | nothing fails under drc or lvs at any level (rsq_top: 0 router violations, 201,521 markers of stock-broken rules not judged) | runs 196, 197, 199 |
 | Scan | chains stitched by location, flushed | every chain of every level flushes: 8 in rsq_bank, 8 in rsq_cal, 44 at the top ports (37,028 flops) | runs 196, 197, 199 |
 | Spine height | set by the top's worst cut (DR-10) | 120 um; the top routes in detail with 0 violations after ten global route rounds that leave 534 to 951 of overflow; with the receive head stage the foot of the spine left 1,019 once, and 951 with the judged stamps registered | runs 199, 202 to 207, 212, 217 |
@@ -147,10 +147,16 @@ Open:
   - clocks: port skew 117.3 ps at SS against 56.8 ps (75 of 1,849 port
     registers), and clock slew 210.3 ps at TT against 60 ps on 25 head
     copies.
-  Macros, exceptions, constrained and sdc pass as well. The routing, levels
-  and goals checks of top-so3a and drc of top-so3b had not ended when the
-  session closed, so they have no result. The whole `signoff run` of the
-  top, and gatesim, equiv and rtl on this layout, were not run.
+  - levels: the partitions' whole runs (bank-so14, cal-so13) passed, but
+    predate this RTL's changes to `rtl/rsq_hub.sv` (and, for the bank's,
+    `rtl/rsq_cal_walk.sv`), which neither partition contains. The check
+    asks for both runs again on the current RTL (`signoff/pending`).
+  Routing, macros, exceptions, constrained and sdc pass as well. Goals
+  could not be judged, since the bench figures that it reads come from the
+  function checks, which ran apart. Power on the workload is 396 mW at TT
+  (estimate, typical-only memory views). Drc of top-so3b had not ended
+  when the session closed, so it has no result. The whole `signoff run` of
+  the top, and gatesim, equiv and rtl on this layout, were not run.
 - `rsq_top` timing. The setup misses are the write broadcast into the
   outer banks and the hub's select into `wr_data`. Their buffers stand
   about 100 um apart, but each net carries about 400 um of wire, because
