@@ -307,7 +307,7 @@ levels         fail    bank-so14 and cal-so13 passed, but predate the
                        ``rtl/rsq_cal_walk.sv``)
 goals          error   the bench figures come from the function checks,
                        which ran apart
-drc            \-      not ended when the record was made
+drc            pass    the kit's deck on the merged GDS, in 6,882 s
 =============  ======  ===================================================
 
 Power on the workload is 396 mW at TT. The static drop of run 199 was

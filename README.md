@@ -69,7 +69,7 @@ top-so3a and top-so3b, from run 199 (flow of commit `4960eca`) and
 top-so2, and from runs 202 to 212 (`runs/top_spine.rst`, sections 15 and
 16). The function figures come from the bench and the
 sign-off function checks on commit `64b6f6c`. The CI command passed on a
-clean checkout of commit `2e98102`. The layout figures are the runs of
+clean checkout of commit `0070d90`. The layout figures are the runs of
 `runs/runs.rst`, with their records: `runs/calendar_time_limits.rst` (runs
 213 to 217), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
 `runs/partitions_fourth_pass.rst`, `runs/partitions_third_pass.rst`,
@@ -133,7 +133,8 @@ Open:
 - `rsq_top` sign-off on the current RTL (run 217). Two runs of `--only`
   on its final database and GDS, top-so3a (the logic, layout and timing
   checks) and top-so3b (drc and lvs), gave these results. Size,
-  structure, crossings, power, grid, parasitics, corners and lvs pass.
+  structure, crossings, power, grid, parasitics, corners, drc and lvs
+  pass.
   The static drop of 1.74% on VDD and 1.72% on VSS is under the top's 2%,
   and ir failed only on its pending row, which is now removed.
   These fail:
@@ -154,9 +155,9 @@ Open:
   Routing, macros, exceptions, constrained and sdc pass as well. Goals
   could not be judged, since the bench figures that it reads come from the
   function checks, which ran apart. Power on the workload is 396 mW at TT
-  (estimate, typical-only memory views). Drc of top-so3b had not ended
-  when the session closed, so it has no result. The whole `signoff run` of
-  the top, and gatesim, equiv and rtl on this layout, were not run.
+  (estimate, typical-only memory views). Drc of top-so3b passes. The
+  whole `signoff run` of the top, and gatesim, equiv and rtl on this
+  layout, were not run.
 - `rsq_top` timing. The setup misses are the write broadcast into the
   outer banks and the hub's select into `wr_data`. Their buffers stand
   about 100 um apart, but each net carries about 400 um of wire, because
