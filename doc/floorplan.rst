@@ -28,7 +28,7 @@ pdn        ``flow/pdn.tcl``           ``2_floorplan.odb``       power grid
 place      ``flow/place.tcl``         ``3_place.odb``           placement, scan stitch, repair, legalization
 cts        ``flow/cts.tcl``           ``4_cts.odb``             clock tree, timing repair
 global     ``flow/global_route.tcl``  ``5_1_global_route.odb``  global route, two repair rounds
-repair     ``flow/repair_route.tcl``  ``5_1_global_route.odb``  top only, from ``5_1_0_global_route.odb``
+repair     ``flow/repair_route.tcl``  ``5_1_global_route.odb``  top, with TOP_REPAIR_ROUTE=1 only
 route      ``flow/route.tcl``         ``5_route.odb``           detailed route
 finish     ``flow/finish.tcl``        ``6_final.odb``           threshold swaps, fill, netlist, extraction
 abstract   ``flow/abstract.tcl``      LEF and Liberty           partition views for the top
@@ -36,8 +36,12 @@ abstract   ``flow/abstract_top.tcl``  LEF and Liberty           top views for th
 grt        ``flow/grt.tcl``           ``4_grt.odb``             top congestion study and spine cuts
 =========  =========================  ========================  ============================================
 
-At the top the global route stage only routes, and its checkpoint is kept
-as ``5_1_0_global_route.odb``. The repair stage then runs two rounds on it.
+At the top the global route stage only routes, and its checkpoint goes on
+to detailed route as it is. With ``TOP_REPAIR_ROUTE=1`` it is kept as
+``5_1_0_global_route.odb``, and the repair stage runs two rounds on it. On
+run 217 the rounds took setup from -548.8 ps to -349.4 ps, but the
+overflow from 951 to 2,962 and hold from -83.0 ps to -249.0 ps, so they are
+off by default.
 In each, the routed nets keep their global-route parasitics as fixed
 values, the nets that slew, capacitance and setup repair change take
 placement estimates, every unchanged cell stays locked while the new ones

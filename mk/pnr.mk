@@ -37,12 +37,13 @@ PNR_TOP_VIEWS := $(foreach p,$(PNR_PARTITIONS),$(addprefix $(BUILD)/$(p)/pnr/$(p
 ROUTE_ECO  ?= 0
 PNR_ROUTED  = $(if $(filter 1,$(ROUTE_ECO)),5_2_route_eco,5_route)
 
-# The top's first global route is kept as 5_1_0. With TOP_REPAIR_ROUTE=1 it
-# is repaired in rounds, each routed again in full, into 5_1_global_route;
+# With TOP_REPAIR_ROUTE=1 the top's first global route is kept as 5_1_0 and
+# repaired in rounds, each routed again in full, into 5_1_global_route;
 # otherwise it goes on as it is. On the registered judged stamps the two
 # rounds took setup from -548.8 ps to -349.4 ps, but the overflow from 951 to
 # 2,962 and hold from -83.0 ps to -249.0 ps (run 217), so they are off.
 TOP_REPAIR_ROUTE ?= 0
+PNR_TOP_REPAIR    = $(and $(filter rsq_top,$(1)),$(filter 1,$(TOP_REPAIR_ROUTE)))
 
 # KLayout's Python module merges the cell layouts into the GDS.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
@@ -135,8 +136,8 @@ $(BUILD)/$(1)/pnr/global_route.stamp: $(BUILD)/$(1)/pnr/4_cts.odb FORCE
 
 $(BUILD)/$(1)/pnr/5_1_global_route.odb $(BUILD)/$(1)/pnr/5_1_global_route.rpt &: $(BUILD)/$(1)/pnr/global_route.stamp
 	$(call PNR_RUN,$(1),global_route)
-	$(if $(filter rsq_top,$(1)),mv $(BUILD)/$(1)/pnr/5_1_global_route.odb $(BUILD)/$(1)/pnr/5_1_0_global_route.odb)
-	$(if $(filter rsq_top,$(1)),$(if $(filter 1,$(TOP_REPAIR_ROUTE)),$(call PNR_RUN,$(1),repair_route),cp $(BUILD)/$(1)/pnr/5_1_0_global_route.odb $(BUILD)/$(1)/pnr/5_1_global_route.odb))
+	$(if $(call PNR_TOP_REPAIR,$(1)),mv $(BUILD)/$(1)/pnr/5_1_global_route.odb $(BUILD)/$(1)/pnr/5_1_0_global_route.odb)
+	$(if $(call PNR_TOP_REPAIR,$(1)),$(call PNR_RUN,$(1),repair_route))
 
 $(BUILD)/$(1)/pnr/congestion.png: $(BUILD)/$(1)/pnr/5_1_global_route.odb flow/picture.py
 	$(call PNR_PICTURE,$(1),congestion,$$<,$$@)
