@@ -400,6 +400,40 @@ tapcell \
   -halo_width_x $macro_halo \
   -halo_width_y $row_halo_y
 
+# Rows without a tap
+# The tap pass leaves a row segment of a few microns between two halos
+# without a tap, and the placer still fills it (seven cells in a 6.5 um row
+# over the channel between u_bank0 and u_bank1, run 217). Such rows are
+# removed before placement, so that every placed cell has a well tie.
+set tap_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} {
+    set box [$inst getBBox]
+    dict lappend tap_rows [$box yMin] [$box xMin]
+  }
+}
+
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set tapped 0
+  if {[dict exists $tap_rows [$box yMin]]} {
+    foreach x [dict get $tap_rows [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+  }
+  if {!$tapped} {
+    utl::info FLW 4 "Row [$row getName] at y [expr {double([$box yMin]) / $dbu}] um,\
+      [expr {double([$box getDX]) / $dbu}] um long, has no tap and is removed."
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+utl::info FLW 5 "$removed_rows rows without a tap removed."
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
