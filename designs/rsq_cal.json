@@ -63,7 +63,7 @@
       "+test=limits",
       "+test=errors +ram_upsets",
       "+test=registers,latency,window_edge",
-      "+test=buffer_full,packet_fifo",
+      "+test=buffer_full,packet_fifo,hold_resume",
       "+test=buckets,idle_time",
       "+test=backpressure,clamp_rate",
       "+test=slot_hold,idle_plane,offset_guard",

@@ -275,7 +275,7 @@ Name        Value  Cycles  Use
 ==========  =====  ======  ================================================
 GUARD       16     \-      filing limit S - GUARD = 496 after w
 AHEAD       16     \-      cells filed after R
-FREEZE      8      \-      stall cycles before R stops
+FREEZE      8      \-      walk-lag stall cycles before R stops
 LAG_LIMIT   \-     472     ``ins_stall`` while R - w exceeds it
 SLACK       104    \-      room between the clamp and the stall
 T limit     \-     368     clamp of T, LAG_LIMIT - SLACK
@@ -306,14 +306,16 @@ limit lies S - 16 - 368 + 1 = 129 after R.
 6.2 Reference time and merge window
 -----------------------------------
 
-R equals ``time_now`` until the merge is stalled for R - w, or held by the
-hub with ``ins_hold``. It then stops after FREEZE cycles of either and
-stays while the stall or hold lasts, so the cells that wait at the planes
-keep their delays and are not passed by the walk. ``ins_hold`` is
-registered at the edge like the other inputs. Outside a stall or hold R
-moves on by one a cycle. It moves to the filing time of a cell filed after
-it, taken from the classify stage, up to the filing limit, and it never
-passes ``time_now`` less the offset.
+R equals ``time_now`` until the merge is held by the hub with
+``ins_hold``, or stalled for R - w. ``ins_hold`` is registered at the edge
+like the other inputs. R stands in every cycle in which that register is
+high, and after FREEZE cycles of a stall, or of a hold and a stall back to
+back, and it stays while the stall or hold lasts. The cells that wait at
+the planes therefore keep the delays that they would have had if merged in
+the first held cycle, and are not passed by the walk. Outside a stall or
+hold R moves on by one a cycle. It moves to the filing time of a cell filed
+after it, taken from the classify stage, up to the filing limit, and it
+never passes ``time_now`` less the offset.
 
 Every cell is filed under its timestamp less the offset. The partition
 sends the hub its window in stamp time, as given in this table. Both are
@@ -372,14 +374,17 @@ earlier than w - 1. An idle slice never files a cell, and R steps with
 ``time_now``, so without that floor the newest filing time would fall 2^15
 behind the walk and read as ahead of it.
 
-Once the calendar has been empty, with no insert in flight and no stall,
-for 16 cycles, R is set to ``time_now`` and the offset to zero, and the
-walk time and scan time move on by the same amount, so that R - w does not
-change. The horizon (R - T), the walk's edge and the filing limit are
-loaded from the new R and w in the same cycle. The calendar does not take
-this step while ``ins_hold`` is high, an offset request or switch is under
-way, or the guard is set, because the walk would pass stamps that still
-wait at the planes.
+Once the calendar has been empty for 16 cycles, with no insert in flight,
+no stall, ``ins_hold`` low and no offset request, switch or guard in any of
+them, R is set to ``time_now`` and the offset to zero, and the walk time and
+scan time move on by the same amount, so that R - w does not change. The
+horizon (R - T), the walk's edge and the filing limit are loaded from the
+new R and w in the same cycle. A hold or a request means that a head waits
+at a plane, and the walk would pass its stamp. The count therefore restarts
+on them, because the insert of a held head reaches the edge register in the
+same cycle in which ``ins_hold`` falls there. The step is also not taken in
+a cycle with an insert in the edge stage, which is filed under the old
+offset.
 
 R stands still only while ``time_now`` less the offset lies less than
 2^15 - 1,024 cycles ahead of it (bits 15 to 10 of the difference,
@@ -499,9 +504,9 @@ lost last cell
 late and ahead        a cell read first, then one stamped 60 before it     pass
                       and one 40 ahead: LATE 1, AHEAD 1, all three read
 merge hold            ``ins_hold`` for 300 cycles, cells stamped 40        pass
-                      before it: delay 48 in T (40 + FREEZE), the same
-                      100 and 280 cycles into the hold, 41 more 40
-                      cycles after it, LATE 0
+                      before it: delay 40 in T, the same 100 and 280
+                      cycles into the hold, 41 more 40 cycles after it,
+                      LATE 0
 held output           merge stalls, all cells read                         pass
 open packet           TIMEOUT 1 with TIMEOUT = 200                         pass
 free slots below      EVICT at least 1                                     pass

@@ -21,7 +21,7 @@ DR-14 to DR-18. The reference time and the merge window that DR-15 added
 change the architecture of the calendar and the hub, and have not been
 reviewed yet. Faults later seen at the ports of rsq_top in the calendar's
 reference time, offset and walk, each with its failing case, and their
-fixes are DR-19 to DR-23.
+fixes are DR-19 to DR-24.
 
 2 Findings
 ==========
@@ -253,5 +253,22 @@ DR-23  MARGIN 500 and a hold of 5,849 cycles   high      The walk makes no move 
        on to 60,085 during the request and               cell filed at or before it, or one
        the three switch stages. The eight                whose stamp reads as ahead, reaches
        cells are late.                                   the classify stage (3.2).
+DR-24  MARGIN 0 and CELL_LIMIT 1,023, two      high      ins_hold, an offset request or switch,  hold_resume run: LATE 0, CLAMP 0, every
+       contexts with packets of 55 to 65                 and the guard restart the count of      packet in order (LATE 112, CLAMP 4,960 and
+       cells, planes that stamp a cell                   empty cycles, and R does not rejoin     14 beats out of order before). Calendar unit
+       whenever they hold none waiting, and              time_now in a cycle with an insert at   bench, merge hold run: delay 40 in T through
+       pkt_ready low for 2,500 to 3,500                  the calendar's edge. R stands from the  a 300-cycle hold (48 before). Passed.
+       cycles four times. The merge stops for            first cycle of a hold, and after 8
+       want of a free slot and the walk                  cycles of a walk-lag stall (3.2).
+       releases every filed cell, so the
+       calendar is empty while heads wait.
+       ins_hold falls in the cycle in which
+       the first held head's insert arrives,
+       the registered count of empty cycles
+       still reads 16, and R rejoins time_now
+       past the waiting stamps (LATE 112). R
+       also runs for 8 cycles into every
+       hold, so at MARGIN 0 a waiting head
+       ages past T.
 
 =====  ======================================  ========  ======================================  ============================================

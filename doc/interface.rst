@@ -240,11 +240,12 @@ and delays. The first row that applies gives R in the next cycle.
 =================================================  ===========================================
 Case                                               R in the next cycle
 =================================================  ===========================================
-calendar empty, no merge and no stall for 16       ``time_now``, with w moved on by the same
-cycles, and no head waiting at a plane for a       amount and the offset cleared
-free slot or for a new offset
-merge stalled for R - w, or held for want of a     unchanged until the stall or hold ends
-free slot, for 8 cycles or more
+calendar empty, and no merge, no stall and no      ``time_now``, with w moved on by the same
+head waiting at a plane for a free slot or for     amount and the offset cleared
+a new offset, for 16 cycles
+merge held for want of a free slot                 unchanged until the hold ends
+merge stalled for R - w, or held, for 8 cycles     unchanged until the stall ends
+or more
 a cell filed after R                               that filing time, at most w + S - 16
 any other cycle                                    R + 1
 =================================================  ===========================================

@@ -165,10 +165,11 @@ The cycle rules are as follows.
 - Hold. ``ins_hold`` is high in cycle n + 1 when in decision cycle n a
   plane was eligible (section 4), no bank was open and ``ins_stall`` was
   low. The bank that the announce names for cycle n counts as not open. The
-  partition registers ``ins_hold`` at its edge like its other inputs. Once
-  ``ins_hold`` or the walk-lag stall has lasted FREEZE (8) cycles, R stops
-  and stays while either lasts, and R does not rejoin ``time_now`` while
-  ``ins_hold`` is high.
+  partition registers ``ins_hold`` at its edge like its other inputs. R
+  stands in every cycle in which that register is high, and once the
+  walk-lag stall, alone or after a hold, has lasted FREEZE (8) cycles, and
+  stays while either lasts. R does not rejoin ``time_now`` while
+  ``ins_hold`` is high, nor within 16 cycles after it falls.
 - Announce. ``deq_ann_valid`` with ``deq_ann_bank`` = b visible in cycle
   k - 1 if and only if ``deq_valid`` with ``deq_read`` = 1 and
   ``deq_cell[9:8]`` = b is visible in cycle k. Free-only requests are not

@@ -143,16 +143,17 @@ maxima and the horizon take to follow the cell. T therefore already holds
 the cell's own delay when its bucket comes up, and a cell that raises T is
 neither late nor released before the cells it must wait for (DR-21).
 
-R equals ``time_now`` until the merge has been stalled for walk lag, or
-held by the hub with ``ins_hold``, for 8 cycles. It then stands still while
-the stall or hold lasts, so that a long output hold adds nothing to the
-delays of the cells that wait at the planes, and none of them is passed by
-the walk or made late (DR-15, DR-19). R follows a cell filed after it. Once
-the calendar has been empty for 16 cycles it is set to ``time_now`` again,
-with the walk time moved on by the same amount, unless ``ins_hold`` is
-high, an offset request or switch is under way or the guard below is set,
-because the walk would then pass stamps still waiting at the planes
-(DR-20). The horizon (R - T), the walk's edge and the filing limit are
+R equals ``time_now`` until the hub holds the merge with ``ins_hold``, or
+the merge has been stalled for walk lag for 8 cycles. It then stands still
+while the stall or hold lasts, so that a long output hold adds nothing to
+the delays of the cells that wait at the planes, and none of them is passed
+by the walk or made late (DR-15, DR-19, DR-24). R follows a cell filed
+after it. Once the calendar has been empty for 16
+cycles it is set to ``time_now`` again, with the walk time moved on by the
+same amount, unless ``ins_hold`` was high, an offset request or switch was
+under way or the guard below was set in any of those cycles, or an insert
+has just arrived, because the walk would then pass stamps still waiting at
+the planes (DR-20, DR-24). The horizon (R - T), the walk's edge and the filing limit are
 loaded from the new R and walk time in that same cycle. The newest filing
 time is kept no earlier than one before the walk time, so that an idle
 slice, whose R steps with ``time_now``, never reads it as 2^15 ahead of the

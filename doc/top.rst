@@ -93,9 +93,9 @@ so each queue has about four cycles to refill and the buffer fills evenly.
 When no bank is open the merge stalls, and the plane credits wait. If a
 plane was eligible in that decision cycle n and ``ins_stall`` was low, the
 hub's ``ins_hold`` register is high in cycle n + 1. The calendar stops R
-once the hold has lasted eight cycles, so the heads that wait for a slot do
-not age, and it does not rejoin ``time_now`` while the hold lasts (Calendar
-partition datasheet, section 6.2). A full buffer therefore holds the merge
+in every held cycle, so the heads that wait for a slot do not age, and it
+does not rejoin ``time_now`` while the hold lasts (Calendar partition
+datasheet, section 6.2). A full buffer therefore holds the merge
 without making the waiting cells late.
 
 2.4 Free-slot prefetch

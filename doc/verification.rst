@@ -170,22 +170,22 @@ once into ``build/bench/`` and runs the same list from the project root.
 Each run prints its own checks and figures and ends with BENCH PASS or
 BENCH FAIL. The runs are given in this table.
 
-===  ====================================  =============================================
-Run  Tests                                 Options
-===  ====================================  =============================================
-1    workload                              \-
-2    reset_core                            \-
-3    reset_short, reset_axi                ``+verilator+rand+reset+2 +verilator+seed+10``
-4    threshold, delay_rise                 \-
-5    limits                                \-
-6    errors                                ``+ram_upsets``
-7    registers, latency, window_edge       \-
-8    buffer_full, packet_fifo              \-
-9    buckets, idle_time                    \-
-10   backpressure, clamp_rate              \-
-11   slot_hold, idle_plane, offset_guard   \-
-12   hold_total, stale_stamp, offset_walk  \-
-===  ====================================  =============================================
+===  ================================================  =============================================
+Run  Tests                                             Options
+===  ================================================  =============================================
+1    workload                                          \-
+2    reset_core                                        \-
+3    reset_short, reset_axi                            ``+verilator+rand+reset+2 +verilator+seed+10``
+4    threshold, delay_rise                             \-
+5    limits                                            \-
+6    errors                                            ``+ram_upsets``
+7    registers, latency, window_edge                   \-
+8    buffer_full, packet_fifo, hold_resume             \-
+9    buckets, idle_time                                \-
+10   backpressure, clamp_rate                          \-
+11   slot_hold, idle_plane, offset_guard               \-
+12   hold_total, stale_stamp, offset_walk              \-
+===  ================================================  =============================================
 
 The random register start of run 3 applies at power-up, which reset_short
 checks first. The tests, what each drives and checks, and the review items
@@ -504,6 +504,17 @@ window_edge   Four rounds at the default MARGIN. 48 one-cell           \-
               Y falls on 8, 24, 40 and 56 modulo 64. No cell may
               be late or discarded, and every packet must leave
               whole and in order. Prints window_discarded_cells.
+hold_resume   MARGIN 0 and CELL_LIMIT 1,023. Two contexts with         DR-24
+              packets of 55 to 65 cells, senders four cycles
+              after the credit, and planes that stamp a cell
+              whenever they hold none waiting. The output is held
+              four times for 2,500 to 3,500 cycles, 1,500 cycles
+              apart, so that the buffer fills, the merge stops
+              for want of a free slot and the calendar empties
+              while heads wait. OCCUPANCY must reach 1,000, LATE
+              and CLAMP must stay 0, and every packet must leave
+              whole and in order. Prints resume_peak_occupancy,
+              resume_late_cells and resume_clamped_cells.
 ============  =======================================================  ==================
 
 3 Bounds where timing is open
@@ -594,22 +605,22 @@ All twelve runs pass on the RTL with ``make bench`` (Verilator 5.046). The
 length of each run is given in this table, in ``clk`` cycles as the run
 prints them.
 
-===  ====================================  ========
-Run  Tests                                 Cycles
-===  ====================================  ========
-1    workload                              5,591
-2    reset_core                            27,353
-3    reset_short, reset_axi                13,017
-4    threshold, delay_rise                 17,421
-5    limits                                18,811
-6    errors                                2,743
-7    registers, latency, window_edge       8,287
-8    buffer_full, packet_fifo              6,035
-9    buckets, idle_time                    95,375
-10   backpressure, clamp_rate              279,991
-11   slot_hold, idle_plane, offset_guard   61,139
-12   hold_total, stale_stamp, offset_walk  128,719
-===  ====================================  ========
+===  ================================================  ========
+Run  Tests                                             Cycles
+===  ================================================  ========
+1    workload                                          5,591
+2    reset_core                                        27,353
+3    reset_short, reset_axi                            13,017
+4    threshold, delay_rise                             17,421
+5    limits                                            18,789
+6    errors                                            2,743
+7    registers, latency, window_edge                   8,287
+8    buffer_full, packet_fifo, hold_resume             25,665
+9    buckets, idle_time                                95,375
+10   backpressure, clamp_rate                          279,991
+11   slot_hold, idle_plane, offset_guard               61,139
+12   hold_total, stale_stamp, offset_walk              128,719
+===  ================================================  ========
 
 The figures that the runs print are given in this table, with the bound
 that each run checks.
@@ -623,6 +634,9 @@ delay_rise_late_cells         4    0         0
 delay_rise_packets_out        4    10        10
 idle_latency_cycles           7    25        at most 48
 window_discarded_cells        7    0         0
+resume_peak_occupancy         8    1,024     at least 1,000
+resume_late_cells             8    0         0
+resume_clamped_cells          8    0         0
 idle_merge_cycles             9    8         at most 16
 idle_out_cycles               9    50        at most 78
 clamp_cells_in_per_cycle      10   1.0000    at least 0.995
@@ -646,26 +660,26 @@ The latency run took 25 cycles from the last beat to ``pkt_data`` on every
 plane. Each cell of idle_time was merged 8 cycles after its last beat and
 sent after 50, and the cell sent once hold_total had drained was merged
 after 8 cycles and sent after 80. In delay_rise each pair left in order,
-163 to 304 cycles after its stamps.
+169 to 307 cycles after its stamps.
 
 In the backpressure run, P1 printed 1.0000 cells in and 0.9984 cells out
 per cycle with T at its clamp of 368, and LAG_STALL stayed at 0. None of
 the 88 cells that waited at the planes through the 20,000-cycle hold of P3
-was late, and CLAMP counted 0 cells in P2, 296 in P3 and 192 in P4. Every
-packet left whole and in order, and every cell was sent. In clamp_rate the
-bursts at the clamp took 0.9915 to 0.9942 cells in and 0.9919 to 0.9936 out
-per cycle over the four seeds, against 0.9922 to 0.9965 and 0.9917 to
-0.9984 below it, and the planes took 1.0000 in and 0.9969 to 0.9995 out.
-LAG_STALL stayed at 0 in every span. In stale_stamp the 32 cells that
+was late, and CLAMP counted no cell in P2, P3 or P4. Every packet left
+whole and in order, and every cell was sent. In clamp_rate the bursts at
+the clamp took 0.9915 to 0.9942 cells in and 0.9919 to 0.9936 out per cycle
+over the four seeds, against 0.9922 to 0.9965 and 0.9917 to 0.9984 below
+it, and the planes took 1.0000 in and 0.9969 to 0.9995 out. LAG_STALL
+stayed at 0 in every span. In stale_stamp the 32 cells that
 waited were all counted in AHEAD, and none was late or clamped.
 
-4.2 Directed cases of DR-14 to DR-23
+4.2 Directed cases of DR-14 to DR-24
 ------------------------------------
 
 The cases of DR-14 to DR-18, and the reset of section 3.3 of the
 specification with a context left open, were run on the RTL as it stood
 before their changes and on the RTL now, with the same testbench. The tests
-of DR-19 to DR-23 were written on the RTL before their changes and failed
+of DR-19 to DR-24 were written on the RTL before their changes and failed
 there. The clamp_rate test then held bursts of 8,000 cycles to 0.995, and
 now holds bursts of 20,000 cycles to the rate of the same seed below the
 clamp. The results are given in this table.
@@ -677,7 +691,7 @@ DR-14      errors E3 and E6    fail: ``pkt_err`` low after a hole (beats 16,   p
                                19 and 40 to 45), and 24 and 34 such beats in
                                reset_core and reset_axi
 DR-15      backpressure P3     fail: 242 late and 699 clamped cells, packets   pass: LATE 0 after the holds, CLAMP
-           and P4              reordered, 17 never sent                        296 and 192, every packet in order
+           and P4              reordered, 17 never sent                        0, every packet in order
 DR-16      backpressure P2     fail: EVICT 1, TIMEOUT 4, 5 packets dropped     pass
 DR-17      buckets B2 to B7    pass                                            pass
 DR-18      backpressure P1     fail: no cell taken after the first 463, so     pass: 1.0000 in, 0.9984 out
@@ -691,6 +705,8 @@ DR-22      clamp_rate          fail: bursts at 0.8576 to 0.9040 cells per      p
                                cycle, planes at 0.9895 in with seed 3          rate below the clamp, planes at
                                                                                0.9969 or more
 DR-23      offset_walk         fail: LATE 157 in O2, LATE 0 in O1 alone        pass: LATE 0
+DR-24      hold_resume         fail: LATE 112, CLAMP 4,960, 14 beats out of    pass: LATE 0, CLAMP 0, OCCUPANCY
+                               order                                           1,024
 reset      reset_core R3       pass, because the walk already waited for the   pass
                                CTX rows to be cleared
 =========  ==================  ==============================================  ==================================
@@ -803,6 +819,8 @@ its change)                                 1,500 cycles, and the new cell gets 
                                             within 2,000 cycles
 hub judging a stamp 2^15 or more cycles     stale_stamp: the walk's aliasing assertion
 old at the stamp (RTL before its change)    fires (time 37655, walk 5851)
+R running for 8 cycles into ``ins_hold``    calendar unit bench, merge hold: delay 48 in
+(RTL before its change)                     T, expected 40 to 44
 ==========================================  =============================================
 
 The stages R4 to R7 of reset_core and E7 of errors were seen to fail on

@@ -789,13 +789,14 @@ module rsq_cal_walk
   // Reference time
   // ==========================================================================
 
-  // The reference time stops once the merge has been stalled for walk lag,
-  // or held by the hub for want of a free slot, for FREEZE cycles. It
-  // follows a cell filed ahead of it, taken from the classify stage, and
-  // never passes time_now less the offset or the filing limit. Once the
-  // calendar has been empty for 16 cycles, with no head held and no offset
-  // switch under way, it rejoins time_now, the offset is cleared, and the
-  // walk and scan times move with it.
+  // The reference time stands in every cycle in which the hub holds the
+  // merge for want of a free slot, so that the held heads do not age, and
+  // once the merge has been stalled for walk lag, or held, for FREEZE
+  // cycles. It follows a cell filed ahead of it, taken from the classify
+  // stage, and never passes time_now less the offset or the filing limit.
+  // Once the calendar has been empty for 16 cycles, with no head held and
+  // no offset switch under way in any of them, it rejoins time_now, the
+  // offset is cleared, and the walk and scan times move with it.
   logic [15:0] behind;
   logic [5:0]  drift;
   logic [10:0] held;
@@ -826,7 +827,8 @@ module rsq_cal_walk
         stalled <= '0;
       else if (stalled != FREEZE)
         stalled <= stalled + 4'd1;
-      if (held != '0 || insert_valid || s1_valid || s2_valid || lag_high)
+      if (held != '0 || insert_valid || s1_valid || s2_valid || lag_high
+          || merge_held || switching || guard_valid)
         quiet <= '0;
       else if (!quiet[4])
         quiet <= quiet + 5'd1;
@@ -834,9 +836,13 @@ module rsq_cal_walk
   end
 
   // Heads that wait at the planes, held or past the window, keep the
-  // calendar from settling, because the walk would pass their stamps.
+  // calendar from settling, because the walk would pass their stamps. The
+  // hold, the request and the guard also restart the quiet count, because a
+  // held head reaches the edge stage in the cycle in which its hold falls.
+  // An insert in the edge stage blocks the step too, because it is filed
+  // under the old offset.
   assign settle = quiet[4] && !walking && !pre_valid && !lookup_valid && (behind != '0) && !retime
-               && !merge_held && !switching && !guard_valid;
+               && !merge_held && !switching && !guard_valid && !insert_valid;
 
   // The stand-still ends once R lies 2^15 - 1,024 behind time_now less the
   // offset, so that a stamp taken against the window never wraps. The drift
@@ -847,7 +853,7 @@ module rsq_cal_walk
     else if (!earlier(reference, file_limit))
       frozen = 1'b1;
     else
-      frozen = (stalled == FREEZE);
+      frozen = merge_held || (stalled == FREEZE);
   end
 
   logic [15:0] time_next;

@@ -3503,6 +3503,52 @@ module rsq_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // hold_resume: slot holds that end on an empty calendar
+  // --------------------------------------------------------------------------
+
+  // MARGIN 0, and every plane stamps a cell with time_now whenever it holds
+  // none waiting, so every delay is a few cycles. Two contexts with packets
+  // of 55 to 65 cells fill the buffer in each hold while the packet FIFO
+  // holds few packets, and the merge stops for want of a free slot. The
+  // calendar then releases every filed cell while heads wait at the planes,
+  // and the hold ends with a merge of one of them. R must not rejoin
+  // time_now while a head waits (Interface datasheet, section 6.3), so no
+  // cell may be late or clamped, and every packet must leave whole and in
+  // order.
+  task automatic run_hold_resume();
+    int stalls  = 0;
+    int highest = 0;
+    int length;
+
+    write_register(REG_MARGIN, 32'd0);
+    write_register(REG_CELL_LIMIT, 32'd1023);
+    pace_setup(2, 8'h5C, 55, 65);
+    pace_depth  = 1;
+    pace_planes = PLANES;
+    pace_start(PACE_ROOM);
+    wait_cycles(1500);
+
+    for (int h = 0; h < 4; h++) begin
+      length = random_range(2500, 3500);
+      hold_watched(length, stalls, highest);
+      wait_cycles(1500);
+    end
+    pace_stop();
+    pace_depth = 8;
+    if (highest < 1000)
+      fail($sformatf("bench: OCCUPANCY reached only %0d during the holds", highest));
+
+    read_counters();
+    $display("FIGURE resume_peak_occupancy %0d", highest);
+    $display("FIGURE resume_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE resume_clamped_cells %0d", counter_value[EV_CLAMP]);
+    expect_count[EV_LAG_STALL] = counter_value[EV_LAG_STALL];
+    write_register(REG_CELL_LIMIT, 32'(CELL_LIMIT_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("hold_resume");
+  endtask
+
+  // --------------------------------------------------------------------------
   // delay_rise: a rise of T by more than MARGIN
   // --------------------------------------------------------------------------
 
@@ -4249,6 +4295,7 @@ module rsq_tb;
         "offset_walk":  run_offset_walk();
         "offset_guard": run_offset_guard();
         "window_edge":  run_window_edge();
+        "hold_resume":  run_hold_resume();
         default:        fail($sformatf("unknown test %s", step_name));
       endcase
     end

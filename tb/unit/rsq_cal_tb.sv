@@ -761,7 +761,8 @@ module rsq_cal_tb;
     // ins_hold for 300 cycles, from an empty calendar. Two cells stamped 40
     // cycles before the hold are merged 100 and 280 cycles into it and a third
     // 40 cycles after it. T, with MARGIN 64, shows each cell's delay against
-    // R, so the first two show where R stopped and the third that R runs on.
+    // R, so the first two show that R stopped with the hold and the third
+    // that R runs on.
     begin
       int start;
       int first_delay;
@@ -793,8 +794,8 @@ module rsq_cal_tb;
                after_delay, event_count("late"));
       if (second_delay != first_delay)
         fail($sformatf("R moved on by %0d during ins_hold", second_delay - first_delay));
-      if (first_delay < 40 + CAL_FREEZE || first_delay > 40 + CAL_FREEZE + 4)
-        fail($sformatf("delay %0d against R after ins_hold, expected 40 plus FREEZE plus up to 4", first_delay));
+      if (first_delay < 40 || first_delay > 40 + 4)
+        fail($sformatf("delay %0d against R after ins_hold, expected 40 plus up to 4", first_delay));
       if (after_delay < second_delay + 40 || after_delay > second_delay + 62)
         fail($sformatf("delay %0d after ins_hold ended, expected 40 to 62 above %0d", after_delay, second_delay));
       expect_event("late", 0);
