@@ -62,7 +62,7 @@
       "+test=threshold,delay_rise",
       "+test=limits",
       "+test=errors +ram_upsets",
-      "+test=registers,latency,window_edge",
+      "+test=registers,latency,window_edge,hold_window",
       "+test=buffer_full,packet_fifo,hold_resume",
       "+test=buckets,idle_time",
       "+test=backpressure,clamp_rate",

@@ -85,6 +85,14 @@ released one to three cycles later than the exact rule would allow. The
 walk also reads the registered larger maximum, for the raise wait of
 section 3.3.
 
+The windows of the threshold count the steps of R, not ``clk`` cycles. Each
+cycle the window count adds the difference between R and its value one
+cycle before, saturating at 65,535, and the window ends once the count
+reaches WINDOW - 1, as before. No window ends while R stands still, so T
+holds through a stall or hold and the walk's edge R - T does not move past
+the heads that wait at the planes. A jump of R, when it follows a cell or
+rejoins ``time_now``, ends at most one window.
+
 The classify stage also registers the earliest timestamp of the inserts in
 the edge and classify stages, one cycle ahead of its use. This in-flight
 time bounds the walk in section 3.3.

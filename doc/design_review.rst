@@ -21,7 +21,7 @@ DR-14 to DR-18. The reference time and the merge window that DR-15 added
 change the architecture of the calendar and the hub, and have not been
 reviewed yet. Faults later seen at the ports of rsq_top in the calendar's
 reference time, offset and walk, each with its failing case, and their
-fixes are DR-19 to DR-24.
+fixes are DR-19 to DR-25.
 
 2 Findings
 ==========
@@ -255,12 +255,12 @@ DR-23  MARGIN 500 and a hold of 5,849 cycles   high      The walk makes no move 
        cells are late.                                   the classify stage (3.2).
 DR-24  MARGIN 0 and CELL_LIMIT 1,023, two      high      ins_hold, an offset request or switch,  hold_resume run: LATE 0, CLAMP 0, every
        contexts with packets of 55 to 65                 and the guard restart the count of      packet in order (LATE 112, CLAMP 4,960 and
-       cells, planes that stamp a cell                   empty cycles, and R does not rejoin     14 beats out of order before). Calendar unit
-       whenever they hold none waiting, and              time_now in a cycle with an insert at   bench, merge hold run: delay 40 in T through
-       pkt_ready low for 2,500 to 3,500                  the calendar's edge. R stands from the  a 300-cycle hold (48 before). Passed.
-       cycles four times. The merge stops for            first cycle of a hold, and after 8
-       want of a free slot and the walk                  cycles of a walk-lag stall (3.2).
-       releases every filed cell, so the
+       cells, planes that stamp a cell                   empty cycles, and R does not rejoin     14 beats out of order before, and with R
+       whenever they hold none waiting, and              time_now in a cycle with an insert at   running 8 cycles into each hold LATE 1 on
+       pkt_ready low for 2,500 to 3,500                  the calendar's edge. R stands from the  five of eight seeds and a packet reordered
+       cycles four times. The merge stops for            first cycle of a hold, and after 8      on two). Calendar unit bench, merge hold
+       want of a free slot and the walk                  cycles of a walk-lag stall (3.2).       run: delay 40 in T through a 300-cycle hold
+       releases every filed cell, so the                                                         (48 before). Passed.
        calendar is empty while heads wait.
        ins_hold falls in the cycle in which
        the first held head's insert arrives,
@@ -270,5 +270,16 @@ DR-24  MARGIN 0 and CELL_LIMIT 1,023, two      high      ins_hold, an offset req
        also runs for 8 cycles into every
        hold, so at MARGIN 0 a waiting head
        ages past T.
+DR-25  MARGIN 40 and WINDOW 1,024, one         high      The windows count the steps of R, so    hold_window run, H2 with plane 0 sending 40
+       context with packets of 55 to 65 cells            no window ends while R stands and T     cycles late at the default MARGIN: LATE 0,
+       on four planes at full rate, and                  holds through every stall and hold. A   every packet in order (LATE 1 and 4 beats
+       pkt_ready low for 4,500 cycles four               jump of R ends at most one window       out of order with the changes of DR-24
+       times. R stands through each slot                 (3.2).                                  alone, LATE 168, CLAMP 4,474 and 5 cells
+       hold, but the windows end in clk                                                          discarded on the RTL before both). Model
+       cycles, so T falls to MARGIN during                                                       test of T through a stand of R. Passed.
+       the hold. The walk's edge R - T then
+       passes heads that wait at the planes
+       with ages between MARGIN and the old
+       T, and sequence 177 leaves after 181.
 
 =====  ======================================  ========  ======================================  ============================================

@@ -180,11 +180,16 @@ that filing time, or zero if that is negative. R equals ``time_now``
 except after a merge stall or hold (section 6.3).
 
 The slice keeps two window maxima, d0 for the current window and d1 for the
-previous one. Windows follow each other from the end of ``rst_n``. A window
-ends once it has lasted WINDOW cycles, as WINDOW stands then, so a lowered
-WINDOW can end the running window at once. Every merged cell sets d0 to the
-larger of d0 and its delay. At the end of each window d1 takes the value of
-d0 and d0 becomes zero. The release threshold is::
+previous one. Windows follow each other from the end of ``rst_n`` and are
+measured in steps of R, not in ``clk`` cycles. A window ends once R has
+moved on by WINDOW since the window began, as WINDOW stands then, so a
+lowered WINDOW can end the running window at once. While R stands still
+(section 6.3) no window ends, so T does not fall while cells wait at the
+planes. When R moves on by more than one in a cycle, the steps count in
+full, but at most one window ends in a cycle. Outside stalls and holds R
+steps with ``time_now``, and a window lasts WINDOW cycles. Every merged
+cell sets d0 to the larger of d0 and its delay. At the end of each window
+d1 takes the value of d0 and d0 becomes zero. The release threshold is::
 
     T = min(MARGIN + max(d0, d1), S - 144)
 

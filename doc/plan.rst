@@ -147,8 +147,9 @@ R equals ``time_now`` until the hub holds the merge with ``ins_hold``, or
 the merge has been stalled for walk lag for 8 cycles. It then stands still
 while the stall or hold lasts, so that a long output hold adds nothing to
 the delays of the cells that wait at the planes, and none of them is passed
-by the walk or made late (DR-15, DR-19, DR-24). R follows a cell filed
-after it. Once the calendar has been empty for 16
+by the walk or made late (DR-15, DR-19, DR-24). The windows of the
+threshold count the steps of R, so T does not fall while R stands (DR-25).
+R follows a cell filed after it. Once the calendar has been empty for 16
 cycles it is set to ``time_now`` again, with the walk time moved on by the
 same amount, unless ``ins_hold`` was high, an offset request or switch was
 under way or the guard below was set in any of those cycles, or an insert

@@ -179,7 +179,7 @@ Run  Tests                                             Options
 4    threshold, delay_rise                             \-
 5    limits                                            \-
 6    errors                                            ``+ram_upsets``
-7    registers, latency, window_edge                   \-
+7    registers, latency, window_edge, hold_window      \-
 8    buffer_full, packet_fifo, hold_resume             \-
 9    buckets, idle_time                                \-
 10   backpressure, clamp_rate                          \-
@@ -515,6 +515,20 @@ hold_resume   MARGIN 0 and CELL_LIMIT 1,023. Two contexts with         DR-24
               and CLAMP must stay 0, and every packet must leave
               whole and in order. Prints resume_peak_occupancy,
               resume_late_cells and resume_clamped_cells.
+hold_window   WINDOW 1,024, CELL_LIMIT 1,023 and RESERVE 64. One       DR-25
+              context with packets of 55 to 65 cells, four planes
+              that stamp a cell whenever their queue of eight has
+              room, and 0 to 8 cycles from stamp to send. Output
+              holds of 4,500 cycles, 1,500 apart, stop the merge
+              for want of a free slot for more than two windows.
+              H1: MARGIN 40, four holds. H2: plane 0 sends each
+              cell 40 cycles later, MARGIN 40 for 1,000 cycles
+              and then the default, two holds, so that the head
+              waiting at plane 0 is older than MARGIN. OCCUPANCY
+              must reach 1,000 in each phase, LATE and CLAMP must
+              stay 0, and every packet must leave whole and in
+              order. Prints window_hold_late_cells and
+              window_hold_clamped_cells.
 ============  =======================================================  ==================
 
 3 Bounds where timing is open
@@ -614,11 +628,11 @@ Run  Tests                                             Cycles
 4    threshold, delay_rise                             17,421
 5    limits                                            18,789
 6    errors                                            2,743
-7    registers, latency, window_edge                   8,287
+7    registers, latency, window_edge, hold_window      49,955
 8    buffer_full, packet_fifo, hold_resume             25,665
 9    buckets, idle_time                                95,375
-10   backpressure, clamp_rate                          279,991
-11   slot_hold, idle_plane, offset_guard               61,139
+10   backpressure, clamp_rate                          280,085
+11   slot_hold, idle_plane, offset_guard               61,127
 12   hold_total, stale_stamp, offset_walk              128,719
 ===  ================================================  ========
 
@@ -634,6 +648,8 @@ delay_rise_late_cells         4    0         0
 delay_rise_packets_out        4    10        10
 idle_latency_cycles           7    25        at most 48
 window_discarded_cells        7    0         0
+window_hold_late_cells        7    0         0
+window_hold_clamped_cells     7    0         0
 resume_peak_occupancy         8    1,024     at least 1,000
 resume_late_cells             8    0         0
 resume_clamped_cells          8    0         0
@@ -641,15 +657,15 @@ idle_merge_cycles             9    8         at most 16
 idle_out_cycles               9    50        at most 78
 clamp_cells_in_per_cycle      10   1.0000    at least 0.995
 clamp_cells_out_per_cycle     10   0.9984    at least 0.995
-clamp_burst_change_per_cycle  10   -0.0065   at least -0.01
-clamp_room_lowest_per_cycle   10   0.9969    at least 0.995
+clamp_burst_change_per_cycle  10   -0.0088   at least -0.01
+clamp_room_lowest_per_cycle   10   0.9978    at least 0.995
 slot_hold_peak_occupancy      11   1,024     at least 1,000
 slot_hold_late_cells          11   0         0
 slot_hold_clamped_cells       11   0         \-
 slot_hold_lag_stall_cycles    11   0         \-
 idle_plane_late_cells         11   0         0
 idle_plane_clamped_cells      11   0         0
-idle_plane_lag_stall_cycles   11   13,721    \-
+idle_plane_lag_stall_cycles   11   13,716    \-
 guard_late_cells              11   0         0
 drained_merge_cycles          12   8         at most 16
 stale_late_cells              12   0         at most 32
@@ -667,19 +683,22 @@ per cycle with T at its clamp of 368, and LAG_STALL stayed at 0. None of
 the 88 cells that waited at the planes through the 20,000-cycle hold of P3
 was late, and CLAMP counted no cell in P2, P3 or P4. Every packet left
 whole and in order, and every cell was sent. In clamp_rate the bursts at
-the clamp took 0.9915 to 0.9942 cells in and 0.9919 to 0.9936 out per cycle
-over the four seeds, against 0.9922 to 0.9965 and 0.9917 to 0.9984 below
-it, and the planes took 1.0000 in and 0.9969 to 0.9995 out. LAG_STALL
-stayed at 0 in every span. In stale_stamp the 32 cells that
+the clamp took 0.9896 to 0.9930 cells in and 0.9893 to 0.9929 out per cycle
+over the four seeds, against 0.9923 to 0.9978 and 0.9915 to 0.9981 below
+it, and the planes took 1.0000 in and 0.9978 to 1.0000 out. LAG_STALL
+stayed at 0 in every span. Run alone, clamp_rate gives the same figures on
+the RTL before and after DR-24 and DR-25 (-0.0046 and 0.9995). In run 10
+it starts at another cycle, because backpressure ends at another cycle, and
+the bursts then meet the slice at another phase. In stale_stamp the 32 cells that
 waited were all counted in AHEAD, and none was late or clamped.
 
-4.2 Directed cases of DR-14 to DR-24
+4.2 Directed cases of DR-14 to DR-25
 ------------------------------------
 
 The cases of DR-14 to DR-18, and the reset of section 3.3 of the
 specification with a context left open, were run on the RTL as it stood
 before their changes and on the RTL now, with the same testbench. The tests
-of DR-19 to DR-24 were written on the RTL before their changes and failed
+of DR-19 to DR-25 were written on the RTL before their changes and failed
 there. The clamp_rate test then held bursts of 8,000 cycles to 0.995, and
 now holds bursts of 20,000 cycles to the rate of the same seed below the
 clamp. The results are given in this table.
@@ -707,6 +726,10 @@ DR-22      clamp_rate          fail: bursts at 0.8576 to 0.9040 cells per      p
 DR-23      offset_walk         fail: LATE 157 in O2, LATE 0 in O1 alone        pass: LATE 0
 DR-24      hold_resume         fail: LATE 112, CLAMP 4,960, 14 beats out of    pass: LATE 0, CLAMP 0, OCCUPANCY
                                order                                           1,024
+DR-25      hold_window         fail: LATE 168, CLAMP 4,474, 5 cells            pass: LATE 0, CLAMP 0
+                               discarded, beats out of order, and with the
+                               changes of DR-24 alone LATE 1 in H2 with 4
+                               beats out of order
 reset      reset_core R3       pass, because the walk already waited for the   pass
                                CTX rows to be cleared
 =========  ==================  ==============================================  ==================================
@@ -819,8 +842,16 @@ its change)                                 1,500 cycles, and the new cell gets 
                                             within 2,000 cycles
 hub judging a stamp 2^15 or more cycles     stale_stamp: the walk's aliasing assertion
 old at the stamp (RTL before its change)    fires (time 37655, walk 5851)
+R running for 8 cycles into a slot hold,    hold_resume run alone on seeds 1 to 8: LATE 1
+with the quiet count and windows of DR-24   on seeds 1, 4, 6, 7 and 8, and a packet
+and DR-25                                   reordered on seeds 6 and 8
 R running for 8 cycles into ``ins_hold``    calendar unit bench, merge hold: delay 48 in
 (RTL before its change)                     T, expected 40 to 44
+windows ending in ``clk`` cycles, with the  hold_window H2: LATE 1 and 4 beats out of
+changes of DR-24                            order. Run alone on seeds 1 to 4: LATE 1 and
+                                            3 or 4 beats out of order on each
+windows ending in ``clk`` cycles in the     model test of T through a stand of R: T reads
+reference model (model before its change)   16, expected 66
 ==========================================  =============================================
 
 The stages R4 to R7 of reset_core and E7 of errors were seen to fail on

@@ -254,15 +254,16 @@ class Slice:
     def advance(self, until):
         while self.now < until:
             self.now += 1
-            window = max(1, self.config.window)
-            if self.now - self.window_start >= window:
-                self.d1, self.d0 = self.d0, 0
-                self.window_start = self.now
             if self.lagging():
                 self.count("LAG_STALL")
             if not self.backpressure():
                 self.active += 1
             self.step_reference()
+            # Windows count the steps of R, and one at most ends in a cycle
+            window = max(1, self.config.window)
+            if self.reference - self.window_start >= window:
+                self.d1, self.d0 = self.d0, 0
+                self.window_start = self.reference
             self.release()
             self.expire()
             self.send()

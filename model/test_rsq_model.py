@@ -72,6 +72,25 @@ def test_threshold_follows_two_windows():
     assert model.threshold() == 16
 
 
+def test_threshold_holds_while_reference_stands():
+    # The walk stops behind a held output, the merge stalls, and R stands
+    # still for far longer than two windows
+    model = Slice(config=Config(window=100))
+    model.held = True
+    for k in range(40):
+        merge_at(model, 10 + k, Cell(k, True, True, 10 + k))
+    merge_at(model, 500, Cell(100, True, True, 450))
+    assert model.threshold() == 16 + 50
+    model.advance(900)
+    assert model.lagging()
+    assert model.threshold() == 16 + 50
+    model.held = False
+    model.advance(1000)
+    assert not model.lagging()
+    model.advance(1300)
+    assert model.threshold() == 16
+
+
 def test_cell_ahead_counts_and_leaves_threshold():
     model = Slice(now=1000)
     merge_at(model, 1000, Cell(1, True, True, 1001))

@@ -111,6 +111,7 @@ module rsq_cal
   // Calendar
   // ==========================================================================
 
+  logic [15:0] reference;
   logic [15:0] threshold;
   logic [14:0] delay_max;
   logic        clamp;
@@ -130,6 +131,7 @@ module rsq_cal
   rsq_cal_threshold u_threshold (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .reference    (reference),
     .sample_valid (sample_valid),
     .sample_delay (sample_delay),
     .cfg_margin   (cfg_margin_q),
@@ -149,6 +151,7 @@ module rsq_cal
     .far_valid     (ins_far_q),
     .far_ts        (ins_far_ts_q),
     .merge_held    (ins_hold_q),
+    .reference     (reference),
     .window_limit  (window_limit),
     .window_open   (window_open),
     .insert_valid  (ins_valid_q),

@@ -8,6 +8,7 @@ module rsq_cal_threshold
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [15:0] reference,
   input  logic        sample_valid,
   input  logic [14:0] sample_delay,
   input  logic [15:0] cfg_margin,
@@ -41,12 +42,25 @@ module rsq_cal_threshold
   // Windows
   // ==========================================================================
 
+  // The windows count the steps of R, not clk cycles, so that T holds
+  // while R stands still and the waiting cells do not age. One window at
+  // most ends in a cycle, however far R moves.
+  logic [15:0] reference_last;
+  logic [15:0] step;
+  logic [16:0] window_sum;
   logic [15:0] window_count;
   logic [15:0] window_last;
   logic        window_end;
   logic [14:0] current_max;
   logic [14:0] previous_max;
   logic [14:0] current_with_cell;
+
+  always_ff @(posedge clk) begin
+    reference_last <= reference;
+  end
+
+  assign step       = reference - reference_last;
+  assign window_sum = {1'b0, window_count} + {1'b0, step};
 
   assign window_last = (cfg_window == 16'd0) ? 16'd0 : cfg_window - 16'd1;
   assign window_end  = (window_count >= window_last);
@@ -63,7 +77,7 @@ module rsq_cal_threshold
       current_max  <= '0;
       previous_max <= current_with_cell;
     end else begin
-      window_count <= window_count + 16'd1;
+      window_count <= window_sum[16] ? 16'hffff : window_sum[15:0];
       current_max  <= current_with_cell;
     end
   end

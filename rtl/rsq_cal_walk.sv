@@ -17,6 +17,7 @@ module rsq_cal_walk
   input  logic        far_valid,
   input  logic [15:0] far_ts,
   input  logic        merge_held,
+  output logic [15:0] reference,
   output logic [15:0] window_limit,
   output logic        window_open,
   input  logic        insert_valid,
@@ -114,7 +115,6 @@ module rsq_cal_walk
   logic             flight_valid;
   logic [15:0]      flight_time;
 
-  logic [15:0]      reference;
   logic [15:0]      offset;
   logic             reference_high;
 

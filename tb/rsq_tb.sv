@@ -3296,6 +3296,7 @@ module rsq_tb;
   int         pace_burst   = 40;
   int         pace_min_len = 1;
   int         pace_max_len = 8;
+  int         pace_lead    = 0;
   int         pace_streams = 1;
   int         pace_next    = 0;
   int         pace_turn    = 0;
@@ -3303,6 +3304,7 @@ module rsq_tb;
   int         pace_left  [CONTEXTS];
   bit         pace_first [CONTEXTS];
   int         pace_cycle [CONTEXTS];
+  int         pace_skew  [PLANES] = '{0, 0, 0, 0};
 
   function automatic void pace_setup(int streams, int ctx_base, int min_len, int max_len);
     pace_streams = streams;
@@ -3338,8 +3340,11 @@ module rsq_tb;
         pace_first[s] = 1'b1;
       end
       c = make_cell(p, pace_ctx[s], pace_first[s], pace_left[s] == 1, 1'b1, 0);
-      c.timestamp = time_of(cycle);
-      c.fixed     = 1'b1;
+      c.timestamp  = time_of(cycle);
+      c.fixed      = 1'b1;
+      c.not_before = cycle + pace_skew[p];
+      if (pace_lead > 0)
+        c.not_before += random_range(0, pace_lead);
       plane_queue[p].push_back(c);
       ref_feed(c);
       pace_first[s] = 1'b0;
@@ -3546,6 +3551,67 @@ module rsq_tb;
     write_register(REG_CELL_LIMIT, 32'(CELL_LIMIT_DEFAULT));
     write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
     check_counters("hold_resume");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // hold_window: slot holds longer than two windows
+  // --------------------------------------------------------------------------
+
+  // WINDOW 1,024, CELL_LIMIT 1,023 and RESERVE 64. One context with packets
+  // of 55 to 65 cells on four planes at full rate, each stamping a cell
+  // whenever its queue of eight has room, with 0 to 8 cycles from stamp to
+  // send. Each output hold lasts 4,500 cycles, more than two windows, and
+  // the merge stops for want of a free slot. The windows follow R
+  // (Interface datasheet, section 6.1), which stands still through the
+  // hold, so T must not fall, and the walk must not pass the heads that
+  // wait at the planes. H1 runs at MARGIN 40 with four holds. In H2 plane 0
+  // sends each cell 40 cycles later, so that its waiting head is older than
+  // MARGIN and older than cells that the other planes have merged. It
+  // starts at MARGIN 40, so that T holds plane 0's delays before MARGIN
+  // falls to its default, and has two holds. No cell may be late or
+  // clamped, and every packet must leave whole and in order.
+  task automatic run_hold_window();
+    int margins [2] = '{40, int'(MARGIN_DEFAULT)};
+    int holds [2]   = '{4, 2};
+    int skews [2]   = '{0, 40};
+    int stalls      = 0;
+    int highest;
+
+    write_register(REG_WINDOW, 32'd1024);
+    write_register(REG_CELL_LIMIT, 32'd1023);
+    write_register(REG_RESERVE, 32'd64);
+    foreach (margins[phase]) begin
+      highest = 0;
+      write_register(REG_MARGIN, 32'd40);
+      pace_setup(1, 8'h5E, 55, 65);
+      pace_depth   = 8;
+      pace_lead    = 8;
+      pace_skew[0] = skews[phase];
+      pace_planes  = PLANES;
+      pace_start(PACE_ROOM);
+      wait_cycles(1000);
+      write_register(REG_MARGIN, 32'(margins[phase]));
+      wait_cycles(500);
+      for (int h = 0; h < holds[phase]; h++) begin
+        hold_watched(4500, stalls, highest);
+        wait_cycles(1500);
+      end
+      pace_stop();
+      pace_lead    = 0;
+      pace_skew[0] = 0;
+      if (highest < 1000)
+        fail($sformatf("bench: H%0d, OCCUPANCY reached only %0d during the holds", phase + 1, highest));
+      read_counters();
+      $display("hold_window: H%0d, MARGIN %0d, OCCUPANCY up to %0d, LATE %0d, CLAMP %0d", phase + 1,
+               margins[phase], highest, counter_value[EV_LATE], counter_value[EV_CLAMP]);
+    end
+
+    $display("FIGURE window_hold_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE window_hold_clamped_cells %0d", counter_value[EV_CLAMP]);
+    expect_count[EV_LAG_STALL] = counter_value[EV_LAG_STALL];
+    write_register(REG_CELL_LIMIT, 32'(CELL_LIMIT_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("hold_window");
   endtask
 
   // --------------------------------------------------------------------------
@@ -4296,6 +4362,7 @@ module rsq_tb;
         "offset_guard": run_offset_guard();
         "window_edge":  run_window_edge();
         "hold_resume":  run_hold_resume();
+        "hold_window":  run_hold_window();
         default:        fail($sformatf("unknown test %s", step_name));
       endcase
     end
