@@ -170,22 +170,22 @@ once into ``build/bench/`` and runs the same list from the project root.
 Each run prints its own checks and figures and ends with BENCH PASS or
 BENCH FAIL. The runs are given in this table.
 
-===  ====================================  =============================================
-Run  Tests                                 Options
-===  ====================================  =============================================
-1    workload                              \-
-2    reset_core                            \-
-3    reset_short, reset_axi                ``+verilator+rand+reset+2 +verilator+seed+10``
-4    threshold, delay_rise                 \-
-5    limits                                \-
-6    errors                                ``+ram_upsets``
-7    registers, latency, window_edge       \-
-8    buffer_full, packet_fifo              \-
-9    buckets, idle_time                    \-
-10   backpressure, clamp_rate              \-
-11   slot_hold, idle_plane, offset_guard   \-
-12   hold_total, stale_stamp, offset_walk  \-
-===  ====================================  =============================================
+===  ================================================  =============================================
+Run  Tests                                             Options
+===  ================================================  =============================================
+1    workload                                          \-
+2    reset_core                                        \-
+3    reset_short, reset_axi                            ``+verilator+rand+reset+2 +verilator+seed+10``
+4    threshold, delay_rise                             \-
+5    limits                                            \-
+6    errors                                            ``+ram_upsets``
+7    registers, latency, window_edge, hold_window      \-
+8    buffer_full, packet_fifo, hold_resume             \-
+9    buckets, idle_time                                \-
+10   backpressure, clamp_rate                          \-
+11   slot_hold, idle_plane, offset_guard               \-
+12   hold_total, stale_stamp, offset_walk              \-
+===  ================================================  =============================================
 
 The random register start of run 3 applies at power-up, which reset_short
 checks first. The tests, what each drives and checks, and the review items
@@ -504,6 +504,31 @@ window_edge   Four rounds at the default MARGIN. 48 one-cell           \-
               Y falls on 8, 24, 40 and 56 modulo 64. No cell may
               be late or discarded, and every packet must leave
               whole and in order. Prints window_discarded_cells.
+hold_resume   MARGIN 0 and CELL_LIMIT 1,023. Two contexts with         DR-24
+              packets of 55 to 65 cells, senders four cycles
+              after the credit, and planes that stamp a cell
+              whenever they hold none waiting. The output is held
+              four times for 2,500 to 3,500 cycles, 1,500 cycles
+              apart, so that the buffer fills, the merge stops
+              for want of a free slot and the calendar empties
+              while heads wait. OCCUPANCY must reach 1,000, LATE
+              and CLAMP must stay 0, and every packet must leave
+              whole and in order. Prints resume_peak_occupancy,
+              resume_late_cells and resume_clamped_cells.
+hold_window   WINDOW 1,024, CELL_LIMIT 1,023 and RESERVE 64. One       DR-25
+              context with packets of 55 to 65 cells, four planes
+              that stamp a cell whenever their queue of eight has
+              room, and 0 to 8 cycles from stamp to send. Output
+              holds of 4,500 cycles, 1,500 apart, stop the merge
+              for want of a free slot for more than two windows.
+              H1: MARGIN 40, four holds. H2: plane 0 sends each
+              cell 40 cycles later, MARGIN 40 for 1,000 cycles
+              and then the default, two holds, so that the head
+              waiting at plane 0 is older than MARGIN. OCCUPANCY
+              must reach 1,000 in each phase, LATE and CLAMP must
+              stay 0, and every packet must leave whole and in
+              order. Prints window_hold_late_cells and
+              window_hold_clamped_cells.
 ============  =======================================================  ==================
 
 3 Bounds where timing is open
@@ -594,22 +619,22 @@ All twelve runs pass on the RTL with ``make bench`` (Verilator 5.046). The
 length of each run is given in this table, in ``clk`` cycles as the run
 prints them.
 
-===  ====================================  ========
-Run  Tests                                 Cycles
-===  ====================================  ========
-1    workload                              5,591
-2    reset_core                            27,353
-3    reset_short, reset_axi                13,017
-4    threshold, delay_rise                 17,421
-5    limits                                18,811
-6    errors                                2,743
-7    registers, latency, window_edge       8,287
-8    buffer_full, packet_fifo              6,035
-9    buckets, idle_time                    95,375
-10   backpressure, clamp_rate              279,991
-11   slot_hold, idle_plane, offset_guard   61,139
-12   hold_total, stale_stamp, offset_walk  128,719
-===  ====================================  ========
+===  ================================================  ========
+Run  Tests                                             Cycles
+===  ================================================  ========
+1    workload                                          5,591
+2    reset_core                                        27,353
+3    reset_short, reset_axi                            13,017
+4    threshold, delay_rise                             17,421
+5    limits                                            18,789
+6    errors                                            2,743
+7    registers, latency, window_edge, hold_window      49,955
+8    buffer_full, packet_fifo, hold_resume             25,665
+9    buckets, idle_time                                95,375
+10   backpressure, clamp_rate                          280,085
+11   slot_hold, idle_plane, offset_guard               61,127
+12   hold_total, stale_stamp, offset_walk              128,719
+===  ================================================  ========
 
 The figures that the runs print are given in this table, with the bound
 that each run checks.
@@ -623,19 +648,24 @@ delay_rise_late_cells         4    0         0
 delay_rise_packets_out        4    10        10
 idle_latency_cycles           7    25        at most 48
 window_discarded_cells        7    0         0
+window_hold_late_cells        7    0         0
+window_hold_clamped_cells     7    0         0
+resume_peak_occupancy         8    1,024     at least 1,000
+resume_late_cells             8    0         0
+resume_clamped_cells          8    0         0
 idle_merge_cycles             9    8         at most 16
 idle_out_cycles               9    50        at most 78
 clamp_cells_in_per_cycle      10   1.0000    at least 0.995
 clamp_cells_out_per_cycle     10   0.9984    at least 0.995
-clamp_burst_change_per_cycle  10   -0.0065   at least -0.01
-clamp_room_lowest_per_cycle   10   0.9969    at least 0.995
+clamp_burst_change_per_cycle  10   -0.0088   at least -0.01
+clamp_room_lowest_per_cycle   10   0.9978    at least 0.995
 slot_hold_peak_occupancy      11   1,024     at least 1,000
 slot_hold_late_cells          11   0         0
 slot_hold_clamped_cells       11   0         \-
 slot_hold_lag_stall_cycles    11   0         \-
 idle_plane_late_cells         11   0         0
 idle_plane_clamped_cells      11   0         0
-idle_plane_lag_stall_cycles   11   13,721    \-
+idle_plane_lag_stall_cycles   11   13,716    \-
 guard_late_cells              11   0         0
 drained_merge_cycles          12   8         at most 16
 stale_late_cells              12   0         at most 32
@@ -646,26 +676,29 @@ The latency run took 25 cycles from the last beat to ``pkt_data`` on every
 plane. Each cell of idle_time was merged 8 cycles after its last beat and
 sent after 50, and the cell sent once hold_total had drained was merged
 after 8 cycles and sent after 80. In delay_rise each pair left in order,
-163 to 304 cycles after its stamps.
+169 to 307 cycles after its stamps.
 
 In the backpressure run, P1 printed 1.0000 cells in and 0.9984 cells out
 per cycle with T at its clamp of 368, and LAG_STALL stayed at 0. None of
 the 88 cells that waited at the planes through the 20,000-cycle hold of P3
-was late, and CLAMP counted 0 cells in P2, 296 in P3 and 192 in P4. Every
-packet left whole and in order, and every cell was sent. In clamp_rate the
-bursts at the clamp took 0.9915 to 0.9942 cells in and 0.9919 to 0.9936 out
-per cycle over the four seeds, against 0.9922 to 0.9965 and 0.9917 to
-0.9984 below it, and the planes took 1.0000 in and 0.9969 to 0.9995 out.
-LAG_STALL stayed at 0 in every span. In stale_stamp the 32 cells that
+was late, and CLAMP counted no cell in P2, P3 or P4. Every packet left
+whole and in order, and every cell was sent. In clamp_rate the bursts at
+the clamp took 0.9896 to 0.9930 cells in and 0.9893 to 0.9929 out per cycle
+over the four seeds, against 0.9923 to 0.9978 and 0.9915 to 0.9981 below
+it, and the planes took 1.0000 in and 0.9978 to 1.0000 out. LAG_STALL
+stayed at 0 in every span. Run alone, clamp_rate gives the same figures on
+the RTL before and after DR-24 and DR-25 (-0.0046 and 0.9995). In run 10
+it starts at another cycle, because backpressure ends at another cycle, and
+the bursts then meet the slice at another phase. In stale_stamp the 32 cells that
 waited were all counted in AHEAD, and none was late or clamped.
 
-4.2 Directed cases of DR-14 to DR-23
+4.2 Directed cases of DR-14 to DR-25
 ------------------------------------
 
 The cases of DR-14 to DR-18, and the reset of section 3.3 of the
 specification with a context left open, were run on the RTL as it stood
 before their changes and on the RTL now, with the same testbench. The tests
-of DR-19 to DR-23 were written on the RTL before their changes and failed
+of DR-19 to DR-25 were written on the RTL before their changes and failed
 there. The clamp_rate test then held bursts of 8,000 cycles to 0.995, and
 now holds bursts of 20,000 cycles to the rate of the same seed below the
 clamp. The results are given in this table.
@@ -677,7 +710,7 @@ DR-14      errors E3 and E6    fail: ``pkt_err`` low after a hole (beats 16,   p
                                19 and 40 to 45), and 24 and 34 such beats in
                                reset_core and reset_axi
 DR-15      backpressure P3     fail: 242 late and 699 clamped cells, packets   pass: LATE 0 after the holds, CLAMP
-           and P4              reordered, 17 never sent                        296 and 192, every packet in order
+           and P4              reordered, 17 never sent                        0, every packet in order
 DR-16      backpressure P2     fail: EVICT 1, TIMEOUT 4, 5 packets dropped     pass
 DR-17      buckets B2 to B7    pass                                            pass
 DR-18      backpressure P1     fail: no cell taken after the first 463, so     pass: 1.0000 in, 0.9984 out
@@ -691,6 +724,12 @@ DR-22      clamp_rate          fail: bursts at 0.8576 to 0.9040 cells per      p
                                cycle, planes at 0.9895 in with seed 3          rate below the clamp, planes at
                                                                                0.9969 or more
 DR-23      offset_walk         fail: LATE 157 in O2, LATE 0 in O1 alone        pass: LATE 0
+DR-24      hold_resume         fail: LATE 112, CLAMP 4,960, 14 beats out of    pass: LATE 0, CLAMP 0, OCCUPANCY
+                               order                                           1,024
+DR-25      hold_window         fail: LATE 168, CLAMP 4,474, 5 cells            pass: LATE 0, CLAMP 0
+                               discarded, beats out of order, and with the
+                               changes of DR-24 alone LATE 1 in H2 with 4
+                               beats out of order
 reset      reset_core R3       pass, because the walk already waited for the   pass
                                CTX rows to be cleared
 =========  ==================  ==============================================  ==================================
@@ -803,6 +842,16 @@ its change)                                 1,500 cycles, and the new cell gets 
                                             within 2,000 cycles
 hub judging a stamp 2^15 or more cycles     stale_stamp: the walk's aliasing assertion
 old at the stamp (RTL before its change)    fires (time 37655, walk 5851)
+R running for 8 cycles into a slot hold,    hold_resume run alone on seeds 1 to 8: LATE 1
+with the quiet count and windows of DR-24   on seeds 1, 4, 6, 7 and 8, and a packet
+and DR-25                                   reordered on seeds 6 and 8
+R running for 8 cycles into ``ins_hold``    calendar unit bench, merge hold: delay 48 in
+(RTL before its change)                     T, expected 40 to 44
+windows ending in ``clk`` cycles, with the  hold_window H2: LATE 1 and 4 beats out of
+changes of DR-24                            order. Run alone on seeds 1 to 4: LATE 1 and
+                                            3 or 4 beats out of order on each
+windows ending in ``clk`` cycles in the     model test of T through a stand of R: T reads
+reference model (model before its change)   16, expected 66
 ==========================================  =============================================
 
 The stages R4 to R7 of reset_core and E7 of errors were seen to fail on
