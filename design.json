@@ -70,11 +70,11 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_short,reset_axi +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=threshold,delay_rise",
+      "+test=threshold,delay_rise,delay_drift",
       "+test=limits",
       "+test=errors +ram_upsets",
       "+test=registers,latency,window_edge",
-      "+test=buffer_full,packet_fifo",
+      "+test=buffer_full,packet_fifo,clamp_bursts",
       "+test=buckets,idle_time",
       "+test=backpressure,clamp_rate",
       "+test=slot_hold,idle_plane,offset_guard",

@@ -171,11 +171,15 @@ files the earliest waiting head after the walk time that it read.
 
 When the classify stage holds a cell whose delay exceeds the registered
 larger maximum and comes within 4 cycles of T (delay + 4 >= T), and T is
-below T_LIMIT, the walk enters no bucket for the next 4 cycles. That is the
-time that the window maxima, T and the horizon take to follow the cell, so
-the cell waits for the T that it raises and cannot leave before the cells
-that it must wait for. A cell whose delay lies more than 4 below T is not
-due before T has followed it and needs no wait.
+below T_LIMIT, the walk enters no bucket at or after that cell's filing
+time for the next 4 cycles. That is the time that the window maxima, T and
+the horizon take to follow the cell, so the cell waits for the T that it
+raises and cannot leave before the cells that it must wait for. The
+earliest filing time of such cells in the wait is registered
+(``raise_time``). Buckets before it hold only cells whose delays T already
+covers, so the walk goes on entering them, and with rising delays, where
+most cells raise T, the walk keeps its rate. A cell whose delay lies more
+than 4 below T is not due before T has followed it and needs no wait.
 
 3.4 Reassembly and output
 -------------------------
@@ -277,9 +281,10 @@ GUARD       16     \-      filing limit S - GUARD = 496 after w
 AHEAD       16     \-      cells filed after R
 FREEZE      8      \-      stall cycles before R stops
 LAG_LIMIT   \-     472     ``ins_stall`` while R - w exceeds it
-SLACK       104    \-      room between the clamp and the stall
-T limit     \-     368     clamp of T, LAG_LIMIT - SLACK
-RAISE_LEAD  4      \-      cycles with no bucket entered after a raise of T
+SLACK       168    \-      room between the clamp and the stall
+T limit     \-     304     clamp of T, LAG_LIMIT - SLACK
+RAISE_LEAD  4      \-      cycles after a raise of T in which the walk enters
+                           no bucket at or after the raising cell
 ==========  =====  ======  ================================================
 
 No cell is filed more than 496 buckets after w, as seen in the edge stage,
@@ -295,13 +300,13 @@ case. The hub merges a cell only when its filing time is at or before the
 limit (section 6.2). The limit that it sees is three cycles old, which only
 holds a cell back, because w does not move back.
 
-T is clamped at 368, 104 below the stall. A walk that releases buckets at
-age T can fall 104 cells behind before the merge stalls. At the clamp the
-walk releases one cell a cycle, and its backlog of due cells reaches the
-longest wait of a cell between its stamp and its merge, which stays below
-104 cycles with senders that queue 8 to 16 cells per plane (Specification,
-section 11.4). With the walk idle at its edge, one past R - 368, the filing
-limit lies S - 16 - 368 + 1 = 129 after R.
+T is clamped at 304, 168 below the stall. At the clamp the walk releases
+one cell a cycle and the merge takes at most one, so the walk's lag past
+R - T reaches the longest wait of a cell between its stamp and its merge,
+plus the cycles since it last had no cell due in which it released none,
+mostly cycles in which reassembly held it for the packet FIFO
+(Specification, section 11.4). With the walk idle at its edge, one past
+R - 304, the filing limit lies S - 16 - 304 + 1 = 193 after R.
 
 6.2 Reference time and merge window
 -----------------------------------
@@ -512,7 +517,7 @@ planes stamping       every packet whole and in order
 output held, 64       as above, with stamping stopped while 64 cells       pass
 cells waiting         wait: LATE 0, every packet whole and in order
 T at the clamp        MARGIN 1,000, four cells on every fourth             pass
-                      timestamp: T 368, 1.003 cells in per cycle, no
+                      timestamp: T 304, 1.004 cells in per cycle, no
                       walk-lag stall
 output held with      20 packets of 40 cells queued, four of 60 open,      pass
 packets queued        TIMEOUT 1,000, 4,000 cycles held: EVICT 0,
@@ -526,14 +531,14 @@ prefetched bucket     cell A, into A's bucket or the one after it: every
 cells in flight out   MARGIN 0, 40 pairs merged back to back, the second   pass
 of order              filed 7 before the first with a delay equal to T:
                       LATE 0, all 81 cells read
-scan skip             one-cell buckets 0, 4, 8, 78, 148 and 352 buckets    pass
+scan skip             one-cell buckets 0, 4, 8, 78, 148 and 288 buckets    pass
                       after the first, made due at once by MARGIN 400
                       to 0, in eight places 64 buckets apart: each in
                       the lookup at the edge of the bucket change that
                       needs it (0 cycles), the six cells read in six
                       cycles
 behind the scan       a late cell 400 cycles old takes T to its clamp of   pass
-                      368 while the scan waits at its stop, then 12
+                      304 while the scan waits at its stop, then 12
                       buckets over 15 words are filled behind it, one a
                       cycle and out of order: read in timestamp order,
                       none older than T + 24

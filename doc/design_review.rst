@@ -21,7 +21,8 @@ DR-14 to DR-18. The reference time and the merge window that DR-15 added
 change the architecture of the calendar and the hub, and have not been
 reviewed yet. Faults later seen at the ports of rsq_top in the calendar's
 reference time, offset and walk, each with its failing case, and their
-fixes are DR-19 to DR-23.
+fixes are DR-19 to DR-25. The fixes of DR-24 and DR-25, to the room below
+the stall and to the wait after a raise of T, have not been reviewed yet.
 
 2 Findings
 ==========
@@ -196,12 +197,12 @@ DR-17  Bucket 20 holds cell A and is           low       The design already upda
        an insert only into the bucket under              plan now names the bypass (3.2).        removed it fails with 22 errors. Pipeline
        the walk or into an empty one, so the                                                     model fault 3 reported. Passed.
        walk would leave after A and lose B.
-DR-18  T is clamped at S - 16 = 496 and the    high      T is clamped at S - 144 = 368 and the   Calendar unit bench, clamp run: T 368, 1.003
+DR-18  T is clamped at S - 16 = 496 and the    high      T is clamped at S - 208 = 304 and the   Calendar unit bench, clamp run: T 304, 1.004
        merge stalls above the same lag. A                merge stalls above a lag of S - 40 =    cells in per cycle, LAG_STALL 0 (0.050 and
-       bucket is due only at age 496, so a               472, so the walk can fall 104 cells     5,721 before). Top-level backpressure run,
-       bucket of four cells puts the walk                behind at the clamp (3.2, 11.4, and     P1: 1.0000 cells in and 0.9984 out per cycle
-       three cycles past the stall point.                DR-22). The tolerated skew falls to     at the clamp. Passed.
-       With four cells on every fourth                   368 cycles.
+       bucket is due only at age 496, so a               472, so the walk can fall 168 cells     5,721 before). Top-level backpressure run,
+       bucket of four cells puts the walk                behind at the clamp (3.2, 11.4, DR-22   P1: 1.0000 cells in and 0.9984 out per cycle
+       three cycles past the stall point.                and DR-24). The tolerated skew falls    at the clamp. Passed.
+       With four cells on every fourth                   to 304 cycles.
        timestamp the merge stalls on every
        bucket and takes 0.05 cells per cycle.
 DR-19  One context with packets of 55 to 65    high      The hub sets ins_hold when a head fits  slot_hold run: OCCUPANCY 1,024, LATE 0,
@@ -230,17 +231,17 @@ DR-21  MARGIN 30 and WINDOW 64 after 400 idle  high      While it holds no bucke
        to 250 cycles, and its first cell A               a cell whose delay passes both window   that raise T are not late. Model test of a
        follows five cycles later, stamped one            maxima and comes within 4 of T, with T  cell that raises T. Passed.
        earlier with a delay 6 larger, which              below the clamp, the walk enters no
-       meets the order condition. The walk               bucket for 4 cycles (3.2, 11.4).
-       already stands at one past R - T, so B
+       meets the order condition. The walk               bucket at or after that cell's filing
+       already stands at one past R - T, so B            time for 4 cycles (3.2, 11.4, DR-25).
        is filed behind it, counted late and
        released at once. B is discarded and A
        opens a packet that never completes.
-DR-22  MARGIN 500, so T is at its clamp of     medium    T is clamped at S - 144 = 368, 104      clamp_rate run: bursts at the clamp within
-       432. Every 16 cycles 0 to 40 cells are            below the stall, which covers the       0.0065 of their rate below it, planes at
-       stamped at once, and the walk releases            longest wait between stamp and merge,   0.9969 or more cells in and out per cycle,
-       one cell a cycle. Its backlog of due              up to about 100 cycles with senders     LAG_STALL 0 (bursts at 0.8576 to 0.9040 and
-       cells passes the 40 cycles of room                that queue 8 to 16 cells per plane.     planes at 0.9895 before). Passed.
-       below the stall, and each stalled                 The tolerated skew falls to 368 cycles
+DR-22  MARGIN 500, so T is at its clamp of     medium    T is clamped further below the stall    clamp_rate run: bursts at the clamp within
+       432. Every 16 cycles 0 to 40 cells are            than the longest wait between stamp     0.0043 of their rate below it, planes at
+       stamped at once, and the walk releases            and merge, up to about 100 cycles with  0.9986 or more cells in and out per cycle,
+       one cell a cycle. Its backlog of due              senders that queue 8 to 16 cells per    LAG_STALL 0 (bursts at 0.8576 to 0.9040 and
+       cells passes the 40 cycles of room                plane. DR-24 sizes the room at 168      planes at 0.9895 before). Passed.
+       below the stall, and each stalled                 cycles, with T at S - 208 = 304
        merge cycle is lost, because the                  (11.4).
        planes supply no more than one cell a
        cycle. The merge takes 0.87 to 0.88
@@ -253,5 +254,35 @@ DR-23  MARGIN 500 and a hold of 5,849 cycles   high      The walk makes no move 
        on to 60,085 during the request and               cell filed at or before it, or one
        the three switch stages. The eight                whose stamp reads as ahead, reaches
        cells are late.                                   the classify stage (3.2).
+DR-24  MARGIN 500, so T is at its clamp of     medium    T is clamped at S - 208 = 304, 168      clamp_bursts run: 1.0000 cells in and 0.9984
+       368. Every 16 cycles 16 to 56 cells               below the stall. The room takes the     or more out per cycle, LAG_STALL 0, seeds 1
+       are stamped at once, more than the                wait of about 70 cycles, one bucket of  to 4 (0.9923 to 0.9945 in and LAG_STALL 165
+       planes take, from senders that queue              56 cells, so that a stall does not      to 231 before). clamp_rate run and calendar
+       16 cells per plane. The walk releases             leave the walk idle, and 42 cycles of   unit bench, clamp run. Passed.
+       one cell a cycle and the merge takes              held release (11.4). The tolerated
+       one, so each cycle in which reassembly            skew falls to 304 cycles. The
+       holds the walk for the packet FIFO                Interface datasheet, section 6.2,
+       adds to its lag, on top of the wait of            gives the lag as the wait plus the
+       about 70 cycles, and is not made up.              cycles in which the walk released no
+       Within 30,000 cycles the lag passes               cell while cells were due.
+       the 104 cycles of room. Each stall
+       lasts until the walk leaves a bucket
+       of up to 56 cells, and the planes
+       stamp nothing meanwhile, so the walk
+       later runs out of due cells. The merge
+       takes 0.9923 to 0.9945 cells per
+       cycle, with LAG_STALL 165 to 231.
+DR-25  MARGIN 4 and WINDOW 55. Each plane      medium    The walk enters no bucket at or after   delay_drift run: MARGIN 4, 1 and 8 with
+       stamps a cell whenever its queue of               the filing time of such a cell for 4    WINDOW 55, 63 and 64, 1.0000 cells in and
+       eight has room, with a delay that                 cycles, and keeps the earliest such     0.9988 or more out per cycle, LAG_STALL 0
+       moves by -6 to +6 cycles a cell                   time while the wait lasts. The buckets  (0.9071 to 0.9633 in and 0.9117 to 0.9868
+       between 0 and 73. Most cells pass both            before it hold only cells whose delays  out before). delay_rise passes, and fails
+       window maxima and come within 4 of T,             T already covers, and the walk goes on  with the wait removed (LATE 10, DISCARD 10).
+       and after each the walk enters no                 entering them (3.2).                    Passed.
+       bucket for 4 cycles (DR-21). The walk
+       falls more than S - 40 behind R, and
+       the merge takes 0.91 cells per cycle,
+       with LAG_STALL 456 and 526 in 12,000
+       cycles.
 
 =====  ======================================  ========  ======================================  ============================================

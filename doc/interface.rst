@@ -186,10 +186,10 @@ WINDOW can end the running window at once. Every merged cell sets d0 to the
 larger of d0 and its delay. At the end of each window d1 takes the value of
 d0 and d0 becomes zero. The release threshold is::
 
-    T = min(MARGIN + max(d0, d1), S - 144)
+    T = min(MARGIN + max(d0, d1), S - 208)
 
-where S is the number of calendar buckets (512), so that T is at most 368.
-A merged cell for which MARGIN + max(d0, d1) exceeds S - 144 is counted in
+where S is the number of calendar buckets (512), so that T is at most 304.
+A merged cell for which MARGIN + max(d0, d1) exceeds S - 208 is counted in
 CLAMP. The current T is readable in the THRESHOLD register.
 
 6.2 Release
@@ -204,7 +204,7 @@ window edge releases the oldest cells first and never lets a younger cell
 of one context overtake an older one.
 
 w moves to each bucket that the calendar releases. Between them it moves
-over empty buckets only up to R - 367, one after R less the largest T, so
+over empty buckets only up to R - 303, one after R less the largest T, so
 that a cell whose delay raises T still finds its bucket at or after w. A
 cell whose delay is below the clamp of T is therefore late only when the
 calendar has already released a bucket after its filing time. A cell that
@@ -223,12 +223,17 @@ the output is held, or when a cell moved by section 6.3 was filed more than
 S - 40 after the walk time, the slice stops merging cells and counts each
 stalled cycle in LAG_STALL. The plane credits then stop. No cell is filed
 more than S - 16 after w, so no filing time can alias onto an older bucket.
-T is clamped 104 below the stall. At the clamp the walk releases one cell a
-cycle, and its backlog of due cells grows to the longest wait of a cell
-between its timestamp and its merge, so the merge does not stall while that
-wait stays below 104 cycles. While a held output is released, the merge can
-stall and resume several times until the cells held in the calendar have
-drained.
+T is clamped 168 below the stall. At the clamp the calendar releases one
+cell a cycle and the merge takes at most one, so the lag of w behind R - T
+grows to the longest wait of a cell between its timestamp and its merge,
+plus every cycle since the calendar last had no cell due in which it
+released none, such as a cycle in which the release waits for the packet
+queue (section 7.2). The merge does not stall while that sum stays below
+168 cycles. Under a sustained load of one cell a cycle those cycles are not
+made up, and the merge then stalls now and then for walk lag, so that the
+rate in follows the rate out. While a held output is released, the merge
+can stall and resume several times until the cells held in the calendar
+have drained.
 
 6.3 Reference time
 ------------------
@@ -470,7 +475,7 @@ Offset  Counter       Counts
 0x110   CELLS_IN      cells merged into the buffer
 0x114   LATE          cells merged behind the walk time
 0x118   AHEAD         cells whose timestamp was ahead of time_now
-0x11C   CLAMP         cells that took the threshold over S - 144
+0x11C   CLAMP         cells that took the threshold over S - 208
 0x120   LAG_STALL     cycles with the merge stalled by walk lag
 0x124   EVICT         packets dropped by eviction
 0x128   LIMIT         packets dropped at the cell limit

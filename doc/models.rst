@@ -193,7 +193,7 @@ passes the bucket of ``time_now``.
 Ages and the walk lag are taken against ``time_now``, with the stall and
 the clamp both at S - GUARD. The reference time of the Interface
 datasheet, section 6.3, which stands still during a merge stall, the
-cells moved after a stall, and the clamp 104 below the stall are left out.
+cells moved after a stall, and the clamp 168 below the stall are left out.
 The calendar unit testbench and the reference model cover them.
 
 3 Pipeline model

@@ -124,24 +124,28 @@ bucket's age, the reference time R less the bucket's time, is at least the
 current T. A falling T therefore releases the oldest cells first (DR-1).
 
 A timestamp ahead of ``time_now`` is taken as ``time_now`` and counted. T is
-clamped as one value at S - 144. A cell whose timestamp is behind the walk
+clamped as one value at S - 208. A cell whose timestamp is behind the walk
 joins the bucket under the walk, after the cells already in it, and is
 counted late. When the walk lags R by more than S - 40, or a moved cell
 (below) was filed more than S - 40 after the walk, ``ins_stall`` stops the
 merge, and no cell is filed more than S - 16 after the walk, so no
-timestamp can alias onto an older bucket (DR-2). The clamp lies 104 below
+timestamp can alias onto an older bucket (DR-2). The clamp lies 168 below
 the stall, so that a walk that releases cells at the clamp can fall behind
-by its backlog of due cells without stopping the merge (DR-18, DR-22).
+by its backlog of due cells without stopping the merge (DR-18, DR-22,
+DR-24).
 
 The walk enters each bucket once it is due. While it holds no bucket it
 moves over empty buckets only up to one past R less the clamp of T, not R
 less T, because the walk never moves back and a cell whose delay raises T
 must still find its bucket at or after the walk. When a merged cell's delay
 exceeds both window maxima and comes within 4 cycles of T, and T is below
-the clamp, the walk enters no bucket for 4 cycles, the time that the
-maxima and the horizon take to follow the cell. T therefore already holds
-the cell's own delay when its bucket comes up, and a cell that raises T is
-neither late nor released before the cells it must wait for (DR-21).
+the clamp, the walk enters no bucket at or after that cell's filing time
+for 4 cycles, the time that the maxima and the horizon take to follow the
+cell. T therefore already holds the cell's own delay when its bucket comes
+up, and a cell that raises T is neither late nor released before the cells
+it must wait for (DR-21). Earlier buckets hold only cells whose delays T
+already covers, and the walk goes on entering them, so rising delays, with
+which most cells raise T, cost no rate (DR-25).
 
 R equals ``time_now`` until the merge has been stalled for walk lag, or
 held by the hub with ``ins_hold``, for 8 cycles. It then stands still while
@@ -750,10 +754,10 @@ filing limit, latest filing time after the walk            S - 16               
 reference time may run on at the start of a stall          8                    \-
 cells filed after the reference time                       16                   \-
 walk-lag stall, R - w above                                S - 40               472
-room between clamp and stall                               104                  \-
-clamp of T                                                 S - 144              368
-walk's edge over empty buckets, before R                   S - 145              367
-filing limit after R with the walk at its edge             S - 16 - 367         129
+room between clamp and stall                               168                  \-
+clamp of T                                                 S - 208              304
+walk's edge over empty buckets, before R                   S - 209              303
+filing limit after R with the walk at its edge             S - 16 - 303         193
 =========================================================  ===================  =======
 
 No cell is filed more than S - 16 after the walk time, because the hub
@@ -769,23 +773,40 @@ point leaves 8 buckets for the reference time to run on during the first
 cycles of a stall and 16 for cells filed after it. An assertion in the walk
 checks that no filed time aliases an older bucket.
 
-T is clamped 104 below the stall. At the clamp a bucket becomes due at age
+T is clamped 168 below the stall. At the clamp a bucket becomes due at age
 T, and the walk releases one cell a cycle, so a bucket of k cells leaves
 the walk k - 1 cycles behind. Cells that share a timestamp reach the merge
 over the cycles that they wait between stamp and merge, and are all due at
-once, so the walk's backlog of due cells reaches the longest such wait.
-With senders that queue 8 to 16 cells per plane that wait was measured at
-up to about 100 cycles (clamp_rate run of the Verification plan), and the
-room of 104 cycles covers it. Each cycle of a stalled merge is lost,
-because the planes supply no more than one cell a cycle, and with 40 cycles
-of room the rate at the clamp fell to 0.86 to 0.90 cells per cycle on
-bursts of equal stamps (DR-22). With the clamp equal to the stall, as first
-planned, the merge stalled on every bucket of more than one cell at the
-clamp, and the merge rate fell to 0.05 cells per cycle (DR-18).
+once. The merge takes no more than one cell a cycle, so from the last cycle
+with no cell due, the walk's lag past R - T is at most the longest such
+wait plus the cycles since then in which the walk released no cell, mostly
+cycles in which reassembly held it for the packet FIFO. Under a full load
+those cycles are never made up, and their count grows until the merge
+stalls. Each cycle of a stalled merge is lost, because the planes supply no
+more than one cell a cycle. A stall lasts until the walk leaves its bucket,
+which can hold all the cells of one timestamp, and the planes stamp no
+cells meanwhile. A stall longer than the lag left above the wait therefore
+leaves the walk with no cell due T cycles later, and the output loses those
+cycles too.
+
+The room is sized for bursts of up to 56 equal stamps every 16 cycles from
+senders that queue 16 cells per plane, as in the clamp_bursts run of the
+Verification plan. It takes the wait of about 70 cycles, one bucket of 56
+cells, so that a stall does not leave the walk idle, and 42 cycles of held
+release. Over the 30,000 cycles of that run the merge does not stall.
+Under a longer full load the held cycles add up past the room, and the
+stalls that follow take about as many cycles as the walk was held. With
+104 cycles of room the wait left about 34 for the held cycles, the merge
+stalled within 30,000 cycles with most seeds, and the bursts took 0.992 to
+0.995 cells per cycle (DR-24). With 40 cycles of room the rate at the clamp
+fell to 0.86 to 0.90 cells per cycle on bursts of equal stamps (DR-22).
+With the clamp equal to the stall, as first planned, the merge stalled on
+every bucket of more than one cell at the clamp, and the merge rate fell
+to 0.05 cells per cycle (DR-18).
 
 While it holds no bucket the walk moves over empty buckets up to one past R
 less the clamp, whatever T is, so with the walk at that edge the filing
-limit lies 129 after R. A cell whose delay is below the clamp therefore
+limit lies 193 after R. A cell whose delay is below the clamp therefore
 finds its bucket at or after the walk unless a later bucket has been
 released.
 
@@ -799,8 +820,8 @@ filed before it has left before the merge resumes, because 1,519 is above
 2S - 16 plus the filing limit (1,504 cycles, Protocol models, section 4).
 
 The clamp bounds the delay spread, and with it the plane skew, that the slice
-resequences. With S = 512 the bound is 368 cycles (418 ns at 880 MHz), and with
-S = 256 it is 112 cycles (127 ns).
+resequences. With S = 512 the bound is 304 cycles (345 ns at 880 MHz), and with
+S = 256 it is 48 cycles (55 ns).
 
 11.5 Latency
 ------------

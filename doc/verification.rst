@@ -170,22 +170,22 @@ once into ``build/bench/`` and runs the same list from the project root.
 Each run prints its own checks and figures and ends with BENCH PASS or
 BENCH FAIL. The runs are given in this table.
 
-===  ====================================  =============================================
-Run  Tests                                 Options
-===  ====================================  =============================================
-1    workload                              \-
-2    reset_core                            \-
-3    reset_short, reset_axi                ``+verilator+rand+reset+2 +verilator+seed+10``
-4    threshold, delay_rise                 \-
-5    limits                                \-
-6    errors                                ``+ram_upsets``
-7    registers, latency, window_edge       \-
-8    buffer_full, packet_fifo              \-
-9    buckets, idle_time                    \-
-10   backpressure, clamp_rate              \-
-11   slot_hold, idle_plane, offset_guard   \-
-12   hold_total, stale_stamp, offset_walk  \-
-===  ====================================  =============================================
+===  ======================================  =============================================
+Run  Tests                                   Options
+===  ======================================  =============================================
+1    workload                                \-
+2    reset_core                              \-
+3    reset_short, reset_axi                  ``+verilator+rand+reset+2 +verilator+seed+10``
+4    threshold, delay_rise, delay_drift      \-
+5    limits                                  \-
+6    errors                                  ``+ram_upsets``
+7    registers, latency, window_edge         \-
+8    buffer_full, packet_fifo, clamp_bursts  \-
+9    buckets, idle_time                      \-
+10   backpressure, clamp_rate                \-
+11   slot_hold, idle_plane, offset_guard     \-
+12   hold_total, stale_stamp, offset_walk    \-
+===  ======================================  =============================================
 
 The random register start of run 3 applies at power-up, which reset_short
 checks first. The tests, what each drives and checks, and the review items
@@ -260,7 +260,7 @@ threshold     T1: a 200-cycle delay raises T, which falls at a         DR-1, DR-
               in one packet with that bucket's cell. T3: four
               cells ahead of time, after which THRESHOLD must
               equal MARGIN. T4: four late cells in one cycle. T5:
-              three clamped cells, THRESHOLD at 368. T6:
+              three clamped cells, THRESHOLD at 304. T6:
               ``pkt_ready`` held low for 900 cycles in traffic until
               the walk lags, a counter clear in a cycle with an
               event, and LAG_STALL against the stall seen in STATUS.
@@ -286,6 +286,19 @@ delay_rise    MARGIN 30 and WINDOW 64. Ten pairs, 400 idle cycles      DR-21
               threshold. Every packet must leave whole and in
               order, with no cell late or discarded. Prints
               delay_rise_late_cells and delay_rise_packets_out.
+delay_drift   MARGIN 4, 1 and 8 with WINDOW 55, 63 and 64, and         DR-25
+              senders that start each cell four cycles after its
+              credit. Each plane stamps a cell whenever its queue of
+              eight has room, on 16 contexts of its own with packets
+              of 1 to 8 cells, at ``time_now`` less a delay that
+              moves by -6 to +6 cycles from one cell to the next,
+              between 0 and 73, 34 or 53, and never below the plane's
+              previous stamp, so that many cells raise T. Over 12,000
+              cycles after 3,000 of warm-up, on seeds 1 and 2 for
+              each setting, the rate must reach 0.995 cells in and
+              out per cycle, with no cell late or clamped and every
+              packet whole and in order. Prints
+              delay_drift_lowest_per_cycle, the least rate in or out.
 limits        L1: cell limit 8 with packets of 10, 8, 9 and 2          DR-4, DR-5
               cells. L2: a 200-cycle timeout within its bound. L3:
               eviction of the fullest of four open packets at a
@@ -422,11 +435,23 @@ clamp_rate    T at its clamp with MARGIN 500, and senders that start   DR-22
               the clamp. Planes: each plane stamps a cell whenever
               its queue of eight has room, over 12,000 cycles on
               seeds 1 to 4, and must reach 0.995 cells in and out
-              per cycle. THRESHOLD must read 368. Prints
+              per cycle. THRESHOLD must read 304. Prints
               clamp_burst_change_per_cycle, the least rate of the
               bursts at the clamp less their rate below it, in or
               out, and clamp_room_lowest_per_cycle, the least
               rate of the planes.
+clamp_bursts  T at its clamp with MARGIN 500, and senders that start   DR-24
+              each cell four cycles after its credit. Every 16 cycles
+              16 to 56 cells are stamped with the current time, round
+              robin over the planes whose queues hold fewer than 16,
+              more than the planes take, on 64 contexts with packets
+              of 1 to 8 cells. Over 30,000 cycles after 3,000 of
+              warm-up, on seeds 1 to 4, the rate must reach 0.995
+              cells in and out per cycle, and LAG_STALL must not
+              count. THRESHOLD must read 304. Prints
+              clamp_bursts_lowest_per_cycle, the least rate in or
+              out, and clamp_bursts_longest_wait_cycles, the longest
+              time from a cell's stamp to its last beat.
 slot_hold     MARGIN 40, CELL_LIMIT 1,023 and RESERVE 64. One          DR-19
               context with packets of 55 to 65 cells, four planes
               that stamp a cell whenever their queue of eight has
@@ -458,7 +483,7 @@ hold_total    MARGIN 60, four planes that stamp a cell whenever        \-
               drains. Once drained, STATUS must read 0 for 1,500
               cycles with LAG_STALL unchanged, and a single-cell
               packet must be merged within 16 cycles of its last
-              beat and sent within 48 + 368. Prints
+              beat and sent within 48 + 304. Prints
               drained_merge_cycles.
 stale_stamp   MARGIN 60, four planes as in hold_total on 32            \-
               contexts. The output is held from cycle 3,500 for
@@ -563,9 +588,15 @@ their stamps (stale_stamp)              cells that waited, and all leave in any 
 rate of bursts at the clamp             at least the rate of the same seed at MARGIN 100
 (clamp_rate)                            less 0.01, in and out, because the bursts offer
                                         a little less than one cell a cycle
+walk-lag stall with bursts of 16 to     LAG_STALL 0 in each span of 30,000 cycles. The
+56 equal stamps at the clamp            cells wait 64 cycles from stamp to last beat,
+(clamp_bursts)                          and on seeds 1 to 4 the release, which the bench
+                                        cannot see, waits for the packet queue for fewer
+                                        cycles than the rest of the room (interface
+                                        datasheet, section 6.2)
 merge and send of a single cell         credit within 16 cycles of its last beat, beat
 (idle_time, hold_total)                 at ``pkt_data`` within 48 + MARGIN, or within
-                                        48 + 368 once drained after the holds of
+                                        48 + 304 once drained after the holds of
                                         hold_total
 THRESHOLD after a short stall           at least T before the stall less the LAG_STALL
 (threshold T7)                          cycles of the stall, and at most 16 above that,
@@ -594,78 +625,86 @@ All twelve runs pass on the RTL with ``make bench`` (Verilator 5.046). The
 length of each run is given in this table, in ``clk`` cycles as the run
 prints them.
 
-===  ====================================  ========
-Run  Tests                                 Cycles
-===  ====================================  ========
-1    workload                              5,591
-2    reset_core                            27,353
-3    reset_short, reset_axi                13,017
-4    threshold, delay_rise                 17,421
-5    limits                                18,811
-6    errors                                2,743
-7    registers, latency, window_edge       8,287
-8    buffer_full, packet_fifo              6,035
-9    buckets, idle_time                    95,375
-10   backpressure, clamp_rate              279,991
-11   slot_hold, idle_plane, offset_guard   61,139
-12   hold_total, stale_stamp, offset_walk  128,719
-===  ====================================  ========
+===  ======================================  ========
+Run  Tests                                   Cycles
+===  ======================================  ========
+1    workload                                5,591
+2    reset_core                              27,353
+3    reset_short, reset_axi                  13,017
+4    threshold, delay_rise, delay_drift      109,545
+5    limits                                  18,811
+6    errors                                  2,533
+7    registers, latency, window_edge         8,287
+8    buffer_full, packet_fifo, clamp_bursts  141,553
+9    buckets, idle_time                      94,375
+10   backpressure, clamp_rate                279,661
+11   slot_hold, idle_plane, offset_guard     61,135
+12   hold_total, stale_stamp, offset_walk    128,461
+===  ======================================  ========
 
 The figures that the runs print are given in this table, with the bound
 that each run checks.
 
-============================  ===  ========  ======================
-Figure                        Run  Measured  Bound
-============================  ===  ========  ======================
-cells_in_per_cycle            1    1.0000    at least 0.995
-cells_out_per_cycle           1    0.9962    at least 0.995
-delay_rise_late_cells         4    0         0
-delay_rise_packets_out        4    10        10
-idle_latency_cycles           7    25        at most 48
-window_discarded_cells        7    0         0
-idle_merge_cycles             9    8         at most 16
-idle_out_cycles               9    50        at most 78
-clamp_cells_in_per_cycle      10   1.0000    at least 0.995
-clamp_cells_out_per_cycle     10   0.9984    at least 0.995
-clamp_burst_change_per_cycle  10   -0.0065   at least -0.01
-clamp_room_lowest_per_cycle   10   0.9969    at least 0.995
-slot_hold_peak_occupancy      11   1,024     at least 1,000
-slot_hold_late_cells          11   0         0
-slot_hold_clamped_cells       11   0         \-
-slot_hold_lag_stall_cycles    11   0         \-
-idle_plane_late_cells         11   0         0
-idle_plane_clamped_cells      11   0         0
-idle_plane_lag_stall_cycles   11   13,721    \-
-guard_late_cells              11   0         0
-drained_merge_cycles          12   8         at most 16
-stale_late_cells              12   0         at most 32
-offset_late_cells             12   0         0
-============================  ===  ========  ======================
+================================  ===  ========  ======================
+Figure                            Run  Measured  Bound
+================================  ===  ========  ======================
+cells_in_per_cycle                1    1.0000    at least 0.995
+cells_out_per_cycle               1    0.9962    at least 0.995
+delay_rise_late_cells             4    0         0
+delay_rise_packets_out            4    10        10
+delay_drift_lowest_per_cycle      4    0.9988    at least 0.995
+idle_latency_cycles               7    25        at most 48
+window_discarded_cells            7    0         0
+clamp_bursts_lowest_per_cycle     8    0.9984    at least 0.995
+clamp_bursts_longest_wait_cycles  8    64        \-
+idle_merge_cycles                 9    8         at most 16
+idle_out_cycles                   9    50        at most 78
+clamp_cells_in_per_cycle          10   1.0000    at least 0.995
+clamp_cells_out_per_cycle         10   0.9984    at least 0.995
+clamp_burst_change_per_cycle      10   -0.0043   at least -0.01
+clamp_room_lowest_per_cycle       10   0.9986    at least 0.995
+slot_hold_peak_occupancy          11   1,024     at least 1,000
+slot_hold_late_cells              11   0         0
+slot_hold_clamped_cells           11   0         \-
+slot_hold_lag_stall_cycles        11   0         \-
+idle_plane_late_cells             11   0         0
+idle_plane_clamped_cells          11   0         0
+idle_plane_lag_stall_cycles       11   13,716    \-
+guard_late_cells                  11   0         0
+drained_merge_cycles              12   8         at most 16
+stale_late_cells                  12   0         at most 32
+offset_late_cells                 12   0         0
+================================  ===  ========  ======================
 
 The latency run took 25 cycles from the last beat to ``pkt_data`` on every
 plane. Each cell of idle_time was merged 8 cycles after its last beat and
 sent after 50, and the cell sent once hold_total had drained was merged
 after 8 cycles and sent after 80. In delay_rise each pair left in order,
-163 to 304 cycles after its stamps.
+169 to 307 cycles after its stamps. In delay_drift every setting and seed
+took 1.0000 cells in and 0.9988 to 1.0000 out per cycle, and LAG_STALL
+stayed at 0.
 
 In the backpressure run, P1 printed 1.0000 cells in and 0.9984 cells out
-per cycle with T at its clamp of 368, and LAG_STALL stayed at 0. None of
+per cycle with T at its clamp of 304, and LAG_STALL stayed at 0. None of
 the 88 cells that waited at the planes through the 20,000-cycle hold of P3
-was late, and CLAMP counted 0 cells in P2, 296 in P3 and 192 in P4. Every
+was late, and CLAMP counted 0 cells in P2, 466 in P3 and 250 in P4. Every
 packet left whole and in order, and every cell was sent. In clamp_rate the
-bursts at the clamp took 0.9915 to 0.9942 cells in and 0.9919 to 0.9936 out
-per cycle over the four seeds, against 0.9922 to 0.9965 and 0.9917 to
-0.9984 below it, and the planes took 1.0000 in and 0.9969 to 0.9995 out.
-LAG_STALL stayed at 0 in every span. In stale_stamp the 32 cells that
-waited were all counted in AHEAD, and none was late or clamped.
+bursts at the clamp took 0.9914 to 0.9938 cells in and 0.9906 to 0.9943 out
+per cycle over the four seeds, against 0.9893 to 0.9960 and 0.9895 to
+0.9961 below it, and the planes took 1.0000 in and 0.9986 to 1.0000 out.
+LAG_STALL stayed at 0 in every span. In clamp_bursts the four seeds took
+1.0000 cells in and 0.9984 to 0.9991 out per cycle with LAG_STALL at 0, and
+no cell took more than 64 cycles from its stamp to its last beat. In
+stale_stamp the 32 cells that waited were all counted in AHEAD, and none
+was late or clamped.
 
-4.2 Directed cases of DR-14 to DR-23
+4.2 Directed cases of DR-14 to DR-25
 ------------------------------------
 
 The cases of DR-14 to DR-18, and the reset of section 3.3 of the
 specification with a context left open, were run on the RTL as it stood
 before their changes and on the RTL now, with the same testbench. The tests
-of DR-19 to DR-23 were written on the RTL before their changes and failed
+of DR-19 to DR-25 were written on the RTL before their changes and failed
 there. The clamp_rate test then held bursts of 8,000 cycles to 0.995, and
 now holds bursts of 20,000 cycles to the rate of the same seed below the
 clamp. The results are given in this table.
@@ -677,7 +716,7 @@ DR-14      errors E3 and E6    fail: ``pkt_err`` low after a hole (beats 16,   p
                                19 and 40 to 45), and 24 and 34 such beats in
                                reset_core and reset_axi
 DR-15      backpressure P3     fail: 242 late and 699 clamped cells, packets   pass: LATE 0 after the holds, CLAMP
-           and P4              reordered, 17 never sent                        296 and 192, every packet in order
+           and P4              reordered, 17 never sent                        466 and 250, every packet in order
 DR-16      backpressure P2     fail: EVICT 1, TIMEOUT 4, 5 packets dropped     pass
 DR-17      buckets B2 to B7    pass                                            pass
 DR-18      backpressure P1     fail: no cell taken after the first 463, so     pass: 1.0000 in, 0.9984 out
@@ -687,10 +726,15 @@ DR-19      slot_hold           fail: LATE 224, cells reordered within a        p
 DR-20      idle_plane          fail: LATE 126, CLAMP 3,634                     pass: LATE 0, CLAMP 0
 DR-21      delay_rise          fail: all ten packets lost, LATE 20, DISCARD    pass: LATE 0, ten packets sent
                                10
-DR-22      clamp_rate          fail: bursts at 0.8576 to 0.9040 cells per      pass: bursts within 0.0065 of the
+DR-22      clamp_rate          fail: bursts at 0.8576 to 0.9040 cells per      pass: bursts within 0.0043 of the
                                cycle, planes at 0.9895 in with seed 3          rate below the clamp, planes at
-                                                                               0.9969 or more
+                                                                               0.9986 or more
 DR-23      offset_walk         fail: LATE 157 in O2, LATE 0 in O1 alone        pass: LATE 0
+DR-24      clamp_bursts        fail: 0.9923 to 0.9945 cells in and 0.9940 to   pass: 1.0000 in, 0.9984 to 0.9991
+                               0.9966 out per cycle, LAG_STALL 165 to 231,     out, LAG_STALL 0
+                               THRESHOLD 368 against the clamp of 304
+DR-25      delay_drift         fail: 0.9071 to 0.9633 cells in and 0.9117 to   pass: 1.0000 in, 0.9988 to 1.0000
+                               0.9868 out per cycle, LAG_STALL up to 526       out, LAG_STALL 0
 reset      reset_core R3       pass, because the walk already waited for the   pass
                                CTX rows to be cleared
 =========  ==================  ==============================================  ==================================

@@ -13,7 +13,7 @@ BUCKETS = 512
 GUARD = 16
 AHEAD = 16
 FREEZE = 8
-SLACK = 104
+SLACK = 168
 FILE_LIMIT = BUCKETS - GUARD
 LAG_LIMIT = FILE_LIMIT - AHEAD - FREEZE
 T_LIMIT = LAG_LIMIT - SLACK
@@ -448,7 +448,7 @@ def scenario_errors():
     bench.slice.inject = 2
     bench.burst(packet(0x21, 3), spacing=8)
     bench.quiet()
-    bench.burst([spec(0x30 + k, True, True, True, 300) for k in range(8)], parallel=True)
+    bench.burst([spec(0x30 + k, True, True, True, 230) for k in range(8)], parallel=True)
     bench.quiet()
     return bench.slice
 
@@ -475,7 +475,7 @@ def scenario_threshold():
 
     bench.burst([spec(0x43 + k, True, True, True, -60) for k in range(4)], parallel=True)
     bench.quiet()
-    bench.burst([spec(0x47 + k, True, True, True, 300) for k in range(4)], parallel=True)
+    bench.burst([spec(0x47 + k, True, True, True, 230) for k in range(4)], parallel=True)
     bench.quiet(300)
 
     model.config.margin = 480

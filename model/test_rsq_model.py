@@ -87,7 +87,7 @@ def test_clamp_is_counted_once_per_cell():
         merge_at(model, 100 + k, Cell(k, True, True, 100 + k - 30))
     assert model.counters["CLAMP"] == 3
     assert model.threshold() == T_LIMIT
-    assert LAG_LIMIT - T_LIMIT == 104
+    assert LAG_LIMIT - T_LIMIT == 168
 
 
 def test_late_cell_released_at_once():

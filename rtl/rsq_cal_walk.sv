@@ -180,20 +180,32 @@ module rsq_cal_walk
 
   // A cell whose delay passes the window maxima raises T four cycles later,
   // once the maxima and the horizon have taken it. When the cell is due
-  // within those cycles at the old T, no bucket is entered in between, or
-  // it could leave before the cells that it must wait for.
+  // within those cycles at the old T, the walk enters no bucket at or after
+  // its filing time in between, or it could leave before the cells that it
+  // must wait for. Earlier buckets hold only cells whose delays T already
+  // has, so the walk goes on releasing them. The earliest filing time of
+  // the raising cells in the wait is kept.
   localparam logic [15:0] RAISE_LEAD = 16'd4;
 
-  logic [2:0] raise_wait;
+  logic        raise_cell;
+  logic [2:0]  raise_wait;
+  logic [15:0] raise_time;
+
+  assign raise_cell = s1_valid && !s1_delay[15] && (threshold != T_LIMIT)
+                   && (s1_delay[14:0] > delay_max) && (s1_delay + RAISE_LEAD >= threshold);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       raise_wait <= '0;
-    else if (s1_valid && !s1_delay[15] && (threshold != T_LIMIT)
-             && (s1_delay[14:0] > delay_max) && (s1_delay + RAISE_LEAD >= threshold))
+    else if (raise_cell)
       raise_wait <= 3'(RAISE_LEAD);
     else if (raise_wait != '0)
       raise_wait <= raise_wait - 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (raise_cell && (raise_wait == '0 || earlier(s1_time, raise_time)))
+      raise_time <= s1_time;
   end
 
   // The earliest time of the inserts in the next two stages, registered a
@@ -404,7 +416,8 @@ module rsq_cal_walk
   assign pre_due      = !earlier(horizon, pre_time);
   assign take_blocked = flight_valid && earlier(flight_time, pre_time);
   assign take         = (!walking || finished) && pre_valid && pre_due && !take_blocked && !retime
-                     && !(guard_valid && earlier(guard_time, pre_time)) && (raise_wait == '0);
+                     && !(guard_valid && earlier(guard_time, pre_time))
+                     && !(raise_wait != '0 && !earlier(pre_time, raise_time));
 
   logic       follow;
   logic [9:0] tail_now;

@@ -35,7 +35,7 @@ package rsq_pkg;
   localparam int CAL_GUARD      = 16;
   localparam int CAL_AHEAD      = 16;
   localparam int CAL_FREEZE     = 8;
-  localparam int CAL_SLACK      = 104;
+  localparam int CAL_SLACK      = 168;
   localparam int CAL_LAG_LIMIT  = CAL_BUCKETS - CAL_GUARD - CAL_AHEAD - CAL_FREEZE;
   localparam int CAL_T_LIMIT    = CAL_LAG_LIMIT - CAL_SLACK;
 

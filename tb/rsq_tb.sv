@@ -8,7 +8,7 @@ module rsq_tb;
   import rsq_pkg::*;
   import rsq_tb_pkg::*;
 
-  localparam int T_CLAMP      = CAL_BUCKETS - 144;
+  localparam int T_CLAMP      = CAL_BUCKETS - 208;
   localparam int AHEAD_OFFSET = -4000;
   localparam int CLEAR_CYCLES = 128;
 
@@ -762,8 +762,12 @@ module rsq_tb;
   endfunction
 
   function automatic void cell_sent(Cell c, int at_cycle);
+    int waited;
     c.last_cycle = at_cycle;
     c.sent       = 1'b1;
+    waited       = int'(time_of(at_cycle) - c.timestamp);
+    if (at_cycle >= window_start && at_cycle < window_end && waited > window_wait)
+      window_wait = waited;
     if (c.good)
       expect_count[EV_CELLS_IN]++;
     else
@@ -877,6 +881,7 @@ module rsq_tb;
   int           window_credits = 0;
   int           window_beats   = 0;
   int           window_ready   = 0;
+  int           window_wait    = 0;
   bit           ready_in_reset = 1'b0;
 
   function automatic void output_step(bit core_now, bit core_next, bit core_before);
@@ -1926,14 +1931,14 @@ module rsq_tb;
 
     // T4: back-to-back late cells
     for (int k = 0; k < 4; k++)
-      add(8'h47 + k, 1'b1, 1'b1, 1'b1, 300);
+      add(8'h47 + k, 1'b1, 1'b1, 1'b1, 230);
     flush(cycle + 10, 1, 1'b1);
     expect_count[EV_LATE] += 4;
     wait_sent();
     wait_cycles(30);
     read_register(REG_THRESHOLD, value);
-    if (value < 316 || value > 364)
-      fail($sformatf("THRESHOLD reads %0d after late cells, expected 316 to 364", value));
+    if (value < 246 || value > 294)
+      fail($sformatf("THRESHOLD reads %0d after late cells, expected 246 to 294", value));
     quiet(300);
 
     // T5: clamp. With MARGIN 480 every cell takes T over the clamp.
@@ -2429,7 +2434,7 @@ module rsq_tb;
 
     // E5: eight late cells merged back to back
     for (int k = 0; k < 8; k++)
-      add(8'h30 + k, 1'b1, 1'b1, 1'b1, 300);
+      add(8'h30 + k, 1'b1, 1'b1, 1'b1, 230);
     flush(cycle + 10, 1, 1'b1);
     expect_count[EV_LATE] += 8;
     quiet(20);
@@ -2938,8 +2943,10 @@ module rsq_tb;
 
     // B6: an empty bucket filled nearer than the prefetch while the lookup
     // is held. A three-cell packet sends its two later cells first, and the
-    // first cell, ten cycles older, follows 1 to 24 cycles later.
-    write_register(REG_MARGIN, 32'd100);
+    // first cell, ten cycles older, follows 1 to 24 cycles later. The window
+    // maxima still hold the delays of B5, up to about 225 cycles, so MARGIN
+    // 60 keeps T below the clamp.
+    write_register(REG_MARGIN, 32'd60);
     wait_cycles(150);
     for (int k = 0; k < 24; k++) begin
       base = cycle + 10;
@@ -3058,7 +3065,7 @@ module rsq_tb;
     real         cells_out;
 
     // P1: full load with MARGIN far above the clamp, so that every cell
-    // counts in CLAMP and waits S - 144 cycles in the calendar. The window
+    // counts in CLAMP and waits S - 208 cycles in the calendar. The window
     // is long because the cells held in the slice still rise by about 30
     // after the warm-up, which would take 0.7% off a 4,000-cycle figure.
     write_register(REG_MARGIN, 32'd600);
@@ -3282,11 +3289,15 @@ module rsq_tb;
   // ==========================================================================
 
   // Paced senders stamp a cell as they queue it. Under PACE_ROOM each plane
-  // takes a cell whenever its queue has room. Under PACE_BURST a burst of 0
-  // to pace_burst cells is stamped every 16 cycles, round robin over the
-  // planes whose queues have room. A context takes at most one cell a cycle,
-  // so no two cells of one context share a timestamp.
-  typedef enum int {PACE_OFF, PACE_ROOM, PACE_BURST} pace_mode_t;
+  // takes a cell whenever its queue has room. Under PACE_BURST a burst of
+  // pace_burst_low to pace_burst cells is stamped every 16 cycles, round
+  // robin over the planes whose queues have room. A context takes at most
+  // one cell a cycle, so no two cells of one context share a timestamp.
+  // Under PACE_DRIFT each plane takes a cell whenever its queue has room, on
+  // 16 contexts of its own, stamped with time_now less a delay that moves by
+  // -6 to +6 from one cell to the next, between 0 and drift_high, and never
+  // below the plane's previous stamp.
+  typedef enum int {PACE_OFF, PACE_ROOM, PACE_BURST, PACE_DRIFT} pace_mode_t;
 
   pace_mode_t pace_mode    = PACE_OFF;
   bit         pace_started = 1'b0;
@@ -3294,6 +3305,7 @@ module rsq_tb;
   int         pace_planes  = PLANES;
   int         pace_depth   = 8;
   int         pace_burst   = 40;
+  int         pace_burst_low = 0;
   int         pace_min_len = 1;
   int         pace_max_len = 8;
   int         pace_streams = 1;
@@ -3303,6 +3315,9 @@ module rsq_tb;
   int         pace_left  [CONTEXTS];
   bit         pace_first [CONTEXTS];
   int         pace_cycle [CONTEXTS];
+  int         drift_high = 73;
+  int         drift_delay [PLANES];
+  logic [15:0] drift_stamp [PLANES];
 
   function automatic void pace_setup(int streams, int ctx_base, int min_len, int max_len);
     pace_streams = streams;
@@ -3325,12 +3340,13 @@ module rsq_tb;
     return 1'b0;
   endfunction
 
-  function automatic bit pace_stamp(int p);
+  // Stamps one cell on plane p from streams first to first + count - 1
+  function automatic bit pace_stamp(int p, int first, int count, logic [15:0] stamp);
     int  s;
     Cell c;
 
-    for (int k = 0; k < pace_streams; k++) begin
-      s = (pace_next + k) % pace_streams;
+    for (int k = 0; k < count; k++) begin
+      s = first + (pace_next + k) % count;
       if (pace_cycle[s] == cycle || (pace_finish && pace_left[s] == 0))
         continue;
       if (pace_left[s] == 0) begin
@@ -3338,24 +3354,26 @@ module rsq_tb;
         pace_first[s] = 1'b1;
       end
       c = make_cell(p, pace_ctx[s], pace_first[s], pace_left[s] == 1, 1'b1, 0);
-      c.timestamp = time_of(cycle);
+      c.timestamp = stamp;
       c.fixed     = 1'b1;
       plane_queue[p].push_back(c);
       ref_feed(c);
       pace_first[s] = 1'b0;
       pace_left[s]--;
       pace_cycle[s] = cycle;
-      pace_next     = (s + 1) % pace_streams;
+      pace_next     = (s - first + 1) % count;
       return 1'b1;
     end
     return 1'b0;
   endfunction
 
   function automatic void pace_step();
-    int start;
-    int count;
-    int p;
-    bit found;
+    int          start;
+    int          count;
+    int          p;
+    bit          found;
+    int          delay;
+    logic [15:0] stamp;
 
     case (pace_mode)
       PACE_ROOM: begin
@@ -3364,21 +3382,39 @@ module rsq_tb;
         for (int k = 0; k < pace_planes; k++) begin
           p = (start + k) % pace_planes;
           if (plane_queue[p].size() < pace_depth)
-            void'(pace_stamp(p));
+            void'(pace_stamp(p, 0, pace_streams, time_of(cycle)));
         end
       end
       PACE_BURST: begin
         if (cycle % 16 == 0) begin
-          count = random_range(0, pace_burst);
+          count = random_range(pace_burst_low, pace_burst);
           for (int n = 0; n < count; n++) begin
             found = 1'b0;
             for (int k = 0; k < pace_planes && !found; k++) begin
               p = (pace_turn + k) % pace_planes;
               found = plane_queue[p].size() < pace_depth;
             end
-            if (!found || !pace_stamp(p))
+            if (!found || !pace_stamp(p, 0, pace_streams, time_of(cycle)))
               break;
             pace_turn = (p + 1) % pace_planes;
+          end
+        end
+      end
+      PACE_DRIFT: begin
+        start     = pace_turn;
+        pace_turn = (pace_turn + 1) % pace_planes;
+        for (int k = 0; k < pace_planes; k++) begin
+          p = (start + k) % pace_planes;
+          if (plane_queue[p].size() < pace_depth) begin
+            delay = drift_delay[p] + random_range(-6, 6);
+            delay = (delay < 0) ? 0 : (delay > drift_high) ? drift_high : delay;
+            stamp = time_of(cycle) - 16'(delay);
+            if ($signed(stamp - drift_stamp[p]) < 0)
+              stamp = drift_stamp[p];
+            if (pace_stamp(p, 16 * p, 16, stamp)) begin
+              drift_stamp[p] = stamp;
+              drift_delay[p] = int'(time_of(cycle) - stamp);
+            end
           end
         end
       end
@@ -3556,8 +3592,8 @@ module rsq_tb;
   // from span to span, so their rate at the clamp is held to within 0.01 of
   // the rate that the same seed reaches with MARGIN 100, below the clamp.
   // The planes offer a cell every cycle and are held to 0.995.
-  task automatic rate_span(pace_mode_t mode, int run_seed, int measured, bit clamped, string label,
-                           output real cells_in, output real cells_out);
+  task automatic rate_span(pace_mode_t mode, int run_seed, int warmup, int measured, bit clamped, string label,
+                           output real cells_in, output real cells_out, output int stalls);
     logic [31:0] value;
     logic [31:0] stall_before;
     logic [31:0] stall_after;
@@ -3566,17 +3602,22 @@ module rsq_tb;
     pace_setup(64, 8'h40, 1, 8);
     pace_depth  = (mode == PACE_BURST) ? 16 : 8;
     pace_planes = PLANES;
+    for (int p = 0; p < PLANES; p++) begin
+      drift_delay[p] = 0;
+      drift_stamp[p] = time_of(cycle);
+    end
     pace_start(mode);
-    wait_cycles(1000);
+    wait_cycles(warmup);
     read_register(REG_THRESHOLD, value);
     if (clamped && value != 32'(T_CLAMP))
       fail($sformatf("THRESHOLD reads %0d, expected the clamp %0d", value, T_CLAMP));
     if (!clamped && value == 32'(T_CLAMP))
-      fail("THRESHOLD reads the clamp with MARGIN 100");
+      fail("THRESHOLD reads the clamp in a span below it");
 
     read_register(counter_address(EV_LAG_STALL), stall_before);
     window_beats   = 0;
     window_ready   = 0;
+    window_wait    = 0;
     window_start   = cycle;
     window_end     = cycle + measured;
     window_credits = credits_total;
@@ -3587,8 +3628,9 @@ module rsq_tb;
 
     cells_in  = real'(window_credits) / real'(measured);
     cells_out = real'(window_beats) / real'(window_ready);
-    $display("%s seed %0d: %.4f cells in and %.4f out per cycle, LAG_STALL %0d over %0d cycles",
-             label, run_seed, cells_in, cells_out, stall_after - stall_before, measured);
+    stalls    = int'(stall_after - stall_before);
+    $display("%s seed %0d: %.4f cells in and %.4f out per cycle, LAG_STALL %0d over %0d cycles, longest wait %0d",
+             label, run_seed, cells_in, cells_out, stalls, measured, window_wait);
   endtask
 
   task automatic run_clamp_rate();
@@ -3599,13 +3641,14 @@ module rsq_tb;
     real         cells_out;
     real         burst_change = 1.0;
     real         lowest_room = 1.0;
+    int          stalls;
 
     watchdog_cycles = 260000;
     for (int s = 1; s <= 4; s++) begin
       write_register(REG_MARGIN, 32'd100);
-      rate_span(PACE_BURST, s, 20000, 1'b0, "bursts below the clamp", below_in, below_out);
+      rate_span(PACE_BURST, s, 1000, 20000, 1'b0, "bursts below the clamp", below_in, below_out, stalls);
       write_register(REG_MARGIN, 32'd500);
-      rate_span(PACE_BURST, s, 20000, 1'b1, "bursts at the clamp", cells_in, cells_out);
+      rate_span(PACE_BURST, s, 1000, 20000, 1'b1, "bursts at the clamp", cells_in, cells_out, stalls);
       if (cells_in < below_in - 0.01 || cells_out < below_out - 0.01)
         fail($sformatf("bursts seed %0d: %.4f cells in and %.4f out per cycle at the clamp, %.4f and %.4f below it",
                        s, cells_in, cells_out, below_in, below_out));
@@ -3616,7 +3659,7 @@ module rsq_tb;
     end
     write_register(REG_MARGIN, 32'd500);
     for (int s = 1; s <= 4; s++) begin
-      rate_span(PACE_ROOM, s, 12000, 1'b1, "planes at the clamp", cells_in, cells_out);
+      rate_span(PACE_ROOM, s, 1000, 12000, 1'b1, "planes at the clamp", cells_in, cells_out, stalls);
       if (cells_in < 0.995 || cells_out < 0.995)
         fail($sformatf("planes seed %0d: %.4f cells in and %.4f out per cycle with T at its clamp, at least 0.995 each",
                        s, cells_in, cells_out));
@@ -3634,6 +3677,101 @@ module rsq_tb;
     read_register(counter_address(EV_CLAMP), value);
     expect_count[EV_CLAMP] = int'(value);
     check_counters("clamp_rate");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // clamp_bursts: bursts of equal stamps at one cell a cycle, T at its clamp
+  // --------------------------------------------------------------------------
+
+  // Every 16 cycles 16 to 56 cells share a stamp, more than the planes take,
+  // so the planes run at full rate and a cell waits about 70 cycles from its
+  // stamp to its merge. On these seeds the release also waits for the packet
+  // queue for less than the rest of the room below the stall in each span,
+  // so the merge must not stall.
+  task automatic run_clamp_bursts();
+    logic [31:0] value;
+    real         cells_in;
+    real         cells_out;
+    real         lowest = 1.0;
+    int          stalls;
+    int          longest = 0;
+    int          seeds [4] = '{1, 2, 3, 4};
+
+    watchdog_cycles = 40000 * 4;
+    write_register(REG_MARGIN, 32'd500);
+    pace_burst_low = 16;
+    pace_burst     = 56;
+    foreach (seeds[k]) begin
+      rate_span(PACE_BURST, seeds[k], 3000, 30000, 1'b1, "bursts of 16 to 56 at the clamp", cells_in, cells_out, stalls);
+      if (cells_in < 0.995 || cells_out < 0.995)
+        fail($sformatf("seed %0d: %.4f cells in and %.4f out per cycle with T at its clamp, at least 0.995 each",
+                       seeds[k], cells_in, cells_out));
+      if (stalls != 0)
+        fail($sformatf("seed %0d: LAG_STALL counted %0d cycles with every wait at most %0d cycles",
+                       seeds[k], stalls, window_wait));
+      if (cells_in < lowest)
+        lowest = cells_in;
+      if (cells_out < lowest)
+        lowest = cells_out;
+      if (window_wait > longest)
+        longest = window_wait;
+    end
+    pace_burst_low = 0;
+    pace_burst     = 40;
+    $display("FIGURE clamp_bursts_lowest_per_cycle %.4f", lowest);
+    $display("FIGURE clamp_bursts_longest_wait_cycles %0d", longest);
+
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    read_register(counter_address(EV_LAG_STALL), value);
+    expect_count[EV_LAG_STALL] = int'(value);
+    read_register(counter_address(EV_CLAMP), value);
+    expect_count[EV_CLAMP] = int'(value);
+    check_counters("clamp_bursts");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // delay_drift: rising and falling plane delays with a short WINDOW
+  // --------------------------------------------------------------------------
+
+  // Each plane's delay drifts by up to 6 cycles a cell, so with a small
+  // MARGIN and short windows many cells pass both window maxima and raise T.
+  task automatic run_delay_drift();
+    logic [31:0] value;
+    real         cells_in;
+    real         cells_out;
+    real         lowest = 1.0;
+    int          stalls;
+    int          margins [3] = '{4, 1, 8};
+    int          windows [3] = '{55, 63, 64};
+    int          highs   [3] = '{73, 34, 53};
+    int          seeds   [2] = '{1, 2};
+
+    watchdog_cycles = 20000 * 6;
+    foreach (margins[m]) begin
+      write_register(REG_MARGIN, 32'(margins[m]));
+      write_register(REG_WINDOW, 32'(windows[m]));
+      drift_high = highs[m];
+      foreach (seeds[k]) begin
+        rate_span(PACE_DRIFT, seeds[k], 3000, 12000, 1'b0,
+                  $sformatf("MARGIN %0d, WINDOW %0d, delays up to %0d", margins[m], windows[m], highs[m]),
+                  cells_in, cells_out, stalls);
+        if (cells_in < 0.995 || cells_out < 0.995)
+          fail($sformatf("MARGIN %0d, WINDOW %0d, seed %0d: %.4f cells in and %.4f out per cycle, at least 0.995 each",
+                         margins[m], windows[m], seeds[k], cells_in, cells_out));
+        if (cells_in < lowest)
+          lowest = cells_in;
+        if (cells_out < lowest)
+          lowest = cells_out;
+      end
+    end
+    drift_high = 73;
+    $display("FIGURE delay_drift_lowest_per_cycle %.4f", lowest);
+
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    read_register(counter_address(EV_LAG_STALL), value);
+    expect_count[EV_LAG_STALL] = int'(value);
+    check_counters("delay_drift");
   endtask
 
   // ==========================================================================
@@ -4242,6 +4380,8 @@ module rsq_tb;
         "idle_plane":   run_idle_plane();
         "delay_rise":   run_delay_rise();
         "clamp_rate":   run_clamp_rate();
+        "clamp_bursts": run_clamp_bursts();
+        "delay_drift":  run_delay_drift();
         "reset_short":  run_reset_short();
         "idle_time":    run_idle_time();
         "hold_total":   run_hold_total();

@@ -980,17 +980,19 @@ module rsq_cal_tb;
     cfg_margin = MARGIN_DEFAULT;
     cfg_window = WINDOW_DEFAULT;
 
-    // Six one-cell buckets, the last three 70, 70 and 204 buckets apart,
-    // all made due at once by a fall of MARGIN, in eight places 64 buckets
-    // apart around the bitmap. Each bucket must be in the lookup at the edge
-    // of the bucket change that makes the one before it the prefetch, and
-    // the six cells are read in six cycles.
+    // Six one-cell buckets, the last three 70, 70 and T_LIMIT - 164 buckets
+    // apart, so that the last lies more than 256 after the third. All are
+    // made due at once by a fall of MARGIN just before the first comes due
+    // at the clamp, in eight places 64 buckets apart around the bitmap. Each
+    // bucket must be in the lookup at the edge of the bucket change that
+    // makes the one before it the prefetch, and the six cells are read in
+    // six cycles.
     begin
       int worst;
       int fills [$];
       int spans [$];
       int place [6];
-      place = '{0, 4, 8, 78, 148, 352};
+      place = '{0, 4, 8, 78, 148, CAL_T_LIMIT - 16};
       worst = 0;
       for (int round = 0; round < 8; round++) begin
         int base;
@@ -1014,7 +1016,7 @@ module rsq_cal_tb;
         release_at.delete();
         release_log_on = 1'b1;
         fill_watch     = 1'b1;
-        while (now() < base + 362)
+        while (now() < base + CAL_T_LIMIT - 6)
           @(posedge clk);
         cfg_margin = 16'd0;
         drain(2000);
