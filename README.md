@@ -19,6 +19,10 @@ is closed at 880 MHz and is to be raised to 915 MHz by timing ECO.
 The slice is **not signed off**. The RTL was repaired for nine faults of
 the calendar's time handling, the hub's window judgement and the core reset
 (`runs/calendar_time_limits.rst`), so every level is being laid out again.
+Two later repairs of the sustained rate, the room below the stall at the
+clamp and the wait after a raise of T (DR-24 and DR-25,
+`runs/clamp_room_raise_wait.rst`), change the calendar's RTL after the
+layout runs below, which do not yet hold them.
 
 - `rsq_bank` (run 213) passes sign-off on the current RTL, whose bank part
   did not change: `SIGNOFF PASS`, 27 checks (bank-so14: +9.9 ps setup,
@@ -82,7 +86,7 @@ clean checkout of commit `084fc18`. The layout figures are the runs of
 | Hold | 8 ps uncertainty, SS and FF | rsq_bank +6.2 ps and rsq_cal +2.2 ps at sign-off on the current RTL; rsq_top -100.7 ps at FF (2,515 endpoints) and -92.5 ps at SS at sign-off on the current RTL; -137.9 ps at FF on the RTL before the receive head stage | runs 213, 214, 217 (top-so3a), 199 (top-so2) |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
-| Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.997 out or more with senders that stamp whenever their queue of eight has room; bursts of equal stamps at the clamp within 0.0065 of their rate below it | bench, workload, backpressure and clamp_rate, commit `64b6f6c` |
+| Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.997 out or more with senders that stamp whenever their queue of eight has room; bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.998 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, workload, backpressure and clamp_rate, commit `64b6f6c`; clamp_bursts and delay_drift, commit `d668300` |
 | Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), and heads held at the window's edge (window_edge); a cell whose delay raises T is not late (delay_rise) | bench, commit `64b6f6c` |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL and 9 on the final netlists of all three levels | checks, runs 196, 197, 199 |
 | Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,584, top 27,074 (117,522); routed logic cells before the repairs: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis, runs 210, 211, 199 |
@@ -106,6 +110,8 @@ model`), the RTL of every level at full size, frozen with its outline
 repairs of the calendar's time limits, order after holds and lulls, rate
 at the clamp, offset switch and short core resets, each with a bench test
 that failed before it (DR-19 to DR-23 and `runs/calendar_time_limits.rst`),
+the room at the clamp and the raise wait, each with a bench test that
+failed before it (DR-24 and DR-25, `runs/clamp_room_raise_wait.rst`),
 the testbench with twelve runs of one or more tests each, coverage and mutants at their bars (each
 partition's own draw too), constraints per level and mode, every level
 through synthesis, placement, clock tree, global and detailed route and
@@ -196,6 +202,10 @@ Open:
   SPEF and constraints, but neither has run. The top is routed on the
   current RTL (run 217), but its views wait for a top that passes
   sign-off.
+- The calendar's RTL after DR-24 and DR-25 (`rtl/rsq_cal_walk.sv` and the
+  clamp in `rtl/rsq_pkg.sv`): run 214 and cal-so13, and the top's run 217,
+  are of the RTL before them, so the calendar and the top need a new run
+  or an ECO, and sign-off, again.
 - `make signoff` as one command from a clean checkout, and the 915 MHz
   timing ECO.
 - The merge window is a change of the architecture that no review has read
