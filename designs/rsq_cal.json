@@ -59,8 +59,8 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_short,reset_axi +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=threshold,delay_rise",
-      "+test=limits",
+      "+test=threshold,delay_rise,delay_drift",
+      "+test=limits,clamp_bursts",
       "+test=errors +ram_upsets",
       "+test=registers,latency,window_edge,hold_window",
       "+test=buffer_full,packet_fifo,hold_resume",
