@@ -20,11 +20,11 @@ datasheet, and the design in the Specification.
 
 The outline frozen with the RTL is 571.104 x 308.880 um (Specification,
 section 7.4), with a spine of 120 um above the partition row. Both partitions
-are routed and signed off, and their LEF and Liberty views are built from
-their routed databases. On the current RTL the top is placed and its clock
-tree built, but its global route stops on overflow (Implementation runs, run
-212), so the top is not yet routed and no hand-off view of rsq_top has been
-built.
+are routed on the current RTL, and their LEF and Liberty views are built
+from their routed databases. The top is routed in detail with no violation
+(Implementation runs, run 217), on the calendar partition's views from
+before its last repairs, and has not passed sign-off. Its hand-off
+constraints are built, and no other hand-off view of rsq_top.
 
 2 Clocks
 ========
@@ -260,5 +260,5 @@ the same shares from the mean clock arrival at the port registers
 is routed, and chip timing takes it from the timing views.
 
 Only the constraints have been built so far. ``make abstract-rsq_top`` and
-``make handoff`` have not run, because the top is not yet routed on the
-current RTL.
+``make handoff`` have not run, because the views wait for a top that passes
+sign-off.

@@ -656,15 +656,15 @@ Run  Tests                                         Cycles
 1    workload                                      5,591
 2    reset_core                                    27,353
 3    reset_short, reset_axi                        13,017
-4    threshold, delay_rise, delay_drift
-5    limits, clamp_bursts
-6    errors
-7    registers, latency, window_edge, hold_window
-8    buffer_full, packet_fifo, hold_resume
-9    buckets, idle_time
-10   backpressure, clamp_rate
-11   slot_hold, idle_plane, offset_guard
-12   hold_total, stale_stamp, offset_walk
+4    threshold, delay_rise, delay_drift            109,545
+5    limits, clamp_bursts                          154,171
+6    errors                                        2,533
+7    registers, latency, window_edge, hold_window  49,955
+8    buffer_full, packet_fifo, hold_resume         25,665
+9    buckets, idle_time                            94,375
+10   backpressure, clamp_rate                      279,497
+11   slot_hold, idle_plane, offset_guard           61,127
+12   hold_total, stale_stamp, offset_walk          128,461
 ===  ============================================  ========
 
 The figures that the runs print are given in this table, with the bound
@@ -678,7 +678,7 @@ cells_out_per_cycle               1    0.9962    at least 0.995
 delay_rise_late_cells             4    0         0
 delay_rise_packets_out            4    10        10
 delay_drift_lowest_per_cycle      4    0.9988    at least 0.995
-clamp_bursts_lowest_per_cycle     5    0.9984    at least 0.995
+clamp_bursts_lowest_per_cycle     5    0.9990    at least 0.995
 clamp_bursts_longest_wait_cycles  5    64        \-
 idle_latency_cycles               7    25        at most 48
 window_discarded_cells            7    0         0
@@ -691,8 +691,8 @@ idle_merge_cycles                 9    8         at most 16
 idle_out_cycles                   9    50        at most 78
 clamp_cells_in_per_cycle          10   1.0000    at least 0.995
 clamp_cells_out_per_cycle         10   0.9984    at least 0.995
-clamp_burst_change_per_cycle      10   -0.0043   at least -0.01
-clamp_room_lowest_per_cycle       10   0.9986    at least 0.995
+clamp_burst_change_per_cycle      10   -0.0032   at least -0.01
+clamp_room_lowest_per_cycle       10   0.9988    at least 0.995
 slot_hold_peak_occupancy          11   1,024     at least 1,000
 slot_hold_late_cells              11   0         0
 slot_hold_clamped_cells           11   0         \-
@@ -717,13 +717,14 @@ stayed at 0.
 In the backpressure run, P1 printed 1.0000 cells in and 0.9984 cells out
 per cycle with T at its clamp of 304, and LAG_STALL stayed at 0. None of
 the 88 cells that waited at the planes through the 20,000-cycle hold of P3
-was late, and CLAMP counted 0 cells in P2. Every packet left whole and in
-order, and every cell was sent. In clamp_rate the bursts at the clamp took
-0.9914 to 0.9938 cells in and 0.9906 to 0.9943 out per cycle over the four
-seeds, against 0.9893 to 0.9960 and 0.9895 to 0.9961 below it, and the
-planes took 1.0000 in and 0.9986 to 1.0000 out. LAG_STALL stayed at 0 in
-every span. In clamp_bursts the four seeds took 1.0000 cells in and 0.9984
-to 0.9991 out per cycle with LAG_STALL at 0, and no cell took more than 64
+was late, and CLAMP counted 0 cells in P2, 420 in P3 and 1,310 in P4.
+Every packet left whole and in order, and every cell was sent. In
+clamp_rate the bursts at the clamp took 0.9927 to 0.9960 cells in and
+0.9931 to 0.9963 out per cycle over the four seeds, against 0.9862 to
+0.9963 and 0.9857 to 0.9968 below it, and the planes took 1.0000 in and
+0.9988 to 1.0000 out. LAG_STALL stayed at 0 in
+every span. In clamp_bursts the four seeds took 1.0000 cells in and 0.9990
+to 0.9993 out per cycle with LAG_STALL at 0, and no cell took more than 64
 cycles from its stamp to its last beat. In stale_stamp the 32 cells that
 waited were all counted in AHEAD, and none was late or clamped.
 
@@ -755,9 +756,9 @@ DR-19      slot_hold           fail: LATE 224, cells reordered within a        p
 DR-20      idle_plane          fail: LATE 126, CLAMP 3,634                     pass: LATE 0, CLAMP 0
 DR-21      delay_rise          fail: all ten packets lost, LATE 20, DISCARD    pass: LATE 0, ten packets sent
                                10
-DR-22      clamp_rate          fail: bursts at 0.8576 to 0.9040 cells per      pass: bursts within 0.0043 of the
+DR-22      clamp_rate          fail: bursts at 0.8576 to 0.9040 cells per      pass: bursts within 0.0032 of the
                                cycle, planes at 0.9895 in with seed 3          rate below the clamp, planes at
-                                                                               0.9986 or more
+                                                                               0.9988 or more
 DR-23      offset_walk         fail: LATE 157 in O2, LATE 0 in O1 alone        pass: LATE 0
 DR-24      hold_resume         fail: LATE 112, CLAMP 4,960, 14 beats out of    pass: LATE 0, CLAMP 0, OCCUPANCY
                                order                                           1,024
@@ -783,10 +784,11 @@ an offset of its own. With the merge window of the interface datasheet,
 section 6.3, they wait at the planes instead, and one offset, set from the
 earliest waiting head, moves every cell stamped after the hold.
 
-The backpressure run passes with seeds 1 to 22. The cells stamped after
-a hold wait at the planes behind the drain of the calendar, and their
-delays can pass the 268 cycles that a MARGIN of 100 leaves below the
-clamp. With five of the seeds CLAMP counted 296 to 467 cells in P3 and
+The backpressure run passed with seeds 1 to 22 on the RTL before the
+clamp of T was lowered to 304, and the sweep has not been repeated since.
+The cells stamped after a hold wait at the planes behind the drain of the
+calendar, and their delays can pass the 204 cycles that a MARGIN of 100
+leaves below the clamp. In that sweep, with five of the seeds CLAMP counted 296 to 467 cells in P3 and
 171 to 731 in P4, all within their bounds, and no cell was late in P3 with
 any seed. Two earlier forms of the hub, which applied the window after the
 plane choice, each failed one seed on CLAMP in P4. With seed 2, 81 cells
