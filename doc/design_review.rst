@@ -238,8 +238,8 @@ DR-21  MARGIN 30 and WINDOW 64 after 400 idle  high      While it holds no bucke
        released at once. B is discarded and A
        opens a packet that never completes.
 DR-22  MARGIN 500, so T is at its clamp of     medium    T is clamped further below the stall    clamp_rate run: bursts at the clamp within
-       432. Every 16 cycles 0 to 40 cells are            than the longest wait between stamp     0.0043 of their rate below it, planes at
-       stamped at once, and the walk releases            and merge, up to about 100 cycles with  0.9986 or more cells in and out per cycle,
+       432. Every 16 cycles 0 to 40 cells are            than the longest wait between stamp     0.0032 of their rate below it, planes at
+       stamped at once, and the walk releases            and merge, up to about 100 cycles with  0.9988 or more cells in and out per cycle,
        one cell a cycle. Its backlog of due              senders that queue 8 to 16 cells per    LAG_STALL 0 (bursts at 0.8576 to 0.9040 and
        cells passes the 40 cycles of room                plane. DR-26 sizes the room at 168      planes at 0.9895 before). Passed.
        below the stall, and each stalled                 cycles, with T at S - 208 = 304

@@ -813,7 +813,12 @@ eleven runs with T7, no backpressure, commit 8912fc6     98.4%     97.6%
 twelve runs, merge window, sign-off coverage check       99.2%     98.5%
 twelve runs, the stages of section 5, coverage check     99.2%     98.7%
 twelve runs, hub head copies, coverage check             99.2%     98.7%
+twelve runs, DR-24 to DR-27, coverage check              99.5%     99.1%
 =======================================================  ========  ========
+
+On the RTL of DR-24 to DR-27 (commit ``9693310``) 1,389 of 1,396 lines and
+573 of 578 branches are reached. The top level's draw catches 27 of 30 and
+19 of 20 in control logic, with mutants 3, 7, 8 and 94 left.
 
 With the hub's head copies, 1,323 of 1,333 lines and 539 of 546 branches
 are reached, against 1,316 of 1,326 and 537 of 544 on the RTL before them.

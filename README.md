@@ -16,24 +16,23 @@ is closed at 880 MHz and is to be raised to 915 MHz by timing ECO.
 
 ## Status
 
-The slice is **not signed off**. The RTL was repaired for nine faults of
-the calendar's time handling, the hub's window judgement and the core reset
-(`runs/calendar_time_limits.rst`), so every level is being laid out again.
-Two later repairs of order through slot holds, where R now stands from
-the first held cycle and the threshold's windows count the steps of R
-(DR-24 and DR-25), and two of the sustained rate, the room below the stall
-at the clamp and the wait after a raise of T (DR-26 and DR-27,
-`runs/clamp_room_raise_wait.rst`), change the calendar's RTL after the
-layout runs below, which do not yet hold them.
+The slice is **not signed off**. The calendar's RTL was repaired for
+order through slot holds, where R stands from the first held cycle and the
+threshold's windows count the steps of R (DR-24 and DR-25), and for the
+sustained rate, with more room below the stall at the clamp and a wait
+after a raise of T that blocks only the later buckets (DR-26 and DR-27,
+`runs/clamp_room_raise_wait.rst`). Both partitions are laid out again on
+this RTL and pass sign-off; the top is not yet laid out on their views.
 
-- `rsq_bank` (run 213) passes sign-off on the current RTL, whose bank part
-  did not change: `SIGNOFF PASS`, 27 checks (bank-so14: +9.9 ps setup,
-  +6.2 ps hold at FF, static drop 0.44% on VDD and 0.57% on VSS).
-- `rsq_cal` (run 214) passes sign-off on the repaired RTL: `SIGNOFF
-  PASS`, 27 checks (cal-so13: +24.5 ps setup, +2.2 ps hold, static drop
-  0.76% on VDD and 0.84% on VSS).
-- `rsq_top` (run 217) is laid out on the current RTL to its GDS, with
-  the hub's judged stamps registered: placed at +5.3 ps, global route at
+- `rsq_bank` (run 218) passes sign-off on the current RTL: `SIGNOFF
+  PASS`, 28 checks (bank-so15: +8.1 ps setup, +5.1 ps hold at FF, static
+  drop 0.44% on VDD and 0.57% on VSS).
+- `rsq_cal` (run 219) passes sign-off on the current RTL: `SIGNOFF
+  PASS`, 27 checks, with its figures recorded (cal-so15: +18.0 ps setup,
+  +7.7 ps hold at FF, static drop 0.79% on VDD and 0.91% on VSS).
+- `rsq_top` (run 217) is laid out to its GDS on the RTL before DR-24 to
+  DR-27, with the calendar's views of run 214 and the hub's judged
+  stamps registered: placed at +5.3 ps, global route at
   -548.8 ps with 951 of overflow, detailed route with no violation, and
   -578.2 ps of setup (TNS -105,301 ps) and -100.7 ps of hold at the
   finish stage. Its sign-off checks on that layout (top-so3, two runs of
@@ -64,42 +63,43 @@ than the calendar partition's new input `ins_hold`. The function passes
 every sign-off check that the RTL can be given alone: lock, design, bench
 (16 of 16 items, twelve runs), coverage and mutants pass in the command
 that CI runs (`signoff run signoff/rsq_top.toml --only
-lock,design,bench,coverage,mutants`, commit `64b6f6c`). `make top-lint`,
+lock,design,bench,coverage,mutants`, commit `9693310`). `make top-lint`,
 `bank-lint` and `cal-lint` pass, with each waiver's reason in its `.vlt`
 file.
 
-The bank's figures come from run 213 and bank-so14 (commit `b3e8137`), the
-calendar's from run 214 and cal-so13 (commit `bae248a`), and the top's
+The bank's figures come from run 218 and bank-so15 (commit `9693310`,
+flow of commit `3a39023`), the calendar's from run 219 and cal-so15
+(commit `9693310`), and the top's
 from run 217 (RTL of commit `9d0ee9d`, flow of commit `64b6f6c`) with
 top-so3a and top-so3b, from run 199 (flow of commit `4960eca`) and
 top-so2, and from runs 202 to 212 (`runs/top_spine.rst`, sections 15 and
 16). The function figures come from the bench and the
-sign-off function checks on commit `64b6f6c`. The CI command passed on a
-clean checkout of commit `084fc18`. The layout figures are the runs of
-`runs/runs.rst`, with their records: `runs/calendar_time_limits.rst` (runs
-213 to 217), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
+sign-off function checks on commit `9693310`. The CI command passed on a
+clean checkout of commit `ca803e4`. The layout figures are the runs of
+`runs/runs.rst`, with their records: `runs/partitions_hold_rate.rst` (runs
+218 and 219), `runs/calendar_time_limits.rst` (runs 213 to 217), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
 `runs/partitions_fourth_pass.rst`, `runs/partitions_third_pass.rst`,
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
 `runs/top_spine.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +9.9 ps and rsq_cal +24.5 ps at sign-off on the current RTL, every corner and both modes; rsq_top -578.2 ps at sign-off on the current RTL (966 of 27,328 endpoints); -460.1 ps at sign-off and -535.3 ps flat on the RTL before the receive head stage | runs 213 (bank-so14), 214 (cal-so13), 217 (top-so3a), 199 (top-so2) |
-| Hold | 8 ps uncertainty, SS and FF | rsq_bank +6.2 ps and rsq_cal +2.2 ps at sign-off on the current RTL; rsq_top -100.7 ps at FF (2,515 endpoints) and -92.5 ps at SS at sign-off on the current RTL; -137.9 ps at FF on the RTL before the receive head stage | runs 213, 214, 217 (top-so3a), 199 (top-so2) |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +18.0 ps at sign-off on the current RTL, every corner and both modes; rsq_top -578.2 ps at sign-off on the RTL before DR-24 to DR-27 (966 of 27,328 endpoints); -460.1 ps at sign-off and -535.3 ps flat on the RTL before the receive head stage | runs 218 (bank-so15), 219 (cal-so15), 217 (top-so3a), 199 (top-so2) |
+| Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +7.7 ps at sign-off on the current RTL; rsq_top -100.7 ps at FF (2,515 endpoints) and -92.5 ps at SS at sign-off on the RTL before DR-24 to DR-27; -137.9 ps at FF on the RTL before the receive head stage | runs 218, 219, 217 (top-so3a), 199 (top-so2) |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
-| Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.997 out or more with senders that stamp whenever their queue of eight has room; bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.998 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, workload, backpressure and clamp_rate, commit `64b6f6c`; clamp_bursts and delay_drift, commit `d668300` |
-| Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), and heads held at the window's edge (window_edge); a cell whose delay raises T is not late (delay_rise) | bench, commit `64b6f6c` |
+| Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.997 out or more with senders that stamp whenever their queue of eight has room; bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.998 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, commit `9693310` |
+| Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), heads held at the window's edge (window_edge), a held merge that resumes (hold_resume) and holds longer than two windows (hold_window); a cell whose delay raises T is not late (delay_rise) | bench, commit `9693310` |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL and 9 on the final netlists of all three levels | checks, runs 196, 197, 199 |
-| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,584, top 27,074 (117,522); routed logic cells before the repairs: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis, runs 210, 211, 199 |
+| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,920, top 27,074 (117,858); routed logic cells before the repairs: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis, runs 210, 211, 199 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
 | SLVT share | at most 32% of cells | bank 7.9%, cal 6.5%, top 3.2%, slice 6.5%, routed | runs 196, 197, 199 |
 | Utilization | 50% bank, 52% calendar at floorplan | 50.0% and 51.9% | runs 196, 197 |
 | Channel width | at most 12 um | 8.64 um to 8.66 um | run 199 |
-| Coverage | 90% of lines and branches | 99.64% of lines, 99.30% of branches | commit `64b6f6c` |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 7, 8 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 27 of 30, 15 of 20 (survivors 1, 18 and 22, control 91, 96, 99, 104 and 109) | top draw on commit `64b6f6c`, bank-so14, calendar draw alone on commit `64b6f6c` |
-| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.76% and 0.84%, rsq_top 1.74% (VDD) and 1.72% (VSS) with the grid fix (typical-only memory views: estimates) | runs 213, 214, 217 (top-so3a) |
-| Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the current RTL; slice 396 mW at TT on the workload (estimates) | runs 213, 214, 217 (top-so3a) |
+| Coverage | 90% of lines and branches | 99.50% of lines, 99.13% of branches | commit `9693310` |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 7, 8 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 26 of 30, 16 of 20 (survivors 1, 15, 19 and 23, control 91, 98, 101 and 106) | top draw on commit `9693310`, bank-so15, cal-so15 |
+| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.79% and 0.91%, rsq_top 1.74% (VDD) and 1.72% (VSS) with the grid fix (typical-only memory views: estimates) | runs 218, 219, 217 (top-so3a) |
+| Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the current RTL; slice 396 mW at TT on the workload before DR-24 to DR-27 (estimates) | runs 218, 219, 217 (top-so3a) |
 | DRC and LVS | no class of error beyond a stock block's | nothing fails under drc or lvs at any level (rsq_top: 0 router violations, 201,521 markers of stock-broken rules not judged) | runs 196, 197, 199 |
 | Scan | chains stitched by location, flushed | every chain of every level flushes: 8 in rsq_bank, 8 in rsq_cal, 44 at the top ports (37,028 flops) | runs 196, 197, 199 |
 | Spine height | set by the top's worst cut (DR-10) | 120 um; the top routes in detail with 0 violations after ten global route rounds that leave 534 to 951 of overflow; with the receive head stage the foot of the spine left 1,019 once, and 951 with the judged stamps registered | runs 199, 202 to 207, 212, 217 |
@@ -115,13 +115,15 @@ that failed before it (DR-19 to DR-23 and `runs/calendar_time_limits.rst`),
 R and the threshold's windows through slot holds, the room at the clamp
 and the raise wait, each with a bench test that failed before it (DR-24
 and DR-25, and DR-26 and DR-27 in `runs/clamp_room_raise_wait.rst`),
+both partitions laid out and signed off again on that RTL (runs 218 and
+219, bank-so15 and cal-so15), rows without a tap removed at the floorplan,
 the testbench with twelve runs of one or more tests each, coverage and mutants at their bars (each
 partition's own draw too), constraints per level and mode, every level
 through synthesis, placement, clock tree, global and detailed route and
 GDS on the RTL of the first full pass and again on the current RTL (runs
 213, 214 and 217), a whole `signoff run` of every
 level in both modes at every corner (both partitions pass it on the
-current RTL, runs 213 and 214), the partitions' views from their routed
+current RTL, runs 218 and 219), the partitions' views from their routed
 databases, the top's detailed route with no violation and its merged GDS
 (runs 199 and 217), the top's static drop under 2% with the grid fix
 (top-so3a),
@@ -139,7 +141,7 @@ it has not yet run to its end as one command.
 
 Open:
 
-- `rsq_top` sign-off on the current RTL (run 217). Two runs of `--only`
+- `rsq_top` sign-off (run 217, on the RTL before DR-24 to DR-27). Two runs of `--only`
   on its final database and GDS, top-so3a (the logic, layout and timing
   checks) and top-so3b (drc and lvs), gave these results. Size,
   structure, crossings, power, grid, parasitics, corners, drc and lvs
@@ -153,14 +155,16 @@ Open:
   - electrical: 4,613 pins over the 320 ps slew limit at SS (up to 1.197
     ns), and 36 head-copy outputs over the capacitance limit.
   - placement: 7 cells in a short row without a tap, over the channel
-    between u_bank0 and u_bank1 (`signoff/pending`).
+    between u_bank0 and u_bank1 (`signoff/pending`). The floorplan stage
+    now removes such rows (commit `3a39023`), but the top has not been
+    placed again.
   - clocks: port skew 117.3 ps at SS against 56.8 ps (75 of 1,849 port
     registers), and clock slew 210.3 ps at TT against 60 ps on 25 head
     copies.
-  - levels: the partitions' whole runs (bank-so14, cal-so13) passed, but
-    predate this RTL's changes to `rtl/rsq_hub.sv` (and, for the bank's,
-    `rtl/rsq_cal_walk.sv`), which neither partition contains. The check
-    asks for both runs again on the current RTL (`signoff/pending`).
+  - levels: run 217 holds the calendar's views of run 214, from before
+    DR-24 to DR-27. The partitions now pass on the current RTL (bank-so15,
+    cal-so15), and the top is to be laid out on runs 218 and 219
+    (`signoff/pending`).
   Routing, macros, exceptions, constrained and sdc pass as well. Goals
   could not be judged, since the bench figures that it reads come from the
   function checks, which ran apart. Power on the workload is 396 mW at TT
@@ -195,25 +199,31 @@ Open:
   iteration (run 135); the finish stage mends small setup misses by
   threshold swaps on the routed wires instead.
 - Mutants 3, 7 and 8 survive the top's draw and 94 its control draw,
-  94 and 104 the bank's, and 1, 18 and 22 (and control 91, 96, 99, 104
-  and 109) the calendar's, with the reasons for the earlier draws in the
-  Verification plan, section 5. The analysis of mutant 2 there rests on
+  94 and 104 the bank's, and 1, 15, 19 and 23 (and control 91, 98, 101
+  and 106) the calendar's, with the reasons for the earlier draws in the
+  Verification plan, section 5. The calendar's draw on the current RTL
+  (cal-so15) is new and its survivors are not yet analysed. Survivor 15
+  holds bit 13 of the raise time of DR-27 at 0, and no test yet shows a
+  raise time that the walk compares wrongly. The analysis of mutant 2 there rests on
   the walk edge before the repairs and has not been redone.
 - The top's hand-off views other than its constraints. `make
   abstract-rsq_top` writes its LEF and one Liberty view per corner from the
   routed database, and `make handoff` gathers them with the GDS, netlists,
-  SPEF and constraints, but neither has run. The top is routed on the
-  current RTL (run 217), but its views wait for a top that passes
-  sign-off.
-- The calendar's RTL after DR-24 to DR-27 (`rtl/rsq_cal.sv`,
-  `rtl/rsq_cal_threshold.sv`, `rtl/rsq_cal_walk.sv` and the clamp in
-  `rtl/rsq_pkg.sv`): run 214 and cal-so13, and the top's run 217,
-  are of the RTL before them, so the calendar and the top need a new run
-  or an ECO, and sign-off, again.
+  SPEF and constraints, but neither has run. The top is routed (run
+  217), but its views wait for a top that passes sign-off.
+- The top on the calendar of DR-24 to DR-27: run 217 is of the RTL
+  before them, so the top needs a new run on the views of runs 218 and
+  219, and sign-off, again.
+- The clamp of T is now S - 208 = 304 cycles (DR-26), so the tolerated
+  plane skew is 304 cycles (345 ns), below the 368 of DR-22 and the
+  "about 512" that the bucket count alone would give.
 - `make signoff` as one command from a clean checkout, and the 915 MHz
   timing ECO.
-- The merge window is a change of the architecture that no review has read
-  yet (Design review, DR-15).
+- The merge window (DR-15) and the repairs DR-19 to DR-27, which change
+  the architecture of the calendar and the hub (R's stand at a slot hold,
+  the offset switch on any heads with its guard, the walk's idle edge and
+  raise wait, the windows that count the steps of R, and the clamp of T),
+  are changes that no review has read (Design review, section 1).
 
 ## Tools
 
