@@ -75,7 +75,7 @@ top-so3a and top-so3b, from run 199 (flow of commit `4960eca`) and
 top-so2, and from runs 202 to 212 (`runs/top_spine.rst`, sections 15 and
 16). The function figures come from the bench and the
 sign-off function checks on commit `9693310`. The CI command passed on a
-clean checkout of commit `ca803e4`. The layout figures are the runs of
+clean checkout of commit `4d5b106`. The layout figures are the runs of
 `runs/runs.rst`, with their records: `runs/partitions_hold_rate.rst` (runs
 218 and 219), `runs/calendar_time_limits.rst` (runs 213 to 217), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
 `runs/partitions_fourth_pass.rst`, `runs/partitions_third_pass.rst`,
