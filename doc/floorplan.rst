@@ -25,6 +25,7 @@ Stage      Script                     Checkpoint                Work
 =========  =========================  ========================  ============================================
 floorplan  ``flow/floorplan.tcl``     ``2_1_floorplan.odb``     scan swap, outline, macros, taps, pins
 pdn        ``flow/pdn.tcl``           ``2_floorplan.odb``       power grid
+guides     ``flow/guides.tcl``        ``2_floorplan.odb``       top only: write stage guide regions
 place      ``flow/place.tcl``         ``3_place.odb``           placement, scan stitch, repair, legalization
 cts        ``flow/cts.tcl``           ``4_cts.odb``             clock tree, timing repair
 global     ``flow/global_route.tcl``  ``5_1_global_route.odb``  global route, two repair rounds
@@ -215,10 +216,17 @@ Region     Instances                                   Box
 control    ``u_axi``, ``u_regs``                       west end, 60 um wide
 ibus_west  ``u_ibus_west``                             one third of the width, 40 um wide
 ibus_east  ``u_ibus_east``                             two thirds of the width, 40 um wide
+write_     the write stage copy of bank b and its      midway between the hub's centre
+stage_b    clock gate, found from the bank's           and the middle of the bank's wr_
+           ``wr_`` pins                                pins, 30 um wide
 =========  ==========================================  =================================
 
-Without the ingress regions the two stages could stand anywhere on the line
-from the west to the east pins at the same wire length. The hub, the read
+The write stage regions are made by ``flow/guides.tcl`` after the power grid,
+since the flops are found by tracing each ``wr_`` pin of a bank back to its
+driving flop; the stage stops if a pin has none or a bank has other than
+585 such pins. Without the ingress and write stage regions those stages
+could stand anywhere on the line from their drivers to their loads at the
+same wire length. The hub, the read
 crossbar and the output stage have no region, because their buses draw them
 above u_cal. A hub region crowded its cells against its edges, where the
 global route overflowed (section 8.1).
@@ -386,7 +394,11 @@ The place stage runs these steps.
    eight loads outside it is moved, whole, to a height of its own, the
    trees being sorted by their mean x and dealt round the lower 60 um of
    the spine in steps of two rows; a tree whose setup slack is then below
-   0 ps goes back where repair put it; and the cells are legalized. Then
+   0 ps goes back where repair put it; and the cells are legalized. The
+   same script then removes each row piece that the cut at the keep-outs
+   left without a tap (one of 6.5 um over the channel between u_bank0 and
+   u_bank1 held 4 cells on run 220), so that the last legalization moves
+   its cells to rows with a tap. Then
    ``repair_timing`` for setup on the worst tenth of the failing endpoints
    and for hold with a 10 ps margin, with the slow and fast corners
    loaded. At the top, setup is repaired and

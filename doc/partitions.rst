@@ -193,15 +193,16 @@ the window of section 3 at its filing stamp, for which the hub takes
 used in the next cycle while the head stays, and a head that has just
 reached its copy is eligible at once only if ``ins_open`` was set. It
 registers ``rx_take`` for the chosen plane, the 576-bit coded cell with any
-injected error, ``wr_en``, ``wr_slot``, ``fs_credit`` and the insert
-descriptor, all visible in cycle n + 1. When a plane is eligible but no
-bank is open, and ``ins_stall`` is low, it sets ``ins_hold`` for cycle
-n + 1 instead.
+injected error, the write, ``fs_credit`` and the insert descriptor, all
+visible in cycle n + 1. The top's write stage holds the write for one more
+cycle, so ``wr_en``, ``wr_slot`` and ``wr_data`` are visible at the bank in
+cycle n + 2. When a plane is eligible but no bank is open, and
+``ins_stall`` is low, it sets ``ins_hold`` for cycle n + 1 instead.
 
 A read request visible at the top in cycle k (``deq_valid``) is registered
 and reaches the bank as ``rd_en`` in cycle k + 1, the same cycle as the
-write of decision cycle k. The announce of cycle k - 1 tells the hub the
-bank to avoid in decision cycle k. The returned cell is registered in the
+write of decision cycle k - 1. The announce of cycle k - 1 tells the hub
+the bank to avoid in decision cycle k - 1. The returned cell is registered in the
 read crossbar, then in the output stage, whose register drives ``pkt_data``
 when the output FIFO is empty. The output FIFO holds OUT_CREDITS (12) beats,
 and a ``deq_credit`` pulse is sent when a beat leaves the slice.

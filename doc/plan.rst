@@ -94,7 +94,8 @@ The hub in the top decides one merge per cycle. It picks a plane round-robin
 among those with a queued cell, and a bank that holds a prefetched free slot
 and is not read in that SRAM cycle. The output walker announces the bank of
 each read one cycle ahead (``deq_ann_bank``), taken from the PLINK data, and
-the hub knows the read bank before it commits the write (DR-6). The hub keeps
+the hub knows the read bank before it commits the write (DR-6). The top's
+write stage (section 9.2) uses the whole of that cycle. The hub keeps
 at least four prefetched free slots per bank, refilled from the bank's free
 list over ``fs_`` with credits. The hub merges a cell only when it files
 inside the calendar's window, which the calendar sends as the latest
@@ -603,8 +604,15 @@ stage. The routed top missed setup on the gather of the receive heads
 ``rx_data`` of every bank at its input (Top level micro-architecture,
 section 2.7). That stage takes one of the two cycles that the plane credit
 margin holds for such stages (section 11.1). Every other wire from a bank is
-given a whole cycle. The ingress bus keeps its two fixed stages, which cut
-the die width into segments of about 196 um.
+given a whole cycle. The routed top then missed setup by 578.2 ps on the
+write broadcast to the far banks (run 217), whose wires ran round the full
+horizontal tracks over the hub, so the top holds every bank's write for one
+cycle in a copy between the hub and the bank (Top level micro-architecture,
+section 2.8). The write scheduler allows for it: the hub judges each write
+against the announce of the same cycle, and rule 1 of section 10 holds as
+before. The stage is on the write side only, so the read path keeps its
+eight cycles and the ninth stays free. The ingress bus keeps its two fixed
+stages, which cut the die width into segments of about 196 um.
 
 9.3 List walks
 --------------

@@ -46,8 +46,8 @@ register stage of the Specification, section 5.2. Once asserted,
 ------------------
 
 The hub decides at most one merge per cycle. All inputs of the decision in
-cycle n are flip-flop outputs, and all its results are registered and visible
-in cycle n + 1. The receive heads of the banks are registered at the hub's
+cycle n are flip-flop outputs, the calendar's announce register among them,
+and all its results are registered and visible in cycle n + 1. The receive heads of the banks are registered at the hub's
 input (section 2.7), so the decision in cycle n judges the heads that the
 banks showed in cycle n - 1. The cycles around one decision are given in
 this table.
@@ -55,13 +55,16 @@ this table.
 =====  ==============================================================================
 Cycle  Event
 =====  ==============================================================================
-n - 1  ``deq_ann_valid`` and ``deq_ann_bank`` visible, loaded into the announce register
 n - 1  ``rx_valid`` and ``rx_data`` visible, loaded into the head copies
+n      ``deq_ann_valid`` and ``deq_ann_bank`` visible from the calendar's register
 n      decision from the head copies, ``ins_stall``, ``head_fit`` (section 2.5), the
-       slot queue heads and the announce register
-n + 1  ``rx_take``, ``wr_en``, ``wr_slot``, ``wr_data``, ``fs_credit`` and ``ins_*`` visible
-n + 1  ``rd_en`` of the read announced in cycle n - 1 visible at its bank
-n + 2  bank SRAM write at the end of the cycle, receive queue popped
+       slot queue heads and the announce
+n + 1  the hub's ``rx_take``, write, ``fs_credit`` and ``ins_*`` visible; the write
+       loads the copy of the chosen bank in the write stage (section 2.8)
+n + 2  ``wr_en``, ``wr_slot`` and ``wr_data`` visible at the bank, with ``rd_en`` of
+       the read announced in cycle n
+n + 2  receive queue popped
+n + 3  bank SRAM write at the end of the cycle
 n + 3  new head of the taken plane visible at the bank, loaded into its copy
 n + 4  new head of the taken plane visible in its copy
 =====  ==============================================================================
@@ -86,8 +89,8 @@ exactly the rate of a plane at one beat per cycle.
 2.3 Bank choice
 ---------------
 
-A bank is open when its prefetch queue holds a slot and it is not the bank in
-the announce register. Among the open banks the hub takes the first after the
+A bank is open when its prefetch queue holds a slot and it is not the bank
+that the calendar announces in the same cycle. Among the open banks the hub takes the first after the
 bank of the last merge. The rotation spreads the writes evenly over the banks,
 so each queue has about four cycles to refill and the buffer fills evenly.
 When no bank is open the merge stalls, and the plane credits wait. If a
@@ -243,6 +246,34 @@ register and the bank choice are unchanged, so the bank-conflict rule of
 the Specification, section 10, holds as before. The stage adds one cycle to
 the plane credit loop and to the path from a cell's last beat to its
 insert (Specification, sections 11.1 and 11.5).
+
+2.8 Write stage
+---------------
+
+Each bank has its own copy of the write in the top (``g_write_stage``): the
+enable with reset, and the slot and the 576-bit coded cell behind a clock
+gate that the hub's enable for that bank opens. The copy stands in the
+middle of the way from the hub to the bank's pins, so the broadcast crosses
+the spine in two cycles. On run 217, with the broadcast in one, the write
+data from the hub to u_bank3 and u_bank0 missed setup by 578.2 ps after
+routing (Calendar time limits record, section 5): its wires ran 400 um for
+100 um stages, round the full horizontal tracks over the hub.
+
+The Specification, section 9.2, lets the top add such a stage where the
+wire needs one, provided the write scheduler allows for it. A write decided
+in cycle n reaches its bank in cycle n + 2, with the read announced in cycle
+n, so the hub judges each decision against the announce as it arrives from
+the calendar's register, where it had registered it first. The
+bank-conflict rule of the Specification, section 10, holds as before. The
+hub's unit bench checks that no write leaves the hub one cycle after the
+announce of its bank, and fails on the hub with the announce register; the
+top's assertion against a read and a write of one bank in one cycle runs in
+every bench run. A cell's insert keeps its cycle, so its SRAM write comes
+one cycle later against it (cycle n + 3). The calendar's insert alone takes
+three cycles and the read path four more from the output walker's commit to
+the macro (Specification, sections 3.4 and 11.5), so the earliest read of
+the cell reaches the macro well after the write (Specification, section
+10, rule 2).
 
 3 Read path
 ===========

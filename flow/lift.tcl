@@ -142,3 +142,61 @@ proc lift_spine_buffers {block before edge band_top height_um max_loads slack_fl
     $restored $slack_floor]
   detailed_placement
 }
+
+# ----------------------------------------------------------------------------
+# Write stage
+# ----------------------------------------------------------------------------
+
+# The write stage copies were placed and fixed before global placement
+# (flow/guides.tcl). They are freed here, so that setup repair may size them
+# and the last legalization may move them.
+set freed 0
+foreach inst [$block getInsts] {
+  if {[odb::dbIntProperty_find $inst write_stage] ne "NULL"} {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+if {$freed != 4 * 585} {
+  utl::error FLW 123 "$freed write stage flops freed, [expr {4 * 585}] expected."
+}
+utl::info FLW 124 "$freed write stage flops freed."
+
+# ----------------------------------------------------------------------------
+# Rows without a tap
+# ----------------------------------------------------------------------------
+
+# The place stage cuts the rows at the keep-outs and removes the taps inside
+# them, and a piece can be left without a tap: the 6.5 um piece at y =
+# 186.84 um over the channel between u_bank0 and u_bank1 held 7 cells in run
+# 217 and 4 in run 220, on a well with no tie. Such pieces go here, before
+# setup repair and the last legalization, which moves their cells to rows
+# with a tap.
+set tap_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict lappend tap_rows [$box yMin] [$box xMin]
+  }
+}
+set removed_rows 0
+foreach row [$block getRows] {
+  set box    [$row getBBox]
+  set tapped 0
+  if {[dict exists $tap_rows [$box yMin]]} {
+    foreach x [dict get $tap_rows [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+  }
+  if {!$tapped} {
+    utl::info FLW 119 [format "Row %s at y %.3f um, x %.3f to %.3f um, has no tap and is removed." \
+      [$row getName] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}]]
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+utl::info FLW 120 "$removed_rows rows without a tap removed after the cut at the keep-outs."

@@ -75,10 +75,12 @@ $(BUILD)/$(1)/pnr/2_1_floorplan.odb: $(BUILD)/$(1)/pnr/floorplan.stamp
 	$(call PNR_RUN,$(1),floorplan)
 
 $(BUILD)/$(1)/pnr/pdn.stamp: $(BUILD)/$(1)/pnr/2_1_floorplan.odb FORCE
-	@scripts/stamp $$@ $$< $(PNR_COMMON) flow/pdn.tcl
+	@scripts/stamp $$@ $$< $(PNR_COMMON) flow/pdn.tcl $(if $(filter rsq_top,$(1)),flow/guides.tcl)
 
+# The top's write stage gets its guide regions once the grid is built.
 $(BUILD)/$(1)/pnr/2_floorplan.odb: $(BUILD)/$(1)/pnr/pdn.stamp
 	$(call PNR_RUN,$(1),pdn)
+	$(if $(filter rsq_top,$(1)),$(call PNR_RUN,$(1),guides))
 
 $(BUILD)/$(1)/pnr/place.stamp: $(BUILD)/$(1)/pnr/2_floorplan.odb FORCE
 	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl \

@@ -131,16 +131,12 @@ module rsq_hub
   logic [1:0]       bank_index;
   logic             bank_found;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      announce_valid <= 1'b0;
-    else
-      announce_valid <= deq_ann_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    announce_bank <= deq_ann_bank;
-  end
+  // The top holds every bank's write for one cycle in its write stage, so a
+  // write decided in this cycle reaches its bank's macro in the same cycle
+  // as a read that the calendar announces in this cycle. The announcement
+  // is therefore used as it arrives, from the calendar's output register.
+  assign announce_valid = deq_ann_valid;
+  assign announce_bank  = deq_ann_bank;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++)

@@ -109,9 +109,12 @@ module rsq_top
   logic [BANKS-1:0]                rx_valid;
   logic [BANKS-1:0][CODE_BITS-1:0] rx_data;
   logic [BANKS-1:0]                rx_take;
+  logic [BANKS-1:0]                hub_wr_en;
+  logic [7:0]                      hub_wr_slot;
+  logic [CODE_BITS-1:0]            hub_wr_data;
   logic [BANKS-1:0]                wr_en;
-  logic [7:0]                      wr_slot;
-  logic [CODE_BITS-1:0]            wr_data;
+  logic [BANKS-1:0][7:0]           wr_slot;
+  logic [BANKS-1:0][CODE_BITS-1:0] wr_data;
   logic [BANKS-1:0]                rd_en;
   logic [BANKS-1:0]                rd_free;
   logic [7:0]                      rd_slot;
@@ -136,8 +139,8 @@ module rsq_top
     .rx_data       (rx_data[0]),
     .rx_take       (rx_take[0]),
     .wr_en         (wr_en[0]),
-    .wr_slot       (wr_slot),
-    .wr_data       (wr_data),
+    .wr_slot       (wr_slot[0]),
+    .wr_data       (wr_data[0]),
     .rd_en         (rd_en[0]),
     .rd_free       (rd_free[0]),
     .rd_slot       (rd_slot),
@@ -166,8 +169,8 @@ module rsq_top
     .rx_data       (rx_data[1]),
     .rx_take       (rx_take[1]),
     .wr_en         (wr_en[1]),
-    .wr_slot       (wr_slot),
-    .wr_data       (wr_data),
+    .wr_slot       (wr_slot[1]),
+    .wr_data       (wr_data[1]),
     .rd_en         (rd_en[1]),
     .rd_free       (rd_free[1]),
     .rd_slot       (rd_slot),
@@ -196,8 +199,8 @@ module rsq_top
     .rx_data       (rx_data[2]),
     .rx_take       (rx_take[2]),
     .wr_en         (wr_en[2]),
-    .wr_slot       (wr_slot),
-    .wr_data       (wr_data),
+    .wr_slot       (wr_slot[2]),
+    .wr_data       (wr_data[2]),
     .rd_en         (rd_en[2]),
     .rd_free       (rd_free[2]),
     .rd_slot       (rd_slot),
@@ -226,8 +229,8 @@ module rsq_top
     .rx_data       (rx_data[3]),
     .rx_take       (rx_take[3]),
     .wr_en         (wr_en[3]),
-    .wr_slot       (wr_slot),
-    .wr_data       (wr_data),
+    .wr_slot       (wr_slot[3]),
+    .wr_data       (wr_data[3]),
     .rd_en         (rd_en[3]),
     .rd_free       (rd_free[3]),
     .rd_slot       (rd_slot),
@@ -351,9 +354,9 @@ module rsq_top
     .rx_valid      (rx_valid),
     .rx_data       (rx_data),
     .rx_take       (rx_take),
-    .wr_en         (wr_en),
-    .wr_slot       (wr_slot),
-    .wr_data       (wr_data),
+    .wr_en         (hub_wr_en),
+    .wr_slot       (hub_wr_slot),
+    .wr_data       (hub_wr_data),
     .fs_valid      (fs_valid),
     .fs_slot       (fs_slot),
     .fs_credit     (fs_credit),
@@ -375,6 +378,39 @@ module rsq_top
     .inject_value  (inject_value),
     .inject_state  (inject_state)
   );
+
+  // ==========================================================================
+  // Write stage
+  // ==========================================================================
+
+  // The broadcast crosses the spine in two cycles: each bank has its own
+  // copy of the write, placed between the hub and the bank's pins, and the
+  // hub judges each write against the read that the calendar announces one
+  // cycle later than it would without this stage. A copy's slot and data
+  // load only with a write to its bank; the bank's edge register reads them
+  // only with wr_en.
+  for (genvar b = 0; b < BANKS; b++) begin : g_write_stage
+    logic stage_clk;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n)
+        wr_en[b] <= 1'b0;
+      else
+        wr_en[b] <= hub_wr_en[b];
+    end
+
+    rsq_clock_gate u_stage_gate (
+      .clk       (clk),
+      .enable    (hub_wr_en[b]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      wr_slot[b] <= hub_wr_slot;
+      wr_data[b] <= hub_wr_data;
+    end
+  end
 
   // ==========================================================================
   // Read path

@@ -232,8 +232,8 @@ module rsq_hub_tb;
   // Calendar model
   // ==========================================================================
 
-  logic [1:0]  read_bank_pipe [2];
-  logic        read_valid_pipe [2];
+  logic [1:0]  read_bank_pipe [1];
+  logic        read_valid_pipe [1];
   logic        stall_seen;
   logic [15:0] window_limit = '0;
   logic        window_open = 1'b1;
@@ -260,7 +260,6 @@ module rsq_hub_tb;
       ins_limit          <= '0;
       ins_open           <= 1'b1;
       read_valid_pipe[0] <= 1'b0;
-      read_valid_pipe[1] <= 1'b0;
       stall_seen         <= 1'b0;
       limit_seen         <= '0;
       limit_before       <= '0;
@@ -278,8 +277,6 @@ module rsq_hub_tb;
       ins_stall          <= ($urandom % 100) < stall_percent;
       read_valid_pipe[0] <= deq_ann_valid;
       read_bank_pipe[0]  <= deq_ann_bank;
-      read_valid_pipe[1] <= read_valid_pipe[0];
-      read_bank_pipe[1]  <= read_bank_pipe[0];
       stall_seen         <= ins_stall;
 
       // Offset switch, which moves the limit to the requested stamp plus a
@@ -300,7 +297,7 @@ module rsq_hub_tb;
   // three decisions before, and its head fitted in the cycle before, unless
   // its copy loaded at the end of that cycle. Only ins_open then makes it fit.
   // A bank is open when its queue holds a slot and it is not the bank
-  // announced for a read.
+  // announced for a read in the same cycle.
   localparam logic [15:0] JUDGE_LEAD = 16'd8;
 
   function automatic logic after(input logic [15:0] a, input logic [15:0] b);
@@ -374,7 +371,7 @@ module rsq_hub_tb;
       else
         slots_ready[b] = 0;
       bank_filled[b] = slots_ready[b] > 0;
-      bank_open[b]   = bank_filled[b] && !(read_valid_pipe[0] && read_bank_pipe[0] == 2'(b));
+      bank_open[b]   = bank_filled[b] && !(deq_ann_valid && deq_ann_bank == 2'(b));
     end
 
     eligible = head_seen & ~rx_take & ~take_seen & ~take_older & fit_seen;
@@ -490,8 +487,11 @@ module rsq_hub_tb;
       cycle++;
       step_inject_model();
 
-      if (read_valid_pipe[1] && wr_en[read_bank_pipe[1]])
-        fail($sformatf("write to bank %0d in the cycle it is read", read_bank_pipe[1]));
+      // The top's write stage holds each write one cycle, so a write leaves
+      // the hub one cycle after the announcement of the read that it must
+      // not meet at the bank.
+      if (read_valid_pipe[0] && wr_en[read_bank_pipe[0]])
+        fail($sformatf("write to bank %0d meets its announced read", read_bank_pipe[0]));
 
       if ($countones(wr_en) > 1)
         fail("more than one bank written");
