@@ -23,7 +23,8 @@ reviewed yet. Faults later seen at the ports of rsq_top in the calendar's
 reference time, offset, threshold and walk, each with its failing case, and
 their fixes are DR-19 to DR-27. These fixes change the architecture of
 the calendar and the hub and have not been reviewed, because the review
-that gave DR-14 to DR-18 read the specification before them.
+that gave DR-14 to DR-18 read the specification before them. DR-28, the
+top's write stage, found on the routed top, has not been reviewed either.
 
 2 Findings
 ==========
@@ -313,5 +314,14 @@ DR-27  MARGIN 4 and WINDOW 55. Each plane      medium    The walk enters no buck
        the merge takes 0.91 cells per cycle,
        with LAG_STALL 456 and 526 in 12,000
        cycles.
+
+DR-28  Routed top, run 217: the write          high      Each bank has its own copy of the       Hub unit bench: no write leaves the hub
+       broadcast from the hub's register                 write in the top, between the hub and   one cycle after the announce of its bank;
+       into u_bank3 and u_bank0 misses setup             the bank, and the hub judges each       fails on the hub with the announce
+       by 578.2 ps, on wires of about 400 um             write against the announce of its own   register, passes. Twelve bench runs pass.
+       for stages of 100 um round the full               cycle, so the write, one cycle later    Placed top +10.1 ps (run 221); its global
+       horizontal tracks over the hub.                   at the bank, still avoids the read      route overflowed 19,040 times around the
+                                                         (9.2, 10).                              near banks' copies (runs 221 and 222,
+                                                                                                 write_stage.rst). Open.
 
 =====  ======================================  ========  ======================================  ============================================

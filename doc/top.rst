@@ -241,9 +241,10 @@ paths near -320 ps (Top placement, spine route and clock tree, section 15).
 Each wire from a bank now ends at a copy, and the decision starts from hub
 registers. The gain has not yet been measured by placement.
 
-The write broadcast keeps its cycle after the decision, and the announce
-register and the bank choice are unchanged, so the bank-conflict rule of
-the Specification, section 10, holds as before. The stage adds one cycle to
+The head stage left the write broadcast, the announce register and the
+bank choice as they were, so the bank-conflict rule of the Specification,
+section 10, held as before; the write stage of section 2.8 later took the
+announce register out. The head stage adds one cycle to
 the plane credit loop and to the path from a cell's last beat to its
 insert (Specification, sections 11.1 and 11.5).
 
@@ -545,7 +546,9 @@ The benches and what each checks are given in this table.
 ==============  ==================================================================
 Testbench       Checks
 ==============  ==================================================================
-rsq_hub_tb      no write to the announced read bank, plane take rules (three
+rsq_hub_tb      no write leaving the hub one cycle after the announce of its
+                bank (it meets that read at the bank through the write
+                stage), plane take rules (three
                 decisions between takes of one plane), data and descriptor of
                 every write, slot order and credits per bank, ``ins_stall``,
                 round-robin fairness, spread over banks, merge rate with four

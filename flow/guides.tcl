@@ -7,13 +7,18 @@
 # joins the hub's write register to the bank's wr_ pins. On wire length alone
 # every place on the way is as good as any other, so the placer would leave
 # the copy where density pushes it, and one of its two cycles could take the
-# whole wire. Each copy's flops are therefore placed here, in the middle of
-# the way, on legal sites at half density from the first row 20 um above the
-# partitions' halo, and fixed, so that global placement keeps them there.
-# The place stage's spine script (flow/lift.tcl) frees them again before
-# setup repair and the last legalization. Regions did not serve: a 30 um
-# column of one copy read a negative free area in global placement, which
-# then diverged (GPL-0307, run 221).
+# whole wire. Each copy's flops are therefore placed here on legal sites, at
+# a quarter of the sites, in a column 40 um wide from the first row 40 um
+# above the partitions' halo, and fixed, so that global placement keeps them
+# there. A far bank's column stands midway between the hub's centre and the
+# middle of the bank's pins; a near bank's stands over its pins, since the
+# midway columns of the near banks lay inside the hub, where the global
+# route of run 221 overflowed 19,040 times, most of it on the horizontal
+# layers from 20 um below to 40 um above their columns. The place stage's
+# spine script (flow/lift.tcl) frees the flops before setup repair and the
+# last legalization. Regions did not serve: a 30 um column of one copy read a
+# negative free area in global placement, which then diverged (GPL-0307,
+# run 221).
 
 source [file dirname [info script]]/common.tcl
 load_checkpoint 2_floorplan
@@ -21,12 +26,13 @@ load_checkpoint 2_floorplan
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set column_width 30.0
+set column_width 40.0
 
-# The copies start 20 um above the partitions' halo, clear of the pin band
-# and the zone above it that the place stage blocks in part during global
-# placement.
-set column_lift 20.0
+# The copies start 40 um above the partitions' halo, clear of the pin band,
+# the zone above it that the place stage blocks in part during global
+# placement, and the foot of the spine where the horizontal tracks are full.
+set column_lift 40.0
+set near_banks  {1 2}
 
 # Driving flop of a net, through at most three buffers or inverters
 proc driving_flop {net} {
@@ -94,7 +100,11 @@ foreach b {0 1 2 3} {
   }
 
   set pin_center [expr {($left + $right) / 2.0 / $dbu}]
-  set middle     [expr {($pin_center + $hub_center) / 2.0}]
+  if {$b in $near_banks} {
+    set middle $pin_center
+  } else {
+    set middle [expr {($pin_center + $hub_center) / 2.0}]
+  }
   set bottom     [expr {round(([[$bank getBBox] yMax] + $halo * $dbu + $column_lift * $dbu))}]
   set col_left   [expr {round(($middle - $column_width / 2) * $dbu)}]
   set col_right  [expr {round(($middle + $column_width / 2) * $dbu)}]
@@ -151,8 +161,8 @@ foreach b {0 1 2 3} {
       $inst setPlacementStatus FIRM
       odb::dbIntProperty_create $inst write_stage $b
       incr index
-      # Half density: one flop's width left free after each
-      set x [expr {$x + 2 * $width}]
+      # A quarter of the sites: three flops' widths left free after each
+      set x [expr {$x + 4 * $width}]
     }
     if {$index == [llength $names]} {
       break

@@ -1,0 +1,149 @@
+.. ---------------------------------------------------------------------------
+.. write_stage.rst
+.. The top on the partitions' current views, with and without a write stage
+.. ---------------------------------------------------------------------------
+
+=====================================================================
+The top on the partitions' current views, with and without write stage
+=====================================================================
+
+1 Starting point
+================
+
+The partitions were laid out again on the calendar's hold and rate repairs
+(runs 218 and 219, partitions_hold_rate.rst), and the top was still built
+on the calendar's views of run 214 (run 217). On run 217 the write
+broadcast missed setup by 578.2 ps after routing: its buffers stood about
+100 um apart but their nets carried about 400 um of wire each, round the
+full horizontal tracks over the hub (calendar_time_limits.rst, section 5).
+Run 217 also placed 7 cells in a row piece of 6.5 um with no tap.
+
+Two runs were made in this record. Run 220 takes the top of commit
+``6fe37de`` from synthesis on the views of runs 218 and 219, with
+``make final-rsq_top THREADS_rsq_top=10``, and was stopped after its global
+route. Run 221 takes the write stage of commit ``3d6c9c7`` (Top level
+micro-architecture, section 2.8) from synthesis on the same views, at five
+threads, to its global route.
+
+2 Write stage
+=============
+
+Each bank now has its own copy of the write in the top, and the broadcast
+crosses the spine in two cycles. The hub judges each write against the
+calendar's announce as it arrives, where it had registered it first, so
+that the write, one cycle later at the bank, still avoids the read that the
+announce names (Specification, section 10, rule 1). The hub's unit bench
+now checks that no write leaves the hub one cycle after the announce of its
+bank. On the hub with the announce register it fails (``ERROR cycle 434:
+write to bank 0 meets its announced read``, and more), and on the new hub it
+passes. The twelve bench runs, the unit benches, ``make top-lint`` and the
+four-state run pass. The top's function checks on commit ``3d6c9c7``
+(``signoff run signoff/rsq_top.toml --only design,bench,coverage,mutants``)
+pass: bench 16 of 16, coverage 99.50% of lines and 99.13% of branches, and
+the top draw 27 of 30 and 19 of 20 in control. The draw changed with the
+RTL: its survivors are 3, 6 and 7, and 94 in control. Survivor 6 (bit 0 of
+a constant inverted in the calendar bitmap's ``INDEX(i) < limit_index``) is
+new and has not been analysed.
+
+The copies add 2,340 flip-flops and four clock gates: the top synthesizes to
+31,721 cells with 14,437 flops, against 27,109 and 12,100.
+
+The copies are placed by ``flow/guides.tcl`` after the power grid: each
+bank's wr_ pins are traced to their driving flops (the stage stops if a pin
+has no flop, if a flop drives two banks' pins, or if a bank has other than
+585 pins), and the flops are put on legal sites at half density in a column
+30 um wide, midway between the hub's centre and the middle of the bank's
+pins, from the first row 20 um above the partitions' halo, and fixed. The
+place stage's spine script frees them before setup repair. On the netlist of
+run 220, which has no copies, the stage stops with ``[ERROR FLW-0121]
+u_hub.wr_data\[0\]$_DFF_P_ drives wr_ pins of u_bank0 and u_bank1``.
+
+Guide regions were tried first. Each 30 um column read a negative free area
+in global placement (``GPL-0302``, uniform density -0.28), and the placement
+diverged (``GPL-0307``) twice, with the columns from the halo up and from
+20 um above it.
+
+3 Rows without a tap
+====================
+
+The tapless row of run 217 is not made by the tap pass but by the place
+stage, which cuts the rows at the keep-outs and removes the taps inside
+them. The floorplan stage's check of commit ``3a39023`` therefore found
+none on run 220 (``[INFO FLW-0005] 0 rows without a tap removed``), and run
+220's placement again put 4 cells in the piece ``ROW_684_0`` (y = 186.84
+um, x = 117.288 to 123.768 um). The place stage's spine script
+(``flow/lift.tcl``, top only) now removes such pieces after the cut. On run
+221 it removed that one piece (``FLW-0119``, ``FLW-0120``), and a scan of
+the placed database found no row without a tap.
+
+4 Figures
+=========
+
+The stage figures are given in this table, in ps. Run 220 ran at ten
+threads, run 221 at five and run 222 at fourteen.
+
+=============================  ==================  ==================  ==================
+Stage                          Run 220             Run 221             Run 222
+=============================  ==================  ==================  ==================
+Write stage                    none                midway to every     midway to the far
+                                                   bank, 30 um wide,   banks, over the
+                                                   20 um above the     near banks' pins,
+                                                   halo, half the      40 um wide, 40 um
+                                                   sites               up, a quarter
+Synthesized top cells, flops   27,109, 12,100      31,721, 14,437      31,721, 14,437
+Placed cells, area (um2)       40,354, 105,434     43,931, 106,091     44,459, 106,152
+Placement, WNS / TNS / hold    +5.60 / 0 / +9.91   +10.11 / 0 / +9.96  -0.61 / -0.61 /
+                                                                       +9.83
+Clock tree buffers             2,821               3,072               3,203
+Clock tree, WNS / TNS / hold   -46.64 / -215.71 /  -8.99 / -42.16 /    -8.27 / -21.22 /
+                               +10.94              +1.68               -43.72
+Global route overflow          765                 19,040 (stopped)    GR222_OVF
+Global route, WNS / TNS /      -797.05 /           \-                  GR222_WNS
+hold                           -254,186.78 /
+                               -95.67
+=============================  ==================  ==================  ==================
+
+Run 220's worst paths after global route run from the core reset's
+register into u_bank0's ``rst_n`` and the event counters' clock gates. The
+register is clocked 757.7 ps after the clock's root against 287.2 ps at
+u_bank0's pin, and one inverter on 127.6 fF of the reset's tree takes
+647.2 ps. At the clock tree the worst path was the hub's select into the
+write data, -46.64 ps, with the hub's registers clocked about 750 ps after
+the root. Timed again with ideal clocks on run 220's global route (a
+session of its own, not the stage's report), the write broadcast read
+-137.6 ps into u_bank3 and -122.4 ps into u_bank0, with four BUFx16f
+stages on 33 fF to 69 fF each, and the hub's select into its write data
+-4.0 ps. The congestion map (top_congestion_220.png) matches run 217's.
+
+Run 221 placed at +10.11 ps, with the hub's select into its write data as
+the worst path, and the clock tree reached -8.99 ps. Its global route then
+overflowed 19,040 times after ten rounds and stopped (``FLW-0052``). Summed
+over 40 um by 20 um tiles of the congestion report, the overflow lies on
+the horizontal layers from y = 180 um to 240 um and x = 200 um to 360 um:
+2,680 in the tile at x = 320 um, y = 200 um, 2,297 and 2,150 in the two
+tiles at x = 200 um, and 1,812 at x = 320 um, y = 180 um. These hold the
+near banks' copies (x = 232 um to 262 um and 310 um to 340 um, from
+y = 206.8 um), whose midway columns fell inside the hub, and the banks'
+spine pins below them (rsq_top_place_221.png). The far banks' columns, at
+x = 171 um to 201 um and 372 um to 402 um, are at the edges of those tiles.
+
+Run 222 moves the near banks' copies over their own pins, so that their
+wires to the bank are short and vertical, lifts every copy 40 um above the
+halo, away from the foot of the spine where the horizontal tracks were
+full, and uses a quarter of the sites, in columns 40 um wide. The columns
+of u_bank0 and u_bank1 overlap from x = 187.9 um to 205.7 um, where the
+two copies share the rows at half of the sites (rsq_top_place_222.png).
+It placed at -0.61 ps and reached -8.27 ps after the clock tree, with hold
+at -43.72 ps there. GR222_TEXT
+
+5 Not run
+=========
+
+- Detailed route, finish and sign-off of runs 220 to 222, so the slack,
+  clocks, electrical, placement and levels checks still stand on run 217
+  (``signoff/pending``).
+- A write stage for the far banks alone, which would leave the near banks'
+  writes in one cycle and need the hub to judge near and far banks against
+  announces of different cycles.
+- The core reset's tree and the hub registers' clock latency of run 220.
+- An analysis of survivor 6 of the top's draw on commit ``3d6c9c7``.

@@ -22,7 +22,10 @@ threshold's windows count the steps of R (DR-24 and DR-25), and for the
 sustained rate, with more room below the stall at the clamp and a wait
 after a raise of T that blocks only the later buckets (DR-26 and DR-27,
 `runs/clamp_room_raise_wait.rst`). Both partitions are laid out again on
-this RTL and pass sign-off; the top is not yet laid out on their views.
+this RTL and pass sign-off. The top now holds every bank's write for one
+cycle in a copy between the hub and the bank (DR-28, Top level
+micro-architecture, section 2.8), and is placed and globally routed on the
+partitions' views, but not yet routed in detail or signed off on them.
 
 - `rsq_bank` (run 218) passes sign-off on the current RTL: `SIGNOFF
   PASS`, 28 checks (bank-so15: +8.1 ps setup, +5.1 ps hold at FF, static
@@ -30,6 +33,12 @@ this RTL and pass sign-off; the top is not yet laid out on their views.
 - `rsq_cal` (run 219) passes sign-off on the current RTL: `SIGNOFF
   PASS`, 27 checks, with its figures recorded (cal-so15: +18.0 ps setup,
   +7.7 ps hold at FF, static drop 0.79% on VDD and 0.91% on VSS).
+- `rsq_top` on the views of runs 218 and 219 (`runs/write_stage.rst`):
+  without the write stage (run 220, commit `6fe37de`) placed at +5.6 ps
+  and globally routed with 765 of overflow at -797.1 ps, the worst paths
+  being the core reset's tree; with it (commit `3d6c9c7`) placed at
+  +10.1 ps (run 221) and -0.6 ps (run 222), with global routes that
+  RUN222_GR. Neither is routed in detail.
 - `rsq_top` (run 217) is laid out to its GDS on the RTL before DR-24 to
   DR-27, with the calendar's views of run 214 and the hub's judged
   stamps registered: placed at +5.3 ps, global route at
@@ -44,8 +53,9 @@ this RTL and pass sign-off; the top is not yet laid out on their views.
 
 The top's setup misses are wires: the hub gathers each bank's receive data
 and broadcasts the write data over up to 450 um of the spine in one cycle
-each. The gather now has a register stage (Top level micro-architecture,
-section 2.7); the write broadcast has none. In run 217 the write
+each. The gather has a register stage (Top level micro-architecture,
+section 2.7), and the write broadcast now has one too (section 2.8). In
+run 217, before it, the write
 broadcast's buffers stand about 100 um apart, but each of their nets
 carries about 400 um of wire, where the horizontal tracks over the hub's
 cells are full and the route's guides climb the spine
@@ -63,20 +73,29 @@ than the calendar partition's new input `ins_hold`. The function passes
 every sign-off check that the RTL can be given alone: lock, design, bench
 (16 of 16 items, twelve runs), coverage and mutants pass in the command
 that CI runs (`signoff run signoff/rsq_top.toml --only
-lock,design,bench,coverage,mutants`, commit `9693310`). `make top-lint`,
+lock,design,bench,coverage,mutants`; design, bench, coverage and mutants
+on commit `3d6c9c7`, and all five in the CI run named below). `make top-lint`,
 `bank-lint` and `cal-lint` pass, with each waiver's reason in its `.vlt`
 file.
 
 The bank's figures come from run 218 and bank-so15 (commit `9693310`,
 flow of commit `3a39023`), the calendar's from run 219 and cal-so15
-(commit `9693310`), and the top's
-from run 217 (RTL of commit `9d0ee9d`, flow of commit `64b6f6c`) with
+(commit `9693310`), and the top's from runs 220 to 222 (commits `6fe37de`
+and `3d6c9c7`, flow of commit 3d6c9c7 and its successor for run 222,
+`runs/write_stage.rst`), from run 217 (RTL of commit `9d0ee9d`, flow of commit `64b6f6c`) with
 top-so3a and top-so3b, from run 199 (flow of commit `4960eca`) and
 top-so2, and from runs 202 to 212 (`runs/top_spine.rst`, sections 15 and
 16). The function figures come from the bench and the
-sign-off function checks on commit `9693310`. The CI command passed on a
+sign-off function checks on commit `9693310`, and again on commit
+`3d6c9c7` with the write stage. There three figures moved, since the
+hub now chooses banks against the announce of the same cycle: the lowest
+rate of the clamp room test from 0.9988 to 0.9962 cells per cycle, the
+change of rate with bursts at the clamp from -0.0032 to -0.0073, and the
+idle plane test's LAG_STALL from 13,716 to 13,692 cycles; the others are
+equal. The CI command passed on a
 clean checkout of commit `4d5b106`. The layout figures are the runs of
-`runs/runs.rst`, with their records: `runs/partitions_hold_rate.rst` (runs
+`runs/runs.rst`, with their records: `runs/write_stage.rst` (runs 220 to
+222), `runs/partitions_hold_rate.rst` (runs
 218 and 219), `runs/calendar_time_limits.rst` (runs 213 to 217), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
 `runs/partitions_fourth_pass.rst`, `runs/partitions_third_pass.rst`,
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
@@ -88,7 +107,7 @@ clean checkout of commit `4d5b106`. The layout figures are the runs of
 | Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +7.7 ps at sign-off on the current RTL; rsq_top -100.7 ps at FF (2,515 endpoints) and -92.5 ps at SS at sign-off on the RTL before DR-24 to DR-27; -137.9 ps at FF on the RTL before the receive head stage | runs 218, 219, 217 (top-so3a), 199 (top-so2) |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
-| Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.997 out or more with senders that stamp whenever their queue of eight has room; bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.998 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, commit `9693310` |
+| Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.996 out or more with senders that stamp whenever their queue of eight has room (0.997 or more before the write stage); bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.998 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, commit `3d6c9c7` (commit `9693310` before the write stage) |
 | Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), heads held at the window's edge (window_edge), a held merge that resumes (hold_resume) and holds longer than two windows (hold_window); a cell whose delay raises T is not late (delay_rise) | bench, commit `9693310` |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL and 9 on the final netlists of all three levels | checks, runs 196, 197, 199 |
 | Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,920, top 27,074 (117,858); routed logic cells before the repairs: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis, runs 210, 211, 199 |
@@ -96,8 +115,8 @@ clean checkout of commit `4d5b106`. The layout figures are the runs of
 | SLVT share | at most 32% of cells | bank 7.9%, cal 6.5%, top 3.2%, slice 6.5%, routed | runs 196, 197, 199 |
 | Utilization | 50% bank, 52% calendar at floorplan | 50.0% and 51.9% | runs 196, 197 |
 | Channel width | at most 12 um | 8.64 um to 8.66 um | run 199 |
-| Coverage | 90% of lines and branches | 99.50% of lines, 99.13% of branches | commit `9693310` |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 7, 8 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 26 of 30, 16 of 20 (survivors 1, 15, 19 and 23, control 91, 98, 101 and 106) | top draw on commit `9693310`, bank-so15, cal-so15 |
+| Coverage | 90% of lines and branches | 99.50% of lines, 99.13% of branches | commit `3d6c9c7` |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 6, 7 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 26 of 30, 16 of 20 (survivors 1, 15, 19 and 23, control 91, 98, 101 and 106) | top draw on commit `3d6c9c7`, bank-so15, cal-so15 |
 | Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.79% and 0.91%, rsq_top 1.74% (VDD) and 1.72% (VSS) with the grid fix (typical-only memory views: estimates) | runs 218, 219, 217 (top-so3a) |
 | Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the current RTL; slice 396 mW at TT on the workload before DR-24 to DR-27 (estimates) | runs 218, 219, 217 (top-so3a) |
 | DRC and LVS | no class of error beyond a stock block's | nothing fails under drc or lvs at any level (rsq_top: 0 router violations, 201,521 markers of stock-broken rules not judged) | runs 196, 197, 199 |
@@ -116,7 +135,10 @@ R and the threshold's windows through slot holds, the room at the clamp
 and the raise wait, each with a bench test that failed before it (DR-24
 and DR-25, and DR-26 and DR-27 in `runs/clamp_room_raise_wait.rst`),
 both partitions laid out and signed off again on that RTL (runs 218 and
-219, bank-so15 and cal-so15), rows without a tap removed at the floorplan,
+219, bank-so15 and cal-so15), rows without a tap removed at the floorplan
+and, at the top, after the cut at the keep-outs (none left on runs 221 and
+222), the top's write stage with a hub unit bench check that failed before
+it (DR-28),
 the testbench with twelve runs of one or more tests each, coverage and mutants at their bars (each
 partition's own draw too), constraints per level and mode, every level
 through synthesis, placement, clock tree, global and detailed route and
@@ -155,9 +177,12 @@ Open:
   - electrical: 4,613 pins over the 320 ps slew limit at SS (up to 1.197
     ns), and 36 head-copy outputs over the capacitance limit.
   - placement: 7 cells in a short row without a tap, over the channel
-    between u_bank0 and u_bank1 (`signoff/pending`). The floorplan stage
-    now removes such rows (commit `3a39023`), but the top has not been
-    placed again.
+    between u_bank0 and u_bank1 (`signoff/pending`). The row piece is left
+    by the place stage's cut at the keep-outs, not by the tap pass, so the
+    floorplan stage's check (commit `3a39023`) missed it on run 220; the
+    place stage now removes it (commit `3d6c9c7`), and the placements of
+    runs 221 and 222 have no row without a tap. The top has not been
+    routed or signed off since.
   - clocks: port skew 117.3 ps at SS against 56.8 ps (75 of 1,849 port
     registers), and clock slew 210.3 ps at TT against 60 ps on 25 head
     copies.
@@ -171,7 +196,15 @@ Open:
   (estimate, typical-only memory views). Drc of top-so3b passes. The
   whole `signoff run` of the top, and gatesim, equiv and rtl on this
   layout, were not run.
-- `rsq_top` timing. The setup misses are the write broadcast into the
+- `rsq_top` timing with the write stage (DR-28). The copies are placed
+  and fixed before global placement by `flow/guides.tcl`. Midway between
+  the hub and each bank (run 221), the near banks' copies stood inside the
+  hub, and the global route overflowed 19,040 times, mostly on the
+  horizontal layers at the foot of the spine around them. Run 222 puts the
+  near banks' copies over their pins and all of them 40 um above the
+  partitions' halo, at a quarter of the sites: RUN222_OPEN. Whether only
+  the far banks need the stage is not yet measured.
+- `rsq_top` timing on run 217. The setup misses are the write broadcast into the
   outer banks and the hub's select into `wr_data`. Their buffers stand
   about 100 um apart, but each net carries about 400 um of wire, because
   the horizontal tracks over the hub's cells above the calendar are full
@@ -198,9 +231,12 @@ Open:
   markers (run 99) and that of the calendar 846 at 60% of its first
   iteration (run 135); the finish stage mends small setup misses by
   threshold swaps on the routed wires instead.
-- Mutants 3, 7 and 8 survive the top's draw and 94 its control draw,
-  94 and 104 the bank's, and 1, 15, 19 and 23 (and control 91, 98, 101
-  and 106) the calendar's, with the reasons for the earlier draws in the
+- Mutants 3, 6 and 7 survive the top's draw on commit `3d6c9c7` and 94
+  its control draw (3, 7 and 8 on the RTL before the write stage); survivor
+  6, bit 0 of a constant inverted in the calendar bitmap's `INDEX(i) <
+  limit_index`, is new and not analysed. 94 and 104 survive the bank's
+  draw, and 1, 15, 19 and 23 (and control 91, 98, 101 and 106) the
+  calendar's, with the reasons for the earlier draws in the
   Verification plan, section 5. The calendar's draw on the current RTL
   (cal-so15) is new and its survivors are not yet analysed. Survivor 15
   holds bit 13 of the raise time of DR-27 at 0, and no test yet shows a
@@ -212,8 +248,8 @@ Open:
   SPEF and constraints, but neither has run. The top is routed (run
   217), but its views wait for a top that passes sign-off.
 - The top on the calendar of DR-24 to DR-27: run 217 is of the RTL
-  before them, so the top needs a new run on the views of runs 218 and
-  219, and sign-off, again.
+  before them. Runs 220 to 222 place and globally route the top on the
+  views of runs 218 and 219, but none is routed in detail or signed off.
 - The clamp of T is now S - 208 = 304 cycles (DR-26), so the tolerated
   plane skew is 304 cycles (345 ns), below the 368 of DR-22 and the
   "about 512" that the bucket count alone would give.
@@ -223,7 +259,8 @@ Open:
   the architecture of the calendar and the hub (R's stand at a slot hold,
   the offset switch on any heads with its guard, the walk's idle edge and
   raise wait, the windows that count the steps of R, and the clamp of T),
-  are changes that no review has read (Design review, section 1).
+  are changes that no review has read (Design review, section 1), and
+  so is the top's write stage (DR-28).
 
 ## Tools
 
