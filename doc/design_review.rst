@@ -319,9 +319,11 @@ DR-28  Routed top, run 217: the write          high      Each bank has its own c
        broadcast from the hub's register                 write in the top, between the hub and   one cycle after the announce of its bank;
        into u_bank3 and u_bank0 misses setup             the bank, and the hub judges each       fails on the hub with the announce
        by 578.2 ps, on wires of about 400 um             write against the announce of its own   register, passes. Twelve bench runs pass.
-       for stages of 100 um round the full               cycle, so the write, one cycle later    Placed top +10.1 ps (run 221); its global
-       horizontal tracks over the hub.                   at the bank, still avoids the read      route overflowed 19,040 times around the
-                                                         (9.2, 10).                              near banks' copies (runs 221 and 222,
-                                                                                                 write_stage.rst). Open.
+       for stages of 100 um round the full               cycle, so the write, one cycle later    Placed top +10.1 ps and -0.6 ps (runs 221
+       horizontal tracks over the hub.                   at the bank, still avoids the read      and 222); global route overflow 19,040
+                                                         (9.2, 10).                              and 1,339 against 765 without the stage
+                                                                                                 (The top on the partitions' current views,
+                                                                                                 with and without write stage, section 4).
+                                                                                                 Open: not yet routed in detail.
 
 =====  ======================================  ========  ======================================  ============================================

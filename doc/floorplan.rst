@@ -25,7 +25,7 @@ Stage      Script                     Checkpoint                Work
 =========  =========================  ========================  ============================================
 floorplan  ``flow/floorplan.tcl``     ``2_1_floorplan.odb``     scan swap, outline, macros, taps, pins
 pdn        ``flow/pdn.tcl``           ``2_floorplan.odb``       power grid
-guides     ``flow/guides.tcl``        ``2_floorplan.odb``       top only: write stage guide regions
+guides     ``flow/guides.tcl``        ``2_floorplan.odb``       top only: write stage copies placed
 place      ``flow/place.tcl``         ``3_place.odb``           placement, scan stitch, repair, legalization
 cts        ``flow/cts.tcl``           ``4_cts.odb``             clock tree, timing repair
 global     ``flow/global_route.tcl``  ``5_1_global_route.odb``  global route, two repair rounds
@@ -216,20 +216,30 @@ Region     Instances                                   Box
 control    ``u_axi``, ``u_regs``                       west end, 60 um wide
 ibus_west  ``u_ibus_west``                             one third of the width, 40 um wide
 ibus_east  ``u_ibus_east``                             two thirds of the width, 40 um wide
-write_     the write stage copy of bank b and its      midway between the hub's centre
-stage_b    clock gate, found from the bank's           and the middle of the bank's wr_
-           ``wr_`` pins                                pins, 30 um wide
 =========  ==========================================  =================================
 
-The write stage regions are made by ``flow/guides.tcl`` after the power grid,
-since the flops are found by tracing each ``wr_`` pin of a bank back to its
-driving flop; the stage stops if a pin has none or a bank has other than
-585 such pins. Without the ingress and write stage regions those stages
-could stand anywhere on the line from their drivers to their loads at the
-same wire length. The hub, the read
+Without the ingress regions the two stages could stand anywhere on the line
+from the west to the east pins at the same wire length. The hub, the read
 crossbar and the output stage have no region, because their buses draw them
 above u_cal. A hub region crowded its cells against its edges, where the
 global route overflowed (section 8.1).
+
+The write stage copies (Top level micro-architecture, section 2.8) have the
+same freedom, but regions did not serve them: a 30 um region of one copy
+read a negative free area in global placement, which diverged (run 221).
+``flow/guides.tcl`` therefore places them after the power grid. It traces
+each ``wr_`` pin of a bank back to its driving flop, and stops if a pin has
+none, if a flop drives the pins of two banks, or if a bank has other than
+585 such pins. It puts each copy on legal sites, at a quarter of them, in a
+column 40 um wide from the first row 40 um above the partitions' halo:
+midway between the hub's centre and the middle of the bank's pins for the
+far banks, and over the pins for the near banks. The flops are fixed for
+global placement and freed by the place stage before setup repair. Midway
+copies for every bank (run 221) put the near banks' copies inside the hub,
+and the global route overflowed 19,040 times; with the present columns it
+overflowed 1,339 times, against 765 without the stage (runs 222 and 220;
+The top on the partitions' current views, with and without write stage,
+section 4).
 
 4 Pins
 ======

@@ -257,7 +257,7 @@ gate that the hub's enable for that bank opens. The copy stands in the
 middle of the way from the hub to the bank's pins, so the broadcast crosses
 the spine in two cycles. On run 217, with the broadcast in one, the write
 data from the hub to u_bank3 and u_bank0 missed setup by 578.2 ps after
-routing (Calendar time limits record, section 5): its wires ran 400 um for
+routing (Calendar time limits, order and rate repairs, section 5): its wires ran 400 um for
 100 um stages, round the full horizontal tracks over the hub.
 
 The Specification, section 9.2, lets the top add such a stage where the

@@ -3,9 +3,9 @@
 .. The top on the partitions' current views, with and without a write stage
 .. ---------------------------------------------------------------------------
 
-=====================================================================
+======================================================================
 The top on the partitions' current views, with and without write stage
-=====================================================================
+======================================================================
 
 1 Starting point
 ================
@@ -49,7 +49,7 @@ The copies add 2,340 flip-flops and four clock gates: the top synthesizes to
 31,721 cells with 14,437 flops, against 27,109 and 12,100.
 
 The copies are placed by ``flow/guides.tcl`` after the power grid: each
-bank's wr_ pins are traced to their driving flops (the stage stops if a pin
+bank's ``wr_`` pins are traced to their driving flops (the stage stops if a pin
 has no flop, if a flop drives two banks' pins, or if a bank has other than
 585 pins), and the flops are put on legal sites at half density in a column
 30 um wide, midway between the hub's centre and the middle of the bank's
@@ -97,8 +97,8 @@ Placement, WNS / TNS / hold    +5.60 / 0 / +9.91   +10.11 / 0 / +9.96  -0.61 / -
 Clock tree buffers             2,821               3,072               3,203
 Clock tree, WNS / TNS / hold   -46.64 / -215.71 /  -8.99 / -42.16 /    -8.27 / -21.22 /
                                +10.94              +1.68               -43.72
-Global route overflow          765                 19,040 (stopped)    GR222_OVF
-Global route, WNS / TNS /      -797.05 /           \-                  GR222_WNS
+Global route overflow          765                 19,040 (stopped)    1,339 (stopped)
+Global route, WNS / TNS /      -797.05 /           \-                  \-
 hold                           -254,186.78 /
                                -95.67
 =============================  ==================  ==================  ==================
@@ -134,11 +134,21 @@ full, and uses a quarter of the sites, in columns 40 um wide. The columns
 of u_bank0 and u_bank1 overlap from x = 187.9 um to 205.7 um, where the
 two copies share the rows at half of the sites (rsq_top_place_222.png).
 It placed at -0.61 ps and reached -8.27 ps after the clock tree, with hold
-at -43.72 ps there. GR222_TEXT
+at -43.72 ps there. Its global route overflowed 1,339 times after ten
+rounds, against 765 on run 220 without the stage, and stopped at the
+flow's limit of 1,000 (``FLW-0052``) before its timing was read. The
+overflow is horizontal (1,316 of it) and lies in the same tiles round the
+hub as run 220's: 163 at x = 200 um, y = 220 um, 145 at x = 240 um,
+y = 200 um, and 143 at x = 320 um, y = 220 um, against at most 113 in a
+tile on run 220. The copies over the near banks' pins thus cost 574 of
+overflow where the midway copies of run 221 cost 18,275, but the foot of
+the spine round the hub still has no room for them. Run 217 routed in
+detail with no violation from 951 of overflow.
 
 5 Not run
 =========
 
+- The timing of run 222's global route, which the overflow limit stopped.
 - Detailed route, finish and sign-off of runs 220 to 222, so the slack,
   clocks, electrical, placement and levels checks still stand on run 217
   (``signoff/pending``).

@@ -38,7 +38,8 @@ partitions' views, but not yet routed in detail or signed off on them.
   and globally routed with 765 of overflow at -797.1 ps, the worst paths
   being the core reset's tree; with it (commit `3d6c9c7`) placed at
   +10.1 ps (run 221) and -0.6 ps (run 222), with global routes that
-  RUN222_GR. Neither is routed in detail.
+  overflowed 19,040 and 1,339 times, above the flow's limit of 1,000, so
+  their timing was not read. None of the three is routed in detail.
 - `rsq_top` (run 217) is laid out to its GDS on the RTL before DR-24 to
   DR-27, with the calendar's views of run 214 and the hub's judged
   stamps registered: placed at +5.3 ps, global route at
@@ -93,7 +94,7 @@ rate of the clamp room test from 0.9988 to 0.9962 cells per cycle, the
 change of rate with bursts at the clamp from -0.0032 to -0.0073, and the
 idle plane test's LAG_STALL from 13,716 to 13,692 cycles; the others are
 equal. The CI command passed on a
-clean checkout of commit `4d5b106`. The layout figures are the runs of
+clean checkout of commit `7357481`. The layout figures are the runs of
 `runs/runs.rst`, with their records: `runs/write_stage.rst` (runs 220 to
 222), `runs/partitions_hold_rate.rst` (runs
 218 and 219), `runs/calendar_time_limits.rst` (runs 213 to 217), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
@@ -202,7 +203,10 @@ Open:
   hub, and the global route overflowed 19,040 times, mostly on the
   horizontal layers at the foot of the spine around them. Run 222 puts the
   near banks' copies over their pins and all of them 40 um above the
-  partitions' halo, at a quarter of the sites: RUN222_OPEN. Whether only
+  partitions' halo, at a quarter of the sites: its route overflowed 1,339
+  times (765 without the stage, run 220), in the same horizontal tiles
+  round the hub as run 220's, so the stage stopped before reading timing,
+  and the broadcast's gain is not yet measured. Whether only
   the far banks need the stage is not yet measured.
 - `rsq_top` timing on run 217. The setup misses are the write broadcast into the
   outer banks and the hub's select into `wr_data`. Their buffers stand
