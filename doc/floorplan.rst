@@ -25,6 +25,7 @@ Stage      Script                     Checkpoint                Work
 =========  =========================  ========================  ============================================
 floorplan  ``flow/floorplan.tcl``     ``2_1_floorplan.odb``     scan swap, outline, macros, taps, pins
 pdn        ``flow/pdn.tcl``           ``2_floorplan.odb``       power grid
+guides     ``flow/guides.tcl``        ``2_floorplan.odb``       top only: write stage copies placed
 place      ``flow/place.tcl``         ``3_place.odb``           placement, scan stitch, repair, legalization
 cts        ``flow/cts.tcl``           ``4_cts.odb``             clock tree, timing repair
 global     ``flow/global_route.tcl``  ``5_1_global_route.odb``  global route, two repair rounds
@@ -223,6 +224,23 @@ crossbar and the output stage have no region, because their buses draw them
 above u_cal. A hub region crowded its cells against its edges, where the
 global route overflowed (section 8.1).
 
+The write stage copies (Top level micro-architecture, section 2.8) have the
+same freedom, but regions did not serve them: a 30 um region of one copy
+read a negative free area in global placement, which diverged (run 221).
+``flow/guides.tcl`` therefore places them after the power grid. It traces
+each ``wr_`` pin of a bank back to its driving flop, and stops if a pin has
+none, if a flop drives the pins of two banks, or if a bank has other than
+585 such pins. It puts each copy on legal sites, at a quarter of them, in a
+column 40 um wide from the first row 40 um above the partitions' halo:
+midway between the hub's centre and the middle of the bank's pins for the
+far banks, and over the pins for the near banks. The flops are fixed for
+global placement and freed by the place stage before setup repair. Midway
+copies for every bank (run 221) put the near banks' copies inside the hub,
+and the global route overflowed 19,040 times; with the present columns it
+overflowed 1,339 times, against 765 without the stage (runs 222 and 220;
+The top on the partitions' current views, with and without write stage,
+section 4).
+
 4 Pins
 ======
 
@@ -386,7 +404,11 @@ The place stage runs these steps.
    eight loads outside it is moved, whole, to a height of its own, the
    trees being sorted by their mean x and dealt round the lower 60 um of
    the spine in steps of two rows; a tree whose setup slack is then below
-   0 ps goes back where repair put it; and the cells are legalized. Then
+   0 ps goes back where repair put it; and the cells are legalized. The
+   same script then removes each row piece that the cut at the keep-outs
+   left without a tap (one of 6.5 um over the channel between u_bank0 and
+   u_bank1 held 4 cells on run 220), so that the last legalization moves
+   its cells to rows with a tap. Then
    ``repair_timing`` for setup on the worst tenth of the failing endpoints
    and for hold with a 10 ps margin, with the slow and fast corners
    loaded. At the top, setup is repaired and
