@@ -24,8 +24,10 @@ after a raise of T that blocks only the later buckets (DR-26 and DR-27,
 `runs/clamp_room_raise_wait.rst`). Both partitions are laid out again on
 this RTL and pass sign-off. The top now holds every bank's write for one
 cycle in a copy between the hub and the bank (DR-28, Top level
-micro-architecture, section 2.8), and is placed and globally routed on the
-partitions' views, but not yet routed in detail or signed off on them.
+micro-architecture, section 2.8), and is placed on the partitions' views,
+but its global route with the stage still overflows (1,339 against the
+flow's 1,000, run 222), and it is not yet routed in detail or signed off on
+them.
 
 - `rsq_bank` (run 218) passes sign-off on the current RTL: `SIGNOFF
   PASS`, 28 checks (bank-so15: +8.1 ps setup, +5.1 ps hold at FF, static
@@ -94,7 +96,7 @@ rate of the clamp room test from 0.9988 to 0.9962 cells per cycle, the
 change of rate with bursts at the clamp from -0.0032 to -0.0073, and the
 idle plane test's LAG_STALL from 13,716 to 13,692 cycles; the others are
 equal. The CI command passed on a
-clean checkout of commit `7357481`. The layout figures are the runs of
+clean checkout of commit `03c3b1c`. The layout figures are the runs of
 `runs/runs.rst`, with their records: `runs/write_stage.rst` (runs 220 to
 222), `runs/partitions_hold_rate.rst` (runs
 218 and 219), `runs/calendar_time_limits.rst` (runs 213 to 217), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
