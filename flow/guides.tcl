@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # guides.tcl
-# Guide regions of the write stage for global placement (top only)
+# Write stage copies placed and fixed for global placement (top only)
 # ----------------------------------------------------------------------------
 #
 # Each bank's copy of the write (Top level micro-architecture, section 2.8)

@@ -77,7 +77,7 @@ $(BUILD)/$(1)/pnr/2_1_floorplan.odb: $(BUILD)/$(1)/pnr/floorplan.stamp
 $(BUILD)/$(1)/pnr/pdn.stamp: $(BUILD)/$(1)/pnr/2_1_floorplan.odb FORCE
 	@scripts/stamp $$@ $$< $(PNR_COMMON) flow/pdn.tcl $(if $(filter rsq_top,$(1)),flow/guides.tcl)
 
-# The top's write stage gets its guide regions once the grid is built.
+# The top's write stage copies are placed once the grid is built.
 $(BUILD)/$(1)/pnr/2_floorplan.odb: $(BUILD)/$(1)/pnr/pdn.stamp
 	$(call PNR_RUN,$(1),pdn)
 	$(if $(filter rsq_top,$(1)),$(call PNR_RUN,$(1),guides))

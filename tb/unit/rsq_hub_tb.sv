@@ -232,8 +232,8 @@ module rsq_hub_tb;
   // Calendar model
   // ==========================================================================
 
-  logic [1:0]  read_bank_pipe [1];
-  logic        read_valid_pipe [1];
+  logic [1:0]  read_bank_seen;
+  logic        read_valid_seen;
   logic        stall_seen;
   logic [15:0] window_limit = '0;
   logic        window_open = 1'b1;
@@ -259,7 +259,7 @@ module rsq_hub_tb;
       ins_stall          <= 1'b0;
       ins_limit          <= '0;
       ins_open           <= 1'b1;
-      read_valid_pipe[0] <= 1'b0;
+      read_valid_seen    <= 1'b0;
       stall_seen         <= 1'b0;
       limit_seen         <= '0;
       limit_before       <= '0;
@@ -275,8 +275,8 @@ module rsq_hub_tb;
       deq_ann_valid      <= ($urandom % 100) < announce_percent;
       deq_ann_bank       <= 2'($urandom);
       ins_stall          <= ($urandom % 100) < stall_percent;
-      read_valid_pipe[0] <= deq_ann_valid;
-      read_bank_pipe[0]  <= deq_ann_bank;
+      read_valid_seen    <= deq_ann_valid;
+      read_bank_seen     <= deq_ann_bank;
       stall_seen         <= ins_stall;
 
       // Offset switch, which moves the limit to the requested stamp plus a
@@ -490,8 +490,8 @@ module rsq_hub_tb;
       // The top's write stage holds each write one cycle, so a write leaves
       // the hub one cycle after the announcement of the read that it must
       // not meet at the bank.
-      if (read_valid_pipe[0] && wr_en[read_bank_pipe[0]])
-        fail($sformatf("write to bank %0d meets its announced read", read_bank_pipe[0]));
+      if (read_valid_seen && wr_en[read_bank_seen])
+        fail($sformatf("write to bank %0d meets its announced read", read_bank_seen));
 
       if ($countones(wr_en) > 1)
         fail("more than one bank written");
