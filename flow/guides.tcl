@@ -8,13 +8,13 @@
 # every place on the way is as good as any other, so the placer would leave
 # the copy where density pushes it, and one of its two cycles could take the
 # whole wire. Each copy's flops are therefore placed here on legal sites, at
-# a quarter of the sites, in a column 40 um wide from the first row 40 um
-# above the partitions' halo, and fixed, so that global placement keeps them
-# there. A far bank's column stands midway between the hub's centre and the
-# middle of the bank's pins; a near bank's stands over its pins, since the
-# midway columns of the near banks lay inside the hub, where the global
-# route of run 221 overflowed 19,040 times, most of it on the horizontal
-# layers from 20 um below to 40 um above their columns. The place stage's
+# a quarter of the sites, in a column 40 um wide over the middle of the
+# bank's pins, from the first row 70 um above the partitions' halo, and
+# fixed, so that global placement keeps them there. The first cycle then
+# carries the wire from the hub and the second drops straight down to the
+# pins. Columns midway between the hub and the pins fell inside the hub for
+# the near banks (run 221, 19,040 of overflow), and the far banks' midway
+# columns with the near ones 40 um up left 1,339 (run 222). The place stage's
 # spine script (flow/lift.tcl) frees the flops before setup repair and the
 # last legalization. Regions did not serve: a 30 um column of one copy read a
 # negative free area in global placement, which then diverged (GPL-0307,
@@ -28,11 +28,10 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set column_width 40.0
 
-# The copies start 40 um above the partitions' halo, clear of the pin band,
-# the zone above it that the place stage blocks in part during global
-# placement, and the foot of the spine where the horizontal tracks are full.
-set column_lift 40.0
-set near_banks  {1 2}
+# The copies stand in the middle of the spine's height, clear of the foot
+# round the hub where the horizontal tracks are full. With every column 40
+# um up the route overflowed 984 times, and 70 um up 343 times.
+set column_lift 70.0
 
 # Driving flop of a net, through at most three buffers or inverters
 proc driving_flop {net} {
@@ -63,11 +62,7 @@ proc driving_flop {net} {
   return ""
 }
 
-set cal_box    [[$block findInst u_cal] getBBox]
-set hub_center [expr {([$cal_box xMin] + [$cal_box xMax]) / 2.0 / $dbu}]
-set core       [$block getCoreArea]
-set core_top   [expr {double([$core yMax]) / $dbu}]
-set halo       [[odb::dbDoubleProperty_find $block macro_halo] getValue]
+set halo [[odb::dbDoubleProperty_find $block macro_halo] getValue]
 
 set claimed [dict create]
 foreach b {0 1 2 3} {
@@ -99,12 +94,7 @@ foreach b {0 1 2 3} {
     utl::error FLW 117 "u_bank$b has $pins connected wr_ pins, 585 expected."
   }
 
-  set pin_center [expr {($left + $right) / 2.0 / $dbu}]
-  if {$b in $near_banks} {
-    set middle $pin_center
-  } else {
-    set middle [expr {($pin_center + $hub_center) / 2.0}]
-  }
+  set middle [expr {($left + $right) / 2.0 / $dbu}]
   set bottom     [expr {round(([[$bank getBBox] yMax] + $halo * $dbu + $column_lift * $dbu))}]
   set col_left   [expr {round(($middle - $column_width / 2) * $dbu)}]
   set col_right  [expr {round(($middle + $column_width / 2) * $dbu)}]
@@ -173,7 +163,7 @@ foreach b {0 1 2 3} {
   }
   utl::info FLW 118 [format "Write stage of u_bank%d: %d flops at x = %.1f to %.1f um from y = %.1f um, pins at x = %.1f um" \
     $b [llength $names] [expr {double($col_left) / $dbu}] [expr {double($col_right) / $dbu}] \
-    [expr {double($bottom) / $dbu}] $pin_center]
+    [expr {double($bottom) / $dbu}] $middle]
 }
 
 write_checkpoint 2_floorplan
