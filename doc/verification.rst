@@ -1094,6 +1094,23 @@ stood still while the switch stages were busy. In the first cycle after
 them, with only the latest head in flight, filed at 2,399, it moved to
 2,399, and the three earlier heads were filed behind it.
 
+A later draw of the top level has a mutant that turns the constant 29 into
+28 in the limit compare of the bitmap's word search, so that word 29 counts
+as before the limit word when the limit word is 29 itself. It survived all
+twelve runs, and no input can show it. The compare changes only for that
+limit, where it adds word 29 to the low half of the search order when the
+limit does not wrap and to the high half when it does. In both halves word
+29 is then the last place, because words 30 and 31 are never before limit
+word 29. The added word is therefore found only when no other word is, and
+it then gives word 29 with the wrap of the limit, which is what the search
+returns when no word remains (Calendar partition datasheet, section 3.3).
+The limit word is 29 for 16 walk times in every revolution, so the compare
+does change, but the next scan word is the same for every summary, scan
+word and walk time. A Yosys equivalence check of the bitmap against a copy
+with the constant changed proves their outputs equal from any state. The
+same check fails on bit 0 of the next word index when 28 is made 29
+instead, which drops word 28 from the search.
+
 The bank partition has a draw of its own, made in the first bank
 (``u_bank0``) and judged by the eight runs that the bank's design file
 lists. Its survivors before the stages R4 to R7 of reset_core and E7 of
