@@ -238,9 +238,11 @@ Open:
   iteration (run 135); the finish stage mends small setup misses by
   threshold swaps on the routed wires instead.
 - Mutants 3, 6 and 7 survive the top's draw on commit `3d6c9c7` and 94
-  its control draw (3, 7 and 8 on the RTL before the write stage); survivor
-  6, bit 0 of a constant inverted in the calendar bitmap's `INDEX(i) <
-  limit_index`, is new and not analysed. 94 and 104 survive the bank's
+  its control draw (3, 7 and 8 on the RTL before the write stage). Survivor
+  6 turns the constant 29 into 28 in the calendar bitmap's `INDEX(i) <
+  limit_index`, and a Yosys equivalence check proves the bitmap's outputs
+  unchanged from any state, so no input can show it (Verification plan,
+  section 5). 94 and 104 survive the bank's
   draw, and 1, 15, 19 and 23 (and control 91, 98, 101 and 106) the
   calendar's, with the reasons for the earlier draws in the
   Verification plan, section 5. The calendar's draw on the current RTL
