@@ -163,40 +163,79 @@ if {$freed != 4 * 585} {
 utl::info FLW 124 "$freed write stage flops freed."
 
 # ----------------------------------------------------------------------------
-# Rows without a tap
+# Taps in the cut rows
 # ----------------------------------------------------------------------------
 
 # The place stage cuts the rows at the keep-outs and removes the taps inside
-# them, and a piece can be left without a tap: the 6.5 um piece at y =
-# 186.84 um over the channel between u_bank0 and u_bank1 held 7 cells in run
-# 217 and 4 in run 220, on a well with no tie. Such pieces go here, before
-# setup repair and the last legalization, which moves their cells to rows
-# with a tap.
+# them. A piece can be left with no tap (the 6.5 um piece at y = 186.84 um
+# over the channel between u_bank0 and u_bank1 held 7 cells in run 217), or
+# with its nearest tap far away: in the first rows above the partitions'
+# halo, 13 cells of run 223 stood up to 40.7 um from a tap in their row,
+# against the 30 um allowed. Taps are therefore added to every row wherever
+# a site lies more than tap_reach from one, before setup repair and the last
+# legalization, which moves cells off the new taps. A piece too short for a
+# tap is removed.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_width  [$tap_master getWidth]
+set tap_reach  [expr {round(25.0 * $dbu)}]
+
 set tap_rows [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+  if {[$inst getMaster] eq $tap_master} {
     set box [$inst getBBox]
     dict lappend tap_rows [$box yMin] [$box xMin]
   }
 }
+
+set added_taps   0
 set removed_rows 0
 foreach row [$block getRows] {
-  set box    [$row getBBox]
-  set tapped 0
+  set box  [$row getBBox]
+  set left [$box xMin]
+  set right [$box xMax]
+  if {$right - $left < $tap_width} {
+    utl::info FLW 119 [format "Row %s at y %.3f um, x %.3f to %.3f um, is too short for a tap and is removed." \
+      [$row getName] [expr {double([$box yMin]) / $dbu}] [expr {double($left) / $dbu}] \
+      [expr {double($right) / $dbu}]]
+    odb::dbRow_destroy $row
+    incr removed_rows
+    continue
+  }
+
+  set taps {}
   if {[dict exists $tap_rows [$box yMin]]} {
     foreach x [dict get $tap_rows [$box yMin]] {
-      if {$x >= [$box xMin] && $x < [$box xMax]} {
-        set tapped 1
-        break
+      if {$x >= $left && $x < $right} {
+        lappend taps $x
       }
     }
   }
-  if {!$tapped} {
-    utl::info FLW 119 [format "Row %s at y %.3f um, x %.3f to %.3f um, has no tap and is removed." \
-      [$row getName] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMin]) / $dbu}] \
-      [expr {double([$box xMax]) / $dbu}]]
-    odb::dbRow_destroy $row
-    incr removed_rows
+
+  # Walk the row from the left and add a tap as far right as still reaches
+  # the first site left uncovered.
+  set site_width [[$row getSite] getWidth]
+  set origin     [lindex [$row getOrigin] 0]
+  set covered    $left
+  foreach x [concat [lsort -integer $taps] [list [expr {$right + 2 * $tap_reach}]]] {
+    while {$x - $tap_reach > $covered} {
+      set place [expr {min($covered + $tap_reach, $right - $tap_width)}]
+      set place [expr {$origin + (($place - $origin) / $site_width) * $site_width}]
+      if {$place < $left} {
+        set place $left
+      }
+      set tap [odb::dbInst_create $block $tap_master TAP_CUT_[incr added_taps]]
+      $tap setOrient [$row getOrient]
+      $tap setLocation $place [$box yMin]
+      $tap setPlacementStatus FIRM
+      set covered [expr {$place + $tap_width + $tap_reach}]
+      if {$covered >= $right} {
+        break
+      }
+    }
+    set covered [expr {max($covered, $x + $tap_width + $tap_reach)}]
+    if {$covered >= $right} {
+      break
+    }
   }
 }
-utl::info FLW 120 "$removed_rows rows without a tap removed after the cut at the keep-outs."
+utl::info FLW 120 "$added_taps taps added to the rows cut at the keep-outs, $removed_rows rows too short for a tap removed."
