@@ -231,15 +231,32 @@ read a negative free area in global placement, which diverged (run 221).
 each ``wr_`` pin of a bank back to its driving flop, and stops if a pin has
 none, if a flop drives the pins of two banks, or if a bank has other than
 585 such pins. It puts each copy on legal sites, at a quarter of them, in a
-column 40 um wide from the first row 40 um above the partitions' halo:
-midway between the hub's centre and the middle of the bank's pins for the
-far banks, and over the pins for the near banks. The flops are fixed for
-global placement and freed by the place stage before setup repair. Midway
-copies for every bank (run 221) put the near banks' copies inside the hub,
-and the global route overflowed 19,040 times; with the present columns it
-overflowed 1,339 times, against 765 without the stage (runs 222 and 220;
-The top on the partitions' current views, with and without write stage,
-section 4).
+column 40 um wide over the middle of the bank's pins, from the first row
+70 um above the partitions' halo. The flops are fixed for global placement
+and freed by the place stage before setup repair. The first cycle of the
+write then carries the wire from the hub, and the second drops straight
+down to the bank. The global route's overflow after ten rounds is given in
+this table for the columns tried (The top on the partitions' current views,
+with and without write stage, sections 4 and 6).
+
+=====  ==========================================================  ========
+Run    Columns                                                     Overflow
+=====  ==========================================================  ========
+220    none (no write stage)                                       765
+221    midway from the hub to every bank, 20 um up, half the       19,040
+       sites
+222    midway to the far banks, over the near banks' pins, 40 um   1,339
+       up
+224    over every bank's pins, 40 um up                            984
+225    over every bank's pins, 60 um wide at a sixth of the        1,130
+       sites, 55 um up
+223    over every bank's pins, 70 um up                            343
+=====  ==========================================================  ========
+
+Midway columns put the near banks' copies inside the hub (run 221). Every
+overflow of these runs lies on the horizontal layers in the lower half of
+the spine beside the hub, and the columns at 70 um leave that band to the
+spine's buses.
 
 4 Pins
 ======
@@ -404,11 +421,15 @@ The place stage runs these steps.
    eight loads outside it is moved, whole, to a height of its own, the
    trees being sorted by their mean x and dealt round the lower 60 um of
    the spine in steps of two rows; a tree whose setup slack is then below
-   0 ps goes back where repair put it; and the cells are legalized. The
-   same script then removes each row piece that the cut at the keep-outs
-   left without a tap (one of 6.5 um over the channel between u_bank0 and
-   u_bank1 held 4 cells on run 220), so that the last legalization moves
-   its cells to rows with a tap. Then
+   0 ps goes back where repair put it; and the cells are legalized.
+   Before the lift, the same script adds a tap to every row wherever a
+   site lies more than 25 um from one, since the cut at the keep-outs
+   leaves pieces with no tap (one of 6.5 um over the channel between
+   u_bank0 and u_bank1 held 4 cells on run 220) and pieces whose nearest
+   tap is far off (13 cells of run 223 over 30 um from a tap, up to
+   40.7 um, in the first rows above the halo). A piece too short for a tap
+   is removed. The last legalization moves the cells off the new taps.
+   Then
    ``repair_timing`` for setup on the worst tenth of the failing endpoints
    and for hold with a 10 ps margin, with the slow and fast corners
    loaded. At the top, setup is repaired and

@@ -145,15 +145,135 @@ overflow where the midway copies of run 221 cost 18,275, but the foot of
 the spine round the hub still has no room for them. Run 217 routed in
 detail with no violation from 951 of overflow.
 
-5 Not run
+5 Copies over every bank's pins
+===============================
+
+Runs 223 to 225 take run 222's power grid (commit ``ccfa79f``) and place
+every copy over the middle of its own bank's pins, so that the far banks'
+columns leave the tiles beside the hub. Each ran with
+``make global-route-rsq_top THREADS_rsq_top=5`` in a build folder of its
+own, side by side. Run 224 keeps run 222's columns (40 um wide, a quarter
+of the sites, 40 um up), run 225 widens them to 60 um at a sixth of the
+sites and lifts them 55 um, and run 223 lifts the 40 um columns to 70 um
+above the halo, which is about the middle of the spine's height
+(rsq_top_place_223.png). The stage figures are given in this table, in ps.
+
+=============================  ==================  ==================  ==================
+Stage                          Run 224             Run 225             Run 223
+=============================  ==================  ==================  ==================
+Columns                        40 um, a quarter,   60 um, a sixth,     40 um, a quarter,
+                               40 um up            55 um up            70 um up
+Placed cells, area (um2)       43,747, 106,231     43,673, 106,203     43,852, 106,239
+Placement, WNS / TNS / hold    +2.93 / 0 / +9.84   +6.29 / 0 / +9.82   +2.30 / 0 / +9.88
+Clock tree buffers             3,233               3,239               3,251
+Clock tree, WNS / TNS / hold   -19.01 / -86.00 /   -14.41 / -57.75 /   -10.01 / -21.91 /
+                               +9.48               -12.88              +9.89
+Global route overflow          984 (962            1,130 (stopped)     343 (336
+                               horizontal)                             horizontal)
+Global route, WNS / TNS /      -376.36 /           \-                  -257.00 /
+hold                           -78,366.08 /                            -56,079.95 /
+                               -82.72                                  -77.39
+=============================  ==================  ==================  ==================
+
+Summed over 40 um by 20 um tiles, run 224's overflow stands where run
+222's did (160 at x = 200 um, y = 220 um and 137 at x = 320 um, y = 220 um),
+since the near banks' columns are the same. Run 225's wider columns reach
+into those tiles and overflowed more (191 and 185 at y = 240 um). Run 223's
+largest tile holds 44 (x = 200 um, y = 260 um), against 113 on run 220,
+and its whole overflow is less than half of run 220's, which has no write
+stage.
+
+Run 223's worst setup paths at its global route are the core reset into
+u_bank3 and u_bank2 (-257.0 ps and -205.7 ps), the output stage's count
+into ``pkt_data`` (-211.9 ps) and the hub's select into ``hub_wr_data``
+(-199.2 ps). No path of the write from the hub's register to a copy, or
+from a copy to its bank, is among them. The reset leaves its register
+726.3 ps after the clock's root and crosses four BUFx16f wire buffers, the
+last of which takes 301.6 ps on 26.3 fF. The hub's select reaches the
+write data through two fanout buffers (BUFx2 at 22.1 fF, 324.6 ps) and
+two hold cells (HB4xp67, 114.7 ps and 89.2 ps), and the write register is
+clocked 60.5 ps before the hub's heads. On run 224 the same select path
+is the worst at -376.4 ps. The top is not repaired after its global route
+(``flow/global_route.tcl``), so these paths go to the detailed route as
+they stand.
+
+The comments of ``flow/guides.tcl`` were rewritten for the committed
+columns after run 223 was placed, and its dead midway branch removed. Run
+again on run 223's power grid, in a session of its own, the script wrote a
+database byte for byte equal to run 223's, so its new content stamps the
+same result.
+
+6 Route of run 223
+==================
+
+Run 223 went on from its global route with ``make final-rsq_top
+THREADS_rsq_top=10``. The detailed route ended with no violation after
+eight iterations, five of optimization, two on guide tiles and one on
+stubborn tiles (55,505, 17,152, 17,129, 607, 54, 21, 21, then 0), in
+1 h 26 min at ten threads and 31.4 GB at its
+peak, with 2,524 mm of wire. The finish stage's report on the extracted
+parasitics reads:
+
+::
+
+    worst slack max -375.69
+    tns max -93641.74
+    worst slack min -96.85
+    tns min -39048.14
+
+The setup paths are those of the global route, each longer on its routed
+wire. The core reset reaches u_bank3's ``rst_n`` through a BUFx16f wire
+buffer at x = 370.9 um that takes 436.0 ps on 29.9 fF, and u_bank2's
+through a BUFx2 fanout buffer. The output stage's count reaches
+``pkt_data`` through a chain of BUFx2 fanout buffers on up to 63.5 fF, with
+slews of 312 ps and 254 ps. The hold paths are scan paths from the write
+copies' flops into the output stage's ``entry`` registers (``SI``, -84.6
+ps at FF), which are clocked 201 ps after the copies.
+
+A probe on the routed database, with its extracted parasitics held (a
+session of its own, not a flow stage), resized the four BUFx2 buffers of
+the count's tree to BUFx12f and BUFx6f. The path into ``pkt_data[13]``
+went from -368.9 ps to -105.5 ps, while the reset path stayed the worst at
+-375.7 ps. A sizing round on the routed wires would therefore take most of
+the count's loss, and the reset needs a buffer near u_bank3's pin or a tree
+of its own.
+
+A second probe (run 226) ran the top's two repair rounds of
+``flow/repair_route.tcl`` on run 223's global route, each with a whole
+global route after it, at four threads in a folder of its own. The rounds
+changed 4,573 and 931 cells and took setup from -257.0 ps to -230.7 ps and
+then -238.6 ps, and the TNS from -56,080 ps to -18,447 ps, but hold went
+from -77.4 ps to -134.6 ps and the overflow from 343 to 608. The rounds
+have no hold repair, and were not taken further.
+
+7 Taps in the cut rows
+======================
+
+Sign-off's placement check on run 223 (section 6) found 13 cells more
+than 30 um from a tap in their row, the worst ``_28116_`` at x = 410.508 um,
+y = 187.11 um, 40.716 um from the tap at x = 451.224 um. The rows from
+the partitions' halo up through the pin band keep only the taps that stood
+outside the keep-outs, and in the row at y = 187.11 um these are at
+x = 151.8 um, 451.2 um, 551.0 um and the row's ends. The place stage's
+spine script now adds a tap wherever a site of a row lies more than 25 um
+from one, and removes only pieces too short for a tap. Probe 227 placed
+run 223's power grid again with it, at four threads: 46 taps were added,
+the farthest cell from a tap in its row stands 24.9 um away (a scan of the
+database by the same measure found 40.716 um on run 223), and placement
+reads -7.49 ps against +2.30 ps, after the legalizer moved the cells off
+the new taps.
+
+8 Not run
 =========
 
-- The timing of run 222's global route, which the overflow limit stopped.
-- Detailed route, finish and sign-off of runs 220 to 222, so the slack,
-  clocks, electrical, placement and levels checks still stand on run 217
-  (``signoff/pending``).
-- A write stage for the far banks alone, which would leave the near banks'
-  writes in one cycle and need the hub to judge near and far banks against
-  announces of different cycles.
-- The core reset's tree and the hub registers' clock latency of run 220.
-- An analysis of survivor 6 of the top's draw on commit ``3d6c9c7``.
+- The timing of run 222's global route, which the overflow limit stopped,
+  and of run 225's.
+- Detailed route of runs 220, 221, 222, 224 and 225.
+- A sizing and buffering round on run 223's routed wires, and a tree of its
+  own for the core reset. The probe of section 6 resized cells with the
+  parasitics held, and no wire was routed again.
+- Hold repair of the scan paths from the write copies into the output
+  stage.
+- The sign-off command's gatesim, equiv, rtl, rebuilt, goals, faults and
+  record checks on run 223, and its function checks, which ran on the same
+  RTL as fn18.
