@@ -22,9 +22,10 @@ The outline frozen with the RTL is 571.104 x 308.880 um (Specification,
 section 7.4), with a spine of 120 um above the partition row. Both partitions
 are routed on the current RTL, and their LEF and Liberty views are built
 from their routed databases. The top is routed in detail with no violation
-(Implementation runs, run 217), on the calendar partition's views from
-before its last repairs, and has not passed sign-off. Its hand-off
-constraints are built, and no other hand-off view of rsq_top.
+on the current RTL and on those views (Implementation runs, run 223), and
+has not passed sign-off: it misses setup by 375.7 ps and hold by 96.9 ps
+after routing. Its hand-off constraints are built, and no other hand-off
+view of rsq_top.
 
 2 Clocks
 ========

@@ -905,9 +905,10 @@ level. The project's own scripts cover flat timing, the scan shift and
 four-state reset simulations, utilization, channel widths, the SLVT share
 and the sum of the IR drops of section 8. Each check that cannot pass yet is
 listed with its figure in ``signoff/pending``. Both partitions are routed
-and pass a whole sign-off run; the top is routed with its GDS and misses
-timing, electrical, clock and IR checks at its first sign-off run (First
-full pass, section 2).
+and pass a whole sign-off run. The top is routed with its GDS on the
+current RTL and the partitions' current views (Implementation runs, run
+223), and misses setup by 375.7 ps and hold by 96.9 ps after routing, so
+it has not passed sign-off.
 
 13 Timing ECO
 =============
