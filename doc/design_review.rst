@@ -321,9 +321,13 @@ DR-28  Routed top, run 217: the write          high      Each bank has its own c
        by 578.2 ps, on wires of about 400 um             write against the announce of its own   register, passes. Twelve bench runs pass.
        for stages of 100 um round the full               cycle, so the write, one cycle later    Placed top +10.1 ps and -0.6 ps (runs 221
        horizontal tracks over the hub.                   at the bank, still avoids the read      and 222); global route overflow 19,040
-                                                         (9.2, 10).                              and 1,339 against 765 without the stage
-                                                                                                 (The top on the partitions' current views,
-                                                                                                 with and without write stage, section 4).
-                                                                                                 Open: not yet routed in detail.
+                                                         (9.2, 10).                              and 1,339 against 765 without the stage.
+                                                                                                 With the copies over their banks' pins,
+                                                                                                 70 um up, 343 (run 223), routed with no
+                                                                                                 violation, and no write path among the
+                                                                                                 worst at sign-off (The top on the
+                                                                                                 partitions' current views, with and
+                                                                                                 without write stage, sections 5 and 6).
+                                                                                                 Open: the top misses timing elsewhere.
 
 =====  ======================================  ========  ======================================  ============================================
