@@ -238,6 +238,61 @@ went from -368.9 ps to -105.5 ps, while the reset path stayed the worst at
 the count's loss, and the reset needs a buffer near u_bank3's pin or a tree
 of its own.
 
+The sign-off command then ran on the final database and GDS in two runs
+of ``--only``, side by side: top-so4a with the logic, layout and timing
+checks at nine cores, and top-so4b with drc and lvs at five. The results
+are given in this table.
+
+=============  ======  ===================================================
+Check          Result  Figures
+=============  ======  ===================================================
+size           pass    31,716 synthesized cells
+structure      pass    2 constant outputs and 18 unread inputs, as listed
+crossings      pass
+grid           pass
+placement      open    13 cells more than 30 um from a tap in their row,
+                       up to 40.716 um (section 7)
+power          pass    46.2 mW of the top's own cells on the workload at
+                       TT (estimate)
+macros         pass
+parasitics     pass
+electrical     open    3,697 pins over 320 ps of slew at SS (up to 0.993
+                       ns), 4 head-copy outputs over 46.08 fF
+slack          open    setup -375.7 ps at SS (764 of 32,006 endpoints),
+                       output setup -167.3 ps, hold -96.9 ps at SS and
+                       -84.6 ps at FF (2,427 endpoints), output hold
+                       -1.0 ps at FF on ``plane0_credit``
+corners        pass
+exceptions     pass
+clocks         open    port skew 120.6 ps at SS against 56.8 ps (650 of
+                       1,848 port registers), clock slew 126.2 ps at TT
+                       against 60 ps on 8 head copies
+constrained    pass
+sdc            pass
+ir             pass    static drop 0.45% on VDD and 1.28% on VSS
+                       (typical-only memory views: estimate)
+routing        pass
+levels         open    see below
+lvs            pass    GDS metal and vias traced to the cells' pins
+drc            pass    the kit's deck on 360 of the die's 1,798 windows,
+                       in 6,763 s; 216,882 markers in 15 rules that stock
+                       blocks break are not judged
+=============  ======  ===================================================
+
+The levels check first found no partition run on the partitions' GDS.
+The GDS rule of ``mk/pnr.mk`` follows file dates, and in this run's build
+folder the partitions' GDS were written again from their unchanged DEF,
+since ``flow/gds.py`` is newer in a fresh checkout. The new files differ
+from the signed-off ones only in the write times of their library and
+cell records (1 and 131 records of the bank's, 1 and 193 of the
+calendar's, by a record-by-record comparison), so the top's GDS holds the
+same geometry. With the signed-off files put back, levels reads that the
+partitions' runs (bank-so15 and cal-so15) predate the write stage's
+changes to ``rtl/rsq_top.sv`` and ``rtl/rsq_hub.sv``, which they read
+through the top's bench. Both partitions are to be signed off again on the
+current RTL. Gatesim, equiv, rtl, rebuilt, goals, faults and record were
+not run.
+
 A second probe (run 226) ran the top's two repair rounds of
 ``flow/repair_route.tcl`` on run 223's global route, each with a whole
 global route after it, at four threads in a folder of its own. The rounds

@@ -12,7 +12,7 @@ bank partitions (`rsq_bank`, 10 macros each), one calendar partition
 640-bit bus pipeline and the AXI4-Lite registers: 49 SRAMs in all. The slice
 is closed at 880 MHz and is to be raised to 915 MHz by timing ECO.
 
-![Routed top level, run 199: the spine above the five partitions, drawn as their abstracts](runs/rsq_top_final_199.png)
+![Routed top level, run 223: the spine above the five partitions, drawn as their abstracts](runs/rsq_top_final_223.png)
 
 ## Status
 
@@ -22,12 +22,13 @@ threshold's windows count the steps of R (DR-24 and DR-25), and for the
 sustained rate, with more room below the stall at the clamp and a wait
 after a raise of T that blocks only the later buckets (DR-26 and DR-27,
 `runs/clamp_room_raise_wait.rst`). Both partitions are laid out again on
-this RTL and pass sign-off. The top now holds every bank's write for one
+this RTL and pass sign-off, in runs that predate the write stage's change
+to the top's RTL, which their benches read. The top holds every bank's write for one
 cycle in a copy between the hub and the bank (DR-28, Top level
-micro-architecture, section 2.8), and is placed on the partitions' views,
-but its global route with the stage still overflows (1,339 against the
-flow's 1,000, run 222), and it is not yet routed in detail or signed off on
-them.
+micro-architecture, section 2.8). With the copies over their banks' pins,
+70 um up the spine, it is routed in detail with no violation on the
+current RTL and the partitions' views (run 223), but misses setup by
+375.7 ps and hold by 96.9 ps at sign-off.
 
 - `rsq_bank` (run 218) passes sign-off on the current RTL: `SIGNOFF
   PASS`, 28 checks (bank-so15: +8.1 ps setup, +5.1 ps hold at FF, static
@@ -35,37 +36,41 @@ them.
 - `rsq_cal` (run 219) passes sign-off on the current RTL: `SIGNOFF
   PASS`, 27 checks, with its figures recorded (cal-so15: +18.0 ps setup,
   +7.7 ps hold at FF, static drop 0.79% on VDD and 0.91% on VSS).
-- `rsq_top` on the views of runs 218 and 219 (`runs/write_stage.rst`):
-  without the write stage (run 220, commit `6fe37de`) placed at +5.6 ps
-  and globally routed with 765 of overflow at -797.1 ps, the worst paths
-  being the core reset's tree; with it (commit `3d6c9c7`) placed at
-  +10.1 ps (run 221) and -0.6 ps (run 222), with global routes that
-  overflowed 19,040 and 1,339 times, above the flow's limit of 1,000, so
-  their timing was not read. None of the three is routed in detail.
-- `rsq_top` (run 217) is laid out to its GDS on the RTL before DR-24 to
-  DR-27, with the calendar's views of run 214 and the hub's judged
-  stamps registered: placed at +5.3 ps, global route at
-  -548.8 ps with 951 of overflow, detailed route with no violation, and
-  -578.2 ps of setup (TNS -105,301 ps) and -100.7 ps of hold at the
-  finish stage. Its sign-off checks on that layout (top-so3, two runs of
-  `--only`) are given under Closed and open. On earlier RTL a whole
+- `rsq_top` (run 223, `runs/write_stage.rst`) is laid out to its GDS on
+  the current RTL and the views of runs 218 and 219: placed at +2.3 ps,
+  clock tree at -10.0 ps, global route at -257.0 ps with 343 of overflow
+  (765 on run 220 without the write stage), detailed route with no
+  violation, and -375.7 ps of setup (TNS -93,642 ps) and -96.9 ps of
+  hold at the finish stage. Its sign-off checks (top-so4, two runs of
+  `--only`) are given under Closed and open. The write copies' paths are
+  not among the worst: the core reset into u_bank3 and u_bank2 and the
+  output stage's count into `pkt_data` are, on wires and fanout buffers
+  that no repair after global route resizes.
+- `rsq_top` runs 220 to 222 and 224 to 226 on the same views: without the
+  stage (run 220) the global route overflowed 765 times at -797.1 ps;
+  copies midway or 40 um up overflowed 19,040, 1,339, 984 and 1,130
+  times; the top's repair rounds on run 223's global route (probe 226)
+  reached -238.6 ps but hold -134.6 ps and 608 of overflow.
+- `rsq_top` run 217, on the RTL before DR-24 to DR-27, was routed to its
+  GDS with -578.2 ps of setup and -100.7 ps of hold. On earlier RTL a whole
   `signoff run` of the top (run 199, top-so2) failed with setup -460.1 ps
   at SS, hold -137.9 ps at FF, 10,202 pins over the 320 ps slew limit,
   port skew 111.2 ps against 56.8 ps, and static drop of 4.09% on VDD and
   4.63% on VSS against 2%.
 
-The top's setup misses are wires: the hub gathers each bank's receive data
-and broadcasts the write data over up to 450 um of the spine in one cycle
-each. The gather has a register stage (Top level micro-architecture,
-section 2.7), and the write broadcast now has one too (section 2.8). In
-run 217, before it, the write
-broadcast's buffers stand about 100 um apart, but each of their nets
-carries about 400 um of wire, where the horizontal tracks over the hub's
-cells are full and the route's guides climb the spine
-(`runs/calendar_time_limits.rst`, section 5). The IR drop at the top was two
-gaps in its grid at the edges of the partition row, which the power grid
-stage now closes (commit `78155ff`): on run 217 the static drop is 1.74%
-on VDD and 1.72% on VSS, under the top's 2% (top-so3a). Flat timing across the three final netlists of run
+The top's setup misses were the write broadcast, which the hub sent over
+up to 450 um of the spine in one cycle (-578.2 ps on run 217). With the
+register stage of DR-28 and the copies over their banks' pins, no write
+path is among the worst of run 223. Its misses are the core reset's wire
+buffers (one BUFx16f takes 436 ps into u_bank3's `rst_n`), the output
+stage's count through BUFx2 fanout buffers on up to 63.5 fF, and hold on
+the scan paths from the write copies into the output stage and on the head
+copies' capture of the banks' `rx_data`. Resizing four buffers of the
+count's tree on the routed database, with the parasitics held, took its
+path from -368.9 ps to -105.5 ps (run record, section 6). The top's
+static drop, once two gaps in its grid were closed (commit `78155ff`), is
+0.45% on VDD and 1.28% on VSS on run 223, under the top's 2% (top-so4a).
+Flat timing across the three final netlists of run
 199 read -535.3 ps of setup and -139.3 ps of hold at SS, 75 ps worse than
 on the partitions' views.
 
@@ -83,9 +88,11 @@ file.
 
 The bank's figures come from run 218 and bank-so15 (commit `9693310`,
 flow of commit `3a39023`), the calendar's from run 219 and cal-so15
-(commit `9693310`), and the top's from runs 220 to 222 (commits `6fe37de`
-and `3d6c9c7`, flow of commit 3d6c9c7 and its successor for run 222,
-`runs/write_stage.rst`), from run 217 (RTL of commit `9d0ee9d`, flow of commit `64b6f6c`) with
+(commit `9693310`), and the top's from run 223 and top-so4 (RTL of commit
+`3d6c9c7`, flow of commit `dfade10`, whose `flow/guides.tcl` gives a
+database equal byte for byte to the one of the run), from runs 220 to 222
+and 224 to 227 (commits `6fe37de`, `3d6c9c7` and `ccfa79f`, with the
+columns and the taps that `runs/write_stage.rst` gives), from run 217 (RTL of commit `9d0ee9d`, flow of commit `64b6f6c`) with
 top-so3a and top-so3b, from run 199 (flow of commit `4960eca`) and
 top-so2, and from runs 202 to 212 (`runs/top_spine.rst`, sections 15 and
 16). The function figures come from the bench and the
@@ -96,9 +103,9 @@ rate of the clamp room test from 0.9988 to 0.9962 cells per cycle, the
 change of rate with bursts at the clamp from -0.0032 to -0.0073, and the
 idle plane test's LAG_STALL from 13,716 to 13,692 cycles; the others are
 equal. The CI command passed on a
-clean checkout of commit `7420ce7`. The layout figures are the runs of
+clean checkout of commit `76ea642`. The layout figures are the runs of
 `runs/runs.rst`, with their records: `runs/write_stage.rst` (runs 220 to
-222), `runs/partitions_hold_rate.rst` (runs
+227), `runs/partitions_hold_rate.rst` (runs
 218 and 219), `runs/calendar_time_limits.rst` (runs 213 to 217), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
 `runs/partitions_fourth_pass.rst`, `runs/partitions_third_pass.rst`,
 `runs/partitions_routed.rst`, `runs/partitions_second_pass.rst` and
@@ -106,8 +113,8 @@ clean checkout of commit `7420ce7`. The layout figures are the runs of
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +18.0 ps at sign-off on the current RTL, every corner and both modes; rsq_top -578.2 ps at sign-off on the RTL before DR-24 to DR-27 (966 of 27,328 endpoints); -460.1 ps at sign-off and -535.3 ps flat on the RTL before the receive head stage | runs 218 (bank-so15), 219 (cal-so15), 217 (top-so3a), 199 (top-so2) |
-| Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +7.7 ps at sign-off on the current RTL; rsq_top -100.7 ps at FF (2,515 endpoints) and -92.5 ps at SS at sign-off on the RTL before DR-24 to DR-27; -137.9 ps at FF on the RTL before the receive head stage | runs 218, 219, 217 (top-so3a), 199 (top-so2) |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +18.0 ps at sign-off on the current RTL, every corner and both modes; rsq_top -375.7 ps at sign-off on the current RTL (764 of 32,006 endpoints, output setup -167.3 ps); -578.2 ps on the RTL before DR-24 to DR-27; -460.1 ps at sign-off and -535.3 ps flat on the RTL before the receive head stage | runs 218 (bank-so15), 219 (cal-so15), 223 (top-so4a), 217 (top-so3a), 199 (top-so2) |
+| Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +7.7 ps at sign-off on the current RTL; rsq_top -96.9 ps at SS (653 endpoints) and -84.6 ps at FF (2,427 endpoints) at sign-off on the current RTL; -100.7 ps at FF on the RTL before DR-24 to DR-27; -137.9 ps at FF on the RTL before the receive head stage | runs 218, 219, 223 (top-so4a), 217 (top-so3a), 199 (top-so2) |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.996 out or more with senders that stamp whenever their queue of eight has room (0.997 or more before the write stage); bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.998 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, commit `3d6c9c7` (commit `9693310` before the write stage) |
@@ -120,11 +127,11 @@ clean checkout of commit `7420ce7`. The layout figures are the runs of
 | Channel width | at most 12 um | 8.64 um to 8.66 um | run 199 |
 | Coverage | 90% of lines and branches | 99.50% of lines, 99.13% of branches | commit `3d6c9c7` |
 | Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 6, 7 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 26 of 30, 16 of 20 (survivors 1, 15, 19 and 23, control 91, 98, 101 and 106) | top draw on commit `3d6c9c7`, bank-so15, cal-so15 |
-| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.79% and 0.91%, rsq_top 1.74% (VDD) and 1.72% (VSS) with the grid fix (typical-only memory views: estimates) | runs 218, 219, 217 (top-so3a) |
+| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.79% and 0.91%, rsq_top 0.45% (VDD) and 1.28% (VSS) on the current RTL (typical-only memory views: estimates) | runs 218, 219, 223 (top-so4a) |
 | Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the current RTL; slice 396 mW at TT on the workload before DR-24 to DR-27 (estimates) | runs 218, 219, 217 (top-so3a) |
-| DRC and LVS | no class of error beyond a stock block's | nothing fails under drc or lvs at any level (rsq_top: 0 router violations, 201,521 markers of stock-broken rules not judged) | runs 196, 197, 199 |
+| DRC and LVS | no class of error beyond a stock block's | nothing fails under drc or lvs at any level (rsq_top: 0 router violations, 216,882 markers in 15 stock-broken rules not judged, on 360 of 1,798 windows) | runs 196, 197, 223 (top-so4b) |
 | Scan | chains stitched by location, flushed | every chain of every level flushes: 8 in rsq_bank, 8 in rsq_cal, 44 at the top ports (37,028 flops) | runs 196, 197, 199 |
-| Spine height | set by the top's worst cut (DR-10) | 120 um; the top routes in detail with 0 violations after ten global route rounds that leave 534 to 951 of overflow; with the receive head stage the foot of the spine left 1,019 once, and 951 with the judged stamps registered | runs 199, 202 to 207, 212, 217 |
+| Spine height | set by the top's worst cut (DR-10) | 120 um; the top routes in detail with 0 violations after ten global route rounds that leave 343 to 951 of overflow; with the write stage's copies 70 um up the spine 343, and 984 to 19,040 with them lower | runs 199, 202 to 207, 212, 217, 220 to 225 |
 
 ## Closed and open
 
@@ -138,20 +145,21 @@ R and the threshold's windows through slot holds, the room at the clamp
 and the raise wait, each with a bench test that failed before it (DR-24
 and DR-25, and DR-26 and DR-27 in `runs/clamp_room_raise_wait.rst`),
 both partitions laid out and signed off again on that RTL (runs 218 and
-219, bank-so15 and cal-so15), rows without a tap removed at the floorplan
-and, at the top, after the cut at the keep-outs (none left on runs 221 and
-222), the top's write stage with a hub unit bench check that failed before
-it (DR-28),
+219, bank-so15 and cal-so15), rows without a tap removed at the floorplan,
+the top's write stage with a hub unit bench check that failed before
+it (DR-28), its copies placed over their banks' pins, where the top's
+global route overflows less than without the stage (343 against 765, runs
+223 and 220),
 the testbench with twelve runs of one or more tests each, coverage and mutants at their bars (each
 partition's own draw too), constraints per level and mode, every level
 through synthesis, placement, clock tree, global and detailed route and
 GDS on the RTL of the first full pass and again on the current RTL (runs
-213, 214 and 217), a whole `signoff run` of every
+218, 219 and 223), a whole `signoff run` of every
 level in both modes at every corner (both partitions pass it on the
 current RTL, runs 218 and 219), the partitions' views from their routed
 databases, the top's detailed route with no violation and its merged GDS
-(runs 199 and 217), the top's static drop under 2% with the grid fix
-(top-so3a),
+(runs 199, 217 and 223), the top's static drop under 2% with the grid fix
+(top-so3a and top-so4a),
 lint of every level, the top's hand-off constraints of both modes with
 literal values (`make handoff-sdc`, read back alone to the same slack at
 each of 21,788 endpoints in functional mode and 1,020 in scan shift), and
@@ -166,64 +174,53 @@ it has not yet run to its end as one command.
 
 Open:
 
-- `rsq_top` sign-off (run 217, on the RTL before DR-24 to DR-27). Two runs of `--only`
-  on its final database and GDS, top-so3a (the logic, layout and timing
-  checks) and top-so3b (drc and lvs), gave these results. Size,
-  structure, crossings, power, grid, parasitics, corners, drc and lvs
-  pass.
-  The static drop of 1.74% on VDD and 1.72% on VSS is under the top's 2%,
-  and ir failed only on its pending row, which is now removed.
-  These fail:
-  - slack: setup -578.2 ps at SS (966 of 27,328 endpoints), output setup
-    -206.1 ps on `ibus_out_data`, and hold -100.7 ps at FF (2,515
-    endpoints).
-  - electrical: 4,613 pins over the 320 ps slew limit at SS (up to 1.197
-    ns), and 36 head-copy outputs over the capacitance limit.
-  - placement: 7 cells in a short row without a tap, over the channel
-    between u_bank0 and u_bank1 (`signoff/pending`). The row piece is left
-    by the place stage's cut at the keep-outs, not by the tap pass, so the
-    floorplan stage's check (commit `3a39023`) missed it on run 220; the
-    place stage now removes it (commit `3d6c9c7`), and the placements of
-    runs 221 and 222 have no row without a tap. The top has not been
-    routed or signed off since.
-  - clocks: port skew 117.3 ps at SS against 56.8 ps (75 of 1,849 port
-    registers), and clock slew 210.3 ps at TT against 60 ps on 25 head
+- `rsq_top` sign-off (run 223, on the current RTL). Two runs of `--only`
+  on its final database and GDS, top-so4a (the logic, layout and timing
+  checks) and top-so4b (drc and lvs), gave these results. Size,
+  structure, crossings, grid, power, macros, parasitics, corners,
+  exceptions, constrained, sdc, ir, routing, lvs and drc pass (the deck
+  on 360 of the die's 1,798 windows, 6,763 s). These fail:
+  - slack: setup -375.7 ps at SS (764 of 32,006 endpoints), output setup
+    -167.3 ps on `ibus_out_data`, hold -96.9 ps at SS (653 endpoints) and
+    -84.6 ps at FF (2,427 endpoints), and output hold -1.0 ps at FF on
+    `plane0_credit`.
+  - electrical: 3,697 pins over the 320 ps slew limit at SS (up to 0.993
+    ns), and 4 head-copy outputs over the capacitance limit.
+  - placement: 13 cells more than 30 um from a tap in their row, up to
+    40.7 um, in the first rows above the partitions' halo, which the cut
+    at the keep-outs leaves with few taps. The place stage now adds taps
+    there (commit `a693909`), and its placement probe (run 227) reads at
+    most 24.9 um, but the top has not been routed with it.
+  - clocks: port skew 120.6 ps at SS against 56.8 ps (650 of 1,848 port
+    registers), and clock slew 126.2 ps at TT against 60 ps on 8 head
     copies.
-  - levels: run 217 holds the calendar's views of run 214, from before
-    DR-24 to DR-27. The partitions now pass on the current RTL (bank-so15,
-    cal-so15), and the top is to be laid out on runs 218 and 219
-    (`signoff/pending`).
-  Routing, macros, exceptions, constrained and sdc pass as well. Goals
-  could not be judged, since the bench figures that it reads come from the
-  function checks, which ran apart. Power on the workload is 396 mW at TT
-  (estimate, typical-only memory views). Drc of top-so3b passes. The
-  whole `signoff run` of the top, and gatesim, equiv and rtl on this
-  layout, were not run.
-- `rsq_top` timing with the write stage (DR-28). The copies are placed
-  and fixed before global placement by `flow/guides.tcl`. Midway between
-  the hub and each bank (run 221), the near banks' copies stood inside the
-  hub, and the global route overflowed 19,040 times, mostly on the
-  horizontal layers at the foot of the spine around them. Run 222 puts the
-  near banks' copies over their pins and all of them 40 um above the
-  partitions' halo, at a quarter of the sites: its route overflowed 1,339
-  times (765 without the stage, run 220), in the same horizontal tiles
-  round the hub as run 220's, so the stage stopped before reading timing,
-  and the broadcast's gain is not yet measured. Whether only
-  the far banks need the stage is not yet measured.
-- `rsq_top` timing on run 217. The setup misses are the write broadcast into the
-  outer banks and the hub's select into `wr_data`. Their buffers stand
-  about 100 um apart, but each net carries about 400 um of wire, because
-  the horizontal tracks over the hub's cells above the calendar are full
-  (run 217). The write broadcast has no register stage, and the hub's
-  cells crowd the foot of the spine, where every bus ends. The two repair
-  rounds at global route reached -349.4 ps but raised the overflow from
-  951 to 2,962 and hold to -249.0 ps (run 217), so they are off
-  (`TOP_REPAIR_ROUTE`). The top has no repair on its routed wires, and
-  hold is repaired only at the clock tree. The hold misses are the head
-  copies' capture of the banks' `rx_data` and skew between the read
-  return's and the output stage's gated clock branches. On earlier RTL,
-  flat timing across the three final netlists read 75 ps worse than the
-  partitions' views (run 199).
+  - levels: the partitions' runs (bank-so15, cal-so15) predate the write
+    stage's changes to `rtl/rsq_top.sv` and `rtl/rsq_hub.sv`, which they
+    read through the top's bench, so both are to be signed off again. The
+    check first failed on the partitions' GDS, which the GDS rule, since
+    it follows file dates, had written again in the run's build folder;
+    they differed only in their records' write times, and the signed-off
+    files were put back.
+  Power of the top's own cells on the workload is 46.2 mW at TT (estimate,
+  typical-only memory views).
+  Gatesim, equiv, rtl, rebuilt, goals, faults and record, and the whole
+  `signoff run` of the top, were not run on this layout.
+- `rsq_top` timing on run 223. No write copy's path is among the worst,
+  and the worst are repair left undone at the top: the core reset's last wire
+  buffer into u_bank3 (436 ps), the output stage's count through BUFx2
+  fanout buffers into `pkt_data`, slews up to 0.99 ns, and hold on the
+  scan paths from the write copies into the output stage's entries,
+  which are clocked 201 ps later. The top has no repair on its routed
+  wires, and its repair rounds at global route cost hold and overflow
+  (probe 226). A sizing round on the routed database, a buffered tree of
+  its own for the core reset, and hold repair after routing are the next
+  steps; resizing four buffers took the count's path from -368.9 ps to
+  -105.5 ps with the parasitics held.
+- The GDS rule of `mk/pnr.mk` follows file dates and `flow/gds.py` writes
+  the time into each record, so a fresh checkout writes the partitions'
+  GDS again with new bytes and the same geometry, and the top's levels
+  check no longer finds their sign-off runs on them. The rule should
+  follow content, as the stages do, and the GDS should carry a fixed time.
 - Flat timing reads setup 75 ps worse than the partitions' views on the
   same wires. On u_bank3's `rx_valid` net the views put the hub's NAND2
   output at 1,046.3 ps and the flat netlists at 1,339.6 ps, with the same
@@ -254,10 +251,7 @@ Open:
   abstract-rsq_top` writes its LEF and one Liberty view per corner from the
   routed database, and `make handoff` gathers them with the GDS, netlists,
   SPEF and constraints, but neither has run. The top is routed (run
-  217), but its views wait for a top that passes sign-off.
-- The top on the calendar of DR-24 to DR-27: run 217 is of the RTL
-  before them. Runs 220 to 222 place and globally route the top on the
-  views of runs 218 and 219, but none is routed in detail or signed off.
+  223), but its views wait for a top that passes sign-off.
 - The clamp of T is now S - 208 = 304 cycles (DR-26), so the tolerated
   plane skew is 304 cycles (345 ns), below the 368 of DR-22 and the
   "about 512" that the bucket count alone would give.
