@@ -190,8 +190,8 @@ foreach inst [$block getInsts] {
 set added_taps   0
 set removed_rows 0
 foreach row [$block getRows] {
-  set box  [$row getBBox]
-  set left [$box xMin]
+  set box   [$row getBBox]
+  set left  [$box xMin]
   set right [$box xMax]
   if {$right - $left < $tap_width} {
     utl::info FLW 119 [format "Row %s at y %.3f um, x %.3f to %.3f um, is too short for a tap and is removed." \
