@@ -103,7 +103,7 @@ rate of the clamp room test from 0.9988 to 0.9962 cells per cycle, the
 change of rate with bursts at the clamp from -0.0032 to -0.0073, and the
 idle plane test's LAG_STALL from 13,716 to 13,692 cycles; the others are
 equal. The CI command passed on a
-clean checkout of commit `b1a05a2`. The layout figures are the runs of
+clean checkout of commit `a164f91`. The layout figures are the runs of
 `runs/runs.rst`, with their records: `runs/write_stage.rst` (runs 220 to
 227), `runs/partitions_hold_rate.rst` (runs
 218 and 219), `runs/calendar_time_limits.rst` (runs 213 to 217), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
