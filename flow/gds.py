@@ -95,5 +95,11 @@ for cell in final.each_cell():
 if errors:
     sys.exit(f"gds.py: {errors} errors, no GDS written")
 
-final.write(args.gds_file)
+# The records' times are written as zero, so that the same geometry gives
+# the same bytes, and a partition's GDS that its own sign-off judged is not
+# made new by a run that only redoes the file.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+final.write(args.gds_file, save)
 print(f"gds.py: {args.gds_file} written, {vias} via cells, {final.cells()} cells")

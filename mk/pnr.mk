@@ -167,8 +167,14 @@ $(BUILD)/$(1)/pnr/6_final.spef $(BUILD)/$(1)/pnr/6_final.rpt &: $(BUILD)/$(1)/pn
 	$(if $(filter 1,$(ROUTE_ECO)),,$(call PNR_RUN,$(1),extract,STAGE=5_route,_5_route))
 	$(call PNR_RUN,$(1),finish,ROUTE_ECO=$(ROUTE_ECO))
 
-$(BUILD)/$(1)/pnr/6_final.gds: $(BUILD)/$(1)/pnr/6_final.def flow/gds.py $(call PNR_GDS_INPUTS,$(1))
-	set -o pipefail; $(GDS_PYTHON) flow/gds.py $(1) $$< $$@ --platform $(PLATFORM_DIR) \
+# The GDS follows its inputs' content, not their dates: in a fresh
+# checkout, with a build folder kept from an earlier session, a rule on
+# dates rewrote the partitions' GDS from the same DEF.
+$(BUILD)/$(1)/pnr/gds.stamp: $(BUILD)/$(1)/pnr/6_final.def flow/gds.py $(call PNR_GDS_INPUTS,$(1)) FORCE
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^)
+
+$(BUILD)/$(1)/pnr/6_final.gds: $(BUILD)/$(1)/pnr/gds.stamp
+	set -o pipefail; $(GDS_PYTHON) flow/gds.py $(1) $(BUILD)/$(1)/pnr/6_final.def $$@ --platform $(PLATFORM_DIR) \
 	  $(call PNR_GDS_BLOCKS,$(1)) 2>&1 | tee $(BUILD)/$(1)/pnr/gds.log
 
 $(BUILD)/$(1)/pnr/6_final.png: $(BUILD)/$(1)/pnr/6_final.odb flow/picture.py
