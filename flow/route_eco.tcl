@@ -71,18 +71,141 @@ proc net_pins {} {
 set cells_before [cell_footprints]
 set pins_before  [net_pins]
 
+# The incremental route takes the layers of the global route stage, which
+# a session does not keep: these repeat flow/global_route.tcl, whose own
+# copy stays until the partitions are laid out again, since that file is in
+# their stamps.
+if {$level eq "rsq_top"} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_routing_layers -signal M2-M7 -clock M4-M7
+} else {
+  set_global_routing_layer_adjustment M2 0.35
+  set_global_routing_layer_adjustment M3-M6 0.25
+  set_routing_layers -signal M2-M6 -clock M5-M6
+}
+
+global_route -start_incremental
+
+# The top's port registers are brought to their mean clock arrival first,
+# so that the repairs below time the tree as it will stand. The port
+# budgets count from that mean, which the constraints read again; a clock
+# defined again is ideal until it is propagated once more. The top keeps
+# the cells' slew limit of the earlier stages.
+if {$level eq "rsq_top"} {
+  source $flow_dir/clock_trim.tcl
+  split_clock_leaves $block
+  trim_port_clocks $block
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_top_max_transition
+}
+
+# Setup repair inserts no buffers here, since its rebuffering reads the
+# global-route trees of the routed database and stops on them (RSZ-0074).
+# Where a wire alone still costs more than max_delay ps on a failing path,
+# a buffer is put halfway along it for that one load, once per load and
+# pass. On run 223 the core reset's routed net ran 206 um on M3 to the wire
+# buffer in front of u_bank3, and that one wire took 436 ps at SS; sizing
+# leaves such a path as it is.
+# A cell's input pin or an output port
+proc is_load {pin} {
+  set direction [get_property $pin direction]
+  if {[get_property $pin is_port]} {
+    return [expr {$direction eq "output"}]
+  }
+  return [expr {$direction eq "input"}]
+}
+
+proc insert_repeaters {max_delay passes} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set added 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set_case_analysis 0 [get_ports scan_en]
+    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 \
+      -endpoint_path_count 1 -sort_by_slack]
+    set wires {}
+    foreach path $paths {
+      set worst 0.0
+      set worst_load ""
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [is_load $pin] && ![is_load [lindex $previous 0]]} {
+          set delay [expr {$arrival - [lindex $previous 1]}]
+          if {$delay > $worst} {
+            set worst $delay
+            set worst_load [list $pin [lindex $previous 0]]
+          }
+        }
+        set previous [list $pin $arrival]
+      }
+      if {$worst > $max_delay && ![dict exists $wires [get_full_name [lindex $worst_load 0]]]} {
+        dict set wires [get_full_name [lindex $worst_load 0]] [list {*}$worst_load $worst]
+      }
+    }
+    unset_case_analysis [get_ports scan_en]
+    if {[dict size $wires] == 0} {
+      break
+    }
+    dict for {name entry} $wires {
+      lassign $entry load driver delay
+      set ends {}
+      foreach pin [list $driver $load] {
+        if {[get_property $pin is_port]} {
+          set box [[lindex [[[$::block findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
+        } else {
+          set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        }
+        lappend ends [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+      lassign $ends x0 y0 x1 y1
+      # A partition's end is its pin, on the partition's edge, not the
+      # partition's centre.
+      if {![get_property $load is_port]} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+        if {[[$inst getMaster] isBlock]} {
+          set term [$inst findITerm [get_property [get_lib_pins -of_objects $load] name]]
+          set box [$term getBBox]
+          set x1 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+          set y1 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+      }
+      # One repeater for each max_delay of wire, spread evenly from the load
+      # back towards the driver, each driving the one after it.
+      set count [expr {int($delay / $max_delay)}]
+      set target $load
+      for {set i $count} {$i >= 1} {incr i -1} {
+        set f [expr {double($i) / ($count + 1)}]
+        set net [get_nets -of_objects $target]
+        insert_buffer -net [get_full_name $net] -load_pins [list $target] -buffer_cell BUFx12f_ASAP7_75t_R \
+          -buffer_name wire_repeater -location [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+        set output [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"]
+        set target [get_pins [get_full_name [get_cells -of_objects $output]]/A]
+      }
+      puts [format "Repeaters %d on %s, %.1f ps of wire" $count $name $delay]
+      incr added $count
+    }
+  }
+  puts "Repeaters           $added"
+}
+
+# The first routed bank had eight pins over the 320 ps slew limit at SS,
+# which only the extracted wires showed. The top bars the delay cells from
+# it, as in its earlier stages (common.tcl).
+if {$level eq "rsq_top"} {
+  set_dont_use $delay_cells
+}
+repair_design -slew_margin 10
+if {$level eq "rsq_top"} {
+  unset_dont_use $delay_cells
+}
+
 # With both corners loaded, hold repair judged the setup cost of its delay
 # cells at the fast corner only, and at global route it left write-data
 # inputs 65 ps short at the slow one with 106 ps of hold slack to spare. A
 # setup pass after the hold pass takes that back where hold allows.
-# Setup repair inserts no buffers here, since its rebuffering reads the
-# global-route trees of the routed database and stops on them (RSZ-0074).
-global_route -start_incremental
-
-# The first routed bank had eight pins over the 320 ps slew limit at SS,
-# which only the extracted wires showed.
-repair_design -slew_margin 10
-
+#
 # The hold repair takes the two smaller delay cells only. An HB4xp67 holds
 # about 50 ps at FF for 150 ps at SS, and at the global route a second one
 # on each write-data input took the setup of the path that the first had
@@ -90,6 +213,12 @@ repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_buffering -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
+if {$level eq "rsq_top"} {
+  insert_repeaters 80 3
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -skip_buffering -skip_gate_cloning
+  unset_case_analysis [get_ports scan_en]
+}
 set_dont_use {HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin 8 -max_buffer_percent 50
 unset_dont_use {HB3xp67_ASAP7* HB4xp67_ASAP7*}
@@ -132,7 +261,16 @@ dict for {name names} $pins_after {
 }
 puts "Nets rerouted       $changed"
 
-global_route -end_incremental -congestion_report_file $pnr_dir/congestion_route_eco.rpt
+# The top's global route keeps an overflow of a few hundred after its ten
+# rounds, which the detailed router takes. With the router's own fifty
+# rounds and no overflow allowed, the route of run 223's 15,905 repaired
+# nets ran for more than an hour (probe 229), so the top takes the global
+# route stage's ten rounds here too.
+set eco_congestion {}
+if {$level eq "rsq_top"} {
+  set eco_congestion {-congestion_iterations 10 -allow_congestion}
+}
+global_route -end_incremental {*}$eco_congestion -congestion_report_file $pnr_dir/congestion_route_eco.rpt
 
 # The router's pin access can stop on a pin of an unchanged net beside a
 # moved cell (DRT-1231). The wires of that pin's net are removed as well and

@@ -33,9 +33,18 @@ PNR_TOP_VIEWS := $(foreach p,$(PNR_PARTITIONS),$(addprefix $(BUILD)/$(p)/pnr/$(p
 # The finish stage takes the routed database as the detailed route left it,
 # or with ROUTE_ECO=1 through the repair round on extracted parasitics. The
 # round's reroute of the bank left 223 markers beside the memories' pins and
-# lost 25 ps of setup (run 99), so it is off until it routes clean.
-ROUTE_ECO  ?= 0
-PNR_ROUTED  = $(if $(filter 1,$(ROUTE_ECO)),5_2_route_eco,5_route)
+# lost 25 ps of setup (run 99), so it is off for the partitions until it
+# routes clean. The top, which has no repair on its global route, takes it
+# (ROUTE_ECO_rsq_top): on run 223's routed wires its sizing, slew and hold
+# repair took setup from -375.7 ps to -218.3 ps and hold from -96.9 ps to
+# -12.1 ps, as timed before the reroute (probe 229), and its clock steps
+# (flow/clock_trim.tcl) brought the port registers within 32 ps of their
+# mean at SS and FF and every register clock pin under 55 ps of slew at SS,
+# with the new nets' wires not yet routed (probe 230).
+ROUTE_ECO          ?= 0
+ROUTE_ECO_rsq_top  ?= 1
+PNR_ROUTE_ECO       = $(or $(ROUTE_ECO_$(1)),$(ROUTE_ECO))
+PNR_ROUTED          = $(if $(filter 1,$(call PNR_ROUTE_ECO,$(1))),5_2_route_eco,5_route)
 
 # With TOP_REPAIR_ROUTE=1 the top's first global route is kept as 5_1_0 and
 # repaired in rounds, each routed again in full, into 5_1_global_route;
@@ -151,21 +160,22 @@ $(BUILD)/$(1)/pnr/5_route.odb $(BUILD)/$(1)/pnr/5_route.rpt &: $(BUILD)/$(1)/pnr
 	$(call PNR_RUN,$(1),route)
 
 $(BUILD)/$(1)/pnr/route_eco.stamp: $(BUILD)/$(1)/pnr/5_route.odb FORCE
-	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/extract.tcl flow/route_eco.tcl
+	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/extract.tcl flow/route_eco.tcl \
+	  $(if $(filter rsq_top,$(1)),flow/clock_trim.tcl)
 
 $(BUILD)/$(1)/pnr/5_2_route_eco.odb $(BUILD)/$(1)/pnr/5_2_route_eco.rpt &: $(BUILD)/$(1)/pnr/route_eco.stamp
 	$(call PNR_RUN,$(1),extract,STAGE=5_route,_5_route)
 	$(call PNR_RUN,$(1),route_eco)
 
-$(BUILD)/$(1)/pnr/finish.stamp: $(BUILD)/$(1)/pnr/$(PNR_ROUTED).odb FORCE
+$(BUILD)/$(1)/pnr/finish.stamp: $(BUILD)/$(1)/pnr/$(call PNR_ROUTED,$(1)).odb FORCE
 	@scripts/stamp $$@ $$< $(call PNR_SDC,$(1)) $(PNR_COMMON) flow/extract.tcl flow/finish.tcl
 
 # The threshold swaps of the finish stage read the routed parasitics, which
 # the repair round writes for itself.
 $(BUILD)/$(1)/pnr/6_final.odb $(BUILD)/$(1)/pnr/6_final.def $(BUILD)/$(1)/pnr/6_final.v \
 $(BUILD)/$(1)/pnr/6_final.spef $(BUILD)/$(1)/pnr/6_final.rpt &: $(BUILD)/$(1)/pnr/finish.stamp
-	$(if $(filter 1,$(ROUTE_ECO)),,$(call PNR_RUN,$(1),extract,STAGE=5_route,_5_route))
-	$(call PNR_RUN,$(1),finish,ROUTE_ECO=$(ROUTE_ECO))
+	$(if $(filter 1,$(call PNR_ROUTE_ECO,$(1))),,$(call PNR_RUN,$(1),extract,STAGE=5_route,_5_route))
+	$(call PNR_RUN,$(1),finish,ROUTE_ECO=$(call PNR_ROUTE_ECO,$(1)))
 
 # The GDS follows its inputs' content, not their dates: in a fresh
 # checkout, with a build folder kept from an earlier session, a rule on

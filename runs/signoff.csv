@@ -10,19 +10,19 @@ rsq_bank,excepted_endpoints,0
 rsq_bank,exceptions,1
 rsq_bank,hold_slack_ns,0.005098
 rsq_bank,period_ns,1.136
-rsq_bank,power_mw,68.4973
+rsq_bank,power_mw,66.8115
 rsq_bank,setup_slack_ns,0.008083
 rsq_bank,synth_cells,15966
 rsq_bank,timed_endpoints,25625
 rsq_bank,wire_length_um,310482
 rsq_cal,bench_cells_in_per_cycle,1
 rsq_cal,bench_cells_out_per_cycle,0.9962
-rsq_cal,bench_clamp_burst_change_per_cycle,-0.0032
+rsq_cal,bench_clamp_burst_change_per_cycle,-0.0073
 rsq_cal,bench_clamp_bursts_longest_wait_cycles,64
 rsq_cal,bench_clamp_bursts_lowest_per_cycle,0.999
 rsq_cal,bench_clamp_cells_in_per_cycle,1
 rsq_cal,bench_clamp_cells_out_per_cycle,0.9984
-rsq_cal,bench_clamp_room_lowest_per_cycle,0.9988
+rsq_cal,bench_clamp_room_lowest_per_cycle,0.9962
 rsq_cal,bench_cycles,5591
 rsq_cal,bench_delay_drift_lowest_per_cycle,0.9988
 rsq_cal,bench_delay_rise_late_cells,0
@@ -33,7 +33,7 @@ rsq_cal,bench_idle_latency_cycles,25
 rsq_cal,bench_idle_merge_cycles,8
 rsq_cal,bench_idle_out_cycles,50
 rsq_cal,bench_idle_plane_clamped_cells,0
-rsq_cal,bench_idle_plane_lag_stall_cycles,13716
+rsq_cal,bench_idle_plane_lag_stall_cycles,13692
 rsq_cal,bench_idle_plane_late_cells,0
 rsq_cal,bench_offset_late_cells,0
 rsq_cal,bench_resume_clamped_cells,0
@@ -54,7 +54,7 @@ rsq_cal,excepted_endpoints,0
 rsq_cal,exceptions,1
 rsq_cal,hold_slack_ns,0.007671
 rsq_cal,period_ns,1.136
-rsq_cal,power_mw,71.6486
+rsq_cal,power_mw,71.6435
 rsq_cal,setup_slack_ns,0.017967
 rsq_cal,synth_cells,26911
 rsq_cal,timed_endpoints,25207
