@@ -84,7 +84,11 @@ if {$level eq "rsq_top"} {
   set_routing_layers -signal M2-M6 -clock M5-M6
 }
 
-global_route -start_incremental
+# The top's repaired nets get their guides from a whole global route
+# instead of an incremental one (below).
+if {$level ne "rsq_top"} {
+  global_route -start_incremental
+}
 
 # The top's port registers are brought to their mean clock arrival first,
 # so that the repairs below time the tree as it will stand. The port
@@ -261,16 +265,22 @@ dict for {name names} $pins_after {
 }
 puts "Nets rerouted       $changed"
 
-# The top's global route keeps an overflow of a few hundred after its ten
-# rounds, which the detailed router takes. With the router's own fifty
-# rounds and no overflow allowed, the route of run 223's 15,905 repaired
-# nets ran for more than an hour (probe 229), so the top takes the global
-# route stage's ten rounds here too.
-set eco_congestion {}
+# The incremental global route of the top's repaired nets did not end: on
+# run 223, 15,905 nets ran about 47 minutes with the router's fifty rounds
+# (probe 229), and 14,200 nets 44 minutes with ten rounds and overflow
+# allowed (probe 231), both stopped. The top therefore routes every net
+# globally again, as its global route stage does, in about half an hour at
+# eight threads (run 228). The guides of the nets that keep their wires are
+# not used, since the detailed router routes only the nets without wires.
 if {$level eq "rsq_top"} {
-  set eco_congestion {-congestion_iterations 10 -allow_congestion}
+  global_route \
+    -congestion_iterations 10 \
+    -allow_congestion \
+    -resistance_aware \
+    -congestion_report_file $pnr_dir/congestion_route_eco.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $pnr_dir/congestion_route_eco.rpt
 }
-global_route -end_incremental {*}$eco_congestion -congestion_report_file $pnr_dir/congestion_route_eco.rpt
 
 # The router's pin access can stop on a pin of an unchanged net beside a
 # moved cell (DRT-1231). The wires of that pin's net are removed as well and

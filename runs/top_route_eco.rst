@@ -1,0 +1,150 @@
+.. ---------------------------------------------------------------------------
+.. top_route_eco.rst
+.. The partitions signed off again, the GDS rule, and the top's route ECO
+.. ---------------------------------------------------------------------------
+
+=====================================================================
+The partitions signed off again, the GDS rule and the top's route ECO
+=====================================================================
+
+1 Starting point
+================
+
+Run 223 routed the top on the current RTL with no router violation, and its
+sign-off (top-so4a and top-so4b, write_stage.rst, section 8) left five
+checks open: slack (setup -375.7 ps, hold -96.9 ps), electrical (3,697 pins
+over the slew limit), clocks (port skew 120.6 ps against 56.8 ps, clock
+slew 126.2 ps against 60 ps at TT), placement (13 cells more than 30 um
+from a tap) and levels (the partitions' own runs predate the write stage's
+change to the top's RTL, which their benches read). The top had no repair
+on its routed wires.
+
+This record covers the partitions' sign-off on the current RTL, the GDS
+rule, the route ECO stage of the top, and run 228, the top laid out again
+from its placement with the taps of commit ``a693909`` and the new stage.
+
+2 GDS rule and the partitions' sign-off
+=======================================
+
+The GDS rule of ``mk/pnr.mk`` followed file dates, and ``flow/gds.py``
+wrote the time into each record, so a fresh checkout wrote the partitions'
+GDS again with new bytes and the same geometry. The rule now follows a
+content stamp of the DEF, ``flow/gds.py`` and, at the top, the partitions'
+LEF and GDS files, and the records are written with zero times (KLayout's
+``gds2_write_timestamps``). The bank's GDS written twice from the same DEF
+is identical byte for byte. ``make final-rsq_bank final-rsq_cal`` in the
+main build folder then wrote both partitions' GDS once, with no other
+stage run.
+
+Both partitions were then signed off on the current RTL and these GDS
+files, with ``signoff run -j 3 --record``, side by side:
+
+- bank-so17: ``SIGNOFF PASS rsq_bank``, 27 checks, in 1,643 s; setup
+  +8.1 ps, hold +5.1 ps, power 66.8 mW on the top's workload (68.5 mW in
+  bank-so15, before the write stage).
+- cal-so16: ``SIGNOFF PASS rsq_cal``, 27 checks, in 2,224 s; setup
+  +18.0 ps, hold +7.7 ps, power 71.6 mW.
+
+Their figures are in ``runs/signoff.csv``. The calendar's bench figure
+``clamp_burst_change_per_cycle`` reads -0.0073, as the function checks on
+the write stage's RTL had read.
+
+3 Run 228 to global route
+=========================
+
+Run 228 takes the top's netlist and power grid of the main build folder
+(``make place-rsq_top``, then ``cts-rsq_top`` and ``global-route-rsq_top``,
+all at ``THREADS_rsq_top=8``); the place stage is new because
+``flow/lift.tcl`` adds taps to the rows cut at the keep-outs, and the write
+stage and power grid were redone since ``flow/guides.tcl`` changed after
+run 222's grid.
+
+- placement: 46 taps added, setup -7.5 ps, hold +9.9 ps, 43,852 cells,
+  as probe 227;
+- clock tree: setup -2.5 ps, hold +8.8 ps, 3,265 tree buffers, sinks
+  from 312.4 to 728.6 ps at SS (the partitions' pins the earliest);
+- global route: overflow 375 after ten rounds, setup -308.0 ps (TNS
+  -61,847 ps), hold -111.8 ps.
+
+4 Port registers on the routed tree
+===================================
+
+The clocks check holds every register on a port path within 5% of the
+period (56.8 ps) of their mean arrival, at each corner. On run 223 the
+port registers of the core clock fall in a few groups, each under its
+own clock gate. At the clock tree stage and on the routed wires they read
+(SS, ps):
+
+======================  =========  =============  ==============
+Group                   Registers  Clock tree     Routed
+======================  =========  =============  ==============
+ibus west stage         640        694 (683-704)  649 (644-654)
+ibus east stage         640        741 (726-752)  774 (762-781)
+output stage pkt_data   506        737 (713-778)  759 (747-783)
+AXI request registers   about 60   about 701      about 695
+all, with 5 partitions  1,909      721            724
+======================  =========  =============  ==============
+
+The two ibus stages, each 20 um wide and 100 um tall at x = 175 um and
+x = 376 um, were 46 ps apart at the clock tree stage and 125 ps apart on
+the routed wires: the west stage's subtree got 45 ps faster and the east
+stage's 34 ps slower. The tree builder balanced both clock gates with
+chains of BUFx16f delay buffers (12 on the west gate's path from the root,
+13 on the east gate's) on placement estimates at M5's resistance, while the
+router put the tree on M4 to M7.
+
+The route ECO stage therefore trims the port registers on the routed
+tree (``flow/clock_trim.tcl``). Each port register is taken to the root
+of its subtree: its clock gate, or the tree buffer that drives it. A
+subtree whose port registers come more than 20 ps ahead of the mean gets
+one LVT BUFx4 at its root's clock input, and the arrivals are read again,
+up to eight passes. Only delay is added. On run 223's routed database,
+with the extracted parasitics and no routing of the new nets (probe
+230), seven passes added 16 buffers, of them 5 in front of the west
+stage's gate, and took the mean from 725.5 ps to 761.8 ps and the
+farthest port register to 32.0 ps from it at SS and 31.7 ps at FF.
+
+5 Slow clock edges
+==================
+
+On run 223's routed tree 26 register clock pins read more than 60 ps of
+slew at SS, with 137.1 ps the worst (126.2 ps at TT in top-so4a), on
+head-copy leaf nets whose sinks the tree builder had clustered over up to
+146 um in one row; the worst net carries 208 um of wire, 124 um of it on
+M6. The stage splits each leaf net with a register clock pin over 55 ps at
+SS: its loads are cut in two along the longer side of their box, and each
+half gets a buffer of the leaf's own kind at the half's centre. On run 223
+(probe 230) nine nets were split, and no register clock pin other than
+three partition clock pins stayed over 55 ps, with the new nets' wires not
+yet routed. The partitions' clock pins are not register pins of the top
+and the clocks check does not count them; u_bank3's reads 192.6 ps at SS.
+
+6 Repair on the routed wires
+============================
+
+The stage then repairs slew and capacitance (``repair_design``, delay
+cells barred as in the top's earlier stages), sizes cells on failing
+setup paths (no new buffer), puts repeaters on long wires of failing
+paths, repairs hold with the two smaller delay cells, and sizes again.
+Before this session the stage had not run at the top.
+
+The repeaters answer wires that sizing cannot mend: on run 223 the core
+reset's net ran 206 um on M3 and 31 um on M5, and its wire from one buffer
+to the next in front of u_bank3 took 308 ps at SS. On every failing path
+the wire with the largest delay over 80 ps gets one BUFx12f for each
+80 ps, spread evenly along the line from its driver to its load.
+
+Probe 229 ran the stage as it stood before this record, without the
+clock steps and repeaters, on run 223: ``repair_design`` inserted 2,972 buffers,
+sizing took setup from -375.7 ps to -218.3 ps, and hold repair took hold
+from -96.9 ps to -12.1 ps with 3,200 cells, all timed with the extracted
+parasitics of the unchanged nets and none for the new ones. Its
+incremental global route of 15,905 nets then ran about 47 minutes with
+the router's fifty rounds and was stopped. Probe 231 ran the stage with the
+clock steps and repeaters up to its detailed route: after sizing -242.6 ps
+on the reset into u_bank3, after 13 repeaters -20.2 ps on a plane input of
+u_bank1, and hold +8.0 ps after 1,094 cells, again before any new net is
+routed; its incremental global route of 14,200 nets ran 44 minutes with
+ten rounds and was stopped. The top's stage therefore routes every net
+globally again after the repair, as the global route stage does, and the
+detailed router routes the nets that have no wires.
