@@ -148,3 +148,10 @@ routed; its incremental global route of 14,200 nets ran 44 minutes with
 ten rounds and was stopped. The top's stage therefore routes every net
 globally again after the repair, as the global route stage does, and the
 detailed router routes the nets that have no wires.
+
+Probe 232 ran the stage in that form on run 223, again up to its detailed
+route: the same repairs, then the whole global route of about 6 minutes at
+four threads (the probe started at 01:40, its repairs took about 11
+minutes as in probe 231, and it wrote its database at 01:58). Its
+extraction read the 14,200 repaired nets without wires, so its timing
+report is not a result.
