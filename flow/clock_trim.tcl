@@ -19,11 +19,13 @@
 # subtree whose port registers come more than trim_window ahead of the mean
 # gets a buffer at its root's clock input, of the tree's own LVT kind so
 # that it follows the tree from corner to corner, and the arrivals are read
-# again. Only delay is added: a subtree that is late is not made earlier,
-# and the mean rises towards it as the early ones are delayed.
+# again; once no subtree is early as a whole, single early registers get a
+# buffer of their own. The mean rises towards the late subtrees as the
+# early ones are delayed. A register still late after that is moved up the
+# tree by one or two buffer levels.
 
 set trim_window 20
-set trim_passes 8
+set trim_passes 12
 set trim_cell   BUFx4_ASAP7_75t_L
 
 # A name as a pattern that matches itself alone: the timer reads brackets
@@ -183,10 +185,93 @@ proc trim_port_clocks {block} {
       puts [format "  %-6s %-46s %4d port registers at %.1f ps, one buffer added" $kind $name [llength $members] $group_mean]
       incr changed
     }
+    # Once no subtree is early as a whole, the registers that still are
+    # get a buffer of their own on their clock net, shared by the early
+    # port registers of that net, at their centre. On run 228 every
+    # subtree came within the window while single registers stood up to
+    # 91 ps from the mean at SS.
+    if {$changed == 0} {
+      set early [dict create]
+      foreach inst $registers {
+        if {[dict get $arrivals [$inst getName]] < $mean - $trim_window} {
+          set pin [get_pins [$inst getName]/CLK]
+          dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+      }
+      dict for {net pins} $early {
+        lassign [trim_centre $pins] xs ys
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        insert_buffer -net [trim_exact $net] -load_pins $pins -buffer_cell $trim_cell \
+          -buffer_name clk_trim -location [list $x $y]
+        puts [format "  %-6s %-46s %4d early port registers, one buffer added" net $net [llength $pins]]
+        incr changed
+      }
+    }
     incr added $changed
     if {$changed == 0} {
       break
     }
+  }
+  if {$pass > $trim_passes} {
+    puts "Clock trim stopped after $trim_passes passes"
+  }
+
+  # A register that comes more than trim_window after the mean cannot be
+  # mended by delay. Its clock pin is moved up the tree, from the buffer
+  # that drives it to that buffer's input net, at most two levels and never
+  # past a clock gate. On run 228 two credit and event registers stood
+  # 91 ps after the mean at SS on a leaf with 132 ps of slew.
+  for {set level 1} {$level <= 2} {incr level} {
+    sta::worst_slack_cmd max
+    set values {}
+    foreach inst $registers {
+      dict set arrivals [$inst getName] [trim_arrival [get_pins [$inst getName]/CLK] slow]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [llength $registers]}]
+    set lifted 0
+    foreach inst $registers {
+      set arrival [dict get $arrivals [$inst getName]]
+      if {$arrival <= $mean + $trim_window} {
+        continue
+      }
+      set iterm  [$inst findITerm CLK]
+      set driver [trim_driver [$iterm getNet]]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      # The buffer's input is where the register would be clocked, less its
+      # own wire; a lift that would take it ahead of the window is not made.
+      set before [trim_arrival [get_pins [$driver getName]/A] slow]
+      if {$before eq "" || $before < $mean - $trim_window} {
+        puts [format "  not lifted %-46s %.1f ps at SS, %s input at %s ps" [$inst getName] $arrival \
+          [$driver getName] $before]
+        continue
+      }
+      set parent [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $parent
+      puts [format "  lifted %-50s %.1f ps at SS, from %s to %s" [$inst getName] $arrival \
+        [$driver getName] [$parent getName]]
+      incr lifted
+    }
+    puts "Clock pins lifted   $lifted"
+    if {$lifted == 0} {
+      break
+    }
+  }
+
+  # The registers farthest from the mean at SS, for the record
+  sta::worst_slack_cmd max
+  set far {}
+  foreach inst $registers {
+    lappend far [list [$inst getName] [trim_arrival [get_pins [$inst getName]/CLK] slow]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 1}]] / [llength $far]}]
+  set far [lsort -real -decreasing -index 2 [lmap item $far {list {*}$item [expr {abs([lindex $item 1] - $mean)}]}]]
+  foreach item [lrange $far 0 7] {
+    lassign $item name arrival distance
+    puts [format "  farthest %-50s %.1f ps at SS, %+.1f ps from the mean" $name $arrival [expr {$arrival - $mean}]]
   }
   foreach scene $corners {
     sta::worst_slack_cmd max

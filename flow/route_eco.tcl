@@ -157,7 +157,14 @@ proc insert_repeaters {max_delay passes} {
       set ends {}
       foreach pin [list $driver $load] {
         if {[get_property $pin is_port]} {
-          set box [[lindex [[[$::block findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
+          set bterm [$::block findBTerm [get_full_name $pin]]
+          if {$bterm eq "NULL"} {
+            set bterm [$::block findBTerm [trim_exact [get_full_name $pin]]]
+          }
+          if {$bterm eq "NULL"} {
+            utl::error FLW 131 "Port [get_full_name $pin] not found."
+          }
+          set box [[lindex [$bterm getBPins] 0] getBBox]
         } else {
           set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
         }
@@ -182,7 +189,7 @@ proc insert_repeaters {max_delay passes} {
       for {set i $count} {$i >= 1} {incr i -1} {
         set f [expr {double($i) / ($count + 1)}]
         set net [get_nets -of_objects $target]
-        insert_buffer -net [get_full_name $net] -load_pins [list $target] -buffer_cell BUFx12f_ASAP7_75t_R \
+        insert_buffer -net [trim_exact [get_full_name $net]] -load_pins [list $target] -buffer_cell BUFx12f_ASAP7_75t_R \
           -buffer_name wire_repeater -location [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
         set output [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"]
         set target [get_pins [get_full_name [get_cells -of_objects $output]]/A]
