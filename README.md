@@ -22,8 +22,9 @@ threshold's windows count the steps of R (DR-24 and DR-25), and for the
 sustained rate, with more room below the stall at the clamp and a wait
 after a raise of T that blocks only the later buckets (DR-26 and DR-27,
 `runs/clamp_room_raise_wait.rst`). Both partitions are laid out again on
-this RTL and pass sign-off, in runs that predate the write stage's change
-to the top's RTL, which their benches read. The top holds every bank's write for one
+this RTL and pass sign-off on the current RTL, the top's write stage
+included, which their benches read (bank-so17 and cal-so16, on GDS files
+that are now written with fixed record times). The top holds every bank's write for one
 cycle in a copy between the hub and the bank (DR-28, Top level
 micro-architecture, section 2.8). With the copies over their banks' pins,
 70 um up the spine, it is routed in detail with no violation on the
@@ -31,11 +32,13 @@ current RTL and the partitions' views (run 223), but misses setup by
 375.7 ps and hold by 96.9 ps at sign-off.
 
 - `rsq_bank` (run 218) passes sign-off on the current RTL: `SIGNOFF
-  PASS`, 28 checks (bank-so15: +8.1 ps setup, +5.1 ps hold at FF, static
-  drop 0.44% on VDD and 0.57% on VSS).
+  PASS`, 27 checks, with its figures recorded (bank-so17: +8.1 ps setup,
+  +5.1 ps hold at FF, 66.8 mW on the top's workload; static drop 0.44% on
+  VDD and 0.57% on VSS in bank-so15 on the same layout).
 - `rsq_cal` (run 219) passes sign-off on the current RTL: `SIGNOFF
-  PASS`, 27 checks, with its figures recorded (cal-so15: +18.0 ps setup,
-  +7.7 ps hold at FF, static drop 0.79% on VDD and 0.91% on VSS).
+  PASS`, 27 checks, with its figures recorded (cal-so16: +18.0 ps setup,
+  +7.7 ps hold at FF, 71.6 mW; static drop 0.79% on VDD and 0.91% on VSS
+  in cal-so15 on the same layout).
 - `rsq_top` (run 223, `runs/write_stage.rst`) is laid out to its GDS on
   the current RTL and the views of runs 218 and 219: placed at +2.3 ps,
   clock tree at -10.0 ps, global route at -257.0 ps with 343 of overflow
@@ -86,9 +89,11 @@ on commit `3d6c9c7`, and all five in the CI run named below). `make top-lint`,
 `bank-lint` and `cal-lint` pass, with each waiver's reason in its `.vlt`
 file.
 
-The bank's figures come from run 218 and bank-so15 (commit `9693310`,
-flow of commit `3a39023`), the calendar's from run 219 and cal-so15
-(commit `9693310`), and the top's from run 223 and top-so4 (RTL of commit
+The bank's figures come from run 218 (commit `9693310`, flow of commit
+`3a39023`) with bank-so15 and bank-so17, the calendar's from run 219
+(commit `9693310`) with cal-so15 and cal-so16; bank-so17 and cal-so16 ran
+on commit `03537e2` (the RTL of commit `3d6c9c7` and GDS written again
+with fixed record times from the same DEF), and the top's from run 223 and top-so4 (RTL of commit
 `3d6c9c7`, flow of commit `dfade10`, whose `flow/guides.tcl` gives a
 database equal byte for byte to the one of the run), from runs 220 to 222
 and 224 to 227 (commits `6fe37de`, `3d6c9c7` and `ccfa79f`, with the
@@ -113,7 +118,7 @@ clean checkout of commit `a164f91`. The layout figures are the runs of
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +18.0 ps at sign-off on the current RTL, every corner and both modes; rsq_top -375.7 ps at sign-off on the current RTL (764 of 32,006 endpoints, output setup -167.3 ps); -578.2 ps on the RTL before DR-24 to DR-27; -460.1 ps at sign-off and -535.3 ps flat on the RTL before the receive head stage | runs 218 (bank-so15), 219 (cal-so15), 223 (top-so4a), 217 (top-so3a), 199 (top-so2) |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +18.0 ps at sign-off on the current RTL, every corner and both modes; rsq_top -375.7 ps at sign-off on the current RTL (764 of 32,006 endpoints, output setup -167.3 ps); -578.2 ps on the RTL before DR-24 to DR-27; -460.1 ps at sign-off and -535.3 ps flat on the RTL before the receive head stage | runs 218 (bank-so17), 219 (cal-so16), 223 (top-so4a), 217 (top-so3a), 199 (top-so2) |
 | Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +7.7 ps at sign-off on the current RTL; rsq_top -96.9 ps at SS (653 endpoints) and -84.6 ps at FF (2,427 endpoints) at sign-off on the current RTL; -100.7 ps at FF on the RTL before DR-24 to DR-27; -137.9 ps at FF on the RTL before the receive head stage | runs 218, 219, 223 (top-so4a), 217 (top-so3a), 199 (top-so2) |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
@@ -126,7 +131,7 @@ clean checkout of commit `a164f91`. The layout figures are the runs of
 | Utilization | 50% bank, 52% calendar at floorplan | 50.0% and 51.9% | runs 196, 197 |
 | Channel width | at most 12 um | 8.64 um to 8.66 um | run 199 |
 | Coverage | 90% of lines and branches | 99.50% of lines, 99.13% of branches | commit `3d6c9c7` |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 6, 7 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 26 of 30, 16 of 20 (survivors 1, 15, 19 and 23, control 91, 98, 101 and 106) | top draw on commit `3d6c9c7`, bank-so15, cal-so15 |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 6, 7 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 26 of 30, 16 of 20 (survivors 1, 15, 19 and 23, control 91, 98, 101 and 106) | top draw on commit `3d6c9c7`, bank-so17, cal-so16 (the same survivors as bank-so15 and cal-so15) |
 | Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.79% and 0.91%, rsq_top 0.45% (VDD) and 1.28% (VSS) on the current RTL (typical-only memory views: estimates) | runs 218, 219, 223 (top-so4a) |
 | Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the current RTL; slice 396 mW at TT on the workload before DR-24 to DR-27 (estimates) | runs 218, 219, 217 (top-so3a) |
 | DRC and LVS | no class of error beyond a stock block's | nothing fails under drc or lvs at any level (rsq_top: 0 router violations, 216,882 markers in 15 stock-broken rules not judged, on 360 of 1,798 windows) | runs 196, 197, 223 (top-so4b) |
@@ -145,7 +150,10 @@ R and the threshold's windows through slot holds, the room at the clamp
 and the raise wait, each with a bench test that failed before it (DR-24
 and DR-25, and DR-26 and DR-27 in `runs/clamp_room_raise_wait.rst`),
 both partitions laid out and signed off again on that RTL (runs 218 and
-219, bank-so15 and cal-so15), rows without a tap removed at the floorplan,
+219, bank-so15 and cal-so15) and signed off once more on the current RTL
+with the write stage (bank-so17 and cal-so16), a GDS rule that follows
+content and GDS records with fixed times, so that a fresh checkout keeps
+a signed-off partition GDS byte for byte, rows without a tap removed at the floorplan,
 the top's write stage with a hub unit bench check that failed before
 it (DR-28), its copies placed over their banks' pins, where the top's
 global route overflows less than without the stage (343 against 765, runs
@@ -194,13 +202,12 @@ Open:
   - clocks: port skew 120.6 ps at SS against 56.8 ps (650 of 1,848 port
     registers), and clock slew 126.2 ps at TT against 60 ps on 8 head
     copies.
-  - levels: the partitions' runs (bank-so15, cal-so15) predate the write
-    stage's changes to `rtl/rsq_top.sv` and `rtl/rsq_hub.sv`, which they
-    read through the top's bench, so both are to be signed off again. The
-    check first failed on the partitions' GDS, which the GDS rule, since
-    it follows file dates, had written again in the run's build folder;
-    they differed only in their records' write times, and the signed-off
-    files were put back.
+  - levels: the partitions' runs then (bank-so15, cal-so15) predated the
+    write stage's changes to `rtl/rsq_top.sv` and `rtl/rsq_hub.sv`, which
+    they read through the top's bench. Both partitions now pass on the
+    current RTL (bank-so17, cal-so16), on GDS files written with fixed
+    record times, which run 223's GDS does not hold; the top's check has
+    not been run on them.
   Power of the top's own cells on the workload is 46.2 mW at TT (estimate,
   typical-only memory views).
   Gatesim, equiv, rtl, rebuilt, goals, faults and record, and the whole
@@ -216,11 +223,6 @@ Open:
   its own for the core reset, and hold repair after routing are the next
   steps; resizing four buffers took the count's path from -368.9 ps to
   -105.5 ps with the parasitics held.
-- The GDS rule of `mk/pnr.mk` follows file dates and `flow/gds.py` writes
-  the time into each record, so a fresh checkout writes the partitions'
-  GDS again with new bytes and the same geometry, and the top's levels
-  check no longer finds their sign-off runs on them. The rule should
-  follow content, as the stages do, and the GDS should carry a fixed time.
 - Flat timing reads setup 75 ps worse than the partitions' views on the
   same wires. On u_bank3's `rx_valid` net the views put the hub's NAND2
   output at 1,046.3 ps and the flat netlists at 1,339.6 ps, with the same
