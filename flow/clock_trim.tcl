@@ -241,9 +241,13 @@ proc trim_port_clocks {block} {
         continue
       }
       # The buffer's input is where the register would be clocked, less its
-      # own wire; a lift that would take it ahead of the window is not made.
+      # own wire. A lift is made if that stays within twice the window
+      # ahead of the mean, still well inside the check's 56.8 ps: on run
+      # 228 two registers at +52.6 ps hung on a leaf buffer whose input
+      # stood 24.8 ps ahead of the mean, and a second lift without this
+      # test had put them 132.6 ps ahead.
       set before [trim_arrival [get_pins [$driver getName]/A] slow]
-      if {$before eq "" || $before < $mean - $trim_window} {
+      if {$before eq "" || $before < $mean - 2 * $trim_window} {
         puts [format "  not lifted %-46s %.1f ps at SS, %s input at %s ps" [$inst getName] $arrival \
           [$driver getName] $before]
         continue
