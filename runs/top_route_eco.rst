@@ -155,3 +155,36 @@ four threads (the probe started at 01:40, its repairs took about 11
 minutes as in probe 231, and it wrote its database at 01:58). Its
 extraction read the 14,200 repaired nets without wires, so its timing
 report is not a result.
+
+7 Run 228's route ECO
+=====================
+
+Run 228's detailed route took 1 h 55 min at eight threads (30.8 GB peak)
+and left no violation; on its extracted wires, before the stage, setup
+read -471.0 ps (TNS -121,576 ps) and hold -132.0 ps. The stage was then
+run five times on it, each from the routed database:
+
+- The first two runs stopped with ``missing close-bracket`` in the
+  repeaters: the line that read a port's pin box nested one bracket too
+  many, and only a failing path from or to a port took it, which run 223's
+  probes had not met. The first run's change to the names of nets with
+  brackets did not touch the fault; the second mended it.
+- The third run added a second trim phase for single early registers and
+  a lift of late registers. Its clock steps split 10 leaf nets, and the
+  trim passes left every subtree within 20 ps of the mean while two
+  registers, ``deq_credit`` and ``ev_pkts_out``, stood 91.3 ps after it
+  at SS on a split leaf; the lift took them up two levels to 132.6 ps
+  ahead of the mean, and the run was stopped.
+- The fourth run lifted only where the buffer's input stayed within the
+  window: those two registers were lifted once and stood at +52.6 ps at
+  SS, and the farthest port register at FF read 61.4 ps from its mean,
+  over the 56.8 ps of the check. It was stopped.
+- The fifth run lifts where the buffer's input stays within twice the
+  window.
+
+Each run's timing before the reroute, in the third and fourth runs: after
+``repair_design`` (3,395 buffers, 377 resized) and sizing, -302.7 ps on
+the reset into u_bank3; after 16 repeaters and sizing, -67.4 ps at
+``hub_wr_data[148]``; hold +8.0 ps after 1,680 delay cells. The timer warns
+that it has no estimated parasitics for the new nets (``EST-0027``), so
+these figures leave out every new wire.
