@@ -180,7 +180,16 @@ run five times on it, each from the routed database:
   SS, and the farthest port register at FF read 61.4 ps from its mean,
   over the 56.8 ps of the check. It was stopped.
 - The fifth run lifts where the buffer's input stays within twice the
-  window.
+  window. It made the same lifts as the third run and read the same 132.6
+  ps ahead of the mean at SS (82.3 ps at FF): the buffer's input pin at
+  744 ps lies at the end of 108 ps of its input net's wire, while the
+  lifted clock pin, with no wire of its own yet, is timed at that net's
+  driver. The test therefore does not bound the lift, and the figure
+  leaves out the new wire, whose length only the reroute gives. The run
+  went on: it locked 56,710 cells, rerouted 12,952 nets globally, and its
+  detailed route met 98,711 markers at 70% of its first iteration, where
+  run 228's whole detailed route had 54,656 after its first iteration and
+  none after its tenth. It had not ended when this record was written.
 
 Each run's timing before the reroute, in the third and fourth runs: after
 ``repair_design`` (3,395 buffers, 377 resized) and sizing, -302.7 ps on
