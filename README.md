@@ -29,7 +29,14 @@ cycle in a copy between the hub and the bank (DR-28, Top level
 micro-architecture, section 2.8). With the copies over their banks' pins,
 70 um up the spine, it is routed in detail with no violation on the
 current RTL and the partitions' views (run 223), but misses setup by
-375.7 ps and hold by 96.9 ps at sign-off.
+375.7 ps and hold by 96.9 ps at sign-off. The top now has a repair stage
+on its routed wires (`flow/route_eco.tcl` with `flow/clock_trim.tcl`,
+`runs/top_route_eco.rst`): leaf splits of slow clock nets, a trim of the
+port registers' clock arrivals, slew and hold repair, sizing and
+repeaters on long wires, then a global route of every net and a detailed
+route of the changed ones. Run 228 lays the top out again with it and
+with the taps of the cut rows; its reroute had not ended at this commit,
+so the top has no new sign-off result.
 
 - `rsq_bank` (run 218) passes sign-off on the current RTL: `SIGNOFF
   PASS`, 27 checks, with its figures recorded (bank-so17: +8.1 ps setup,
@@ -49,6 +56,14 @@ current RTL and the partitions' views (run 223), but misses setup by
   not among the worst: the core reset into u_bank3 and u_bank2 and the
   output stage's count into `pkt_data` are, on wires and fanout buffers
   that no repair after global route resizes.
+- `rsq_top` run 228 (`runs/top_route_eco.rst`) on the same RTL and views,
+  at eight threads in every stage: placed at -7.5 ps with the cut rows'
+  taps, clock tree at -2.5 ps, global route at -308.0 ps with 375 of
+  overflow, detailed route with no violation in 1 h 55 min, and -471.0 ps
+  of setup and -132.0 ps of hold on its extracted wires before the route
+  ECO stage. The stage's fifth run on it rerouted 12,952 nets and met
+  98,711 router markers at 70% of its first detailed iteration; it had not
+  ended at this commit.
 - `rsq_top` runs 220 to 222 and 224 to 226 on the same views: without the
   stage (run 220) the global route overflowed 765 times at -797.1 ps;
   copies midway or 40 um up overflowed 19,040, 1,339, 984 and 1,130
@@ -93,7 +108,10 @@ The bank's figures come from run 218 (commit `9693310`, flow of commit
 `3a39023`) with bank-so15 and bank-so17, the calendar's from run 219
 (commit `9693310`) with cal-so15 and cal-so16; bank-so17 and cal-so16 ran
 on commit `03537e2` (the RTL of commit `3d6c9c7` and GDS written again
-with fixed record times from the same DEF), and the top's from run 223 and top-so4 (RTL of commit
+with fixed record times from the same DEF). Run 228's figures come from
+the RTL of commit `3d6c9c7` and the flow of commit `e0f7a65` through
+detailed route (run at commit `03537e2`), and from the route ECO stage of
+commit `e83641f`; the top's from run 223 and top-so4 (RTL of commit
 `3d6c9c7`, flow of commit `dfade10`, whose `flow/guides.tcl` gives a
 database equal byte for byte to the one of the run), from runs 220 to 222
 and 224 to 227 (commits `6fe37de`, `3d6c9c7` and `ccfa79f`, with the
@@ -217,12 +235,34 @@ Open:
   buffer into u_bank3 (436 ps), the output stage's count through BUFx2
   fanout buffers into `pkt_data`, slews up to 0.99 ns, and hold on the
   scan paths from the write copies into the output stage's entries,
-  which are clocked 201 ps later. The top has no repair on its routed
-  wires, and its repair rounds at global route cost hold and overflow
-  (probe 226). A sizing round on the routed database, a buffered tree of
-  its own for the core reset, and hold repair after routing are the next
-  steps; resizing four buffers took the count's path from -368.9 ps to
-  -105.5 ps with the parasitics held.
+  which are clocked 201 ps later. The route ECO stage answers these on the
+  routed database, but has not yet given a rerouted result:
+  - Its incremental global route did not end on run 223's repaired nets
+    (about 47 and 44 minutes, probes 229 and 231), so the top routes every
+    net globally again (about 6 minutes, probe 232). Whether the detailed
+    router settles the changed nets in the spine is open: run 228's fifth
+    ECO run met 98,711 markers at 70% of its first iteration.
+  - Its timing before the reroute leaves out every new wire: the resizer
+    has no estimate for new nets on extracted parasitics (`EST-0027`).
+    On run 228 it read -302.7 ps after sizing (the core reset into
+    u_bank3, a wire that only repeaters shorten), -67.4 ps after 16
+    repeaters and hold +8.0 ps after 1,680 delay cells.
+  - The clock trim reads the routed tree but times a moved or new clock
+    pin with no wire: on run 228 it lifted two late port registers
+    (`deq_credit`, `ev_pkts_out`, +91.3 ps) two levels, to 132.6 ps ahead
+    of the mean, since the test that should bound a lift reads the
+    buffer's input pin, 108 ps of wire from the net's driver. The trim
+    otherwise brought every other port register within 33.1 ps of the mean
+    at SS (probe 230 on run 223: 32.0 ps at SS and 31.7 ps at FF).
+  - A buffered tree of its own for the core reset is not built; the
+    repeaters stand in for it on the routed wires.
+- Two flow settings live in top-only files while their home is a shared
+  stage script, which the partitions' stamps hold: the tap repair of the
+  rows cut at the keep-outs is in `flow/lift.tcl` beside the tapless-row
+  removal of `flow/floorplan.tcl`, with the 25 um reach of that file's
+  tapcell step, and the route ECO stage repeats the layers and layer
+  adjustments of `flow/global_route.tcl`. Both are to move into the shared
+  scripts with the partitions' next layout.
 - Flat timing reads setup 75 ps worse than the partitions' views on the
   same wires. On u_bank3's `rx_valid` net the views put the hub's NAND2
   output at 1,046.3 ps and the flat netlists at 1,339.6 ps, with the same
