@@ -49,6 +49,15 @@ proc trim_arrival {pin scene} {
   return $arrival
 }
 
+# A port register's clock arrival in one scene: the estimate of a lifted
+# register (below), or its timed arrival
+proc trim_estimate {estimates inst scene} {
+  if {[dict exists $estimates [$inst getName] $scene]} {
+    return [dict get $estimates [$inst getName] $scene]
+  }
+  return [trim_arrival [get_pins [$inst getName]/CLK] $scene]
+}
+
 # The instance that drives a net, or "" for a port
 proc trim_driver {net} {
   foreach iterm [$net getITerms] {
@@ -222,11 +231,20 @@ proc trim_port_clocks {block} {
   # that drives it to that buffer's input net, at most two levels and never
   # past a clock gate. On run 228 two credit and event registers stood
   # 91 ps after the mean at SS on a leaf with 132 ps of slew.
+  #
+  # A lifted pin has no wire until the reroute, so the timer puts it at its
+  # new net's driver. On run 228 that read 132.6 ps ahead of the mean after
+  # two lifts, where the buffer that the pin was taken past saw its input
+  # 108 ps of wire later. The register stood in that buffer's leaf, so the
+  # arrival at the buffer's input pin stands in for the lifted pin's own, in
+  # every scene, for the lift's test, the mean and the figures below. A
+  # lift is made where that estimate lies within twice the window ahead of
+  # the mean; the routed tree after the reroute is the check.
+  set estimates [dict create]
   for {set level 1} {$level <= 2} {incr level} {
     sta::worst_slack_cmd max
-    set values {}
     foreach inst $registers {
-      dict set arrivals [$inst getName] [trim_arrival [get_pins [$inst getName]/CLK] slow]
+      dict set arrivals [$inst getName] [trim_estimate $estimates $inst slow]
     }
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [llength $registers]}]
     set lifted 0
@@ -240,23 +258,22 @@ proc trim_port_clocks {block} {
       if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
         continue
       }
-      # The buffer's input is where the register would be clocked, less its
-      # own wire. A lift is made if that stays within twice the window
-      # ahead of the mean, still well inside the check's 56.8 ps: on run
-      # 228 two registers at +52.6 ps hung on a leaf buffer whose input
-      # stood 24.8 ps ahead of the mean, and a second lift without this
-      # test had put them 132.6 ps ahead.
       set before [trim_arrival [get_pins [$driver getName]/A] slow]
       if {$before eq "" || $before < $mean - 2 * $trim_window} {
         puts [format "  not lifted %-46s %.1f ps at SS, %s input at %s ps" [$inst getName] $arrival \
           [$driver getName] $before]
         continue
       }
+      set scenes [dict create]
+      foreach scene $corners {
+        dict set scenes $scene [trim_arrival [get_pins [$driver getName]/A] $scene]
+      }
       set parent [[$driver findITerm A] getNet]
       $iterm disconnect
       $iterm connect $parent
-      puts [format "  lifted %-50s %.1f ps at SS, from %s to %s" [$inst getName] $arrival \
-        [$driver getName] [$parent getName]]
+      dict set estimates [$inst getName] $scenes
+      puts [format "  lifted %-50s %.1f ps at SS, from %s to %s, estimated at %.1f ps" [$inst getName] $arrival \
+        [$driver getName] [$parent getName] $before]
       incr lifted
     }
     puts "Clock pins lifted   $lifted"
@@ -265,11 +282,12 @@ proc trim_port_clocks {block} {
     }
   }
 
-  # The registers farthest from the mean at SS, for the record
+  # The registers farthest from the mean at SS, for the record, with the
+  # lifted ones at their estimates
   sta::worst_slack_cmd max
   set far {}
   foreach inst $registers {
-    lappend far [list [$inst getName] [trim_arrival [get_pins [$inst getName]/CLK] slow]]
+    lappend far [list [$inst getName] [trim_estimate $estimates $inst slow]]
   }
   set mean [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 1}]] / [llength $far]}]
   set far [lsort -real -decreasing -index 2 [lmap item $far {list {*}$item [expr {abs([lindex $item 1] - $mean)}]}]]
@@ -279,13 +297,14 @@ proc trim_port_clocks {block} {
   }
   foreach scene $corners {
     sta::worst_slack_cmd max
-    set values [lmap inst $registers {trim_arrival [get_pins [$inst getName]/CLK] $scene}]
+    set values [lmap inst $registers {trim_estimate $estimates $inst $scene}]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set far 0.0
     foreach value $values {
       set far [expr {max($far, abs($value - $mean))}]
     }
-    puts [format "Port clocks at %-4s  mean %.1f ps, farthest %.1f ps from it" $scene $mean $far]
+    puts [format "Port clocks at %-4s  mean %.1f ps, farthest %.1f ps from it, %d lifted at estimates" \
+      $scene $mean $far [dict size $estimates]]
   }
   puts "Clock trim buffers  $added"
 }

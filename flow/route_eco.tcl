@@ -270,6 +270,28 @@ dict for {name names} $pins_after {
   }
   incr changed
 }
+puts "Nets changed        $changed"
+
+# The top routes every net again in detail. On run 228 the route of its
+# 12,952 changed nets between the kept wires of the others met 98,711
+# markers at 70% of its first iteration, where the whole detailed route of
+# the same spine had 54,656 after its first iteration and none after its
+# tenth. With every signal wire removed the router works from the whole
+# global route below, as the route stage does.
+if {$level eq "rsq_top" && $changed > 0} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "Wires removed       $removed nets, for a whole detailed route"
+  set changed [expr {$changed + $removed}]
+}
 puts "Nets rerouted       $changed"
 
 # The incremental global route of the top's repaired nets did not end: on
@@ -277,8 +299,8 @@ puts "Nets rerouted       $changed"
 # (probe 229), and 14,200 nets 44 minutes with ten rounds and overflow
 # allowed (probe 231), both stopped. The top therefore routes every net
 # globally again, as its global route stage does, in about half an hour at
-# eight threads (run 228). The guides of the nets that keep their wires are
-# not used, since the detailed router routes only the nets without wires.
+# eight threads (run 228), and the detailed router then routes every net
+# from those guides.
 if {$level eq "rsq_top"} {
   global_route \
     -congestion_iterations 10 \
@@ -299,6 +321,7 @@ if {$changed > 0} {
       detailed_route \
         -output_drc $pnr_dir/5_2_route_eco_drc.rpt \
         -output_maze $pnr_dir/5_2_route_eco_maze.log \
+        -drc_report_iter_step 10 \
         -verbose 1
     } error]
     set messages [utl::teeStringEnd]
