@@ -59,7 +59,7 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_short,reset_axi +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=threshold,delay_rise,delay_drift",
+      "+test=threshold,delay_rise,delay_drift,raise_order",
       "+test=limits,clamp_bursts",
       "+test=errors +ram_upsets",
       "+test=registers,latency,window_edge,hold_window",

@@ -3695,6 +3695,70 @@ module rsq_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // raise_order: two cells raise T in one wait, the later one filed first
+  // --------------------------------------------------------------------------
+
+  // Two pairs as in delay_rise start two cycles apart, the second stamped 40
+  // to 80 cycles before the first, so both second cells raise T before the
+  // first raise has taken effect. The second pair's bucket comes up first,
+  // and its cell is already older than MARGIN plus the first cell's delay,
+  // so only its own raise keeps it waiting for its first cell. Times are
+  // compared modulo 2^16, so a round is placed at each multiple of 4,096 of
+  // the timestamp, with the two pairs on either side of it, the wrap
+  // included.
+  localparam int RAISE_ROUNDS = 16;
+
+  task automatic run_raise_order();
+    int          delay;
+    int          lead;
+    int          start;
+    int          ctx;
+    logic [15:0] boundary;
+    logic [15:0] wait_time;
+    logic [15:0] stamp [2];
+    Cell         first [2];
+    Cell         second [2];
+
+    watchdog_cycles = 100000;
+    write_register(REG_MARGIN, 32'd30);
+    write_register(REG_WINDOW, 32'd64);
+    boundary = (time_of(cycle) + 16'd4095 + 16'd600) & 16'hF000;
+
+    for (int k = 0; k < RAISE_ROUNDS; k++) begin
+      delay     = random_range(100, 160);
+      lead      = random_range(40, 80);
+      stamp[0]  = boundary + 16'(random_range(0, 3));
+      stamp[1]  = stamp[0] - 16'(lead);
+      wait_time = stamp[0] + 16'(delay) - time_of(cycle);
+      start     = cycle + int'(wait_time);
+      wait_cycles(start - 40 - cycle);
+      expect_register(REG_THRESHOLD, 32'd30, "THRESHOLD before a round");
+
+      for (int j = 0; j < 2; j++) begin
+        ctx       = 8'h80 + 2 * k + j;
+        first[j]  = queue_stamped(2 * j + 1, ctx, 1'b1, 1'b0, stamp[j] - 16'd1, start + 2 * j + 5);
+        second[j] = queue_stamped(2 * j, ctx, 1'b0, 1'b1, stamp[j], start + 2 * j);
+      end
+      while (!(first[0].out && second[0].out && first[1].out && second[1].out) && cycle < start + 1000)
+        @(posedge clk);
+      for (int j = 0; j < 2; j++)
+        if (!(first[j].out && second[j].out))
+          fail($sformatf("round %0d, pair %0d stamped %0d: packet not sent (first cell out %0b, second out %0b)",
+                         k, j, stamp[j], first[j].out, second[j].out));
+      $display("round %0d: second cells stamped %0d and %0d, delays %0d and %0d, out at %0d and %0d",
+               k, stamp[0], stamp[1], delay, delay + lead + 2, second[0].out_cycle - start, second[1].out_cycle - start);
+      boundary += 16'd4096;
+    end
+
+    wait_cycles(400);
+    read_counters();
+    $display("FIGURE raise_order_late_cells %0d", counter_value[EV_LATE]);
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("raise_order");
+  endtask
+
+  // --------------------------------------------------------------------------
   // clamp_rate: sustained rate with T at its clamp
   // --------------------------------------------------------------------------
 
@@ -4491,6 +4555,7 @@ module rsq_tb;
         "slot_hold":    run_slot_hold();
         "idle_plane":   run_idle_plane();
         "delay_rise":   run_delay_rise();
+        "raise_order":  run_raise_order();
         "clamp_rate":   run_clamp_rate();
         "clamp_bursts": run_clamp_bursts();
         "delay_drift":  run_delay_drift();
