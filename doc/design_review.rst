@@ -308,9 +308,9 @@ DR-27  MARGIN 4 and WINDOW 55. Each plane      medium    The walk enters no buck
        moves by -6 to +6 cycles a cell                   time while the wait lasts. The buckets  (0.9071 to 0.9633 in and 0.9117 to 0.9868
        between 0 and 73. Most cells pass both            before it hold only cells whose delays  out before). delay_rise passes, and fails
        window maxima and come within 4 of T,             T already covers, and the walk goes on  with the wait removed (LATE 10, DISCARD 10).
-       and after each the walk enters no                 entering them (3.2).                    Passed.
-       bucket for 4 cycles (DR-21). The walk
-       falls more than S - 40 behind R, and
+       and after each the walk enters no                 entering them (3.2).                    raise_order run: a second raising cell in
+       bucket for 4 cycles (DR-21). The walk                                                     the wait, filed earlier, waits for its
+       falls more than S - 40 behind R, and                                                      first cell (LATE 0). Passed.
        the merge takes 0.91 cells per cycle,
        with LAG_STALL 456 and 526 in 12,000
        cycles.

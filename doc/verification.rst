@@ -170,22 +170,22 @@ once into ``build/bench/`` and runs the same list from the project root.
 Each run prints its own checks and figures and ends with BENCH PASS or
 BENCH FAIL. The runs are given in this table.
 
-===  ============================================  =============================================
-Run  Tests                                         Options
-===  ============================================  =============================================
-1    workload                                      \-
-2    reset_core                                    \-
-3    reset_short, reset_axi                        ``+verilator+rand+reset+2 +verilator+seed+10``
-4    threshold, delay_rise, delay_drift            \-
-5    limits, clamp_bursts                          \-
-6    errors                                        ``+ram_upsets``
-7    registers, latency, window_edge, hold_window  \-
-8    buffer_full, packet_fifo, hold_resume         \-
-9    buckets, idle_time                            \-
-10   backpressure, clamp_rate                      \-
-11   slot_hold, idle_plane, offset_guard           \-
-12   hold_total, stale_stamp, offset_walk          \-
-===  ============================================  =============================================
+===  ===============================================  =============================================
+Run  Tests                                            Options
+===  ===============================================  =============================================
+1    workload                                         \-
+2    reset_core                                       \-
+3    reset_short, reset_axi                           ``+verilator+rand+reset+2 +verilator+seed+10``
+4    threshold, delay_rise, delay_drift, raise_order  \-
+5    limits, clamp_bursts                             \-
+6    errors                                           ``+ram_upsets``
+7    registers, latency, window_edge, hold_window     \-
+8    buffer_full, packet_fifo, hold_resume            \-
+9    buckets, idle_time                               \-
+10   backpressure, clamp_rate                         \-
+11   slot_hold, idle_plane, offset_guard              \-
+12   hold_total, stale_stamp, offset_walk             \-
+===  ===============================================  =============================================
 
 The random register start of run 3 applies at power-up, which reset_short
 checks first. The tests, what each drives and checks, and the review items
@@ -299,6 +299,17 @@ delay_drift   MARGIN 4, 1 and 8 with WINDOW 55, 63 and 64, and         DR-27
               out per cycle, with no cell late or clamped and every
               packet whole and in order. Prints
               delay_drift_lowest_per_cycle, the least rate in or out.
+raise_order   MARGIN 30 and WINDOW 64. Two pairs of delay_rise, the    DR-21, DR-27
+              second starting two cycles after the first on planes
+              2 and 3 and stamped 40 to 80 cycles earlier, so that
+              both last cells raise T within one raise wait and
+              the second is older than MARGIN plus the first
+              cell's delay when its bucket comes up. One round at
+              each multiple of 4,096 of the timestamp, 16 in all,
+              with the two pairs on either side of it, the wrap
+              included, and THRESHOLD at 30 before each. Every
+              packet must leave whole and in order, with no cell
+              late or discarded. Prints raise_order_late_cells.
 limits        L1: cell limit 8 with packets of 10, 8, 9 and 2          DR-4, DR-5
               cells. L2: a 200-cycle timeout within its bound. L3:
               eviction of the fullest of four open packets at a
@@ -650,22 +661,22 @@ All twelve runs pass on the RTL with ``make bench`` (Verilator 5.046). The
 length of each run is given in this table, in ``clk`` cycles as the run
 prints them.
 
-===  ============================================  ========
-Run  Tests                                         Cycles
-===  ============================================  ========
-1    workload                                      5,591
-2    reset_core                                    27,353
-3    reset_short, reset_axi                        13,017
-4    threshold, delay_rise, delay_drift            109,545
-5    limits, clamp_bursts                          154,171
-6    errors                                        2,533
-7    registers, latency, window_edge, hold_window  49,955
-8    buffer_full, packet_fifo, hold_resume         25,665
-9    buckets, idle_time                            94,375
-10   backpressure, clamp_rate                      279,497
-11   slot_hold, idle_plane, offset_guard           61,127
-12   hold_total, stale_stamp, offset_walk          128,461
-===  ============================================  ========
+===  ===============================================  ========
+Run  Tests                                            Cycles
+===  ===============================================  ========
+1    workload                                         5,591
+2    reset_core                                       27,353
+3    reset_short, reset_axi                           13,017
+4    threshold, delay_rise, delay_drift, raise_order  173,085
+5    limits, clamp_bursts                             154,171
+6    errors                                           2,533
+7    registers, latency, window_edge, hold_window     50,009
+8    buffer_full, packet_fifo, hold_resume            26,751
+9    buckets, idle_time                               94,375
+10   backpressure, clamp_rate                         279,547
+11   slot_hold, idle_plane, offset_guard              61,119
+12   hold_total, stale_stamp, offset_walk             128,461
+===  ===============================================  ========
 
 The figures that the runs print are given in this table, with the bound
 that each run checks.
@@ -678,6 +689,7 @@ cells_out_per_cycle               1    0.9962    at least 0.995
 delay_rise_late_cells             4    0         0
 delay_rise_packets_out            4    10        10
 delay_drift_lowest_per_cycle      4    0.9988    at least 0.995
+raise_order_late_cells            4    0         0
 clamp_bursts_lowest_per_cycle     5    0.9990    at least 0.995
 clamp_bursts_longest_wait_cycles  5    64        \-
 idle_latency_cycles               7    25        at most 48
@@ -959,10 +971,10 @@ the fit of the head, or is not registered failed from cycles 24,711, 24,717,
 26,711 and 23,492. Eligibility from the present compare rather than the
 registered fit failed on ``ins_valid`` in cycle 7,572.
 
-The stages T8 of threshold, L9 and L10 of limits and the last stage of
-packet_fifo were seen to fail on mutants of the calendar partition's draw
-(section 5), each run alone on the check's mutated RTL or in the check
-itself. The mutants and failures are given in this table.
+The stages T8 of threshold, L9 and L10 of limits, the last stage of
+packet_fifo and raise_order were seen to fail on mutants of the calendar
+partition's draw (section 5), each run alone on the check's mutated RTL or
+in the check itself. The mutants and failures are given in this table.
 
 ==========================================  =============================================
 Bad input                                   Failure
@@ -976,6 +988,10 @@ mutant 29: timeout sweep started while the  L10: all four packets timed out afte
 timeout stands still                        hold (TIMEOUT 274 against 270)
 mutant 102: entry 21 of the packet FIFO     packet_fifo: a one-cell packet is never sent,
 not loaded by a second push                 and the run does not drain in 20,000 cycles
+mutant 15 of the current draw: the kept     raise_order: in the 8 rounds whose first
+raise time not replaced by an earlier       raise time has bit 13 set, the second pair's
+raising cell while its bit 13 is set        packet is not sent (LATE 8, DISCARD 8, 48 of
+                                            64 cells sent)
 ==========================================  =============================================
 
 R8 of reset_core passes on the mutant that it was written for (section 5).
@@ -1351,6 +1367,114 @@ Mutants 3, 7, 8 and 94 stay survivors for the reasons given above. The
 bank partition's draw, made again with the X model, caught 30 of 30 and 18
 of 20 with the same survivors 94 and 104. Neither of them changes which
 rows are read from the macro.
+
+The calendar partition's draw on the current RTL, with the raise wait of
+DR-27 and the top's write stage, caught 26 of 30 mutants over all modules
+and 16 of 20 in control logic before raise_order was added. Its survivors
+are given in this table. Mutant 15 is new, and each of the others makes
+the change of a survivor of the earlier draws, whose number is given with
+it. The reassembly RTL and the insert stage's ahead test have not changed
+since those draws.
+
+======  ===========================================  ==========================
+Number  Change                                       Answer
+======  ===========================================  ==========================
+1       next state of the eviction pending flag      survives, as mutant 1
+        inverted in every cycle                      above
+15      bit 13 of the kept raise time read as 0      caught by raise_order,
+        where a new raising cell is compared with    see below
+        it
+19      the count copy at index 119 not cleared by   out of reach, as mutant 19
+        ``rst_n``                                    above
+23      next state of the eviction candidate flag    survives, as mutant 23
+        inverted in every cycle                      above
+91      the ahead test at the insert true also for   out of reach, as mutant 91
+        a timestamp equal to ``time_now``            above
+98      bit 3 of the followed time held at 1 when R  not reached, see below
+        follows a cell filed at the filing limit     (mutant 96 above)
+101     bit 3 of the word search result cleared at   not reached, see below
+        word 8 after the wrap                        (mutant 99 above)
+106     bit 0 of the quiet count set by ``rst_n``    out of reach, see below
+                                                     (mutant 104 above)
+======  ===========================================  ==========================
+
+The counts of the probes below come from counters added to a copy of the
+RTL outside the tree and run on the twelve runs. The copy is not kept.
+
+Mutant 15 changes only the compare that keeps the earliest filing time of
+the cells that raise T during the raise wait. While bit 13 of the kept
+time is 1, the compare reads that time as 8,192 cycles earlier, so a
+second raising cell filed before the first in the same wait does not
+replace it. The walk can then enter the second cell's bucket while it is
+due at the old T, before T includes that cell's delay, which the Interface
+datasheet (section 6.2) rules out. This needs the second cell to be older
+than MARGIN plus the first cell's delay, because the first raise holds it
+otherwise. A probe found one second raising cell filed before a kept time
+with bit 13 set in the other tests of run 4, and the mutant changed no
+outcome there.
+
+The raise_order test was written from that rule of the datasheet. Each
+round sends two pairs of delay_rise two cycles apart, the second pair
+stamped 40 to 80 cycles earlier, and the rounds lie at each multiple of
+4,096 of the timestamp, because the walk compares times modulo 2^16. On the RTL every
+packet leaves whole and in order with LATE at 0. Run alone, the last cell
+of each second pair left 62 cycles after its round started, once its age
+had reached the T that it raised. On a copy of the RTL with the compare
+changed by hand, the test fails in the eight rounds at 8,192, 12,288,
+24,576, 28,672, 40,960, 45,056, 57,344 and 61,440, in which the first
+raise time has bit 13 set, and passes in the other eight. In each failing
+round the second pair's packet is not sent, its last cell being discarded
+and its first cell late. The test reads LATE 8, DISCARD 8 and TIMEOUT 4,
+and 48 of the 64 cells are sent.
+
+Mutant 98 changes R only in a cycle in which the cell in the classify stage
+is filed at the filing limit w + S - 16, as the walk held it one cycle
+before, while R lies more than one behind that cell. R then follows it to
+the limit with bit 3 set, up to 8 past the limit at which the Interface
+datasheet (section 6.3) stops it. The hub merges a cell only at or before
+the limit that it read, so the cell must be filed exactly at the limit
+with the walk unmoved since, and R must stand behind ``time_now`` less the
+offset, as it does after a stall or hold. The probe counted no cycle in
+which the mutant changes R. No stage was written for it, because the bench
+would have to place a filing time exactly at w + S - 16, and the ports
+show neither w nor the offset.
+
+Mutant 101 clears bit 3 of the word search result at position 40 of its
+order, which is word 8 after the wrap. The search then returns word 0 of
+the next revolution where the design returns word 8 of it, and it does so
+only when no other occupied word comes first in its order. Every word
+between them is then empty. In the next cycle the scan reads word 0, finds
+it empty and searches again from it, which returns word 8, and the walk's
+bound, one before the scan time, stays behind every occupied bucket. The
+mutant therefore delays the scan by one cycle, which only the timing of a
+release can show, and the bench bounds latency and rate without timing a
+release to the cycle. The probe counted no search in the twelve runs that
+gave the scan word 8 after the wrap.
+
+Mutant 106 starts the quiet count at 1 after ``rst_n``. The count is read
+only by the settle condition, which also needs R to lie behind
+``time_now``. The top holds the calendar's reset for at least three cycles
+(Interface datasheet, section 11), so in the first cycle after it the
+filing limit has been loaded from the reset walk time, and R equals
+``time_now`` and steps with it. R leaves ``time_now`` only when it follows
+a cell, when a hold or stall stops it, or when it reaches the filing limit,
+and each of these clears the count in the same cycle, after which the
+design and the mutant count alike. Until then the settle condition is
+false in both, so no input at the slice's ports can show the mutant. The
+probe counted no cycle in which the two settle conditions differ, and the
+check's own proof did not finish in its time.
+
+Mutant 91 files the cell at the same time as the design, and the probe
+counted no insert with a timestamp equal to ``time_now`` in the twelve
+runs. The reasons given above for mutants 1, 19, 23 and 91 stand.
+
+With raise_order the draw caught 27 of 30 mutants over all modules and 16
+of 20 in control logic, against bars of 85% and 70%, and left mutants 1,
+19 and 23, and 91, 98, 101 and 106 in control logic. Mutant 15 failed in
+run 4, where raise_order read LATE 8, DISCARD 8 and TIMEOUT 4 with 48 of
+its 64 cells sent. The sign-off bench check then passed all twelve runs,
+whose own wall times add up to 26.3 s against the 40 s that the check
+allows, 4.1 s of them in run 4.
 
 6 Four-state reset simulation
 =============================
