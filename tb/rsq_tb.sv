@@ -4415,6 +4415,222 @@ module rsq_tb;
   endtask
 
   // ==========================================================================
+  // Review cases
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // raise_walk: a cell that raises T joins the bucket under the walk
+  // --------------------------------------------------------------------------
+
+  // MARGIN 30 and WINDOW 64 after 400 idle cycles, so T is 30. In each
+  // round 32 one-cell packets with a common stamp are sent at once on the
+  // four planes, so their delays reach about 40, T about 70, and the walk
+  // holds their bucket for about 32 cycles once it is due. The last cell B
+  // of a two-cell packet is stamped t and merged 65 to 95 cycles after t,
+  // with a delay above both window maxima. Its first cell A follows five
+  // cycles later, stamped t - 1 with a delay 6 larger, which meets the
+  // order condition of the threshold (Resilient Cell Resequencing in
+  // Terabit Routers, section 3). In the first six rounds the 32 cells are
+  // stamped t, so B joins the bucket under the walk. In the last six they
+  // are stamped t - 20, and B files into an empty bucket. B must wait for
+  // the T that it raises (Interface datasheet, section 6.2), so every packet
+  // must leave whole and in order, and no cell may be late.
+  task automatic run_raise_walk();
+    int  lead [6] = '{62, 68, 74, 80, 86, 92};
+    int  start;
+    int  ctx;
+    int  shift;
+    int  filler_first;
+    int  filler_last;
+    int  lost [2] = '{0, 0};
+    Cell filler [$];
+    Cell first;
+    Cell second;
+
+    write_register(REG_MARGIN, 32'd30);
+    write_register(REG_WINDOW, 32'd64);
+
+    for (int k = 0; k < 2 * $size(lead); k++) begin
+      wait_cycles(400);
+      expect_register(REG_THRESHOLD, 32'd30, "THRESHOLD after 400 idle cycles");
+      start = cycle + 10;
+      ctx   = 8'h30 + k;
+      shift = (k < $size(lead)) ? 0 : 20;
+
+      // One bucket of 32 cells
+      filler.delete();
+      for (int x = 0; x < 32; x++)
+        filler.push_back(queue_stamped(x % PLANES, 8'h70 + x, 1'b1, 1'b1, time_of(start) - 16'(shift), start));
+
+      // The pair, first cell queued first so that the reference order holds
+      first  = queue_stamped(1, ctx, 1'b1, 1'b0, time_of(start) - 16'd1, start + lead[k % $size(lead)] + 5);
+      second = queue_stamped(0, ctx, 1'b0, 1'b1, time_of(start), start + lead[k % $size(lead)]);
+
+      while (!(first.out && second.out) && cycle < start + 1000)
+        @(posedge clk);
+      filler_first = 1 << 30;
+      filler_last  = 0;
+      foreach (filler[x]) begin
+        if (filler[x].out && filler[x].out_cycle < filler_first)
+          filler_first = filler[x].out_cycle;
+        if (filler[x].out && filler[x].out_cycle > filler_last)
+          filler_last = filler[x].out_cycle;
+      end
+      $display("raise_walk: round %0d, 32 cells stamped t - %0d out %0d to %0d cycles after t, B's last beat at %0d, A out %0b, B out %0b",
+               k, shift, filler_first - start, filler_last - start, second.last_cycle - start, first.out, second.out);
+      if (!(first.out && second.out)) begin
+        lost[shift != 0]++;
+        fail($sformatf("raise_walk round %0d: packet not sent (first cell out %0b, second out %0b)",
+                       k, first.out, second.out));
+      end
+    end
+    wait_cycles(400);
+    read_counters();
+    $display("raise_walk: %0d of %0d packets lost with B in the bucket under the walk, %0d of %0d with B in an empty bucket",
+             lost[0], $size(lead), lost[1], $size(lead));
+    $display("FIGURE raise_walk_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE raise_walk_packets_lost %0d", lost[0] + lost[1]);
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("raise_walk");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // hold_jump: a fresh cell merged first after a slot hold
+  // --------------------------------------------------------------------------
+
+  // CELL_LIMIT 1,023 and one context with packets of 55 to 65 cells on
+  // planes 0 to 2, each of which stamps a cell whenever its queue of 40 has
+  // room, so every delay is about 175 cycles, below the clamp. The output
+  // is held for 4,500 cycles four times, the buffer fills and the merge
+  // stops for want of a free slot, so R stands. Plane 3 idles. In the
+  // second hold of each pair, 200 cycles after the buffer fills, it sends
+  // one single-cell packet stamped with time_now, which waits at its head
+  // through the hold. The first pair runs at MARGIN 40 and the second at
+  // MARGIN 8. R must stand through every hold and not age the heads that
+  // wait (Interface datasheet, section 6.3), so no cell may be late or
+  // clamped, and every packet must leave whole and in order.
+  task automatic run_hold_jump();
+    int          margins [2] = '{40, 8};
+    logic [31:0] value;
+    int          hold_end;
+    int          full_cycle;
+    int          late_before;
+    int          clamp_before;
+    int          highest = 0;
+
+    watchdog_cycles = 60000;
+    write_register(REG_CELL_LIMIT, 32'd1023);
+    write_register(REG_RESERVE, 32'd64);
+    pace_setup(1, 8'h5A, 55, 65);
+    pace_depth  = 40;
+    pace_planes = 3;
+    write_register(REG_MARGIN, 32'(margins[0]));
+    pace_start(PACE_ROOM);
+    wait_cycles(2000);
+
+    for (int h = 0; h < 4; h++) begin
+      if (h == 2) begin
+        write_register(REG_MARGIN, 32'(margins[1]));
+        wait_cycles(2000);
+      end
+      read_counters();
+      late_before  = counter_value[EV_LATE];
+      clamp_before = counter_value[EV_CLAMP];
+      ready_mode   = READY_LOW;
+      hold_end     = cycle + 4500;
+      do begin
+        read_register(REG_OCCUPANCY, value);
+        if (int'(value) > highest)
+          highest = int'(value);
+      end while (value < 1016 && cycle < hold_end);
+      full_cycle = cycle;
+      wait_cycles(200);
+      if (h % 2 == 1)
+        void'(queue_stamped(3, 8'hE0 + h, 1'b1, 1'b1, time_of(cycle), cycle + 1));
+      wait_cycles(hold_end - cycle);
+      ready_mode = READY_HIGH;
+      wait_cycles(2000);
+      read_register(REG_THRESHOLD, value);
+      read_counters();
+      $display("hold_jump: hold %0d, MARGIN %0d, plane 3 cell %0b, buffer full %0d cycles into it, T %0d after it, LATE %0d, CLAMP %0d",
+               h, margins[h / 2], h % 2, full_cycle - (hold_end - 4500), value,
+               counter_value[EV_LATE] - late_before, counter_value[EV_CLAMP] - clamp_before);
+    end
+    pace_stop();
+    pace_depth  = 8;
+    pace_planes = PLANES;
+    if (highest < 1000)
+      fail($sformatf("bench: OCCUPANCY reached only %0d during the holds", highest));
+
+    read_counters();
+    $display("FIGURE hold_jump_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE hold_jump_clamped_cells %0d", counter_value[EV_CLAMP]);
+    expect_count[EV_LAG_STALL] = counter_value[EV_LAG_STALL];
+    write_register(REG_CELL_LIMIT, 32'(CELL_LIMIT_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("hold_jump");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // window_raise: a pair at the end of a window in which T falls
+  // --------------------------------------------------------------------------
+
+  // MARGIN 8 and WINDOW 64. In each round a single-cell packet with a delay
+  // of about 110 is merged, and 96 cycles later, after a window without
+  // cells, the last cell B of a two-cell packet is merged with a delay of
+  // about 50. Its first cell A follows five cycles later, stamped one
+  // earlier with a delay 6 larger, which meets the order condition of the
+  // threshold (Resilient Cell Resequencing in Terabit Routers, section 3,
+  // and Specification, section 10, rule 5). The window edge falls in a
+  // different cycle against B in each round, over all 64 places. B must
+  // wait for the T that holds its own delay, so every packet must leave
+  // whole and in order, and no cell may be late.
+  task automatic run_window_raise();
+    localparam int ROUNDS = 64;
+    int  base;
+    int  start;
+    int  ctx;
+    int  lost_rounds [$];
+    Cell first;
+    Cell second;
+
+    write_register(REG_MARGIN, 32'd8);
+    write_register(REG_WINDOW, 32'd64);
+    wait_cycles(300);
+
+    // Rounds 705 cycles apart, one more than a multiple of WINDOW
+    base = cycle;
+    for (int k = 0; k < ROUNDS; k++) begin
+      wait_cycles(base + 705 * k - cycle);
+
+      // Delay about 110 in the first window
+      start = cycle + 10;
+      void'(queue_stamped(2, 8'h70 + k % 16, 1'b1, 1'b1, time_of(start) - 16'd100, start));
+
+      // The pair, first cell queued first so that the reference order holds
+      start = start + 96;
+      ctx   = 8'h80 + k;
+      first  = queue_stamped(1, ctx, 1'b1, 1'b0, time_of(start) - 16'd41, start + 5);
+      second = queue_stamped(0, ctx, 1'b0, 1'b1, time_of(start) - 16'd40, start);
+      while (!(first.out && second.out) && cycle < start + 500)
+        @(posedge clk);
+      if (!(first.out && second.out))
+        lost_rounds.push_back(k);
+    end
+    wait_cycles(400);
+    read_counters();
+    $display("window_raise: %0d of %0d packets lost, rounds %p", lost_rounds.size(), ROUNDS, lost_rounds);
+    foreach (lost_rounds[k])
+      fail($sformatf("window_raise round %0d: packet not sent", lost_rounds[k]));
+    $display("FIGURE window_raise_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE window_raise_packets_lost %0d", lost_rounds.size());
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("window_raise");
+  endtask
+
+  // ==========================================================================
   // Program
   // ==========================================================================
 
@@ -4503,6 +4719,9 @@ module rsq_tb;
         "window_edge":  run_window_edge();
         "hold_resume":  run_hold_resume();
         "hold_window":  run_hold_window();
+        "raise_walk":   run_raise_walk();
+        "hold_jump":    run_hold_jump();
+        "window_raise": run_window_raise();
         default:        fail($sformatf("unknown test %s", step_name));
       endcase
     end
