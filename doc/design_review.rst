@@ -17,14 +17,19 @@ specification, and the run or model check that covers it is named below.
 The re-pipelining of the calendar partition (Calendar partition datasheet,
 section 9) replaced the bitmap search by a scan and moved the context state
 into the CTX macro. A second review of the specification after it gave
-DR-14 to DR-18. The reference time and the merge window that DR-15 added
-change the architecture of the calendar and the hub, and have not been
-reviewed yet. Faults later seen at the ports of rsq_top in the calendar's
+DR-14 to DR-18. Faults later seen at the ports of rsq_top in the calendar's
 reference time, offset, threshold and walk, each with its failing case, and
-their fixes are DR-19 to DR-27. These fixes change the architecture of
-the calendar and the hub and have not been reviewed, because the review
-that gave DR-14 to DR-18 read the specification before them. DR-28, the
-top's write stage, found on the routed top, has not been reviewed either.
+their fixes are DR-19 to DR-27, and DR-28 is the top's write stage, found
+on the routed top. The reference time and merge window of DR-15 and the
+changes of DR-19 to DR-28 alter the architecture of the calendar and the
+hub, so they were given the same review. It read the Specification, the
+Interface datasheet, the Calendar partition datasheet, Top level
+micro-architecture and Partition interfaces and cycle rules for these
+mechanisms against the requirements and Resilient Cell Resequencing in
+Terabit Routers, section 3, and checked the RTL of the calendar, the hub
+and the top against those documents. It gave DR-29 to DR-31. The
+mechanisms that it found sound, and what was checked in each, are given in
+section 3.
 
 2 Findings
 ==========
@@ -35,7 +40,10 @@ model checks that cover each finding, and states whether they passed or why
 the finding is still open. The runs are those of the Verification plan,
 section 2, and all twelve passed on the RTL (section 4
 there). The model
-results are in Protocol models, sections 2.4 and 3.5.
+results are in Protocol models, sections 2.4 and 3.5. DR-29 to DR-31 are
+open. Their runs are the open cases of the review, which ``make
+bench-review`` runs and which fail on the RTL (Verification plan, sections
+2 and 4.5).
 
 =====  ======================================  ========  ======================================  ============================================
 No.    Failing case                            Severity  Fix                                     Coverage and status
@@ -330,4 +338,133 @@ DR-28  Routed top, run 217: the write          high      Each bank has its own c
                                                                                                  without write stage, sections 5 and 6).
                                                                                                  Open: the top misses timing elsewhere.
 
+DR-29  MARGIN 30 and WINDOW 64 after an idle   high      None yet. The walk must stop releasing  raise_walk run, bench-review: fails, LATE 6,
+       spell, so T is 30. 32 one-cell packets            a bucket whose age falls below T, as    DISCARD 6, none of six packets sent with B
+       stamped t raise T to about 70, and the            section 3.2 states, or keep a cell      in the bucket under the walk, and all six
+       walk holds bucket t for about 32                  appended to the bucket under the walk   sent with the 32 cells stamped 20 earlier.
+       cycles. The last cell B of a two-cell             until T holds its delay.                Open.
+       packet, stamped t, is merged 65 to 95
+       cycles after t, with a delay above
+       both window maxima. Its first cell A
+       follows five cycles later, stamped one
+       earlier with a delay 6 larger, which
+       meets the order condition. B joins the
+       bucket under the walk and leaves at
+       once, because T is tested only when
+       the walk enters a bucket, and the
+       raise wait of DR-21 only keeps the
+       walk from entering one. A is late, B
+       is discarded and A opens a packet that
+       never completes.
+DR-30  MARGIN 8 and WINDOW 64. A cell with a   high      None yet. The raise test must use the   window_raise run, bench-review: fails in 2
+       delay of about 110 in one window, none            maxima and T that follow a window edge  of 64 places of the window edge against B,
+       in the next, and at the end of that               in the cycle of the edge, or the walk   LATE 2, DISCARD 2, TIMEOUT 2. Open.
+       window the last cell B of a packet                must enter no bucket after the edge
+       with a delay of about 50. Its first               until T holds the delays of the cells
+       cell A follows five cycles later,                 classified around it.
+       stamped one earlier with a delay 6
+       larger. When B reaches the classify
+       stage in the cycle of the window edge
+       or the one after, the raise test
+       compares it with the larger maximum or
+       T of the cycle before the edge (110 or
+       118), so the walk does not wait, while
+       T falls to 8 for one or two cycles
+       before it holds the delay of B. The
+       walk releases B at once, A is late, B
+       is discarded and the packet of A times
+       out.
+DR-31  CELL_LIMIT 1,023, one context with      medium    None yet. R must not follow a cell      hold_jump run, bench-review: fails, CLAMP
+       packets of 55 to 65 cells on planes 0             filed after it while heads stamped      926 at MARGIN 40 and 1,032 at MARGIN 8,
+       to 2 with delays of about 175 cycles,             before that cell wait at the planes,    against 0 in the same holds without the
+       and the output held for 4,500 cycles              for example by holding the follow       plane 3 cell. LATE 0, every packet in order.
+       until the merge stops for want of a               until no plane shows an earlier stamp.  Open.
+       free slot, so R stands. Plane 3 idles
+       and, 200 cycles after the buffer
+       fills, sends one single-cell packet
+       stamped with time_now. It files about
+       200 after R, inside the window, and R
+       follows it when it is merged after the
+       hold, so every head that waited at
+       planes 0 to 2 takes about 200 cycles
+       of the hold into its delay. T goes to
+       its clamp, and 2,000 cycles after the
+       hold it still reads 270 at MARGIN 40,
+       against 207 without the plane 3 cell.
+
 =====  ======================================  ========  ======================================  ============================================
+
+3 Mechanisms found sound
+========================
+
+The mechanisms of DR-15 and DR-19 to DR-28 that the third review found
+sound are given in this table, with what was checked in each. The checks
+are readings of the documents and the RTL. The twelve runs of the
+Verification plan, section 2, were repeated on the RTL with the open cases
+added to the testbench, and all twelve pass.
+
+======================  ==========================================================
+Mechanism               Checked
+======================  ==========================================================
+Merge window            DR-15. The hub's fit compare, a signed compare of the
+                        filing stamp with ``ins_limit`` and a stamp that reads as
+                        ahead judged at ``time_now`` + 8, never admits a head
+                        later than the calendar files it. ``ins_limit`` and
+                        ``ins_open`` only move forward, because the walk and the
+                        offset only grow and the step back to ``time_now`` moves
+                        the walk by ``time_now`` - R, which is at least the offset
+                        that it clears.
+R at a slot hold        DR-19 and DR-24. The partition registers ``ins_hold`` of
+                        decision n in cycle n + 2, and R stands in every cycle in
+                        which that register is high, as Partition interfaces and
+                        cycle rules, section 3, gives. The count of empty cycles
+                        restarts on a hold, a request, a switch stage, the guard
+                        and a stall, and the step back to ``time_now`` is not
+                        taken with an insert at the edge, so R does not rejoin
+                        ``time_now`` while a head waits. DR-31 concerns R
+                        following a cell, not its stand.
+Offset switch, guard    DR-20 and DR-23. The hub's request follows the partition
+                        rule cycle by cycle (heads of cycle n - 1, stamps judged
+                        in n + 1, ``ins_far`` in n + 3). A merge decided in cycle
+                        n to n + 2 reaches the edge, classify or write stage
+                        during the switch and cancels it, the offset is loaded
+                        only when it grows, and the walk neither moves past the
+                        guard nor enters a bucket after it until a cell filed at
+                        or before it reaches the classify stage.
+Walk's idle edge        DR-21. Over empty buckets the walk moves at most to one
+                        past R - 304 of the cycle before, so a cell whose delay
+                        against R is below the clamp of 304 is never filed behind
+                        it, and with the walk at that edge the filing limit lies
+                        193 after R, as the Specification, section 11.4, gives.
+                        The raise wait of DR-21 and DR-27 gave DR-29 and DR-30.
+Windows in steps of R   DR-25. Each cycle adds the step of R to the window count,
+                        saturating at 65,535, and at most one window ends in a
+                        cycle. With WINDOW at 2 or more none ends while R stands,
+                        so T holds through every stand. With WINDOW at 1 the count
+                        meets its end in every cycle, also while R stands, and no
+                        run has tried that setting.
+Clamp of T              DR-26. The constants of ``rsq_pkg`` give a stall at a lag
+                        of 472 and a clamp of 304, 168 below it, as the
+                        Specification, section 11.4, and the Calendar partition
+                        datasheet, section 6.1, state, and the clamp is applied
+                        once to MARGIN plus the larger maximum.
+Write stage             DR-28. A write decided in cycle n reaches its bank in
+                        cycle n + 2, and the read announced in cycle n reaches its
+                        bank as ``rd_en`` in the same cycle, so the hub's use of
+                        the announce as it arrives keeps rule 1 of the
+                        Specification, section 10. The top's assertion against a
+                        read and a write of one bank holds in all twelve runs. The
+                        earliest read of a merged cell reaches its macro many
+                        cycles after the write at the end of cycle n + 3 (rule 2).
+======================  ==========================================================
+
+Two sentences still give the write timing from before DR-28. The
+Specification, section 3.1, says that a merge decided in cycle n makes
+``wr_en`` visible in cycle n + 1 and writes the SRAM at the end of cycle
+n + 2, and Partition interfaces and cycle rules, section 3, says that
+``ins_valid`` is visible in the same cycle as the matching ``wr_en`` at the
+bank. With the write stage, ``wr_en`` reaches the bank in cycle n + 2, one
+cycle after ``ins_valid``, and the SRAM write ends cycle n + 3, as Top level
+micro-architecture, section 2.1, and Partition interfaces and cycle rules,
+section 4, give. No port shows the difference, so these are not numbered
+findings, and both sentences are to be corrected.

@@ -556,6 +556,48 @@ hold_window   WINDOW 1,024, CELL_LIMIT 1,023 and RESERVE 64. One       DR-25
               window_hold_clamped_cells.
 ============  =======================================================  ==================
 
+The open cases of the design review (Design review, DR-29 to DR-31) are
+three more tests of the same bench. They fail on the RTL while their
+findings are open, so they are not in the list of design.json, which the
+sign-off bench check runs. ``make bench-review`` runs each of them as a run
+of its own and fails while any of them fails. They are given in this table.
+
+============  =======================================================  ==================
+Test          Drives and checks                                        Review items
+============  =======================================================  ==================
+raise_walk    MARGIN 30 and WINDOW 64, T at 30 after 400 idle cycles.  DR-29
+              In each of twelve rounds 32 one-cell packets are sent
+              at once with one stamp, the last cell B of a two-cell
+              packet, stamped t, 65 to 95 cycles after t, and its
+              first cell A five cycles later, stamped t - 1 with a
+              delay 6 larger. In rounds 0 to 5 the 32 cells are
+              stamped t, so that B joins the bucket under the walk,
+              and in rounds 6 to 11 they are stamped t - 20. Every
+              packet must leave whole and in order, and no cell may
+              be late. Prints raise_walk_late_cells and
+              raise_walk_packets_lost.
+window_raise  MARGIN 8 and WINDOW 64. 64 rounds 705 cycles apart, so   DR-30
+              that the window edge falls in each place against the
+              pair once. A single-cell packet with a delay of about
+              110, and 96 cycles later the last cell B of a two-cell
+              packet with a delay of about 50, its first cell A five
+              cycles later, stamped one earlier with a delay 6
+              larger. Every packet must leave whole and in order, and
+              no cell may be late. Prints window_raise_late_cells and
+              window_raise_packets_lost.
+hold_jump     CELL_LIMIT 1,023, one context with packets of 55 to 65   DR-31
+              cells on planes 0 to 2, each stamping a cell whenever
+              its queue of 40 has room, so that delays are about 175.
+              Four output holds of 4,500 cycles, two at MARGIN 40 and
+              two at MARGIN 8, fill the buffer and stop the merge for
+              want of a free slot. In the second hold of each pair,
+              plane 3 sends one single-cell packet stamped 200 cycles
+              after the buffer fills. OCCUPANCY must reach 1,000,
+              LATE and CLAMP must stay 0, and every packet must leave
+              whole and in order. Prints hold_jump_late_cells and
+              hold_jump_clamped_cells.
+============  =======================================================  ==================
+
 3 Bounds where timing is open
 =============================
 
@@ -982,6 +1024,28 @@ R8 of reset_core passes on the mutant that it was written for (section 5).
 It fails on mutant 106 of the same draw, in which no drop request is ever
 made. R1 to R7 then pass, and R8 reads OCCUPANCY 3 after the reserve is
 raised, against 1.
+
+4.5 Open cases of the design review
+-----------------------------------
+
+``make bench-review`` was run on the RTL, and each open case fails as this
+table gives. The twelve runs of section 2 pass with these tests in the
+bench.
+
+============  ===============================================================
+Test          Result on the RTL
+============  ===============================================================
+raise_walk    BENCH FAIL. None of the six packets is sent when B joins the
+              bucket under the walk, and all six are sent when B files into
+              an empty bucket. LATE 6 and DISCARD 6.
+window_raise  BENCH FAIL. The packets of rounds 4 and 5 are lost, where B
+              reaches the window edge, and the other 62 are sent. LATE 2,
+              DISCARD 2 and TIMEOUT 2.
+hold_jump     BENCH FAIL. CLAMP 926 at MARGIN 40 and 1,032 at MARGIN 8 in
+              the holds with the plane 3 cell, and 0 in the holds without
+              it. THRESHOLD reads 270 and 201 2,000 cycles after those holds,
+              against 207 and 185. LATE 0, every packet in order.
+============  ===============================================================
 
 5 Mutants
 =========
