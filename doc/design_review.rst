@@ -458,13 +458,8 @@ Write stage             DR-28. A write decided in cycle n reaches its bank in
                         cycles after the write at the end of cycle n + 3 (rule 2).
 ======================  ==========================================================
 
-Two sentences still give the write timing from before DR-28. The
-Specification, section 3.1, says that a merge decided in cycle n makes
-``wr_en`` visible in cycle n + 1 and writes the SRAM at the end of cycle
-n + 2, and Partition interfaces and cycle rules, section 3, says that
-``ins_valid`` is visible in the same cycle as the matching ``wr_en`` at the
-bank. With the write stage, ``wr_en`` reaches the bank in cycle n + 2, one
-cycle after ``ins_valid``, and the SRAM write ends cycle n + 3, as Top level
-micro-architecture, section 2.1, and Partition interfaces and cycle rules,
-section 4, give. No port shows the difference, so these are not numbered
-findings, and both sentences are to be corrected.
+Two sentences still gave the write timing from before DR-28, the
+Specification, section 3.1, and the insert rule of Partition interfaces and
+cycle rules, section 3. No port shows the difference, so they are not
+numbered findings, and both now follow Top level micro-architecture,
+section 2.1.

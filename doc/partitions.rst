@@ -132,9 +132,9 @@ ev_pkts_drop      out    1      errored packet dropped
 
 The cycle rules are as follows.
 
-- Insert. ``ins_valid`` is visible in the same cycle as the matching
-  ``wr_en`` at the bank, so the cell is in its bank two cycles later. At most
-  one insert per cycle.
+- Insert. ``ins_valid`` is visible one cycle before the matching ``wr_en``
+  at the bank, so the cell is in its bank three cycles later. At most one
+  insert per cycle.
 - Stall. While ``ins_stall`` is visible the hub starts no merge. A merge
   already decided may still arrive in the next two cycles.
 - Window. The hub merges a cell only while ``ins_open`` is high or its

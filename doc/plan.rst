@@ -110,9 +110,10 @@ open for the write, the hub sets ``ins_hold`` (DR-19).
 The hub registers each bank's receive head at its input, so a decision in
 cycle n judges the heads that the banks showed in cycle n - 1, and a plane
 sits out the three decisions after it is taken. A merge decided in cycle n
-makes ``wr_en`` and ``ins_valid`` visible in cycle n + 1, and the SRAM write
-takes place at the end of cycle n + 2 (Partition interfaces and cycle
-rules, sections 2 and 4).
+makes ``ins_valid`` visible in cycle n + 1. The top's write stage holds the
+write for one cycle, so ``wr_en`` reaches the bank in cycle n + 2 and the
+SRAM write takes place at the end of cycle n + 3 (Partition interfaces and
+cycle rules, sections 2 and 4).
 
 3.2 Calendar
 ------------
