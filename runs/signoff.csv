@@ -36,6 +36,7 @@ rsq_cal,bench_idle_plane_clamped_cells,0
 rsq_cal,bench_idle_plane_lag_stall_cycles,13692
 rsq_cal,bench_idle_plane_late_cells,0
 rsq_cal,bench_offset_late_cells,0
+rsq_cal,bench_raise_order_late_cells,0
 rsq_cal,bench_resume_clamped_cells,0
 rsq_cal,bench_resume_late_cells,0
 rsq_cal,bench_resume_peak_occupancy,1024
