@@ -197,3 +197,76 @@ the reset into u_bank3; after 16 repeaters and sizing, -67.4 ps at
 ``hub_wr_data[148]``; hold +8.0 ps after 1,680 delay cells. The timer warns
 that it has no estimated parasitics for the new nets (``EST-0027``), so
 these figures leave out every new wire.
+
+8 Every level rebuilt
+=====================
+
+Runs 233 to 235 rebuilt every level from synthesis in an empty build
+folder, with the commands of ``make`` alone: ``make -j2 signoff-rsq_bank
+signoff-rsq_cal abstract-rsq_bank abstract-rsq_cal THREADS=7
+SIGNOFF_JOBS=3`` for the partitions, and ``make route-rsq_top
+THREADS_rsq_top=8`` for the top once both partitions' views stood. The
+partitions repeated runs 218 and 219 stage by stage, as this table shows
+(ps).
+
+=============================  ===================  ===================
+Stage                          Run 233 (bank)       Run 234 (calendar)
+=============================  ===================  ===================
+Placement, WNS / TNS / hold    -15.82 / -26.19 /    -2.85 / -7.06 /
+                               +9.11                +10.79
+Clock tree, WNS / TNS / hold   -0.75 / -1.18 /      -2.79 / -32.94 /
+                               +11.40               +12.73
+Global route, WNS / hold,      +1.70 / +15.02       +18.32 / +15.09
+after repair
+Finish, WNS / hold             +12.04 / +5.10       +17.97 / +8.92
+=============================  ===================  ===================
+
+Both passed sign-off again on the same RTL, with every figure of
+``runs/signoff.csv`` unchanged (bank-so18 and cal-so17, ``SIGNOFF PASS``,
+27 checks each). With the bench's raise_order test added to run 4
+(Verification plan, section 5) they passed once more (bank-so19 and
+cal-so18). The calendar's draw then caught 27 of 30 and 16 of 20, with
+survivor 15 caught.
+
+The top repeated run 228 through its clock tree: placement -7.49 ps
+(TNS -7.49 ps, hold +9.88 ps, 43,852 cells) and clock tree -2.45 ps
+(TNS -5.13 ps, hold +8.78 ps, 107,858 um2). Its global route did not
+repeat. It left 376 of overflow against 375 and read -398.2 ps (TNS
+-92,466 ps) against -308.0 ps, with hold at -111.7 ps in both. The cause
+was not traced; the partitions' global routes on the same machine
+repeated exactly. The worst path is now the hub's select into
+``hub_wr_data[155]``:
+
+::
+
+    754.18  clock network delay (propagated)       u_hub.head_valid[2]
+    255.64  fanout2598/Y (BUFx12f, 9.29 fF)         wire ahead of it
+    130.38  wire2540/Y (BUFx12f, 19.19 fF)
+    605.99  clock network delay (propagated)       hub_wr_data[155]
+   -398.16  slack (VIOLATED)
+
+Its launch register is clocked 148 ps after its capture register, and two
+wires ahead of repeaters take about 220 ps and 95 ps.
+
+The detailed route ended with no violation after its ninth iteration
+(54,475 markers after the first and 17,663 after the second) in 1 h 30 min
+at eight threads, with a peak of 30.7 GB. On its extracted wires the top
+reads -495.3 ps of setup (TNS -153,897 ps) and -137.9 ps of hold, against
+-471.0 ps and -132.0 ps on run 228.
+
+9 Route ECO with a whole detailed route
+=======================================
+
+The route ECO stage now removes every signal wire of the top before its
+detailed route, so the router routes the whole top from the stage's whole
+global route, as the route stage does. Run 228's fifth ECO run had met
+98,711 markers at 70% of its first iteration with the unchanged nets' wires
+kept, while the whole detailed route of the same spine met 54,656 after
+its first iteration and ended clean after ten.
+
+The clock trim's lift of a late port register now takes the arrival at the
+input pin of the buffer that the register is lifted past, in every
+corner, as the register's estimate for the next lift, the mean and the
+reported figures. On run 228 the lifted pin, with no wire yet, was timed
+at its new net's driver, 132.6 ps ahead of the mean, while the buffer's
+input stood 24.8 ps ahead of it.

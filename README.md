@@ -34,16 +34,23 @@ on its routed wires (`flow/route_eco.tcl` with `flow/clock_trim.tcl`,
 `runs/top_route_eco.rst`): leaf splits of slow clock nets, a trim of the
 port registers' clock arrivals, slew and hold repair, sizing and
 repeaters on long wires, then a global route of every net and a detailed
-route of the changed ones. Run 228 lays the top out again with it and
-with the taps of the cut rows; its reroute had not ended at this commit,
-so the top has no new sign-off result.
+route of the whole top. Every level was rebuilt from synthesis in an
+empty build folder (runs 233 to 235): both partitions repeated their
+layouts and sign-off figures exactly, and the top repeated its placement
+and clock tree but not its global route (-398.2 ps against run 228's
+-308.0 ps). The top's route ECO stage with its whole detailed route has
+not run yet, so the top has no new sign-off result. The review of the
+calendar's and hub's changed architecture found three faults, DR-29 to
+DR-31, each with a bench run that fails on the RTL; they are open.
 
-- `rsq_bank` (run 218) passes sign-off on the current RTL: `SIGNOFF
-  PASS`, 27 checks, with its figures recorded (bank-so17: +8.1 ps setup,
+- `rsq_bank` (run 218, rebuilt as run 233) passes sign-off on the
+  current RTL and bench: `SIGNOFF PASS`, 27 checks, with its figures
+  recorded (bank-so17, repeated by bank-so18 and bank-so19: +8.1 ps setup,
   +5.1 ps hold at FF, 66.8 mW on the top's workload; static drop 0.44% on
   VDD and 0.57% on VSS in bank-so15 on the same layout).
-- `rsq_cal` (run 219) passes sign-off on the current RTL: `SIGNOFF
-  PASS`, 27 checks, with its figures recorded (cal-so16: +18.0 ps setup,
+- `rsq_cal` (run 219, rebuilt as run 234) passes sign-off on the
+  current RTL and bench: `SIGNOFF PASS`, 27 checks, with its figures
+  recorded (cal-so16, repeated by cal-so17 and cal-so18: +18.0 ps setup,
   +7.7 ps hold at FF, 71.6 mW; static drop 0.79% on VDD and 0.91% on VSS
   in cal-so15 on the same layout).
 - `rsq_top` (run 223, `runs/write_stage.rst`) is laid out to its GDS on
@@ -62,8 +69,16 @@ so the top has no new sign-off result.
   overflow, detailed route with no violation in 1 h 55 min, and -471.0 ps
   of setup and -132.0 ps of hold on its extracted wires before the route
   ECO stage. The stage's fifth run on it rerouted 12,952 nets and met
-  98,711 router markers at 70% of its first detailed iteration; it had not
-  ended at this commit.
+  98,711 router markers at 70% of its first detailed iteration, and was
+  stopped there with no database written.
+- `rsq_top` run 235 (`runs/top_route_eco.rst`, section 8) on the same RTL
+  and views, at eight threads: placed at -7.5 ps and clock tree at -2.5 ps
+  as run 228, global route at -398.2 ps (TNS -92,466 ps) with 376 of
+  overflow, its worst path the hub's select into `hub_wr_data[155]`,
+  launched 148 ps after its capture register is clocked; detailed route
+  with no violation in 1 h 30 min (30.7 GB peak), and -495.3 ps of setup
+  (TNS -153,897 ps) and -137.9 ps of hold on its extracted wires before
+  the route ECO stage, which has not run on it.
 - `rsq_top` runs 220 to 222 and 224 to 226 on the same views: without the
   stage (run 220) the global route overflowed 765 times at -797.1 ps;
   copies midway or 40 um up overflowed 19,040, 1,339, 984 and 1,130
@@ -108,7 +123,10 @@ The bank's figures come from run 218 (commit `9693310`, flow of commit
 `3a39023`) with bank-so15 and bank-so17, the calendar's from run 219
 (commit `9693310`) with cal-so15 and cal-so16; bank-so17 and cal-so16 ran
 on commit `03537e2` (the RTL of commit `3d6c9c7` and GDS written again
-with fixed record times from the same DEF). Run 228's figures come from
+with fixed record times from the same DEF). Runs 233 to 235, bank-so18
+and cal-so17 ran on commit `8f98e84` (the same RTL and flow through
+detailed route), and bank-so19 and cal-so18 on commit `badf59a`, whose
+bench adds raise_order to run 4. Run 228's figures come from
 the RTL of commit `3d6c9c7` and the flow of commit `e0f7a65` through
 detailed route (run at commit `03537e2`), and from the route ECO stage of
 commit `e83641f`; the top's from run 223 and top-so4 (RTL of commit
@@ -141,7 +159,7 @@ clean checkout of commit `a164f91`. The layout figures are the runs of
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.996 out or more with senders that stamp whenever their queue of eight has room (0.997 or more before the write stage); bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.998 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, commit `3d6c9c7` (commit `9693310` before the write stage) |
-| Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), heads held at the window's edge (window_edge), a held merge that resumes (hold_resume) and holds longer than two windows (hold_window); a cell whose delay raises T is not late (delay_rise) | bench, commit `9693310` |
+| Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), heads held at the window's edge (window_edge), a held merge that resumes (hold_resume) and holds longer than two windows (hold_window); a cell whose delay raises T is not late (delay_rise, raise_order); not met where a cell raises T while the walk releases its bucket (raise_walk, DR-29) or at a window edge (window_raise, DR-30), nor for the delays after a slot hold when a fresh cell is merged (hold_jump, DR-31) | bench, commit `9693310` (raise_order and the review cases on commit `badf59a`) |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL and 9 on the final netlists of all three levels | checks, runs 196, 197, 199 |
 | Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,920, top 31,721 with the write stage (122,505; top 27,074 without it); routed logic cells before the repairs: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis (top: run 221, commit `3d6c9c7`), runs 210, 211, 199 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
@@ -149,7 +167,7 @@ clean checkout of commit `a164f91`. The layout figures are the runs of
 | Utilization | 50% bank, 52% calendar at floorplan | 50.0% and 51.9% | runs 196, 197 |
 | Channel width | at most 12 um | 8.64 um to 8.66 um | run 199 |
 | Coverage | 90% of lines and branches | 99.50% of lines, 99.13% of branches | commit `3d6c9c7` |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 6, 7 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 26 of 30, 16 of 20 (survivors 1, 15, 19 and 23, control 91, 98, 101 and 106) | top draw on commit `3d6c9c7`, bank-so17, cal-so16 (the same survivors as bank-so15 and cal-so15) |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 6, 7 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 27 of 30, 16 of 20 (survivors 1, 19 and 23, control 91, 98, 101 and 106) | top draw on commit `3d6c9c7`, bank-so19, cal-so18 |
 | Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.79% and 0.91%, rsq_top 0.45% (VDD) and 1.28% (VSS) on the current RTL (typical-only memory views: estimates) | runs 218, 219, 223 (top-so4a) |
 | Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the current RTL; slice 396 mW at TT on the workload before DR-24 to DR-27 (estimates) | runs 218, 219, 217 (top-so3a) |
 | DRC and LVS | no class of error beyond a stock block's | nothing fails under drc or lvs at any level (rsq_top: 0 router violations, 216,882 markers in 15 stock-broken rules not judged, on 360 of 1,798 windows) | runs 196, 197, 223 (top-so4b) |
@@ -158,7 +176,9 @@ clean checkout of commit `a164f91`. The layout figures are the runs of
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the message and pipeline models (`make
+Closed: the specification (`doc/`), its review, including the review of
+the merge window, DR-19 to DR-27 and the write stage that gave DR-29 to
+DR-31 (Design review, section 3), the message and pipeline models (`make
 model`), the RTL of every level at full size, frozen with its outline
 (Specification, section 7.4), review cases 1 to 6 (DR-14 to DR-18), the
 repairs of the calendar's time limits, order after holds and lulls, rate
@@ -282,13 +302,12 @@ Open:
   limit_index`, and a Yosys equivalence check proves the bitmap's outputs
   unchanged from any state, so no input can show it (Verification plan,
   section 5). 94 and 104 survive the bank's
-  draw, and 1, 15, 19 and 23 (and control 91, 98, 101 and 106) the
-  calendar's, with the reasons for the earlier draws in the
-  Verification plan, section 5. The calendar's draw on the current RTL
-  (cal-so15) is new and its survivors are not yet analysed. Survivor 15
-  holds bit 13 of the raise time of DR-27 at 0, and no test yet shows a
-  raise time that the walk compares wrongly. The analysis of mutant 2 there rests on
-  the walk edge before the repairs and has not been redone.
+  draw, and 1, 19 and 23 (and control 91, 98, 101 and 106) the
+  calendar's (cal-so18), each with its reason in the Verification plan,
+  section 5, none with a proof. The raise_order test now catches the
+  calendar's mutant 15 (bit 13 of the kept raise time read as 0). The
+  analysis of the earlier draws' mutant 2 rests on the walk edge before
+  the repairs and has not been redone.
 - The top's hand-off views other than its constraints. `make
   abstract-rsq_top` writes its LEF and one Liberty view per corner from the
   routed database, and `make handoff` gathers them with the GDS, netlists,
@@ -299,12 +318,22 @@ Open:
   "about 512" that the bucket count alone would give.
 - `make signoff` as one command from a clean checkout, and the 915 MHz
   timing ECO.
-- The merge window (DR-15) and the repairs DR-19 to DR-27, which change
-  the architecture of the calendar and the hub (R's stand at a slot hold,
-  the offset switch on any heads with its guard, the walk's idle edge and
-  raise wait, the windows that count the steps of R, and the clamp of T),
-  are changes that no review has read (Design review, section 1), and
-  so is the top's write stage (DR-28).
+- DR-29 to DR-31, found by the review of the merge window (DR-15), the
+  repairs DR-19 to DR-27 and the write stage (DR-28) (Design review,
+  sections 1 to 3), are open, with no repair in the RTL. A cell that
+  raises T can join the bucket that the walk is releasing and leave under
+  the old T (DR-29, raise_walk: LATE 6, six packets lost); the raise test
+  reads the window maxima and T of the cycle before a window edge
+  (DR-30, window_raise: 2 of 64 edge phases lose a packet); and R follows
+  a fresh cell filed after it while heads wait through a slot hold, which
+  adds about 200 cycles of the hold to their delays (DR-31, hold_jump:
+  CLAMP 926 at MARGIN 40, against 0 without that cell, with no cell late).
+  `make bench-review` runs the three cases, which fail on the RTL and are
+  outside the sign-off bench (Verification plan, sections 2 and 4.5).
+  The review did not build cases for a WINDOW of 1, nor for a long stall
+  from a guard after an offset switch combined with cells filed far ahead
+  of the walk. Repairing DR-29 to DR-31 changes the calendar, which then
+  needs its layout and sign-off again, and the top after it.
 
 ## Tools
 
