@@ -114,6 +114,7 @@ module rsq_cal
   logic [15:0] reference;
   logic [15:0] threshold;
   logic [14:0] delay_max;
+  logic [15:0] threshold_low;
   logic        clamp;
   logic        sample_valid;
   logic [14:0] sample_delay;
@@ -129,16 +130,17 @@ module rsq_cal
   logic        window_open;
 
   rsq_cal_threshold u_threshold (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .reference    (reference),
-    .sample_valid (sample_valid),
-    .sample_delay (sample_delay),
-    .cfg_margin   (cfg_margin_q),
-    .cfg_window   (cfg_window_q),
-    .threshold    (threshold),
-    .delay_max    (delay_max),
-    .clamp        (clamp)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .reference     (reference),
+    .sample_valid  (sample_valid),
+    .sample_delay  (sample_delay),
+    .cfg_margin    (cfg_margin_q),
+    .cfg_window    (cfg_window_q),
+    .threshold     (threshold),
+    .delay_max     (delay_max),
+    .threshold_low (threshold_low),
+    .clamp         (clamp)
   );
 
   rsq_cal_walk u_walk (
@@ -148,6 +150,7 @@ module rsq_cal
     .time_now      (time_q),
     .threshold     (threshold),
     .delay_max     (delay_max),
+    .threshold_low (threshold_low),
     .far_valid     (ins_far_q),
     .far_ts        (ins_far_ts_q),
     .merge_held    (ins_hold_q),

@@ -15,6 +15,7 @@ module rsq_cal_threshold
   input  logic [15:0] cfg_window,
   output logic [15:0] threshold,
   output logic [14:0] delay_max,
+  output logic [15:0] threshold_low,
   output logic        clamp
 );
 
@@ -109,20 +110,36 @@ module rsq_cal_threshold
     end
   end
 
-  assign delay_max = larger;
-
   logic [16:0] sum;
   logic [16:0] sum_event;
+  logic [16:0] sum_current;
+  logic [15:0] threshold_next;
+  logic [15:0] threshold_current;
 
-  assign sum       = {2'b00, larger} + {1'b0, cfg_margin};
-  assign sum_event = {2'b00, larger_event} + {1'b0, cfg_margin};
+  assign sum         = {2'b00, larger} + {1'b0, cfg_margin};
+  assign sum_event   = {2'b00, larger_event} + {1'b0, cfg_margin};
+  assign sum_current = {2'b00, current_max} + {1'b0, cfg_margin};
+
+  assign threshold_next    = (sum > T_LIMIT) ? T_LIMIT[15:0] : sum[15:0];
+  assign threshold_current = (sum_current > T_LIMIT) ? T_LIMIT[15:0] : sum_current[15:0];
+
+  // Raise test bounds
+  // A window that ends in this cycle drops the larger maximum in the next
+  // one, before the delays of the cells now in the walk's classify stage
+  // reach it, and T follows one cycle later. The walk's raise test is
+  // therefore given the maximum and the T that hold after the edge, so that
+  // a cell at the edge waits for the T that it raises. The current maximum
+  // stands in for the maximum after the edge, since the cell in the sample
+  // register can only raise it.
+  assign delay_max     = window_end ? current_max : larger;
+  assign threshold_low = window_end ? threshold_current : threshold_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       threshold <= MARGIN_DEFAULT;
       clamp     <= 1'b0;
     end else begin
-      threshold <= (sum > T_LIMIT) ? T_LIMIT[15:0] : sum[15:0];
+      threshold <= threshold_next;
       clamp     <= event_valid && (sum_event > T_LIMIT);
     end
   end

@@ -14,6 +14,7 @@ module rsq_cal_walk
   input  logic [15:0] time_now,
   input  logic [15:0] threshold,
   input  logic [14:0] delay_max,
+  input  logic [15:0] threshold_low,
   input  logic        far_valid,
   input  logic [15:0] far_ts,
   input  logic        merge_held,
@@ -184,15 +185,21 @@ module rsq_cal_walk
   // its filing time in between, or it could leave before the cells that it
   // must wait for. Earlier buckets hold only cells whose delays T already
   // has, so the walk goes on releasing them. The earliest filing time of
-  // the raising cells in the wait is kept.
+  // the raising cells in the wait is kept. The test takes both this cycle's
+  // T and the one that follows, because T falls at a window edge before the
+  // cell reaches it.
   localparam logic [15:0] RAISE_LEAD = 16'd4;
 
   logic        raise_cell;
+  logic        raise_near;
+  logic        raise_near_low;
   logic [2:0]  raise_wait;
   logic [15:0] raise_time;
 
-  assign raise_cell = s1_valid && !s1_delay[15] && (threshold != T_LIMIT)
-                   && (s1_delay[14:0] > delay_max) && (s1_delay + RAISE_LEAD >= threshold);
+  assign raise_near     = (threshold != T_LIMIT) && (s1_delay + RAISE_LEAD >= threshold);
+  assign raise_near_low = (threshold_low != T_LIMIT) && (s1_delay + RAISE_LEAD >= threshold_low);
+  assign raise_cell     = s1_valid && !s1_delay[15] && (s1_delay[14:0] > delay_max)
+                       && (raise_near || raise_near_low);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
