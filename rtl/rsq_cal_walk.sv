@@ -182,12 +182,12 @@ module rsq_cal_walk
   // A cell whose delay passes the window maxima raises T four cycles later,
   // once the maxima and the horizon have taken it. When the cell is due
   // within those cycles at the old T, the walk enters no bucket at or after
-  // its filing time in between, or it could leave before the cells that it
-  // must wait for. Earlier buckets hold only cells whose delays T already
-  // has, so the walk goes on releasing them. The earliest filing time of
-  // the raising cells in the wait is kept. The test takes both this cycle's
-  // T and the one that follows, because T falls at a window edge before the
-  // cell reaches it.
+  // its filing time in between, and releases no cell from such a bucket,
+  // or the cell could leave before the cells that it must wait for.
+  // Earlier buckets hold only cells whose delays T already has, so the walk
+  // goes on releasing them. The earliest filing time of the raising cells
+  // in the wait is kept. The test takes both this cycle's T and the one that
+  // follows, because T falls at a window edge before the cell reaches it.
   localparam logic [15:0] RAISE_LEAD = 16'd4;
 
   logic        raise_cell;
@@ -403,6 +403,7 @@ module rsq_cal_walk
   logic take;
   logic pre_due;
   logic take_blocked;
+  logic walk_wait;
 
   assign append_walk = write_valid && !write_empty && walking && (write_bucket == walk_bucket);
   assign append_pre  = write_valid && !write_empty && !append_walk && pre_valid && (write_bucket == pre_bucket);
@@ -410,7 +411,7 @@ module rsq_cal_walk
 
   // The last cell of a bucket waits while an insert into it is one stage away
   assign last_wait = walking && (walk_source == FROM_END) && !append_walk && s1_valid && (s1_time == walk_time);
-  assign stay      = hold || inject || last_wait;
+  assign stay      = hold || inject || last_wait || walk_wait;
 
   assign release_valid = walking && !stay;
   assign release_cell  = walk_cell;
@@ -439,7 +440,7 @@ module rsq_cal_walk
   logic       next_walking;
   source_t    next_source;
 
-  assign follow   = walking && (walk_source == FROM_LINK) && !hold && !inject;
+  assign follow   = walking && (walk_source == FROM_LINK) && !hold && !inject && !walk_wait;
   assign tail_now = append_walk ? s2_cell : walk_tail;
 
   always_comb begin
@@ -805,6 +806,25 @@ module rsq_cal_walk
       next_walk_time = target;
   end
 
+  // Walk bucket due test
+  // The walk releases cells of its bucket only while the bucket is due at
+  // the current T, and not while a raising cell filed at or before it waits
+  // for its T, because a cell that joins the bucket under the walk can raise
+  // T above the bucket's age. The test is registered, from the horizon of
+  // the next cycle, so the LINK select still reads only flip-flops. A bucket
+  // taken in this cycle has passed both tests already.
+  logic [15:0] horizon_next;
+
+  assign horizon_next = reference - threshold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      walk_wait <= 1'b0;
+    else
+      walk_wait <= !take && (earlier(horizon_next, walk_time)
+                             || (raise_wait != '0 && !earlier(walk_time, raise_time)));
+  end
+
   // ==========================================================================
   // Reference time
   // ==========================================================================
@@ -1018,7 +1038,7 @@ module rsq_cal_walk
         horizon   <= time_now + 16'd1 - threshold;
         walk_edge <= time_now + 16'd1 - T_LIMIT;
       end else begin
-        horizon   <= reference - threshold;
+        horizon   <= horizon_next;
         walk_edge <= reference - T_LIMIT;
       end
       if (retime || settle) begin
