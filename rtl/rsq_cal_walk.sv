@@ -908,8 +908,17 @@ module rsq_cal_walk
     else
       follow_time = time_next;
   end
+  // R follows a cell only while no plane shows a waiting head stamped
+  // before it. The hub sends the earliest stamp of the waiting heads in
+  // ins_far_ts in every cycle, and the value in the cell's classify cycle
+  // belongs to the heads of its own merge decision, the cell's included. A
+  // cell merged after a hold ahead of older heads would otherwise add the
+  // cycles that they waited to their delays.
+  logic head_before;
+
+  assign head_before = earlier(far_ts - offset, s1_time);
   assign step_time   = reference + 16'd1;
-  assign follow_cell = s1_valid && earlier(step_time, follow_time);
+  assign follow_cell = s1_valid && !head_before && earlier(step_time, follow_time);
 
   always_comb begin
     if (frozen)

@@ -427,10 +427,12 @@ module rsq_cal_tb;
   // When at least one plane shows a head and none fits, the earliest filing
   // stamp of those heads asks for a new offset, after two cycles without a
   // merge. The request is visible two cycles later, unless the cycle between
-  // is stalled. One merge per cycle, none while the partition stalls. A
-  // fitting cell that finds no free cell id raises ins_hold in the next
-  // cycle, as the hub does when it finds no free slot, and hold_force raises
-  // it by itself.
+  // is stalled. ins_far_ts carries the earliest filing stamp of the heads
+  // shown in every cycle, as the hub sends it, and without planes every
+  // arrived cell counts as a head. One merge per cycle, none while the
+  // partition stalls. A fitting cell that finds no free cell id raises
+  // ins_hold in the next cycle, as the hub does when it finds no free slot,
+  // and hold_force raises it by itself.
   int          merged_before;
   logic        far_found = 1'b0;
   logic [15:0] far_found_ts = '0;
@@ -448,9 +450,17 @@ module rsq_cal_tb;
       if (plane_queue[p].size() > 0 && plane_queue[p][0].arrive <= now()) begin
         if (fits(plane_queue[p][0].ts))
           all_far = 1'b0;
-        else if (!any_head || $signed(filing(plane_queue[p][0].ts) - earliest) < 16'sd0)
+        if (!any_head || $signed(filing(plane_queue[p][0].ts) - earliest) < 16'sd0)
           earliest = filing(plane_queue[p][0].ts);
         any_head = 1'b1;
+      end
+    end
+    if (!plane_mode) begin
+      foreach (pending[i]) begin
+        if (pending[i].arrive <= now() && (!any_head || $signed(filing(pending[i].ts) - earliest) < 16'sd0)) begin
+          earliest = filing(pending[i].ts);
+          any_head = 1'b1;
+        end
       end
     end
     far_found    <= all_far && any_head;
