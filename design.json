@@ -73,11 +73,11 @@
       "+test=threshold,delay_rise,delay_drift,raise_order",
       "+test=limits,clamp_bursts",
       "+test=errors +ram_upsets",
-      "+test=registers,latency,window_edge,hold_window",
+      "+test=registers,latency,window_edge,hold_window,window_raise",
       "+test=buffer_full,packet_fifo,hold_resume",
       "+test=buckets,idle_time",
       "+test=backpressure,clamp_rate",
-      "+test=slot_hold,idle_plane,offset_guard",
+      "+test=slot_hold,idle_plane,offset_guard,hold_jump",
       "+test=hold_total,stale_stamp,offset_walk"
     ]
   },

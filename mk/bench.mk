@@ -38,10 +38,10 @@ bench: $(BENCH_BUILD)/rsq_tb
 	[ $$index -gt 0 ] || { echo "bench: design.json lists no runs"; status=1; }; \
 	exit $$status
 
-# Open cases of the design review. They fail on the RTL until their
-# findings are fixed, so they are kept out of the sign-off list in
-# design.json and run here, each as a run of its own.
-BENCH_REVIEW_TESTS := raise_walk window_raise hold_jump
+# Open cases of the design review. They fail on the RTL, so they are kept
+# out of the sign-off list in design.json and run here, each as a run of
+# its own.
+BENCH_REVIEW_TESTS := raise_walk
 
 bench-review: $(BENCH_BUILD)/rsq_tb
 	@status=0; \
