@@ -82,8 +82,9 @@ moved on since the edge stage, the window maxima take it one cycle later,
 the larger of the two maxima is registered, and T follows from it in the
 next cycle. The horizon, R less T, is registered once more, so a bucket is
 released one to three cycles later than the exact rule would allow. The
-walk also reads the registered larger maximum, for the raise wait of
-section 3.3.
+walk also reads, for the raise wait of section 3.3, the registered larger
+maximum and the T of the next cycle, or in the cycle of a window edge the
+current window's maximum and the T that follows from it.
 
 The windows of the threshold count the steps of R, not ``clk`` cycles. Each
 cycle the window count adds the difference between R and its value one
@@ -121,7 +122,12 @@ END            the current cell is the bucket tail: take the prefetched bucket,
 The walk stays on its cell while the packet FIFO had fewer than ten free
 entries in the cycle before, while a drop request takes the release slot,
 and while the last cell of a bucket waits for an insert into that bucket
-that is one stage away. It also stays for the 128 cycles after reset in
+that is one stage away. It also stays while its bucket is not due, the
+horizon being before the walk time, or while the raise wait of section 3.3
+covers the bucket. That test is registered from the horizon of the next
+cycle and the raise wait of this one, and is cleared in a cycle that takes
+a bucket, which has passed both tests, so the lane select gains only one
+flip-flop input. It also stays for the 128 cycles after reset in
 which the CTX rows are cleared.
 
 3.3 Scan and prefetch
@@ -180,11 +186,17 @@ files the earliest waiting head after the walk time that it read.
 When the classify stage holds a cell whose delay exceeds the registered
 larger maximum and comes within 4 cycles of T (delay + 4 >= T), and T is
 below T_LIMIT, the walk enters no bucket at or after that cell's filing
-time for the next 4 cycles. That is the time that the window maxima, T and
-the horizon take to follow the cell, so the cell waits for the T that it
-raises and cannot leave before the cells that it must wait for. The
-earliest filing time of such cells in the wait is registered
-(``raise_time``). Buckets before it hold only cells whose delays T already
+time for the next 4 cycles, and releases no cell from its own bucket if
+that bucket lies at or after the filing time. That is the time that the
+window maxima, T and the horizon take to follow the cell, so the cell
+waits for the T that it raises and cannot leave before the cells that it
+must wait for, also when it joins the bucket under the walk. A window edge
+drops the larger maximum one cycle later and T two cycles later, before
+the cells in the classify stage in the edge cycle and the one after reach
+them. The test therefore compares the delay with the current window's
+maximum in the edge cycle, and with both the registered T and the T of
+the next cycle, each only while below T_LIMIT. The earliest filing time
+of such cells in the wait is registered (``raise_time``). Buckets before it hold only cells whose delays T already
 covers, so the walk goes on entering them, and with rising delays, where
 most cells raise T, the walk keeps its rate. A cell whose delay lies more
 than 4 below T is not due before T has followed it and needs no wait.
@@ -254,6 +266,8 @@ two inserts into one bucket back to back        second takes the first as tail f
 insert into the bucket under the walk           walk tail register updated; a LINK read of the
                                                 old tail on the edge is replaced by FORWARD
 insert into the prefetched bucket               prefetch tail updated
+cell that raises T joins the bucket under the   walk stays on the bucket until it is due at the
+walk                                            raised T
 HT lookup read on the edge of an HT write       read corrected from the last-write register,
                                                 then from the write stage
 empty bucket filled nearer than the prefetch    becomes the prefetch, old prefetch the lookup,
@@ -328,7 +342,11 @@ the planes therefore keep the delays that they would have had if merged in
 the first held cycle, and are not passed by the walk. Outside a stall or
 hold R moves on by one a cycle. It moves to the filing time of a cell filed
 after it, taken from the classify stage, up to the filing limit, and it
-never passes ``time_now`` less the offset.
+never passes ``time_now`` less the offset. It does so only when
+``ins_far_ts`` of that cycle, the earliest stamp of the heads in the cell's
+merge decision, less the offset, is not before the cell's filing time. A
+cell stamped during a hold and merged ahead of older heads would otherwise
+move R past them, and their delays would take the hold in.
 
 Every cell is filed under its timestamp less the offset. The partition
 sends the hub its window in stamp time, as given in this table. Both are
@@ -706,3 +724,15 @@ through the word search to the scan time arrives at 883.7 ps and keeps
 193.5 ps. The PLINK loop logic is unchanged, but its five AND-OR cells were
 placed further apart, so the loop keeps only 15.8 ps of its budget. The
 loop figures rest on the typical-only macro view and are estimates.
+
+The repairs of DR-29 to DR-31 (Design review) add the walk's due test, one
+flip-flop, the bounds of the raise test at a window edge and the compare of
+a followed cell with the earliest waiting head. Synthesis gives 27,459
+cells with 5,574 flip-flops, against 26,920 cells with 5,573 flip-flops
+before. The new logic ends at registers, the raise wait, the due test
+and R, and the lane select of the LINK loop gains one flip-flop input. The partition was not placed with this change. Timed at SS on the
+synthesized netlists before placement, the LINK loop's arrival at the read
+address is 478.2 ps against 538.3 ps before, the PLINK loop's is 500.0 ps
+on both, and the worst path keeps 14.4 ps on both, from the CTX macro to
+the PLINK read address. These figures have no wires, rest on the
+typical-only macro view and serve only to compare the two netlists.

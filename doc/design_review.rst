@@ -29,7 +29,9 @@ mechanisms against the requirements and Resilient Cell Resequencing in
 Terabit Routers, section 3, and checked the RTL of the calendar, the hub
 and the top against those documents. It gave DR-29 to DR-31. The
 mechanisms that it found sound, and what was checked in each, are given in
-section 3.
+section 3. The repairs of DR-29 to DR-31 change the walk, the raise test
+and the rule by which R follows a cell, so they were read again in the same
+way, and section 3 gives those checks as well.
 
 2 Findings
 ==========
@@ -40,10 +42,11 @@ model checks that cover each finding, and states whether they passed or why
 the finding is still open. The runs are those of the Verification plan,
 section 2, and all twelve passed on the RTL (section 4
 there). The model
-results are in Protocol models, sections 2.4 and 3.5. DR-29 to DR-31 are
-open. Their runs are the open cases of the review, which ``make
-bench-review`` runs and which fail on the RTL (Verification plan, sections
-2 and 4.5).
+results are in Protocol models, sections 2.4 and 3.5. DR-30 and DR-31 are
+fixed, and their tests are in the sign-off runs. DR-29 is fixed at its
+cause, but its test still fails for the reason that its row gives, so it
+stays an open case of the review, which ``make bench-review`` runs
+(Verification plan, sections 2 and 4.5).
 
 =====  ======================================  ========  ======================================  ============================================
 No.    Failing case                            Severity  Fix                                     Coverage and status
@@ -338,32 +341,32 @@ DR-28  Routed top, run 217: the write          high      Each bank has its own c
                                                                                                  without write stage, sections 5 and 6).
                                                                                                  Open: the top misses timing elsewhere.
 
-DR-29  MARGIN 30 and WINDOW 64 after an idle   high      None yet. The walk must stop releasing  raise_walk run, bench-review: fails, LATE 6,
-       spell, so T is 30. 32 one-cell packets            a bucket whose age falls below T, as    DISCARD 6, none of six packets sent with B
-       stamped t raise T to about 70, and the            section 3.2 states, or keep a cell      in the bucket under the walk, and all six
-       walk holds bucket t for about 32                  appended to the bucket under the walk   sent with the 32 cells stamped 20 earlier.
-       cycles. The last cell B of a two-cell             until T holds its delay.                Open.
-       packet, stamped t, is merged 65 to 95
-       cycles after t, with a delay above
-       both window maxima. Its first cell A
-       follows five cycles later, stamped one
-       earlier with a delay 6 larger, which
-       meets the order condition. B joins the
-       bucket under the walk and leaves at
-       once, because T is tested only when
-       the walk enters a bucket, and the
+DR-29  MARGIN 30 and WINDOW 64 after an idle   high      The walk releases a cell of its bucket  raise_walk run, bench-review: still fails,
+       spell, so T is 30. 32 one-cell packets            only while the bucket is due at the     LATE 6, DISCARD 6. The 32 cells now wait for
+       stamped t raise T to about 70, and the            current T and no raising cell filed at  the T that B raises, the last leaving 149
+       walk holds bucket t for about 32                  or before it is in its raise wait,      cycles after t (115 before), and B leaves
+       cycles. The last cell B of a two-cell             from a registered test (3.2).           after them. A, stamped t - 1, is merged
+       packet, stamped t, is merged 65 to 95                                                     after the walk has entered bucket t for the
+       cycles after t, with a delay above                                                        first of the 32 cells, so it is late by the
+       both window maxima. Its first cell A                                                      Interface datasheet, section 6.2, and joins
+       follows five cycles later, stamped one                                                    the bucket behind B. The case needs a late
+       earlier with a delay 6 larger, which                                                      cell put ahead of the rest of the walk
+       meets the order condition. B joins the                                                    bucket, as the pointer reset of Resilient
+       bucket under the walk and leaves at                                                       Cell Resequencing in Terabit Routers,
+       once, because T is tested only when                                                       section 2, does, which changes the rule for
+       the walk enters a bucket, and the                                                         late cells. Open.
        raise wait of DR-21 only keeps the
        walk from entering one. A is late, B
        is discarded and A opens a packet that
        never completes.
-DR-30  MARGIN 8 and WINDOW 64. A cell with a   high      None yet. The raise test must use the   window_raise run, bench-review: fails in 2
-       delay of about 110 in one window, none            maxima and T that follow a window edge  of 64 places of the window edge against B,
-       in the next, and at the end of that               in the cycle of the edge, or the walk   LATE 2, DISCARD 2, TIMEOUT 2. Open.
-       window the last cell B of a packet                must enter no bucket after the edge
-       with a delay of about 50. Its first               until T holds the delays of the cells
-       cell A follows five cycles later,                 classified around it.
-       stamped one earlier with a delay 6
-       larger. When B reaches the classify
+DR-30  MARGIN 8 and WINDOW 64. A cell with a   high      In the cycle of a window edge the       window_raise test, run 7: LATE 0, all 64
+       delay of about 110 in one window, none            raise test takes the maximum of the     packets sent (LATE 2, DISCARD 2 and TIMEOUT
+       in the next, and at the end of that               current window, and in every cycle it   2 before). It passes with this fix alone.
+       window the last cell B of a packet                takes the T of the next cycle beside    Passed.
+       with a delay of about 50. Its first               the present one, so a cell classified
+       cell A follows five cycles later,                 in the edge cycle or the one after
+       stamped one earlier with a delay 6                waits for the T that holds its delay
+       larger. When B reaches the classify               (3.2).
        stage in the cycle of the window edge
        or the one after, the raise test
        compares it with the larger maximum or
@@ -374,17 +377,17 @@ DR-30  MARGIN 8 and WINDOW 64. A cell with a   high      None yet. The raise tes
        walk releases B at once, A is late, B
        is discarded and the packet of A times
        out.
-DR-31  CELL_LIMIT 1,023, one context with      medium    None yet. R must not follow a cell      hold_jump run, bench-review: fails, CLAMP
-       packets of 55 to 65 cells on planes 0             filed after it while heads stamped      926 at MARGIN 40 and 1,032 at MARGIN 8,
-       to 2 with delays of about 175 cycles,             before that cell wait at the planes,    against 0 in the same holds without the
-       and the output held for 4,500 cycles              for example by holding the follow       plane 3 cell. LATE 0, every packet in order.
-       until the merge stops for want of a               until no plane shows an earlier stamp.  Open.
-       free slot, so R stands. Plane 3 idles
-       and, 200 cycles after the buffer
-       fills, sends one single-cell packet
-       stamped with time_now. It files about
-       200 after R, inside the window, and R
-       follows it when it is merged after the
+DR-31  CELL_LIMIT 1,023, one context with      medium    R follows a cell filed after it only    hold_jump test, run 11: LATE 0 and CLAMP 0
+       packets of 55 to 65 cells on planes 0             when the earliest stamp of the heads    in all four holds, every packet in order
+       to 2 with delays of about 175 cycles,             of the cell's merge decision, which     (CLAMP 926 and 1,032 before). THRESHOLD
+       and the output held for 4,500 cycles              the hub sends in ins_far_ts in every    reads 207, 45, 8 and 8 2,000 cycles after
+       until the merge stops for want of a               cycle, is not before the cell's filing  the four holds (207, 270, 185 and 201
+       free slot, so R stands. Plane 3 idles             stamp (3.2).                            before). After hold 1 the offset switch
+       and, 200 cycles after the buffer                                                          files the first head one after the plane 3
+       fills, sends one single-cell packet                                                       cell, 207 cycles later than R less its delay
+       stamped with time_now. It files about                                                     (Interface datasheet, section 6.3), so later
+       200 after R, inside the window, and R                                                     delays are taken against that cell, and hold
+       follows it when it is merged after the                                                    2 starts in that state. Passed.
        hold, so every head that waited at
        planes 0 to 2 takes about 200 cycles
        of the hold into its delay. T goes to
@@ -398,10 +401,10 @@ DR-31  CELL_LIMIT 1,023, one context with      medium    None yet. R must not fo
 ========================
 
 The mechanisms of DR-15 and DR-19 to DR-28 that the third review found
-sound are given in this table, with what was checked in each. The checks
-are readings of the documents and the RTL. The twelve runs of the
-Verification plan, section 2, were repeated on the RTL with the open cases
-added to the testbench, and all twelve pass.
+sound, and the repairs of DR-29 to DR-31, are given in this table, with
+what was checked in each. The checks are readings of the documents and the
+RTL, with the runs named. The twelve runs of the Verification plan, section
+2, pass on the repaired RTL with window_raise and hold_jump among them.
 
 ======================  ==========================================================
 Mechanism               Checked
@@ -456,6 +459,58 @@ Write stage             DR-28. A write decided in cycle n reaches its bank in
                         read and a write of one bank holds in all twelve runs. The
                         earliest read of a merged cell reaches its macro many
                         cycles after the write at the end of cycle n + 3 (rule 2).
+Walk due test           DR-29. The test is registered from the horizon of the next
+                        cycle, so it is exact while the walk stays in its bucket,
+                        and from the raise wait of the present cycle, one cycle
+                        old. A raising cell in the classify stage in cycle n can
+                        be the walk cell in cycle n + 2 at the earliest, and the
+                        wait holds the bucket in cycles n + 2 to n + 5, while T
+                        holds the cell's delay from n + 3 and the horizon from
+                        n + 4. A bucket taken in a cycle releases its first cell
+                        in the next at the horizon of the take, one cycle old, as
+                        before the repair, and that cell's delay is in T or in the
+                        raise wait that the take checks. A stopped bucket is not
+                        due, like a bucket that the walk has not entered, so a
+                        full buffer with R standing is no new case. At the clamp T
+                        is constant and the bucket under the walk stays due:
+                        clamp_bursts takes 1.0000 cells in and 0.9990 to 0.9993
+                        out per cycle with LAG_STALL 0. Over an idle spell the
+                        walk holds no bucket, and after a hold past 2^15 - 1,024
+                        cycles R runs on and the retime moves the walk time by S,
+                        so the bucket stays overdue. The compares are signed
+                        16-bit differences of times less than S apart, so a time
+                        wrap changes none of them.
+Raise test at an edge   DR-30. In the edge cycle the current window's maximum
+                        stands in for the larger maximum of the next cycle, which
+                        also holds the cell in the sample register, so the test
+                        can only start more waits. The T of the next cycle covers
+                        the cycle after an edge, in which the registered T is
+                        still the old one, the T two cycles on is at least that
+                        bound, and three cycles on T holds the cell's delay. With
+                        MARGIN at or above the clamp both bounds read T_LIMIT and
+                        no wait starts. delay_drift, with MARGIN 4, 1 and 8 and
+                        WINDOW 55, 63 and 64, takes 1.0000 cells in and 0.9988 to
+                        1.0000 out per cycle with LAG_STALL 0, and clamp_rate's
+                        planes at the clamp 1.0000 in and 0.9986 or more out. A
+                        fall of MARGIN by a register write is taken by the bound
+                        of the next cycle only. A WINDOW of 1, which ends a window
+                        in every cycle, was not run.
+R following a cell      DR-31. In the cycle in which a cell is in the classify
+                        stage, ins_far_ts holds the heads of the cell's own
+                        decision cycle, the cell included, so a cell never blocks
+                        itself. A plane taken in the three decisions before still
+                        shows the head that it gave, whose stamp is at most that
+                        of its next head, so it can only block a follow. A blocked
+                        follow leaves R stepping by one, so cells filed after R
+                        wait longer and no cell ages. The stamp and the filing
+                        time carry the same offset, which no switch changes while
+                        an insert is in flight. A stamp that reads as ahead, as
+                        one 2^15 or more cycles old does after a long hold, is
+                        judged at time_now + 8 by the hub and filed at time_now of
+                        the edge stage, so it blocks no follow of its own
+                        decision. In a trace of hold_jump the follow was blocked
+                        in 5,437 cycles, mostly by one to three cycles in the
+                        merge after the holds.
 ======================  ==========================================================
 
 Two sentences still gave the write timing from before DR-28, the

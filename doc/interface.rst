@@ -203,10 +203,14 @@ CLAMP. The current T is readable in the THRESHOLD register.
 The calendar releases cells in timestamp order. It keeps a walk time w,
 which only moves forward. Every cell with a filing time t at or after w is
 held until its age, R - t, is at least the current T, and is then
-released. Cells with equal timestamps are released in the order in
-which they were merged. Because T is applied at release, a fall of T at a
-window edge releases the oldest cells first and never lets a younger cell
-of one context overtake an older one.
+released. This holds in the bucket that is being released too. When a cell
+that joins it raises T above the bucket's age, the rest of the bucket waits
+until its age reaches the raised T. Cells with equal timestamps are
+released in the order in which they were merged. Because T is applied at
+release, a fall of T at a window edge releases the oldest cells first and
+never lets a younger cell of one context overtake an older one. A cell
+merged in the cycles around a window edge waits for a T that holds its own
+delay, also when T falls at that edge.
 
 w moves to each bucket that the calendar releases. Between them it moves
 over empty buckets only up to R - 303, one after R less the largest T, so
@@ -256,13 +260,17 @@ a new offset, for 16 cycles
 merge held for want of a free slot                 unchanged until the hold ends
 merge stalled for R - w, or held, for 8 cycles     unchanged until the stall ends
 or more
-a cell filed after R                               that filing time, at most w + S - 16
+a cell filed after R, and no waiting head at a     that filing time, at most w + S - 16
+plane stamped before it
 any other cycle                                    R + 1
 =================================================  ===========================================
 
 R never passes ``time_now`` less the offset. It stands still only while it
 lies less than 2^15 - 1,024 cycles behind ``time_now`` less the offset, and
-runs on after that.
+runs on after that. R does not follow a cell while a plane shows a waiting
+head with an earlier stamp, so that a cell stamped during a hold and merged
+ahead of older heads does not add the hold to their delays. The heads are
+those that the slice judged in the cell's merge decision.
 
 A cell is filed under its timestamp less the current offset, which is zero
 after reset. The merge takes a cell only when that filing time is at or

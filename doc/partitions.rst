@@ -162,6 +162,14 @@ The cycle rules are as follows.
   condition holds. While ``ins_far`` is high and during the three switch
   stages after it, the walk does not move over empty buckets and R does not
   rejoin ``time_now``.
+- Earliest head. In every cycle n + 2, ``ins_far_ts`` holds the earliest
+  filing stamp of the heads that the hub's copies show in decision cycle
+  n, taken at ``time_now`` + 8 of that cycle, so a cell merged in cycle n
+  finds its own stamp among them. A plane taken in the three decisions
+  before still shows the head that it gave. R follows a cell filed after
+  it only when that stamp, less the offset, is not before the cell's
+  filing time. The value is not defined after a cycle in which no copy
+  showed a head.
 - Hold. ``ins_hold`` is high in cycle n + 1 when in decision cycle n a
   plane was eligible (section 4), no bank was open and ``ins_stall`` was
   low. The bank that the announce names for cycle n counts as not open. The

@@ -124,6 +124,9 @@ section 6.1. It is updated from each arriving cell before the cell is filed,
 and it is applied at release. The walk releases a bucket only while the
 bucket's age, the reference time R less the bucket's time, is at least the
 current T. A falling T therefore releases the oldest cells first (DR-1).
+The test applies to the bucket under the walk as well, so a cell that joins
+it and raises T holds the rest of the bucket until its age reaches the
+raised T (DR-29).
 
 A timestamp ahead of ``time_now`` is taken as ``time_now`` and counted. T is
 clamped as one value at S - 208. A cell whose timestamp is behind the walk
@@ -145,9 +148,14 @@ the clamp, the walk enters no bucket at or after that cell's filing time
 for 4 cycles, the time that the maxima and the horizon take to follow the
 cell. T therefore already holds the cell's own delay when its bucket comes
 up, and a cell that raises T is neither late nor released before the cells
-it must wait for (DR-21). Earlier buckets hold only cells whose delays T
-already covers, and the walk goes on entering them, so rising delays, with
-which most cells raise T, cost no rate (DR-27).
+it must wait for (DR-21). The walk also releases no cell of its own bucket
+in those cycles when the bucket lies at or after that filing time.
+Earlier buckets hold only cells whose delays T already covers, and the
+walk goes on entering them, so rising delays, with which most cells raise
+T, cost no rate (DR-27). A window that ends drops the larger maximum
+before the delays of the cells merged around the edge reach it, so the
+test takes the maximum and T that hold after the edge in the cycle of the
+edge and the one after it (DR-30).
 
 R equals ``time_now`` until the hub holds the merge with ``ins_hold``, or
 the merge has been stalled for walk lag for 8 cycles. It then stands still
@@ -155,7 +163,10 @@ while the stall or hold lasts, so that a long output hold adds nothing to
 the delays of the cells that wait at the planes, and none of them is passed
 by the walk or made late (DR-15, DR-19, DR-24). The windows of the
 threshold count the steps of R, so T does not fall while R stands (DR-25).
-R follows a cell filed after it. Once the calendar has been empty for 16
+R follows a cell filed after it, unless a plane shows a waiting head with
+an earlier stamp, which the hub sends with every decision. A cell stamped
+during a hold and merged ahead of older heads would otherwise add the hold
+to their delays (DR-31). Once the calendar has been empty for 16
 cycles it is set to ``time_now`` again, with the walk time moved on by the
 same amount, unless ``ins_hold`` was high, an offset request or switch was
 under way or the guard below was set in any of those cycles, or an insert

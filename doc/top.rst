@@ -155,7 +155,10 @@ the earliest of the registered stamps that belong to a head. A plane
 without a head gives no stamp, because every later cell on it files at R
 less its own delay under the new offset. The hub sets ``ins_far`` in cycle
 n + 3 with that stamp in ``ins_far_ts``, unless ``ins_stall`` is high in
-cycle n + 2. The judge compare ends at a register and the search starts
+cycle n + 2. The search and ``ins_far_ts`` run in every cycle, request or
+not, and the calendar lets R follow a merged cell only when no head of the
+cell's decision cycle has an earlier stamp (Partition interfaces and cycle
+rules, section 3). The judge compare ends at a register and the search starts
 at one, so the wire from a far bank ends before either (run 216 placed the
 judge and the search in one cycle at -160.1 ps). The
 calendar answers with a new offset (Calendar partition datasheet, section

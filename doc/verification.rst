@@ -170,22 +170,22 @@ once into ``build/bench/`` and runs the same list from the project root.
 Each run prints its own checks and figures and ends with BENCH PASS or
 BENCH FAIL. The runs are given in this table.
 
-===  ===============================================  =============================================
-Run  Tests                                            Options
-===  ===============================================  =============================================
-1    workload                                         \-
-2    reset_core                                       \-
-3    reset_short, reset_axi                           ``+verilator+rand+reset+2 +verilator+seed+10``
-4    threshold, delay_rise, delay_drift, raise_order  \-
-5    limits, clamp_bursts                             \-
-6    errors                                           ``+ram_upsets``
-7    registers, latency, window_edge, hold_window     \-
-8    buffer_full, packet_fifo, hold_resume            \-
-9    buckets, idle_time                               \-
-10   backpressure, clamp_rate                         \-
-11   slot_hold, idle_plane, offset_guard              \-
-12   hold_total, stale_stamp, offset_walk             \-
-===  ===============================================  =============================================
+===  ==========================================================  =============================================
+Run  Tests                                                       Options
+===  ==========================================================  =============================================
+1    workload                                                    \-
+2    reset_core                                                  \-
+3    reset_short, reset_axi                                      ``+verilator+rand+reset+2 +verilator+seed+10``
+4    threshold, delay_rise, delay_drift, raise_order             \-
+5    limits, clamp_bursts                                        \-
+6    errors                                                      ``+ram_upsets``
+7    registers, latency, window_edge, hold_window, window_raise  \-
+8    buffer_full, packet_fifo, hold_resume                       \-
+9    buckets, idle_time                                          \-
+10   backpressure, clamp_rate                                    \-
+11   slot_hold, idle_plane, offset_guard, hold_jump              \-
+12   hold_total, stale_stamp, offset_walk                        \-
+===  ==========================================================  =============================================
 
 The random register start of run 3 applies at power-up, which reset_short
 checks first. The tests, what each drives and checks, and the review items
@@ -567,11 +567,11 @@ hold_window   WINDOW 1,024, CELL_LIMIT 1,023 and RESERVE 64. One       DR-25
               window_hold_clamped_cells.
 ============  =======================================================  ==================
 
-The open cases of the design review (Design review, DR-29 to DR-31) are
-three more tests of the same bench. They fail on the RTL while their
-findings are open, so they are not in the list of design.json, which the
-sign-off bench check runs. ``make bench-review`` runs each of them as a run
-of its own and fails while any of them fails. They are given in this table.
+The tests written for the third review (Design review, DR-29 to DR-31)
+are given in this table. window_raise runs in run 7 and hold_jump in run
+11. raise_walk still fails on the RTL (section 4.5), so it is not in the
+list of design.json, which the sign-off bench check runs, and ``make
+bench-review`` runs it as a run of its own and fails while it fails.
 
 ============  =======================================================  ==================
 Test          Drives and checks                                        Review items
@@ -699,26 +699,26 @@ holds the delay of its stream and T does not change in its stages.
 4.1 Runs
 --------
 
-All twelve runs pass on the RTL with ``make bench`` (Verilator 5.046). The
-length of each run is given in this table, in ``clk`` cycles as the run
-prints them.
+All twelve runs pass on the RTL in the sign-off bench check (Verilator
+5.046), together in 26.9 s. The length of each run is given in this table,
+in ``clk`` cycles as the run prints them.
 
-===  ===============================================  ========
-Run  Tests                                            Cycles
-===  ===============================================  ========
-1    workload                                         5,591
-2    reset_core                                       27,353
-3    reset_short, reset_axi                           13,017
-4    threshold, delay_rise, delay_drift, raise_order  173,085
-5    limits, clamp_bursts                             154,171
-6    errors                                           2,533
-7    registers, latency, window_edge, hold_window     50,009
-8    buffer_full, packet_fifo, hold_resume            26,751
-9    buckets, idle_time                               94,375
-10   backpressure, clamp_rate                         279,547
-11   slot_hold, idle_plane, offset_guard              61,119
-12   hold_total, stale_stamp, offset_walk             128,461
-===  ===============================================  ========
+===  ==========================================================  ========
+Run  Tests                                                       Cycles
+===  ==========================================================  ========
+1    workload                                                    5,591
+2    reset_core                                                  27,353
+3    reset_short, reset_axi                                      13,017
+4    threshold, delay_rise, delay_drift, raise_order             173,085
+5    limits, clamp_bursts                                        154,171
+6    errors                                                      2,533
+7    registers, latency, window_edge, hold_window, window_raise  95,725
+8    buffer_full, packet_fifo, hold_resume                       26,751
+9    buckets, idle_time                                          94,775
+10   backpressure, clamp_rate                                    279,663
+11   slot_hold, idle_plane, offset_guard, hold_jump              93,649
+12   hold_total, stale_stamp, offset_walk                        128,465
+===  ==========================================================  ========
 
 The figures that the runs print are given in this table, with the bound
 that each run checks.
@@ -738,6 +738,8 @@ idle_latency_cycles               7    25        at most 48
 window_discarded_cells            7    0         0
 window_hold_late_cells            7    0         0
 window_hold_clamped_cells         7    0         0
+window_raise_late_cells           7    0         0
+window_raise_packets_lost         7    0         0
 resume_peak_occupancy             8    1,024     at least 1,000
 resume_late_cells                 8    0         0
 resume_clamped_cells              8    0         0
@@ -755,6 +757,8 @@ idle_plane_late_cells             11   0         0
 idle_plane_clamped_cells          11   0         0
 idle_plane_lag_stall_cycles       11   13,716    \-
 guard_late_cells                  11   0         0
+hold_jump_late_cells              11   0         0
+hold_jump_clamped_cells           11   0         0
 drained_merge_cycles              12   8         at most 16
 stale_late_cells                  12   0         at most 32
 offset_late_cells                 12   0         0
@@ -868,10 +872,18 @@ twelve runs, merge window, sign-off coverage check       99.2%     98.5%
 twelve runs, the stages of section 5, coverage check     99.2%     98.7%
 twelve runs, hub head copies, coverage check             99.2%     98.7%
 twelve runs, DR-24 to DR-27, coverage check              99.5%     99.1%
+twelve runs, DR-29 to DR-31, coverage check              99.5%     99.1%
 =======================================================  ========  ========
 
 On the RTL of DR-24 to DR-27 (commit ``9693310``) 1,389 of 1,396 lines and
-573 of 578 branches are reached. The top level's draw catches 27 of 30 and
+573 of 578 branches are reached. With the repairs of DR-29 to DR-31 and
+window_raise and hold_jump in runs 7 and 11, 1,399 of 1,406 lines and 581
+of 586 branches are reached. The points left are the saturation of the
+window count, a lookup read corrected by the write of an empty bucket, a
+case default, a room time capped at the filing limit and a drop request
+for a context that is neither evicted nor marked. The top level's draw then
+catches 26 of 30, the bar, and 19 of 20 in control logic, with 90 and 100
+set aside and mutants 3, 6, 7, 27 and 94 left (section 5). The top level's draw catches 27 of 30 and
 19 of 20 in control logic, with mutants 3, 7, 8 and 94 left.
 
 With the hub's head copies, 1,323 of 1,333 lines and 539 of 546 branches
@@ -1041,27 +1053,43 @@ It fails on mutant 106 of the same draw, in which no drop request is ever
 made. R1 to R7 then pass, and R8 reads OCCUPANCY 3 after the reserve is
 raised, against 1.
 
-4.5 Open cases of the design review
------------------------------------
+4.5 Cases of the third review
+-----------------------------
 
-``make bench-review`` was run on the RTL, and each open case fails as this
-table gives. The twelve runs of section 2 pass with these tests in the
-bench.
+The tests of DR-29 to DR-31 were run on the RTL before their repairs and on
+the RTL now, each as a run of its own, and window_raise and hold_jump also
+in runs 7 and 11. The results are given in this table.
 
-============  ===============================================================
-Test          Result on the RTL
-============  ===============================================================
-raise_walk    BENCH FAIL. None of the six packets is sent when B joins the
-              bucket under the walk, and all six are sent when B files into
-              an empty bucket. LATE 6 and DISCARD 6.
-window_raise  BENCH FAIL. The packets of rounds 4 and 5 are lost, where B
-              reaches the window edge, and the other 62 are sent. LATE 2,
+============  ================================  =========================================
+Test          RTL before the repairs            RTL now
+============  ================================  =========================================
+raise_walk    BENCH FAIL. None of the six       BENCH FAIL, LATE 6 and DISCARD 6. The 32
+              packets is sent when B joins the  cells and B now wait for the T that B
+              bucket under the walk, and all    raises, the last of the 32 leaving 149
+              six are sent when B files into    cycles after t against 115. A is merged
+              an empty bucket. LATE 6 and       after the walk entered bucket t and is
+              DISCARD 6.                        late, so it joins that bucket behind B,
+                                                and the packets of rounds 0 to 5 are
+                                                lost as before. Rounds 6 to 11 pass.
+window_raise  BENCH FAIL. The packets of        BENCH PASS, all 64 packets sent, LATE 0.
+              rounds 4 and 5 are lost, where B  It also passes with the repair of DR-30
+              reaches the window edge, and the  alone.
+              other 62 are sent. LATE 2,
               DISCARD 2 and TIMEOUT 2.
-hold_jump     BENCH FAIL. CLAMP 926 at MARGIN 40 and 1,032 at MARGIN 8 in
-              the holds with the plane 3 cell, and 0 in the holds without
-              it. THRESHOLD reads 270 and 201 2,000 cycles after those holds,
-              against 207 and 185. LATE 0, every packet in order.
-============  ===============================================================
+hold_jump     BENCH FAIL. CLAMP 926 at MARGIN   BENCH PASS, LATE 0 and CLAMP 0 in every
+              40 and 1,032 at MARGIN 8 in the   hold. THRESHOLD reads 207, 45, 8 and 8
+              holds with the plane 3 cell, and  after the four holds, because after hold
+              0 in the holds without it.        1 the offset switch files the first head
+              THRESHOLD reads 270 and 201       one after the plane 3 cell (Design
+              2,000 cycles after those holds,   review, DR-31).
+              against 207 and 185. LATE 0,
+              every packet in order.
+============  ================================  =========================================
+
+raise_walk stays in ``make bench-review``. Its first cell A is late by the
+interface datasheet, section 6.2, in rounds 0 to 5, because the walk
+released the first of the 32 cells of bucket t before A was merged, and a
+late cell joins the bucket under the walk behind the cells in it.
 
 5 Mutants
 =========
@@ -1190,6 +1218,15 @@ word and walk time. A Yosys equivalence check of the bitmap against a copy
 with the constant changed proves their outputs equal from any state. The
 same check fails on bit 0 of the next word index when 28 is made 29
 instead, which drops word 28 from the search.
+
+The draw on the repaired RTL of DR-29 to DR-31 has two new survivors.
+Mutant 27 holds bit 12 of the difference in a time compare of the walk's
+due test at 1. The compare reads only the sign, bit 15, of that
+difference, so no input can show the mutant, and the check did not decide
+it within its time. Mutant 6 inverts bit 0 of a word number in the
+bitmap's compare with the limit word, a change of the kind of the constant
+29 mutant above. The check does not name the word, and it was not traced
+further.
 
 The bank partition has a draw of its own, made in the first bank
 (``u_bank0``) and judged by the eight runs that the bank's design file
