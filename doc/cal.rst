@@ -588,7 +588,8 @@ prefetch runs passed there as well. They fail on a design that does not
 hold the walk while the CTX rows are cleared, where an assertion in
 reassembly also fires, or that does not bypass an insert into the
 prefetched bucket. The plane model of the bench holds a head past the
-window and asks for an offset as the hub does. With the merge window of
+window and asks for an offset as the hub does, and it sends the earliest
+stamp of the heads shown in ``ins_far_ts`` in every cycle. With the merge window of
 section 6.2 the run with 64 waiting cells passes with all 30 seeds, where
 it failed with seed 28 when the calendar moved cells by itself. The run
 with cells in flight out of order fails when the in-flight time takes the

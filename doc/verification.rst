@@ -747,15 +747,15 @@ idle_merge_cycles                 9    8         at most 16
 idle_out_cycles                   9    50        at most 78
 clamp_cells_in_per_cycle          10   1.0000    at least 0.995
 clamp_cells_out_per_cycle         10   0.9984    at least 0.995
-clamp_burst_change_per_cycle      10   -0.0032   at least -0.01
-clamp_room_lowest_per_cycle       10   0.9988    at least 0.995
+clamp_burst_change_per_cycle      10   -0.0018   at least -0.01
+clamp_room_lowest_per_cycle       10   0.9986    at least 0.995
 slot_hold_peak_occupancy          11   1,024     at least 1,000
 slot_hold_late_cells              11   0         0
 slot_hold_clamped_cells           11   0         \-
 slot_hold_lag_stall_cycles        11   0         \-
 idle_plane_late_cells             11   0         0
 idle_plane_clamped_cells          11   0         0
-idle_plane_lag_stall_cycles       11   13,716    \-
+idle_plane_lag_stall_cycles       11   13,692    \-
 guard_late_cells                  11   0         0
 hold_jump_late_cells              11   0         0
 hold_jump_clamped_cells           11   0         0
@@ -775,13 +775,12 @@ stayed at 0.
 In the backpressure run, P1 printed 1.0000 cells in and 0.9984 cells out
 per cycle with T at its clamp of 304, and LAG_STALL stayed at 0. None of
 the 88 cells that waited at the planes through the 20,000-cycle hold of P3
-was late, and CLAMP counted 0 cells in P2, 420 in P3 and 1,310 in P4.
-Every packet left whole and in order, and every cell was sent. In
-clamp_rate the bursts at the clamp took 0.9927 to 0.9960 cells in and
-0.9931 to 0.9963 out per cycle over the four seeds, against 0.9862 to
-0.9963 and 0.9857 to 0.9968 below it, and the planes took 1.0000 in and
-0.9988 to 1.0000 out. LAG_STALL stayed at 0 in
-every span. In clamp_bursts the four seeds took 1.0000 cells in and 0.9990
+was late, and CLAMP counted 0 cells in P2, 426 in P3 and 0 in P4. Every
+packet left whole and in order, and every cell was sent. In clamp_rate the
+bursts at the clamp took 0.9905 to 0.9978 cells in and 0.9895 to 0.9977
+out per cycle over the four seeds, against 0.9910 to 0.9963 and 0.9913 to
+0.9964 below it, and the planes took 1.0000 in and 0.9986 to 1.0000 out.
+LAG_STALL stayed at 0 in every span. In clamp_bursts the four seeds took 1.0000 cells in and 0.9990
 to 0.9993 out per cycle with LAG_STALL at 0, and no cell took more than 64
 cycles from its stamp to its last beat. In stale_stamp the 32 cells that
 waited were all counted in AHEAD, and none was late or clamped.
