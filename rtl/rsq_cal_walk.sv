@@ -14,6 +14,7 @@ module rsq_cal_walk
   input  logic [15:0] time_now,
   input  logic [15:0] threshold,
   input  logic [14:0] delay_max,
+  input  logic [15:0] threshold_low,
   input  logic        far_valid,
   input  logic [15:0] far_ts,
   input  logic        merge_held,
@@ -181,18 +182,24 @@ module rsq_cal_walk
   // A cell whose delay passes the window maxima raises T four cycles later,
   // once the maxima and the horizon have taken it. When the cell is due
   // within those cycles at the old T, the walk enters no bucket at or after
-  // its filing time in between, or it could leave before the cells that it
-  // must wait for. Earlier buckets hold only cells whose delays T already
-  // has, so the walk goes on releasing them. The earliest filing time of
-  // the raising cells in the wait is kept.
+  // its filing time in between, and releases no cell from such a bucket,
+  // or the cell could leave before the cells that it must wait for.
+  // Earlier buckets hold only cells whose delays T already has, so the walk
+  // goes on releasing them. The earliest filing time of the raising cells
+  // in the wait is kept. The test takes both this cycle's T and the one that
+  // follows, because T falls at a window edge before the cell reaches it.
   localparam logic [15:0] RAISE_LEAD = 16'd4;
 
   logic        raise_cell;
+  logic        raise_near;
+  logic        raise_near_low;
   logic [2:0]  raise_wait;
   logic [15:0] raise_time;
 
-  assign raise_cell = s1_valid && !s1_delay[15] && (threshold != T_LIMIT)
-                   && (s1_delay[14:0] > delay_max) && (s1_delay + RAISE_LEAD >= threshold);
+  assign raise_near     = (threshold != T_LIMIT) && (s1_delay + RAISE_LEAD >= threshold);
+  assign raise_near_low = (threshold_low != T_LIMIT) && (s1_delay + RAISE_LEAD >= threshold_low);
+  assign raise_cell     = s1_valid && !s1_delay[15] && (s1_delay[14:0] > delay_max)
+                       && (raise_near || raise_near_low);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -396,6 +403,7 @@ module rsq_cal_walk
   logic take;
   logic pre_due;
   logic take_blocked;
+  logic walk_wait;
 
   assign append_walk = write_valid && !write_empty && walking && (write_bucket == walk_bucket);
   assign append_pre  = write_valid && !write_empty && !append_walk && pre_valid && (write_bucket == pre_bucket);
@@ -403,7 +411,7 @@ module rsq_cal_walk
 
   // The last cell of a bucket waits while an insert into it is one stage away
   assign last_wait = walking && (walk_source == FROM_END) && !append_walk && s1_valid && (s1_time == walk_time);
-  assign stay      = hold || inject || last_wait;
+  assign stay      = hold || inject || last_wait || walk_wait;
 
   assign release_valid = walking && !stay;
   assign release_cell  = walk_cell;
@@ -432,7 +440,7 @@ module rsq_cal_walk
   logic       next_walking;
   source_t    next_source;
 
-  assign follow   = walking && (walk_source == FROM_LINK) && !hold && !inject;
+  assign follow   = walking && (walk_source == FROM_LINK) && !hold && !inject && !walk_wait;
   assign tail_now = append_walk ? s2_cell : walk_tail;
 
   always_comb begin
@@ -798,6 +806,25 @@ module rsq_cal_walk
       next_walk_time = target;
   end
 
+  // Walk bucket due test
+  // The walk releases cells of its bucket only while the bucket is due at
+  // the current T, and not while a raising cell filed at or before it waits
+  // for its T, because a cell that joins the bucket under the walk can raise
+  // T above the bucket's age. The test is registered, from the horizon of
+  // the next cycle, so the LINK select still reads only flip-flops. A bucket
+  // taken in this cycle has passed both tests already.
+  logic [15:0] horizon_next;
+
+  assign horizon_next = reference - threshold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      walk_wait <= 1'b0;
+    else
+      walk_wait <= !take && (earlier(horizon_next, walk_time)
+                             || (raise_wait != '0 && !earlier(walk_time, raise_time)));
+  end
+
   // ==========================================================================
   // Reference time
   // ==========================================================================
@@ -881,8 +908,17 @@ module rsq_cal_walk
     else
       follow_time = time_next;
   end
+  // R follows a cell only while no plane shows a waiting head stamped
+  // before it. The hub sends the earliest stamp of the waiting heads in
+  // ins_far_ts in every cycle, and the value in the cell's classify cycle
+  // belongs to the heads of its own merge decision, the cell's included. A
+  // cell merged after a hold ahead of older heads would otherwise add the
+  // cycles that they waited to their delays.
+  logic head_before;
+
+  assign head_before = earlier(far_ts - offset, s1_time);
   assign step_time   = reference + 16'd1;
-  assign follow_cell = s1_valid && earlier(step_time, follow_time);
+  assign follow_cell = s1_valid && !head_before && earlier(step_time, follow_time);
 
   always_comb begin
     if (frozen)
@@ -1011,7 +1047,7 @@ module rsq_cal_walk
         horizon   <= time_now + 16'd1 - threshold;
         walk_edge <= time_now + 16'd1 - T_LIMIT;
       end else begin
-        horizon   <= reference - threshold;
+        horizon   <= horizon_next;
         walk_edge <= reference - T_LIMIT;
       end
       if (retime || settle) begin
