@@ -270,3 +270,33 @@ corner, as the register's estimate for the next lift, the mean and the
 reported figures. On run 228 the lifted pin, with no wire yet, was timed
 at its new net's driver, 132.6 ps ahead of the mean, while the buffer's
 input stood 24.8 ps ahead of it.
+
+10 Probe 236 on run 235
+=======================
+
+Probe 236 ran the stage as committed on run 235's routed database and its
+extracted parasitics, in a folder of its own at eight threads, up to its
+detailed route. Its steps read as follows.
+
+- Clock steps: 8 leaf nets split (the worst at 154.1 ps of slew at SS on a
+  head copy's leaf of 137 um), then ten trim passes over the 1,846 port
+  registers of the core clock in 15 subtrees, with 14 trim buffers. The
+  mean rose from 719.6 ps to 758.2 ps at SS and the spread fell from
+  223.2 ps to 120.3 ps. Three late registers were lifted one level
+  (``deq_credit`` and ``ev_pkts_out`` from 858.9 ps to an estimate of
+  820.5 ps, ``ibus_out_valid`` from 791.3 ps to 756.3 ps), and the first
+  two once more, to 744.4 ps. With those three at their estimates, the
+  farthest port register stands 19.6 ps from the mean at SS and 32.5 ps
+  at FF, against the 56.8 ps of the check.
+- Repair: ``repair_design`` fixed 3,356 slew and 8 capacitance misses with
+  3,419 buffers and 363 resized cells; sizing took setup from -495.3 ps
+  (763 failing endpoints) to -245.4 ps (83); 21 repeaters on 15 wires and
+  sizing took it to -48.0 ps at ``hub_wr_data[148]``; hold repair put in
+  1,683 delay cells for +8.0 ps, and the last sizing left -46.6 ps.
+- 7,795 new or resized cells were legalized with 56,697 cells locked
+  (largest move 9.4 um), 13,332 nets changed, and the wires of the other
+  55,600 nets were removed for the whole detailed route.
+
+Every timing figure after the clock steps leaves out the new nets' wires
+(``EST-0027``), so these figures are not results. The probe was stopped in
+its global route, and no detailed route was run.

@@ -22,13 +22,13 @@ threshold's windows count the steps of R (DR-24 and DR-25), and for the
 sustained rate, with more room below the stall at the clamp and a wait
 after a raise of T that blocks only the later buckets (DR-26 and DR-27,
 `runs/clamp_room_raise_wait.rst`). Both partitions are laid out again on
-this RTL and pass sign-off on the current RTL, the top's write stage
-included, which their benches read (bank-so17 and cal-so16, on GDS files
-that are now written with fixed record times). The top holds every bank's write for one
+this RTL and pass sign-off on it, the top's write stage included, which
+their benches read (bank-so17 and cal-so16, on GDS files that are now
+written with fixed record times). The top holds every bank's write for one
 cycle in a copy between the hub and the bank (DR-28, Top level
 micro-architecture, section 2.8). With the copies over their banks' pins,
 70 um up the spine, it is routed in detail with no violation on the
-current RTL and the partitions' views (run 223), but misses setup by
+RTL before DR-29 to DR-31 and the partitions' views (run 223), but misses setup by
 375.7 ps and hold by 96.9 ps at sign-off. The top now has a repair stage
 on its routed wires (`flow/route_eco.tcl` with `flow/clock_trim.tcl`,
 `runs/top_route_eco.rst`): leaf splits of slow clock nets, a trim of the
@@ -41,20 +41,28 @@ and clock tree but not its global route (-398.2 ps against run 228's
 -308.0 ps). The top's route ECO stage with its whole detailed route has
 not run yet, so the top has no new sign-off result. The review of the
 calendar's and hub's changed architecture found three faults, DR-29 to
-DR-31, each with a bench run that fails on the RTL; they are open.
+DR-31, each with a bench run that failed on the RTL. The calendar's RTL
+is now repaired for DR-30 (the raise test at a window edge) and DR-31 (R
+no longer follows a cell while an earlier head waits), and its walk
+releases a bucket only while it is due at the current T (DR-29), but the
+DR-29 case still fails. These repairs postdate every layout and sign-off
+result below: the partitions' results are those of the RTL and bench of
+commit `badf59a`, and the calendar is to be laid out and signed off
+again.
 
-- `rsq_bank` (run 218, rebuilt as run 233) passes sign-off on the
-  current RTL and bench: `SIGNOFF PASS`, 27 checks, with its figures
+- `rsq_bank` (run 218, rebuilt as run 233) passes sign-off on the RTL
+  and bench of commit `badf59a`: `SIGNOFF PASS`, 27 checks, with its figures
   recorded (bank-so17, repeated by bank-so18 and bank-so19: +8.1 ps setup,
   +5.1 ps hold at FF, 66.8 mW on the top's workload; static drop 0.44% on
   VDD and 0.57% on VSS in bank-so15 on the same layout).
-- `rsq_cal` (run 219, rebuilt as run 234) passes sign-off on the
-  current RTL and bench: `SIGNOFF PASS`, 27 checks, with its figures
+- `rsq_cal` (run 219, rebuilt as run 234) passes sign-off on the RTL
+  and bench of commit `badf59a`, before the repairs of DR-29 to DR-31: `SIGNOFF PASS`, 27 checks, with its figures
   recorded (cal-so16, repeated by cal-so17 and cal-so18: +18.0 ps setup,
   +7.7 ps hold at FF, 71.6 mW; static drop 0.79% on VDD and 0.91% on VSS
   in cal-so15 on the same layout).
 - `rsq_top` (run 223, `runs/write_stage.rst`) is laid out to its GDS on
-  the current RTL and the views of runs 218 and 219: placed at +2.3 ps,
+  the RTL before DR-29 to DR-31 and the views of runs 218 and 219:
+  placed at +2.3 ps,
   clock tree at -10.0 ps, global route at -257.0 ps with 343 of overflow
   (765 on run 220 without the write stage), detailed route with no
   violation, and -375.7 ps of setup (TNS -93,642 ps) and -96.9 ps of
@@ -78,7 +86,9 @@ DR-31, each with a bench run that fails on the RTL; they are open.
   launched 148 ps after its capture register is clocked; detailed route
   with no violation in 1 h 30 min (30.7 GB peak), and -495.3 ps of setup
   (TNS -153,897 ps) and -137.9 ps of hold on its extracted wires before
-  the route ECO stage, which has not run on it.
+  the route ECO stage. The stage's steps before its detailed route ran
+  on it as probe 236 (section 10 of the record); the stage itself has not
+  run.
 - `rsq_top` runs 220 to 222 and 224 to 226 on the same views: without the
   stage (run 220) the global route overflowed 765 times at -797.1 ps;
   copies midway or 40 um up overflowed 19,040, 1,339, 984 and 1,130
@@ -114,8 +124,8 @@ than the calendar partition's new input `ins_hold`. The function passes
 every sign-off check that the RTL can be given alone: lock, design, bench
 (16 of 16 items, twelve runs), coverage and mutants pass in the command
 that CI runs (`signoff run signoff/rsq_top.toml --only
-lock,design,bench,coverage,mutants`; design, bench, coverage and mutants
-on commit `3d6c9c7`, and all five in the CI run named below). `make top-lint`,
+lock,design,bench,coverage,mutants`; all five in the CI run named below,
+on the repaired calendar RTL). `make top-lint`,
 `bank-lint` and `cal-lint` pass, with each waiver's reason in its `.vlt`
 file.
 
@@ -154,22 +164,22 @@ clean checkout of commit `a164f91`. The layout figures are the runs of
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +18.0 ps at sign-off on the current RTL, every corner and both modes; rsq_top -375.7 ps at sign-off on the current RTL (764 of 32,006 endpoints, output setup -167.3 ps); -578.2 ps on the RTL before DR-24 to DR-27; -460.1 ps at sign-off and -535.3 ps flat on the RTL before the receive head stage | runs 218 (bank-so17), 219 (cal-so16), 223 (top-so4a), 217 (top-so3a), 199 (top-so2) |
-| Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +7.7 ps at sign-off on the current RTL; rsq_top -96.9 ps at SS (653 endpoints) and -84.6 ps at FF (2,427 endpoints) at sign-off on the current RTL; -100.7 ps at FF on the RTL before DR-24 to DR-27; -137.9 ps at FF on the RTL before the receive head stage | runs 218, 219, 223 (top-so4a), 217 (top-so3a), 199 (top-so2) |
+| Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +18.0 ps at sign-off on the RTL before DR-29 to DR-31, every corner and both modes; rsq_top -375.7 ps at sign-off on the RTL before DR-29 to DR-31 (764 of 32,006 endpoints, output setup -167.3 ps); -578.2 ps on the RTL before DR-24 to DR-27; -460.1 ps at sign-off and -535.3 ps flat on the RTL before the receive head stage | runs 218 (bank-so17), 219 (cal-so16), 223 (top-so4a), 217 (top-so3a), 199 (top-so2) |
+| Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +7.7 ps at sign-off on the RTL before DR-29 to DR-31; rsq_top -96.9 ps at SS (653 endpoints) and -84.6 ps at FF (2,427 endpoints) at sign-off on the RTL before DR-29 to DR-31; -100.7 ps at FF on the RTL before DR-24 to DR-27; -137.9 ps at FF on the RTL before the receive head stage | runs 218, 219, 223 (top-so4a), 217 (top-so3a), 199 (top-so2) |
 | LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.996 out or more with senders that stamp whenever their queue of eight has room (0.997 or more before the write stage); bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.998 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, commit `3d6c9c7` (commit `9693310` before the write stage) |
-| Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), heads held at the window's edge (window_edge), a held merge that resumes (hold_resume) and holds longer than two windows (hold_window); a cell whose delay raises T is not late (delay_rise, raise_order); not met where a cell raises T while the walk releases its bucket (raise_walk, DR-29) or at a window edge (window_raise, DR-30), nor for the delays after a slot hold when a fresh cell is merged (hold_jump, DR-31) | bench, commit `9693310` (raise_order and the review cases on commit `badf59a`) |
+| Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), heads held at the window's edge (window_edge), a held merge that resumes (hold_resume) and holds longer than two windows (hold_window); a cell whose delay raises T is not late (delay_rise, raise_order), also at a window edge (window_raise), and a fresh cell merged after a slot hold adds no hold to the waiting heads' delays (hold_jump); not met where a cell raises T while the walk releases its bucket and the packet's earlier cell comes later (raise_walk, DR-29) | bench, commit `9693310` (raise_order on commit `badf59a`, window_raise, hold_jump and raise_walk on the repaired RTL) |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL and 9 on the final netlists of all three levels | checks, runs 196, 197, 199 |
-| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,920, top 31,721 with the write stage (122,505; top 27,074 without it); routed logic cells before the repairs: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis (top: run 221, commit `3d6c9c7`), runs 210, 211, 199 |
+| Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,920 (27,459 with the repairs of DR-29 to DR-31), top 31,721 with the write stage (122,505; top 27,074 without it); routed logic cells before the repairs: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis (top: run 221, commit `3d6c9c7`), runs 210, 211, 199 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
 | SLVT share | at most 32% of cells | bank 7.9%, cal 6.5%, top 3.2%, slice 6.5%, routed | runs 196, 197, 199 |
 | Utilization | 50% bank, 52% calendar at floorplan | 50.0% and 51.9% | runs 196, 197 |
 | Channel width | at most 12 um | 8.64 um to 8.66 um | run 199 |
-| Coverage | 90% of lines and branches | 99.50% of lines, 99.13% of branches | commit `3d6c9c7` |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 27 of 30, 19 of 20 in control (survivors 3, 6, 7 and 94); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 27 of 30, 16 of 20 (survivors 1, 19 and 23, control 91, 98, 101 and 106) | top draw on commit `3d6c9c7`, bank-so19, cal-so18 |
-| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.79% and 0.91%, rsq_top 0.45% (VDD) and 1.28% (VSS) on the current RTL (typical-only memory views: estimates) | runs 218, 219, 223 (top-so4a) |
-| Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the current RTL; slice 396 mW at TT on the workload before DR-24 to DR-27 (estimates) | runs 218, 219, 217 (top-so3a) |
+| Coverage | 90% of lines and branches | 99.50% of lines, 99.15% of branches | CI run on commit `645c119` |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 26 of 30, 19 of 20 in control (survivors 3, 6, 7 and 27, control 94; 27 of 30 before the repairs of DR-29 to DR-31); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 27 of 30, 16 of 20 (survivors 1, 19 and 23, control 91, 98, 101 and 106), the same on the repaired RTL | top draw in the CI run on commit `645c119`, bank-so19, cal-so18 and the calendar's function checks on the repaired RTL |
+| Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.79% and 0.91%, rsq_top 0.45% (VDD) and 1.28% (VSS) on the RTL before DR-29 to DR-31 (typical-only memory views: estimates) | runs 218, 219, 223 (top-so4a) |
+| Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the RTL before DR-29 to DR-31; slice 396 mW at TT on the workload before DR-24 to DR-27 (estimates) | runs 218, 219, 217 (top-so3a) |
 | DRC and LVS | no class of error beyond a stock block's | nothing fails under drc or lvs at any level (rsq_top: 0 router violations, 216,882 markers in 15 stock-broken rules not judged, on 360 of 1,798 windows) | runs 196, 197, 223 (top-so4b) |
 | Scan | chains stitched by location, flushed | every chain of every level flushes: 8 in rsq_bank, 8 in rsq_cal, 44 at the top ports (37,028 flops) | runs 196, 197, 199 |
 | Spine height | set by the top's worst cut (DR-10) | 120 um; the top routes in detail with 0 violations after ten global route rounds that leave 343 to 951 of overflow; with the write stage's copies 70 um up the spine 343, and 984 to 19,040 with them lower | runs 199, 202 to 207, 212, 217, 220 to 225 |
@@ -187,8 +197,10 @@ that failed before it (DR-19 to DR-23 and `runs/calendar_time_limits.rst`),
 R and the threshold's windows through slot holds, the room at the clamp
 and the raise wait, each with a bench test that failed before it (DR-24
 and DR-25, and DR-26 and DR-27 in `runs/clamp_room_raise_wait.rst`),
+the repairs of DR-30 and DR-31 found by the review, each with a bench test
+that failed before it (window_raise and hold_jump),
 both partitions laid out and signed off again on that RTL (runs 218 and
-219, bank-so15 and cal-so15) and signed off once more on the current RTL
+219, bank-so15 and cal-so15) and signed off once more on the RTL before DR-29 to DR-31
 with the write stage (bank-so17 and cal-so16), a GDS rule that follows
 content and GDS records with fixed times, so that a fresh checkout keeps
 a signed-off partition GDS byte for byte, rows without a tap removed at the floorplan,
@@ -199,10 +211,10 @@ global route overflows less than without the stage (343 against 765, runs
 the testbench with twelve runs of one or more tests each, coverage and mutants at their bars (each
 partition's own draw too), constraints per level and mode, every level
 through synthesis, placement, clock tree, global and detailed route and
-GDS on the RTL of the first full pass and again on the current RTL (runs
+GDS on the RTL of the first full pass and again on the RTL before DR-29 to DR-31 (runs
 218, 219 and 223), a whole `signoff run` of every
 level in both modes at every corner (both partitions pass it on the
-current RTL, runs 218 and 219), the partitions' views from their routed
+RTL before DR-29 to DR-31, runs 218 and 219), the partitions' views from their routed
 databases, the top's detailed route with no violation and its merged GDS
 (runs 199, 217 and 223), the top's static drop under 2% with the grid fix
 (top-so3a and top-so4a),
@@ -220,7 +232,7 @@ it has not yet run to its end as one command.
 
 Open:
 
-- `rsq_top` sign-off (run 223, on the current RTL). Two runs of `--only`
+- `rsq_top` sign-off (run 223, on the RTL before DR-29 to DR-31). Two runs of `--only`
   on its final database and GDS, top-so4a (the logic, layout and timing
   checks) and top-so4b (drc and lvs), gave these results. Size,
   structure, crossings, grid, power, macros, parasitics, corners,
@@ -242,38 +254,40 @@ Open:
     copies.
   - levels: the partitions' runs then (bank-so15, cal-so15) predated the
     write stage's changes to `rtl/rsq_top.sv` and `rtl/rsq_hub.sv`, which
-    they read through the top's bench. Both partitions now pass on the
-    current RTL (bank-so17, cal-so16), on GDS files written with fixed
+    they read through the top's bench. Both partitions pass on the RTL
+    before DR-29 to DR-31 (bank-so19, cal-so18), on GDS files written with fixed
     record times, which run 223's GDS does not hold; the top's check has
     not been run on them.
   Power of the top's own cells on the workload is 46.2 mW at TT (estimate,
   typical-only memory views).
   Gatesim, equiv, rtl, rebuilt, goals, faults and record, and the whole
   `signoff run` of the top, were not run on this layout.
-- `rsq_top` timing on run 223. No write copy's path is among the worst,
-  and the worst are repair left undone at the top: the core reset's last wire
-  buffer into u_bank3 (436 ps), the output stage's count through BUFx2
-  fanout buffers into `pkt_data`, slews up to 0.99 ns, and hold on the
-  scan paths from the write copies into the output stage's entries,
-  which are clocked 201 ps later. The route ECO stage answers these on the
-  routed database, but has not yet given a rerouted result:
-  - Its incremental global route did not end on run 223's repaired nets
-    (about 47 and 44 minutes, probes 229 and 231), so the top routes every
-    net globally again (about 6 minutes, probe 232). Whether the detailed
-    router settles the changed nets in the spine is open: run 228's fifth
-    ECO run met 98,711 markers at 70% of its first iteration.
+- `rsq_top` timing on runs 223 and 235. No write copy's path is among
+  the worst on run 223, and the worst are repair left undone at the top:
+  the core reset's last wire buffer into u_bank3 (436 ps), the output
+  stage's count through BUFx2 fanout buffers into `pkt_data`, slews up to
+  0.99 ns, and hold on the scan paths from the write copies into the
+  output stage's entries, which are clocked 201 ps later. On run 235 the
+  worst is the hub's select into `hub_wr_data`, launched 148 ps after its
+  capture register is clocked, over two long wires. The route ECO stage
+  answers these on the routed database, but has not yet given a rerouted
+  result:
+  - The top's stage now removes every signal wire and routes the whole
+    top again in detail from a whole global route, since on run 228 the
+    route of the changed nets between the kept wires met 98,711 markers
+    at 70% of its first iteration. The whole detailed route of run 235
+    took 1 h 30 min, which the stage adds to the top's run.
   - Its timing before the reroute leaves out every new wire: the resizer
     has no estimate for new nets on extracted parasitics (`EST-0027`).
-    On run 228 it read -302.7 ps after sizing (the core reset into
-    u_bank3, a wire that only repeaters shorten), -67.4 ps after 16
-    repeaters and hold +8.0 ps after 1,680 delay cells.
-  - The clock trim reads the routed tree but times a moved or new clock
-    pin with no wire: on run 228 it lifted two late port registers
-    (`deq_credit`, `ev_pkts_out`, +91.3 ps) two levels, to 132.6 ps ahead
-    of the mean, since the test that should bound a lift reads the
-    buffer's input pin, 108 ps of wire from the net's driver. The trim
-    otherwise brought every other port register within 33.1 ps of the mean
-    at SS (probe 230 on run 223: 32.0 ps at SS and 31.7 ps at FF).
+    On run 235 (probe 236) it read -245.4 ps after sizing, -48.0 ps after
+    21 repeaters and -46.6 ps after hold repair (+8.0 ps, 1,683 delay
+    cells), with 3,419 slew buffers and 13,332 changed nets.
+  - The clock trim reads the routed tree. A lifted clock pin, which has no
+    wire before the reroute, is now judged at the arrival of the input pin
+    of the buffer it passed: on probe 236 the port registers stand within
+    19.6 ps of their mean at SS and 32.5 ps at FF with three lifted
+    registers at those estimates, against 56.8 ps, as timed before the
+    reroute.
   - A buffered tree of its own for the core reset is not built; the
     repeaters stand in for it on the routed wires.
 - Two flow settings live in top-only files while their home is a shared
@@ -281,8 +295,10 @@ Open:
   rows cut at the keep-outs is in `flow/lift.tcl` beside the tapless-row
   removal of `flow/floorplan.tcl`, with the 25 um reach of that file's
   tapcell step, and the route ECO stage repeats the layers and layer
-  adjustments of `flow/global_route.tcl`. Both are to move into the shared
-  scripts with the partitions' next layout.
+  adjustments of `flow/global_route.tcl`. Runs 233 and 234 kept the
+  scripts as they were, to repeat runs 218 and 219. Both settings are to
+  move into the shared scripts with the partitions' next layout, which
+  the calendar's repairs of DR-29 to DR-31 need.
 - Flat timing reads setup 75 ps worse than the partitions' views on the
   same wires. On u_bank3's `rx_valid` net the views put the hub's NAND2
   output at 1,046.3 ps and the flat netlists at 1,339.6 ps, with the same
@@ -296,8 +312,12 @@ Open:
   markers (run 99) and that of the calendar 846 at 60% of its first
   iteration (run 135); the finish stage mends small setup misses by
   threshold swaps on the routed wires instead.
-- Mutants 3, 6 and 7 survive the top's draw on commit `3d6c9c7` and 94
-  its control draw (3, 7 and 8 on the RTL before the write stage). Survivor
+- Mutants 3, 6, 7 and 27 survive the top's draw on the repaired RTL and 94
+  its control draw (3, 6 and 7 before the repairs of DR-29 to DR-31, and 3,
+  7 and 8 on the RTL before the write stage). Survivor 27 holds bit 12 of
+  the difference in the walk's new due test at 1, where the compare reads
+  only the difference's sign bit, so no input can show it; the check's
+  own proof did not decide it, and no other proof has been run. Survivor
   6 turns the constant 29 into 28 in the calendar bitmap's `INDEX(i) <
   limit_index`, and a Yosys equivalence check proves the bitmap's outputs
   unchanged from any state, so no input can show it (Verification plan,
@@ -318,22 +338,32 @@ Open:
   "about 512" that the bucket count alone would give.
 - `make signoff` as one command from a clean checkout, and the 915 MHz
   timing ECO.
-- DR-29 to DR-31, found by the review of the merge window (DR-15), the
-  repairs DR-19 to DR-27 and the write stage (DR-28) (Design review,
-  sections 1 to 3), are open, with no repair in the RTL. A cell that
-  raises T can join the bucket that the walk is releasing and leave under
-  the old T (DR-29, raise_walk: LATE 6, six packets lost); the raise test
-  reads the window maxima and T of the cycle before a window edge
-  (DR-30, window_raise: 2 of 64 edge phases lose a packet); and R follows
-  a fresh cell filed after it while heads wait through a slot hold, which
-  adds about 200 cycles of the hold to their delays (DR-31, hold_jump:
-  CLAMP 926 at MARGIN 40, against 0 without that cell, with no cell late).
-  `make bench-review` runs the three cases, which fail on the RTL and are
-  outside the sign-off bench (Verification plan, sections 2 and 4.5).
-  The review did not build cases for a WINDOW of 1, nor for a long stall
-  from a guard after an offset switch combined with cells filed far ahead
-  of the walk. Repairing DR-29 to DR-31 changes the calendar, which then
-  needs its layout and sign-off again, and the top after it.
+- DR-29, found by the review of the merge window (DR-15), the repairs
+  DR-19 to DR-27 and the write stage (DR-28) (Design review, sections 1
+  to 3), is open. A cell that raises T can join the bucket that the walk
+  is releasing. The walk now releases its bucket only while it is due at
+  the current T, so the cells in it wait for the T that the cell raises,
+  but the raise_walk case still fails (LATE 6, six packets lost): the
+  first cell of each packet, stamped one earlier, is merged after the
+  walk has entered the later bucket, so it is late by the Interface
+  datasheet, section 6.2, and joins the bucket behind the last cell.
+  Passing it needs a late cell put ahead of the walk's bucket, which
+  changes the rule for late cells. `make bench-review` runs it, outside
+  the sign-off bench. DR-30 and DR-31 are repaired in the RTL, and their
+  cases (window_raise, hold_jump) joined the sign-off bench and pass. The
+  review did not build cases for a WINDOW of 1, nor for a long stall from
+  a guard after an offset switch combined with cells filed far ahead of
+  the walk.
+- The calendar's layout and the partitions' sign-off predate the repairs
+  of DR-29 to DR-31, which add 539 cells to the calendar's synthesis
+  (27,459) and a registered due test to the walk's LINK select. Timed on
+  the synthesized netlist only, the LINK loop reads 478 ps and the PLINK
+  loop 500 ps; the 700 ps budget on a placed calendar is not checked. The
+  calendar is to be laid out and signed off again, and the top on its new
+  views. After the repair of DR-31, THRESHOLD reads 207, 45, 8 and 8 cycles
+  2,000 cycles after the four holds of hold_jump, where it read 207, 270,
+  185 and 201 before, because the offset switch then files the first head
+  after the fresh cell (Verification plan, section 4.5).
 
 ## Tools
 
