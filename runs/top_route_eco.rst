@@ -298,5 +298,29 @@ detailed route. Its steps read as follows.
   55,600 nets were removed for the whole detailed route.
 
 Every timing figure after the clock steps leaves out the new nets' wires
-(``EST-0027``), so these figures are not results. The probe was stopped in
-its global route, and no detailed route was run.
+(``EST-0027``), so these figures are not results. The whole global route
+then took about 20 minutes at eight threads and left 607 of overflow,
+against 376 in run 235's own global route. No detailed route was run.
+
+11 Calendar placed with the repairs of DR-29 to DR-31
+=====================================================
+
+Run 237 placed the calendar on the RTL with the repairs of DR-29 to DR-31
+(``make place-rsq_cal THREADS=7``), to read its list loops against the
+700 ps budget with the walk's new due test in the LINK select. The loops
+and the placed timing are given in this table (ps).
+
+=========================  ===================  ===================
+Figure                     Run 234              Run 237 (repaired)
+=========================  ===================  ===================
+LINK loop                  720.3                621.9
+PLINK loop                 669.2                693.7
+WNS / TNS / hold           -2.85 / -7.06 /      -0.31 / -0.31 /
+                           +10.79               +9.37
+Placed cells, area (um2)   26,913, 6,853        27,277, 6,895
+=========================  ===================  ===================
+
+Run 234 repeats run 219, whose LINK loop at placement is over the budget
+by 20.3 ps while the calendar meets its clock at sign-off. The loop is a
+path through a typical-only macro view, so these figures are estimates.
+The repaired calendar's clock tree, routes and sign-off were not run.

@@ -166,7 +166,7 @@ clean checkout of commit `a164f91`. The layout figures are the runs of
 |---|---|---|---|
 | Core clock | 880 MHz at SS, 0.63 V, 100 C, 5% OCV | rsq_bank +8.1 ps and rsq_cal +18.0 ps at sign-off on the RTL before DR-29 to DR-31, every corner and both modes; rsq_top -375.7 ps at sign-off on the RTL before DR-29 to DR-31 (764 of 32,006 endpoints, output setup -167.3 ps); -578.2 ps on the RTL before DR-24 to DR-27; -460.1 ps at sign-off and -535.3 ps flat on the RTL before the receive head stage | runs 218 (bank-so17), 219 (cal-so16), 223 (top-so4a), 217 (top-so3a), 199 (top-so2) |
 | Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +7.7 ps at sign-off on the RTL before DR-29 to DR-31; rsq_top -96.9 ps at SS (653 endpoints) and -84.6 ps at FF (2,427 endpoints) at sign-off on the RTL before DR-29 to DR-31; -100.7 ps at FF on the RTL before DR-24 to DR-27; -137.9 ps at FF on the RTL before the receive head stage | runs 218, 219, 223 (top-so4a), 217 (top-so3a), 199 (top-so2) |
-| LINK and PLINK loops | at most 700 ps | 655.1 ps and 684.2 ps on the calendar with the summary word, placed (typical-only macro view: estimate) | run 104 |
+| LINK and PLINK loops | at most 700 ps | 621.9 ps and 693.7 ps placed on the RTL with the repairs of DR-29 to DR-31; 720.3 ps and 669.2 ps placed on the signed-off layout's RTL, over the budget on LINK (typical-only macro view: estimates) | runs 237, 234 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.996 out or more with senders that stamp whenever their queue of eight has room (0.997 or more before the write stage); bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.998 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, commit `3d6c9c7` (commit `9693310` before the write stage) |
 | Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), heads held at the window's edge (window_edge), a held merge that resumes (hold_resume) and holds longer than two windows (hold_window); a cell whose delay raises T is not late (delay_rise, raise_order), also at a window edge (window_raise), and a fresh cell merged after a slot hold adds no hold to the waiting heads' delays (hold_jump); not met where a cell raises T while the walk releases its bucket and the packet's earlier cell comes later (raise_walk, DR-29) | bench, commit `9693310` (raise_order on commit `badf59a`, window_raise, hold_jump and raise_walk on the repaired RTL) |
@@ -356,11 +356,12 @@ Open:
   the walk.
 - The calendar's layout and the partitions' sign-off predate the repairs
   of DR-29 to DR-31, which add 539 cells to the calendar's synthesis
-  (27,459) and a registered due test to the walk's LINK select. Timed on
-  the synthesized netlist only, the LINK loop reads 478 ps and the PLINK
-  loop 500 ps; the 700 ps budget on a placed calendar is not checked. The
-  calendar is to be laid out and signed off again, and the top on its new
-  views. After the repair of DR-31, THRESHOLD reads 207, 45, 8 and 8 cycles
+  (27,459) and a registered due test to the walk's LINK select. Placed
+  on that RTL (run 237), the calendar reads -0.3 ps with the LINK loop at
+  621.9 ps and the PLINK loop at 693.7 ps, within the 700 ps budget; the
+  signed-off layout's placement (run 234, as run 219) had LINK at
+  720.3 ps. The calendar is to be laid out and signed off again, and the
+  top on its new views. After the repair of DR-31, THRESHOLD reads 207, 45, 8 and 8 cycles
   2,000 cycles after the four holds of hold_jump, where it read 207, 270,
   185 and 201 before, because the offset switch then files the first head
   after the fresh cell (Verification plan, section 4.5).
