@@ -252,7 +252,8 @@ The detailed route ended with no violation after its ninth iteration
 (54,475 markers after the first and 17,663 after the second) in 1 h 30 min
 at eight threads, with a peak of 30.7 GB. On its extracted wires the top
 reads -495.3 ps of setup (TNS -153,897 ps) and -137.9 ps of hold, against
--471.0 ps and -132.0 ps on run 228.
+-471.0 ps and -132.0 ps on run 228. The routed top is drawn in
+rsq_top_route_235.png.
 
 9 Route ECO with a whole detailed route
 =======================================
@@ -323,4 +324,9 @@ Placed cells, area (um2)   26,913, 6,853        27,277, 6,895
 Run 234 repeats run 219, whose LINK loop at placement is over the budget
 by 20.3 ps while the calendar meets its clock at sign-off. The loop is a
 path through a typical-only macro view, so these figures are estimates.
-The repaired calendar's clock tree, routes and sign-off were not run.
+The placed calendar is drawn in rsq_cal_place_237.png. Taken on through
+its clock tree and global route (``make global-route-rsq_cal THREADS=7``),
+run 237 read +0.41 ps (hold +13.40 ps) after the tree, and -44.50 ps
+before and +19.03 ps after the global route's repair (hold +15.01 ps),
+with no overflow, against +18.32 ps and +15.09 ps on run 219. Its detailed
+route, finish and sign-off were not run.

@@ -154,7 +154,8 @@ rate of the clamp room test from 0.9988 to 0.9962 cells per cycle, the
 change of rate with bursts at the clamp from -0.0032 to -0.0073, and the
 idle plane test's LAG_STALL from 13,716 to 13,692 cycles; the others are
 equal. The CI command passed on a
-clean checkout of commit `a164f91`. The layout figures are the runs of
+clean checkout of commit `40577a1`, which holds the repaired calendar RTL;
+the commits after it change documents and pictures only. The layout figures are the runs of
 `runs/runs.rst`, with their records: `runs/write_stage.rst` (runs 220 to
 227), `runs/partitions_hold_rate.rst` (runs
 218 and 219), `runs/calendar_time_limits.rst` (runs 213 to 217), `runs/first_full_pass.rst`, `runs/partitions_rebuilt.rst`,
@@ -358,7 +359,8 @@ Open:
   of DR-29 to DR-31, which add 539 cells to the calendar's synthesis
   (27,459) and a registered due test to the walk's LINK select. Placed
   on that RTL (run 237), the calendar reads -0.3 ps with the LINK loop at
-  621.9 ps and the PLINK loop at 693.7 ps, within the 700 ps budget; the
+  621.9 ps and the PLINK loop at 693.7 ps, within the 700 ps budget, and
+  +19.0 ps with no overflow after its global route's repair; the
   signed-off layout's placement (run 234, as run 219) had LINK at
   720.3 ps. The calendar is to be laid out and signed off again, and the
   top on its new views. After the repair of DR-31, THRESHOLD reads 207, 45, 8 and 8 cycles
