@@ -39,7 +39,8 @@ empty build folder (runs 233 to 235): both partitions repeated their
 layouts and sign-off figures exactly, and the top repeated its placement
 and clock tree but not its global route (-398.2 ps against run 228's
 -308.0 ps). The top's route ECO stage with its whole detailed route has
-not run yet, so the top has no new sign-off result. The review of the
+not run yet (probe 236 ran its steps up to the detailed route on run
+235), so the top has no new sign-off result. The review of the
 calendar's and hub's changed architecture found three faults, DR-29 to
 DR-31, each with a bench run that failed on the RTL. The calendar's RTL
 is now repaired for DR-30 (the raise test at a window edge) and DR-31 (R
@@ -47,8 +48,9 @@ no longer follows a cell while an earlier head waits), and its walk
 releases a bucket only while it is due at the current T (DR-29), but the
 DR-29 case still fails. These repairs postdate every layout and sign-off
 result below: the partitions' results are those of the RTL and bench of
-commit `badf59a`, and the calendar is to be laid out and signed off
-again.
+commit `badf59a`. The repaired calendar is laid out to its global route
+(run 237: +19.0 ps, no overflow, LINK loop 621.9 ps at placement), and
+is to be routed and signed off again.
 
 - `rsq_bank` (run 218, rebuilt as run 233) passes sign-off on the RTL
   and bench of commit `badf59a`: `SIGNOFF PASS`, 27 checks, with its figures
