@@ -172,7 +172,7 @@ the commits after it change documents and pictures only. The layout figures are 
 | LINK and PLINK loops | at most 700 ps | 621.9 ps and 693.7 ps placed on the RTL with the repairs of DR-29 to DR-31; 720.3 ps and 669.2 ps placed on the signed-off layout's RTL, over the budget on LINK (typical-only macro view: estimates) | runs 237, 234 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.996 out or more with senders that stamp whenever their queue of eight has room (0.997 or more before the write stage); bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.998 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, commit `3d6c9c7` (commit `9693310` before the write stage) |
-| Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), heads held at the window's edge (window_edge), a held merge that resumes (hold_resume) and holds longer than two windows (hold_window); a cell whose delay raises T is not late (delay_rise, raise_order), also at a window edge (window_raise), and a fresh cell merged after a slot hold adds no hold to the waiting heads' delays (hold_jump); not met where a cell raises T while the walk releases its bucket and the packet's earlier cell comes later (raise_walk, DR-29) | bench, commit `9693310` (raise_order on commit `badf59a`, window_raise, hold_jump and raise_walk on the repaired RTL) |
+| Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), heads held at the window's edge (window_edge), a held merge that resumes (hold_resume) and holds longer than two windows (hold_window); a cell whose delay raises T is not late (delay_rise, raise_order), also at a window edge (window_raise), and a fresh cell merged after a slot hold adds no hold to the waiting heads' delays (hold_jump); not met where a cell raises T while the walk releases its bucket and the packet's earlier cell comes later (raise_walk, DR-29) | bench, commit `9693310` (raise_order on commit `badf59a`, window_raise, hold_jump and raise_walk on commit `645c119`) |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL and 9 on the final netlists of all three levels | checks, runs 196, 197, 199 |
 | Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 26,920 (27,459 with the repairs of DR-29 to DR-31), top 31,721 with the write stage (122,505; top 27,074 without it); routed logic cells before the repairs: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis (top: run 221, commit `3d6c9c7`), runs 210, 211, 199 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
@@ -180,7 +180,7 @@ the commits after it change documents and pictures only. The layout figures are 
 | Utilization | 50% bank, 52% calendar at floorplan | 50.0% and 51.9% | runs 196, 197 |
 | Channel width | at most 12 um | 8.64 um to 8.66 um | run 199 |
 | Coverage | 90% of lines and branches | 99.50% of lines, 99.15% of branches | CI run on commit `645c119` |
-| Mutants | 26 of 30, 14 of 20 in control | top draw 26 of 30, 19 of 20 in control (survivors 3, 6, 7 and 27, control 94; 27 of 30 before the repairs of DR-29 to DR-31); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 27 of 30, 16 of 20 (survivors 1, 19 and 23, control 91, 98, 101 and 106), the same on the repaired RTL | top draw in the CI run on commit `645c119`, bank-so19, cal-so18 and the calendar's function checks on the repaired RTL |
+| Mutants | 26 of 30, 14 of 20 in control | top draw 26 of 30, 19 of 20 in control (survivors 3, 6, 7 and 27, control 94; 27 of 30 before the repairs of DR-29 to DR-31); bank draw 30 of 30, 18 of 20 (survivors 94 and 104); calendar draw 27 of 30, 16 of 20 (survivors 1, 19 and 23, control 91, 98, 101 and 106), the same on the repaired RTL | top draw in the CI run on commit `645c119`, bank-so19, cal-so18 and the calendar's function checks on commit `cd47821`, whose RTL and bench commit `645c119` holds |
 | Static IR drop | 3% per rail, 1% partitions and 2% top | rsq_bank 0.44% (VDD) and 0.57% (VSS), rsq_cal 0.79% and 0.91%, rsq_top 0.45% (VDD) and 1.28% (VSS) on the RTL before DR-29 to DR-31 (typical-only memory views: estimates) | runs 218, 219, 223 (top-so4a) |
 | Power | no target (IR assumes 3 mW per 256x64 and 2 mW per 1R1W macro) | rsq_bank 68.5 mW and rsq_cal 71.6 mW on the RTL before DR-29 to DR-31; slice 396 mW at TT on the workload before DR-24 to DR-27 (estimates) | runs 218, 219, 217 (top-so3a) |
 | DRC and LVS | no class of error beyond a stock block's | nothing fails under drc or lvs at any level (rsq_top: 0 router violations, 216,882 markers in 15 stock-broken rules not judged, on 360 of 1,798 windows) | runs 196, 197, 223 (top-so4b) |
