@@ -203,6 +203,7 @@ module rsq_tb;
   bit    out_gap      = 1'b0;
   int    beats_seen   = 0;
   int    gap_beats    = 0;
+  int    error_beats  = 0;
 
   function automatic void scoreboard_reset();
     foreach (cells[id])
@@ -374,6 +375,8 @@ module rsq_tb;
     if (pkt_err !== (c.read_uncorrectable | out_gap))
       fail($sformatf("cell %0d pkt_err %0b expected %0b (memory error %0b, sequence gap %0b)",
                      id, pkt_err, c.read_uncorrectable | out_gap, c.read_uncorrectable, out_gap));
+    if (pkt_err === 1'b1)
+      error_beats++;
 
     if (out_packet.ids[out_position] != id)
       fail($sformatf("beat %0d of packet should be cell %0d, got %0d", out_position, out_packet.ids[out_position], id));
@@ -4483,22 +4486,103 @@ module rsq_tb;
   // ==========================================================================
 
   // --------------------------------------------------------------------------
+  // Rounds of the late-cell cases
+  // --------------------------------------------------------------------------
+
+  int round_late      = 0;
+  int round_discard   = 0;
+  int round_occupancy = 0;
+  int round_errors    = 0;
+
+  function automatic int cells_waiting(Cell group [$]);
+    int total = 0;
+    foreach (group[k])
+      if (!group[k].out)
+        total++;
+    return total;
+  endfunction
+
+  task automatic round_open();
+    logic [31:0] value;
+    read_register(counter_address(EV_LATE), value);
+    round_late = int'(value);
+    read_register(counter_address(EV_DISCARD), value);
+    round_discard = int'(value);
+    read_register(REG_OCCUPANCY, value);
+    round_occupancy = int'(value);
+    round_errors = error_beats;
+  endtask
+
+  // Waits for the cells of a round, then checks that the packet left whole
+  // and in cell order, that LATE rose by late_cells, and that no cell was
+  // discarded, marked with pkt_err or left open in the buffer. Counters and
+  // OCCUPANCY are compared with their values at round_open, so that a
+  // packet lost in one round does not fail the rounds after it.
+  task automatic round_close(string stage, int start, int deadline, int late_cells, Cell packet [$], Cell others [$],
+                             output bit whole);
+    logic [31:0] value;
+    int          late;
+    int          discarded;
+    int          held;
+    int          marked;
+    string       times = "";
+
+    while ((cells_waiting(packet) > 0 || cells_waiting(others) > 0) && cycle < deadline)
+      @(posedge clk);
+
+    // Order at the output
+    whole = 1'b1;
+    foreach (packet[k]) begin
+      times = {times, $sformatf(" %0d", packet[k].out ? packet[k].out_cycle - start : -1)};
+      if (!packet[k].out || (k > 0 && packet[k].out_cycle <= packet[k - 1].out_cycle))
+        whole = 1'b0;
+    end
+
+    // Counters of the round
+    read_register(counter_address(EV_LATE), value);
+    late = int'(value) - round_late;
+    read_register(counter_address(EV_DISCARD), value);
+    discarded = int'(value) - round_discard;
+    read_register(REG_OCCUPANCY, value);
+    held   = int'(value) - round_occupancy;
+    marked = error_beats - round_errors;
+    expect_count[EV_LATE] += late_cells;
+    $display("%s: cells out at%s cycles after t, LATE +%0d, DISCARD +%0d, OCCUPANCY +%0d, pkt_err beats %0d",
+             stage, times, late, discarded, held, marked);
+
+    if (!whole)
+      fail($sformatf("%s: packet not sent whole and in order, cells out at%s cycles after t (-1: never)", stage, times));
+    if (late != late_cells)
+      fail($sformatf("%s: LATE rose by %0d, expected %0d", stage, late, late_cells));
+    if (discarded != 0)
+      fail($sformatf("%s: DISCARD rose by %0d", stage, discarded));
+    if (held != 0)
+      fail($sformatf("%s: OCCUPANCY rose by %0d, so a packet stays open", stage, held));
+    if (marked != 0)
+      fail($sformatf("%s: %0d beats with pkt_err", stage, marked));
+    if (cells_waiting(others) > 0)
+      fail($sformatf("%s: %0d cells of other packets not sent", stage, cells_waiting(others)));
+    whole = whole && discarded == 0 && held == 0 && marked == 0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // raise_walk: a cell that raises T joins the bucket under the walk
   // --------------------------------------------------------------------------
 
   // MARGIN 30 and WINDOW 64 after 400 idle cycles, so T is 30. In each
-  // round 32 one-cell packets with a common stamp are sent at once on the
-  // four planes, so their delays reach about 40, T about 70, and the walk
-  // holds their bucket for about 32 cycles once it is due. The last cell B
-  // of a two-cell packet is stamped t and merged 65 to 95 cycles after t,
-  // with a delay above both window maxima. Its first cell A follows five
-  // cycles later, stamped t - 1 with a delay 6 larger, which meets the
-  // order condition of the threshold (Resilient Cell Resequencing in
-  // Terabit Routers, section 3). In the first six rounds the 32 cells are
-  // stamped t, so B joins the bucket under the walk. In the last six they
-  // are stamped t - 20, and B files into an empty bucket. B must wait for
-  // the T that it raises (Interface datasheet, section 6.2), so every packet
-  // must leave whole and in order, and no cell may be late.
+  // round 32 one-cell packets with a common stamp start at once, eight
+  // back to back on each plane, so their delays reach about 40, T about
+  // 70, and the walk holds their bucket for about 32 cycles once it is
+  // due. The last cell B of a two-cell packet is stamped t and starts 62
+  // to 92 cycles after t, with a delay above both window maxima. Its first
+  // cell A starts five cycles later, stamped t - 1 with a delay 6 larger,
+  // which meets the order condition of the threshold (Resilient Cell
+  // Resequencing in Terabit Routers, section 3). In the first six rounds
+  // the 32 cells are stamped t. B then joins the bucket under the walk and
+  // holds the rest of it for the T that it raises, and A is merged after
+  // the walk has entered bucket t, so A is late. In the last six rounds
+  // they are stamped t - 20, B files into an empty bucket and no cell is
+  // late. In every round A must leave before B, with the packet whole.
   task automatic run_raise_walk();
     int  lead [6] = '{62, 68, 74, 80, 86, 92};
     int  start;
@@ -4507,9 +4591,9 @@ module rsq_tb;
     int  filler_first;
     int  filler_last;
     int  lost [2] = '{0, 0};
+    bit  whole;
     Cell filler [$];
-    Cell first;
-    Cell second;
+    Cell packet [$];
 
     write_register(REG_MARGIN, 32'd30);
     write_register(REG_WINDOW, 32'd64);
@@ -4517,6 +4601,7 @@ module rsq_tb;
     for (int k = 0; k < 2 * $size(lead); k++) begin
       wait_cycles(400);
       expect_register(REG_THRESHOLD, 32'd30, "THRESHOLD after 400 idle cycles");
+      round_open();
       start = cycle + 10;
       ctx   = 8'h30 + k;
       shift = (k < $size(lead)) ? 0 : 20;
@@ -4526,12 +4611,15 @@ module rsq_tb;
       for (int x = 0; x < 32; x++)
         filler.push_back(queue_stamped(x % PLANES, 8'h70 + x, 1'b1, 1'b1, time_of(start) - 16'(shift), start));
 
-      // The pair, first cell queued first so that the reference order holds
-      first  = queue_stamped(1, ctx, 1'b1, 1'b0, time_of(start) - 16'd1, start + lead[k % $size(lead)] + 5);
-      second = queue_stamped(0, ctx, 1'b0, 1'b1, time_of(start), start + lead[k % $size(lead)]);
+      // The pair, A queued first so that the reference order holds
+      packet.delete();
+      packet.push_back(queue_stamped(1, ctx, 1'b1, 1'b0, time_of(start) - 16'd1, start + lead[k % $size(lead)] + 5));
+      packet.push_back(queue_stamped(0, ctx, 1'b0, 1'b1, time_of(start), start + lead[k % $size(lead)]));
 
-      while (!(first.out && second.out) && cycle < start + 1000)
-        @(posedge clk);
+      round_close($sformatf("raise_walk round %0d", k), start, start + 1000, (shift == 0) ? 1 : 0, packet, filler,
+                  whole);
+      if (!whole)
+        lost[shift != 0]++;
       filler_first = 1 << 30;
       filler_last  = 0;
       foreach (filler[x]) begin
@@ -4540,13 +4628,8 @@ module rsq_tb;
         if (filler[x].out && filler[x].out_cycle > filler_last)
           filler_last = filler[x].out_cycle;
       end
-      $display("raise_walk: round %0d, 32 cells stamped t - %0d out %0d to %0d cycles after t, B's last beat at %0d, A out %0b, B out %0b",
-               k, shift, filler_first - start, filler_last - start, second.last_cycle - start, first.out, second.out);
-      if (!(first.out && second.out)) begin
-        lost[shift != 0]++;
-        fail($sformatf("raise_walk round %0d: packet not sent (first cell out %0b, second out %0b)",
-                       k, first.out, second.out));
-      end
+      $display("raise_walk: round %0d, 32 cells stamped t - %0d out %0d to %0d cycles after t, B's last beat at %0d",
+               k, shift, filler_first - start, filler_last - start, packet[1].last_cycle - start);
     end
     wait_cycles(400);
     read_counters();
@@ -4557,6 +4640,139 @@ module rsq_tb;
     write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
     write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
     check_counters("raise_walk");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // late_pair: a late first cell at a bucket already released
+  // --------------------------------------------------------------------------
+
+  // MARGIN 30 and WINDOW 64 after 400 idle cycles, so T is 30. A single-cell
+  // packet C stamped t leaves about 53 cycles later on its own, and the
+  // walk time stays at t, because the walk moves over empty buckets only
+  // up to R less the clamp of T. The last cell B of a two-cell packet
+  // starts 60 to 160 cycles after t, in steps of 10, with a delay above
+  // both window maxima. Its first cell A starts five cycles later, stamped
+  // one earlier with a delay 6 larger, which meets the order condition of
+  // the threshold. In the first eleven rounds B is stamped t, so it files
+  // at the walk time into the emptied bucket and waits for the T that it
+  // raises, and A alone is late. In the last eleven B is stamped t - 1 and
+  // A t - 2, so both are late. In every round A must leave before B, with
+  // the packet whole.
+  task automatic run_late_pair();
+    localparam int LEADS = 11;
+    int  start;
+    int  lead;
+    int  ctx;
+    bit  both_late;
+    int  lost [2] = '{0, 0};
+    bit  whole;
+    Cell single;
+    Cell others [$];
+    Cell packet [$];
+
+    write_register(REG_MARGIN, 32'd30);
+    write_register(REG_WINDOW, 32'd64);
+
+    for (int k = 0; k < 2 * LEADS; k++) begin
+      wait_cycles(400);
+      expect_register(REG_THRESHOLD, 32'd30, "THRESHOLD after 400 idle cycles");
+      round_open();
+      start     = cycle + 10;
+      lead      = 60 + 10 * (k % LEADS);
+      both_late = k >= LEADS;
+      ctx       = 8'h40 + k;
+
+      // Bucket t, released before B starts
+      single = queue_stamped(2, 8'h60 + k, 1'b1, 1'b1, time_of(start), start);
+      others.delete();
+      others.push_back(single);
+
+      // The pair, A queued first
+      packet.delete();
+      packet.push_back(queue_stamped(1, ctx, 1'b1, 1'b0, time_of(start) - 16'd1 - 16'(both_late), start + lead + 5));
+      packet.push_back(queue_stamped(0, ctx, 1'b0, 1'b1, time_of(start) - 16'(both_late), start + lead));
+
+      round_close($sformatf("late_pair round %0d, B stamped t - %0d starts %0d cycles after t", k, both_late, lead),
+                  start, start + lead + 500, both_late ? 2 : 1, packet, others, whole);
+      if (!single.out || single.out_cycle >= start + lead)
+        fail($sformatf("bench: late_pair round %0d, C had not left when B started", k));
+      if (!whole)
+        lost[both_late]++;
+    end
+    wait_cycles(400);
+    read_counters();
+    $display("late_pair: %0d of %0d packets lost with A late, %0d of %0d with A and B late",
+             lost[0], LEADS, lost[1], LEADS);
+    $display("FIGURE late_pair_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE late_pair_packets_lost %0d", lost[0] + lost[1]);
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("late_pair");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // late_run: a late packet sent in timestamp order on one plane
+  // --------------------------------------------------------------------------
+
+  // MARGIN 30 and WINDOW 64 after 400 idle cycles, so T is 30. The four
+  // cells of one packet start back to back on plane 0, stamped t - 13,
+  // t - 9, t - 5 and t - 1, so their delays are equal and only the first
+  // raises T. In rounds 0 to 2 a single-cell packet stamped t has left
+  // before them, as in late_pair, and they start 60, 110 and 160 cycles
+  // after t. In rounds 3 to 5 the 32 one-cell packets of raise_walk are
+  // stamped t, and the four start 70, 76 and 82 cycles after t, while the
+  // walk holds bucket t. All four cells are late, and they must leave in
+  // their order with the packet whole.
+  task automatic run_late_run();
+    int  lead [6] = '{60, 110, 160, 70, 76, 82};
+    int  start;
+    int  ctx;
+    int  lost = 0;
+    bit  whole;
+    Cell single;
+    Cell others [$];
+    Cell packet [$];
+
+    write_register(REG_MARGIN, 32'd30);
+    write_register(REG_WINDOW, 32'd64);
+
+    foreach (lead[k]) begin
+      wait_cycles(400);
+      expect_register(REG_THRESHOLD, 32'd30, "THRESHOLD after 400 idle cycles");
+      round_open();
+      start = cycle + 10;
+      ctx   = 8'h40 + k;
+
+      // Bucket t
+      others.delete();
+      if (k < 3) begin
+        single = queue_stamped(2, 8'h60 + k, 1'b1, 1'b1, time_of(start), start);
+        others.push_back(single);
+      end else begin
+        for (int x = 0; x < 32; x++)
+          others.push_back(queue_stamped(x % PLANES, 8'h70 + x, 1'b1, 1'b1, time_of(start), start));
+      end
+
+      // The packet, back to back on plane 0
+      packet.delete();
+      for (int j = 0; j < 4; j++)
+        packet.push_back(queue_stamped(0, ctx, j == 0, j == 3, time_of(start) - 16'd13 + 16'(4 * j), start + lead[k]));
+
+      round_close($sformatf("late_run round %0d, first cell %0d cycles after t", k, lead[k]), start,
+                  start + lead[k] + 500, 4, packet, others, whole);
+      if (k < 3 && (!single.out || single.out_cycle >= start + lead[k]))
+        fail($sformatf("bench: late_run round %0d, C had not left when the packet started", k));
+      if (!whole)
+        lost++;
+    end
+    wait_cycles(400);
+    read_counters();
+    $display("late_run: %0d of %0d packets lost", lost, $size(lead));
+    $display("FIGURE late_run_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE late_run_packets_lost %0d", lost);
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("late_run");
   endtask
 
   // --------------------------------------------------------------------------
@@ -4785,6 +5001,8 @@ module rsq_tb;
         "hold_resume":  run_hold_resume();
         "hold_window":  run_hold_window();
         "raise_walk":   run_raise_walk();
+        "late_pair":    run_late_pair();
+        "late_run":     run_late_run();
         "hold_jump":    run_hold_jump();
         "window_raise": run_window_raise();
         default:        fail($sformatf("unknown test %s", step_name));
