@@ -3470,13 +3470,28 @@ module rsq_tb;
     ready_mode = READY_HIGH;
   endtask
 
+  // Common end of the hold tests. LAG_STALL is taken as read, and the
+  // figures are printed afterwards from the counters that check_counters
+  // has read.
+  task automatic close_holds(string stage, int highest);
+    logic [31:0] value;
+    if (highest < 1000)
+      fail($sformatf("bench: %s, OCCUPANCY reached only %0d during the holds", stage, highest));
+    read_register(counter_address(EV_LAG_STALL), value);
+    expect_count[EV_LAG_STALL] = int'(value);
+    write_register(REG_CELL_LIMIT, 32'(CELL_LIMIT_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters(stage);
+  endtask
+
   // --------------------------------------------------------------------------
   // slot_hold: output holds that fill the buffer before the walk lags
   // --------------------------------------------------------------------------
 
   task automatic run_slot_hold();
-    int stalls  = 0;
-    int highest = 0;
+    logic [31:0] value;
+    int          stalls  = 0;
+    int          highest = 0;
 
     // Long packets keep the packet FIFO far from full, so the merge stops
     // for want of a free slot while the walk still runs.
@@ -3500,18 +3515,15 @@ module rsq_tb;
     pace_stop();
     for (int p = 0; p < PLANES; p++)
       sender_latency[p] = 4;
-    if (highest < 1000)
-      fail($sformatf("bench: OCCUPANCY reached only %0d during the holds", highest));
 
-    read_counters();
+    // CLAMP is not bounded in this test
+    read_register(counter_address(EV_CLAMP), value);
+    expect_count[EV_CLAMP] = int'(value);
+    close_holds("slot_hold", highest);
     $display("FIGURE slot_hold_peak_occupancy %0d", highest);
     $display("FIGURE slot_hold_late_cells %0d", counter_value[EV_LATE]);
     $display("FIGURE slot_hold_clamped_cells %0d", counter_value[EV_CLAMP]);
     $display("FIGURE slot_hold_lag_stall_cycles %0d", counter_value[EV_LAG_STALL]);
-    expect_count[EV_CLAMP]     = counter_value[EV_CLAMP];
-    expect_count[EV_LAG_STALL] = counter_value[EV_LAG_STALL];
-    write_register(REG_CELL_LIMIT, 32'(CELL_LIMIT_DEFAULT));
-    check_counters("slot_hold");
   endtask
 
   // --------------------------------------------------------------------------
@@ -3579,17 +3591,11 @@ module rsq_tb;
     end
     pace_stop();
     pace_depth = 8;
-    if (highest < 1000)
-      fail($sformatf("bench: OCCUPANCY reached only %0d during the holds", highest));
 
-    read_counters();
+    close_holds("hold_resume", highest);
     $display("FIGURE resume_peak_occupancy %0d", highest);
     $display("FIGURE resume_late_cells %0d", counter_value[EV_LATE]);
     $display("FIGURE resume_clamped_cells %0d", counter_value[EV_CLAMP]);
-    expect_count[EV_LAG_STALL] = counter_value[EV_LAG_STALL];
-    write_register(REG_CELL_LIMIT, 32'(CELL_LIMIT_DEFAULT));
-    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
-    check_counters("hold_resume");
   endtask
 
   // --------------------------------------------------------------------------
@@ -3615,6 +3621,7 @@ module rsq_tb;
     int skews [2]   = '{0, 40};
     int stalls      = 0;
     int highest;
+    int lowest      = 1 << 30;
 
     write_register(REG_WINDOW, 32'd1024);
     write_register(REG_CELL_LIMIT, 32'd1023);
@@ -3638,19 +3645,16 @@ module rsq_tb;
       pace_stop();
       pace_lead    = 0;
       pace_skew[0] = 0;
-      if (highest < 1000)
-        fail($sformatf("bench: H%0d, OCCUPANCY reached only %0d during the holds", phase + 1, highest));
+      lowest       = (highest < lowest) ? highest : lowest;
       read_counters();
       $display("hold_window: H%0d, MARGIN %0d, OCCUPANCY up to %0d, LATE %0d, CLAMP %0d", phase + 1,
                margins[phase], highest, counter_value[EV_LATE], counter_value[EV_CLAMP]);
     end
 
+    // Each phase must fill the buffer
+    close_holds("hold_window", lowest);
     $display("FIGURE window_hold_late_cells %0d", counter_value[EV_LATE]);
     $display("FIGURE window_hold_clamped_cells %0d", counter_value[EV_CLAMP]);
-    expect_count[EV_LAG_STALL] = counter_value[EV_LAG_STALL];
-    write_register(REG_CELL_LIMIT, 32'(CELL_LIMIT_DEFAULT));
-    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
-    check_counters("hold_window");
   endtask
 
   // --------------------------------------------------------------------------
@@ -4840,16 +4844,10 @@ module rsq_tb;
     pace_stop();
     pace_depth  = 8;
     pace_planes = PLANES;
-    if (highest < 1000)
-      fail($sformatf("bench: OCCUPANCY reached only %0d during the holds", highest));
 
-    read_counters();
+    close_holds("hold_jump", highest);
     $display("FIGURE hold_jump_late_cells %0d", counter_value[EV_LATE]);
     $display("FIGURE hold_jump_clamped_cells %0d", counter_value[EV_CLAMP]);
-    expect_count[EV_LAG_STALL] = counter_value[EV_LAG_STALL];
-    write_register(REG_CELL_LIMIT, 32'(CELL_LIMIT_DEFAULT));
-    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
-    check_counters("hold_jump");
   endtask
 
   // --------------------------------------------------------------------------
