@@ -48,7 +48,8 @@ module rsq_cal_walk
   typedef enum logic [1:0] {
     FROM_LINK    = 2'd0,
     FROM_FORWARD = 2'd1,
-    FROM_END     = 2'd2
+    FROM_END     = 2'd2,
+    FROM_SAVED   = 2'd3
   } source_t;
 
   typedef enum logic [2:0] {
@@ -96,6 +97,12 @@ module rsq_cal_walk
   logic [9:0]       forward_cell;
   logic [9:0]       forward_desc;
   logic [WIDTH-1:0] walk_bucket;
+
+  logic             in_late;
+  logic [9:0]       late_tail;
+  logic             resume_valid;
+  logic [9:0]       resume_cell;
+  logic [9:0]       resume_desc;
 
   logic             pre_valid;
   logic [WIDTH-1:0] pre_bucket;
@@ -302,21 +309,17 @@ module rsq_cal_walk
     s2_tail   <= s1_tail;
   end
 
-  // A late cell joins the bucket the walk holds now
-  always_comb begin
-    write_valid = s2_valid;
-    if (s2_late) begin
-      write_bucket = walk_bucket;
-      write_time   = walk_time;
-      write_empty  = !walking && !(pre_valid && pre_bucket == walk_bucket);
-      write_tail   = walking ? walk_tail : pre_tail;
-    end else begin
-      write_bucket = s2_bucket;
-      write_time   = s2_time;
-      write_empty  = s2_empty;
-      write_tail   = s2_tail;
-    end
-  end
+  // A late cell is filed in no bucket. It goes to the late chain, which
+  // the walk reads ahead of its bucket, so that it leaves before cells of
+  // that bucket that wait for a raised T.
+  logic late_in;
+
+  assign late_in      = s2_valid && s2_late;
+  assign write_valid  = s2_valid && !s2_late;
+  assign write_bucket = s2_bucket;
+  assign write_time   = s2_time;
+  assign write_empty  = s2_empty;
+  assign write_tail   = s2_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -371,19 +374,21 @@ module rsq_cal_walk
   assign ht_wdata = {2{2'b00, s2_cell, s2_desc, s2_cell}};
   assign ht_wmask = ht_field & (write_bucket[0] ? {32'hffff_ffff, 32'd0} : {32'd0, 32'hffff_ffff});
 
-  // LINK write behind the old tail
+  // LINK write behind the old tail, of the bucket or of the late chain
+  logic [9:0]  link_tail;
   logic [2:0]  link_write_place;
   logic [2:0]  link_wen;
   logic [63:0] link_wdata;
   logic [63:0] link_wmask;
 
-  assign link_write_place = {write_tail[9:8], write_tail[7]};
+  assign link_tail        = s2_late ? late_tail : write_tail;
+  assign link_write_place = {link_tail[9:8], link_tail[7]};
   assign link_wdata       = {4'd0, {3{s2_desc, s2_cell}}};
   assign link_wmask       = lane_mask(link_lane(link_write_place), 20, 20);
 
   always_comb begin
     link_wen = '0;
-    link_wen[link_macro(link_write_place)] = write_valid && !write_empty;
+    link_wen[link_macro(link_write_place)] = (write_valid && !write_empty) || (late_in && in_late);
   end
 
   // ==========================================================================
@@ -404,8 +409,12 @@ module rsq_cal_walk
   logic pre_due;
   logic take_blocked;
   logic walk_wait;
+  logic bucket_held;
+  logic late_end;
 
-  assign append_walk = write_valid && !write_empty && walking && (write_bucket == walk_bucket);
+  // In the late chain with nothing parked, the walk holds no bucket
+  assign bucket_held = walking && !(in_late && !resume_valid);
+  assign append_walk = write_valid && !write_empty && bucket_held && (write_bucket == walk_bucket);
   assign append_pre  = write_valid && !write_empty && !append_walk && pre_valid && (write_bucket == pre_bucket);
   assign empty_new   = write_valid && write_empty;
 
@@ -418,12 +427,13 @@ module rsq_cal_walk
   assign release_desc  = walk_desc;
 
   assign finished = release_valid && (walk_source == FROM_END) && !append_walk;
+  assign late_end = release_valid && (walk_source == FROM_SAVED) && !resume_valid && !late_in;
 
   // Enter the prefetched bucket once due, unless an insert in flight may
   // land nearer
   assign pre_due      = !earlier(horizon, pre_time);
   assign take_blocked = flight_valid && earlier(flight_time, pre_time);
-  assign take         = (!walking || finished) && pre_valid && pre_due && !take_blocked && !retime
+  assign take         = (!walking || finished || late_end) && pre_valid && pre_due && !take_blocked && !retime
                      && !(guard_valid && earlier(guard_time, pre_time))
                      && !(raise_wait != '0 && !earlier(pre_time, raise_time));
 
@@ -439,6 +449,13 @@ module rsq_cal_walk
   logic       next_append;
   logic       next_walking;
   source_t    next_source;
+  logic       late_start;
+  logic       next_in_late;
+  logic [9:0] chain_tail;
+  logic [9:0] chain_tail_before;
+  logic       chain_append;
+  source_t    end_source;
+  logic [9:0] walk_cell_next;
 
   assign follow   = walking && (walk_source == FROM_LINK) && !hold && !inject && !walk_wait;
   assign tail_now = append_walk ? s2_cell : walk_tail;
@@ -457,7 +474,7 @@ module rsq_cal_walk
       next_tail        = append_pre ? s2_cell : pre_tail;
       next_tail_before = pre_tail;
       next_append      = append_pre;
-    end else if (finished || !walking) begin
+    end else if (finished || late_end || !walking) begin
       next_walking = 1'b0;
     end else if (release_valid && walk_source == FROM_FORWARD) begin
       other_cell = forward_cell;
@@ -465,6 +482,9 @@ module rsq_cal_walk
     end else if (release_valid && walk_source == FROM_END) begin
       other_cell = s2_cell;
       other_desc = s2_desc;
+    end else if (release_valid && walk_source == FROM_SAVED) begin
+      other_cell = late_in ? s2_cell : resume_cell;
+      other_desc = late_in ? s2_desc : resume_desc;
     end
   end
 
@@ -482,19 +502,42 @@ module rsq_cal_walk
   assign next_cell = link_word[9:0];
   assign next_desc = link_word[19:10];
 
+  // Late chain
+  // The first late cell becomes the walk cell at once, and the cell that
+  // the walk would read next is parked. The chain's last cell is followed
+  // by the parked cell, or ends the walk when none is parked.
+  assign late_start   = late_in && !in_late;
+  assign next_in_late = in_late && !(release_valid && walk_source == FROM_SAVED && !late_in);
+
   always_comb begin
-    next_place = '0;
-    next_place[next_cell[9:7]] = 1'b1;
+    if (next_in_late) begin
+      chain_tail        = late_in ? s2_cell : late_tail;
+      chain_tail_before = late_tail;
+      chain_append      = late_in;
+      end_source        = FROM_SAVED;
+    end else begin
+      chain_tail        = next_tail;
+      chain_tail_before = next_tail_before;
+      chain_append      = next_append;
+      end_source        = FROM_END;
+    end
   end
 
   // A LINK read of the old tail on the edge of its write returns the old row
   always_comb begin
-    if (next_cell == next_tail)
-      next_source = FROM_END;
-    else if (next_append && next_cell == next_tail_before)
+    if (next_cell == chain_tail)
+      next_source = end_source;
+    else if (chain_append && next_cell == chain_tail_before)
       next_source = FROM_FORWARD;
     else
       next_source = FROM_LINK;
+  end
+
+  assign walk_cell_next = late_start ? s2_cell : next_cell;
+
+  always_comb begin
+    next_place = '0;
+    next_place[walk_cell_next[9:7]] = 1'b1;
   end
 
   // ==========================================================================
@@ -616,9 +659,9 @@ module rsq_cal_walk
   item_t item1;
   item_t item2;
 
-  assign new_behind        = empty_new && (s2_late || earlier(s2_time, scan_time));
-  assign new_before_pre    = s2_late || earlier(s2_time, pre_time);
-  assign new_before_lookup = s2_late || earlier(s2_time, lookup_time);
+  assign new_behind        = empty_new && earlier(s2_time, scan_time);
+  assign new_before_pre    = earlier(s2_time, pre_time);
+  assign new_before_lookup = earlier(s2_time, lookup_time);
   assign keep_pre          = pre_valid && !take;
 
   always_comb begin
@@ -862,7 +905,7 @@ module rsq_cal_walk
       stalled <= '0;
       quiet   <= '0;
     end else begin
-      held <= held + 11'(write_valid) - 11'(release_valid);
+      held <= held + 11'(s2_valid) - 11'(release_valid);
       if (!reference_high && !merge_held)
         stalled <= '0;
       else if (stalled != FREEZE)
@@ -1035,13 +1078,18 @@ module rsq_cal_walk
       walk_time    <= time_now;
       scan_time    <= time_now + 16'd1;
       walking      <= 1'b0;
+      in_late      <= 1'b0;
+      resume_valid <= 1'b0;
       pre_valid    <= 1'b0;
       lookup_valid <= 1'b0;
       retime       <= 1'b0;
       horizon      <= time_now - threshold;
       walk_edge    <= time_now - T_LIMIT;
     end else begin
-      walking <= next_walking;
+      walking <= next_walking || late_start;
+      in_late <= late_start || (next_walking && next_in_late);
+      if (late_start)
+        resume_valid <= next_walking;
       retime  <= !retime && !lag[15] && (lag >= RETIME_LAG);
       if (settle) begin
         horizon   <= time_now + 16'd1 - threshold;
@@ -1063,11 +1111,17 @@ module rsq_cal_walk
   end
 
   always_ff @(posedge clk) begin
-    walk_cell    <= next_cell;
-    walk_desc    <= next_desc;
+    walk_cell    <= walk_cell_next;
+    walk_desc    <= late_start ? s2_desc : next_desc;
     walk_place   <= next_place;
     walk_tail    <= next_tail;
-    walk_source  <= next_source;
+    walk_source  <= late_start ? FROM_SAVED : next_source;
+    if (late_in)
+      late_tail <= s2_cell;
+    if (late_start) begin
+      resume_cell <= next_cell;
+      resume_desc <= next_desc;
+    end
     forward_cell <= s2_cell;
     forward_desc <= s2_desc;
     if (retime) begin
@@ -1108,7 +1162,7 @@ module rsq_cal_walk
       .raddr_in  (next_cell[6:0]),
       .rdata_out (link_rdata[m]),
       .wen_in    (link_wen[m]),
-      .waddr_in  (write_tail[6:0]),
+      .waddr_in  (link_tail[6:0]),
       .wdata_in  (link_wdata),
       .wmask_in  (link_wmask)
     );
@@ -1149,8 +1203,8 @@ module rsq_cal_walk
   always_ff @(posedge clk) begin
     if (rst_n && checking && write_valid) begin
       assert ((write_time - walk_time) < 16'(CAL_BUCKETS))
-        else $error("calendar timestamp aliases an older bucket: time %0d walk %0d late %0d",
-                    write_time, walk_time, s2_late);
+        else $error("calendar timestamp aliases an older bucket: time %0d walk %0d",
+                    write_time, walk_time);
     end
     if (rst_n && checking && retime) begin
       assert (!s1_valid && !s2_valid)
@@ -1159,6 +1213,8 @@ module rsq_cal_walk
     if (rst_n && checking) begin
       assert (!(held == '0 && release_valid))
         else $error("calendar released more cells than it holds");
+      assert (!in_late || walking)
+        else $error("calendar late chain without a walk");
       assert (earlier(walk_time, scan_time))
         else $error("calendar scan time %0d not ahead of the walk %0d", scan_time, walk_time);
       assert (!(pre_valid && lookup_valid) || earlier(pre_time, lookup_time))
