@@ -4647,7 +4647,7 @@ module rsq_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // late_pair: a late first cell at a bucket already released
+  // late_pair and late_both: late cells at a bucket already released
   // --------------------------------------------------------------------------
 
   // MARGIN 30 and WINDOW 64 after 400 idle cycles, so T is 30. A single-cell
@@ -4657,34 +4657,32 @@ module rsq_tb;
   // starts 60 to 160 cycles after t, in steps of 10, with a delay above
   // both window maxima. Its first cell A starts five cycles later, stamped
   // one earlier with a delay 6 larger, which meets the order condition of
-  // the threshold. In the first eleven rounds B is stamped t, so it files
-  // at the walk time into the emptied bucket and waits for the T that it
-  // raises, and A alone is late. In the last eleven B is stamped t - 1 and
-  // A t - 2, so both are late. In every round A must leave before B, with
-  // the packet whole.
-  task automatic run_late_pair();
-    localparam int LEADS = 11;
-    int  start;
-    int  lead;
-    int  ctx;
-    bit  both_late;
-    int  lost [2] = '{0, 0};
-    bit  whole;
-    Cell single;
-    Cell others [$];
-    Cell packet [$];
+  // the threshold. In late_pair B is stamped t, so it files at the walk
+  // time into the emptied bucket and waits for the T that it raises, and A
+  // alone is late. In late_both B is stamped t - 1 and A t - 2, so both are
+  // late. In every round A must leave before B, with the packet whole.
+  task automatic run_late_pair(bit both_late);
+    localparam int ROUNDS = 11;
+    string name = both_late ? "late_both" : "late_pair";
+    int    start;
+    int    lead;
+    int    ctx;
+    int    lost = 0;
+    bit    whole;
+    Cell   single;
+    Cell   others [$];
+    Cell   packet [$];
 
     write_register(REG_MARGIN, 32'd30);
     write_register(REG_WINDOW, 32'd64);
 
-    for (int k = 0; k < 2 * LEADS; k++) begin
+    for (int k = 0; k < ROUNDS; k++) begin
       wait_cycles(400);
       expect_register(REG_THRESHOLD, 32'd30, "THRESHOLD after 400 idle cycles");
       round_open();
-      start     = cycle + 10;
-      lead      = 60 + 10 * (k % LEADS);
-      both_late = k >= LEADS;
-      ctx       = 8'h40 + k;
+      start = cycle + 10;
+      lead  = 60 + 10 * k;
+      ctx   = 8'h40 + k;
 
       // Bucket t, released before B starts
       single = queue_stamped(2, 8'h60 + k, 1'b1, 1'b1, time_of(start), start);
@@ -4696,22 +4694,21 @@ module rsq_tb;
       packet.push_back(queue_stamped(1, ctx, 1'b1, 1'b0, time_of(start) - 16'd1 - 16'(both_late), start + lead + 5));
       packet.push_back(queue_stamped(0, ctx, 1'b0, 1'b1, time_of(start) - 16'(both_late), start + lead));
 
-      round_close($sformatf("late_pair round %0d, B stamped t - %0d starts %0d cycles after t", k, both_late, lead),
+      round_close($sformatf("%s round %0d, B stamped t - %0d starts %0d cycles after t", name, k, both_late, lead),
                   start, start + lead + 500, both_late ? 2 : 1, packet, others, whole);
       if (!single.out || single.out_cycle >= start + lead)
-        fail($sformatf("bench: late_pair round %0d, C had not left when B started", k));
+        fail($sformatf("bench: %s round %0d, C had not left when B started", name, k));
       if (!whole)
-        lost[both_late]++;
+        lost++;
     end
     wait_cycles(400);
     read_counters();
-    $display("late_pair: %0d of %0d packets lost with A late, %0d of %0d with A and B late",
-             lost[0], LEADS, lost[1], LEADS);
-    $display("FIGURE late_pair_late_cells %0d", counter_value[EV_LATE]);
-    $display("FIGURE late_pair_packets_lost %0d", lost[0] + lost[1]);
+    $display("%s: %0d of %0d packets lost", name, lost, ROUNDS);
+    $display("FIGURE %s_late_cells %0d", name, counter_value[EV_LATE]);
+    $display("FIGURE %s_packets_lost %0d", name, lost);
     write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
     write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
-    check_counters("late_pair");
+    check_counters(name);
   endtask
 
   // --------------------------------------------------------------------------
@@ -4999,7 +4996,8 @@ module rsq_tb;
         "hold_resume":  run_hold_resume();
         "hold_window":  run_hold_window();
         "raise_walk":   run_raise_walk();
-        "late_pair":    run_late_pair();
+        "late_pair":    run_late_pair(1'b0);
+        "late_both":    run_late_pair(1'b1);
         "late_run":     run_late_run();
         "hold_jump":    run_hold_jump();
         "window_raise": run_window_raise();
