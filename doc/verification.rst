@@ -180,7 +180,8 @@ Run  Tests                                                       Options
 5    limits, clamp_bursts                                        \-
 6    errors                                                      ``+ram_upsets``
 7    registers, latency, window_edge, hold_window, window_raise  \-
-8    buffer_full, packet_fifo, hold_resume                       \-
+8    buffer_full, packet_fifo, hold_resume, raise_walk,          \-
+     late_pair, late_run
 9    buckets, idle_time                                          \-
 10   backpressure, clamp_rate                                    \-
 11   slot_hold, idle_plane, offset_guard, hold_jump              \-
@@ -568,25 +569,59 @@ hold_window   WINDOW 1,024, CELL_LIMIT 1,023 and RESERVE 64. One       DR-25
 ============  =======================================================  ==================
 
 The tests written for the third review (Design review, DR-29 to DR-31)
-are given in this table. window_raise runs in run 7 and hold_jump in run
-11. raise_walk still fails on the RTL (section 4.5), so it is not in the
-list of design.json, which the sign-off bench check runs, and ``make
-bench-review`` runs it as a run of its own and fails while it fails.
+are given in this table. raise_walk, late_pair and late_run run in run 8,
+window_raise in run 7 and hold_jump in run 11. late_both still fails on
+the RTL (section 4.5), so it is not in the list of design.json, which the
+sign-off bench check runs, and ``make bench-review`` runs it as a run of
+its own and fails while it fails.
 
 ============  =======================================================  ==================
 Test          Drives and checks                                        Review items
 ============  =======================================================  ==================
 raise_walk    MARGIN 30 and WINDOW 64, T at 30 after 400 idle cycles.  DR-29
               In each of twelve rounds 32 one-cell packets are sent
-              at once with one stamp, the last cell B of a two-cell
-              packet, stamped t, 65 to 95 cycles after t, and its
-              first cell A five cycles later, stamped t - 1 with a
-              delay 6 larger. In rounds 0 to 5 the 32 cells are
-              stamped t, so that B joins the bucket under the walk,
-              and in rounds 6 to 11 they are stamped t - 20. Every
-              packet must leave whole and in order, and no cell may
-              be late. Prints raise_walk_late_cells and
+              at once with one stamp, eight back to back on each
+              plane. The last cell B of a two-cell packet, stamped
+              t, starts on plane 0 62 to 92 cycles after t, and its
+              first cell A five cycles later on plane 1, stamped
+              t - 1 with a delay 6 larger. In rounds 0 to 5 the 32
+              cells are stamped t, so that B joins the bucket under
+              the walk and A is merged after the walk has entered
+              it, and in rounds 6 to 11 they are stamped t - 20.
+              In each round A must leave before B, no cell may be
+              discarded or sent with ``pkt_err``, and OCCUPANCY must
+              return to its value before the round. LATE must rise
+              by one in rounds 0 to 5 and stay in rounds 6 to 11.
+              Prints raise_walk_late_cells and
               raise_walk_packets_lost.
+late_pair     MARGIN 30 and WINDOW 64, T at 30 after 400 idle cycles.  DR-29
+              In each of eleven rounds a single-cell packet C
+              stamped t leaves first, and the walk time stays at t.
+              The last cell B of a two-cell packet, stamped t,
+              starts 60 to 160 cycles after t in steps of 10, so
+              that it files at the walk time into the released
+              bucket and raises T. Its first cell A starts five
+              cycles later, stamped t - 1 with a delay 6 larger,
+              and is late. C must have left before B starts. The
+              checks of raise_walk apply, with LATE rising by one in
+              each round. Prints late_pair_late_cells and
+              late_pair_packets_lost.
+late_both     As late_pair, with B stamped t - 1 and A t - 2, so that  DR-29
+              both cells are late and LATE must rise by two in each
+              round. Prints late_both_late_cells and
+              late_both_packets_lost.
+late_run      MARGIN 30 and WINDOW 64, T at 30 after 400 idle cycles.  DR-29
+              The four cells of one packet start back to back on
+              plane 0, stamped t - 13, t - 9, t - 5 and t - 1, so
+              that their delays are equal and only the first raises
+              T. In rounds 0 to 2 they start 60, 110 and 160 cycles
+              after t, once a single-cell packet stamped t has left,
+              and in rounds 3 to 5 they start 70, 76 and 82 cycles
+              after t, while the walk releases 32 one-cell packets
+              stamped t. All four cells are late and must leave in
+              their order, with the checks of raise_walk and LATE
+              rising by four in each round. Prints
+              late_run_late_cells and late_run_packets_lost.
 window_raise  MARGIN 8 and WINDOW 64. 64 rounds 705 cycles apart, so   DR-30
               that the window edge falls in each place against the
               pair once. A single-cell packet with a delay of about
@@ -699,9 +734,11 @@ holds the delay of its stream and T does not change in its stages.
 4.1 Runs
 --------
 
-All twelve runs pass on the RTL in the sign-off bench check (Verilator
-5.046), together in 26.9 s. The length of each run is given in this table,
-in ``clk`` cycles as the run prints them.
+All twelve runs pass on the RTL with ``make bench`` (Verilator 5.046). The
+sign-off bench check has not been run since raise_walk, late_pair and
+late_run joined run 8, and it took 26.9 s for the twelve runs before them.
+The length of each run is given in this table, in ``clk`` cycles as the run
+prints them.
 
 ===  ==========================================================  ========
 Run  Tests                                                       Cycles
@@ -709,14 +746,15 @@ Run  Tests                                                       Cycles
 1    workload                                                    5,591
 2    reset_core                                                  27,353
 3    reset_short, reset_axi                                      13,017
-4    threshold, delay_rise, delay_drift, raise_order             173,085
+4    threshold, delay_rise, delay_drift, raise_order             173,111
 5    limits, clamp_bursts                                        154,171
 6    errors                                                      2,533
-7    registers, latency, window_edge, hold_window, window_raise  95,725
-8    buffer_full, packet_fifo, hold_resume                       26,751
+7    registers, latency, window_edge, hold_window, window_raise  95,735
+8    buffer_full, packet_fifo, hold_resume, raise_walk,          47,721
+     late_pair, late_run
 9    buckets, idle_time                                          94,775
 10   backpressure, clamp_rate                                    279,663
-11   slot_hold, idle_plane, offset_guard, hold_jump              93,649
+11   slot_hold, idle_plane, offset_guard, hold_jump              93,381
 12   hold_total, stale_stamp, offset_walk                        128,465
 ===  ==========================================================  ========
 
@@ -743,6 +781,12 @@ window_raise_packets_lost         7    0         0
 resume_peak_occupancy             8    1,024     at least 1,000
 resume_late_cells                 8    0         0
 resume_clamped_cells              8    0         0
+raise_walk_late_cells             8    6         6
+raise_walk_packets_lost           8    0         0
+late_pair_late_cells              8    11        11
+late_pair_packets_lost            8    0         0
+late_run_late_cells               8    24        24
+late_run_packets_lost             8    0         0
 idle_merge_cycles                 9    8         at most 16
 idle_out_cycles                   9    50        at most 78
 clamp_cells_in_per_cycle          10   1.0000    at least 0.995
@@ -755,7 +799,7 @@ slot_hold_clamped_cells           11   0         \-
 slot_hold_lag_stall_cycles        11   0         \-
 idle_plane_late_cells             11   0         0
 idle_plane_clamped_cells          11   0         0
-idle_plane_lag_stall_cycles       11   13,692    \-
+idle_plane_lag_stall_cycles       11   13,697    \-
 guard_late_cells                  11   0         0
 hold_jump_late_cells              11   0         0
 hold_jump_clamped_cells           11   0         0
@@ -1056,20 +1100,18 @@ raised, against 1.
 -----------------------------
 
 The tests of DR-29 to DR-31 were run on the RTL before their repairs and on
-the RTL now, each as a run of its own, and window_raise and hold_jump also
-in runs 7 and 11. The results are given in this table.
+the RTL now, each as a run of its own, and raise_walk, window_raise and
+hold_jump also in runs 8, 7 and 11. The results are given in this table.
 
 ============  ================================  =========================================
 Test          RTL before the repairs            RTL now
 ============  ================================  =========================================
-raise_walk    BENCH FAIL. None of the six       BENCH FAIL, LATE 6 and DISCARD 6. The 32
-              packets is sent when B joins the  cells and B now wait for the T that B
-              bucket under the walk, and all    raises, the last of the 32 leaving 149
-              six are sent when B files into    cycles after t against 115. A is merged
-              an empty bucket. LATE 6 and       after the walk entered bucket t and is
-              DISCARD 6.                        late, so it joins that bucket behind B,
-                                                and the packets of rounds 0 to 5 are
-                                                lost as before. Rounds 6 to 11 pass.
+raise_walk    BENCH FAIL. None of the six       BENCH PASS, LATE 6, all twelve packets
+              packets is sent when B joins the  sent (table below).
+              bucket under the walk, and all
+              six are sent when B files into
+              an empty bucket. LATE 6 and
+              DISCARD 6.
 window_raise  BENCH FAIL. The packets of        BENCH PASS, all 64 packets sent, LATE 0.
               rounds 4 and 5 are lost, where B  It also passes with the repair of DR-30
               reaches the window edge, and the  alone.
@@ -1085,10 +1127,35 @@ hold_jump     BENCH FAIL. CLAMP 926 at MARGIN   BENCH PASS, LATE 0 and CLAMP 0 i
               every packet in order.
 ============  ================================  =========================================
 
-raise_walk stays in ``make bench-review``. Its first cell A is late by the
-interface datasheet, section 6.2, in rounds 0 to 5, because the walk
-released the first of the 32 cells of bucket t before A was merged, and a
-late cell joins the bucket under the walk behind the cells in it.
+The tests of the late chain, which repairs DR-29 in the walk, were run on
+the RTL with the due test alone (commit ``ca31b7f``) and on the RTL now,
+each as a run of its own with the same testbench. The results are given in
+this table.
+
+==========  ======================================  ======================================
+Test        RTL with the due test alone             RTL now
+==========  ======================================  ======================================
+raise_walk  BENCH FAIL. The six packets of rounds   BENCH PASS, LATE 6, all twelve packets
+            0 to 5 are lost. The 32 cells and B     sent. In rounds 0 to 4 the 32 cells
+            wait for the T that B raises, A is      leave 84 to 150 cycles after t, A 151
+            late and is linked behind B, so B       and B 152. Rounds 6 to 11 are
+            leaves first and is discarded, and A    unchanged.
+            opens a packet that stays open. LATE
+            6, DISCARD 6, OCCUPANCY 6. Rounds 6 to
+            11 pass.
+late_pair   BENCH FAIL, all eleven packets lost     BENCH PASS, LATE 11, all eleven packets
+            in the same way. LATE 11, DISCARD 11.   sent, A 59 and B 60 cycles after B
+                                                    starts.
+late_both   BENCH FAIL, all eleven packets lost.    BENCH FAIL, all eleven packets lost.
+            LATE 22, DISCARD 11.                    LATE 22, DISCARD 11.
+late_run    BENCH PASS, LATE 24, all six packets    BENCH PASS, LATE 24, all six packets
+            whole and in order.                     whole and in order.
+==========  ======================================  ======================================
+
+late_both stays in ``make bench-review``. B, stamped t - 1, arrives five
+cycles before A and is already late. The late chain keeps late cells in
+their order of arrival, so B is released before A, is discarded, and A
+opens a packet that never completes.
 
 5 Mutants
 =========
