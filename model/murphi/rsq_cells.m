@@ -32,7 +32,8 @@ const
   AGE_CAP         : RETIME_LAG + 1;
 
   -- Fault to inject: 0 none, 1 threshold applied at insert, 2 no eviction,
-  -- 3 no walk-lag stall, 4 walk lag read modulo the time wrap.
+  -- 3 no walk-lag stall, 4 walk lag read modulo the time wrap, 5 late cell
+  -- at the tail of the bucket under the walk.
   BUG             : 0;
 
 -- ============================================================================
@@ -67,7 +68,7 @@ type
   end;
 
   -- late and stamp serve the checks only: the insert's late decision, and
-  -- the cell's timestamp less the walk time, in ticks.
+  -- the cell's timestamp less the walk time, in ticks, down to a floor.
   slot_entry_t : record
     owner : owner_t;
     cell  : cell_t;
@@ -114,6 +115,7 @@ var
                  end;
   slot         : array [slot_t] of slot_entry_t;
   bucket       : array [bucket_t] of list_t;
+  late_cells   : list_t;
   context      : array [context_t] of context_entry_t;
   output       : record
                    count : 0 .. SLOTS;
@@ -124,7 +126,7 @@ var
   phase        : 0 .. WINDOW - 1;
   d0           : delay_t;
   d1           : delay_t;
-  late_seen    : boolean;
+  overtaken    : boolean;
   settled      : boolean;
 
 -- ============================================================================
@@ -230,12 +232,12 @@ end;
 -- the walk holds until the packet FIFO has two free entries.
 function CanRelease() : boolean;
 begin
-  return bucket[0].count > 0 & Due() & QueuedPackets() <= PACKET_FIFO - 2;
+  return (late_cells.count > 0 | bucket[0].count > 0) & Due() & QueuedPackets() <= PACKET_FIFO - 2;
 end;
 
 function CanAdvance() : boolean;
 begin
-  return bucket[0].count = 0 & Due() & ReadLag(lag) >= 1;
+  return late_cells.count = 0 & bucket[0].count = 0 & Due() & ReadLag(lag) >= 1;
 end;
 
 function CanEvict(c : context_t) : boolean;
@@ -378,11 +380,18 @@ begin
   list.count := list.count + 1;
 end;
 
--- Once a cell is late, its packet may leave out of order, so the data
--- checks stop and their records are cleared to keep the state space small.
-procedure NoteLate();
+-- Source order within a context
+function SentBefore(first : cell_t; second : cell_t) : boolean;
 begin
-  late_seen := true;
+  return first.tag < second.tag | (first.tag = second.tag & first.index < second.index);
+end;
+
+-- A cell that leaves ahead of an older cell of its context, as the rule for
+-- late cells allows, may break its packet. The data checks then stop, and
+-- their records are cleared to keep the state space small.
+procedure NoteOvertaken();
+begin
+  overtaken := true;
   for c : context_t do
     context[c].next_tag := 0;
   endfor;
@@ -396,7 +405,6 @@ begin
     if i < flight.count then
       if flight.entry[i].age > lag then
         flight.entry[i].age := AGE_CAP;
-        NoteLate();
       endif;
     endif;
   endfor;
@@ -408,12 +416,10 @@ procedure ShiftStamps(amount : 1 .. BUCKETS);
 begin
   for s : slot_t do
     if slot[s].owner = CALENDAR then
-      if !slot[s].late then
-        if slot[s].stamp - amount > -RETIME_LAG then
-          slot[s].stamp := slot[s].stamp - amount;
-        else
-          slot[s].stamp := -RETIME_LAG;
-        endif;
+      if slot[s].stamp - amount > -RETIME_LAG then
+        slot[s].stamp := slot[s].stamp - amount;
+      else
+        slot[s].stamp := -RETIME_LAG;
       endif;
     endif;
   endfor;
@@ -472,7 +478,7 @@ end;
 
 procedure Open(c : context_t; s : slot_t);
 begin
-  if !late_seen then
+  if !overtaken then
     assert slot[s].cell.tag = context[c].next_tag "a source packet was skipped";
     context[c].next_tag := slot[s].cell.tag + 1;
   endif;
@@ -483,7 +489,7 @@ begin
 
   -- Single-cell packet
   if slot[s].cell.eop then
-    if !late_seen then
+    if !overtaken then
       CheckComplete(c);
     endif;
     PushPacket(c, false, false);
@@ -509,24 +515,24 @@ begin
     if sop then
       Open(c, s);
     else
-      assert late_seen "cell without sop reaches an idle context";
+      assert overtaken "cell without sop reaches an idle context";
       Discard(s);
     endif;
 
   case OPEN:
     if sop then
-      assert late_seen "open packet dropped by a new sop";
+      assert overtaken "open packet dropped by a new sop";
       PushPacket(c, true, false);
       Open(c, s);
 
     elsif context[c].count = CELL_LIMIT then
-      assert late_seen "packet over the cell limit";
+      assert overtaken "packet over the cell limit";
       PushPacket(c, true, false);
       Discard(s);
       context[c].state := eop ? IDLE : DISCARDING;
 
     else
-      if !late_seen then
+      if !overtaken then
         assert slot[s].cell.tag = slot[context[c].cell[0]].cell.tag "cell joins another source packet";
         assert slot[s].cell.index = context[c].count "cell appended out of order";
       endif;
@@ -535,7 +541,7 @@ begin
 
       -- Packet complete
       if eop then
-        if !late_seen then
+        if !overtaken then
           CheckComplete(c);
         endif;
         PushPacket(c, false, false);
@@ -547,7 +553,7 @@ begin
     if sop then
       Open(c, s);
     else
-      if !late_seen then
+      if !overtaken then
         assert slot[s].cell.tag + 1 = context[c].next_tag "cell of a live packet discarded";
       endif;
       Discard(s);
@@ -585,13 +591,14 @@ begin
 
   assert late = (stamp < 0) "late count disagrees with the walk time";
 
-  -- Late cells join the bucket under the walk
+  -- Late cells go to the read position, behind earlier late cells
   slot[s].late := late;
-  if late then
-    NoteLate();
+  slot[s].stamp := stamp > -RETIME_LAG ? stamp : -RETIME_LAG;
+  if late & BUG = 5 then
     Append(bucket[0], s);
+  elsif late then
+    Append(late_cells, s);
   else
-    slot[s].stamp := stamp;
     Append(bucket[position % BUCKETS], s);
   endif;
 end;
@@ -620,41 +627,64 @@ end;
 -- Walk
 -- ============================================================================
 
+procedure Pop(var list : list_t);
+begin
+  for i := 0 to SLOTS - 2 do
+    if i + 1 < list.count then
+      list.entry[i] := list.entry[i + 1];
+    endif;
+  endfor;
+  list.count := list.count - 1;
+  undefine list.entry[list.count];
+end;
+
 procedure Release();
 var
   s : slot_t;
 begin
-  s := bucket[0].entry[0];
+  if late_cells.count > 0 then
+    s := late_cells.entry[0];
+    Pop(late_cells);
+  else
+    s := bucket[0].entry[0];
+    Pop(bucket[0]);
+  endif;
   assert slot[s].owner = CALENDAR "release of a slot that is not in the calendar";
 
-  -- Time and order checks
-  if !slot[s].late then
-    assert slot[s].stamp <= 0 "cell released before the walk reached its time";
-    assert lag - slot[s].stamp >= Threshold() "cell released younger than the threshold";
-    for other : slot_t do
-      if other != s & slot[other].owner = CALENDAR then
-        if !slot[other].late & slot[other].cell.context = slot[s].cell.context then
+  -- Time checks
+  assert slot[s].stamp <= 0 "cell released before the walk reached its time";
+  assert lag - slot[s].stamp >= Threshold() "cell released younger than the threshold";
+
+  -- Order checks. Late cells keep their arrival order among themselves, so
+  -- one may leave ahead of an older late cell.
+  for other : slot_t do
+    if other != s & slot[other].owner = CALENDAR then
+      if slot[other].cell.context = slot[s].cell.context then
+        if !(slot[s].late & slot[other].late) then
           assert slot[other].stamp >= slot[s].stamp "younger cell overtakes an older one";
+        elsif SentBefore(slot[other].cell, slot[s].cell) then
+          NoteOvertaken();
         endif;
       endif;
-    endfor;
-  endif;
-
-  -- Pop the bucket head
-  for i := 0 to SLOTS - 2 do
-    if i + 1 < bucket[0].count then
-      bucket[0].entry[i] := bucket[0].entry[i + 1];
     endif;
   endfor;
-  bucket[0].count := bucket[0].count - 1;
-  undefine bucket[0].entry[bucket[0].count];
+
+  -- An older cell of the context still in a plane will arrive late
+  for i := 0 to FLIGHT - 1 do
+    if i < flight.count then
+      if flight.entry[i].cell.context = slot[s].cell.context
+         & SentBefore(flight.entry[i].cell, slot[s].cell) then
+        NoteOvertaken();
+      endif;
+    endif;
+  endfor;
 
   Reassemble(s);
 end;
 
 procedure Advance();
 begin
-  assert bucket[0].count = 0 "walk leaves an occupied bucket";
+  assert bucket[0].count = 0 & late_cells.count = 0 "walk leaves an occupied bucket";
   for b := 0 to BUCKETS - 2 do
     bucket[b] := bucket[b + 1];
   endfor;
@@ -791,6 +821,8 @@ begin
     bucket[b].count := 0;
     undefine bucket[b].entry;
   endfor;
+  late_cells.count := 0;
+  undefine late_cells.entry;
 
   output.count := 0;
   undefine output.entry;
@@ -800,7 +832,7 @@ begin
   phase := 0;
   d0 := 0;
   d1 := 0;
-  late_seen := false;
+  overtaken := false;
   Settle();
 end;
 
@@ -870,7 +902,7 @@ ruleset c : context_t do
     Orphaned(c)
   ==>
   begin
-    assert late_seen "packet orphaned although no cell was late";
+    assert overtaken "packet orphaned although no cell was overtaken";
     PushPacket(c, true, false);
     context[c].state := DISCARDING;
     Settle();
@@ -919,6 +951,16 @@ begin
         held[bucket[b].entry[i]] := 1;
       endif;
     endfor;
+  endfor;
+
+  -- Late cells
+  for i := 0 to SLOTS - 1 do
+    if i < late_cells.count then
+      if slot[late_cells.entry[i]].owner != CALENDAR | held[late_cells.entry[i]] > 0 then
+        return false;
+      endif;
+      held[late_cells.entry[i]] := 1;
+    endif;
   endfor;
 
   -- Contexts
