@@ -12,7 +12,8 @@ const
   CONFIG       : 1;
 
   -- fault 1 drops the walk tail bypass, fault 2 the nearer-insert block,
-  -- fault 3 the prefetch tail bypass
+  -- fault 3 the prefetch tail bypass, and fault 4 files a late cell at the
+  -- tail of the bucket under the walk
   BUG          : 0;
 
   BUCKETS      : CONFIG = 1 ? 8 : 4;
@@ -44,7 +45,7 @@ type
     eop : boolean;
   end;
 
-  source_t : enum { FROM_LINK, FROM_FORWARD, FROM_END };
+  source_t : enum { FROM_LINK, FROM_FORWARD, FROM_END, FROM_SAVED };
   state_t  : enum { CTX_IDLE, CTX_OPEN, CTX_DISCARD };
 
   -- insert pipeline
@@ -86,14 +87,25 @@ type
     desc : desc_t;
   end;
 
+  place_t : record
+    cell : cell_t;
+    desc : desc_t;
+  end;
+
+  -- late is set while the walk is on the late chain, whose last cell is
+  -- late_tail, and resume holds the walk's place in its bucket meanwhile
   walk_t : record
-    time    : time_t;
-    walking : boolean;
-    cell    : cell_t;
-    desc    : desc_t;
-    source  : source_t;
-    tail    : cell_t;
-    forward : link_t;
+    time      : time_t;
+    walking   : boolean;
+    cell      : cell_t;
+    desc      : desc_t;
+    source    : source_t;
+    tail      : cell_t;
+    forward   : link_t;
+    late      : boolean;
+    late_tail : cell_t;
+    parked    : boolean;
+    resume    : place_t;
   end;
 
   prefetch_t : record
@@ -178,6 +190,7 @@ var
   link_read : link_t;
 
   walk      : walk_t;
+  walk_wait : boolean;
 
   prefetch  : prefetch_t;
   lookup    : lookup_t;
@@ -206,6 +219,7 @@ var
   cell_time : array[cell_t] of time_t;
   order     : array[0..CELLS-1] of cell_t;
   order_fill: count_t;
+  late_fill : count_t;
   packets   : array[ctx_t] of packet_t;
   expect    : array[0..CELLS-1] of expect_t;
   expect_fill : count_t;
@@ -287,13 +301,14 @@ begin
   fifo_fill := fifo_fill + 1;
 end;
 
--- calendar order: after every cell due no later, so equal times keep merge order
+-- calendar order: late cells first in arrival order, then every other cell
+-- after every cell due no later, so equal times keep merge order
 procedure order_insert(cell : cell_t; time : time_t; base : time_t);
 var position : count_t;
 begin
   position := order_fill;
   for i : 0..CELLS-1 do
-    if i < order_fill & position = order_fill then
+    if i >= late_fill & i < order_fill & position = order_fill then
       if signed_diff(cell_time[order[i]], base) > signed_diff(time, base) then
         position := i;
       end;
@@ -309,9 +324,24 @@ begin
   order_fill := order_fill + 1;
 end;
 
+procedure order_late(cell : cell_t);
+begin
+  for i := CELLS-1 to 1 by -1 do
+    if i > late_fill & i <= order_fill then
+      order[i] := order[i-1];
+    end;
+  end;
+  order[late_fill] := cell;
+  late_fill := late_fill + 1;
+  order_fill := order_fill + 1;
+end;
+
 procedure order_pop(cell : cell_t);
 begin
   assert order_fill > 0 & order[0] = cell "release out of calendar order";
+  if late_fill > 0 then
+    late_fill := late_fill - 1;
+  end;
   for i : 0..CELLS-2 do
     if i + 1 < order_fill then
       order[i] := order[i+1];
@@ -370,6 +400,12 @@ begin
   end;
 end;
 
+-- the walk holds a bucket unless it is on a late chain with nothing parked
+function holding() : boolean;
+begin
+  return walk.walking & (!walk.late | walk.parked);
+end;
+
 function fifo_hold() : boolean;
 var need : 0..8;
 begin
@@ -388,6 +424,7 @@ procedure cycle(in_valid : boolean; var new_cell : cell_t; age : 0..MAX_AGE;
                 inject : boolean; var drop_ctx : ctx_t);
 var
   horizon     : time_t;
+  horizon_next: time_t;
   hold        : boolean;
 
   -- input stage
@@ -402,6 +439,7 @@ var
   set1        : boolean;
 
   -- stage 2
+  late_write  : boolean;
   write_valid : boolean;
   write_bucket: bucket_t;
   write_time  : time_t;
@@ -417,6 +455,7 @@ var
   rel_cell    : cell_t;
   rel_desc    : desc_t;
   finished    : boolean;
+  ended       : boolean;
   take        : boolean;
   blocked     : boolean;
   nxt         : walk_t;
@@ -620,14 +659,16 @@ begin
   -- Insert, second stage (write)
   -- ==========================================================================
 
-  write_valid := stage2.valid;
+  -- a late cell writes no bucket, only the LINK row behind the late chain
+  late_write  := stage2.valid & stage2.late & BUG != 4;
+  write_valid := stage2.valid & !late_write;
   undefine write_bucket;
   undefine write_time;
   undefine write_empty;
   undefine write_tail;
-  if stage2.valid then
+  if write_valid then
     if stage2.late then
-      -- a late cell joins whatever bucket the walk holds now
+      -- fault 4 files a late cell in the bucket that the walk holds now
       write_bucket := bucket_of(walk.time);
       write_time   := walk.time;
       if walk.walking then
@@ -659,7 +700,7 @@ begin
     write.desc   := stage2.desc;
   end;
 
-  append_walk := write_valid & !write_empty & walk.walking & write_bucket = bucket_of(walk.time)
+  append_walk := write_valid & !write_empty & holding() & write_bucket = bucket_of(walk.time)
                  & BUG != 1;
   append_pre  := write_valid & !write_empty & !append_walk & prefetch.valid & write_bucket = prefetch.bucket;
   empty_new   := write_valid & write_empty;
@@ -676,6 +717,7 @@ begin
 
   released := false;
   finished := false;
+  ended    := false;
   take     := false;
   nxt := walk;
   undefine nxt.forward;
@@ -696,8 +738,11 @@ begin
     if append_walk then
       nxt.tail := stage2.cell;
     end;
+    if late_write & walk.late then
+      nxt.late_tail := stage2.cell;
+    end;
 
-    if hold | inject | blocked then
+    if hold | inject | blocked | walk_wait then
       next_cell := walk.cell;
       next_desc := walk.desc;
       moved := true;
@@ -713,20 +758,46 @@ begin
         next_cell := walk.forward.next;
         next_desc := walk.forward.desc;
         moved := true;
-      elsif append_walk then
+      elsif walk.source = FROM_END & append_walk then
         next_cell := stage2.cell;
         next_desc := stage2.desc;
         moved := true;
-      else
+      elsif walk.source = FROM_END then
         finished := true;
         clear_bucket := true;
+
+      -- the last cell of the late chain
+      elsif late_write then
+        next_cell := stage2.cell;
+        next_desc := stage2.desc;
+        moved := true;
+      elsif walk.parked then
+        next_cell := walk.resume.cell;
+        next_desc := walk.resume.desc;
+        moved := true;
+        nxt.late := false;
+        undefine nxt.late_tail;
+        nxt.parked := false;
+        undefine nxt.resume;
+      else
+        ended := true;
       end;
     end;
 
     if moved then
       nxt.cell := next_cell;
       nxt.desc := next_desc;
-      if next_cell = nxt.tail then
+      if nxt.late then
+        if next_cell = nxt.late_tail then
+          nxt.source := FROM_SAVED;
+        elsif late_write & next_cell = walk.late_tail then
+          nxt.source := FROM_FORWARD;
+          nxt.forward.next := stage2.cell;
+          nxt.forward.desc := stage2.desc;
+        else
+          nxt.source := FROM_LINK;
+        end;
+      elsif next_cell = nxt.tail then
         nxt.source := FROM_END;
       elsif append_walk & next_cell = walk.tail then
         nxt.source := FROM_FORWARD;
@@ -738,8 +809,9 @@ begin
     end;
   end;
 
-  -- enter the prefetched bucket, or move the walk time over empty buckets
-  if !walk.walking | finished then
+  -- enter the prefetched bucket, or move the walk time over empty buckets.
+  -- A chain with nothing parked ends as a bucket does but keeps the bitmap.
+  if (!walk.walking & !late_write) | finished | ended then
     blocked := false;
     if stage1.valid & signed_diff(stage1.time, walk.time) >= 0
        & prefetch.valid & signed_diff(stage1.time, prefetch.time) < 0 & BUG != 2 then
@@ -751,6 +823,10 @@ begin
     if prefetch.valid & signed_diff(horizon, prefetch.time) >= 0 & !blocked then
       take := true;
       nxt.walking := true;
+      nxt.late := false;
+      undefine nxt.late_tail;
+      nxt.parked := false;
+      undefine nxt.resume;
       nxt.time := prefetch.time;
       nxt.cell := prefetch.head;
       nxt.desc := prefetch.desc;
@@ -771,8 +847,28 @@ begin
     else
       undefine nxt;
       nxt.walking := false;
+      nxt.late := false;
+      nxt.parked := false;
       nxt.time := walk.time;
     end;
+  end;
+
+  -- The first late cell becomes the current cell at once, and the walk's
+  -- place in its bucket, or the head of the bucket taken now, is parked.
+  -- With no bucket the walk starts at its own time, which stands still.
+  if late_write & !walk.late then
+    nxt.parked := nxt.walking;
+    if nxt.walking then
+      nxt.resume.cell := nxt.cell;
+      nxt.resume.desc := nxt.desc;
+    end;
+    undefine nxt.forward;
+    nxt.walking   := true;
+    nxt.late      := true;
+    nxt.late_tail := stage2.cell;
+    nxt.cell      := stage2.cell;
+    nxt.desc      := stage2.desc;
+    nxt.source    := FROM_SAVED;
   end;
 
   -- ==========================================================================
@@ -783,7 +879,7 @@ begin
     base := distance(lookup.bucket, bucket_of(walk.time));
   elsif prefetch.valid then
     base := distance(prefetch.bucket, bucket_of(walk.time));
-  elsif walk.walking then
+  elsif holding() then
     base := 0;
   else
     base := -1;
@@ -1029,6 +1125,14 @@ begin
     end;
     ht[write_bucket].tail := stage2.cell;
     bitmap[write_bucket] := true;
+  end;
+  if late_write & walk.late then
+    link[walk.late_tail].next := stage2.cell;
+    link[walk.late_tail].desc := stage2.desc;
+  end;
+  if stage2.valid & stage2.late then
+    order_late(stage2.cell);
+  elsif stage2.valid then
     order_insert(stage2.cell, write_time, walk.time);
   end;
   if set1 then
@@ -1074,6 +1178,11 @@ begin
   -- registers
   stall := signed_diff(time_now, walk.time) > BUCKETS - GUARD;
 
+  -- the due test is registered from the next cycle's horizon, and a bucket
+  -- taken now has passed it already
+  horizon_next := (time_now + 1 + TIME_MOD - next_threshold) % TIME_MOD;
+  walk_wait := nxt.walking & !take & signed_diff(horizon_next, nxt.time) < 0;
+
   last := write;
   stage2 := next2;
   walk := nxt;
@@ -1103,7 +1212,7 @@ begin
       lookup.time := (lookup.time + BUCKETS) % TIME_MOD;
     end;
     for i : 0..CELLS-1 do
-      if i < order_fill then
+      if i >= late_fill & i < order_fill then
         cell_time[order[i]] := (cell_time[order[i]] + BUCKETS) % TIME_MOD;
       end;
     end;
@@ -1193,6 +1302,9 @@ begin
   undefine walk;
   walk.time := 0;
   walk.walking := false;
+  walk.late := false;
+  walk.parked := false;
+  walk_wait := false;
   undefine prefetch; prefetch.valid := false;
   undefine lookup; lookup.valid := false;
   undefine ht_read;
@@ -1214,6 +1326,7 @@ begin
   undefine cell_time;
   undefine order;
   order_fill := 0;
+  late_fill := 0;
   for x : ctx_t do packets[x].count := 0; undefine packets[x].cells; end;
   undefine expect;
   expect_fill := 0;
@@ -1226,8 +1339,8 @@ end;
 -- Properties
 -- ============================================================================
 
-invariant "walk bucket occupied while walking"
-  walk.walking -> bitmap[bucket_of(walk.time)];
+invariant "walk bucket occupied while held"
+  holding() -> bitmap[bucket_of(walk.time)];
 
 invariant "prefetched bucket occupied"
   prefetch.valid -> bitmap[prefetch.bucket];
