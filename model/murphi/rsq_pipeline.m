@@ -809,10 +809,12 @@ begin
     end;
   end;
 
-  -- enter the prefetched bucket, or move the walk time over empty buckets.
+  -- Enter the prefetched bucket, or move the walk time over empty buckets.
   -- A chain with nothing parked ends as a bucket does but keeps the bitmap.
-  if (!walk.walking & !late_write) | finished | ended then
-    blocked := false;
+  -- A late insert in flight blocks the take as any insert does, so a late
+  -- cell never parks the head of a bucket taken in its own cycle.
+  if !walk.walking | finished | ended then
+    blocked := late_write | (stage1.valid & signed_diff(stage1.time, walk.time) < 0);
     if stage1.valid & signed_diff(stage1.time, walk.time) >= 0
        & prefetch.valid & signed_diff(stage1.time, prefetch.time) < 0 & BUG != 2 then
       blocked := true;
@@ -854,8 +856,8 @@ begin
   end;
 
   -- The first late cell becomes the current cell at once, and the walk's
-  -- place in its bucket, or the head of the bucket taken now, is parked.
-  -- With no bucket the walk starts at its own time, which stands still.
+  -- place in its bucket is parked. With no bucket the walk starts at its
+  -- own time.
   if late_write & !walk.late then
     nxt.parked := nxt.walking;
     if nxt.walking then
@@ -893,7 +895,8 @@ begin
     end;
   end;
 
-  -- move the walk time over empty due buckets, never past a known cell
+  -- move the walk time over empty due buckets, never past a known cell or
+  -- an insert in flight
   if !nxt.walking then
     have_first := false;
     undefine first_time;
@@ -911,8 +914,7 @@ begin
     if have_first & signed_diff(first_time, candidate) < 0 then
       candidate := first_time;
     end;
-    if stage1.valid & signed_diff(stage1.time, walk.time) >= 0
-       & signed_diff(stage1.time, candidate) < 0 then
+    if stage1.valid & signed_diff(stage1.time, candidate) < 0 then
       candidate := stage1.time;
     end;
     if empty_new & signed_diff(write_time, candidate) < 0 then
