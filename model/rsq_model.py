@@ -273,6 +273,11 @@ class Slice:
         return self.held and len(self.completed) >= PACKET_FIFO
 
     def release(self):
+        """Late cells leave first, in merge order, ahead of every cell still in the
+        calendar, and then every due cell in timestamp order. The design holds a
+        late cell until the bucket at the walk time is due. That changes the cycle
+        in which it leaves but not the order, because no calendar cell is due
+        before that bucket."""
         if self.walk_holds():
             return
         while self.late and not self.walk_holds():

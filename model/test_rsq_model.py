@@ -120,6 +120,21 @@ def test_late_cell_released_at_once():
     assert len(model.sent) == 2
 
 
+def test_late_cell_leaves_ahead_of_its_packet_waiting_for_raised_threshold():
+    # The walk stays at the time of an earlier cell. The eop cell is filed
+    # there and raises T, and its sop cell, stamped one cycle earlier, is late.
+    model = Slice(now=0, config=Config(margin=30, window=64))
+    merge_at(model, 400, Cell(2, True, True, 400, ident=0))
+    model.advance(460)
+    assert len(model.sent) == 1
+    merge_at(model, 467, Cell(9, False, True, 400, ident=2))
+    merge_at(model, 472, Cell(9, True, False, 399, ident=1))
+    assert model.counters["LATE"] == 1
+    model.advance(700)
+    assert sent_ctx(model, 9) == [[1, 2]]
+    assert model.counters["DISCARD"] == 0
+
+
 def test_cell_raising_threshold_is_not_late():
     model = Slice(now=1000)
     model.advance(1400)
