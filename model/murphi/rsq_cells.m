@@ -410,8 +410,7 @@ begin
   endfor;
 end;
 
--- Stamps of very old cells stop at the floor, where their order among
--- themselves is no longer checked.
+-- Stamps of very old cells stop at the floor
 procedure ShiftStamps(amount : 1 .. BUCKETS);
 begin
   for s : slot_t do
@@ -655,16 +654,14 @@ begin
   assert slot[s].stamp <= 0 "cell released before the walk reached its time";
   assert lag - slot[s].stamp >= Threshold() "cell released younger than the threshold";
 
-  -- Order checks. Late cells keep their arrival order among themselves, so
-  -- one may leave ahead of an older late cell.
+  -- Order checks in source order. Late cells keep their arrival order
+  -- among themselves, so one may leave ahead of an older late cell.
   for other : slot_t do
     if other != s & slot[other].owner = CALENDAR then
-      if slot[other].cell.context = slot[s].cell.context then
-        if !(slot[s].late & slot[other].late) then
-          assert slot[other].stamp >= slot[s].stamp "younger cell overtakes an older one";
-        elsif SentBefore(slot[other].cell, slot[s].cell) then
-          NoteOvertaken();
-        endif;
+      if slot[other].cell.context = slot[s].cell.context
+         & SentBefore(slot[other].cell, slot[s].cell) then
+        assert slot[s].late & slot[other].late "younger cell overtakes an older one";
+        NoteOvertaken();
       endif;
     endif;
   endfor;
