@@ -19,9 +19,9 @@ reassembly pipeline cycle by cycle.
 
 ``make model`` runs every model in ``model/murphi`` with rumur, two threads
 and a time-out of five minutes, and fails if any model reports an error or
-runs out of time. ``make model-bug`` runs the message model four times and the
-pipeline model twice, each time with one fault set, and fails unless each
-run reports a counterexample.
+runs out of time. ``make model-bug`` runs the message model five times and the
+pipeline model four times, each time with one fault set, and fails unless
+each run reports a counterexample.
 Both targets install rumur when it is missing. For the message model they
 run these commands::
 
@@ -66,10 +66,12 @@ The calendar follows the interface datasheet, section 6. The threshold is
 T = min(MARGIN + max(d0, d1), S - GUARD), and d0 takes the delay of every
 merged cell before it is inserted. Buckets are counted from the walk, and a
 cell goes to the bucket of its timestamp, lag minus delay. A cell whose
-timestamp is behind the walk time joins the bucket under the walk and is
-counted late. The walk releases the bucket under it while its age, the lag,
-is at least T, and passes an empty bucket under the same condition. The
-merge stalls while the lag exceeds S - GUARD. Once the lag reaches
+timestamp is behind the walk time is counted late and placed at the read
+position, at the end of a list of late cells that the walk empties before
+the bucket under it. The walk releases the late cells and then that bucket
+while its age, the lag, is at least T, and passes an empty bucket under the
+same condition once no late cell waits. The merge stalls while the lag
+exceeds S - GUARD. Once the lag reaches
 3S - GUARD - 1, the walk time moves on by S and keeps its bucket, as in the
 Calendar partition datasheet, section 6.2.
 
@@ -124,10 +126,11 @@ late count                           assertion   a cell is counted late exactly 
                                                  timestamp is behind the walk time
 cell released before the walk        assertion   no cell leaves before the walk time reaches its
 reached its time                                 timestamp, so no timestamp aliases a bucket
-cell released younger than the       assertion   a cell that is not late leaves only when its age
-threshold                                        is at least the current T
-younger cell overtakes an older one  assertion   no cell leaves while an older cell of its
-                                                 context waits in the calendar, late cells aside
+cell released younger than the       assertion   a cell, late or not, leaves only when its age is
+threshold                                        at least the current T
+younger cell overtakes an older one  assertion   no cell leaves while a cell sent before it in its
+                                                 context waits in the calendar, unless both are
+                                                 late
 packet data                          assertion   a packet opens with the next source packet of its
                                                  context, holds exactly its cells in order, and
                                                  only the evicted packet loses cells
@@ -136,10 +139,16 @@ buffer drains                        liveness    from every state a state with a
 no deadlock                          rumur       some rule is enabled in every state
 ===================================  ==========  ================================================
 
-A late cell may leave its packet out of order, as the interface datasheet
-allows, so the packet data checks stop once a cell is late or a cell still
-in a plane has been passed by the walk. The other checks hold in every
-state.
+Late cells keep their timestamps, so the time checks cover them. A source
+sends at most one cell per tick, so the order in which a context sends its
+cells is also their timestamp order, and the overtaking check compares that
+order, which an age capped in a plane does not change. A late cell can still
+leave its packet out of order, as the interface datasheet allows, when a
+later cell of its context left before it arrived, or when late cells arrive
+out of timestamp order, because they keep their arrival order. The packet
+data checks therefore stop once a cell leaves while a cell sent before it in
+its context is still in a plane or waits as a late cell. Until then they
+hold after late cells too, and the other checks hold in every state.
 
 2.4 Results
 -----------
@@ -151,22 +160,25 @@ and with two threads that error and the state count vary from run to run.
 ===========================  ==========  ============  ========  ==================================
 Run                          States      Rules fired   Seconds   Result
 ===========================  ==========  ============  ========  ==================================
-no fault                     658,933     1,140,742     87        no error
-fault 1, threshold at        3,943       5,644         under 1   cell released younger than the
+no fault                     272,900     505,428       32        no error
+fault 1, threshold at        10,818      16,963        under 1   cell released younger than the
 insert                                                           threshold
-fault 2, no eviction         500,204     863,848       82        buffer drains violated
-fault 3, no walk-lag stall   29,354      52,590        1         cell released before the walk
+fault 2, no eviction         197,555     374,196       34        buffer drains violated
+fault 3, no walk-lag stall   21,267      41,088        1         cell released before the walk
                                                                  reached its time
-fault 4, lag read modulo     2,289       3,869         under 1   late count disagrees with the
+fault 4, lag read modulo     5,699       10,051        under 1   late count disagrees with the
 the time wrap                                                    walk time
+fault 5, late cell at the    23,009      48,808        under 1   younger cell overtakes an older
+tail of the bucket under                                         one
+the walk
 ===========================  ==========  ============  ========  ==================================
 
-The state takes 268 bits, and the run without a fault needs about 47 MB.
-Two more runs were made during development. With 8 buckets, a guard of 5
-and the threshold check removed, fault 1 fails on an overtaking cell after
-17,537 states, which is the fault named in the design review, DR-1. With
+The state takes 283 bits, and the run without a fault needs about 21 MB.
+Two more runs were made with one thread. With 8 buckets, a guard of 5 and
+the threshold check removed, fault 1 fails on an overtaking cell after
+29,545 states, which is the fault named in the design review, DR-1. With
 the retime lag lowered to 2S - GUARD, the model fails on an overtaking cell
-after 4,352 states.
+after 118,682 states.
 
 2.5 What the model leaves out
 -----------------------------
@@ -222,6 +234,27 @@ the packet FIFO has fewer free entries than two plus two for each release
 in flight. This is the exact need, so the model holds less often than the
 design, which holds below a fixed six free entries.
 
+The walk releases cells only while the bucket at the walk time is due, by a
+test registered from the horizon of the next cycle, and a bucket taken in
+one cycle counts as due in the next. T moves by at most one a cycle, so a
+bucket once due stays due, and the test holds only a late chain that starts
+at a walk time that is not yet due.
+
+Late cells follow the late chain of the Calendar partition datasheet. A
+late cell writes no TAIL, HT or bitmap row and takes no place in the
+prefetch or lookup. The first one becomes the walk cell at the next edge,
+with the source ``FROM_SAVED``, and the walk's place in its bucket, the
+first cell that has not left, is parked in the resume register. Later late
+cells are linked behind ``late_tail`` with one LINK write, and a LINK read
+of that cell on the edge of the write is replaced by FORWARD. When the last
+cell of the chain leaves, the walk goes on at the parked cell. With nothing
+parked, it ends as at the end of a bucket, without clearing a bitmap bit,
+and may take the prefetch in the same cycle. A late cell that finds the walk
+without a bucket starts it at the walk time. A late insert in the classify
+or write stage keeps the walk from taking a bucket or moving its time, as
+an insert before the prefetch does, so a parked cell always belongs to the
+bucket that the walk holds.
+
 Every idle field is undefined, so that equal states merge and a read of
 stale data stops the run. This covers free table rows, empty pipeline
 registers, the time of a released cell, the CTX row of a context that is not
@@ -262,10 +295,10 @@ long-hold retime lag            20                8                 1,519
 
 Configuration 1 needs 8 buckets because an insert in the classify stage can
 be nearer than a due prefetch only when the walk lags its own bucket by four
-cycles while the merge still runs, and the merge stalls above S - 2. It
-needs T up to 5 because a late cell can reach an empty walk bucket ahead of
-a waiting prefetch only when the prefetched cell is still not due three
-cycles after its merge. Ages up to 4 let a cell be stamped behind a cell
+cycles while the merge still runs, and the merge stalls above S - 2. T
+goes up to 5, although every collision of section 3.4 is also reached with
+T up to 4, because the wider range still runs well within the time limit.
+Ages up to 4 let a cell be stamped behind a cell
 that is already prefetched. Configuration 2 needs two contexts so that one
 context meets itself while the other interleaves, and three cells so that a
 packet passes the cell limit.
@@ -279,8 +312,9 @@ The checks of both configurations are given in this table.
 Check                                Form        Condition
 ===================================  ==========  ================================================
 release order                        assertion   each released cell heads the reference calendar
-                                                 list, ordered by timestamp and then merge order,
-                                                 with a late cell at the walk time
+                                                 list, which holds the late cells first, in
+                                                 arrival order, and then the other cells by
+                                                 timestamp and merge order
 no aliasing                          assertion   every written timestamp lies within S buckets
                                                  ahead of the walk time
 tail bypass                          assertion   an append to the walk or prefetched bucket goes
@@ -292,7 +326,8 @@ packet data                          assertion   every request is the next beat 
 announce                             assertion   every announce is followed by the read of the
                                                  same cell, and no read is unannounced
 packet FIFO bound                    assertion   no push into a full FIFO
-walk and prefetch occupied           invariant   both buckets are set in the bitmap
+walk and prefetch occupied           invariant   the bucket that the walk holds and the
+                                                 prefetched bucket are set in the bitmap
 long hold                            assertion   no insert is in flight when the walk time moves
                                                  on by S
 drained buffer                       invariant   once every cell has been merged and freed, no
@@ -311,33 +346,45 @@ is the one that finds a stuck pipeline.
 ----------------------
 
 Each collision below was shown to be reached by a run of a copy of the
-model with an assertion that it never occurs. The copy failed after the
-number of states given in this table.
+model, with one thread, and an assertion that it never occurs. The copy
+failed after the number of states given in this table.
 
 ==================================================  =============  ==========
 Collision                                           Configuration  States
 ==================================================  =============  ==========
-two inserts into one bucket back to back            1              426
-insert one cycle behind the last write              1              864
-insert into the bucket under the walk               1              3,318
-LINK read of the old tail replaced by FORWARD       1              3,462
-insert into the prefetched bucket                   1              1,062
-HT lookup read on the edge of an HT write           1              8,879
-empty bucket filled nearer than the prefetch        1              5,883
-due prefetch not taken, nearer insert classified    1              5,679
-late cell appended to the walk bucket               1              3,462
-late cell in an empty walk bucket ahead of the      1              6,099
-prefetch
-last cell waits for an insert one stage away        1              3,150
-walk hold at the packet FIFO bound                  1              24,408
-merge stall with an insert in flight                1              83,376
-back-to-back cells of one context                   2              150,268
-drop request on a CTX row written one cycle before  2              133,036
-drop request while the walk holds a cell            2              23,506
-sop on an open packet, two FIFO pushes              2              151,148
-cell limit passed                                   2              257,810
-long-hold retime                                    2              273,036
+two inserts into one bucket back to back            1              594
+insert one cycle behind the last write              1              2,364
+insert into the bucket under the walk               1              10,660
+LINK read of the old tail replaced by FORWARD       1              2,598
+insert into the prefetched bucket                   1              2,598
+HT lookup read on the edge of an HT write           1              11,027
+empty bucket filled nearer than the prefetch        1              7,764
+due prefetch not taken, nearer insert classified    1              7,524
+last cell waits for an insert one stage away        1              10,610
+walk hold at the packet FIFO bound                  1              20,496
+merge stall with an insert in flight                1              131,650
+late cell starts the walk without a bucket          1              258
+late cell linked behind the chain tail              1              1,230
+LINK read of the chain tail replaced by FORWARD     1              1,482
+late chain held by the due test                     1              1,374
+late chain ends and the walk takes the prefetch     1              5,934
+late chain without a bucket ahead of a cell filed   1              5,934
+at the walk time
+late chain held at the packet FIFO bound            1              20,496
+late cell parks the walk's place in its bucket      1              31,738
+walk resumes at the parked cell with an insert      1              60,899
+into its bucket
+late cell                                           2              400
+back-to-back cells of one context                   2              127,756
+drop request on a CTX row written one cycle before  2              66,428
+drop request while the walk holds a cell            2              3,570
+sop on an open packet, two FIFO pushes              2              116,308
+cell limit passed                                   2              148,858
+long-hold retime                                    2              178,644
 ==================================================  =============  ==========
+
+A copy that asserted that a late cell never parks the head of a bucket
+taken in its own cycle ran to the end, 174,118 states, without an error.
 
 The packet FIFO never filled in either configuration, because the hold
 leaves room for every push in flight.
@@ -346,45 +393,51 @@ leaves room for every push in flight.
 -----------
 
 Each configuration was run three times with two threads, as ``make model``
-runs it, and gave the same state count each time. About a quarter of each
-run explores the states, and the rest proves the liveness property.
+runs it, and gave the same state count each time. A quarter to a third of
+each run explores the states, and the rest proves the liveness property.
 
 =================  =========  ===========  ==========  ============  ===========
 Configuration      States     Rules fired  State bits  Memory (MB)   Seconds
 =================  =========  ===========  ==========  ============  ===========
-1, calendar        147,350    862,865      554         18            45, 46, 48
-2, reassembly      386,384    1,566,744    423         35            59, 58, 65
+1, calendar        174,118    993,452      575         21            54, 48, 57
+2, reassembly      245,592    1,033,800    443         24            33, 37, 33
 =================  =========  ===========  ==========  ============  ===========
 
-``make model-bug`` also runs three faults of this model in configuration 1.
+``make model-bug`` also runs four faults of this model in configuration 1.
 Each must report a counterexample, and each did in two runs, as this table
 gives. With two threads the first error found varies from run to run.
 
 ===============================  ===============  ==========================================
 Fault                            States           Result
 ===============================  ===============  ==========================================
-1, no bypass of an insert into   28,472, 27,890   release out of calendar order
+1, no bypass of an insert into   49,501, 55,231   release out of calendar order
 the bucket under the walk
-2, the walk takes the prefetch   18,118, 14,793   release out of calendar order, then in the
-past a nearer insert (DR-7)                       second run timestamp aliases an older
-                                                  bucket
-3, no bypass of an insert into   4,321, 4,321     append to the prefetched bucket behind a
+2, the walk takes the prefetch   24,472, 33,094   timestamp aliases an older bucket
+past a nearer insert (DR-7)
+3, no bypass of an insert into   19,042, 21,356   append to the prefetched bucket behind a
 the prefetched bucket (DR-17)                     stale tail
+4, a late cell filed at the      8,222, 17,190    release out of calendar order
+tail of the bucket under the
+walk
 ===============================  ===============  ==========================================
 
 3.6 What the model leaves out
 -----------------------------
 
 The model leaves out the threshold arithmetic, the delay, the ahead clamp
-and the windows, and replaces them by a free choice of T. It leaves out the
-eviction and timeout scans, replaced by the drop requests of section 3.1,
-and the circuit of the bitmap search and its summary word, replaced by a
-search of the bitmap. Timestamps ahead of ``time_now`` are not modelled.
-The hub honours ``ins_stall`` at once, so its stall slack of three cycles is
-left to the guard derivation of the Calendar partition datasheet, section
-6.1, and to the aliasing assertion in the walk. As in the message model, the
-lag is taken against ``time_now``, and the reference time, the moved cells
-and the separate clamp are left out.
+and the windows, and replaces them by a free choice of T. With them it
+leaves out the raise wait, so the walk's due test reads only the horizon.
+The in-flight time of the design also keeps the walk from taking the
+prefetch while an append to an earlier bucket is in the write stage. The
+model leaves that case out, so it takes a bucket in more cycles than the
+design. It leaves out the eviction and timeout scans, replaced by the drop
+requests of section 3.1, and the circuit of the bitmap search and its
+summary word, replaced by a search of the bitmap. Timestamps ahead of
+``time_now`` are not modelled. The hub honours ``ins_stall`` at once, so its
+stall slack of three cycles is left to the guard derivation of the Calendar
+partition datasheet, section 6.1, and to the aliasing assertion in the walk.
+As in the message model, the lag is taken against ``time_now``, and the
+reference time, the moved cells and the separate clamp are left out.
 
 Each cell is merged once, so a slot that is freed and merged again is not
 modelled. The banks, the read and write bank rule and the beats of the
@@ -432,22 +485,35 @@ P-2    MARGIN 0, calendar empty, cells A, B and  release order A, C, B, LATE 0, 
        with timestamps t, t + 2 and t + 1, so
        C fills bucket t + 1 while bucket t + 2
        is prefetched
+P-4    MARGIN 30, WINDOW 64, calendar empty, a   LATE 1, A leaves before B, the packet is sent
+       single-cell packet stamped t and sent,    whole, DISCARD 0
+       then cell B (eop) of a context stamped
+       t, whose delay raises T, and cell A
+       (sop) of that context stamped t - 1,
+       merged after B
 =====  ========================================  ================================================
 
 In P-1 the walk left bucket t at its old tail, and B was released before C.
 In P-2 the walk entered the prefetched bucket t + 2, and C was released
-after B. In the second run of fault 2, T was 4 and a second cell, stamped
-one cycle before A, was still in the classify stage when the walk entered
-the bucket of A, so it was written behind the walk.
+after B. Both runs of fault 2 in section 3.5 failed on aliasing instead. In
+the second, T was 4 and a second cell, stamped one cycle before A, was
+still in the classify stage when the walk entered the bucket of A, so it
+was written behind the walk. In the runs of fault 4, a late cell reached
+the write stage while the walk held, or was about to take, the bucket at
+the walk time, and was linked behind its cell, which left first. P-4 is the
+same case with the bucket held back by a raised T.
 
 4 Decisions
 ===========
 
 The model needed the decisions below, which belong in the specification.
 
-- A late cell joins the bucket under the walk, after the cells already in
-  it, and leaves with that bucket. When that bucket is not yet due, the late
-  cell waits for it, for at most T cycles.
+- A late cell is placed at the read position, ahead of every cell of the
+  bucket at the walk time that has not left, and behind the late cells
+  placed before it that have not left. It leaves under that bucket's due
+  test, or, while the walk holds no bucket, once a bucket at the walk time
+  would be due. Behind the cells of that bucket it would leave after cells
+  that wait for a T raised by one of them, and its packet would be lost.
 - The retime must leave the merge stalled, so the lag after a move of S
   must still exceed S - 16. The model fails with the retime at 2S - GUARD
   and passes above it, but its walk releases faster than the design's. For
@@ -491,29 +557,37 @@ F-2    packets of two contexts interleaved       EVICT counts, PKTS_DROP counts,
 F-3    ``pkt_ready`` low with cells in the       LAG_STALL counts, STATUS bit 0 is set, no cell
        calendar until the lag exceeds S - 16,    leaves before its age reaches T, packets keep
        planes at full rate                       their order
+F-5    a single-cell packet delayed past the     LATE 1, the single-cell packet is sent first,
+       walk time, then the first cell of the     both packets are sent whole and in order
+       next packet of its context on time,
+       filed at the walk time while that
+       bucket is not yet due
 =====  ========================================  ================================================
 
 C-1 was the first error of the model. Two later cells of a packet left while
 its first cell was still in a plane, and the data check failed on a cell
 without sop reaching an idle context. The interface datasheet allows this
-for a late cell, so the data checks now stop once a cell is late. C-2 was
-the first failure of the liveness check, on the packet that C-1 leaves
-open. It led to the timeout of section 2.5. C-3 is fault 4, which reads the
-lag as the difference of a 16-bit walk time and ``time_now``. The lag then
-wraps during a long hold, the merge resumes, and cells that are
-not behind the walk time are counted late and released ahead of older
-cells. The Calendar partition datasheet, section 7.2, records the same
-fault as M-1.
+for a late cell, so the data checks now stop once a cell leaves while a cell
+sent before it in its context is still in a plane. C-2 was the first failure
+of the liveness check, on the packet that C-1 leaves open. It led to the
+timeout of section 2.5. C-3 is fault 4, which reads the lag as the
+difference of a 16-bit walk time and ``time_now``. The lag then wraps during
+a long hold, the merge resumes, and cells that are not behind the walk time
+are counted late and released ahead of older cells. The Calendar partition
+datasheet, section 7.2, records the same fault as M-1.
 
-F-1 is fault 1, the threshold applied at insert. A cell inserted while T
-was low left when its bucket came up, although a later cell had raised T.
-With 8 buckets the same fault lets a younger cell of a packet overtake an
-older one that arrived later with a larger delay. F-2 is fault 2, the
-deadlock of the design review, DR-4, in which two 3-cell packets hold two
-slots each of the four. F-3 is fault 3, in which a cell merged while the
-lag was S wraps onto the bucket under the walk and leaves at once.
+F-1 is fault 1, the threshold applied at insert. A cell inserted while T was
+low left when its bucket came up, although a later cell had raised T. With 8
+buckets the same fault lets a younger cell of a packet overtake an older one
+that arrived later with a larger delay. F-2 is fault 2, the deadlock of the
+design review, DR-4, in which two 3-cell packets hold two slots each of the
+four. F-3 is fault 3, in which a cell merged while the lag was S wraps onto
+the bucket under the walk and leaves at once. F-5 is fault 5, which files a
+late cell at the tail of the bucket under the walk. The first cell of the
+next packet then left ahead of it, and the overtaking check failed. P-4 of
+section 3.7 is the same fault within one packet.
 
-One error of the model itself was also found. While the ages of cells in
-the planes stopped at S, a cell that the walk had passed during a hold was
-not seen as late, and the data check failed on a correct design. The ages
-now stop above the retime lag.
+One error of the model itself was also found. While the ages of cells in the
+planes stopped at S, a cell that the walk had passed during a hold was not
+seen as late, and the data check failed on a correct design. The ages now
+stop above the retime lag.
