@@ -1155,7 +1155,9 @@ late_run    BENCH PASS, LATE 24, all six packets    BENCH PASS, LATE 24, all six
 late_both stays in ``make bench-review``. B, stamped t - 1, arrives five
 cycles before A and is already late. The late chain keeps late cells in
 their order of arrival, so B is released before A, is discarded, and A
-opens a packet that never completes.
+opens a packet that never completes. The pair meets the order condition of
+the threshold, so the case stays open although the chain works as
+designed.
 
 5 Mutants
 =========
