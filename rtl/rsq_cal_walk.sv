@@ -100,6 +100,8 @@ module rsq_cal_walk
 
   logic             in_late;
   logic [9:0]       late_tail;
+  logic [15:0]      late_head_time;
+  logic [15:0]      late_tail_time;
   logic             resume_valid;
   logic [9:0]       resume_cell;
   logic [9:0]       resume_desc;
@@ -313,6 +315,8 @@ module rsq_cal_walk
   // the walk reads ahead of its bucket, so that it leaves before cells of
   // that bucket that wait for a raised T.
   logic late_in;
+  logic late_prepend;
+  logic late_append;
 
   assign late_in      = s2_valid && s2_late;
   assign write_valid  = s2_valid && !s2_late;
@@ -381,14 +385,14 @@ module rsq_cal_walk
   logic [63:0] link_wdata;
   logic [63:0] link_wmask;
 
-  assign link_tail        = s2_late ? late_tail : write_tail;
+  assign link_tail        = late_prepend ? s2_cell : (s2_late ? late_tail : write_tail);
   assign link_write_place = {link_tail[9:8], link_tail[7]};
-  assign link_wdata       = {4'd0, {3{s2_desc, s2_cell}}};
+  assign link_wdata       = late_prepend ? {4'd0, {3{walk_desc, walk_cell}}} : {4'd0, {3{s2_desc, s2_cell}}};
   assign link_wmask       = lane_mask(link_lane(link_write_place), 20, 20);
 
   always_comb begin
     link_wen = '0;
-    link_wen[link_macro(link_write_place)] = (write_valid && !write_empty) || (late_in && in_late);
+    link_wen[link_macro(link_write_place)] = (write_valid && !write_empty) || late_append || late_prepend;
   end
 
   // ==========================================================================
@@ -396,7 +400,8 @@ module rsq_cal_walk
   // ==========================================================================
 
   logic [63:0] link_rdata [3];
-  logic [7:0]  link_select;
+  (* keep *) logic [7:0]  link_select;
+  (* keep *) logic [19:0] link_base;
   logic [19:0] link_word;
 
   logic append_walk;
@@ -420,7 +425,7 @@ module rsq_cal_walk
 
   // The last cell of a bucket waits while an insert into it is one stage away
   assign last_wait = walking && (walk_source == FROM_END) && !append_walk && s1_valid && (s1_time == walk_time);
-  assign stay      = hold || inject || last_wait || walk_wait;
+  assign stay      = hold || inject || last_wait || walk_wait || late_prepend;
 
   assign release_valid = walking && !stay;
   assign release_cell  = walk_cell;
@@ -457,7 +462,7 @@ module rsq_cal_walk
   source_t    end_source;
   logic [9:0] walk_cell_next;
 
-  assign follow   = walking && (walk_source == FROM_LINK) && !hold && !inject && !walk_wait;
+  assign follow   = walking && (walk_source == FROM_LINK) && !hold && !inject && !walk_wait && !late_prepend;
   assign tail_now = append_walk ? s2_cell : walk_tail;
 
   always_comb begin
@@ -490,11 +495,14 @@ module rsq_cal_walk
 
   // The LINK data is late, so it meets only one AND-OR level. Its select is
   // one-hot on the place of the walk cell and already holds the follow
-  // decision.
+  // decision. Both the select and the other cell are kept as nets, so that
+  // synthesis, which takes every input as arriving at once, cannot fold the
+  // cell choice in behind the LINK data.
   assign link_select = walk_place & {8{follow}};
+  assign link_base   = {other_desc, other_cell} & {20{!follow}};
 
   always_comb begin
-    link_word = {other_desc, other_cell} & {20{!follow}};
+    link_word = link_base;
     for (int k = 0; k < 8; k++)
       link_word = link_word | ({20{link_select[k]}} & link_rdata[link_macro(3'(k))][int'(link_lane(3'(k))) * 20 +: 20]);
   end
@@ -506,14 +514,20 @@ module rsq_cal_walk
   // The first late cell becomes the walk cell at once, and the cell that
   // the walk would read next is parked. The chain's last cell is followed
   // by the parked cell, or ends the walk when none is parked.
+  // A late cell filed before the chain's tail and before its head goes
+  // ahead of the head, which stays for that cycle. The head time is exact
+  // when a cell becomes the head and a lower bound once heads have left,
+  // so a cell filed between the two is appended at the tail.
   assign late_start   = late_in && !in_late;
+  assign late_prepend = late_in && in_late && earlier(s2_time, late_tail_time) && earlier(s2_time, late_head_time);
+  assign late_append  = late_in && in_late && !late_prepend;
   assign next_in_late = in_late && !(release_valid && walk_source == FROM_SAVED && !late_in);
 
   always_comb begin
     if (next_in_late) begin
-      chain_tail        = late_in ? s2_cell : late_tail;
+      chain_tail        = late_append ? s2_cell : late_tail;
       chain_tail_before = late_tail;
-      chain_append      = late_in;
+      chain_append      = late_append;
       end_source        = FROM_SAVED;
     end else begin
       chain_tail        = next_tail;
@@ -533,7 +547,7 @@ module rsq_cal_walk
       next_source = FROM_LINK;
   end
 
-  assign walk_cell_next = late_start ? s2_cell : next_cell;
+  assign walk_cell_next = (late_start || late_prepend) ? s2_cell : next_cell;
 
   always_comb begin
     next_place = '0;
@@ -1112,18 +1126,22 @@ module rsq_cal_walk
 
   always_ff @(posedge clk) begin
     walk_cell    <= walk_cell_next;
-    walk_desc    <= late_start ? s2_desc : next_desc;
+    walk_desc    <= (late_start || late_prepend) ? s2_desc : next_desc;
     walk_place   <= next_place;
     walk_tail    <= next_tail;
-    walk_source  <= late_start ? FROM_SAVED : next_source;
-    if (late_in)
-      late_tail <= s2_cell;
+    walk_source  <= late_start ? FROM_SAVED : (late_prepend ? FROM_FORWARD : next_source);
+    if (late_start || late_append) begin
+      late_tail      <= s2_cell;
+      late_tail_time <= s2_time;
+    end
+    if (late_start || late_prepend)
+      late_head_time <= s2_time;
     if (late_start) begin
       resume_cell <= next_cell;
       resume_desc <= next_desc;
     end
-    forward_cell <= s2_cell;
-    forward_desc <= s2_desc;
+    forward_cell <= late_prepend ? walk_cell : s2_cell;
+    forward_desc <= late_prepend ? walk_desc : s2_desc;
     if (retime) begin
       pre_time    <= pre_time + REVOLUTION;
       lookup_time <= lookup_time + REVOLUTION;
