@@ -101,7 +101,6 @@ module rsq_cal_walk
   logic             in_late;
   logic [9:0]       late_tail;
   logic [15:0]      late_head_time;
-  logic [15:0]      late_latest_time;
   logic             resume_valid;
   logic [9:0]       resume_cell;
   logic [9:0]       resume_desc;
@@ -514,13 +513,12 @@ module rsq_cal_walk
   // The first late cell becomes the walk cell at once, and the cell that
   // the walk would read next is parked. The chain's last cell is followed
   // by the parked cell, or ends the walk when none is parked.
-  // A late cell filed before the chain's latest time and before its head
-  // goes ahead of the head, which stays for that cycle. The head time is
-  // exact when a cell becomes the head and a lower bound once heads have
-  // left, so a cell filed between the two is appended at the tail. Such an
-  // append leaves the latest time as it is.
+  // A late cell filed before the chain's head goes ahead of it, and the
+  // head stays for that cycle. Any other late cell is appended at the tail.
+  // The head time is exact when a cell becomes the head and a lower bound
+  // once heads have left, because LINK holds no times.
   assign late_start   = late_in && !in_late;
-  assign late_prepend = late_in && in_late && earlier(s2_time, late_latest_time) && earlier(s2_time, late_head_time);
+  assign late_prepend = late_in && in_late && earlier(s2_time, late_head_time);
   assign late_append  = late_in && in_late && !late_prepend;
   assign next_in_late = in_late && !(release_valid && walk_source == FROM_SAVED && !late_in);
 
@@ -1133,8 +1131,6 @@ module rsq_cal_walk
     walk_source  <= late_start ? FROM_SAVED : (late_prepend ? FROM_FORWARD : next_source);
     if (late_start || late_append)
       late_tail <= s2_cell;
-    if (late_start || (late_append && !earlier(s2_time, late_latest_time)))
-      late_latest_time <= s2_time;
     if (late_start || late_prepend)
       late_head_time <= s2_time;
     if (late_start) begin
