@@ -67,8 +67,9 @@ n+1    edge register    ahead clamp, filing time, TAIL read
 n+2    classify         late test against w, bitmap probe, tail bypass,
                         early bitmap set for an empty bucket, delay
                         against R
-n+3    write            late cell placed at the walk bucket, HT, TAIL and
-                        LINK written, walk and prefetch bypasses
+n+3    write            late cell linked into the late chain, any other
+                        cell written into HT, TAIL and LINK, walk and
+                        prefetch bypasses
 =====  ===============  ======================================================
 
 The edge stage files the cell under its timestamp less the offset (section
@@ -117,6 +118,9 @@ LINK           the LINK row of the current cell
 FORWARD        a registered copy of a LINK row written on the edge of its read
 END            the current cell is the bucket tail: take the prefetched bucket,
                or the cell inserted behind the tail in this cycle
+SAVED          the current cell is the last of the late chain: take the late
+               cell inserted in this cycle, or the parked cell, or with none
+               parked the prefetched bucket as at END (section 3.5)
 =============  =============================================================
 
 The walk stays on its cell while the packet FIFO had fewer than ten free
@@ -165,9 +169,8 @@ search starts from the summary, the scan time and the walk time, all
 registers, and ends at the scan time register, so it is on neither the LINK
 loop nor the HT read address.
 
-An empty bucket filled by the write stage behind the scan time, or a late
-cell that fills the empty walk bucket, is put into the queue of prefetch
-and lookup in time order. When that leaves three buckets for two places,
+An empty bucket filled by the write stage behind the scan time is put into
+the queue of prefetch and lookup in time order. When that leaves three buckets for two places,
 the last one is dropped and the scan time is set back to it, so the scan
 finds it again. A bucket filled at or after the scan time is left to the
 scan.
@@ -215,6 +218,55 @@ one request per cycle. Its PLINK loop is built like the LINK loop, with both
 PLINK macros read and a one-hot lane select. A read takes an output credit
 when it is announced, one cycle before the request, so the announce is never
 withdrawn.
+
+3.5 Late cells
+--------------
+
+A late cell writes no bucket. It makes no TAIL, HT or bitmap write and
+takes no place in the prefetch or lookup. It is linked instead into a late
+chain in LINK, which the walk reads before the rest of its bucket. The
+registers of the chain are given in this table.
+
+============  ====  ========================================================
+Register      Bits  Content
+============  ====  ========================================================
+in_late       1     the walk cell belongs to the late chain
+late_tail     10    last cell of the chain
+resume_valid  1     a cell of the walk's bucket is parked
+resume_cell   10    the parked cell
+resume_desc   10    its descriptor
+============  ====  ========================================================
+
+The first late cell in the write stage becomes the walk cell at the next
+edge, with the source SAVED, and the cell that the walk would have held
+next is parked. That is the first cell of the walk's bucket that has not
+left, or none when the walk holds no bucket or releases the last cell of
+its bucket in that cycle. A later late cell is written into the LINK row
+of ``late_tail``, as an insert is appended to a bucket tail, and becomes
+the new tail. A LINK read of ``late_tail`` on the edge of that write is
+replaced by FORWARD.
+
+When the last cell of the chain leaves, the walk goes on at the parked
+cell, whose source is chosen against the walk's tail register. With
+nothing parked, the walk ends as at the end of a bucket, without clearing a
+bitmap bit, and may take the prefetched bucket in the same cycle. A late
+cell that reaches the write stage in the cycle in which the last cell of
+the chain leaves becomes the next walk cell, and the chain goes on.
+
+The chain leaves under the due test of section 3.2. Its cells wait while
+the bucket at w is not due or a raising cell filed at or before w is in its
+raise wait, whether or not a bucket is parked. The walk time stands while
+the chain is walked, and the walk takes a bucket only once the chain has
+ended. A late cell in the classify or write stage lies before w, so the
+in-flight time of section 3.3 also keeps the walk from moving or taking a
+bucket in those cycles, and a late cell that arrives while the walk holds
+no bucket starts the walk at w.
+
+While a bucket is parked, inserts into it are appended behind the walk's
+tail register. With nothing parked the walk holds no bucket, and an insert
+filed at w fills an empty bucket or joins the prefetch, as while the walk
+is idle. The count of held cells takes every cell of the write stage, late
+or not.
 
 4 Memories
 ==========
@@ -268,6 +320,15 @@ insert into the bucket under the walk           walk tail register updated; a LI
 insert into the prefetched bucket               prefetch tail updated
 cell that raises T joins the bucket under the   walk stays on the bucket until it is due at the
 walk                                            raised T
+late cell while the walk holds a bucket         becomes the walk cell, the walk's next cell
+                                                parked in the resume register
+late cell while the walk holds no bucket        becomes the walk cell at w, the walk time held
+                                                by the in-flight time
+late cell behind the late chain                 appended at ``late_tail``, a LINK read of that
+                                                row on the edge replaced by FORWARD
+late cell as the last cell of the chain leaves  taken as the next walk cell
+insert into a parked bucket                     walk tail register updated, FORWARD at the
+                                                resume when the write is on its edge
 HT lookup read on the edge of an HT write       read corrected from the last-write register,
                                                 then from the write stage
 empty bucket filled nearer than the prefetch    becomes the prefetch, old prefetch the lookup,
@@ -459,9 +520,9 @@ that waits for the release slot.
 
 The rules below fill gaps that the interface datasheet leaves open.
 
-- A late cell is placed at the tail of the bucket the walk holds, so it
-  leaves after that bucket's cells and before later buckets that are
-  already due.
+- A late cell leaves when the walk may release the bucket at w, or, while
+  the walk holds no bucket, when a bucket at w would be due. It is not
+  released at once, although it is older than T.
 - A cell dropped at the cell limit is counted in DISCARD as well as LIMIT.
 - A single discarded cell is queued as a one-cell errored packet, so every
   free passes through the output walker.

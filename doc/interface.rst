@@ -222,10 +222,13 @@ cell late. When the bucket of the cell that raised T comes up, T already
 includes that cell's delay, so the cell waits until its age reaches the
 raised T.
 
-A cell merged with a filing time older than w is late. It is counted in LATE
-and joins the bucket under the walk, behind the cells already in it, and
-leaves with that bucket. A late cell can leave its packet's cells out of
-order, and the packet is then marked at the output (section 8.2).
+A cell merged with a filing time older than w is late and is counted in
+LATE. It is placed at the read position: it leaves ahead of every cell filed
+at w that has not yet left, and behind the late cells merged before it that
+have not yet left, so late cells leave in the order in which they were
+merged. A late cell can still leave after cells of its packet that left
+before it was merged, and the packet is then marked at the output (section
+8.2).
 
 When the walk time lags R by more than S - 40 cycles, for example because
 the output is held, or when a cell moved by section 6.3 was filed more than
@@ -554,6 +557,7 @@ AXI write and read ready in one cycle               write first, the read return
 write to ECC_INJECT while a cell is being merged    applies to the next cell merged after the write
 two or more cells with equal timestamps             released in merge order
 merge into the bucket under the walk                released in this walk, after the cells before it
+late cell and cells filed at w that have not left   late cell first, late cells in merge order
 merge nearer than the walk's next occupied bucket   released before that bucket's cells
 back-to-back cells of one context                   linked in release order, no stall
 read and write of one buffer bank in one cycle      never issued: the write goes to another bank

@@ -129,12 +129,14 @@ it and raises T holds the rest of the bucket until its age reaches the
 raised T (DR-29).
 
 A timestamp ahead of ``time_now`` is taken as ``time_now`` and counted. T is
-clamped as one value at S - 208. A cell whose timestamp is behind the walk
-joins the bucket under the walk, after the cells already in it, and is
-counted late. When the walk lags R by more than S - 40, or a moved cell
-(below) was filed more than S - 40 after the walk, ``ins_stall`` stops the
-merge, and no cell is filed more than S - 16 after the walk, so no
-timestamp can alias onto an older bucket (DR-2). The clamp lies 168 below
+clamped as one value at S - 208. A cell whose filing time is behind the
+walk is counted late and placed at the read position, ahead of the cells of
+the walk's bucket that have not left and behind the late cells before it,
+and it leaves under that bucket's due test (DR-29). When the walk lags R by
+more than S - 40, or a moved cell (below) was filed more than S - 40 after
+the walk, ``ins_stall`` stops the merge, and no cell is filed more than
+S - 16 after the walk, so no timestamp can alias onto an older bucket
+(DR-2). The clamp lies 168 below
 the stall, so that a walk that releases cells at the clamp can fall behind
 by its backlog of due cells without stopping the merge (DR-18, DR-22,
 DR-26).
@@ -215,8 +217,10 @@ the prefetched bucket into the prefetch's tail register, also when the
 lookup becomes the prefetch in that cycle (DR-17). An insert into an
 empty bucket nearer than the prefetch becomes the prefetch, and a bucket
 filled behind the scan is put in time order into the prefetch and lookup
-(DR-7). The circuit is given in the Calendar partition datasheet, section
-3.
+(DR-7). A late cell writes no bucket. It is linked into a late chain,
+which the walk reads before the rest of its bucket, with its place in the
+bucket kept in a resume register. The circuit is given in the Calendar
+partition datasheet, section 3.
 
 3.3 Reassembly and output
 -------------------------
@@ -686,8 +690,8 @@ The following rules hold in all traffic. Resets follow section 5.2.
 2. A cell is released only after its bank write has been committed, even with
    MARGIN at zero.
 3. Back-to-back inserts into one bucket, an insert into the bucket under the
-   walk or nearer than the prefetch, and back-to-back cells of one context are
-   bypassed, and the merge is not stalled for them. The walk waits one cycle
+   walk or nearer than the prefetch, back-to-back late cells, and back-to-back
+   cells of one context are bypassed, and the merge is not stalled for them. The walk waits one cycle
    when an insert one stage away belongs to its bucket or lies nearer than
    the prefetch.
 4. Timestamps wrap at 2^16, bucket indices at S and windows at WINDOW. Delays
@@ -891,8 +895,9 @@ fault that ``make model-bug`` sets is reported with a counterexample.
 
 The models fixed these rules of the specification:
 
-- A late cell joins the bucket under the walk, after the cells already in
-  it, and leaves with that bucket (section 3.2).
+- A late cell is placed at the read position, ahead of the cells of the
+  walk's bucket that have not left and behind the late cells before it, and
+  leaves under that bucket's due test (section 3.2).
 - The walk time moves on by S at a lag of 3S - 17 (section 11.4).
 - A packet whose first cell arrives late, after its other cells were
   discarded, stays open until a new packet of its context, its timeout or an
