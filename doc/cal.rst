@@ -787,14 +787,13 @@ through the word search to the scan time arrives at 883.7 ps and keeps
 placed further apart, so the loop keeps only 15.8 ps of its budget. The
 loop figures rest on the typical-only macro view and are estimates.
 
-The repairs of DR-29 to DR-31 (Design review) add the walk's due test, one
-flip-flop, the bounds of the raise test at a window edge and the compare of
-a followed cell with the earliest waiting head. Synthesis gives 27,459
-cells with 5,574 flip-flops, against 26,920 cells with 5,573 flip-flops
-before. The new logic ends at registers, the raise wait, the due test
-and R, and the lane select of the LINK loop gains one flip-flop input. The partition was not placed with this change. Timed at SS on the
-synthesized netlists before placement, the LINK loop's arrival at the read
-address is 478.2 ps against 538.3 ps before, the PLINK loop's is 500.0 ps
-on both, and the worst path keeps 14.4 ps on both, from the CTX macro to
-the PLINK read address. These figures have no wires, rest on the
-typical-only macro view and serve only to compare the two netlists.
+The repairs of DR-29 to DR-31 (Design review) add the walk's due test, the
+late chain of section 3.5 with 32 flip-flops, the bounds of the raise test
+at a window edge and the compare of a followed cell with the earliest
+waiting head. The new logic ends at registers, among them the raise wait,
+the due test, R and the walk cell with its source and place. The parked
+cell and the late cell of the write stage enter the next-cell choice beside
+the other register sources, so the path from the LINK read data to the read
+address is unchanged, and the lane select gains one flip-flop input, the
+due test. The layout figures of the partition on this RTL are given in the
+README, under Status.

@@ -921,11 +921,9 @@ Sign-off is the installed ``signoff`` command, with one configuration per
 level. The project's own scripts cover flat timing, the scan shift and
 four-state reset simulations, utilization, channel widths, the SLVT share
 and the sum of the IR drops of section 8. Each check that cannot pass yet is
-listed with its figure in ``signoff/pending``. Both partitions are routed
-and pass a whole sign-off run. The top is routed with its GDS on the
-current RTL and the partitions' current views (Implementation runs, run
-223), and misses setup by 375.7 ps and hold by 96.9 ps after routing, so
-it has not passed sign-off.
+listed with its figure in ``signoff/pending``. The RTL behind each level's
+routed layout, views and sign-off result, and whether the current RTL is
+routed and signed off, are given in the Integration notes, section 1.
 
 13 Timing ECO
 =============
