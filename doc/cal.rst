@@ -227,31 +227,44 @@ takes no place in the prefetch or lookup. It is linked instead into a late
 chain in LINK, which the walk reads before the rest of its bucket. The
 registers of the chain are given in this table.
 
-============  ====  ========================================================
-Register      Bits  Content
-============  ====  ========================================================
-in_late       1     the walk cell belongs to the late chain
-late_tail     10    last cell of the chain
-resume_valid  1     a cell of the walk's bucket is parked
-resume_cell   10    the parked cell
-resume_desc   10    its descriptor
-============  ====  ========================================================
+==============  ====  ======================================================
+Register        Bits  Content
+==============  ====  ======================================================
+in_late         1     the walk cell belongs to the late chain
+late_tail       10    last cell of the chain
+late_tail_time  16    filing time of the last cell
+late_head_time  16    earliest filing time of the cells that the chain has
+                      held
+resume_valid    1     a cell of the walk's bucket is parked
+resume_cell     10    the parked cell
+resume_desc     10    its descriptor
+==============  ====  ======================================================
 
 The first late cell in the write stage becomes the walk cell at the next
-edge, with the source SAVED, and the cell that the walk would have held
-next is parked. That is the first cell of the walk's bucket that has not
+edge, with the source SAVED, both chain times take its filing time, and
+the cell that the walk would have held next is parked. That is the first cell of the walk's bucket that has not
 left, or none when the walk holds no bucket or releases the last cell of
 its bucket in that cycle. A later late cell is written into the LINK row
 of ``late_tail``, as an insert is appended to a bucket tail, and becomes
-the new tail. A LINK read of ``late_tail`` on the edge of that write is
-replaced by FORWARD.
+the new tail and sets ``late_tail_time``. A LINK read of ``late_tail`` on
+the edge of that write is replaced by FORWARD.
+
+A later late cell filed before both ``late_tail_time`` and
+``late_head_time`` goes to the head of the chain instead. The walk stays
+on its cell in that cycle, the new cell's LINK row is written with the
+walk cell, and the new cell becomes the walk cell with the source FORWARD,
+the forward register holding the old walk cell. ``late_head_time`` takes
+the new cell's filing time. It is exact when a cell becomes the head and
+is kept after the head has left, so it is never after a cell of the chain.
+A late cell not filed before it is appended at the tail, also when it is
+filed before every cell that still waits in the chain.
 
 When the last cell of the chain leaves, the walk goes on at the parked
 cell, whose source is chosen against the walk's tail register. With
 nothing parked, the walk ends as at the end of a bucket, without clearing a
 bitmap bit, and may take the prefetched bucket in the same cycle. A late
-cell that reaches the write stage in the cycle in which the last cell of
-the chain leaves becomes the next walk cell, and the chain goes on.
+cell appended in the cycle in which the last cell of the chain leaves
+becomes the next walk cell, and the chain goes on.
 
 The chain leaves under the due test of section 3.2. Its cells wait while
 the bucket at w is not due or a raising cell filed at or before w is in its
@@ -327,6 +340,8 @@ late cell while the walk holds no bucket        becomes the walk cell at w, the 
 late cell behind the late chain                 appended at ``late_tail``, a LINK read of that
                                                 row on the edge replaced by FORWARD
 late cell as the last cell of the chain leaves  taken as the next walk cell
+late cell filed before the chain's head time    becomes the walk cell, the old walk cell stays
+                                                for that cycle and follows from FORWARD
 insert into a parked bucket                     walk tail register updated, FORWARD at the
                                                 resume when the write is on its edge
 HT lookup read on the edge of an HT write       read corrected from the last-write register,
@@ -787,13 +802,16 @@ through the word search to the scan time arrives at 883.7 ps and keeps
 placed further apart, so the loop keeps only 15.8 ps of its budget. The
 loop figures rest on the typical-only macro view and are estimates.
 
-The repairs of DR-29 to DR-31 (Design review) add the walk's due test, the
-late chain of section 3.5 with 32 flip-flops, the bounds of the raise test
+The repairs of DR-29 to DR-32 (Design review) add the walk's due test, the
+late chain of section 3.5 with 64 flip-flops, the bounds of the raise test
 at a window edge and the compare of a followed cell with the earliest
 waiting head. The new logic ends at registers, among them the raise wait,
 the due test, R and the walk cell with its source and place. The parked
 cell and the late cell of the write stage enter the next-cell choice beside
-the other register sources, so the path from the LINK read data to the read
-address is unchanged, and the lane select gains one flip-flop input, the
-due test. The layout figures of the partition on this RTL are given in the
-README, under Status.
+the other register sources. The lane select gains the due test, one
+flip-flop, and the head insert of section 3.5, a compare of registered
+times. The select and the other
+cell are kept as nets in synthesis, because synthesis takes every input as
+arriving at once and would otherwise fold the cell choice in behind the
+LINK read data. The layout figures of the partition on this RTL are given
+in the README, under Status.

@@ -223,11 +223,13 @@ includes that cell's delay, so the cell waits until its age reaches the
 raised T.
 
 A cell merged with a filing time older than w is late and is counted in
-LATE. It is placed at the read position: it leaves ahead of every cell filed
-at w that has not yet left, and behind the late cells merged before it that
-have not yet left, so late cells leave in the order in which they were
-merged. A late cell can still leave after cells of its packet that left
-before it was merged, and the packet is then marked at the output (section
+LATE. It is placed at the read position, ahead of every cell filed at w
+that has not yet left. Among late cells that wait together, a late cell
+filed before every late cell merged since late cells last ran out leaves
+ahead of the others, and any other late cell leaves behind the late cells
+merged before it. A late cell can still leave after cells of its packet
+that left before it was merged, or after a younger late cell of its packet
+that waits with it, and the packet is then marked at the output (section
 8.2).
 
 When the walk time lags R by more than S - 40 cycles, for example because
@@ -557,7 +559,9 @@ AXI write and read ready in one cycle               write first, the read return
 write to ECC_INJECT while a cell is being merged    applies to the next cell merged after the write
 two or more cells with equal timestamps             released in merge order
 merge into the bucket under the walk                released in this walk, after the cells before it
-late cell and cells filed at w that have not left   late cell first, late cells in merge order
+late cell and cells filed at w that have not left   late cell first
+late cell and other late cells that wait            first if filed before every late cell merged
+                                                    since late cells last ran out, else last
 merge nearer than the walk's next occupied bucket   released before that bucket's cells
 back-to-back cells of one context                   linked in release order, no stall
 read and write of one buffer bank in one cycle      never issued: the write goes to another bank

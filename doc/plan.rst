@@ -131,12 +131,13 @@ raised T (DR-29).
 A timestamp ahead of ``time_now`` is taken as ``time_now`` and counted. T is
 clamped as one value at S - 208. A cell whose filing time is behind the
 walk is counted late and placed at the read position, ahead of the cells of
-the walk's bucket that have not left and behind the late cells before it,
-and it leaves under that bucket's due test (DR-29). When the walk lags R by
-more than S - 40, or a moved cell (below) was filed more than S - 40 after
-the walk, ``ins_stall`` stops the merge, and no cell is filed more than
-S - 16 after the walk, so no timestamp can alias onto an older bucket
-(DR-2). The clamp lies 168 below
+the walk's bucket that have not left, and it leaves under that bucket's due
+test (DR-29). It goes ahead of the late cells that wait when it is filed
+before every late cell merged since late cells last ran out (DR-32), and
+behind them otherwise. When the walk lags R by more than S - 40, or a moved
+cell (below) was filed more than S - 40 after the walk, ``ins_stall`` stops
+the merge, and no cell is filed more than S - 16 after the walk, so no
+timestamp can alias onto an older bucket (DR-2). The clamp lies 168 below
 the stall, so that a walk that releases cells at the clamp can fall behind
 by its backlog of due cells without stopping the merge (DR-18, DR-22,
 DR-26).
@@ -217,9 +218,10 @@ the prefetched bucket into the prefetch's tail register, also when the
 lookup becomes the prefetch in that cycle (DR-17). An insert into an
 empty bucket nearer than the prefetch becomes the prefetch, and a bucket
 filled behind the scan is put in time order into the prefetch and lookup
-(DR-7). A late cell writes no bucket. It is linked into a late chain,
-which the walk reads before the rest of its bucket, with its place in the
-bucket kept in a resume register. The circuit is given in the Calendar
+(DR-7). A late cell writes no bucket. It is linked into a late chain, at
+its tail, or at its head when it goes first, and the walk reads the chain
+before the rest of its bucket, with its place in the bucket kept in a
+resume register. The circuit is given in the Calendar
 partition datasheet, section 3.
 
 3.3 Reassembly and output
@@ -896,8 +898,10 @@ fault that ``make model-bug`` sets is reported with a counterexample.
 The models fixed these rules of the specification:
 
 - A late cell is placed at the read position, ahead of the cells of the
-  walk's bucket that have not left and behind the late cells before it, and
-  leaves under that bucket's due test (section 3.2).
+  walk's bucket that have not left, and leaves under that bucket's due test.
+  Among late cells that wait together, one filed before every late cell
+  merged since late cells last ran out goes first, and any other goes last
+  (section 3.2).
 - The walk time moves on by S at a lag of 3S - 17 (section 11.4).
 - A packet whose first cell arrives late, after its other cells were
   discarded, stays open until a new packet of its context, its timeout or an
