@@ -227,18 +227,19 @@ takes no place in the prefetch or lookup. It is linked instead into a late
 chain in LINK, which the walk reads before the rest of its bucket. The
 registers of the chain are given in this table.
 
-==============  ====  ======================================================
-Register        Bits  Content
-==============  ====  ======================================================
-in_late         1     the walk cell belongs to the late chain
-late_tail       10    last cell of the chain
-late_tail_time  16    filing time of the last cell
-late_head_time  16    earliest filing time of the cells that the chain has
-                      held
-resume_valid    1     a cell of the walk's bucket is parked
-resume_cell     10    the parked cell
-resume_desc     10    its descriptor
-==============  ====  ======================================================
+================  ====  ====================================================
+Register          Bits  Content
+================  ====  ====================================================
+in_late           1     the walk cell belongs to the late chain
+late_tail         10    last cell of the chain
+late_head_time    16    earliest filing time of the cells that the chain has
+                        held
+late_latest_time  16    latest filing time of the cells that the chain has
+                        held
+resume_valid      1     a cell of the walk's bucket is parked
+resume_cell       10    the parked cell
+resume_desc       10    its descriptor
+================  ====  ====================================================
 
 The first late cell in the write stage becomes the walk cell at the next
 edge, with the source SAVED, both chain times take its filing time, and
@@ -246,11 +247,12 @@ the cell that the walk would have held next is parked. That is the first cell of
 left, or none when the walk holds no bucket or releases the last cell of
 its bucket in that cycle. A later late cell is written into the LINK row
 of ``late_tail``, as an insert is appended to a bucket tail, and becomes
-the new tail and sets ``late_tail_time``. A LINK read of ``late_tail`` on
-the edge of that write is replaced by FORWARD.
+the new tail, and ``late_latest_time`` takes its filing time when that is
+not earlier. A LINK read of ``late_tail`` on the edge of that write is
+replaced by FORWARD.
 
-A later late cell filed before both ``late_tail_time`` and
-``late_head_time`` goes to the head of the chain instead. The walk stays
+A later late cell filed before both ``late_head_time`` and
+``late_latest_time`` goes to the head of the chain instead. The walk stays
 on its cell in that cycle, the new cell's LINK row is written with the
 walk cell, and the new cell becomes the walk cell with the source FORWARD,
 the forward register holding the old walk cell. ``late_head_time`` takes

@@ -35,7 +35,8 @@ way, and section 3 gives those checks as well. The repair of DR-29 places a
 late cell at the read position in a late chain, which changes the rule for
 late cells (Interface datasheet, section 6.2). The chain was read in the
 same way, against the cases of DR-29 and a late cell in each state of the
-walk, and it gave DR-32.
+walk. It gave DR-32, which an insert at the head of the chain repairs, and
+the review of that insert gave DR-33.
 
 2 Findings
 ==========
@@ -46,11 +47,10 @@ model checks that cover each finding, and states whether they passed or why
 the finding is still open. The runs are those of the Verification plan,
 section 2, and all twelve passed on the RTL (section 4
 there). The model
-results are in Protocol models, sections 2.4 and 3.5. DR-29 to DR-31 are
-fixed, and the tests of DR-30 and DR-31 are in the sign-off runs. The tests
-of DR-29 and DR-32 (raise_walk, late_pair and late_run) are not in the
-sign-off runs, and ``make bench-review`` runs raise_walk (Verification
-plan, sections 2 and 4.5). DR-32 is open.
+results are in Protocol models, sections 2.4 and 3.5. DR-29 to DR-32 are
+fixed. Their tests are in the sign-off runs, except late_both of DR-32,
+which ``make bench-review`` runs (Verification plan, sections 2 and 4.5).
+DR-33 is open.
 
 =====  ======================================  ========  ======================================  ============================================
 No.    Failing case                            Severity  Fix                                     Coverage and status
@@ -345,18 +345,18 @@ DR-28  Routed top, run 217: the write          high      Each bank has its own c
                                                                                                  without write stage, sections 5 and 6).
                                                                                                  Open: the top misses timing elsewhere.
 
-DR-29  MARGIN 30 and WINDOW 64 after an idle   high      The walk releases a cell of its bucket  raise_walk test: A before B and the packet
-       spell, so T is 30. 32 one-cell packets            only while the bucket is due at the     whole in all twelve rounds, LATE 6, DISCARD
-       stamped t raise T to about 70, and the            current T and no raising cell filed at  0 (six packets lost, LATE 6 and DISCARD 6
-       walk holds bucket t for about 32                  or before it is in its raise wait,      before). late_pair test, the eleven rounds
-       cycles. The last cell B of a two-cell             from a registered test. A late cell     in which A alone is late: every packet whole
-       packet, stamped t, is merged 65 to 95             writes no bucket. It is placed at the   (all lost before). late_run test: a late
-       cycles after t, with a delay above                read position, in a late chain that     four-cell packet sent in timestamp order on
-       both window maxima. Its first cell A              the walk reads ahead of the rest of     one plane leaves in order, behind a released
-       follows five cycles later, stamped one            its bucket, behind the late cells       bucket and while the walk holds one, LATE
-       earlier with a delay 6 larger, which              before it, under the same due test      24. Run on the repaired RTL with the bench
-       meets the order condition. B joins the            (3.2).                                  of commit 439d8b3. Passed. Two late cells of
-       bucket under the walk and leaves at                                                       the pair: DR-32.
+DR-29  MARGIN 30 and WINDOW 64 after an idle   high      The walk releases a cell of its bucket  raise_walk, late_pair and late_run tests,
+       spell, so T is 30. 32 one-cell packets            only while the bucket is due at the     run 8: A before B and every packet whole in
+       stamped t raise T to about 70, and the            current T and no raising cell filed at  the twelve rounds of raise_walk (LATE 6) and
+       walk holds bucket t for about 32                  or before it is in its raise wait,      the eleven of late_pair (LATE 11), and each
+       cycles. The last cell B of a two-cell             from a registered test. A late cell     late four-cell packet of late_run leaves in
+       packet, stamped t, is merged 65 to 95             writes no bucket. It is placed at the   order, behind a released bucket and while
+       cycles after t, with a delay above                read position, in a late chain that     the walk holds one (LATE 24). Before the
+       both window maxima. Its first cell A              the walk reads ahead of the rest of     late chain raise_walk lost six packets (LATE
+       follows five cycles later, stamped one            its bucket, under the same due test     6, DISCARD 6) and late_pair eleven. Run 8
+       earlier with a delay 6 larger, which              (3.2).                                  passes on commit f0c598f. Passed.
+       meets the order condition. B joins the
+       bucket under the walk and leaves at
        once, because T is tested only when
        the walk enters a bucket, and the
        raise wait of DR-21 only keeps the
@@ -402,14 +402,14 @@ DR-31  CELL_LIMIT 1,023, one context with      medium    R follows a cell filed 
        its clamp, and 2,000 cycles after the
        hold it still reads 270 at MARGIN 40,
        against 207 without the plane 3 cell.
-DR-32  MARGIN 30 and WINDOW 64 after an idle   high      None yet. The chain keeps late cells    late_pair test, the eleven rounds in which A
-       spell, so T is 30. A one-cell packet              in their order of arrival, and a late   and B are both late: all eleven packets
-       stamped t leaves on its own, and the              cell older than a late cell that still  lost, LATE 22, DISCARD 11. Run on the
-       walk time stays at t. The last cell B             waits in it must go ahead of that       repaired RTL with the bench of commit
-       of a two-cell packet, stamped t - 1,              cell. Late cells need the order of the  439d8b3. Open.
-       starts 60 to 160 cycles after t with a            buckets, by filing time and then merge
-       delay above both window maxima. Its               order, which also keeps a late run
-       first cell A, stamped t - 2 with a                sent in timestamp order in that order.
+DR-32  MARGIN 30 and WINDOW 64 after an idle   high      A late cell filed before every late     late_both test, bench-review: A before B and
+       spell, so T is 30. A one-cell packet              cell that the chain has held is linked  every packet whole in all eleven rounds,
+       stamped t leaves on its own, and the              at the head of the chain, ahead of the  LATE 22 (all eleven lost without the head
+       walk time stays at t. The last cell B             walk cell, which stays for that cycle   insert, LATE 22, DISCARD 11). Run on commit
+       of a two-cell packet, stamped t - 1,              (3.2).                                  f0c598f. Passed.
+       starts 60 to 160 cycles after t with a
+       delay above both window maxima. Its
+       first cell A, stamped t - 2 with a
        delay 6 larger, starts five cycles
        later, which meets the order
        condition. Both are late. B is the
@@ -417,6 +417,23 @@ DR-32  MARGIN 30 and WINDOW 64 after an idle   high      None yet. The chain kee
        there, under the due test of bucket t,
        for the T that it raises. A is linked
        behind it, so B leaves first and is
+       discarded, and A opens a packet that
+       never completes.
+DR-33  MARGIN 30 and WINDOW 64 after an idle   high      None yet. A late cell filed after the   No bench case. The case run in a copy of the
+       spell, so T is 30. A one-cell packet              chain's head time but before a cell     calendar unit testbench with this stimulus
+       stamped t leaves on its own, and the              that waits in the chain must be linked  added loses the packet for every merge of A
+       walk time stays at t. A one-cell                  in filing order inside the chain,       from 1 to 44 cycles after B, on the RTL of
+       packet H of another context, stamped              which needs the filing times of the     commits f0c598f and f83a16c. Open.
+       t - 20, is merged 60 cycles after t.              chain's cells and not only those of
+       It is late and starts the late chain,             its ends.
+       where it waits for the T that it
+       raises. The pair of DR-32 follows, B
+       stamped t - 1 merged six cycles after
+       H and A stamped t - 2 merged after B
+       while H still waits. B is appended
+       behind H. A is filed after H, so it is
+       appended behind B, although it is
+       filed before B. B leaves first and is
        discarded, and A opens a packet that
        never completes.
 
@@ -430,7 +447,7 @@ sound, and the repairs of DR-29 to DR-31, are given in this table, with
 what was checked in each. The checks are readings of the documents and the
 RTL, with the runs named. The twelve runs of the Verification plan, section
 2, pass on the RTL of commit 645c119, with window_raise and hold_jump among
-them. The late chain was read on the RTL of commit ce21bd2.
+them. The late chain was read on the RTL of commits ce21bd2 and f0c598f.
 
 ======================  ==========================================================
 Mechanism               Checked
@@ -537,51 +554,64 @@ R following a cell      DR-31. In the cycle in which a cell is in the classify
                         decision. In a trace of hold_jump the follow was blocked
                         in 5,437 cycles, mostly by one to three cycles in the
                         merge after the holds.
-Late chain              DR-29 and DR-32. The Interface datasheet, section 6.2, the
-                        Calendar partition datasheet, section 3.5, and the walk
-                        were read for a late cell in each state of the walk. A
-                        late cell writes no TAIL, HT or bitmap bit and takes no
-                        place in the prefetch or lookup, and the held count takes
-                        every cell of the write stage, so the cell is counted and
-                        released once. It lies before the walk time, so the
-                        in-flight time blocks every move and take while it is in
-                        the classify or write stage, and the walk time does not
-                        change from its classify stage to the first cycle of the
-                        chain. A take therefore never falls in the cycle of its
-                        write. While the walk stays on a cell, that cell is parked
-                        and leaves after the chain. While the walk releases a
-                        cell, the next one, from LINK or the forward register, is
-                        parked. When it releases the last cell of its bucket,
+Late chain              DR-29, DR-32 and DR-33. The Interface datasheet, section
+                        6.2, the Calendar partition datasheet, section 3.5, and
+                        the walk were read for a late cell in each state of the
+                        walk. A late cell writes no TAIL, HT or bitmap bit and
+                        takes no place in the prefetch or lookup, and the held
+                        count takes every cell of the write stage, so the cell is
+                        counted and released once. It lies before the walk time,
+                        so the in-flight time blocks every move and take while it
+                        is in the classify or write stage, and the walk time does
+                        not change from its classify stage to the first cycle of
+                        the chain. A take therefore never falls in the cycle of
+                        its write. While the walk stays on a cell, that cell is
+                        parked and leaves after the chain. While the walk releases
+                        a cell, the next one, from LINK or the forward register,
+                        is parked. When it releases the last cell of its bucket,
                         nothing is parked and the bucket's bit is cleared as at
                         any bucket end. While it holds no bucket, nothing is
-                        parked and the walk starts at w. A late cell that arrives
-                        as the last cell of the chain leaves is taken next, and
-                        the parked cell stays parked. A later late cell takes the
-                        only LINK write of its cycle, behind ``late_tail``, and a
-                        read of that row on the edge of the write takes the
-                        forward register. While a bucket is parked, inserts into
-                        it move the walk tail register, and the resume chooses the
-                        parked cell's source against that register again, with the
-                        forward register when the append falls on that edge. With
-                        nothing parked the walk holds no bucket, an insert filed
-                        at w fills an empty bucket or joins the prefetch as for an
-                        idle walk, and a bucket is taken only when the chain ends.
-                        The chain leaves under the registered due test. A raising
-                        late cell classified in cycle n is the walk cell in n + 2
-                        at the earliest, when its wait is in the test. The retime
-                        moves only times, which the chain does not hold, and the
-                        step back to ``time_now`` needs a walk with no cell.
-                        raise_walk, late_run and the rounds of late_pair with one
-                        late cell cover a late cell while the walk stays on its
-                        bucket and while it holds none, and appends to the chain,
-                        and they pass. No bench case brings a late cell in the
-                        cycle in which the last cell of the chain leaves, or an
-                        insert into a parked bucket, and these cases were read
-                        only. Late cells keep their order of arrival, so two late
-                        cells that arrive in reverse timestamp order leave in
-                        reverse, which loses the packet of late_pair's other
-                        rounds (DR-32). The LINK loop of this RTL has not been
-                        placed.
+                        parked and the walk starts at w. A late cell appended in
+                        the cycle in which the last cell of the chain leaves is
+                        taken next, and the parked cell stays parked. A later late
+                        cell takes the only LINK write of its cycle, behind
+                        ``late_tail``, and a read of that row on the edge of the
+                        write takes the forward register. A late cell put at the
+                        head keeps the walk on its cell for that cycle, so no cell
+                        leaves and the parked cell is kept. The new cell's LINK
+                        row is written with the old walk cell, and the forward
+                        register carries the old walk cell into the next cycle.
+                        When the old walk cell is the walk cell again, its source
+                        is chosen anew, and a link written to its row before the
+                        insert is read from LINK at a later edge. No cell of the
+                        chain is filed before ``late_head_time``, so a cell put at
+                        the head is before every cell of the chain, and
+                        ``late_latest_time`` is never before ``late_head_time``,
+                        so its compare never decides the head insert. While a
+                        bucket is parked, inserts into it move the walk tail
+                        register, and the resume chooses the parked cell's source
+                        against that register again, with the forward register
+                        when the append falls on that edge. With nothing parked
+                        the walk holds no bucket, an insert filed at w fills an
+                        empty bucket or joins the prefetch as for an idle walk,
+                        and a bucket is taken only when the chain ends. The chain
+                        leaves under the registered due test. A raising late cell
+                        classified in cycle n is the walk cell in n + 2 at the
+                        earliest, when its wait is in the test. The retime moves
+                        the walk time but neither chain time, which stay filing
+                        times of cells, as those of later late cells are. The step
+                        back to ``time_now`` needs a walk with no cell.
+                        raise_walk, late_run and late_pair cover a late cell while
+                        the walk stays on its bucket and while it holds none, and
+                        appends to the chain, and late_both covers the head
+                        insert. No bench case brings a late cell in the cycle in
+                        which the last cell of the chain leaves, or an insert into
+                        a parked bucket, and these cases were read only. A late
+                        cell filed after the head time is appended at the tail,
+                        also when it is filed before cells that still wait, so a
+                        late cell of another context that waits ahead of a pair
+                        loses the pair (DR-33). The LINK loop timing of this RTL
+                        was not checked.
 ======================  ==========================================================
 
 Two sentences still gave the write timing from before DR-28, the
