@@ -898,9 +898,7 @@ fault that ``make model-bug`` sets is reported with a counterexample.
 The models fixed these rules of the specification:
 
 - A late cell is placed at the read position, ahead of the cells of the
-  walk's bucket that have not left, and leaves under that bucket's due test.
-  Among late cells that wait together, one filed before every late cell
-  merged since late cells last ran out goes first, and any other goes last
+  walk's bucket that have not left, and leaves under that bucket's due test
   (section 3.2).
 - The walk time moves on by S at a lag of 3S - 17 (section 11.4).
 - A packet whose first cell arrives late, after its other cells were
