@@ -67,8 +67,9 @@ n+1    edge register    ahead clamp, filing time, TAIL read
 n+2    classify         late test against w, bitmap probe, tail bypass,
                         early bitmap set for an empty bucket, delay
                         against R
-n+3    write            late cell placed at the walk bucket, HT, TAIL and
-                        LINK written, walk and prefetch bypasses
+n+3    write            late cell linked into the late chain, any other
+                        cell written into HT, TAIL and LINK, walk and
+                        prefetch bypasses
 =====  ===============  ======================================================
 
 The edge stage files the cell under its timestamp less the offset (section
@@ -117,6 +118,9 @@ LINK           the LINK row of the current cell
 FORWARD        a registered copy of a LINK row written on the edge of its read
 END            the current cell is the bucket tail: take the prefetched bucket,
                or the cell inserted behind the tail in this cycle
+SAVED          the current cell is the last of the late chain: take the late
+               cell inserted in this cycle, or the parked cell, or with none
+               parked the prefetched bucket as at END (section 3.5)
 =============  =============================================================
 
 The walk stays on its cell while the packet FIFO had fewer than ten free
@@ -165,9 +169,8 @@ search starts from the summary, the scan time and the walk time, all
 registers, and ends at the scan time register, so it is on neither the LINK
 loop nor the HT read address.
 
-An empty bucket filled by the write stage behind the scan time, or a late
-cell that fills the empty walk bucket, is put into the queue of prefetch
-and lookup in time order. When that leaves three buckets for two places,
+An empty bucket filled by the write stage behind the scan time is put into
+the queue of prefetch and lookup in time order. When that leaves three buckets for two places,
 the last one is dropped and the scan time is set back to it, so the scan
 finds it again. A bucket filled at or after the scan time is left to the
 scan.
@@ -215,6 +218,70 @@ one request per cycle. Its PLINK loop is built like the LINK loop, with both
 PLINK macros read and a one-hot lane select. A read takes an output credit
 when it is announced, one cycle before the request, so the announce is never
 withdrawn.
+
+3.5 Late cells
+--------------
+
+A late cell writes no bucket. It makes no TAIL, HT or bitmap write and
+takes no place in the prefetch or lookup. It is linked instead into a late
+chain in LINK, which the walk reads before the rest of its bucket. The
+registers of the chain are given in this table.
+
+================  ====  ====================================================
+Register          Bits  Content
+================  ====  ====================================================
+in_late           1     the walk cell belongs to the late chain
+late_tail         10    last cell of the chain
+late_head_time    16    earliest filing time of the cells that the chain has
+                        held
+late_latest_time  16    latest filing time of the cells that the chain has
+                        held
+resume_valid      1     a cell of the walk's bucket is parked
+resume_cell       10    the parked cell
+resume_desc       10    its descriptor
+================  ====  ====================================================
+
+The first late cell in the write stage becomes the walk cell at the next
+edge, with the source SAVED, both chain times take its filing time, and
+the cell that the walk would have held next is parked. That is the first cell of the walk's bucket that has not
+left, or none when the walk holds no bucket or releases the last cell of
+its bucket in that cycle. A later late cell is written into the LINK row
+of ``late_tail``, as an insert is appended to a bucket tail, and becomes
+the new tail, and ``late_latest_time`` takes its filing time when that is
+not earlier. A LINK read of ``late_tail`` on the edge of that write is
+replaced by FORWARD.
+
+A later late cell filed before both ``late_head_time`` and
+``late_latest_time`` goes to the head of the chain instead. The walk stays
+on its cell in that cycle, the new cell's LINK row is written with the
+walk cell, and the new cell becomes the walk cell with the source FORWARD,
+the forward register holding the old walk cell. ``late_head_time`` takes
+the new cell's filing time. It is exact when a cell becomes the head and
+is kept after the head has left, so it is never after a cell of the chain.
+A late cell not filed before it is appended at the tail, also when it is
+filed before every cell that still waits in the chain.
+
+When the last cell of the chain leaves, the walk goes on at the parked
+cell, whose source is chosen against the walk's tail register. With
+nothing parked, the walk ends as at the end of a bucket, without clearing a
+bitmap bit, and may take the prefetched bucket in the same cycle. A late
+cell appended in the cycle in which the last cell of the chain leaves
+becomes the next walk cell, and the chain goes on.
+
+The chain leaves under the due test of section 3.2. Its cells wait while
+the bucket at w is not due or a raising cell filed at or before w is in its
+raise wait, whether or not a bucket is parked. The walk time stands while
+the chain is walked, and the walk takes a bucket only once the chain has
+ended. A late cell in the classify or write stage lies before w, so the
+in-flight time of section 3.3 also keeps the walk from moving or taking a
+bucket in those cycles, and a late cell that arrives while the walk holds
+no bucket starts the walk at w.
+
+While a bucket is parked, inserts into it are appended behind the walk's
+tail register. With nothing parked the walk holds no bucket, and an insert
+filed at w fills an empty bucket or joins the prefetch, as while the walk
+is idle. The count of held cells takes every cell of the write stage, late
+or not.
 
 4 Memories
 ==========
@@ -268,6 +335,17 @@ insert into the bucket under the walk           walk tail register updated; a LI
 insert into the prefetched bucket               prefetch tail updated
 cell that raises T joins the bucket under the   walk stays on the bucket until it is due at the
 walk                                            raised T
+late cell while the walk holds a bucket         becomes the walk cell, the walk's next cell
+                                                parked in the resume register
+late cell while the walk holds no bucket        becomes the walk cell at w, the walk time held
+                                                by the in-flight time
+late cell behind the late chain                 appended at ``late_tail``, a LINK read of that
+                                                row on the edge replaced by FORWARD
+late cell as the last cell of the chain leaves  taken as the next walk cell
+late cell filed before the chain's head time    becomes the walk cell, the old walk cell stays
+                                                for that cycle and follows from FORWARD
+insert into a parked bucket                     walk tail register updated, FORWARD at the
+                                                resume when the write is on its edge
 HT lookup read on the edge of an HT write       read corrected from the last-write register,
                                                 then from the write stage
 empty bucket filled nearer than the prefetch    becomes the prefetch, old prefetch the lookup,
@@ -459,9 +537,9 @@ that waits for the release slot.
 
 The rules below fill gaps that the interface datasheet leaves open.
 
-- A late cell is placed at the tail of the bucket the walk holds, so it
-  leaves after that bucket's cells and before later buckets that are
-  already due.
+- A late cell leaves when the walk may release the bucket at w, or, while
+  the walk holds no bucket, when a bucket at w would be due. It is not
+  released at once, although it is older than T.
 - A cell dropped at the cell limit is counted in DISCARD as well as LIMIT.
 - A single discarded cell is queued as a one-cell errored packet, so every
   free passes through the output walker.
@@ -726,14 +804,16 @@ through the word search to the scan time arrives at 883.7 ps and keeps
 placed further apart, so the loop keeps only 15.8 ps of its budget. The
 loop figures rest on the typical-only macro view and are estimates.
 
-The repairs of DR-29 to DR-31 (Design review) add the walk's due test, one
-flip-flop, the bounds of the raise test at a window edge and the compare of
-a followed cell with the earliest waiting head. Synthesis gives 27,459
-cells with 5,574 flip-flops, against 26,920 cells with 5,573 flip-flops
-before. The new logic ends at registers, the raise wait, the due test
-and R, and the lane select of the LINK loop gains one flip-flop input. The partition was not placed with this change. Timed at SS on the
-synthesized netlists before placement, the LINK loop's arrival at the read
-address is 478.2 ps against 538.3 ps before, the PLINK loop's is 500.0 ps
-on both, and the worst path keeps 14.4 ps on both, from the CTX macro to
-the PLINK read address. These figures have no wires, rest on the
-typical-only macro view and serve only to compare the two netlists.
+The repairs of DR-29 to DR-32 (Design review) add the walk's due test, the
+late chain of section 3.5 with 64 flip-flops, the bounds of the raise test
+at a window edge and the compare of a followed cell with the earliest
+waiting head. The new logic ends at registers, among them the raise wait,
+the due test, R and the walk cell with its source and place. The parked
+cell and the late cell of the write stage enter the next-cell choice beside
+the other register sources. The lane select gains the due test, one
+flip-flop, and the head insert of section 3.5, a compare of registered
+times. The select and the other
+cell are kept as nets in synthesis, because synthesis takes every input as
+arriving at once and would otherwise fold the cell choice in behind the
+LINK read data. The layout figures of the partition on this RTL are given
+in the README, under Status.

@@ -31,7 +31,12 @@ and the top against those documents. It gave DR-29 to DR-31. The
 mechanisms that it found sound, and what was checked in each, are given in
 section 3. The repairs of DR-29 to DR-31 change the walk, the raise test
 and the rule by which R follows a cell, so they were read again in the same
-way, and section 3 gives those checks as well.
+way, and section 3 gives those checks as well. The repair of DR-29 places a
+late cell at the read position in a late chain, which changes the rule for
+late cells (Interface datasheet, section 6.2). The chain was read in the
+same way, against the cases of DR-29 and a late cell in each state of the
+walk. It gave DR-32, which an insert at the head of the chain repairs, and
+the review of that insert gave DR-33.
 
 2 Findings
 ==========
@@ -42,11 +47,10 @@ model checks that cover each finding, and states whether they passed or why
 the finding is still open. The runs are those of the Verification plan,
 section 2, and all twelve passed on the RTL (section 4
 there). The model
-results are in Protocol models, sections 2.4 and 3.5. DR-30 and DR-31 are
-fixed, and their tests are in the sign-off runs. DR-29 is fixed at its
-cause, but its test still fails for the reason that its row gives, so it
-stays an open case of the review, which ``make bench-review`` runs
-(Verification plan, sections 2 and 4.5).
+results are in Protocol models, sections 2.4 and 3.5. DR-29 to DR-32 are
+fixed. Their tests are in the sign-off runs, except late_both of DR-32,
+which ``make bench-review`` runs (Verification plan, sections 2 and 4.5).
+DR-33 is open.
 
 =====  ======================================  ========  ======================================  ============================================
 No.    Failing case                            Severity  Fix                                     Coverage and status
@@ -341,24 +345,28 @@ DR-28  Routed top, run 217: the write          high      Each bank has its own c
                                                                                                  without write stage, sections 5 and 6).
                                                                                                  Open: the top misses timing elsewhere.
 
-DR-29  MARGIN 30 and WINDOW 64 after an idle   high      The walk releases a cell of its bucket  raise_walk run, bench-review: still fails,
-       spell, so T is 30. 32 one-cell packets            only while the bucket is due at the     LATE 6, DISCARD 6. The 32 cells now wait for
-       stamped t raise T to about 70, and the            current T and no raising cell filed at  the T that B raises, the last leaving 149
-       walk holds bucket t for about 32                  or before it is in its raise wait,      cycles after t (115 before), and B leaves
-       cycles. The last cell B of a two-cell             from a registered test (3.2).           after them. A, stamped t - 1, is merged
-       packet, stamped t, is merged 65 to 95                                                     after the walk has entered bucket t for the
-       cycles after t, with a delay above                                                        first of the 32 cells, so it is late by the
-       both window maxima. Its first cell A                                                      Interface datasheet, section 6.2, and joins
-       follows five cycles later, stamped one                                                    the bucket behind B. The case needs a late
-       earlier with a delay 6 larger, which                                                      cell put ahead of the rest of the walk
-       meets the order condition. B joins the                                                    bucket, as the pointer reset of Resilient
-       bucket under the walk and leaves at                                                       Cell Resequencing in Terabit Routers,
-       once, because T is tested only when                                                       section 2, does, which changes the rule for
-       the walk enters a bucket, and the                                                         late cells. Open.
+DR-29  MARGIN 30 and WINDOW 64 after an idle   high      The walk releases a cell of its bucket  raise_walk, late_pair and late_run tests,
+       spell, so T is 30. 32 one-cell packets            only while the bucket is due at the     run 8: A before B and every packet whole in
+       stamped t raise T to about 70, and the            current T and no raising cell filed at  the twelve rounds of raise_walk (LATE 6) and
+       walk holds bucket t for about 32                  or before it is in its raise wait,      the eleven of late_pair (LATE 11), and each
+       cycles. The last cell B of a two-cell             from a registered test. A late cell     late four-cell packet of late_run leaves in
+       packet, stamped t, is merged 65 to 95             writes no bucket. It is placed at the   order, behind a released bucket and while
+       cycles after t, with a delay above                read position, in a late chain that     the walk holds one (LATE 24). Before the
+       both window maxima. Its first cell A              the walk reads ahead of the rest of     late chain raise_walk lost six packets (LATE
+       follows five cycles later, stamped one            its bucket, under the same due test     6, DISCARD 6) and late_pair eleven. Run 8
+       earlier with a delay 6 larger, which              (3.2).                                  passes on commit f0c598f. Passed.
+       meets the order condition. B joins the
+       bucket under the walk and leaves at
+       once, because T is tested only when
+       the walk enters a bucket, and the
        raise wait of DR-21 only keeps the
        walk from entering one. A is late, B
        is discarded and A opens a packet that
-       never completes.
+       never completes. The same pair is lost
+       when a lone cell stamped t has left
+       and B files into its emptied bucket,
+       where B waits for the T that it raises
+       and the late A is linked behind it.
 DR-30  MARGIN 8 and WINDOW 64. A cell with a   high      In the cycle of a window edge the       window_raise test, run 7: LATE 0, all 64
        delay of about 110 in one window, none            raise test takes the maximum of the     packets sent (LATE 2, DISCARD 2 and TIMEOUT
        in the next, and at the end of that               current window, and in every cycle it   2 before). It passes with this fix alone.
@@ -394,6 +402,40 @@ DR-31  CELL_LIMIT 1,023, one context with      medium    R follows a cell filed 
        its clamp, and 2,000 cycles after the
        hold it still reads 270 at MARGIN 40,
        against 207 without the plane 3 cell.
+DR-32  MARGIN 30 and WINDOW 64 after an idle   high      A late cell filed before every late     late_both test, bench-review: A before B and
+       spell, so T is 30. A one-cell packet              cell that the chain has held is linked  every packet whole in all eleven rounds,
+       stamped t leaves on its own, and the              at the head of the chain, ahead of the  LATE 22 (all eleven lost without the head
+       walk time stays at t. The last cell B             walk cell, which stays for that cycle   insert, LATE 22, DISCARD 11). Run on commit
+       of a two-cell packet, stamped t - 1,              (3.2).                                  f0c598f. Passed.
+       starts 60 to 160 cycles after t with a
+       delay above both window maxima. Its
+       first cell A, stamped t - 2 with a
+       delay 6 larger, starts five cycles
+       later, which meets the order
+       condition. Both are late. B is the
+       first cell of the late chain and waits
+       there, under the due test of bucket t,
+       for the T that it raises. A is linked
+       behind it, so B leaves first and is
+       discarded, and A opens a packet that
+       never completes.
+DR-33  MARGIN 30 and WINDOW 64 after an idle   high      None yet. A late cell filed after the   No bench case. The case run in a copy of the
+       spell, so T is 30. A one-cell packet              chain's head time but before a cell     calendar unit testbench with this stimulus
+       stamped t leaves on its own, and the              that waits in the chain must be linked  added loses the packet for every merge of A
+       walk time stays at t. A one-cell                  in filing order inside the chain,       from 1 to 44 cycles after B, on the RTL of
+       packet H of another context, stamped              which needs the filing times of the     commits f0c598f and f83a16c. Open.
+       t - 20, is merged 60 cycles after t.              chain's cells and not only those of
+       It is late and starts the late chain,             its ends.
+       where it waits for the T that it
+       raises. The pair of DR-32 follows, B
+       stamped t - 1 merged six cycles after
+       H and A stamped t - 2 merged after B
+       while H still waits. B is appended
+       behind H. A is filed after H, so it is
+       appended behind B, although it is
+       filed before B. B leaves first and is
+       discarded, and A opens a packet that
+       never completes.
 
 =====  ======================================  ========  ======================================  ============================================
 
@@ -404,7 +446,8 @@ The mechanisms of DR-15 and DR-19 to DR-28 that the third review found
 sound, and the repairs of DR-29 to DR-31, are given in this table, with
 what was checked in each. The checks are readings of the documents and the
 RTL, with the runs named. The twelve runs of the Verification plan, section
-2, pass on the repaired RTL with window_raise and hold_jump among them.
+2, pass on the RTL of commit 645c119, with window_raise and hold_jump among
+them. The late chain was read on the RTL of commits ce21bd2 and f0c598f.
 
 ======================  ==========================================================
 Mechanism               Checked
@@ -511,6 +554,64 @@ R following a cell      DR-31. In the cycle in which a cell is in the classify
                         decision. In a trace of hold_jump the follow was blocked
                         in 5,437 cycles, mostly by one to three cycles in the
                         merge after the holds.
+Late chain              DR-29, DR-32 and DR-33. The Interface datasheet, section
+                        6.2, the Calendar partition datasheet, section 3.5, and
+                        the walk were read for a late cell in each state of the
+                        walk. A late cell writes no TAIL, HT or bitmap bit and
+                        takes no place in the prefetch or lookup, and the held
+                        count takes every cell of the write stage, so the cell is
+                        counted and released once. It lies before the walk time,
+                        so the in-flight time blocks every move and take while it
+                        is in the classify or write stage, and the walk time does
+                        not change from its classify stage to the first cycle of
+                        the chain. A take therefore never falls in the cycle of
+                        its write. While the walk stays on a cell, that cell is
+                        parked and leaves after the chain. While the walk releases
+                        a cell, the next one, from LINK or the forward register,
+                        is parked. When it releases the last cell of its bucket,
+                        nothing is parked and the bucket's bit is cleared as at
+                        any bucket end. While it holds no bucket, nothing is
+                        parked and the walk starts at w. A late cell appended in
+                        the cycle in which the last cell of the chain leaves is
+                        taken next, and the parked cell stays parked. A later late
+                        cell takes the only LINK write of its cycle, behind
+                        ``late_tail``, and a read of that row on the edge of the
+                        write takes the forward register. A late cell put at the
+                        head keeps the walk on its cell for that cycle, so no cell
+                        leaves and the parked cell is kept. The new cell's LINK
+                        row is written with the old walk cell, and the forward
+                        register carries the old walk cell into the next cycle.
+                        When the old walk cell is the walk cell again, its source
+                        is chosen anew, and a link written to its row before the
+                        insert is read from LINK at a later edge. No cell of the
+                        chain is filed before ``late_head_time``, so a cell put at
+                        the head is before every cell of the chain, and
+                        ``late_latest_time`` is never before ``late_head_time``,
+                        so its compare never decides the head insert. While a
+                        bucket is parked, inserts into it move the walk tail
+                        register, and the resume chooses the parked cell's source
+                        against that register again, with the forward register
+                        when the append falls on that edge. With nothing parked
+                        the walk holds no bucket, an insert filed at w fills an
+                        empty bucket or joins the prefetch as for an idle walk,
+                        and a bucket is taken only when the chain ends. The chain
+                        leaves under the registered due test. A raising late cell
+                        classified in cycle n is the walk cell in n + 2 at the
+                        earliest, when its wait is in the test. The retime moves
+                        the walk time but neither chain time, which stay filing
+                        times of cells, as those of later late cells are. The step
+                        back to ``time_now`` needs a walk with no cell.
+                        raise_walk, late_run and late_pair cover a late cell while
+                        the walk stays on its bucket and while it holds none, and
+                        appends to the chain, and late_both covers the head
+                        insert. No bench case brings a late cell in the cycle in
+                        which the last cell of the chain leaves, or an insert into
+                        a parked bucket, and these cases were read only. A late
+                        cell filed after the head time is appended at the tail,
+                        also when it is filed before cells that still wait, so a
+                        late cell of another context that waits ahead of a pair
+                        loses the pair (DR-33). The LINK loop timing of this RTL
+                        was not checked.
 ======================  ==========================================================
 
 Two sentences still gave the write timing from before DR-28, the
