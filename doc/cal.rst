@@ -234,25 +234,22 @@ in_late           1     the walk cell belongs to the late chain
 late_tail         10    last cell of the chain
 late_head_time    16    earliest filing time of the cells that the chain has
                         held
-late_latest_time  16    latest filing time of the cells that the chain has
-                        held
 resume_valid      1     a cell of the walk's bucket is parked
 resume_cell       10    the parked cell
 resume_desc       10    its descriptor
 ================  ====  ====================================================
 
 The first late cell in the write stage becomes the walk cell at the next
-edge, with the source SAVED, both chain times take its filing time, and
+edge, with the source SAVED, ``late_head_time`` takes its filing time, and
 the cell that the walk would have held next is parked. That is the first cell of the walk's bucket that has not
 left, or none when the walk holds no bucket or releases the last cell of
 its bucket in that cycle. A later late cell is written into the LINK row
 of ``late_tail``, as an insert is appended to a bucket tail, and becomes
-the new tail, and ``late_latest_time`` takes its filing time when that is
-not earlier. A LINK read of ``late_tail`` on the edge of that write is
+the new tail. A LINK read of ``late_tail`` on the edge of that write is
 replaced by FORWARD.
 
-A later late cell filed before both ``late_head_time`` and
-``late_latest_time`` goes to the head of the chain instead. The walk stays
+A later late cell filed before ``late_head_time`` goes to the head of the
+chain instead. The walk stays
 on its cell in that cycle, the new cell's LINK row is written with the
 walk cell, and the new cell becomes the walk cell with the source FORWARD,
 the forward register holding the old walk cell. ``late_head_time`` takes

@@ -447,7 +447,9 @@ sound, and the repairs of DR-29 to DR-31, are given in this table, with
 what was checked in each. The checks are readings of the documents and the
 RTL, with the runs named. The twelve runs of the Verification plan, section
 2, pass on the RTL of commit 645c119, with window_raise and hold_jump among
-them. The late chain was read on the RTL of commits ce21bd2 and f0c598f.
+them. The late chain was read on the RTL of commits ce21bd2 and f0c598f,
+and on commit d8ad6cb, which makes the head insert on the same test as
+f0c598f.
 
 ======================  ==========================================================
 Mechanism               Checked
@@ -585,9 +587,7 @@ Late chain              DR-29, DR-32 and DR-33. The Interface datasheet, section
                         is chosen anew, and a link written to its row before the
                         insert is read from LINK at a later edge. No cell of the
                         chain is filed before ``late_head_time``, so a cell put at
-                        the head is before every cell of the chain, and
-                        ``late_latest_time`` is never before ``late_head_time``,
-                        so its compare never decides the head insert. While a
+                        the head is before every cell of the chain. While a
                         bucket is parked, inserts into it move the walk tail
                         register, and the resume chooses the parked cell's source
                         against that register again, with the forward register
@@ -598,8 +598,8 @@ Late chain              DR-29, DR-32 and DR-33. The Interface datasheet, section
                         leaves under the registered due test. A raising late cell
                         classified in cycle n is the walk cell in n + 2 at the
                         earliest, when its wait is in the test. The retime moves
-                        the walk time but neither chain time, which stay filing
-                        times of cells, as those of later late cells are. The step
+                        the walk time but not the head time, which stays a filing
+                        time of a cell, as those of later late cells are. The step
                         back to ``time_now`` needs a walk with no cell.
                         raise_walk, late_run and late_pair cover a late cell while
                         the walk stays on its bucket and while it holds none, and
