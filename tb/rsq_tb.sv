@@ -4777,6 +4777,176 @@ module rsq_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // late_order: late cells of one context out of their filing order
+  // --------------------------------------------------------------------------
+
+  // The bucket of raise_walk: 32 one-cell packets stamped t, eight back to
+  // back on each plane, so the walk holds bucket t from about 70 cycles
+  // after t. The first late cell starts 64 to 82 cycles after t, while the
+  // walk releases that bucket, and raises T, so the rest of the bucket and
+  // the late cells wait for it. The later cells start five cycles apart on
+  // planes of their own, each with a delay above the one before it, and
+  // every pair meets the order condition of the threshold.
+  //   rounds 0 to 3:  B stamped t - 1, then A stamped t - 2
+  //   rounds 4 to 7:  X2 stamped t - 2, X3 t - 1, then X1 t - 3
+  //   rounds 8 to 11: X3 stamped t - 1, X2 t - 2, then X1 t - 3
+  // Every cell is late and goes ahead of the cells of bucket t that have not
+  // left. In every round the packet must leave whole and in order, and some
+  // of the 32 cells must leave after it.
+  task automatic run_late_order();
+    int  lead [4] = '{64, 70, 76, 82};
+    int  stamp [3];
+    int  arrival [3];
+    int  start;
+    int  ctx;
+    int  size;
+    int  lost = 0;
+    int  behind;
+    int  fewest_behind = 32;
+    bit  whole;
+    Cell filler [$];
+    Cell packet [$];
+
+    write_register(REG_MARGIN, 32'd30);
+    write_register(REG_WINDOW, 32'd64);
+
+    for (int k = 0; k < 3 * $size(lead); k++) begin
+      wait_cycles(400);
+      expect_register(REG_THRESHOLD, 32'd30, "THRESHOLD after 400 idle cycles");
+      round_open();
+      start = cycle + 10;
+      ctx   = 8'h50 + k;
+
+      // Bucket t
+      filler.delete();
+      for (int x = 0; x < 32; x++)
+        filler.push_back(queue_stamped(x % PLANES, 8'h70 + x, 1'b1, 1'b1, time_of(start), start));
+
+      // Stamps and start order, cells queued in packet order
+      if (k < 4) begin
+        size    = 2;
+        stamp   = '{2, 1, 0};
+        arrival = '{5, 0, 0};
+      end else if (k < 8) begin
+        size    = 3;
+        stamp   = '{3, 2, 1};
+        arrival = '{10, 0, 5};
+      end else begin
+        size    = 3;
+        stamp   = '{3, 2, 1};
+        arrival = '{10, 5, 0};
+      end
+      packet.delete();
+      for (int j = 0; j < size; j++)
+        packet.push_back(queue_stamped(j, ctx, j == 0, j == size - 1, time_of(start) - 16'(stamp[j]),
+                                       start + lead[k % $size(lead)] + arrival[j]));
+
+      round_close($sformatf("late_order round %0d, first cell %0d cycles after t", k, lead[k % $size(lead)]),
+                  start, start + 1000, size, packet, filler, whole);
+      if (!whole)
+        lost++;
+
+      // The case must have been reached
+      for (int j = 0; j < size; j++)
+        for (int i = 0; i < size; i++)
+          if (arrival[i] < arrival[j] && packet[i].last_cycle >= packet[j].last_cycle)
+            fail($sformatf("bench: late_order round %0d, cell %0d arrived after cell %0d", k, i, j));
+      behind = 0;
+      foreach (filler[x])
+        if (filler[x].out && packet[size - 1].out && filler[x].out_cycle > packet[size - 1].out_cycle)
+          behind++;
+      if (behind == 0)
+        fail($sformatf("late_order round %0d: no cell of bucket t left after the late packet", k));
+      if (behind < fewest_behind)
+        fewest_behind = behind;
+      $display("late_order: round %0d, %0d of the 32 cells stamped t left after the late packet", k, behind);
+    end
+    wait_cycles(400);
+    read_counters();
+    $display("late_order: %0d of %0d packets lost", lost, 3 * $size(lead));
+    $display("FIGURE late_order_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE late_order_packets_lost %0d", lost);
+    $display("FIGURE late_order_fewest_cells_behind %0d", fewest_behind);
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("late_order");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // late_between: a late cell filed between the chain's head and latest time
+  // --------------------------------------------------------------------------
+
+  // MARGIN 30 and WINDOW 64 after 400 idle cycles. Packet P has cells P1,
+  // P2 and P3 stamped t - 4, t - 2 and t - 1, and Q1 is a one-cell packet of
+  // another context stamped t - 3. They start five cycles apart in the order
+  // P1, P3, Q1, P2, each on a plane of its own, with delays rising from one
+  // to the next, and P meets the order condition of the threshold. In rounds
+  // 0 and 1 the walk holds the 32 cells of raise_walk stamped t, and P1
+  // starts 64 and 76 cycles after t. In rounds 2 and 3 a single-cell packet
+  // stamped t has left, as in late_pair, and P1 starts 60 and 100 cycles
+  // after t. All four cells are late, and P must leave whole and in order.
+  // The late chain appends Q1 and P2 behind P3, because both are filed
+  // after the chain's head, so the RTL sends P3 before P2 and this test
+  // fails.
+  task automatic run_late_between();
+    int  lead [4] = '{64, 76, 60, 100};
+    int  start;
+    int  ctx;
+    int  lost = 0;
+    bit  whole;
+    Cell others [$];
+    Cell packet [$];
+    Cell single;
+
+    write_register(REG_MARGIN, 32'd30);
+    write_register(REG_WINDOW, 32'd64);
+
+    foreach (lead[k]) begin
+      wait_cycles(400);
+      expect_register(REG_THRESHOLD, 32'd30, "THRESHOLD after 400 idle cycles");
+      round_open();
+      start = cycle + 10;
+      ctx   = 8'h58 + k;
+
+      // Bucket t
+      others.delete();
+      if (k < 2) begin
+        for (int x = 0; x < 32; x++)
+          others.push_back(queue_stamped(x % PLANES, 8'h70 + x, 1'b1, 1'b1, time_of(start), start));
+      end else begin
+        single = queue_stamped(2, 8'h60 + k, 1'b1, 1'b1, time_of(start), start);
+        others.push_back(single);
+      end
+
+      // P in packet order, then Q1
+      packet.delete();
+      packet.push_back(queue_stamped(0, ctx, 1'b1, 1'b0, time_of(start) - 16'd4, start + lead[k]));
+      packet.push_back(queue_stamped(3, ctx, 1'b0, 1'b0, time_of(start) - 16'd2, start + lead[k] + 15));
+      packet.push_back(queue_stamped(1, ctx, 1'b0, 1'b1, time_of(start) - 16'd1, start + lead[k] + 5));
+      others.push_back(queue_stamped(2, 8'h5C + k, 1'b1, 1'b1, time_of(start) - 16'd3, start + lead[k] + 10));
+
+      round_close($sformatf("late_between round %0d, P1 %0d cycles after t", k, lead[k]), start,
+                  start + lead[k] + 500, 4, packet, others, whole);
+      if (k >= 2 && (!single.out || single.out_cycle >= start + lead[k]))
+        fail($sformatf("bench: late_between round %0d, C had not left when P1 started", k));
+      if (!(packet[0].last_cycle < packet[2].last_cycle && packet[2].last_cycle < others[others.size() - 1].last_cycle
+            && others[others.size() - 1].last_cycle < packet[1].last_cycle))
+        fail($sformatf("bench: late_between round %0d, cells did not arrive as P1, P3, Q1, P2", k));
+      if (!whole)
+        lost++;
+    end
+    wait_cycles(400);
+    read_counters();
+    $display("late_between: %0d of %0d packets lost", lost, $size(lead));
+    $display("FIGURE late_between_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE late_between_discarded_cells %0d", counter_value[EV_DISCARD]);
+    $display("FIGURE late_between_packets_lost %0d", lost);
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("late_between");
+  endtask
+
+  // --------------------------------------------------------------------------
   // hold_jump: a fresh cell merged first after a slot hold
   // --------------------------------------------------------------------------
 
@@ -4999,6 +5169,8 @@ module rsq_tb;
         "late_pair":    run_late_pair(1'b0);
         "late_both":    run_late_pair(1'b1);
         "late_run":     run_late_run();
+        "late_order":   run_late_order();
+        "late_between": run_late_between();
         "hold_jump":    run_hold_jump();
         "window_raise": run_window_raise();
         default:        fail($sformatf("unknown test %s", step_name));
