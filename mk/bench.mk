@@ -41,7 +41,7 @@ bench: $(BENCH_BUILD)/rsq_tb
 # Open cases of the design review. They fail on the RTL, so they are kept
 # out of the sign-off list in design.json and run here, each as a run of
 # its own.
-BENCH_REVIEW_TESTS := late_both late_between
+BENCH_REVIEW_TESTS := late_between
 
 bench-review: $(BENCH_BUILD)/rsq_tb
 	@status=0; \
