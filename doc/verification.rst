@@ -181,7 +181,7 @@ Run  Tests                                                       Options
 6    errors                                                      ``+ram_upsets``
 7    registers, latency, window_edge, hold_window, window_raise  \-
 8    buffer_full, packet_fifo, hold_resume, raise_walk,          \-
-     late_pair, late_run
+     late_pair, late_run, late_both, late_order
 9    buckets, idle_time                                          \-
 10   backpressure, clamp_rate                                    \-
 11   slot_hold, idle_plane, offset_guard, hold_jump              \-
@@ -569,11 +569,12 @@ hold_window   WINDOW 1,024, CELL_LIMIT 1,023 and RESERVE 64. One       DR-25
 ============  =======================================================  ==================
 
 The tests written for the third review (Design review, DR-29 to DR-31)
-are given in this table. raise_walk, late_pair and late_run run in run 8,
-window_raise in run 7 and hold_jump in run 11. late_both still fails on
-the RTL (section 4.5), so it is not in the list of design.json, which the
-sign-off bench check runs, and ``make bench-review`` runs it as a run of
-its own and fails while it fails.
+are given in this table. raise_walk, late_pair, late_run, late_both and
+late_order run in run 8, window_raise in run 7 and hold_jump in run 11.
+late_between fails on the RTL (section 4.5), so it is not in the list of
+design.json, which the sign-off bench check runs, and
+``make bench-review`` runs it as a run of its own and fails while it
+fails.
 
 ============  =======================================================  ==================
 Test          Drives and checks                                        Review items
@@ -622,6 +623,37 @@ late_run      MARGIN 30 and WINDOW 64, T at 30 after 400 idle cycles.  DR-29
               their order, with the checks of raise_walk and LATE
               rising by four in each round. Prints
               late_run_late_cells and late_run_packets_lost.
+late_order    MARGIN 30 and WINDOW 64, T at 30 after 400 idle cycles.  DR-29
+              In each of twelve rounds the 32 cells of raise_walk
+              are stamped t. The first cell of a late packet starts
+              64 to 82 cycles after t, while the walk releases
+              bucket t, and raises T. The other cells start five
+              cycles apart, each on its own plane. In rounds 0 to
+              3, B stamped t - 1 starts before A stamped t - 2. In
+              rounds 4 to 7, three cells stamped t - 2, t - 1 and
+              t - 3 start in that order, and in rounds 8 to 11
+              three stamped t - 1, t - 2 and t - 3. Every cell is
+              late. The packet must leave whole and in order, LATE
+              must rise by its cells, and some cells of bucket t
+              must leave after it, with the other checks of
+              raise_walk. Prints late_order_late_cells,
+              late_order_packets_lost and
+              late_order_fewest_cells_behind.
+late_between  MARGIN 30 and WINDOW 64, T at 30 after 400 idle cycles.  DR-29
+              The cells P1, P2 and P3 of one packet are stamped
+              t - 4, t - 2 and t - 1, and a one-cell packet Q1 of
+              another context t - 3. They start five cycles apart
+              in the order P1, P3, Q1, P2, so that all four are
+              late and the late chain holds P1 and P3 when Q1
+              arrives. In rounds 0 and 1 the walk holds the 32
+              cells of raise_walk and P1 starts 64 and 76 cycles
+              after t. In rounds 2 and 3 a single-cell packet has
+              left as in late_pair, and P1 starts 60 and 100
+              cycles after t. P must leave whole and in order, with
+              the checks of raise_walk and LATE rising by four in
+              each round. Prints late_between_late_cells,
+              late_between_discarded_cells and
+              late_between_packets_lost.
 window_raise  MARGIN 8 and WINDOW 64. 64 rounds 705 cycles apart, so   DR-30
               that the window edge falls in each place against the
               pair once. A single-cell packet with a delay of about
@@ -735,8 +767,9 @@ holds the delay of its stream and T does not change in its stages.
 --------
 
 All twelve runs pass on the RTL with ``make bench`` (Verilator 5.046). The
-sign-off bench check has not been run since raise_walk, late_pair and
-late_run joined run 8, and it took 26.9 s for the twelve runs before them.
+sign-off bench check has not been run since raise_walk, late_pair,
+late_run, late_both and late_order joined run 8, and it took 26.9 s for
+the twelve runs before them. Run 8 took 4.8 s on its own.
 The length of each run is given in this table, in ``clk`` cycles as the run
 prints them.
 
@@ -750,8 +783,8 @@ Run  Tests                                                       Cycles
 5    limits, clamp_bursts                                        154,171
 6    errors                                                      2,533
 7    registers, latency, window_edge, hold_window, window_raise  95,735
-8    buffer_full, packet_fifo, hold_resume, raise_walk,          47,721
-     late_pair, late_run
+8    buffer_full, packet_fifo, hold_resume, raise_walk,          64,277
+     late_pair, late_run, late_both, late_order
 9    buckets, idle_time                                          94,775
 10   backpressure, clamp_rate                                    279,663
 11   slot_hold, idle_plane, offset_guard, hold_jump              93,381
@@ -787,6 +820,11 @@ late_pair_late_cells              8    11        11
 late_pair_packets_lost            8    0         0
 late_run_late_cells               8    24        24
 late_run_packets_lost             8    0         0
+late_both_late_cells              8    22        22
+late_both_packets_lost            8    0         0
+late_order_late_cells             8    32        32
+late_order_packets_lost           8    0         0
+late_order_fewest_cells_behind    8    10        at least 1
 idle_merge_cycles                 9    8         at most 16
 idle_out_cycles                   9    50        at most 78
 clamp_cells_in_per_cycle          10   1.0000    at least 0.995
@@ -1146,18 +1184,43 @@ raise_walk  BENCH FAIL. The six packets of rounds   BENCH PASS, LATE 6, all twel
 late_pair   BENCH FAIL, all eleven packets lost     BENCH PASS, LATE 11, all eleven packets
             in the same way. LATE 11, DISCARD 11.   sent, A 59 and B 60 cycles after B
                                                     starts.
-late_both   BENCH FAIL, all eleven packets lost.    BENCH FAIL, all eleven packets lost.
-            LATE 22, DISCARD 11.                    LATE 22, DISCARD 11.
+late_both   BENCH FAIL, all eleven packets lost.    BENCH PASS, LATE 22, all eleven packets
+            LATE 22, DISCARD 11.                    sent, A 60 and B 61 cycles after B
+                                                    starts.
 late_run    BENCH PASS, LATE 24, all six packets    BENCH PASS, LATE 24, all six packets
             whole and in order.                     whole and in order.
 ==========  ======================================  ======================================
 
-late_both stays in ``make bench-review``. B, stamped t - 1, arrives five
-cycles before A and is already late. The late chain keeps late cells in
-their order of arrival, so B is released before A, is discarded, and A
-opens a packet that never completes. The pair meets the order condition of
-the threshold, so the case stays open although the chain works as
-designed.
+A late cell that arrives while the late chain waits is put ahead of the
+chain's head when it is filed before both the head and the latest filing
+time in the chain. Every other late cell is appended at the tail. In
+late_both, B is late on arrival and starts the chain, and A, filed one
+earlier, goes ahead of it, so the pair now leaves in order.
+
+late_order and late_between were written for that rule and run on the RTL
+now, each as a run of its own. Their results are given in this table.
+
+============  ================================================================
+Test          RTL now
+============  ================================================================
+late_order    BENCH PASS, LATE 32, all twelve packets whole and in order. The
+              pair leaves 60 and 61 cycles after its first cell starts, and
+              each triple 67 to 69 cycles after. 28 of the 32 cells of bucket
+              t leave after the packet when its first cell starts 64 cycles
+              after t, and 10 when it starts 82 cycles after t.
+late_between  BENCH FAIL, all four packets P lost. P1 leaves 70 cycles after
+              it starts and P3 one cycle later, with ``pkt_err`` on P3. P2 is
+              never sent and is counted in DISCARD. Every Q1 is sent. LATE
+              16, DISCARD 4.
+============  ================================================================
+
+late_between stays in ``make bench-review`` as an open case. It marks the
+limit of the late chain, which holds no order between its head and its
+tail. P1 starts the chain and P3 is appended behind it. Q1 and P2 are
+filed after the head and before P3, so each is appended at the tail, and
+P3 leaves before P2. The cells of P meet the order condition of the
+threshold, so the order that the Specification promises is not kept for
+them.
 
 5 Mutants
 =========
