@@ -1128,7 +1128,12 @@ module rsq_cal_walk
     walk_desc    <= (late_start || late_prepend) ? s2_desc : next_desc;
     walk_place   <= next_place;
     walk_tail    <= next_tail;
-    walk_source  <= late_start ? FROM_SAVED : (late_prepend ? FROM_FORWARD : next_source);
+    if (late_start)
+      walk_source <= FROM_SAVED;
+    else if (late_prepend)
+      walk_source <= FROM_FORWARD;
+    else
+      walk_source <= next_source;
     if (late_start || late_append)
       late_tail <= s2_cell;
     if (late_start || late_prepend)
