@@ -12,8 +12,9 @@ const
   CONFIG       : 1;
 
   -- fault 1 drops the walk tail bypass, fault 2 the nearer-insert block,
-  -- fault 3 the prefetch tail bypass, and fault 4 files a late cell at the
-  -- tail of the bucket under the walk
+  -- fault 3 the prefetch tail bypass, fault 4 files a late cell at the
+  -- tail of the bucket under the walk, and fault 5 never puts a late cell
+  -- ahead of the chain's head
   BUG          : 0;
 
   BUCKETS      : CONFIG = 1 ? 8 : 4;
@@ -25,6 +26,12 @@ const
   DROPS        : CONFIG = 1 ? 0 : 1;
 
   TIME_MOD     : 8 * BUCKETS;
+
+  -- A late cell reaches the write stage at most MAX_AGE + 2 cycles behind
+  -- time_now, so chain times that fall further behind are held there. No
+  -- compare with a new late cell changes, and the times cannot wrap.
+  CHAIN_FLOOR  : MAX_AGE + 3;
+
   FIFO_DEPTH   : 4;
   CREDITS      : 1;
   GUARD        : 2;
@@ -93,19 +100,22 @@ type
   end;
 
   -- late is set while the walk is on the late chain, whose last cell is
-  -- late_tail, and resume holds the walk's place in its bucket meanwhile
+  -- late_tail, and resume holds the walk's place in its bucket meanwhile.
+  -- The head time is a lower bound once heads have left.
   walk_t : record
-    time      : time_t;
-    walking   : boolean;
-    cell      : cell_t;
-    desc      : desc_t;
-    source    : source_t;
-    tail      : cell_t;
-    forward   : link_t;
-    late      : boolean;
-    late_tail : cell_t;
-    parked    : boolean;
-    resume    : place_t;
+    time           : time_t;
+    walking        : boolean;
+    cell           : cell_t;
+    desc           : desc_t;
+    source         : source_t;
+    tail           : cell_t;
+    forward        : link_t;
+    late           : boolean;
+    late_tail      : cell_t;
+    late_head_time : time_t;
+    late_tail_time : time_t;
+    parked         : boolean;
+    resume         : place_t;
   end;
 
   prefetch_t : record
@@ -220,6 +230,8 @@ var
   order     : array[0..CELLS-1] of cell_t;
   order_fill: count_t;
   late_fill : count_t;
+  late_head : time_t;
+  late_tail : time_t;
   packets   : array[ctx_t] of packet_t;
   expect    : array[0..CELLS-1] of expect_t;
   expect_fill : count_t;
@@ -324,14 +336,29 @@ begin
   order_fill := order_fill + 1;
 end;
 
-procedure order_late(cell : cell_t);
+-- A late cell goes ahead of the late cells when it is filed before both
+-- the head time and the tail time, and behind them otherwise. The head
+-- time is exact only when a cell becomes the head. A chain whose last cell
+-- leaves in the cycle of the insert is still open and keeps its times.
+procedure order_late(cell : cell_t; time : time_t; open : boolean);
+var position : count_t;
 begin
+  position := late_fill;
+  if !open then
+    late_head := time;
+    late_tail := time;
+  elsif signed_diff(time, late_tail) < 0 & signed_diff(time, late_head) < 0 then
+    position := 0;
+    late_head := time;
+  else
+    late_tail := time;
+  end;
   for i := CELLS-1 to 1 by -1 do
-    if i > late_fill & i <= order_fill then
+    if i > position & i <= order_fill then
       order[i] := order[i-1];
     end;
   end;
-  order[late_fill] := cell;
+  order[position] := cell;
   late_fill := late_fill + 1;
   order_fill := order_fill + 1;
 end;
@@ -361,6 +388,17 @@ begin
   end;
 end;
 
+-- late chain times stop at the floor
+procedure back_chain_time(var t : time_t);
+begin
+  if !isundefined(t) then
+    back_time(t);
+    if signed_diff(t, time_now) < -CHAIN_FLOOR then
+      t := (time_now + TIME_MOD - CHAIN_FLOOR) % TIME_MOD;
+    end;
+  end;
+end;
+
 procedure back_bucket(var b : bucket_t);
 begin
   if !isundefined(b) then
@@ -379,6 +417,10 @@ begin
   back_bucket(stage2.bucket);
   back_bucket(last.bucket);
   back_time(walk.time);
+  back_chain_time(walk.late_head_time);
+  back_chain_time(walk.late_tail_time);
+  back_chain_time(late_head);
+  back_chain_time(late_tail);
   back_time(prefetch.time);
   back_bucket(prefetch.bucket);
   back_time(lookup.time);
@@ -440,6 +482,8 @@ var
 
   -- stage 2
   late_write  : boolean;
+  late_append : boolean;
+  prepend     : boolean;
   write_valid : boolean;
   write_bucket: bucket_t;
   write_time  : time_t;
@@ -493,6 +537,7 @@ var
   plink_row   : cell_t;
   plink_data  : cell_t;
   n_release0  : release_t;
+  chain_open  : boolean;
 
   -- output walker
   issue       : boolean;
@@ -711,6 +756,13 @@ begin
     assert write_tail = prefetch.tail "append to the prefetched bucket behind a stale tail";
   end;
 
+  -- A late cell filed before both chain times goes ahead of the head,
+  -- which stays for the cycle. Any other goes behind the tail.
+  prepend     := late_write & walk.late & BUG != 5
+                 & signed_diff(stage2.time, walk.late_tail_time) < 0
+                 & signed_diff(stage2.time, walk.late_head_time) < 0;
+  late_append := late_write & walk.late & !prepend;
+
   -- ==========================================================================
   -- Walk
   -- ==========================================================================
@@ -738,11 +790,12 @@ begin
     if append_walk then
       nxt.tail := stage2.cell;
     end;
-    if late_write & walk.late then
-      nxt.late_tail := stage2.cell;
+    if late_append then
+      nxt.late_tail      := stage2.cell;
+      nxt.late_tail_time := stage2.time;
     end;
 
-    if hold | inject | blocked | walk_wait then
+    if hold | inject | blocked | walk_wait | prepend then
       next_cell := walk.cell;
       next_desc := walk.desc;
       moved := true;
@@ -767,7 +820,7 @@ begin
         clear_bucket := true;
 
       -- the last cell of the late chain
-      elsif late_write then
+      elsif late_append then
         next_cell := stage2.cell;
         next_desc := stage2.desc;
         moved := true;
@@ -777,6 +830,8 @@ begin
         moved := true;
         nxt.late := false;
         undefine nxt.late_tail;
+        undefine nxt.late_head_time;
+        undefine nxt.late_tail_time;
         nxt.parked := false;
         undefine nxt.resume;
       else
@@ -790,7 +845,7 @@ begin
       if nxt.late then
         if next_cell = nxt.late_tail then
           nxt.source := FROM_SAVED;
-        elsif late_write & next_cell = walk.late_tail then
+        elsif late_append & next_cell = walk.late_tail then
           nxt.source := FROM_FORWARD;
           nxt.forward.next := stage2.cell;
           nxt.forward.desc := stage2.desc;
@@ -806,6 +861,16 @@ begin
       else
         nxt.source := FROM_LINK;
       end;
+    end;
+
+    -- the old head is held in FORWARD while its new LINK row is written
+    if prepend then
+      nxt.cell           := stage2.cell;
+      nxt.desc           := stage2.desc;
+      nxt.source         := FROM_FORWARD;
+      nxt.forward.next   := walk.cell;
+      nxt.forward.desc   := walk.desc;
+      nxt.late_head_time := stage2.time;
     end;
   end;
 
@@ -827,6 +892,8 @@ begin
       nxt.walking := true;
       nxt.late := false;
       undefine nxt.late_tail;
+      undefine nxt.late_head_time;
+      undefine nxt.late_tail_time;
       nxt.parked := false;
       undefine nxt.resume;
       nxt.time := prefetch.time;
@@ -868,6 +935,8 @@ begin
     nxt.walking   := true;
     nxt.late      := true;
     nxt.late_tail := stage2.cell;
+    nxt.late_head_time := stage2.time;
+    nxt.late_tail_time := stage2.time;
     nxt.cell      := stage2.cell;
     nxt.desc      := stage2.desc;
     nxt.source    := FROM_SAVED;
@@ -1025,6 +1094,7 @@ begin
 
   undefine n_release0;
   n_release0.valid := false;
+  chain_open := late_fill > 0;
   if released then
     order_pop(rel_cell);
     n_release0.valid := true;
@@ -1128,14 +1198,23 @@ begin
     ht[write_bucket].tail := stage2.cell;
     bitmap[write_bucket] := true;
   end;
-  if late_write & walk.late then
+  if late_append then
     link[walk.late_tail].next := stage2.cell;
     link[walk.late_tail].desc := stage2.desc;
   end;
+  if prepend then
+    link[stage2.cell].next := walk.cell;
+    link[stage2.cell].desc := walk.desc;
+  end;
+
   if stage2.valid & stage2.late then
-    order_late(stage2.cell);
+    order_late(stage2.cell, stage2.time, chain_open);
   elsif stage2.valid then
     order_insert(stage2.cell, write_time, walk.time);
+  end;
+  if late_fill = 0 then
+    undefine late_head;
+    undefine late_tail;
   end;
   if set1 then
     bitmap[bucket1] := true;
@@ -1329,6 +1408,8 @@ begin
   undefine order;
   order_fill := 0;
   late_fill := 0;
+  undefine late_head;
+  undefine late_tail;
   for x : ctx_t do packets[x].count := 0; undefine packets[x].cells; end;
   undefine expect;
   expect_fill := 0;
