@@ -13,7 +13,7 @@ const
   TOTAL_PACKETS   : 2;
   MAX_CELLS       : 3;
   FLIGHT          : 3;
-  PLANE_DELAY     : 2;
+  PLANE_DELAY     : 4;
   SLOTS           : 4;
   RESERVE         : 1;
   CELL_LIMIT      : 3;
@@ -33,7 +33,8 @@ const
 
   -- Fault to inject: 0 none, 1 threshold applied at insert, 2 no eviction,
   -- 3 no walk-lag stall, 4 walk lag read modulo the time wrap, 5 late cell
-  -- at the tail of the bucket under the walk.
+  -- at the tail of the bucket under the walk, 6 no late cell put ahead of
+  -- the late cells.
   BUG             : 0;
 
 -- ============================================================================
@@ -62,18 +63,27 @@ type
     eop     : boolean;
   end;
 
+  -- before_head and before_tail hold whether the cell was sent before the
+  -- cell whose timestamp is the late cells' head or tail time. Sources send
+  -- one cell a tick, so send order is timestamp order, even once an age
+  -- has stopped at its cap.
   flight_entry_t : record
-    cell : cell_t;
-    age  : age_t;
+    cell        : cell_t;
+    age         : age_t;
+    before_head : boolean;
+    before_tail : boolean;
   end;
 
-  -- late and stamp serve the checks only: the insert's late decision, and
-  -- the cell's timestamp less the walk time, in ticks, down to a floor.
+  -- late, stamp and between serve the checks only: the insert's late
+  -- decision, the cell's timestamp less the walk time, in ticks, down to a
+  -- floor, and a late cell placed behind the late cells although it is
+  -- stamped before the tail time.
   slot_entry_t : record
-    owner : owner_t;
-    cell  : cell_t;
-    late  : boolean;
-    stamp : stamp_t;
+    owner   : owner_t;
+    cell    : cell_t;
+    late    : boolean;
+    stamp   : stamp_t;
+    between : boolean;
   end;
 
   list_t : record
@@ -372,12 +382,50 @@ begin
   undefine slot[s].cell;
   undefine slot[s].late;
   undefine slot[s].stamp;
+  undefine slot[s].between;
 end;
 
 procedure Append(var list : list_t; s : slot_t);
 begin
   list.entry[list.count] := s;
   list.count := list.count + 1;
+end;
+
+procedure Prepend(var list : list_t; s : slot_t);
+begin
+  for i := SLOTS - 1 to 1 by -1 do
+    if i <= list.count then
+      list.entry[i] := list.entry[i - 1];
+    endif;
+  endfor;
+  list.entry[0] := s;
+  list.count := list.count + 1;
+end;
+
+-- The cell in plane entry i now gives the head or tail time. The entries
+-- ahead of it were sent before it.
+procedure MarkChainTime(i : 0 .. FLIGHT - 1; head : boolean; tail : boolean);
+begin
+  for j := 0 to FLIGHT - 1 do
+    if j < flight.count & j != i then
+      if head then
+        flight.entry[j].before_head := j < i;
+      endif;
+      if tail then
+        flight.entry[j].before_tail := j < i;
+      endif;
+    endif;
+  endfor;
+end;
+
+procedure ClearChainTimes();
+begin
+  for j := 0 to FLIGHT - 1 do
+    if j < flight.count then
+      flight.entry[j].before_head := false;
+      flight.entry[j].before_tail := false;
+    endif;
+  endfor;
 end;
 
 -- Source order within a context
@@ -508,6 +556,7 @@ begin
   slot[s].owner := CONTEXT;
   undefine slot[s].late;
   undefine slot[s].stamp;
+  undefine slot[s].between;
 
   switch context[c].state
   case IDLE:
@@ -567,15 +616,19 @@ end;
 -- Merge and insert
 -- ============================================================================
 
-procedure Insert(s : slot_t; delay : age_t);
+procedure Insert(s : slot_t; i : 0 .. FLIGHT - 1);
 var
-  position : -(TIME_WRAP / 2) - AGE_CAP .. RETIME_LAG + CLAMP;
-  late     : boolean;
-  stamp    : -AGE_CAP .. RETIME_LAG;
+  delay       : age_t;
+  position    : -(TIME_WRAP / 2) - AGE_CAP .. RETIME_LAG + CLAMP;
+  late        : boolean;
+  stamp       : -AGE_CAP .. RETIME_LAG;
+  before_head : boolean;
+  before_tail : boolean;
 begin
   assert slot[s].owner = CALENDAR "insert of a slot that was not merged";
 
   -- Bucket from the walk
+  delay := flight.entry[i].age;
   stamp := lag - delay;
   position := ReadLag(lag) - delay;
   late := position < 0;
@@ -590,13 +643,26 @@ begin
 
   assert late = (stamp < 0) "late count disagrees with the walk time";
 
-  -- Late cells go to the read position, behind earlier late cells
   slot[s].late := late;
   slot[s].stamp := stamp > -RETIME_LAG ? stamp : -RETIME_LAG;
+  slot[s].between := false;
+  before_head := flight.entry[i].before_head;
+  before_tail := flight.entry[i].before_tail;
+
+  -- Late cells go to the read position. One stamped before both the head
+  -- and the tail time goes ahead of the late cells, any other behind them.
   if late & BUG = 5 then
     Append(bucket[0], s);
-  elsif late then
+  elsif late & late_cells.count = 0 then
     Append(late_cells, s);
+    MarkChainTime(i, true, true);
+  elsif late & before_head & before_tail & BUG != 6 then
+    Prepend(late_cells, s);
+    MarkChainTime(i, true, false);
+  elsif late then
+    slot[s].between := before_tail & !before_head;
+    Append(late_cells, s);
+    MarkChainTime(i, false, true);
   else
     Append(bucket[position % BUCKETS], s);
   endif;
@@ -619,7 +685,7 @@ begin
 
   slot[s].owner := CALENDAR;
   slot[s].cell := flight.entry[i].cell;
-  Insert(s, delay);
+  Insert(s, i);
 end;
 
 -- ============================================================================
@@ -644,6 +710,9 @@ begin
   if late_cells.count > 0 then
     s := late_cells.entry[0];
     Pop(late_cells);
+    if late_cells.count = 0 then
+      ClearChainTimes();
+    endif;
   else
     s := bucket[0].entry[0];
     Pop(bucket[0]);
@@ -654,13 +723,14 @@ begin
   assert slot[s].stamp <= 0 "cell released before the walk reached its time";
   assert lag - slot[s].stamp >= Threshold() "cell released younger than the threshold";
 
-  -- Order checks in source order. Late cells keep their arrival order
-  -- among themselves, so one may leave ahead of an older late cell.
+  -- Order checks in source order. A late cell placed behind the late cells
+  -- although it is stamped before the tail time may leave after younger
+  -- late cells, and no other cell may.
   for other : slot_t do
     if other != s & slot[other].owner = CALENDAR then
       if slot[other].cell.context = slot[s].cell.context
          & SentBefore(slot[other].cell, slot[s].cell) then
-        assert slot[s].late & slot[other].late "younger cell overtakes an older one";
+        assert slot[s].late & slot[other].late & slot[other].between "younger cell overtakes an older one";
         NoteOvertaken();
       endif;
     endif;
@@ -742,6 +812,8 @@ begin
   flight.entry[n].cell.index := source[c].index;
   flight.entry[n].cell.eop := eop;
   flight.entry[n].age := 0;
+  flight.entry[n].before_head := false;
+  flight.entry[n].before_tail := false;
   flight.count := n + 1;
 
   if source[c].index = 0 then
@@ -812,6 +884,7 @@ begin
     undefine slot[s].cell;
     undefine slot[s].late;
     undefine slot[s].stamp;
+    undefine slot[s].between;
   endfor;
 
   for b : bucket_t do
