@@ -19,8 +19,8 @@ reassembly pipeline cycle by cycle.
 
 ``make model`` runs every model in ``model/murphi`` with rumur, two threads
 and a time-out of five minutes, and fails if any model reports an error or
-runs out of time. ``make model-bug`` runs the message model five times and the
-pipeline model four times, each time with one fault set, and fails unless
+runs out of time. ``make model-bug`` runs the message model six times and the
+pipeline model five times, each time with one fault set, and fails unless
 each run reports a counterexample.
 Both targets install rumur when it is missing. For the message model they
 run these commands::
@@ -40,7 +40,7 @@ the model under ``build/model/fault``.
 
 Time advances one tick at a time. In a tick, a source may put one cell of
 either context into the planes, and any cell in the planes may arrive. A
-cell that has waited two ticks must arrive unless the merge cannot take it,
+cell that has waited four ticks must arrive unless the merge cannot take it,
 which is how the planes reorder cells. An arriving cell is merged into the
 first free slot and inserted into the calendar in the same step. Between
 ticks, the walk releases every due cell, reassembly links it, eviction runs
@@ -62,18 +62,22 @@ drop or evict     context to the packet FIFO       held by that context
 send or free      packet FIFO to the output        held by a queued packet
 ================  ===============================  ==============================
 
-The calendar follows the interface datasheet, section 6. The threshold is
-T = min(MARGIN + max(d0, d1), S - GUARD), and d0 takes the delay of every
+The calendar follows the interface datasheet, section 6. The threshold is T
+= min(MARGIN + max(d0, d1), S - GUARD), and d0 takes the delay of every
 merged cell before it is inserted. Buckets are counted from the walk, and a
 cell goes to the bucket of its timestamp, lag minus delay. A cell whose
 timestamp is behind the walk time is counted late and placed at the read
-position, at the end of a list of late cells that the walk empties before
-the bucket under it. The walk releases the late cells and then that bucket
+position, in a list of late cells that the walk empties before the bucket
+under it. The list keeps a head time and a tail time as the late chain does.
+The first late cell sets both. A late cell stamped before both times goes to
+the front of the list and sets the head time, and any other goes to the end
+and sets the tail time. The head time is not moved when cells leave, so it
+is then a lower bound. The walk releases the late cells and then that bucket
 while its age, the lag, is at least T, and passes an empty bucket under the
 same condition once no late cell waits. The merge stalls while the lag
-exceeds S - GUARD. Once the lag reaches
-3S - GUARD - 1, the walk time moves on by S and keeps its bucket, as in the
-Calendar partition datasheet, section 6.2.
+exceeds S - GUARD. Once the lag reaches 3S - GUARD - 1, the walk time moves
+on by S and keeps its bucket, as in the Calendar partition datasheet,
+section 6.2.
 
 Reassembly follows the interface datasheet, section 7. Errored packets pass
 through the packet FIFO and are freed without an output credit, so they
@@ -93,7 +97,7 @@ contexts                          2                            256
 packets in one run                2, up to 2 in one context    any
 cells per packet                  1 to 3                       any
 cells in the planes               3                            any
-plane delay                       0 to 2 ticks                 any
+plane delay                       0 to 4 ticks                 any
 buffer slots                      4                            1,024
 RESERVE                           1                            64
 CELL_LIMIT                        3                            512
@@ -130,7 +134,8 @@ cell released younger than the       assertion   a cell, late or not, leaves onl
 threshold                                        at least the current T
 younger cell overtakes an older one  assertion   no cell leaves while a cell sent before it in its
                                                  context waits in the calendar, unless both are
-                                                 late
+                                                 late and the older one was placed at the end
+                                                 although it was stamped before the tail time
 packet data                          assertion   a packet opens with the next source packet of its
                                                  context, holds exactly its cells in order, and
                                                  only the evicted packet loses cells
@@ -140,15 +145,22 @@ no deadlock                          rumur       some rule is enabled in every s
 ===================================  ==========  ================================================
 
 Late cells keep their timestamps, so the time checks cover them. A source
-sends at most one cell per tick, so the order in which a context sends its
-cells is also their timestamp order, and the overtaking check compares that
-order, which an age capped in a plane does not change. A late cell can still
-leave its packet out of order, as the interface datasheet allows, when a
-later cell of its context left before it arrived, or when late cells arrive
-out of timestamp order, because they keep their arrival order. The packet
-data checks therefore stop once a cell leaves while a cell sent before it in
-its context is still in a plane or waits as a late cell. Until then they
-hold after late cells too, and the other checks hold in every state.
+sends at most one cell per tick, so the order in which cells are sent is
+also their timestamp order, and an age capped in a plane does not change
+it. The overtaking check compares that order within a context. A plane
+entry records whether its cell was sent before the cell that set the head
+time and the one that set the tail time, which gives the two compares of
+the late list exactly. Two cells never share a timestamp, so the case of a
+cell stamped at the tail time is not reached.
+
+The exemption of the overtaking check is the one case in which the rule
+lets a late cell leave after a younger late cell, a cell stamped at or after
+the head time and before the tail time. A late cell can also leave its
+packet out of order, as the interface datasheet allows, when a later cell
+of its context left before it arrived. The packet data checks therefore stop
+once a cell leaves while a cell sent before it in its context is still in a
+plane or waits as a late cell. Until then they hold after late cells too,
+and the other checks hold in every state.
 
 2.4 Results
 -----------
@@ -160,34 +172,44 @@ and with two threads that error and the state count vary from run to run.
 ===========================  ==========  ============  ========  ==================================
 Run                          States      Rules fired   Seconds   Result
 ===========================  ==========  ============  ========  ==================================
-no fault                     272,900     505,428       32        no error
-fault 1, threshold at        10,818      16,963        under 1   cell released younger than the
+no fault                     839,090     1,551,955     131       no error
+fault 1, threshold at        10,471      16,592        1         cell released younger than the
 insert                                                           threshold
-fault 2, no eviction         197,555     374,196       34        buffer drains violated
-fault 3, no walk-lag stall   21,267      41,088        1         cell released before the walk
+fault 2, no eviction         608,052     1,152,145     103       buffer drains violated
+fault 3, no walk-lag stall   5,764       9,139         under 1   cell released before the walk
                                                                  reached its time
-fault 4, lag read modulo     5,699       10,051        under 1   late count disagrees with the
+fault 4, lag read modulo     7,731       13,722        under 1   late count disagrees with the
 the time wrap                                                    walk time
-fault 5, late cell at the    23,009      48,808        under 1   younger cell overtakes an older
+fault 5, late cell at the    2,805       4,679         under 1   younger cell overtakes an older
 tail of the bucket under                                         one
 the walk
+fault 6, no late cell put    216,682     388,074       7         younger cell overtakes an older
+ahead of the late cells                                          one
 ===========================  ==========  ============  ========  ==================================
 
-The state takes 283 bits, and the run without a fault needs about 21 MB.
-Two more runs were made with one thread. With 8 buckets, a guard of 5 and
-the threshold check removed, fault 1 fails on an overtaking cell after
-29,545 states, which is the fault named in the design review, DR-1. With
-the retime lag lowered to 2S - GUARD, the model fails on an overtaking cell
-after 118,682 states.
+The state takes 303 bits. The run without a fault took 102 s in a second
+run. A plane delay of four ticks is the least at which a late cell is put
+ahead of the late list and a cell stamped between the two times is overtaken
+by a younger cell of its context. With two ticks the run takes 272,900
+states and reaches neither. Two more runs were made with one thread, on the
+model with a plane delay of two ticks. With 8 buckets, a guard of 5 and the
+threshold check removed, fault 1 fails on an overtaking cell after 29,545
+states, which is the fault named in the design review, DR-1. With the retime
+lag lowered to 2S - GUARD, the model fails on an overtaking cell after
+118,682 states.
 
 2.5 What the model leaves out
 -----------------------------
 
-The model leaves out the banks, credits, SEC-DED, CRC drops and the beats
-of the output. Every source packet is sent whole, so cells are lost only by
-lateness, and the cell limit is reached only through late cells. Delays
-are ages in ticks, so the 16-bit signed delay, timestamps ahead of
-``time_now`` and waits of 2^15 cycles or more are not modelled. The
+The model leaves out the banks, credits, SEC-DED, CRC drops and the beats of
+the output. A cell that the walk has passed takes the capped age, so it must
+arrive at the next tick at which the merge can take it. Late cells therefore
+change places only through cells that the walk has not yet passed. The
+overtaking case of section 2.6 is not reached at these sizes, only by the
+larger copy described there. Every source packet is sent whole, so cells are
+lost only by lateness, and the cell limit is reached only through late
+cells. Delays are ages in ticks, so the 16-bit signed delay, timestamps
+ahead of ``time_now`` and waits of 2^15 cycles or more are not modelled. The
 timeout is taken only for a packet that can no longer complete, whose eop
 has been sent and none of whose cells is still on its way. A timeout of a
 packet that would still complete is left out, so that eviction alone must
@@ -207,6 +229,38 @@ the clamp both at S - GUARD. The reference time of the Interface
 datasheet, section 6.3, which stands still during a merge stall, the
 cells moved after a stall, and the clamp 168 below the stall are left out.
 The calendar unit testbench and the reference model cover them.
+
+2.6 Findings
+------------
+
+A copy of the message model with four cells in the planes, a plane delay of
+five ticks and passed cells that keep their age until they are due failed
+the overtaking check after 1,416,799 states in 94 s with two threads. The
+trace is given in this table. Packet P of one context has cells P1 to P3,
+packet Q of the other context has Q1, and they were sent in the order P1,
+Q1, P2, P3. Stamps are given against the walk time, which stands still
+while the late cells wait for T.
+
+=====  =======  =====  ====================================  ==================
+Tick   Cell     Stamp  Placed                                Late list after
+=====  =======  =====  ====================================  ==================
+6      P1       -4     starts the list                       P1
+6      P3       -1     at the end, after the tail time       P1, P3
+7      Q1       -3     at the end, between the two times     P1, P3, Q1
+8      P2       -2     at the end, after the tail time of    P1, P3, Q1, P2
+                       Q1
+=====  =======  =====  ====================================  ==================
+
+P3 then leaves while P2 waits, and packet P is lost. The rule lets a late
+cell leave after a younger late cell only when it was filed between the
+head and tail times. P2 was not, because Q1 had lowered the tail time below
+P3, which still waits. The calendar walk does the same, since
+``late_tail_time`` follows every append. This is a fault of the calendar
+walk and of the rule, and it is open. Updating ``late_tail_time`` only on an
+append filed at or after it keeps the latest time of the chain, so that P2
+is filed between the two times and the stated limit holds. A copy with that
+change explored 4,380,000 states in 250 s without an assertion error, but
+its liveness proof was stopped unfinished, so it is not a pass.
 
 3 Pipeline model
 ================
@@ -246,7 +300,15 @@ prefetch or lookup. The first one becomes the walk cell at the next edge,
 with the source ``FROM_SAVED``, and the walk's place in its bucket, the
 first cell that has not left, is parked in the resume register. Later late
 cells are linked behind ``late_tail`` with one LINK write, and a LINK read
-of that cell on the edge of the write is replaced by FORWARD. When the last
+of that cell on the edge of the write is replaced by FORWARD. The walk keeps
+``late_head_time`` and ``late_tail_time``. A late cell filed before both is
+put ahead of the head instead. The walk stays for that cycle, the new cell's
+LINK row is written with the old head, and the new cell becomes the walk
+cell with the source ``FROM_FORWARD`` while FORWARD holds the old head. The
+head time is set only at the chain's start and on such a prepend, so it is a
+lower bound once heads have left. Chain times that fall more than MAX_AGE +
+3 cycles behind ``time_now`` are held there, because no new late cell can be
+filed before them, and so they never wrap. When the last
 cell of the chain leaves, the walk goes on at the parked cell. With nothing
 parked, it ends as at the end of a bucket, without clearing a bitmap bit,
 and may take the prefetch in the same cycle. A late cell that finds the walk
@@ -312,8 +374,9 @@ The checks of both configurations are given in this table.
 Check                                Form        Condition
 ===================================  ==========  ================================================
 release order                        assertion   each released cell heads the reference calendar
-                                                 list, which holds the late cells first, in
-                                                 arrival order, and then the other cells by
+                                                 list, which holds the late cells first, each
+                                                 placed ahead or behind them by its own head and
+                                                 tail times, and then the other cells by
                                                  timestamp and merge order
 no aliasing                          assertion   every written timestamp lies within S buckets
                                                  ahead of the walk time
@@ -337,10 +400,13 @@ buffer drains                        liveness    from every state a state with e
                                                  is reachable
 ===================================  ==========  ================================================
 
-Packets leave in the order in which reassembly completes them, so a cell
-cannot overtake another of its context. rumur also checks for deadlock, but
-the free choice of T gives every state a successor, so the liveness check
-is the one that finds a stuck pipeline.
+The reference list keeps its own head and tail times. A late cell that
+reaches the write stage in the cycle in which the chain's last cell leaves
+is filed against the open chain and its lower-bound head time, as the walk
+files it. Packets leave in the order in which reassembly completes them, so
+a cell cannot overtake another of its context. rumur also checks for
+deadlock, but the free choice of T gives every state a successor, so the
+liveness check is the one that finds a stuck pipeline.
 
 3.4 Collisions reached
 ----------------------
@@ -374,6 +440,13 @@ late chain held at the packet FIFO bound            1              20,496
 late cell parks the walk's place in its bucket      1              31,738
 walk resumes at the parked cell with an insert      1              60,899
 into its bucket
+late cell put ahead of the chain's head             1              2,490
+late cell put ahead of a chain of one cell          1              2,490
+late cell put ahead of a head read from FORWARD     1              15,006
+late cell put ahead while the walk holds or waits   1              3,138
+for the due test
+late cell filed between the head and tail times     1              14,962
+late cell appended as the chain's last cell leaves  1              2,346
 late cell                                           2              400
 back-to-back cells of one context                   2              127,756
 drop request on a CTX row written one cycle before  2              66,428
@@ -384,7 +457,9 @@ long-hold retime                                    2              178,644
 ==================================================  =============  ==========
 
 A copy that asserted that a late cell never parks the head of a bucket
-taken in its own cycle ran to the end, 174,118 states, without an error.
+taken in its own cycle ran to the end without an error, and so did a copy
+that asserted that no late cell is put ahead of the head while the walk's
+place is parked (229,240 states). That prepend is not checked.
 
 The packet FIFO never filled in either configuration, because the hold
 leaves room for every push in flight.
@@ -392,33 +467,35 @@ leaves room for every push in flight.
 3.5 Results
 -----------
 
-Each configuration was run three times with two threads, as ``make model``
-runs it, and gave the same state count each time. A quarter to a third of
-each run explores the states, and the rest proves the liveness property.
+Each configuration was run twice with two threads, as ``make model`` runs
+it, and gave the same state count each time. A quarter to a third of each
+run explores the states, and the rest proves the liveness property.
 
-=================  =========  ===========  ==========  ============  ===========
-Configuration      States     Rules fired  State bits  Memory (MB)   Seconds
-=================  =========  ===========  ==========  ============  ===========
-1, calendar        174,118    993,452      575         21            54, 48, 57
-2, reassembly      245,592    1,033,800    443         24            33, 37, 33
-=================  =========  ===========  ==========  ============  ===========
+=================  =========  ===========  ==========  ===========
+Configuration      States     Rules fired  State bits  Seconds
+=================  =========  ===========  ==========  ===========
+1, calendar        229,240    1,320,290    603         75, 74
+2, reassembly      245,592    1,033,800    467         37, 33
+=================  =========  ===========  ==========  ===========
 
-``make model-bug`` also runs four faults of this model in configuration 1.
+``make model-bug`` also runs five faults of this model in configuration 1.
 Each must report a counterexample, and each did in two runs, as this table
 gives. With two threads the first error found varies from run to run.
 
 ===============================  ===============  ==========================================
 Fault                            States           Result
 ===============================  ===============  ==========================================
-1, no bypass of an insert into   49,501, 55,231   release out of calendar order
+1, no bypass of an insert into   85,566, 65,190   release out of calendar order
 the bucket under the walk
-2, the walk takes the prefetch   24,472, 33,094   timestamp aliases an older bucket
+2, the walk takes the prefetch   56,706, 60,768   timestamp aliases an older bucket
 past a nearer insert (DR-7)
-3, no bypass of an insert into   19,042, 21,356   append to the prefetched bucket behind a
+3, no bypass of an insert into   45,148, 47,390   append to the prefetched bucket behind a
 the prefetched bucket (DR-17)                     stale tail
-4, a late cell filed at the      8,222, 17,190    release out of calendar order
+4, a late cell filed at the      24,976, 11,814   release out of calendar order
 tail of the bucket under the
 walk
+5, no late cell put ahead of     27,476, 26,662   release out of calendar order
+the chain's head
 ===============================  ===============  ==========================================
 
 3.6 What the model leaves out
@@ -491,6 +568,9 @@ P-4    MARGIN 30, WINDOW 64, calendar empty, a   LATE 1, A leaves before B, the 
        t, whose delay raises T, and cell A
        (sop) of that context stamped t - 1,
        merged after B
+P-5    as P-4, with B stamped t - 1 and A        LATE 2, A leaves before B, the packet is sent
+       stamped t - 3, both behind the walk       whole, DISCARD 0
+       time, A merged while B waits for T
 =====  ========================================  ================================================
 
 In P-1 the walk left bucket t at its old tail, and B was released before C.
@@ -501,7 +581,9 @@ still in the classify stage when the walk entered the bucket of A, so it
 was written behind the walk. In the runs of fault 4, a late cell reached
 the write stage while the walk held, or was about to take, the bucket at
 the walk time, and was linked behind its cell, which left first. P-4 is the
-same case with the bucket held back by a raised T.
+same case with the bucket held back by a raised T. In the runs of fault 5, a
+late cell filed before the only cell of a waiting chain was linked behind
+it and left second. P-5 is that case.
 
 4 Decisions
 ===========
@@ -509,8 +591,11 @@ same case with the bucket held back by a raised T.
 The model needed the decisions below, which belong in the specification.
 
 - A late cell is placed at the read position, ahead of every cell of the
-  bucket at the walk time that has not left, and behind the late cells
-  placed before it that have not left. It leaves under that bucket's due
+  bucket at the walk time that has not left. Among the late cells that
+  have not left, it goes first when it is filed before both the head time
+  and the tail time, and last otherwise. The head time is exact only when
+  a cell becomes the head. A late cell that reaches the write stage as the
+  chain's last cell leaves joins that chain. It leaves under that bucket's due
   test, or, while the walk holds no bucket, once a bucket at the walk time
   would be due. Behind the cells of that bucket it would leave after cells
   that wait for a T raised by one of them, and its packet would be lost.
@@ -562,6 +647,14 @@ F-5    a single-cell packet delayed past the     LATE 1, the single-cell packet 
        next packet of its context on time,
        filed at the walk time while that
        bucket is not yet due
+F-6    cells A (sop) and B (eop) of one          LATE 2, A leaves before B, the packet is sent
+       context, both delayed past the walk       whole
+       time, B merged first and held by T, A
+       merged one tick later
+F-7    the trace of section 2.6, cells P1, Q1,   LATE 4, P3 leaves before P2 and P is lost, the
+       P2 and P3 sent in that order, merged      open case of section 2.6
+       late as P1 and P3, then Q1, then P2,
+       while T holds the late cells
 =====  ========================================  ================================================
 
 C-1 was the first error of the model. Two later cells of a packet left while
@@ -585,7 +678,10 @@ four. F-3 is fault 3, in which a cell merged while the lag was S wraps onto
 the bucket under the walk and leaves at once. F-5 is fault 5, which files a
 late cell at the tail of the bucket under the walk. The first cell of the
 next packet then left ahead of it, and the overtaking check failed. P-4 of
-section 3.7 is the same fault within one packet.
+section 3.7 is the same fault within one packet. F-6 is fault 6, in which a
+late cell stamped before both times of the late list was placed at its end
+and left after a younger cell of its context. P-5 is the same fault in the
+pipeline model.
 
 One error of the model itself was also found. While the ages of cells in the
 planes stopped at S, a cell that the walk had passed during a hold was not
