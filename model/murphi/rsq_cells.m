@@ -34,8 +34,13 @@ const
   -- Fault to inject: 0 none, 1 threshold applied at insert, 2 no eviction,
   -- 3 no walk-lag stall, 4 walk lag read modulo the time wrap, 5 late cell
   -- at the tail of the bucket under the walk, 6 no late cell put ahead of
-  -- the late cells.
+  -- the late cells, 7 latest time moved by every append.
   BUG             : 0;
+
+  -- A cell in a plane that the walk has passed takes the capped age at
+  -- once, or with KEEP_PASSED_AGE only once it is due. Keeping the age lets
+  -- late cells change places in the planes, at several times the states.
+  KEEP_PASSED_AGE : false;
 
 -- ============================================================================
 -- Types
@@ -63,27 +68,29 @@ type
     eop     : boolean;
   end;
 
-  -- before_head and before_tail hold whether the cell was sent before the
-  -- cell whose timestamp is the late cells' head or tail time. Sources send
-  -- one cell a tick, so send order is timestamp order, even once an age
-  -- has stopped at its cap.
+  -- before_head and before_latest hold whether the cell was sent before
+  -- the cell whose timestamp is the late cells' head or latest time.
+  -- Sources send one cell a tick, so send order is timestamp order, even
+  -- once an age has stopped at its cap.
   flight_entry_t : record
-    cell        : cell_t;
-    age         : age_t;
-    before_head : boolean;
-    before_tail : boolean;
+    cell          : cell_t;
+    age           : age_t;
+    before_head   : boolean;
+    before_latest : boolean;
   end;
 
-  -- late, stamp and between serve the checks only: the insert's late
-  -- decision, the cell's timestamp less the walk time, in ticks, down to a
-  -- floor, and a late cell placed behind the late cells although it is
-  -- stamped before the tail time.
+  -- late, stamp, between and waiting serve the checks only: the insert's
+  -- late decision, the cell's timestamp less the walk time, in ticks, down
+  -- to a floor, a late cell stamped at or after the head time and before
+  -- the latest time, and for such a cell the late cells that waited when
+  -- it arrived.
   slot_entry_t : record
     owner   : owner_t;
     cell    : cell_t;
     late    : boolean;
     stamp   : stamp_t;
     between : boolean;
+    waiting : array [slot_t] of boolean;
   end;
 
   list_t : record
@@ -383,6 +390,7 @@ begin
   undefine slot[s].late;
   undefine slot[s].stamp;
   undefine slot[s].between;
+  undefine slot[s].waiting;
 end;
 
 procedure Append(var list : list_t; s : slot_t);
@@ -402,17 +410,17 @@ begin
   list.count := list.count + 1;
 end;
 
--- The cell in plane entry i now gives the head or tail time. The entries
--- ahead of it were sent before it.
-procedure MarkChainTime(i : 0 .. FLIGHT - 1; head : boolean; tail : boolean);
+-- The cell in plane entry i now gives the head or latest time. The
+-- entries ahead of it were sent before it.
+procedure MarkChainTime(i : 0 .. FLIGHT - 1; head : boolean; latest : boolean);
 begin
   for j := 0 to FLIGHT - 1 do
     if j < flight.count & j != i then
       if head then
         flight.entry[j].before_head := j < i;
       endif;
-      if tail then
-        flight.entry[j].before_tail := j < i;
+      if latest then
+        flight.entry[j].before_latest := j < i;
       endif;
     endif;
   endfor;
@@ -423,7 +431,7 @@ begin
   for j := 0 to FLIGHT - 1 do
     if j < flight.count then
       flight.entry[j].before_head := false;
-      flight.entry[j].before_tail := false;
+      flight.entry[j].before_latest := false;
     endif;
   endfor;
 end;
@@ -451,7 +459,7 @@ procedure MarkPassedCells();
 begin
   for i := 0 to FLIGHT - 1 do
     if i < flight.count then
-      if flight.entry[i].age > lag then
+      if flight.entry[i].age > lag & (!KEEP_PASSED_AGE | flight.entry[i].age >= PLANE_DELAY) then
         flight.entry[i].age := AGE_CAP;
       endif;
     endif;
@@ -557,6 +565,7 @@ begin
   undefine slot[s].late;
   undefine slot[s].stamp;
   undefine slot[s].between;
+  undefine slot[s].waiting;
 
   switch context[c].state
   case IDLE:
@@ -618,12 +627,12 @@ end;
 
 procedure Insert(s : slot_t; i : 0 .. FLIGHT - 1);
 var
-  delay       : age_t;
-  position    : -(TIME_WRAP / 2) - AGE_CAP .. RETIME_LAG + CLAMP;
-  late        : boolean;
-  stamp       : -AGE_CAP .. RETIME_LAG;
-  before_head : boolean;
-  before_tail : boolean;
+  delay         : age_t;
+  position      : -(TIME_WRAP / 2) - AGE_CAP .. RETIME_LAG + CLAMP;
+  late          : boolean;
+  stamp         : -AGE_CAP .. RETIME_LAG;
+  before_head   : boolean;
+  before_latest : boolean;
 begin
   assert slot[s].owner = CALENDAR "insert of a slot that was not merged";
 
@@ -647,22 +656,33 @@ begin
   slot[s].stamp := stamp > -RETIME_LAG ? stamp : -RETIME_LAG;
   slot[s].between := false;
   before_head := flight.entry[i].before_head;
-  before_tail := flight.entry[i].before_tail;
+  before_latest := flight.entry[i].before_latest;
 
   -- Late cells go to the read position. One stamped before both the head
-  -- and the tail time goes ahead of the late cells, any other behind them.
+  -- and the latest time goes ahead of the late cells, any other behind
+  -- them. Only an append stamped at or after the latest time moves it.
   if late & BUG = 5 then
     Append(bucket[0], s);
   elsif late & late_cells.count = 0 then
     Append(late_cells, s);
     MarkChainTime(i, true, true);
-  elsif late & before_head & before_tail & BUG != 6 then
+  elsif late & before_head & before_latest & BUG != 6 then
     Prepend(late_cells, s);
     MarkChainTime(i, true, false);
   elsif late then
-    slot[s].between := before_tail & !before_head;
+    slot[s].between := before_latest & !before_head;
+    if slot[s].between then
+      for other : slot_t do
+        slot[s].waiting[other] := false;
+      endfor;
+      for j := 0 to SLOTS - 1 do
+        if j < late_cells.count then
+          slot[s].waiting[late_cells.entry[j]] := true;
+        endif;
+      endfor;
+    endif;
     Append(late_cells, s);
-    MarkChainTime(i, false, true);
+    MarkChainTime(i, false, !before_latest | BUG = 7);
   else
     Append(bucket[position % BUCKETS], s);
   endif;
@@ -691,6 +711,17 @@ end;
 -- ============================================================================
 -- Walk
 -- ============================================================================
+
+-- The one overtaking that the rule allows: a late cell stamped at or after
+-- the head time and before the latest time leaves after a younger late
+-- cell that waited when it arrived.
+function MayOvertake(s : slot_t; other : slot_t) : boolean;
+begin
+  if !slot[s].late | !slot[other].late | !slot[other].between then
+    return false;
+  endif;
+  return slot[other].waiting[s];
+end;
 
 procedure Pop(var list : list_t);
 begin
@@ -723,15 +754,22 @@ begin
   assert slot[s].stamp <= 0 "cell released before the walk reached its time";
   assert lag - slot[s].stamp >= Threshold() "cell released younger than the threshold";
 
-  -- Order checks in source order. A late cell placed behind the late cells
-  -- although it is stamped before the tail time may leave after younger
-  -- late cells, and no other cell may.
+  -- Order checks in source order
   for other : slot_t do
     if other != s & slot[other].owner = CALENDAR then
       if slot[other].cell.context = slot[s].cell.context
          & SentBefore(slot[other].cell, slot[s].cell) then
-        assert slot[s].late & slot[other].late & slot[other].between "younger cell overtakes an older one";
+        assert MayOvertake(s, other) "younger cell overtakes an older one";
         NoteOvertaken();
+      endif;
+    endif;
+  endfor;
+
+  -- The slot may be merged again, behind every cell that waits now
+  for other : slot_t do
+    if slot[other].owner = CALENDAR then
+      if slot[other].between then
+        slot[other].waiting[s] := false;
       endif;
     endif;
   endfor;
@@ -813,7 +851,7 @@ begin
   flight.entry[n].cell.eop := eop;
   flight.entry[n].age := 0;
   flight.entry[n].before_head := false;
-  flight.entry[n].before_tail := false;
+  flight.entry[n].before_latest := false;
   flight.count := n + 1;
 
   if source[c].index = 0 then
@@ -885,6 +923,7 @@ begin
     undefine slot[s].late;
     undefine slot[s].stamp;
     undefine slot[s].between;
+    undefine slot[s].waiting;
   endfor;
 
   for b : bucket_t do
