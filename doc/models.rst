@@ -207,9 +207,10 @@ copy
 The state takes 335 bits, and 351 bits in the larger copy. The run without
 a fault took 148 s with one thread. The larger copy was run to the end with
 the liveness proof, which took 618 of its 874 s, while a run with one
-thread shared the machine. Fault 7 in the sizes of the model runs to the end
-without an error (839,090 states), because it changes no placement, as
-section 2.6 explains. A plane delay of four ticks is the least at which a
+thread shared the machine. A second run of fault 7 failed after 173,301
+states in 8 s. Fault 7 in the sizes of the model runs to the end without an
+error (839,090 states), because it changes no placement, as section 2.6
+explains. A plane delay of four ticks is the least at which a
 late cell is put ahead of the late list and a cell stamped between the two
 times is overtaken by a younger cell of its context. With two ticks the run
 takes 272,900 states and reaches neither. Two more runs were made with one
