@@ -101,22 +101,20 @@ type
 
   -- late is set while the walk is on the late chain, whose last cell is
   -- late_tail, and resume holds the walk's place in its bucket meanwhile.
-  -- The head time is a lower bound once heads have left, and the latest
-  -- time is the latest filing time that the chain has held.
+  -- The head time is a lower bound once heads have left.
   walk_t : record
-    time             : time_t;
-    walking          : boolean;
-    cell             : cell_t;
-    desc             : desc_t;
-    source           : source_t;
-    tail             : cell_t;
-    forward          : link_t;
-    late             : boolean;
-    late_tail        : cell_t;
-    late_head_time   : time_t;
-    late_latest_time : time_t;
-    parked           : boolean;
-    resume           : place_t;
+    time           : time_t;
+    walking        : boolean;
+    cell           : cell_t;
+    desc           : desc_t;
+    source         : source_t;
+    tail           : cell_t;
+    forward        : link_t;
+    late           : boolean;
+    late_tail      : cell_t;
+    late_head_time : time_t;
+    parked         : boolean;
+    resume         : place_t;
   end;
 
   prefetch_t : record
@@ -232,7 +230,6 @@ var
   order_fill: count_t;
   late_fill : count_t;
   late_head : time_t;
-  late_latest : time_t;
   packets   : array[ctx_t] of packet_t;
   expect    : array[0..CELLS-1] of expect_t;
   expect_fill : count_t;
@@ -337,23 +334,19 @@ begin
   order_fill := order_fill + 1;
 end;
 
--- A late cell goes ahead of the late cells when it is filed before both
--- the head time and the latest time, and behind them otherwise. The head
--- time is exact only when a cell becomes the head, and only a cell filed
--- at or after the latest time moves it. A chain whose last cell leaves in
--- the cycle of the insert is still open and keeps its times.
+-- A late cell goes ahead of the late cells when it is filed before the
+-- head time, and behind them otherwise. The head time is exact only when a
+-- cell becomes the head. A chain whose last cell leaves in the cycle of the
+-- insert is still open and keeps its head time.
 procedure order_late(cell : cell_t; time : time_t; open : boolean);
 var position : count_t;
 begin
   position := late_fill;
   if !open then
     late_head := time;
-    late_latest := time;
-  elsif signed_diff(time, late_latest) < 0 & signed_diff(time, late_head) < 0 then
+  elsif signed_diff(time, late_head) < 0 then
     position := 0;
     late_head := time;
-  elsif signed_diff(time, late_latest) >= 0 then
-    late_latest := time;
   end;
   for i := CELLS-1 to 1 by -1 do
     if i > position & i <= order_fill then
@@ -420,9 +413,7 @@ begin
   back_bucket(last.bucket);
   back_time(walk.time);
   back_chain_time(walk.late_head_time);
-  back_chain_time(walk.late_latest_time);
   back_chain_time(late_head);
-  back_chain_time(late_latest);
   back_time(prefetch.time);
   back_bucket(prefetch.bucket);
   back_time(lookup.time);
@@ -758,10 +749,9 @@ begin
     assert write_tail = prefetch.tail "append to the prefetched bucket behind a stale tail";
   end;
 
-  -- A late cell filed before both chain times goes ahead of the head,
-  -- which stays for the cycle. Any other goes behind the tail.
+  -- A late cell filed before the head time goes ahead of the head, which
+  -- stays for the cycle. Any other goes behind the tail.
   prepend     := late_write & walk.late & BUG != 5
-                 & signed_diff(stage2.time, walk.late_latest_time) < 0
                  & signed_diff(stage2.time, walk.late_head_time) < 0;
   late_append := late_write & walk.late & !prepend;
 
@@ -794,9 +784,6 @@ begin
     end;
     if late_append then
       nxt.late_tail := stage2.cell;
-      if signed_diff(stage2.time, walk.late_latest_time) >= 0 then
-        nxt.late_latest_time := stage2.time;
-      end;
     end;
 
     if hold | inject | blocked | walk_wait | prepend then
@@ -835,7 +822,6 @@ begin
         nxt.late := false;
         undefine nxt.late_tail;
         undefine nxt.late_head_time;
-        undefine nxt.late_latest_time;
         nxt.parked := false;
         undefine nxt.resume;
       else
@@ -897,7 +883,6 @@ begin
       nxt.late := false;
       undefine nxt.late_tail;
       undefine nxt.late_head_time;
-      undefine nxt.late_latest_time;
       nxt.parked := false;
       undefine nxt.resume;
       nxt.time := prefetch.time;
@@ -936,14 +921,13 @@ begin
       nxt.resume.desc := nxt.desc;
     end;
     undefine nxt.forward;
-    nxt.walking          := true;
-    nxt.late             := true;
-    nxt.late_tail        := stage2.cell;
-    nxt.late_head_time   := stage2.time;
-    nxt.late_latest_time := stage2.time;
-    nxt.cell             := stage2.cell;
-    nxt.desc             := stage2.desc;
-    nxt.source           := FROM_SAVED;
+    nxt.walking        := true;
+    nxt.late           := true;
+    nxt.late_tail      := stage2.cell;
+    nxt.late_head_time := stage2.time;
+    nxt.cell           := stage2.cell;
+    nxt.desc           := stage2.desc;
+    nxt.source         := FROM_SAVED;
   end;
 
   -- ==========================================================================
@@ -1218,7 +1202,6 @@ begin
   end;
   if late_fill = 0 then
     undefine late_head;
-    undefine late_latest;
   end;
   if set1 then
     bitmap[bucket1] := true;
@@ -1413,7 +1396,6 @@ begin
   order_fill := 0;
   late_fill := 0;
   undefine late_head;
-  undefine late_latest;
   for x : ctx_t do packets[x].count := 0; undefine packets[x].cells; end;
   undefine expect;
   expect_fill := 0;
