@@ -7,10 +7,9 @@ MODEL_BUILD   := $(BUILD)/model
 MODEL_SOURCES := $(sort $(wildcard model/murphi/*.m))
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
-MODEL_FAULTS  ?= 1 2 3 4 5 6 7
+MODEL_FAULTS  ?= 1 2 3 4 5 6
 MODEL_CONFIGS ?= 1 2
 MODEL_PIPELINE_FAULTS ?= 1 2 3 4 5
-MODEL_LARGE_FAULTS    ?= rsq_cells:7
 
 MODEL_RUMUR   := rumur --threads $(MODEL_THREADS) --output
 MODEL_CC      := cc -O2 -mcx16
@@ -67,10 +66,6 @@ model: model-tool
 # Each fault is set in a copy of a model, which must then report an error.
 # Fault 1 of the message model is the threshold applied at insert. The
 # pipeline faults run in its calendar configuration.
-# Fault 7 of the message model changes no placement, only which overtaking
-# the rule allows, and the first case of it needs four cells in the planes,
-# a plane delay of five ticks and passed cells that keep their age, so it
-# runs in that larger copy.
 model-bug: model-tool
 	@mkdir -p $(MODEL_BUILD)/fault
 	@status=0; \
@@ -80,10 +75,6 @@ model-bug: model-tool
 	  out=$(MODEL_BUILD)/fault/$${model}_fault$$fault; \
 	  sed -E -e "s/^(  BUG +: )0;/\1$$fault;/" -e "s/^(  CONFIG +: )[0-9]+;/\11;/" model/murphi/$$model.m > $$out.m; \
 	  grep -Eq "^  BUG +: $$fault;" $$out.m || { echo "$$model fault $$fault: BUG not set"; status=1; continue; }; \
-	  case " $(MODEL_LARGE_FAULTS) " in *" $$run "*) \
-	    sed -i -E -e 's/^(  FLIGHT +: )3;/\14;/' -e 's/^(  PLANE_DELAY +: )4;/\15;/' -e 's/^(  KEEP_PASSED_AGE +: )false;/\1true;/' $$out.m; \
-	    [ $$(grep -Ec '^  (FLIGHT +: 4|PLANE_DELAY +: 5|KEEP_PASSED_AGE +: true);' $$out.m) -eq 3 ] || { echo "$$model fault $$fault: larger copy not set"; status=1; continue; };; \
-	  esac; \
 	  $(MODEL_RUMUR) $$out.c $$out.m || { status=1; continue; }; \
 	  $(MODEL_CC) -o $$out $$out.c -lpthread || { status=1; continue; }; \
 	  result=0; \

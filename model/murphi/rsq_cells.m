@@ -34,7 +34,7 @@ const
   -- Fault to inject: 0 none, 1 threshold applied at insert, 2 no eviction,
   -- 3 no walk-lag stall, 4 walk lag read modulo the time wrap, 5 late cell
   -- at the tail of the bucket under the walk, 6 no late cell put ahead of
-  -- the late cells, 7 latest time moved by every append.
+  -- the late cells.
   BUG             : 0;
 
   -- A cell in a plane that the walk has passed takes the capped age at
@@ -68,28 +68,27 @@ type
     eop     : boolean;
   end;
 
-  -- before_head and before_latest hold whether the cell was sent before
-  -- the cell whose timestamp is the late cells' head or latest time.
-  -- Sources send one cell a tick, so send order is timestamp order, even
-  -- once an age has stopped at its cap.
+  -- before_head holds whether the cell was sent before the cell whose
+  -- timestamp is the late cells' head time. Sources send one cell a tick,
+  -- so send order is timestamp order, even once an age has stopped at its
+  -- cap.
   flight_entry_t : record
-    cell          : cell_t;
-    age           : age_t;
-    before_head   : boolean;
-    before_latest : boolean;
+    cell        : cell_t;
+    age         : age_t;
+    before_head : boolean;
   end;
 
-  -- late, stamp, between and waiting serve the checks only: the insert's
+  -- late, stamp, exempt and waiting serve the checks only: the insert's
   -- late decision, the cell's timestamp less the walk time, in ticks, down
-  -- to a floor, a late cell stamped at or after the head time and before
-  -- the latest time, and for such a cell the late cells that waited when
-  -- it arrived.
+  -- to a floor, a late cell stamped at or after the head time that was
+  -- appended behind a younger late cell of its context, and for such a
+  -- cell those younger cells.
   slot_entry_t : record
     owner   : owner_t;
     cell    : cell_t;
     late    : boolean;
     stamp   : stamp_t;
-    between : boolean;
+    exempt  : boolean;
     waiting : array [slot_t] of boolean;
   end;
 
@@ -389,7 +388,7 @@ begin
   undefine slot[s].cell;
   undefine slot[s].late;
   undefine slot[s].stamp;
-  undefine slot[s].between;
+  undefine slot[s].exempt;
   undefine slot[s].waiting;
 end;
 
@@ -410,28 +409,22 @@ begin
   list.count := list.count + 1;
 end;
 
--- The cell in plane entry i now gives the head or latest time. The
--- entries ahead of it were sent before it.
-procedure MarkChainTime(i : 0 .. FLIGHT - 1; head : boolean; latest : boolean);
+-- The cell in plane entry i now gives the head time. The entries ahead of
+-- it were sent before it.
+procedure MarkHead(i : 0 .. FLIGHT - 1);
 begin
   for j := 0 to FLIGHT - 1 do
     if j < flight.count & j != i then
-      if head then
-        flight.entry[j].before_head := j < i;
-      endif;
-      if latest then
-        flight.entry[j].before_latest := j < i;
-      endif;
+      flight.entry[j].before_head := j < i;
     endif;
   endfor;
 end;
 
-procedure ClearChainTimes();
+procedure ClearHead();
 begin
   for j := 0 to FLIGHT - 1 do
     if j < flight.count then
       flight.entry[j].before_head := false;
-      flight.entry[j].before_latest := false;
     endif;
   endfor;
 end;
@@ -564,7 +557,7 @@ begin
   slot[s].owner := CONTEXT;
   undefine slot[s].late;
   undefine slot[s].stamp;
-  undefine slot[s].between;
+  undefine slot[s].exempt;
   undefine slot[s].waiting;
 
   switch context[c].state
@@ -627,12 +620,11 @@ end;
 
 procedure Insert(s : slot_t; i : 0 .. FLIGHT - 1);
 var
-  delay         : age_t;
-  position      : -(TIME_WRAP / 2) - AGE_CAP .. RETIME_LAG + CLAMP;
-  late          : boolean;
-  stamp         : -AGE_CAP .. RETIME_LAG;
-  before_head   : boolean;
-  before_latest : boolean;
+  delay    : age_t;
+  position : -(TIME_WRAP / 2) - AGE_CAP .. RETIME_LAG + CLAMP;
+  late     : boolean;
+  stamp    : -AGE_CAP .. RETIME_LAG;
+  other    : slot_t;
 begin
   assert slot[s].owner = CALENDAR "insert of a slot that was not merged";
 
@@ -654,35 +646,40 @@ begin
 
   slot[s].late := late;
   slot[s].stamp := stamp > -RETIME_LAG ? stamp : -RETIME_LAG;
-  slot[s].between := false;
-  before_head := flight.entry[i].before_head;
-  before_latest := flight.entry[i].before_latest;
+  slot[s].exempt := false;
 
-  -- Late cells go to the read position. One stamped before both the head
-  -- and the latest time goes ahead of the late cells, any other behind
-  -- them. Only an append stamped at or after the latest time moves it.
+  -- Late cells go to the read position. One stamped before the head time
+  -- goes ahead of the late cells, any other behind them.
   if late & BUG = 5 then
     Append(bucket[0], s);
   elsif late & late_cells.count = 0 then
     Append(late_cells, s);
-    MarkChainTime(i, true, true);
-  elsif late & before_head & before_latest & BUG != 6 then
+    MarkHead(i);
+  elsif late & flight.entry[i].before_head & BUG != 6 then
     Prepend(late_cells, s);
-    MarkChainTime(i, true, false);
+    MarkHead(i);
   elsif late then
-    slot[s].between := before_latest & !before_head;
-    if slot[s].between then
-      for other : slot_t do
-        slot[s].waiting[other] := false;
-      endfor;
+    -- Younger cells of its context that wait may leave ahead of it. Fault
+    -- 6 also appends a cell stamped before the head time, which is never
+    -- exempt.
+    if !flight.entry[i].before_head then
       for j := 0 to SLOTS - 1 do
         if j < late_cells.count then
-          slot[s].waiting[late_cells.entry[j]] := true;
+          other := late_cells.entry[j];
+          if slot[other].cell.context = slot[s].cell.context
+             & SentBefore(slot[s].cell, slot[other].cell) then
+            if !slot[s].exempt then
+              slot[s].exempt := true;
+              for x : slot_t do
+                slot[s].waiting[x] := false;
+              endfor;
+            endif;
+            slot[s].waiting[other] := true;
+          endif;
         endif;
       endfor;
     endif;
     Append(late_cells, s);
-    MarkChainTime(i, false, !before_latest | BUG = 7);
   else
     Append(bucket[position % BUCKETS], s);
   endif;
@@ -713,11 +710,11 @@ end;
 -- ============================================================================
 
 -- The one overtaking that the rule allows: a late cell stamped at or after
--- the head time and before the latest time leaves after a younger late
--- cell that waited when it arrived.
+-- the head time leaves after a younger late cell of its context that
+-- waited when it arrived.
 function MayOvertake(s : slot_t; other : slot_t) : boolean;
 begin
-  if !slot[s].late | !slot[other].late | !slot[other].between then
+  if !slot[s].late | !slot[other].late | !slot[other].exempt then
     return false;
   endif;
   return slot[other].waiting[s];
@@ -742,7 +739,7 @@ begin
     s := late_cells.entry[0];
     Pop(late_cells);
     if late_cells.count = 0 then
-      ClearChainTimes();
+      ClearHead();
     endif;
   else
     s := bucket[0].entry[0];
@@ -768,7 +765,7 @@ begin
   -- The slot may be merged again, behind every cell that waits now
   for other : slot_t do
     if slot[other].owner = CALENDAR then
-      if slot[other].between then
+      if slot[other].exempt then
         slot[other].waiting[s] := false;
       endif;
     endif;
@@ -851,7 +848,6 @@ begin
   flight.entry[n].cell.eop := eop;
   flight.entry[n].age := 0;
   flight.entry[n].before_head := false;
-  flight.entry[n].before_latest := false;
   flight.count := n + 1;
 
   if source[c].index = 0 then
@@ -922,7 +918,7 @@ begin
     undefine slot[s].cell;
     undefine slot[s].late;
     undefine slot[s].stamp;
-    undefine slot[s].between;
+    undefine slot[s].exempt;
     undefine slot[s].waiting;
   endfor;
 
