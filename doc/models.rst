@@ -19,7 +19,7 @@ reassembly pipeline cycle by cycle.
 
 ``make model`` runs every model in ``model/murphi`` with rumur, two threads
 and a time-out of five minutes, and fails if any model reports an error or
-runs out of time. ``make model-bug`` runs the message model seven times and
+runs out of time. ``make model-bug`` runs the message model six times and
 the pipeline model five times, each time with one fault set, and fails unless
 each run reports a counterexample.
 Both targets install rumur when it is missing. For the message model they
@@ -30,8 +30,9 @@ run these commands::
     timeout 300 build/model/rsq_cells
 
 A fault run first sets the constant ``BUG`` to the fault number in a copy of
-the model under ``build/model/fault``. Fault 7 of the message model runs in
-the larger copy of section 2.2.
+the model under ``build/model/fault``. The larger copy of the message model
+(section 2.2) runs past the time-out, so it is run by hand and is not part
+of either target.
 
 2 Message model
 ===============
@@ -69,12 +70,11 @@ merged cell before it is inserted. Buckets are counted from the walk, and a
 cell goes to the bucket of its timestamp, lag minus delay. A cell whose
 timestamp is behind the walk time is counted late and placed at the read
 position, in a list of late cells that the walk empties before the bucket
-under it. The list keeps a head time and a latest time as the late chain
-does. The first late cell sets both. A late cell stamped before both times
-goes to the front of the list and sets the head time, and any other goes to
-the end. Only a cell stamped at or after the latest time moves the latest
-time, so it stays the latest stamp that the list has held. The head time is
-not moved when cells leave, so it is then a lower bound. The walk releases
+under it. The list keeps a head time, as the late chain does, which the
+first late cell sets. A late cell stamped before the head time goes to the
+front of the list and sets the head time, and any other goes to the end.
+The head time is not moved when cells leave, so it is then a lower bound.
+The walk releases
 the late cells and then that bucket while its age, the lag, is at least T,
 and passes an empty bucket under the same condition once no late cell
 waits. The merge stalls while the lag
@@ -117,8 +117,14 @@ time wrap, fault 4 only           8                            8              65
 ================================  ===========================  =============  ===========
 
 The larger copy sets ``FLIGHT`` to 4, ``PLANE_DELAY`` to 5 and
-``KEEP_PASSED_AGE`` to true. A passed cell then keeps its age until it is
-due, so late cells can change places in the planes. Slots and contexts are
+``KEEP_PASSED_AGE`` to true, for example::
+
+    sed -E -e 's/^(  FLIGHT +: )3;/\14;/' -e 's/^(  PLANE_DELAY +: )4;/\15;/' \
+        -e 's/^(  KEEP_PASSED_AGE +: )false;/\1true;/' \
+        model/murphi/rsq_cells.m > build/model/rsq_cells_larger.m
+
+A passed cell then keeps its age until it is due, so late cells can change
+places in the planes. Slots and contexts are
 scalarsets, so the checker reduces states that differ only in their
 numbering. Every field of a free slot, an empty plane entry or an unused
 list entry is undefined.
@@ -144,8 +150,8 @@ threshold                                        at least the current T
 younger cell overtakes an older one  assertion   no cell leaves while a cell sent before it in its
                                                  context waits in the calendar, unless both are
                                                  late, the older one was stamped at or after the
-                                                 head time and before the latest time when it
-                                                 arrived, and the younger one waited then
+                                                 head time when it arrived, and the younger one
+                                                 waited then
 packet data                          assertion   a packet opens with the next source packet of its
                                                  context, holds exactly its cells in order, and
                                                  only the evicted packet loses cells
@@ -159,66 +165,66 @@ sends at most one cell per tick, so the order in which cells are sent is
 also their timestamp order, and an age capped in a plane does not change
 it. The overtaking check compares that order within a context. A plane
 entry records whether its cell was sent before the cell that set the head
-time and the one that set the latest time, which gives the two compares of
-the late list exactly. Two cells never share a timestamp, so the case of a
-cell stamped at the latest time is not reached.
+time, which gives the compare of the late list exactly. Two cells never
+share a timestamp, so a late cell stamped at the head time is not reached.
 
 The exemption of the overtaking check is the one case in which the rule
-lets a late cell leave after a younger late cell. The older cell must have
-been stamped at or after the head time and before the latest time, and the
-younger cell must already have waited in the list when the older one
-arrived. The model records both when such a cell is appended. A late cell
-can also leave its
-packet out of order, as the interface datasheet allows, when a later cell
-of its context left before it arrived. The packet data checks therefore stop
-once a cell leaves while a cell sent before it in its context is still in a
-plane or waits as a late cell. Until then they hold after late cells too,
-and the other checks hold in every state.
+lets a late cell leave after a younger late cell, the known limit DR-33 of
+the Design review. The older cell must have been stamped at or after the
+head time, and the younger cell must already have waited in the list when
+the older one arrived. When such a cell is appended, the model records the
+younger cells of its context that wait. While the rule kept a latest time,
+the exemption also required a stamp before it, but that excluded no case,
+because no waiting cell is younger than a cell stamped at or after the
+latest time.
+
+A late cell can also leave its packet out of order, as the interface
+datasheet allows, when a later cell of its context left before it arrived.
+The packet data checks therefore stop once a cell leaves while a cell sent
+before it in its context is still in a plane or waits as a late cell. Until
+then they hold after late cells too, and the other checks hold in every
+state.
 
 2.4 Results
 -----------
 
-The runs below were measured with two threads, as ``make model`` and
-``make model-bug`` run them. A fault run stops at the first error it finds,
-and with two threads that error and the state count vary from run to run.
+The runs in this table were measured with two threads, as ``make model``
+and ``make model-bug`` run them. The larger copy was run by hand, also with
+two threads. A fault run stops at the first error it finds, and with two
+threads that error and the state count vary from run to run.
 
 ===========================  ==========  ============  ========  ==================================
 Run                          States      Rules fired   Seconds   Result
 ===========================  ==========  ============  ========  ==================================
-no fault                     839,090     1,551,955     127       no error
-no fault, larger copy        4,381,586   9,926,566     874       no error
-fault 1, threshold at        4,663       6,748         under 1   cell released younger than the
+no fault                     838,649     1,551,325     114       no error
+no fault, larger copy        4,274,945   9,786,736     1,092     no error
+fault 1, threshold at        2,995       4,294         1         cell released younger than the
 insert                                                           threshold
-fault 2, no eviction         608,052     1,152,145     111       buffer drains violated
-fault 3, no walk-lag stall   225,756     461,707       8         cell released before the walk
+fault 2, no eviction         607,948     1,151,961     130       buffer drains violated
+fault 3, no walk-lag stall   30,726      65,161        2         cell released before the walk
                                                                  reached its time
-fault 4, lag read modulo     8,805       16,698        under 1   late count disagrees with the
+fault 4, lag read modulo     59,194      117,489       3         late count disagrees with the
 the time wrap                                                    walk time
-fault 5, late cell at the    6,023       11,013        1         younger cell overtakes an older
+fault 5, late cell at the    964         1,884         under 1   younger cell overtakes an older
 tail of the bucket under                                         one
 the walk
-fault 6, no late cell put    94,478      164,995       3         younger cell overtakes an older
+fault 6, no late cell put    415,866     860,705       19        younger cell overtakes an older
 ahead of the late cells                                          one
-fault 7, latest time moved   1,272,335   2,956,020     65        younger cell overtakes an older
-by every append, larger                                          one
-copy
 ===========================  ==========  ============  ========  ==================================
 
-The state takes 335 bits, and 351 bits in the larger copy. The run without
-a fault took 148 s with one thread. The larger copy was run to the end with
-the liveness proof, which took 618 of its 874 s, while a run with one
-thread shared the machine. A second run of fault 7 failed after 173,301
-states in 8 s. Fault 7 in the sizes of the model runs to the end without an
-error (839,090 states), because it changes no placement, as section 2.6
-explains. A plane delay of four ticks is the least at which a
-late cell is put ahead of the late list and a cell stamped between the two
-times is overtaken by a younger cell of its context. With two ticks the run
-takes 272,900 states and reaches neither. Two more runs were made with one
-thread, on the model with a plane delay of two ticks. With 8 buckets, a
-guard of 5 and the threshold check removed, fault 1 fails on an overtaking
-cell after 29,545 states, which is the fault named in the design review,
-DR-1. With the retime lag lowered to 2S - GUARD, the model fails on an
-overtaking cell after 118,682 states.
+The state takes 329 bits, and 343 bits in the larger copy. The larger copy
+was run to the end with the liveness proof, which took 791 of its 1,092 s,
+while other jobs shared the machine. A plane delay of four ticks is the
+least at which a late cell is put ahead of the late list and a late cell
+stamped after the head time is overtaken by a younger cell of its context.
+With two ticks, a copy without the exemption of section 2.3 and with an
+error on every prepend runs to the end in 272,900 states with one thread, so
+it reaches neither. Two more runs were made with one thread, on the model
+with a plane delay of two ticks and before the latest time was dropped. With
+8 buckets, a guard of 5 and the threshold check removed, fault 1 fails on an
+overtaking cell after 29,545 states, which is the fault named in the design
+review, DR-1. With the retime lag lowered to 2S - GUARD, the model fails on
+an overtaking cell after 118,682 states.
 
 2.5 What the model leaves out
 -----------------------------
@@ -226,16 +232,17 @@ overtaking cell after 118,682 states.
 The model leaves out the banks, credits, SEC-DED, CRC drops and the beats of
 the output. A cell that the walk has passed takes the capped age, so it must
 arrive at the next tick at which the merge can take it. Late cells therefore
-change places only through cells that the walk has not yet passed. The
-order case of section 2.6 is not reached at these sizes, only by the larger
-copy of section 2.2. Every source packet is sent whole, so cells are
-lost only by lateness, and the cell limit is reached only through late
-cells. Delays are ages in ticks, so the 16-bit signed delay, timestamps
-ahead of ``time_now`` and waits of 2^15 cycles or more are not modelled. The
-timeout is taken only for a packet that can no longer complete, whose eop
-has been sent and none of whose cells is still on its way. A timeout of a
-packet that would still complete is left out, so that eviction alone must
-clear a buffer filled by open packets.
+change places only through cells that the walk has not yet passed. The trace
+of section 2.6 needs four cells in the planes, so only the larger copy of
+section 2.2 reaches it, while the limit that it shows is also reached with
+three. Every source packet is sent whole, so cells are lost only by
+lateness, and the cell limit is reached only through late cells. Delays are
+ages in ticks, so the 16-bit signed delay, timestamps ahead of ``time_now``
+and waits of 2^15 cycles or more are not modelled. The timeout is taken only
+for a packet that can no longer complete, whose eop has been sent and none
+of whose cells is still on its way. A timeout of a packet that would still
+complete is left out, so that eviction alone must clear a buffer filled by
+open packets.
 
 Merge, walk, eviction and output act as often as they can between ticks.
 Their rates of one cell per cycle, the two cycles between a merge decision
@@ -255,44 +262,39 @@ The calendar unit testbench and the reference model cover them.
 2.6 Findings
 ------------
 
-The larger copy failed the overtaking check on the first amendment of the
-rule, whose ``late_tail_time`` followed every append. Packet P of one
-context has cells P1 to P3, packet Q of the other context has Q1, and they
-were sent in the order P1, Q1, P2, P3. The trace is given in this table,
-with the tail time of the first amendment and the latest time of the
-second. Stamps are given against the walk time, which stands still while
-the late cells wait for T.
+The larger copy reaches an order fault of the rule in this trace. Packet P
+of one context has cells P1 to P3, packet Q of the other context has Q1,
+and they were sent in the order P1, Q1, P2, P3. Stamps are given against
+the walk time, which stands still while the late cells wait for T. The
+trace is given in this table.
 
-=====  =====  =====  ==========  ===========  ==================
-Tick   Cell   Stamp  Tail time   Latest time  Late list after
-=====  =====  =====  ==========  ===========  ==================
-6      P1     -4     -4          -4           P1
-6      P3     -1     -1          -1           P1, P3
-7      Q1     -3     -3          -1           P1, P3, Q1
-8      P2     -2     -2          -1           P1, P3, Q1, P2
-=====  =====  =====  ==========  ===========  ==================
+=====  =====  =====  ==========  ==================
+Tick   Cell   Stamp  Head time   Late list after
+=====  =====  =====  ==========  ==================
+6      P1     -4     -4          P1
+6      P3     -1     -4          P1, P3
+7      Q1     -3     -4          P1, P3, Q1
+8      P2     -2     -4          P1, P3, Q1, P2
+=====  =====  =====  ==========  ==================
 
-Every cell after P1 is appended, because none is stamped before the head
-time. P3 then leaves while P2 waits, and packet P is lost. Under the first
-amendment P2 was stamped after the tail time that Q1 had lowered, so it was
-not a cell filed between the head and tail times, and the rule's stated
-limit did not allow the overtaking. The calendar walk of commit f83a16c
-repairs this finding. Its ``late_latest_time`` moves only on an append
-filed at or after it, so Q1 leaves it at -1, P2 is filed between the head
-time and the latest time, and the overtaking is the known limit of the
-second amendment. The larger copy with this rule ran to the end without an
-error (section 2.4), and fault 7, which moves the latest time on every
-append again, fails on this trace.
+Every cell after P1 is stamped after the head time, so it is appended. P3
+then leaves while P2 waits, and packet P is lost. This is the known limit
+DR-33 of the Design review, which is not repaired. The overtaking check
+exempts it (section 2.3), and F-7 of section 5 expects the loss. The same
+limit is reached at the sizes of the model with P1, P3 and P2 alone. A copy
+of the model without the exemption fails on the overtaking check after
+544,887 states with one thread, on P3 leaving ahead of P2.
 
-Note that the repair does not change the order in which cells leave. The
-head time never lies after the latest time, because a prepend sets the head
-time only to a time before the latest time, and the latest time only rises.
-The prepend test is therefore decided by the head time alone, under both
-amendments. A copy of the message model that asserted this at every late
+The amendments before the calendar walk of commit d8ad6cb also kept a
+latest time, and put a late cell ahead of the list only when it was stamped
+before the latest time as well as before the head time. That register was
+dropped because it never decided. A prepend sets the head time only below
+the latest time, and the latest time only rises, so the head time never
+lies after it. A copy of the message model that asserted this at every late
 insert ran to the end without an error (839,090 states), and so did a copy
 of pipeline configuration 1 with the same invariant on the walk and the
-reference list (229,128 states). The calendar walk still releases P3 before
-P2 in this trace, and packet P is still lost, as F-7 of section 5 expects.
+reference list (229,128 states). Both copies were run on the models that
+still held the latest time.
 
 3 Pipeline model
 ================
@@ -333,19 +335,18 @@ with the source ``FROM_SAVED``, and the walk's place in its bucket, the
 first cell that has not left, is parked in the resume register. Later late
 cells are linked behind ``late_tail`` with one LINK write, and a LINK read
 of that cell on the edge of the write is replaced by FORWARD. The walk keeps
-``late_head_time`` and ``late_latest_time``. A late cell filed before both
-is put ahead of the head instead. The walk stays for that cycle, the new
-cell's LINK row is written with the old head, and the new cell becomes the
-walk cell with the source ``FROM_FORWARD`` while FORWARD holds the old head.
-The head time is set only at the chain's start and on such a prepend, so it
-is a lower bound once heads have left. The latest time is set at the
-chain's start and moved only by an append filed at or after it. Chain
-times that fall more than MAX_AGE + 3 cycles behind ``time_now`` are held
-there, because no new late cell can be filed before them, and so they
-never wrap. When the last cell of the chain leaves, the walk goes on at
-the parked cell. With nothing parked, it ends as at the end of a bucket,
-without clearing a bitmap bit, and may take the prefetch in the same cycle. A late cell that finds the walk
-without a bucket starts it at the walk time. A late insert in the classify
+``late_head_time``, and a late cell filed before it is put ahead of the
+head instead. The walk stays for that cycle, the new cell's LINK row is
+written with the old head, and the new cell becomes the walk cell with the
+source ``FROM_FORWARD`` while FORWARD holds the old head. The head time is
+set only at the chain's start and on such a prepend, so it is a lower bound
+once heads have left. A head time that falls more than MAX_AGE + 3 cycles
+behind ``time_now`` is held there, because no new late cell can be filed
+before it, and so it never wraps. When the last cell of the chain leaves,
+the walk goes on at the parked cell. With nothing parked, it ends as at the
+end of a bucket, without clearing a bitmap bit, and may take the prefetch
+in the same cycle. A late cell that finds the walk without a bucket starts
+it at the walk time. A late insert in the classify
 or write stage keeps the walk from taking a bucket or moving its time, as
 an insert before the prefetch does, so a parked cell always belongs to the
 bucket that the walk holds.
@@ -408,8 +409,8 @@ Check                                Form        Condition
 ===================================  ==========  ================================================
 release order                        assertion   each released cell heads the reference calendar
                                                  list, which holds the late cells first, each
-                                                 placed ahead or behind them by its own head and
-                                                 latest times, and then the other cells by
+                                                 placed ahead of them or behind them by its own
+                                                 head time, and then the other cells by
                                                  timestamp and merge order
 no aliasing                          assertion   every written timestamp lies within S buckets
                                                  ahead of the walk time
@@ -433,7 +434,7 @@ buffer drains                        liveness    from every state a state with e
                                                  is reachable
 ===================================  ==========  ================================================
 
-The reference list keeps its own head and latest times. A late cell that
+The reference list keeps its own head time. A late cell that
 reaches the write stage in the cycle in which the chain's last cell leaves
 is filed against the open chain and its lower-bound head time, as the walk
 files it. Packets leave in the order in which reassembly completes them, so
@@ -446,60 +447,68 @@ liveness check is the one that finds a stuck pipeline.
 
 Each collision below was shown to be reached by a run of a copy of the
 model, with one thread, and an assertion that it never occurs. The copy
-failed after the number of states given in this table. The first append
-between the head and latest times comes after 14,962 states, and until then
-configuration 1 explores the same states as under the first amendment, so
-the rows with fewer states are unchanged. The other rows of configuration
-1, and those of the prepend, were measured again on this model, with the
-assertion in the walk's cycle. Configuration 2 never appends a late cell
-between the two times (a copy that asserted this ran to the end in 245,592
-states), so its rows are unchanged.
+failed after the number of states given in this table, on this model and
+on the model that still held ``late_latest_time``. Up to 3,138 states,
+configuration 1 explores the same states on both, so the rows with fewer
+states are the same. Beyond that, states that differed only in the latest
+time merge, and the rows that were measured again fail earlier. The rows
+marked as not measured were not run again on this model. They are still
+reached, because no collision reads the latest time and that register
+never decided a placement (section 2.6). Configuration 2 explores the same
+245,592 states on both, so its rows are unchanged.
 
-==================================================  =============  ==========
-Collision                                           Configuration  States
-==================================================  =============  ==========
-two inserts into one bucket back to back            1              594
-insert one cycle behind the last write              1              2,364
-insert into the bucket under the walk               1              10,660
-LINK read of the old tail replaced by FORWARD       1              2,598
-insert into the prefetched bucket                   1              2,598
-HT lookup read on the edge of an HT write           1              11,027
-empty bucket filled nearer than the prefetch        1              7,764
-due prefetch not taken, nearer insert classified    1              7,524
-last cell waits for an insert one stage away        1              10,610
-walk hold at the packet FIFO bound                  1              76,069
-merge stall with an insert in flight                1              184,883
-late cell starts the walk without a bucket          1              258
-late cell linked behind the chain tail              1              1,230
-LINK read of the chain tail replaced by FORWARD     1              1,482
-late chain held by the due test                     1              1,374
-late chain ends and the walk takes the prefetch     1              5,934
-late chain without a bucket ahead of a cell filed   1              5,934
+==================================================  =============  ============  ============
+Collision                                           Configuration  States        With latest
+==================================================  =============  ============  ============
+two inserts into one bucket back to back            1              594           594
+insert one cycle behind the last write              1              2,364         2,364
+insert into the bucket under the walk               1              not measured  10,660
+LINK read of the old tail replaced by FORWARD       1              2,598         2,598
+insert into the prefetched bucket                   1              2,598         2,598
+HT lookup read on the edge of an HT write           1              not measured  11,027
+empty bucket filled nearer than the prefetch        1              not measured  7,764
+due prefetch not taken, nearer insert classified    1              not measured  7,524
+last cell waits for an insert one stage away        1              not measured  10,610
+walk hold at the packet FIFO bound                  1              not measured  76,069
+merge stall with an insert in flight                1              not measured  184,883
+late cell starts the walk without a bucket          1              258           258
+late cell linked behind the chain tail              1              1,230         1,230
+LINK read of the chain tail replaced by FORWARD     1              1,482         1,482
+late chain held by the due test                     1              1,374         1,374
+late chain ends and the walk takes the prefetch     1              not measured  5,934
+late chain without a bucket ahead of a cell filed   1              not measured  5,934
 at the walk time
-late chain held at the packet FIFO bound            1              41,915
-late cell parks the walk's place in its bucket      1              56,832
-walk resumes at the parked cell with an insert      1              93,813
+late chain held at the packet FIFO bound            1              34,479        41,915
+late cell parks the walk's place in its bucket      1              48,278        56,832
+walk resumes at the parked cell with an insert      1              not measured  93,813
 into its bucket
-late cell put ahead of the chain's head             1              2,490
-late cell put ahead of a chain of one cell          1              2,490
-late cell put ahead of a head read from FORWARD     1              14,962
-late cell put ahead while the walk holds or waits   1              3,138
+late cell put ahead of the chain's head             1              2,490         2,490
+late cell put ahead of a chain of one cell          1              2,490         2,490
+late cell put ahead of a head read from FORWARD     1              11,830        14,962
+late cell put ahead while the walk holds or waits   1              3,138         3,138
 for the due test
-late cell filed between the head and latest times   1              14,962
-late cell appended as the chain's last cell leaves  1              2,346
-late cell                                           2              400
-back-to-back cells of one context                   2              127,756
-drop request on a CTX row written one cycle before  2              66,428
-drop request while the walk holds a cell            2              3,570
-sop on an open packet, two FIFO pushes              2              116,308
-cell limit passed                                   2              148,858
-long-hold retime                                    2              178,644
-==================================================  =============  ==========
+late cell filed at or after the head time and       1              14,962        not measured
+appended behind a later-filed cell (DR-33)
+late cell appended as the chain's last cell leaves  1              2,346         2,346
+late cell                                           2              400           400
+back-to-back cells of one context                   2              127,756       127,756
+drop request on a CTX row written one cycle before  2              66,428        66,428
+drop request while the walk holds a cell            2              3,570         3,570
+sop on an open packet, two FIFO pushes              2              116,308       116,308
+cell limit passed                                   2              148,858       148,858
+long-hold retime                                    2              178,644       178,644
+==================================================  =============  ============  ============
+
+The DR-33 row was measured in a copy that also keeps the filing time of
+every waiting late cell, which the model itself does not hold. A copy of
+configuration 2 with the same assertion ran to the end in 245,592 states,
+so only configuration 1 reaches that limit.
 
 A copy that asserted that a late cell never parks the head of a bucket
 taken in its own cycle ran to the end without an error, and so did a copy
 that asserted that no late cell is put ahead of the head while the walk's
-place is parked (229,128 states each). That prepend is not checked.
+place is parked (229,128 states each, on the model with the latest time).
+That prepend is not checked.
 
 The packet FIFO never filled in either configuration, because the hold
 leaves room for every push in flight.
@@ -510,14 +519,17 @@ leaves room for every push in flight.
 Each configuration was run with two threads by ``make model``. A quarter to
 a half of each run explores the states, and the rest proves the liveness
 property. Configuration 1 gave the same state count with one thread, in
-83 s.
+95 s. The results are given in this table.
 
 =================  =========  ===========  ==========  ===========
 Configuration      States     Rules fired  State bits  Seconds
 =================  =========  ===========  ==========  ===========
-1, calendar        229,128    1,319,851    603         103
-2, reassembly      245,592    1,033,800    467         44
+1, calendar        215,245    1,244,928    589         82
+2, reassembly      245,592    1,033,800    455         48
 =================  =========  ===========  ==========  ===========
+
+Configuration 1 explores fewer states than with ``late_latest_time``
+(229,128), because states that differed only in that register merge.
 
 ``make model-bug`` also runs five faults of this model in configuration 1.
 Each must report a counterexample, and each did, as this table gives. With
@@ -526,23 +538,18 @@ two threads the first error found varies from run to run.
 ===============================  ==========  ==========================================
 Fault                            States      Result
 ===============================  ==========  ==========================================
-1, no bypass of an insert into   77,395      release out of calendar order
+1, no bypass of an insert into   74,090      release out of calendar order
 the bucket under the walk
-2, the walk takes the prefetch   32,960      timestamp aliases an older bucket
+2, the walk takes the prefetch   53,206      timestamp aliases an older bucket
 past a nearer insert (DR-7)
-3, no bypass of an insert into   47,494      append to the prefetched bucket behind a
+3, no bypass of an insert into   27,720      append to the prefetched bucket behind a
 the prefetched bucket (DR-17)                stale tail
-4, a late cell filed at the      12,394      release out of calendar order
+4, a late cell filed at the      5,652       release out of calendar order
 tail of the bucket under the
 walk
-5, no late cell put ahead of     26,399      release out of calendar order
+5, no late cell put ahead of     9,667       release out of calendar order
 the chain's head
 ===============================  ==========  ==========================================
-
-No fault of this model moves ``late_latest_time`` on every append. Such a
-walk releases in the same order as the repaired one, because the prepend
-test is decided by the head time alone (section 2.6), so no check of this
-model can fail on it. Fault 7 of the message model covers that register.
 
 3.6 What the model leaves out
 -----------------------------
@@ -638,11 +645,11 @@ The model needed the decisions below, which belong in the specification.
 
 - A late cell is placed at the read position, ahead of every cell of the
   bucket at the walk time that has not left. Among the late cells that
-  have not left, it goes first when it is filed before both the head time
-  and the latest time, and last otherwise. The head time is exact only when
-  a cell becomes the head, and the latest time moves only on a cell filed
-  at or after it. A late cell that reaches the write stage as the
-  chain's last cell leaves joins that chain. It leaves under that bucket's due
+  have not left, it goes first when it is filed before the head time, and
+  last otherwise. The head time is exact only when a cell becomes the
+  head, so a cell filed after it but before a late cell that waits goes
+  last and can leave after that cell (DR-33). A late cell that reaches the
+  write stage as the chain's last cell leaves joins that chain. It leaves under that bucket's due
   test, or, while the walk holds no bucket, once a bucket at the walk time
   would be due. Behind the cells of that bucket it would leave after cells
   that wait for a T raised by one of them, and its packet would be lost.
@@ -699,7 +706,7 @@ F-6    cells A (sop) and B (eop) of one          LATE 2, A leaves before B, the 
        time, B merged first and held by T, A
        merged one tick later
 F-7    the trace of section 2.6, cells P1, Q1,   LATE 4, P3 leaves before P2 and P is lost, the
-       P2 and P3 sent in that order, merged      known limit of the rule, section 2.6
+       P2 and P3 sent in that order, merged      known limit DR-33 of the Design review
        late as P1 and P3, then Q1, then P2,
        while T holds the late cells
 =====  ========================================  ================================================
@@ -726,11 +733,11 @@ the bucket under the walk and leaves at once. F-5 is fault 5, which files a
 late cell at the tail of the bucket under the walk. The first cell of the
 next packet then left ahead of it, and the overtaking check failed. P-4 of
 section 3.7 is the same fault within one packet. F-6 is fault 6, in which a
-late cell stamped before both times of the late list was placed at its end
-and left after a younger cell of its context. P-5 is the same fault in the
-pipeline model. F-7 is the trace of fault 7. Its outcome is the same under
-both amendments of the rule, because the latest time decides no placement,
-and only the second amendment allows it.
+late cell stamped before the head time of the late list was placed at its
+end and left after a younger cell of its context. P-5 is the same fault in
+the pipeline model. F-7 is the trace of section 2.6, which the larger copy
+found. The rule allows it as the known limit DR-33, so the testbench must
+expect the lost packet until that limit is repaired.
 
 One error of the model itself was also found. While the ages of cells in the
 planes stopped at S, a cell that the walk had passed during a hold was not
