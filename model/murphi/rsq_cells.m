@@ -13,7 +13,7 @@ const
   TOTAL_PACKETS   : 2;
   MAX_CELLS       : 3;
   FLIGHT          : 3;
-  PLANE_DELAY     : 2;
+  PLANE_DELAY     : 4;
   SLOTS           : 4;
   RESERVE         : 1;
   CELL_LIMIT      : 3;
@@ -33,8 +33,14 @@ const
 
   -- Fault to inject: 0 none, 1 threshold applied at insert, 2 no eviction,
   -- 3 no walk-lag stall, 4 walk lag read modulo the time wrap, 5 late cell
-  -- at the tail of the bucket under the walk.
+  -- at the tail of the bucket under the walk, 6 no late cell put ahead of
+  -- the late cells.
   BUG             : 0;
+
+  -- A cell in a plane that the walk has passed takes the capped age at
+  -- once, or with KEEP_PASSED_AGE only once it is due. Keeping the age lets
+  -- late cells change places in the planes, at several times the states.
+  KEEP_PASSED_AGE : false;
 
 -- ============================================================================
 -- Types
@@ -62,18 +68,28 @@ type
     eop     : boolean;
   end;
 
+  -- before_head holds whether the cell was sent before the cell whose
+  -- timestamp is the late cells' head time. Sources send one cell a tick,
+  -- so send order is timestamp order, even once an age has stopped at its
+  -- cap.
   flight_entry_t : record
-    cell : cell_t;
-    age  : age_t;
+    cell        : cell_t;
+    age         : age_t;
+    before_head : boolean;
   end;
 
-  -- late and stamp serve the checks only: the insert's late decision, and
-  -- the cell's timestamp less the walk time, in ticks, down to a floor.
+  -- late, stamp, exempt and waiting serve the checks only: the insert's
+  -- late decision, the cell's timestamp less the walk time, in ticks, down
+  -- to a floor, a late cell stamped at or after the head time that was
+  -- appended behind a younger late cell of its context, and for such a
+  -- cell those younger cells.
   slot_entry_t : record
-    owner : owner_t;
-    cell  : cell_t;
-    late  : boolean;
-    stamp : stamp_t;
+    owner   : owner_t;
+    cell    : cell_t;
+    late    : boolean;
+    stamp   : stamp_t;
+    exempt  : boolean;
+    waiting : array [slot_t] of boolean;
   end;
 
   list_t : record
@@ -372,12 +388,45 @@ begin
   undefine slot[s].cell;
   undefine slot[s].late;
   undefine slot[s].stamp;
+  undefine slot[s].exempt;
+  undefine slot[s].waiting;
 end;
 
 procedure Append(var list : list_t; s : slot_t);
 begin
   list.entry[list.count] := s;
   list.count := list.count + 1;
+end;
+
+procedure Prepend(var list : list_t; s : slot_t);
+begin
+  for i := SLOTS - 1 to 1 by -1 do
+    if i <= list.count then
+      list.entry[i] := list.entry[i - 1];
+    endif;
+  endfor;
+  list.entry[0] := s;
+  list.count := list.count + 1;
+end;
+
+-- The cell in plane entry i now gives the head time. The entries ahead of
+-- it were sent before it.
+procedure MarkHead(i : 0 .. FLIGHT - 1);
+begin
+  for j := 0 to FLIGHT - 1 do
+    if j < flight.count & j != i then
+      flight.entry[j].before_head := j < i;
+    endif;
+  endfor;
+end;
+
+procedure ClearHead();
+begin
+  for j := 0 to FLIGHT - 1 do
+    if j < flight.count then
+      flight.entry[j].before_head := false;
+    endif;
+  endfor;
 end;
 
 -- Source order within a context
@@ -403,7 +452,7 @@ procedure MarkPassedCells();
 begin
   for i := 0 to FLIGHT - 1 do
     if i < flight.count then
-      if flight.entry[i].age > lag then
+      if flight.entry[i].age > lag & (!KEEP_PASSED_AGE | flight.entry[i].age >= PLANE_DELAY) then
         flight.entry[i].age := AGE_CAP;
       endif;
     endif;
@@ -508,6 +557,8 @@ begin
   slot[s].owner := CONTEXT;
   undefine slot[s].late;
   undefine slot[s].stamp;
+  undefine slot[s].exempt;
+  undefine slot[s].waiting;
 
   switch context[c].state
   case IDLE:
@@ -567,15 +618,18 @@ end;
 -- Merge and insert
 -- ============================================================================
 
-procedure Insert(s : slot_t; delay : age_t);
+procedure Insert(s : slot_t; i : 0 .. FLIGHT - 1);
 var
+  delay    : age_t;
   position : -(TIME_WRAP / 2) - AGE_CAP .. RETIME_LAG + CLAMP;
   late     : boolean;
   stamp    : -AGE_CAP .. RETIME_LAG;
+  other    : slot_t;
 begin
   assert slot[s].owner = CALENDAR "insert of a slot that was not merged";
 
   -- Bucket from the walk
+  delay := flight.entry[i].age;
   stamp := lag - delay;
   position := ReadLag(lag) - delay;
   late := position < 0;
@@ -590,12 +644,41 @@ begin
 
   assert late = (stamp < 0) "late count disagrees with the walk time";
 
-  -- Late cells go to the read position, behind earlier late cells
   slot[s].late := late;
   slot[s].stamp := stamp > -RETIME_LAG ? stamp : -RETIME_LAG;
+  slot[s].exempt := false;
+
+  -- Late cells go to the read position. One stamped before the head time
+  -- goes ahead of the late cells, any other behind them.
   if late & BUG = 5 then
     Append(bucket[0], s);
+  elsif late & late_cells.count = 0 then
+    Append(late_cells, s);
+    MarkHead(i);
+  elsif late & flight.entry[i].before_head & BUG != 6 then
+    Prepend(late_cells, s);
+    MarkHead(i);
   elsif late then
+    -- Younger cells of its context that wait may leave ahead of it. Fault
+    -- 6 also appends a cell stamped before the head time, which is never
+    -- exempt.
+    if !flight.entry[i].before_head then
+      for j := 0 to SLOTS - 1 do
+        if j < late_cells.count then
+          other := late_cells.entry[j];
+          if slot[other].cell.context = slot[s].cell.context
+             & SentBefore(slot[s].cell, slot[other].cell) then
+            if !slot[s].exempt then
+              slot[s].exempt := true;
+              for x : slot_t do
+                slot[s].waiting[x] := false;
+              endfor;
+            endif;
+            slot[s].waiting[other] := true;
+          endif;
+        endif;
+      endfor;
+    endif;
     Append(late_cells, s);
   else
     Append(bucket[position % BUCKETS], s);
@@ -619,12 +702,23 @@ begin
 
   slot[s].owner := CALENDAR;
   slot[s].cell := flight.entry[i].cell;
-  Insert(s, delay);
+  Insert(s, i);
 end;
 
 -- ============================================================================
 -- Walk
 -- ============================================================================
+
+-- The one overtaking that the rule allows: a late cell stamped at or after
+-- the head time leaves after a younger late cell of its context that
+-- waited when it arrived.
+function MayOvertake(s : slot_t; other : slot_t) : boolean;
+begin
+  if !slot[s].late | !slot[other].late | !slot[other].exempt then
+    return false;
+  endif;
+  return slot[other].waiting[s];
+end;
 
 procedure Pop(var list : list_t);
 begin
@@ -644,6 +738,9 @@ begin
   if late_cells.count > 0 then
     s := late_cells.entry[0];
     Pop(late_cells);
+    if late_cells.count = 0 then
+      ClearHead();
+    endif;
   else
     s := bucket[0].entry[0];
     Pop(bucket[0]);
@@ -654,14 +751,22 @@ begin
   assert slot[s].stamp <= 0 "cell released before the walk reached its time";
   assert lag - slot[s].stamp >= Threshold() "cell released younger than the threshold";
 
-  -- Order checks in source order. Late cells keep their arrival order
-  -- among themselves, so one may leave ahead of an older late cell.
+  -- Order checks in source order
   for other : slot_t do
     if other != s & slot[other].owner = CALENDAR then
       if slot[other].cell.context = slot[s].cell.context
          & SentBefore(slot[other].cell, slot[s].cell) then
-        assert slot[s].late & slot[other].late "younger cell overtakes an older one";
+        assert MayOvertake(s, other) "younger cell overtakes an older one";
         NoteOvertaken();
+      endif;
+    endif;
+  endfor;
+
+  -- The slot may be merged again, behind every cell that waits now
+  for other : slot_t do
+    if slot[other].owner = CALENDAR then
+      if slot[other].exempt then
+        slot[other].waiting[s] := false;
       endif;
     endif;
   endfor;
@@ -742,6 +847,7 @@ begin
   flight.entry[n].cell.index := source[c].index;
   flight.entry[n].cell.eop := eop;
   flight.entry[n].age := 0;
+  flight.entry[n].before_head := false;
   flight.count := n + 1;
 
   if source[c].index = 0 then
@@ -812,6 +918,8 @@ begin
     undefine slot[s].cell;
     undefine slot[s].late;
     undefine slot[s].stamp;
+    undefine slot[s].exempt;
+    undefine slot[s].waiting;
   endfor;
 
   for b : bucket_t do
