@@ -48,9 +48,9 @@ the finding is still open. The runs are those of the Verification plan,
 section 2, and all twelve passed on the RTL (section 4
 there). The model
 results are in Protocol models, sections 2.4 and 3.5. DR-29 to DR-32 are
-fixed. Their tests are in the sign-off runs, except late_both of DR-32,
-which ``make bench-review`` runs (Verification plan, sections 2 and 4.5).
-DR-33 is open.
+fixed, and their tests are in the sign-off runs. DR-33 is open, and its
+test late_between, which fails on the RTL, is run by ``make bench-review``
+(Verification plan, sections 2 and 4.5).
 
 =====  ======================================  ========  ======================================  ============================================
 No.    Failing case                            Severity  Fix                                     Coverage and status
@@ -402,11 +402,15 @@ DR-31  CELL_LIMIT 1,023, one context with      medium    R follows a cell filed 
        its clamp, and 2,000 cycles after the
        hold it still reads 270 at MARGIN 40,
        against 207 without the plane 3 cell.
-DR-32  MARGIN 30 and WINDOW 64 after an idle   high      A late cell filed before every late     late_both test, bench-review: A before B and
-       spell, so T is 30. A one-cell packet              cell that the chain has held is linked  every packet whole in all eleven rounds,
-       stamped t leaves on its own, and the              at the head of the chain, ahead of the  LATE 22 (all eleven lost without the head
-       walk time stays at t. The last cell B             walk cell, which stays for that cycle   insert, LATE 22, DISCARD 11). Run on commit
-       of a two-cell packet, stamped t - 1,              (3.2).                                  f0c598f. Passed.
+DR-32  MARGIN 30 and WINDOW 64 after an idle   high      A late cell filed before every late     late_both and late_order tests, run 8: A
+       spell, so T is 30. A one-cell packet              cell that the chain has held is linked  before B and every packet whole in all
+       stamped t leaves on its own, and the              at the head of the chain, ahead of the  eleven rounds of late_both, LATE 22 (all
+       walk time stays at t. The last cell B             walk cell, which stays for that cycle   eleven lost without the head insert, LATE
+       of a two-cell packet, stamped t - 1,              (3.2).                                  22, DISCARD 11), and pairs and triples in
+                                                                                                 reverse order while the walk holds its
+                                                                                                 bucket in late_order, LATE 32. Run 8 passes
+                                                                                                 on commit f83a16c, whose release order is
+                                                                                                 that of d8ad6cb. Passed.
        starts 60 to 160 cycles after t with a
        delay above both window maxima. Its
        first cell A, stamped t - 2 with a
@@ -419,11 +423,17 @@ DR-32  MARGIN 30 and WINDOW 64 after an idle   high      A late cell filed befor
        behind it, so B leaves first and is
        discarded, and A opens a packet that
        never completes.
-DR-33  MARGIN 30 and WINDOW 64 after an idle   high      None yet. A late cell filed after the   No bench case. The case run in a copy of the
-       spell, so T is 30. A one-cell packet              chain's head time but before a cell     calendar unit testbench with this stimulus
-       stamped t leaves on its own, and the              that waits in the chain must be linked  added loses the packet for every merge of A
-       walk time stays at t. A one-cell                  in filing order inside the chain,       from 1 to 44 cycles after B, on the RTL of
-       packet H of another context, stamped              which needs the filing times of the     commits f0c598f and f83a16c. Open.
+DR-33  MARGIN 30 and WINDOW 64 after an idle   high      None yet. A late cell filed after the   late_between test, bench-review: P1, P3, Q1
+       spell, so T is 30. A one-cell packet              chain's head time but before a cell     and P2 arrive late in that order, and P3
+       stamped t leaves on its own, and the              that waits in the chain must be linked  leaves before P2 in all four rounds (LATE
+       walk time stays at t. A one-cell                  in filing order inside the chain,       16, four packets lost), on commit f83a16c.
+       packet H of another context, stamped              which needs the filing times of the     The case of this row, run in a copy of the
+                                                                                                 calendar unit testbench, loses the packet
+                                                                                                 for every merge of A from 1 to 44 cycles
+                                                                                                 after B on commits f0c598f and f83a16c.
+                                                                                                 The message model reaches the same order in
+                                                                                                 a larger copy (Protocol models, section
+                                                                                                 2.6). Open.
        t - 20, is merged 60 cycles after t.              chain's cells and not only those of
        It is late and starts the late chain,             its ends.
        where it waits for the T that it
@@ -603,8 +613,8 @@ Late chain              DR-29, DR-32 and DR-33. The Interface datasheet, section
                         back to ``time_now`` needs a walk with no cell.
                         raise_walk, late_run and late_pair cover a late cell while
                         the walk stays on its bucket and while it holds none, and
-                        appends to the chain, and late_both covers the head
-                        insert. No bench case brings a late cell in the cycle in
+                        appends to the chain, and late_both and late_order cover
+                        the head insert. No bench case brings a late cell in the cycle in
                         which the last cell of the chain leaves, or an insert into
                         a parked bucket, and these cases were read only. A late
                         cell filed after the head time is appended at the tail,
