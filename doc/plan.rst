@@ -913,7 +913,7 @@ The models fixed these rules of the specification:
 
 The self-checking testbench ``rsq_tb`` drives ``rsq_top`` at its ports
 against the reference model ``model/rsq_model.py``. Its twelve runs, the
-most that the sign-off bench check takes, group 21 tests, and both resets
+most that the sign-off bench check takes, group 35 tests, and both resets
 clear the slice between the tests of one run. All twelve pass on the RTL,
 the output holds of up to 20,000 cycles at full load and one of 34,000
 cycles included (Verification plan, sections 2 and 4). The workload run
