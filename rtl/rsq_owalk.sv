@@ -101,13 +101,17 @@ module rsq_owalk
 
   // The PLINK data is late, so it meets only one AND-OR level. Its select is
   // one-hot on {macro, lane} of the current cell and already holds the
-  // follow decision.
-  logic [7:0] plink_select;
+  // follow decision. Both the select and the other cell are kept as nets,
+  // so that synthesis, which takes every input as arriving at once, cannot
+  // fold the cell choice in behind the PLINK data.
+  (* keep *) logic [7:0] plink_select;
+  (* keep *) logic [9:0] plink_base;
 
   assign plink_select = current_lane & {8{follow}};
+  assign plink_base   = other_cell & {10{!follow}};
 
   always_comb begin
-    next_cell = other_cell & {10{!follow}};
+    next_cell = plink_base;
     for (int k = 0; k < 8; k++)
       next_cell = next_cell | ({10{plink_select[k]}} & plink_rdata[(k / 4) * 64 + (k % 4) * 16 +: 10]);
   end
