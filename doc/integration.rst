@@ -23,29 +23,31 @@ section 7.4), with a spine of 120 um above the partition row. The
 partitions' LEF and Liberty views are built from their routed databases.
 The RTL behind each level's routed layout, views and sign-off result is
 given in this table by its commit, with the state of the current RTL. The
-RTL of commits 3d6c9c7 and badf59a is the same, and since then only the
-calendar partition's RTL has changed, for the repairs of DR-29 to DR-31
-(Design review).
+bank partition's RTL has not changed since commit badf59a, and the top's
+own RTL not since commit 3d6c9c7. The calendar partition's current RTL
+(commit ff32ca5) differs from that of commit d8ad6cb, which run 243 laid
+out up to its global route, only in the form of one register load and in
+nets kept for synthesis, with the same logic. The calendar's views are
+still those of commit badf59a.
 
 ========  ===========================  ===========================  ===========================
 Level     Routed layout and views      Sign-off                     Current RTL
 ========  ===========================  ===========================  ===========================
-rsq_bank  commit badf59a (run 218,     passed on commit badf59a     routed and signed off
-          rebuilt as run 233)          (bank-so19)
-rsq_cal   commit badf59a (run 219,     passed on commit badf59a     not routed, not signed off
-          rebuilt as run 234)          (cal-so18)
-rsq_top   commit 3d6c9c7, on the       not passed on commit         top's own RTL unchanged,
-          partitions' views of         3d6c9c7 (run 223)            not laid out on views of
-          commit badf59a (runs 223                                  the current calendar, not
-          and 235)                                                  signed off
+rsq_bank  commit badf59a (run 218,     passed on commit d8ad6cb     routed and signed off
+          rebuilt as runs 233 and      (bank-so20)
+          238)
+rsq_cal   commit badf59a (run 219,     passed on commit badf59a     globally routed only
+          rebuilt as run 234)          (cal-so18)                   (run 243), not signed off
+rsq_top   commit 3d6c9c7, on the       not passed on commit         not laid out on the
+          partitions' views of         3d6c9c7 (run 223)            current calendar's views,
+          commit badf59a (runs 223                                  not signed off
+          and 235)
 ========  ===========================  ===========================  ===========================
 
-Run 223 routed the top to its GDS with no router violation. Run 235 laid
-it out again from synthesis on the same RTL and on the rebuilt views, with
-taps added to the rows cut at the keep-outs, up to its detailed route
-(Implementation runs). At sign-off run 223 misses setup by 375.7 ps and
-hold by 96.9 ps. The top's hand-off constraints are built, and no other
-hand-off view of rsq_top (section 11).
+Run 223 routed the top to its GDS with no router violation, and at
+sign-off it misses setup by 375.7 ps and hold by 96.9 ps. The top's
+hand-off constraints are built, and no other hand-off view of rsq_top
+(section 11).
 
 2 Clocks
 ========

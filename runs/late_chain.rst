@@ -93,10 +93,13 @@ The PLINK loop of run 243 is over the budget by 70.8 ps. The output
 walker's RTL did not change, and its path has the same shape as run 239's
 LINK path: the PLINK data enters an AO222 and then four more gates. The
 output walker's select is not kept, so ABC's structure there follows small
-changes elsewhere in the netlist (631.5 ps on run 241). Keeping its select
-and other cell as nets, as the walk's are, is the next change for the
-calendar's layout. Both loops meet the clock, with 331 ps of slack on
-PLINK at placement.
+changes elsewhere in the netlist (631.5 ps on run 241). Both loops meet
+the clock, with 331 ps of slack on PLINK at placement. Commit ``ff32ca5``
+keeps the output walker's select and other cell as nets, as the walk's
+are, and probe 244 placed it in a build of its own (``make place-rsq_cal
+THREADS=6``): 28,256 cells synthesized, 28,154 placed (6,923 um2), -1.43
+ps (hold +11.56 ps), with the LINK loop at 633.5 ps and the PLINK loop at
+547.4 ps.
 
 4 Sign-off
 ==========
