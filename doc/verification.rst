@@ -1637,6 +1637,18 @@ raise_order, and the survivors are 1, 19, 23, 91, 98, 101 and 106 as in
 the table. The calendar's sign-off coverage check reaches 839 of 846 lines
 and 336 of 341 branches, and its twelve runs took 33.0 s together.
 
+On the RTL with the late chain (commit ``69b6dd8``), the same draw catches
+26 of 30, one more being proved equivalent, and 16 of 20. Mutants 22 and
+26 make the changes of mutants 19 and 23 above, and the control survivors
+are 91, 98, 101 and 106 as in the table. Mutant 0 is new. It inverts bit 9
+of the appended cell in the compare that gives the next walk cell the
+source SAVED, which decides only when a late cell is appended in the cycle
+in which the last cell of the chain leaves. No run reaches that cycle
+(the branch at ``rsq_cal_walk.sv`` line 490 is uncovered), so the mutant
+survives unreached, and a test that brings a late cell in that cycle is
+still to be written. The calendar's coverage check reaches 860 of 867
+lines and 364 of 371 branches.
+
 The counts of the probes below come from counters added to a copy of the
 RTL outside the tree and run on the twelve runs. The copy is not kept.
 

@@ -86,7 +86,8 @@ Clock tree, WNS / TNS / hold   -0.90 / -1.75 /      +2.80 / 0 / +11.71
                                +12.49
 Global route, WNS before and   -51.83, +20.09 /     -43.11, +20.02 /
 after repair / hold            +15.00               +15.06
-Finish, WNS / hold             \-                   FINISH_WNS / FINISH_HOLD
+Detailed route                 stopped              stopped, 955
+                                                    violations
 =============================  ===================  ===================
 
 The PLINK loop of run 243 is over the budget by 70.8 ps. The output
@@ -99,9 +100,38 @@ keeps the output walker's select and other cell as nets, as the walk's
 are, and probe 244 placed it in a build of its own (``make place-rsq_cal
 THREADS=6``): 28,256 cells synthesized, 28,154 placed (6,923 um2), -1.43
 ps (hold +11.56 ps), with the LINK loop at 633.5 ps and the PLINK loop at
-547.4 ps.
+547.4 ps. Its placement is drawn in rsq_cal_place_244.png.
 
-4 Sign-off
+4 Detailed route
+================
+
+The detailed route of run 243 ran at eight threads beside the bank's
+sign-off and the function checks. Its first iteration took 48 minutes
+and left 9,627 violations, mostly end-of-line keep-outs (3,471) and
+shorts (740) on M2. The second took 59 minutes and left 1,332, and the
+third stood at 80% with 955 after 33 minutes when the run was stopped for
+the end of its session. Run 219 routed the calendar with no violation in
+1 h 12 min, so this route was about twice as slow at the same stage.
+Runs 239 and 241 had read 1,904 and 2,266 violations at half of their
+first iterations, and run 243 2,170, so the kept nets do not explain it. The
+load of the machine and the larger cell count (28,097 synthesized against
+26,920 for run 219) were not separated.
+
+5 Sign-off
 ==========
 
-SIGNOFF_TEXT
+The bank's sign-off ran on run 238 with the calendar RTL of commit
+``d8ad6cb`` around it, which its bench and its rtl and gatesim checks
+read (``make signoff-rsq_bank SIGNOFF_JOBS=3 SIGNOFF_FLAGS=--record``,
+bank-so20). It passed all 27 checks in 53 minutes, with every figure of
+``runs/signoff.csv`` unchanged, since the layout repeats run 233. Its
+draw caught 30 of 30 and 18 of 20 in control (survivors 94 and 104), as
+before.
+
+The calendar's layout of the current RTL has no sign-off yet. Its
+function checks ran alone on commit ``69b6dd8`` (``signoff run -j 4
+signoff/rsq_cal.toml --only lock,design,bench,coverage,mutants``) and
+passed: the bench, coverage at 860 of 867 lines and 364 of 371 branches,
+and a draw of 26 of 30 (one more proved equivalent) and 16 of 20, whose
+survivors the Verification plan, section 5, gives. Survivor 0 is in the
+late chain and is not reached by any run.
