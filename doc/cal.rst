@@ -67,7 +67,7 @@ n+1    edge register    ahead clamp, filing time, TAIL read
 n+2    classify         late test against w, bitmap probe, tail bypass,
                         early bitmap set for an empty bucket, delay
                         against R
-n+3    write            late cell linked into the late chain, any other
+n+3    write            late cell placed in the late queue, any other
                         cell written into HT, TAIL and LINK, walk and
                         prefetch bypasses
 =====  ===============  ======================================================
@@ -118,9 +118,6 @@ LINK           the LINK row of the current cell
 FORWARD        a registered copy of a LINK row written on the edge of its read
 END            the current cell is the bucket tail: take the prefetched bucket,
                or the cell inserted behind the tail in this cycle
-SAVED          the current cell is the last of the late chain: take the late
-               cell inserted in this cycle, or the parked cell, or with none
-               parked the prefetched bucket as at END (section 3.5)
 =============  =============================================================
 
 The walk stays on its cell while the packet FIFO had fewer than ten free
@@ -131,8 +128,9 @@ horizon being before the walk time, or while the raise wait of section 3.3
 covers the bucket. That test is registered from the horizon of the next
 cycle and the raise wait of this one, and is cleared in a cycle that takes
 a bucket, which has passed both tests, so the lane select gains only one
-flip-flop input. It also stays for the 128 cycles after reset in
-which the CTX rows are cleared.
+flip-flop input. It also stays while the late queue holds a cell (section
+3.5), and for the 128 cycles after reset in which the CTX rows are
+cleared.
 
 3.3 Scan and prefetch
 ---------------------
@@ -222,63 +220,46 @@ withdrawn.
 3.5 Late cells
 --------------
 
-A late cell writes no bucket. It makes no TAIL, HT or bitmap write and
-takes no place in the prefetch or lookup. It is linked instead into a late
-chain in LINK, which the walk reads before the rest of its bucket. The
-registers of the chain are given in this table.
+A late cell writes no bucket. It makes no TAIL, HT, LINK or bitmap write
+and takes no place in the prefetch or lookup. It is placed in the late
+queue instead, whose registers are given in this table.
 
-================  ====  ====================================================
-Register          Bits  Content
-================  ====  ====================================================
-in_late           1     the walk cell belongs to the late chain
-late_tail         10    last cell of the chain
-late_head_time    16    earliest filing time of the cells that the chain has
-                        held
-resume_valid      1     a cell of the walk's bucket is parked
-resume_cell       10    the parked cell
-resume_desc       10    its descriptor
-================  ====  ====================================================
+==============  ============  ==============================================
+Register        Bits          Content
+==============  ============  ==============================================
+``late_valid``  16            entries in use, from entry 0 up
+``late_cell``   16 x 10       cell of each entry
+``late_desc``   16 x 10       its descriptor
+``late_time``   16 x 16       its filing time
+==============  ============  ==============================================
 
-The first late cell in the write stage becomes the walk cell at the next
-edge, with the source SAVED, ``late_head_time`` takes its filing time, and
-the cell that the walk would have held next is parked. That is the first cell of the walk's bucket that has not
-left, or none when the walk holds no bucket or releases the last cell of
-its bucket in that cycle. A later late cell is written into the LINK row
-of ``late_tail``, as an insert is appended to a bucket tail, and becomes
-the new tail. A LINK read of ``late_tail`` on the edge of that write is
-replaced by FORWARD.
+The entries are kept in filing-time order, entry 0 first. The late cell
+of the write stage is compared with every entry and placed behind each
+entry filed at or before its time, and the entries behind that place move
+up by one at the same edge. While entry 0 is valid, the walk stays on its
+own cell, entry 0 is released in its place, and the entries move down by
+one. A late cell filed before entry 0 goes first, so entry 0 stays for
+that cycle. When a release and an insert fall in one cycle, only the
+entries ahead of the new cell's place move down.
 
-A later late cell filed before ``late_head_time`` goes to the head of the
-chain instead. The walk stays
-on its cell in that cycle, the new cell's LINK row is written with the
-walk cell, and the new cell becomes the walk cell with the source FORWARD,
-the forward register holding the old walk cell. ``late_head_time`` takes
-the new cell's filing time. It is exact when a cell becomes the head and
-is kept after the head has left, so it is never after a cell of the chain.
-A late cell not filed before it is appended at the tail, also when it is
-filed before every cell that still waits in the chain.
-
-When the last cell of the chain leaves, the walk goes on at the parked
-cell, whose source is chosen against the walk's tail register. With
-nothing parked, the walk ends as at the end of a bucket, without clearing a
-bitmap bit, and may take the prefetched bucket in the same cycle. A late
-cell appended in the cycle in which the last cell of the chain leaves
-becomes the next walk cell, and the chain goes on.
-
-The chain leaves under the due test of section 3.2. Its cells wait while
+The queue empties under the due test of section 3.2. Its cells wait while
 the bucket at w is not due or a raising cell filed at or before w is in its
-raise wait, whether or not a bucket is parked. The walk time stands while
-the chain is walked, and the walk takes a bucket only once the chain has
-ended. A late cell in the classify or write stage lies before w, so the
-in-flight time of section 3.3 also keeps the walk from moving or taking a
-bucket in those cycles, and a late cell that arrives while the walk holds
-no bucket starts the walk at w.
+raise wait, whether or not the walk holds a bucket. The walk time stands
+and no bucket is taken while the queue holds a cell. A late cell in the
+classify or write stage lies before w, so the in-flight time of section
+3.3 also keeps the walk from moving or taking a bucket in those cycles.
+Once the queue is empty, the walk releases its own cell in the next cycle,
+or takes the prefetched bucket when it holds none.
 
-While a bucket is parked, inserts into it are appended behind the walk's
-tail register. With nothing parked the walk holds no bucket, and an insert
-filed at w fills an empty bucket or joins the prefetch, as while the walk
-is idle. The count of held cells takes every cell of the write stage, late
-or not.
+While the walk stays, its cell and the LINK read of that cell's row are
+kept. Inserts into its bucket move the walk tail register, and the source
+is chosen again in every cycle, with FORWARD when an append falls on the
+edge of the read. The count of held cells takes every cell of the write
+stage, late or not.
+
+While 11 or more entries are valid the walk raises ``lag_high``, which
+stalls the merge as the walk lag does (Specification, section 11.6). R is
+not stopped by it, and its cycles are counted in LAG_STALL.
 
 4 Memories
 ==========
@@ -332,17 +313,16 @@ insert into the bucket under the walk           walk tail register updated; a LI
 insert into the prefetched bucket               prefetch tail updated
 cell that raises T joins the bucket under the   walk stays on the bucket until it is due at the
 walk                                            raised T
-late cell while the walk holds a bucket         becomes the walk cell, the walk's next cell
-                                                parked in the resume register
-late cell while the walk holds no bucket        becomes the walk cell at w, the walk time held
-                                                by the in-flight time
-late cell behind the late chain                 appended at ``late_tail``, a LINK read of that
-                                                row on the edge replaced by FORWARD
-late cell as the last cell of the chain leaves  taken as the next walk cell
-late cell filed before the chain's head time    becomes the walk cell, the old walk cell stays
-                                                for that cycle and follows from FORWARD
-insert into a parked bucket                     walk tail register updated, FORWARD at the
-                                                resume when the write is on its edge
+late cell while the walk holds a bucket         placed in the late queue, the walk stays on
+                                                its cell until the queue is empty
+late cell while the walk holds no bucket        placed in the late queue, the walk time held
+                                                by the in-flight time and then by the queue
+late cell while late cells wait                 placed behind every entry filed at or before
+                                                its time
+late cell as the head of the queue leaves       placed among the entries that stay
+late cell filed before the head of the queue    placed first, the head stays for that cycle
+insert into the bucket while the walk stays     walk tail register updated, FORWARD when the
+for late cells                                  write is on the edge of the read
 HT lookup read on the edge of an HT write       read corrected from the last-write register,
                                                 then from the write stage
 empty bucket filled nearer than the prefetch    becomes the prefetch, old prefetch the lookup,
@@ -801,15 +781,13 @@ through the word search to the scan time arrives at 883.7 ps and keeps
 placed further apart, so the loop keeps only 15.8 ps of its budget. The
 loop figures rest on the typical-only macro view and are estimates.
 
-The repairs of DR-29 to DR-32 (Design review) add the walk's due test, the
-late chain of section 3.5 with 64 flip-flops, the bounds of the raise test
+The repairs of DR-29 to DR-33 (Design review) add the walk's due test, the
+late queue of section 3.5 with 592 flip-flops, the bounds of the raise test
 at a window edge and the compare of a followed cell with the earliest
 waiting head. The new logic ends at registers, among them the raise wait,
-the due test, R and the walk cell with its source and place. The parked
-cell and the late cell of the write stage enter the next-cell choice beside
-the other register sources. The lane select gains the due test, one
-flip-flop, and the head insert of section 3.5, a compare of registered
-times. The select and the other
+the due test, R, the queue and the walk cell with its source and place.
+The lane select gains the due test and the queue's first valid bit, two
+flip-flops. The select and the other
 cell are kept as nets in synthesis, because synthesis takes every input as
 arriving at once and would otherwise fold the cell choice in behind the
 LINK read data. The layout figures of the partition on this RTL are given

@@ -224,12 +224,12 @@ raised T.
 
 A cell merged with a filing time older than w is late and is counted in
 LATE. It is placed at the read position, ahead of every cell filed at w
-that has not yet left. Among late cells that wait together, a late cell
-filed before every late cell merged since late cells last ran out leaves
-ahead of the others, and any other late cell leaves behind the late cells
-merged before it. A late cell can still leave after cells of its packet
-that left before it was merged, or after a younger late cell of its packet
-that waits with it, and the packet is then marked at the output (section
+that has not yet left. Late cells that wait together leave in the order of
+their filing times, and late cells with equal filing times in merge order.
+At most 16 late cells wait at once. While 11 or more wait, the slice stops
+merging cells and counts each stalled cycle in LAG_STALL, so no late cell
+is dropped. A late cell can still leave after cells of its packet that left
+before it was merged, and the packet is then marked at the output (section
 8.2).
 
 When the walk time lags R by more than S - 40 cycles, for example because
@@ -495,7 +495,8 @@ Offset  Counter       Counts
 0x114   LATE          cells merged behind the walk time
 0x118   AHEAD         cells whose timestamp was ahead of time_now
 0x11C   CLAMP         cells that took the threshold over S - 208
-0x120   LAG_STALL     cycles with the merge stalled by walk lag
+0x120   LAG_STALL     cycles with the merge stalled by walk lag or
+                      by late cells (section 6.2)
 0x124   EVICT         packets dropped by eviction
 0x128   LIMIT         packets dropped at the cell limit
 0x12C   TIMEOUT       packets dropped by timeout
@@ -560,8 +561,7 @@ write to ECC_INJECT while a cell is being merged    applies to the next cell mer
 two or more cells with equal timestamps             released in merge order
 merge into the bucket under the walk                released in this walk, after the cells before it
 late cell and cells filed at w that have not left   late cell first
-late cell and other late cells that wait            first if filed before every late cell merged
-                                                    since late cells last ran out, else last
+late cell and other late cells that wait            filing-time order, equal times in merge order
 merge nearer than the walk's next occupied bucket   released before that bucket's cells
 back-to-back cells of one context                   linked in release order, no stall
 read and write of one buffer bank in one cycle      never issued: the write goes to another bank

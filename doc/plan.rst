@@ -132,9 +132,8 @@ A timestamp ahead of ``time_now`` is taken as ``time_now`` and counted. T is
 clamped as one value at S - 208. A cell whose filing time is behind the
 walk is counted late and placed at the read position, ahead of the cells of
 the walk's bucket that have not left, and it leaves under that bucket's due
-test (DR-29). It goes ahead of the late cells that wait when it is filed
-before every late cell merged since late cells last ran out (DR-32), and
-behind them otherwise. When the walk lags R by more than S - 40, or a moved
+test (DR-29). Late cells that wait together leave in the order of their
+filing times, and equal times in merge order (DR-32, DR-33). When the walk lags R by more than S - 40, or a moved
 cell (below) was filed more than S - 40 after the walk, ``ins_stall`` stops
 the merge, and no cell is filed more than S - 16 after the walk, so no
 timestamp can alias onto an older bucket (DR-2). The clamp lies 168 below
@@ -218,11 +217,11 @@ the prefetched bucket into the prefetch's tail register, also when the
 lookup becomes the prefetch in that cycle (DR-17). An insert into an
 empty bucket nearer than the prefetch becomes the prefetch, and a bucket
 filled behind the scan is put in time order into the prefetch and lookup
-(DR-7). A late cell writes no bucket. It is linked into a late chain, at
-its tail, or at its head when it goes first, and the walk reads the chain
-before the rest of its bucket, with its place in the bucket kept in a
-resume register. The circuit is given in the Calendar
-partition datasheet, section 3.
+(DR-7). A late cell writes no bucket. It is placed in a late queue of 16
+registers, sorted by filing time (section 11.6). While the queue holds a
+cell the walk stays on its own cell and releases the head of the queue
+instead. The circuit is given in the Calendar partition datasheet, section
+3.5.
 
 3.3 Reassembly and output
 -------------------------
@@ -879,6 +878,23 @@ beat to ``pkt_data`` on every plane. A lone cell raises T to MARGIN plus its
 own delay, so it waits for MARGIN after its merge, and the walk enters no
 bucket in the 4 cycles that T takes to follow it (section 3.2).
 
+11.6 Late queue
+---------------
+
+A late cell waits in the calendar's late queue until the bucket at the walk
+time is due, so the queue fills only while that bucket waits for a raised T
+or the output is held. Its 16 entries each hold a cell, its descriptor and
+its filing time. A new late cell is placed behind every entry filed at or
+before its time, and the head leaves first.
+
+The merge stalls while 11 or more late cells wait. The stall reaches the
+hub one cycle after the count, and a merge decided in cycle n reaches the
+calendar's write stage in cycle n + 4, so up to five more late cells can
+arrive once the stall is raised, which fills the 16 entries exactly. The
+stall does not stop R, so the bucket at the walk time still becomes due
+and the queue drains. In the twelve sign-off runs at most eight late cells
+waited at once.
+
 12 Verification and sign-off
 ============================
 
@@ -899,7 +915,7 @@ The models fixed these rules of the specification:
 
 - A late cell is placed at the read position, ahead of the cells of the
   walk's bucket that have not left, and leaves under that bucket's due test
-  (section 3.2).
+  (section 3.2). Late cells that wait together leave in filing-time order.
 - The walk time moves on by S at a lag of 3S - 17 (section 11.4).
 - A packet whose first cell arrives late, after its other cells were
   discarded, stays open until a new packet of its context, its timeout or an

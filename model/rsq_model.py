@@ -223,7 +223,8 @@ class Slice:
         self.sequence += 1
         if due < self.walk:
             self.count("LATE")
-            self.late.append(cell)
+            self.late.append((due, self.sequence, cell))
+            self.late.sort(key=lambda entry: entry[:2])
         else:
             self.calendar.append((due, self.sequence, cell))
             self.calendar.sort(key=lambda entry: entry[:2])
@@ -273,15 +274,16 @@ class Slice:
         return self.held and len(self.completed) >= PACKET_FIFO
 
     def release(self):
-        """Late cells leave first, in merge order, ahead of every cell still in the
-        calendar, and then every due cell in timestamp order. The design holds a
-        late cell until the bucket at the walk time is due. That changes the cycle
-        in which it leaves but not the order, because no calendar cell is due
-        before that bucket."""
+        """Late cells leave first, in filing-time order, ahead of every cell still in
+        the calendar, and then every due cell in timestamp order. The design holds
+        late cells until the bucket at the walk time is due and sorts the ones that
+        wait together, so it can send a late cell ahead of an earlier-merged late
+        cell that the model has already released. No calendar cell is due before
+        that bucket, so the order of the other cells is the same."""
         if self.walk_holds():
             return
         while self.late and not self.walk_holds():
-            self.reassemble(self.late.pop(0))
+            self.reassemble(self.late.pop(0)[2])
         limit = self.reference - self.threshold()
         while self.calendar and self.calendar[0][0] <= limit and not self.walk_holds():
             due, _, cell = self.calendar.pop(0)

@@ -45,11 +45,15 @@ module rsq_cal_walk
   localparam logic [15:0] REVOLUTION = 16'(CAL_BUCKETS);
   localparam logic [15:0] T_LIMIT    = 16'(CAL_T_LIMIT);
 
+  // Late queue depth, and the cells that can still reach the write stage
+  // once the merge stall that a full queue raises is seen by the hub
+  localparam int LATE_DEPTH = 16;
+  localparam int LATE_ROOM  = 5;
+
   typedef enum logic [1:0] {
     FROM_LINK    = 2'd0,
     FROM_FORWARD = 2'd1,
-    FROM_END     = 2'd2,
-    FROM_SAVED   = 2'd3
+    FROM_END     = 2'd2
   } source_t;
 
   typedef enum logic [2:0] {
@@ -98,12 +102,10 @@ module rsq_cal_walk
   logic [9:0]       forward_desc;
   logic [WIDTH-1:0] walk_bucket;
 
-  logic             in_late;
-  logic [9:0]       late_tail;
-  logic [15:0]      late_head_time;
-  logic             resume_valid;
-  logic [9:0]       resume_cell;
-  logic [9:0]       resume_desc;
+  logic [LATE_DEPTH-1:0] late_valid;
+  logic [9:0]            late_cell [LATE_DEPTH];
+  logic [9:0]            late_desc [LATE_DEPTH];
+  logic [15:0]           late_time [LATE_DEPTH];
 
   logic             pre_valid;
   logic [WIDTH-1:0] pre_bucket;
@@ -310,12 +312,10 @@ module rsq_cal_walk
     s2_tail   <= s1_tail;
   end
 
-  // A late cell is filed in no bucket. It goes to the late chain, which
-  // the walk reads ahead of its bucket, so that it leaves before cells of
+  // A late cell is filed in no bucket. It goes to the late queue, which
+  // the walk empties ahead of its bucket, so that it leaves before cells of
   // that bucket that wait for a raised T.
   logic late_in;
-  logic late_prepend;
-  logic late_append;
 
   assign late_in      = s2_valid && s2_late;
   assign write_valid  = s2_valid && !s2_late;
@@ -377,21 +377,21 @@ module rsq_cal_walk
   assign ht_wdata = {2{2'b00, s2_cell, s2_desc, s2_cell}};
   assign ht_wmask = ht_field & (write_bucket[0] ? {32'hffff_ffff, 32'd0} : {32'd0, 32'hffff_ffff});
 
-  // LINK write behind the old tail, of the bucket or of the late chain
+  // LINK write behind the old bucket tail
   logic [9:0]  link_tail;
   logic [2:0]  link_write_place;
   logic [2:0]  link_wen;
   logic [63:0] link_wdata;
   logic [63:0] link_wmask;
 
-  assign link_tail        = late_prepend ? s2_cell : (s2_late ? late_tail : write_tail);
+  assign link_tail        = write_tail;
   assign link_write_place = {link_tail[9:8], link_tail[7]};
-  assign link_wdata       = late_prepend ? {4'd0, {3{walk_desc, walk_cell}}} : {4'd0, {3{s2_desc, s2_cell}}};
+  assign link_wdata       = {4'd0, {3{s2_desc, s2_cell}}};
   assign link_wmask       = lane_mask(link_lane(link_write_place), 20, 20);
 
   always_comb begin
     link_wen = '0;
-    link_wen[link_macro(link_write_place)] = (write_valid && !write_empty) || late_append || late_prepend;
+    link_wen[link_macro(link_write_place)] = write_valid && !write_empty;
   end
 
   // ==========================================================================
@@ -413,31 +413,38 @@ module rsq_cal_walk
   logic pre_due;
   logic take_blocked;
   logic walk_wait;
-  logic bucket_held;
-  logic late_end;
+  logic late_busy;
+  logic late_first;
+  logic late_stay;
+  logic late_release;
+  logic walk_step;
 
-  // In the late chain with nothing parked, the walk holds no bucket
-  assign bucket_held = walking && !(in_late && !resume_valid);
-  assign append_walk = write_valid && !write_empty && bucket_held && (write_bucket == walk_bucket);
+  assign append_walk = write_valid && !write_empty && walking && (write_bucket == walk_bucket);
   assign append_pre  = write_valid && !write_empty && !append_walk && pre_valid && (write_bucket == pre_bucket);
   assign empty_new   = write_valid && write_empty;
 
   // The last cell of a bucket waits while an insert into it is one stage away
   assign last_wait = walking && (walk_source == FROM_END) && !append_walk && s1_valid && (s1_time == walk_time);
-  assign stay      = hold || inject || last_wait || walk_wait || late_prepend;
+  assign stay      = hold || inject || last_wait || walk_wait || late_busy;
+  assign walk_step = walking && !stay;
 
-  assign release_valid = walking && !stay;
-  assign release_cell  = walk_cell;
-  assign release_desc  = walk_desc;
+  // While late cells wait, the walk stays on its cell and the head of the
+  // late queue is released in its place. A late cell in the write stage
+  // that is filed before that head goes first, so the head stays as well.
+  assign late_stay    = hold || inject || walk_wait || late_first;
+  assign late_release = late_busy && !late_stay;
 
-  assign finished = release_valid && (walk_source == FROM_END) && !append_walk;
-  assign late_end = release_valid && (walk_source == FROM_SAVED) && !resume_valid && !late_in;
+  assign release_valid = walk_step || late_release;
+  assign release_cell  = late_busy ? late_cell[0] : walk_cell;
+  assign release_desc  = late_busy ? late_desc[0] : walk_desc;
+
+  assign finished = walk_step && (walk_source == FROM_END) && !append_walk;
 
   // Enter the prefetched bucket once due, unless an insert in flight may
   // land nearer
   assign pre_due      = !earlier(horizon, pre_time);
   assign take_blocked = flight_valid && earlier(flight_time, pre_time);
-  assign take         = (!walking || finished || late_end) && pre_valid && pre_due && !take_blocked && !retime
+  assign take         = (!walking || finished) && !late_busy && pre_valid && pre_due && !take_blocked && !retime
                      && !(guard_valid && earlier(guard_time, pre_time))
                      && !(raise_wait != '0 && !earlier(pre_time, raise_time));
 
@@ -453,15 +460,8 @@ module rsq_cal_walk
   logic       next_append;
   logic       next_walking;
   source_t    next_source;
-  logic       late_start;
-  logic       next_in_late;
-  logic [9:0] chain_tail;
-  logic [9:0] chain_tail_before;
-  logic       chain_append;
-  source_t    end_source;
-  logic [9:0] walk_cell_next;
 
-  assign follow   = walking && (walk_source == FROM_LINK) && !hold && !inject && !walk_wait && !late_prepend;
+  assign follow   = walking && (walk_source == FROM_LINK) && !hold && !inject && !walk_wait && !late_busy;
   assign tail_now = append_walk ? s2_cell : walk_tail;
 
   always_comb begin
@@ -478,17 +478,14 @@ module rsq_cal_walk
       next_tail        = append_pre ? s2_cell : pre_tail;
       next_tail_before = pre_tail;
       next_append      = append_pre;
-    end else if (finished || late_end || !walking) begin
+    end else if (finished || !walking) begin
       next_walking = 1'b0;
-    end else if (release_valid && walk_source == FROM_FORWARD) begin
+    end else if (walk_step && walk_source == FROM_FORWARD) begin
       other_cell = forward_cell;
       other_desc = forward_desc;
-    end else if (release_valid && walk_source == FROM_END) begin
+    end else if (walk_step && walk_source == FROM_END) begin
       other_cell = s2_cell;
       other_desc = s2_desc;
-    end else if (release_valid && walk_source == FROM_SAVED) begin
-      other_cell = late_in ? s2_cell : resume_cell;
-      other_desc = late_in ? s2_desc : resume_desc;
     end
   end
 
@@ -509,48 +506,115 @@ module rsq_cal_walk
   assign next_cell = link_word[9:0];
   assign next_desc = link_word[19:10];
 
-  // Late chain
-  // The first late cell becomes the walk cell at once, and the cell that
-  // the walk would read next is parked. The chain's last cell is followed
-  // by the parked cell, or ends the walk when none is parked.
-  // A late cell filed before the chain's head goes ahead of it, and the
-  // head stays for that cycle. Any other late cell is appended at the tail.
-  // The head time is exact when a cell becomes the head and a lower bound
-  // once heads have left, because LINK holds no times.
-  assign late_start   = late_in && !in_late;
-  assign late_prepend = late_in && in_late && earlier(s2_time, late_head_time);
-  assign late_append  = late_in && in_late && !late_prepend;
-  assign next_in_late = in_late && !(release_valid && walk_source == FROM_SAVED && !late_in);
-
-  always_comb begin
-    if (next_in_late) begin
-      chain_tail        = late_append ? s2_cell : late_tail;
-      chain_tail_before = late_tail;
-      chain_append      = late_append;
-      end_source        = FROM_SAVED;
-    end else begin
-      chain_tail        = next_tail;
-      chain_tail_before = next_tail_before;
-      chain_append      = next_append;
-      end_source        = FROM_END;
-    end
-  end
-
   // A LINK read of the old tail on the edge of its write returns the old row
   always_comb begin
-    if (next_cell == chain_tail)
-      next_source = end_source;
-    else if (chain_append && next_cell == chain_tail_before)
+    if (next_cell == next_tail)
+      next_source = FROM_END;
+    else if (next_append && next_cell == next_tail_before)
       next_source = FROM_FORWARD;
     else
       next_source = FROM_LINK;
   end
 
-  assign walk_cell_next = (late_start || late_prepend) ? s2_cell : next_cell;
+  // ==========================================================================
+  // Late queue
+  // ==========================================================================
+
+  // Late cells wait in filing-time order, and cells with equal times in
+  // merge order. A new cell is placed behind every cell filed at or before
+  // its time. late_after marks the places at or behind the new cell's own,
+  // and it is a run of ones up to the top, because the queue is sorted.
+  logic [LATE_DEPTH:0] late_after;
+  logic                late_full;
+
+  assign late_busy  = late_valid[0];
+  assign late_first = late_in && earlier(s2_time, late_time[0]);
+  assign late_full  = late_valid[LATE_DEPTH-LATE_ROOM-1];
+
+  always_comb begin
+    for (int i = 0; i < LATE_DEPTH; i++)
+      late_after[i] = late_in && (!late_valid[i] || earlier(s2_time, late_time[i]));
+    late_after[LATE_DEPTH] = late_in;
+  end
+
+  // Entry i takes the new cell at its place. Without a release the entries
+  // at and behind that place move up by one, and with a release the entries
+  // ahead of it move down by one.
+  logic [LATE_DEPTH-1:0] late_new;
+  logic [LATE_DEPTH-1:0] late_up;
+  logic [LATE_DEPTH-1:0] late_down;
+  logic [LATE_DEPTH-1:0] after_below;
+  logic [LATE_DEPTH-1:0] valid_below;
+  logic [LATE_DEPTH-1:0] valid_above;
+  logic [9:0]            cell_below [LATE_DEPTH];
+  logic [9:0]            cell_above [LATE_DEPTH];
+  logic [9:0]            desc_below [LATE_DEPTH];
+  logic [9:0]            desc_above [LATE_DEPTH];
+  logic [15:0]           time_below [LATE_DEPTH];
+  logic [15:0]           time_above [LATE_DEPTH];
+
+  always_comb begin
+    after_below = {late_after[LATE_DEPTH-2:0], 1'b0};
+    valid_below = {late_valid[LATE_DEPTH-2:0], 1'b0};
+    valid_above = {1'b0, late_valid[LATE_DEPTH-1:1]};
+    cell_below[0]            = '0;
+    desc_below[0]            = '0;
+    time_below[0]            = '0;
+    cell_above[LATE_DEPTH-1] = '0;
+    desc_above[LATE_DEPTH-1] = '0;
+    time_above[LATE_DEPTH-1] = '0;
+    for (int i = 1; i < LATE_DEPTH; i++) begin
+      cell_below[i] = late_cell[i-1];
+      desc_below[i] = late_desc[i-1];
+      time_below[i] = late_time[i-1];
+    end
+    for (int i = 0; i < LATE_DEPTH - 1; i++) begin
+      cell_above[i] = late_cell[i+1];
+      desc_above[i] = late_desc[i+1];
+      time_above[i] = late_time[i+1];
+    end
+    for (int i = 0; i < LATE_DEPTH; i++) begin
+      if (late_release) begin
+        late_new[i]  = late_after[i+1] && !late_after[i];
+        late_down[i] = !late_after[i+1];
+        late_up[i]   = 1'b0;
+      end else begin
+        late_new[i]  = late_after[i] && !after_below[i];
+        late_down[i] = 1'b0;
+        late_up[i]   = late_after[i] && !late_new[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      late_valid <= '0;
+    else
+      late_valid <= late_new | (late_up & valid_below) | (late_down & valid_above)
+                  | (~late_new & ~late_up & ~late_down & late_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LATE_DEPTH; i++) begin
+      if (late_new[i]) begin
+        late_cell[i] <= s2_cell;
+        late_desc[i] <= s2_desc;
+        late_time[i] <= s2_time;
+      end else if (late_up[i]) begin
+        late_cell[i] <= cell_below[i];
+        late_desc[i] <= desc_below[i];
+        late_time[i] <= time_below[i];
+      end else if (late_down[i]) begin
+        late_cell[i] <= cell_above[i];
+        late_desc[i] <= desc_above[i];
+        late_time[i] <= time_above[i];
+      end
+    end
+  end
 
   always_comb begin
     next_place = '0;
-    next_place[walk_cell_next[9:7]] = 1'b1;
+    next_place[next_cell[9:7]] = 1'b1;
   end
 
   // ==========================================================================
@@ -849,7 +913,7 @@ module rsq_cal_walk
 
   assign switching = far_valid || switch_load || switch_ready;
 
-  assign moves = !walking && !take && !retime && !switching && bound_valid
+  assign moves = !walking && !late_busy && !take && !retime && !switching && bound_valid
               && earlier(walk_time, reach) && earlier(walk_time, bound)
               && (!flight_valid || earlier(walk_time, flight_time))
               && (!guard_valid || earlier(walk_time, guard_time));
@@ -1091,18 +1155,13 @@ module rsq_cal_walk
       walk_time    <= time_now;
       scan_time    <= time_now + 16'd1;
       walking      <= 1'b0;
-      in_late      <= 1'b0;
-      resume_valid <= 1'b0;
       pre_valid    <= 1'b0;
       lookup_valid <= 1'b0;
       retime       <= 1'b0;
       horizon      <= time_now - threshold;
       walk_edge    <= time_now - T_LIMIT;
     end else begin
-      walking <= next_walking || late_start;
-      in_late <= late_start || (next_walking && next_in_late);
-      if (late_start)
-        resume_valid <= next_walking;
+      walking <= next_walking;
       retime  <= !retime && !lag[15] && (lag >= RETIME_LAG);
       if (settle) begin
         horizon   <= time_now + 16'd1 - threshold;
@@ -1124,26 +1183,13 @@ module rsq_cal_walk
   end
 
   always_ff @(posedge clk) begin
-    walk_cell    <= walk_cell_next;
-    walk_desc    <= (late_start || late_prepend) ? s2_desc : next_desc;
+    walk_cell    <= next_cell;
+    walk_desc    <= next_desc;
     walk_place   <= next_place;
     walk_tail    <= next_tail;
-    if (late_start)
-      walk_source <= FROM_SAVED;
-    else if (late_prepend)
-      walk_source <= FROM_FORWARD;
-    else
-      walk_source <= next_source;
-    if (late_start || late_append)
-      late_tail <= s2_cell;
-    if (late_start || late_prepend)
-      late_head_time <= s2_time;
-    if (late_start) begin
-      resume_cell <= next_cell;
-      resume_desc <= next_desc;
-    end
-    forward_cell <= late_prepend ? walk_cell : s2_cell;
-    forward_desc <= late_prepend ? walk_desc : s2_desc;
+    walk_source  <= next_source;
+    forward_cell <= s2_cell;
+    forward_desc <= s2_desc;
     if (retime) begin
       pre_time    <= pre_time + REVOLUTION;
       lookup_time <= lookup_time + REVOLUTION;
@@ -1165,7 +1211,7 @@ module rsq_cal_walk
 
   assign span           = newest - walk_time;
   assign reference_high = (lag > LAG_LIMIT);
-  assign lag_high       = reference_high || (!span[15] && span > LAG_LIMIT);
+  assign lag_high       = reference_high || (!span[15] && span > LAG_LIMIT) || late_full;
 
   // ==========================================================================
   // Macros
@@ -1233,8 +1279,8 @@ module rsq_cal_walk
     if (rst_n && checking) begin
       assert (!(held == '0 && release_valid))
         else $error("calendar released more cells than it holds");
-      assert (!in_late || walking)
-        else $error("calendar late chain without a walk");
+      assert (!(late_in && !late_release && late_valid[LATE_DEPTH-1]))
+        else $error("calendar late queue overflow");
       assert (earlier(walk_time, scan_time))
         else $error("calendar scan time %0d not ahead of the walk %0d", scan_time, walk_time);
       assert (!(pre_valid && lookup_valid) || earlier(pre_time, lookup_time))
