@@ -13,8 +13,10 @@ const
 
   -- fault 1 drops the walk tail bypass, fault 2 the nearer-insert block,
   -- fault 3 the prefetch tail bypass, fault 4 files a late cell at the
-  -- tail of the bucket under the walk, and fault 5 never puts a late cell
-  -- ahead of the chain's head
+  -- tail of the bucket under the walk, fault 5 puts a late cell that is
+  -- not filed before the queue's head at its end, fault 6 releases the
+  -- head while a late cell filed before it is written, and fault 7 drops
+  -- the merge stall of the late queue
   BUG          : 0;
 
   BUCKETS      : CONFIG = 1 ? 8 : 4;
@@ -28,9 +30,15 @@ const
   TIME_MOD     : 8 * BUCKETS;
 
   -- A late cell reaches the write stage at most MAX_AGE + 2 cycles behind
-  -- time_now, so chain times that fall further behind are held there. No
+  -- time_now, so late times that fall further behind are held there. No
   -- compare with a new late cell changes, and the times cannot wrap.
-  CHAIN_FLOOR  : MAX_AGE + 3;
+  LATE_FLOOR   : MAX_AGE + 3;
+
+  -- The merge stops in the cycle in which the count reaches the stall
+  -- point, with two cells still in the insert stages, so the stall point
+  -- is the depth less two.
+  LATE_DEPTH   : 3;
+  LATE_STALL   : LATE_DEPTH - 2;
 
   FIFO_DEPTH   : 4;
   CREDITS      : 1;
@@ -52,7 +60,7 @@ type
     eop : boolean;
   end;
 
-  source_t : enum { FROM_LINK, FROM_FORWARD, FROM_END, FROM_SAVED };
+  source_t : enum { FROM_LINK, FROM_FORWARD, FROM_END };
   state_t  : enum { CTX_IDLE, CTX_OPEN, CTX_DISCARD };
 
   -- insert pipeline
@@ -94,27 +102,20 @@ type
     desc : desc_t;
   end;
 
-  place_t : record
-    cell : cell_t;
-    desc : desc_t;
+  walk_t : record
+    time    : time_t;
+    walking : boolean;
+    cell    : cell_t;
+    desc    : desc_t;
+    source  : source_t;
+    tail    : cell_t;
+    forward : link_t;
   end;
 
-  -- late is set while the walk is on the late chain, whose last cell is
-  -- late_tail, and resume holds the walk's place in its bucket meanwhile.
-  -- The head time is a lower bound once heads have left.
-  walk_t : record
-    time           : time_t;
-    walking        : boolean;
-    cell           : cell_t;
-    desc           : desc_t;
-    source         : source_t;
-    tail           : cell_t;
-    forward        : link_t;
-    late           : boolean;
-    late_tail      : cell_t;
-    late_head_time : time_t;
-    parked         : boolean;
-    resume         : place_t;
+  late_entry_t : record
+    cell : cell_t;
+    desc : desc_t;
+    time : time_t;
   end;
 
   prefetch_t : record
@@ -201,6 +202,11 @@ var
   walk      : walk_t;
   walk_wait : boolean;
 
+  -- The queue has room for every cell of a run, so that an entry past
+  -- LATE_DEPTH is seen by the invariant rather than lost.
+  late_queue: array[0..CELLS-1] of late_entry_t;
+  late_count: count_t;
+
   prefetch  : prefetch_t;
   lookup    : lookup_t;
   ht_read   : head_tail_t;
@@ -229,7 +235,6 @@ var
   order     : array[0..CELLS-1] of cell_t;
   order_fill: count_t;
   late_fill : count_t;
-  late_head : time_t;
   packets   : array[ctx_t] of packet_t;
   expect    : array[0..CELLS-1] of expect_t;
   expect_fill : count_t;
@@ -311,8 +316,8 @@ begin
   fifo_fill := fifo_fill + 1;
 end;
 
--- calendar order: late cells first in arrival order, then every other cell
--- after every cell due no later, so equal times keep merge order
+-- calendar order: late cells first, then every other cell after every cell
+-- due no later, so equal times keep merge order
 procedure order_insert(cell : cell_t; time : time_t; base : time_t);
 var position : count_t;
 begin
@@ -334,19 +339,17 @@ begin
   order_fill := order_fill + 1;
 end;
 
--- A late cell goes ahead of the late cells when it is filed before the
--- head time, and behind them otherwise. The head time is exact only when a
--- cell becomes the head. A chain whose last cell leaves in the cycle of the
--- insert is still open and keeps its head time.
-procedure order_late(cell : cell_t; time : time_t; open : boolean);
+-- late cells in filing-time order, equal times in merge order
+procedure order_late(cell : cell_t; time : time_t);
 var position : count_t;
 begin
   position := late_fill;
-  if !open then
-    late_head := time;
-  elsif signed_diff(time, late_head) < 0 then
-    position := 0;
-    late_head := time;
+  for i : 0..CELLS-1 do
+    if i < late_fill & position = late_fill then
+      if signed_diff(cell_time[order[i]], time) > 0 then
+        position := i;
+      end;
+    end;
   end;
   for i := CELLS-1 to 1 by -1 do
     if i > position & i <= order_fill then
@@ -354,6 +357,7 @@ begin
     end;
   end;
   order[position] := cell;
+  cell_time[cell] := time;
   late_fill := late_fill + 1;
   order_fill := order_fill + 1;
 end;
@@ -383,14 +387,12 @@ begin
   end;
 end;
 
--- late chain times stop at the floor
-procedure back_chain_time(var t : time_t);
+-- late times stop at the floor
+procedure back_late_time(var t : time_t);
 begin
-  if !isundefined(t) then
-    back_time(t);
-    if signed_diff(t, time_now) < -CHAIN_FLOOR then
-      t := (time_now + TIME_MOD - CHAIN_FLOOR) % TIME_MOD;
-    end;
+  back_time(t);
+  if signed_diff(t, time_now) < -LATE_FLOOR then
+    t := (time_now + TIME_MOD - LATE_FLOOR) % TIME_MOD;
   end;
 end;
 
@@ -412,14 +414,19 @@ begin
   back_bucket(stage2.bucket);
   back_bucket(last.bucket);
   back_time(walk.time);
-  back_chain_time(walk.late_head_time);
-  back_chain_time(late_head);
   back_time(prefetch.time);
   back_bucket(prefetch.bucket);
   back_time(lookup.time);
   back_bucket(lookup.bucket);
-  for c : cell_t do
-    back_time(cell_time[c]);
+  for i : 0..CELLS-1 do
+    if i < late_count then
+      back_late_time(late_queue[i].time);
+    end;
+    if i < late_fill then
+      back_late_time(cell_time[order[i]]);
+    elsif i < order_fill then
+      back_time(cell_time[order[i]]);
+    end;
   end;
   bits  := bitmap;
   heads := ht;
@@ -435,10 +442,44 @@ begin
   end;
 end;
 
--- the walk holds a bucket unless it is on a late chain with nothing parked
-function holding() : boolean;
+-- place of a late cell, behind every entry filed at or before its time
+procedure late_insert(cell : cell_t; desc : desc_t; time : time_t);
+var position : count_t;
 begin
-  return walk.walking & (!walk.late | walk.parked);
+  position := late_count;
+  for i : 0..CELLS-1 do
+    if i < late_count & position = late_count then
+      if signed_diff(late_queue[i].time, time) > 0 then
+        position := i;
+      end;
+    end;
+  end;
+
+  -- fault 5 keeps only the compare with the head
+  if BUG = 5 & position > 0 then
+    position := late_count;
+  end;
+
+  for i := CELLS-1 to 1 by -1 do
+    if i > position & i <= late_count then
+      late_queue[i] := late_queue[i-1];
+    end;
+  end;
+  late_queue[position].cell := cell;
+  late_queue[position].desc := desc;
+  late_queue[position].time := time;
+  late_count := late_count + 1;
+end;
+
+procedure late_pop();
+begin
+  for i : 0..CELLS-2 do
+    if i + 1 < late_count then
+      late_queue[i] := late_queue[i+1];
+    end;
+  end;
+  late_count := late_count - 1;
+  undefine late_queue[late_count];
 end;
 
 function fifo_hold() : boolean;
@@ -475,8 +516,6 @@ var
 
   -- stage 2
   late_write  : boolean;
-  late_append : boolean;
-  prepend     : boolean;
   write_valid : boolean;
   write_bucket: bucket_t;
   write_time  : time_t;
@@ -487,12 +526,14 @@ var
   append_pre  : boolean;
   empty_new   : boolean;
 
-  -- walk
+  -- walk and late queue
+  late_busy   : boolean;
+  late_first  : boolean;
+  late_release: boolean;
   released    : boolean;
   rel_cell    : cell_t;
   rel_desc    : desc_t;
   finished    : boolean;
-  ended       : boolean;
   take        : boolean;
   blocked     : boolean;
   nxt         : walk_t;
@@ -530,7 +571,6 @@ var
   plink_row   : cell_t;
   plink_data  : cell_t;
   n_release0  : release_t;
-  chain_open  : boolean;
 
   -- output walker
   issue       : boolean;
@@ -697,7 +737,7 @@ begin
   -- Insert, second stage (write)
   -- ==========================================================================
 
-  -- a late cell writes no bucket, only the LINK row behind the late chain
+  -- a late cell writes no bucket and goes to the late queue
   late_write  := stage2.valid & stage2.late & BUG != 4;
   write_valid := stage2.valid & !late_write;
   undefine write_bucket;
@@ -738,7 +778,7 @@ begin
     write.desc   := stage2.desc;
   end;
 
-  append_walk := write_valid & !write_empty & holding() & write_bucket = bucket_of(walk.time)
+  append_walk := write_valid & !write_empty & walk.walking & write_bucket = bucket_of(walk.time)
                  & BUG != 1;
   append_pre  := write_valid & !write_empty & !append_walk & prefetch.valid & write_bucket = prefetch.bucket;
   empty_new   := write_valid & write_empty;
@@ -749,19 +789,16 @@ begin
     assert write_tail = prefetch.tail "append to the prefetched bucket behind a stale tail";
   end;
 
-  -- A late cell filed before the head time goes ahead of the head, which
-  -- stays for the cycle. Any other goes behind the tail.
-  prepend     := late_write & walk.late & BUG != 5
-                 & signed_diff(stage2.time, walk.late_head_time) < 0;
-  late_append := late_write & walk.late & !prepend;
-
   -- ==========================================================================
   -- Walk
   -- ==========================================================================
 
+  late_busy  := late_count > 0;
+  late_first := late_write & late_busy & BUG != 6
+                & signed_diff(stage2.time, late_queue[0].time) < 0;
+
   released := false;
   finished := false;
-  ended    := false;
   take     := false;
   nxt := walk;
   undefine nxt.forward;
@@ -782,11 +819,8 @@ begin
     if append_walk then
       nxt.tail := stage2.cell;
     end;
-    if late_append then
-      nxt.late_tail := stage2.cell;
-    end;
 
-    if hold | inject | blocked | walk_wait | prepend then
+    if hold | inject | blocked | walk_wait | late_busy then
       next_cell := walk.cell;
       next_desc := walk.desc;
       moved := true;
@@ -802,47 +836,21 @@ begin
         next_cell := walk.forward.next;
         next_desc := walk.forward.desc;
         moved := true;
-      elsif walk.source = FROM_END & append_walk then
+      elsif append_walk then
         next_cell := stage2.cell;
         next_desc := stage2.desc;
         moved := true;
-      elsif walk.source = FROM_END then
+      else
         finished := true;
         clear_bucket := true;
-
-      -- the last cell of the late chain
-      elsif late_append then
-        next_cell := stage2.cell;
-        next_desc := stage2.desc;
-        moved := true;
-      elsif walk.parked then
-        next_cell := walk.resume.cell;
-        next_desc := walk.resume.desc;
-        moved := true;
-        nxt.late := false;
-        undefine nxt.late_tail;
-        undefine nxt.late_head_time;
-        nxt.parked := false;
-        undefine nxt.resume;
-      else
-        ended := true;
       end;
     end;
 
+    -- a cell that stays takes its source again against the tail
     if moved then
       nxt.cell := next_cell;
       nxt.desc := next_desc;
-      if nxt.late then
-        if next_cell = nxt.late_tail then
-          nxt.source := FROM_SAVED;
-        elsif late_append & next_cell = walk.late_tail then
-          nxt.source := FROM_FORWARD;
-          nxt.forward.next := stage2.cell;
-          nxt.forward.desc := stage2.desc;
-        else
-          nxt.source := FROM_LINK;
-        end;
-      elsif next_cell = nxt.tail then
+      if next_cell = nxt.tail then
         nxt.source := FROM_END;
       elsif append_walk & next_cell = walk.tail then
         nxt.source := FROM_FORWARD;
@@ -852,24 +860,33 @@ begin
         nxt.source := FROM_LINK;
       end;
     end;
+  end;
 
-    -- the old head is held in FORWARD while its new LINK row is written
-    if prepend then
-      nxt.cell           := stage2.cell;
-      nxt.desc           := stage2.desc;
-      nxt.source         := FROM_FORWARD;
-      nxt.forward.next   := walk.cell;
-      nxt.forward.desc   := walk.desc;
-      nxt.late_head_time := stage2.time;
+  -- The head of the late queue is released in place of the walk's cell. A
+  -- late cell in the write stage filed before the head goes first, so the
+  -- head stays for that cycle.
+  late_release := late_busy & !(hold | inject | walk_wait | late_first);
+  if late_release then
+    for i : 1..CELLS-1 do
+      if i < late_count then
+        assert signed_diff(late_queue[i].time, late_queue[0].time) >= 0
+          "late cell leaves ahead of a late cell filed before it";
+      end;
     end;
+    if late_write then
+      assert signed_diff(stage2.time, late_queue[0].time) >= 0
+        "late cell leaves ahead of a late cell filed before it";
+    end;
+    released := true;
+    rel_cell := late_queue[0].cell;
+    rel_desc := late_queue[0].desc;
   end;
 
   -- Enter the prefetched bucket, or move the walk time over empty buckets.
-  -- A chain with nothing parked ends as a bucket does but keeps the bitmap.
-  -- A late insert in flight blocks the take as any insert does, so a late
-  -- cell never parks the head of a bucket taken in its own cycle.
-  if !walk.walking | finished | ended then
-    blocked := late_write | (stage1.valid & signed_diff(stage1.time, walk.time) < 0);
+  -- No bucket is taken while the late queue holds a cell, and a late insert
+  -- in flight blocks the take as any insert does.
+  if !walk.walking | finished then
+    blocked := late_busy | late_write | (stage1.valid & signed_diff(stage1.time, walk.time) < 0);
     if stage1.valid & signed_diff(stage1.time, walk.time) >= 0
        & prefetch.valid & signed_diff(stage1.time, prefetch.time) < 0 & BUG != 2 then
       blocked := true;
@@ -880,11 +897,6 @@ begin
     if prefetch.valid & signed_diff(horizon, prefetch.time) >= 0 & !blocked then
       take := true;
       nxt.walking := true;
-      nxt.late := false;
-      undefine nxt.late_tail;
-      undefine nxt.late_head_time;
-      nxt.parked := false;
-      undefine nxt.resume;
       nxt.time := prefetch.time;
       nxt.cell := prefetch.head;
       nxt.desc := prefetch.desc;
@@ -905,29 +917,8 @@ begin
     else
       undefine nxt;
       nxt.walking := false;
-      nxt.late := false;
-      nxt.parked := false;
       nxt.time := walk.time;
     end;
-  end;
-
-  -- The first late cell becomes the current cell at once, and the walk's
-  -- place in its bucket is parked. With no bucket the walk starts at its
-  -- own time.
-  if late_write & !walk.late then
-    nxt.parked := nxt.walking;
-    if nxt.walking then
-      nxt.resume.cell := nxt.cell;
-      nxt.resume.desc := nxt.desc;
-    end;
-    undefine nxt.forward;
-    nxt.walking        := true;
-    nxt.late           := true;
-    nxt.late_tail      := stage2.cell;
-    nxt.late_head_time := stage2.time;
-    nxt.cell           := stage2.cell;
-    nxt.desc           := stage2.desc;
-    nxt.source         := FROM_SAVED;
   end;
 
   -- ==========================================================================
@@ -938,7 +929,7 @@ begin
     base := distance(lookup.bucket, bucket_of(walk.time));
   elsif prefetch.valid then
     base := distance(prefetch.bucket, bucket_of(walk.time));
-  elsif holding() then
+  elsif walk.walking then
     base := 0;
   else
     base := -1;
@@ -953,8 +944,8 @@ begin
   end;
 
   -- move the walk time over empty due buckets, never past a known cell or
-  -- an insert in flight
-  if !nxt.walking then
+  -- an insert in flight, and not while late cells wait
+  if !nxt.walking & !late_busy & !late_write then
     have_first := false;
     undefine first_time;
     if prefetch.valid & !take then
@@ -1082,7 +1073,6 @@ begin
 
   undefine n_release0;
   n_release0.valid := false;
-  chain_open := late_fill > 0;
   if released then
     order_pop(rel_cell);
     n_release0.valid := true;
@@ -1186,22 +1176,19 @@ begin
     ht[write_bucket].tail := stage2.cell;
     bitmap[write_bucket] := true;
   end;
-  if late_append then
-    link[walk.late_tail].next := stage2.cell;
-    link[walk.late_tail].desc := stage2.desc;
+
+  -- late queue, the head leaving before the new cell is placed
+  if late_release then
+    late_pop();
   end;
-  if prepend then
-    link[stage2.cell].next := walk.cell;
-    link[stage2.cell].desc := walk.desc;
+  if late_write then
+    late_insert(stage2.cell, stage2.desc, stage2.time);
   end;
 
   if stage2.valid & stage2.late then
-    order_late(stage2.cell, stage2.time, chain_open);
+    order_late(stage2.cell, stage2.time);
   elsif stage2.valid then
     order_insert(stage2.cell, write_time, walk.time);
-  end;
-  if late_fill = 0 then
-    undefine late_head;
   end;
   if set1 then
     bitmap[bucket1] := true;
@@ -1244,12 +1231,15 @@ begin
   end;
 
   -- registers
-  stall := signed_diff(time_now, walk.time) > BUCKETS - GUARD;
+  stall := signed_diff(time_now, walk.time) > BUCKETS - GUARD
+           | (late_count >= LATE_STALL & BUG != 7);
 
-  -- the due test is registered from the next cycle's horizon, and a bucket
-  -- taken now has passed it already
+  -- The due test is registered from the next cycle's horizon, and a bucket
+  -- taken now has passed it already. It also holds the late queue while
+  -- the walk has no bucket.
   horizon_next := (time_now + 1 + TIME_MOD - next_threshold) % TIME_MOD;
-  walk_wait := nxt.walking & !take & signed_diff(horizon_next, nxt.time) < 0;
+  walk_wait := (nxt.walking | late_count > 0) & !take
+               & signed_diff(horizon_next, nxt.time) < 0;
 
   last := write;
   stage2 := next2;
@@ -1370,9 +1360,9 @@ begin
   undefine walk;
   walk.time := 0;
   walk.walking := false;
-  walk.late := false;
-  walk.parked := false;
   walk_wait := false;
+  undefine late_queue;
+  late_count := 0;
   undefine prefetch; prefetch.valid := false;
   undefine lookup; lookup.valid := false;
   undefine ht_read;
@@ -1395,7 +1385,6 @@ begin
   undefine order;
   order_fill := 0;
   late_fill := 0;
-  undefine late_head;
   for x : ctx_t do packets[x].count := 0; undefine packets[x].cells; end;
   undefine expect;
   expect_fill := 0;
@@ -1409,7 +1398,7 @@ end;
 -- ============================================================================
 
 invariant "walk bucket occupied while held"
-  holding() -> bitmap[bucket_of(walk.time)];
+  walk.walking -> bitmap[bucket_of(walk.time)];
 
 invariant "prefetched bucket occupied"
   prefetch.valid -> bitmap[prefetch.bucket];
@@ -1417,7 +1406,13 @@ invariant "prefetched bucket occupied"
 invariant "drained buffer leaves no reference"
   (merged = CELLS & forall c : cell_t do !allocated[c] end)
   -> (order_fill = 0 & expect_fill = 0 & fifo_fill = 0 & !walker.valid & !walk.walking
-      & forall x : ctx_t do ctx_state[x] != CTX_OPEN end);
+      & late_count = 0 & forall x : ctx_t do ctx_state[x] != CTX_OPEN end);
+
+invariant "late queue within its depth and in filing-time order"
+  late_count <= LATE_DEPTH
+  & forall i : 0..CELLS-2 do
+      i + 1 < late_count -> signed_diff(late_queue[i].time, late_queue[i+1].time) <= 0
+    end;
 
 liveness "buffer drains"
   forall c : cell_t do !allocated[c] end;
