@@ -7,7 +7,7 @@ MODEL_BUILD   := $(BUILD)/model
 MODEL_SOURCES := $(sort $(wildcard model/murphi/*.m))
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
-MODEL_FAULTS  ?= 1 2 3 4 5 6
+MODEL_FAULTS  ?= 1 2 3 4 5 6 7
 MODEL_CONFIGS ?= 1 2
 MODEL_PIPELINE_FAULTS ?= 1 2 3 4 5 6 7
 

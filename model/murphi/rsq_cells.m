@@ -33,8 +33,9 @@ const
 
   -- Fault to inject: 0 none, 1 threshold applied at insert, 2 no eviction,
   -- 3 no walk-lag stall, 4 walk lag read modulo the time wrap, 5 late cell
-  -- at the tail of the bucket under the walk, 6 no late cell put ahead of
-  -- the late cells.
+  -- at the tail of the bucket under the walk, 6 late cell at the end of the
+  -- late cells, 7 late cell at the end of the late cells unless it was
+  -- sent before all of them.
   BUG             : 0;
 
   -- A cell in a plane that the walk has passed takes the capped age at
@@ -68,28 +69,22 @@ type
     eop     : boolean;
   end;
 
-  -- before_head holds whether the cell was sent before the cell whose
-  -- timestamp is the late cells' head time. Sources send one cell a tick,
-  -- so send order is timestamp order, even once an age has stopped at its
-  -- cap.
+  -- late_before counts the waiting late cells that were sent before the
+  -- cell, which is its place among them. Sources send one cell a tick, so
+  -- send order is timestamp order, even once an age has stopped at its cap.
   flight_entry_t : record
     cell        : cell_t;
     age         : age_t;
-    before_head : boolean;
+    late_before : 0 .. SLOTS;
   end;
 
-  -- late, stamp, exempt and waiting serve the checks only: the insert's
-  -- late decision, the cell's timestamp less the walk time, in ticks, down
-  -- to a floor, a late cell stamped at or after the head time that was
-  -- appended behind a younger late cell of its context, and for such a
-  -- cell those younger cells.
+  -- late and stamp serve the checks only: the insert's late decision and
+  -- the cell's timestamp less the walk time, in ticks, down to a floor.
   slot_entry_t : record
-    owner   : owner_t;
-    cell    : cell_t;
-    late    : boolean;
-    stamp   : stamp_t;
-    exempt  : boolean;
-    waiting : array [slot_t] of boolean;
+    owner : owner_t;
+    cell  : cell_t;
+    late  : boolean;
+    stamp : stamp_t;
   end;
 
   list_t : record
@@ -388,8 +383,6 @@ begin
   undefine slot[s].cell;
   undefine slot[s].late;
   undefine slot[s].stamp;
-  undefine slot[s].exempt;
-  undefine slot[s].waiting;
 end;
 
 procedure Append(var list : list_t; s : slot_t);
@@ -398,35 +391,15 @@ begin
   list.count := list.count + 1;
 end;
 
-procedure Prepend(var list : list_t; s : slot_t);
+procedure Place(var list : list_t; s : slot_t; position : 0 .. SLOTS);
 begin
   for i := SLOTS - 1 to 1 by -1 do
-    if i <= list.count then
+    if i > position & i <= list.count then
       list.entry[i] := list.entry[i - 1];
     endif;
   endfor;
-  list.entry[0] := s;
+  list.entry[position] := s;
   list.count := list.count + 1;
-end;
-
--- The cell in plane entry i now gives the head time. The entries ahead of
--- it were sent before it.
-procedure MarkHead(i : 0 .. FLIGHT - 1);
-begin
-  for j := 0 to FLIGHT - 1 do
-    if j < flight.count & j != i then
-      flight.entry[j].before_head := j < i;
-    endif;
-  endfor;
-end;
-
-procedure ClearHead();
-begin
-  for j := 0 to FLIGHT - 1 do
-    if j < flight.count then
-      flight.entry[j].before_head := false;
-    endif;
-  endfor;
 end;
 
 -- Source order within a context
@@ -435,9 +408,10 @@ begin
   return first.tag < second.tag | (first.tag = second.tag & first.index < second.index);
 end;
 
--- A cell that leaves ahead of an older cell of its context, as the rule for
--- late cells allows, may break its packet. The data checks then stop, and
--- their records are cleared to keep the state space small.
+-- A cell that leaves ahead of an older cell of its context still in a
+-- plane, as the rule for late cells allows, may break its packet. The data
+-- checks then stop, and their records are cleared to keep the state space
+-- small.
 procedure NoteOvertaken();
 begin
   overtaken := true;
@@ -557,8 +531,6 @@ begin
   slot[s].owner := CONTEXT;
   undefine slot[s].late;
   undefine slot[s].stamp;
-  undefine slot[s].exempt;
-  undefine slot[s].waiting;
 
   switch context[c].state
   case IDLE:
@@ -624,7 +596,7 @@ var
   position : -(TIME_WRAP / 2) - AGE_CAP .. RETIME_LAG + CLAMP;
   late     : boolean;
   stamp    : -AGE_CAP .. RETIME_LAG;
-  other    : slot_t;
+  place    : 0 .. SLOTS;
 begin
   assert slot[s].owner = CALENDAR "insert of a slot that was not merged";
 
@@ -646,40 +618,24 @@ begin
 
   slot[s].late := late;
   slot[s].stamp := stamp > -RETIME_LAG ? stamp : -RETIME_LAG;
-  slot[s].exempt := false;
 
-  -- Late cells go to the read position. One stamped before the head time
-  -- goes ahead of the late cells, any other behind them.
+  -- Late cells go to the read position, in timestamp order among
+  -- themselves
   if late & BUG = 5 then
     Append(bucket[0], s);
-  elsif late & late_cells.count = 0 then
-    Append(late_cells, s);
-    MarkHead(i);
-  elsif late & flight.entry[i].before_head & BUG != 6 then
-    Prepend(late_cells, s);
-    MarkHead(i);
   elsif late then
-    -- Younger cells of its context that wait may leave ahead of it. Fault
-    -- 6 also appends a cell stamped before the head time, which is never
-    -- exempt.
-    if !flight.entry[i].before_head then
-      for j := 0 to SLOTS - 1 do
-        if j < late_cells.count then
-          other := late_cells.entry[j];
-          if slot[other].cell.context = slot[s].cell.context
-             & SentBefore(slot[s].cell, slot[other].cell) then
-            if !slot[s].exempt then
-              slot[s].exempt := true;
-              for x : slot_t do
-                slot[s].waiting[x] := false;
-              endfor;
-            endif;
-            slot[s].waiting[other] := true;
-          endif;
-        endif;
-      endfor;
+    place := flight.entry[i].late_before;
+    if BUG = 6 | (BUG = 7 & place > 0) then
+      place := late_cells.count;
     endif;
-    Append(late_cells, s);
+    Place(late_cells, s, place);
+
+    -- Cells sent after it count it
+    for j := 0 to FLIGHT - 1 do
+      if j > i & j < flight.count then
+        flight.entry[j].late_before := flight.entry[j].late_before + 1;
+      endif;
+    endfor;
   else
     Append(bucket[position % BUCKETS], s);
   endif;
@@ -709,17 +665,6 @@ end;
 -- Walk
 -- ============================================================================
 
--- The one overtaking that the rule allows: a late cell stamped at or after
--- the head time leaves after a younger late cell of its context that
--- waited when it arrived.
-function MayOvertake(s : slot_t; other : slot_t) : boolean;
-begin
-  if !slot[s].late | !slot[other].late | !slot[other].exempt then
-    return false;
-  endif;
-  return slot[other].waiting[s];
-end;
-
 procedure Pop(var list : list_t);
 begin
   for i := 0 to SLOTS - 2 do
@@ -738,9 +683,16 @@ begin
   if late_cells.count > 0 then
     s := late_cells.entry[0];
     Pop(late_cells);
-    if late_cells.count = 0 then
-      ClearHead();
-    endif;
+
+    -- The head is the first sent of the late cells, so every cell that
+    -- counts a late cell counts it.
+    for i := 0 to FLIGHT - 1 do
+      if i < flight.count then
+        if flight.entry[i].late_before > 0 then
+          flight.entry[i].late_before := flight.entry[i].late_before - 1;
+        endif;
+      endif;
+    endfor;
   else
     s := bucket[0].entry[0];
     Pop(bucket[0]);
@@ -754,20 +706,9 @@ begin
   -- Order checks in source order
   for other : slot_t do
     if other != s & slot[other].owner = CALENDAR then
-      if slot[other].cell.context = slot[s].cell.context
-         & SentBefore(slot[other].cell, slot[s].cell) then
-        assert MayOvertake(s, other) "younger cell overtakes an older one";
-        NoteOvertaken();
-      endif;
-    endif;
-  endfor;
-
-  -- The slot may be merged again, behind every cell that waits now
-  for other : slot_t do
-    if slot[other].owner = CALENDAR then
-      if slot[other].exempt then
-        slot[other].waiting[s] := false;
-      endif;
+      assert !(slot[other].cell.context = slot[s].cell.context
+               & SentBefore(slot[other].cell, slot[s].cell))
+        "younger cell overtakes an older one";
     endif;
   endfor;
 
@@ -847,7 +788,7 @@ begin
   flight.entry[n].cell.index := source[c].index;
   flight.entry[n].cell.eop := eop;
   flight.entry[n].age := 0;
-  flight.entry[n].before_head := false;
+  flight.entry[n].late_before := late_cells.count;
   flight.count := n + 1;
 
   if source[c].index = 0 then
@@ -918,8 +859,6 @@ begin
     undefine slot[s].cell;
     undefine slot[s].late;
     undefine slot[s].stamp;
-    undefine slot[s].exempt;
-    undefine slot[s].waiting;
   endfor;
 
   for b : bucket_t do
