@@ -19,9 +19,8 @@ reassembly pipeline cycle by cycle.
 
 ``make model`` runs every model in ``model/murphi`` with rumur, two threads
 and a time-out of five minutes, and fails if any model reports an error or
-runs out of time. ``make model-bug`` runs the message model six times and
-the pipeline model five times, each time with one fault set, and fails unless
-each run reports a counterexample.
+runs out of time. ``make model-bug`` runs each model seven times, each time
+with one fault set, and fails unless each run reports a counterexample.
 Both targets install rumur when it is missing. For the message model they
 run these commands::
 
@@ -70,17 +69,16 @@ merged cell before it is inserted. Buckets are counted from the walk, and a
 cell goes to the bucket of its timestamp, lag minus delay. A cell whose
 timestamp is behind the walk time is counted late and placed at the read
 position, in a list of late cells that the walk empties before the bucket
-under it. The list keeps a head time, as the late chain does, which the
-first late cell sets. A late cell stamped before the head time goes to the
-front of the list and sets the head time, and any other goes to the end.
-The head time is not moved when cells leave, so it is then a lower bound.
-The walk releases
-the late cells and then that bucket while its age, the lag, is at least T,
-and passes an empty bucket under the same condition once no late cell
-waits. The merge stalls while the lag
-exceeds S - GUARD. Once the lag reaches 3S - GUARD - 1, the walk time moves
-on by S and keeps its bucket, as in the Calendar partition datasheet,
-section 6.2.
+under it. The list is kept in timestamp order. A source sends at most one
+cell per tick, so the order in which cells are sent is their timestamp
+order, also for a cell whose age has stopped at its cap in a plane. Each
+plane entry therefore counts the waiting late cells that were sent before
+it, and an arriving late cell takes that place in the list. The walk
+releases the late cells and then that bucket while its age, the lag, is at
+least T, and passes an empty bucket under the same condition once no late
+cell waits. The merge stalls while the lag exceeds S - GUARD. Once the lag
+reaches 3S - GUARD - 1, the walk time moves on by S and keeps its bucket,
+as in the Calendar partition datasheet, section 6.2.
 
 Reassembly follows the interface datasheet, section 7. Errored packets pass
 through the packet FIFO and are freed without an output credit, so they
@@ -148,10 +146,7 @@ reached its time                                 timestamp, so no timestamp alia
 cell released younger than the       assertion   a cell, late or not, leaves only when its age is
 threshold                                        at least the current T
 younger cell overtakes an older one  assertion   no cell leaves while a cell sent before it in its
-                                                 context waits in the calendar, unless both are
-                                                 late, the older one was stamped at or after the
-                                                 head time when it arrived, and the younger one
-                                                 waited then
+                                                 context waits in the calendar
 packet data                          assertion   a packet opens with the next source packet of its
                                                  context, holds exactly its cells in order, and
                                                  only the evicted packet loses cells
@@ -160,30 +155,17 @@ buffer drains                        liveness    from every state a state with a
 no deadlock                          rumur       some rule is enabled in every state
 ===================================  ==========  ================================================
 
-Late cells keep their timestamps, so the time checks cover them. A source
-sends at most one cell per tick, so the order in which cells are sent is
-also their timestamp order, and an age capped in a plane does not change
-it. The overtaking check compares that order within a context. A plane
-entry records whether its cell was sent before the cell that set the head
-time, which gives the compare of the late list exactly. Two cells never
-share a timestamp, so a late cell stamped at the head time is not reached.
+Late cells keep their timestamps, so the time checks cover them. The
+overtaking check compares the send order within a context and has no
+exception, so late cells of one context that wait together must leave in
+timestamp order. Two cells never share a timestamp, so the merge order of
+equal times is left to the pipeline model.
 
-The exemption of the overtaking check is the one case in which the rule
-lets a late cell leave after a younger late cell, the known limit DR-33 of
-the Design review. The older cell must have been stamped at or after the
-head time, and the younger cell must already have waited in the list when
-the older one arrived. When such a cell is appended, the model records the
-younger cells of its context that wait. While the rule kept a latest time,
-the exemption also required a stamp before it, but that excluded no case,
-because no waiting cell is younger than a cell stamped at or after the
-latest time.
-
-A late cell can also leave its packet out of order, as the interface
+A late cell can still leave its packet out of order, as the interface
 datasheet allows, when a later cell of its context left before it arrived.
 The packet data checks therefore stop once a cell leaves while a cell sent
-before it in its context is still in a plane or waits as a late cell. Until
-then they hold after late cells too, and the other checks hold in every
-state.
+before it in its context is still in a plane. Until then they hold after
+late cells too, and the other checks hold in every state.
 
 2.4 Results
 -----------
@@ -196,35 +178,38 @@ threads that error and the state count vary from run to run.
 ===========================  ==========  ============  ========  ==================================
 Run                          States      Rules fired   Seconds   Result
 ===========================  ==========  ============  ========  ==================================
-no fault                     838,649     1,551,325     114       no error
-no fault, larger copy        4,274,945   9,786,736     1,092     no error
-fault 1, threshold at        2,995       4,294         1         cell released younger than the
+no fault                     838,138     1,550,771     80        no error
+no fault, larger copy        3,818,401   9,123,359     613       no error
+fault 1, threshold at        10,315      16,376        under 1   cell released younger than the
 insert                                                           threshold
-fault 2, no eviction         607,948     1,151,961     130       buffer drains violated
-fault 3, no walk-lag stall   30,726      65,161        2         cell released before the walk
+fault 2, no eviction         607,212     1,151,105     76        buffer drains violated
+fault 3, no walk-lag stall   215,540     417,260       5         cell released before the walk
                                                                  reached its time
-fault 4, lag read modulo     59,194      117,489       3         late count disagrees with the
+fault 4, lag read modulo     65,887      133,360       1         late count disagrees with the
 the time wrap                                                    walk time
-fault 5, late cell at the    964         1,884         under 1   younger cell overtakes an older
+fault 5, late cell at the    6,655       12,273        under 1   younger cell overtakes an older
 tail of the bucket under                                         one
 the walk
-fault 6, no late cell put    415,866     860,705       19        younger cell overtakes an older
-ahead of the late cells                                          one
+fault 6, late cell at the    107,941     189,940       3         younger cell overtakes an older
+end of the late list                                             one
+fault 7, late cell at the    296,869     582,072       7         younger cell overtakes an older
+end of the late list unless                                      one
+sent before all of them
 ===========================  ==========  ============  ========  ==================================
 
-The state takes 329 bits, and 343 bits in the larger copy. The larger copy
-was run to the end with the liveness proof, which took 791 of its 1,092 s,
-while other jobs shared the machine. A plane delay of four ticks is the
-least at which a late cell is put ahead of the late list and a late cell
-stamped after the head time is overtaken by a younger cell of its context.
-With two ticks, a copy without the exemption of section 2.3 and with an
-error on every prepend runs to the end in 272,900 states with one thread, so
-it reaches neither. Two more runs were made with one thread, on the model
-with a plane delay of two ticks and before the latest time was dropped. With
-8 buckets, a guard of 5 and the threshold check removed, fault 1 fails on an
-overtaking cell after 29,545 states, which is the fault named in the design
-review, DR-1. With the retime lag lowered to 2S - GUARD, the model fails on
-an overtaking cell after 118,682 states.
+The state takes 292 bits, and 307 bits in the larger copy. The larger copy
+was run to the end with the liveness proof, which took about 435 of its
+613 s, while other jobs shared the machine. Under the earlier rule, with its
+head time and the exemption of the overtaking check, the model explored
+838,649 states and the larger copy 4,274,945. A plane delay of four ticks is
+the least at which a late cell arrives between two waiting late cells. With
+three ticks, fault 7 runs to the end without an error in 564,848 states
+with one thread, while fault 6 fails after 334,820. Two more runs were made
+with one thread, on an earlier version of the model with a plane delay of
+two ticks. With 8 buckets, a guard of 5 and the threshold check removed,
+fault 1 fails on an overtaking cell after 29,545 states, which is the fault
+named in the design review, DR-1. With the retime lag lowered to 2S - GUARD,
+the model fails on an overtaking cell after 118,682 states.
 
 2.5 What the model leaves out
 -----------------------------
@@ -232,17 +217,17 @@ an overtaking cell after 118,682 states.
 The model leaves out the banks, credits, SEC-DED, CRC drops and the beats of
 the output. A cell that the walk has passed takes the capped age, so it must
 arrive at the next tick at which the merge can take it. Late cells therefore
-change places only through cells that the walk has not yet passed. The trace
-of section 2.6 needs four cells in the planes, so only the larger copy of
-section 2.2 reaches it, while the limit that it shows is also reached with
-three. Every source packet is sent whole, so cells are lost only by
-lateness, and the cell limit is reached only through late cells. Delays are
-ages in ticks, so the 16-bit signed delay, timestamps ahead of ``time_now``
-and waits of 2^15 cycles or more are not modelled. The timeout is taken only
-for a packet that can no longer complete, whose eop has been sent and none
-of whose cells is still on its way. A timeout of a packet that would still
-complete is left out, so that eviction alone must clear a buffer filled by
-open packets.
+change places only through cells that the walk has not yet passed. The late
+list holds at most one cell per slot, four in all, and the merge does not
+stall on it, so the depth and stall of the late queue are left to the
+pipeline model. Every source packet is sent
+whole, so cells are lost only by lateness, and the cell limit is reached
+only through late cells. Delays are ages in ticks, so the 16-bit signed
+delay, timestamps ahead of ``time_now`` and waits of 2^15 cycles or more are
+not modelled. The timeout is taken only for a packet that can no longer
+complete, whose eop has been sent and none of whose cells is still on its
+way. A timeout of a packet that would still complete is left out, so that
+eviction alone must clear a buffer filled by open packets.
 
 Merge, walk, eviction and output act as often as they can between ticks.
 Their rates of one cell per cycle, the two cycles between a merge decision
@@ -262,39 +247,49 @@ The calendar unit testbench and the reference model cover them.
 2.6 Findings
 ------------
 
-The larger copy reaches an order fault of the rule in this trace. Packet P
-of one context has cells P1 to P3, packet Q of the other context has Q1,
-and they were sent in the order P1, Q1, P2, P3. Stamps are given against
-the walk time, which stands still while the late cells wait for T. The
-trace is given in this table.
+Before the repair of DR-33, the late list kept a head time, the stamp of
+the last cell that had become its head. A late cell stamped before the head
+time went to the front, and any other to the end. The larger copy reached
+an order fault of that rule in the trace of this table. Packet P of one
+context has cells P1 to P3, packet Q of the other context has Q1, and they
+were sent in the order P1, Q1, P2, P3. Stamps are given against the walk
+time, which stands still while the late cells wait for T.
 
-=====  =====  =====  ==========  ==================
-Tick   Cell   Stamp  Head time   Late list after
-=====  =====  =====  ==========  ==================
-6      P1     -4     -4          P1
-6      P3     -1     -4          P1, P3
-7      Q1     -3     -4          P1, P3, Q1
-8      P2     -2     -4          P1, P3, Q1, P2
-=====  =====  =====  ==========  ==================
+=====  =====  =====  ==========  ==================  ==================
+Tick   Cell   Stamp  Head time   Late list after,    Late list after,
+                                 earlier rule        timestamp order
+=====  =====  =====  ==========  ==================  ==================
+6      P1     -4     -4          P1                  P1
+6      P3     -1     -4          P1, P3              P1, P3
+7      Q1     -3     -4          P1, P3, Q1          P1, Q1, P3
+8      P2     -2     -4          P1, P3, Q1, P2      P1, Q1, P2, P3
+=====  =====  =====  ==========  ==================  ==================
 
-Every cell after P1 is stamped after the head time, so it is appended. P3
-then leaves while P2 waits, and packet P is lost. This is the known limit
-DR-33 of the Design review, which is not repaired. The overtaking check
-exempts it (section 2.3), and F-7 of section 5 expects the loss. The same
-limit is reached at the sizes of the model with P1, P3 and P2 alone. A copy
-of the model without the exemption fails on the overtaking check after
-544,887 states with one thread, on P3 leaving ahead of P2.
+Every cell after P1 was stamped after the head time, so it was appended.
+P3 then left while P2 waited, and packet P was lost. In timestamp order
+every cell of P leaves in turn, and the larger copy now runs to the end
+without an error (section 2.4).
 
-The amendments before the calendar walk of commit d8ad6cb also kept a
-latest time, and put a late cell ahead of the list only when it was stamped
-before the latest time as well as before the head time. That register was
-dropped because it never decided. A prepend sets the head time only below
-the latest time, and the latest time only rises, so the head time never
-lies after it. A copy of the message model that asserted this at every late
-insert ran to the end without an error (839,090 states), and so did a copy
-of pipeline configuration 1 with the same invariant on the walk and the
-reference list (229,128 states). Both copies were run on the models that
-still held the latest time.
+Fault 7 keeps the earlier rule with a head time that is always exact, the
+stamp of the first waiting cell. It reaches the same fault at the sizes of
+the model, with packet P alone, after 544,959 states with one thread. The
+trace is given in this table, without the two cells of the other context
+that leave before it.
+
+=====  ================================  ==================  ==================
+Tick   Event                             Late list after,    Late list after,
+                                         fault 7             timestamp order
+=====  ================================  ==================  ==================
+3      P1 sent
+4      P2 sent
+5      P3 sent
+6      the walk passes the stamps of
+       P1, P2 and P3
+7      P1 and P3 arrive late             P1, P3              P1, P3
+9      P2 arrives late                   P1, P3, P2          P1, P2, P3
+=====  ================================  ==================  ==================
+
+P2 was sent after P1, so fault 7 appends it, and P3 leaves ahead of it.
 
 3 Pipeline model
 ================
@@ -325,31 +320,25 @@ design, which holds below a fixed six free entries.
 The walk releases cells only while the bucket at the walk time is due, by a
 test registered from the horizon of the next cycle, and a bucket taken in
 one cycle counts as due in the next. T moves by at most one a cycle, so a
-bucket once due stays due, and the test holds only a late chain that starts
-at a walk time that is not yet due.
+bucket once due stays due, and the test holds only late cells that wait at
+a walk time that is not yet due.
 
-Late cells follow the late chain of the Calendar partition datasheet. A
-late cell writes no TAIL, HT or bitmap row and takes no place in the
-prefetch or lookup. The first one becomes the walk cell at the next edge,
-with the source ``FROM_SAVED``, and the walk's place in its bucket, the
-first cell that has not left, is parked in the resume register. Later late
-cells are linked behind ``late_tail`` with one LINK write, and a LINK read
-of that cell on the edge of the write is replaced by FORWARD. The walk keeps
-``late_head_time``, and a late cell filed before it is put ahead of the
-head instead. The walk stays for that cycle, the new cell's LINK row is
-written with the old head, and the new cell becomes the walk cell with the
-source ``FROM_FORWARD`` while FORWARD holds the old head. The head time is
-set only at the chain's start and on such a prepend, so it is a lower bound
-once heads have left. A head time that falls more than MAX_AGE + 3 cycles
-behind ``time_now`` is held there, because no new late cell can be filed
-before it, and so it never wraps. When the last cell of the chain leaves,
-the walk goes on at the parked cell. With nothing parked, it ends as at the
-end of a bucket, without clearing a bitmap bit, and may take the prefetch
-in the same cycle. A late cell that finds the walk without a bucket starts
-it at the walk time. A late insert in the classify
-or write stage keeps the walk from taking a bucket or moving its time, as
-an insert before the prefetch does, so a parked cell always belongs to the
-bucket that the walk holds.
+Late cells follow the late queue of the Calendar partition datasheet,
+section 3.5. A late cell writes no TAIL, HT, LINK or bitmap row and takes no
+place in the prefetch or lookup. In the write stage it is placed in the
+queue behind every entry filed at or before its time. While the queue holds
+a cell, the walk stays on its own cell, keeps its LINK read and chooses its
+source again in every cycle against its tail register, and the head of the
+queue is released in its place. The head waits for the due test, the packet
+FIFO and a drop request as the walk does, and also for a late cell in the
+write stage that is filed before it, which goes first. The walk time does
+not move and no bucket is taken while the queue holds a cell or a late cell
+is in the write stage. Once the queue is empty, the walk releases its own
+cell in the next cycle, or takes the prefetch if it holds none. While
+LATE_STALL or more cells wait, the merge stalls as it does for walk lag.
+Queue times that fall more than MAX_AGE + 3 cycles behind ``time_now`` are
+held there, because no new late cell can be filed before them, so no
+compare changes and the times never wrap.
 
 Every idle field is undefined, so that equal states merge and a read of
 stale data stops the run. This covers free table rows, empty pipeline
@@ -386,6 +375,9 @@ drop requests                   none              1, and any open   eviction, ti
 packet FIFO entries             4                 4                 32
 output credits                  1                 1                 output FIFO
 cell limit                      2                 2                 CELL_LIMIT
+late queue entries              3                 3                 16
+late cells that stall the       1 or more         1 or more         11 or more
+merge
 long-hold retime lag            20                8                 1,519
 ==============================  ================  ================  ===================
 
@@ -399,6 +391,19 @@ that is already prefetched. Configuration 2 needs two contexts so that one
 context meets itself while the other interleaves, and three cells so that a
 packet passes the cell limit.
 
+In the model and in the design alike, the late queue stalls the merge at
+its depth less the late cells that can still reach the write stage once
+the count has reached the stall point. In the design these are five, one
+cycle for the stall to reach the hub and four from a merge decision to the
+write stage (Specification, section 11.6), so 16 entries stall at 11. The
+model's hub honours the stall in the cycle of the count, and a merge reaches
+the write stage two cycles after its decision, so two cells can follow and
+3 entries stall at 1. A queue of 3 is the deepest that the four cells of
+configuration 1 can overflow, so the overflow check stays meaningful. With
+the stall one cell later the queue overflows (section 3.5), and with the
+model's stall point it fills exactly. The three cells of configuration 2
+cannot overflow it.
+
 3.3 Checks
 ----------
 
@@ -408,10 +413,14 @@ The checks of both configurations are given in this table.
 Check                                Form        Condition
 ===================================  ==========  ================================================
 release order                        assertion   each released cell heads the reference calendar
-                                                 list, which holds the late cells first, each
-                                                 placed ahead of them or behind them by its own
-                                                 head time, and then the other cells by
-                                                 timestamp and merge order
+                                                 list, which holds the late cells first, in
+                                                 filing-time order, and then the other cells by
+                                                 timestamp, equal times in merge order in both
+late cells in filing-time order      assertion   a released head of the late queue was filed at
+                                                 or before every other entry and the late cell
+                                                 in the write stage
+late queue bound and order           invariant   the queue holds at most LATE_DEPTH cells, each
+                                                 filed at or before the one behind it
 no aliasing                          assertion   every written timestamp lies within S buckets
                                                  ahead of the walk time
 tail bypass                          assertion   an append to the walk or prefetched bucket goes
@@ -434,10 +443,10 @@ buffer drains                        liveness    from every state a state with e
                                                  is reachable
 ===================================  ==========  ================================================
 
-The reference list keeps its own head time. A late cell that
-reaches the write stage in the cycle in which the chain's last cell leaves
-is filed against the open chain and its lower-bound head time, as the walk
-files it. Packets leave in the order in which reassembly completes them, so
+The reference list keeps the filing time of every late cell, held at the
+same floor as the queue's times. The queue has room for every cell of a
+run, so that a cell past LATE_DEPTH is seen by the invariant and not lost.
+Packets leave in the order in which reassembly completes them, so
 a cell cannot overtake another of its context. rumur also checks for
 deadlock, but the free choice of T gives every state a successor, so the
 liveness check is the one that finds a stuck pipeline.
@@ -447,108 +456,126 @@ liveness check is the one that finds a stuck pipeline.
 
 Each collision below was shown to be reached by a run of a copy of the
 model, with one thread, and an assertion that it never occurs. The copy
-failed after the number of states given in this table, on this model and
-on the model that still held ``late_latest_time``. Up to 3,138 states,
-configuration 1 explores the same states on both, so the rows with fewer
-states are the same. Beyond that, states that differed only in the latest
-time merge, and the rows that were measured again fail earlier. The rows
-marked as not measured were not run again on this model. They are still
-reached, because no collision reads the latest time and that register
-never decided a placement (section 2.6). Configuration 2 explores the same
-245,592 states on both, so its rows are unchanged.
+failed after the number of states given in this table. For the two rows on
+the cycle after the late queue empties, the copy also keeps a flag of that
+cycle.
 
-==================================================  =============  ============  ============
-Collision                                           Configuration  States        With latest
-==================================================  =============  ============  ============
-two inserts into one bucket back to back            1              594           594
-insert one cycle behind the last write              1              2,364         2,364
-insert into the bucket under the walk               1              not measured  10,660
-LINK read of the old tail replaced by FORWARD       1              2,598         2,598
-insert into the prefetched bucket                   1              2,598         2,598
-HT lookup read on the edge of an HT write           1              not measured  11,027
-empty bucket filled nearer than the prefetch        1              not measured  7,764
-due prefetch not taken, nearer insert classified    1              not measured  7,524
-last cell waits for an insert one stage away        1              not measured  10,610
-walk hold at the packet FIFO bound                  1              not measured  76,069
-merge stall with an insert in flight                1              not measured  184,883
-late cell starts the walk without a bucket          1              258           258
-late cell linked behind the chain tail              1              1,230         1,230
-LINK read of the chain tail replaced by FORWARD     1              1,482         1,482
-late chain held by the due test                     1              1,374         1,374
-late chain ends and the walk takes the prefetch     1              not measured  5,934
-late chain without a bucket ahead of a cell filed   1              not measured  5,934
-at the walk time
-late chain held at the packet FIFO bound            1              34,479        41,915
-late cell parks the walk's place in its bucket      1              48,278        56,832
-walk resumes at the parked cell with an insert      1              not measured  93,813
-into its bucket
-late cell put ahead of the chain's head             1              2,490         2,490
-late cell put ahead of a chain of one cell          1              2,490         2,490
-late cell put ahead of a head read from FORWARD     1              11,830        14,962
-late cell put ahead while the walk holds or waits   1              3,138         3,138
-for the due test
-late cell filed at or after the head time and       1              14,962        not measured
-appended behind a later-filed cell (DR-33)
-late cell appended as the chain's last cell leaves  1              2,346         2,346
-late cell                                           2              400           400
-back-to-back cells of one context                   2              127,756       127,756
-drop request on a CTX row written one cycle before  2              66,428        66,428
-drop request while the walk holds a cell            2              3,570         3,570
-sop on an open packet, two FIFO pushes              2              116,308       116,308
-cell limit passed                                   2              148,858       148,858
-long-hold retime                                    2              178,644       178,644
-==================================================  =============  ============  ============
+====================================================  =============  ============
+Collision                                             Configuration  States
+====================================================  =============  ============
+two inserts into one bucket back to back              1              1,170
+insert one cycle behind the last write                1              3,816
+insert into the bucket under the walk                 1              10,645
+LINK read of the old tail replaced by FORWARD         1              11,613
+insert into the prefetched bucket                     1              4,050
+HT lookup read on the edge of an HT write             1              11,202
+empty bucket filled nearer than the prefetch          1              7,769
+due prefetch not taken, nearer insert classified      1              7,529
+last cell waits for an insert one stage away          1              10,391
+walk hold at the packet FIFO bound                    1              37,227
+merge stall for walk lag with an insert in flight     1              147,091
+late cell while the walk holds no bucket              1              258
+late cell while the walk holds a bucket               1              25,704
+late cell as the walk releases the last cell of its   1              25,704
+bucket
+late queue held by the due test                       1              2,178
+late queue held at the packet FIFO bound              1              15,879
+late queue held at the packet FIFO bound while the    1              58,140
+walk holds a bucket
+late cell placed behind the head of the queue         1              2,196
+late cell filed before the head, which stays          1              2,106
+late cell filed at the time of a waiting cell         1              2,082
+late cell placed as the head leaves                   1              2,082
+late cell placed between two waiting cells (DR-33)    1              6,148
+late queue full                                       1              15,958
+insert into the walk bucket while the walk stays for  1              55,959
+late cells, LINK read replaced by FORWARD
+walk takes the prefetch in the cycle after the queue  1              5,922
+empties
+walk releases its own cell in the cycle after the     1              189,354
+queue empties
+late cell                                             2              400
+late queue held by a drop request                     2              3,570
+back-to-back cells of one context                     2              70,476
+drop request on a CTX row written one cycle before    2              40,660
+drop request while the walk holds a cell              2              18,082
+sop on an open packet, two FIFO pushes                2              63,796
+cell limit passed                                     2              89,674
+long-hold retime                                      2              119,808
+long-hold retime while late cells wait                2              209,392
+====================================================  =============  ============
 
-The DR-33 row was measured in a copy that also keeps the filing time of
-every waiting late cell, which the model itself does not hold. A copy of
-configuration 2 with the same assertion ran to the end in 245,592 states,
-so only configuration 1 reaches that limit.
+Every row of configuration 1 is also reached with T up to 4. T moves by at
+most one a cycle and the raise wait is left out, so the due test never holds
+a bucket that the walk has taken. It holds the late queue only while the
+walk holds no bucket, and a copy of configuration 1 that asserts the other
+case runs to the end in 209,475 states. A copy that asserts no long-hold
+retime while late cells wait runs to the end in configuration 1, whose
+retime lag is 20. The packet FIFO never filled in either configuration,
+because the hold leaves room for every push in flight.
 
-A copy that asserted that a late cell never parks the head of a bucket
-taken in its own cycle ran to the end without an error, and so did a copy
-that asserted that no late cell is put ahead of the head while the walk's
-place is parked (229,128 states each, on the model with the latest time).
-That prepend is not checked.
-
-The packet FIFO never filled in either configuration, because the hold
-leaves room for every push in flight.
+Two late cells of one context never wait together in configuration 2, nor
+in a copy of it without the late stall (242,040 states). Configuration 1
+has one context and checks the order of late cells by the release order,
+and the message model checks it within packets.
 
 3.5 Results
 -----------
 
 Each configuration was run with two threads by ``make model``. A quarter to
 a half of each run explores the states, and the rest proves the liveness
-property. Configuration 1 gave the same state count with one thread, in
-95 s. The results are given in this table.
+property. The results are given in this table.
 
 =================  =========  ===========  ==========  ===========
 Configuration      States     Rules fired  State bits  Seconds
 =================  =========  ===========  ==========  ===========
-1, calendar        215,245    1,244,928    589         82
-2, reassembly      245,592    1,033,800    455         48
+1, calendar        209,475    1,090,797    622         57
+2, reassembly      209,392    854,168      473         24
 =================  =========  ===========  ==========  ===========
 
-Configuration 1 explores fewer states than with ``late_latest_time``
-(229,128), because states that differed only in that register merge.
+With the late chain, the configurations explored 215,245 and 245,592
+states. Configuration 2 now explores fewer, because its merge stops while a
+late cell waits.
 
-``make model-bug`` also runs five faults of this model in configuration 1.
+Copies of configuration 1 with other queue sizes were run by hand with one
+thread, as given in this table. The first shows that the model's stall point
+is the latest that holds. The other two run without an error, so late cells
+also leave in filing-time order when the merge goes on while more of them
+wait.
+
+==========  ==========  ==========  ===========  ========  ==============================
+Depth       Stall at    States      Rules fired  Seconds   Result
+==========  ==========  ==========  ===========  ========  ==============================
+3           2           36,720      118,544      3         late queue within its depth
+                                                           and in filing-time order failed
+4           2           266,368     1,461,564    85        no error
+4           none        276,748     1,524,830    89        no error
+==========  ==========  ==========  ===========  ========  ==============================
+
+``make model-bug`` also runs seven faults of this model in configuration 1.
 Each must report a counterexample, and each did, as this table gives. With
 two threads the first error found varies from run to run.
 
 ===============================  ==========  ==========================================
 Fault                            States      Result
 ===============================  ==========  ==========================================
-1, no bypass of an insert into   74,090      release out of calendar order
+1, no bypass of an insert into   47,330      release out of calendar order
 the bucket under the walk
-2, the walk takes the prefetch   53,206      timestamp aliases an older bucket
+2, the walk takes the prefetch   15,467      release out of calendar order
 past a nearer insert (DR-7)
-3, no bypass of an insert into   27,720      append to the prefetched bucket behind a
+3, no bypass of an insert into   28,531      append to the prefetched bucket behind a
 the prefetched bucket (DR-17)                stale tail
-4, a late cell filed at the      5,652       release out of calendar order
+4, a late cell filed at the      9,194       release out of calendar order
 tail of the bucket under the
 walk
-5, no late cell put ahead of     9,667       release out of calendar order
-the chain's head
+5, a late cell not filed before  12,415      late queue within its depth and in
+the head placed at the end of                filing-time order failed
+the queue (DR-33)
+6, the head released while a     3,228       late cell leaves ahead of a late cell filed
+late cell filed before it is                 before it
+written
+7, no merge stall for late       34,148      late queue within its depth and in
+cells                                        filing-time order failed, 4 cells wait
 ===============================  ==========  ==========================================
 
 3.6 What the model leaves out
@@ -568,6 +595,15 @@ stall slack of three cycles is left to the guard derivation of the Calendar
 partition datasheet, section 6.1, and to the aliasing assertion in the walk.
 As in the message model, the lag is taken against ``time_now``, and the
 reference time, the moved cells and the separate clamp are left out.
+
+The late queue has 3 entries and stalls the merge from one waiting cell
+(section 3.2), so the merge stops whenever a late cell waits, and late
+cells that wait together were merged within three cycles. A late cell
+merged while others have waited longer is checked only in the copies of
+section 3.5 that stall later or not at all. The five cells of room in the
+design and the three-cycle slack of the hub behind them are left to the
+Specification, section 11.6, and to the overflow assertion of the walk.
+LAG_STALL and the count of held cells are not modelled.
 
 Each cell is merged once, so a slot that is freed and merged again is not
 modelled. The banks, the read and write bank rule and the beats of the
@@ -590,7 +626,7 @@ M-3 are recorded in the Calendar partition datasheet, section 7.2. The
 reduced model reaches each of them again without an error: the long-hold
 retime of M-1 and the drop request of M-3 in configuration 2, and the merge
 stall with an insert in flight of M-2 in configuration 1. It found no new
-fault of the design.
+fault of the design, and none in the late queue.
 
 Writing it needed two decisions. The first run with bounded traffic failed
 the liveness check in 238,985 states, because a packet opened by the last
@@ -621,22 +657,37 @@ P-4    MARGIN 30, WINDOW 64, calendar empty, a   LATE 1, A leaves before B, the 
        t, whose delay raises T, and cell A
        (sop) of that context stamped t - 1,
        merged after B
-P-5    as P-4, with B stamped t - 1 and A        LATE 2, A leaves before B, the packet is sent
-       stamped t - 3, both behind the walk       whole, DISCARD 0
-       time, A merged while B waits for T
+P-5    calendar empty, T rising, late cells A,   LATE 3, release order B, C, A, every cell read
+       B and C merged in consecutive cycles      once
+       with filing times t, t - 1 and t - 1,
+       all behind the walk time while the
+       bucket at w is not due
+P-6    calendar empty, late cells A and B        LATE 2, release order B, A, every cell read
+       merged in consecutive cycles with filing  once
+       times t and t - 1, both behind the walk
+       time while the bucket at w is due
+P-7    calendar empty, T rising, late cells      LAG_STALL counts from the eleventh waiting
+       merged in every cycle while the bucket    cell, at most 16 wait, every cell leaves in
+       at w is not due                           filing-time order and is read once
 =====  ========================================  ================================================
 
 In P-1 the walk left bucket t at its old tail, and B was released before C.
 In P-2 the walk entered the prefetched bucket t + 2, and C was released
-after B. Both runs of fault 2 in section 3.5 failed on aliasing instead. In
-the second, T was 4 and a second cell, stamped one cycle before A, was
-still in the classify stage when the walk entered the bucket of A, so it
-was written behind the walk. In the runs of fault 4, a late cell reached
+after B. The run of fault 2 in section 3.5 failed on that order, and a run
+with one thread fails on aliasing after 19,321 states. There T was 4 and a
+second cell, stamped one cycle before A, was still in the classify stage
+when the walk entered the bucket of A, so it was written behind the walk. In the runs of fault 4, a late cell reached
 the write stage while the walk held, or was about to take, the bucket at
 the walk time, and was linked behind its cell, which left first. P-4 is the
-same case with the bucket held back by a raised T. In the runs of fault 5, a
-late cell filed before the only cell of a waiting chain was linked behind
-it and left second. P-5 is that case.
+same case with the bucket held back by a raised T. With one thread, fault 5
+fails after 6,245 states. Three late cells waited for a rising T. The
+second was filed before the first and went ahead of it, and the third,
+filed at the time of the second, went to the end, behind the first. Fault
+6 fails after 2,106 states, on a late cell that reached the write stage
+filed before the only cell of the queue, which left in that cycle. Fault 7
+fails after 40,670 states. Four late cells with one filing time were merged
+in consecutive cycles while T rose, and the fourth overflowed the queue.
+P-5 to P-7 are these cases.
 
 4 Decisions
 ===========
@@ -644,15 +695,18 @@ it and left second. P-5 is that case.
 The model needed the decisions below, which belong in the specification.
 
 - A late cell is placed at the read position, ahead of every cell of the
-  bucket at the walk time that has not left. Among the late cells that
-  have not left, it goes first when it is filed before the head time, and
-  last otherwise. The head time is exact only when a cell becomes the
-  head, so a cell filed after it but before a late cell that waits goes
-  last and can leave after that cell (DR-33). A late cell that reaches the
-  write stage as the chain's last cell leaves joins that chain. It leaves under that bucket's due
-  test, or, while the walk holds no bucket, once a bucket at the walk time
-  would be due. Behind the cells of that bucket it would leave after cells
-  that wait for a T raised by one of them, and its packet would be lost.
+  bucket at the walk time that has not left. Late cells that wait together
+  leave in filing-time order, and equal times in merge order, so a late
+  cell filed before the head of the queue goes first and the head stays
+  for that cycle. A rule that compares a new late cell with the head alone
+  loses a packet whose later cell arrives first (DR-33). Late cells leave
+  under that bucket's due test, or, while the walk holds no bucket, once a
+  bucket at the walk time would be due. Behind the cells of that bucket
+  they would leave after cells that wait for a T raised by one of them, and
+  their packets would be lost.
+- The merge must stall while the late queue holds its depth less the late
+  cells that can still reach the write stage once the stall is raised.
+  With the stall one cell later the model's queue overflows.
 - The retime must leave the merge stalled, so the lag after a move of S
   must still exceed S - 16. The model fails with the retime at 2S - GUARD
   and passes above it, but its walk releases faster than the design's. For
@@ -688,6 +742,10 @@ C-3    cells of one context in the calendar,     LAG_STALL counts while the new 
        the planes idle, new cells of that        whole and in order, no cell leaves before its
        context offered in its last 1,000         age reaches T, OCCUPANCY returns to 0
        cycles, then ``pkt_ready`` high
+C-4    cells P1, Q1, P2 and P3 of two contexts   LATE 4, P2 leaves before P3, both packets are
+       sent in that order, merged late as P1     sent whole
+       and P3, then Q1, then P2, while T holds
+       the late cells
 F-1    a cell of one context merged with delay   that cell leaves no earlier than its age
        0, then a cell of another context         MARGIN + D plus the fixed latency
        merged with delay D, which raises T
@@ -705,10 +763,10 @@ F-6    cells A (sop) and B (eop) of one          LATE 2, A leaves before B, the 
        context, both delayed past the walk       whole
        time, B merged first and held by T, A
        merged one tick later
-F-7    the trace of section 2.6, cells P1, Q1,   LATE 4, P3 leaves before P2 and P is lost, the
-       P2 and P3 sent in that order, merged      known limit DR-33 of the Design review
-       late as P1 and P3, then Q1, then P2,
-       while T holds the late cells
+F-7    cells P1, P2 and P3 of one packet, P1     LATE 3, P1, P2 and P3 leave in that order, the
+       and P3 merged late together, then P2      packet is sent whole
+       merged late while T holds the late
+       cells
 =====  ========================================  ================================================
 
 C-1 was the first error of the model. Two later cells of a packet left while
@@ -721,7 +779,9 @@ timeout of section 2.5. C-3 is fault 4, which reads the lag as the
 difference of a 16-bit walk time and ``time_now``. The lag then wraps during
 a long hold, the merge resumes, and cells that are not behind the walk time
 are counted late and released ahead of older cells. The Calendar partition
-datasheet, section 7.2, records the same fault as M-1.
+datasheet, section 7.2, records the same fault as M-1. C-4 is the trace of
+section 2.6 that the larger copy found against the rule before the repair
+of DR-33.
 
 F-1 is fault 1, the threshold applied at insert. A cell inserted while T was
 low left when its bucket came up, although a later cell had raised T. With 8
@@ -732,12 +792,12 @@ four. F-3 is fault 3, in which a cell merged while the lag was S wraps onto
 the bucket under the walk and leaves at once. F-5 is fault 5, which files a
 late cell at the tail of the bucket under the walk. The first cell of the
 next packet then left ahead of it, and the overtaking check failed. P-4 of
-section 3.7 is the same fault within one packet. F-6 is fault 6, in which a
-late cell stamped before the head time of the late list was placed at its
-end and left after a younger cell of its context. P-5 is the same fault in
-the pipeline model. F-7 is the trace of section 2.6, which the larger copy
-found. The rule allows it as the known limit DR-33, so the testbench must
-expect the lost packet until that limit is repaired.
+section 3.7 is the same fault within one packet. F-6 is fault 6, which
+places every late cell at the end of the late list, so a late cell stamped
+before a waiting one left after that younger cell of its context. F-7 is
+fault 7, the rule before the repair of DR-33 with an exact head time, which
+loses packet P at the sizes of the model (section 2.6). P-5 is the same
+fault in the pipeline model.
 
 One error of the model itself was also found. While the ages of cells in the
 planes stopped at S, a cell that the walk had passed during a hold was not
