@@ -36,7 +36,9 @@ late cell at the read position in a late chain, which changes the rule for
 late cells (Interface datasheet, section 6.2). The chain was read in the
 same way, against the cases of DR-29 and a late cell in each state of the
 walk. It gave DR-32, which an insert at the head of the chain repairs, and
-the review of that insert gave DR-33.
+the review of that insert gave DR-33. The repair of DR-33 replaces the
+chain by a late queue sorted by filing time, which was read in the same
+way, and section 3 gives what was checked.
 
 2 Findings
 ==========
@@ -457,9 +459,7 @@ sound, and the repairs of DR-29 to DR-31, are given in this table, with
 what was checked in each. The checks are readings of the documents and the
 RTL, with the runs named. The twelve runs of the Verification plan, section
 2, pass on the RTL of commit 645c119, with window_raise and hold_jump among
-them. The late chain was read on the RTL of commits ce21bd2 and f0c598f,
-and on commit d8ad6cb, which makes the head insert on the same test as
-f0c598f.
+them. The late queue was read on the RTL of commit e4835f3.
 
 ======================  ==========================================================
 Mechanism               Checked
@@ -566,62 +566,58 @@ R following a cell      DR-31. In the cycle in which a cell is in the classify
                         decision. In a trace of hold_jump the follow was blocked
                         in 5,437 cycles, mostly by one to three cycles in the
                         merge after the holds.
-Late chain              DR-29, DR-32 and DR-33. The Interface datasheet, section
-                        6.2, the Calendar partition datasheet, section 3.5, and
-                        the walk were read for a late cell in each state of the
-                        walk. A late cell writes no TAIL, HT or bitmap bit and
-                        takes no place in the prefetch or lookup, and the held
-                        count takes every cell of the write stage, so the cell is
-                        counted and released once. It lies before the walk time,
-                        so the in-flight time blocks every move and take while it
-                        is in the classify or write stage, and the walk time does
-                        not change from its classify stage to the first cycle of
-                        the chain. A take therefore never falls in the cycle of
-                        its write. While the walk stays on a cell, that cell is
-                        parked and leaves after the chain. While the walk releases
-                        a cell, the next one, from LINK or the forward register,
-                        is parked. When it releases the last cell of its bucket,
-                        nothing is parked and the bucket's bit is cleared as at
-                        any bucket end. While it holds no bucket, nothing is
-                        parked and the walk starts at w. A late cell appended in
-                        the cycle in which the last cell of the chain leaves is
-                        taken next, and the parked cell stays parked. A later late
-                        cell takes the only LINK write of its cycle, behind
-                        ``late_tail``, and a read of that row on the edge of the
-                        write takes the forward register. A late cell put at the
-                        head keeps the walk on its cell for that cycle, so no cell
-                        leaves and the parked cell is kept. The new cell's LINK
-                        row is written with the old walk cell, and the forward
-                        register carries the old walk cell into the next cycle.
-                        When the old walk cell is the walk cell again, its source
-                        is chosen anew, and a link written to its row before the
-                        insert is read from LINK at a later edge. No cell of the
-                        chain is filed before ``late_head_time``, so a cell put at
-                        the head is before every cell of the chain. While a
-                        bucket is parked, inserts into it move the walk tail
-                        register, and the resume chooses the parked cell's source
-                        against that register again, with the forward register
-                        when the append falls on that edge. With nothing parked
-                        the walk holds no bucket, an insert filed at w fills an
-                        empty bucket or joins the prefetch as for an idle walk,
-                        and a bucket is taken only when the chain ends. The chain
-                        leaves under the registered due test. A raising late cell
-                        classified in cycle n is the walk cell in n + 2 at the
-                        earliest, when its wait is in the test. The retime moves
-                        the walk time but not the head time, which stays a filing
+Late queue              DR-29, DR-32 and DR-33. The Interface datasheet, section
+                        6.2, the Calendar partition datasheet, section 3.5, the
+                        Specification, section 11.6, and the walk of commit
+                        e4835f3 were read for a late cell in each state of the
+                        walk and of the queue. A late cell writes no TAIL, HT,
+                        LINK or bitmap bit and takes no place in the prefetch or
+                        lookup, and the held count takes every cell of the write
+                        stage, so the cell is counted and released once. It lies
+                        before the walk time, so the in-flight time blocks every
+                        move and take while it is in the classify or write stage,
+                        and the queue blocks them from the next edge until it is
+                        empty. The walk time therefore does not change from the
+                        classify stage of the first late cell to the last cycle of
+                        the queue, and every entry stays before it. While the
+                        queue holds a cell the walk stays, as under a hold. Its
+                        cell, source and LINK read are kept, an insert into its
+                        bucket moves the tail register, and the source is chosen
+                        again each cycle, with FORWARD when an append falls on the
+                        edge of the read, as the hold cases of section 5 of that
+                        datasheet already do. When the walk releases the last cell
+                        of its bucket in the cycle in which a late cell is
+                        written, the bucket ends and the queue is emptied with the
+                        walk idle at w. A release and an insert in one cycle move
+                        only the entries ahead of the new cell's place, and a cell
+                        filed before the head keeps the head for that cycle, so
+                        the place is never the head's in a release cycle. Equal
+                        times go behind, so merge order holds among them. Every
+                        entry lies within 2^15 of the walk time, because a stamp
+                        2^15 or more cycles old reads as ahead and is filed at
+                        time_now, so the signed compares order the queue. A cell
+                        filed under a new offset lies after the newest filed time,
+                        so it goes behind every entry of the old offset. The stall
+                        is raised from the count of the cycle, reaches the hub a
+                        cycle later, and a merge decided then reaches the write
+                        stage four cycles after that, so five cells can follow it
+                        and 11 + 5 fill the 16 entries. An assertion in the walk
+                        checks that no late cell is written into a full queue. The
+                        stall does not stop R, because the queue drains only once
+                        the bucket at w is due. During an output hold that falls
+                        while 11 or more late cells wait, the heads at the planes
+                        therefore age until the walk lag stops R, and the cells
+                        merged after the hold raise T by the cycles that R ran on.
+                        No cell is made late by it, because the walk time stands
+                        while the queue holds a cell. The lane select takes the
+                        queue's first valid bit, a flip-flop, and no longer the
+                        head-insert compare. The cycle in which the queue empties
+                        takes no bucket, so a walk that holds none takes the
+                        prefetch one cycle later than with the chain. The retime
+                        moves the walk time but no entry, which stays a filing
                         time of a cell, as those of later late cells are. The step
-                        back to ``time_now`` needs a walk with no cell.
-                        raise_walk, late_run and late_pair cover a late cell while
-                        the walk stays on its bucket and while it holds none, and
-                        appends to the chain, and late_both and late_order cover
-                        the head insert. No bench case brings a late cell in the cycle in
-                        which the last cell of the chain leaves, or an insert into
-                        a parked bucket, and these cases were read only. A late
-                        cell filed after the head time is appended at the tail,
-                        also when it is filed before cells that still wait, so a
-                        late cell of another context that waits ahead of a pair
-                        loses the pair (DR-33). The LINK loop timing of this RTL
-                        was not checked.
+                        back to time_now needs an empty calendar, and so an empty
+                        queue.
 ======================  ==========================================================
 
 Two sentences still gave the write timing from before DR-28, the
