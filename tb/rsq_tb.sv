@@ -3287,6 +3287,32 @@ module rsq_tb;
     check_counters("reset_short");
   endtask
 
+  // --------------------------------------------------------------------------
+  // power_up: rst_n of one cycle at power-up
+  // --------------------------------------------------------------------------
+
+  task automatic run_power_up();
+    // The bench powers up with rst_n low in the first cycle only and the
+    // registers at random values. Nothing has happened since, so every
+    // counter must read zero.
+    check_counters("power_up after the reset");
+
+    // Traffic without bad, late or clamped cells and without eviction
+    write_register(REG_MARGIN, 32'd80);
+    gen_ctx_low  = 0;
+    gen_ctx_high = 29;
+    gen_min_len  = 1;
+    gen_max_len  = 6;
+    gen_pool     = 4;
+    ready_mode   = READY_HIGH;
+    generator_reset();
+    gen_mode = GEN_NORMAL;
+    wait_cycles(4000);
+    gen_mode = GEN_FINISH;
+    wait_drained();
+    check_counters("power_up");
+  endtask
+
   // ==========================================================================
   // Order across holds, rising delays and rate at the clamp
   // ==========================================================================
@@ -5118,9 +5144,12 @@ module rsq_tb;
       time_base = 16'hF000;
     time_now = time_of(0);
 
-    // The short-reset run powers up with rst_n low for two cycles.
+    // The short-reset run powers up with rst_n low for two cycles, and the
+    // power-up run with rst_n low for one.
     if (test_name.substr(0, 10) == "reset_short")
       core_reset_left = 2;
+    if (test_name.substr(0, 7) == "power_up")
+      core_reset_left = 1;
 
     scoreboard_reset();
     generator_reset();
@@ -5157,6 +5186,7 @@ module rsq_tb;
         "clamp_bursts": run_clamp_bursts();
         "delay_drift":  run_delay_drift();
         "reset_short":  run_reset_short();
+        "power_up":     run_power_up();
         "idle_time":    run_idle_time();
         "hold_total":   run_hold_total();
         "stale_stamp":  run_stale_stamp();
