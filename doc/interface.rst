@@ -542,8 +542,8 @@ ends is accepted and completed normally.
 After ``rst_n`` rises, the calendar clears its context table for 128 cycles.
 Cells are merged during that time, but none is released until it ends, so a
 cell merged just after a reset leaves up to 128 cycles later than it would
-in a running slice. A reset shorter than three cycles acts inside the slice
-as one of three, and adds up to two cycles more.
+in a running slice. Inside the slice every reset lasts two cycles longer
+than ``rst_n`` is low, whatever its length.
 
 12 Where requests meet
 ======================

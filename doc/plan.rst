@@ -377,14 +377,15 @@ register of the top and the banks one cycle later. The calendar partition
 registers it again at its edge. The plane credits and ``pkt_valid`` are
 flip-flops behind that stage, so they are low from the third cycle of a
 reset, and a credit or beat shown in the first two cycles is void. The top
-register holds the core reset for at least three cycles, because the
-calendar's outputs are cleared only one cycle after the rest of the slice.
-After a reset of three cycles or more a bank sends the first of its six
-credits two cycles after the first cycle with ``rst_n`` high, and after a
-shorter one at most four cycles after it, inside the four cycles of the
-Interface datasheet, section 5.2. The calendar holds its releases for 128 cycles after reset while the CTX
-rows are cleared (section 3.3), so a cell merged just after a reset leaves up
-to 128 cycles later than in a running slice.
+register holds the core reset for three cycles after the last low sample of
+``rst_n``, because the calendar's outputs are cleared only one cycle after
+the rest of the slice. It counts samples of ``rst_n`` alone, since its own
+power-up state can look like a reset already held. After a reset of any
+length a bank sends the first of its six credits four cycles after the first
+cycle with ``rst_n`` high, inside the four cycles of the Interface
+datasheet, section 5.2. The calendar holds its releases for 128 cycles after
+reset while the CTX rows are cleared (section 3.3), so a cell merged just
+after a reset leaves up to 128 cycles later than in a running slice.
 
 5.3 Modes, scan and clock gating
 --------------------------------

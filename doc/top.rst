@@ -36,8 +36,8 @@ u_regs.g_counter  rsq_counter         18 saturating event counters
 ``rst_n`` is registered once at the port (``core_rst_n``) and then reaches
 every ``clk`` register of the top and the partitions with a full cycle. The
 partitions therefore see the reset one cycle after the port. This is the top
-register stage of the Specification, section 5.2. Once asserted,
-``core_rst_n`` stays low for at least three cycles (section 6).
+register stage of the Specification, section 5.2. ``core_rst_n`` rises only
+with the third high sample of ``rst_n`` in a row (section 6).
 
 2 Merge hub
 ===========
@@ -474,20 +474,22 @@ AXI4-Lite slave             ready signals low               cleared, no response
 Ingress bus stages          not reset                       not reset
 ==========================  ==============================  ==========================
 
-The core reset is held low for at least three cycles, however short the
-``rst_n`` pulse. u_cal registers its ``rst_n`` once more, so its outputs are
-cleared one cycle later than those of the top and the banks, and the
-counters take their events through a register without reset. After a core
-reset of one or two cycles the top would run while u_cal still showed a
+The core reset rises only with the third high sample of ``rst_n`` in a row,
+so it is held low for three cycles after the last low sample and lasts two
+cycles longer than the ``rst_n`` pulse, whatever its length. The register
+counts samples of ``rst_n`` alone, because its own state can power up as if
+a reset had already been held. u_cal registers its ``rst_n`` once more, so
+its outputs are cleared one cycle later than those of the top and the banks,
+and the counters take their events through a register without reset. After a
+core reset of one or two cycles the top would run while u_cal still showed a
 dequeue or an event from before the reset, and the read crossbar would send
-that cell or a counter would count that event. After three cycles the
-valid, status and event outputs of u_cal and the event register hold only
-values from inside the reset. ``ins_limit`` has no reset and is still one
-cycle old then, but the hub holds no head to compare with it until cells
-arrive after the reset. A reset of three cycles or more passes unchanged,
-and a shorter one acts as one of three. A bank then returns its first credit at most four cycles
-after the first cycle with ``rst_n`` high, as the Interface datasheet,
-section 5.2, requires.
+that cell or a counter would count that event. After three cycles the valid,
+status and event outputs of u_cal and the event register hold only values
+from inside the reset. ``ins_limit`` has no reset and is still one cycle old
+then, but the hub holds no head to compare with it until cells arrive after
+the reset. A bank then returns its first credit four cycles after the first
+cycle with ``rst_n`` high, as the Interface datasheet, section 5.2,
+requires.
 
 The slave samples ``rst_n`` directly and closes its ready signals at the first
 ``clk_axi`` edge at which ``rst_n`` is low. A handshake on that same edge was

@@ -1393,15 +1393,15 @@ The sign-off bench check ran the twelve runs in 10.7 s together, against
 the 40 s that it allows.
 
 Mutant 94 removes the reset of ``beat_valid`` alone. The beat count is
-still reset, and its reset lasts one cycle longer than any beat shown
+still reset, and its reset lasts three cycles longer than any beat shown
 while ``rst_n`` is low, so such a beat is still dropped, as reset_core R7
-checks. The top registers ``rst_n`` once, and the receiver's reset
-therefore ends one cycle after ``rst_n`` rises. The mutant counts only a
-beat shown in that first cycle with ``rst_n`` high. No sender can show
-one there, because it starts a cell only on a credit that it holds
-(interface datasheet, section 5.2), and the first credit after a reset
-comes in the cycle after that one (bank datasheet, section 2.4). No port
-can therefore show the mutant.
+checks. The top holds the core reset until the third high sample of
+``rst_n``, and the receiver's reset therefore ends three cycles after
+``rst_n`` rises. The mutant counts only a beat shown in the third cycle
+with ``rst_n`` high. No sender can show one there, because it starts a
+cell only on a credit that it holds (interface datasheet, section 5.2),
+and the first credit after a reset comes two cycles after that one (bank
+datasheet, section 2.4). No port can therefore show the mutant.
 
 Mutant 104 gives a wrong slot only when the free list of the first bank
 hands out a slot of that lane from the copy of the row, which happens

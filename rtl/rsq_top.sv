@@ -79,15 +79,18 @@ module rsq_top
   // rst_n is registered once at the port and then fans out over the whole
   // die with a full cycle, so the partitions see it one cycle late.
   //
-  // Once asserted, the core reset is held for at least three cycles. u_cal
-  // registers it once more, so a shorter reset would release the top and the
-  // banks while u_cal still drives its state from before the reset.
+  // The core reset rises only with the third high sample of rst_n in a row,
+  // so it is held for three cycles after the last low sample. u_cal registers
+  // it once more, and a shorter hold would release the top and the banks
+  // while u_cal still drives its state from before the reset. Only samples
+  // of rst_n are counted, because at power-up core_rst_n can read as a reset
+  // already held.
   logic       core_rst_n;
-  logic [1:0] core_rst_history;
+  logic [1:0] rst_history;
 
   always_ff @(posedge clk) begin
-    core_rst_n       <= rst_n && (core_rst_n || core_rst_history == 2'b00);
-    core_rst_history <= {core_rst_history[0], core_rst_n};
+    rst_history <= {rst_history[0], rst_n};
+    core_rst_n  <= rst_n && (rst_history == 2'b11);
   end
 
   // ==========================================================================
