@@ -299,7 +299,7 @@ DR-25  MARGIN 40 and WINDOW 1,024, one         high      The windows count the s
        passes heads that wait at the planes
        with ages between MARGIN and the old
        T, and sequence 177 leaves after 181.
-DR-26  MARGIN 500, so T is at its clamp of     medium    T is clamped at S - 208 = 304, 168      clamp_bursts run: 1.0000 cells in and 0.9984
+DR-26  MARGIN 500, so T is at its clamp of     medium    T is clamped at S - 208 = 304, 168      clamp_bursts run: 1.0000 cells in and 0.9975
        368. Every 16 cycles 16 to 56 cells               below the stall. The room takes the     or more out per cycle, LAG_STALL 0, seeds 1
        are stamped at once, more than the                wait of about 70 cycles, one bucket of  to 4 (0.9923 to 0.9945 in and LAG_STALL 165
        planes take, from senders that queue              56 cells, so that a stall does not      to 231 before). clamp_rate run and calendar
@@ -446,6 +446,20 @@ DR-33  MARGIN 30 and WINDOW 64 after an idle   high      None yet. A late cell f
        filed before B. B leaves first and is
        discarded, and A opens a packet that
        never completes.
+DR-34  At power-up rst_n is low in the first   high      The core reset rises only with the      power_up test, first in runs 2, 6 and 9 from
+       cycle only. core_rst_n and its history            third high sample of rst_n in a row     seeds 29, 6 and 19 of the random start. The
+       register power up low, u_cal's own                and reads no state of its own, so from  three runs fail on commit 2033de6 (EVICT,
+       reset register powers up high, and its            any start it is held for three cycles   CLAMP, AHEAD, LAG_STALL and PKTS_DROP at 1)
+       reassembly stage holds an eviction.               after the last low sample. Every reset  and pass with the fix, with every counter at
+       The stretch counts the power-up values            lasts two cycles longer inside the      0 after the reset and every packet whole.
+       as two cycles of reset already held               slice, and the first credit comes four  Seeds 1 to 64 gave 6 failures before the fix
+       and releases the top after two cycles,            cycles after rst_n rises (5.2).         and none after. reset_core and reset_short
+       while u_cal is in reset for two cycles                                                    pass with the credits four cycles after
+       only. The event register, which has no                                                    rst_n rises. Passed.
+       reset, takes the eviction, and EVICT
+       and PKTS_DROP read 1 with no eviction.
+       6 of 64 random power-up starts counted
+       an event.
 
 =====  ======================================  ========  ======================================  ============================================
 
@@ -528,7 +542,7 @@ Walk due test           DR-29. The test is registered from the horizon of the ne
                         due, like a bucket that the walk has not entered, so a
                         full buffer with R standing is no new case. At the clamp T
                         is constant and the bucket under the walk stays due:
-                        clamp_bursts takes 1.0000 cells in and 0.9990 to 0.9993
+                        clamp_bursts takes 1.0000 cells in and 0.9975 to 0.9990
                         out per cycle with LAG_STALL 0. Over an idle spell the
                         walk holds no bucket, and after a hold past 2^15 - 1,024
                         cycles R runs on and the retime moves the walk time by S,
@@ -544,7 +558,7 @@ Raise test at an edge   DR-30. In the edge cycle the current window's maximum
                         bound, and three cycles on T holds the cell's delay. With
                         MARGIN at or above the clamp both bounds read T_LIMIT and
                         no wait starts. delay_drift, with MARGIN 4, 1 and 8 and
-                        WINDOW 55, 63 and 64, takes 1.0000 cells in and 0.9988 to
+                        WINDOW 55, 63 and 64, takes 1.0000 cells in and 0.9992 to
                         1.0000 out per cycle with LAG_STALL 0, and clamp_rate's
                         planes at the clamp 1.0000 in and 0.9986 or more out. A
                         fall of MARGIN by a register write is taken by the bound

@@ -174,23 +174,24 @@ BENCH FAIL. The runs are given in this table.
 Run  Tests                                                       Options
 ===  ==========================================================  =============================================
 1    workload                                                    \-
-2    reset_core                                                  \-
+2    power_up, reset_core                                        ``+verilator+rand+reset+2 +verilator+seed+29``
 3    reset_short, reset_axi                                      ``+verilator+rand+reset+2 +verilator+seed+10``
 4    threshold, delay_rise, delay_drift, raise_order             \-
 5    limits, clamp_bursts                                        \-
-6    errors                                                      ``+ram_upsets``
+6    power_up, errors                                            ``+ram_upsets +verilator+rand+reset+2``
+                                                                 ``+verilator+seed+6``
 7    registers, latency, window_edge, hold_window, window_raise  \-
 8    buffer_full, packet_fifo, hold_resume, raise_walk,          \-
      late_pair, late_run, late_both, late_order
-9    buckets, idle_time                                          \-
+9    power_up, buckets, idle_time                                ``+verilator+rand+reset+2 +verilator+seed+19``
 10   backpressure, clamp_rate                                    \-
 11   slot_hold, idle_plane, offset_guard, hold_jump              \-
 12   hold_total, stale_stamp, offset_walk                        \-
 ===  ==========================================================  =============================================
 
-The random register start of run 3 applies at power-up, which reset_short
-checks first. The tests, what each drives and checks, and the review items
-that each covers are given in this table.
+The random register start of runs 2, 3, 6 and 9 applies at power-up, which
+power_up and reset_short check first. The tests, what each drives and
+checks, and the review items that each covers are given in this table.
 
 ============  =======================================================  ==================
 Test          Drives and checks                                        Review items
@@ -248,6 +249,15 @@ reset_short   Powers up with ``rst_n`` low for two cycles and every    DR-3
               the output is held and the merge is stalled by walk
               lag, after which every counter must read 0 and
               STATUS 0.
+power_up      Powers up with ``rst_n`` low in the first cycle only     DR-34
+              and every register at a random value
+              (``+verilator+rand+reset+2`` from seeds 29, 6 and
+              19), and every counter must then read 0. Then
+              packets of one to six cells on 30 contexts at
+              MARGIN 80 for 4,000 cycles with ``pkt_ready`` high,
+              with no bad, late or clamped cell and no eviction.
+              Every packet must leave whole and the exact counts
+              must hold.
 reset_axi     Random traffic with a non-default MARGIN, WINDOW and     DR-3
               CELL_LIMIT. Two ``rst_axi_n`` pulses while a write
               waits for its data, which must be abandoned. An
@@ -776,19 +786,19 @@ prints them.
 ===  ==========================================================  ========
 Run  Tests                                                       Cycles
 ===  ==========================================================  ========
-1    workload                                                    5,591
-2    reset_core                                                  27,353
-3    reset_short, reset_axi                                      13,017
-4    threshold, delay_rise, delay_drift, raise_order             173,111
-5    limits, clamp_bursts                                        154,171
-6    errors                                                      2,533
-7    registers, latency, window_edge, hold_window, window_raise  95,735
-8    buffer_full, packet_fifo, hold_resume, raise_walk,          64,277
+1    workload                                                    5,593
+2    power_up, reset_core                                        31,975
+3    reset_short, reset_axi                                      13,055
+4    threshold, delay_rise, delay_drift, raise_order             173,119
+5    limits, clamp_bursts                                        154,341
+6    power_up, errors                                            7,181
+7    registers, latency, window_edge, hold_window, window_raise  95,739
+8    buffer_full, packet_fifo, hold_resume, raise_walk,          64,775
      late_pair, late_run, late_both, late_order
-9    buckets, idle_time                                          94,775
+9    power_up, buckets, idle_time                                99,423
 10   backpressure, clamp_rate                                    279,663
-11   slot_hold, idle_plane, offset_guard, hold_jump              93,381
-12   hold_total, stale_stamp, offset_walk                        128,465
+11   slot_hold, idle_plane, offset_guard, hold_jump              93,383
+12   hold_total, stale_stamp, offset_walk                        128,427
 ===  ==========================================================  ========
 
 The figures that the runs print are given in this table, with the bound
@@ -801,9 +811,9 @@ cells_in_per_cycle                1    1.0000    at least 0.995
 cells_out_per_cycle               1    0.9962    at least 0.995
 delay_rise_late_cells             4    0         0
 delay_rise_packets_out            4    10        10
-delay_drift_lowest_per_cycle      4    0.9988    at least 0.995
+delay_drift_lowest_per_cycle      4    0.9992    at least 0.995
 raise_order_late_cells            4    0         0
-clamp_bursts_lowest_per_cycle     5    0.9990    at least 0.995
+clamp_bursts_lowest_per_cycle     5    0.9975    at least 0.995
 clamp_bursts_longest_wait_cycles  5    64        \-
 idle_latency_cycles               7    25        at most 48
 window_discarded_cells            7    0         0
@@ -837,7 +847,7 @@ slot_hold_clamped_cells           11   0         \-
 slot_hold_lag_stall_cycles        11   0         \-
 idle_plane_late_cells             11   0         0
 idle_plane_clamped_cells          11   0         0
-idle_plane_lag_stall_cycles       11   13,697    \-
+idle_plane_lag_stall_cycles       11   13,739    \-
 guard_late_cells                  11   0         0
 hold_jump_late_cells              11   0         0
 hold_jump_clamped_cells           11   0         0
@@ -851,8 +861,9 @@ plane. Each cell of idle_time was merged 8 cycles after its last beat and
 sent after 50, and the cell sent once hold_total had drained was merged
 after 8 cycles and sent after 80. In delay_rise each pair left in order,
 169 to 307 cycles after its stamps. In delay_drift every setting and seed
-took 1.0000 cells in and 0.9988 to 1.0000 out per cycle, and LAG_STALL
-stayed at 0.
+took 1.0000 cells in and 0.9992 to 1.0000 out per cycle, and LAG_STALL
+stayed at 0. Run alone from seeds 1 to 64 of the random start and from
+all-zero and all-one starts, power_up passed every time.
 
 In the backpressure run, P1 printed 1.0000 cells in and 0.9984 cells out
 per cycle with T at its clamp of 304, and LAG_STALL stayed at 0. None of
@@ -862,8 +873,8 @@ packet left whole and in order, and every cell was sent. In clamp_rate the
 bursts at the clamp took 0.9905 to 0.9978 cells in and 0.9895 to 0.9977
 out per cycle over the four seeds, against 0.9910 to 0.9963 and 0.9913 to
 0.9964 below it, and the planes took 1.0000 in and 0.9986 to 1.0000 out.
-LAG_STALL stayed at 0 in every span. In clamp_bursts the four seeds took 1.0000 cells in and 0.9990
-to 0.9993 out per cycle with LAG_STALL at 0, and no cell took more than 64
+LAG_STALL stayed at 0 in every span. In clamp_bursts the four seeds took 1.0000 cells in and 0.9975
+to 0.9990 out per cycle with LAG_STALL at 0, and no cell took more than 64
 cycles from its stamp to its last beat. In stale_stamp the 32 cells that
 waited were all counted in AHEAD, and none was late or clamped.
 
@@ -905,10 +916,10 @@ DR-25      hold_window         fail: LATE 168, CLAMP 4,474, 5 cells            p
                                discarded, beats out of order, and with the
                                changes of DR-24 alone LATE 1 in H2 with 4
                                beats out of order
-DR-26      clamp_bursts        fail: 0.9923 to 0.9945 cells in and 0.9940 to   pass: 1.0000 in, 0.9984 to 0.9991
+DR-26      clamp_bursts        fail: 0.9923 to 0.9945 cells in and 0.9940 to   pass: 1.0000 in, 0.9975 to 0.9990
                                0.9966 out per cycle, LAG_STALL 165 to 231,     out, LAG_STALL 0
                                THRESHOLD 368 against the clamp of 304
-DR-27      delay_drift         fail: 0.9071 to 0.9633 cells in and 0.9117 to   pass: 1.0000 in, 0.9988 to 1.0000
+DR-27      delay_drift         fail: 0.9071 to 0.9633 cells in and 0.9117 to   pass: 1.0000 in, 0.9992 to 1.0000
                                0.9868 out per cycle, LAG_STALL up to 526       out, LAG_STALL 0
 reset      reset_core R3       pass, because the walk already waited for the   pass
                                CTX rows to be cleared

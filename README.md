@@ -96,7 +96,7 @@ their records.
 | Hold | 8 ps uncertainty, SS and FF | rsq_bank +5.1 ps and rsq_cal +7.2 ps at sign-off; rsq_top -96.9 ps at SS (653 endpoints) and -84.6 ps at FF (2,427 endpoints) at sign-off on the partitions' views of commit `badf59a`; -137.9 ps at FF on the RTL before the receive head stage | runs 238, 245, 223 (top-so4a), 199 (top-so2) |
 | LINK and PLINK loops | at most 700 ps | 633.5 ps and 547.4 ps placed on the current RTL, with both selects kept as nets; 653.4 ps and 770.8 ps on commit `d8ad6cb`, whose PLINK select was not kept (typical-only macro view: estimates) | probe 244, run 243 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
-| Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.996 out or more with senders that stamp whenever their queue of eight has room (0.997 or more before the write stage); bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.998 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, commit `3d6c9c7` (commit `9693310` before the write stage) |
+| Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.996 out or more with senders that stamp whenever their queue of eight has room (0.997 or more before the write stage); bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.997 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, commit `3d6c9c7` (commit `9693310` before the write stage, clamp bursts on commit `fbd1251`) |
 | Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), heads held at the window's edge (window_edge), a held merge that resumes (hold_resume) and holds longer than two windows (hold_window); a cell whose delay raises T is not late (delay_rise, raise_order), also at a window edge (window_raise), and a fresh cell merged after a slot hold adds no hold to the waiting heads' delays (hold_jump); late cells of a packet leave in order ahead of cells that wait for a raised T, while the walk holds its bucket and while it holds none (raise_walk, late_pair, late_both, late_order, late_run); not met where a late cell is filed after the late chain's head but before a later-filed late cell that still waits (late_between, DR-33) | bench, commit `9693310`; the late cases in the CI run named under Status |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL and 9 on the final netlists of all three levels | checks, runs 196, 197, 199 |
 | Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 28,247, top 31,721 with the write stage (123,832); routed logic cells of the first full pass: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis (cal: run 245, cal-so19; top: run 221, commit `3d6c9c7`), runs 210, 211, 199 |
