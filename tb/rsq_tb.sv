@@ -418,8 +418,9 @@ module rsq_tb;
     c.good       = good;
     c.bytes      = eop ? 6'(1 + (c.id % 63)) : 6'd0;
     c.offset     = offset;
-    c.not_before = 0;
-    cells[c.id]  = c;
+    c.not_before   = 0;
+    c.credit_cycle = -1;
+    cells[c.id]    = c;
     return c;
   endfunction
 
@@ -703,6 +704,7 @@ module rsq_tb;
   int  credit_due     [PLANES][$];
   int  credits_total  = 0;
   Cell sending        [PLANES];
+  Cell receiving      [PLANES][$];
   int  beat_next      [PLANES];
   int  release_cycle  = -1;
   int  reset_fall_cycle = 0;
@@ -733,6 +735,7 @@ module rsq_tb;
       foreach (plane_queue[p][k])
         plane_queue[p][k].lost = 1'b1;
       plane_queue[p].delete();
+      receiving[p].delete();
       grant_seen[p] = 0;
     end
   endfunction
@@ -791,6 +794,7 @@ module rsq_tb;
       credit_held[p]    = 0;
       credit_balance[p] = 0;
       credit_due[p].delete();
+      receiving[p].delete();
       grant_seen[p]     = 0;
 
       // Beats that the receiver must discard, from the third cycle of the
@@ -813,6 +817,9 @@ module rsq_tb;
         end else if (cycle != grant_start[p] + grant_seen[p])
           fail($sformatf("plane %0d reset credits not in consecutive cycles", p));
         grant_seen[p]++;
+      end else if (receiving[p].size() > 0) begin
+        Cell merged = receiving[p].pop_front();
+        merged.credit_cycle = cycle;
       end
       credit_due[p].push_back(cycle + sender_latency[p] - 1);
       credit_balance[p]++;
@@ -831,6 +838,7 @@ module rsq_tb;
     if (sending[p] == null && credit_held[p] > 0 && plane_queue[p].size() > 0
         && plane_queue[p][0].not_before <= cycle + 1) begin
       sending[p] = plane_queue[p].pop_front();
+      receiving[p].push_back(sending[p]);
       credit_held[p]--;
       credit_balance[p]--;
       beat_next[p] = 0;
@@ -4947,6 +4955,519 @@ module rsq_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // late_insert: a late pair filed behind a waiting late cell
+  // --------------------------------------------------------------------------
+
+  // MARGIN 30 and WINDOW 64 after 400 idle cycles, so T is 30. A single-cell
+  // packet C stamped t leaves about 53 cycles later, and the walk time stays
+  // at t. In the first round, one cycle after C leaves, a single-cell packet
+  // H of another context starts on plane 3, stamped t - 20. It is late, and
+  // its delay is above both window maxima, so it waits at the read position
+  // for the T that it raises. Six cycles after H the last cell B of a
+  // two-cell packet starts on plane 0, stamped t - 1, and its first cell A
+  // five cycles later on plane 1, stamped t - 2. Both are late and filed
+  // after H, and A must go between H and B. The three starts move on by 20
+  // cycles a round.
+  //
+  // No late cell can leave before the age of bucket t reaches MARGIN plus
+  // H's delay, and H's delay is at least the cycle after its last beat less
+  // its stamp. H also waits MARGIN plus 20 cycles longer than a lone cell,
+  // whose beat is due within 48 cycles of its last beat (Interface
+  // datasheet, section 13), and A and B are released in the two cycles
+  // after it.
+  task automatic run_late_insert();
+    localparam int ROUNDS = 6;
+    localparam int MARGIN = 30;
+    localparam int H_AGE  = 20;
+    int  start;
+    int  lead;
+    int  earliest;
+    int  latest;
+    int  ctx;
+    int  lost = 0;
+    bit  whole;
+    Cell single;
+    Cell first_late;
+    Cell others [$];
+    Cell packet [$];
+
+    write_register(REG_MARGIN, 32'(MARGIN));
+    write_register(REG_WINDOW, 32'd64);
+
+    for (int k = 0; k < ROUNDS; k++) begin
+      wait_cycles(400);
+      expect_register(REG_THRESHOLD, 32'(MARGIN), "THRESHOLD after 400 idle cycles");
+      round_open();
+      start = cycle + 10;
+      lead  = 54 + 20 * k;
+      ctx   = 8'h48 + k;
+
+      // Bucket t, then H
+      single     = queue_stamped(2, 8'h60 + k, 1'b1, 1'b1, time_of(start), start);
+      first_late = queue_stamped(3, 8'h68 + k, 1'b1, 1'b1, time_of(start) - 16'(H_AGE), start + lead);
+      others.delete();
+      others.push_back(single);
+      others.push_back(first_late);
+
+      // The pair, A queued first
+      packet.delete();
+      packet.push_back(queue_stamped(1, ctx, 1'b1, 1'b0, time_of(start) - 16'd2, start + lead + 11));
+      packet.push_back(queue_stamped(0, ctx, 1'b0, 1'b1, time_of(start) - 16'd1, start + lead + 6));
+
+      round_close($sformatf("late_insert round %0d, H %0d cycles after t", k, lead), start, start + lead + 500, 3,
+                  packet, others, whole);
+      if (!whole)
+        lost++;
+
+      // The case must have been reached
+      if (!single.out || single.out_cycle >= start + lead)
+        fail($sformatf("bench: late_insert round %0d, C had not left when H started", k));
+      if (first_late.first_cycle != start + lead || packet[1].first_cycle != start + lead + 6
+          || packet[0].first_cycle != start + lead + 11)
+        fail($sformatf("bench: late_insert round %0d, H, B and A did not start 0, 6 and 11 cycles after %0d", k, lead));
+
+      // Bounds on the release
+      earliest = first_late.last_cycle + 1 + MARGIN + H_AGE + 1;
+      latest   = first_late.last_cycle + 48 + MARGIN + H_AGE;
+      $display("late_insert round %0d: C out at %0d, H at %0d cycles after t, bounds %0d to %0d", k,
+               single.out_cycle - start, first_late.out_cycle - start, earliest - start, latest - start);
+      foreach (packet[j])
+        if (packet[j].out && packet[j].out_cycle < earliest)
+          fail($sformatf("late_insert round %0d: cell %0d of the pair out %0d cycles after t, before bucket t is due",
+                         k, j, packet[j].out_cycle - start));
+      if (first_late.out && first_late.out_cycle < earliest)
+        fail($sformatf("late_insert round %0d: H out %0d cycles after t, before bucket t is due at %0d",
+                       k, first_late.out_cycle - start, earliest - start));
+      if (first_late.out && first_late.out_cycle > latest)
+        fail($sformatf("late_insert round %0d: H out %0d cycles after t, later than %0d", k,
+                       first_late.out_cycle - start, latest - start));
+      if (packet[1].out && packet[1].out_cycle > latest + 3)
+        fail($sformatf("late_insert round %0d: B out %0d cycles after t, later than %0d", k,
+                       packet[1].out_cycle - start, latest + 3 - start));
+    end
+    wait_cycles(400);
+    read_counters();
+    $display("late_insert: %0d of %0d packets lost", lost, ROUNDS);
+    $display("FIGURE late_insert_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE late_insert_discarded_cells %0d", counter_value[EV_DISCARD]);
+    $display("FIGURE late_insert_packets_lost %0d", lost);
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("late_insert");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // late_sort: many late cells waiting at once
+  // --------------------------------------------------------------------------
+
+  // WINDOW 200, so that a delay stays in T for the whole wait of a round. As
+  // in late_insert, a single-cell packet C stamped t leaves first and the
+  // walk time stays at t. H then raises T, and the late cells that follow
+  // wait with it until the age of bucket t reaches the raised T. The first
+  // wave brings H and nine cells of three packets and two single-cell
+  // packets, stamped after H and started on drawn planes in a drawn order,
+  // so that cells go into the queue ahead of, behind and between those that
+  // wait. The cells of one packet start within nine cycles of each other,
+  // well inside MARGIN, so every pair meets the order condition of the
+  // threshold. The second wave starts once the first has been merged and
+  // brings single-cell packets, a cell filed before H and two packets sent
+  // in stamp order on one plane, so the merge stall never splits a packet
+  // that arrives out of order.
+  //
+  // No late cell leaves before the age of bucket t reaches MARGIN plus its
+  // own least delay, nor before it reaches MARGIN plus the least delay of
+  // any late cell merged earlier. A cell whose credit has come back was
+  // merged, and it reaches the queue within five cycles (Specification,
+  // sections 11.1 and 11.6). The cells credited before the earliest release
+  // therefore wait together. They are at most 16, and once 11 wait the
+  // merge stalls until that release, less two cycles for the stall to reach
+  // the merge.
+
+  localparam int SORT_MARGIN = 30;
+  localparam int SORT_WINDOW = 200;
+  localparam int SORT_H_BACK = 40;
+
+  Cell sort_cells [$];
+  int  sort_start;
+  int  sort_most_waiting = 0;
+  int  sort_stall_rounds = 0;
+  int  sort_lost         = 0;
+
+  function automatic Cell sort_cell(int plane, int ctx, bit sop, bit eop, int back, int at);
+    Cell c = make_cell(plane, ctx, sop, eop, 1'b1, 0);
+    c.timestamp  = time_of(sort_start) - 16'(back);
+    c.fixed      = 1'b1;
+    c.not_before = at;
+    ref_feed(c);
+    sort_cells.push_back(c);
+    return c;
+  endfunction
+
+  // Cells are made in stamp order within a context, and each plane sends
+  // its own in start order.
+  function automatic void sort_queue();
+    for (int p = 0; p < PLANES; p++) begin
+      Cell line [$];
+      foreach (sort_cells[j])
+        if (sort_cells[j].plane == p) begin
+          int place = line.size();
+          while (place > 0 && line[place - 1].not_before > sort_cells[j].not_before)
+            place--;
+          line.insert(place, sort_cells[j]);
+        end
+      foreach (line[j])
+        plane_queue[p].push_back(line[j]);
+    end
+  endfunction
+
+  // Distinct stamps of one packet, the earliest first
+  function automatic void draw_backs(int count, int low, int high, ref int backs [$]);
+    backs.delete();
+    while (backs.size() < count) begin
+      int back  = random_range(low, high);
+      int place = 0;
+      bit seen  = 1'b0;
+      foreach (backs[j])
+        if (backs[j] == back)
+          seen = 1'b1;
+      if (seen)
+        continue;
+      while (place < backs.size() && backs[place] > back)
+        place++;
+      backs.insert(place, back);
+    end
+  endfunction
+
+  function automatic int back_of(Cell c);
+    return int'(16'(time_of(sort_start) - c.timestamp));
+  endfunction
+
+  function automatic int plane_free(int next_slot [PLANES]);
+    int plane = 0;
+    for (int p = 1; p < PLANES; p++)
+      if (next_slot[p] < next_slot[plane])
+        plane = p;
+    return plane;
+  endfunction
+
+  // Contexts of the round whose cells did not all leave in stamp order
+  function automatic int sort_broken(int k);
+    bit  broken   [int];
+    Cell previous [int];
+    foreach (sort_cells[j]) begin
+      Cell c = sort_cells[j];
+      if (!c.out)
+        broken[c.ctx] = 1'b1;
+      if (previous.exists(c.ctx) && (!previous[c.ctx].out || (c.out && c.out_cycle <= previous[c.ctx].out_cycle)))
+        broken[c.ctx] = 1'b1;
+      previous[c.ctx] = c;
+    end
+    if (broken.num() > 0)
+      fail($sformatf("late_sort round %0d: %0d packets not sent whole and in order", k, broken.num()));
+    sort_lost += broken.num();
+    return broken.num();
+  endfunction
+
+  // One round. H starts lead cycles after t, stamped h_back before it. The
+  // second wave holds singles single-cell packets, and with packets also
+  // the cell filed before H and the two in-order packets. A hold_end above
+  // zero holds the output from 56 cycles after t until then.
+  task automatic late_sort_round(int k, int margin, int lead, int h_back, int singles, bit packets, int hold_end,
+                                 bit must_stall);
+    int  slot_plane [$];
+    int  slot_at    [$];
+    int  sizes [5] = '{3, 2, 2, 1, 1};
+    int  backs [$];
+    int  next_slot [PLANES];
+    int  base;
+    int  first_wave;
+    int  merged_last;
+    int  arrived_first;
+    int  due_low;
+    int  due_next;
+    int  waiting;
+    int  credited;
+    int  stall_before;
+    int  clamp_before;
+    int  stall;
+    int  stall_low;
+    int  stall_high;
+    int  last_out;
+    int  queued  [$];
+    int  arrived [$];
+    logic [31:0] value;
+    bit  whole;
+    Cell single;
+    Cell late [$];
+    Cell none [$];
+
+    write_register(REG_MARGIN, 32'(margin));
+    wait_cycles(500);
+    expect_register(REG_THRESHOLD, 32'(margin), "THRESHOLD after 500 idle cycles");
+    round_open();
+    read_register(counter_address(EV_LAG_STALL), value);
+    stall_before = int'(value);
+    read_register(counter_address(EV_CLAMP), value);
+    clamp_before = int'(value);
+    sort_cells.delete();
+    sort_start = cycle + 10;
+    base       = 8'h80 + 16 * (k % 8);
+
+    // Bucket t
+    single = sort_cell(2, 8'h70 + k % 16, 1'b1, 1'b1, 0, sort_start);
+
+    // First wave
+    late.push_back(sort_cell(3, base, 1'b1, 1'b1, h_back, sort_start + lead));
+    for (int j = 1; j < 3; j++) begin
+      slot_plane.push_back(3);
+      slot_at.push_back(sort_start + lead + 4 * j);
+    end
+    for (int p = 0; p < 3; p++)
+      for (int j = 0; j < 3; j++) begin
+        slot_plane.push_back(p);
+        slot_at.push_back(sort_start + lead + 1 + 4 * j);
+      end
+    for (int j = slot_plane.size() - 1; j > 0; j--) begin
+      int other = random_range(0, j);
+      int plane = slot_plane[j];
+      int at    = slot_at[j];
+      slot_plane[j]     = slot_plane[other];
+      slot_at[j]        = slot_at[other];
+      slot_plane[other] = plane;
+      slot_at[other]    = at;
+    end
+    foreach (sizes[x]) begin
+      draw_backs(sizes[x], 2, h_back - 1, backs);
+      for (int j = 0; j < sizes[x]; j++) begin
+        late.push_back(sort_cell(slot_plane[0], base + 1 + x, j == 0, j == sizes[x] - 1, backs[j], slot_at[0]));
+        void'(slot_plane.pop_front());
+        void'(slot_at.pop_front());
+      end
+    end
+    first_wave = late.size();
+
+    // Second wave
+    for (int p = 0; p < PLANES; p++)
+      next_slot[p] = sort_start + lead + 24;
+    if (packets) begin
+      late.push_back(sort_cell(3, base + 6, 1'b1, 1'b1, h_back + 4, next_slot[3]));
+      next_slot[3] += 4;
+      for (int x = 0; x < 2; x++) begin
+        draw_backs(3, 1, h_back - 1, backs);
+        for (int j = 0; j < 3; j++) begin
+          late.push_back(sort_cell(x, base + 7 + x, j == 0, j == 2, backs[j], next_slot[x]));
+          next_slot[x] += 4;
+        end
+      end
+    end
+    for (int j = 0; j < singles; j++) begin
+      int plane = plane_free(next_slot);
+      late.push_back(sort_cell(plane, 8'h10 + j, 1'b1, 1'b1, random_range(1, h_back - 1), next_slot[plane]));
+      next_slot[plane] += 4;
+    end
+    sort_queue();
+
+    // Output hold
+    if (hold_end > 0) begin
+      while (cycle < sort_start + 56)
+        @(posedge clk);
+      ready_mode = READY_LOW;
+      while (cycle < sort_start + hold_end)
+        @(posedge clk);
+      ready_mode = READY_HIGH;
+    end
+
+    round_close($sformatf("late_sort round %0d, H %0d cycles after t, %0d late cells", k, lead, late.size()),
+                sort_start, sort_start + 1500, late.size(), none, sort_cells, whole);
+    void'(sort_broken(k));
+
+    // The case must have been reached
+    merged_last   = 0;
+    arrived_first = 1 << 30;
+    foreach (late[j]) begin
+      if (j >= first_wave && late[j].last_cycle < arrived_first)
+        arrived_first = late[j].last_cycle;
+      if (j < first_wave && (late[j].credit_cycle < 0 || late[j].credit_cycle > merged_last))
+        merged_last = (late[j].credit_cycle < 0) ? 1 << 30 : late[j].credit_cycle;
+    end
+    if (!single.out || single.out_cycle >= sort_start + lead)
+      fail($sformatf("bench: late_sort round %0d, C had not left when H started", k));
+    if (merged_last >= arrived_first)
+      fail($sformatf("bench: late_sort round %0d, the first wave was not merged before the second arrived", k));
+
+    // Earliest release
+    due_low = 1 << 30;
+    foreach (late[j])
+      if (late[j].last_cycle + 1 + margin + back_of(late[j]) < due_low)
+        due_low = late[j].last_cycle + 1 + margin + back_of(late[j]);
+    do begin
+      due_next = due_low;
+      foreach (late[j])
+        if (late[j].credit_cycle >= 0 && late[j].credit_cycle < due_low
+            && late[j].last_cycle + 1 + margin + back_of(late[j]) > due_next)
+          due_next = late[j].last_cycle + 1 + margin + back_of(late[j]);
+      if (due_next == due_low)
+        break;
+      due_low = due_next;
+    end while (1);
+
+    // Cells that waited together, and the stall
+    last_out = 0;
+    foreach (late[j]) begin
+      if (late[j].out && late[j].out_cycle > last_out)
+        last_out = late[j].out_cycle;
+      if (late[j].credit_cycle >= 0)
+        queued.push_back(late[j].credit_cycle + 5);
+      arrived.push_back(late[j].last_cycle);
+    end
+    queued.sort();
+    arrived.sort();
+    waiting  = 0;
+    credited = 0;
+    foreach (queued[j]) begin
+      if (queued[j] <= due_low)
+        waiting++;
+      if (queued[j] - 5 < due_low)
+        credited++;
+    end
+    stall_low  = (waiting >= 11 && due_low - queued[10] > 2) ? due_low - queued[10] - 2 : 0;
+    stall_high = (late.size() >= 11) ? last_out - arrived[10] : 0;
+    read_register(counter_address(EV_LAG_STALL), value);
+    stall = int'(value) - stall_before;
+    expect_count[EV_LAG_STALL] += stall;
+    if (waiting > sort_most_waiting)
+      sort_most_waiting = waiting;
+    if (stall > 0)
+      sort_stall_rounds++;
+    $display("late_sort round %0d: no release before %0d cycles after t, %0d late cells queued and %0d credited by then, LAG_STALL +%0d (%0d to %0d)",
+             k, due_low - sort_start, waiting, credited, stall, stall_low, stall_high);
+    if (must_stall && waiting < 11)
+      fail($sformatf("bench: late_sort round %0d, only %0d late cells seen waiting together", k, waiting));
+    if (credited > 16)
+      fail($sformatf("late_sort round %0d: %0d late cells merged before the earliest release, more than 16", k, credited));
+    if (stall < stall_low || stall > stall_high)
+      fail($sformatf("late_sort round %0d: LAG_STALL rose by %0d, expected %0d to %0d", k, stall, stall_low, stall_high));
+    read_register(counter_address(EV_CLAMP), value);
+    if (int'(value) != clamp_before)
+      fail($sformatf("late_sort round %0d: CLAMP rose by %0d", k, int'(value) - clamp_before));
+  endtask
+
+  // Late cells at the clamp of T. With MARGIN 300 every merged cell takes T
+  // to its clamp and is counted in CLAMP, and no cell raises T. The walk
+  // stays at least 303 behind R, so the bucket at w is due from the cycle
+  // after a late cell has stopped it. Single-cell packets and two packets
+  // sent in stamp order on one plane, stamped up to 40 cycles before t,
+  // arrive on all planes in no stamp order across planes, so that a cell
+  // often arrives while another leaves. A cell filed before the head takes
+  // the release of its cycle, so the queue can still fill.
+  task automatic late_sort_clamp(int k, int cells);
+    int  next_slot [PLANES];
+    int  backs [$];
+    int  late_cells = 0;
+    int  stall_before;
+    int  clamp_before;
+    int  stall;
+    int  last_out   = 0;
+    int  arrived [$];
+    logic [31:0] value;
+    bit  whole;
+    Cell single;
+    Cell none [$];
+
+    write_register(REG_WINDOW, 32'd320);
+    write_register(REG_MARGIN, 32'd300);
+    wait_cycles(100);
+    round_open();
+    read_register(counter_address(EV_LAG_STALL), value);
+    stall_before = int'(value);
+    read_register(counter_address(EV_CLAMP), value);
+    clamp_before = int'(value);
+    sort_cells.delete();
+    sort_start = cycle + 10;
+
+    single = sort_cell(2, 8'h70, 1'b1, 1'b1, 0, sort_start);
+    for (int p = 0; p < PLANES; p++)
+      next_slot[p] = sort_start + 330 + p;
+    for (int x = 0; x < 2; x++) begin
+      draw_backs(4, 1, 40, backs);
+      for (int j = 0; j < 4; j++) begin
+        void'(sort_cell(x, 8'h80 + x, j == 0, j == 3, backs[j], next_slot[x]));
+        next_slot[x] += 4;
+        late_cells++;
+      end
+    end
+    while (late_cells < cells) begin
+      int plane = plane_free(next_slot);
+      void'(sort_cell(plane, 8'h10 + late_cells, 1'b1, 1'b1, random_range(1, 40), next_slot[plane]));
+      next_slot[plane] += 4;
+      late_cells++;
+    end
+    sort_queue();
+
+    round_close($sformatf("late_sort round %0d, at the clamp, %0d late cells", k, late_cells), sort_start,
+                sort_start + 1500, late_cells, none, sort_cells, whole);
+    void'(sort_broken(k));
+    if (!single.out || single.out_cycle >= sort_start + 330)
+      fail($sformatf("bench: late_sort round %0d, C had not left when the late cells started", k));
+
+    read_register(counter_address(EV_CLAMP), value);
+    if (int'(value) - clamp_before != late_cells + 1)
+      fail($sformatf("late_sort round %0d: CLAMP rose by %0d, expected %0d", k, int'(value) - clamp_before, late_cells + 1));
+    expect_count[EV_CLAMP] += late_cells + 1;
+
+    foreach (sort_cells[j])
+      if (j > 0) begin
+        arrived.push_back(sort_cells[j].last_cycle);
+        if (sort_cells[j].out && sort_cells[j].out_cycle > last_out)
+          last_out = sort_cells[j].out_cycle;
+      end
+    arrived.sort();
+    read_register(counter_address(EV_LAG_STALL), value);
+    stall = int'(value) - stall_before;
+    expect_count[EV_LAG_STALL] += stall;
+    $display("late_sort round %0d: C out %0d cycles after t, LAG_STALL +%0d (at most %0d)", k,
+             single.out_cycle - sort_start, stall, last_out - arrived[10]);
+    if (stall > last_out - arrived[10])
+      fail($sformatf("late_sort round %0d: LAG_STALL rose by %0d, at most %0d", k, stall, last_out - arrived[10]));
+    write_register(REG_MARGIN, 32'(SORT_MARGIN));
+    write_register(REG_WINDOW, 32'(SORT_WINDOW));
+  endtask
+
+  task automatic run_late_sort();
+    int leads [4] = '{56, 62, 68, 74};
+
+    write_register(REG_MARGIN, 32'(SORT_MARGIN));
+    write_register(REG_WINDOW, 32'(SORT_WINDOW));
+
+    // Ten late cells, then eleven
+    late_sort_round(0, SORT_MARGIN, 60, SORT_H_BACK, 0, 1'b0, 0, 1'b0);
+    late_sort_round(1, SORT_MARGIN, 60, SORT_H_BACK, 1, 1'b0, 0, 1'b1);
+
+    // Twenty-five late cells
+    foreach (leads[x])
+      late_sort_round(2 + x, SORT_MARGIN, leads[x], SORT_H_BACK, 8, 1'b1, 0, 1'b0);
+
+    // Output held. MARGIN 10 and stamps at most 12 cycles before t let
+    // T rise in small steps, so that the released cells fill the output
+    // before the hold ends and 57 cells stay below the clamp.
+    late_sort_round(6, 10, 60, 9, 40, 1'b1, 280, 1'b0);
+
+    late_sort_clamp(7, 40);
+
+    wait_cycles(700);
+    read_counters();
+    $display("late_sort: %0d packets lost, at most %0d late cells seen waiting together, stall in %0d rounds",
+             sort_lost, sort_most_waiting, sort_stall_rounds);
+    $display("FIGURE late_sort_late_cells %0d", counter_value[EV_LATE]);
+    $display("FIGURE late_sort_packets_lost %0d", sort_lost);
+    $display("FIGURE late_sort_most_waiting %0d", sort_most_waiting);
+    $display("FIGURE late_sort_lag_stall_cycles %0d", counter_value[EV_LAG_STALL]);
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("late_sort");
+  endtask
+
+  // --------------------------------------------------------------------------
   // hold_jump: a fresh cell merged first after a slot hold
   // --------------------------------------------------------------------------
 
@@ -5171,6 +5692,8 @@ module rsq_tb;
         "late_run":     run_late_run();
         "late_order":   run_late_order();
         "late_between": run_late_between();
+        "late_insert":  run_late_insert();
+        "late_sort":    run_late_sort();
         "hold_jump":    run_hold_jump();
         "window_raise": run_window_raise();
         default:        fail($sformatf("unknown test %s", step_name));

@@ -246,6 +246,7 @@ package rsq_tb_pkg;
     int           first_cycle;
     int           last_cycle;
     int           out_cycle;
+    int           credit_cycle;
     bit           started;
     bit           sent;
     bit           lost;
