@@ -47,10 +47,9 @@ model checks that cover each finding, and states whether they passed or why
 the finding is still open. The runs are those of the Verification plan,
 section 2, and all twelve passed on the RTL (section 4
 there). The model
-results are in Protocol models, sections 2.4 and 3.5. DR-29 to DR-32 are
-fixed, and their tests are in the sign-off runs. DR-33 is open, and its
-test late_between, which fails on the RTL, is run by ``make bench-review``
-(Verification plan, sections 2 and 4.5).
+results are in Protocol models, sections 2.4 and 3.5. DR-29 to DR-33 are
+fixed, and their tests, with late_between, late_insert and late_sort for
+DR-33, are in the sign-off runs (Verification plan, sections 2 and 4.5).
 
 =====  ======================================  ========  ======================================  ============================================
 No.    Failing case                            Severity  Fix                                     Coverage and status

@@ -20,15 +20,13 @@ The slice is **not signed off**. Both partitions pass `signoff run` on
 the current RTL. The top is not laid out on the calendar's current
 views.
 
-The calendar's walk now places a late cell at the read position: ahead
-of every cell of the bucket at the walk time that has not left, in a late
-chain that the walk reads before the rest of its bucket and releases
-under that bucket's due test (DR-29, Calendar partition datasheet,
-section 3.5). A late cell filed before the chain's head goes ahead of it
-(DR-32), so the pairs of the Design review leave in order. One limit
-stays open (DR-33): a late cell filed after the chain's head time but
-before a later-filed late cell that still waits is appended behind it,
-and its test late_between fails in `make bench-review`.
+The calendar's walk places a late cell at the read position, ahead of
+every cell of the bucket at the walk time that has not left, and releases
+it under that bucket's due test (DR-29, Calendar partition datasheet,
+section 3.5). Late cells wait in a queue of 16 entries in filing-time
+order, and the merge stalls while 11 or more wait (DR-32, DR-33). The
+tests late_between, late_insert and late_sort, which lose packets on the
+RTL with the former late chain, pass in `make bench`.
 
 - `rsq_bank` (run 238, which repeats runs 218 and 233 stage for stage)
   passes sign-off with the RTL of commit `d8ad6cb` around it: `SIGNOFF PASS`, 27
@@ -97,7 +95,7 @@ their records.
 | LINK and PLINK loops | at most 700 ps | 633.5 ps and 547.4 ps placed on the current RTL, with both selects kept as nets; 653.4 ps and 770.8 ps on commit `d8ad6cb`, whose PLINK select was not kept (typical-only macro view: estimates) | probe 244, run 243 |
 | 915 MHz by ECO | +4.0% on the frozen netlist | not started | |
 | Sustained rate | 0.995 cells in and out per cycle | 1.000 in, 0.996 out; with T at its clamp 1.000 in, 0.998 out, and 1.000 in, 0.996 out or more with senders that stamp whenever their queue of eight has room (0.997 or more before the write stage); bursts of 16 to 56 equal stamps every 16 cycles at the clamp 1.000 in, 0.998 out or more; plane delays that drift by up to 6 cycles a cell with MARGIN 1 to 8 and short windows 1.000 in, 0.998 out or more | bench, commit `3d6c9c7` (commit `9693310` before the write stage) |
-| Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), heads held at the window's edge (window_edge), a held merge that resumes (hold_resume) and holds longer than two windows (hold_window); a cell whose delay raises T is not late (delay_rise, raise_order), also at a window edge (window_raise), and a fresh cell merged after a slot hold adds no hold to the waiting heads' delays (hold_jump); late cells of a packet leave in order ahead of cells that wait for a raised T, while the walk holds its bucket and while it holds none (raise_walk, late_pair, late_both, late_order, late_run); not met where a late cell is filed after the late chain's head but before a later-filed late cell that still waits (late_between, DR-33) | bench, commit `9693310`; the late cases in the CI run named under Status |
+| Order after output holds | order kept through any hold | kept, with no cell late, after holds of 1,000, 2,000 and 20,000 cycles at full load, holds that fill the buffer (slot_hold), holds with one plane idle (idle_plane), holds over 2^15 cycles in total (hold_total), the offset switch after a hold (offset_walk) and with a later head merged first (offset_guard), heads held at the window's edge (window_edge), a held merge that resumes (hold_resume) and holds longer than two windows (hold_window); a cell whose delay raises T is not late (delay_rise, raise_order), also at a window edge (window_raise), and a fresh cell merged after a slot hold adds no hold to the waiting heads' delays (hold_jump); late cells of a packet leave in order ahead of cells that wait for a raised T, while the walk holds its bucket and while it holds none (raise_walk, late_pair, late_both, late_order, late_run), also when filed between late cells that wait, with up to 16 waiting and the merge stalled (late_between, late_insert, late_sort, DR-33) | bench, commit `9693310`; the late cases in the CI run named under Status; late_between, late_insert and late_sort in `make bench` on the RTL of commit `e4835f3` |
 | Dequeue to first beat | at most 9 cycles | 9 on the RTL and 9 on the final netlists of all three levels | checks, runs 196, 197, 199 |
 | Cells | about 115,000 placed | synthesized: bank 15,966 x 4, cal 28,247, top 31,721 with the write stage (123,832); routed logic cells of the first full pass: bank 25,064 x 4, cal 31,356, top 45,126 (176,738, with the tree, repair and hold buffers) | synthesis (cal: run 245, cal-so19; top: run 221, commit `3d6c9c7`), runs 210, 211, 199 |
 | SRAMs | 49 | 49 (36 fakeram_256x64, 4 fakeregfile_64x64, 9 fakeregfile_128x64) | |
@@ -165,16 +163,9 @@ Open:
   size, has not run. The top's global route did not repeat between runs
   228 and 235 (-308.0 ps against -398.2 ps), and the cause is not traced.
   A buffered tree of its own for the core reset is not built.
-- DR-33: a late cell filed after the late chain's head time but before a
-  later-filed late cell that still waits is appended behind it, so a
-  packet can be lost (late_between, four of four rounds, in `make
-  bench-review`). Keeping such a cell in filing order needs the filing
-  times of the chain's cells, which LINK does not hold. No bench case
-  brings a late cell in the cycle in which the chain's last cell leaves
-  (the walk's uncovered branch at `rsq_cal_walk.sv` line 490), and that
-  case was checked by reading and in the pipeline model only. The review
-  did not build cases for a WINDOW of 1, nor for a long stall from a guard
-  after an offset switch combined with cells filed far ahead of the walk.
+- The review did not build cases for a WINDOW of 1, nor for a long stall
+  from a guard after an offset switch combined with cells filed far ahead
+  of the walk.
 - Two flow settings live in top-only files while their home is a shared
   stage script, which the partitions' stamps hold: the tap repair of the
   rows cut at the keep-outs (`flow/lift.tcl`) and the route ECO stage's
@@ -197,9 +188,9 @@ Open:
 - Mutants 3, 6, 7 and 27 survive the top's draw and 94 its control draw,
   94 and 104 the bank's control draw, and 0, 1, 22 and 26 (control 91,
   98, 101 and 106) the calendar's, each with its reason in the
-  Verification plan, section 5. Survivor 0 of the calendar's draw is in
-  the late chain and needs a test that appends a late cell in the cycle in
-  which the chain's last cell leaves, which no run reaches. Survivor 6
+  Verification plan, section 5. Survivor 0 of the calendar's draw was in
+  the late chain, which the late queue (DR-33) removes, and the calendar
+  has had no draw since. Survivor 6
   (the constant 29 read as 28 in the bitmap's `INDEX(i) < limit_index`) is
   proved equivalent by a Yosys equivalence check of the bitmap's outputs.
   Survivor 27 holds bit 12 of the difference in the walk's due test at 1,
