@@ -4971,10 +4971,9 @@ module rsq_tb;
   //
   // No late cell can leave before the age of bucket t reaches MARGIN plus
   // H's delay, and H's delay is at least the cycle after its last beat less
-  // its stamp. H also waits MARGIN plus 20 cycles longer than a lone cell,
-  // whose beat is due within 48 cycles of its last beat (Interface
-  // datasheet, section 13), and A and B are released in the two cycles
-  // after it.
+  // its stamp. H also waits MARGIN plus 20 cycles longer than a lone cell
+  // at MARGIN zero, whose beat is due within 48 cycles of its last beat,
+  // and A and B are released in the two cycles after it.
   task automatic run_late_insert();
     localparam int ROUNDS = 6;
     localparam int MARGIN = 30;
@@ -5077,11 +5076,11 @@ module rsq_tb;
   // No late cell leaves before the age of bucket t reaches MARGIN plus its
   // own least delay, nor before it reaches MARGIN plus the least delay of
   // any late cell merged earlier. A cell whose credit has come back was
-  // merged, and it reaches the queue within five cycles (Specification,
-  // sections 11.1 and 11.6). The cells credited before the earliest release
-  // therefore wait together. They are at most 16, and once 11 wait the
-  // merge stalls until that release, less two cycles for the stall to reach
-  // the merge.
+  // merged no later, and it holds a queue entry five cycles after its
+  // merge decision at the latest. The cells credited before the
+  // earliest release therefore wait together. They are at most 16, and
+  // once 11 wait the merge stalls until that release, less two cycles for
+  // the stall to reach the merge.
 
   localparam int SORT_MARGIN = 30;
   localparam int SORT_WINDOW = 200;
