@@ -424,26 +424,20 @@ DR-32  MARGIN 30 and WINDOW 64 after an idle   high      A late cell filed befor
        behind it, so B leaves first and is
        discarded, and A opens a packet that
        never completes.
-DR-33  MARGIN 30 and WINDOW 64 after an idle   high      None yet. A late cell filed after the   late_between test, bench-review: P1, P3, Q1
-       spell, so T is 30. A one-cell packet              chain's head time but before a cell     and P2 arrive late in that order, and P3
-       stamped t leaves on its own, and the              that waits in the chain must be linked  leaves before P2 in all four rounds (LATE
-       walk time stays at t. A one-cell                  in filing order inside the chain,       16, four packets lost), on commit f83a16c.
-       packet H of another context, stamped              which needs the filing times of the     The case of this row, run in a copy of the
-                                                                                                 calendar unit testbench, loses the packet
-                                                                                                 for every merge of A from 1 to 44 cycles
-                                                                                                 after B on commits f0c598f and f83a16c.
-                                                                                                 The message model reaches the same order in
-                                                                                                 a larger copy (Protocol models, section
-                                                                                                 2.6). Open.
-       t - 20, is merged 60 cycles after t.              chain's cells and not only those of
-       It is late and starts the late chain,             its ends.
-       where it waits for the T that it
-       raises. The pair of DR-32 follows, B
-       stamped t - 1 merged six cycles after
-       H and A stamped t - 2 merged after B
-       while H still waits. B is appended
-       behind H. A is filed after H, so it is
-       appended behind B, although it is
+DR-33  MARGIN 30 and WINDOW 64 after an idle   high      Late cells wait in a queue of 16        late_between, late_insert and late_sort
+       spell, so T is 30. A one-cell packet              registers that hold each cell's filing  tests, run 8. late_insert is this row's case
+       stamped t leaves on its own, and the              time, sorted by filing time with equal  in six rounds 20 cycles apart, and late_sort
+       walk time stays at t. A one-cell                  times in merge order, and the walk      brings up to 57 late cells of many contexts
+       packet H of another context, stamped              releases the queue's head in place of   in drawn order, with up to 16 waiting and
+       t - 20, is merged 60 cycles after t.              its own cell under the due test of the  the stall seen. On commit b2c9c08
+       It is late and starts the late chain,             bucket at w (3.2). The merge stalls     late_insert loses all six packets (LATE 18,
+       where it waits for the T that it                  while 11 or more late cells wait        DISCARD 6), late_between four of four and
+       raises. The pair of DR-32 follows, B              (11.6).                                 late_sort 17. On commit e4835f3 all three
+       stamped t - 1 merged six cycles after                                                     pass with every packet whole. The message
+       H and A stamped t - 2 merged after B                                                      model's fault 7 and the pipeline model's
+       while H still waits. B is appended                                                        fault 5, the rule before the repair, are
+       behind H. A is filed after H, so it is                                                    reported by make model-bug (Protocol
+       appended behind B, although it is                                                         models). Passed.
        filed before B. B leaves first and is
        discarded, and A opens a packet that
        never completes.
