@@ -181,7 +181,8 @@ Run  Tests                                                       Options
 6    errors                                                      ``+ram_upsets``
 7    registers, latency, window_edge, hold_window, window_raise  \-
 8    buffer_full, packet_fifo, hold_resume, raise_walk,          \-
-     late_pair, late_run, late_both, late_order
+     late_pair, late_run, late_both, late_order, late_between,
+     late_insert, late_sort
 9    buckets, idle_time                                          \-
 10   backpressure, clamp_rate                                    \-
 11   slot_hold, idle_plane, offset_guard, hold_jump              \-
@@ -569,12 +570,9 @@ hold_window   WINDOW 1,024, CELL_LIMIT 1,023 and RESERVE 64. One       DR-25
 ============  =======================================================  ==================
 
 The tests written for the third review (Design review, DR-29 to DR-31)
-are given in this table. raise_walk, late_pair, late_run, late_both and
-late_order run in run 8, window_raise in run 7 and hold_jump in run 11.
-late_between fails on the RTL (section 4.5), so it is not in the list of
-design.json, which the sign-off bench check runs, and
-``make bench-review`` runs it as a run of its own and fails while it
-fails.
+and for the late queue of DR-33 are given in this table. raise_walk,
+late_pair, late_run, late_both, late_order, late_between, late_insert and
+late_sort run in run 8, window_raise in run 7 and hold_jump in run 11.
 
 ============  =======================================================  ==================
 Test          Drives and checks                                        Review items
@@ -639,21 +637,62 @@ late_order    MARGIN 30 and WINDOW 64, T at 30 after 400 idle cycles.  DR-29
               raise_walk. Prints late_order_late_cells,
               late_order_packets_lost and
               late_order_fewest_cells_behind.
-late_between  MARGIN 30 and WINDOW 64, T at 30 after 400 idle cycles.  DR-29
+late_between  MARGIN 30 and WINDOW 64, T at 30 after 400 idle cycles.  DR-29, DR-33
               The cells P1, P2 and P3 of one packet are stamped
               t - 4, t - 2 and t - 1, and a one-cell packet Q1 of
               another context t - 3. They start five cycles apart
               in the order P1, P3, Q1, P2, so that all four are
-              late and the late chain holds P1 and P3 when Q1
-              arrives. In rounds 0 and 1 the walk holds the 32
-              cells of raise_walk and P1 starts 64 and 76 cycles
-              after t. In rounds 2 and 3 a single-cell packet has
-              left as in late_pair, and P1 starts 60 and 100
-              cycles after t. P must leave whole and in order, with
-              the checks of raise_walk and LATE rising by four in
-              each round. Prints late_between_late_cells,
+              late and P1 and P3 wait when Q1 and P2 arrive, each
+              to be placed between them. In rounds 0 and 1 the walk
+              holds the 32 cells of raise_walk and P1 starts 64 and
+              76 cycles after t. In rounds 2 and 3 a single-cell
+              packet has left as in late_pair, and P1 starts 60
+              and 100 cycles after t. P must leave whole and in
+              order, with the checks of raise_walk and LATE rising
+              by four in each round. Prints
+              late_between_late_cells,
               late_between_discarded_cells and
               late_between_packets_lost.
+late_insert   MARGIN 30 and WINDOW 64, T at 30 after 400 idle cycles.  DR-33
+              A single-cell packet C stamped t leaves 53 cycles
+              after t, and the walk time stays at t. In each of six
+              rounds a single-cell packet H of another context,
+              stamped t - 20, starts on plane 3 54 to 154 cycles
+              after t in steps of 20. It is late and waits for the
+              T that it raises. The last cell B of a two-cell
+              packet, stamped t - 1, starts six cycles after H on
+              plane 0, and its first cell A, stamped t - 2, five
+              cycles later on plane 1. All three are late, and A is
+              filed between H and B. The packet must leave whole,
+              LATE must rise by three and DISCARD stay 0 in each
+              round, and the late cells must reach ``pkt_data``
+              within the bounds of section 3. Prints
+              late_insert_late_cells,
+              late_insert_discarded_cells and
+              late_insert_packets_lost.
+late_sort     MARGIN 30 and WINDOW 200. As in late_insert, C leaves    DR-33
+              first, and H, stamped t - 40, raises T. In a first
+              wave, three packets of three, two and two cells and
+              two single cells, stamped between H and t, start on
+              drawn planes in a drawn order within nine cycles. A
+              second wave, started once the first has been merged,
+              brings single cells, a cell filed before H and two
+              packets in stamp order on one plane, so the merge
+              stall never splits a packet that arrives out of
+              order. There are rounds of 10 and 11 late cells, four
+              of 25 with H 56 to 74 cycles after t, one of 57 at
+              MARGIN 10 with the output held from 56 to 280 cycles
+              after t, and one of 40 at MARGIN 300, where T stays
+              at its clamp and every merged cell counts in CLAMP.
+              Every packet must leave whole and in order, LATE must
+              count every late cell, DISCARD must stay 0 and CLAMP
+              rise only at MARGIN 300, and every cell must be sent.
+              LAG_STALL and the late cells merged before the
+              earliest release must keep the bounds of section 3,
+              and in the round of 11 all 11 must be seen waiting
+              together. Prints late_sort_late_cells,
+              late_sort_packets_lost, late_sort_most_waiting and
+              late_sort_lag_stall_cycles.
 window_raise  MARGIN 8 and WINDOW 64. 64 rounds 705 cycles apart, so   DR-30
               that the window edge falls in each place against the
               pair once. A single-cell packet with a delay of about
@@ -748,6 +787,22 @@ THRESHOLD after a short stall           at least T before the stall less the LAG
                                         because R stands still for all but the first 8
                                         cycles of the stall. Once the calendar has
                                         drained and stayed empty, equal to T before it
+late cells behind a raised T            none at ``pkt_data`` before the age of bucket t
+(late_insert)                           reaches MARGIN plus the least delay of H, taken
+                                        one cycle after its last beat. H within 48 +
+                                        MARGIN + 20 cycles of its last beat, the latency
+                                        bound of a lone cell plus its own 20 cycles before
+                                        t, and B within 3 more
+late cells waiting together and the     a credit bounds its cell's merge, and the cell is
+merge stall (late_sort)                 in the queue five cycles later. No late cell
+                                        leaves before MARGIN plus its own least delay, nor
+                                        before MARGIN plus that of a late cell credited
+                                        earlier. At most 16 late cells are credited before
+                                        that release. With 11 or more queued by then,
+                                        LAG_STALL rises by at least the cycles from the
+                                        eleventh to that release less 2, and in every
+                                        round by at most the cycles from the eleventh late
+                                        cell's last beat to the last late beat
 ======================================  ==================================================
 
 While it holds no bucket the walk stays at most one past R less the clamp
@@ -760,36 +815,58 @@ phase, until the stream starts. The buckets run sends one cell at the
 default MARGIN before it lowers MARGIN, so that the window maximum already
 holds the delay of its stream and T does not change in its stages.
 
+The late bounds rest on the due test of the bucket at the walk time, under
+which every late cell leaves, and on T holding the delay of every late cell
+merged before a release (interface datasheet, section 6.2). WINDOW 200
+keeps each delay in T for the whole wait of a late_sort round. The wait of
+a late cell behind a raised T has no upper bound of its own, so late_sort
+checks only that every cell is sent. In its round at the clamp no cell
+raises T and the queue drains while cells arrive, but a late cell filed
+before the queue's head takes the release of its cycle (Calendar partition
+datasheet, section 3.5), so the queue can still fill there and only the
+upper bound of LAG_STALL is checked.
+
 4 Results
 =========
 
 4.1 Runs
 --------
 
-All twelve runs pass on the RTL with ``make bench`` (Verilator 5.046). The
-sign-off bench check has not been run since raise_walk, late_pair,
-late_run, late_both and late_order joined run 8, and it took 26.9 s for
-the twelve runs before them. Run 8 took 4.8 s on its own.
-The length of each run is given in this table, in ``clk`` cycles as the run
-prints them.
+All twelve runs pass with ``make bench`` (Verilator 5.046) on the RTL of
+commit ``e4835f3``, with late_between, late_insert and late_sort in run 8,
+and the whole command took 41.7 s. The sign-off bench check has not been
+run since raise_walk, late_pair, late_run, late_both and late_order joined
+run 8, and it took 26.9 s for the twelve runs before them. The length and
+time of each run are given in this table, in ``clk`` cycles as the run
+prints them and as the least and most of three timings of the bench that
+``make bench`` builds. The machine was shared with other jobs, and the
+times of one run differ by up to 70%.
 
-===  ==========================================================  ========
-Run  Tests                                                       Cycles
-===  ==========================================================  ========
-1    workload                                                    5,591
-2    reset_core                                                  27,353
-3    reset_short, reset_axi                                      13,017
-4    threshold, delay_rise, delay_drift, raise_order             173,111
-5    limits, clamp_bursts                                        154,171
-6    errors                                                      2,533
-7    registers, latency, window_edge, hold_window, window_raise  95,735
-8    buffer_full, packet_fifo, hold_resume, raise_walk,          64,277
-     late_pair, late_run, late_both, late_order
-9    buckets, idle_time                                          94,775
-10   backpressure, clamp_rate                                    279,663
-11   slot_hold, idle_plane, offset_guard, hold_jump              93,381
-12   hold_total, stale_stamp, offset_walk                        128,465
-===  ==========================================================  ========
+===  ==========================================================  ========  =============
+Run  Tests                                                       Cycles    Seconds
+===  ==========================================================  ========  =============
+1    workload                                                    5,591     0.17 to 0.23
+2    reset_core                                                  27,353    0.67 to 0.87
+3    reset_short, reset_axi                                      13,017    0.37 to 0.58
+4    threshold, delay_rise, delay_drift, raise_order             173,111   4.69 to 5.57
+5    limits, clamp_bursts                                        154,171   5.05 to 6.49
+6    errors                                                      2,533     0.09 to 0.11
+7    registers, latency, window_edge, hold_window, window_raise  95,735    2.10 to 3.60
+8    buffer_full, packet_fifo, hold_resume, raise_walk,          80,595    1.77 to 3.19
+     late_pair, late_run, late_both, late_order, late_between,
+     late_insert, late_sort
+9    buckets, idle_time                                          94,775    2.14 to 3.61
+10   backpressure, clamp_rate                                    279,663   9.22 to 11.04
+11   slot_hold, idle_plane, offset_guard, hold_jump              93,381    2.45 to 2.99
+12   hold_total, stale_stamp, offset_walk                        128,465   4.15 to 4.46
+===  ==========================================================  ========  =============
+
+Run 10 takes longer than the six seconds that design.json gives each run,
+and run 5 did so in one timing of three. Neither holds a late test. The
+bench of commit ``e4835f3`` without the three tests, built the same way
+and timed alongside, took 9.33 to 12.76 s for run 10, 4.95 to 5.63 s for
+run 5 and 1.78 to 2.69 s for run 8. In three earlier timings of a build
+that differed only in comments, runs 4 and 5 took up to 7.17 and 6.51 s.
 
 The figures that the runs print are given in this table, with the bound
 that each run checks.
@@ -825,6 +902,16 @@ late_both_packets_lost            8    0         0
 late_order_late_cells             8    32        32
 late_order_packets_lost           8    0         0
 late_order_fewest_cells_behind    8    10        at least 1
+late_between_late_cells           8    16        16
+late_between_discarded_cells      8    0         0
+late_between_packets_lost         8    0         0
+late_insert_late_cells            8    18        18
+late_insert_discarded_cells       8    0         0
+late_insert_packets_lost          8    0         0
+late_sort_late_cells              8    218       218
+late_sort_packets_lost            8    0         0
+late_sort_most_waiting            8    16        at most 16
+late_sort_lag_stall_cycles        8    815       section 3
 idle_merge_cycles                 9    8         at most 16
 idle_out_cycles                   9    50        at most 78
 clamp_cells_in_per_cycle          10   1.0000    at least 0.995
@@ -866,6 +953,14 @@ LAG_STALL stayed at 0 in every span. In clamp_bursts the four seeds took 1.0000 
 to 0.9993 out per cycle with LAG_STALL at 0, and no cell took more than 64
 cycles from its stamp to its last beat. In stale_stamp the 32 cells that
 waited were all counted in AHEAD, and none was late or clamped.
+
+In run 8, late_insert's H reached ``pkt_data`` 126 to 226 cycles after t,
+72 cycles after it started, and A and B two and three cycles after H in
+every round. In late_sort the round of ten late cells left LAG_STALL at 0.
+In the round of eleven all eleven were seen waiting together, and LAG_STALL
+rose by 63 against bounds of 51 and 95. The four rounds of 25 saw 16 late
+cells waiting together and stalled for 145 to 152 cycles, the round with
+the output held for 152 and the round at the clamp for 8.
 
 4.2 Directed cases of DR-14 to DR-27
 ------------------------------------
@@ -1165,13 +1260,13 @@ hold_jump     BENCH FAIL. CLAMP 926 at MARGIN   BENCH PASS, LATE 0 and CLAMP 0 i
               every packet in order.
 ============  ================================  =========================================
 
-The tests of the late chain, which repairs DR-29 in the walk, were run on
-the RTL with the due test alone (commit ``ca31b7f``) and on the RTL now,
-each as a run of its own with the same testbench. The results are given in
-this table.
+The tests of the late chain, which repaired DR-29 in the walk, were run on
+the RTL with the due test alone (commit ``ca31b7f``) and on the RTL with the
+late chain, each as a run of its own with the same testbench. The results
+are given in this table.
 
 ==========  ======================================  ======================================
-Test        RTL with the due test alone             RTL now
+Test        RTL with the due test alone             RTL with the late chain
 ==========  ======================================  ======================================
 raise_walk  BENCH FAIL. The six packets of rounds   BENCH PASS, LATE 6, all twelve packets
             0 to 5 are lost. The 32 cells and B     sent. In rounds 0 to 4 the 32 cells
@@ -1191,17 +1286,18 @@ late_run    BENCH PASS, LATE 24, all six packets    BENCH PASS, LATE 24, all six
             whole and in order.                     whole and in order.
 ==========  ======================================  ======================================
 
-A late cell that arrives while the late chain waits is put ahead of the
-chain's head when it is filed before both the head and the latest filing
-time in the chain. Every other late cell is appended at the tail. In
-late_both, B is late on arrival and starts the chain, and A, filed one
-earlier, goes ahead of it, so the pair now leaves in order.
+A late cell that arrived while the late chain waited was put ahead of the
+chain's head when it was filed before both the head and the latest filing
+time in the chain. Every other late cell was appended at the tail. In
+late_both, B was late on arrival and started the chain, and A, filed one
+earlier, went ahead of it, so the pair left in order.
 
 late_order and late_between were written for that rule and run on the RTL
-now, each as a run of its own. Their results are given in this table.
+with the late chain, each as a run of its own. Their results are given in
+this table.
 
 ============  ================================================================
-Test          RTL now
+Test          RTL with the late chain
 ============  ================================================================
 late_order    BENCH PASS, LATE 32, all twelve packets whole and in order. The
               pair leaves 60 and 61 cycles after its first cell starts, and
@@ -1214,13 +1310,45 @@ late_between  BENCH FAIL, all four packets P lost. P1 leaves 70 cycles after
               16, DISCARD 4.
 ============  ================================================================
 
-late_between stays in ``make bench-review`` as an open case. It marks the
-limit of the late chain, which holds no order between its head and its
-tail. P1 starts the chain and P3 is appended behind it. Q1 and P2 are
-filed after the head and before P3, so each is appended at the tail, and
-P3 leaves before P2. The cells of P meet the order condition of the
-threshold, so the order that the Specification promises is not kept for
-them.
+late_between marked the limit of the late chain, which held no order
+between its head and its tail (DR-33). P1 started the chain and P3 was
+appended behind it. Q1 and P2 were filed after the head and before P3, so
+each was appended at the tail, and P3 left before P2, although the cells
+of P meet the order condition of the threshold.
+
+The late queue replaces the chain (DR-33). Its cells wait in filing-time
+order in 16 entries, and the merge stalls while 11 or more wait.
+late_between and two tests written for the queue, late_insert and late_sort,
+were run on the RTL with the late chain (commit ``b2c9c08``) and on the RTL
+with the queue (commit ``e4835f3``), each as a run of its own with the same
+testbench. The results are given in this table.
+
+============  ================================  =========================================
+Test          RTL with the late chain           RTL with the late queue
+============  ================================  =========================================
+late_between  BENCH FAIL, all four packets P    BENCH PASS, LATE 16, all four packets P
+              lost as above. LATE 16, DISCARD   whole and in order, P1 to P3 72 to 74
+              4.                                cycles after P1 starts.
+late_insert   BENCH FAIL, all six packets lost  BENCH PASS, LATE 18, DISCARD 0, all six
+              (21 errors). H leaves 72 cycles   packets sent. H leaves at the same
+              after it starts, 126 to 226       cycles, A two and B three cycles after
+              cycles after t. A is appended     it. The bounds of section 3 allow H 17
+              behind B, so B is released first  cycles earlier and 29 cycles later.
+              and discarded, and A opens a
+              packet that never completes.
+              LATE 18, DISCARD 6, OCCUPANCY 6.
+late_sort     BENCH FAIL (72 errors). Rounds 0  BENCH PASS, LATE 218, no packet lost.
+              to 6 lose 17 packets. Rounds 2    Rounds 2 to 5 see 16 late cells waiting
+              to 5 merge all 25 late cells      together, and LAG_STALL counts 800
+              before the earliest release, and  cycles over the test.
+              LAG_STALL stays 0 where rounds 1
+              to 5 need at least 39 to 66
+              cycles.
+============  ================================  =========================================
+
+On the RTL with the queue, raise_walk, late_both, late_run and late_order
+print the same cycles as on the RTL with the chain, and late_pair's pair
+leaves one cycle later, A 60 and B 61 cycles after B starts.
 
 5 Mutants
 =========
@@ -1642,12 +1770,30 @@ On the RTL with the late chain (commit ``69b6dd8``), the same draw catches
 26 make the changes of mutants 19 and 23 above, and the control survivors
 are 91, 98, 101 and 106 as in the table. Mutant 0 is new. It inverts bit 9
 of the appended cell in the compare that gives the next walk cell the
-source SAVED, which decides only when a late cell is appended in the cycle
-in which the last cell of the chain leaves. No run reaches that cycle
-(the branch at ``rsq_cal_walk.sv`` line 490 is uncovered), so the mutant
-survives unreached, and a test that brings a late cell in that cycle is
-still to be written. The calendar's coverage check reaches 860 of 867
-lines and 364 of 371 branches.
+source SAVED, which decided only when a late cell was appended in the cycle
+in which the last cell of the chain left. No run reached that cycle (the
+branch at ``rsq_cal_walk.sv`` line 490 was uncovered), so the mutant
+survived unreached. The calendar's coverage check reached 860 of 867 lines
+and 364 of 371 branches. The late queue of DR-33 (commit ``e4835f3``)
+removes the chain, the source SAVED and that branch, and no draw has been
+run on it yet.
+
+The cases of the late queue were counted by counters added to a copy of the
+RTL of commit ``e4835f3`` outside the tree, run on the twelve runs of
+section 2. The copy is not kept. Without late_between, late_insert and
+late_sort, at most eight late cells wait at once (run 6), so the merge never
+stalls for them. Those runs place late cells into an empty queue and at its
+tail (runs 4, 6 and 8), and ahead of its head in cycles in which the head is
+held anyway (run 8). No cell goes between two waiting cells, none goes ahead
+of the head in a cycle that would release it, and no cell is placed in a
+cycle with a release. With the three tests in run 8, 130 cells go between
+waiting cells, 17 go ahead of a head that would have left, and 29 are placed
+in a cycle with a release, 13 of them becoming the new head, 14 going
+between and 2 to the tail. The queue fills its 16th entry 8 times and holds
+16 cells for 334 cycles, and LAG_STALL counts the 815 cycles with 11 or more
+waiting. One case stays unreached, a cell placed with a release while all 16
+entries are valid. The stall at 11 lets at most five more cells arrive, so
+no cell is in flight once the 16th entry is filled.
 
 The counts of the probes below come from counters added to a copy of the
 RTL outside the tree and run on the twelve runs. The copy is not kept.
