@@ -74,7 +74,7 @@
       "+test=limits,clamp_bursts",
       "+test=power_up,errors +ram_upsets +verilator+rand+reset+2 +verilator+seed+6",
       "+test=registers,latency,window_edge,hold_window,window_raise",
-      "+test=buffer_full,packet_fifo,hold_resume,raise_walk,late_pair,late_run,late_both,late_order,late_between,late_insert,late_sort",
+      "+test=buffer_full,packet_fifo,hold_resume,raise_walk,late_pair,late_run,late_both,late_order,late_between,late_insert,late_sort,late_place",
       "+test=power_up,buckets,idle_time +verilator+rand+reset+2 +verilator+seed+19",
       "+test=backpressure,clamp_rate",
       "+test=slot_hold,idle_plane,offset_guard,hold_jump",

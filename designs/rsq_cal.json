@@ -57,14 +57,14 @@
     "instance": "dut.u_cal",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
+      "+test=power_up,reset_core +verilator+rand+reset+2 +verilator+seed+29",
       "+test=reset_short,reset_axi +verilator+rand+reset+2 +verilator+seed+10",
       "+test=threshold,delay_rise,delay_drift,raise_order",
       "+test=limits,clamp_bursts",
-      "+test=errors +ram_upsets",
+      "+test=power_up,errors +ram_upsets +verilator+rand+reset+2 +verilator+seed+6",
       "+test=registers,latency,window_edge,hold_window,window_raise",
-      "+test=buffer_full,packet_fifo,hold_resume,raise_walk,late_pair,late_run,late_both,late_order",
-      "+test=buckets,idle_time",
+      "+test=buffer_full,packet_fifo,hold_resume,raise_walk,late_pair,late_run,late_both,late_order,late_between,late_insert,late_sort,late_place",
+      "+test=power_up,buckets,idle_time +verilator+rand+reset+2 +verilator+seed+19",
       "+test=backpressure,clamp_rate",
       "+test=slot_hold,idle_plane,offset_guard,hold_jump",
       "+test=hold_total,stale_stamp,offset_walk"

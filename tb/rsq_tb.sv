@@ -5493,6 +5493,117 @@ module rsq_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // late_place: a late cell at every place of the queue
+  // --------------------------------------------------------------------------
+
+  // MARGIN 30 and WINDOW 64 after 400 idle cycles. A lone cell C stamped t
+  // leaves and the walk stays at t. A one-cell packet H stamped t - 40 then
+  // raises T and waits, and 15 one-cell packets of other contexts, stamped
+  // t - 2 to t - 16, start back to back on the four planes behind it, in
+  // ascending, descending and drawn stamp order. Each enters the queue at
+  // another place while bucket t waits. Late cells that wait together leave
+  // in stamp order, so every pair of late cells merged before the first of
+  // them can have left must leave in stamp order. A cell is queued at most
+  // 5 cycles after its credit, and a released cell reaches pkt_data within
+  // 24 cycles of its release while the output is idle.
+  task automatic run_late_place();
+    localparam int ROUNDS = 4;
+    localparam int CELLS  = 15;
+    localparam int MARGIN = 30;
+    localparam int REACH  = 29;
+    int          start;
+    int          back [CELLS];
+    int          draw;
+    int          swap;
+    int          first_out;
+    int          misplaced;
+    int          most_group = 0;
+    int          wrong_pairs = 0;
+    logic [31:0] value;
+    bit          whole;
+    Cell         single;
+    Cell         late [$];
+    Cell         group [$];
+    Cell         others [$];
+    Cell         none [$];
+
+    write_register(REG_MARGIN, 32'(MARGIN));
+    write_register(REG_WINDOW, 32'd64);
+
+    for (int k = 0; k < ROUNDS; k++) begin
+      wait_cycles(400);
+      expect_register(REG_THRESHOLD, 32'(MARGIN), "THRESHOLD after 400 idle cycles");
+      round_open();
+      start = cycle + 10;
+
+      // Stamp order of the round
+      for (int j = 0; j < CELLS; j++)
+        back[j] = (k == 1) ? 2 + j : 16 - j;
+      if (k >= 2) begin
+        for (int j = CELLS - 1; j > 0; j--) begin
+          draw       = $urandom_range(j, 0);
+          swap       = back[j];
+          back[j]    = back[draw];
+          back[draw] = swap;
+        end
+      end
+
+      // C, H and the late cells
+      single = queue_stamped(2, 8'h50 + k, 1'b1, 1'b1, time_of(start), start);
+      late.delete();
+      late.push_back(queue_stamped(3, 8'h58 + k, 1'b1, 1'b1, time_of(start) - 16'd40, start + 54));
+      for (int j = 0; j < CELLS; j++)
+        late.push_back(queue_stamped(j % 4, 8'h80 + 16 * k + j, 1'b1, 1'b1, time_of(start) - 16'(back[j]),
+                                     start + 56 + j));
+      others = late;
+      others.push_back(single);
+
+      round_close($sformatf("late_place round %0d", k), start, start + 1000, CELLS + 1, none, others, whole);
+      if (!whole)
+        fail($sformatf("late_place round %0d: a late cell was not sent", k));
+      if (!single.out || single.out_cycle >= start + 54)
+        fail($sformatf("bench: late_place round %0d, C had not left when H started", k));
+
+      // Cells that waited together before the first release
+      first_out = 1 << 30;
+      foreach (late[j])
+        if (late[j].out && late[j].out_cycle < first_out)
+          first_out = late[j].out_cycle;
+      group.delete();
+      foreach (late[j])
+        if (late[j].credit_cycle >= 0 && late[j].credit_cycle + REACH < first_out)
+          group.push_back(late[j]);
+      if (group.size() > most_group)
+        most_group = group.size();
+      if (group.size() < 11)
+        fail($sformatf("bench: late_place round %0d, only %0d late cells waited together", k, group.size()));
+
+      // Pairs out of stamp order
+      misplaced = 0;
+      foreach (group[x])
+        foreach (group[y])
+          if ($signed(group[x].timestamp - group[y].timestamp) < 0 && group[x].out_cycle > group[y].out_cycle)
+            misplaced++;
+      wrong_pairs += misplaced;
+      $display("late_place round %0d: %0d late cells waited together, first out %0d cycles after t, %0d pairs out of stamp order",
+               k, group.size(), first_out - start, misplaced);
+      if (misplaced != 0)
+        fail($sformatf("late_place round %0d: %0d pairs of late cells that waited together left out of stamp order",
+                       k, misplaced));
+    end
+
+    wait_cycles(400);
+    read_register(counter_address(EV_LAG_STALL), value);
+    expect_count[EV_LAG_STALL] = int'(value);
+    read_counters();
+    $display("FIGURE late_place_most_waiting %0d", most_group);
+    $display("FIGURE late_place_pairs_out_of_order %0d", wrong_pairs);
+    write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
+    write_register(REG_MARGIN, 32'(MARGIN_DEFAULT));
+    check_counters("late_place");
+  endtask
+
+  // --------------------------------------------------------------------------
   // hold_jump: a fresh cell merged first after a slot hold
   // --------------------------------------------------------------------------
 
@@ -5723,6 +5834,7 @@ module rsq_tb;
         "late_between": run_late_between();
         "late_insert":  run_late_insert();
         "late_sort":    run_late_sort();
+        "late_place":   run_late_place();
         "hold_jump":    run_hold_jump();
         "window_raise": run_window_raise();
         default:        fail($sformatf("unknown test %s", step_name));
