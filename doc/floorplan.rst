@@ -110,7 +110,7 @@ taps and supply straps, and stay under the specification's 12 um.
 Every port of the top needs a buffer of its own, and the plane ports join the
 banks' pins straight above them. The band holds those 520 buffers, each under
 the pin that it serves, in eight rows. With the current abstracts the top die
-is 571.104 x 308.880 um, an aspect ratio of 1.85.
+is 578.880 x 308.880 um, an aspect ratio of 1.87.
 
 3 Macro placement
 =================

@@ -20,27 +20,27 @@ datasheet, and the design in the Specification.
 
 The outline at the RTL freeze was 571.104 x 308.880 um (Specification,
 section 7.4), with a spine of 120 um above the partition row. The
-partitions take their width from their cell area, and the calendar on the
-current RTL is 78.624 um wide, against 76.032 um at the freeze, so the
-top's outline follows once it is laid out on the calendar's current views.
-The partitions' LEF and Liberty views are built from their routed
-databases. The RTL behind each level's routed layout, views and sign-off
-result is given in this table by its commit, with the state of the current
-RTL. The bank partition's RTL has not changed since commit badf59a, and
-the top's own RTL not since commit 3d6c9c7. The calendar partition's
-current RTL is that of commit ff32ca5.
+partitions take their width from their cell area, and the calendar with the
+late queue is 83.808 um wide, against 76.032 um at the freeze, so the top
+placed on the current views is 578.880 x 308.880 um. The partitions' LEF
+and Liberty views are built from their routed databases. The RTL behind
+each level's routed layout, views and sign-off result is given in this
+table by its commit, with the state of the current RTL. The bank
+partition's RTL has not changed since commit badf59a. The calendar's
+current RTL is that of commit e4835f3, and the top's that of commit
+fbd1251.
 
 ========  ===========================  ===========================  ===========================
 Level     Routed layout and views      Sign-off                     Current RTL
 ========  ===========================  ===========================  ===========================
-rsq_bank  commit badf59a (run 218,     passed on commit d8ad6cb     routed and signed off
-          rebuilt as runs 233 and      (bank-so20)
-          238)
-rsq_cal   commit ff32ca5 (run 245)     passed on commit ff32ca5     routed and signed off
-                                       (cal-so19, cal-so20)
-rsq_top   commit 3d6c9c7, on the       not passed on commit         not laid out on the
-          partitions' views of         3d6c9c7 (run 223)            current calendar's views,
-          commit badf59a (runs 223                                  not signed off
+rsq_bank  commit badf59a (run 218,     passed on commit 39053f2     routed and signed off
+          rebuilt as runs 233, 238     (bank-so21, bank-so22)
+          and 247)
+rsq_cal   commit e4835f3 (run 248)     passed on commit e30abd8     routed and signed off
+                                       (cal-so23, cal-so24)
+rsq_top   commit 3d6c9c7, on the       not passed on commit         laid out to its global
+          partitions' views of         3d6c9c7 (run 223)            route only (run 249), not
+          commit badf59a (runs 223                                  signed off
           and 235)
 ========  ===========================  ===========================  ===========================
 

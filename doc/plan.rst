@@ -893,8 +893,9 @@ hub one cycle after the count, and a merge decided in cycle n reaches the
 calendar's write stage in cycle n + 4, so up to five more late cells can
 arrive once the stall is raised, which fills the 16 entries exactly. The
 stall does not stop R, so the bucket at the walk time still becomes due
-and the queue drains. In the twelve sign-off runs at most eight late cells
-waited at once.
+and the queue drains. Before the tests of the late queue joined them, at
+most eight late cells waited at once in the twelve sign-off runs, and
+late_sort and late_place now fill all 16 entries.
 
 12 Verification and sign-off
 ============================
@@ -930,7 +931,7 @@ The models fixed these rules of the specification:
 
 The self-checking testbench ``rsq_tb`` drives ``rsq_top`` at its ports
 against the reference model ``model/rsq_model.py``. Its twelve runs, the
-most that the sign-off bench check takes, group 35 tests, and both resets
+most that the sign-off bench check takes, group 40 tests, and both resets
 clear the slice between the tests of one run. All twelve pass on the RTL,
 the output holds of up to 20,000 cycles at full load and one of 34,000
 cycles included (Verification plan, sections 2 and 4). The workload run

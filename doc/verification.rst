@@ -1800,8 +1800,49 @@ in which the last cell of the chain left. No run reached that cycle (the
 branch at ``rsq_cal_walk.sv`` line 490 was uncovered), so the mutant
 survived unreached. The calendar's coverage check reached 860 of 867 lines
 and 364 of 371 branches. The late queue of DR-33 (commit ``e4835f3``)
-removes the chain, the source SAVED and that branch, and no draw has been
-run on it yet.
+removes the chain, the source SAVED and that branch.
+
+On the late queue, with the calendar's own run list still that of run 8
+before the late tests, the draw caught 25 of 30 (cal-so21). Survivors 11,
+16 and 90 were in the queue's writes, which no run of that list reaches
+with more than eight cells. late_place and the late tests of run 8 were
+then added to the calendar's list, and the draw catches 26 of 30, one more
+proved equivalent, and 15 of 20 (cal-so23). Mutants 16 (an entry's move up
+written one place off) and 90 (a new cell's time not written) are caught.
+The survivors are given in this table.
+
+======  ===========================================  ==========================
+Number  Change                                       Answer
+======  ===========================================  ==========================
+1       next state of the eviction pending flag      survives, as mutant 1
+        inverted in every cycle                      above
+11      bit 3 of the write address of one of the     open, see below
+        queue's time writes inverted
+23      the count copy at index 119 not cleared by   out of reach, as mutant 19
+        ``rst_n``                                    above
+27      next state of the eviction candidate flag    survives, as mutant 23
+        inverted in every cycle                      above
+92      the ahead test at the insert true also for   out of reach, as mutant 91
+        a timestamp equal to ``time_now``            above
+99      bit 3 of the followed time held at 1 when R  not reached, as mutant 98
+        follows a cell filed at the filing limit     above
+101     the place of a cell inserted in a release    open, see below
+        cycle never taken by one entry
+104     bit 0 of the word search result inverted     open, not traced
+109     bit 0 of the quiet count set by ``rst_n``    out of reach, as mutant
+                                                     106 above
+======  ===========================================  ==========================
+
+Mutant 11 sends one of the time writes of the queue to the entry eight
+places away. The time of an entry is read only by the compares that place
+a later cell, so the fault shows only when a cell is placed against the
+stale time before that entry is written again. late_place fills all 16
+entries in four stamp orders and does not catch it, and which of the 48
+time writes the mutant changes has not been traced. Mutant 101 drops a cell
+placed at one entry in a cycle with a release. The cell is then lost, which
+every run would see, so no run places a cell at that entry in such a
+cycle. Both stay open for a test that places a cell at each entry in a
+release cycle.
 
 The cases of the late queue were counted by counters added to a copy of the
 RTL of commit ``e4835f3`` outside the tree, run on the twelve runs of
