@@ -75,9 +75,9 @@ slew (`runs/late_queue.rst`, section 5).
 The RTL function passes every sign-off check that the RTL can be given
 alone: lock, design, bench (twelve runs), coverage and mutants pass in
 the command that CI runs (`signoff run signoff/rsq_top.toml --only
-lock,design,bench,coverage,mutants`; all five pass in the CI run on a
-clean checkout of commit `e30abd8`, which holds the current RTL and
-tests, with the top's draw at 26 of 30 and 19 of 20 and the same
+lock,design,bench,coverage,mutants`; all five pass in the CI runs on
+clean checkouts of commit `e30abd8`, which holds the current RTL and
+tests, and of commit `785188c`, which adds the layout records, with the top's draw at 26 of 30 and 19 of 20 and the same
 survivors as before), and `make top-lint`, `bank-lint` and
 `cal-lint` pass, with each waiver's reason in its `.vlt` file. `make
 model` and `make model-bug` pass on the current RTL's rules (Protocol
