@@ -873,7 +873,7 @@ Run  Tests                                                       Cycles
 5    limits, clamp_bursts                                        154,341
 6    power_up, errors                                            7,181
 7    registers, latency, window_edge, hold_window, window_raise  95,739
-8    buffer_full, packet_fifo, hold_resume, raise_walk,          81,067
+8    buffer_full, packet_fifo, hold_resume, raise_walk,          84,491
      late_pair, late_run, late_both, late_order, late_between,
      late_insert, late_sort, late_place
 9    power_up, buckets, idle_time                                99,423

@@ -435,13 +435,19 @@ module rsq_tb;
   endfunction
 
   // A good cell with a given timestamp, for cells that share one bucket
-  function automatic Cell queue_stamped(int plane, int ctx, bit sop, bit eop, logic [15:0] timestamp, int not_before);
+  // A good cell with a fixed stamp, fed to the reference model
+  function automatic Cell stamped_cell(int plane, int ctx, bit sop, bit eop, logic [15:0] timestamp, int not_before);
     Cell c = make_cell(plane, ctx, sop, eop, 1'b1, 0);
     c.timestamp  = timestamp;
     c.fixed      = 1'b1;
     c.not_before = not_before;
-    plane_queue[plane].push_back(c);
     ref_feed(c);
+    return c;
+  endfunction
+
+  function automatic Cell queue_stamped(int plane, int ctx, bit sop, bit eop, logic [15:0] timestamp, int not_before);
+    Cell c = stamped_cell(plane, ctx, sop, eop, timestamp, not_before);
+    plane_queue[plane].push_back(c);
     return c;
   endfunction
 
@@ -5119,11 +5125,7 @@ module rsq_tb;
   int  sort_lost         = 0;
 
   function automatic Cell sort_cell(int plane, int ctx, bit sop, bit eop, int back, int at);
-    Cell c = make_cell(plane, ctx, sop, eop, 1'b1, 0);
-    c.timestamp  = time_of(sort_start) - 16'(back);
-    c.fixed      = 1'b1;
-    c.not_before = at;
-    ref_feed(c);
+    Cell c = stamped_cell(plane, ctx, sop, eop, time_of(sort_start) - 16'(back), at);
     sort_cells.push_back(c);
     return c;
   endfunction
@@ -5519,7 +5521,6 @@ module rsq_tb;
     int          misplaced;
     int          most_group = 0;
     int          wrong_pairs = 0;
-    logic [31:0] value;
     bit          whole;
     Cell         single;
     Cell         late [$];
@@ -5541,7 +5542,7 @@ module rsq_tb;
         back[j] = (k == 1) ? 2 + j : 16 - j;
       if (k >= 2) begin
         for (int j = CELLS - 1; j > 0; j--) begin
-          draw       = $urandom_range(j, 0);
+          draw       = random_range(0, j);
           swap       = back[j];
           back[j]    = back[draw];
           back[draw] = swap;
@@ -5593,9 +5594,8 @@ module rsq_tb;
     end
 
     wait_cycles(400);
-    read_register(counter_address(EV_LAG_STALL), value);
-    expect_count[EV_LAG_STALL] = int'(value);
     read_counters();
+    expect_count[EV_LAG_STALL] = counter_value[EV_LAG_STALL];
     $display("FIGURE late_place_most_waiting %0d", most_group);
     $display("FIGURE late_place_pairs_out_of_order %0d", wrong_pairs);
     write_register(REG_WINDOW, 32'(WINDOW_DEFAULT));
